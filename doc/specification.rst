@@ -1,0 +1,893 @@
+===========================
+Crinoid-PPMRX specification
+===========================
+
+Crinoid-PPMRX is the four-lane pulse-position-modulation (PPM) channel
+receiver of a deep-space optical terminal. The top module ``ppmrx`` is one
+flat sky130hd block with eight SRAM macros. Each of four detector front ends
+forwards a recovered slot clock with words of slot photon counts. The
+receiver brings each lane into the core clock, finds and tracks the slot
+phase and the symbol boundaries, aligns the four lanes on their sync markers
+and delivers the symbols, four at a time, to the decoder. A host sets it up
+and watches it through a register port.
+
+Ports, word formats and registers are given in *Crinoid-PPMRX interface*.
+What the surrounding chip must provide is given in *Crinoid-PPMRX
+integration*.
+
+
+Data flow
+=========
+
+A symbol is 20 slots, 16 data slots followed by 4 guard slots, as in the
+CCSDS high-photon-efficiency format. A lane word carries 8 slots, so a symbol
+spans 2.5 words and at most one symbol completes per word. Each lane has a
+chain of units up to its deskew buffer, and shared units join the lanes
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``lane_capture``
+     - 1 per lane
+     - Input register on the lane clock and an 8 x 16 elastic buffer
+       (``async_fifo`` with Gray pointers) into ``core_clk``.
+   * - ``slot_sync``
+     - 1 per lane
+     - Lock state machine, symbol framing and offset measurement, with
+       ``HYPOTHESES`` ``phase_hypothesis`` engines that test framing offsets
+       in parallel.
+   * - ``timing_loop``
+     - shared
+     - Loop filter and NCO that steer the slot phase of the tracking lanes.
+   * - ``marker_detect``
+     - 1 per lane
+     - Finds the sync marker in the decided slots and counts missed markers.
+   * - ``deskew_buffer``
+     - 1 per lane
+     - 256 x 32 SRAM that delays the lane's symbol words.
+   * - ``skew_estimator``
+     - shared
+     - Aligns the lanes on their markers and reads the deskew buffers in
+       lockstep.
+   * - ``assembly``
+     - shared
+     - Writes groups of four lane words into four 512 x 32 banks and reads
+       them out.
+   * - ``decoder_port``
+     - shared
+     - Skid buffer and output register of the valid/ready decoder port.
+   * - ``reg_port``
+     - shared
+     - Four-phase register port on ``reg_clk`` with the request and response
+       FIFOs.
+   * - ``csr``
+     - shared
+     - Registers, event flags and counters on ``core_clk``.
+
+The kit cells sit behind wrappers, and no other module instantiates one:
+``sync_2ff`` (two-flop synchronizer), ``reset_sync``, ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``sram_256x32`` and ``sram_512x32``.
+
+The package ``ppmrx_pkg`` holds the constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``HYPOTHESES``
+     - 8 (allowed 4 to 16)
+     - Hypothesis engines per lane
+   * - ``LANES``
+     - 4
+     -
+   * - ``MARKER_LENGTH``
+     - 8
+     - Symbols in the sync marker
+   * - ``MARKER_SLOTS``
+     - 3, 12, 0, 15, 6, 9, 10, 5
+     - Decided slots of the marker, in order of arrival
+   * - ``DESKEW_DEPTH``
+     - 256
+     - Symbols per deskew buffer
+   * - ``BANK_DEPTH``
+     - 512
+     - Groups held by the banks
+   * - ``RANGE_LIMIT``
+     - 252
+     - Deskew occupancy at which a lane is out of range
+   * - ``STALL_LIMIT``
+     - 248
+     - Deskew occupancy at which a stalled group is dropped
+
+``HYPOTHESES`` sets the area of the engines and the acquisition time. The
+throughput does not depend on it.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 12 16
+
+   * - Role
+     - Macro
+     - Wrapper
+     - Count
+     - Size (um)
+   * - Deskew buffer
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``sram_256x32``
+     - 4, one per lane
+     - 479.8 x 397.5
+   * - Bank
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sram_512x32``
+     - 4, lane i to bank i
+     - 683.1 x 416.5
+
+Port 0 of each macro only writes and port 1 only reads, and both are clocked
+by ``core_clk``. The wrapper ports are ``clk``, ``we``, ``waddr``, ``wdata``,
+``re``, ``raddr`` and ``rdata``. Read data appears after the falling edge, so
+a read gets half a cycle. The wrapper does not register it. The owning unit
+captures it at the next rising edge in a separate read register, which is
+placed in the channel at the macro's read pins. An address is not read in the
+cycle in which it is written.
+
+
+Lane capture
+============
+
+``lane_capture`` registers ``laneN_data`` and ``laneN_valid`` on the lane
+clock and pushes each valid word into an 8-entry ``async_fifo`` with 4-bit
+Gray pointers. The core side pops a word in each core cycle in which the FIFO
+is not empty and hands it to ``slot_sync``. The core clock is faster than a
+lane clock, so the FIFO holds only the words in flight through its
+synchronizers (see `Sizes and margins`_).
+
+The lane side drops a word when the FIFO is full or stopped. It counts drops
+in an 8-bit wrapping counter in the lane domain, which crosses to the core
+domain Gray coded and is read as ``LANE_WORD_DROPS``. A change of the
+synchronized count, or the core side of the FIFO being stopped, sends a
+restart to ``slot_sync``. The lane then returns to search and leaves the
+groups. Words that arrive while the lane domain itself is in reset are
+neither taken nor counted.
+
+
+Slot synchronization
+====================
+
+``slot_sync`` keeps a slot index g, modulo 20, that advances by 8 with each
+word, so a word holds slots g to g + 7. A framing offset o puts a symbol
+boundary where ``(g - o) mod 20 == 0``, and positions 16 to 19 of the symbol
+are its guard slots.
+
+A lane measures over dwells of ``DWELL`` symbols, which are counted as
+``DWELL * 5 / 2`` words (320 words for 128 symbols). Its state is one of four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - State
+     - Code
+     - Action
+   * - SEARCH
+     - 0
+     - The engines measure candidate offsets.
+   * - VERIFY
+     - 1
+     - Engine 0 measures the chosen offset for one more dwell.
+   * - TRACK
+     - 2
+     - Symbols are framed and delivered, and the loop steers the phase.
+   * - LOST
+     - 3
+     - Lasts until the next word, then SEARCH.
+
+Search
+------
+
+You set the number of engines in use, n, in ``CONTROL`` (4 to
+``HYPOTHESES``, and ``HYPOTHESES`` after reset). A search pass lasts
+``ceil(20/n)`` dwells. In dwell d, engine e tests offset
+``(d*n + e) mod 20``. The wrap gives the first offsets a second measurement in
+the last dwell, so each engine in use works in each dwell. Engines numbered n
+and above are idle and clock gated. Over its dwell an engine adds the counts
+of the slots that are guard slots under its offset, and the lane adds the
+counts of all slots (T).
+
+The pass keeps the best measurement, which is the smallest guard sum. A tie
+goes to the lower offset, then to the earlier dwell. At the end of the pass
+the lane enters VERIFY at the best offset if both of these hold:
+
+* T of the last dwell is at least ``MIN_PHOTONS``.
+* The best guard sum times 32 is at most T of the dwell in which it was
+  measured.
+
+Otherwise a new pass starts.
+
+Verify and track
+----------------
+
+In VERIFY, engine 0 measures the chosen offset alone for one dwell, and the
+other engines are idle. If the same test passes, the lane enters TRACK with
+its framing at that offset. Otherwise it returns to SEARCH.
+
+In TRACK the lane frames symbols of 20 slots, or 21 after an advance slip and
+19 after a retard slip. The slot added or removed is a guard slot. For each
+symbol the lane delivers the 16 data-slot counts as a symbol word, the
+decided slot and the measured offset m. The decided slot is the index of the
+largest data-slot count, the lowest index on a tie, and an all-zero symbol
+decides slot 0. The offset m is the count of the slot after the decided slot less the
+count of the slot before it, from -3 to +3. The slot before data slot 0 is
+the previous symbol's last guard slot, and the slot after data slot 15 is
+guard slot 16.
+
+Over each dwell in TRACK the lane adds the guard counts G and all counts T of
+the symbols it frames. At the end of the dwell it goes to LOST if T is below
+``MIN_PHOTONS`` or G times 32 exceeds T. The engines are clock gated while the
+lane tracks and while it is lost.
+
+Loss, restart and disable
+-------------------------
+
+Each entry into LOST is counted in ``LANE_LOSS_COUNT`` and flagged in
+``EVENTS``. A restart from ``lane_capture`` sends the lane to SEARCH from any
+state, and counts as a loss only from TRACK. While ``CONTROL`` enable is
+clear the lanes are held in SEARCH with their engines idle. A lane leaving
+TRACK for disable is not counted as a loss. A changed ``DWELL`` or engine
+count is used from the lane's next search pass.
+
+Acquisition time
+----------------
+
+A lane that receives the signal from the start of a search pass reaches
+TRACK after ``ceil(20/n)`` search dwells and one verify dwell. A symbol
+lasts 40 ns at the nominal lane rate, so a dwell lasts ``DWELL`` times 40 ns.
+The table gives the acquisition time at the reset ``DWELL`` of 128 symbols
+(5.12 us per dwell) for each allowed number of engines. A failed pass adds a
+full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Engines in use (n)
+     - Search dwells
+     - Dwells to TRACK
+     - Acquisition (us)
+   * - 4
+     - 5
+     - 6
+     - 30.72
+   * - 5
+     - 4
+     - 5
+     - 25.60
+   * - 6
+     - 4
+     - 5
+     - 25.60
+   * - 7
+     - 3
+     - 4
+     - 20.48
+   * - 8
+     - 3
+     - 4
+     - 20.48
+   * - 9
+     - 3
+     - 4
+     - 20.48
+   * - 10
+     - 2
+     - 3
+     - 15.36
+   * - 11
+     - 2
+     - 3
+     - 15.36
+   * - 12
+     - 2
+     - 3
+     - 15.36
+   * - 13
+     - 2
+     - 3
+     - 15.36
+   * - 14
+     - 2
+     - 3
+     - 15.36
+   * - 15
+     - 2
+     - 3
+     - 15.36
+   * - 16
+     - 2
+     - 3
+     - 15.36
+
+A tracking lane joins the groups at its next marker, which can come up to one
+marker period later (151.5 us at the reset value of ``MARKER_PERIOD``).
+
+
+Timing loop
+===========
+
+One 32-bit NCO keeps the tracking lanes on slot phase. Its phase is two's
+complement with a full scale of one slot, so it covers -0.5 to +0.5 slot.
+Lane i has the phase ``p_i = nco + s_i`` (32-bit wrap), held in a register at
+the lane. ``s_i`` is set to ``-nco`` when the lane enters TRACK, so the lane
+starts at phase 0.
+
+Each framed symbol gives the lane error ``e_i = (m_i << 29) - p_i``, because
+one count of m is an eighth of a slot. An update adds the errors of the
+tracking lanes that delivered one in that update into a 34-bit signed sum E.
+The filter then works as follows:
+
+* On an update, ``integ += E >>> ki_shift`` and ``nco += E >>> kp_shift``.
+* In each core cycle, ``nco += doppler + integ``.
+
+``kp_shift`` and ``ki_shift`` come from ``LOOP_GAIN``. ``doppler`` is the
+host's signed rate from ``DOPPLER_HI`` and ``DOPPLER_LO``, in phase per core
+cycle. You write a pulse drift of r slots per second as
+``r * 12 ns * 2**32``, about 51.5 per slot per second. A positive rate moves
+the phase towards +0.5 slot.
+
+Slips
+-----
+
+When ``p_i`` crosses +0.5 slot (its registered top two bits go from 01 to 10)
+the lane gets an advance request and frames one 21-slot symbol. When it
+crosses -0.5 slot (10 to 01) it gets a retard request and frames one 19-slot
+symbol. A request is held until ``slot_sync`` applies it to the first symbol
+whose slot 18 is not yet framed. An advance and a retard pending together
+cancel. Slips are counted in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``, and
+``NCO_PHASE`` reads the top 16 bits of the NCO.
+
+Loop latency
+------------
+
+The specification limits the loop to 12 core cycles. The count starts at the
+core edge at which the first word that feeds an update is popped (the word
+holding the slot before data slot 0) and ends at the edge at which that
+update is in ``p_i``. A symbol's error needs 18 consecutive slots, which span
+up to four words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Core cycles
+   * - Four words popped
+     - 4 (5 with a late synchronizer)
+   * - Error from the running sums
+     - 1
+   * - Register at the loop
+     - 1
+   * - Combine and filter
+     - 2
+   * - NCO
+     - 1
+   * - Register at the lane
+     - 1
+   * - Total
+     - 10 (11)
+
+The registers at each end carry the long wires between the loop and the four
+lane regions. A lane running 200 ppm slow stretches four words to just over
+four core cycles, and in a rare phase this adds one more cycle, which reaches
+but does not exceed the limit. The lane word's crossing from its pin into the
+core domain comes before this count. An assertion in the RTL checks the
+12-cycle bound in each simulation.
+
+
+Sync marker
+===========
+
+The sync marker is 8 symbols whose decided slots are ``MARKER_SLOTS``.
+``marker_detect`` delays the symbol stream by one register stage and flags
+the symbol that completes a marker, which is when the lane's last eight
+decided slots equal ``MARKER_SLOTS``. Markers found are counted in
+``LANE_MARKERS``.
+
+``MARKER_PERIOD`` is the number of symbols from one marker to the next. The
+reset value is 3788, and tests can set shorter
+frames down to the minimum of 256. While the lane tracks, ``marker_detect``
+counts symbols since the last marker. When ``MARKER_PERIOD`` + 8 symbols pass
+without one, it counts a missed marker in ``LANE_MISSED_MARKERS`` and
+``EVENTS`` and restarts the count. The count also restarts when the lane
+leaves TRACK. A missed marker does not change the alignment.
+
+
+Lane alignment
+==============
+
+Each ``deskew_buffer`` writes each symbol word at its 8-bit write pointer
+``wr_ptr``. When a symbol completes a marker, the buffer records its write
+address as ``mk_addr`` and sets ``mk_valid``. A lane keeps one pending marker,
+and a newer one replaces it. The occupancy of a lane is
+``(wr_ptr - rd_ptr) mod 256``, the number of symbols written and not yet
+read, which is its delay. ``LANE_OCCUPANCY`` reports it (0 while the lane is
+not aligned).
+
+Alignment
+---------
+
+A lane that is not aligned runs its buffer as a delay line. Its pending
+marker expires when ``wr_ptr - mk_addr`` reaches ``RANGE_LIMIT``. While no
+lane is aligned nothing is read and nothing enters the banks.
+
+With no lane aligned, the initial alignment takes place when each tracking
+lane has a pending marker (at least one lane), or when some pending marker is
+``RANGE_LIMIT - 8`` symbols old. In the second case the lanes that have a
+pending marker take part. Each lane that takes part sets ``rd_ptr`` to its
+``mk_addr``, becomes aligned, and sets its floor to its occupancy less 1.
+
+Group reads
+-----------
+
+A group is read when each aligned lane has an occupancy of at least 1 and
+above its floor, and ``assembly`` can take the group. All aligned lanes then
+read at ``rd_ptr`` together and advance ``rd_ptr`` by one. Reads therefore run
+at the rate of the slowest aligned lane, and a faster lane's occupancy grows
+while no symbol is skipped. A lane that reads its pending marker clears
+``mk_valid``. Lanes that are not aligned give an erasure (a zero word) in each
+group.
+
+The floor keeps each lane's delay when another lane leaves the groups.
+Without it the remaining lanes would drain, and a lane that lost lock could
+not line up again. Because no occupancy falls below its floor, the place of
+the lost lane is kept until it rejoins at its next marker.
+
+Realignment
+-----------
+
+Before each read, the aligned lanes with a pending marker form the set S, and
+each lane of S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``.
+When some ``d_i`` is 0, one of two cases applies:
+
+* If each lane of S has d = 0, the markers line up and the read goes ahead.
+  An aligned lane outside S has missed its marker. That is no measurement, so
+  it keeps its alignment.
+* Otherwise the read is held for that cycle. The most common d among S, the
+  larger on a tie, is taken as d*. Each lane of S with another d moves its
+  ``rd_ptr`` to ``mk_addr - d*`` and its floor by the same step, not below 0.
+  One realignment is counted in ``REALIGN_COUNT`` and ``EVENTS``.
+
+A symbol removed from one lane therefore gives exactly one realignment at the
+next marker.
+
+Rejoin
+------
+
+A tracking lane j that is not aligned and has a pending marker rejoins while
+an aligned lane has a pending marker. With r the lowest such aligned lane, it
+sets ``rd_ptr_j = mk_addr_j - (mk_addr_r - rd_ptr_r)``, its floor to its new
+occupancy less 1, and becomes aligned. The new occupancy must lie between 1
+and ``RANGE_LIMIT - 1``. Otherwise the marker is discarded and a range error
+is flagged for lane j.
+
+Leaving the groups
+------------------
+
+An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
+its range error is flagged in ``EVENTS``. A lane that leaves TRACK, or gets a
+restart, leaves the groups at once. When no lane is aligned, nothing is read
+and the next alignment is an initial one.
+
+Drift limit
+-----------
+
+Each lane is timed by its lane clock, and lanes whose rates differ by 400 ppm
+drift apart by 10,000 symbols per second. Lockstep reads turn this drift into
+occupancy in the faster lane. With 150 symbols of skew the earliest lane holds
+about 150 symbols, which leaves about 100 symbols of spare range below
+``RANGE_LIMIT``. When the earliest lane is also the fastest, this range lasts
+about 10 ms at 400 ppm. The lane then leaves the groups with a range error,
+and it cannot rejoin while its delay stays out of range. You start a fresh
+alignment by clearing and setting ``CONTROL`` enable.
+
+
+Assembly and output
+===================
+
+A group is the four lane words from the deskew read registers and a marker
+flag, which is set when an aligned lane read its marker. ``assembly`` writes
+lane i to bank i, all at one address, so the four banks form one FIFO of 512
+groups with 9-bit pointers and a wrap bit. A queue of four bank addresses
+marks the groups that carry a marker.
+
+The lane pipeline does not stall. Deskew reads pause while the banks are
+full, counting the groups in flight. While they are paused, one group is read
+and dropped whenever an aligned lane's occupancy reaches ``STALL_LIMIT``, and
+the drop is counted in ``GROUP_DROP_COUNT`` and ``EVENTS``. ``STALL_LIMIT``
+lies below ``RANGE_LIMIT``, so a long decoder stall drops groups and keeps the
+alignment. With 150 symbols of skew the banks and the spare deskew range
+together hold about 512 + 100 groups.
+
+The banks are read one group per cycle into a two-entry skid buffer, made of
+the read register at the bank read pins and the output register.
+``dec_valid``, ``dec_data``, ``dec_keep`` and ``dec_marker`` come from flops.
+``dec_ready`` decides, in the cycle it arrives, whether the output register
+takes the next group, and a registered copy of it paces the bank reads. The
+skid entry holds the group already read when the decoder stops, so no group
+is lost or repeated under any pattern of ``dec_ready``. Bit i of ``dec_keep``
+is the OR of lane i's word.
+
+
+Register access
+===============
+
+``reg_port`` runs on ``reg_clk``. When ``reg_req`` is high, ``reg_ack`` is low
+and no request is outstanding, it captures ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and pushes them (25 bits) into a two-entry request FIFO. ``csr``
+pops the request, executes it in one or two core cycles and pushes a 16-bit
+response (the read data, or 0 for a write) into the response FIFO. When the
+response arrives, ``reg_port`` drives ``reg_rdata`` and raises ``reg_ack``,
+which falls after ``reg_req`` falls. While ``reg_rst_n`` is low or the FIFOs
+are stopped, no request is taken and ``reg_ack`` stays low.
+
+Two rules cover resets. If a core reset stops the request FIFO while a
+request is outstanding, ``reg_port`` pushes the same request again when the
+FIFO resumes, so the request is executed after the core reset and the host
+sees one acknowledge. If the register domain is reset, ``csr`` discards the
+request it holds and any response not yet pushed, in the cycle in which it
+sees either register FIFO's core side stop, so no old response can answer a
+later request.
+
+
+Clock domains and crossings
+===========================
+
+The block has six clocks (``core_clk``, ``lane0_clk`` to ``lane3_clk`` and
+``reg_clk``), asynchronous to each other. Their periods and sources are given
+in *Crinoid-PPMRX integration*, section Clocks. The crossings follow the house
+rules, which match "ASIC to FPGA porting in ten steps", Step 7 (CDC
+analysis):
+
+* A single bit crosses through ``sync_2ff``.
+* A bus crosses through an ``async_fifo`` with Gray pointers. The block has
+  six, one per lane and the request and response FIFOs of the register port.
+* Each domain has one ``reset_sync``.
+* Each crossing path is bounded by a maximum delay of 8 ns, without a hold
+  check.
+
+"EDA tool notes", section 1.1 (timing constraints) recommends clock groups or
+false paths between asynchronous clocks. The block uses bounded maximum delays
+instead, so static timing still limits each crossing. Each Gray pointer bus
+must also keep its bit-to-bit arrival spread within 1.5 ns. Both figures lie
+below the 12 ns core period, so a sampled pointer is at most one step
+behind and is not torn.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - Functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - All six clocks at 50 ns (20 MHz)
+
+The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
+with SCE driven by ``scan_en``, so they are open during shift. While
+``scan_mode`` is 1, a mux in each ``reset_sync`` replaces both of its outputs
+with the raw reset port, so the tester holds the flops out of reset. The scan
+chains are described in *Crinoid-PPMRX integration*, section Scan.
+
+
+Resets
+======
+
+The six resets (``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n`` and
+``reg_rst_n``) are active low, asserted asynchronously and released through
+the domain's ``reset_sync``, as in "ASIC to FPGA porting in ten steps", Step 5
+(reset synchronization). ``reset_sync`` has two outputs:
+
+* ``rst_n`` comes from two flops with asynchronous clear. It asserts at once
+  and releases after two clock edges. Ordinary logic uses it.
+* ``rst_sync_n`` comes from two more flops fed from ``rst_n``, without
+  asynchronous clear, so it asserts and releases two edges after ``rst_n``.
+  It resets the flops that drive FIFO pointers, FIFO storage and the push
+  and pop enables, and the logic that feeds them (the lane input register and
+  the request capture in ``reg_port``). Its assertion is timed, so a reset
+  cannot catch these flops in mid-change.
+
+FIFO reset handshake
+--------------------
+
+Each side X of an ``async_fifo`` follows these rules with its peer Y:
+
+* ``in_reset_X`` is the low state of X's ``rst_sync_n``. It crosses to Y
+  through ``sync_2ff``.
+* ``stop_X`` is ``in_reset_X`` or the synchronized ``in_reset_Y``. While it is
+  high, X neither pushes nor pops and ignores the synchronized peer pointer.
+* ``stopped_X``, the registered ``stop_X``, crosses to Y. It only
+  acknowledges and does not stop Y.
+* X clears its binary and Gray pointers while ``stop_X`` and the synchronized
+  ``stopped_Y`` are both high. The storage is not cleared.
+* X resumes when ``stop_X`` falls, which is when its reset has been
+  released and it sees the peer's ``in_reset`` low.
+
+Each FIFO gives its users ``wr_stop`` and ``rd_stop``, the stop of each side.
+
+Effect of each reset
+--------------------
+
+A reset of one domain clears that domain, stops the FIFO sides that face it,
+and leaves the other domains running. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - After the release
+   * - ``laneN_rst_n``
+     - Lane N's input register, FIFO lane side and drop count are cleared.
+       Its words are neither taken nor counted. The FIFO's core side stops,
+       so the lane restarts in SEARCH and leaves the groups, and its place
+       in each group is an erasure. The other lanes go on.
+     - The lane acquires again and rejoins at its next marker.
+   * - ``core_rst_n``
+     - All core logic returns to its reset state. Registers take their reset
+       values, the lanes return to SEARCH, and the deskew buffers, banks and
+       loop are emptied. The lane FIFOs' lane sides stop, so lane words are
+       lost. ``reg_port`` keeps an outstanding request.
+     - The outstanding request is executed. The lanes acquire and the first
+       alignment is an initial one.
+   * - ``reg_rst_n``
+     - ``reg_port`` and the register side of both register FIFOs are
+       cleared. ``csr`` discards its request and any unsent response. The
+       registers in the core keep their values.
+     - Requests are taken once both register FIFOs have resumed.
+
+When several resets are asserted together, each domain behaves as above and
+the block starts from its reset state. The order of their releases is free.
+
+Minimum length
+--------------
+
+Each reset must be held for at least 500 ns with its clock and each peer
+clock running. This length covers the slowest stop and acknowledge round trip
+of the FIFO handshake, which is a core reset against a register FIFO, since
+``reg_clk`` is the slowest clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step (core reset, register FIFO)
+     - Time (ns)
+   * - ``rst_sync_n`` falls (two core edges)
+     - 24
+   * - ``in_reset`` reaches the register side (up to three ``reg_clk`` edges)
+     - 120
+   * - Register side registers ``stopped``
+     - 40
+   * - ``stopped`` reaches the core side (up to three core edges)
+     - 36
+   * - Core side clears its pointers
+     - 12
+   * - Cleared Gray pointer reaches the register side (up to three edges)
+     - 120
+   * - Round trip
+     - 352
+
+A register reset alone takes about 325 ns by the same steps, and a lane
+round trip is shorter because a lane clock is 2.5 times faster than
+``reg_clk``. The 500 ns minimum leaves about 150 ns of margin, so both sides
+have cleared and the cleared pointers have crossed before either side
+resumes.
+
+
+Overflow and error reporting
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Condition
+     - Effect
+     - Counter
+     - ``EVENTS`` bit
+   * - Lane word arrives while its FIFO is full or stopped
+     - Word dropped, lane restarts
+     - ``LANE_WORD_DROPS`` (wraps)
+     - 0 + N
+   * - Aligned lane reaches ``RANGE_LIMIT``, or a rejoin is out of range
+     - Lane leaves the groups, or the marker is discarded
+     -
+     - 4 + N
+   * - Lane enters LOST, or restarts from TRACK
+     - Lane leaves the groups
+     - ``LANE_LOSS_COUNT``
+     - 8 + N
+   * - Banks full and an aligned lane reaches ``STALL_LIMIT``
+     - One group read and dropped
+     - ``GROUP_DROP_COUNT``
+     - 12
+   * - Markers in different groups
+     - Lanes realigned
+     - ``REALIGN_COUNT``
+     - 13
+   * - No marker within ``MARKER_PERIOD`` + 8 symbols
+     - None
+     - ``LANE_MISSED_MARKERS``
+     - 14 (any lane)
+   * - Phase crosses +0.5 or -0.5 slot
+     - 21- or 19-slot symbol
+     - ``LANE_SLIP_ADV``, ``LANE_SLIP_RET``
+     -
+   * - Marker found
+     -
+     - ``LANE_MARKERS``
+     -
+
+The counters saturate except ``LANE_WORD_DROPS``. ``EVENTS`` and the register
+behaviour are given in *Crinoid-PPMRX interface*, section Register map.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Item
+     - Size
+     - Derivation
+   * - Throughput
+     - 1.2 symbols per core cycle
+     - Each lane delivers 62.5 M words/s, which is 25 M symbols/s. Four
+       lanes give 100 M symbols/s, and 100 / 83.33 = 1.2 per core cycle. The
+       decoder port carries up to 4 per cycle.
+   * - Lane FIFO
+     - 8 words
+     - The core pops faster than a lane pushes (62.5 / 83.33 = 0.75), so
+       the FIFO holds only the words in flight. A word's write pointer takes
+       up to 48 ns to cross and be popped, and the read pointer up to 48 ns
+       to cross back, so about six words are in flight at most. Eight
+       entries leave about two spare.
+   * - Deskew buffer
+     - 256 symbols (10.24 us)
+     - 150 symbols of skew plus about 100 symbols of drift range, up to
+       ``RANGE_LIMIT``. The 4 entries above ``RANGE_LIMIT`` flag a lane
+       before its buffer can wrap.
+   * - Stall margin
+     - 4 symbols
+     - ``STALL_LIMIT`` lies 4 below ``RANGE_LIMIT``, so a stall drops groups
+       before a lane goes out of range.
+   * - Banks
+     - 512 groups (20.48 us)
+     - 512 groups at 25 M groups/s absorb a decoder stall of 20.48 us before
+       the deskew buffers start to fill.
+   * - Marker queue
+     - 4 entries
+     - At the minimum ``MARKER_PERIOD`` of 256 symbols the banks hold at
+       most three marker groups.
+   * - Register FIFOs
+     - 2 entries
+     - The four-phase port has one request outstanding, and one entry is
+       spare.
+   * - Combined loop error
+     - 34 bits
+     - The sum of four 32-bit errors.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.4:1, long side east-west, at about 45%
+starting utilization of cells and macros, or taller where the SRAM columns
+require it. Each macro has signal pins on both horizontal edges (port 0 write
+pins on the south edge, port 1 read pins on the north edge, on met4, with met1
+to met4 blocked over the macro). Each macro edge therefore needs a channel,
+the end ones too, and a column of four macros needs five channels of at least
+60 um. A column of four banks needs 4 x 416.5 + 5 x 60 = 1,966 um of height,
+and a column of four deskew macros 4 x 397.5 + 5 x 60 = 1,890 um. A bank
+column is at least 683.1 um wide plus its rings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Basis
+     - Core (mm)
+     - Utilization
+   * - 45% at 1.4:1, before synthesis (0.45 mm2 of cells, 1.90 mm2 of SRAM)
+     - 2.70 x 1.93 (estimate)
+     - 45%
+   * - Bank column sets the height, before synthesis
+     - 2.76 x 1.97 (estimate)
+     - 43%
+   * - Derived from the first synthesis
+     - To be filled from the run record
+     - To be filled from the run record
+
+From west to east, the core holds these regions:
+
+* West strip (about 600 um): four lane bands, lane 0 northmost to match the
+  pins. Each band holds its ``lane_capture`` within about 150 um of its pins,
+  then its ``slot_sync`` and ``marker_detect``, in a placement region per
+  lane.
+* Deskew column (x about 650 to 1,140 um): the four deskew macros in lane
+  order with five channels.
+* Centre: ``timing_loop`` and ``skew_estimator`` near the vertical middle, at
+  equal distance from the four lanes, with ``assembly``, ``csr`` and
+  ``reg_port`` at the south near the register pins.
+* Bank column: the four bank macros with five channels.
+* East strip: the output stage and the ``dec_`` pins.
+
+The macros are oriented so that each channel serves like ports, two write
+edges or two read edges. Each read register is placed in the channel at its
+macro's read pins, because the read gets half a cycle and ``dout`` may drive
+only 27.6 fF (estimate, typical-only SRAM model).
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal
+straps, with macro rings joined from met5. Signals route on met1 to met4. The
+block is fed at the ends of its met5 straps on the east and west edges, and
+IR analysis uses those points as its sources.
+
+
+Clocking
+========
+
+``core_clk`` enters at the southeast corner, while most flops and the deskew
+macros lie to the west. Its tree is rooted on the pin side, in the east
+strip, with a trunk that runs west to the lane regions. The trunk buffers are
+placed by script on a non-default-rule route, so that no path doubles back.
+The worst path is about 4.4 mm, about 3.4 ns of insertion at ss with derate
+against the specification's 4.0 ns. A tree rooted at the flop centroid would
+double back to the sinks near the pin and was estimated at about 4.1 ns. Both
+figures are estimates made before placement. The
+skew limit is 0.7 ns. The SRAM clock pins are on the same tree as the
+registers.
+
+Each lane clock tree stays inside its lane region, with a design target of
+about 1.5 ns of insertion at ss against the specification's 3.0 ns and a skew
+limit of 0.5 ns. The target is lower than the limit because lane inputs are
+timed from the clock edge at the pin. At 3.0 ns of insertion the lane inputs
+would miss hold by about 0.8 ns at ss, and delay is added on the lane inputs
+where hold still needs it. The ``reg_clk`` tree serves the south region.
+
+Sign-off holds the registers on each port's paths within 300 ps of their mean
+clock arrival, which is tighter than the skew limits, so those registers form
+a balanced leaf group per port.
+
+
+Estimates
+=========
+
+The SRAM macros have a typical-only timing model, and the figures that rest
+on it are estimates: the half-cycle read, the 27.6 fF ``dout`` load, and the
+clock insertion figures that include the SRAM clock pins. The outline and
+utilization figures marked as estimates predate synthesis. Run results are
+kept with their run records.
