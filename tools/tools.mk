@@ -26,7 +26,7 @@ EQ_REF = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--li
 	--remove-port scan_out --threads $(THREADS)
 
 # Equivalence check
-EQCHECK = eqcheck
+EQUIV = eqcheck
 EQ_BUDGET_S = 3600
 EQ_JOB = tools/eqcheck.yaml.in
 
@@ -73,6 +73,6 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 		$(EQ_JOB) > $(EQ_DIR)/job.yaml
 	@echo "eqcheck: $(NETLIST) against the RTL in $(EQ_DIR)"
 	@status=0; \
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	grep -h "Verdict" eqcheck.out; echo "eqcheck: exit $$status"; exit $$status
 	touch $@
