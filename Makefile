@@ -45,7 +45,7 @@ EQ_DIR = $(EQ_ROOT)/$(EQ_NAME)
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth synth-modules eqcheck early bench macros ci FORCE
+.PHONY: synth synth-modules equivalence early bench macros ci FORCE
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -56,10 +56,10 @@ $(SYN_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) $(SIGNOFF_SDC_HELPER) tools/
 	$(call stamp,$(SYNTH) $(SYN_DIR) $(FUNC_SDC) $(RTL_FILES))
 
 # Equivalence
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.sha256: $(NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQ_JOB) tools/strip_ports.tcl FORCE
-	$(call stamp,$(EQ_REF) $(EQCHECK) $(EQ_BUDGET_S))
+	$(call stamp,$(EQ_REF) $(EQUIV) $(EQ_BUDGET_S))
 
 # Macro views
 # Run-time copies of the kit's SRAM views: LEFs with an antenna gate area on every input pin,
@@ -91,4 +91,4 @@ bench: macros
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
 # Continuous integration
-ci: bench synth eqcheck early
+ci: bench synth equivalence early
