@@ -1,0 +1,109 @@
+# Global placement
+
+source [file join [file dirname [info script]] stage.tcl]
+open_stage 5_scan_swap
+read_libraries
+read_sdc $::env(FUNC_SDC)
+audit_constraints SCD
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core [[block] getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_middle [expr {0.5 * ($core_bottom + $core_top)}]
+
+# Keep units near their pins
+proc add_region {name box pattern} {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {micron $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "region $name matches no cell"
+  }
+}
+
+# Fence each lane in its band, lane 0 north, with the lane clock's flops beside the pins
+set band [expr {($core_top - $core_bottom) / 4.0}]
+set capture_right [expr {$core_left + $capture_width}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set top [expr {$core_top - $lane * $band}]
+  set bottom [expr {$top - $band}]
+  add_region capture$lane [list $core_left $bottom $capture_right $top] [format $capture_region_pattern $lane]
+  add_region lane$lane [list $capture_right $bottom [expr {$core_left + $lane_strip_width}] $top] \
+    [format $lane_region_pattern $lane]
+}
+
+# Fence the shared units
+set half [expr {0.5 * $centre_height}]
+add_region centre [list [lindex $centre_x 0] [expr {$core_middle - $half}] [lindex $centre_x 1] [expr {$core_middle + $half}]] \
+  $centre_region_pattern
+add_region south [list [lindex $centre_x 0] $core_bottom [lindex $centre_x 1] [expr {$core_bottom + $south_band}]] \
+  $south_region_pattern
+add_region east [list $east_strip_x $core_bottom $core_right $core_top] $east_region_pattern
+
+# Pull each unit's logic into its region
+# Synthesis names only the flops, so a gate joins a region when every fenced
+# cell that it shares a net with lies in that region. Nets wider than the
+# fanout limit are left out, since they carry resets and settings.
+set member [dict create]
+foreach group [[block] getGroups] {
+  foreach inst [$group getInsts] {
+    dict set member $inst $group
+  }
+}
+set pending {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $member $inst] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    lappend pending $inst
+  }
+}
+for {set round 0} {$round < 64} {incr round} {
+  set added 0
+  set waiting {}
+  foreach inst $pending {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[dict exists $member [$other getInst]]} {
+          lappend groups [dict get $member [$other getInst]]
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1} {
+      [lindex $groups 0] addInst $inst
+      dict set member $inst [lindex $groups 0]
+      incr added
+    } else {
+      lappend waiting $inst
+    }
+  }
+  set pending $waiting
+  if {$added == 0} {
+    break
+  }
+}
+foreach group [[block] getGroups] {
+  progress "region [$group getName] holds [llength [$group getInsts]] cells"
+}
+
+# Place
+global_placement -timing_driven -density $place_density
+progress "placed [llength [[block] getInsts]] instances"
+
+save_stage 6_global_place

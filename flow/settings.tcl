@@ -1,0 +1,90 @@
+# Layout settings
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set site unithd
+set threads 8
+
+# Run folders
+set flow_dir $::env(FLOW_DIR)
+set macro_dir $::env(MACRO_DIR)
+set report_dir $flow_dir/reports
+
+# Floorplan
+# The first synthesis gave 263,276 um2 of cells and 1,901,004 um2 of
+# memories, so 45% would need 4.81 mm2, or 2,594 x 1,853 um at 1.4:1. The
+# bank column is taller: four macros of 416.54 um with tops on the 6.9 um
+# grid leave inner channels of 66.46 um, and with two end channels of 60 um
+# the core is at least 1,985.5 um high. It is 732 rows (1,991.04 um) high and
+# 1.4 times as wide, which starts at 39.0% utilization with that netlist.
+set core_width 2787.60
+set core_height 1991.04
+set core_x 10.12
+set core_y 10.88
+set utilization_window {0.38 0.50}
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set lane_pin_pitch 5.44
+set decoder_pin_pitch 2.72
+set south_pin_pitch 6.90
+set register_pin_x 1300.0
+set scan_pin_x 120.0
+set core_pin_corner_gap 40.0
+
+# Macros
+# Memory top edges sit 0.8 um above a multiple of 6.9 um, an offset at which
+# the pins of these memories route on this kit.
+set sram_top_grid 6.9
+set sram_top_offset 0.8
+set channel_min 60.0
+set deskew_x 650.0
+set bank_x 1870.0
+set macro_halo 5.0
+set tap_free_row 14.0
+set channel_mouth 15.0
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap4_offset 13.57
+set strap5_width 1.6
+set strap5_pitch 27.2
+set strap5_offset 13.6
+
+# Taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Regions
+# Each pattern is a regular expression on the flat instance name, %d the lane.
+set capture_width 150.0
+set capture_region_pattern {^lane\[%d\]\.u_(reset|capture)\.}
+set lane_strip_width 560.0
+set lane_region_pattern {^lane\[%d\]\.u_(sync|marker)\.}
+set centre_x {1180.0 1820.0}
+set centre_height 600.0
+set centre_region_pattern {^(u_timing_loop|u_lane_align\.u_skew_estimator)\.}
+set south_band 420.0
+set south_region_pattern {^(u_csr|u_reg_port|u_reg_reset)\.}
+set east_strip_x 2580.0
+set east_region_pattern {^u_lane_align\.u_decoder_port\.}
+
+# Scan
+set core_chains 8
+
+# Placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.55
+set max_fanout 16
+set path_count 40
+
+# Pictures
+set picture_resolution 2.0
