@@ -45,7 +45,7 @@ EQ_DIR = $(EQ_ROOT)/$(EQ_NAME)
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth synth-modules equivalence early bench macros ci FORCE
+.PHONY: synth synth-modules equivalence equivalence-placed early bench macros ci FORCE
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -91,4 +91,19 @@ bench: macros
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
 
 # Continuous integration
-ci: bench synth equivalence early
+# The testbench, the layout through detailed placement with its own checks, the
+# equivalence of the placed netlist with the RTL and the early sign-off. Every
+# step runs, and the last line counts them.
+CI_STEPS = bench place equivalence-placed early check-layout check-layout-cases
+
+equivalence-placed: place
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
