@@ -1,0 +1,136 @@
+{
+  "top": "ppmrx",
+  "files": [
+    "rtl/ppmrx_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/async_fifo.sv",
+    "rtl/lane_capture.sv",
+    "rtl/phase_hypothesis.sv",
+    "rtl/slot_sync.sv",
+    "rtl/marker_detect.sv",
+    "rtl/timing_loop.sv",
+    "rtl/deskew_buffer.sv",
+    "rtl/skew_estimator.sv",
+    "rtl/assembly.sv",
+    "rtl/decoder_port.sv",
+    "rtl/lane_align.sv",
+    "rtl/reg_port.sv",
+    "rtl/csr.sv",
+    "rtl/ppmrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ppmrx_tb",
+    "files": [
+      "tb/ppmrx_model.sv",
+      "tb/ppmrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=acceptance",
+      "+test=removed_symbol",
+      "+test=lane_loss",
+      "+test=resets",
+      "+test=registers",
+      "+test=doppler",
+      "+test=deskew_range",
+      "+test=missed_marker",
+      "+test=reg_reset",
+      "+test=lane_reset",
+      "+test=acceptance +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ppmrx_model.sv",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ppmrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,356 @@
+// Lane deskew buffer
+
+module deskew_buffer
+  import ppmrx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Symbols from marker detection
+  input  logic        sym_valid,
+  input  logic [31:0] sym_data,
+  input  logic        sym_marker,
+  input  logic        tracking,
+
+  // Commands from the skew estimator
+  input  logic        read,
+  input  logic        align,
+  input  logic        realign,
+  input  logic [7:0]  align_distance,
+  input  logic        rebase,
+  input  logic [8:0]  base_surplus,
+  input  logic [1:0]  base_age,
+
+  // Lane state for the skew estimator
+  output logic        lane_tracking,
+  output logic        aligned,
+  output logic        marker_valid,
+  output logic        marker_due,
+  output logic        marker_old,
+  output logic        ready,
+  output logic        stall_full,
+  output logic        changing,
+  output logic [7:0]  marker_distance,
+  output logic [8:0]  surplus,
+  output logic [1:0]  write_age,
+
+  // Status
+  output logic [8:0]  occupancy,
+  output logic        range_event,
+
+  // Group word, zero for an erasure
+  output logic [31:0] word
+);
+
+  localparam int AGE_LIMIT = RANGE_LIMIT - MARKER_LENGTH;
+
+  logic        write_valid;
+  logic [31:0] write_data;
+  logic        write_marker;
+  logic [7:0]  write_pointer;
+  logic [7:0]  read_pointer;
+  logic [7:0]  marker_address;
+  logic [7:0]  marker_age;
+  logic [7:0]  occupancy_count;
+  logic        clamp;
+  logic [7:0]  occupancy_step;
+  logic [7:0]  occupancy_back;
+  logic [8:0]  surplus_base;
+  logic [8:0]  surplus_step;
+  logic [8:0]  surplus_back;
+  logic [8:0]  surplus_clamped;
+  logic [8:0]  surplus_join;
+  logic [8:0]  surplus_rebase;
+  logic        previous_write;
+  logic        previous_read;
+  logic [1:0]  previous_age;
+
+  logic        sram_read;
+  logic [7:0]  sram_read_address;
+  logic [31:0] sram_rdata;
+  logic        read_pending;
+  logic        word_valid;
+  logic [31:0] read_data;
+
+  logic        record;
+  logic        lane_read;
+  logic        out_of_range;
+  logic        marker_expired;
+  logic [8:0]  load_base;
+  logic [8:0]  load_sum;
+  logic        load_in_range;
+  logic [7:0]  load_pointer;
+  logic        join_lane;
+  logic        join_fail;
+  logic        shift_lane;
+  logic        shift_fail;
+  logic        leave;
+
+  // Add two bytes and a carry
+  // The upper half is formed for both carries and selected by the lower half, because the
+  // synthesized adder ripples and the distance comes from across the die.
+  function automatic logic [8:0] add_byte(
+    input logic [7:0] a,
+    input logic [7:0] b,
+    input logic       carry_in
+  );
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carried;
+
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]} + 5'(carry_in);
+    high = {1'b0, a[7:4]} + {1'b0, b[7:4]};
+    high_carried = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
+    return low[4] ? {high_carried, low[3:0]} : {high, low[3:0]};
+  endfunction
+
+  // Register lane input
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_data <= '0;
+      write_marker <= 1'b0;
+      lane_tracking <= 1'b0;
+    end else begin
+      write_valid <= sym_valid;
+      write_data <= sym_data;
+      write_marker <= sym_marker;
+      lane_tracking <= tracking;
+    end
+  end
+
+  // Decode lane events
+  assign record = write_valid && write_marker && lane_tracking;
+  assign lane_read = read && aligned;
+  assign marker_due = marker_valid && (read_pointer == marker_address);
+  assign ready = !surplus[8] && (surplus != 9'd0);
+  assign stall_full = aligned && (occupancy_count >= 8'(STALL_LIMIT));
+  assign out_of_range = aligned && (occupancy_count >= 8'(RANGE_LIMIT));
+  assign marker_old = marker_valid && (marker_age >= 8'(AGE_LIMIT));
+  assign marker_expired = marker_valid && !aligned && (marker_age >= 8'(RANGE_LIMIT));
+
+  // Place read pointer relative to the marker
+  // Adding this cycle's write gives the occupancy after the edge. The write only selects
+  // between two range tests, to keep it off the adder's carry chain.
+  assign load_base = add_byte(marker_age, align_distance, 1'b0);
+  assign load_sum = load_base + {8'd0, write_valid};
+  assign load_in_range = write_valid ? (load_base < 9'(RANGE_LIMIT - 1)) : (load_base < 9'(RANGE_LIMIT));
+  assign load_pointer = 8'(add_byte(marker_address, ~align_distance, 1'b1));
+
+  assign join_lane = align && lane_tracking && !aligned && load_in_range;
+  assign join_fail = align && lane_tracking && !aligned && !load_in_range;
+  assign shift_lane = realign && lane_tracking && aligned && load_in_range;
+  assign shift_fail = realign && lane_tracking && aligned && !load_in_range;
+  assign leave = aligned && (!lane_tracking || out_of_range || shift_fail);
+
+  // Flag state that the estimator must see settle
+  // The estimator's own commands are left out here, to avoid a loop through its apply decision.
+  assign changing = record || marker_expired || (aligned && out_of_range) || (tracking != lane_tracking) || (!lane_tracking && (marker_valid || aligned));
+
+  // Advance write pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (write_valid) begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  // Keep one pending marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_valid <= 1'b0;
+      marker_address <= '0;
+      marker_age <= '0;
+    end else if (record) begin
+      marker_valid <= 1'b1;
+      marker_address <= write_pointer;
+      marker_age <= 8'd1;
+    end else begin
+      marker_age <= marker_age + {7'd0, write_valid};
+      if (!lane_tracking || marker_expired || join_fail || shift_fail || (lane_read && marker_due)) begin
+        marker_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Update alignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (leave) begin
+      aligned <= 1'b0;
+    end else if (join_lane) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // Move read pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (join_lane || shift_lane) begin
+      read_pointer <= load_pointer;
+    end else if (lane_read) begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  // Prepare counter steps ahead of the read decision
+  // The read arrives late in the cycle, so it only selects between these values.
+  assign occupancy_step = write_valid ? occupancy_count + 8'd1 : occupancy_count;
+  assign occupancy_back = write_valid ? occupancy_count : occupancy_count - 8'd1;
+  assign surplus_base = rebase ? surplus_rebase : surplus;
+  assign surplus_step = write_valid ? surplus_base + 9'd1 : surplus_base;
+  assign surplus_back = write_valid ? surplus_base : surplus_base - 9'd1;
+  assign surplus_clamped = (clamp && ($signed(surplus) > $signed({1'b0, occupancy_count}))) ? {1'b0, occupancy_step} : surplus_step;
+
+  // Place a joining lane's floor above its occupancy
+  // Reads wait for FLOOR_MARGIN more symbols from the lane, so the group holding the markers is
+  // read that long after the latest marker and a lost lane's marker still finds it pending.
+  assign surplus_join = 9'(1 - FLOOR_MARGIN) + {8'd0, write_valid};
+
+  // Count cycles since the last write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_age <= '0;
+    end else if (write_valid) begin
+      write_age <= '0;
+    end else if (write_age != 2'd3) begin
+      write_age <= write_age + 2'd1;
+    end
+  end
+
+  // Remember the previous cycle's steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_write <= 1'b0;
+      previous_read <= 1'b0;
+      previous_age <= '0;
+    end else begin
+      previous_write <= write_valid;
+      previous_read <= lane_read;
+      previous_age <= write_age;
+    end
+  end
+
+  // Match the slowest aligned lane
+  // A lane whose last write is more recent than the slowest lane's keeps one symbol more,
+  // because taking it would make this lane pace the reads and add delay at every phase wrap.
+  // The slowest lane is found from the surpluses of the previous cycle, so that cycle's write
+  // and read are added back here.
+  assign surplus_rebase = base_surplus + {8'd0, (previous_age < base_age)} + {8'd0, previous_write} - {8'd0, previous_read};
+
+  // Count occupancy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy_count <= '0;
+    end else if (join_lane || shift_lane) begin
+      occupancy_count <= load_sum[7:0];
+    end else if (lane_read) begin
+      occupancy_count <= occupancy_back;
+    end else begin
+      occupancy_count <= occupancy_step;
+    end
+  end
+
+  // Count symbols above the floor
+  // The surplus is signed and negative while a joining lane waits for its margin. A realignment
+  // moves the occupancy but not the surplus. The cycle after it clamps the surplus to the
+  // occupancy, which is the floor stopping at zero, while reads are held. A rebase lowers the
+  // surplus to that of the slowest aligned lane, which raises the floor of a lane that drifted ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      surplus <= '0;
+      clamp <= 1'b0;
+    end else begin
+      clamp <= shift_lane;
+      if (join_lane) begin
+        surplus <= surplus_join;
+      end else if (lane_read) begin
+        surplus <= surplus_back;
+      end else begin
+        surplus <= surplus_clamped;
+      end
+    end
+  end
+
+  // Measure marker distance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_distance <= '0;
+    end else begin
+      marker_distance <= marker_address - read_pointer;
+    end
+  end
+
+  // Flag range errors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_event <= 1'b0;
+    end else begin
+      range_event <= join_fail || shift_fail || (out_of_range && lane_tracking);
+    end
+  end
+
+  assign occupancy = aligned ? {1'b0, occupancy_count} : 9'd0;
+
+  // Issue reads from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_read <= 1'b0;
+      sram_read_address <= '0;
+      read_pending <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      sram_read <= lane_read;
+      sram_read_address <= read_pointer;
+      read_pending <= sram_read;
+      word_valid <= read_pending;
+    end
+  end
+
+  sram_256x32 u_sram (
+    .clk   (clk),
+    .we    (write_valid),
+    .waddr (write_pointer),
+    .wdata (write_data),
+    .re    (sram_read),
+    .raddr (sram_read_address),
+    .rdata (sram_rdata)
+  );
+
+  // Capture read data at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= sram_rdata;
+    end
+  end
+
+  assign word = read_data & {32{word_valid}};
+
+  // Check buffer invariants
+  assert property (@(posedge clk) disable iff (!rst_n) !(sram_read && write_valid && (sram_read_address == write_pointer)))
+    else $error("deskew read at the write address");
+  assert property (@(posedge clk) disable iff (!rst_n) !aligned || (occupancy_count == 8'(write_pointer - read_pointer)))
+    else $error("deskew occupancy count differs from the pointers");
+  assert property (@(posedge clk) disable iff (!rst_n) !aligned || (occupancy_count <= 8'(RANGE_LIMIT)))
+    else $error("deskew occupancy above the range limit");
+  assert property (@(posedge clk) disable iff (!rst_n) !aligned || clamp || ($signed(surplus) <= $signed({1'b0, occupancy_count})))
+    else $error("deskew floor below zero");
+  assert property (@(posedge clk) disable iff (!rst_n) !aligned || ($signed(surplus) >= $signed(9'((FLOOR_MARGIN > 0) ? 1 - FLOOR_MARGIN : 0))))
+    else $error("deskew floor above its margin");
+  assert property (@(posedge clk) disable iff (!rst_n) !lane_read || (ready && (occupancy_count != 8'd0) && !clamp))
+    else $error("deskew read without a symbol");
+  assert property (@(posedge clk) disable iff (!rst_n) !lane_read || ($signed(surplus_base) >= 9'sd1))
+    else $error("deskew read below the floor");
+  assert property (@(posedge clk) disable iff (!rst_n) !(rebase && aligned) || ($signed(surplus_rebase) <= $signed(surplus)))
+    else $error("deskew rebase above the lane's surplus");
+  assert property (@(posedge clk) disable iff (!rst_n) !marker_valid || (marker_age == 8'(write_pointer - marker_address)))
+    else $error("deskew marker age differs from the pointers");
+  assert property (@(posedge clk) disable iff (!rst_n) !(align || realign) || ((align != aligned) && (realign == aligned)))
+    else $error("deskew command for the wrong lane state");
+
+endmodule

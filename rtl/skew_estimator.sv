@@ -1,0 +1,323 @@
+// Lane skew estimator
+
+module skew_estimator
+  import ppmrx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Lane state
+  input  logic [LANES-1:0]      lane_tracking,
+  input  logic [LANES-1:0]      aligned,
+  input  logic [LANES-1:0]      marker_valid,
+  input  logic [LANES-1:0]      marker_due,
+  input  logic [LANES-1:0]      marker_old,
+  input  logic [LANES-1:0]      ready,
+  input  logic [LANES-1:0]      stall_full,
+  input  logic [LANES-1:0]      changing,
+  input  logic [LANES-1:0][7:0] marker_distance,
+  input  logic [LANES-1:0][8:0] surplus,
+  input  logic [LANES-1:0][1:0] write_age,
+
+  // Bank state
+  input  logic                  bank_full,
+
+  // Lane commands
+  output logic                  read,
+  output logic [LANES-1:0]      align,
+  output logic [LANES-1:0]      realign,
+  output logic [7:0]            align_distance,
+  output logic                  rebase,
+  output logic [8:0]            base_surplus,
+  output logic [1:0]            base_age,
+
+  // Groups for assembly
+  output logic                  group_issue,
+  output logic                  group_marker,
+
+  // Status
+  output logic                  realign_event,
+  output logic                  group_drop_event
+);
+
+  // Cycles for the distance pipeline to follow a change
+  localparam int SETTLE = 4;
+
+  typedef enum logic [1:0] {
+    IDLE = 2'd0,
+    HOLD = 2'd1,
+    CLAMP = 2'd2
+  } control_state_t;
+
+  control_state_t state;
+  logic [2:0]     stable_count;
+
+  logic                  any_aligned;
+  logic [LANES-1:0]      member;
+  logic [LANES-1:0]      due;
+  logic [LANES-1:0]      candidate;
+  logic                  mismatch;
+  logic                  initial_request;
+  logic                  rejoin_request;
+  logic                  request;
+  logic                  settled;
+  logic                  apply;
+  logic                  group_ready;
+  logic                  drop;
+  logic                  rebase_due;
+
+  logic [LANES-1:0][7:0]       distance;
+  logic [LANES-1:0][LANES-1:0] distance_equal;
+  logic [LANES-1:0][LANES-1:0] distance_greater;
+  logic [LANES-1:0]            voter;
+  logic [7:0]                  reference_distance;
+  logic [LANES-1:0][2:0]       votes;
+  logic [LANES-1:0]            winner;
+  logic [7:0]                  common_distance;
+  logic [LANES-1:0]            realign_mask;
+  logic [7:0]                  winner_distance;
+  logic [LANES-1:0]            winner_mask;
+  logic [LANES-1:0][10:0]      progress;
+  logic [LANES-1:0]            slowest;
+  logic [10:0]                 progress_slowest;
+
+  // Classify lanes
+  assign any_aligned = |aligned;
+  assign member = aligned & marker_valid;
+  assign due = aligned & marker_due;
+  assign candidate = lane_tracking & marker_valid & ~aligned;
+
+  // Check markers before a read
+  assign mismatch = (|due) && ((member & ~marker_due) != '0);
+
+  // Request alignment changes
+  assign initial_request = !any_aligned && (|candidate) && (((lane_tracking & ~marker_valid) == '0) || (|(candidate & marker_old)));
+  assign rejoin_request = any_aligned && (|member) && (|candidate);
+  assign request = mismatch || initial_request || rejoin_request;
+
+  // Wait for the distance pipeline
+  assign settled = (stable_count == 3'(SETTLE)) && !(|changing);
+  assign apply = (state == HOLD) && request && settled;
+
+  // Read a group in lockstep
+  // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
+  assign group_ready = any_aligned && ((aligned & ~ready) == '0);
+  assign read = (state == IDLE) && !request && !rebase && group_ready && (!bank_full || (|stall_full));
+  assign drop = read && bank_full;
+  assign group_issue = read && !bank_full;
+  assign group_marker = read && (|due);
+
+  // Sequence alignment changes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (request) begin
+            state <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!request) begin
+            state <= IDLE;
+          end else if (apply) begin
+            state <= CLAMP;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Count quiet cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stable_count <= '0;
+    end else if ((|changing) || read || apply) begin
+      stable_count <= '0;
+    end else if (stable_count != 3'(SETTLE)) begin
+      stable_count <= stable_count + 3'd1;
+    end
+  end
+
+  // Compare marker distances
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance <= '0;
+      distance_equal <= '0;
+      distance_greater <= '0;
+      voter <= '0;
+      reference_distance <= '0;
+    end else begin
+      distance <= marker_distance;
+      voter <= member;
+      for (int i = 0; i < LANES; i++) begin
+        for (int j = 0; j < LANES; j++) begin
+          distance_equal[i][j] <= (marker_distance[i] == marker_distance[j]);
+          distance_greater[i][j] <= (marker_distance[i] > marker_distance[j]);
+        end
+      end
+      reference_distance <= marker_distance[0];
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (member[i]) begin
+          reference_distance <= marker_distance[i];
+        end
+      end
+    end
+  end
+
+  // Count votes per distance
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      votes[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        votes[i] = votes[i] + {2'd0, voter[j] && distance_equal[i][j]};
+      end
+    end
+  end
+
+  // Pick the most common distance, the larger on a tie
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      winner[i] = voter[i];
+      for (int j = 0; j < LANES; j++) begin
+        if ((j != i) && voter[j]) begin
+          if ((votes[j] > votes[i]) || ((votes[j] == votes[i]) && distance_greater[j][i])) begin
+            winner[i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    winner_distance = distance[0];
+    winner_mask = distance_equal[0];
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (winner[i]) begin
+        winner_distance = distance[i];
+        winner_mask = distance_equal[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      common_distance <= '0;
+      realign_mask <= '0;
+    end else begin
+      common_distance <= winner_distance;
+      realign_mask <= voter & ~winner_mask;
+    end
+  end
+
+  // Select the distance for the next change
+  // The lanes are frozen while the change waits, so the registered choice matches the
+  // request at apply and keeps the marker check out of the lanes' adder path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_distance <= '0;
+    end else if (initial_request) begin
+      align_distance <= '0;
+    end else if (mismatch) begin
+      align_distance <= common_distance;
+    end else begin
+      align_distance <= reference_distance;
+    end
+  end
+
+  // Drive lane commands
+  // Initial alignment takes precedence, then realignment, then a rejoin.
+  always_comb begin
+    align = '0;
+    realign = '0;
+    if (apply) begin
+      if (initial_request || !mismatch) begin
+        align = candidate;
+      end else begin
+        realign = realign_mask;
+      end
+    end
+  end
+
+  // Rebase floors after a marker group
+  // The slowest lane is found in the cycle after the read and the lanes apply it in the next,
+  // so the minimum runs between two registers. Every aligned lane then matches the slowest one,
+  // so drift turns into delay and no lane can read ahead when the pacing lane drops out.
+  // Reads are held while the rebase applies, because the lanes' ready flags still come from
+  // the surpluses before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase_due <= 1'b0;
+      rebase <= 1'b0;
+    end else begin
+      rebase_due <= read && (|due);
+      rebase <= rebase_due;
+    end
+  end
+
+  // Form the progress of each lane
+  // Progress is the surplus with the cycles since the lane's last write below it, so lanes
+  // with equal surpluses are told apart by their write phase.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      progress[i] = aligned[i] ? {surplus[i], write_age[i]} : 11'h3ff;
+    end
+  end
+
+  // Select the slowest lane
+  // Every pair is compared at once. Lanes that tie carry equal values, so more than one may be
+  // selected and their OR is still the minimum.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      slowest[i] = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        if ((j != i) && ($signed(progress[i]) > $signed(progress[j]))) begin
+          slowest[i] = 1'b0;
+        end
+      end
+    end
+    progress_slowest = '0;
+    for (int i = 0; i < LANES; i++) begin
+      progress_slowest = progress_slowest | (progress[i] & {11{slowest[i]}});
+    end
+  end
+
+  // Register the slowest lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_surplus <= '0;
+      base_age <= '0;
+    end else begin
+      base_surplus <= progress_slowest[10:2];
+      base_age <= progress_slowest[1:0];
+    end
+  end
+
+  // Report events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_event <= 1'b0;
+      group_drop_event <= 1'b0;
+    end else begin
+      realign_event <= apply && !initial_request && mismatch;
+      group_drop_event <= drop;
+    end
+  end
+
+  // Check read rules
+  assert property (@(posedge clk) disable iff (!rst_n) !read || (!mismatch && group_ready))
+    else $error("group read past a marker mismatch");
+  assert property (@(posedge clk) disable iff (!rst_n) !(apply && !initial_request && mismatch) || (realign_mask != '0))
+    else $error("realignment without a lane to move");
+  assert property (@(posedge clk) disable iff (!rst_n) !apply || (align_distance == (initial_request ? 8'd0 : mismatch ? common_distance : reference_distance)))
+    else $error("alignment distance changed while the change waited");
+  assert property (@(posedge clk) disable iff (!rst_n) (state == IDLE) || !read)
+    else $error("group read during an alignment change");
+  assert property (@(posedge clk) disable iff (!rst_n) !rebase || ((state != CLAMP) && (align == '0) && (realign == '0)))
+    else $error("floor rebase during an alignment change");
+
+endmodule

@@ -1,0 +1,376 @@
+// Shared timing loop
+
+module timing_loop
+  import ppmrx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [31:0]           doppler,
+  input  logic [3:0]            kp_shift,
+  input  logic [3:0]            ki_shift,
+
+  input  logic [LANES-1:0]      err_valid,
+  input  logic [LANES-1:0][2:0] err_offset,
+  input  logic [LANES-1:0][7:0] err_stamp,
+  input  logic [LANES-1:0]      tracking,
+  input  logic [LANES-1:0]      track_start,
+  input  logic [LANES-1:0]      slip_taken,
+  output logic [LANES-1:0]      slip_advance,
+  output logic [LANES-1:0]      slip_retard,
+
+  output logic [15:0]           nco_phase
+);
+
+  // Sums are kept as sum and carry rows this wide. The rows are shifted
+  // separately, which stays exact modulo 2^32 as long as the width is at
+  // least 32 plus the largest shift.
+  localparam int WIDE = 48;
+
+  // Phase accumulators hold their value with carries still pending into
+  // bits 8, 16 and 24, so no carry runs further than one byte in a cycle.
+  // Readers of the value alone see it up to 2^-8 slot low for a cycle.
+  typedef struct packed {
+    logic [2:0]  carry;
+    logic [31:0] value;
+  } phase_t;
+
+  // Configuration held at the loop
+  logic [31:0]            loop_doppler;
+  logic [3:0]             loop_kp_shift;
+  logic [3:0]             loop_ki_shift;
+
+  // Lane inputs
+  logic [LANES-1:0]       error_valid;
+  logic [LANES-1:0][2:0]  error_offset;
+  logic [LANES-1:0]       lane_tracking;
+  logic [LANES-1:0]       lane_start;
+
+  // Errors and their sum
+  logic [LANES-1:0][31:0]     phase_error;
+  logic [LANES-1:0][WIDE-1:0] lane_error;
+  logic [WIDE-1:0]            partial_sum;
+  logic [WIDE-1:0]            partial_carry;
+  logic [WIDE-1:0]            common_sum;
+  logic [WIDE-1:0]            common_carry;
+  logic [LANES-1:0][WIDE-1:0] own_sum;
+  logic [LANES-1:0][WIDE-1:0] own_carry;
+  logic                       error_update;
+
+  // Scaled steps
+  logic [LANES-1:0][31:0] lane_step_sum;
+  logic [LANES-1:0][31:0] lane_step_carry;
+  logic [31:0]            nco_step_sum;
+  logic [31:0]            nco_step_carry;
+  logic [31:0]            integral_step_sum;
+  logic [31:0]            integral_step_carry;
+
+  // Rate and accumulators
+  logic [31:0]            integral_pending;
+  logic [2*WIDE-1:0]      rate_rows;
+  logic [31:0]            rate_sum;
+  logic [31:0]            rate_carry;
+  logic [LANES-1:0][31:0] lane_rows_sum;
+  logic [LANES-1:0][31:0] lane_rows_carry;
+  logic [31:0]            nco_rows_sum;
+  logic [31:0]            nco_rows_carry;
+  phase_t                 integral;
+  phase_t                 nco;
+  phase_t [LANES-1:0]     lane_phase;
+  logic [LANES-1:0][7:0]  resolved_top;
+  logic [LANES-1:0][1:0]  phase_top;
+  logic [LANES-1:0]       phase_live;
+
+  // Add three rows without carry propagation
+  function automatic logic [2*WIDE-1:0] compress(
+    input logic [WIDE-1:0] a,
+    input logic [WIDE-1:0] b,
+    input logic [WIDE-1:0] c
+  );
+    logic [WIDE-1:0] sum;
+    logic [WIDE-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Add four rows down to two
+  function automatic logic [63:0] combine(
+    input logic [31:0] row1,
+    input logic [31:0] row2,
+    input logic [31:0] row3,
+    input logic [31:0] row4
+  );
+    logic [2*WIDE-1:0] level1;
+    logic [2*WIDE-1:0] level2;
+
+    level1 = compress(WIDE'(row1), WIDE'(row2), WIDE'(row3));
+    level2 = compress(level1[WIDE-1:0], level1[2*WIDE-1:WIDE], WIDE'(row4));
+    return {level2[WIDE+31:WIDE], level2[31:0]};
+  endfunction
+
+  // Add two bytes and a carry
+  // The upper half is formed for both carries and selected by the lower half,
+  // because the synthesized adder ripples through every bit.
+  function automatic logic [8:0] add_byte(
+    input logic [7:0] a,
+    input logic [7:0] b,
+    input logic       carry_in
+  );
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carried;
+
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]} + 5'(carry_in);
+    high = {1'b0, a[7:4]} + {1'b0, b[7:4]};
+    high_carried = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
+    return low[4] ? {high_carried, low[3:0]} : {high, low[3:0]};
+  endfunction
+
+  // Add two rows to a phase, one chunk of carry per cycle
+  function automatic phase_t accumulate(
+    input phase_t      phase,
+    input logic [31:0] row1,
+    input logic [31:0] row2
+  );
+    logic [2*WIDE-1:0] level1;
+    logic [31:0]       sum;
+    logic [31:0]       carry;
+    logic [3:0][8:0]   chunk;
+    phase_t            result;
+
+    level1 = compress(WIDE'(phase.value), WIDE'(row1), WIDE'(row2));
+    sum = level1[31:0];
+    carry = level1[WIDE+31:WIDE];
+
+    chunk[0] = add_byte(sum[7:0], carry[7:0], 1'b0);
+    for (int k = 1; k < 4; k++) begin
+      chunk[k] = add_byte(sum[8 * k +: 8], carry[8 * k +: 8], phase.carry[k - 1]);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      result.value[8 * k +: 8] = chunk[k][7:0];
+    end
+    result.carry = {chunk[2][8], chunk[1][8], chunk[0][8]};
+    return result;
+  endfunction
+
+  assign nco_phase = nco.value[31:16];
+
+  // Copy the configuration into the loop
+  // The registers sit far from the loop, so it keeps its own copy a cycle behind.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_doppler <= '0;
+      loop_kp_shift <= KP_SHIFT_DEFAULT;
+      loop_ki_shift <= KI_SHIFT_DEFAULT;
+    end else begin
+      loop_doppler <= doppler;
+      loop_kp_shift <= kp_shift;
+      loop_ki_shift <= ki_shift;
+    end
+  end
+
+  // Register lane errors at the loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= '0;
+      error_offset <= '0;
+      lane_tracking <= '0;
+      lane_start <= '0;
+    end else begin
+      error_valid <= err_valid & tracking;
+      error_offset <= err_offset;
+      lane_tracking <= tracking;
+      lane_start <= track_start;
+    end
+  end
+
+  // Lane error against its own phase
+  // The error is taken as (m << 29) plus the ones' complement of the phase,
+  // one LSB below the exact difference, to avoid a carry across the word.
+  // The difference wraps at one slot, so a pulse seen just past a slot edge
+  // pulls the phase across the half-slot point and gives a slip.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      phase_error[i] = {error_offset[i] + ~lane_phase[i].value[31:29], ~lane_phase[i].value[28:0]};
+      if (error_valid[i] && lane_tracking[i]) begin
+        lane_error[i] = WIDE'($signed(phase_error[i]));
+      end else begin
+        lane_error[i] = '0;
+      end
+    end
+  end
+
+  // Combine the lanes
+  always_comb begin
+    {partial_carry, partial_sum} = compress(lane_error[0], lane_error[1], lane_error[2]);
+    {common_carry, common_sum} = compress(partial_sum, partial_carry, lane_error[3]);
+    for (int i = 0; i < LANES; i++) begin
+      {own_carry[i], own_sum[i]} = compress(common_sum, common_carry, lane_error[i]);
+    end
+    error_update = |(error_valid & lane_tracking);
+  end
+
+  // Scale the steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_step_sum <= '0;
+      lane_step_carry <= '0;
+      nco_step_sum <= '0;
+      nco_step_carry <= '0;
+      integral_step_sum <= '0;
+      integral_step_carry <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        lane_step_sum[i] <= 32'($signed(own_sum[i]) >>> loop_kp_shift);
+        lane_step_carry[i] <= 32'($signed(own_carry[i]) >>> loop_kp_shift);
+      end
+      nco_step_sum <= 32'($signed(common_sum) >>> loop_kp_shift);
+      nco_step_carry <= 32'($signed(common_carry) >>> loop_kp_shift);
+      if (error_update) begin
+        integral_step_sum <= 32'($signed(common_sum) >>> loop_ki_shift);
+        integral_step_carry <= 32'($signed(common_carry) >>> loop_ki_shift);
+      end else begin
+        integral_step_sum <= '0;
+        integral_step_carry <= '0;
+      end
+    end
+  end
+
+  // Integrate and form the rate
+  assign integral_pending = {7'd0, integral.carry[2], 7'd0, integral.carry[1], 7'd0, integral.carry[0], 8'd0};
+  assign rate_rows = compress(WIDE'(loop_doppler), WIDE'(integral.value), WIDE'(integral_pending));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+      rate_sum <= '0;
+      rate_carry <= '0;
+    end else begin
+      integral <= accumulate(integral, integral_step_sum, integral_step_carry);
+      rate_sum <= rate_rows[31:0];
+      rate_carry <= rate_rows[WIDE+31:WIDE];
+    end
+  end
+
+  // Add the rate to the steps
+  // This takes a cycle of its own, so the phase registers see two rows and one
+  // carry-save level. The loop latency assertion below counts the stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_rows_sum <= '0;
+      lane_rows_carry <= '0;
+      nco_rows_sum <= '0;
+      nco_rows_carry <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        {lane_rows_carry[i], lane_rows_sum[i]} <= combine(rate_sum, rate_carry, lane_step_sum[i], lane_step_carry[i]);
+      end
+      {nco_rows_carry, nco_rows_sum} <= combine(rate_sum, rate_carry, nco_step_sum, nco_step_carry);
+    end
+  end
+
+  // Step the common oscillator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco <= '0;
+    end else begin
+      nco <= accumulate(nco, nco_rows_sum, nco_rows_carry);
+    end
+  end
+
+  // Step each lane phase
+  // Every lane phase moves with the common oscillator and also by its own
+  // error, so it equals the oscillator plus an offset that follows the lane.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_phase <= '0;
+      phase_top <= '0;
+      phase_live <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_start[i] || !lane_tracking[i]) begin
+          lane_phase[i] <= '0;
+        end else begin
+          lane_phase[i] <= accumulate(lane_phase[i], lane_rows_sum[i], lane_rows_carry[i]);
+        end
+        phase_top[i] <= resolved_top[i][7:6];
+        phase_live[i] <= lane_tracking[i] && !lane_start[i];
+      end
+    end
+  end
+
+  // Resolve the top byte for the slip test
+  // A carry still pending into bit 24 would make a phase just above -0.5
+  // read as just below +0.5 for a cycle, so the test adds it first.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      resolved_top[i] = lane_phase[i].value[31:24] + 8'(lane_phase[i].carry[2]);
+    end
+  end
+
+  // Slip requests on a half-slot crossing, held until taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_advance <= '0;
+      slip_retard <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!lane_tracking[i]) begin
+          slip_advance[i] <= 1'b0;
+          slip_retard[i] <= 1'b0;
+        end else begin
+          if (phase_live[i] && phase_top[i] == 2'b01 && resolved_top[i][7:6] == 2'b10) begin
+            slip_advance[i] <= 1'b1;
+          end else if (slip_taken[i]) begin
+            slip_advance[i] <= 1'b0;
+          end
+          if (phase_live[i] && phase_top[i] == 2'b10 && resolved_top[i][7:6] == 2'b01) begin
+            slip_retard[i] <= 1'b1;
+          end else if (slip_taken[i]) begin
+            slip_retard[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Carry stamps beside the errors
+  logic [7:0]             cycle_count;
+  logic [LANES-1:0][7:0]  error_stamp;
+  logic [LANES-1:0][7:0]  step_stamp;
+  logic [LANES-1:0]       step_valid;
+  logic [LANES-1:0][7:0]  rows_stamp;
+  logic [LANES-1:0]       rows_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      error_stamp <= '0;
+      step_stamp <= '0;
+      step_valid <= '0;
+      rows_stamp <= '0;
+      rows_valid <= '0;
+    end else begin
+      cycle_count <= cycle_count + 8'd1;
+      error_stamp <= err_stamp;
+      step_stamp <= error_stamp;
+      step_valid <= error_valid & lane_tracking;
+      rows_stamp <= step_stamp;
+      rows_valid <= step_valid;
+    end
+  end
+
+  // Check the loop bound as the step enters the lane phases
+  always @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rst_n && rows_valid[i]) begin
+        assert (8'(cycle_count - rows_stamp[i]) <= 8'(LOOP_LATENCY_LIMIT))
+          else $error("timing_loop: lane %0d update reached the lane phases %0d cycles after its first word",
+                      i, 8'(cycle_count - rows_stamp[i]));
+      end
+    end
+  end
+
+endmodule
