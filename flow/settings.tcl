@@ -15,12 +15,12 @@ set macro_dir $::env(MACRO_DIR)
 set report_dir $flow_dir/reports
 
 # Floorplan
-# The first synthesis gave 263,276 um2 of cells and 1,901,004 um2 of
-# memories, so 45% would need 4.81 mm2, or 2,594 x 1,853 um at 1.4:1. The
-# bank column is taller: four macros of 416.54 um with tops on the 6.9 um
-# grid leave inner channels of 66.46 um, and with two end channels of 60 um
-# the core is at least 1,985.5 um high. It is 732 rows (1,991.04 um) high and
-# 1.4 times as wide, which starts at 39.0% utilization with that netlist.
+# The first synthesis at HYPOTHESES = 5 gives 303,763 um2 of cells and
+# 1,901,004 um2 of memories, so 45% would need 4.90 mm2, or 2,619 x 1,871 um
+# at 1.4:1. The bank column is taller: four macros of 416.54 um with tops on
+# the 6.9 um grid leave inner channels of 66.46 um, and with two end channels
+# of 60 um the core is at least 1,985.5 um high. It is 732 rows (1,991.04 um)
+# high and 1.4 times as wide, which starts at 39.7% utilization.
 set core_width 2787.60
 set core_height 1991.04
 set core_x 10.12
