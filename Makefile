@@ -107,3 +107,9 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# README picture
+# The renderer drops cells narrower than a pixel, so the picture is drawn at
+# full scale and then reduced by ImageMagick (Debian package imagemagick).
+readme-picture: $(FLOW_DIR)/placed.png
+	magick $< -resize 800x -colors 64 doc/images/ppmrx_placed.png
