@@ -15,6 +15,7 @@ module deskew_buffer
   // Commands from the skew estimator
   input  logic        read,
   input  logic        align,
+  input  logic        align_initial,
   input  logic        realign,
   input  logic [7:0]  align_distance,
   input  logic        rebase,
@@ -52,6 +53,7 @@ module deskew_buffer
   logic [7:0]  marker_address;
   logic [7:0]  marker_age;
   logic [7:0]  occupancy_count;
+  logic [8:0]  written_count;
   logic        clamp;
   logic [7:0]  occupancy_step;
   logic [7:0]  occupancy_back;
@@ -79,9 +81,11 @@ module deskew_buffer
   logic [8:0]  load_base;
   logic [8:0]  load_sum;
   logic        load_in_range;
+  logic        load_fresh;
   logic [7:0]  load_pointer;
   logic        join_lane;
   logic        join_fail;
+  logic        join_stale;
   logic        shift_lane;
   logic        shift_fail;
   logic        leave;
@@ -137,8 +141,14 @@ module deskew_buffer
   assign load_in_range = write_valid ? (load_base < 9'(RANGE_LIMIT - 1)) : (load_base < 9'(RANGE_LIMIT));
   assign load_pointer = 8'(add_byte(marker_address, ~align_distance, 1'b1));
 
-  assign join_lane = align && lane_tracking && !aligned && load_in_range;
+  // Join only onto symbols written since the lane entered TRACK
+  // Older words are left over from before a loss or a lane reset. Such a marker is
+  // discarded without a range error, and the lane waits for its next marker.
+  assign load_fresh = load_base <= written_count;
+
+  assign join_lane = align && lane_tracking && !aligned && load_in_range && load_fresh;
   assign join_fail = align && lane_tracking && !aligned && !load_in_range;
+  assign join_stale = align && lane_tracking && !aligned && load_in_range && !load_fresh;
   assign shift_lane = realign && lane_tracking && aligned && load_in_range;
   assign shift_fail = realign && lane_tracking && aligned && !load_in_range;
   assign leave = aligned && (!lane_tracking || out_of_range || shift_fail);
@@ -146,6 +156,17 @@ module deskew_buffer
   // Flag state that the estimator must see settle
   // The estimator's own commands are left out here, to avoid a loop through its apply decision.
   assign changing = record || marker_expired || (aligned && out_of_range) || (tracking != lane_tracking) || (!lane_tracking && (marker_valid || aligned));
+
+  // Count symbols written in TRACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else if (!lane_tracking) begin
+      written_count <= '0;
+    end else if (write_valid && (written_count != 9'(DESKEW_DEPTH))) begin
+      written_count <= written_count + 9'd1;
+    end
+  end
 
   // Advance write pointer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,7 +189,7 @@ module deskew_buffer
       marker_age <= 8'd1;
     end else begin
       marker_age <= marker_age + {7'd0, write_valid};
-      if (!lane_tracking || marker_expired || join_fail || shift_fail || (lane_read && marker_due)) begin
+      if (!lane_tracking || marker_expired || join_fail || join_stale || shift_fail || (lane_read && marker_due)) begin
         marker_valid <= 1'b0;
       end
     end
@@ -205,10 +226,12 @@ module deskew_buffer
   assign surplus_back = write_valid ? surplus_base : surplus_base - 9'd1;
   assign surplus_clamped = (clamp && ($signed(surplus) > $signed({1'b0, occupancy_count}))) ? {1'b0, occupancy_step} : surplus_step;
 
-  // Place a joining lane's floor above its occupancy
-  // Reads wait for FLOOR_MARGIN more symbols from the lane, so the group holding the markers is
-  // read that long after the latest marker and a lost lane's marker still finds it pending.
-  assign surplus_join = 9'(1 - FLOOR_MARGIN) + {8'd0, write_valid};
+  // Place a joining lane's floor
+  // Only the initial alignment waits FLOOR_MARGIN symbols, so that a lost lane's marker later
+  // finds the others' markers pending. A rejoining lane gets one symbol above the slowest lane,
+  // because with less it could hold the reads and the next rebase would add that to every
+  // other lane's delay. The rebase after its marker group then sets the exact value.
+  assign surplus_join = align_initial ? 9'(1 - FLOOR_MARGIN) + {8'd0, write_valid} : surplus_rebase + (write_valid ? 9'd2 : 9'd1);
 
   // Count cycles since the last write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,7 +287,7 @@ module deskew_buffer
       surplus <= '0;
       clamp <= 1'b0;
     end else begin
-      clamp <= shift_lane;
+      clamp <= shift_lane || join_lane;
       if (join_lane) begin
         surplus <= surplus_join;
       end else if (lane_read) begin
@@ -285,11 +308,13 @@ module deskew_buffer
   end
 
   // Flag range errors
+  // A marker that expires unpaired in a tracking lane is flagged as well. While a lane is
+  // aligned it means that no aligned lane's marker of that frame was pending within the range.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_event <= 1'b0;
     end else begin
-      range_event <= join_fail || shift_fail || (out_of_range && lane_tracking);
+      range_event <= join_fail || shift_fail || (out_of_range && lane_tracking) || (marker_expired && lane_tracking);
     end
   end
 
@@ -338,6 +363,8 @@ module deskew_buffer
     else $error("deskew occupancy count differs from the pointers");
   assert property (@(posedge clk) disable iff (!rst_n) !aligned || (occupancy_count <= 8'(RANGE_LIMIT)))
     else $error("deskew occupancy above the range limit");
+  assert property (@(posedge clk) disable iff (!rst_n) !aligned || ({1'b0, occupancy_count} <= written_count))
+    else $error("deskew occupancy reaches past the lane's entry to TRACK");
   assert property (@(posedge clk) disable iff (!rst_n) !aligned || clamp || ($signed(surplus) <= $signed({1'b0, occupancy_count})))
     else $error("deskew floor below zero");
   assert property (@(posedge clk) disable iff (!rst_n) !aligned || ($signed(surplus) >= $signed(9'((FLOOR_MARGIN > 0) ? 1 - FLOOR_MARGIN : 0))))

@@ -29,6 +29,7 @@ module lane_align
 
   logic                   read;
   logic [LANES-1:0]       align;
+  logic                   align_initial;
   logic [LANES-1:0]       realign;
   logic [7:0]             align_distance;
   logic                   rebase;
@@ -67,6 +68,7 @@ module lane_align
       .tracking        (tracking[lane]),
       .read            (read),
       .align           (align[lane]),
+      .align_initial   (align_initial),
       .realign         (realign[lane]),
       .align_distance  (align_distance),
       .rebase          (rebase),
@@ -106,6 +108,7 @@ module lane_align
     .bank_full        (bank_full),
     .read             (read),
     .align            (align),
+    .align_initial    (align_initial),
     .realign          (realign),
     .align_distance   (align_distance),
     .rebase           (rebase),

@@ -25,6 +25,7 @@ module skew_estimator
   // Lane commands
   output logic                  read,
   output logic [LANES-1:0]      align,
+  output logic                  align_initial,
   output logic [LANES-1:0]      realign,
   output logic [7:0]            align_distance,
   output logic                  rebase,
@@ -231,6 +232,8 @@ module skew_estimator
 
   // Drive lane commands
   // Initial alignment takes precedence, then realignment, then a rejoin.
+  assign align_initial = initial_request;
+
   always_comb begin
     align = '0;
     realign = '0;
