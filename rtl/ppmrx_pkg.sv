@@ -39,8 +39,8 @@ package ppmrx_pkg;
   parameter logic [15:0] MIN_PHOTONS_DEFAULT = 16'd64;
   parameter logic [15:0] MARKER_PERIOD_DEFAULT = 16'd3788;
   parameter logic [15:0] MARKER_PERIOD_MIN = 16'd256;
-  parameter logic [3:0] KP_SHIFT_DEFAULT = 4'd3;
-  parameter logic [3:0] KI_SHIFT_DEFAULT = 4'd10;
+  parameter logic [3:0] KP_SHIFT_DEFAULT = 4'd6;
+  parameter logic [3:0] KI_SHIFT_DEFAULT = 4'd12;
 
   // Lane lock states
   typedef enum logic [1:0] {

@@ -27,6 +27,9 @@ module timing_loop
   // least 32 plus the largest shift.
   localparam int WIDE = 48;
 
+  // Slip test lead, 2^LEAD_SHIFT cycles
+  localparam int LEAD_SHIFT = 3;
+
   // Phase accumulators hold their value with carries still pending into
   // bits 8, 16 and 24, so no carry runs further than one byte in a cycle.
   // Readers of the value alone see it up to 2^-8 slot low for a cycle.
@@ -37,16 +40,17 @@ module timing_loop
 
   // Configuration held at the loop
   logic [31:0]            loop_doppler;
-  logic [3:0]             loop_kp_shift;
+  logic [LANES:0][3:0]    loop_kp_shift;
   logic [3:0]             loop_ki_shift;
 
   // Lane inputs
   logic [LANES-1:0]       error_valid;
-  logic [LANES-1:0][2:0]  error_offset;
   logic [LANES-1:0]       lane_tracking;
   logic [LANES-1:0]       lane_start;
 
   // Errors and their sum
+  logic [LANES-1:0]           phase_outside;
+  logic [LANES-1:0][2:0]      range_end;
   logic [LANES-1:0][31:0]     phase_error;
   logic [LANES-1:0][WIDE-1:0] lane_error;
   logic [WIDE-1:0]            partial_sum;
@@ -77,7 +81,10 @@ module timing_loop
   phase_t                 integral;
   phase_t                 nco;
   phase_t [LANES-1:0]     lane_phase;
+  logic [7:0]             phase_lead;
   logic [LANES-1:0][7:0]  resolved_top;
+  logic [LANES-1:0]       advance_offered;
+  logic [LANES-1:0]       retard_offered;
   logic [LANES-1:0][1:0]  phase_top;
   logic [LANES-1:0]       phase_live;
 
@@ -155,46 +162,82 @@ module timing_loop
     return result;
   endfunction
 
+  // Find the nearest end of the pulse range
+  // The measured offset only tells which part of the slot the pulse lies in:
+  // [-1/4, +1/4] for m = 0, [+1/4, +1/2) for m > 0 and [-1/2, -1/4] for m < 0.
+  // The lane phase is given an error only when its top three bits put it
+  // outside that range, and then toward the range end that is nearer modulo
+  // one slot, so the Doppler feed-forward alone moves the phase inside it and
+  // a phase near half a slot is pushed across when the pulse has wrapped.
+  function automatic logic [3:0] nearest_end(
+    input logic [2:0] offset,
+    input logic [2:0] eighth
+  );
+    if (offset == 3'd0) begin
+      case (eighth)
+        3'b010, 3'b011: return {1'b1, 3'b010};
+        3'b100, 3'b101: return {1'b1, 3'b110};
+        default: return 4'b0000;
+      endcase
+    end else if (!offset[2]) begin
+      case (eighth)
+        3'b111, 3'b000, 3'b001: return {1'b1, 3'b010};
+        3'b100, 3'b101, 3'b110: return {1'b1, 3'b100};
+        default: return 4'b0000;
+      endcase
+    end else begin
+      case (eighth)
+        3'b110, 3'b111, 3'b000: return {1'b1, 3'b110};
+        3'b001, 3'b010, 3'b011: return {1'b1, 3'b100};
+        default: return 4'b0000;
+      endcase
+    end
+  endfunction
+
   assign nco_phase = nco.value[31:16];
 
   // Copy the configuration into the loop
   // The registers sit far from the loop, so it keeps its own copy a cycle behind.
+  // The proportional shift is held once per step row to split its fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_doppler <= '0;
-      loop_kp_shift <= KP_SHIFT_DEFAULT;
+      loop_kp_shift <= {(LANES + 1){KP_SHIFT_DEFAULT}};
       loop_ki_shift <= KI_SHIFT_DEFAULT;
     end else begin
       loop_doppler <= doppler;
-      loop_kp_shift <= kp_shift;
+      loop_kp_shift <= {(LANES + 1){kp_shift}};
       loop_ki_shift <= ki_shift;
     end
   end
 
   // Register lane errors at the loop
+  // The range end is chosen from the lane phase a cycle before the error is
+  // formed, at most one step away, to keep the choice off the error path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= '0;
-      error_offset <= '0;
+      phase_outside <= '0;
+      range_end <= '0;
       lane_tracking <= '0;
       lane_start <= '0;
     end else begin
       error_valid <= err_valid & tracking;
-      error_offset <= err_offset;
+      for (int i = 0; i < LANES; i++) begin
+        {phase_outside[i], range_end[i]} <= nearest_end(err_offset[i], lane_phase[i].value[31:29]);
+      end
       lane_tracking <= tracking;
       lane_start <= track_start;
     end
   end
 
   // Lane error against its own phase
-  // The error is taken as (m << 29) plus the ones' complement of the phase,
-  // one LSB below the exact difference, to avoid a carry across the word.
-  // The difference wraps at one slot, so a pulse seen just past a slot edge
-  // pulls the phase across the half-slot point and gives a slip.
+  // The error is taken as the range end plus the ones' complement of the
+  // phase, one LSB below the exact difference, to avoid a carry across the word.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      phase_error[i] = {error_offset[i] + ~lane_phase[i].value[31:29], ~lane_phase[i].value[28:0]};
-      if (error_valid[i] && lane_tracking[i]) begin
+      phase_error[i] = {range_end[i] + ~lane_phase[i].value[31:29], ~lane_phase[i].value[28:0]};
+      if (error_valid[i] && lane_tracking[i] && phase_outside[i]) begin
         lane_error[i] = WIDE'($signed(phase_error[i]));
       end else begin
         lane_error[i] = '0;
@@ -223,11 +266,11 @@ module timing_loop
       integral_step_carry <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        lane_step_sum[i] <= 32'($signed(own_sum[i]) >>> loop_kp_shift);
-        lane_step_carry[i] <= 32'($signed(own_carry[i]) >>> loop_kp_shift);
+        lane_step_sum[i] <= 32'($signed(own_sum[i]) >>> loop_kp_shift[i]);
+        lane_step_carry[i] <= 32'($signed(own_carry[i]) >>> loop_kp_shift[i]);
       end
-      nco_step_sum <= 32'($signed(common_sum) >>> loop_kp_shift);
-      nco_step_carry <= 32'($signed(common_carry) >>> loop_kp_shift);
+      nco_step_sum <= 32'($signed(common_sum) >>> loop_kp_shift[LANES]);
+      nco_step_carry <= 32'($signed(common_carry) >>> loop_kp_shift[LANES]);
       if (error_update) begin
         integral_step_sum <= 32'($signed(common_sum) >>> loop_ki_shift);
         integral_step_carry <= 32'($signed(common_carry) >>> loop_ki_shift);
@@ -301,21 +344,40 @@ module timing_loop
     end
   end
 
+  // Estimate the phase gained over the measurement delay
+  // A lane phase that satisfies the detector describes symbols framed about
+  // eight cycles earlier, so the slip test looks that far ahead at the current
+  // rate. Only the top byte is formed, and carries from below are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_lead <= '0;
+    end else begin
+      phase_lead <= rate_sum[31 - LEAD_SHIFT -: 8] + rate_carry[31 - LEAD_SHIFT -: 8];
+    end
+  end
+
   // Resolve the top byte for the slip test
   // A carry still pending into bit 24 would make a phase just above -0.5
   // read as just below +0.5 for a cycle, so the test adds it first.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      resolved_top[i] = lane_phase[i].value[31:24] + 8'(lane_phase[i].carry[2]);
+      resolved_top[i] = lane_phase[i].value[31:24] + 8'(lane_phase[i].carry[2]) + phase_lead;
     end
   end
 
   // Slip requests on a half-slot crossing, held until taken
+  // The taken pulse comes a cycle after the framing used the requests, so it
+  // clears only a request that was already offered then. A request raised in
+  // that cycle is kept to avoid losing a slip back across the same point.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_advance <= '0;
       slip_retard <= '0;
+      advance_offered <= '0;
+      retard_offered <= '0;
     end else begin
+      advance_offered <= slip_advance;
+      retard_offered <= slip_retard;
       for (int i = 0; i < LANES; i++) begin
         if (!lane_tracking[i]) begin
           slip_advance[i] <= 1'b0;
@@ -323,12 +385,12 @@ module timing_loop
         end else begin
           if (phase_live[i] && phase_top[i] == 2'b01 && resolved_top[i][7:6] == 2'b10) begin
             slip_advance[i] <= 1'b1;
-          end else if (slip_taken[i]) begin
+          end else if (slip_taken[i] && advance_offered[i]) begin
             slip_advance[i] <= 1'b0;
           end
           if (phase_live[i] && phase_top[i] == 2'b10 && resolved_top[i][7:6] == 2'b01) begin
             slip_retard[i] <= 1'b1;
-          end else if (slip_taken[i]) begin
+          end else if (slip_taken[i] && retard_offered[i]) begin
             slip_retard[i] <= 1'b0;
           end
         end
