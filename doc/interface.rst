@@ -300,8 +300,8 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
    * - 0x08
      - ``LOOP_GAIN``
      - RW
-     - 0x00A2
-     - [3:0] ``kp_shift`` (2), [7:4] ``ki_shift`` (10)
+     - 0x00C6
+     - [3:0] ``kp_shift`` (6), [7:4] ``ki_shift`` (12)
    * - 0x09
      - ``LOCK_STATUS``
      - RO
