@@ -108,10 +108,12 @@ module assembly
   end
 
   // Capture read data at the macro pins
+  // Load only after a read, since the macros' outputs are undefined between
+  // reads and dec_keep is formed from this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_data <= '0;
-    end else begin
+    end else if (bank_read_done) begin
       group_data <= bank_rdata;
     end
   end

@@ -425,12 +425,15 @@ module timing_loop
   end
 
   // Check the loop bound as the step enters the lane phases
+  // The stamp holds the count that followed the pop edge, and the count
+  // read here is the one before this edge, so the latency in edges is their
+  // difference plus one.
   always @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst_n && rows_valid[i]) begin
-        assert (8'(cycle_count - rows_stamp[i]) <= 8'(LOOP_LATENCY_LIMIT))
+        assert (8'(cycle_count - rows_stamp[i] + 8'd1) <= 8'(LOOP_LATENCY_LIMIT))
           else $error("timing_loop: lane %0d update reached the lane phases %0d cycles after its first word",
-                      i, 8'(cycle_count - rows_stamp[i]));
+                      i, 8'(cycle_count - rows_stamp[i] + 8'd1));
       end
     end
   end
