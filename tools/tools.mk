@@ -76,3 +76,19 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	grep -h "Verdict" eqcheck.out; echo "eqcheck: exit $$status"; exit $$status
 	touch $@
+
+# Simulation of the own checks
+# A check writes NAME.sim.f with its files and plusargs and sets SIM_TOP.
+# Netlists run four-state from X with the kit's functional cell and SRAM
+# models and no timing. The run's output goes to NAME.sim.log and its exit
+# status to NAME.sim.status, which the check judges with its count line.
+SIM_TOP ?= tb
+SIM_SEED ?= 1
+GATE_MODELS = $(KIT_SC)/verilog/primitives.v $(KIT_SC)/verilog/sky130_fd_sc_hd.v \
+	$(foreach sram,$(SRAMS),$(KIT_SRAM)/verilog/$(sram).v)
+GATE_SIM_OPTIONS = -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=
+SIM = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS)
+
+%.sim.log: %.sim.f FORCE
+	@echo "simulator: $(SIM_TOP) from $<"
+	@$(SIM) -f $< --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_OPTIONS) > $@ 2>&1 && echo 0 > $*.sim.status || echo $$? > $*.sim.status
