@@ -44,6 +44,7 @@ EQ_DIR = $(EQ_ROOT)/$(EQ_NAME)
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/scripts.mk
 
 .PHONY: synth synth-modules equivalence equivalence-placed early bench macros ci FORCE
 
