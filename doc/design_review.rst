@@ -7,8 +7,9 @@ Crinoid-PPMRX is the four-lane PPM channel receiver described in
 reviewers who had no part in it, working concrete cases through it.
 
 Rows DR-1 to DR-17 come from that review, and rows R2-1 to R2-5 from a second
-review of the same plan. The last column names the bench run (by its test
-name) or the layout step that checks the fix.
+review of the same plan. The last column names what checks the fix: a bench
+run by its test name, the layout check ``scripts/check_layout.tcl``, or a
+layout stage in ``flow/``. Where no check exists yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +26,11 @@ name) or the layout step that checks the fix.
        needs 18 slots from four words, which leave the elastic buffer up to
        4 core cycles apart, so the stages gave 13 to 14 cycles from the
        first word, above the specification's 12.
-     - The count starts at the first word that feeds an update. Running
-       sums per word give the error one cycle after the last word, with one
-       register at each end of the long wires, for 10 cycles (11 with a
-       late synchronizer). The crossing from the pin is stated separately.
-     - Latency assertion in the RTL, active in each bench run,
+     - The count starts at the first word that feeds an update. The stages
+       give 11 cycles (12 with a late synchronizer), with a register at each
+       end of the long wires. The crossing from the pin is stated
+       separately.
+     - The latency assertion in ``timing_loop``, active in every bench run,
        and ``test=doppler``
    * - DR-2
      - Serious
@@ -37,9 +38,10 @@ name) or the layout step that checks the fix.
        not depend on its state, so the loop was open. A 10 ppm Doppler rate
        slipped all lanes every 200 us and misframed each later symbol. One
        common slip also cannot serve lanes with different fixed offsets.
-     - Closed loop. Each lane's error is its measured offset less its phase,
-       which is the NCO plus the lane's offset taken at lock. Each lane slips
-       by itself, advance or retard, when its phase crosses half a slot, and
+     - Closed loop. Each lane's error is the distance from its phase to the
+       interval that its measured offset allows, and its phase follows the
+       common NCO plus its own proportional correction. Each lane slips by
+       itself, advance or retard, when its phase crosses half a slot, and
        ``slot_sync`` frames 19- and 21-slot symbols.
      - ``test=doppler``
    * - DR-3
@@ -51,7 +53,7 @@ name) or the layout step that checks the fix.
        occupancy and no symbol is skipped. The drift limit is specified, and
        markers are checked each period, with a misalignment realigned and
        counted.
-     - ``test=acceptance``, ``test=range``
+     - ``test=acceptance`` (two seeds), ``test=deskew_range``
    * - DR-4
      - Serious
      - A group waited for all four lanes. One lane in search or reset stalled
@@ -62,7 +64,7 @@ name) or the layout step that checks the fix.
        erasure, shown on ``dec_keep``. A lane rejoins at a marker that lines
        up. Before the first alignment the deskew buffers run as delay lines
        and nothing enters the banks.
-     - ``test=lane_loss``, ``test=acceptance``
+     - ``test=lane_loss``, ``test=acceptance`` (two seeds)
    * - DR-5
      - Serious
      - The acceptance run as planned lasted 150 symbols. It could not show an
@@ -73,7 +75,7 @@ name) or the layout step that checks the fix.
        than the banks hold. A directed run removes one symbol from one lane
        and expects one realignment. ``MARKER_PERIOD`` is a register so that
        tests can use short frames.
-     - ``test=acceptance``, ``test=realign``
+     - ``test=acceptance`` (two seeds), ``test=removed_symbol``
    * - DR-6
      - Serious
      - Each SRAM has signal pins on both horizontal edges, and a column had
@@ -86,7 +88,10 @@ name) or the layout step that checks the fix.
        allowed to set the core height. The macros are oriented so that a
        channel serves like ports, and the read registers sit at the read
        pins. The outline is derived from the first synthesis.
-     - Floorplan stage of the layout flow and the floorplan check in CI
+     - The floorplan and macro stages (``flow/floorplan.tcl``,
+       ``flow/macros.tcl``), which stop on a channel under 60 um, and
+       ``scripts/check_layout.tcl`` (outline, utilization, column order,
+       orientations, channels and keep-outs)
    * - DR-7
      - Serious
      - A ``core_clk`` tree rooted at the flop centroid doubles back to the
@@ -94,7 +99,8 @@ name) or the layout step that checks the fix.
        4.1 ns at ss with derate, above the specification's 4.0 ns.
      - The tree is rooted on the pin side with a scripted trunk west to the
        lanes, for a worst path of about 4.4 mm and about 3.4 ns.
-     - Clock tree stage of the layout flow and the insertion and skew script
+     - Not yet covered: the layout stops at detailed placement, so no clock
+       tree has been built or measured.
    * - DR-8
      - Serious
      - A side's pointer, cleared by its reset, and the peer-in-reset flag
@@ -107,7 +113,7 @@ name) or the layout step that checks the fix.
        peer in reset stops at once. Both resume after each sees the other out
        of reset, and the minimum reset length covers the round trip with
        ``reg_clk``.
-     - ``test=resets``
+     - ``test=resets``, ``test=lane_reset``
    * - DR-9
      - Serious
      - A register request in flight during a core reset was wiped from both
@@ -121,13 +127,13 @@ name) or the layout step that checks the fix.
        0.8 ns at ss, because the words change 2.0 ns after the pin edge.
      - A design target of about 1.5 ns of lane insertion, with delay on the
        inputs where hold still needs it.
-     - Clock tree stage and sign-off hold timing at ss and ff
+     - Not yet covered: no clock tree and no hold timing yet.
    * - DR-11
      - Minor
      - Sign-off holds port registers within 300 ps of their mean clock
        arrival, tighter than the 0.5 ns and 0.7 ns skew limits.
      - The registers of each port form a balanced leaf group.
-     - Clock tree stage and the sign-off port skew check
+     - Not yet covered: no clock tree yet, so the port skew is unmeasured.
    * - DR-12
      - Minor
      - A lane clock that stops without a reset leaves its FIFO write pointer
@@ -136,8 +142,8 @@ name) or the layout step that checks the fix.
        domain. The front end must hold its lane reset while its clock is
        stopped, and each clock must run for the reset's minimum length, as
        *Crinoid-PPMRX integration*, section Resets requires.
-     - No run stops a clock. ``test=resets`` holds each reset for its
-       minimum length with the clocks running.
+     - ``test=resets`` holds each reset for its minimum length with the
+       clocks running. Not yet covered: no run stops a clock.
    * - DR-13
      - Minor
      - An unsigned NCO carry fired on every cycle at a negative Doppler
@@ -152,7 +158,7 @@ name) or the layout step that checks the fix.
      - A read needs an occupancy of at least 1, so the address read was
        written in an earlier cycle. A lane that reaches ``RANGE_LIMIT``
        leaves the groups with a range error and does not alias.
-     - ``test=range``
+     - ``test=deskew_range``
    * - DR-15
      - Minor
      - In shift the reset bypass drives raw resets to every flop, which the
@@ -160,8 +166,9 @@ name) or the layout step that checks the fix.
      - The reset crossings are listed for ``func`` with a shift-only entry,
        and the shift constraints alone hold the reset ports inactive by case
        analysis.
-     - Sign-off crossing and timing checks in ``shift``, and the scan shift
-       simulation through each chain
+     - Not yet covered: the crossing and timing checks in ``shift`` have not
+       run on the current netlist, and no simulation shifts through the
+       chains.
    * - DR-16
      - Minor
      - ``ceil(20/H)`` dwells left engines idle in the last dwell for most H,
@@ -169,7 +176,7 @@ name) or the layout step that checks the fix.
      - The offsets wrap, so each engine in use works in each dwell and the
        first offsets get a second measurement. The specification gives the
        dwells and acquisition time for each allowed count.
-     - ``test=acceptance`` (4 engines in use)
+     - ``test=acceptance`` (two seeds, four engines in use)
    * - DR-17
      - Minor
      - A 32-bit symbol word has no room for a decided slot or a marker flag
@@ -177,7 +184,8 @@ name) or the layout step that checks the fix.
      - Each lane keeps its marker position as a deskew write address in a
        register, and the decided slot is recomputed from the word where it
        is needed.
-     - ``test=realign``, ``test=acceptance`` (``dec_marker`` checked)
+     - ``test=removed_symbol``, ``test=acceptance`` (``dec_marker``
+       checked)
    * - R2-1
      - Serious
      - Lane 3 arrives 150 symbols after lanes 0 to 2, which hold about 150
@@ -187,9 +195,11 @@ name) or the layout step that checks the fix.
        left, and it stays an erasure. Tests with little skew, or that drop an
        early lane, pass.
      - Each aligned lane has a floor at its delay, and reads do not take its
-       occupancy below it. The remaining lanes keep their delays, and the
-       lost lane rejoins at its next marker.
-     - ``test=lane_loss`` (the latest lane is dropped)
+       occupancy below it. The floors are rebased at each marker group, so
+       that drift becomes delay. The remaining lanes keep their delays, and
+       the lost lane rejoins at its next marker onto symbols written since it
+       relocked.
+     - ``test=lane_loss`` (the latest lane is dropped and rejoins)
    * - R2-2
      - Serious
      - ``reg_rst_n`` asserts just before the ``reg_clk`` edge at which
@@ -203,10 +213,11 @@ name) or the layout step that checks the fix.
        after the reset, synchronously and timed. It resets the flops that
        drive FIFO pointers, storage and enables and the logic that feeds
        them.
-     - ``test=resets`` (a reset in each cycle of a transfer between clocks).
-       Zero-delay simulation cannot show a metastable capture, so the
-       crossing check and the timing bound on the ``rst_sync_n`` paths cover
-       the structure.
+     - The synchronous assertion of ``rst_sync_n`` in ``reset_sync`` covers
+       the structure, and ``test=resets`` puts a reset at each step of a
+       transfer between clocks. Zero-delay simulation cannot show the
+       metastable capture. Not yet covered: the timing of the ``rst_sync_n``
+       paths, which needs a routed layout.
    * - R2-3
      - Serious
      - All lanes are aligned and noise hides one marker of lane 2, though no
@@ -225,7 +236,7 @@ name) or the layout step that checks the fix.
        each later read is one behind.
      - ``csr`` discards its request and any unsent response in the cycle in
        which it sees a register FIFO's core side stop.
-     - ``test=registers`` (register reset with a response held)
+     - ``test=reg_reset`` (register reset with a read response held)
    * - R2-5
      - Serious
      - Each side sent one flag, stopped, meaning in reset or having seen the
@@ -236,4 +247,5 @@ name) or the layout step that checks the fix.
      - Two flags cross each way. ``in_reset`` depends only on the side's own
        reset and controls stopping and resuming. ``stopped`` only
        acknowledges and permits the pointer clear.
-     - ``test=resets`` (lane reset alone, FIFO restarts)
+     - ``test=lane_reset`` (lane reset alone, the FIFO restarts) and
+       ``test=resets``

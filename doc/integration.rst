@@ -132,18 +132,30 @@ arrival at the registers on the port's paths.
 Scan
 ====
 
-The block has 13 mux-D scan chains, inserted after synthesis: eight on
-``core_clk``, one on each lane clock and one on ``reg_clk``. A chain does not
-mix clock domains, and no chain ends on the first stage of a synchronizer.
-The assignment of chains to the bits of ``scan_in`` and ``scan_out`` is fixed
-when the chains are stitched.
+The block has 13 mux-D scan chains, inserted after synthesis and stitched
+after global placement. A chain does not mix clock domains, and no chain
+begins or ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chain
+   * - 0 to 7
+     - ``core_clk``, in vertical strips of equal flop count from west to east
+   * - 8 to 11
+     - ``lane0_clk`` to ``lane3_clk``
+   * - 12
+     - ``reg_clk``
 
 For shift you drive ``scan_en`` = 1 and ``scan_mode`` = 1, and hold the six
 reset ports inactive. ``scan_en`` opens the clock gates, and ``scan_mode``
-replaces each reset synchronizer's outputs with its reset port, so the flops
-stay out of reset under the tester's control. The shift constraints set these
-values by case analysis. The reset crossings are listed for ``func`` and have
-a separate entry for ``shift``. In functional use both ports must be 0.
+switches a kit multiplexer in each reset synchronizer to its reset port, so
+the flops stay out of reset under the tester's control. The shift constraints
+set these values by case analysis. The reset crossings are listed for ``func``
+and have a separate entry for ``shift``. In functional use both ports must be
+held at 0.
 
 
 Power
@@ -151,10 +163,10 @@ Power
 
 The block's grid and its routing layers are described in the specification,
 section Floorplan. You connect the chip grid to the ends of the block's met5
-straps on the east and west edges. The static IR drop inside the block is limited to 3% per
-rail, measured from those feed points with 5 mW per SRAM macro. The drop of
-the chip grid up to the feed points adds to it, so the chip budget must
-leave room for this share.
+straps on the east and west edges. The static IR drop inside the block is
+limited to 3% per rail, measured from those feed points with 5 mW per SRAM
+macro. The drop of the chip grid up to the feed points adds to it, so the chip
+budget must leave room for this share.
 
 
 SRAM views

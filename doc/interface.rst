@@ -186,11 +186,13 @@ lowest index on a tie. An all-zero word is an erasure.
 Decoder port
 ============
 
-A group is transferred at each rising edge of ``core_clk`` at which
-``dec_valid`` and ``dec_ready`` are both high. While ``dec_valid`` is high and
-no transfer takes place, ``dec_data``, ``dec_keep`` and ``dec_marker`` hold
-their values and ``dec_valid`` stays high. ``dec_ready`` may change in any
-cycle, whether or not ``dec_valid`` is high.
+The port is an ordinary valid/ready interface. A group is transferred at
+each rising edge of ``core_clk`` at which ``dec_valid`` and ``dec_ready`` are
+both high. While ``dec_valid`` is high and no transfer takes place,
+``dec_data``, ``dec_keep`` and ``dec_marker`` hold their values and
+``dec_valid`` stays high. ``dec_ready`` may change in any cycle, whether or
+not ``dec_valid`` is high. While you hold ``dec_ready`` high and groups are
+waiting, the port moves one group in every cycle.
 
 ``dec_data`` carries the symbol word of lane i in bits [32i+31:32i], and the
 four words of a group are aligned symbols of the four lanes. Groups arrive in
@@ -326,7 +328,8 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
      - ``NCO_PHASE``
      - RO
      - 0
-     - [15:0] top 16 bits of the NCO
+     - [15:0] top 16 bits of the NCO, up to 2^-8 slot low for one cycle
+       while a carry is pending
    * - 0x10 + 8N
      - ``LANE_OFFSET``
      - RO
@@ -392,8 +395,6 @@ CONTROL
    * - [15:13]
      - Reserved
 
-The reset value is 0x0001 plus ``HYPOTHESES`` times 0x100.
-
 DWELL and MARKER_PERIOD
 -----------------------
 
@@ -429,7 +430,9 @@ EVENTS
    * - [N]
      - Lane N dropped a word
    * - [4 + N]
-     - Lane N went out of range, or its rejoin was out of range
+     - Lane N is out of range: its occupancy reached ``RANGE_LIMIT``, its
+       rejoin or realignment would have been out of range, or its pending
+       marker expired unpaired while it tracked
    * - [8 + N]
      - Lane N lost lock
    * - [12]
@@ -508,4 +511,4 @@ or resource.
        lane restarts in search.
    * - ``dec_ready`` while the core is in reset
      - It is ignored and ``dec_valid`` stays low. A core reset discards the
-       groups held in the banks and the skid buffer.
+       groups held in the banks and the output buffer.

@@ -43,7 +43,8 @@ after it.
        in parallel.
    * - ``timing_loop``
      - shared
-     - Loop filter and NCO that steer the slot phase of the tracking lanes.
+     - Loop filter, NCO and lane phases that steer the slot phase of the
+       tracking lanes.
    * - ``marker_detect``
      - 1 per lane
      - Finds the sync marker in the decided slots and counts missed markers.
@@ -60,7 +61,8 @@ after it.
        them out.
    * - ``decoder_port``
      - shared
-     - Skid buffer and output register of the valid/ready decoder port.
+     - Four-entry output buffer and credit count of the valid/ready decoder
+       port.
    * - ``reg_port``
      - shared
      - Four-phase register port on ``reg_clk`` with the request and response
@@ -69,9 +71,9 @@ after it.
      - shared
      - Registers, event flags and counters on ``core_clk``.
 
-The kit cells sit behind wrappers, and no other module instantiates one:
-``sync_2ff`` (two-flop synchronizer), ``reset_sync``, ``clock_gate``
-(``sky130_fd_sc_hd__sdlclkp``), ``sram_256x32`` and ``sram_512x32``.
+Kit cells are instantiated only in their wrappers: ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``reset_sync`` (two
+``sky130_fd_sc_hd__mux2_1``), ``sram_256x32`` and ``sram_512x32``.
 
 The package ``ppmrx_pkg`` holds the constants.
 
@@ -83,7 +85,7 @@ The package ``ppmrx_pkg`` holds the constants.
      - Value
      - Meaning
    * - ``HYPOTHESES``
-     - 8 (allowed 4 to 16)
+     - 5 (allowed 4 to 16)
      - Hypothesis engines per lane
    * - ``LANES``
      - 4
@@ -106,9 +108,19 @@ The package ``ppmrx_pkg`` holds the constants.
    * - ``STALL_LIMIT``
      - 248
      - Deskew occupancy at which a stalled group is dropped
+   * - ``FLOOR_MARGIN``
+     - 2
+     - Symbols that each lane writes after the initial alignment before
+       reads start
+   * - ``LOOP_LATENCY_LIMIT``
+     - 12
+     - Core cycles from the first word of a symbol to its update in the
+       lane phase
 
-``HYPOTHESES`` sets the area of the engines and the acquisition time. The
-throughput does not depend on it.
+``HYPOTHESES`` sets the area of the engines and the acquisition time, and
+the throughput does not depend on it. Its value is the allowed one whose
+placed design comes nearest 37,000 cells. Run P3 placed 37,220 cells at five
+engines, as recorded in ``runs/hypotheses.rst``.
 
 
 Memories
@@ -127,20 +139,19 @@ Memories
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - ``sram_256x32``
      - 4, one per lane
-     - 479.8 x 397.5
+     - 479.78 x 397.50
    * - Bank
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - ``sram_512x32``
      - 4, lane i to bank i
-     - 683.1 x 416.5
+     - 683.10 x 416.54
 
 Port 0 of each macro only writes and port 1 only reads, and both are clocked
 by ``core_clk``. The wrapper ports are ``clk``, ``we``, ``waddr``, ``wdata``,
 ``re``, ``raddr`` and ``rdata``. Read data appears after the falling edge, so
 a read gets half a cycle. The wrapper does not register it. The owning unit
-captures it at the next rising edge in a separate read register, which is
-placed in the channel at the macro's read pins. An address is not read in the
-cycle in which it is written.
+captures it at the next rising edge in a separate read register. An address
+is not read in the cycle in which it is written.
 
 
 Lane capture
@@ -200,10 +211,11 @@ You set the number of engines in use, n, in ``CONTROL`` (4 to
 ``HYPOTHESES``, and ``HYPOTHESES`` after reset). A search pass lasts
 ``ceil(20/n)`` dwells. In dwell d, engine e tests offset
 ``(d*n + e) mod 20``. The wrap gives the first offsets a second measurement in
-the last dwell, so each engine in use works in each dwell. Engines numbered n
-and above are idle and clock gated. Over its dwell an engine adds the counts
-of the slots that are guard slots under its offset, and the lane adds the
-counts of all slots (T).
+the last dwell, so each engine in use works in each dwell. With five engines
+in use a pass is four dwells, without a wrap and with no idle engine.
+Engines numbered n and above are idle and clock gated. Over its dwell an
+engine adds the counts of the slots that are guard slots under its offset,
+and the lane adds the counts of all slots (T).
 
 The pass keeps the best measurement, which is the smallest guard sum. A tie
 goes to the lower offset, then to the earlier dwell. At the end of the pass
@@ -224,13 +236,13 @@ its framing at that offset. Otherwise it returns to SEARCH.
 
 In TRACK the lane frames symbols of 20 slots, or 21 after an advance slip and
 19 after a retard slip. The slot added or removed is a guard slot. For each
-symbol the lane delivers the 16 data-slot counts as a symbol word, the
-decided slot and the measured offset m. The decided slot is the index of the
-largest data-slot count, the lowest index on a tie, and an all-zero symbol
-decides slot 0. The offset m is the count of the slot after the decided slot less the
-count of the slot before it, from -3 to +3. The slot before data slot 0 is
-the previous symbol's last guard slot, and the slot after data slot 15 is
-guard slot 16.
+symbol the lane delivers the 16 data-slot counts as a symbol word, the decided
+slot and the measured offset m. The decided slot is the index of the largest
+data-slot count, the lowest index on a tie, and an all-zero symbol decides
+slot 0. The offset m is the count of the slot after the decided slot less the
+count of the slot before it, from -3 to +3. The slot before data slot 0 is the
+previous symbol's last guard slot, and the slot after data slot 15 is guard
+slot 16.
 
 Over each dwell in TRACK the lane adds the guard counts G and all counts T of
 the symbols it frames. At the end of the dwell it goes to LOST if T is below
@@ -325,19 +337,49 @@ marker period later (151.5 us at the reset value of ``MARKER_PERIOD``).
 Timing loop
 ===========
 
-One 32-bit NCO keeps the tracking lanes on slot phase. Its phase is two's
-complement with a full scale of one slot, so it covers -0.5 to +0.5 slot.
-Lane i has the phase ``p_i = nco + s_i`` (32-bit wrap), held in a register at
-the lane. ``s_i`` is set to ``-nco`` when the lane enters TRACK, so the lane
-starts at phase 0.
+``timing_loop`` keeps the tracking lanes on slot phase with one common 32-bit
+NCO and one phase accumulator per lane. A phase is two's complement with a
+full scale of one slot, so it covers -0.5 to +0.5 slot. Lane i's phase
+``p_i`` is cleared when the lane enters TRACK. From then on it moves with the
+NCO and also by its own proportional correction, so it equals the NCO plus an
+offset that follows the lane.
 
-Each framed symbol gives the lane error ``e_i = (m_i << 29) - p_i``, because
-one count of m is an eighth of a slot. An update adds the errors of the
-tracking lanes that delivered one in that update into a 34-bit signed sum E.
-The filter then works as follows:
+Lane error
+----------
 
-* On an update, ``integ += E >>> ki_shift`` and ``nco += E >>> kp_shift``.
-* In each core cycle, ``nco += doppler + integ``.
+The measured offset m of a symbol only tells in which part of the slot the
+pulse lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Measured offset
+     - Interval that it allows (slot)
+   * - m = 0
+     - -1/4 to +1/4
+   * - m > 0
+     - +1/4 to +1/2 (open at +1/2)
+   * - m < 0
+     - -1/2 to -1/4
+
+The lane error ``e_i`` is 0 while ``p_i`` lies inside the interval that m
+allows. Outside it, ``e_i`` is the distance from ``p_i`` to the nearer end of
+the interval, taken the short way round the slot. A phase near -0.5 slot with
+m > 0 is therefore pushed across the half-slot point when the pulse has
+wrapped, and the lane slips. The interval end is chosen from the top three
+bits of ``p_i`` one cycle before the error is formed.
+
+Filter
+------
+
+The errors of the tracking lanes that framed a symbol in a cycle add up to
+E, and the lanes without one add 0. The filter works as follows, with
+arithmetic shifts:
+
+* When any lane delivered an error, ``integ += E >>> ki_shift``.
+* In each core cycle, ``nco += doppler + integ + (E >>> kp_shift)``.
+* In each core cycle, ``p_i += doppler + integ + ((E + e_i) >>> kp_shift)``.
 
 ``kp_shift`` and ``ki_shift`` come from ``LOOP_GAIN``. ``doppler`` is the
 host's signed rate from ``DOPPLER_HI`` and ``DOPPLER_LO``, in phase per core
@@ -345,23 +387,32 @@ cycle. You write a pulse drift of r slots per second as
 ``r * 12 ns * 2**32``, about 51.5 per slot per second. A positive rate moves
 the phase towards +0.5 slot.
 
+The sums are kept as carry-save rows, and the accumulators let the carries
+into bits 8, 16 and 24 wait one cycle, so that no carry runs through more
+than a byte in a cycle. ``NCO_PHASE`` reads the top 16 bits of the NCO
+without the waiting carries.
+
 Slips
 -----
 
-When ``p_i`` crosses +0.5 slot (its registered top two bits go from 01 to 10)
-the lane gets an advance request and frames one 21-slot symbol. When it
-crosses -0.5 slot (10 to 01) it gets a retard request and frames one 19-slot
-symbol. A request is held until ``slot_sync`` applies it to the first symbol
-whose slot 18 is not yet framed. An advance and a retard pending together
-cancel. Slips are counted in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``, and
-``NCO_PHASE`` reads the top 16 bits of the NCO.
+When ``p_i`` crosses +0.5 slot (its top two bits go from 01 to 10) the lane
+gets an advance request and frames one 21-slot symbol. When it crosses -0.5
+slot (10 to 01) it gets a retard request and frames one 19-slot symbol. The
+slip test leads the phase by eight cycles of the rate ``doppler + integ``,
+because the measured offsets, and so the phase that matches them, lag the
+framing by about eight cycles.
+
+A request is held until ``slot_sync`` applies it to the first symbol whose
+slot 18 is not yet framed. A request raised in the cycle in which a slip is
+applied is kept. An advance and a retard pending together cancel. Slips are
+counted in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
 
 Loop latency
 ------------
 
-The specification limits the loop to 12 core cycles. The count starts at the
-core edge at which the first word that feeds an update is popped (the word
-holding the slot before data slot 0) and ends at the edge at which that
+``LOOP_LATENCY_LIMIT`` bounds the loop. The count starts at the core edge at
+which the first word that feeds an update is popped from the lane FIFO (the
+word holding the slot before data slot 0). It ends at the edge at which that
 update is in ``p_i``. A symbol's error needs 18 consecutive slots, which span
 up to four words.
 
@@ -371,27 +422,38 @@ up to four words.
 
    * - Stage
      - Core cycles
-   * - Four words popped
-     - 4 (5 with a late synchronizer)
-   * - Error from the running sums
+   * - First to last of four words popped
+     - 4 (5)
+   * - Last word into the lane's word window, symbol end found
      - 1
-   * - Register at the loop
+   * - Symbol slots selected from the window
      - 1
-   * - Combine and filter
-     - 2
-   * - NCO
+   * - Decided slot and measured offset registered
      - 1
-   * - Register at the lane
+   * - Register at the loop, interval end chosen
+     - 1
+   * - Lane error, sums and gain shift
+     - 1
+   * - Rate added
+     - 1
+   * - Lane phase
      - 1
    * - Total
-     - 10 (11)
+     - 11 (12)
 
-The registers at each end carry the long wires between the loop and the four
-lane regions. A lane running 200 ppm slow stretches four words to just over
-four core cycles, and in a rare phase this adds one more cycle, which reaches
-but does not exceed the limit. The lane word's crossing from its pin into the
-core domain comes before this count. An assertion in the RTL checks the
-12-cycle bound in each simulation.
+The first and last of four words are three lane periods apart, which is four
+core cycles. A lane running 200 ppm slow, or a synchronizer that resolves
+late, stretches this to five in a rare phase, which reaches but does not
+exceed the limit. The count assumes that the front end presents a word in
+each lane clock cycle, as *Crinoid-PPMRX interface*, section Lane words
+describes. The registers at the loop and in the lane phases carry the long
+wires between the loop and the four lane regions. The lane word's crossing
+from its pin into the core domain comes before this count.
+
+An assertion in ``timing_loop`` checks the bound in each simulation. It
+stamps a symbol in the cycle in which ``slot_sync`` receives its first word,
+one cycle after the pop, so it counts one cycle less than the table and
+would pass a latency of 13 by this count.
 
 
 Sync marker
@@ -421,39 +483,71 @@ address as ``mk_addr`` and sets ``mk_valid``. A lane keeps one pending marker,
 and a newer one replaces it. The occupancy of a lane is
 ``(wr_ptr - rd_ptr) mod 256``, the number of symbols written and not yet
 read, which is its delay. ``LANE_OCCUPANCY`` reports it (0 while the lane is
-not aligned).
+not aligned). An aligned lane also has a floor, and its surplus is its
+occupancy above the floor. Each lane counts the symbols it has written since
+it entered TRACK.
 
-Alignment
----------
+Initial alignment
+-----------------
 
 A lane that is not aligned runs its buffer as a delay line. Its pending
-marker expires when ``wr_ptr - mk_addr`` reaches ``RANGE_LIMIT``. While no
-lane is aligned nothing is read and nothing enters the banks.
+marker expires when ``wr_ptr - mk_addr`` reaches ``RANGE_LIMIT``, and if the
+lane is tracking, the expiry sets its range bit in ``EVENTS``. While no lane
+is aligned nothing is read and nothing enters the banks.
 
 With no lane aligned, the initial alignment takes place when each tracking
 lane has a pending marker (at least one lane), or when some pending marker is
-``RANGE_LIMIT - 8`` symbols old. In the second case the lanes that have a
-pending marker take part. Each lane that takes part sets ``rd_ptr`` to its
-``mk_addr``, becomes aligned, and sets its floor to its occupancy less 1.
+``RANGE_LIMIT - MARKER_LENGTH`` symbols old. In the second case the lanes
+that have a pending marker take part. Each lane that takes part sets
+``rd_ptr`` to its ``mk_addr`` and becomes aligned, with its floor
+``FLOOR_MARGIN - 1`` symbols above its occupancy. Reads therefore start once
+each of these lanes has written ``FLOOR_MARGIN`` more symbols. The margin
+keeps the aligned lanes' markers pending a little longer, so that a lane that
+is lost later finds them pending when its own marker arrives.
 
 Group reads
 -----------
 
-A group is read when each aligned lane has an occupancy of at least 1 and
-above its floor, and ``assembly`` can take the group. All aligned lanes then
-read at ``rd_ptr`` together and advance ``rd_ptr`` by one. Reads therefore run
-at the rate of the slowest aligned lane, and a faster lane's occupancy grows
-while no symbol is skipped. A lane that reads its pending marker clears
-``mk_valid``. Lanes that are not aligned give an erasure (a zero word) in each
-group.
+A group is read when each aligned lane has a surplus of at least 1, no
+alignment change or rebase is under way, and ``assembly`` can take the group.
+All aligned lanes then read at ``rd_ptr`` together and advance ``rd_ptr`` by
+one. Reads therefore run at the rate of the slowest aligned lane, and a
+faster lane's occupancy grows while no symbol is skipped. A lane that reads
+its pending marker clears ``mk_valid``. Lanes that are not aligned give an
+erasure (a zero word) in each group.
 
 The floor keeps each lane's delay when another lane leaves the groups.
 Without it the remaining lanes would drain, and a lane that lost lock could
 not line up again. Because no occupancy falls below its floor, the place of
 the lost lane is kept until it rejoins at its next marker.
 
+Floor rebase
+------------
+
+A lane written faster than the others gains surplus between markers. After
+each group that carries a marker, the floors are rebased. Each aligned lane
+takes the surplus of the slowest aligned lane, which raises the floor of a
+lane that drifted ahead. Drift thus becomes delay, and no lane can read ahead
+when the lane that paced the reads drops out.
+
+The slowest lane is the one with the smallest surplus. The write age of each
+lane, the core cycles since its last write (0 to 3), tells apart lanes with
+equal surpluses. A lane that wrote more recently than the slowest lane keeps
+one symbol more, because without it that lane would pace the reads and add
+delay at every wrap of the write phases. The slowest lane is found in
+the cycle after the marker group is read, and the lanes apply the rebase in
+the cycle after that, in which no group is read.
+
+Alignment changes
+-----------------
+
+An initial alignment, a realignment or a rejoin waits until the lanes have
+been quiet for four cycles, so that the registered marker distances are
+current, and no group is read from the request until the change applies.
+Initial alignment comes first, then realignment, then a rejoin.
+
 Realignment
------------
+~~~~~~~~~~~
 
 Before each read, the aligned lanes with a pending marker form the set S, and
 each lane of S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``.
@@ -462,31 +556,43 @@ When some ``d_i`` is 0, one of two cases applies:
 * If each lane of S has d = 0, the markers line up and the read goes ahead.
   An aligned lane outside S has missed its marker. That is no measurement, so
   it keeps its alignment.
-* Otherwise the read is held for that cycle. The most common d among S, the
-  larger on a tie, is taken as d*. Each lane of S with another d moves its
-  ``rd_ptr`` to ``mk_addr - d*`` and its floor by the same step, not below 0.
-  One realignment is counted in ``REALIGN_COUNT`` and ``EVENTS``.
+* Otherwise reads are held. The most common d among S, the larger on a tie,
+  is taken as d*. Each lane of S with another d moves its ``rd_ptr`` to
+  ``mk_addr - d*``. Its floor moves by the same step, but not below 0. A lane
+  whose new occupancy would reach ``RANGE_LIMIT`` leaves the groups instead,
+  with a range error. One realignment is counted in ``REALIGN_COUNT`` and
+  ``EVENTS``.
 
 A symbol removed from one lane therefore gives exactly one realignment at the
 next marker.
 
 Rejoin
-------
+~~~~~~
 
 A tracking lane j that is not aligned and has a pending marker rejoins while
 an aligned lane has a pending marker. With r the lowest such aligned lane, it
-sets ``rd_ptr_j = mk_addr_j - (mk_addr_r - rd_ptr_r)``, its floor to its new
-occupancy less 1, and becomes aligned. The new occupancy must lie between 1
-and ``RANGE_LIMIT - 1``. Otherwise the marker is discarded and a range error
-is flagged for lane j.
+sets ``rd_ptr_j = mk_addr_j - (mk_addr_r - rd_ptr_r)`` and becomes aligned.
+Its surplus is the one the rebase would give it plus one symbol. With less,
+the lane could pace the reads, and the next rebase would add the shortfall
+to every other lane's delay. The rebase after its marker group then sets the
+exact value.
+
+The new occupancy must meet two conditions:
+
+* It must lie below ``RANGE_LIMIT``. Otherwise the marker is discarded and a
+  range error is flagged for lane j.
+* It must reach back no further than the symbols that lane j has written
+  since it entered TRACK, because older words are left from before a loss or
+  a lane reset. Otherwise the marker is dropped without a flag and the lane
+  waits for its next marker. The initial alignment follows the same rule.
 
 Leaving the groups
 ------------------
 
 An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
 its range error is flagged in ``EVENTS``. A lane that leaves TRACK, or gets a
-restart, leaves the groups at once. When no lane is aligned, nothing is read
-and the next alignment is an initial one.
+restart, leaves the groups at once and drops its pending marker. When no lane
+is aligned, nothing is read and the next alignment is an initial one.
 
 Drift limit
 -----------
@@ -518,14 +624,16 @@ lies below ``RANGE_LIMIT``, so a long decoder stall drops groups and keeps the
 alignment. With 150 symbols of skew the banks and the spare deskew range
 together hold about 512 + 100 groups.
 
-The banks are read one group per cycle into a two-entry skid buffer, made of
-the read register at the bank read pins and the output register.
-``dec_valid``, ``dec_data``, ``dec_keep`` and ``dec_marker`` come from flops.
-``dec_ready`` decides, in the cycle it arrives, whether the output register
-takes the next group, and a registered copy of it paces the bank reads. The
-skid entry holds the group already read when the decoder stops, so no group
-is lost or repeated under any pattern of ``dec_ready``. Bit i of ``dec_keep``
-is the OR of lane i's word.
+The banks are read through the read register at the bank read pins into a
+four-entry output buffer, which is the output register and three entries
+behind it. ``dec_valid``, ``dec_data``, ``dec_keep`` and ``dec_marker`` come
+from the output register. A registered count of the groups owed to the
+decoder, from bank read to transfer, paces the bank reads. A group is read
+from the banks only while fewer than four are owed. ``dec_ready``
+arrives late in the cycle, so it drives only the load enables of the buffer
+and the choice of the next count. The port moves one group per cycle while
+``dec_ready`` is high, and no group is lost or repeated under any pattern of
+``dec_ready``. Bit i of ``dec_keep`` is the OR of lane i's word.
 
 
 Register access
@@ -539,6 +647,9 @@ response (the read data, or 0 for a write) into the response FIFO. When the
 response arrives, ``reg_port`` drives ``reg_rdata`` and raises ``reg_ack``,
 which falls after ``reg_req`` falls. While ``reg_rst_n`` is low or the FIFOs
 are stopped, no request is taken and ``reg_ack`` stays low.
+
+The lanes and the timing loop each keep a registered copy of the settings
+they use, so a written setting reaches them one core cycle after the write.
 
 Two rules cover resets. If a core reset stops the request FIFO while a
 request is outstanding, ``reg_port`` pushes the same request again when the
@@ -594,8 +705,11 @@ Modes
 
 The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
 with SCE driven by ``scan_en``, so they are open during shift. While
-``scan_mode`` is 1, a mux in each ``reset_sync`` replaces both of its outputs
-with the raw reset port, so the tester holds the flops out of reset. The scan
+``scan_mode`` is 1, a multiplexer in each ``reset_sync`` replaces both of its
+outputs with the raw reset port, so the tester holds the flops out of reset.
+The multiplexers are kit cells (``sky130_fd_sc_hd__mux2_1``), so synthesis
+cannot fold the raw reset into the logic behind them, which would bypass the
+synchronizer in functional mode. The scan
 chains are described in *Crinoid-PPMRX integration*, section Scan.
 
 
@@ -721,7 +835,8 @@ Overflow and error reporting
      - Word dropped, lane restarts
      - ``LANE_WORD_DROPS`` (wraps)
      - 0 + N
-   * - Aligned lane reaches ``RANGE_LIMIT``, or a rejoin is out of range
+   * - Aligned lane reaches ``RANGE_LIMIT``, a rejoin or realignment would
+       be out of range, or a tracking lane's pending marker expires unpaired
      - Lane leaves the groups, or the marker is discarded
      -
      - 4 + N
@@ -789,6 +904,11 @@ Sizes and margins
      - 512 groups (20.48 us)
      - 512 groups at 25 M groups/s absorb a decoder stall of 20.48 us before
        the deskew buffers start to fill.
+   * - Decoder output buffer
+     - 4 groups
+     - The output register and three entries cover the four cycles from a
+       bank read until the credit count sees the transfer, so the port moves
+       one group per cycle.
    * - Marker queue
      - 4 entries
      - At the minimum ``MARKER_PERIOD`` of 256 symbols the banks hold at
@@ -797,64 +917,93 @@ Sizes and margins
      - 2 entries
      - The four-phase port has one request outstanding, and one entry is
        spare.
-   * - Combined loop error
-     - 34 bits
-     - The sum of four 32-bit errors.
+   * - Loop sums
+     - 48 bits
+     - The sum of four 32-bit errors needs 34 bits. The loop keeps its sums
+       as two carry-save rows, each shifted on its own. A row 32 bits plus
+       the largest shift (15) wide keeps the shifted sum right modulo 2**32,
+       within one LSB.
 
 
 Floorplan
 =========
 
-The outline is a rectangle of about 1.4:1, long side east-west, at about 45%
-starting utilization of cells and macros, or taller where the SRAM columns
-require it. Each macro has signal pins on both horizontal edges (port 0 write
-pins on the south edge, port 1 read pins on the north edge, on met4, with met1
-to met4 blocked over the macro). Each macro edge therefore needs a channel,
-the end ones too, and a column of four macros needs five channels of at least
-60 um. A column of four banks needs 4 x 416.5 + 5 x 60 = 1,966 um of height,
-and a column of four deskew macros 4 x 397.5 + 5 x 60 = 1,890 um. A bank
-column is at least 683.1 um wide plus its rings.
+The core is a rectangle with its long side east-west and an aspect of 1.40.
+Each macro has signal pins on both horizontal edges (port 0 write pins on the
+south edge and port 1 read pins on the north edge in orientation R0, on met4,
+with met1 to met4 blocked over the macro). Each macro edge therefore needs a
+channel, the end ones too, and a column of four macros has five channels of
+at least 60 um. The macros' top edges sit 0.8 um above a multiple of 6.9 um,
+where their pins route on this kit, so the pitch of a column is rounded up to
+6.9 um. This leaves inner channels of 66.46 um in the bank column and
+64.80 um in the deskew column. The bank column is the taller one and needs
+4 x 416.54 + 3 x 66.46 + 2 x 60 = 1,985.5 um of core height.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 30 24
 
    * - Basis
-     - Core (mm)
+     - Core (um)
      - Utilization
-   * - 45% at 1.4:1, before synthesis (0.45 mm2 of cells, 1.90 mm2 of SRAM)
-     - 2.70 x 1.93 (estimate)
+   * - 45% at 1.40 of the first synthesis at five engines (303,763 um2 of
+       cells, 1,901,004 um2 of SRAM), too low for the bank column
+     - 2,619 x 1,871
      - 45%
-   * - Bank column sets the height, before synthesis
-     - 2.76 x 1.97 (estimate)
+   * - Bank column sets the height (732 rows), the aspect sets the width
+     - 2,787.60 x 1,991.04
+     - 39.7% at the start
+   * - After detailed placement (run P3)
+     - 2,787.60 x 1,991.04
      - 43%
-   * - Derived from the first synthesis
-     - To be filled from the run record
-     - To be filled from the run record
 
-From west to east, the core holds these regions:
+The outline and the column positions are set in ``flow/settings.tcl``, and
+``flow/macros.tcl`` places the columns. Each column has lane 0 at the north
+and is centred vertically. Lanes 0 and 2 are in orientation R0 and lanes 1
+and 3 in MX, so that each channel serves like ports: from the north, the read
+edge of lane 0, the write edges of lanes 0 and 1, the read edges of lanes 1
+and 2, the write edges of lanes 2 and 3 and the read edge of lane 3. Each
+read register is placed in the channel at its macro's read pins, because the
+read gets half a cycle and ``dout`` may drive only 27.6 fF (estimate,
+typical-only SRAM model).
 
-* West strip (about 600 um): four lane bands, lane 0 northmost to match the
-  pins. Each band holds its ``lane_capture`` within about 150 um of its pins,
-  then its ``slot_sync`` and ``marker_detect``, in a placement region per
-  lane.
-* Deskew column (x about 650 to 1,140 um): the four deskew macros in lane
-  order with five channels.
-* Centre: ``timing_loop`` and ``skew_estimator`` near the vertical middle, at
-  equal distance from the four lanes, with ``assembly``, ``csr`` and
-  ``reg_port`` at the south near the register pins.
-* Bank column: the four bank macros with five channels.
-* East strip: the output stage and the ``dec_`` pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
-The macros are oriented so that each channel serves like ports, two write
-edges or two read edges. Each read register is placed in the channel at its
-macro's read pins, because the read gets half a cycle and ``dout`` may drive
-only 27.6 fF (estimate, typical-only SRAM model).
+   * - Column
+     - West edge, x (um)
+     - Channels, north to south (um)
+   * - Deskew
+     - 649.98
+     - 103.62, three of 64.80, 103.02
+   * - Bank
+     - 1,869.90
+     - 62.22, three of 66.46, 63.28
+
+The x values are die coordinates, and the core starts at x 10.12 um and
+y 10.88 um. From west to east, the core holds these placement regions:
+
+* Lane bands: four bands of equal height, lane 0 northmost to match the pins.
+  Each band holds the lane's reset synchronizer and ``lane_capture`` within
+  150 um of the west core edge, and its ``slot_sync`` and ``marker_detect``
+  up to 560 um from that edge.
+* Deskew column.
+* Centre (x 1,180 to 1,820 um): ``timing_loop`` and ``skew_estimator`` in
+  the 600 um around the vertical middle, at equal distance from the four
+  lanes, and ``csr``, ``reg_port`` and the register reset synchronizer in the
+  420 um above the south edge, near the register pins.
+* Bank column.
+* East strip (x 2,580 um to the core edge): ``decoder_port`` by the ``dec_``
+  pins.
+
+The rest of the logic, ``assembly`` and the deskew buffers' control among
+it, is placed freely.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
-straps, with macro rings joined from met5. Signals route on met1 to met4. The
-block is fed at the ends of its met5 straps on the east and west edges, and
-IR analysis uses those points as its sources.
+straps, and the memories are joined to the met5 straps through met4. Signals
+route on met1 to met4. The block is fed at the ends of its met5 straps on the
+east and west edges, and IR analysis uses those points as its sources.
 
 
 Clocking
@@ -888,6 +1037,6 @@ Estimates
 
 The SRAM macros have a typical-only timing model, and the figures that rest
 on it are estimates: the half-cycle read, the 27.6 fF ``dout`` load, and the
-clock insertion figures that include the SRAM clock pins. The outline and
-utilization figures marked as estimates predate synthesis. Run results are
-kept with their run records.
+clock insertion figures that include the SRAM clock pins. The clock tree
+figures predate placement. Run results are kept with their run records in
+``runs/``.
