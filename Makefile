@@ -87,9 +87,9 @@ EARLY_OUT ?= build/early
 early: $(if $(PLACED_DEF),$(PLACED_DB),$(SYNTH_NETLIST)) macros
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
-# Testbench on the RTL
+# Testbench on the RTL, with its coverage and mutants
 bench: macros
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/bench
 
 # Continuous integration
 # The testbench, the layout through detailed placement with its own checks, the
