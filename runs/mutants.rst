@@ -38,3 +38,50 @@ testbench.
 * (control) rtl/slot_sync.sv:626: 'lock_state == SEARCH && 5'(e) < engines_used' stuck at 1 in '&& ((lock_state == SEARCH && 5'(e) < engines_used)', in the logic of lane[2].u_sync.engine_enable
 * (control) rtl/lane_capture.sv:97: lane[0].u_capture.drop_binary_next[2] stuck at 1 (Yosys's $add, pin Y, bit 2 of 8)
 * (control) rtl/slot_sync.sv:626: 'lock_state == SEARCH && 5'(e) < engines_used' stuck at 1, in the logic of lane[2].u_sync.engine_enable
+
+Second draw
+-----------
+
+The bench then gained checks written from the specification: the framing
+offset in ``LANE_OFFSET`` after every acquisition, the acquisition time
+against the dwell table over six reacquisitions, exact ``LANE_WORD_DROPS``
+for bursts presented during a core reset, exact ``EVENTS`` after a lane
+reset and in the deskew range run, decoy markers with one wrong slot, a
+guard photon in every symbol that must take a tracking lane to LOST, the
+register port in scan mode, and ``dec_keep`` and ``dec_marker`` at zero from
+a core reset to the first group. The same draw then gave:
+
+========  ======  ========  ===========  ==========  =====
+Draw      Caught  Survived  Equivalent   Caught (%)  Bar
+========  ======  ========  ===========  ==========  =====
+all       26      4         1            86.7        85
+control   17      3         1            85.0        70
+========  ======  ========  ===========  ==========  =====
+
+Coverage stayed at 98.8% of lines and 98.0% of branches.
+
+Survivors left, with the reason no test catches them:
+
+* Request capture on every cycle of ``reg_port``: it shows only if the host
+  changes the request while ``reg_req`` is high, which the protocol forbids.
+* Slot 9 masked in the search for the first full count: it needs full
+  counts in slots 9 and 10 with slot 11 partly lit while the lane phase lies
+  in the upper quarter of a slot. No run reaches it; a directed test could.
+* Engine clock-gate enables stuck on (three mutants): they change only
+  power, because each engine's sum restarts at the first word of the next
+  search dwell.
+* One bit of the realignment vote's distance comparison stuck at zero: lane
+  2 at the same distance always ties or beats lane 3 and the lowest lane
+  wins, so the vote never changes.
+* The tie test of the search inverted: a tie with a lower offset comes only
+  from the wrap of the schedule, which needs six or more engines, and there
+  are five.
+
+Two choices of the bench bear on these figures. The tolerance around a
+transmitter wrap in the Doppler run was widened from two to three symbols
+when a new set of framing offsets made lane 0 decide two symbols wrongly at
+three symbols from a wrap; the loop's measurement delay puts the slip about
+three symbols after the wrap. The data during acquisition sweeps the data
+slots rather than being random, since random data can tie a wrong offset
+with the right one and cost a pass, which would break the acquisition-time
+bound.
