@@ -204,7 +204,8 @@ symbol of the aligned lanes' sync marker.
 No group is lost or repeated under any pattern of ``dec_ready``. When the
 decoder stalls for longer than the block can hold, whole groups are dropped
 and counted in ``GROUP_DROP_COUNT``. ``dec_valid`` is low while the core is in
-reset and until the first aligned group.
+reset and until the first aligned group, and ``dec_data``, ``dec_keep`` and
+``dec_marker`` are zero until then.
 
 
 Register port
