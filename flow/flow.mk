@@ -3,18 +3,22 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/syn/ppmrx.v
 FUNC_SDC ?= constraints/ppmrx_func.sdc
+SHIFT_SDC ?= constraints/ppmrx_shift.sdc
 FLOW_SDC_FILES = $(FUNC_SDC) $(wildcard constraints/*.tcl)
 MACRO_DIR ?= build/macros
 FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl
-export FLOW_DIR FLOW_NETLIST FUNC_SDC MACRO_DIR
+export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR
 
-STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place \
+	9_cts 10_repair 11_global_route 12_detail_route 13_fill
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: floorplan place pictures check-layout check-layout-cases flow-clean
+.PHONY: floorplan place cts route gds handoff pictures check-layout check-layout-cases flow-clean
 
 floorplan: $(FLOW_DIR)/4_taps.odb
 place: $(FLOW_DIR)/8_detail_place.odb
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/13_fill.odb
 
 # Run the stages
 # A stage is redone when the content of its script or inputs changes: its
@@ -43,9 +47,59 @@ $(eval $(call stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC_FILES)))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_SDC_FILES)))
+$(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(FLOW_SDC_FILES)))
+$(eval $(call stage,10_repair,repair,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_repair.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,13_fill,fill,$(FLOW_DIR)/12_detail_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+
+# Stream the routed layout
+# The LEF files are the ones that the layout was made with, and the cell and
+# memory layouts come from the kit.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef)
+GDS_LIBRARIES = $(KIT_SC)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
+
+gds: $(FLOW_DIR)/ppmrx.gds
+
+$(FLOW_DIR)/ppmrx.gds: flow/gds.py $(FLOW_DIR)/13_fill.odb
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/ppmrx.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --out $@ \
+		2>&1 | tee $(FLOW_DIR)/logs/gds.log
+
+# Write the hand-off views
+# The Liberty views are timed against a copy of the constraints without
+# input drivers, one session a corner. The hand-off constraints are the
+# committed ones.
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_SDC_DIR = $(VIEW_DIR)/model_constraints
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+handoff: $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v $(VIEW_DIR)/ppmrx_ss.lib $(VIEW_DIR)/ppmrx_ff.lib \
+	$(VIEW_DIR)/constraints.sha256
+	cp $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v: $(VIEW_DIR)/%: $(FLOW_DIR)/13_fill.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/$* $@
+
+$(VIEW_DIR)/constraints.sha256: $(CONSTRAINTS)
+	@mkdir -p $(VIEW_DIR)/constraints $(VIEW_SDC_DIR)
+	cp $(CONSTRAINTS) $(VIEW_DIR)/constraints/
+	cp $(CONSTRAINTS) $(VIEW_SDC_DIR)/
+	sed -i '/^set_driving_cell /d' $(VIEW_SDC_DIR)/*.tcl
+	sha256sum $(VIEW_DIR)/constraints/* > $@
+
+$(VIEW_DIR)/ppmrx_%.lib: flow/views.tcl $(FLOW_DIR)/13_fill.odb $(VIEW_DIR)/constraints.sha256
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) \
+		$(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+	test -s $@
 
 # Draw the floorplan and the placed design
-pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/grid.png $(FLOW_DIR)/placed.png
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/grid.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/floorplan.png: flow/picture.tcl $(FLOW_DIR)/4_taps.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_taps.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
@@ -55,6 +109,9 @@ $(FLOW_DIR)/grid.png: flow/picture.tcl $(FLOW_DIR)/4_taps.odb
 
 $(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
+
+$(FLOW_DIR)/routed.png: flow/picture.tcl $(FLOW_DIR)/13_fill.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_SIGNAL=true PICTURE_DEF=$(FLOW_DIR)/ppmrx.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets
 check-layout: $(FLOW_DIR)/8_detail_place.odb

@@ -13,7 +13,8 @@ read_def $::env(PICTURE_DEF)
 # Cells narrower than about a pixel are left out of the picture, so the scale
 # is set in microns per pixel rather than by the width.
 set supply [expr {[info exists ::env(PICTURE_SUPPLY)] ? $::env(PICTURE_SUPPLY) : "false"}]
+set signal [expr {[info exists ::env(PICTURE_SIGNAL)] ? $::env(PICTURE_SIGNAL) : "false"}]
 save_image -resolution $picture_resolution \
   -display_option [list Nets/Power $supply] -display_option [list Nets/Ground $supply] \
-  -display_option {Nets/Signal false} $::env(PICTURE)
+  -display_option [list Nets/Signal $signal] $::env(PICTURE)
 puts "flow: wrote $::env(PICTURE)"

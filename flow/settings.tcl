@@ -88,3 +88,58 @@ set path_count 40
 
 # Pictures
 set picture_resolution 2.0
+
+# Corners and cells
+# Repair times setup at the slow corner and hold at the fast one, in both
+# modes. The SRAMs have a typical view only, which serves both corners with
+# the derates of the constraints. Probe and low-power cells stay unused.
+set fast_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# Clock tree
+# The core clock enters at the southeast corner. A trunk of inverters placed
+# here climbs the east strip to the channel between the middle memories and
+# runs west in it, and the tree builder adds a tree below each tap. Buffers
+# ahead of the near taps bring them within one step of the latest.
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set tap_cell sky130_fd_sc_hd__clkbuf_16
+set inverting_tap_cell sky130_fd_sc_hd__clkinv_16
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set pad_delay 0.22
+set tap_balance_step 0.15
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set trunk_rise_x 2700.0
+set trunk_deskew_x 1250.0
+set trunk_west_x 400.0
+set tap_east_x 2700.0
+set tap_west_x 330.0
+set centre_left_x 1140.0
+set east_left_x 1870.0
+set clock_ndr_spacing *2
+set max_clock_skew 0.3
+
+# Clock slew at the registers
+# Sign-off holds clock pins to 150 ps at the typical corner, about 1.5
+# times less than at the slow one where the tree is built, and the routed
+# wires add a little to the placement's estimate.
+set max_clock_sink_slew 0.18
+
+# Timing repair
+# Hold keeps a margin at the fast corner for the routed wires and crosstalk.
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set hold_margin 0.12
+
+# Global routing
+# The write channels of the deskew column carry two macro edges of pins
+# each, and the row of routing cells along each write edge overflows under
+# the usual adjustments. The lower layers keep a small reserve and the upper
+# ones none, and detailed routing still ends clean.
+set layer_adjustments {met1 0.05 met2 0.05 met3 0 met4 0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane

@@ -98,3 +98,95 @@ proc audit_constraints {{allowed_pin ""}} {
   }
   progress "constraints audited"
 }
+
+# Read both corners
+# The memories' typical view serves both corners.
+proc read_corners {} {
+  global slow_liberty fast_liberty sram_masters macro_dir
+  define_corners ss ff
+  read_liberty -corner ss $slow_liberty
+  read_liberty -corner ff $fast_liberty
+  foreach master $sram_masters {
+    foreach corner {ss ff} {
+      read_liberty -corner $corner $macro_dir/${master}_TT_1p8V_25C.lib
+    }
+  }
+}
+
+# Read both modes at both corners
+# Each mode is timed at the slow and the fast corner, with the memories'
+# typical view in every scene. The parasitics are estimated, from placement
+# or global routes, or read from one file a corner. The wire values are set
+# once the scenes stand, so that every scene gets them, and the parasitics
+# must be there before the constraints, which count port budgets from the
+# tree.
+proc read_modes {parasitics} {
+  global slow_liberty fast_liberty sram_masters macro_dir platform_dir
+  set memories [lmap master $sram_masters {string cat $macro_dir/${master}_TT_1p8V_25C.lib}]
+  foreach file [concat $slow_liberty $fast_liberty $memories] {
+    read_liberty $file
+  }
+  set estimated [expr {$parasitics in {placement global_routing}}]
+  if {!$estimated} {
+    dict for {corner file} $parasitics {
+      read_spef -name $corner $file
+    }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach corner {ss ff} liberty [list $slow_liberty $fast_liberty] {
+      set spef [expr {$estimated ? {} : [list -spef $corner]}]
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $liberty $memories] {*}$spef
+    }
+  }
+  source $platform_dir/setRC.tcl
+  if {$estimated} {
+    estimate_parasitics -$parasitics
+  }
+  set ::clock_tree_built 1
+  foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Write setup and hold slack by mode, clock and corner
+proc report_slack {stage} {
+  global report_dir
+  set summary [open $report_dir/${stage}_slack.txt w]
+  puts $summary [format "%-6s %-10s %-6s %9s %10s %7s %9s %10s %7s" mode clock corner setup_ns tns_ns failing hold_ns tns_ns failing]
+  foreach mode {func func shift shift} corner {ss ff ss ff} {
+    set_mode $mode
+    foreach clock [get_clocks *] {
+      set name [get_property $clock name]
+      set figures {}
+      foreach side {max min} {
+        set wns inf
+        foreach end [find_timing_paths -path_delay $side -to $clock -scenes ${mode}_$corner -group_path_count 1 \
+                       -endpoint_path_count 1] {
+          set wns [expr {min($wns, [get_property $end slack])}]
+        }
+        set tns 0.0
+        set failing 0
+        foreach end [find_timing_paths -path_delay $side -to $clock -scenes ${mode}_$corner -group_path_count 1000000 \
+                       -endpoint_path_count 1 -slack_max 0.0] {
+          set slack [get_property $end slack]
+          if {$slack < 0.0} {
+            set tns [expr {$tns + $slack}]
+            incr failing
+          }
+        }
+        lappend figures $wns $tns $failing
+      }
+      puts $summary [format "%-6s %-10s %-6s %9.3f %10.3f %7d %9.3f %10.3f %7d" $mode $name $corner {*}$figures]
+    }
+  }
+  close $summary
+  puts [string trimright [exec cat $report_dir/${stage}_slack.txt]]
+  set_mode func
+  foreach corner {ss ff} {
+    report_clock_latency -scenes func_$corner -digits 3 > $report_dir/${stage}_latency_$corner.txt
+  }
+}

@@ -1,0 +1,318 @@
+# Clock tree
+
+source [file join [file dirname [info script]] stage.tcl]
+open_stage 8_detail_place
+read_corners
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Add a buffer or inverter ahead of some loads
+# The cell takes the loads' net as its input and drives them on a new net.
+# The net's name differs from the cell's, since a parasitics file that maps
+# both to one name loses the net's wires in other readers.
+proc add_buffer {name master x y loads} {
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set core [[block] getCoreArea]
+  set input [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set left [expr {[$core xMin] + $site_width * round(([micron $x] - [$core xMin]) / double($site_width))}]
+  set bottom [expr {[$core yMin] + $row_height * round(([micron $y] - [$core yMin]) / double($row_height))}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create [block] [regsub {^clk_} $name clknet_]]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [output_of $inst] connect $output
+  [$inst findITerm A] connect $input
+  return $inst
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc centroid {iterms} {
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set xs [expr {$xs + [um $x]}]
+    set ys [expr {$ys + [um $y]}]
+  }
+  list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]
+}
+
+# Drop the placement regions
+# They served global placement. The legalizer keeps each region for its own
+# group, so the tree's and the repairs' buffers would be pushed out to the
+# region edges, far from their loads.
+foreach group [[block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# Take the memories off the core clock
+# The tree builder would clock them on a tree of their own, apart from the
+# registers, so their pins join the register tree once it stands.
+set sram_pins {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {clk0 clk1} {
+      set iterm [$inst findITerm $pin]
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+progress "took [llength $sram_pins] memory clock pins off core_clk"
+
+# Find the channel between the middle deskew memories
+set deskew_boxes [lsort -real -index 0 [lmap inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} continue
+  list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]
+}]]
+set lower [lindex $deskew_boxes 1 1]
+set upper [lindex $deskew_boxes 2 0]
+set channel_y [expr {0.5 * ($upper + $lower)}]
+
+# Sort the core clock's sinks into tap groups
+# West of the deskew column they go by lane band, lane 0 north, and the
+# registers in the column's channels get taps of their own. The clock gates
+# of each band get a tap of their own too, so that the gate and the tree
+# behind it start as early as the band's own tree.
+set core [[block] getCoreArea]
+set band [expr {[um [$core dy]] / 4.0}]
+set groups [dict create]
+foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
+  set box [$iterm getBBox]
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  set lane [expr {min(3, int(([um [$core yMax]] - $y) / $band))}]
+  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend groups gates$lane $iterm
+  } elseif {$x >= $east_left_x} {
+    dict lappend groups east $iterm
+  } elseif {$x >= $centre_left_x} {
+    dict lappend groups [expr {$y >= $channel_y ? "centre_north" : "centre_south"}] $iterm
+  } elseif {$x >= $deskew_x - $macro_halo} {
+    dict lappend groups [expr {$y >= $channel_y ? "column_north" : "column_south"}] $iterm
+  } else {
+    dict lappend groups west$lane $iterm
+  }
+}
+
+# Put a tap at the middle of each group
+# The centre and column taps hang after an odd number of trunk inverters, so
+# they are inverters too.
+set taps [dict create]
+dict for {group sinks} $groups {
+  lassign [centroid $sinks] x y
+  set master $tap_cell
+  switch -glob $group {
+    east { set x $tap_east_x }
+    west* { set x $tap_west_x }
+    centre* - column* { set master $inverting_tap_cell }
+  }
+  dict set taps $group [add_buffer clk_tap_$group $master $x $y $sinks]
+  progress [format "tap %s at %.0f %.0f drives %d sinks" $group $x $y [llength $sinks]]
+}
+
+# Build the trunk
+# It climbs from the pin to the channel between the middle memories and runs
+# west in it, so that no branch doubles back. Its cells are inverters, which
+# are faster than buffers at the slow corner.
+proc tap_inputs {pattern} {
+  lmap group [lsort [dict keys $::taps $pattern]] {[dict get $::taps $group] findITerm A}
+}
+set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y [tap_inputs {[wg]*}]]
+set deskew [add_buffer clk_trunk_deskew $trunk_cell $trunk_deskew_x $channel_y \
+  [list [$west findITerm A] {*}[tap_inputs centre*] {*}[tap_inputs column*]]]
+set rise [add_buffer clk_trunk_rise $trunk_cell $trunk_rise_x $channel_y \
+  [list [$deskew findITerm A] {*}[tap_inputs east]]]
+set pin_box [[[block] findBTerm core_clk] getBBox]
+set root [add_buffer clk_trunk_root $trunk_cell [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] \
+  [list [$rise findITerm A]]]
+set trunk [list $root $rise $deskew $west]
+global_connect
+progress "trunk of [llength $trunk] inverters along y [format %.1f $channel_y]"
+
+# Give the trunk a spaced rule
+# A wider trunk would add more load than it saves in resistance.
+create_ndr -name clock_trunk -spacing $clock_ndr_spacing
+foreach inst $trunk {
+  assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
+}
+assign_ndr -ndr clock_trunk -net core_clk
+
+# Put a buffer at each of the other clock pins
+# The port's own driver would otherwise reach the root of the tree over a
+# long wire.
+set roots {}
+foreach port {lane0_clk lane1_clk lane2_clk lane3_clk reg_clk} {
+  set net [[[block] findBTerm $port] getNet]
+  set box [[[block] findBTerm $port] getBBox]
+  set root [add_buffer clk_root_$port $tap_cell [um [$box xMin]] [um [$box yMin]] [$net getITerms]]
+  lappend roots [[[output_of $root] getNet] getName]
+}
+
+# Build the trees below the taps, the gates and on the other clocks
+# The clock gates are sized up, since each drives the root of its own tree.
+set tree_nets {}
+dict for {group tap} $taps {
+  if {![string match gates* $group]} {
+    lappend tree_nets [[[output_of $tap] getNet] getName]
+  }
+}
+set gated {}
+foreach inst [[block] getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    set net [[$inst findITerm GCLK] getNet]
+    lappend tree_nets [$net getName]
+    foreach group [dict keys $groups gates*] {
+      if {[lsearch -exact [dict get $groups $group] [$inst findITerm CLK]] >= 0} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            dict lappend gated $group $iterm
+          }
+        }
+      }
+    }
+  }
+}
+lappend tree_nets {*}$roots
+clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew $max_clock_skew -max_sink_slew $max_clock_sink_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+progress "trees built on [llength $tree_nets] nets"
+
+# Measure each gate tap by the registers behind its gates
+set measured [dict merge $groups $gated]
+
+# Hang the memories on the register tree
+# Each clock pin gets a buffer of its own, a copy of the nearest leaf buffer
+# of the core clock, fed from that buffer's input net.
+set leaves {}
+foreach net [[block] getNets] {
+  if {![string match clknet_leaf_*_clknet_tap_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+}
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set nearest ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set length [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $leaf
+    }
+  }
+  set macro [[$iterm getInst] getBBox]
+  set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
+    [$macro yMin] - [[$nearest getMaster] getHeight] : [$macro yMax]}]
+  set name clk_[string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  $iterm connect [[$nearest findITerm A] getNet]
+  add_buffer $name [[$nearest getMaster] getName] [um [$box xMin]] [um $y] [list $iterm]
+  progress [format "%s/%s by %s from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$nearest getName] [um $distance]]
+}
+global_connect
+
+# Legalize the tree
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Mean clock arrival of a sample of sinks
+proc mean_arrival {iterms corner} {
+  set total 0.0
+  set count 0
+  set step [expr {max(1, [llength $iterms] / 40)}]
+  for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+    set iterm [lindex $iterms $index]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+      set total [expr {$total + 0.5 * ($early + $late)}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+# Balance the taps
+# The near taps reach their sinks sooner than the west ones, so buffers go
+# ahead of them until every tap is within one step of the latest.
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [dict create]
+  dict for {group sinks} $measured {
+    dict set arrivals $group [mean_arrival $sinks ss]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set padded 0
+  dict for {group arrival} $arrivals {
+    progress [format "round %d tap %s mean arrival %.3f ns" $round $group $arrival]
+    if {$latest - $arrival < $tap_balance_step} {
+      continue
+    }
+    set count [expr {max(1, round(($latest - $arrival) / $pad_delay))}]
+    set tap [dict get $taps $group]
+    lassign [$tap getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      add_buffer clk_pad_${group}_${round}_$index $pad_cell [um $x] [um $y] [list [$tap findITerm A]]
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Keep the cells placed here as built
+foreach inst [[block] getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage 9_cts
+
+# Report the trees
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts.txt
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -digits 3 > $report_dir/clock_latency_$corner.txt
+  report_clock_skew -scenes $corner -digits 3 > $report_dir/clock_skew_$corner.txt
+  puts [exec cat $report_dir/clock_latency_$corner.txt]
+}
+dict for {group sinks} $measured {
+  progress [format "tap %s mean arrival %.3f ns at ss, %.3f ns at ff" $group [mean_arrival $sinks ss] \
+    [mean_arrival $sinks ff]]
+}
