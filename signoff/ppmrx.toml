@@ -3,6 +3,9 @@
 include = "signoff/ppmrx.limits.toml"
 design = "design.json"
 
+# Tool time-outs doubled for 37,000 cells and 48,000 taps
+patience = 2
+
 [files]
 synth = "build/syn/ppmrx.v"
 def = "build/flow/ppmrx.def"
