@@ -26,3 +26,7 @@ pass takes four dwells and no engine idles in any dwell.
 
 The engine count alone does not explain the slack: the placer's result
 moves by some tenths of a nanosecond between nearby netlists.
+
+The RTL grew after this choice, through the fixes of the alignment and the
+timing loop: run R1 synthesized 28,202 cells and placed 38,605. Five
+engines stay, as chosen at the first synthesis.
