@@ -46,7 +46,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
 
-.PHONY: synth synth-modules equivalence equivalence-placed early bench macros ci FORCE
+.PHONY: synth synth-modules equivalence equivalence-placed early bench macros ci signoff readme-picture FORCE
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -107,6 +107,15 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Whole sign-off
+# Rebuilds the block to GDS and the hand-off views, then runs the sign-off
+# command and the project's own checks. The last line counts both.
+signoff: gds handoff macros
+	@passed=0; failed=0; \
+	if signoff run $(SIGNOFF_CONFIG); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	if $(MAKE) --no-print-directory checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks failed"; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # README picture
