@@ -1,4 +1,4 @@
-# Fill and final views
+# Fill
 
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 12_detail_route
@@ -10,24 +10,16 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 progress "filled the rows"
-
-# Write the final views
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 save_stage 13_fill
-write_db $flow_dir/ppmrx.odb
-write_def $flow_dir/ppmrx.def
-write_verilog $flow_dir/ppmrx.v
-write_abstract_lef $flow_dir/ppmrx.lef
-progress "wrote the final views"
 
 # Time the extracted layout
-# Each corner takes the kit's RC rules of its own side.
+# Each corner takes the kit's RC rules of its own side. The ECO stage reads
+# the same files.
 set parasitics {}
 foreach corner {ss ff} rules {max min} {
   extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $flow_dir/ppmrx_$corner.spef
-  dict set parasitics $corner $flow_dir/ppmrx_$corner.spef
+  write_spef $flow_dir/13_fill_$corner.spef
+  dict set parasitics $corner $flow_dir/13_fill_$corner.spef
 }
 read_modes $parasitics
 report_slack 13_fill

@@ -10,7 +10,7 @@ FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl
 export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR
 
 STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place \
-	9_cts 10_repair 11_global_route 12_detail_route 13_fill
+	9_cts 10_repair 11_global_route 12_detail_route 13_fill 14_eco
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: floorplan place cts route gds handoff pictures check-layout check-layout-cases flow-clean
@@ -18,7 +18,7 @@ MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sr
 floorplan: $(FLOW_DIR)/4_taps.odb
 place: $(FLOW_DIR)/8_detail_place.odb
 cts: $(FLOW_DIR)/9_cts.odb
-route: $(FLOW_DIR)/13_fill.odb
+route: $(FLOW_DIR)/14_eco.odb
 
 # Run the stages
 # A stage is redone when the content of its script or inputs changes: its
@@ -52,6 +52,7 @@ $(eval $(call stage,10_repair,repair,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC_FILES) $(S
 $(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_repair.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,13_fill,fill,$(FLOW_DIR)/12_detail_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,14_eco,eco,$(FLOW_DIR)/13_fill.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 
 # Stream the routed layout
 # The LEF files are the ones that the layout was made with, and the cell and
@@ -64,7 +65,7 @@ GDS_LIBRARIES = $(KIT_SC)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT_
 
 gds: $(FLOW_DIR)/ppmrx.gds
 
-$(FLOW_DIR)/ppmrx.gds: flow/gds.py $(FLOW_DIR)/13_fill.odb
+$(FLOW_DIR)/ppmrx.gds: flow/gds.py $(FLOW_DIR)/14_eco.odb
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/ppmrx.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --out $@ \
 		2>&1 | tee $(FLOW_DIR)/logs/gds.log
@@ -82,7 +83,7 @@ handoff: $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v $(VIEW_
 	cp $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/
 	@ls -l $(VIEW_DIR)
 
-$(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v: $(VIEW_DIR)/%: $(FLOW_DIR)/13_fill.odb
+$(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v: $(VIEW_DIR)/%: $(FLOW_DIR)/14_eco.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/$* $@
 
@@ -93,7 +94,7 @@ $(VIEW_DIR)/constraints.sha256: $(CONSTRAINTS)
 	sed -i '/^set_driving_cell /d' $(VIEW_SDC_DIR)/*.tcl
 	sha256sum $(VIEW_DIR)/constraints/* > $@
 
-$(VIEW_DIR)/ppmrx_%.lib: flow/views.tcl $(FLOW_DIR)/13_fill.odb $(VIEW_DIR)/constraints.sha256
+$(VIEW_DIR)/ppmrx_%.lib: flow/views.tcl $(FLOW_DIR)/14_eco.odb $(VIEW_DIR)/constraints.sha256
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) \
 		$(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
 	test -s $@
@@ -110,7 +111,7 @@ $(FLOW_DIR)/grid.png: flow/picture.tcl $(FLOW_DIR)/4_taps.odb
 $(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
 
-$(FLOW_DIR)/routed.png: flow/picture.tcl $(FLOW_DIR)/13_fill.odb
+$(FLOW_DIR)/routed.png: flow/picture.tcl $(FLOW_DIR)/14_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_SIGNAL=true PICTURE_DEF=$(FLOW_DIR)/ppmrx.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets

@@ -92,9 +92,10 @@ set picture_resolution 2.0
 # Corners and cells
 # Repair times setup at the slow corner and hold at the fast one, in both
 # modes. The SRAMs have a typical view only, which serves both corners with
-# the derates of the constraints. Probe and low-power cells stay unused.
+# the derates of the constraints. Probe and low-power cells stay unused, and
+# so does and2_0, whose npc layer breaks rule npc.2 beside some neighbours.
 set fast_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # Clock tree
 # The core clock enters at the southeast corner. A trunk of inverters placed

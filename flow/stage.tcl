@@ -9,11 +9,12 @@ proc progress {message} {
 }
 
 proc read_libraries {} {
-  global slow_liberty sram_masters macro_dir
+  global slow_liberty sram_masters macro_dir dont_use_cells
   read_liberty $slow_liberty
   foreach master $sram_masters {
     read_liberty $macro_dir/${master}_TT_1p8V_25C.lib
   }
+  set_dont_use $dont_use_cells
 }
 
 proc open_stage {name} {

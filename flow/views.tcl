@@ -1,7 +1,7 @@
 # Hand-off timing views
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 13_fill
+open_stage 14_eco
 
 # Read one corner
 # A session with both corners would give the fast view the slow clock to

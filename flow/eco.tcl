@@ -1,0 +1,344 @@
+# Slew ECO
+
+source [file join [file dirname [info script]] stage.tcl]
+open_stage 13_fill
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the filled layout
+# The parasitics are the ones extracted from 13_fill, one file a corner.
+read_modes [dict create ss $flow_dir/13_fill_ss.spef ff $flow_dir/13_fill_ff.spef]
+
+# Find pins over the slew target
+# On the long write-channel nets this extraction gives slews up to 12% below
+# those of sign-off, so the target sits 12% under the 0.5 ns limit of the
+# constraints. Clock nets are left to the tree.
+set slew_target 0.44
+
+proc pin_slew {iterm} {
+  return [get_property [get_pins [$iterm getName]] slew_max]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+proc slew_list {target} {
+  set over {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      if {$slew > $target} {
+        lappend over [list [$iterm getName] [$net getName] $slew]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 2 $over]
+}
+
+proc write_slew_list {file over} {
+  set out [open $file w]
+  puts $out [format "%-64s %-24s %8s" pin net slew_ns]
+  foreach item $over {
+    puts $out [format "%-64s %-24s %8.3f" {*}$item]
+  }
+  close $out
+}
+
+set before [slew_list $slew_target]
+write_slew_list $report_dir/14_eco_before_slews.txt $before
+progress "[llength $before] pins over $slew_target ns"
+
+# Size a driver up
+# The driver takes the smallest stronger cell of its family that brings its
+# net under the target without pushing its own inputs over, else the one
+# that comes nearest. Registers keep their size, so that no clock net is
+# touched.
+proc size_driver {inst net} {
+  global slew_target
+  set master [[$inst getMaster] getName]
+  set best $master
+  set best_slew [net_slew $net]
+  if {[[$inst getMaster] isSequential] || ![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+    return [list $best $best_slew]
+  }
+  set sizes [lsort -integer [lsort -unique [lmap cell [get_lib_cells ${family}_*] {
+    regsub {.*_} [get_name $cell] {}
+  }]]]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set input_limit [tcl::mathfunc::max $slew_target {*}[lmap input $inputs {net_slew $input}]]
+  foreach stronger $sizes {
+    if {$stronger <= $size} {
+      continue
+    }
+    replace_cell [$inst getName] ${family}_$stronger
+    set slew [net_slew $net]
+    set input_slew [tcl::mathfunc::max 0.0 {*}[lmap input $inputs {net_slew $input}]]
+    if {$input_slew <= $input_limit && $slew < $best_slew} {
+      set best ${family}_$stronger
+      set best_slew $slew
+    }
+    if {$best_slew <= $slew_target} {
+      break
+    }
+  }
+  replace_cell [$inst getName] $best
+  return [list $best $best_slew]
+}
+
+# Place a buffer half way
+# The point lies half way to the far loads along an L-shaped path, the
+# horizontal leg first unless that point falls on a memory, which the
+# legalizer would then push far away.
+proc on_macro {x y} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc half_way {x0 y0 x1 y1} {
+  set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  set step_x [expr {min($span, abs($x1 - $x0))}]
+  set horizontal [list [expr {$x0 + ($x1 > $x0 ? $step_x : -$step_x)}] \
+                    [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($span - $step_x)}]]
+  set step_y [expr {min($span, abs($y1 - $y0))}]
+  set vertical [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($span - $step_y)}] \
+                  [expr {$y0 + ($y1 > $y0 ? $step_y : -$step_y)}]]
+  foreach point [list $horizontal $vertical] {
+    if {![on_macro {*}$point]} {
+      return $point
+    }
+  }
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Buffer the far loads
+# The buffer drives the loads beyond half of the longest reach.
+proc split_net {net} {
+  global buffer_cell
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set reach 0
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) >= $reach / 2} {
+      lappend far [$load getName]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  lassign [half_way $driver_x $driver_y [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] x y
+  set location [list [um $x] [um $y]]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $far -location $location \
+                -buffer_name eco_slew -net_name eco_slew]
+  return [list [get_name $buffer] $location [llength $far]]
+}
+
+# Legalize the edited cells alone
+# Every other cell is locked for the run and set back to placed after it.
+# The tie cells' padding holds only for this run, since diodes of the
+# antenna repair already sit beside some of them.
+proc legalize {edited} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  progress "placed [dict size $edited] edited cells, [llength $locked] others held"
+}
+
+# Clear the wires of the touched nets
+proc clear_wires {edited} {
+  set touched {}
+  dict for {name -} $edited {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  progress "cleared the wires of [dict size $touched] nets"
+}
+
+# Route and check the antennas
+# Rerouted long nets can break the rules again, and each pass repairs them
+# on the new routes and routes again.
+proc route_edits {} {
+  global report_dir diode_cell antenna_margin
+  detailed_route -output_drc $report_dir/14_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  progress "routed in detail"
+  set pass 0
+  while {[check_antennas -report_file $report_dir/14_antennas.txt] > 0 && $pass < 3} {
+    incr pass
+    repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/14_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    progress "repaired antennas, pass $pass"
+  }
+}
+
+# Extract both corners for the timer
+# Each corner takes the kit's RC rules of its own side. Reading a file again
+# under its old name leaves the scenes as they were, so each scene is given
+# the file directly.
+proc read_extraction {name} {
+  global flow_dir rc_rules_dir
+  foreach corner {ss ff} rules {max min} {
+    extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow_dir/${name}_$corner.spef
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $flow_dir/${name}_$corner.spef
+    }
+  }
+}
+
+# Repair in rounds
+# A split net is timed only once it is routed, so a round that leaves new
+# nets over the target is followed by another.
+set buffer_cell sky130_fd_sc_hd__buf_8
+set rounds 3
+set edits [open $report_dir/14_eco_edits.txt w]
+remove_fillers
+set over $before
+for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
+  global_route -start_incremental
+  set edited {}
+  set left {}
+  foreach name [lsort -unique [lmap item $over {lindex $item 1}]] {
+    set net [[block] findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      lappend left $name
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set start [net_slew $net]
+    lassign [size_driver $inst $net] best best_slew
+    if {$best ne $master} {
+      dict set edited [$inst getName] 1
+      puts $edits [format "%d %-24s size %-24s %s to %s, %.3f to %.3f ns" $round $name [$inst getName] \
+                     $master $best $start $best_slew]
+    }
+
+    # Split long wires
+    # Where the far pins stay over the target though the driver is sized, the
+    # wire itself is too slow.
+    if {$best_slew <= $slew_target} {
+      continue
+    }
+    if {$best_slew - [pin_slew $driver] > 0.05} {
+      lassign [split_net $net] buffer location count
+      dict set edited $buffer 1
+      puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
+    } else {
+      lappend left $name
+    }
+  }
+  flush $edits
+  progress "round $round: [dict size $edited] cells edited, [llength $left] nets left as they are"
+  if {[llength $left] > 0} {
+    puts "flow: left, since the driver's own output is the slow part: [join $left {, }]"
+  }
+  if {[dict size $edited] == 0} {
+    global_route -end_incremental
+    break
+  }
+
+  legalize $edited
+  clear_wires $edited
+  global_route -end_incremental
+  route_edits
+  read_extraction 14_eco
+  set over [slew_list $slew_target]
+  progress "round $round: [llength $over] pins over $slew_target ns"
+}
+close $edits
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+progress "filled the rows"
+
+# Write the final views
+save_stage 14_eco
+write_db $flow_dir/ppmrx.odb
+write_def $flow_dir/ppmrx.def
+write_verilog $flow_dir/ppmrx.v
+write_abstract_lef $flow_dir/ppmrx.lef
+progress "wrote the final views"
+
+# Time the extracted layout
+read_extraction ppmrx
+set after [slew_list $slew_target]
+write_slew_list $report_dir/14_eco_after_slews.txt $after
+progress "[llength $after] pins over $slew_target ns after the edits"
+report_slack 14_eco
+report_checks -path_delay max -scenes func_ss -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $report_dir/14_eco_setup_paths.txt
+report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count $path_count -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $report_dir/14_eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/14_eco_limits.txt
+report_design_area
