@@ -20,8 +20,8 @@ module loop_latency_probe
     for (int i = 0; i < LANES; i++) begin
       if (rst_n && rows_valid[i]) begin
         checks++;
-        if (int'(8'(cycle_count - rows_stamp[i])) > longest) begin
-          longest = int'(8'(cycle_count - rows_stamp[i]));
+        if (int'(8'(cycle_count - rows_stamp[i] + 8'd1)) > longest) begin
+          longest = int'(8'(cycle_count - rows_stamp[i] + 8'd1));
         end
       end
     end
