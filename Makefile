@@ -121,5 +121,5 @@ signoff: gds handoff macros
 # README picture
 # The renderer drops cells narrower than a pixel, so the picture is drawn at
 # full scale and then reduced by ImageMagick (Debian package imagemagick).
-readme-picture: $(FLOW_DIR)/placed.png
-	magick $< -resize 800x -colors 64 doc/images/ppmrx_placed.png
+readme-picture: $(FLOW_DIR)/routed.png
+	magick $< -resize 800x -colors 64 doc/images/ppmrx_routed.png

@@ -5,3 +5,5 @@ P3,1197c77,HYPOTHESES=5,8_detail_place,0.263,0.000,not run,not run,not run,37220
 P3-h6,1197c77 with HYPOTHESES=6,HYPOTHESES=6,8_detail_place,0.120,0.000,not run,not run,not run,38038,,hypotheses.rst
 P3-h8,1197c77 with HYPOTHESES=8,HYPOTHESES=8,8_detail_place,1.081,0.000,not run,not run,not run,39449,,hypotheses.rst
 R1,dbf015a,HYPOTHESES=5 (RTL of eb39e59),13_fill + GDS,2.405,0.000,0.101,0,0,38605,,route-first.rst
+F1,dbf015a,HYPOTHESES=5,whole sign-off,2.449,0.000,0.098,0,12 npc.2,40500,,signoff-first.rst
+F2,42b8d45,HYPOTHESES=5,whole sign-off (PASS),2.313,0.000,0.108,0,0,40594,,signoff-pass.rst
