@@ -99,8 +99,8 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
        4.1 ns at ss with derate, above the specification's 4.0 ns.
      - The tree is rooted on the pin side with a scripted trunk west to the
        lanes, for a worst path of about 4.4 mm and about 3.4 ns.
-     - Not yet covered: the layout stops at detailed placement, so no clock
-       tree has been built or measured.
+     - Stage ``9_cts`` builds the trunk, and ``make clock-targets`` measures
+       3.603 ns of insertion and 0.407 ns of skew at ss (run F2).
    * - DR-8
      - Serious
      - A side's pointer, cleared by its reset, and the peer-in-reset flag
@@ -127,13 +127,15 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
        0.8 ns at ss, because the words change 2.0 ns after the pin edge.
      - A design target of about 1.5 ns of lane insertion, with delay on the
        inputs where hold still needs it.
-     - Not yet covered: no clock tree and no hold timing yet.
+     - Lane insertion is 0.854 ns at ss, and sign-off's slack check finds
+       hold met at ff in both modes (run F2).
    * - DR-11
      - Minor
      - Sign-off holds port registers within 300 ps of their mean clock
        arrival, tighter than the 0.5 ns and 0.7 ns skew limits.
      - The registers of each port form a balanced leaf group.
-     - Not yet covered: no clock tree yet, so the port skew is unmeasured.
+     - Sign-off's clocks check holds every port's registers within 300 ps
+       of their mean at every corner (run F2).
    * - DR-12
      - Minor
      - A lane clock that stops without a reset leaves its FIFO write pointer
@@ -166,8 +168,8 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
      - The reset crossings are listed for ``func`` with a shift-only entry,
        and the shift constraints alone hold the reset ports inactive by case
        analysis.
-     - Not yet covered: the crossing and timing checks in ``shift`` have not
-       run on the current netlist, and no simulation shifts through the
+     - Sign-off's crossings and slack checks pass in ``shift`` (run F2), and
+       ``make scan-shift`` shifts a pattern through each of the thirteen
        chains.
    * - DR-16
      - Minor
@@ -216,8 +218,8 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
      - The synchronous assertion of ``rst_sync_n`` in ``reset_sync`` covers
        the structure, and ``test=resets`` puts a reset at each step of a
        transfer between clocks. Zero-delay simulation cannot show the
-       metastable capture. Not yet covered: the timing of the ``rst_sync_n``
-       paths, which needs a routed layout.
+       metastable capture. The ``rst_sync_n`` paths are timed on the routed
+       layout by sign-off's slack check (run F2).
    * - R2-3
      - Serious
      - All lanes are aligned and noise hides one marker of lane 2, though no
