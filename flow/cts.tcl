@@ -77,36 +77,31 @@ foreach inst [[block] getInsts] {
 }
 progress "took [llength $sram_pins] memory clock pins off core_clk"
 
-# Find the channel between the middle deskew memories
-set deskew_boxes [lsort -real -index 0 [lmap inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} continue
-  list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]
-}]]
-set lower [lindex $deskew_boxes 1 1]
-set upper [lindex $deskew_boxes 2 0]
-set channel_y [expr {0.5 * ($upper + $lower)}]
+# Find the line of the trunk
+# It runs west along the middle of the logic band.
+set channel_y [expr {0.5 * ($band_bottom + $band_top)}]
 
 # Sort the core clock's sinks into tap groups
-# West of the deskew column they go by lane band, lane 0 north, and the
-# registers in the column's channels get taps of their own. The clock gates
-# of each band get a tap of their own too, so that the gate and the tree
-# behind it start as early as the band's own tree.
-set core [[block] getCoreArea]
-set band [expr {[um [$core dy]] / 4.0}]
+# West of the lane regions' edge they go by lane, lane 0 north, and the rest
+# by column and half of the band. The clock gates of each lane get a tap of
+# their own too, so that the gate and the tree behind it start as early as
+# the lane's own tree.
+set band [expr {($band_top - $band_bottom) / 4.0}]
 set groups [dict create]
 foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
   set box [$iterm getBBox]
   set x [um [$box xMin]]
   set y [um [$box yMin]]
-  set lane [expr {min(3, int(([um [$core yMax]] - $y) / $band))}]
+  set lane [expr {max(0, min(3, int(($band_top - $y) / $band)))}]
+  set half [expr {$y >= $channel_y ? "north" : "south"}]
   if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
     dict lappend groups gates$lane $iterm
   } elseif {$x >= $east_left_x} {
     dict lappend groups east $iterm
   } elseif {$x >= $centre_left_x} {
-    dict lappend groups [expr {$y >= $channel_y ? "centre_north" : "centre_south"}] $iterm
-  } elseif {$x >= $deskew_x - $macro_halo} {
-    dict lappend groups [expr {$y >= $channel_y ? "column_north" : "column_south"}] $iterm
+    dict lappend groups centre_$half $iterm
+  } elseif {$x >= $clock_west_x} {
+    dict lappend groups column_$half $iterm
   } else {
     dict lappend groups west$lane $iterm
   }
@@ -129,9 +124,9 @@ dict for {group sinks} $groups {
 }
 
 # Build the trunk
-# It climbs from the pin to the channel between the middle memories and runs
-# west in it, so that no branch doubles back. Its cells are inverters, which
-# are faster than buffers at the slow corner.
+# It climbs from the pin up the east channel of the south row to the middle
+# of the logic band and runs west along it, so that no branch doubles back.
+# Its cells are inverters, which are faster than buffers at the slow corner.
 proc tap_inputs {pattern} {
   lmap group [lsort [dict keys $::taps $pattern]] {[dict get $::taps $group] findITerm A}
 }
@@ -141,6 +136,7 @@ set deskew [add_buffer clk_trunk_deskew $trunk_cell $trunk_deskew_x $channel_y \
 set rise [add_buffer clk_trunk_rise $trunk_cell $trunk_rise_x $channel_y \
   [list [$deskew findITerm A] {*}[tap_inputs east]]]
 set pin_box [[[block] findBTerm core_clk] getBBox]
+set core [[block] getCoreArea]
 set root [add_buffer clk_trunk_root $trunk_cell [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] \
   [list [$rise findITerm A]]]
 set trunk [list $root $rise $deskew $west]

@@ -39,13 +39,36 @@ if {[dict size $reset_buffers] > 0} {
 }
 progress "took [dict size $reset_buffers] buffers off the reset nets"
 
-# Repair slew, load and fanout
-# The fanout limit is what gives scan_en and the other wide nets their
-# buffer trees.
-set_max_fanout $max_fanout [current_design]
+# Repair slew and load
+# No fanout limit is set, since no library or limit of the block has one:
+# scan_en and the other wide nets get their buffer trees from the slew and
+# load limits.
 estimate_parasitics -placement
 repair_design
 progress "repaired design"
+
+# Give each new buffer the region it stands in
+# Regions are exclusive, so the legalizer would push a buffer that repair
+# put inside one out of it, far from the cells that it serves.
+set adopted 0
+foreach group [[block] getGroups] {
+  set region [$group getRegion]
+  set boxes [$region getBoundaries]
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+}
+progress "gave $adopted new cells the region they stand in"
 
 # Legalize
 # A tie cell that abuts some cells breaks a spacing rule, so it gets a site

@@ -82,35 +82,47 @@ proc bits {name first last} {
 }
 
 # Put the lanes on the west edge, lane 0 northmost
-# Every pin moves a little onto its track, which needs no message.
+# Each lane's pins lie at the middle of its part of the logic band. Every
+# pin moves a little onto its track, which needs no message.
 suppress_message PPL 70
-set band [expr {$core_height / 4.0}]
+set band [expr {($band_top - $band_bottom) / 4.0}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set names [concat lane${lane}_clk lane${lane}_rst_n [bits lane${lane}_data 0 15] lane${lane}_valid]
-  set centre [expr {$core_top - ($lane + 0.5) * $band}]
+  set centre [expr {$band_top - ($lane + 0.5) * $band}]
   set start [expr {$centre + 0.5 * ([llength $names] - 1) * $lane_pin_pitch}]
   place_row $names west $start -$lane_pin_pitch
 }
 
-# Put the decoder port on the east edge, each lane's word beside its bank
-for {set lane 0} {$lane < 4} {incr lane} {
-  set names [concat "dec_keep\[$lane\]" [bits dec_data [expr {32 * $lane + 31}] [expr {32 * $lane}]]]
-  set centre [expr {$core_top - ($lane + 0.5) * $band}]
-  set start [expr {$centre + 0.5 * 32 * $decoder_pin_pitch}]
-  place_row $names east $start -$decoder_pin_pitch
-}
-place_row {dec_valid dec_ready dec_marker} east [expr {$core_y + 0.5 * $core_height + $decoder_pin_pitch}] -$decoder_pin_pitch
-
-# Put the register and scan ports on the south edge
-set names [concat reg_clk reg_rst_n reg_req reg_write [bits reg_addr 0 7] [bits reg_wdata 0 15] reg_ack [bits reg_rdata 0 15]]
-place_row $names south $register_pin_x $south_pin_pitch
+# Put the scan ports on the west edge, south of the lanes
 set names {scan_en scan_mode}
 for {set chain 0} {$chain < 13} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_row $names south $scan_pin_x $south_pin_pitch
+place_row $names west [expr {$core_y + 20.0}] $scan_pin_pitch
+
+# Put the decoder port on the east edge, each lane's word level with its lane
+for {set lane 0} {$lane < 4} {incr lane} {
+  set names [concat "dec_keep\[$lane\]" [bits dec_data [expr {32 * $lane + 31}] [expr {32 * $lane}]]]
+  set centre [expr {$band_top - ($lane + 0.5) * $band}]
+  set start [expr {$centre + 0.5 * 32 * $decoder_pin_pitch}]
+  place_row $names east $start -$decoder_pin_pitch
+}
+place_row {dec_valid dec_ready dec_marker} east [expr {0.5 * ($band_bottom + $band_top) + $decoder_pin_pitch}] -$decoder_pin_pitch
+
+# Put the register port on the south edge
+# With rows, its pins enter the third channel of the south row, between the
+# deskew memories and the banks.
+set names [concat reg_clk reg_rst_n reg_req reg_write [bits reg_addr 0 7] [bits reg_wdata 0 15] reg_ack [bits reg_rdata 0 15]]
+if {$macro_arrangement eq "rows"} {
+  set deskew_width [um [[[ord::get_db] findMaster [lindex $sram_masters 0]] getWidth]]
+  lassign $row_gaps west first second
+  set centre [expr {$core_x + $west + $deskew_width + $first + $deskew_width + 0.5 * $second}]
+} else {
+  set centre [expr {$core_x + 0.5 * $core_width}]
+}
+place_row $names south [expr {$centre - 0.5 * ([llength $names] - 1) * $register_pin_pitch}] $register_pin_pitch
 
 # Put the core clock and reset at the southeast corner
-place_row {core_rst_n core_clk} south [expr {$die_width - $core_pin_corner_gap - $south_pin_pitch}] $south_pin_pitch
+place_row {core_rst_n core_clk} south [expr {$die_width - $core_pin_corner_gap - $core_pin_pitch}] $core_pin_pitch
 
 save_stage 1_floorplan

@@ -13,12 +13,12 @@ set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
-set core_middle [expr {0.5 * ($core_bottom + $core_top)}]
+set band_middle [expr {0.5 * ($band_bottom + $band_top)}]
 
 # Keep units near their pins
 proc add_region {name box pattern} {
   set region [odb::dbRegion_create [block] $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {micron $value}]
   set group [odb::dbGroup_create $region $name]
   set count 0
@@ -33,11 +33,11 @@ proc add_region {name box pattern} {
   }
 }
 
-# Fence each lane in its band, lane 0 north, with the lane clock's flops beside the pins
-set band [expr {($core_top - $core_bottom) / 4.0}]
+# Fence each lane in its part of the logic band, lane 0 north, with the lane clock's flops beside the pins
+set band [expr {($band_top - $band_bottom) / 4.0}]
 set capture_right [expr {$core_left + $capture_width}]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set top [expr {$core_top - $lane * $band}]
+  set top [expr {$band_top - $lane * $band}]
   set bottom [expr {$top - $band}]
   add_region capture$lane [list $core_left $bottom $capture_right $top] [format $capture_region_pattern $lane]
   add_region lane$lane [list $capture_right $bottom [expr {$core_left + $lane_strip_width}] $top] \
@@ -46,16 +46,16 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Fence the shared units
 set half [expr {0.5 * $centre_height}]
-add_region centre [list [lindex $centre_x 0] [expr {$core_middle - $half}] [lindex $centre_x 1] [expr {$core_middle + $half}]] \
+add_region centre [list [lindex $centre_x 0] [expr {$band_middle - $half}] [lindex $centre_x 1] [expr {$band_middle + $half}]] \
   $centre_region_pattern
-add_region south [list [lindex $centre_x 0] $core_bottom [lindex $centre_x 1] [expr {$core_bottom + $south_band}]] \
+add_region south [list [lindex $south_x 0] $band_bottom [lindex $south_x 1] [expr {$band_bottom + $south_band}]] \
   $south_region_pattern
-add_region east [list $east_strip_x $core_bottom $core_right $core_top] $east_region_pattern
+add_region east [list [expr {$core_right - $east_strip_width}] $band_bottom $core_right $band_top] $east_region_pattern
 
 # Pull each unit's logic into its region
 # Synthesis names only the flops, so a gate joins a region when every fenced
 # cell that it shares a net with lies in that region. Nets wider than the
-# fanout limit are left out, since they carry resets and settings.
+# wide-net limit are left out, since they carry resets and settings.
 set member [dict create]
 foreach group [[block] getGroups] {
   foreach inst [$group getInsts] {
@@ -75,7 +75,7 @@ for {set round 0} {$round < 64} {incr round} {
     set groups {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} {
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $wide_net_pins} {
         continue
       }
       foreach other [$net getITerms] {
@@ -103,7 +103,11 @@ foreach group [[block] getGroups] {
 }
 
 # Place
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the buffers and sizes of its repairs are not
+# kept. They come while the cells are still spread out and are sized for
+# wires that the final placement does not have, so detailed placement
+# repairs the netlist on the final one.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 progress "placed [llength [[block] getInsts]] instances"
 
 save_stage 6_global_place

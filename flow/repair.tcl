@@ -30,9 +30,8 @@ foreach mode {func shift} {
 buffer_ports
 progress "buffered the ports"
 
-# Repair slew, load and fanout
+# Repair slew and load
 # A margin is kept for what the routes add to the placement's estimate.
-set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 progress "repaired design"
 
@@ -46,7 +45,10 @@ dict for {mode values} $held {
 set_mode func
 
 # Repair setup and hold
-repair_timing -setup -setup_margin $setup_margin
+# Only cells on failing paths change. Without -few_cells the repair sizes
+# and rebuffers the whole design for one failing end, which added about
+# 6,000 buffers and rebuilt 1,185 cones of logic for a miss of 25 ps.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 progress "repaired setup"
 repair_timing -hold -hold_margin $hold_margin
 progress "repaired hold"

@@ -8,6 +8,9 @@ set slow_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set site unithd
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 
 # Run folders
 set flow_dir $::env(FLOW_DIR)
@@ -15,39 +18,76 @@ set macro_dir $::env(MACRO_DIR)
 set report_dir $flow_dir/reports
 
 # Floorplan
-# The first synthesis at HYPOTHESES = 5 gives 303,763 um2 of cells and
-# 1,901,004 um2 of memories, so 45% would need 4.90 mm2, or 2,619 x 1,871 um
-# at 1.4:1. The bank column is taller: four macros of 416.54 um with tops on
-# the 6.9 um grid leave inner channels of 66.46 um, and with two end channels
-# of 60 um the core is at least 1,985.5 um high. It is 732 rows (1,991.04 um)
-# high and 1.4 times as wide, which starts at 39.7% utilization.
-set core_width 2787.60
-set core_height 1991.04
+# The first synthesis of the frozen RTL at HYPOTHESES = 5 gives 315,195 um2
+# of cells and 1,901,004 um2 of memories, so 45% starting utilization needs
+# a core of 4.92 mm2. At 1.4:1 that is 689 rows (1,874.08 um) high and
+# 2,624.24 um wide, which starts at 45.1%, and the die with its ring is
+# 5.01 mm2.
+set core_width 2624.24
+set core_height 1874.08
 set core_x 10.12
 set core_y 10.88
-set utilization_window {0.38 0.50}
+set utilization_window {0.44 0.46}
+
+# Macro arrangement
+# Columns stack each kind of memory in lane order, with channels sized by
+# the rule below. Rows put the deskew memories of lanes 0 and 1 and banks 0
+# and 1 along the north edge and the rest along the south edge, with the
+# logic band between them. The floorplan study in runs/ compares the two on
+# one netlist, and columns gave less overflow, more slack and less wire.
+# FLOW_MACRO_ARRANGEMENT sets the other one for such a study.
+set macro_arrangement columns
+if {[info exists ::env(FLOW_MACRO_ARRANGEMENT)]} {
+  set macro_arrangement $::env(FLOW_MACRO_ARRANGEMENT)
+}
+
+# Channel rule
+# A channel must carry half the used pins of the macro edges that face it,
+# plus the wires that pass through it, on the free tracks of its two
+# preferred layers. Half of those tracks are taken as free, after pin
+# access, rails, straps and vias.
+set channel_track_share 0.5
+set horizontal_track_pitches {0.34 0.68}
+set vertical_track_pitches {0.46 0.92}
 
 # Pins
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set lane_pin_pitch 5.44
 set decoder_pin_pitch 2.72
-set south_pin_pitch 6.90
-set register_pin_x 1300.0
-set scan_pin_x 120.0
+set scan_pin_pitch 5.44
+set register_pin_pitch 1.38
+set core_pin_pitch 6.90
 set core_pin_corner_gap 40.0
 
 # Macros
 # Memory top edges sit 0.8 um above a multiple of 6.9 um, an offset at which
-# the pins of these memories route on this kit.
+# the pins of these memories route on this kit. In rows, the gaps run from
+# the west edge: the west strip, then the channel east of each memory. The
+# third channel of the south row takes the register pins, and the east
+# channel the core clock pins.
 set sram_top_grid 6.9
 set sram_top_offset 0.8
-set channel_min 60.0
+set row_gaps {40.0 48.0 80.0 48.0}
 set deskew_x 650.0
-set bank_x 1870.0
+set bank_x 1880.0
 set macro_halo 5.0
 set tap_free_row 14.0
 set channel_mouth 15.0
+
+# Logic band
+# With rows, the band between them holds the lanes, the loop and the
+# output stage, and the lane and decoder pins lie along its height. Its
+# edges allow for the snap of the memories to their grid.
+set bank_height 416.54
+set outer_channel 30.0
+if {$macro_arrangement eq "rows"} {
+  set band_bottom [expr {$core_y + $outer_channel + $bank_height + $sram_top_grid + $macro_halo}]
+  set band_top [expr {$core_y + $core_height - $outer_channel - $bank_height - $sram_top_grid - $macro_halo}]
+} else {
+  set band_bottom $core_y
+  set band_top [expr {$core_y + $core_height}]
+}
 
 # Power grid
 set rail_width 0.48
@@ -64,26 +104,41 @@ set tap_distance 14
 
 # Regions
 # Each pattern is a regular expression on the flat instance name, %d the lane.
+# The lane regions split the logic band in four, lane 0 north.
 set capture_width 150.0
 set capture_region_pattern {^lane\[%d\]\.u_(reset|capture)\.}
-set lane_strip_width 560.0
 set lane_region_pattern {^lane\[%d\]\.u_(sync|marker)\.}
 set centre_x {1180.0 1820.0}
 set centre_height 600.0
 set centre_region_pattern {^(u_timing_loop|u_lane_align\.u_skew_estimator)\.}
-set south_band 420.0
 set south_region_pattern {^(u_csr|u_reg_port|u_reg_reset)\.}
-set east_strip_x 2580.0
 set east_region_pattern {^u_lane_align\.u_decoder_port\.}
+if {$macro_arrangement eq "rows"} {
+  set lane_strip_width 640.0
+  set south_x {880.0 1320.0}
+  set south_band 260.0
+  set east_strip_width 220.0
+} else {
+  set lane_strip_width 560.0
+  set south_x $centre_x
+  set south_band 420.0
+  set east_strip_width 66.0
+}
 
 # Scan
 set core_chains 8
 
 # Placement
+# The logic band has about three times the room that the cells need, and
+# at a density of 0.55 the placer packed the loop, the register logic and
+# the deskew control where they meet until global routing detoured round
+# them.
 set signal_layers met1-met4
 set clock_layers met3-met4
-set place_density 0.55
-set max_fanout 16
+set place_density 0.40
+# A net with more pins than this counts as wide: regions do not follow it,
+# and a clock port that drives more has no tree yet.
+set wide_net_pins 16
 set path_count 40
 
 # Pictures
@@ -99,9 +154,10 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_
 
 # Clock tree
 # The core clock enters at the southeast corner. A trunk of inverters placed
-# here climbs the east strip to the channel between the middle memories and
-# runs west in it, and the tree builder adds a tree below each tap. Buffers
-# ahead of the near taps bring them within one step of the latest.
+# here climbs the east channel of the south row to the middle of the logic
+# band and runs west along it, and the tree builder adds a tree below each
+# tap. Buffers ahead of the near taps bring them within one step of the
+# latest.
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set tap_cell sky130_fd_sc_hd__clkbuf_16
 set inverting_tap_cell sky130_fd_sc_hd__clkinv_16
@@ -109,11 +165,12 @@ set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.22
 set tap_balance_step 0.15
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set trunk_rise_x 2700.0
+set trunk_rise_x 2593.0
 set trunk_deskew_x 1250.0
 set trunk_west_x 400.0
-set tap_east_x 2700.0
+set tap_east_x 2300.0
 set tap_west_x 330.0
+set clock_west_x 650.0
 set centre_left_x 1140.0
 set east_left_x 1870.0
 set clock_ndr_spacing *2
@@ -129,7 +186,7 @@ set max_clock_sink_slew 0.18
 # Hold keeps a margin at the fast corner for the routed wires and crosstalk.
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0.0
+set setup_margin 0.5
 set hold_margin 0.12
 
 # Global routing

@@ -73,12 +73,12 @@ set block [ord::get_db_block]
 
 # Find what the database holds
 # The tree counts as built when no clock port drives more loads than the
-# placement's fanout limit, since before the tree each port drives every sink.
+# number of pins of a wide net, since before the tree each port drives every sink.
 set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk reg_clk}
 set tree_built 1
 foreach port $clock_ports {
   set net [[$block findBTerm $port] getNet]
-  if {[$net getITermCount] > $max_fanout} {
+  if {[$net getITermCount] > $wide_net_pins} {
     set tree_built 0
   }
 }
