@@ -114,19 +114,30 @@ $(FLOW_DIR)/placed.png: flow/picture.tcl $(FLOW_DIR)/8_detail_place.odb
 $(FLOW_DIR)/routed.png: flow/picture.tcl $(FLOW_DIR)/14_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_SIGNAL=true PICTURE_DEF=$(FLOW_DIR)/ppmrx.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
 
+# List the synchronizer first stages of the RTL
+# The layout check reads them from here, so that the stitcher's own rule for
+# finding them is held to the RTL and not to itself.
+SYNC_LIST = build/sync-list/first_stages.txt
+YOSYS ?= yosys
+
+$(SYNC_LIST): scripts/sync_list.tcl design.json $(RTL_FILES)
+	@mkdir -p $(@D)
+	SYNC_LIST=$@ SYNC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" $(YOSYS) -q -l $(@D)/sync_list.log -c scripts/sync_list.tcl
+
 # Hold the placed design to the floorplan and scan targets
-check-layout: $(FLOW_DIR)/8_detail_place.odb
-	CHECK_DEF=$(FLOW_DIR)/8_detail_place.def $(OPENROAD) scripts/check_layout.tcl
+check-layout: $(FLOW_DIR)/8_detail_place.odb $(SYNC_LIST)
+	CHECK_DEF=$(FLOW_DIR)/8_detail_place.def CHECK_SYNC_LIST=$(SYNC_LIST) $(OPENROAD) scripts/check_layout.tcl
 
 # Show that the check fails on each bad case with the expected message
 LAYOUT_CASES = $(sort $(wildcard tests/cases/check_layout_*.tcl))
 
-check-layout-cases: $(FLOW_DIR)/8_detail_place.odb
+check-layout-cases: $(FLOW_DIR)/8_detail_place.odb $(SYNC_LIST)
 	@mkdir -p $(FLOW_DIR)/cases
 	@failed=0; for case in $(LAYOUT_CASES); do \
 	  log=$(FLOW_DIR)/cases/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if CHECK_CASE=$$case CHECK_DEF=$(FLOW_DIR)/8_detail_place.def $(OPENROAD) scripts/check_layout.tcl > $$log 2>&1; then \
+	  if CHECK_CASE=$$case CHECK_DEF=$(FLOW_DIR)/8_detail_place.def CHECK_SYNC_LIST=$(SYNC_LIST) \
+	    $(OPENROAD) scripts/check_layout.tcl > $$log 2>&1; then \
 	    echo "$$case: bad layout passed"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$log; then \
 	    echo "$$case: failed as expected ($$expect)"; \

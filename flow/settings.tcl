@@ -29,6 +29,9 @@ set core_x 10.12
 set core_y 10.88
 set utilization_window {0.44 0.46}
 
+# Placement adds repair buffers to the cells of the floorplan.
+set placed_utilization_window {0.44 0.52}
+
 # Macro arrangement
 # Columns stack each kind of memory in lane order, with channels sized by
 # the rule below. Rows put the deskew memories of lanes 0 and 1 and banks 0

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / ($width * $height)}]
-lassign $utilization_window low high
+lassign $placed_utilization_window low high
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of the core, window %.0f%% to %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
 
@@ -93,7 +93,8 @@ foreach bterm [$block getBTerms] {
   switch -regexp -matchvar match -- $name {
     {^lane([0-3])_} { set want west; lappend lane_pins [list [lindex $match 1] [$box yMin] $name] }
     {^dec_} { set want east }
-    {^(reg_|scan_|core_)} { set want south }
+    {^(reg_|core_)} { set want south }
+    {^scan_} { set want west }
     default { set want unknown }
   }
   if {$side ne $want} {
@@ -107,7 +108,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result pin_sides [expr {[llength $wrong_side] == 0}] \
-  [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 9] ", "] : "lanes west, decoder east, register, scan and core south"}]
+  [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 9] ", "] : "lanes and scan west, decoder east, register and core south"}]
 result pin_layers [expr {[llength $wrong_layer] == 0}] \
   [expr {[llength $wrong_layer] ? [join [lrange $wrong_layer 0 9] ", "] : "every signal pin on met2 or met3"}]
 
@@ -136,7 +137,7 @@ set layers_ok [expr {$top eq "met4" && $clock_top ne "met5" && $high_wires == 0}
 result routing_layers $layers_ok \
   "signals on $signal_layers, clocks on $clock_layers, $high_wires signal wire segments on met5"
 
-# Check the memory columns
+# Check the memories
 proc lane_index {name} {
   set name [string map {\\ ""} $name]
   foreach pattern {{(?:lane|bank|deskew)_?\[?([0-3])\]?} {\[([0-3])\]}} {
@@ -147,69 +148,205 @@ proc lane_index {name} {
   return -1
 }
 
-# Find the edge that holds the pins of a port
-proc port_edge {inst pin} {
-  set box [[$inst findITerm $pin] getBBox]
-  set macro [$inst getBBox]
-  return [expr {[$box yMin] + [$box yMax] > [$macro yMin] + [$macro yMax] ? "north" : "south"}]
-}
-
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
-foreach master $sram_masters {
-  set column {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend column [list [lane_index [$inst getName]] [um [[$inst getBBox] yMin]] $inst]
-    }
-  }
-  set by_lane [lmap entry [lsort -integer -index 0 $column] {lindex $entry 0}]
-  set by_height [lmap entry [lsort -real -decreasing -index 1 $column] {lindex $entry 0}]
-  result "column_order $master" [expr {$by_lane eq "0 1 2 3" && $by_height eq "0 1 2 3"}] \
-    "lanes from north to south: $by_height"
+set core_middle [expr {0.5 * ($core_bottom + $core_top)}]
+set memories [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] .]
 
-  set column [lmap entry [lsort -real -decreasing -index 1 $column] {lindex $entry 2}]
-  set problems {}
-  set edges {}
-  set previous_bottom $core_top
-  set previous_port ""
-  foreach inst $column {
-    set box [$inst getBBox]
-    set top [um [$box yMax]]
-    set bottom [um [$box yMin]]
-    set channel [expr {$previous_bottom - $top}]
-    if {$channel < $channel_min} {
-      lappend problems [format "channel of %.2f um above %s" $channel [$inst getName]]
+# Find the placed edge that holds a pin
+proc placed_edge {inst box} {
+  set macro [$inst getBBox]
+  set x [expr {0.5 * ([$box xMin] + [$box xMax])}]
+  set y [expr {0.5 * ([$box yMin] + [$box yMax])}]
+  set distances [dict create W [expr {$x - [$macro xMin]}] E [expr {[$macro xMax] - $x}] \
+    S [expr {$y - [$macro yMin]}] N [expr {[$macro yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+# Count the used signal pins on each placed edge
+# A pin whose net reaches nothing else needs no track.
+proc used_pins {inst} {
+  set counts [dict create N 0 S 0 E 0 W 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
     }
-    set residue [expr {fmod($top - $sram_top_offset + 0.001, $sram_top_grid)}]
-    if {$residue > 0.01} {
-      lappend problems [format "top edge %.3f um is off the %.1f um grid" $top $sram_top_grid]
+    dict incr counts [placed_edge $inst [$iterm getBBox]]
+  }
+  return $counts
+}
+
+# Check the order of the memories and the edges that face the logic
+# In rows the north row holds lanes 0 and 1 and the south row lanes 2 and 3,
+# each kind in lane order from the west, with every read edge towards the
+# logic band. In columns each kind runs in lane order from the north, and
+# like edges face each other.
+set problems {}
+set orients {}
+foreach inst $memories {
+  set lane [lane_index [$inst getName]]
+  set box [$inst getBBox]
+  set read [placed_edge $inst [[$inst findITerm dout1\[0\]] getBBox]]
+  set write [placed_edge $inst [[$inst findITerm din0\[0\]] getBBox]]
+  lappend orients [$inst getOrient]
+  if {$macro_arrangement eq "rows"} {
+    set north [expr {[um [$box yMin]] > $core_middle}]
+    if {$north != ($lane < 2)} {
+      lappend problems "lane $lane's [[$inst getMaster] getName] in the [expr {$north ? "north" : "south"}] row"
     }
-    set write [port_edge $inst din0\[0\]]
-    set read [port_edge $inst dout1\[0\]]
-    set upper_port [expr {$write eq "north" ? "write" : "read"}]
-    set lower_port [expr {$write eq "north" ? "read" : "write"}]
-    if {$previous_port ne "" && $previous_port ne $upper_port} {
-      lappend problems "[$inst getName] faces a $previous_port edge with its $upper_port edge"
+    if {$read ne ($north ? "S" : "N") || $write ne ($north ? "N" : "S")} {
+      lappend problems "[$inst getName] reads on $read and writes on $write"
     }
-    lappend edges "[$inst getOrient]"
-    foreach gap [list [expr {[um [$box xMin]] - $core_left}] [expr {$core_right - [um [$box xMax]]}]] {
-      if {$gap > 0.0 && $gap < $tap_free_row} {
-        lappend problems [format "sliver of %.2f um beside %s" $gap [$inst getName]]
+    foreach other $memories {
+      if {[[$other getMaster] getName] eq [[$inst getMaster] getName] && [lane_index [$other getName]] == $lane + 1 && $lane % 2 == 0
+          && [[$other getBBox] xMin] < [$box xMin]} {
+        lappend problems "lane [expr {$lane + 1}] west of lane $lane in [[$inst getMaster] getName]"
       }
     }
-    set previous_bottom $bottom
-    set previous_port $lower_port
+  } else {
+    set row [expr {$lane % 2}]
+    if {$read ne ($row ? "S" : "N")} {
+      lappend problems "[$inst getName] reads on $read"
+    }
+    foreach other $memories {
+      if {[[$other getMaster] getName] eq [[$inst getMaster] getName] && [lane_index [$other getName]] == $lane + 1
+          && [[$other getBBox] yMin] > [$box yMin]} {
+        lappend problems "lane [expr {$lane + 1}] north of lane $lane in [[$inst getMaster] getName]"
+      }
+    }
   }
-  set channel [expr {$previous_bottom - $core_bottom}]
-  if {$channel < $channel_min} {
-    lappend problems [format "channel of %.2f um at the south edge" $channel]
+  set top [um [$box yMax]]
+  set residue [expr {fmod($top - $sram_top_offset + 0.001, $sram_top_grid)}]
+  if {$residue > 0.01} {
+    lappend problems [format "top edge of %s at %.3f um is off the %.1f um grid" [$inst getName] $top $sram_top_grid]
   }
-  result "column_channels $master" [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems ", "] : "orientations $edges, like ports face, channels at least $channel_min um"}]
 }
+result memory_order [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 5] ", "] : "$macro_arrangement in lane order, orientations [lsort -unique $orients], read edges towards the logic"}]
+
+# Find what an edge of a memory faces
+# The answer is the gap to the nearest memory or core edge across from it,
+# and that memory, if any.
+proc facing {inst edge} {
+  global memories core_left core_right core_bottom core_top
+  set box [$inst getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] left bottom right top
+  switch $edge {
+    N { set gap [expr {$core_top - $top}] }
+    S { set gap [expr {$bottom - $core_bottom}] }
+    E { set gap [expr {$core_right - $right}] }
+    W { set gap [expr {$left - $core_left}] }
+  }
+  set across NULL
+  foreach other $memories {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    lassign [list [um [$other_box xMin]] [um [$other_box yMin]] [um [$other_box xMax]] [um [$other_box yMax]]] other_left other_bottom other_right other_top
+    if {$edge in {N S}} {
+      if {$other_right <= $left || $other_left >= $right} {
+        continue
+      }
+      set distance [expr {$edge eq "N" ? $other_bottom - $top : $bottom - $other_top}]
+    } else {
+      if {$other_top <= $bottom || $other_bottom >= $top} {
+        continue
+      }
+      set distance [expr {$edge eq "E" ? $other_left - $right : $left - $other_right}]
+    }
+    if {$distance >= 0.0 && $distance < $gap} {
+      set gap $distance
+      set across $other
+    }
+  }
+  return [list $gap $across]
+}
+
+proc opposite {edge} {
+  return [string map {N S S N E W W E} $edge]
+}
+
+# Width that a channel needs for a number of tracks
+proc channel_need {tracks pitches} {
+  global macro_halo channel_track_share
+  set density 0.0
+  foreach pitch $pitches {
+    set density [expr {$density + 1.0 / $pitch}]
+  }
+  expr {2.0 * $macro_halo + $tracks / ($channel_track_share * $density)}
+}
+
+# Half the pins of an edge that faces the core edge leave through the side channels
+proc outward_half {inst counts} {
+  set half 0
+  foreach edge {N S} {
+    lassign [facing $inst $edge] gap across
+    if {$across eq "NULL"} {
+      incr half [expr {int(ceil([dict get $counts $edge] / 2.0))}]
+    }
+  }
+  return $half
+}
+
+# Check each channel against the rule
+# Every memory edge with used pins needs a channel to the next memory or the
+# core edge that carries half the pins of both facing edges, and a side
+# channel also carries what leaves the outward edges beside it and the block
+# pins that enter it.
+set short {}
+set judged 0
+set counts [dict create]
+foreach inst $memories {
+  dict set counts $inst [used_pins $inst]
+}
+foreach inst $memories {
+  dict for {edge pins} [dict get $counts $inst] {
+    if {$pins == 0} {
+      continue
+    }
+    lassign [facing $inst $edge] gap across
+    set tracks $pins
+    if {$across ne "NULL"} {
+      incr tracks [dict get $counts $across [opposite $edge]]
+    }
+    if {$edge in {N S}} {
+      set tracks [expr {int(ceil($tracks / 2.0))}]
+      set pitches $horizontal_track_pitches
+    } else {
+      incr tracks [outward_half $inst [dict get $counts $inst]]
+      if {$across ne "NULL"} {
+        incr tracks [outward_half $across [dict get $counts $across]]
+      }
+      set box [$inst getBBox]
+      set left [expr {$edge eq "E" ? [um [$box xMax]] : [um [$box xMax]] - $gap - [um [$box getDX]]}]
+      set right [expr {$left + $gap}]
+      foreach bterm [$block getBTerms] {
+        set pin [pin_box $bterm]
+        if {$pin ne "NULL" && [pin_side $pin] in {north south} && [um [$pin xMin]] >= $left && [um [$pin xMax]] <= $right} {
+          incr tracks
+        }
+      }
+      set pitches $vertical_track_pitches
+    }
+    set need [channel_need $tracks $pitches]
+    incr judged
+    if {$gap + 0.005 < $need} {
+      lappend short [format "%s %s: %.2f um for %d tracks, needs %.2f um" [$inst getName] $edge $gap $tracks $need]
+    }
+    if {$gap > 0.0 && $gap < $tap_free_row + $macro_halo && $across eq "NULL"} {
+      lappend short [format "%s %s: sliver of %.2f um at the core edge" [$inst getName] $edge $gap]
+    }
+  }
+}
+result channels [expr {[llength $short] == 0 && $judged > 0}] \
+  [expr {[llength $short] ? [join [lrange $short 0 4] "; "] : "$judged memory edges with pins, each with a channel that meets the rule"}]
 
 # Check the keep-outs round the macros
 set halo [ord::microns_to_dbu $macro_halo]
@@ -284,16 +421,6 @@ proc ports_reached {net} {
   return $result
 }
 
-proc data_source {net} {
-  while {1} {
-    set iterm [driver $net]
-    if {$iterm eq "NULL" || ![is_buffer [$iterm getInst]]} {
-      return $iterm
-    }
-    set net [[[$iterm getInst] findITerm A] getNet]
-  }
-}
-
 proc clock_port {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
@@ -325,21 +452,59 @@ proc is_flop {inst} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }
 
-proc first_stage {inst} {
-  set source [data_source [[$inst findITerm D] getNet]]
-  if {$source eq "NULL"} {
-    return 0
-  }
-  set from [$source getInst]
-  if {[string match *conb* [[$from getMaster] getName]]} {
-    return 1
-  }
-  return [expr {[is_flop $from] && [clock_port $from] ne [clock_port $inst]}]
-}
-
 set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
   expr {[is_flop $inst] ? $inst : ""}
 }] .]
+
+# Read the synchronizer first stages of the RTL
+# The list comes from the elaborated RTL, not from the netlist, so that a
+# fault in the stitcher's own rule for finding first stages shows up here.
+set sync_list [expr {[info exists ::env(CHECK_SYNC_LIST)] ? $::env(CHECK_SYNC_LIST) : "build/sync-list/first_stages.txt"}]
+set listed {}
+set expected_stages 0
+if {[file readable $sync_list]} {
+  set channel [open $sync_list]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^# expect ([0-9]+)$} $line -> count]} {
+      set expected_stages $count
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+      lappend listed $line
+    }
+  }
+  close $channel
+}
+puts "check_layout: reading [llength $listed] first stages from $sync_list"
+
+# Find each listed name among the flops
+# Synthesis escapes the brackets of a flat name and appends the register's
+# cell type, as in lane\[2\].u_capture.u_drop_sync.stage1\[0\]$_DFF_P_.
+set rtl_names [dict create]
+foreach inst $flops {
+  dict lappend rtl_names [regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} [$inst getName]] ""] $inst
+}
+set first_stages [dict create]
+set lost {}
+foreach name $listed {
+  set matches [expr {[dict exists $rtl_names $name] ? [dict get $rtl_names $name] : {}}]
+  if {[llength $matches] == 1} {
+    dict set first_stages [lindex $matches 0] $name
+  } else {
+    lappend lost "$name ([llength $matches] flops)"
+  }
+}
+set list_problems {}
+if {![file readable $sync_list]} {
+  lappend list_problems "no list at $sync_list"
+} elseif {[llength $listed] == 0 || [llength $listed] != $expected_stages} {
+  lappend list_problems "[llength $listed] first stages in $sync_list, $expected_stages expected"
+}
+if {[llength $lost] > 0} {
+  lappend list_problems "the layout lacks [llength $lost]: [join [lrange $lost 0 4] ", "]"
+}
+result sync_list [expr {[llength $list_problems] == 0}] \
+  [expr {[llength $list_problems] ? [join $list_problems ", "] : "[llength $listed] first stages of the RTL, each one flop of the layout"}]
+
+# Follow each chain from scan_in to scan_out
 set plain [llength [lsearch -all -inline -not -regexp [lmap inst $flops {[$inst getMaster] getName}] {__s}]]
 set chained [dict create]
 set clocks {}
@@ -378,8 +543,8 @@ for {set index 0} {$index < 13} {incr index} {
     lappend chain_problems "chain $index mixes $chain_clocks"
   }
   lappend clocks [lindex $chain_clocks 0]
-  if {[first_stage [lindex $chain end]]} {
-    lappend chain_problems "chain $index ends on the first stage [[lindex $chain end] getName]"
+  if {[dict exists $first_stages [lindex $chain end]]} {
+    lappend chain_problems "chain $index ends on the first stage [dict get $first_stages [lindex $chain end]]"
   }
 }
 set expected [list core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk lane0_clk lane1_clk lane2_clk lane3_clk reg_clk]

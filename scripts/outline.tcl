@@ -124,5 +124,17 @@ if {[dict exists $figures starting] && [dict exists $figures final]} {
   puts [format "outline: utilization %.1f%% at the floorplan, %.1f%% final" [lindex [dict get $figures starting] 2] [lindex [dict get $figures final] 2]]
 }
 
+# Check the starting utilization
+# The floorplan's cells and macros over the core, against the window round
+# the specification's 45%.
+lassign $utilization_window low high
+if {[dict exists $figures starting]} {
+  set start [lindex [dict get $figures starting] 2]
+  result starting_utilization [expr {$start >= 100.0 * $low && $start <= 100.0 * $high}] \
+    [format "%.1f%% at the floorplan, window %.0f%% to %.0f%%" $start [expr {100.0 * $low}] [expr {100.0 * $high}]]
+} else {
+  result starting_utilization 0 "no starting DEF to measure"
+}
+
 puts "outline: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

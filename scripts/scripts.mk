@@ -147,6 +147,7 @@ checks-cases:
 	  case $$name in \
 	    clock_targets_*) command="$(MAKE) --no-print-directory clock-targets CHECK_CORNERS=ss CHECKS_DIR=$$out CHECK_CASE=$$case";; \
 	    gray_report_*) command="$(MAKE) --no-print-directory gray-report CHECK_CORNERS=ss CHECKS_DIR=$$out CHECK_CASE=$$case";; \
+	    outline_start_*) command="$(MAKE) --no-print-directory outline CHECKS_DIR=$$out OUTLINE_START_DEF=$$case";; \
 	    outline_*) command="$(MAKE) --no-print-directory outline CHECKS_DIR=$$out OUTLINE_FINAL_DEF=$$case";; \
 	    xreset_*) command="tclsh scripts/patch_copy.tcl $$case $(CHECKS_NETLIST) $$out.v && \
 	      $(MAKE) --no-print-directory xreset CHECKS_DIR=$$out XRESET_NETLIST=$$out.v";; \

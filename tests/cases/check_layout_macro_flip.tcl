@@ -1,5 +1,5 @@
 # Deskew macro turned the wrong way
-# expect: FAIL column_channels sky130_sram_1kbyte_1rw1r_32x256_8
+# expect: FAIL memory_order
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8" && [$inst getOrient] eq "MX"} {
