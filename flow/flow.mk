@@ -71,33 +71,140 @@ $(FLOW_DIR)/ppmrx.gds: flow/gds.py $(FLOW_DIR)/14_eco.odb
 		2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
 # Write the hand-off views
-# The Liberty views are timed against a copy of the constraints without
-# input drivers, one session a corner. The hand-off constraints are the
-# committed ones.
+# Each timing model is written in a session of its own, one a mode and
+# corner, from a copy of the constraints without input drivers. The abstract
+# and the models, which integration reads without running the flow, are
+# copied to views/ by 'make update-views' and committed there, and sign-off
+# holds those copies to the ones built here.
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_SDC_DIR = $(VIEW_DIR)/model_constraints
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_THREADS ?= 4
+COMMITTED_VIEW_DIR = views
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ppmrx_$(mode)_$(corner).lib))
+COMMITTED_VIEWS = ppmrx.lef $(VIEW_MODELS)
+VIEWS = ppmrx.gds ppmrx.def ppmrx.v $(COMMITTED_VIEWS) $(foreach corner,$(VIEW_CORNERS),ppmrx_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),ppmrx_$(mode).sdc)
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) $(PNR) flow/views.tcl
 
-handoff: $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v $(VIEW_DIR)/ppmrx_ss.lib $(VIEW_DIR)/ppmrx_ff.lib \
-	$(VIEW_DIR)/constraints.sha256
-	cp $(FLOW_DIR)/ppmrx.gds $(VIEW_DIR)/
-	@ls -l $(VIEW_DIR)
+.PHONY: update-views view-check view-check-cases
 
-$(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v: $(VIEW_DIR)/%: $(FLOW_DIR)/14_eco.odb
+handoff: $(VIEW_DIR)/manifest.txt
+	@cat $<
+
+$(VIEW_DIR)/manifest.txt: scripts/view_manifest.sh $(addprefix $(VIEW_DIR)/,$(VIEWS))
+	scripts/view_manifest.sh $(VIEW_DIR) $(VIEWS) > $@
+
+update-views: handoff
+	@mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
+
+# Copy the layout's own files
+$(VIEW_DIR)/ppmrx.gds: $(FLOW_DIR)/ppmrx.gds
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/$* $@
+	cp $< $@
 
-$(VIEW_DIR)/constraints.sha256: $(CONSTRAINTS)
-	@mkdir -p $(VIEW_DIR)/constraints $(VIEW_SDC_DIR)
-	cp $(CONSTRAINTS) $(VIEW_DIR)/constraints/
-	cp $(CONSTRAINTS) $(VIEW_SDC_DIR)/
-	sed -i '/^set_driving_cell /d' $(VIEW_SDC_DIR)/*.tcl
-	sha256sum $(VIEW_DIR)/constraints/* > $@
+$(VIEW_DIR)/ppmrx.def: $(FLOW_DIR)/14_eco.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/ppmrx.def $@
 
-$(VIEW_DIR)/ppmrx_%.lib: flow/views.tcl $(FLOW_DIR)/14_eco.odb $(VIEW_DIR)/constraints.sha256
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) \
-		$(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+# Abstract and netlist
+$(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v &: flow/views.tcl $(FLOW_DIR)/14_eco.odb
+	@mkdir -p $(@D)/logs
+	VIEW_STEP=abstract $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/views_abstract.log
+	test -s $(VIEW_DIR)/ppmrx.lef && test -s $(VIEW_DIR)/ppmrx.v
+
+# Parasitics, one corner a session
+$(VIEW_DIR)/ppmrx_%.spef: flow/views.tcl $(FLOW_DIR)/14_eco.odb
+	@mkdir -p $(@D)/logs
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/views_parasitics_$*.log
 	test -s $@
+
+# Constraints without input drivers
+$(VIEW_SDC_DIR)/constraints.sha256: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cp $(CONSTRAINTS) $(@D)/
+	sed -i '/^set_driving_cell /d' $(@D)/*.tcl
+	sha256sum $(CONSTRAINTS) > $@
+
+# Timing models and constraints of each mode
+define view_mode
+$(VIEW_DIR)/ppmrx_$(1)_%.lib: flow/views.tcl $(VIEW_DIR)/ppmrx_%.spef $(VIEW_SDC_DIR)/constraints.sha256
+	@mkdir -p $$(@D)/logs
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_SDC=$(VIEW_SDC_DIR)/ppmrx_$(1).sdc $(VIEW_RUN) 2>&1 \
+		| tee $(VIEW_DIR)/logs/views_$(1)_$$*.log
+	test -s $$@
+
+$(VIEW_DIR)/ppmrx_$(1).sdc: flow/views.tcl $(VIEW_DIR)/ppmrx_ss.spef $(CONSTRAINTS)
+	@mkdir -p $$(@D)/logs
+	VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_SDC=constraints/ppmrx_$(1).sdc $(VIEW_RUN) 2>&1 \
+		| tee $(VIEW_DIR)/logs/views_$(1)_constraints.log
+	test -s $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+
+# Check the timing models against the flat layout
+# A flat session reads the routed DEF with the views' parasitics and the
+# models' constraints, and hands a top and its port constraints to a session
+# of the timer that reads the model alone. A flat session that fails counts
+# as a failure of its mode and corner, and so does a missing count line.
+VIEW_CHECK_DIR ?= build/checks/views
+VIEW_CHECK_MODES ?= $(VIEW_MODES)
+VIEW_CHECK_CORNERS ?= ss ff
+STA = sta -no_init -threads $(VIEW_THREADS) -exit
+VIEW_CHECK_INPUTS = $(addprefix $(VIEW_DIR)/,ppmrx.def $(foreach corner,$(VIEW_CHECK_CORNERS),ppmrx_$(corner).spef) \
+	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),ppmrx_$(mode)_$(corner).lib))) \
+	$(VIEW_SDC_DIR)/constraints.sha256
+VIEW_CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) \
+	VIEW_CHECK_DEF=$(VIEW_DIR)/ppmrx.def
+
+# One mode and corner
+# The shell variables mode, corner, folder and case name the run.
+define view_check_run
+stem=$${mode}_$$corner; log=$$folder/$$stem.log; \
+mkdir -p $$folder; rm -f $$folder/*_$$stem.* $$log; \
+echo "view_check: $$mode at $$corner"; \
+run="$(VIEW_CHECK_ENV) VIEW_CHECK_DIR=$$folder VIEW_CHECK_CASE=$$case VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner"; \
+if ! env $$run VIEW_CHECK_SIDE=flat VIEW_CHECK_SDC=$(VIEW_SDC_DIR)/ppmrx_$$mode.sdc \
+  $(OPENROAD) scripts/view_check.tcl > $$folder/flat_$$stem.log 2>&1; then \
+  printf '%s\n' "view_check: FAIL flat timing of $$mode at $$corner, see $$folder/flat_$$stem.log" \
+    "view_check: 0 passed, 1 failed" | tee $$log; \
+else \
+  grep "^view_check: " $$folder/flat_$$stem.log; \
+  env $$run VIEW_CHECK_SIDE=model $(STA) scripts/view_check.tcl 2>&1 | tee $$log | grep --line-buffered "^view_check: " || true; \
+fi
+endef
+
+view-check: $(VIEW_CHECK_INPUTS)
+	@folder=$(VIEW_CHECK_DIR); case=; \
+	for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
+	  $(view_check_run); \
+	done; done
+	$(call count_results,view_check,$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/$(mode)_$(corner).log)))
+
+# Show that the check fails on each bad case
+# A case changes a copy of the functional model at the slow corner, and must
+# make the check fail with the message on its expect line.
+VIEW_CHECK_CASES = $(sort $(wildcard tests/cases/view_check_*.tcl))
+
+view-check-cases: $(VIEW_CHECK_INPUTS)
+	@misses=0; for case in $(VIEW_CHECK_CASES); do \
+	  folder=$(VIEW_CHECK_DIR)/cases/$$(basename $$case .tcl); mode=func; corner=ss; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "view-check-cases: $$case"; mkdir -p $$folder; \
+	  { $(view_check_run); } > $$folder.log 2>&1; \
+	  if grep -qE "^view_check: [0-9]+ passed, 0 failed$$" $$folder/$${mode}_$$corner.log; then \
+	    echo "view-check-cases: $$case: bad model passed"; misses=$$((misses + 1)); \
+	  elif grep -qF -- "$$expect" $$folder.log; then \
+	    echo "view-check-cases: $$case: failed as expected ($$expect)"; \
+	  else \
+	    echo "view-check-cases: $$case: failed without '$$expect', see $$folder.log"; misses=$$((misses + 1)); \
+	  fi; \
+	done; \
+	echo "view-check-cases: $$(( $(words $(VIEW_CHECK_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
 
 # Draw the floorplan and the placed design
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/grid.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png

@@ -16,7 +16,7 @@ CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE)
 
 .PHONY: checks clock-targets gray-report outline xreset scan-shift loop-latency checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency view-check
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and

@@ -73,6 +73,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The layout flow swaps in scan flops and stitches the thirteen chains; the RTL declares the ports and ties scan_out low"
 
+# Hand-off views
+# The abstract and the timing models, which integration reads from views/,
+# equal the ones that 'make handoff' builds from this layout.
+[[rebuilt]]
+committed = "views/ppmrx.lef"
+built = "build/flow/views/ppmrx.lef"
+
+[[rebuilt]]
+committed = "views/ppmrx_*.lib"
+built = "build/flow/views/ppmrx_*.lib"
+
 # Power
 # The workload's steady window, and the feed points at the ends of the met5
 # straps on the east and west edges. The grid stage writes these points to
