@@ -928,61 +928,82 @@ Sizes and margins
 Floorplan
 =========
 
-The core is a rectangle with its long side east-west and an aspect of 1.40.
+The core is a rectangle with its long side east-west, 1.40:1, sized for 45%
+starting utilization. The first synthesis of the frozen RTL at five engines
+gave 315,195 um2 of cells and 1,901,004 um2 of SRAM, so the core needs
+4.92 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - Value
+     - Source
+   * - Core
+     - 2,623.84 x 1,874.08 um (689 rows)
+     - ``flow/settings.tcl``
+   * - Die, with a ring of about 10 um
+     - 2,644.48 x 1,895.84 um, 5.01 mm2
+     - At most 5.02 mm2
+   * - Utilization at the floorplan
+     - 45.1%
+     - ``make outline``
+
 Each macro has signal pins on both horizontal edges (port 0 write pins on the
 south edge and port 1 read pins on the north edge in orientation R0, on met4,
-with met1 to met4 blocked over the macro). Each macro edge therefore needs a
-channel, the end ones too, and a column of four macros has five channels of
-at least 60 um. The macros' top edges sit 0.8 um above a multiple of 6.9 um,
-where their pins route on this kit, so the pitch of a column is rounded up to
-6.9 um. This leaves inner channels of 66.46 um in the bank column and
-64.80 um in the deskew column. The bank column is the taller one and needs
-4 x 416.54 + 3 x 66.46 + 2 x 60 = 1,985.5 um of core height.
+with met1 to met4 blocked over the macro), and a few address and select pins
+on its west and east edges. Every macro edge with used pins needs a channel,
+the outer ones too. A bank column of four 416.54 um macros leaves 207.9 um of
+the core's height for its five channels, so each channel is sized from what
+crosses it rather than given one width.
+
+A channel must carry half the used pins of the two edges that face each
+other, since the wires leave by both ends. A side channel also carries half
+the pins of each edge beside it that faces the core edge, and the block pins
+that enter it. Half of the tracks of the channel's two preferred layers
+(met1 and met3 across, met2 and met4 along) are counted as free, and 5 um of
+halo is added at each macro edge. ``flow/macros.tcl`` stops on a channel
+that breaks this rule, and ``scripts/check_layout.tcl`` measures it again on
+the placed layout.
+
+The memories stand in two columns, the deskew SRAMs west of the centre and
+the banks east of it, each with lane 0 at the north. Lanes 0 and 2 are in
+orientation R0 and lanes 1 and 3 in MX, so that each channel serves like
+ports: from the north, the read edge of lane 0, the write edges of lanes 0
+and 1, the read edges of lanes 1 and 2, the write edges of lanes 2 and 3 and
+the read edge of lane 3. Each read register is placed in the channel at its
+macro's read pins, because the read gets half a cycle and ``dout`` may drive
+only 27.6 fF (estimate, typical-only SRAM model). The spare height of a
+column is shared among its channels in proportion to what the rule asks of
+each, and the macros' top edges sit 0.8 um above a multiple of 6.9 um, where
+their pins route on this kit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
-
-   * - Basis
-     - Core (um)
-     - Utilization
-   * - 45% at 1.40 of the first synthesis at five engines (303,763 um2 of
-       cells, 1,901,004 um2 of SRAM), too low for the bank column
-     - 2,619 x 1,871
-     - 45%
-   * - Bank column sets the height (732 rows), the aspect sets the width
-     - 2,787.60 x 1,991.04
-     - 39.7% at the start
-   * - After detailed placement (run P3)
-     - 2,787.60 x 1,991.04
-     - 43%
-
-The outline and the column positions are set in ``flow/settings.tcl``, and
-``flow/macros.tcl`` places the columns. Each column has lane 0 at the north
-and is centred vertically. Lanes 0 and 2 are in orientation R0 and lanes 1
-and 3 in MX, so that each channel serves like ports: from the north, the read
-edge of lane 0, the write edges of lanes 0 and 1, the read edges of lanes 1
-and 2, the write edges of lanes 2 and 3 and the read edge of lane 3. Each
-read register is placed in the channel at its macro's read pins, because the
-read gets half a cycle and ``dout`` may drive only 27.6 fF (estimate,
-typical-only SRAM model).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 52
+   :widths: 16 18 33 33
 
    * - Column
      - West edge, x (um)
      - Channels, north to south (um)
+     - Rule, north to south (um)
    * - Deskew
      - 649.98
-     - 103.62, three of 64.80, 103.02
+     - 48.76, 71.70, 64.80, 71.70, 27.12
+     - 17.71, 29.04, 25.41, 29.04, 17.71
    * - Bank
-     - 1,869.90
-     - 62.22, three of 66.46, 63.28
+     - 1,880.02
+     - 34.96, 52.66, 45.76, 52.66, 21.88
+     - 18.16, 28.13, 25.87, 28.13, 18.16
+
+North and south rows of memories, with the logic band between them, also
+meet the rule. Both arrangements were placed and routed from one netlist,
+and the columns routed without overflow and with more slack and less wire
+(``runs/floorplan-study.rst``).
 
 The x values are die coordinates, and the core starts at x 10.12 um and
-y 10.88 um. From west to east, the core holds these placement regions:
+y 10.88 um. From west to east, the core holds these placement regions, each
+a fence that other cells stay out of:
 
 * Lane bands: four bands of equal height, lane 0 northmost to match the pins.
   Each band holds the lane's reset synchronizer and ``lane_capture`` within
@@ -994,11 +1015,14 @@ y 10.88 um. From west to east, the core holds these placement regions:
   lanes, and ``csr``, ``reg_port`` and the register reset synchronizer in the
   420 um above the south edge, near the register pins.
 * Bank column.
-* East strip (x 2,580 um to the core edge): ``decoder_port`` by the ``dec_``
-  pins.
+* East strip (the 66 um east of the bank column): ``decoder_port`` by the
+  ``dec_`` pins.
 
 The rest of the logic, ``assembly`` and the deskew buffers' control among
-it, is placed freely.
+it, is placed freely. The lane pins are on the west edge in lane order, the
+scan ports on the west edge south of them, the decoder port on the east
+edge with each lane's word level with its bank, the register port at the
+middle of the south edge and ``core_clk`` and ``core_rst_n`` at its east end.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, and the memories are joined to the met5 straps through met4. Signals
@@ -1011,7 +1035,8 @@ Clocking
 
 ``core_clk`` enters at the southeast corner, while most flops and the deskew
 macros lie to the west. Its tree is rooted on the pin side, in the east
-strip, with a trunk that runs west to the lane regions. The trunk buffers are
+strip, with a trunk that climbs to the middle of the core and runs west to
+the lane regions. The trunk buffers are
 placed by script on a non-default-rule route, so that no path doubles back.
 The worst path is about 4.4 mm, about 3.4 ns of insertion at ss with derate
 against the specification's 4.0 ns. A tree rooted at the flop centroid would
