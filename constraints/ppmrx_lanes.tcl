@@ -21,8 +21,8 @@ foreach lane {0 1 2 3} {
   if {$mode eq "func"} {
     # Bound the raw reset to the crossing limit, because it is asynchronous and reaches only the reset synchronizer.
     set_max_delay 8.0 -ignore_clock_latency -from $reset
-    # Drop its hold check, because the synchronizer takes the release at any time.
-    set_false_path -hold -from $reset
+    # Bound it from below at 0 ns with latency ignored, so the release is checked against the synchronizer's removal time.
+    set_min_delay 0.0 -ignore_clock_latency -from $reset
   } else {
     # Hold the reset inactive in shift, because the tester then holds every flop out of reset.
     set_case_analysis 1 $reset
@@ -33,6 +33,6 @@ foreach lane {0 1 2 3} {
 
   # Bound the read pointer and stop flags from the core to the Gray bus limit, since the clocks are asynchronous.
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
-  # Drop hold on the same synchronizer inputs, because a two-flop synchronizer takes any arrival.
-  set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+  # Bound them from below at 0 ns with latency ignored, so the first stage's hold time is checked against the launching edge.
+  set_min_delay 0.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 }

@@ -22,8 +22,8 @@ if {$mode eq "func"} {
 if {$mode eq "func"} {
   # Bound the raw reset to the crossing limit, because it is asynchronous and reaches only the reset synchronizer.
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports reg_rst_n]
-  # Drop its hold check, because the synchronizer takes the release at any time.
-  set_false_path -hold -from [get_ports reg_rst_n]
+  # Bound it from below at 0 ns with latency ignored, so the release is checked against the synchronizer's removal time.
+  set_min_delay 0.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 } else {
   # Hold the reset inactive in shift, because the tester then holds every flop out of reset.
   set_case_analysis 1 [get_ports reg_rst_n]
@@ -34,12 +34,12 @@ set first_stages [synchronizer_inputs reg_clk]
 
 # Bound the request FIFO's read pointer and both FIFOs' stop flags to the Gray bus limit, since the clocks are asynchronous.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
-# Drop hold on the same synchronizer inputs, because a two-flop synchronizer takes any arrival.
-set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+# Bound them from below at 0 ns with latency ignored, so the first stage's hold time is checked against the launching edge.
+set_min_delay 0.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 
 set words [fifo_words core_clk]
 
 # Bound response words to the register side's readers, which select them only after the write pointer has crossed.
 set_max_delay 8.0 -ignore_clock_latency -from $words -to [get_clocks reg_clk]
-# Drop hold on response words, because the writer changes a word only while the reader cannot select it.
-set_false_path -hold -from $words -to [get_clocks reg_clk]
+# Bound them from below at 0 ns with latency ignored, so each reader's hold time is checked against the writing edge.
+set_min_delay 0.0 -ignore_clock_latency -from $words -to [get_clocks reg_clk]

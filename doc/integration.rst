@@ -41,10 +41,14 @@ period given in the specification, section Modes.
 The constraints come in two files, one per mode, ``ppmrx_func.sdc`` and
 ``ppmrx_shift.sdc``. Setup uncertainty is 3% of each period (0.36 ns, 0.48 ns
 and 1.2 ns in ``func``, 1.5 ns in ``shift``) and hold uncertainty is 50 ps.
-The crossings between clocks are bounded by maximum delays, as the
-specification describes in section Clock domains and crossings. When you
-merge the block's constraints into the chip's, keep those bounds and add no
-clock groups or false paths between these clocks.
+Each crossing between clocks, and in ``func`` each raw reset port, is bounded
+both ways with clock latency ignored. The maximum is the 8 ns given in the
+specification, section Clock domains and crossings, and the minimum is 0 ns.
+With the minimum, the timer checks the data path into each synchronizer first
+stage, FIFO word reader and reset synchronizer against that flop's own hold
+or removal time, and hold repair sees these paths. When you merge the block's
+constraints into the chip's, keep both bounds and add no clock groups or false
+paths between these clocks, because either would remove them.
 
 
 Resets

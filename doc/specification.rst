@@ -673,12 +673,16 @@ analysis):
 * A bus crosses through an ``async_fifo`` with Gray pointers. The block has
   six, one per lane and the request and response FIFOs of the register port.
 * Each domain has one ``reset_sync``.
-* Each crossing path is bounded by a maximum delay of 8 ns, without a hold
-  check.
+* Each crossing path is bounded by a maximum delay of 8 ns and a minimum
+  delay of 0 ns, both with clock latency ignored, and so is each raw reset
+  port in ``func``. The minimum makes the timer check each path into a
+  synchronizer first stage, a FIFO word reader or a reset synchronizer
+  against that flop's own hold or removal time.
 
-"EDA tool notes", section 1.1 (timing constraints) recommends clock groups or
-false paths between asynchronous clocks. The block uses bounded maximum delays
-instead, so static timing still limits each crossing. Each Gray pointer bus
+"EDA tool notes", section 1.1 (timing constraints) uses clock groups and
+false paths between asynchronous clocks and from asynchronous resets. The
+block uses bounds instead, with no clock group or false path between its
+clocks, so static timing still limits each crossing both ways. Each Gray pointer bus
 must also keep its bit-to-bit arrival spread within 1.5 ns. Both figures lie
 below the 12 ns core period, so a sampled pointer is at most one step
 behind and is not torn.
