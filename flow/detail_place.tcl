@@ -39,6 +39,13 @@ if {[dict size $reset_buffers] > 0} {
 }
 progress "took [dict size $reset_buffers] buffers off the reset nets"
 
+# Give each constant input its own tie cell
+# Synthesis leaves one tie cell for many constant inputs, and one of them
+# reached 44 registers across the die, a net that no buffer brought under
+# the slew limit.
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
+
 # Repair slew and load
 # No fanout limit is set, since no library or limit of the block has one:
 # scan_en and the other wide nets get their buffer trees from the slew and

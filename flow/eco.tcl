@@ -9,6 +9,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The parasitics are the ones extracted from 13_fill, one file a corner.
 read_modes [dict create ss $flow_dir/13_fill_ss.spef ff $flow_dir/13_fill_ff.spef]
 
+# Lift the scan controls' case analysis
+# The timer gives a constant net no slew, so the trees of scan_en and
+# scan_mode would look clean, while sign-off holds their slews to the limit
+# all the same (1.9 ns were found there). The values are set again before
+# the final reports.
+set scan_controls [get_ports {scan_en scan_mode}]
+set held {}
+foreach mode {func shift} {
+  set_mode $mode
+  foreach port $scan_controls {
+    dict set held $mode [get_full_name $port] [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  }
+  unset_case_analysis $scan_controls
+}
+set_mode func
+
 # Find pins over the slew target
 # On the long write-channel nets this extraction gives slews up to 12% below
 # those of sign-off, so the target sits 12% under the 0.5 ns limit of the
@@ -335,6 +351,15 @@ read_extraction ppmrx
 set after [slew_list $slew_target]
 write_slew_list $report_dir/14_eco_after_slews.txt $after
 progress "[llength $after] pins over $slew_target ns after the edits"
+
+# Hold the scan controls again
+dict for {mode values} $held {
+  set_mode $mode
+  dict for {port value} $values {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+set_mode func
 report_slack 14_eco
 report_checks -path_delay max -scenes func_ss -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $report_dir/14_eco_setup_paths.txt

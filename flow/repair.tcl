@@ -30,9 +30,12 @@ foreach mode {func shift} {
 buffer_ports
 progress "buffered the ports"
 
-# Repair slew and load
-# A margin is kept for what the routes add to the placement's estimate.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Repair slew, load and wire length
+# A margin is kept for what the routes add to the placement's estimate. The
+# timer here reads slews on long nets well under what sign-off finds (0.25
+# against 1.76 ns on 2.4 mm of wire behind a buf_8), so long wires are also
+# cut by length, which needs no slew estimate.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 progress "repaired design"
 
 # Hold the scan controls again
@@ -44,12 +47,41 @@ dict for {mode values} $held {
 }
 set_mode func
 
+# Keep the scan control trees as built
+# Setup repair times the functional mode, where scan_en and scan_mode are
+# constant, so it would take buffers out of their trees or shrink them, and
+# sign-off, which still holds their slews to the limit, then found 1.5 ns.
+proc control_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[control_tree [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set kept {}
+foreach port {scan_en scan_mode} {
+  foreach net [control_tree [[[block] findBTerm $port] getNet]] {
+    lappend kept [get_nets [$net getName]]
+  }
+}
+set_dont_touch $kept
+progress "kept [llength $kept] nets of the scan control trees"
+
 # Repair setup and hold
-# Only cells on failing paths change. Without -few_cells the repair sizes
-# and rebuffers the whole design for one failing end, which added about
-# 6,000 buffers and rebuilt 1,185 cones of logic for a miss of 25 ps.
-repair_timing -setup -setup_margin $setup_margin -few_cells
+# Setup repair sizes and buffers but rebuilds no logic, so that the
+# netlist stays close to the synthesized one for the equivalence check.
+# Cutting it to the cells of failing paths alone (-few_cells) left a miss
+# of 0.7 ns after the wire-length repair.
+repair_timing -setup -setup_margin $setup_margin -sequence size,buffer,unbuffer,swap
 progress "repaired setup"
+unset_dont_touch $kept
 repair_timing -hold -hold_margin $hold_margin
 progress "repaired hold"
 

@@ -189,6 +189,11 @@ set max_clock_sink_slew 0.18
 # Hold keeps a margin at the fast corner for the routed wires and crosstalk.
 set slew_margin 20
 set cap_margin 20
+
+# A buf_8 at ss reaches the 0.5 ns slew limit at about 0.2 pF, some 800 um
+# of routed wire, and routes run up to a third longer than the placement's
+# estimate.
+set max_wire_length 600
 set setup_margin 0.5
 set hold_margin 0.12
 
