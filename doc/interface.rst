@@ -207,6 +207,14 @@ and counted in ``GROUP_DROP_COUNT``. ``dec_valid`` is low while the core is in
 reset and until the first aligned group, and ``dec_data``, ``dec_keep`` and
 ``dec_marker`` are zero until then.
 
+When a lane comes back to TRACK after a loss, the group that carries the next
+marker can wait for that lane's marker, as *Crinoid-PPMRX specification*,
+section Late return describes. No group arrives during the wait, which lasts
+at most about ``RANGE_LIMIT - MARKER_LENGTH`` symbol times (244 symbols, or
+9.8 us). If the lane rejoins, the groups go on at their usual rate, delayed by
+about the wait. If it does not, the groups held back follow at up to one per
+cycle.
+
 
 Register port
 =============

@@ -514,12 +514,16 @@ All aligned lanes then read at ``rd_ptr`` together and advance ``rd_ptr`` by
 one. Reads therefore run at the rate of the slowest aligned lane, and a
 faster lane's occupancy grows while no symbol is skipped. A lane that reads
 its pending marker clears ``mk_valid``. Lanes that are not aligned give an
-erasure (a zero word) in each group.
+erasure (a zero word) in each group. A group that carries the aligned lanes'
+markers can also wait for a lane that has come back to TRACK (see
+`Late return`_).
 
 The floor keeps each lane's delay when another lane leaves the groups.
 Without it the remaining lanes would drain, and a lane that lost lock could
 not line up again. Because no occupancy falls below its floor, the place of
-the lost lane is kept until it rejoins at its next marker.
+the lost lane is kept until it rejoins at its next marker. A lane whose clock
+drifts while it is lost can come back later than its place allows, and the
+other lanes' delays then grow to take it back.
 
 Floor rebase
 ------------
@@ -585,6 +589,45 @@ The new occupancy must meet two conditions:
   since it entered TRACK, because older words are left from before a loss or
   a lane reset. Otherwise the marker is dropped without a flag and the lane
   waits for its next marker. The initial alignment follows the same rule.
+
+Late return
+~~~~~~~~~~~
+
+A lane keeps running on its own clock while it is lost, so it can come back
+later than its place. Its marker then arrives after the aligned lanes' markers
+are due, and the rule above cannot pair it. The group that carries the
+aligned lanes' markers therefore waits while a returning lane waits for its
+marker. A lane waits when all of these hold:
+
+* It tracks, is not aligned and has no pending marker.
+* It has been out of TRACK since its mark was last cleared. The mark is
+  cleared when an alignment is applied to the lane, whether it joins or its
+  marker is discarded, or when a marker group is read while the lane waits.
+  A returning lane therefore holds one marker group at most.
+* It has written more symbols since it entered TRACK than its occupancy when
+  it last left the groups (0 if it has not been aligned). With fewer, its
+  marker may have passed before it entered TRACK, and it joins at its next
+  marker instead, without a hold.
+
+The hold ends when the lane's marker arrives and the lane rejoins by the rule
+above, with a distance of 0, so that its marker is in the held group. It also
+ends, one cycle late, when an aligned lane's pending marker is
+``RANGE_LIMIT - MARKER_LENGTH`` symbols old or an aligned lane reaches
+``STALL_LIMIT``.
+
+While the reads wait, each aligned lane's occupancy grows by the same amount,
+so their alignment is kept and no symbol is lost. The floors do not move. A
+lane that rejoins comes back at a small occupancy, and the rebase after the
+marker group raises the other floors, so the other lanes' delays grow by the
+lane's lag less the occupancy that it gave up. If the hold ends without the
+marker, the extra occupancy drains once reads resume, and the late marker
+expires unpaired with a range error.
+
+The lag that can be taken back is therefore about ``RANGE_LIMIT -
+MARKER_LENGTH`` less the occupancy of the earliest aligned lane, plus the
+occupancy that the returning lane had. With a ``MARKER_PERIOD`` below
+2 x ``RANGE_LIMIT``, a marker that arrives during a hold can belong to the
+next frame.
 
 Leaving the groups
 ------------------

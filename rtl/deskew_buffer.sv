@@ -28,6 +28,7 @@ module deskew_buffer
   output logic        marker_valid,
   output logic        marker_due,
   output logic        marker_old,
+  output logic        marker_overdue,
   output logic        ready,
   output logic        stall_full,
   output logic        changing,
@@ -54,6 +55,7 @@ module deskew_buffer
   logic [7:0]  marker_age;
   logic [7:0]  occupancy_count;
   logic [8:0]  written_count;
+  logic [7:0]  place;
   logic        clamp;
   logic [7:0]  occupancy_step;
   logic [7:0]  occupancy_back;
@@ -165,6 +167,25 @@ module deskew_buffer
       written_count <= '0;
     end else if (write_valid && (written_count != 9'(DESKEW_DEPTH))) begin
       written_count <= written_count + 9'd1;
+    end
+  end
+
+  // Keep the delay of a lane that leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place <= '0;
+    end else if (leave) begin
+      place <= occupancy_count;
+    end
+  end
+
+  // Flag a lane that has tracked for longer than that delay
+  // Had it kept its place, its next marker would be written by now.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_overdue <= 1'b0;
+    end else begin
+      marker_overdue <= written_count > {1'b0, place};
     end
   end
 

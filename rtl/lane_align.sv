@@ -40,6 +40,7 @@ module lane_align
   logic [LANES-1:0]       marker_valid;
   logic [LANES-1:0]       marker_due;
   logic [LANES-1:0]       marker_old;
+  logic [LANES-1:0]       marker_overdue;
   logic [LANES-1:0]       ready;
   logic [LANES-1:0]       stall_full;
   logic [LANES-1:0]       changing;
@@ -79,6 +80,7 @@ module lane_align
       .marker_valid    (marker_valid[lane]),
       .marker_due      (marker_due[lane]),
       .marker_old      (marker_old[lane]),
+      .marker_overdue  (marker_overdue[lane]),
       .ready           (ready[lane]),
       .stall_full      (stall_full[lane]),
       .changing        (changing[lane]),
@@ -99,6 +101,7 @@ module lane_align
     .marker_valid     (marker_valid),
     .marker_due       (marker_due),
     .marker_old       (marker_old),
+    .marker_overdue   (marker_overdue),
     .ready            (ready),
     .stall_full       (stall_full),
     .changing         (changing),

@@ -12,6 +12,7 @@ module skew_estimator
   input  logic [LANES-1:0]      marker_valid,
   input  logic [LANES-1:0]      marker_due,
   input  logic [LANES-1:0]      marker_old,
+  input  logic [LANES-1:0]      marker_overdue,
   input  logic [LANES-1:0]      ready,
   input  logic [LANES-1:0]      stall_full,
   input  logic [LANES-1:0]      changing,
@@ -66,6 +67,10 @@ module skew_estimator
   logic                  group_ready;
   logic                  drop;
   logic                  rebase_due;
+  logic [LANES-1:0]      returning;
+  logic [LANES-1:0]      waiting;
+  logic                  wait_in_range;
+  logic                  marker_wait;
 
   logic [LANES-1:0][7:0]       distance;
   logic [LANES-1:0][LANES-1:0] distance_equal;
@@ -87,6 +92,7 @@ module skew_estimator
   assign member = aligned & marker_valid;
   assign due = aligned & marker_due;
   assign candidate = lane_tracking & marker_valid & ~aligned;
+  assign waiting = returning & lane_tracking & ~aligned & ~marker_valid & marker_overdue;
 
   // Check markers before a read
   assign mismatch = (|due) && ((member & ~marker_due) != '0);
@@ -100,10 +106,16 @@ module skew_estimator
   assign settled = (stable_count == 3'(SETTLE)) && !(|changing);
   assign apply = (state == HOLD) && request && settled;
 
+  // Hold a marker group for lanes back in TRACK
+  // A lane that drifted late while it was lost sends its marker after the others' markers are
+  // due. The marker group waits for it, as the initial alignment does, until a marker is
+  // RANGE_LIMIT - MARKER_LENGTH symbols old or a lane reaches the stall limit.
+  assign marker_wait = (|due) && (|waiting) && wait_in_range;
+
   // Read a group in lockstep
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
   assign group_ready = any_aligned && ((aligned & ~ready) == '0);
-  assign read = (state == IDLE) && !request && !rebase && group_ready && (!bank_full || (|stall_full));
+  assign read = (state == IDLE) && !request && !rebase && !marker_wait && group_ready && (!bank_full || (|stall_full));
   assign drop = read && bank_full;
   assign group_issue = read && !bank_full;
   assign group_marker = read && (|due);
@@ -130,6 +142,36 @@ module skew_estimator
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Test the range for a hold a cycle ahead
+  // The test is registered to keep it off the read path, so a hold ends one cycle late.
+  // Without a mismatch every aligned lane's pending marker is due, so the age test needs
+  // no due term.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_in_range <= 1'b0;
+    end else begin
+      wait_in_range <= !(|(aligned & marker_old)) && !(|stall_full);
+    end
+  end
+
+  // Mark lanes out of TRACK
+  // The mark is cleared by a join attempt, or by a marker group read once the lane's marker
+  // is overdue, so a returning lane holds one marker group at most. A lane that entered TRACK
+  // after its own marker passed is not yet overdue at that group and keeps the mark.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returning <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!lane_tracking[i]) begin
+          returning[i] <= 1'b1;
+        end else if (align[i] || (group_marker && marker_overdue[i])) begin
+          returning[i] <= 1'b0;
+        end
+      end
     end
   end
 
