@@ -99,16 +99,16 @@
     "plusargs": [
       "+test=workload",
       "+test=acceptance",
-      "+test=removed_symbol",
+      "+test=removed_symbol +then=deskew_range",
       "+test=lane_loss",
       "+test=resets",
       "+test=registers",
-      "+test=doppler",
-      "+test=deskew_range",
+      "+test=doppler +then=full_pair",
       "+test=missed_marker",
-      "+test=reg_reset",
-      "+test=lane_reset",
-      "+test=acceptance +seed=2"
+      "+test=reg_reset +then=lane_reset",
+      "+test=acceptance +seed=2",
+      "+test=random_traffic +seed=3",
+      "+test=fade"
     ],
     "timescale": "1ns/1ps"
   },

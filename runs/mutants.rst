@@ -85,3 +85,132 @@ three symbols after the wrap. The data during acquisition sweeps the data
 slots rather than being random, since random data can tie a wrong offset
 with the right one and cost a pass, which would break the acquisition-time
 bound.
+
+Third draw
+----------
+
+The bench then gained four things. A run with full counts in data slots 9
+and 10 and one photon in slot 11, while the lane phase is held in the upper
+quarter of a slot (``+test=full_pair``), where the measured offset must be +3
+and nothing may move or slip. A run with random photon counts, background
+photons and random symbols through acquisition, tracking and one realignment
+(``+test=random_traffic +seed=3``). A 1 ms fade of lane 2 with its clock
+200 ppm slow, after which the lane must rejoin at its next marker without a
+register write (``+test=fade``). And a tighter Doppler check of at most four
+symbols off by a slot for each wrap of a lane, with the derivation of the
+three-symbol window beside it. Sign-off allows twelve runs, so two short tests
+share a run through ``+then=NAME``: ``+test=removed_symbol +then=deskew_range``,
+``+test=doppler +then=full_pair`` and ``+test=reg_reset +then=lane_reset``.
+
+The draw ran on the RTL of commit 5380ee3, which holds the marker group for
+a lane that returns late, with these testbench changes not yet committed
+(``signoff run signoff/ppmrx.toml --only mutants``, 182 s). All twelve runs
+pass on that RTL (``--only lock,design,bench,coverage``, 45 s for the bench),
+with coverage at 99.1% of lines and 98.7% of branches.
+
+========  ======  ========  ===========  ==========  =====
+Draw      Caught  Survived  Equivalent   Caught (%)  Bar
+========  ======  ========  ===========  ==========  =====
+all       27      3         1            90.0        85
+control   17      3         1            85.0        70
+========  ======  ========  ===========  ==========  =====
+
+The slot 9 mask of lane 2 is now caught by ``test=doppler,then=full_pair``.
+On a copy of the RTL with that mutation, lane 2 slips once the full pairs
+start and every later word of it is decided a slot low (``+test=full_pair``)::
+
+  183066000 ERROR: decoder port: lane 2: group 20844 word 001f0000, sent 007c0000 (slot 8 vs 9)
+
+The same copy passes ``+test=doppler`` and ``+test=workload``, and the RTL
+passes ``+test=full_pair``.
+
+On the RTL of eb39e59, before that change, the fade run fails, because lane
+2 comes back about five symbols later than its place and its marker arrives
+after the other lanes' markers are read, so it expires unpaired at every
+marker (``LOCK_STATUS 0baa, EVENTS 0440``). Sign-off then stops the mutant
+check before the draw, since every run must pass with no mutant on.
+
+Survivors left, with the reason no bench run catches them:
+
+* Request capture on every cycle of ``reg_port``: the held request is only
+  pushed between the capture and the acknowledge, when the protocol holds
+  ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and after a core reset
+  it is sent again before the acknowledge as well. The outcome of a host that
+  changes them early is not defined, so no protocol check can show the
+  mutant.
+* Engine clock-gate enables stuck on (three mutants, lanes 0 and 2): they
+  change no port, because an engine's sum restarts at the first word of each
+  search dwell. The specification requires the gating (engines numbered n and
+  above, all but engine 0 in VERIFY, and all of them in TRACK, in LOST and
+  while disabled are idle and clock gated), and ``tests/gate/engine_gate_probe.sv``
+  checks it. Bound into ``slot_sync`` beside the bench, it counts gated clock
+  edges on idle engines and fails on any. A sign-off bench may not reach
+  inside the design, so the probe is not in the bench list; ``make
+  engine-gate`` runs it over every bench run, with a bad case that holds
+  the gates open in track.
+* One bit of the realignment vote's distance comparison stuck at zero: lane
+  2 at the same distance always ties or beats lane 3 and the lowest lane
+  wins, so the vote never changes.
+* The tie test of the search inverted: a tie with a lower offset comes only
+  from the wrap of the schedule, which needs six or more engines, and there
+  are five.
+
+The probe's counts come from scratch builds of the bench with the probe
+bound in, for the twelve runs and for ``+test=workload`` on copies of the RTL
+with one mutation each.
+
+===========================================  ==========  ========
+RTL                                          Idle edges  In TRACK
+===========================================  ==========  ========
+eb39e59 and 5380ee3, twelve runs             0           0
+Lane 0, bit 1 of the SEARCH test stuck at 0  125,150     125,150
+Lane 2, SEARCH term stuck at 1               126,026     125,150
+===========================================  ==========  ========
+
+A probe of the loop in ``+test=doppler`` shows the integrator swinging by up
+to 9.4e5 a cycle, and the slips landing from 4 symbols before a wrap to 3
+after it, so a window of two would fail on the loop as the specification
+gives it. The derivation stands beside the check in ``tb/ppmrx_tb.sv``.
+
+
+Fourth draw, ten engines
+------------------------
+
+With ``HYPOTHESES`` at 10 (runs/hypotheses.rst), the RTL of commit 5380ee3
+and the bench above, the Doppler run failed: lane 3 decided one word a slot
+off four symbols after a 19-slot symbol, outside the window of three. The
+faster acquisition moves the wraps against the loop's ringing, and a cycle
+model of the loop had already put one slip five symbols from a wrap in
+9,000 wraps. The model's window is now five symbols each side of a wrap,
+still with at most four such words for each wrap of a lane, and the
+derivation beside the check says so. The specification gives no bound for
+these words, and this is a weakness of the loop as specified: at a step of
+the Doppler rate, words up to five symbols from a slip can be framed one
+slot off.
+
+``make bench`` on this state (12 runs pass, 50 s) then gave lines 99.2% and
+branches 98.9%, and this draw:
+
+========  ======  ========  ===========  ==========  =====
+Draw      Caught  Survived  Equivalent   Caught (%)  Bar
+========  ======  ========  ===========  ==========  =====
+all       26      4         1            86.7        85
+control   18      2         1            90.0        70
+========  ======  ========  ===========  ==========  =====
+
+Survivors, as the report gives them:
+
+* (all) ``reg_port`` capture on every cycle: unobservable under the
+  protocol, as above.
+* (all) The clock pin of one idle engine's clock gate inverted (lane 1,
+  engine 6). Not analysed further: with ten engines in use that engine runs
+  in search, and inverting its clock moves its sampling by half a cycle,
+  which the guard sums may not show. A directed check of one engine's sum
+  would be needed.
+* (all) The realignment vote's distance bit, as above.
+* (all, control) Engine clock-gate enables stuck on (lanes 0 and 2):
+  ``make engine-gate`` catches both, but the sign-off draw cannot see it.
+* (control) The value of ``phase_outside`` inverted for three codes of the
+  detector in ``timing_loop``. Not analysed further; the Doppler and random
+  runs do not show it, and a test of the detector's interval ends at a
+  phase in those codes would be needed.

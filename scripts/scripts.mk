@@ -14,9 +14,9 @@ OUTLINE_START_DEF ?= $(FLOW_DIR)/1_floorplan.def
 OUTLINE_FINAL_DEF ?= $(FINAL_DEF)
 CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_SPEF_DIR=$(CHECKS_DIR)/parasitics
 
-.PHONY: checks clock-targets gray-report outline xreset scan-shift loop-latency checks-cases
+.PHONY: checks clock-targets gray-report outline xreset scan-shift loop-latency engine-gate checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency view-check
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -131,13 +131,37 @@ loop-latency:
 	tclsh scripts/loop_latency.tcl $$logs 2>&1 | tee $(LOOP_DIR)/judge.log
 	$(call count_results,loop_latency,$(LOOP_DIR)/judge.log)
 
+# Engine clock gating
+# Every testbench run of the sign-off settings, on the RTL, with a probe
+# bound into each lane's slot_sync that counts the gated clock edges of
+# engines that the specification calls idle.
+GATE_SLOT_SYNC_SOURCE = rtl/slot_sync.sv
+GATE_SLOT_SYNC ?= $(GATE_SLOT_SYNC_SOURCE)
+GATE_FILES = $(subst $(GATE_SLOT_SYNC_SOURCE),$(GATE_SLOT_SYNC),$(RTL_FILES)) $(wildcard tb/models/*.v) tb/ppmrx_model.sv \
+	tb/ppmrx_tb.sv tests/gate/engine_gate_probe.sv
+GATE_DIR ?= $(CHECKS_DIR)/gate
+GATE_RUNS ?= $(BENCH_RUNS)
+
+engine-gate:
+	@mkdir -p $(GATE_DIR)
+	@test -n "$(GATE_RUNS)" || { echo "engine_gate: FAIL no testbench runs in design.json"; exit 1; }
+	@logs=""; for run in $(GATE_RUNS); do \
+	  name=$$(echo $$run | sed 's/+test=//; s/[^a-z0-9]\+/_/g'); \
+	  echo "engine_gate: run $$run" | tr ',' ' '; \
+	  { printf '%s\n' $(GATE_FILES); echo $$run | tr ',' '\n'; echo "+period_ns=$(BENCH_PERIOD)"; } > $(GATE_DIR)/$$name.sim.f; \
+	  $(MAKE) --no-print-directory $(GATE_DIR)/$$name.sim.log SIM_TOP=ppmrx_tb SIM_OPTIONS=; \
+	  logs="$$logs $(GATE_DIR)/$$name.sim.log"; \
+	done; \
+	tclsh scripts/engine_gate.tcl $$logs 2>&1 | tee $(GATE_DIR)/judge.log
+	$(call count_results,engine_gate,$(GATE_DIR)/judge.log)
+
 # Bad inputs
 # Each case must make its check fail with the message on its expect line.
 # The timing cases run at the slow corner alone.
 CASES_DIR = $(CHECKS_DIR)/cases
 CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
-	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl))
+	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl))
 
 checks-cases:
 	@rm -rf $(CASES_DIR); mkdir -p $(CASES_DIR)
@@ -153,6 +177,8 @@ checks-cases:
 	      $(MAKE) --no-print-directory xreset CHECKS_DIR=$$out XRESET_NETLIST=$$out.v";; \
 	    scan_*) command="tclsh scripts/patch_copy.tcl $$case $(CHECKS_NETLIST) $$out.v && \
 	      $(MAKE) --no-print-directory scan-shift CHECKS_DIR=$$out SCAN_NETLIST=$$out.v";; \
+	    engine_gate_*) command="tclsh scripts/patch_copy.tcl $$case $(GATE_SLOT_SYNC_SOURCE) $$out.sv && \
+	      $(MAKE) --no-print-directory engine-gate GATE_DIR=$$out GATE_RUNS=+test=workload GATE_SLOT_SYNC=$$out.sv";; \
 	    loop_*) command="tclsh scripts/patch_copy.tcl $$case $(LOOP_PACKAGE_SOURCE) $$out.sv && \
 	      $(MAKE) --no-print-directory loop-latency LOOP_DIR=$$out LOOP_RUNS=+test=acceptance LOOP_PACKAGE=$$out.sv";; \
 	  esac; \
