@@ -281,7 +281,7 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
    * - 0x02
      - ``CONTROL``
      - RW
-     - 0x0501 (``HYPOTHESES`` = 5)
+     - 0x0A01 (``HYPOTHESES`` = 10)
      - [0] enable, [12:8] engines in use. See below.
    * - 0x03
      - ``DWELL``

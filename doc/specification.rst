@@ -85,7 +85,7 @@ The package ``ppmrx_pkg`` holds the constants.
      - Value
      - Meaning
    * - ``HYPOTHESES``
-     - 5 (allowed 4 to 16)
+     - 10 (allowed 4 to 16)
      - Hypothesis engines per lane
    * - ``LANES``
      - 4
@@ -119,8 +119,8 @@ The package ``ppmrx_pkg`` holds the constants.
 
 ``HYPOTHESES`` sets the area of the engines and the acquisition time, and
 the throughput does not depend on it. Its value is the allowed one whose
-placed design comes nearest 37,000 cells. Run P3 placed 37,220 cells at five
-engines, as recorded in ``runs/hypotheses.rst``.
+placed design comes nearest 37,000 cells. On the 45% outline, run H10 placed
+37,099 cells at ten engines, as recorded in ``runs/hypotheses.rst``.
 
 
 Memories
@@ -211,8 +211,9 @@ You set the number of engines in use, n, in ``CONTROL`` (4 to
 ``HYPOTHESES``, and ``HYPOTHESES`` after reset). A search pass lasts
 ``ceil(20/n)`` dwells. In dwell d, engine e tests offset
 ``(d*n + e) mod 20``. The wrap gives the first offsets a second measurement in
-the last dwell, so each engine in use works in each dwell. With five engines
-in use a pass is four dwells, without a wrap and with no idle engine.
+the last dwell, so each engine in use works in each dwell. With all ten
+engines in use, as after reset, a pass is two dwells, without a wrap and
+with no idle engine.
 Engines numbered n and above are idle and clock gated. Over its dwell an
 engine adds the counts of the slots that are guard slots under its offset,
 and the lane adds the counts of all slots (T).

@@ -3,7 +3,7 @@
 package ppmrx_pkg;
 
   // Hypothesis engines per lane (4 to 16)
-  parameter int HYPOTHESES = 5;
+  parameter int HYPOTHESES = 10;
 
   parameter int LANES = 4;
 

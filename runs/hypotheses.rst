@@ -30,3 +30,30 @@ moves by some tenths of a nanosecond between nearby netlists.
 The RTL grew after this choice, through the fixes of the alignment and the
 timing loop: run R1 synthesized 28,202 cells and placed 38,605. Five
 engines stay, as chosen at the first synthesis.
+
+New outline
+-----------
+
+The outline was cut to 45% starting utilization, placement stopped keeping
+the buffers of its early timing repair, and the rejoin of a late lane
+changed the RTL (runs/floorplan-study.rst, commit 5380ee3). All three
+changed the placed count, so the choice was made again. Runs H5, H9, H10,
+H11 and H12 synthesized the RTL of commit 5380ee3 with 5 to 12 engines and
+placed each with stages 1 to 8 of that commit on the new outline.
+
+=========  =================  ============  =================
+Engines    Synthesized cells  Placed cells  core_clk WNS (ns)
+=========  =================  ============  =================
+5          26,612             32,494        +0.074
+9          28,512             34,959        +0.096
+10         30,838             37,099        -0.054
+11         31,373             37,677        -0.014
+12         31,928             38,281        -0.756
+=========  =================  ============  =================
+
+Ten engines come nearest 37,000, so ``HYPOTHESES`` is 10. A search pass
+over the 20 offsets then takes two dwells, and every engine works in both.
+The synthesized count moves by more than one engine's worth between nearby
+netlists (five engines gave 28,225 cells before the rejoin change and
+26,612 after it, though that change added 41 registers), so the placed
+counts carry that much noise. The slack plays no part in the choice.
