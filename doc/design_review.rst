@@ -6,8 +6,9 @@ Crinoid-PPMRX is the four-lane PPM channel receiver described in
 *Crinoid-PPMRX specification*. Its plan was reviewed before design work by
 reviewers who had no part in it, working concrete cases through it.
 
-Rows DR-1 to DR-17 come from that review, and rows R2-1 to R2-5 from a second
-review of the same plan. The last column names what checks the fix: a bench
+Rows DR-1 to DR-17 come from that review, rows R2-1 to R2-5 from a second
+review of the same plan, and rows F-1 onwards from what the first signed-off
+layout (run F2) and its tests left weak. The last column names what checks the fix: a bench
 run by its test name, the layout check ``scripts/check_layout.tcl``, or a
 layout stage in ``flow/``. Where no check exists yet, the row says so.
 
@@ -84,14 +85,16 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
        registers or rings. The bank column was taller than the core and
        narrower than the macro, and ``dout`` routed round a macro (about
        40 fF) broke its 27.6 fF limit.
-     - Five channels of at least 60 um per column of four, with the columns
-       allowed to set the core height. The macros are oriented so that a
-       channel serves like ports, and the read registers sit at the read
-       pins. The outline is derived from the first synthesis.
-     - The floorplan and macro stages (``flow/floorplan.tcl``,
-       ``flow/macros.tcl``), which stop on a channel under 60 um, and
-       ``scripts/check_layout.tcl`` (outline, utilization, column order,
-       orientations, channels and keep-outs)
+     - Every macro edge with used pins gets a channel sized from those pins
+       and the tracks it offers, and the arrangement of the macros is chosen
+       so that the outline keeps 45% starting utilization at 1.4:1. The
+       first fix, five channels of at least 60 um with the columns setting
+       the core height, started at 39.9% and was withdrawn (row F-1). The
+       macros are oriented so that a channel serves like ports, and the read
+       registers sit at the read pins.
+     - The macro stage (``flow/macros.tcl``), which stops on a channel short
+       of the rule, ``scripts/check_layout.tcl`` (memory order, channels and
+       keep-outs), ``make outline`` and sign-off's ``die_area_um2`` goal
    * - DR-7
      - Serious
      - A ``core_clk`` tree rooted at the flop centroid doubles back to the
@@ -251,3 +254,133 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
        acknowledges and permits the pointer clear.
      - ``test=lane_reset`` (lane reset alone, the FIFO restarts) and
        ``test=resets``
+   * - F-1
+     - Serious
+     - The layout of run F2 started at 39.9% utilization on 5.65 mm2 of die,
+       because the bank column of DR-6's first fix set the core height. The
+       specification asks for 45% at about 1.4:1, at most 5.02 mm2 of die.
+     - The core is 2,623.84 x 1,874.08 um, 45.1% at the floorplan, and each
+       channel is sized by the pin rule. Columns and rows of memories were
+       placed and routed from one netlist, and columns were kept for less
+       overflow, more slack and less wire.
+     - ``make outline`` (starting utilization, bad case
+       ``outline_start_sparse.def``), sign-off's ``die_area_um2`` goal, and
+       ``runs/floorplan-study.rst``
+   * - F-2
+     - Serious
+     - A channel rule of a fixed 60 um could not serve 45%, and the layout
+       check measured only that width.
+     - The macro stage sizes each channel from the used pins of the edges
+       that face it and the free tracks of its layers, and stops on a short
+       one. The layout check measures every memory edge with pins against
+       the same rule on the placed layout, by its own query.
+     - ``scripts/check_layout.tcl`` (``channels``, bad case
+       ``check_layout_narrow_channel.tcl``)
+   * - F-3
+     - Minor
+     - Placement added 46% to the synthesized cells (25,502 to 37,220 in run
+       P3), most of it buffers. Timing-driven placement kept the buffers of
+       a repair made while the cells were still spread out, a fanout limit
+       of 16 applied to every net, the legalizer pushed repair buffers out of
+       the regions they served, and setup repair resized the whole design
+       for one failing end.
+     - Placement keeps its timing weights but not those buffers, no fanout
+       limit is set, new buffers join the region they stand in, and setup
+       repair changes only cells of failing paths. The same netlist placed
+       as 34,002 cells instead of 39,432.
+     - ``runs/floorplan-study.rst`` and the cell counts by reason in the
+       sign-off run record (``scripts/buffer_report.py``)
+   * - F-4
+     - Minor
+     - The constraints dropped the hold check (``set_false_path -hold``) of
+       every synchronizer input, FIFO word and raw reset port, so no timer
+       checked those paths from below.
+     - Each is bounded by ``set_min_delay 0.0 -ignore_clock_latency`` beside
+       its 8 ns maximum, in both modes, so hold and removal are checked and
+       repaired. No clock group or false path remains between the clocks.
+     - Sign-off's ``sdc``, ``constrained``, ``exceptions``, ``crossings`` and
+       ``slack`` checks on the routed layout
+   * - F-5
+     - Minor
+     - The scan stitcher and the layout check took synchronizer first
+       stages from one rule on the netlist, so an error in that rule passed
+       both. The rule missed 18 of the 108 first stages.
+     - The layout check reads the first stages from the elaborated RTL
+       (every ``sync_2ff`` and ``reset_sync`` instance) and fails when a
+       chain ends on one, when the list is missing or short, or when the
+       layout lacks a listed flop.
+     - ``scripts/check_layout.tcl`` (``sync_list``, ``scan_chains``; bad
+       cases ``check_layout_sync_chain_end.tcl`` and
+       ``check_layout_sync_name_lost.tcl``)
+   * - F-6
+     - Serious
+     - Lane 2, the latest lane, loses signal for 1 ms while its forwarded
+       clock runs 200 ppm slow, then returns with the same optical skew. It
+       comes back about five symbols later than before, after the aligned
+       lanes' marker group has been read, so it never rejoins without a new
+       initial alignment. The longest fade that rejoined was 600 us.
+     - Each deskew buffer keeps the occupancy it had when its lane left. A
+       returning lane whose marker is overdue holds the read of the marker
+       group until its marker arrives, within the age limit of the initial
+       alignment, and the rebase that follows keeps the other lanes' extra
+       delay. The slow lane now rejoins after fades up to 24.6 ms and the
+       fast one up to 48.8 ms.
+     - ``test=fade``. A variant with the overdue test forced true also passes
+       every run, so that gating is not yet covered by a test.
+   * - F-7
+     - Minor
+     - A mutant that masks slot 9 in the search for the first full count of
+       ``slot_sync`` survived every run. It needs full counts in slots 9
+       and 10, slot 11 partly lit and the lane phase in the upper quarter of
+       a slot, which no run reached.
+     - A directed run parks the phase at 0.387 slot with a slow Doppler ramp
+       and then sends 2,000 symbols with full counts in slots 9 and 10 and
+       one photon in slot 11. A copy of the RTL with the mask fails it.
+     - ``test=full_pair`` (run after ``test=doppler``); the sign-off mutant
+       draw now catches the mutant
+   * - F-8
+     - Minor
+     - Three mutants that leave an engine's clock gate open while the lane
+       tracks survived, since the engines' sums restart at the next search
+       and no port shows the gating that the specification requires.
+     - A probe bound into each lane's ``slot_sync`` counts gated clock edges
+       of every engine that the specification calls idle (above n in
+       search, all but engine 0 in verify, all in track and lost, all while
+       disabled) and fails on any. On the RTL every run gives 0 edges; with
+       a gate held open in track a run gives about 125,000.
+     - ``make engine-gate`` (bad case ``engine_gate_track_open.tcl``). The
+       sign-off draw cannot see the probe, so the three mutants still count
+       as survivors there.
+   * - F-9
+     - Minor
+     - ``reg_port`` capturing the request on every cycle survived.
+     - None. The held request is pushed only between capture and
+       acknowledge, while the protocol holds the inputs stable, so no
+       legal host sequence shows the difference.
+     - Listed as unobservable in ``runs/mutants.rst``
+   * - F-10
+     - Minor
+     - The Doppler run's window of misframed symbols around a transmitter
+       wrap had been widened from two symbols to three without a derivation.
+     - Derived from the loop: the dead-zone detector pulls the phase only at
+       its interval ends, a quarter slot apart, by at most 5/64 of the
+       offset a symbol, and the integrator (``KI_SHIFT`` 12) rings for
+       hundreds of symbols. Slips land up to 4 symbols from a wrap in the
+       bench and up to 5 in a cycle model of the loop, so two symbols is not
+       the bound. The window is five symbols each side of a wrap, and the
+       count per wrap was tightened from 5 to 4. The derivation stands
+       beside the check.
+     - ``test=doppler``. The specification gives no bound for misframed
+       symbols near a slip, and a cycle model of the loop once reached 4
+       over long drifts.
+   * - F-11
+     - Minor
+     - Acquisition data swept the data slots in order, so no run fed random
+       symbols through acquisition and tracking.
+     - A seeded run sends random PPM symbols with 1 to 3 signal photons,
+       one background photon in 1,024 slots, seeded skews, clocks within
+       200 ppm and a random engine count, through acquisition, tracking and
+       one realignment from a removed symbol. The sweep is kept.
+     - ``test=random_traffic +seed=3`` (seeds 1 to 10 passed). With random
+       slots during acquisition one seed locked a slot off and lost lock
+       after its first tracking dwell, which the search rules allow.
