@@ -112,9 +112,12 @@ ci:
 # Whole sign-off
 # Rebuilds the block to GDS and the hand-off views, then runs the sign-off
 # command and the project's own checks. The last line counts both.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff macros
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	if signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
 	if $(MAKE) --no-print-directory checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks failed"; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

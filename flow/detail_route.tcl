@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 11_global_route
-set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_modes global_routing
 

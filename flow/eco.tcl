@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 13_fill
-set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the filled layout

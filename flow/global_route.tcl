@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 10_repair
-set_dont_use $dont_use_cells
 read_modes placement
 
 # Route on met1 to met4

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 9_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
 
 # Read both modes against the built tree
 # Port budgets now count from the mean clock arrival. The shift mode brings

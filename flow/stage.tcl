@@ -116,17 +116,19 @@ proc read_corners {} {
 
 # Read both modes at both corners
 # Each mode is timed at the slow and the fast corner, with the memories'
-# typical view in every scene. The parasitics are estimated, from placement
-# or global routes, or read from one file a corner. The wire values are set
-# once the scenes stand, so that every scene gets them, and the parasitics
-# must be there before the constraints, which count port budgets from the
-# tree.
+# typical view in every scene. The unused cells are set once the libraries
+# are read, since a set_dont_use before that reaches no cell. The
+# parasitics are estimated, from placement or global routes, or read from
+# one file a corner. The wire values are set once the scenes stand, so that
+# every scene gets them, and the parasitics must be there before the
+# constraints, which count port budgets from the tree.
 proc read_modes {parasitics} {
-  global slow_liberty fast_liberty sram_masters macro_dir platform_dir
+  global slow_liberty fast_liberty sram_masters macro_dir platform_dir dont_use_cells
   set memories [lmap master $sram_masters {string cat $macro_dir/${master}_TT_1p8V_25C.lib}]
   foreach file [concat $slow_liberty $fast_liberty $memories] {
     read_liberty $file
   }
+  set_dont_use $dont_use_cells
   set estimated [expr {$parasitics in {placement global_routing}}]
   if {!$estimated} {
     dict for {corner file} $parasitics {

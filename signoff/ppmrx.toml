@@ -91,5 +91,5 @@ built = "build/flow/views/ppmrx_*.lib"
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-sources.VDD = [["met5", 0.800, 1996.480], ["met5", 2807.040, 1996.480], ["met5", 0.800, 1969.280], ["met5", 2807.040, 1969.280], ["met5", 0.800, 1942.080], ["met5", 2807.040, 1942.080], ["met5", 0.800, 1914.880], ["met5", 2807.040, 1914.880], ["met5", 0.800, 1887.680], ["met5", 2807.040, 1887.680], ["met5", 0.800, 1860.480], ["met5", 2807.040, 1860.480], ["met5", 0.800, 1833.280], ["met5", 2807.040, 1833.280], ["met5", 0.800, 1806.080], ["met5", 2807.040, 1806.080], ["met5", 0.800, 1778.880], ["met5", 2807.040, 1778.880], ["met5", 0.800, 1751.680], ["met5", 2807.040, 1751.680], ["met5", 0.800, 1724.480], ["met5", 2807.040, 1724.480], ["met5", 0.800, 1697.280], ["met5", 2807.040, 1697.280], ["met5", 0.800, 1670.080], ["met5", 2807.040, 1670.080], ["met5", 0.800, 1642.880], ["met5", 2807.040, 1642.880], ["met5", 0.800, 1615.680], ["met5", 2807.040, 1615.680], ["met5", 0.800, 1588.480], ["met5", 2807.040, 1588.480], ["met5", 0.800, 1561.280], ["met5", 2807.040, 1561.280], ["met5", 0.800, 1534.080], ["met5", 2807.040, 1534.080], ["met5", 0.800, 1506.880], ["met5", 2807.040, 1506.880], ["met5", 0.800, 1479.680], ["met5", 2807.040, 1479.680], ["met5", 0.800, 1452.480], ["met5", 2807.040, 1452.480], ["met5", 0.800, 1425.280], ["met5", 2807.040, 1425.280], ["met5", 0.800, 1398.080], ["met5", 2807.040, 1398.080], ["met5", 0.800, 1370.880], ["met5", 2807.040, 1370.880], ["met5", 0.800, 1343.680], ["met5", 2807.040, 1343.680], ["met5", 0.800, 1316.480], ["met5", 2807.040, 1316.480], ["met5", 0.800, 1289.280], ["met5", 2807.040, 1289.280], ["met5", 0.800, 1262.080], ["met5", 2807.040, 1262.080], ["met5", 0.800, 1234.880], ["met5", 2807.040, 1234.880], ["met5", 0.800, 1207.680], ["met5", 2807.040, 1207.680], ["met5", 0.800, 1180.480], ["met5", 2807.040, 1180.480], ["met5", 0.800, 1153.280], ["met5", 2807.040, 1153.280], ["met5", 0.800, 1126.080], ["met5", 2807.040, 1126.080], ["met5", 0.800, 1098.880], ["met5", 2807.040, 1098.880], ["met5", 0.800, 1071.680], ["met5", 2807.040, 1071.680], ["met5", 0.800, 1044.480], ["met5", 2807.040, 1044.480], ["met5", 0.800, 1017.280], ["met5", 2807.040, 1017.280], ["met5", 0.800, 990.080], ["met5", 2807.040, 990.080], ["met5", 0.800, 962.880], ["met5", 2807.040, 962.880], ["met5", 0.800, 935.680], ["met5", 2807.040, 935.680], ["met5", 0.800, 908.480], ["met5", 2807.040, 908.480], ["met5", 0.800, 881.280], ["met5", 2807.040, 881.280], ["met5", 0.800, 854.080], ["met5", 2807.040, 854.080], ["met5", 0.800, 826.880], ["met5", 2807.040, 826.880], ["met5", 0.800, 799.680], ["met5", 2807.040, 799.680], ["met5", 0.800, 772.480], ["met5", 2807.040, 772.480], ["met5", 0.800, 745.280], ["met5", 2807.040, 745.280], ["met5", 0.800, 718.080], ["met5", 2807.040, 718.080], ["met5", 0.800, 690.880], ["met5", 2807.040, 690.880], ["met5", 0.800, 663.680], ["met5", 2807.040, 663.680], ["met5", 0.800, 636.480], ["met5", 2807.040, 636.480], ["met5", 0.800, 609.280], ["met5", 2807.040, 609.280], ["met5", 0.800, 582.080], ["met5", 2807.040, 582.080], ["met5", 0.800, 554.880], ["met5", 2807.040, 554.880], ["met5", 0.800, 527.680], ["met5", 2807.040, 527.680], ["met5", 0.800, 500.480], ["met5", 2807.040, 500.480], ["met5", 0.800, 473.280], ["met5", 2807.040, 473.280], ["met5", 0.800, 446.080], ["met5", 2807.040, 446.080], ["met5", 0.800, 418.880], ["met5", 2807.040, 418.880], ["met5", 0.800, 391.680], ["met5", 2807.040, 391.680], ["met5", 0.800, 364.480], ["met5", 2807.040, 364.480], ["met5", 0.800, 337.280], ["met5", 2807.040, 337.280], ["met5", 0.800, 310.080], ["met5", 2807.040, 310.080], ["met5", 0.800, 282.880], ["met5", 2807.040, 282.880], ["met5", 0.800, 255.680], ["met5", 2807.040, 255.680], ["met5", 0.800, 228.480], ["met5", 2807.040, 228.480], ["met5", 0.800, 201.280], ["met5", 2807.040, 201.280], ["met5", 0.800, 174.080], ["met5", 2807.040, 174.080], ["met5", 0.800, 146.880], ["met5", 2807.040, 146.880], ["met5", 0.800, 119.680], ["met5", 2807.040, 119.680], ["met5", 0.800, 92.480], ["met5", 2807.040, 92.480], ["met5", 0.800, 65.280], ["met5", 2807.040, 65.280], ["met5", 0.800, 38.080], ["met5", 2807.040, 38.080]]
-sources.VSS = [["met5", 0.800, 1982.880], ["met5", 2807.040, 1982.880], ["met5", 0.800, 1955.680], ["met5", 2807.040, 1955.680], ["met5", 0.800, 1928.480], ["met5", 2807.040, 1928.480], ["met5", 0.800, 1901.280], ["met5", 2807.040, 1901.280], ["met5", 0.800, 1874.080], ["met5", 2807.040, 1874.080], ["met5", 0.800, 1846.880], ["met5", 2807.040, 1846.880], ["met5", 0.800, 1819.680], ["met5", 2807.040, 1819.680], ["met5", 0.800, 1792.480], ["met5", 2807.040, 1792.480], ["met5", 0.800, 1765.280], ["met5", 2807.040, 1765.280], ["met5", 0.800, 1738.080], ["met5", 2807.040, 1738.080], ["met5", 0.800, 1710.880], ["met5", 2807.040, 1710.880], ["met5", 0.800, 1683.680], ["met5", 2807.040, 1683.680], ["met5", 0.800, 1656.480], ["met5", 2807.040, 1656.480], ["met5", 0.800, 1629.280], ["met5", 2807.040, 1629.280], ["met5", 0.800, 1602.080], ["met5", 2807.040, 1602.080], ["met5", 0.800, 1574.880], ["met5", 2807.040, 1574.880], ["met5", 0.800, 1547.680], ["met5", 2807.040, 1547.680], ["met5", 0.800, 1520.480], ["met5", 2807.040, 1520.480], ["met5", 0.800, 1493.280], ["met5", 2807.040, 1493.280], ["met5", 0.800, 1466.080], ["met5", 2807.040, 1466.080], ["met5", 0.800, 1438.880], ["met5", 2807.040, 1438.880], ["met5", 0.800, 1411.680], ["met5", 2807.040, 1411.680], ["met5", 0.800, 1384.480], ["met5", 2807.040, 1384.480], ["met5", 0.800, 1357.280], ["met5", 2807.040, 1357.280], ["met5", 0.800, 1330.080], ["met5", 2807.040, 1330.080], ["met5", 0.800, 1302.880], ["met5", 2807.040, 1302.880], ["met5", 0.800, 1275.680], ["met5", 2807.040, 1275.680], ["met5", 0.800, 1248.480], ["met5", 2807.040, 1248.480], ["met5", 0.800, 1221.280], ["met5", 2807.040, 1221.280], ["met5", 0.800, 1194.080], ["met5", 2807.040, 1194.080], ["met5", 0.800, 1166.880], ["met5", 2807.040, 1166.880], ["met5", 0.800, 1139.680], ["met5", 2807.040, 1139.680], ["met5", 0.800, 1112.480], ["met5", 2807.040, 1112.480], ["met5", 0.800, 1085.280], ["met5", 2807.040, 1085.280], ["met5", 0.800, 1058.080], ["met5", 2807.040, 1058.080], ["met5", 0.800, 1030.880], ["met5", 2807.040, 1030.880], ["met5", 0.800, 1003.680], ["met5", 2807.040, 1003.680], ["met5", 0.800, 976.480], ["met5", 2807.040, 976.480], ["met5", 0.800, 949.280], ["met5", 2807.040, 949.280], ["met5", 0.800, 922.080], ["met5", 2807.040, 922.080], ["met5", 0.800, 894.880], ["met5", 2807.040, 894.880], ["met5", 0.800, 867.680], ["met5", 2807.040, 867.680], ["met5", 0.800, 840.480], ["met5", 2807.040, 840.480], ["met5", 0.800, 813.280], ["met5", 2807.040, 813.280], ["met5", 0.800, 786.080], ["met5", 2807.040, 786.080], ["met5", 0.800, 758.880], ["met5", 2807.040, 758.880], ["met5", 0.800, 731.680], ["met5", 2807.040, 731.680], ["met5", 0.800, 704.480], ["met5", 2807.040, 704.480], ["met5", 0.800, 677.280], ["met5", 2807.040, 677.280], ["met5", 0.800, 650.080], ["met5", 2807.040, 650.080], ["met5", 0.800, 622.880], ["met5", 2807.040, 622.880], ["met5", 0.800, 595.680], ["met5", 2807.040, 595.680], ["met5", 0.800, 568.480], ["met5", 2807.040, 568.480], ["met5", 0.800, 541.280], ["met5", 2807.040, 541.280], ["met5", 0.800, 514.080], ["met5", 2807.040, 514.080], ["met5", 0.800, 486.880], ["met5", 2807.040, 486.880], ["met5", 0.800, 459.680], ["met5", 2807.040, 459.680], ["met5", 0.800, 432.480], ["met5", 2807.040, 432.480], ["met5", 0.800, 405.280], ["met5", 2807.040, 405.280], ["met5", 0.800, 378.080], ["met5", 2807.040, 378.080], ["met5", 0.800, 350.880], ["met5", 2807.040, 350.880], ["met5", 0.800, 323.680], ["met5", 2807.040, 323.680], ["met5", 0.800, 296.480], ["met5", 2807.040, 296.480], ["met5", 0.800, 269.280], ["met5", 2807.040, 269.280], ["met5", 0.800, 242.080], ["met5", 2807.040, 242.080], ["met5", 0.800, 214.880], ["met5", 2807.040, 214.880], ["met5", 0.800, 187.680], ["met5", 2807.040, 187.680], ["met5", 0.800, 160.480], ["met5", 2807.040, 160.480], ["met5", 0.800, 133.280], ["met5", 2807.040, 133.280], ["met5", 0.800, 106.080], ["met5", 2807.040, 106.080], ["met5", 0.800, 78.880], ["met5", 2807.040, 78.880], ["met5", 0.800, 51.680], ["met5", 2807.040, 51.680], ["met5", 0.800, 24.480], ["met5", 2807.040, 24.480]]
+sources.VDD = [["met5", 0.800, 1860.480], ["met5", 2643.680, 1860.480], ["met5", 0.800, 1833.280], ["met5", 2643.680, 1833.280], ["met5", 0.800, 1806.080], ["met5", 2643.680, 1806.080], ["met5", 0.800, 1778.880], ["met5", 2643.680, 1778.880], ["met5", 0.800, 1751.680], ["met5", 2643.680, 1751.680], ["met5", 0.800, 1724.480], ["met5", 2643.680, 1724.480], ["met5", 0.800, 1697.280], ["met5", 2643.680, 1697.280], ["met5", 0.800, 1670.080], ["met5", 2643.680, 1670.080], ["met5", 0.800, 1642.880], ["met5", 2643.680, 1642.880], ["met5", 0.800, 1615.680], ["met5", 2643.680, 1615.680], ["met5", 0.800, 1588.480], ["met5", 2643.680, 1588.480], ["met5", 0.800, 1561.280], ["met5", 2643.680, 1561.280], ["met5", 0.800, 1534.080], ["met5", 2643.680, 1534.080], ["met5", 0.800, 1506.880], ["met5", 2643.680, 1506.880], ["met5", 0.800, 1479.680], ["met5", 2643.680, 1479.680], ["met5", 0.800, 1452.480], ["met5", 2643.680, 1452.480], ["met5", 0.800, 1425.280], ["met5", 2643.680, 1425.280], ["met5", 0.800, 1398.080], ["met5", 2643.680, 1398.080], ["met5", 0.800, 1370.880], ["met5", 2643.680, 1370.880], ["met5", 0.800, 1343.680], ["met5", 2643.680, 1343.680], ["met5", 0.800, 1316.480], ["met5", 2643.680, 1316.480], ["met5", 0.800, 1289.280], ["met5", 2643.680, 1289.280], ["met5", 0.800, 1262.080], ["met5", 2643.680, 1262.080], ["met5", 0.800, 1234.880], ["met5", 2643.680, 1234.880], ["met5", 0.800, 1207.680], ["met5", 2643.680, 1207.680], ["met5", 0.800, 1180.480], ["met5", 2643.680, 1180.480], ["met5", 0.800, 1153.280], ["met5", 2643.680, 1153.280], ["met5", 0.800, 1126.080], ["met5", 2643.680, 1126.080], ["met5", 0.800, 1098.880], ["met5", 2643.680, 1098.880], ["met5", 0.800, 1071.680], ["met5", 2643.680, 1071.680], ["met5", 0.800, 1044.480], ["met5", 2643.680, 1044.480], ["met5", 0.800, 1017.280], ["met5", 2643.680, 1017.280], ["met5", 0.800, 990.080], ["met5", 2643.680, 990.080], ["met5", 0.800, 962.880], ["met5", 2643.680, 962.880], ["met5", 0.800, 935.680], ["met5", 2643.680, 935.680], ["met5", 0.800, 908.480], ["met5", 2643.680, 908.480], ["met5", 0.800, 881.280], ["met5", 2643.680, 881.280], ["met5", 0.800, 854.080], ["met5", 2643.680, 854.080], ["met5", 0.800, 826.880], ["met5", 2643.680, 826.880], ["met5", 0.800, 799.680], ["met5", 2643.680, 799.680], ["met5", 0.800, 772.480], ["met5", 2643.680, 772.480], ["met5", 0.800, 745.280], ["met5", 2643.680, 745.280], ["met5", 0.800, 718.080], ["met5", 2643.680, 718.080], ["met5", 0.800, 690.880], ["met5", 2643.680, 690.880], ["met5", 0.800, 663.680], ["met5", 2643.680, 663.680], ["met5", 0.800, 636.480], ["met5", 2643.680, 636.480], ["met5", 0.800, 609.280], ["met5", 2643.680, 609.280], ["met5", 0.800, 582.080], ["met5", 2643.680, 582.080], ["met5", 0.800, 554.880], ["met5", 2643.680, 554.880], ["met5", 0.800, 527.680], ["met5", 2643.680, 527.680], ["met5", 0.800, 500.480], ["met5", 2643.680, 500.480], ["met5", 0.800, 473.280], ["met5", 2643.680, 473.280], ["met5", 0.800, 446.080], ["met5", 2643.680, 446.080], ["met5", 0.800, 418.880], ["met5", 2643.680, 418.880], ["met5", 0.800, 391.680], ["met5", 2643.680, 391.680], ["met5", 0.800, 364.480], ["met5", 2643.680, 364.480], ["met5", 0.800, 337.280], ["met5", 2643.680, 337.280], ["met5", 0.800, 310.080], ["met5", 2643.680, 310.080], ["met5", 0.800, 282.880], ["met5", 2643.680, 282.880], ["met5", 0.800, 255.680], ["met5", 2643.680, 255.680], ["met5", 0.800, 228.480], ["met5", 2643.680, 228.480], ["met5", 0.800, 201.280], ["met5", 2643.680, 201.280], ["met5", 0.800, 174.080], ["met5", 2643.680, 174.080], ["met5", 0.800, 146.880], ["met5", 2643.680, 146.880], ["met5", 0.800, 119.680], ["met5", 2643.680, 119.680], ["met5", 0.800, 92.480], ["met5", 2643.680, 92.480], ["met5", 0.800, 65.280], ["met5", 2643.680, 65.280], ["met5", 0.800, 38.080], ["met5", 2643.680, 38.080]]
+sources.VSS = [["met5", 0.800, 1874.080], ["met5", 2643.680, 1874.080], ["met5", 0.800, 1846.880], ["met5", 2643.680, 1846.880], ["met5", 0.800, 1819.680], ["met5", 2643.680, 1819.680], ["met5", 0.800, 1792.480], ["met5", 2643.680, 1792.480], ["met5", 0.800, 1765.280], ["met5", 2643.680, 1765.280], ["met5", 0.800, 1738.080], ["met5", 2643.680, 1738.080], ["met5", 0.800, 1710.880], ["met5", 2643.680, 1710.880], ["met5", 0.800, 1683.680], ["met5", 2643.680, 1683.680], ["met5", 0.800, 1656.480], ["met5", 2643.680, 1656.480], ["met5", 0.800, 1629.280], ["met5", 2643.680, 1629.280], ["met5", 0.800, 1602.080], ["met5", 2643.680, 1602.080], ["met5", 0.800, 1574.880], ["met5", 2643.680, 1574.880], ["met5", 0.800, 1547.680], ["met5", 2643.680, 1547.680], ["met5", 0.800, 1520.480], ["met5", 2643.680, 1520.480], ["met5", 0.800, 1493.280], ["met5", 2643.680, 1493.280], ["met5", 0.800, 1466.080], ["met5", 2643.680, 1466.080], ["met5", 0.800, 1438.880], ["met5", 2643.680, 1438.880], ["met5", 0.800, 1411.680], ["met5", 2643.680, 1411.680], ["met5", 0.800, 1384.480], ["met5", 2643.680, 1384.480], ["met5", 0.800, 1357.280], ["met5", 2643.680, 1357.280], ["met5", 0.800, 1330.080], ["met5", 2643.680, 1330.080], ["met5", 0.800, 1302.880], ["met5", 2643.680, 1302.880], ["met5", 0.800, 1275.680], ["met5", 2643.680, 1275.680], ["met5", 0.800, 1248.480], ["met5", 2643.680, 1248.480], ["met5", 0.800, 1221.280], ["met5", 2643.680, 1221.280], ["met5", 0.800, 1194.080], ["met5", 2643.680, 1194.080], ["met5", 0.800, 1166.880], ["met5", 2643.680, 1166.880], ["met5", 0.800, 1139.680], ["met5", 2643.680, 1139.680], ["met5", 0.800, 1112.480], ["met5", 2643.680, 1112.480], ["met5", 0.800, 1085.280], ["met5", 2643.680, 1085.280], ["met5", 0.800, 1058.080], ["met5", 2643.680, 1058.080], ["met5", 0.800, 1030.880], ["met5", 2643.680, 1030.880], ["met5", 0.800, 1003.680], ["met5", 2643.680, 1003.680], ["met5", 0.800, 976.480], ["met5", 2643.680, 976.480], ["met5", 0.800, 949.280], ["met5", 2643.680, 949.280], ["met5", 0.800, 922.080], ["met5", 2643.680, 922.080], ["met5", 0.800, 894.880], ["met5", 2643.680, 894.880], ["met5", 0.800, 867.680], ["met5", 2643.680, 867.680], ["met5", 0.800, 840.480], ["met5", 2643.680, 840.480], ["met5", 0.800, 813.280], ["met5", 2643.680, 813.280], ["met5", 0.800, 786.080], ["met5", 2643.680, 786.080], ["met5", 0.800, 758.880], ["met5", 2643.680, 758.880], ["met5", 0.800, 731.680], ["met5", 2643.680, 731.680], ["met5", 0.800, 704.480], ["met5", 2643.680, 704.480], ["met5", 0.800, 677.280], ["met5", 2643.680, 677.280], ["met5", 0.800, 650.080], ["met5", 2643.680, 650.080], ["met5", 0.800, 622.880], ["met5", 2643.680, 622.880], ["met5", 0.800, 595.680], ["met5", 2643.680, 595.680], ["met5", 0.800, 568.480], ["met5", 2643.680, 568.480], ["met5", 0.800, 541.280], ["met5", 2643.680, 541.280], ["met5", 0.800, 514.080], ["met5", 2643.680, 514.080], ["met5", 0.800, 486.880], ["met5", 2643.680, 486.880], ["met5", 0.800, 459.680], ["met5", 2643.680, 459.680], ["met5", 0.800, 432.480], ["met5", 2643.680, 432.480], ["met5", 0.800, 405.280], ["met5", 2643.680, 405.280], ["met5", 0.800, 378.080], ["met5", 2643.680, 378.080], ["met5", 0.800, 350.880], ["met5", 2643.680, 350.880], ["met5", 0.800, 323.680], ["met5", 2643.680, 323.680], ["met5", 0.800, 296.480], ["met5", 2643.680, 296.480], ["met5", 0.800, 269.280], ["met5", 2643.680, 269.280], ["met5", 0.800, 242.080], ["met5", 2643.680, 242.080], ["met5", 0.800, 214.880], ["met5", 2643.680, 214.880], ["met5", 0.800, 187.680], ["met5", 2643.680, 187.680], ["met5", 0.800, 160.480], ["met5", 2643.680, 160.480], ["met5", 0.800, 133.280], ["met5", 2643.680, 133.280], ["met5", 0.800, 106.080], ["met5", 2643.680, 106.080], ["met5", 0.800, 78.880], ["met5", 2643.680, 78.880], ["met5", 0.800, 51.680], ["met5", 2643.680, 51.680], ["met5", 0.800, 24.480], ["met5", 2643.680, 24.480]]
