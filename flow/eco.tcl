@@ -152,15 +152,16 @@ proc half_way {x0 y0 x1 y1} {
 }
 
 # Buffer the far loads
-# The buffer drives the loads beyond half of the longest reach.
+# The buffer drives the loads beyond half of the longest reach. Antenna
+# diodes are no loads here, since the net's diodes are taken off.
 proc split_net {net} {
-  global buffer_cell
+  global buffer_cell diode_cell
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
       lappend loads $iterm
     }
   }
@@ -211,7 +212,11 @@ proc legalize {edited} {
 }
 
 # Clear the wires of the touched nets
+# The antenna diodes of a touched net go too. They stand where its old
+# route needed them, so a split would otherwise drag the new wire back to
+# them; the antenna repair after routing adds what the new route needs.
 proc clear_wires {edited} {
+  global diode_cell
   set touched {}
   dict for {name -} $edited {
     foreach iterm [[[block] findInst $name] getITerms] {
@@ -221,13 +226,21 @@ proc clear_wires {edited} {
       }
     }
   }
+  set diodes 0
   dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $diode_cell} {
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  progress "cleared the wires of [dict size $touched] nets"
+  progress "cleared the wires of [dict size $touched] nets and took off $diodes of their antenna diodes"
 }
 
 # Route and check the antennas

@@ -6,10 +6,14 @@ design = "design.json"
 # Tool time-outs doubled for 37,000 cells and 48,000 taps
 patience = 2
 
+# The layout folder can be another for a trial (-D flow=build/NAME).
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/syn/ppmrx.v"
-def = "build/flow/ppmrx.def"
-gds = "build/flow/ppmrx.gds"
+def = "$flow/ppmrx.def"
+gds = "$flow/ppmrx.gds"
 
 # Modes
 [[mode]]
