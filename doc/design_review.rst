@@ -259,7 +259,7 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
      - The layout of run F2 started at 39.9% utilization on 5.65 mm2 of die,
        because the bank column of DR-6's first fix set the core height. The
        specification asks for 45% at about 1.4:1, at most 5.02 mm2 of die.
-     - The core is 2,623.84 x 1,874.08 um, 45.1% at the floorplan, and each
+     - The core is 2,623.84 x 1,874.08 um, 45.6% at the floorplan, and each
        channel is sized by the pin rule. Columns and rows of memories were
        placed and routed from one netlist, and columns were kept for less
        overflow, more slack and less wire.

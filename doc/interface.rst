@@ -3,9 +3,9 @@ Crinoid-PPMRX interface
 =======================
 
 The four lanes of ``ppmrx`` enter on the west edge in lane order, lane 0
-northmost. The decoder port leaves on the east edge. The register port, the
-scan ports and ``core_clk`` are on the south edge, with ``core_clk`` at its
-east end. In this document N stands for
+northmost, with the scan ports south of them. The decoder port leaves on the
+east edge. The register port and ``core_clk`` are on the south edge, with
+``core_clk`` at its east end. In this document N stands for
 a lane number from 0 to 3, and all resets are active low.
 
 

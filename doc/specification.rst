@@ -995,7 +995,7 @@ gave 315,195 um2 of cells and 1,901,004 um2 of SRAM, so the core needs
      - 2,644.48 x 1,895.84 um, 5.01 mm2
      - At most 5.02 mm2
    * - Utilization at the floorplan
-     - 45.1%
+     - 45.6% with ten engines (341,033 um2 of cells)
      - ``make outline``
 
 Each macro has signal pins on both horizontal edges (port 0 write pins on the

@@ -21,8 +21,8 @@ set report_dir $flow_dir/reports
 # The first synthesis of the frozen RTL at HYPOTHESES = 5 gives 315,195 um2
 # of cells and 1,901,004 um2 of memories, so 45% starting utilization needs
 # a core of 4.92 mm2. At 1.4:1 that is 689 rows (1,874.08 um) high and
-# 2,624.24 um wide, which starts at 45.1%, and the die with its ring is
-# 5.01 mm2.
+# 2,624.24 um wide (5,704 sites of rows, 2,623.84 um), and the die with its
+# ring is 5.01 mm2. With ten engines the floorplan starts at 45.6%.
 set core_width 2624.24
 set core_height 1874.08
 set core_x 10.12
