@@ -7,3 +7,15 @@ P3-h8,1197c77 with HYPOTHESES=8,HYPOTHESES=8,8_detail_place,1.081,0.000,not run,
 R1,dbf015a,HYPOTHESES=5 (RTL of eb39e59),13_fill + GDS,2.405,0.000,0.101,0,0,38605,,route-first.rst
 F1,dbf015a,HYPOTHESES=5,whole sign-off,2.449,0.000,0.098,0,12 npc.2,40500,,signoff-first.rst
 F2,42b8d45,HYPOTHESES=5,whole sign-off (PASS),2.313,0.000,0.108,0,0,40594,,signoff-pass.rst
+FS-columns-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,0.509,0.000,not run,7618,not run,38606,,floorplan-study.rst
+FS-rows-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,-0.332,-0.332,not run,21,not run,39432,,floorplan-study.rst
+FS-columns,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,2.235,0.000,0.090,0,0,34002,,floorplan-study.rst
+FS-rows,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,1.775,0.000,0.111,21,0,34307,,floorplan-study.rst
+H5,5380ee3,HYPOTHESES=5,8_detail_place,0.074,0.000,not run,not run,not run,32494,,hypotheses.rst
+H9,5380ee3 with HYPOTHESES=9,HYPOTHESES=9,8_detail_place,0.096,0.000,not run,not run,not run,34959,,hypotheses.rst
+H10,5380ee3 with HYPOTHESES=10,HYPOTHESES=10,8_detail_place,-0.054,-0.054,not run,not run,not run,37099,,hypotheses.rst
+H11,5380ee3 with HYPOTHESES=11,HYPOTHESES=11,8_detail_place,-0.014,-0.014,not run,not run,not run,37677,,hypotheses.rst
+H12,5380ee3 with HYPOTHESES=12,HYPOTHESES=12,8_detail_place,-0.756,-12.450,not run,not run,not run,38281,,hypotheses.rst
+G1,5f60fa7,HYPOTHESES=10,whole sign-off --record (FAIL: ir feed points of the old outline; drc 3 npc.2),1.731,0.000,0.096,0,3 npc.2,37099,,signoff-45.rst
+G2,63560e1,HYPOTHESES=10,whole sign-off --record (stopped after electrical failed),1.753,0.000,0.092,0,not run,37099,,signoff-45.rst
+G3,13cfcf7,HYPOTHESES=10,whole sign-off --record (PASS),1.754,0.000,0.092,0,0,37099,,signoff-45.rst
