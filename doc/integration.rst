@@ -4,10 +4,153 @@ Crinoid-PPMRX integration
 
 ``ppmrx`` is one flat sky130hd block with eight SRAM macros and six
 asynchronous clocks. It sits between four detector front ends on its west
-edge, the decoder on its east edge and the host on its south edge. This
-document gives what the surrounding chip must provide. The ports and
-registers are given in *Crinoid-PPMRX interface*, and the design in
-*Crinoid-PPMRX specification*.
+edge, the decoder on its east edge and the host on its south edge, and the
+tester reaches its scan chains on the west edge south of the lanes. This
+document gives what the surrounding chip must provide and what it can rely
+on. The ports and registers are given in *Crinoid-PPMRX interface*, and the
+design in *Crinoid-PPMRX specification*.
+
+The figures come from the routed block of release 1.0, built from commit
+bbb5425 (``HYPOTHESES`` = 10, the 45% outline, the SRAMs in columns). Run
+G3 is the whole sign-off run (``signoff run signoff/ppmrx.toml``) on that
+layout, which ended in SIGNOFF PASS, and the checks of G3 are the project's
+own checks (``make checks``) on the same layout. The release run REL1
+rebuilt the same layout from a clean checkout and passed with the release
+bars. Geometry is read from that layout, in die coordinates with the origin
+at the southwest corner.
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 2,644.48 x 1,895.84 um (5.01 mm2), aspect 1.395
+     - G3, and the checks of G3 (``make outline``)
+   * - Core
+     - 2,623.84 x 1,874.08 um from (10.12, 10.88), 689 rows
+     - G3
+   * - Utilization
+     - 45.6% at the floorplan, 49.5% routed
+     - Checks of G3 (``make outline``)
+   * - Pins
+     - 286 signal pins, and ``VDD`` and ``VSS``
+     - Layout of G3
+
+Each pin is a rectangle that touches the die edge. West and east pins are
+0.8 x 0.3 um on met3, and south pins are 0.14 x 0.49 um on met2. The table
+gives the span of pin centres along the edge, from the first pin of a group
+to its last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 8 22 10 21
+
+   * - Group
+     - Edge
+     - Layer
+     - Span (um)
+     - Pitch (um)
+     - Order
+   * - Lane 0
+     - West
+     - met3
+     - y 1,601.74 to 1,699.66
+     - 5.44
+     - North to south
+   * - Lane 1
+     - West
+     - met3
+     - y 1,133.22 to 1,231.14
+     - 5.44
+     - North to south
+   * - Lane 2
+     - West
+     - met3
+     - y 664.70 to 762.62
+     - 5.44
+     - North to south
+   * - Lane 3
+     - West
+     - met3
+     - y 196.18 to 294.10
+     - 5.44
+     - North to south
+   * - Scan
+     - West
+     - met3
+     - y 30.94 to 177.82
+     - 5.44
+     - South to north
+   * - Decoder, lane 0 (``dec_keep[0]``, ``dec_data[31:0]``)
+     - East
+     - met3
+     - y 1,607.18 to 1,694.22
+     - 2.72
+     - North to south
+   * - Decoder, lane 1 (``dec_keep[1]``, ``dec_data[63:32]``)
+     - East
+     - met3
+     - y 1,138.66 to 1,225.70
+     - 2.72
+     - North to south
+   * - Decoder, lane 2 (``dec_keep[2]``, ``dec_data[95:64]``)
+     - East
+     - met3
+     - y 670.14 to 757.18
+     - 2.72
+     - North to south
+   * - Decoder, lane 3 (``dec_keep[3]``, ``dec_data[127:96]``)
+     - East
+     - met3
+     - y 201.62 to 288.66
+     - 2.72
+     - North to south
+   * - ``dec_marker``, ``dec_ready``, ``dec_valid``
+     - East
+     - met3
+     - y 945.54 to 950.98
+     - 2.72
+     - South to north
+   * - Register port
+     - South
+     - met2
+     - x 1,291.91 to 1,352.63
+     - 1.38
+     - West to east
+   * - ``core_rst_n``, ``core_clk``
+     - South
+     - met2
+     - x 2,597.39 and 2,604.29
+     - 6.90
+     - West to east
+
+Within each group the pins follow this order:
+
+* Lane N: ``laneN_clk``, ``laneN_rst_n``, ``laneN_data[0]`` to
+  ``laneN_data[15]``, ``laneN_valid``.
+* Scan: ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]``
+  for k from 0 to 12.
+* Decoder lane N: ``dec_keep[N]``, then ``dec_data[32N+31]`` down to
+  ``dec_data[32N]``. Each lane's word is level with its lane's pins on the
+  west edge.
+* Register port: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+  ``reg_addr[0]`` to ``reg_addr[7]``, ``reg_wdata[0]`` to ``reg_wdata[15]``,
+  ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``.
+
+Signals route on met4 and below, and met5 carries only the supply straps.
+The abstract (``views/ppmrx.lef``) obstructs li1 to met4 over the whole die
+apart from the pins, so you must plan no chip wiring across the block below
+met5. On met5 the abstract holds only the ``VDD`` and ``VSS`` pins, which are
+the straps described in `Power`_ and two short ``VDD`` pieces near the south
+edge (x 633.54 to 1,150.80 um at y 14.5 to 16.1 um, and x 1,854.84 to
+2,589.22 um at y 17.9 to 19.5 um).
 
 
 Clocks
@@ -24,19 +167,19 @@ Clocks
    * - ``core_clk``
      - 12.0 ns (83.33 MHz)
      - Chip clock generator
-     - South edge, east end
+     - South edge, x 2,604.29 um
    * - ``lane0_clk`` to ``lane3_clk``
      - 16.0 ns (62.5 MHz) within 200 ppm, timed at 15.9968 ns
      - Slot clock recovered by each front end
-     - West edge, in lane order
+     - West edge, at the north end of each lane group
    * - ``reg_clk``
      - 40.0 ns (25 MHz)
      - Host
-     - South edge
+     - South edge, x 1,291.91 um
 
 The six clocks are asynchronous to each other, and the block needs no phase
-relation between them. In scan shift the tester drives all six at the shift
-period given in the specification, section Modes.
+relation between them. In scan shift the tester drives all six at 50 ns
+(20 MHz), as the specification gives in section Modes.
 
 The constraints come in two files, one per mode, ``ppmrx_func.sdc`` and
 ``ppmrx_shift.sdc``. Setup uncertainty is 3% of each period (0.36 ns, 0.48 ns
@@ -50,30 +193,109 @@ or removal time, and hold repair sees these paths. When you merge the block's
 constraints into the chip's, keep both bounds and add no clock groups or false
 paths between these clocks, because either would remove them.
 
+Insertion delay
+---------------
+
+Each clock tree is rooted at its pin. The table gives the insertion from the
+pin to the clock pins of the registers at both corners, measured by the
+checks of G3 (``make clock-targets``) on the routed layout with extracted
+parasitics. The figures are late arrivals, which include the 5% late derate
+of the constraints. An early arrival, with the 0.95 derate that hold checks
+use, is about 10% lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 20 15 15
+
+   * - Clock
+     - Registers
+     - ss (ns)
+     - ff (ns)
+     - Skew ss / ff (ns)
+     - Limit (ns)
+   * - ``core_clk``
+     - 6,236
+     - 3.330 to 3.796
+     - 1.244 to 1.422
+     - 0.465 / 0.178
+     - 4.0, skew 0.7
+   * - ``lane0_clk``
+     - 188
+     - 0.815 to 0.825
+     - 0.319 to 0.324
+     - 0.010 / 0.004
+     - 3.0, skew 0.5
+   * - ``lane1_clk``
+     - 188
+     - 0.813 to 0.824
+     - 0.319 to 0.323
+     - 0.010 / 0.004
+     - 3.0, skew 0.5
+   * - ``lane2_clk``
+     - 188
+     - 0.800 to 0.810
+     - 0.315 to 0.319
+     - 0.010 / 0.003
+     - 3.0, skew 0.5
+   * - ``lane3_clk``
+     - 188
+     - 0.831 to 0.837
+     - 0.325 to 0.328
+     - 0.006 / 0.003
+     - 3.0, skew 0.5
+   * - ``reg_clk``
+     - 124
+     - 0.724 to 0.733
+     - 0.283 to 0.287
+     - 0.009 / 0.004
+     - None
+
+The 16 SRAM clock pins are on the ``core_clk`` tree. Their load comes from
+the typical-only SRAM view, so their insertion is an estimate.
+
+You balance a chip clock against the block with these figures, or with the
+timing models, whose clock pins carry the tree's earliest and latest
+insertion (see `Hand-off views`_). The lane inputs are timed from the lane
+clock at its pin, so the lane trees lie inside the lane budget and the front
+end does not need to allow for them. The decoder and register budgets count
+from the mean clock arrival at the port's registers, so your ``core_clk`` and
+``reg_clk`` arrival at the pin plus the insertion above sets when those ports
+switch.
+
 
 Resets
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 18 16 18 48
 
    * - Reset
      - Domain
      - Source
+     - Synchronizer
    * - ``core_rst_n``
      - ``core_clk``
      - Chip reset
+     - ``u_core_reset``
    * - ``laneN_rst_n``
      - ``laneN_clk``
      - Front end N
+     - ``lane[N].u_reset``, in the lane's region by the west edge
    * - ``reg_rst_n``
      - ``reg_clk``
      - Host
+     - ``u_reg_reset``, in the south region by the register pins
 
 Each reset is active low and may be asserted at any time, alone or with the
-others, and released in any order. The block synchronizes the release. You
-must meet these conditions for each reset:
+others, and released in any order. The block synchronizes the release in one
+``reset_sync`` per domain. Its first output asserts at once and releases
+after two clock edges. Its second output, which resets the FIFO pointers,
+storage and enables, asserts and releases two edges later, synchronously.
+The raw reset port reaches only its synchronizer, within the 0 to 8 ns bounds
+given in `Clocks`_, so you can drive it from any clock domain of the chip.
+
+You must meet these conditions for each reset:
 
 * Hold it for at least 500 ns, the minimum length derived in the
   specification, section Resets.
@@ -88,6 +310,12 @@ clock stops, for example on loss of signal, must hold its lane reset while the
 clock is stopped. Otherwise the lane's FIFO keeps a stale write pointer that
 the core side cannot clear.
 
+After ``laneN_rst_n`` rises, words at the first five ``laneN_clk`` rising
+edges may be ignored, and from the sixth edge on each valid word is taken.
+Words presented while ``core_rst_n`` is low, or within about 110 ns after it
+rises, are lost, as *Crinoid-PPMRX interface*, section Requests that meet
+gives.
+
 
 Port budgets
 ============
@@ -96,11 +324,13 @@ Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs drive 10 fF. The
 lane budgets count from the rising edge of the lane clock at its pin, so each
 front end forwards its clock alongside its words and the window must hold at
 the block pins. The decoder and register budgets count from the mean clock
-arrival at the registers on the port's paths.
+arrival at the registers on the port's paths. A budget is the external delay
+that the block allows, so an input may arrive that late after the clock edge
+and an output is needed that long before the next one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 26 32
+   :widths: 30 10 28 32
 
    * - Ports
      - Edge
@@ -112,25 +342,198 @@ arrival at the registers on the port's paths.
      - ``laneN_clk`` at its pin
    * - ``dec_valid``, ``dec_data``, ``dec_keep``, ``dec_marker``
      - East
-     - Output 4.8 ns
+     - Output 0 to 4.8 ns
      - ``core_clk``
    * - ``dec_ready``
      - East
-     - Input 5.4 ns
+     - Input 0 to 5.4 ns
      - ``core_clk``
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - South
-     - Input 20 ns
+     - Input 0 to 20 ns
      - ``reg_clk``
    * - ``reg_ack``, ``reg_rdata``
      - South
-     - Output 20 ns
+     - Output 0 to 20 ns
      - ``reg_clk``
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - South
-     - 20% of the period each way, in both modes
+   * - ``scan_in``, ``scan_out``
+     - West
+     - 0 to 20% of the period each way, in both modes
      - Clock of the chain
+   * - ``scan_en``, ``scan_mode``
+     - West
+     - Input 0 to 20% of the period, in both modes
+     - ``core_clk``
 
+In ``shift`` every port takes 0 to 20% of the 50 ns shift period each way
+(10 ns), and the functional budgets do not apply.
+
+The mean arrival that the decoder and register budgets count from is
+measured by G3's clock check on the registers of each port's paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+     - Farthest register from the mean, ss
+   * - ``core_clk``
+     - 3.404
+     - 1.935
+     - 1.304
+     - 0.139 ns, of 159 registers
+   * - ``reg_clk``
+     - 0.694
+     - 0.397
+     - 0.272
+     - 0.004 ns, of 44 registers
+
+G3's slack check passed in both modes at ss, tt and ff. The least setup
+slack of the block, 1.754 ns at ss, is on a path from ``dec_ready``, and the
+least output hold slack is 0.234 ns at ff on ``dec_data``.
+
+
+Power
+=====
+
+The grid has met1 rails (0.48 um), met4 vertical straps and met5 horizontal
+straps, and the SRAMs are joined to the met5 straps through met4. You connect
+the chip grid to the ends of the met5 straps on the east and west edges,
+which are the block's feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - met5 straps
+     - 1.6 um wide, 27.2 um pitch per net, offset 13.6 um from the core's
+       south edge, so ``VSS`` and ``VDD`` alternate every 13.6 um
+   * - ``VDD`` straps
+     - 68, centred at y 38.08 to 1,860.48 um
+   * - ``VSS`` straps
+     - 69, centred at y 24.48 to 1,874.08 um
+   * - Feed points
+     - The strap ends at x 0 to 1.6 um and 2,642.88 to 2,644.48 um, 136 for
+       ``VDD`` and 138 for ``VSS``
+   * - met4 straps
+     - 1.6 um wide, 27.14 um pitch, offset 13.57 um
+
+The static IR drop inside the block is limited to 3% per rail, measured from
+the feed points with 5 mW for each SRAM (40 mW for the eight), as the
+specification's limits set it. The drop of the chip grid up to the feed
+points adds to it, so the chip budget must leave room for this share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Limit
+   * - Power, ``test=workload`` in ``func`` at tt (G3)
+     - 120.4 mW
+     -
+   * - Static IR drop, ``VDD`` (G3)
+     - 0.28% (5.11 mV), at the deskew SRAM of lane 2
+     - 3%
+   * - Static IR drop, ``VSS`` (G3)
+     - 0.27% (4.88 mV), at the same SRAM
+     - 3%
+
+The power comes from switching activity of a simulation without cell delays,
+so glitch power is left out, and the SRAM share rests on their typical
+views.
+
+
+Registers
+=========
+
+Registers are 16 bits wide at 8-bit addresses on the register port. The
+fields, reset values and the behaviour of each access type are given in
+*Crinoid-PPMRX interface*, section Register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Address
+     - Name
+     - Access
+   * - 0x00
+     - ``ID``
+     - RO
+   * - 0x01
+     - ``VERSION``
+     - RO
+   * - 0x02
+     - ``CONTROL``
+     - RW
+   * - 0x03
+     - ``DWELL``
+     - RW
+   * - 0x04
+     - ``MIN_PHOTONS``
+     - RW
+   * - 0x05
+     - ``MARKER_PERIOD``
+     - RW
+   * - 0x06
+     - ``DOPPLER_LO``
+     - RW
+   * - 0x07
+     - ``DOPPLER_HI``
+     - RW
+   * - 0x08
+     - ``LOOP_GAIN``
+     - RW
+   * - 0x09
+     - ``LOCK_STATUS``
+     - RO
+   * - 0x0A
+     - ``EVENTS``
+     - RW1C
+   * - 0x0B
+     - ``REALIGN_COUNT``
+     - RC
+   * - 0x0C
+     - ``GROUP_DROP_COUNT``
+     - RC
+   * - 0x0D
+     - ``NCO_PHASE``
+     - RO
+   * - 0x10 + 8N
+     - ``LANE_OFFSET``
+     - RO
+   * - 0x11 + 8N
+     - ``LANE_OCCUPANCY``
+     - RO
+   * - 0x12 + 8N
+     - ``LANE_WORD_DROPS``
+     - RO
+   * - 0x13 + 8N
+     - ``LANE_LOSS_COUNT``
+     - RC
+   * - 0x14 + 8N
+     - ``LANE_SLIP_ADV``
+     - RC
+   * - 0x15 + 8N
+     - ``LANE_SLIP_RET``
+     - RC
+   * - 0x16 + 8N
+     - ``LANE_MISSED_MARKERS``
+     - RC
+   * - 0x17 + 8N
+     - ``LANE_MARKERS``
+     - RC
+
+Unmapped addresses read 0 and are acknowledged. The host must hold
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of
+``reg_req`` until ``reg_ack`` rises, as the four-phase protocol requires.
 
 
 Scan
@@ -138,39 +541,61 @@ Scan
 
 The block has 13 mux-D scan chains, inserted after synthesis and stitched
 after global placement. A chain does not mix clock domains, and no chain
-begins or ends on the first stage of a synchronizer.
+begins or ends on the first stage of a synchronizer. The lengths below are
+those of the layout of G3, and the checks of G3 (``make scan-shift``) shifted
+a pattern through each chain in exactly that many shifts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 30 40
 
    * - Bits of ``scan_in`` and ``scan_out``
-     - Chain
+     - Clock
+     - Flops per chain
    * - 0 to 7
-     - ``core_clk``, in vertical strips of equal flop count from west to east
+     - ``core_clk``
+     - 780, 779, 780, 779, 780, 779, 780, 779
    * - 8 to 11
      - ``lane0_clk`` to ``lane3_clk``
+     - 188 each
    * - 12
      - ``reg_clk``
+     - 124
 
-For shift you drive ``scan_en`` = 1 and ``scan_mode`` = 1, and hold the six
-reset ports inactive. ``scan_en`` opens the clock gates, and ``scan_mode``
-switches a kit multiplexer in each reset synchronizer to its reset port, so
-the flops stay out of reset under the tester's control. The shift constraints
-set these values by case analysis. The reset crossings are listed for ``func``
-and have a separate entry for ``shift``. In functional use both ports must be
-held at 0.
+The ``core_clk`` chains are vertical strips of equal flop count from west to
+east. The ports sit on the west edge south of the lanes (see `Outline and
+pins`_).
+
+For shift you drive ``scan_en`` = 1 and ``scan_mode`` = 1, hold the six
+reset ports inactive and run all six clocks at 50 ns (20 MHz). ``scan_en``
+opens the clock gates, and ``scan_mode`` switches a kit multiplexer in each
+reset synchronizer to its reset port, so the flops stay out of reset under
+the tester's control. The shift constraints set these values by case
+analysis. The reset crossings are listed for ``func`` and have a separate
+entry for ``shift``. In functional use both ports must be held at 0.
 
 
-Power
-=====
+Hand-off views
+==============
 
-The block's grid and its routing layers are described in the specification,
-section Floorplan. You connect the chip grid to the ends of the block's met5
-straps on the east and west edges. The static IR drop inside the block is
-limited to 3% per rail, measured from those feed points with 5 mW per SRAM
-macro. The drop of the chip grid up to the feed points adds to it, so the chip
-budget must leave room for this share.
+``views/`` holds what you read as text when you integrate the block: the
+abstract ``ppmrx.lef`` and the timing models ``ppmrx_func_{ss,tt,ff}.lib``
+and ``ppmrx_shift_{ss,tt,ff}.lib``. Read the model of the mode that you time.
+The models start each arc at the port, so their tables take the slew of your
+own driver. Clock-to-output arcs leave the derates out, so your constraints
+must apply the block's 5% cell derate to the model too. *Crinoid-PPMRX
+views* (``views/README.rst``) describes the corners and the models.
+
+``make handoff`` builds every view from the routed layout in
+``build/flow/views/``: the GDS, DEF, netlist without fill and taps, the
+parasitics at ss, tt and ff, the constraints of both modes as read on this
+layout, the abstract and the models, with each file's size and sha256 in
+``manifest.txt``. ``make view-check`` times the ss and ff models of both
+modes against the flat routed block on every port of the lane, decoder,
+register and scan groups, and passes when each arc lies within 15 ps or
+0.5% of the flat figure. G3 found the committed abstract and the six models
+equal to the ones built from its layout, and the checks of G3 (``make
+view-check``) passed all 168 items at ss and ff in both modes.
 
 
 SRAM views
@@ -180,4 +605,66 @@ The kit provides the two SRAM macros with typical-only timing views. The
 block's timing at ss and ff therefore uses the typical model with a 10%
 derate on the macros, and each figure that rests on it is an estimate. This
 includes the half-cycle SRAM read, the load that the macro outputs may drive,
-and the block's timing views where a path ends at a macro.
+the SRAM clock pin insertion, and the block's timing views where a path
+ends at a macro. IR analysis assumes 5 mW for each SRAM.
+
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Limitation
+     - Figure
+     - Source
+   * - Words near a slip
+     - At a step of the Doppler rate, words up to five symbols from a 19- or
+       21-slot symbol can be decided one slot off or erased. The Doppler run
+       allows at most four such words for each wrap of a lane.
+     - *Design review*, row F-10. A cycle model of the loop put one slip
+       five symbols from a wrap in 9,000 wraps. G3's bench passed
+       ``test=doppler`` with this allowance.
+   * - Fade of a drifting lane
+     - A lane that loses signal while its clock runs 200 ppm slow rejoins at
+       its next marker after fades up to 24.6 ms, and a fast one after up to
+       48.8 ms. After a longer fade you start a fresh alignment by clearing
+       and setting ``CONTROL`` enable.
+     - *Design review*, row F-6. G3's bench passed ``test=fade``, a 1 ms
+       fade at 200 ppm slow, and no run covers the longer fades.
+   * - Drift between lanes
+     - Lanes 400 ppm apart with 150 symbols of skew keep their alignment for
+       about 10 ms before the fastest lane leaves with a range error.
+     - *Crinoid-PPMRX specification*, section Drift limit
+   * - Crossing bounds
+     - The 0 ns minimum checks each crossing only against the hold or removal
+       time of its first stage, and the constraints limit the bit-to-bit
+       spread of a Gray pointer bus only through the 8 ns maximum. The
+       checks of G3 (``make gray-report``)
+       measure the 16 buses at most 1.171 ns of data path and 0.425 ns of
+       spread at ss, against 8 ns and 1.5 ns.
+     - *Design review*, row F-4, and the specification, section Clock
+       domains and crossings
+   * - Typical-only SRAM views
+     - The SRAM paths, the 27.6 fF read data load, the SRAM clock insertion,
+       the power and the IR drop are estimates. G3 found at most 15.82 fF on
+       a read data pin at ss.
+     - `SRAM views`_, and G3, check ``electrical``
+   * - Stopped clocks
+     - No run stops a clock, so the rule that a stopped clock's domain is
+       held in reset is not covered by a test.
+     - *Design review*, row DR-12
+   * - Acquisition with random data
+     - With random symbols during acquisition a lane can lock a slot off,
+       lose lock after its first tracking dwell and acquire again, which the
+       search rules allow. G3's bench passed ``test=random_traffic`` with
+       seed 3.
+     - *Design review*, row F-11
+   * - Engine clock gating
+     - The gating of idle engines changes only power. Two mutants that hold
+       a gate open survived G3's draw, which caught 26 of 30 mutants over
+       all modules (bar 85%) and 18 of 20 in control logic (bar 70%). The
+       checks of G3 (``make engine-gate``) counted no clock edge on an idle
+       engine over the 12 bench runs.
+     - *Design review*, row F-8, and G3, check ``mutants``

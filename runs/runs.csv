@@ -19,3 +19,4 @@ H12,5380ee3 with HYPOTHESES=12,HYPOTHESES=12,8_detail_place,-0.756,-12.450,not r
 G1,5f60fa7,HYPOTHESES=10,whole sign-off --record (FAIL: ir feed points of the old outline; drc 3 npc.2),1.731,0.000,0.096,0,3 npc.2,37099,,signoff-45.rst
 G2,63560e1,HYPOTHESES=10,whole sign-off --record (stopped after electrical failed),1.753,0.000,0.092,0,not run,37099,,signoff-45.rst
 G3,13cfcf7,HYPOTHESES=10,whole sign-off --record (PASS),1.754,0.000,0.092,0,0,37099,,signoff-45.rst
+REL1,bbb5425,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),1.754,0.000,0.092,0,0,37099,,release-1.0.rst
