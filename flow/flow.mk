@@ -6,8 +6,11 @@ FUNC_SDC ?= constraints/ppmrx_func.sdc
 SHIFT_SDC ?= constraints/ppmrx_shift.sdc
 FLOW_SDC_FILES = $(FUNC_SDC) $(wildcard constraints/*.tcl)
 MACRO_DIR ?= build/macros
-FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl
-export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR
+# A trial may name a Tcl file of changed settings, which every stage reads
+# last and which its stamp counts.
+FLOW_OVERRIDES ?=
+FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl $(FLOW_OVERRIDES)
+export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR FLOW_OVERRIDES
 
 STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place \
 	9_cts 10_repair 11_global_route 12_detail_route 13_fill 14_eco

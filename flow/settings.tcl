@@ -209,3 +209,8 @@ set antenna_margin 30
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# Trial settings
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}
