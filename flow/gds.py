@@ -70,5 +70,11 @@ for info in list(layout.layer_infos()):
     top.shapes(target).insert(shapes)
 print(f"gds: copied {copied} pin shapes to datatype 20")
 
-layout.write(args.out)
-print(f"gds: wrote {args.out}")
+# Write without dates
+# The writer stamps each cell and the library with the time of the run
+# unless told not to, and then two builds of one DEF differ.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
+print(f"gds: wrote {args.out} without timestamps")
