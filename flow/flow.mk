@@ -75,10 +75,10 @@ $(FLOW_DIR)/ppmrx.gds: flow/gds.py $(FLOW_DIR)/14_eco.odb
 
 # Write the hand-off views
 # Each timing model is written in a session of its own, one a mode and
-# corner, from a copy of the constraints without input drivers. The abstract
-# and the models, which integration reads without running the flow, are
-# copied to views/ by 'make update-views' and committed there, and sign-off
-# holds those copies to the ones built here.
+# corner, from a copy of the constraints without input drivers. The abstract,
+# the models and the scan order, which integration reads without running the
+# flow, are copied to views/ by 'make update-views' and committed there, and
+# sign-off holds those copies to the ones built here.
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_SDC_DIR = $(VIEW_DIR)/model_constraints
 VIEW_CORNERS = ss tt ff
@@ -87,7 +87,7 @@ VIEW_THREADS ?= 4
 COMMITTED_VIEW_DIR = views
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ppmrx_$(mode)_$(corner).lib))
-COMMITTED_VIEWS = ppmrx.lef $(VIEW_MODELS)
+COMMITTED_VIEWS = ppmrx.lef $(VIEW_MODELS) ppmrx_scan_chains.txt
 VIEWS = ppmrx.gds ppmrx.def ppmrx.v $(COMMITTED_VIEWS) $(foreach corner,$(VIEW_CORNERS),ppmrx_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),ppmrx_$(mode).sdc)
 VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) $(PNR) flow/views.tcl
@@ -118,6 +118,15 @@ $(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v &: flow/views.tcl $(FLOW_DIR)/14_eco.o
 	@mkdir -p $(@D)/logs
 	VIEW_STEP=abstract $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/views_abstract.log
 	test -s $(VIEW_DIR)/ppmrx.lef && test -s $(VIEW_DIR)/ppmrx.v
+
+# Scan chain order
+# Stitching by location orders the chains anew on every placement, and
+# neither the abstract nor the models carry the order, so it is read from
+# the hand-off netlist.
+$(VIEW_DIR)/ppmrx_scan_chains.txt: scripts/scan_order.py $(VIEW_DIR)/ppmrx.v
+	@mkdir -p $(@D)/logs
+	python3 scripts/scan_order.py $(VIEW_DIR)/ppmrx.v $@ 2>&1 | tee $(VIEW_DIR)/logs/views_scan_chains.log
+	test -s $@
 
 # Parasitics, one corner a session
 $(VIEW_DIR)/ppmrx_%.spef: flow/views.tcl $(FLOW_DIR)/14_eco.odb

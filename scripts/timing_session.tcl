@@ -33,13 +33,18 @@ proc ns {seconds} {
 }
 
 # Pick the corner
-# Slow cells go with the maximum RC rules and fast cells with the minimum ones.
+# Slow cells go with the maximum RC rules, typical with the nominal and fast
+# with the minimum ones.
 set corner $::env(CHECK_CORNER)
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 switch -- $corner {
   ss {
     set cell_liberty $slow_liberty
     set rc_rules $rules_dir/rules.openrcx.sky130A.max.calibre
+  }
+  tt {
+    set cell_liberty [file join [file dirname $slow_liberty] sky130_fd_sc_hd__tt_025C_1v80.lib]
+    set rc_rules $rules_dir/rules.openrcx.sky130A.nom.calibre
   }
   ff {
     set cell_liberty $fast_liberty

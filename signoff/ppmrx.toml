@@ -88,6 +88,10 @@ built = "build/flow/views/ppmrx.lef"
 committed = "views/ppmrx_*.lib"
 built = "build/flow/views/ppmrx_*.lib"
 
+[[rebuilt]]
+committed = "views/ppmrx_scan_chains.txt"
+built = "build/flow/views/ppmrx_scan_chains.txt"
+
 # Power
 # The workload's steady window, and the feed points at the ends of the met5
 # straps on the east and west edges. The grid stage writes these points to
