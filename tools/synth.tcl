@@ -15,7 +15,11 @@ read_lef -tech $::env(SYNTH_LEF)
 
 # Bar scan flops and special cells
 # Scan flops are swapped in by the layout flow, so synthesis maps to plain flops.
-set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+# a222oi comes in one size only, whose output passes the slew limit at ss as
+# soon as its inputs come from clocked registers, and layout gave each of its
+# 869 uses one or two buffers.
+set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__a222oi_1}
 
 # Keep registers
 # Equal and constant registers stay, so that per-lane registers are never merged across the die
@@ -38,8 +42,10 @@ puts "synth: constraints $sdc"
 read_sdc -read_dir [file dirname $sdc] -read_dir /opt/signoff $sdc
 
 # Build
+# High effort builds the netlist in 28,971 cells against 31,245 at the default,
+# and the layout adds its repairs to fewer, smaller cells.
 puts "synth: building"
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_checks -path_count 5 > $out/paths.txt
 report_cell_usage > $out/cell_usage.txt
