@@ -17,6 +17,18 @@ proc read_libraries {} {
   set_dont_use $dont_use_cells
 }
 
+# Read the wire values
+# The platform's values lie near the kit's lowest resistance, while sign-off
+# extracts the slow corner with its highest, so values fitted to that
+# extraction replace them.
+set wire_values [file join [file dirname [info script]] wire_rc.tcl]
+
+proc read_wire_values {} {
+  global platform_dir wire_values
+  source $platform_dir/setRC.tcl
+  source $wire_values
+}
+
 proc open_stage {name} {
   global flow_dir
   progress "reading $name"
@@ -142,7 +154,7 @@ proc read_modes {parasitics} {
       define_scene ${mode}_$corner -mode $mode -liberty [concat $liberty $memories] {*}$spef
     }
   }
-  source $platform_dir/setRC.tcl
+  read_wire_values
   if {$estimated} {
     estimate_parasitics -$parasitics
   }
