@@ -190,7 +190,7 @@ foreach inst [[block] getInsts] {
 lappend tree_nets {*}$roots
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_skew $max_clock_skew -max_sink_slew $max_clock_sink_slew
+  -max_skew $max_clock_skew -max_sink_slew $max_clock_sink_slew {*}$clock_cluster_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 progress "trees built on [llength $tree_nets] nets"

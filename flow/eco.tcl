@@ -189,6 +189,39 @@ proc split_net {net} {
   return [list [get_name $buffer] $location [llength $far]]
 }
 
+# Take half of the loads off a slow driver
+# Where the driver is at its largest size and its own output is still slow,
+# the farther half of its loads moves to a buffer among them.
+proc split_loads {net} {
+  global buffer_cell diode_cell
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set loads [lsort -integer -index 3 [lmap load $loads {
+    lassign $load iterm x y
+    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $far {[lindex $load 0] getName}] \
+                -location $location -buffer_name eco_slew -net_name eco_slew]
+  return [list [get_name $buffer] $location [llength $far]]
+}
+
 # Legalize the edited cells alone
 # Every other cell is locked for the run and set back to placed after it.
 # The tie cells' padding holds only for this run, since diodes of the
@@ -318,6 +351,10 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
       lassign [split_net $net] buffer location count
       dict set edited $buffer 1
       puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
+    } elseif {[llength [$net getITerms]] > 3} {
+      lassign [split_loads $net] buffer location count
+      dict set edited $buffer 1
+      puts $edits [format "%d %-24s unload %-22s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
     } else {
       lappend left $name
     }

@@ -5,7 +5,7 @@ open_stage 5_scan_swap
 read_libraries
 read_sdc $::env(FUNC_SDC)
 audit_constraints SCD
-source $platform_dir/setRC.tcl
+read_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core [[block] getCoreArea]
@@ -109,5 +109,43 @@ foreach group [[block] getGroups] {
 # repairs the netlist on the final one.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 progress "placed [llength [[block] getInsts]] instances"
+
+# Put each read register beside its memory's pin
+# A memory's read data pin may drive only 27.6 fF, some 100 um of wire, so a
+# register that takes the data straight from the pin goes next to it, just
+# outside the macro's halo, and needs no buffer.
+set moved 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      continue
+    }
+    set register [[lindex $loads 0] getInst]
+    set pin [$iterm getBBox]
+    set x [$pin xMin]
+    set y [$pin yMin]
+    set gap [micron [expr {$macro_halo + 1.0}]]
+    if {[$pin yMax] >= [$macro yMax]} {
+      set y [expr {[$macro yMax] + $gap}]
+    } elseif {[$pin yMin] <= [$macro yMin]} {
+      set y [expr {[$macro yMin] - $gap - [[$register getMaster] getHeight]}]
+    } elseif {[$pin xMax] >= [$macro xMax]} {
+      set x [expr {[$macro xMax] + $gap}]
+    } else {
+      set x [expr {[$macro xMin] - $gap - [[$register getMaster] getWidth]}]
+    }
+    $register setLocation $x $y
+    incr moved
+  }
+}
+progress "put $moved read registers beside their memory pins"
 
 save_stage 6_global_place

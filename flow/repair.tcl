@@ -34,7 +34,9 @@ progress "buffered the ports"
 # timer here reads slews on long nets well under what sign-off finds (0.25
 # against 1.76 ns on 2.4 mm of wire behind a buf_8), so long wires are also
 # cut by length, which needs no slew estimate.
+set_dont_use $small_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+unset_dont_use $small_buffers
 progress "repaired design"
 
 # Hold the scan controls again
@@ -73,14 +75,28 @@ foreach port {scan_en scan_mode} {
 set_dont_touch $kept
 progress "kept [llength $kept] nets of the scan control trees"
 
+# Keep the other control trees as built
+# The reset tree has slack to spare, so setup repair would shrink its large
+# buffers to save area, down to clkbuf_1 ahead of 600 um of wire.
+set control_cells [get_cells -quiet control*]
+set_dont_touch $control_cells
+progress "kept [llength $control_cells] control tree buffers"
+
 # Repair setup and hold
 # Setup repair sizes and buffers but rebuilds no logic, so that the
 # netlist stays close to the synthesized one for the equivalence check.
 # Cutting it to the cells of failing paths alone (-few_cells) left a miss
 # of 0.7 ns after the wire-length repair.
-repair_timing -setup -setup_margin $setup_margin -sequence size,buffer,unbuffer,swap
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves {*}$setup_repair_options
 progress "repaired setup"
+
+# Recover power on paths with slack
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $setup_margin {*}$power_recovery_options
+  progress "recovered power"
+}
 unset_dont_touch $kept
+unset_dont_touch $control_cells
 repair_timing -hold -hold_margin $hold_margin
 progress "repaired hold"
 

@@ -144,6 +144,16 @@ set place_density 0.40
 set wide_net_pins 16
 set path_count 40
 
+# Control trees
+# Nets with more loads than this get a tree of the control buffer, each
+# buffer driving at most a group of loads from one bin of the placement,
+# and fewer on the upper levels, whose wires are longer.
+set control_net_pins 200
+set control_buffer sky130_fd_sc_hd__buf_16
+set control_group 40
+set control_upper_group 8
+set control_bin 120.0
+
 # Pictures
 set picture_resolution 2.0
 
@@ -180,22 +190,40 @@ set clock_ndr_spacing *2
 set max_clock_skew 0.3
 
 # Clock slew at the registers
-# Sign-off holds clock pins to 150 ps at the typical corner, about 1.5
-# times less than at the slow one where the tree is built, and the routed
-# wires add a little to the placement's estimate.
-set max_clock_sink_slew 0.18
+# Sign-off holds clock pins to 150 ps at the typical corner. On release
+# 1.0 the worst pin's slew at tt was 0.709 of its placement estimate at ss,
+# and sign-off's extraction reads 1.4% above the flow's, so the tree aims
+# at 150 / 0.709 / 1.014 = 209 ps less 5% for another tree, 0.19 ns.
+set max_clock_sink_slew 0.19
+set clock_cluster_options {}
 
 # Timing repair
-# Hold keeps a margin at the fast corner for the routed wires and crosstalk.
-set slew_margin 20
-set cap_margin 20
+# The slew limit is the constraints'. With wire values fitted to sign-off's
+# extraction, extracted over estimated slew has a median of 0.99 and a 95th
+# percentile of 1.35 on a placement. Repair keeps 10% of the slew and load
+# limits in hand, and the slew ECO after routing, which times the extracted
+# layout, mends the nets that routing takes over. Nets are not cut by length,
+# since the slew limit already bounds what one driver sees. Drivers are sized
+# against a target 18% under the limit, below the one at which repair plans
+# buffers, so that a net that a larger cell can mend gets no buffer.
+set max_slew 0.5
+set slew_margin 10
+set cap_margin 10
+set sizing_margin 18
+set max_wire_length 0
+set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
-# A buf_8 at ss reaches the 0.5 ns slew limit at about 0.2 pF, some 800 um
-# of routed wire, and routes run up to a third longer than the placement's
-# estimate.
-set max_wire_length 600
+# Hold keeps a margin at the fast corner for the routed wires and crosstalk.
 set setup_margin 0.5
 set hold_margin 0.12
+
+# Setup repair moves and options, and the share of paths with slack whose cells are
+# downsized for power after it (0 for none)
+set setup_repair_moves size,swap
+set setup_repair_options {}
+set power_recovery 0
+set power_recovery_options {}
 
 # Global routing
 # The write channels of the deskew column carry two macro edges of pins

@@ -26,6 +26,7 @@ REASONS = [
     ("antenna diodes", r"^ANTENNA_"),
     ("antenna buffers", r"^(antbuf|antload)\d"),
     ("tie cells", r"^tie"),
+    ("control trees", r"^control"),
 ]
 
 # Read the components and the nets
