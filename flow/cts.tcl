@@ -108,8 +108,11 @@ foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
 }
 
 # Put a tap at the middle of each group
-# The centre and column taps hang after an odd number of trunk inverters, so
-# they are inverters too.
+# The centre taps hang after an odd number of trunk inverters, so they are
+# inverters too. The column taps serve the read registers beside the deskew
+# memories and hang from the west end of the trunk, since the deskew
+# inverter's net, which also reaches the west end, had only 5% of its slew
+# limit to spare.
 set taps [dict create]
 dict for {group sinks} $groups {
   lassign [centroid $sinks] x y
@@ -117,7 +120,7 @@ dict for {group sinks} $groups {
   switch -glob $group {
     east { set x $tap_east_x }
     west* { set x $tap_west_x }
-    centre* - column* { set master $inverting_tap_cell }
+    centre* { set master $inverting_tap_cell }
   }
   dict set taps $group [add_buffer clk_tap_$group $master $x $y $sinks]
   progress [format "tap %s at %.0f %.0f drives %d sinks" $group $x $y [llength $sinks]]
@@ -130,9 +133,10 @@ dict for {group sinks} $groups {
 proc tap_inputs {pattern} {
   lmap group [lsort [dict keys $::taps $pattern]] {[dict get $::taps $group] findITerm A}
 }
-set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y [tap_inputs {[wg]*}]]
+set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y \
+  [concat [tap_inputs {[wg]*}] [tap_inputs column*]]]
 set deskew [add_buffer clk_trunk_deskew $trunk_cell $trunk_deskew_x $channel_y \
-  [list [$west findITerm A] {*}[tap_inputs centre*] {*}[tap_inputs column*]]]
+  [list [$west findITerm A] {*}[tap_inputs centre*]]]
 set rise [add_buffer clk_trunk_rise $trunk_cell $trunk_rise_x $channel_y \
   [list [$deskew findITerm A] {*}[tap_inputs east]]]
 set pin_box [[[block] findBTerm core_clk] getBBox]
