@@ -83,9 +83,10 @@ set channel_y [expr {0.5 * ($band_bottom + $band_top)}]
 
 # Sort the core clock's sinks into tap groups
 # West of the lane regions' edge they go by lane, lane 0 north, and the rest
-# by column and half of the band. The clock gates of each lane get a tap of
-# their own too, so that the gate and the tree behind it start as early as
-# the lane's own tree.
+# by half of the band. The clock gates of each lane get a tap of their own
+# too, so that the gate and the tree behind it start as early as the lane's
+# own tree. The read registers beside the deskew memories join the centre
+# taps, since taps of their own hung long stubs on the trunk.
 set band [expr {($band_top - $band_bottom) / 4.0}]
 set groups [dict create]
 foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
@@ -101,18 +102,15 @@ foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
   } elseif {$x >= $centre_left_x} {
     dict lappend groups centre_$half $iterm
   } elseif {$x >= $clock_west_x} {
-    dict lappend groups column_$half $iterm
+    dict lappend groups centre_$half $iterm
   } else {
     dict lappend groups west$lane $iterm
   }
 }
 
 # Put a tap at the middle of each group
-# The centre taps hang after an odd number of trunk inverters, so they are
-# inverters too. The column taps serve the read registers beside the deskew
-# memories and hang from the west end of the trunk, since the deskew
-# inverter's net, which also reaches the west end, had only 5% of its slew
-# limit to spare.
+# The centre and column taps hang after an odd number of trunk inverters, so
+# they are inverters too.
 set taps [dict create]
 dict for {group sinks} $groups {
   lassign [centroid $sinks] x y
@@ -133,15 +131,14 @@ dict for {group sinks} $groups {
 proc tap_inputs {pattern} {
   lmap group [lsort [dict keys $::taps $pattern]] {[dict get $::taps $group] findITerm A}
 }
-set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y \
-  [concat [tap_inputs {[wg]*}] [tap_inputs column*]]]
+set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y [tap_inputs {[wg]*}]]
 set deskew [add_buffer clk_trunk_deskew $trunk_cell $trunk_deskew_x $channel_y \
   [list [$west findITerm A] {*}[tap_inputs centre*]]]
 set rise [add_buffer clk_trunk_rise $trunk_cell $trunk_rise_x $channel_y \
   [list [$deskew findITerm A] {*}[tap_inputs east]]]
 set pin_box [[[block] findBTerm core_clk] getBBox]
 set core [[block] getCoreArea]
-set root [add_buffer clk_trunk_root $trunk_cell [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] \
+set root [add_buffer clk_trunk_root $trunk_root_cell [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] \
   [list [$rise findITerm A]]]
 set trunk [list $root $rise $deskew $west]
 global_connect

@@ -222,6 +222,28 @@ proc split_loads {net} {
   return [list [get_name $buffer] $location [llength $far]]
 }
 
+# Buffer a weak driver beside it
+# A driver at its largest size that is slow on one or two loads drives
+# them through a small buffer placed next to it, whose input loads it less
+# than the wire and a large buffer would.
+proc isolate_loads {net} {
+  global isolation_cell diode_cell
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      lappend loads [$iterm getName]
+    }
+  }
+  lassign [$driver getAvgXY] - x y
+  set location [list [um $x] [um $y]]
+  set buffer [insert_buffer -buffer_cell $isolation_cell -load_pins $loads -location $location \
+                -buffer_name eco_slew -net_name eco_slew]
+  return [list [get_name $buffer] $location [llength $loads]]
+}
+
 # Legalize the edited cells alone
 # Every other cell is locked for the run and set back to placed after it.
 # The tie cells' padding holds only for this run, since diodes of the
@@ -311,6 +333,7 @@ proc read_extraction {name} {
 # A split net is timed only once it is routed, so a round that leaves new
 # nets over the target is followed by another.
 set buffer_cell sky130_fd_sc_hd__buf_8
+set isolation_cell sky130_fd_sc_hd__buf_4
 set rounds 3
 set edits [open $report_dir/14_eco_edits.txt w]
 remove_fillers
@@ -347,22 +370,30 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
     if {$best_slew <= $slew_target} {
       continue
     }
-    if {$best_slew - [pin_slew $driver] > 0.05} {
+    set load_count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+        incr load_count
+      }
+    }
+    if {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
+      lassign [isolate_loads $net] buffer location count
+      dict set edited $buffer 1
+      puts $edits [format "%d %-24s isolate %-21s at (%.1f, %.1f), %d pins" $round $name $buffer {*}$location $count]
+    } elseif {$best_slew - [pin_slew $driver] > 0.05} {
       lassign [split_net $net] buffer location count
       dict set edited $buffer 1
       puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
-    } elseif {[llength [$net getITerms]] > 3} {
+    } else {
       lassign [split_loads $net] buffer location count
       dict set edited $buffer 1
       puts $edits [format "%d %-24s unload %-22s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
-    } else {
-      lappend left $name
     }
   }
   flush $edits
   progress "round $round: [dict size $edited] cells edited, [llength $left] nets left as they are"
   if {[llength $left] > 0} {
-    puts "flow: left, since the driver's own output is the slow part: [join $left {, }]"
+    puts "flow: left, since no cell drives them: [join $left {, }]"
   }
   if {[dict size $edited] == 0} {
     global_route -end_incremental
