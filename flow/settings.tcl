@@ -221,8 +221,14 @@ set max_wire_length 0
 set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
+# Setup margin
+# Over the 1,000 worst endpoints of run C4, routed and extracted slack at
+# func ss came out 0.005 ns under the repaired placement's at the median and
+# 0.232 ns under at the 1st percentile (scripts/slack_correlation.py), so
+# setup repair keeps 0.25 ns in hand.
+set setup_margin 0.25
+
 # Hold keeps a margin at the fast corner for the routed wires and crosstalk.
-set setup_margin 0.5
 set hold_margin 0.12
 
 # Setup repair moves and options, and the share of paths with slack whose cells are

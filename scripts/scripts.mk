@@ -233,6 +233,23 @@ power-groups:
 	@mkdir -p $(POWER_GROUPS_DIR)
 	@python3 scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) --out $(POWER_GROUPS_DIR)/power_groups.txt
 
+# Placed against routed setup slack
+# Each endpoint's setup slack at func ss on the repaired placement and on
+# the routed, extracted layout, for the setup margin of repair.
+SLACK_CORRELATION_DIR = $(CHECKS_DIR)/slack_correlation
+
+.PHONY: slack-correlation
+slack-correlation:
+	@mkdir -p $(SLACK_CORRELATION_DIR)
+	@$(CHECK_ENV) SLACK_DB=$(FLOW_DIR)/10_repair.odb SLACK_PARASITICS=placement \
+	  SLACK_TABLE=$(SLACK_CORRELATION_DIR)/placed.tsv $(PNR) scripts/slack_correlation.tcl 2>&1 \
+	  | tee $(SLACK_CORRELATION_DIR)/placed.log | grep --line-buffered "^slack_correlation: "
+	@$(CHECK_ENV) SLACK_DB=$(FLOW_DIR)/ppmrx.odb SLACK_PARASITICS=$(FLOW_DIR) \
+	  SLACK_TABLE=$(SLACK_CORRELATION_DIR)/routed.tsv $(PNR) scripts/slack_correlation.tcl 2>&1 \
+	  | tee $(SLACK_CORRELATION_DIR)/routed.log | grep --line-buffered "^slack_correlation: "
+	@python3 scripts/slack_correlation.py $(SLACK_CORRELATION_DIR)/placed.tsv $(SLACK_CORRELATION_DIR)/routed.tsv \
+	  | tee $(SLACK_CORRELATION_DIR)/correlation.txt
+
 # Bad inputs
 # Each case must make its check fail with the message on its expect line.
 # The timing cases run at the slow corner alone.
