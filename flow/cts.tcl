@@ -259,33 +259,41 @@ proc mean_arrival {iterms corner} {
 }
 
 # Balance the taps
-# The near taps reach their sinks sooner than the west ones, so buffers go
-# ahead of them until every tap is within one step of the latest.
-for {set round 0} {$round < 8} {incr round} {
+# Integration balanced the chip against release 1.0's mean arrival, so
+# buffers go ahead of the earliest tap, one at a time, until the mean
+# arrival of the registers reaches the target. The earliest tap is always
+# the one padded, which also evens the taps out.
+proc weighted_arrival {arrivals} {
+  set total 0.0
+  set count 0
+  dict for {group arrival} $arrivals {
+    set sinks [llength [dict get $::measured $group]]
+    set total [expr {$total + $sinks * $arrival}]
+    incr count $sinks
+  }
+  expr {$total / $count}
+}
+
+for {set round 0} {$round < $max_tap_pads} {incr round} {
   set arrivals [dict create]
   dict for {group sinks} $measured {
     dict set arrivals $group [mean_arrival $sinks ss]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set padded 0
-  dict for {group arrival} $arrivals {
-    progress [format "round %d tap %s mean arrival %.3f ns" $round $group $arrival]
-    if {$latest - $arrival < $tap_balance_step} {
-      continue
-    }
-    set count [expr {max(1, round(($latest - $arrival) / $pad_delay))}]
-    set tap [dict get $taps $group]
-    lassign [$tap getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      add_buffer clk_pad_${group}_${round}_$index $pad_cell [um $x] [um $y] [list [$tap findITerm A]]
-      incr padded
-    }
-  }
-  if {$padded == 0} {
+  set mean [weighted_arrival $arrivals]
+  set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+  progress [format "round %d mean arrival %.3f ns, earliest tap %s %.3f ns" $round $mean $earliest \
+              [dict get $arrivals $earliest]]
+  if {$mean >= $clock_mean_arrival} {
     break
   }
+  set tap [dict get $taps $earliest]
+  lassign [$tap getLocation] x y
+  add_buffer clk_pad_${earliest}_$round $pad_cell [um $x] [um $y] [list [$tap findITerm A]]
   global_connect
   estimate_parasitics -placement
+}
+dict for {group arrival} $arrivals {
+  progress [format "tap %s mean arrival %.3f ns before legalizing" $group $arrival]
 }
 
 # Keep the cells placed here as built

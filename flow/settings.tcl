@@ -169,14 +169,12 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_
 # The core clock enters at the southeast corner. A trunk of inverters placed
 # here climbs the east channel of the south row to the middle of the logic
 # band and runs west along it, and the tree builder adds a tree below each
-# tap. Buffers ahead of the near taps bring them within one step of the
-# latest.
+# tap. Buffers ahead of the earliest taps bring the registers' mean arrival
+# to a target.
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set tap_cell sky130_fd_sc_hd__clkbuf_16
 set inverting_tap_cell sky130_fd_sc_hd__clkinv_16
 set pad_cell sky130_fd_sc_hd__clkbuf_2
-set pad_delay 0.22
-set tap_balance_step 0.15
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_rise_x 2593.0
 set trunk_deskew_x 1250.0
@@ -189,11 +187,19 @@ set east_left_x 1870.0
 set clock_ndr_spacing *2
 set max_clock_skew 0.3
 
+# Mean arrival of the registers
+# Release 1.0's mean insertion of core_clk in sign-off is 3.564 ns at ss.
+# Sign-off read 0.32 to 0.40 ns (0.36 on average) above the flow's own
+# estimate after the tree, weighted by registers, on runs REL1-R, C3, C5,
+# C6, I1 and I2, and the last pad overshoots by up to 0.02 ns, so the tree
+# aims at 3.19 ns in the flow's estimate.
+set clock_mean_arrival 3.19
+set max_tap_pads 60
+
 # Root inverter
-# Its size sets the insertion of the whole tree. With clkinv_16 the mean
-# insertion came 74 ps under release 1.0's at ss (run C3), with clkinv_8
-# 27 ps over and with clkinv_4 103 ps over, so clkinv_8 keeps every clock
-# and port group within 50 ps of release 1.0 at ss, tt and ff.
+# Its size sets the arrival of every tap before the pads. clkinv_8 adds
+# about 0.1 ns at ss over clkinv_16 (runs C3 and ROOT8), which spares pads,
+# and its net stays under the slew limit in sign-off.
 set trunk_root_cell sky130_fd_sc_hd__clkinv_8
 
 # Clock slew at the registers
