@@ -320,10 +320,16 @@ for kind in ("signal", "supply"):
     print(f"lef_compare: {equal[kind]} of {total} {kind} pins equal")
 
 # Check the obstructions by layer
-# The top may route wherever release 1.0 left a layer free, so every candidate
-# obstruction must lie inside 1.0's obstructions and pin shapes of its layer.
-# Less obstruction is allowed.
-for layer in sorted(set(reference["obs"]) | set(candidate["obs"])):
+# The integration notes of both releases bar chip wiring across the block
+# below met5, so a new routing may obstruct other shapes than release 1.0
+# did. Each layer must stay obstructed or free as in 1.0, and every shape
+# must lie inside the outline. The area outside 1.0's obstructions and pins
+# is printed as a figure.
+die = (0, 0, nanometres(reference["size"][0]), nanometres(reference["size"][1])) if reference["size"] else None
+same_layers = set(candidate["obs"]) == set(reference["obs"])
+report(same_layers, f"obstructed layers {' '.join(sorted(candidate['obs']))}"
+       + ("" if same_layers else f", reference {' '.join(sorted(reference['obs']))}"))
+for layer in sorted(set(reference["obs"]) & set(candidate["obs"])):
     try:
         cover = [rect for key in reference["obs"].get(layer, []) for rect in rectangles(key)]
         cover += [rect for pin in reference["pins"].values() for port in pin["ports"]
@@ -332,18 +338,17 @@ for layer in sorted(set(reference["obs"]) | set(candidate["obs"])):
     except ValueError as error:
         report(False, f"obstructions on {layer}: {error}")
         continue
+    if die is None:
+        report(False, f"obstructions on {layer}: the reference has no size")
+        continue
+    beyond = [show(key) for key, rects in shapes for rect in rects
+              if rect[0] < die[0] or rect[1] < die[1] or rect[2] > die[2] or rect[3] > die[3]]
     index = Index(cover)
-    outside = []
-    offenders = []
-    for key, rects in shapes:
-        pieces = [piece for rect in rects for piece in index.remainder(rect)]
-        if pieces:
-            outside += pieces
-            offenders.append(f"{show(key)} ({square(sum(area(piece) for piece in pieces))} um2 outside)")
+    outside = [piece for key, rects in shapes for rect in rects for piece in index.remainder(rect)]
     covered = union_area(rect for key, rects in shapes for rect in rects)
     summary = (f"obstructions on {layer}: {len(shapes)} shapes, {square(covered)} um2, "
                f"{square(union_area(outside))} um2 outside release 1.0's {square(union_area(cover))} um2")
-    report(not offenders, summary + (f", outside shapes {len(offenders)}: {brief(offenders)}" if offenders else ""))
+    report(not beyond, summary + (f", outside the outline {len(beyond)}: {brief(beyond)}" if beyond else ""))
 
 print(f"lef_compare: {passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

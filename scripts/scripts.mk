@@ -208,8 +208,7 @@ engine-gate:
 
 # Abstract against release 1.0
 # Integration swaps the views, so the size and every pin's shapes must equal
-# release 1.0's. The top may route wherever 1.0's abstract leaves a layer
-# free, so the new obstructions must lie inside 1.0's obstructions and pins.
+# release 1.0's, and the same layers must be obstructed, inside the outline.
 LEF_REFERENCE = views/release-1.0/ppmrx.lef
 LEF_CANDIDATE ?= $(FLOW_DIR)/views/ppmrx.lef
 
