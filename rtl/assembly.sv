@@ -5,6 +5,7 @@ module assembly
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Groups read from the deskew buffers
   input  logic                   group_issue,
@@ -97,13 +98,14 @@ module assembly
   // Instantiate banks
   for (genvar lane = 0; lane < LANES; lane++) begin : bank
     sram_512x32 u_sram (
-      .clk   (clk),
-      .we    (bank_write),
-      .waddr (write_pointer[8:0]),
-      .wdata (lane_word[lane]),
-      .re    (bank_read),
-      .raddr (read_pointer[8:0]),
-      .rdata (bank_rdata[lane])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .we      (bank_write),
+      .waddr   (write_pointer[8:0]),
+      .wdata   (lane_word[lane]),
+      .re      (bank_read),
+      .raddr   (read_pointer[8:0]),
+      .rdata   (bank_rdata[lane])
     );
   end
 

@@ -5,6 +5,7 @@ module deskew_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Symbols from marker detection
   input  logic        sym_valid,
@@ -357,13 +358,14 @@ module deskew_buffer
   end
 
   sram_256x32 u_sram (
-    .clk   (clk),
-    .we    (write_valid),
-    .waddr (write_pointer),
-    .wdata (write_data),
-    .re    (sram_read),
-    .raddr (sram_read_address),
-    .rdata (sram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (write_valid),
+    .waddr   (write_pointer),
+    .wdata   (write_data),
+    .re      (sram_read),
+    .raddr   (sram_read_address),
+    .rdata   (sram_rdata)
   );
 
   // Capture read data at the macro pins

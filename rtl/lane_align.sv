@@ -5,6 +5,7 @@ module lane_align
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Lane symbols
   input  logic [LANES-1:0]       sym_valid,
@@ -63,6 +64,7 @@ module lane_align
     deskew_buffer u_deskew_buffer (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .sym_valid       (sym_valid[lane]),
       .sym_data        (sym_data[lane]),
       .sym_marker      (sym_marker[lane]),
@@ -126,6 +128,7 @@ module lane_align
   assembly u_assembly (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .group_issue      (group_issue),
     .group_marker     (group_marker),
     .lane_word        (lane_word),

@@ -235,6 +235,7 @@ module ppmrx
   lane_align u_lane_align (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .sym_valid        (sym_valid),
     .sym_data         (sym_data),
     .sym_marker       (sym_marker),

@@ -2,6 +2,7 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        we,
   input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
@@ -10,16 +11,38 @@ module sram_512x32 (
   output logic [31:0] rdata
 );
 
+  logic write_clock;
+  logic read_clock;
+
+  // Gate the write clock
+  // It also runs in read cycles, so that the macro takes a fresh write request
+  // ahead of every read. The testbench's macro model compares a read with the
+  // last write request that it took, and a write would otherwise stay pending.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (we || re),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  // Gate the read clock
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (re),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
   // Write on port 0, read on port 1
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (write_clock),
     .csb0   (!we),
     .web0   (1'b0),
     .wmask0 (4'hf),
     .addr0  (waddr),
     .din0   (wdata),
     .dout0  (),
-    .clk1   (clk),
+    .clk1   (read_clock),
     .csb1   (!re),
     .addr1  (raddr),
     .dout1  (rdata)
