@@ -14,9 +14,9 @@ OUTLINE_START_DEF ?= $(FLOW_DIR)/1_floorplan.def
 OUTLINE_FINAL_DEF ?= $(FINAL_DEF)
 CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_SPEF_DIR=$(CHECKS_DIR)/parasitics
 
-.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare checks-cases
+.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -218,6 +218,22 @@ lef-compare:
 	  | tee $(CHECKS_DIR)/lef_compare.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare.status
 	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare.log)
 
+# SRAM clock gates against release 1.0
+# Each gated wrapper against release 1.0's with the testbench's models, and
+# the new top against release 1.0's with the wrappers, library cells and
+# registers cut. Only a decided k-induction pass of every task passes.
+SRAM_GATE_RELEASE = d9ccb02
+SRAM_GATE_DIR ?= $(CHECKS_DIR)/sram_gate
+SRAM_GATE_FILES ?= $(RTL_FILES)
+SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
+
+sram-gate-proof:
+	@mkdir -p $(SRAM_GATE_DIR)
+	@status=0; python3 scripts/sram_gate_proof.py --out $(SRAM_GATE_DIR) --release $(SRAM_GATE_RELEASE) \
+	  --tasks $(SRAM_GATE_TASKS) --files $(SRAM_GATE_FILES) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate_proof.log || status=$$?; \
+	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
+	$(call count_results,sram_gate_proof,$(SRAM_GATE_DIR)/sram_gate_proof.log)
+
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
 # names and masters. The DEF must be the layout that the table came from,
@@ -257,7 +273,7 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv))
+	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
 
 checks-cases:
 	@rm -rf $(CASES_DIR); mkdir -p $(CASES_DIR)
@@ -283,6 +299,12 @@ checks-cases:
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
+	    sram_gate_top_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/assembly.sv $$out/case/assembly.sv && \
+	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=ppmrx \
+	      SRAM_GATE_FILES='$(subst rtl/assembly.sv,$$out/case/assembly.sv,$(RTL_FILES))'";; \
+	    sram_gate_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/sram_256x32.sv $$out/case/sram_256x32.sv && \
+	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=sram_256x32 \
+	      SRAM_GATE_FILES='$(subst rtl/sram_256x32.sv,$$out/case/sram_256x32.sv,$(RTL_FILES))'";; \
 	  esac; \
 	  echo "checks-cases: $$case"; \
 	  if eval "$$command" > $$out.log 2>&1; then \
