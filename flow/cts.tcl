@@ -64,18 +64,29 @@ foreach group [[block] getGroups] {
 
 # Take the memories off the core clock
 # The tree builder would clock them on a tree of their own, apart from the
-# registers, so their pins join the register tree once it stands.
+# registers, so their pins join the register tree once it stands. A memory
+# pin behind a clock gate joins it through its gate, whose clock input is
+# taken off instead.
 set sram_pins {}
+set sram_gates [dict create]
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin {clk0 clk1} {
       set iterm [$inst findITerm $pin]
-      lappend sram_pins $iterm
-      $iterm disconnect
+      set sink $iterm
+      foreach driver [[$iterm getNet] getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && [string match *sdlclkp* [[$gate getMaster] getName]]} {
+          set sink [$gate findITerm CLK]
+          dict set sram_gates [$gate getName] $iterm
+        }
+      }
+      lappend sram_pins [list $sink $iterm]
+      $sink disconnect
     }
   }
 }
-progress "took [llength $sram_pins] memory clock pins off core_clk"
+progress "took [llength $sram_pins] memory clock pins off core_clk, [dict size $sram_gates] through gates"
 
 # Find the line of the trunk
 # It runs west along the middle of the logic band.
@@ -173,7 +184,7 @@ dict for {group tap} $taps {
 }
 set gated {}
 foreach inst [[block] getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     set net [[$inst findITerm GCLK] getNet]
     lappend tree_nets [$net getName]
@@ -201,7 +212,8 @@ set measured [dict merge $groups $gated]
 
 # Hang the memories on the register tree
 # Each clock pin gets a buffer of its own, a copy of the nearest leaf buffer
-# of the core clock, fed from that buffer's input net.
+# of the core clock, fed from that buffer's input net. A gated pin's gate
+# takes the place of that buffer beside the pin.
 set leaves {}
 foreach net [[block] getNets] {
   if {![string match clknet_leaf_*_clknet_tap_* [$net getName]]} {
@@ -213,7 +225,8 @@ foreach net [[block] getNets] {
     }
   }
 }
-foreach iterm $sram_pins {
+foreach pair $sram_pins {
+  lassign $pair sink iterm
   set box [$iterm getBBox]
   set nearest ""
   set distance 1e18
@@ -228,9 +241,19 @@ foreach iterm $sram_pins {
   set macro [[$iterm getInst] getBBox]
   set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
     [$macro yMin] - [[$nearest getMaster] getHeight] : [$macro yMax]}]
-  set name clk_[string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  $iterm connect [[$nearest findITerm A] getNet]
-  add_buffer $name [[$nearest getMaster] getName] [um [$box xMin]] [um $y] [list $iterm]
+  if {$sink ne $iterm} {
+    set gate [$sink getInst]
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    $gate setLocation [$box xMin] $y
+    $gate setPlacementStatus PLACED
+    $sink connect [[$nearest findITerm A] getNet]
+    set_dont_touch [$gate getName]
+    set name [$gate getName]
+  } else {
+    set name clk_[string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    $iterm connect [[$nearest findITerm A] getNet]
+    add_buffer $name [[$nearest getMaster] getName] [um [$box xMin]] [um $y] [list $iterm]
+  }
   progress [format "%s/%s by %s from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     $name [$nearest getName] [um $distance]]
 }
