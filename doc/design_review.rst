@@ -8,7 +8,9 @@ reviewers who had no part in it, working concrete cases through it.
 
 Rows DR-1 to DR-17 come from that review, rows R2-1 to R2-5 from a second
 review of the same plan, and rows F-1 onwards from what the first signed-off
-layout (run F2) and its tests left weak. The last column names what checks the fix: a bench
+layout (run F2) and its tests left weak. Rows RR-1 to RR-5 come from a
+review of the release 1.1 plan, and rows A-1 onwards from the causes of
+release 1.0's repair cells and power that ``runs/recovery.rst`` measured. The last column names what checks the fix: a bench
 run by its test name, the layout check ``scripts/check_layout.tcl``, or a
 layout stage in ``flow/``. Where no check exists yet, the row says so.
 
@@ -384,3 +386,109 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
      - ``test=random_traffic +seed=3`` (seeds 1 to 10 passed). With random
        slots during acquisition one seed locked a slot off and lost lock
        after its first tracking dwell, which the search rules allow.
+   * - A-1
+     - Serious
+     - Setup repair on release 1.0 (run REL1-R) added 5,042 buffers. Every
+       failing endpoint started at ``deskew[1].write_valid``, whose 609 um
+       net crosses the memory columns, and ended at the deskew counters
+       through 27 to 34 levels, and the buffers went on wires that the
+       600 um cut had already split.
+     - Setup repair sizes and swaps cells only, with a margin of 0.25 ns
+       taken from the placed-against-routed slack of the 1,000 worst
+       endpoints (1st percentile -0.232 ns) in place of a flat 0.5 ns.
+     - ``make slack-correlation``, ``runs/recovery.rst``
+   * - A-2
+     - Serious
+     - The platform's wire values lie near the kit's lowest RC rules, and
+       sign-off extracts ss with the highest. On REL1-R's 200 longest nets
+       placement read slew 1.23 times low at the median and 1.65 at the
+       95th percentile, and the flat 20% margins and 600 um cut gave 4,954
+       slew and 155 wire-length buffers.
+     - Per-layer values fitted to sign-off's extraction of a trial routed
+       without the cut (run CAL1-R) in ``flow/wire_rc.tcl``, margins of 10%
+       from the fitted spread, no cut, drivers sized before buffering, and
+       the slew ECO on the extracted layout.
+     - ``scripts/wire_calibration.py``, sign-off check ``electrical``
+   * - A-3
+     - Minor
+     - ``a222oi_1``, the only size of its kind, drives past the slew limit
+       at ss, and the layout gave most of its 869 uses a buffer or two.
+     - Synthesis leaves it unused and runs at high effort, which builds the
+       netlist in 28,971 cells against 31,245.
+     - The equivalence check of the synthesized netlist
+   * - A-4
+     - Minor
+     - The 128 read data pins of the deskew memories load 27.6 fF each, and
+       their registers were placed away from them, which took 128 load
+       buffers.
+     - Placement puts each read register beside its memory's read pin.
+     - ``flow/global_place.tcl``
+   * - A-5
+     - Minor
+     - Repair strung the ``scan_en`` net (874 buffers) and the reset nets
+       (531) from small buffers, and setup repair shrank them further.
+     - Placement builds each net of over 200 loads, and ``scan_en`` and
+       ``scan_mode``, as a tree of buf_16 over placement bins, kept from
+       setup repair. The scan controls have the 50 ns of a shift cycle.
+     - Sign-off check ``electrical`` with the scan controls free
+   * - A-6
+     - Serious
+     - Sign-off charges each SRAM's clk0 and clk1 energy on every edge
+       whether or not the port is selected. The memories took 31.4 mW of
+       REL1-R's 80.4 mW power table, while on ``test=workload`` they are
+       idle in most cycles.
+     - Each SRAM port gets a kit clock gate, enabled by a read or write of
+       that port and opened by ``scan_en`` (the write port also on a read),
+       proven equivalent to release 1.0's RTL at every port (RR-5).
+     - ``make sram-gate-proof``, the locked testbench, sign-off check
+       ``power``
+   * - A-7
+     - Minor
+     - The tap balance padded every tap to within a step of the latest, and
+       a padded tap that overshot became the new latest, so the tree's mean
+       insertion wandered by over 0.2 ns between nearby layouts.
+     - The taps are padded, earliest first, until the registers' mean
+       arrival reaches a fixed target derived from release 1.0 (RR-1).
+     - ``make clock-targets``
+   * - RR-1
+     - Serious
+     - Retuning the clock trees moves core_clk insertion by up to 0.2 ns at
+       ss, while integration balanced the chip against release 1.0's mean
+       arrivals (3.404, 1.935 and 1.304 ns at ss, tt and ff).
+     - Each clock's insertion and each port group's mean arrival stay
+       within 50 ps of release 1.0's at ss, tt and ff, and lane trees
+       within 1.5 ns. The tree aims at a mean arrival derived from release
+       1.0 (row A-7).
+     - ``make clock-targets`` against ``scripts/clock_reference.csv``
+   * - RR-2
+     - Serious
+     - Sign-off holds clock pins to 150 ps at tt while the flow loads only
+       ss and ff, so a looser sink target fails a check that no stage sees.
+     - The sink target is 150 ps through the measured ss-to-tt ratio
+       (0.709) and routed increase (1.4%), less 5%: 0.19 ns.
+     - ``make clock-slew``, sign-off check ``clocks``
+   * - RR-3
+     - Serious
+     - Release 1.0 cut every net at 600 um, so its extraction holds no long
+       net to calibrate on, and the router's timer reads long nets low and
+       gives constant nets no slew.
+     - The fit comes from a trial routed without the cut, binned by length;
+       slew is judged after extraction with the scan controls' case
+       analysis lifted (row A-2).
+     - ``scripts/wire_calibration.py``, ``flow/eco.tcl``
+   * - RR-4
+     - Serious
+     - Stitching by location reorders every chain on a new placement, and
+       the LEF and Liberty carry no chain order.
+     - Each chain's register order is the hand-off view
+       ``views/ppmrx_scan_chains.txt`` with a rebuilt check, and the scan
+       patterns must be generated again for release 1.1.
+     - Sign-off check ``rebuilt``, ``make scan-shift``
+   * - RR-5
+     - Serious
+     - Equivalence compares a netlist with the RTL it came from, so after an
+       RTL edit it cannot show the edit harmless.
+     - The one RTL edit (row A-6) stands on a sequential equivalence proof
+       against release 1.0's RTL over every port, and the locked testbench
+       runs on it.
+     - ``make sram-gate-proof``, the locked testbench

@@ -10,14 +10,23 @@ document gives what the surrounding chip must provide and what it can rely
 on. The ports and registers are given in *Crinoid-PPMRX interface*, and the
 design in *Crinoid-PPMRX specification*.
 
-The figures come from the routed block of release 1.0, built from commit
-bbb5425 (``HYPOTHESES`` = 10, the 45% outline, the SRAMs in columns). Run
-G3 is the whole sign-off run (``signoff run signoff/ppmrx.toml``) on that
-layout, which ended in SIGNOFF PASS, and the checks of G3 are the project's
-own checks (``make checks``) on the same layout. The release run REL1
-rebuilt the same layout from a clean checkout and passed with the release
-bars. Geometry is read from that layout, in die coordinates with the origin
-at the southwest corner.
+The figures come from the routed block of release 1.1 (``HYPOTHESES`` =
+10, the 45% outline, the SRAMs in columns, their clocks gated). Run REC11
+is the whole sign-off run with the project's own checks (``make signoff``)
+on that layout, and the release run REL11 rebuilt it from a clean checkout
+and passed with the release bars (``runs/release-1.1.rst``). Rows that
+name run G3 come from release 1.0's sign-off and still hold, since release
+1.1 keeps its RTL apart from the memory clocks, its testbench and its
+constraints. Geometry is read from the layout, in die coordinates with the
+origin at the southwest corner.
+
+Release 1.1 replaces release 1.0 in place. The die, the pins, the macro
+placement, the power grid and its feed points, each clock's entry and the
+scan chains' domains and lengths are unchanged, and each clock's mean
+insertion and each port group's mean arrival lie within 50 ps of release
+1.0's at ss, tt and ff (``make clock-targets``). The order of the registers
+inside each scan chain has changed, so you must generate the chip's scan
+patterns again for release 1.1 (see `Scan`_).
 
 
 Outline and pins
@@ -145,9 +154,11 @@ Within each group the pins follow this order:
   ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``.
 
 Signals route on met4 and below, and met5 carries only the supply straps.
-The abstract (``views/ppmrx.lef``) obstructs li1 to met4 over the whole die
-apart from the pins, so you must plan no chip wiring across the block below
-met5. On met5 the abstract holds only the ``VDD`` and ``VSS`` pins, which are
+The abstract (``views/ppmrx.lef``) obstructs li1 to met4 where the block has
+shapes, which is most of the die (about 72% of it on met2 and over 97% on
+the other layers). The free areas are not a routing resource, and they move
+with each new routing, so you must plan no chip wiring across the block
+below met5. On met5 the abstract holds only the ``VDD`` and ``VSS`` pins, which are
 the straps described in `Power`_ and two short ``VDD`` pieces near the south
 edge (x 633.54 to 1,150.80 um at y 14.5 to 16.1 um, and x 1,854.84 to
 2,589.22 um at y 17.9 to 19.5 um).
@@ -198,7 +209,7 @@ Insertion delay
 
 Each clock tree is rooted at its pin. The table gives the insertion from the
 pin to the clock pins of the registers at both corners, measured by the
-checks of G3 (``make clock-targets``) on the routed layout with extracted
+checks of REC11 (``make clock-targets``) on the routed layout with extracted
 parasitics. The figures are late arrivals, which include the 5% late derate
 of the constraints. An early arrival, with the 0.95 derate that hold checks
 use, is about 10% lower.
@@ -215,43 +226,49 @@ use, is about 10% lower.
      - Limit (ns)
    * - ``core_clk``
      - 6,236
-     - 3.330 to 3.796
-     - 1.244 to 1.422
-     - 0.465 / 0.178
+     - 3.384 to 3.741
+     - 1.242 to 1.392
+     - 0.357 / 0.150
      - 4.0, skew 0.7
    * - ``lane0_clk``
      - 188
-     - 0.815 to 0.825
-     - 0.319 to 0.324
-     - 0.010 / 0.004
+     - 0.796 to 0.805
+     - 0.312 to 0.317
+     - 0.008 / 0.005
      - 3.0, skew 0.5
    * - ``lane1_clk``
      - 188
-     - 0.813 to 0.824
-     - 0.319 to 0.323
-     - 0.010 / 0.004
+     - 0.817 to 0.830
+     - 0.322 to 0.327
+     - 0.013 / 0.006
      - 3.0, skew 0.5
    * - ``lane2_clk``
      - 188
-     - 0.800 to 0.810
-     - 0.315 to 0.319
-     - 0.010 / 0.003
+     - 0.811 to 0.822
+     - 0.318 to 0.323
+     - 0.011 / 0.005
      - 3.0, skew 0.5
    * - ``lane3_clk``
      - 188
-     - 0.831 to 0.837
-     - 0.325 to 0.328
-     - 0.006 / 0.003
+     - 0.802 to 0.815
+     - 0.316 to 0.321
+     - 0.014 / 0.005
      - 3.0, skew 0.5
    * - ``reg_clk``
      - 124
-     - 0.724 to 0.733
-     - 0.283 to 0.287
-     - 0.009 / 0.004
+     - 0.757 to 0.766
+     - 0.294 to 0.298
+     - 0.010 / 0.004
      - None
 
-The 16 SRAM clock pins are on the ``core_clk`` tree. Their load comes from
-the typical-only SRAM view, so their insertion is an estimate.
+The 16 SRAM clock pins are on the ``core_clk`` tree, each behind a clock
+gate (``sdlclkp_4``) that opens on a read or write of its port and on
+``scan_en``. Their insertion is 3.555 to 3.765 ns at ss and 1.313 to
+1.368 ns at ff. Their load comes from the typical-only SRAM view, so their
+insertion is an estimate.
+
+The mean insertion of ``core_clk`` is 3.573, 2.002 and 1.336 ns at ss, tt
+and ff, against release 1.0's 3.564, 2.019 and 1.355 ns.
 
 You balance a chip clock against the block with these figures, or with the
 timing models, whose clock pins carry the tree's earliest and latest
@@ -369,7 +386,7 @@ In ``shift`` every port takes 0 to 20% of the 50 ns shift period each way
 (10 ns), and the functional budgets do not apply.
 
 The mean arrival that the decoder and register budgets count from is
-measured by G3's clock check on the registers of each port's paths.
+measured by REC11's clock check on the registers of each port's paths.
 
 .. list-table::
    :header-rows: 1
@@ -379,21 +396,21 @@ measured by G3's clock check on the registers of each port's paths.
      - ss (ns)
      - tt (ns)
      - ff (ns)
-     - Farthest register from the mean, ss
+     - Release 1.0, ss / tt / ff (ns)
    * - ``core_clk``
-     - 3.404
-     - 1.935
-     - 1.304
-     - 0.139 ns, of 159 registers
+     - 3.403
+     - 1.906
+     - 1.273
+     - 3.394 / 1.923 / 1.290
    * - ``reg_clk``
-     - 0.694
-     - 0.397
-     - 0.272
-     - 0.004 ns, of 44 registers
+     - 0.726
+     - 0.412
+     - 0.282
+     - 0.693 / 0.397 / 0.271
 
-G3's slack check passed in both modes at ss, tt and ff. The least setup
-slack of the block, 1.754 ns at ss, is on a path from ``dec_ready``, and the
-least output hold slack is 0.234 ns at ff on ``dec_data``.
+REC11's slack check passed in both modes at ss, tt and ff. The least setup
+slack of the block, 0.288 ns at ss, is on a path from ``dec_ready``, and the
+least output hold slack is 0.251 ns at ff on ``dec_data``.
 
 
 Power
@@ -435,19 +452,20 @@ points adds to it, so the chip budget must leave room for this share.
    * - Figure
      - Value
      - Limit
-   * - Power, ``test=workload`` in ``func`` at tt (G3)
-     - 120.4 mW
+   * - Power, ``test=workload`` in ``func`` at tt (REC11)
+     - 101.7 mW
      -
-   * - Static IR drop, ``VDD`` (G3)
-     - 0.28% (5.11 mV), at the deskew SRAM of lane 2
+   * - Static IR drop, ``VDD`` (REC11)
+     - 0.24% (4.28 mV), at the deskew SRAM of lane 2
      - 3%
-   * - Static IR drop, ``VSS`` (G3)
-     - 0.27% (4.88 mV), at the same SRAM
+   * - Static IR drop, ``VSS`` (REC11)
+     - 0.23% (4.11 mV), at the same SRAM
      - 3%
 
 The power comes from switching activity of a simulation without cell delays,
 so glitch power is left out, and the SRAM share rests on their typical
-views.
+views. Release 1.0 drew 120.4 mW on the same workload. The SRAM clocks are
+gated in release 1.1, which accounts for 18 mW of the difference.
 
 
 Registers
@@ -542,8 +560,16 @@ Scan
 The block has 13 mux-D scan chains, inserted after synthesis and stitched
 after global placement. A chain does not mix clock domains, and no chain
 begins or ends on the first stage of a synchronizer. The lengths below are
-those of the layout of G3, and the checks of G3 (``make scan-shift``) shifted
-a pattern through each chain in exactly that many shifts.
+those of release 1.0 and of release 1.1, and the checks of REC11 (``make
+scan-shift``) shifted a pattern through each chain in exactly that many
+shifts.
+
+Stitching follows the placement, so the order of the registers inside each
+chain differs from release 1.0's. ``views/ppmrx_scan_chains.txt`` lists each
+chain's registers from ``scan_in`` to ``scan_out``, generated from the
+hand-off netlist, and sign-off holds it to the layout. You must generate
+the chip's scan patterns again for release 1.1; patterns built from release
+1.0's netlist load the wrong bits.
 
 .. list-table::
    :header-rows: 1
@@ -593,8 +619,9 @@ layout, the abstract and the models, with each file's size and sha256 in
 ``manifest.txt``. ``make view-check`` times the ss and ff models of both
 modes against the flat routed block on every port of the lane, decoder,
 register and scan groups, and passes when each arc lies within 15 ps or
-0.5% of the flat figure. G3 found the committed abstract and the six models
-equal to the ones built from its layout, and the checks of G3 (``make
+0.5% of the flat figure. REC11 found the committed abstract, the six models
+and the scan order equal to the ones built from its layout, and the checks
+of REC11 (``make
 view-check``) passed all 168 items at ss and ff in both modes.
 
 

@@ -57,3 +57,14 @@ The synthesized count moves by more than one engine's worth between nearby
 netlists (five engines gave 28,225 cells before the rejoin change and
 26,612 after it, though that change added 41 registers), so the placed
 counts carry that much noise. The slack plays no part in the choice.
+
+Release 1.1
+-----------
+
+Release 1.1 takes out the repair cells that release 1.0's layout added
+without a measured cause (``runs/recovery.rst``), and synthesis runs at
+high effort. With ten engines the same RTL, with its memory clocks gated,
+now synthesizes to 29,225 cells and places 32,108 (stages 1 to 8 of run
+REC11), against 30,838 and 37,099 for release 1.0. The count that chose
+ten engines was an estimate of the design's size, and the engine count is
+part of the released interface, so ``HYPOTHESES`` stays 10.

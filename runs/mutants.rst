@@ -214,3 +214,22 @@ Survivors, as the report gives them:
   detector in ``timing_loop``. Not analysed further; the Doppler and random
   runs do not show it, and a test of the detector's interval ends at a
   phase in those codes would be needed.
+
+Release 1.1 draw
+----------------
+
+The RTL of release 1.1 gates the memory clocks, which changes the draw.
+Run REC11 caught 27 of 30 mutants over all modules (90.0%, one more proved
+equivalent) and 18 of 20 in control logic (90.0%). Its survivors are ones
+that the draw above already gave:
+
+* (all) ``reg_port`` capture on every cycle, unobservable under the
+  protocol.
+* (all) The realignment vote's distance bit (``skew_estimator.sv`` line 190
+  now).
+* (all, control) Engine clock-gate enables stuck on (lanes 0 and 2), which
+  ``make engine-gate`` catches.
+* (control) The value of ``phase_outside`` inverted for three codes,
+  still not analysed.
+
+No survivor lies in the SRAM wrappers.

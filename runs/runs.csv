@@ -20,3 +20,11 @@ G1,5f60fa7,HYPOTHESES=10,whole sign-off --record (FAIL: ir feed points of the ol
 G2,63560e1,HYPOTHESES=10,whole sign-off --record (stopped after electrical failed),1.753,0.000,0.092,0,not run,37099,,signoff-45.rst
 G3,13cfcf7,HYPOTHESES=10,whole sign-off --record (PASS),1.754,0.000,0.092,0,0,37099,,signoff-45.rst
 REL1,bbb5425,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),1.754,0.000,0.092,0,0,37099,,release-1.0.rst
+REL1-R,d9ccb02,HYPOTHESES=10,sign-off parasitics slack electrical power (PARTIAL; rebuild of REL1),1.754,0.000,0.092,not run,not run,37099,,recovery.rst
+CAL1-R,f460a88 with max_wire_length 0,HYPOTHESES=10,sign-off parasitics (PARTIAL; wire calibration),not run,not run,not run,not run,not run,37099,,recovery.rst
+C3,uncommitted (read registers in the centre taps),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (FAIL electrical),0.984,0.000,0.086,not run,not run,,,recovery.rst
+C5,ffeb339,HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.994,0.000,0.084,not run,not run,,,recovery.rst
+S1,ffeb339 with setup_margin 0.25,HYPOTHESES=10,sign-off slack electrical power (PARTIAL),0.698,0.000,0.087,not run,not run,,,recovery.rst
+C6,3a8a13e with clock_mean_arrival 3.21 (ungated memories),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.744,0.000,0.087,not run,not run,,,recovery.rst
+I3,gated memories (content of 8a6700e),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.288,0.000,0.087,not run,not run,32108,,recovery.rst
+REC11,5d1a062,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS),0.288,0.000,0.087,0,0,32108,,release-1.1.rst
