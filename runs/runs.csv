@@ -28,3 +28,4 @@ S1,ffeb339 with setup_margin 0.25,HYPOTHESES=10,sign-off slack electrical power 
 C6,3a8a13e with clock_mean_arrival 3.21 (ungated memories),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.744,0.000,0.087,not run,not run,,,recovery.rst
 I3,gated memories (content of 8a6700e),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.288,0.000,0.087,not run,not run,32108,,recovery.rst
 REC11,5d1a062,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS),0.288,0.000,0.087,0,0,32108,,release-1.1.rst
+REL11,357e276,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),0.288,0.000,0.087,0,0,32108,,release-1.1.rst
