@@ -13,14 +13,19 @@ module sram_256x32 (
 
   logic write_clock;
   logic read_clock;
+  logic deselect;
+
+  // Deselect the write port after a write
+  // The macro keeps a taken write active on its row for as long as clk0 stays
+  // low, so the gate runs one more edge with csb0 high after every write.
+  always_ff @(posedge clk) begin
+    deselect <= we;
+  end
 
   // Gate the write clock
-  // It also runs in read cycles, so that the macro takes a fresh write request
-  // ahead of every read. The testbench's macro model compares a read with the
-  // last write request that it took, and a write would otherwise stay pending.
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (we || re),
+    .enable      (we || deselect),
     .test_enable (scan_en),
     .gclk        (write_clock)
   );

@@ -218,11 +218,13 @@ lef-compare:
 	  | tee $(CHECKS_DIR)/lef_compare.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare.status
 	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare.log)
 
-# SRAM clock gates against release 1.0
-# Each gated wrapper against release 1.0's with the testbench's models, and
-# the new top against release 1.0's with the wrappers, library cells and
-# registers cut. Only a decided k-induction pass of every task passes.
+# SRAM clock gates
+# Each gated wrapper against release 1.1's (tag v1.1) with the testbench's
+# models, and the new top against release 1.0's with the wrappers, library
+# cells and registers cut. Only a decided k-induction pass of every task
+# passes.
 SRAM_GATE_RELEASE = d9ccb02
+SRAM_GATE_WRAPPER_RELEASE = 357e276
 SRAM_GATE_DIR ?= $(CHECKS_DIR)/sram_gate
 SRAM_GATE_FILES ?= $(RTL_FILES)
 SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
@@ -230,6 +232,7 @@ SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
 sram-gate-proof:
 	@mkdir -p $(SRAM_GATE_DIR)
 	@status=0; python3 scripts/sram_gate_proof.py --out $(SRAM_GATE_DIR) --release $(SRAM_GATE_RELEASE) \
+	  --wrapper-release $(SRAM_GATE_WRAPPER_RELEASE) \
 	  --tasks $(SRAM_GATE_TASKS) --files $(SRAM_GATE_FILES) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate_proof.log || status=$$?; \
 	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
 	$(call count_results,sram_gate_proof,$(SRAM_GATE_DIR)/sram_gate_proof.log)

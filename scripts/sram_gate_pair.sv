@@ -14,19 +14,21 @@ module sram_gate_pair #(
   output logic [31:0]             release_rdata,
   output logic [31:0]             gated_rdata,
   output logic [31:0]             release_word,
-  output logic [31:0]             gated_word
+  output logic [31:0]             gated_word,
+  output logic                    gated_write_held
 );
 
-  // Instantiate release 1.0's wrapper and the gated one side by side
+  // Instantiate release 1.1's wrapper and the gated one side by side
   if (ADDRESS_BITS == 8) begin : g_256
     sram_256x32_release u_release (
-      .clk   (clk),
-      .we    (we),
-      .waddr (waddr),
-      .wdata (wdata),
-      .re    (re),
-      .raddr (raddr),
-      .rdata (release_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .we      (we),
+      .waddr   (waddr),
+      .wdata   (wdata),
+      .re      (re),
+      .raddr   (raddr),
+      .rdata   (release_rdata)
     );
 
     sram_256x32 u_gated (
@@ -40,18 +42,20 @@ module sram_gate_pair #(
       .rdata   (gated_rdata)
     );
 
-    // Read one word of each macro model
+    // Read one word of each macro model, and the gated one's write request
     assign release_word = u_release.u_macro.u_model.memory[probe_address];
     assign gated_word = u_gated.u_macro.u_model.memory[probe_address];
+    assign gated_write_held = u_gated.u_macro.u_model.write_pending;
   end else begin : g_512
     sram_512x32_release u_release (
-      .clk   (clk),
-      .we    (we),
-      .waddr (waddr),
-      .wdata (wdata),
-      .re    (re),
-      .raddr (raddr),
-      .rdata (release_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .we      (we),
+      .waddr   (waddr),
+      .wdata   (wdata),
+      .re      (re),
+      .raddr   (raddr),
+      .rdata   (release_rdata)
     );
 
     sram_512x32 u_gated (
@@ -65,9 +69,10 @@ module sram_gate_pair #(
       .rdata   (gated_rdata)
     );
 
-    // Read one word of each macro model
+    // Read one word of each macro model, and the gated one's write request
     assign release_word = u_release.u_macro.u_model.memory[probe_address];
     assign gated_word = u_gated.u_macro.u_model.memory[probe_address];
+    assign gated_write_held = u_gated.u_macro.u_model.write_pending;
   end
 
 endmodule

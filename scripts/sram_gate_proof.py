@@ -39,20 +39,30 @@ def write(path, text):
         file.write(text)
 
 
-def prepare(out, release, files):
+def rename(text, name, path):
+    renamed, count = re.subn(rf"^module {name} \(", f"module {name}_release (", text, flags=re.M)
+    if count != 1:
+        raise RuntimeError(f"release file {path} has {count} module headers of {name}")
+    return renamed
+
+
+def prepare(out, release, wrapper_release, files):
     inputs = os.path.join(out, "inputs")
     shutil.rmtree(inputs, ignore_errors=True)
 
-    # Take release 1.0's sources, with renamed copies of its wrappers
+    # Take the top's reference release
     release_files = json.loads(git_show(release, "design.json"))["files"]
     for path in release_files:
         write(os.path.join(inputs, "release", os.path.basename(path)), git_show(release, path))
+
+    # Take renamed copies of the reference wrappers and their clock gate
     for name in WRAPPERS:
-        text = git_show(release, f"rtl/{name}.sv")
-        renamed, count = re.subn(rf"^module {name} \(", f"module {name}_release (", text, flags=re.M)
-        if count != 1:
-            raise RuntimeError(f"release wrapper rtl/{name}.sv has {count} module headers")
-        write(os.path.join(inputs, "release", f"{name}_release.sv"), renamed)
+        text = rename(git_show(wrapper_release, f"rtl/{name}.sv"), name, f"rtl/{name}.sv")
+        text, count = re.subn(r"^(\s*)clock_gate u_", r"\1clock_gate_release u_", text, flags=re.M)
+        print(f"sram_gate_proof: reference {name} of {wrapper_release}, {count} clock gates", flush=True)
+        write(os.path.join(inputs, "wrappers", f"{name}_release.sv"), text)
+    gate = rename(git_show(wrapper_release, "rtl/clock_gate.sv"), "clock_gate", "rtl/clock_gate.sv")
+    write(os.path.join(inputs, "wrappers", "clock_gate_release.sv"), gate)
 
     # Copy the new sources, the models and the benches
     for path in files:
@@ -73,12 +83,12 @@ def prepare(out, release, files):
     models = [f"models/{os.path.basename(path)}" for path in MODELS]
     old = [f"release/{os.path.basename(path)}" for path in release_files
            if os.path.basename(path) not in {f"{name}.sv" for name in WRAPPERS}]
-    pair = [f"release/{name}_release.sv" for name in WRAPPERS] + [f"rtl/{name}.sv" for name in WRAPPERS] \
-        + ["rtl/clock_gate.sv", "scripts/sram_gate_pair.sv"] + models
+    pair = [f"wrappers/{name}_release.sv" for name in WRAPPERS] + ["wrappers/clock_gate_release.sv"] \
+        + [f"rtl/{name}.sv" for name in WRAPPERS] + ["rtl/clock_gate.sv", "scripts/sram_gate_pair.sv"] + models
     write(os.path.join(inputs, "release.f"), "\n".join(old + [f"rtl/{name}.sv" for name in WRAPPERS] + models) + "\n")
     write(os.path.join(inputs, "rtl.f"), "\n".join(new + models) + "\n")
     write(os.path.join(inputs, "pair.f"), "\n".join(pair) + "\n")
-    print(f"sram_gate_proof: {len(release_files)} files of {release} against {len(files)} new files", flush=True)
+    print(f"sram_gate_proof: top against {len(release_files)} files of {release}, {len(files)} new files", flush=True)
 
 
 def run(out, task):
@@ -113,6 +123,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--wrapper-release", required=True)
     parser.add_argument("--tasks", nargs="+", required=True)
     parser.add_argument("--files", nargs="+", required=True)
     options = parser.parse_args()
@@ -123,7 +134,7 @@ def main():
         unknown = [task for task in options.tasks if task not in JOBS]
         if unknown:
             raise RuntimeError(f"unknown tasks {' '.join(unknown)}")
-        prepare(options.out, options.release, options.files)
+        prepare(options.out, options.release, options.wrapper_release, options.files)
     except (OSError, RuntimeError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         report(False, f"inputs: {error}")
     else:

@@ -17,10 +17,12 @@ module sram_gate_proof #(
   reg [ADDRESS_BITS-1:0] read_source;
   reg                    data_valid = 1'b0;
   reg [ADDRESS_BITS-1:0] data_source;
+  reg                    write_taken = 1'b0;
   wire [31:0]            release_rdata;
   wire [31:0]            gated_rdata;
   wire [31:0]            release_word;
   wire [31:0]            gated_word;
+  wire                   gated_write_held;
 
   (* anyconst *) wire [ADDRESS_BITS-1:0] probe_address;
 
@@ -37,6 +39,7 @@ module sram_gate_proof #(
     if (!clk) begin
       read_taken <= re;
       read_source <= raddr;
+      write_taken <= we;
     end else if (read_taken) begin
       data_valid <= 1'b1;
       data_source <= read_source;
@@ -44,19 +47,26 @@ module sram_gate_proof #(
   end
 
   sram_gate_pair u_pair (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .we            (we),
-    .waddr         (waddr),
-    .wdata         (wdata),
-    .re            (re),
-    .raddr         (raddr),
-    .probe_address (probe_address),
-    .release_rdata (release_rdata),
-    .gated_rdata   (gated_rdata),
-    .release_word  (release_word),
-    .gated_word    (gated_word)
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .we               (we),
+    .waddr            (waddr),
+    .wdata            (wdata),
+    .re               (re),
+    .raddr            (raddr),
+    .probe_address    (probe_address),
+    .release_rdata    (release_rdata),
+    .gated_rdata      (gated_rdata),
+    .release_word     (release_word),
+    .gated_word       (gated_word),
+    .gated_write_held (gated_write_held)
   );
+
+  // Check that the gated macro holds a write request no longer than its cycle
+  // The macro's control logic keeps a held write on its row while clk0 is low.
+  always @* begin
+    write_released: assert (gated_write_held == write_taken);
+  end
 
   // Compare the probed word and the read data that came from it
   // The probe address is free but fixed, so a pass holds for every address.

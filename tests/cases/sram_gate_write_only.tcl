@@ -1,4 +1,4 @@
-# Write clock stopped in read cycles
-# expect: FAIL sram_256x32: counterexample, read_data_equal fails
+# Write clock without its deselect edge
+# expect: FAIL sram_256x32: counterexample, write_released fails
 
-replace_line {^    \.enable      \(we \|\| re\),$} {    .enable      (we),}
+replace_line {^    \.enable      \(we \|\| deselect\),$} {    .enable      (we),}

@@ -1,0 +1,4 @@
+# Write clock opened by reads instead of a deselect edge
+# expect: FAIL sram_256x32: counterexample, write_released fails
+
+replace_line {^    \.enable      \(we \|\| deselect\),$} {    .enable      (we || re),}
