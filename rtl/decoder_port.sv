@@ -35,6 +35,9 @@ module decoder_port
   logic [SKID_DEPTH-1:0][127:0] skid_data;
   logic [SKID_DEPTH-1:0][3:0]   skid_keep;
   logic [SKID_DEPTH-1:0]        skid_marker;
+  logic [127:0]                 head_data;
+  logic [3:0]                   head_keep;
+  logic                         head_marker;
   logic [1:0]                   skid_write;
   logic [1:0]                   skid_read;
   logic [1:0]                   skid_count;
@@ -79,8 +82,8 @@ module decoder_port
   assign skid_empty = (skid_count == 2'd0);
   assign push = group_valid && (!skid_empty || !head_free);
   assign pop = head_free && !skid_empty;
-  assign skid_write_next = (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
-  assign skid_read_next = (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
+  assign skid_write_next = (skid_write >= 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
+  assign skid_read_next = (skid_read >= 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,9 +91,29 @@ module decoder_port
       skid_keep <= '0;
       skid_marker <= '0;
     end else if (group_valid) begin
-      skid_data[skid_write] <= group_data;
-      skid_keep[skid_write] <= group_keep;
-      skid_marker[skid_write] <= group_marker;
+      for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+        if (skid_write == 2'(entry)) begin
+          skid_data[entry] <= group_data;
+          skid_keep[entry] <= group_keep;
+          skid_marker[entry] <= group_marker;
+        end
+      end
+    end
+  end
+
+  // Select the head entry
+  // The pointers are two bits wide for three entries, so every entry is
+  // selected by value, and entry 0 also takes the unused code 3.
+  always_comb begin
+    head_data = skid_data[0];
+    head_keep = skid_keep[0];
+    head_marker = skid_marker[0];
+    for (int entry = 1; entry < SKID_DEPTH; entry++) begin
+      if (skid_read == 2'(entry)) begin
+        head_data = skid_data[entry];
+        head_keep = skid_keep[entry];
+        head_marker = skid_marker[entry];
+      end
     end
   end
 
@@ -120,9 +143,9 @@ module decoder_port
     end else if (head_free) begin
       if (!skid_empty) begin
         dec_valid <= 1'b1;
-        dec_data <= skid_data[skid_read];
-        dec_keep <= skid_keep[skid_read];
-        dec_marker <= skid_marker[skid_read];
+        dec_data <= head_data;
+        dec_keep <= head_keep;
+        dec_marker <= head_marker;
       end else begin
         dec_valid <= group_valid;
         dec_data <= group_data;
@@ -156,5 +179,7 @@ module decoder_port
     else $error("decoder group changed before it was taken");
   assert property (@(posedge clk) disable iff (!rst_n) skid_empty || dec_valid)
     else $error("skid entry ahead of the output register");
+  assert property (@(posedge clk) disable iff (!rst_n) (skid_write < 2'(SKID_DEPTH)) && (skid_read < 2'(SKID_DEPTH)))
+    else $error("skid pointer past the last entry");
 
 endmodule
