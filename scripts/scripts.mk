@@ -14,9 +14,10 @@ OUTLINE_START_DEF ?= $(FLOW_DIR)/1_floorplan.def
 OUTLINE_FINAL_DEF ?= $(FINAL_DEF)
 CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_SPEF_DIR=$(CHECKS_DIR)/parasitics
 
-.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof checks-cases
+.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof decoder-port-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof \
+	decoder-port-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -237,6 +238,21 @@ sram-gate-proof:
 	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
 	$(call count_results,sram_gate_proof,$(SRAM_GATE_DIR)/sram_gate_proof.log)
 
+# Decoder port against release 1.1
+# From reset, with every output and register compared and the skid pointers
+# held below three entries.
+DECODER_PORT_RELEASE = 357e276
+DECODER_PORT_DIR ?= $(CHECKS_DIR)/decoder_port
+DECODER_PORT_SOURCE = rtl/decoder_port.sv
+DECODER_PORT ?= $(DECODER_PORT_SOURCE)
+
+decoder-port-proof:
+	@mkdir -p $(DECODER_PORT_DIR)
+	@status=0; python3 scripts/decoder_port_proof.py --out $(DECODER_PORT_DIR) --release $(DECODER_PORT_RELEASE) \
+	  --source $(DECODER_PORT) --package rtl/ppmrx_pkg.sv 2>&1 | tee $(DECODER_PORT_DIR)/decoder_port_proof.log \
+	  || status=$$?; echo $$status > $(DECODER_PORT_DIR)/decoder_port_proof.status
+	$(call count_results,decoder_port_proof,$(DECODER_PORT_DIR)/decoder_port_proof.log)
+
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
 # names and masters. The DEF must be the layout that the table came from,
@@ -276,7 +292,8 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
+	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
+	tests/cases/decoder_port_*.tcl))
 
 checks-cases:
 	@rm -rf $(CASES_DIR); mkdir -p $(CASES_DIR)
@@ -302,6 +319,8 @@ checks-cases:
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
+	    decoder_port_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case $(DECODER_PORT_SOURCE) $$out/case/decoder_port.sv && \
+	      $(MAKE) --no-print-directory decoder-port-proof DECODER_PORT_DIR=$$out DECODER_PORT=$$out/case/decoder_port.sv";; \
 	    sram_gate_top_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/assembly.sv $$out/case/assembly.sv && \
 	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=ppmrx \
 	      SRAM_GATE_FILES='$(subst rtl/assembly.sv,$$out/case/assembly.sv,$(RTL_FILES))'";; \
