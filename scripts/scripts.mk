@@ -267,6 +267,24 @@ power-groups:
 	@mkdir -p $(POWER_GROUPS_DIR)
 	@python3 scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) --out $(POWER_GROUPS_DIR)/power_groups.txt
 
+# SRAM write clock edges
+# The workload run on the RTL, with a probe bound into each SRAM wrapper
+# that counts the core cycles, reads, writes and write port edges of
+# release 1.1's gate and of the new one. A measurement, not a check.
+SRAM_RATES_DIR ?= $(CHECKS_DIR)/sram_rates
+SRAM_RATES_RUN ?= +test=workload
+
+.PHONY: sram-clock-rates
+sram-clock-rates:
+	@mkdir -p $(SRAM_RATES_DIR)
+	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv tests/gate/sram_clock_probe.sv; \
+	  echo $(SRAM_RATES_RUN) | tr ' ' '\n'; echo "+period_ns=$(BENCH_PERIOD)"; } > $(SRAM_RATES_DIR)/run.sim.f
+	@$(MAKE) --no-print-directory $(SRAM_RATES_DIR)/run.sim.log SIM_TOP=ppmrx_tb SIM_OPTIONS=
+	@test "$$(cat $(SRAM_RATES_DIR)/run.sim.status)" = 0 || { echo "sram_clock: FAIL the run exited $$(cat $(SRAM_RATES_DIR)/run.sim.status)"; exit 1; }
+	@grep "^sram_clock: " $(SRAM_RATES_DIR)/run.sim.log | awk '{ printf "%s writes %.4f reads %.4f edges per cycle, write port %.4f in release 1.1, %.4f deselect, %.4f held, %.4f address\n", \
+	  $$2, $$6 / $$4, $$8 / $$4, $$10 / $$4, $$12 / $$4, $$14 / $$4, $$16 / $$4 }' | tee $(SRAM_RATES_DIR)/rates.txt
+	@test -s $(SRAM_RATES_DIR)/rates.txt || { echo "sram_clock: FAIL no probe lines in $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
+
 # Placed against routed setup slack
 # Each endpoint's setup slack at func ss on the repaired placement and on
 # the routed, extracted layout, for the setup margin of repair.
