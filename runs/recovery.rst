@@ -362,8 +362,10 @@ the SRAM wrappers), in a partial sign-off run of those groups.
 
 The proofs leave these out. The write port's gate opens on reads because
 the testbench's macro model compares a read with the last write request
-that it took, so that part of the saving is given back to the model, not
-to the silicon. The proofs assume equal memory words and register values
+that it took. This record first called that a saving given back to the
+model and not to the silicon, but the macro's netlist keeps a taken write
+active while clk0 is low, so the silicon needs the edge too
+(``runs/sram-gate-1.2.rst``). The proofs assume equal memory words and register values
 at the start and say nothing of X at power-up, the gate latch included.
 They take the kit cells on both sides as equal. Timing of the gate enable
 and hold at the macro pins behind the gated clocks are sign-off's slack

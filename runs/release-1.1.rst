@@ -131,6 +131,7 @@ Open
 * No test shows the gating of a returning lane's hold of the marker group.
 * The SRAM write port's clock also runs in read cycles, because the
   testbench's macro model needs a fresh write request ahead of each read.
+  The macro's netlist needs it as well (``runs/sram-gate-1.2.rst``).
   The gate proofs assume equal starting state and say nothing of X at
   power-up, and they take the kit cells on both sides as equal.
 * The SRAM views are typical only, so the figures that rest on them,
