@@ -193,6 +193,13 @@ coverage 3 of 3 and mutants 2 of 2. No run printed the model's read
 error. The five surviving mutants are those of release 1.1, none in the
 SRAM wrappers or the decoder port.
 
+As a probe, the workload run was repeated with both write gates enabled
+on ``we`` alone, by ``make sram-clock-rates`` with patched copies of the
+wrappers outside the repository. The model printed 31,272 reads of a held
+write, no aligned group was ever checked, and the run ended in ``BENCH
+FAIL`` with 18 errors, so the bench does see a gate that parks a write
+ahead of a read.
+
 Open and unchecked
 ------------------
 

@@ -281,6 +281,7 @@ sram-clock-rates:
 	  echo $(SRAM_RATES_RUN) | tr ' ' '\n'; echo "+period_ns=$(BENCH_PERIOD)"; } > $(SRAM_RATES_DIR)/run.sim.f
 	@$(MAKE) --no-print-directory $(SRAM_RATES_DIR)/run.sim.log SIM_TOP=ppmrx_tb SIM_OPTIONS=
 	@test "$$(cat $(SRAM_RATES_DIR)/run.sim.status)" = 0 || { echo "sram_clock: FAIL the run exited $$(cat $(SRAM_RATES_DIR)/run.sim.status)"; exit 1; }
+	@grep -q "^BENCH PASS" $(SRAM_RATES_DIR)/run.sim.log || { echo "sram_clock: FAIL the run did not pass, see $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
 	@grep "^sram_clock: " $(SRAM_RATES_DIR)/run.sim.log | awk '{ printf "%s writes %.4f reads %.4f edges per cycle, write port %.4f in release 1.1, %.4f deselect, %.4f held, %.4f address\n", \
 	  $$2, $$6 / $$4, $$8 / $$4, $$10 / $$4, $$12 / $$4, $$14 / $$4, $$16 / $$4 }' | tee $(SRAM_RATES_DIR)/rates.txt
 	@test -s $(SRAM_RATES_DIR)/rates.txt || { echo "sram_clock: FAIL no probe lines in $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
