@@ -95,7 +95,7 @@ bench: macros
 # The testbench, the layout through detailed placement with its own checks, the
 # equivalence of the placed netlist with the RTL and the early sign-off. Every
 # step runs, and the last line counts them.
-CI_STEPS = bench place equivalence-placed early check-layout check-layout-cases sram-gate-proof
+CI_STEPS = bench place equivalence-placed early check-layout check-layout-cases sram-gate-proof decoder-port-proof
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v
