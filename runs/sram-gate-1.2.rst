@@ -37,7 +37,8 @@ write taken at a rising edge therefore keeps its word line and write
 drivers on for as long as clk0 stays low, which with a gated clock is
 until the next open cycle. A read of that address on port 1 meanwhile is
 a simultaneous read and write of one address, which the kit's model warns
-of and the views do not characterize. Release 1.1's gate avoided that by
+of when both are taken at one edge and which the views do not
+characterize. Release 1.1's gate avoided that by
 giving port 0 a rising edge, and so a deselect, ahead of every read.
 
 The finding is that the notes were wrong and the testbench's model is
