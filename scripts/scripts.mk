@@ -14,9 +14,10 @@ OUTLINE_START_DEF ?= $(FLOW_DIR)/1_floorplan.def
 OUTLINE_FINAL_DEF ?= $(FINAL_DEF)
 CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_SPEF_DIR=$(CHECKS_DIR)/parasitics
 
-.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof checks-cases
+.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof decoder-port-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof \
+	decoder-port-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -218,11 +219,13 @@ lef-compare:
 	  | tee $(CHECKS_DIR)/lef_compare.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare.status
 	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare.log)
 
-# SRAM clock gates against release 1.0
-# Each gated wrapper against release 1.0's with the testbench's models, and
-# the new top against release 1.0's with the wrappers, library cells and
-# registers cut. Only a decided k-induction pass of every task passes.
+# SRAM clock gates
+# Each gated wrapper against release 1.1's (tag v1.1) with the testbench's
+# models, and the new top against release 1.0's with the wrappers, library
+# cells and registers cut. Only a decided k-induction pass of every task
+# passes.
 SRAM_GATE_RELEASE = d9ccb02
+SRAM_GATE_WRAPPER_RELEASE = 357e276
 SRAM_GATE_DIR ?= $(CHECKS_DIR)/sram_gate
 SRAM_GATE_FILES ?= $(RTL_FILES)
 SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
@@ -230,9 +233,25 @@ SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
 sram-gate-proof:
 	@mkdir -p $(SRAM_GATE_DIR)
 	@status=0; python3 scripts/sram_gate_proof.py --out $(SRAM_GATE_DIR) --release $(SRAM_GATE_RELEASE) \
+	  --wrapper-release $(SRAM_GATE_WRAPPER_RELEASE) \
 	  --tasks $(SRAM_GATE_TASKS) --files $(SRAM_GATE_FILES) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate_proof.log || status=$$?; \
 	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
 	$(call count_results,sram_gate_proof,$(SRAM_GATE_DIR)/sram_gate_proof.log)
+
+# Decoder port against release 1.1
+# From reset, with every output and register compared and the skid pointers
+# held below three entries.
+DECODER_PORT_RELEASE = 357e276
+DECODER_PORT_DIR ?= $(CHECKS_DIR)/decoder_port
+DECODER_PORT_SOURCE = rtl/decoder_port.sv
+DECODER_PORT ?= $(DECODER_PORT_SOURCE)
+
+decoder-port-proof:
+	@mkdir -p $(DECODER_PORT_DIR)
+	@status=0; python3 scripts/decoder_port_proof.py --out $(DECODER_PORT_DIR) --release $(DECODER_PORT_RELEASE) \
+	  --source $(DECODER_PORT) --package rtl/ppmrx_pkg.sv 2>&1 | tee $(DECODER_PORT_DIR)/decoder_port_proof.log \
+	  || status=$$?; echo $$status > $(DECODER_PORT_DIR)/decoder_port_proof.status
+	$(call count_results,decoder_port_proof,$(DECODER_PORT_DIR)/decoder_port_proof.log)
 
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
@@ -247,6 +266,25 @@ POWER_GROUPS_DIR ?= $(CHECKS_DIR)
 power-groups:
 	@mkdir -p $(POWER_GROUPS_DIR)
 	@python3 scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) --out $(POWER_GROUPS_DIR)/power_groups.txt
+
+# SRAM write clock edges
+# The workload run on the RTL, with a probe bound into each SRAM wrapper
+# that counts the core cycles, reads, writes and write port edges of
+# release 1.1's gate and of the new one. A measurement, not a check.
+SRAM_RATES_DIR ?= $(CHECKS_DIR)/sram_rates
+SRAM_RATES_RUN ?= +test=workload
+
+.PHONY: sram-clock-rates
+sram-clock-rates:
+	@mkdir -p $(SRAM_RATES_DIR)
+	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv tests/gate/sram_clock_probe.sv; \
+	  echo $(SRAM_RATES_RUN) | tr ' ' '\n'; echo "+period_ns=$(BENCH_PERIOD)"; } > $(SRAM_RATES_DIR)/run.sim.f
+	@$(MAKE) --no-print-directory $(SRAM_RATES_DIR)/run.sim.log SIM_TOP=ppmrx_tb SIM_OPTIONS=
+	@test "$$(cat $(SRAM_RATES_DIR)/run.sim.status)" = 0 || { echo "sram_clock: FAIL the run exited $$(cat $(SRAM_RATES_DIR)/run.sim.status)"; exit 1; }
+	@grep -q "^BENCH PASS" $(SRAM_RATES_DIR)/run.sim.log || { echo "sram_clock: FAIL the run did not pass, see $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
+	@grep "^sram_clock: " $(SRAM_RATES_DIR)/run.sim.log | awk '{ printf "%s writes %.4f reads %.4f edges per cycle, write port %.4f in release 1.1, %.4f deselect, %.4f held, %.4f address\n", \
+	  $$2, $$6 / $$4, $$8 / $$4, $$10 / $$4, $$12 / $$4, $$14 / $$4, $$16 / $$4 }' | tee $(SRAM_RATES_DIR)/rates.txt
+	@test -s $(SRAM_RATES_DIR)/rates.txt || { echo "sram_clock: FAIL no probe lines in $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
 
 # Placed against routed setup slack
 # Each endpoint's setup slack at func ss on the repaired placement and on
@@ -273,7 +311,8 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
+	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
+	tests/cases/decoder_port_*.tcl))
 
 checks-cases:
 	@rm -rf $(CASES_DIR); mkdir -p $(CASES_DIR)
@@ -299,6 +338,8 @@ checks-cases:
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
+	    decoder_port_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case $(DECODER_PORT_SOURCE) $$out/case/decoder_port.sv && \
+	      $(MAKE) --no-print-directory decoder-port-proof DECODER_PORT_DIR=$$out DECODER_PORT=$$out/case/decoder_port.sv";; \
 	    sram_gate_top_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/assembly.sv $$out/case/assembly.sv && \
 	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=ppmrx \
 	      SRAM_GATE_FILES='$(subst rtl/assembly.sv,$$out/case/assembly.sv,$(RTL_FILES))'";; \
