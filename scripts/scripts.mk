@@ -316,3 +316,18 @@ checks-cases:
 	  fi; \
 	done; \
 	echo "checks-cases: $$(( $(words $(CHECK_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
+
+# Acquisition statistics
+# Photon statistics of search and verify on random symbols, for the figures
+# of the specification's section Acquisition time.
+ACQUISITION_DIR = build/acquisition
+ACQUISITION_ATTEMPTS ?= 300000
+ACQUISITION_MARGIN ?= 3
+ACQUISITION_DWELLS ?= 16,24,32,48,64,96,128,256,512,1022
+
+.PHONY: acquisition-model
+acquisition-model:
+	@mkdir -p $(ACQUISITION_DIR)
+	c++ -O2 -std=c++17 -Wall -o $(ACQUISITION_DIR)/acquisition_model scripts/acquisition_model.cpp
+	$(ACQUISITION_DIR)/acquisition_model $(ACQUISITION_ATTEMPTS) $(ACQUISITION_MARGIN) $(ACQUISITION_DWELLS) \
+	  | tee $(ACQUISITION_DIR)/acquisition_model.txt
