@@ -196,7 +196,8 @@ A lane measures over dwells of ``DWELL`` symbols, which are counted as
      - The engines measure candidate offsets.
    * - VERIFY
      - 1
-     - Engine 0 measures the chosen offset for one more dwell.
+     - Engines 0 to 2 measure the chosen offset and its two neighbours for
+       one or two dwells.
    * - TRACK
      - 2
      - Symbols are framed and delivered, and the loop steers the phase.
@@ -231,9 +232,48 @@ Otherwise a new pass starts.
 Verify and track
 ----------------
 
-In VERIFY, engine 0 measures the chosen offset alone for one dwell, and the
-other engines are idle. If the same test passes, the lane enters TRACK with
-its framing at that offset. Otherwise it returns to SEARCH.
+VERIFY confirms the chosen offset o against its two neighbours over a new
+dwell. The lane sets the engines' base offset one below o, modulo 20 (19 when
+o is 0), so engines 0, 1 and 2 measure the offsets o - 1, o and o + 1, and
+engines 3 and above are idle and clock gated. The neighbour o - 1 counts data
+slot 15 as a guard slot and o + 1 counts data slot 0, and both share their
+other three guard slots with o. A neighbour's guard sum less that of o is
+therefore the photon count of one edge data slot less the background of one
+guard slot.
+
+At the end of the dwell engines 0, 1 and 2 hold the guard sums G0, G1 and
+G2, and the lane forms the lead L = min(G0, G2) - G1. With T the count of all
+slots of the dwell and ``VERIFY_MARGIN`` of 3 photons, the lane decides as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Result
+     - Condition
+     - Next state
+   * - Pass
+     - T is at least ``MIN_PHOTONS``, G1 times 32 is at most T, and L is at
+       least ``VERIFY_MARGIN``
+     - TRACK, framed at offset o
+   * - Too close
+     - T is at least ``MIN_PHOTONS``, G1 times 32 is at most T, and L lies
+       between -``VERIFY_MARGIN`` and ``VERIFY_MARGIN``, both excluded
+     - VERIFY for one more dwell after the first verify dwell, SEARCH after
+       the second
+   * - Fail
+     - T is below ``MIN_PHOTONS``, G1 times 32 exceeds T, or L is at most
+       -``VERIFY_MARGIN``
+     - SEARCH
+
+A neighbour is too close to judge when its edge data slot received no
+photon, or too few, during the dwell. The extra dwell then measures all three
+offsets again from zero. VERIFY lasts at most two dwells, and a rejected
+verify starts a new search pass. The margin of 3 photons is taken from the
+photon statistics in `Acquisition time`_: with it, background photons make a
+wrong offset pass with negligible odds, while the right offset is rarely
+rejected at the dwells meant for random data.
 
 In TRACK the lane frames symbols of 20 slots, or 21 after an advance slip and
 19 after a retard slip. The slot added or removed is a guard slot. For each
@@ -264,72 +304,252 @@ Acquisition time
 ----------------
 
 A lane that receives the signal from the start of a search pass reaches
-TRACK after ``ceil(20/n)`` search dwells and one verify dwell. A symbol
-lasts 40 ns at the nominal lane rate, so a dwell lasts ``DWELL`` times 40 ns.
-The table gives the acquisition time at the reset ``DWELL`` of 128 symbols
-(5.12 us per dwell) for each allowed number of engines. A failed pass adds a
-full pass.
+TRACK after ``ceil(20/n)`` search dwells and one verify dwell, or two verify
+dwells when a neighbour was too close to judge. A failed pass or a failed
+verify is a rejection. It costs the search pass and its verify dwells, at
+most ``ceil(20/n) + 2`` dwells, and a new pass follows. A lane with at most k
+rejections therefore reaches TRACK within
+
+``N = (k + 1) * (ceil(20/n) + 2)`` dwells.
+
+A dwell lasts ``DWELL`` times 40 ns at the nominal lane rate, and up to
+200 ppm longer at the slowest allowed lane clock. After each dwell the lane
+takes up to n + 6 core cycles (6 in VERIFY) to decide, and words that arrive
+meanwhile are not counted, so the next dwell starts up to one word later. The
+time from the start of a pass to TRACK is at most
+
+``t = N * (DWELL * 40 ns * 1.0002 + 22 * Tcore + 16 ns)``,
+
+with Tcore the core clock period (12 ns). The value of k depends on
+``DWELL`` alone. It is the smallest count for which the odds of more than k
+rejections in one acquisition are below 1e-6, for every n from 4 to 16 and
+every true offset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 50 50
+
+   * - ``DWELL`` (symbols)
+     - k
+   * - 16 to 22
+     - 266
+   * - 24 to 30
+     - 56
+   * - 32 to 46
+     - 24
+   * - 48 to 62
+     - 9
+   * - 64 to 94
+     - 5
+   * - 96 to 254
+     - 2
+   * - 256 to 510
+     - 1
+   * - 512 to 1022
+     - 0
+
+The table gives the times at the reset ``DWELL`` of 128 symbols (5.12 us per
+dwell, k = 2) for each allowed number of engines, without the decision
+cycles. A rejection at this dwell comes in fewer than 2 acquisitions in
+1,000, and an extra verify dwell in fewer than 7 in 1,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
 
    * - Engines in use (n)
      - Search dwells
-     - Dwells to TRACK
-     - Acquisition (us)
+     - Dwells to TRACK (us)
+     - With the extra verify dwell (us)
+     - Bound N at k = 2 (us)
    * - 4
      - 5
-     - 6
-     - 30.72
+     - 6 (30.72)
+     - 7 (35.84)
+     - 21 (107.52)
    * - 5
      - 4
-     - 5
-     - 25.60
+     - 5 (25.60)
+     - 6 (30.72)
+     - 18 (92.16)
    * - 6
      - 4
-     - 5
-     - 25.60
+     - 5 (25.60)
+     - 6 (30.72)
+     - 18 (92.16)
    * - 7
      - 3
-     - 4
-     - 20.48
+     - 4 (20.48)
+     - 5 (25.60)
+     - 15 (76.80)
    * - 8
      - 3
-     - 4
-     - 20.48
+     - 4 (20.48)
+     - 5 (25.60)
+     - 15 (76.80)
    * - 9
      - 3
-     - 4
-     - 20.48
+     - 4 (20.48)
+     - 5 (25.60)
+     - 15 (76.80)
    * - 10
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 11
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 12
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 13
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 14
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 15
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
    * - 16
      - 2
-     - 3
-     - 15.36
+     - 3 (15.36)
+     - 4 (20.48)
+     - 12 (61.44)
+
+Photon statistics
+~~~~~~~~~~~~~~~~~
+
+The figures below hold for random symbols whose pulse falls in any of the
+16 data slots with equal odds and carries 1, 2 or 3 photons with equal odds,
+with one background photon in 1,024 slots in every slot, guard slots
+included, and with ``MIN_PHOTONS`` at most half of ``DWELL`` (the reset
+values). A dwell of D symbols then holds at least D - 1 photons, so T always
+reaches ``MIN_PHOTONS``. The lane clocks' offsets of up to 200 ppm do not change
+the counts, because a lane counts slots in the clock that its front end
+recovers, and only lengthen the dwells as given above.
+
+A neighbour of the right offset leads it by the photons of one edge data
+slot less the background of one guard slot. The first three columns of the
+next table are exact sums of the binomial odds of that lead. The other
+columns come from a Monte Carlo model of search and verify (300,000
+attempts for each ``DWELL`` and each n from 4 to 16, run ACQ-1 in
+``runs/acquisition.rst``), shown at n = 10, and the rejection odds are the
+worst over n and the true offset. At 256 symbols the model drew a single
+rejection, so the columns of the right offset and of the search give bounds
+from the exact sums there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 11 11 12 12 11 11 11 11
+
+   * - ``DWELL``
+     - Edge slot empty
+     - Neighbour too close
+     - Wrong offset passes a dwell
+     - Extra verify dwell at the right offset
+     - Right offset rejected
+     - Search picks a wrong offset
+     - Rejection per attempt
+     - k
+   * - 16
+     - 0.36
+     - 0.63
+     - 1.8e-7
+     - 0.85
+     - 0.77
+     - 0.39
+     - 0.95
+     - 266
+   * - 24
+     - 0.21
+     - 0.47
+     - 3.9e-7
+     - 0.72
+     - 0.53
+     - 0.22
+     - 0.78
+     - 56
+   * - 32
+     - 0.13
+     - 0.34
+     - 5.6e-7
+     - 0.57
+     - 0.33
+     - 0.13
+     - 0.56
+     - 24
+   * - 48
+     - 0.045
+     - 0.17
+     - 6.8e-7
+     - 0.31
+     - 0.097
+     - 0.048
+     - 0.22
+     - 9
+   * - 64
+     - 0.016
+     - 0.079
+     - 5.7e-7
+     - 0.15
+     - 0.023
+     - 0.018
+     - 0.074
+     - 5
+   * - 96
+     - 2.0e-3
+     - 0.016
+     - 2.4e-7
+     - 0.032
+     - 9.8e-4
+     - 2.7e-3
+     - 9.2e-3
+     - 2
+   * - 128
+     - 2.6e-4
+     - 3.0e-3
+     - 7.2e-8
+     - 6.4e-3
+     - 4.0e-5
+     - 4.4e-4
+     - 1.6e-3
+     - 2
+   * - 256
+     - 6.7e-8
+     - 2.8e-6
+     - 1.6e-10
+     - < 5.5e-6
+     - < 3.5e-10
+     - < 3.2e-7
+     - 6.7e-5
+     - 1
+
+A wrong offset next to the right one passes a verify dwell only when one
+guard slot's background exceeds an edge data slot by the margin of 3
+photons, so it reaches TRACK with odds below twice that column per attempt.
+In the model no attempt at a ``DWELL`` of 48 or more reached TRACK at a wrong
+offset. At shorter dwells a run of data slots that stayed empty can pass as
+guard slots, and the model tracked a wrong offset in 2.3e-4, 1.1e-5 and
+2.6e-7 of the attempts at 16, 24 and 32 symbols.
+
+On random data you must therefore set ``DWELL`` to 64 symbols or more. The
+shorter dwells are meant for a preamble that moves the pulse through the
+data slots in turn with full counts of 3 photons, so that each edge slot
+receives at least one pulse in every dwell. Such a preamble leaves no
+neighbour too close and no offset with a tie, so the lane reaches TRACK after
+exactly ``ceil(20/n) + 1`` dwells.
 
 A tracking lane joins the groups at its next marker, which can come up to one
 marker period later (151.5 us at the reset value of ``MARKER_PERIOD``).
