@@ -37,6 +37,7 @@ module slot_sync
 );
 
   localparam int SYMBOL = SLOTS_PER_SYMBOL;
+  localparam logic signed [12:0] VERIFY_MARGIN = 13'sd3;
 
   typedef enum logic [2:0] {
     DWELL_RUN,
@@ -147,6 +148,15 @@ module slot_sync
   logic        last_dwell;
   logic        pass_ok;
   logic        verify_ok;
+  logic        verify_wait;
+  logic        verify_extra;
+  logic [4:0]  verify_base;
+  logic        verify_counts_ok;
+  logic        verify_leads_ok;
+  logic        below_far;
+  logic        above_far;
+  logic signed [12:0] below_lead;
+  logic signed [12:0] above_lead;
   logic        total_ok;
   logic        best_pass;
   logic        enter_track;
@@ -244,11 +254,32 @@ module slot_sync
                  || (lock_state == SEARCH && dwell_phase == DWELL_DECIDE
                      && last_dwell && !pass_ok)
                  || (lock_state == VERIFY && dwell_phase == DWELL_DECIDE
-                     && !verify_ok);
+                     && !verify_ok && !verify_wait);
     word_in_dwell = word_valid && !force_search
                     && (lock_state == TRACK
                         || ((lock_state == SEARCH || lock_state == VERIFY)
                             && dwell_phase == DWELL_RUN));
+  end
+
+  // Neighbours of the chosen offset in VERIFY
+  always_comb begin
+    verify_counts_ok = total_sum >= lane_min_photons
+                       && (20'(engine_guard[1]) << GUARD_RATIO_SHIFT) <= 20'(total_sum);
+
+    // Form the leads on the low 12 bits only
+    // The ratio test holds only for a centre sum below 2048, and a neighbour
+    // of 4096 or more then leads by far more than the margin.
+    below_far = |engine_guard[0][14:12];
+    above_far = |engine_guard[2][14:12];
+    below_lead = $signed({1'b0, engine_guard[0][11:0]}) - $signed({1'b0, engine_guard[1][11:0]});
+    above_lead = $signed({1'b0, engine_guard[2][11:0]}) - $signed({1'b0, engine_guard[1][11:0]});
+    verify_leads_ok = (below_far || below_lead >= VERIFY_MARGIN)
+                      && (above_far || above_lead >= VERIFY_MARGIN);
+    if (best_offset == 5'd0) begin
+      verify_base = 5'(SYMBOL - 1);
+    end else begin
+      verify_base = best_offset - 5'd1;
+    end
   end
 
   // Register the dwell tests
@@ -260,11 +291,16 @@ module slot_sync
       last_dwell <= 1'b0;
       total_ok <= 1'b0;
       verify_ok <= 1'b0;
+      verify_wait <= 1'b0;
     end else begin
       last_dwell <= offset_sum >= 6'(SYMBOL);
       total_ok <= total_sum >= lane_min_photons;
-      verify_ok <= total_sum >= lane_min_photons
-                   && (20'(engine_guard[0]) << GUARD_RATIO_SHIFT) <= 20'(total_sum);
+      verify_ok <= verify_counts_ok && verify_leads_ok;
+
+      // A neighbour too close to judge earns one more dwell, not a new pass
+      verify_wait <= !verify_extra && verify_counts_ok && !verify_leads_ok
+                     && (below_far || below_lead > -VERIFY_MARGIN)
+                     && (above_far || above_lead > -VERIFY_MARGIN);
     end
   end
 
@@ -290,6 +326,7 @@ module slot_sync
       base_offset <= '0;
       scan_index <= '0;
       offset <= '0;
+      verify_extra <= 1'b0;
       pass_reload <= 1'b1;
       track_start <= 1'b0;
       loss_event <= 1'b0;
@@ -306,6 +343,7 @@ module slot_sync
         dwell_count <= '0;
         base_offset <= '0;
         scan_index <= '0;
+        verify_extra <= 1'b0;
       end else begin
         case (lock_state)
           SEARCH, VERIFY: begin
@@ -334,16 +372,25 @@ module slot_sync
               end
               DWELL_SETTLE: begin
                 dwell_phase <= DWELL_DECIDE;
+
+                // Move the base to the chosen offset
+                // A new track takes its framing from the base in the decide cycle.
+                if (lock_state == VERIFY) begin
+                  base_offset <= best_offset;
+                end
               end
               default: begin
                 dwell_phase <= DWELL_RUN;
                 dwell_count <= '0;
-                if (lock_state == VERIFY) begin
+                if (lock_state == VERIFY && verify_ok) begin
                   lock_state <= TRACK;
-                  offset <= base_offset;
+                  offset <= best_offset;
+                end else if (lock_state == VERIFY) begin
+                  base_offset <= verify_base;
+                  verify_extra <= 1'b1;
                 end else if (last_dwell) begin
                   lock_state <= VERIFY;
-                  base_offset <= best_offset;
+                  base_offset <= verify_base;
                 end else begin
                   base_offset <= offset_sum[4:0];
                 end
@@ -624,7 +671,7 @@ module slot_sync
   for (genvar e = 0; e < HYPOTHESES; e++) begin : g_engine
     assign engine_enable[e] = lane_enable
                               && ((lock_state == SEARCH && 5'(e) < engines_used)
-                                  || (lock_state == VERIFY && e == 0));
+                                  || (lock_state == VERIFY && e < 3));
 
     clock_gate u_clock_gate (
       .clk         (clk),

@@ -24,7 +24,7 @@ module engine_gate_probe
     for (int e = 0; e < HYPOTHESES; e++) begin
       idle[e] = !rst_n || !lane_enable
                 || lock_state == TRACK || lock_state == LOST
-                || (lock_state == VERIFY && e != 0)
+                || (lock_state == VERIFY && e >= 3)
                 || (lock_state == SEARCH && e >= int'(engines_used));
       if (rst_n && idle[e])
         idle_cycles++;
