@@ -16,7 +16,7 @@ CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE)
 
 .PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate acquisition-unit view-check lef-compare sram-gate-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -272,7 +272,7 @@ CASES_DIR = $(CHECKS_DIR)/cases
 CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
-	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
+	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl tests/cases/acquisition_*.tcl \
 	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
 
 checks-cases:
@@ -296,6 +296,9 @@ checks-cases:
 	      $(MAKE) --no-print-directory engine-gate GATE_DIR=$$out GATE_RUNS=+test=workload GATE_SLOT_SYNC=$$out.sv";; \
 	    loop_*) command="tclsh scripts/patch_copy.tcl $$case $(LOOP_PACKAGE_SOURCE) $$out.sv && \
 	      $(MAKE) --no-print-directory loop-latency LOOP_DIR=$$out LOOP_RUNS=+test=acceptance LOOP_PACKAGE=$$out.sv";; \
+	    acquisition_*) command="tclsh scripts/patch_copy.tcl $$case $(ACQUISITION_UNIT_SLOT_SYNC) $$out.sv && \
+	      $(MAKE) --no-print-directory acquisition-unit ACQUISITION_UNIT_DIR=$$out ACQUISITION_UNIT_RUNS=64:10:1000 \
+	      ACQUISITION_UNIT_SLOT_SYNC=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
@@ -331,3 +334,30 @@ acquisition-model:
 	c++ -O2 -std=c++17 -Wall -o $(ACQUISITION_DIR)/acquisition_model scripts/acquisition_model.cpp
 	$(ACQUISITION_DIR)/acquisition_model $(ACQUISITION_ATTEMPTS) $(ACQUISITION_MARGIN) $(ACQUISITION_DWELLS) \
 	  | tee $(ACQUISITION_DIR)/acquisition_model.txt
+
+# Acquisition on random symbols
+# One lane's slot_sync against the specification's rule and bound, with the
+# true offsets 0 and 19 first in every run.
+ACQUISITION_UNIT_DIR ?= $(CHECKS_DIR)/acquisition
+ACQUISITION_UNIT_SLOT_SYNC ?= rtl/slot_sync.sv
+ACQUISITION_UNIT_RUNS ?= 64:10:1000 64:4:1000 64:7:500 128:10:1000 128:4:500 256:5:200 1022:10:20
+ACQUISITION_UNIT_FILES = rtl/ppmrx_pkg.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/clock_gate.sv \
+	rtl/phase_hypothesis.sv $(ACQUISITION_UNIT_SLOT_SYNC) tests/acquisition/acquisition_unit_tb.sv
+
+.PHONY: acquisition-unit
+acquisition-unit:
+	@mkdir -p $(ACQUISITION_UNIT_DIR)
+	@logs=""; for run in $(ACQUISITION_UNIT_RUNS); do \
+	  set -- $$(echo $$run | tr ':' ' '); name=dwell$$1_engines$$2; \
+	  { printf '%s\n' $(ACQUISITION_UNIT_FILES); echo "+dwell=$$1"; echo "+engines=$$2"; echo "+trials=$$3"; } \
+	    > $(ACQUISITION_UNIT_DIR)/$$name.sim.f; \
+	  rm -f $(ACQUISITION_UNIT_DIR)/$$name.sim.log; \
+	  $(MAKE) --no-print-directory $(ACQUISITION_UNIT_DIR)/$$name.sim.log SIM_TOP=acquisition_unit_tb SIM_OPTIONS=; \
+	  grep -E "acquisition_unit: (dwell .*:|trial)" $(ACQUISITION_UNIT_DIR)/$$name.sim.log || true; \
+	  logs="$$logs $(ACQUISITION_UNIT_DIR)/$$name.sim.log"; \
+	done; \
+	$(MAKE) --no-print-directory acquisition-unit-count ACQUISITION_UNIT_LOGS="$$logs"
+
+.PHONY: acquisition-unit-count
+acquisition-unit-count:
+	$(call count_results,acquisition_unit,$(ACQUISITION_UNIT_LOGS))
