@@ -20,7 +20,7 @@ count from 4 to 16, at a margin of 3 photons. The traffic is the random
 run's: a pulse in a random data slot with 1 to 3 photons, one background
 photon in 1,024 slots, and ``MIN_PHOTONS`` at most half of ``DWELL``. The
 model draws the slot sums of each dwell directly (binomial counts of pulses
-and background per slot), with a random dwell start, and applies the search
+and background per slot) and applies the search
 of the specification, its ties included, and the verify rule. Saturation of
 a slot at 3 photons is left out, which can only add background. The single
 neighbour odds are exact binomial sums. The model also bounds the odds at
@@ -67,10 +67,69 @@ them passes as guard slots, so the model tracked a wrong offset in 2.3e-4,
 margin. The specification therefore asks for a ``DWELL`` of 64 symbols or
 more on random data and keeps the short dwells for a swept preamble.
 
+RTL runs
+--------
+
+``make acquisition-unit`` runs one lane's ``slot_sync`` alone on the same
+traffic, with words in three core cycles of four, true offsets 0 and 19
+first and then random ones, and fails on a track at a wrong offset or on an
+acquisition past the specification's bound. Run ACQ-U1 at commit dda1b86:
+
+==========  =======  ======  =====  ==========  ===========  =============
+``DWELL``   Engines  Trials  Wrong  Rejections  Extra dwell  Longest words
+==========  =======  ======  =====  ==========  ===========  =============
+64          10       1,000   0      45          127          2,021
+64          4        1,000   0      35          113          3,171
+64          7        500     0      23          72           1,519
+128         10       1,000   0      0           7            1,318
+128         4        500     0      0           9            2,287
+256         5        200     0      0           0            3,244
+1022        10       20      0      0           0            7,699
+==========  =======  ======  =====  ==========  ===========  =============
+
+The rejections (about 4.5% of acquisitions at 64 symbols) and extra dwells
+agree with the model. The bad case ``acquisition_leads_ignored.tcl``, a
+VERIFY that passes without the leads, tracked 4 wrong offsets in 1,000
+trials and failed. Short dwells on random data were run once by hand, not in
+the check: at 48, 32 and 16 symbols 1,000, 500 and 200 acquisitions gave no
+wrong offset and 0.17, 0.67 and 5.6 rejections each, as the model gives.
+
+The sign-off testbench (``signoff run signoff/ppmrx.toml --only
+lock,design,bench,coverage,mutants``, run BENCH-ACQ at commit 154d35c)
+passed lock and design, and 11 of the 12 bench runs::
+
+   FAIL  bench        19 of 20 items passed, 124 s
+           fail run/test=missed_marker: BENCH FAIL, after: 152583700 ERROR:
+           lanes tracking 4.80 us after the enable in reacquisition 1,
+           3 dwells take 2.88 us
+
+The failing reacquisition runs at a dwell of 24 symbols on swept data with
+decoys. A decoy took the place of the one swept pulse in data slot 0 of
+lane 3's verify dwell, so engine 2 (o + 1) and engine 1 (o) both held 0
+photons, with 6 in engine 0 and T = 69. VERIFY took its extra dwell, as the
+specification requires, passed it with leads of 6 and 6, and tracked at the
+right offset one dwell later than the testbench's check of exactly
+``ceil(20/n) + 1`` dwells allows. The run stays failing until that check
+counts the extra verify dwell of the specification. Coverage and mutants
+did not run, since both first need every bench run to pass.
+
+Area
+----
+
+``make synth THREADS=4`` gave 29,225 cells at release 1.1 (commit 334c481)
+and 29,406 with the new VERIFY, 181 more for the four lanes. A first form
+with 16-bit leads gave 29,763. The leads are formed on the low 12 bits of
+the guard sums, because the ratio test passes only with a centre sum below
+2,048, and a neighbour of 4,096 or more then leads by far more than the
+margin.
+
 What was not run
 ----------------
 
-The model is not the testbench. The RTL is checked against the
-specification's rule by the sign-off testbench, whose acquisition runs use
-a swept preamble, and no run of this record fed random symbols through the
-RTL's acquisition.
+No run of the sign-off testbench fed random symbols through the RTL's
+acquisition, since its runs sweep the data slots until the lanes track. The
+engine clock gate probe, which now counts engines 3 and above as idle in
+VERIFY, ran on the workload test only (run ENGINE-GATE-ACQ, ``make
+engine-gate GATE_RUNS=+test=workload``, 0 clock edges on idle engines over
+95,113 lane cycles in TRACK). The sign-off mutant draw did not run, so no
+figure is given for mutants of the new VERIFY lines.
