@@ -16,8 +16,8 @@ CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE)
 
 .PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof decoder-port-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof \
-	decoder-port-proof
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate acquisition-unit view-check lef-compare \
+	sram-gate-proof decoder-port-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -310,7 +310,7 @@ CASES_DIR = $(CHECKS_DIR)/cases
 CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
-	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
+	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl tests/cases/acquisition_*.tcl \
 	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
 	tests/cases/decoder_port_*.tcl))
 
@@ -335,6 +335,9 @@ checks-cases:
 	      $(MAKE) --no-print-directory engine-gate GATE_DIR=$$out GATE_RUNS=+test=workload GATE_SLOT_SYNC=$$out.sv";; \
 	    loop_*) command="tclsh scripts/patch_copy.tcl $$case $(LOOP_PACKAGE_SOURCE) $$out.sv && \
 	      $(MAKE) --no-print-directory loop-latency LOOP_DIR=$$out LOOP_RUNS=+test=acceptance LOOP_PACKAGE=$$out.sv";; \
+	    acquisition_*) command="tclsh scripts/patch_copy.tcl $$case $(ACQUISITION_UNIT_SLOT_SYNC) $$out.sv && \
+	      $(MAKE) --no-print-directory acquisition-unit ACQUISITION_UNIT_DIR=$$out ACQUISITION_UNIT_RUNS=64:10:1000 \
+	      ACQUISITION_UNIT_SLOT_SYNC=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
@@ -357,3 +360,19 @@ checks-cases:
 	  fi; \
 	done; \
 	echo "checks-cases: $$(( $(words $(CHECK_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
+
+# Acquisition statistics
+# Photon statistics of search and verify on random symbols, for the figures
+# of the specification's section Acquisition time.
+ACQUISITION_DIR = build/acquisition
+ACQUISITION_ATTEMPTS ?= 300000
+ACQUISITION_MARGIN ?= 3
+ACQUISITION_DWELLS ?= 16,24,32,48,64,96,128,256,512,1022
+
+.PHONY: acquisition-model
+acquisition-model:
+	@mkdir -p $(ACQUISITION_DIR)
+	c++ -O2 -std=c++17 -Wall -o $(ACQUISITION_DIR)/acquisition_model scripts/acquisition_model.cpp
+	$(ACQUISITION_DIR)/acquisition_model $(ACQUISITION_ATTEMPTS) $(ACQUISITION_MARGIN) $(ACQUISITION_DWELLS) \
+	  | tee $(ACQUISITION_DIR)/acquisition_model.txt
+
