@@ -106,7 +106,7 @@
       "+test=doppler +then=full_pair",
       "+test=missed_marker",
       "+test=reg_reset +then=lane_reset",
-      "+test=acceptance +seed=2",
+      "+test=acceptance +seed=2 +then=random_acquisition",
       "+test=random_traffic +seed=3",
       "+test=fade"
     ],
