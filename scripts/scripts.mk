@@ -206,6 +206,39 @@ engine-gate:
 	tclsh scripts/engine_gate.tcl $$logs 2>&1 | tee $(GATE_DIR)/judge.log
 	$(call count_results,engine_gate,$(GATE_DIR)/judge.log)
 
+# Acquisition on random data
+# The testbench's random_acquisition test for many seeds, four at a time.
+# Each seed's verdict is printed, and one failing seed fails the target.
+RANDOM_ACQUISITION_DIR ?= $(CHECKS_DIR)/random_acquisition
+RANDOM_ACQUISITION_SEEDS ?= $(shell seq 1 20)
+RANDOM_ACQUISITION_JOBS ?= 4
+RANDOM_ACQUISITION_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv
+RANDOM_ACQUISITION_LOGS = $(foreach seed,$(RANDOM_ACQUISITION_SEEDS),$(RANDOM_ACQUISITION_DIR)/seed$(seed).sim.log)
+
+.PHONY: random-acquisition
+
+random-acquisition:
+	@rm -rf $(RANDOM_ACQUISITION_DIR); mkdir -p $(RANDOM_ACQUISITION_DIR)
+	@for seed in $(RANDOM_ACQUISITION_SEEDS); do \
+	  { printf '%s\n' $(RANDOM_ACQUISITION_FILES); echo +test=random_acquisition; echo +seed=$$seed; \
+	    echo +period_ns=$(BENCH_PERIOD); } > $(RANDOM_ACQUISITION_DIR)/seed$$seed.sim.f; \
+	done
+	@echo "random_acquisition: $(words $(RANDOM_ACQUISITION_SEEDS)) seeds, $(RANDOM_ACQUISITION_JOBS) at a time"
+	@$(MAKE) --no-print-directory -j $(RANDOM_ACQUISITION_JOBS) $(RANDOM_ACQUISITION_LOGS) SIM_TOP=ppmrx_tb SIM_OPTIONS= THREADS=1
+	@passed=0; failed=0; \
+	for seed in $(RANDOM_ACQUISITION_SEEDS); do \
+	  log=$(RANDOM_ACQUISITION_DIR)/seed$$seed.sim.log; \
+	  plan=$$(sed -n 's/.*random_acquisition: configured: //p' $$log | head -1); \
+	  summary=$$(sed -n 's/.*random_acquisition: \([0-9]* acquisitions,.*\)/\1/p' $$log | head -1); \
+	  if grep -q "^BENCH PASS$$" $$log && [ "$$(cat $(RANDOM_ACQUISITION_DIR)/seed$$seed.sim.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "random_acquisition: seed $$seed PASS ($$plan) $$summary"; \
+	  else \
+	    failed=$$((failed + 1)); echo "random_acquisition: seed $$seed FAIL ($$plan) $$summary"; \
+	    grep -m 3 "ERROR" $$log | sed 's/^/random_acquisition:   /' || echo "random_acquisition:   no verdict in $$log"; \
+	  fi; \
+	done; \
+	echo "random_acquisition: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 # Abstract against release 1.0
 # Integration swaps the views, so the size and every pin's shapes must equal
 # release 1.0's, and the same layers must be obstructed, inside the outline.
