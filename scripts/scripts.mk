@@ -239,6 +239,30 @@ random-acquisition:
 	done; \
 	echo "random_acquisition: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Acquisition of one slot synchronizer
+# Seeded acquisitions on random data, each from a reset, counted against the
+# true offset and the bound, with the distribution of their times.
+ACQUISITION_UNIT_DIR ?= $(CHECKS_DIR)/acquisition
+ACQUISITION_UNIT_COUNT ?= 4000
+ACQUISITION_UNIT_SEED ?= 1
+
+.PHONY: acquisition-unit
+
+acquisition-unit: $(ACQUISITION_UNIT_DIR)/run.sim.log
+	@grep "^acquisition: " $< || true
+	@grep -m 10 "ERROR: .*the symbols start at" $< || true
+	@grep -m 10 "ERROR: .*\(dwells allow\|no TRACK\|before the\)" $< || true
+	$(call count_results,acquisition,$<)
+
+$(ACQUISITION_UNIT_DIR)/%.sim.log: SIM_TOP = acquisition_tb
+$(ACQUISITION_UNIT_DIR)/%.sim.log: SIM_OPTIONS =
+
+$(ACQUISITION_UNIT_DIR)/run.sim.f: FORCE
+	@mkdir -p $(@D)
+	@echo "acquisition: $(ACQUISITION_UNIT_COUNT) acquisitions of slot_sync from seed $(ACQUISITION_UNIT_SEED)"
+	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tests/acquisition/acquisition_tb.sv; \
+	  echo +acquisitions=$(ACQUISITION_UNIT_COUNT); echo +seed=$(ACQUISITION_UNIT_SEED); } > $@
+
 # Abstract against release 1.0
 # Integration swaps the views, so the size and every pin's shapes must equal
 # release 1.0's, and the same layers must be obstructed, inside the outline.
