@@ -9,7 +9,9 @@ module acquisition_tb;
   localparam int TRACK = 2;
   localparam realtime CORE_PERIOD = 12.0;
   localparam realtime LANE_NOMINAL = 16.0;
-  localparam realtime ACQUISITION_OVERHEAD = 200.0;
+
+  // The pass starts once the lane's copy of the enable is set, two cycles after the enable
+  localparam int ENABLE_CYCLES = 2;
   localparam int BACKGROUND_ODDS = 1024;
   localparam int MIN_PHOTONS = 64;
 
@@ -137,9 +139,9 @@ module acquisition_tb;
     real lane_period = LANE_NOMINAL / (1.0 + ppm * 1.0e-6);
     realtime dwell_time = dwell_symbols * 2.5 * lane_period;
     int table_dwells = acquisition_dwells(engine_count);
-    int bound_dwells = acquisition_bound_dwells(engine_count);
+    int bound_dwells = acquisition_bound_dwells(engine_count, dwell_symbols);
     realtime expected = table_dwells * dwell_time;
-    realtime bound = bound_dwells * (dwell_time + ACQUISITION_OVERHEAD) + 800.0;
+    realtime bound = acquisition_bound_time(engine_count, dwell_symbols, CORE_PERIOD) + ENABLE_CYCLES * CORE_PERIOD;
     realtime start;
     realtime elapsed;
     int entries = 0;
