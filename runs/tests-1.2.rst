@@ -24,20 +24,20 @@ Tests
      - FAIL, 180 symbols off near 128 wraps, up to 5 at one wrap
      - not run yet
    * - ``+test=random_acquisition``
-     - Sixteen acquisitions on random data at planned offsets, 0 and 19
-       among them each time. ``LANE_OFFSET`` at every entry into TRACK, the
-       time to TRACK against the table and the bound, and no loss.
-     - FAIL on the bench entry (seed 2), offset 0 for 19 and three
-       acquisitions over the bound
+     - 48 acquisitions on random data at planned offsets, 0 and 19 among
+       them each time. ``LANE_OFFSET`` at every entry into TRACK, the time
+       to TRACK against the table and the bound, and no loss.
+     - PASS on the bench entry (seed 2, 192 lane acquisitions at a dwell of
+       64, none at a wrong offset)
      - not run yet
    * - ``make random-acquisition``
      - The same test for seeds 1 to 20, four at a time.
-     - FAIL, 7 of 20 seeds
+     - FAIL, 6 of 20 seeds
      - not run yet
    * - ``make acquisition-unit``
      - 4,000 acquisitions of ``slot_sync`` alone from seed 1, each from a
        reset, counted against the true offset and the bound.
-     - FAIL, 5 at a wrong offset, 36 over the bound
+     - FAIL, 5 at a wrong offset
      - not run yet
 
 Lines printed on release 1.1's RTL
@@ -50,31 +50,28 @@ The Doppler run, from the bench of ``make bench`` (run
    119823700 ERROR: too many symbols off near the slips
    119823700 ERROR: lane 0: 46 symbols off by a slot or erased at 26 of 32 wraps, 5 at the wrap of symbol 13339, the bound is 0 a wrap
 
-The random acquisition run, from the same bench (run
-``test=acceptance,seed=2,then=random_acquisition``)::
-
-   554703700 ERROR: acquisition 6: lane 1 tracking 21.40 to 21.84 us after the enable in 1 entries, 4 to 7 dwells allow 10.24 to 20.12 us
-   574343700 ERROR: acquisition 7: lane 2 entered TRACK at offset 0 after 10.96 us, the symbols start at offset 19
-   912983700 random_acquisition: 64 acquisitions, 1 at a wrong offset, 3 outside the bound, dwells beyond the table: 0:61 4:2 5:1
-
 From ``make random-acquisition``::
 
-   random_acquisition: seed 1 FAIL (dwell 64, marker period 760, engines 9, acquisition bound 7 dwells) 64 acquisitions, 2 at a wrong offset, 2 outside the bound, dwells beyond the table: 0:62 5:2
+   random_acquisition: seed 1 FAIL (dwell 64, marker period 2180, engines 9, acquisition bound 30 dwells) 192 acquisitions, 2 at a wrong offset, 0 outside the bound, dwells beyond the table: 0:185 4:5 5:1 9:1
    random_acquisition:   100503700 ERROR: acquisition 3: lane 2 entered TRACK at offset 18 after 10.96 us, the symbols start at offset 19
-   random_acquisition: 13 passed, 7 failed
+   random_acquisition: 14 passed, 6 failed
 
-The failing seeds are 1, 2, 3, 5, 10, 11 and 15, all at a dwell of 64
-symbols. From ``make acquisition-unit``::
+The failing seeds are 1, 3, 5, 7, 11 and 13, all at a dwell of 64 symbols
+but seed 7 (96). Seed 3 shows the tie at offset 19 at the top level::
+
+   66783700 ERROR: acquisition 2: lane 3 entered TRACK at offset 0 after 8.32 us, the symbols start at offset 19
+
+From ``make acquisition-unit``::
 
    78391291000 ERROR: acquisition 3993: TRACK at offset 0, the symbols start at offset 19 (10 engines, dwell 64)
-   acquisition: 5 at a wrong offset, 36 over the bound, 0 before the table
-   acquisition: 3964 passed, 36 failed
+   acquisition: 5 at a wrong offset, 0 over the bound, 0 before the table
+   acquisition: 3995 passed, 5 failed
 
 The wrong offsets are one slot off either way (18 for 19 twice, 0 for 19,
-8 for 9 and 11 for 12). Offset 0 for a true 19 is the tie that goes to the lower offset
-when data slot 0 stays empty for a dwell. The acquisitions over the bound
-are verify rejections, which cost a search pass and the failed verify
-dwell on top of the table.
+8 for 9 and 11 for 12). Offset 0 for a true 19 is the tie that goes to the
+lower offset when data slot 0 stays empty for a dwell. Release 1.1's verify
+rejections cost a search pass and the failed verify dwell on top of the
+table, 3 to 10 dwells in all, which the specification's bound allows.
 
 Acquisition times on release 1.1's RTL
 --------------------------------------
@@ -94,44 +91,52 @@ Dwell      Acquisitions  Dwells beyond the table (count)
 
 Of the 4,000 acquisitions, 1,100 were at offset 0 and 1,096 at 19.
 
-Bounds taken as placeholders
-----------------------------
+Bounds
+------
 
-Two figures of the specification were not yet written when these tests
-were run, and the tests hold these values until they are:
+The acquisition tests hold the bound of the specification's section
+Acquisition time, ``N = (k + 1) * (ceil(20/n) + 2)`` dwells with k from the
+dwell (5 at 64 to 94 symbols, 2 at 96 to 254), each dwell taking ``DWELL``
+times 40 ns times 1.0002 plus 22 core cycles and 16 ns. The functions are
+``acquisition_rejections``, ``acquisition_bound_dwells`` and
+``acquisition_bound_time`` in ``tb/ppmrx_model.sv``. The top-level test adds
+0.8 us because it polls the lock states through the register port, and the
+unit bench two core cycles for the lane's copy of the enable. No
+acquisition may end before the table's ``ceil(20/n) + 1`` dwells.
 
-* ``WRAP_FRAMING_BOUND`` in ``tb/ppmrx_tb.sv`` is 0 symbols framed a slot off
-  or erased at one transmitter wrap, the aim for the framing at a slip.
-* ``acquisition_bound_dwells`` in ``tb/ppmrx_model.sv``, which both
-  acquisition tests use, is the table's ``ceil(20/n) + 1`` dwells plus one
-  search pass of ``ceil(20/n)`` dwells, the allowance of release 1.1's
-  specification for a failed pass. It does not yet count a verify rejection
-  (``ceil(20/n) + 1`` dwells) or the extra verify dwell of release 1.2.
+Under the earlier placeholder, the table plus one search pass, release 1.1's
+RTL also failed on time: 36 of the 4,000 unit acquisitions, 7 of 20 seeds of
+``make random-acquisition`` at 16 acquisitions a seed, and the bench entry
+(lane 2 at offset 19 entering TRACK at 0, and three verify rejections over
+the bound). With the specification's bound only the wrong offsets fail, so
+the test was lengthened from 16 to 48 acquisitions.
 
-On top of the bound, each acquisition is allowed 200 ns a dwell and 800 ns
-for the register port and the pipeline, as the acquisition-time check of
-release 1.1 allows.
+``WRAP_FRAMING_BOUND`` in ``tb/ppmrx_tb.sv`` stays at 0 symbols framed a
+slot off or erased at one transmitter wrap. The specification states no bound
+for the framing at a slip yet, and 0 is the aim of release 1.2.
 
 The bench
 ---------
 
-``make bench`` on release 1.1's RTL with these tests ran 18 of 20 bench
-items to a pass. The two that fail are the tightened Doppler run and the
-run that carries the random acquisition test::
+``make bench`` on release 1.1's RTL with these tests ran 19 of 20 bench
+items to a pass. The one that fails is the tightened Doppler run::
 
-   FAIL  bench        18 of 20 items passed, 71 s
-   ERROR coverage     1 of 2 items passed, 74 s
-   ERROR mutants      0 of 1 items passed, 95 s
+   FAIL  bench        19 of 20 items passed, 60 s
+   ERROR coverage     1 of 2 items passed, 65 s
+   ERROR mutants      0 of 1 items passed, 82 s
 
 Coverage and mutants were not measured, because the sign-off command
-measures them only when every run passes. The bench still has twelve runs
-and every seed of release 1.1, and the random acquisition test runs after
-``+test=acceptance +seed=2`` through ``+then``.
+measures them only when every run passes. The run that carries the random
+acquisition test passes on release 1.1's RTL
+(``192 acquisitions, 0 at a wrong offset, 0 outside the bound``), so the
+sign-off bench alone does not show the acquisition fault. The bench still has
+twelve runs and every seed of release 1.1, and the random acquisition test
+runs after ``+test=acceptance +seed=2`` through ``+then``.
 
 Not yet run
 -----------
 
-None of the tests has run on the new RTL, and the two placeholders above
-still wait for the specification's figures. The unit bench has no case in
+None of the tests has run on the new RTL, and ``WRAP_FRAMING_BOUND`` still
+waits for the specification's figure. The unit bench has no case in
 ``tests/cases/``. Its bad input is release 1.1's ``slot_sync``, which fails
 it above.
