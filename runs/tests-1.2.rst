@@ -4,7 +4,7 @@ Tests of release 1.2: framing at a slip and acquisition
 Release 1.2 changes the framing at a slip and the verify step of
 acquisition. The tests below were written from the specification before
 that RTL, and each was run on release 1.1's RTL (tag v1.1), where each must
-fail. The results on the new RTL are added once it is merged.
+fail, and then on each RTL change.
 
 Tests
 -----
@@ -22,23 +22,23 @@ Tests
        the bound, ``WRAP_FRAMING_BOUND``, and the sum over the run stays
        within the bound times the wraps. Every other check of the run stays.
      - FAIL, 180 symbols off near 128 wraps, up to 5 at one wrap
-     - not run yet
+     - PASS on 5efc906, 0 symbols off at 128 wraps
    * - ``+test=random_acquisition``
      - 48 acquisitions on random data at planned offsets, 0 and 19 among
        them each time. ``LANE_OFFSET`` at every entry into TRACK, the time
        to TRACK against the table and the bound, and no loss.
      - PASS on the bench entry (seed 2, 192 lane acquisitions at a dwell of
        64, none at a wrong offset)
-     - not run yet
+     - PASS on 154d35c, FAIL on 5efc906 (words a slot off)
    * - ``make random-acquisition``
      - The same test for seeds 1 to 20, four at a time.
      - FAIL, 6 of 20 seeds
-     - not run yet
+     - PASS on 154d35c, 20 of 20 seeds
    * - ``make acquisition-unit``
      - 4,000 acquisitions of ``slot_sync`` alone from seed 1, each from a
        reset, counted against the true offset and the bound.
      - FAIL, 5 at a wrong offset
-     - not run yet
+     - PASS on 154d35c, 4,000 of 4,000
 
 Lines printed on release 1.1's RTL
 ----------------------------------
@@ -133,10 +133,49 @@ sign-off bench alone does not show the acquisition fault. The bench still has
 twelve runs and every seed of release 1.1, and the random acquisition test
 runs after ``+test=acceptance +seed=2`` through ``+then``.
 
+On the new RTL
+--------------
+
+The new verify (commit 154d35c) and the new framing at a slip (commit
+5efc906) were each merged alone with these tests and run with ``--only
+lock,design,bench`` and the two make targets. The two RTL commits change
+``slot_sync`` in overlapping lines, so they were not run together.
+
+With the new verify, ``make acquisition-unit`` passed all 4,000
+acquisitions, and ``make random-acquisition`` all 20 seeds. The time beyond
+the table is now mostly the second verify dwell::
+
+   acquisition: dwell 64, dwells beyond the table: 0:1033 1:169 3:5 4:12 5:20 6:15 7:7 8:2 10:3 11:1 12:1
+   acquisition: 0 at a wrong offset, 0 over the bound, 0 before the table
+
+The bench first failed the reacquisitions of ``+test=missed_marker`` there,
+which hold lanes on swept data to the table's dwells exactly::
+
+   152583700 ERROR: lanes tracking 4.80 us after the enable in reacquisition 1, 3 dwells take 2.88 us
+
+Lane 0 verified for a second dwell, because the run's decoy markers took
+the place of swept symbols and left an edge data slot without a pulse in a
+dwell of 24 symbols. The decoys are now held off from the disable until every
+lane tracks, with the check unchanged, and the bench then ran 19 of 20 items
+to a pass. Only the Doppler run failed, as the verify leaves the framing as
+it was.
+
+With the new framing the Doppler run passed (``0 symbols off by a slot near
+128 wraps``, no more than 0 at any wrap of any lane). The bench ran 18 of 20
+items to a pass. Both runs with random photon counts failed on words framed
+a slot late, with no Doppler rate set::
+
+   103290000 ERROR: decoder port: lane 2: group 16450 word 00000002, sent 00000008 (slot 0 vs 1)
+   1144554000 ERROR: decoder port: lane 1: group 62682 word 00000001, sent 00000004 (slot 0 vs 1)
+
+The first line is from ``+test=random_traffic +seed=3`` and the second from
+``+test=acceptance +seed=2 +then=random_acquisition``.
+
 Not yet run
 -----------
 
-None of the tests has run on the new RTL, and ``WRAP_FRAMING_BOUND`` still
-waits for the specification's figure. The unit bench has no case in
+The tests have not run on the two RTL changes together, nor with coverage
+and mutants. ``WRAP_FRAMING_BOUND`` still waits for the specification's
+figure. The unit bench has no case in
 ``tests/cases/``. Its bad input is release 1.1's ``slot_sync``, which fails
 it above.
