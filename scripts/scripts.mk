@@ -246,6 +246,7 @@ random-acquisition:
 ACQUISITION_UNIT_DIR ?= $(CHECKS_DIR)/acquisition
 ACQUISITION_UNIT_COUNT ?= 4000
 ACQUISITION_UNIT_SEED ?= 1
+ACQUISITION_UNIT_SLOT_SYNC ?= rtl/slot_sync.sv
 
 .PHONY: acquisition-unit
 
@@ -261,7 +262,8 @@ $(ACQUISITION_UNIT_DIR)/%.sim.log: SIM_OPTIONS =
 $(ACQUISITION_UNIT_DIR)/run.sim.f: FORCE
 	@mkdir -p $(@D)
 	@echo "acquisition: $(ACQUISITION_UNIT_COUNT) acquisitions of slot_sync from seed $(ACQUISITION_UNIT_SEED)"
-	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tests/acquisition/acquisition_tb.sv; \
+	@{ printf '%s\n' $(subst rtl/slot_sync.sv,$(ACQUISITION_UNIT_SLOT_SYNC),$(RTL_FILES)) $(wildcard tb/models/*.v) tb/ppmrx_model.sv \
+	    tests/acquisition/acquisition_tb.sv; \
 	  echo +acquisitions=$(ACQUISITION_UNIT_COUNT); echo +seed=$(ACQUISITION_UNIT_SEED); } > $@
 
 # Abstract against release 1.0
@@ -393,7 +395,7 @@ checks-cases:
 	    loop_*) command="tclsh scripts/patch_copy.tcl $$case $(LOOP_PACKAGE_SOURCE) $$out.sv && \
 	      $(MAKE) --no-print-directory loop-latency LOOP_DIR=$$out LOOP_RUNS=+test=acceptance LOOP_PACKAGE=$$out.sv";; \
 	    acquisition_*) command="tclsh scripts/patch_copy.tcl $$case $(ACQUISITION_UNIT_SLOT_SYNC) $$out.sv && \
-	      $(MAKE) --no-print-directory acquisition-unit ACQUISITION_UNIT_DIR=$$out ACQUISITION_UNIT_RUNS=64:10:1000 \
+	      $(MAKE) --no-print-directory acquisition-unit ACQUISITION_UNIT_DIR=$$out \
 	      ACQUISITION_UNIT_SLOT_SYNC=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
