@@ -14,9 +14,9 @@ OUTLINE_START_DEF ?= $(FLOW_DIR)/1_floorplan.def
 OUTLINE_FINAL_DEF ?= $(FINAL_DEF)
 CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE) CHECK_SPEF_DIR=$(CHECKS_DIR)/parasitics
 
-.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof checks-cases
+.PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof vote-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof
+CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate view-check lef-compare sram-gate-proof vote-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and
@@ -233,6 +233,29 @@ sram-gate-proof:
 	  --tasks $(SRAM_GATE_TASKS) --files $(SRAM_GATE_FILES) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate_proof.log || status=$$?; \
 	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
 	$(call count_results,sram_gate_proof,$(SRAM_GATE_DIR)/sram_gate_proof.log)
+
+# Realignment vote variants
+# Each variant of the skew estimator is proved against the RTL on every
+# output from reset. The sign-off draw's survivor must be proved equal and
+# the self-vote case must fail, so that the proof is seen to bite.
+VOTE_DIR ?= $(CHECKS_DIR)/vote
+VOTE_CASES = vote_distance_bit:pass vote_distance_self:fail
+
+vote-proof:
+	@mkdir -p $(VOTE_DIR)
+	@passed=0; failed=0; \
+	for item in $(VOTE_CASES); do \
+	  name=$${item%%:*}; want=$${item##*:}; dir=$(VOTE_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/inputs; \
+	  cp rtl/ppmrx_pkg.sv rtl/skew_estimator.sv tests/vote/vote_miter.sv tests/vote/vote_proof.sby $$dir/inputs/; \
+	  mv $$dir/inputs/vote_proof.sby $$dir/; \
+	  tclsh scripts/patch_copy.tcl tests/cases/$$name.tcl rtl/skew_estimator.sv $$dir/inputs/skew_estimator_variant.sv > $$dir/patch.log 2>&1 || { echo "vote_proof: $$name FAIL no variant"; failed=$$((failed + 1)); continue; }; \
+	  status=0; (cd $$dir && timeout 900 sby -f vote_proof.sby > sby.log 2>&1) || status=$$?; \
+	  case $$status in 0) got=pass;; 2) got=fail;; *) got=undecided;; esac; \
+	  if [ $$got = $$want ]; then passed=$$((passed + 1)); echo "vote_proof: $$name $$got as expected"; \
+	  else failed=$$((failed + 1)); echo "vote_proof: $$name FAIL $$got, expected $$want (sby exit $$status)"; fi; \
+	done; \
+	echo "vote_proof: $$passed passed, $$failed failed" | tee $(VOTE_DIR)/vote_proof.log; test $$failed -eq 0
 
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
