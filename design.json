@@ -100,11 +100,11 @@
       "+test=workload",
       "+test=acceptance",
       "+test=removed_symbol +then=deskew_range",
-      "+test=lane_loss",
+      "+test=lane_loss +then=stopped_clock",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=phase_step",
       "+test=doppler +then=full_pair",
-      "+test=missed_marker",
+      "+test=missed_marker +then=early_return",
       "+test=reg_reset +then=lane_reset",
       "+test=acceptance +seed=2",
       "+test=random_traffic +seed=3",
