@@ -233,3 +233,11 @@ that the draw above already gave:
   still not analysed.
 
 No survivor lies in the SRAM wrappers.
+
+Release 1.2 test gaps
+---------------------
+
+Run BG12 (``runs/test-gaps-1.2.rst``) caught the inverted ``phase_outside``
+codes with the new ``phase_step`` test, which gives 27 of 30 over all
+modules (90.0%) and 19 of 20 in control logic (95.0%). The vote distance bit
+still survives the draw, and ``make vote-proof`` proves it equivalent.
