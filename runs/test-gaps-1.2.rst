@@ -26,8 +26,9 @@ Returning lane's hold
 A lane that comes back to TRACK holds the aligned lanes' marker group only
 if it has written more symbols since TRACK than its occupancy when it left
 (the specification, section Late return). In ``early_return`` lane 0, the
-earliest lane, with a place of about 170 symbols, is held in reset so that
-it tracks about half its place after its own marker has gone by. The marker
+earliest lane, with a place of 153 symbols, is held in reset so that it
+tracks after its own marker has gone by and well before the other lanes
+read theirs (101 symbols after its marker in this run). The marker
 group must then be read on time and the lane must rejoin at its next marker.
 The test measures the longest pause between groups at the decoder port,
 from the return to the rejoin, against 10 symbols (400 ns). A group comes
