@@ -280,18 +280,17 @@ lef-compare:
 
 # SRAM clock gates
 # Each gated wrapper against release 1.1's (tag v1.1) with the testbench's
-# models, and the new top against release 1.0's with the wrappers, library
-# cells and registers cut. Only a decided k-induction pass of every task
-# passes.
-SRAM_GATE_RELEASE = d9ccb02
+# models. Only a decided k-induction pass of every task passes. Release 1.1
+# also proved its top against release 1.0's; that proof is dropped, because
+# release 1.2 changes slot_sync and timing_loop on purpose.
 SRAM_GATE_WRAPPER_RELEASE = 357e276
 SRAM_GATE_DIR ?= $(CHECKS_DIR)/sram_gate
 SRAM_GATE_FILES ?= $(RTL_FILES)
-SRAM_GATE_TASKS ?= sram_256x32 sram_512x32 ppmrx
+SRAM_GATE_TASKS ?= sram_256x32 sram_512x32
 
 sram-gate-proof:
 	@mkdir -p $(SRAM_GATE_DIR)
-	@status=0; python3 scripts/sram_gate_proof.py --out $(SRAM_GATE_DIR) --release $(SRAM_GATE_RELEASE) \
+	@status=0; python3 scripts/sram_gate_proof.py --out $(SRAM_GATE_DIR) \
 	  --wrapper-release $(SRAM_GATE_WRAPPER_RELEASE) \
 	  --tasks $(SRAM_GATE_TASKS) --files $(SRAM_GATE_FILES) 2>&1 | tee $(SRAM_GATE_DIR)/sram_gate_proof.log || status=$$?; \
 	  echo $$status > $(SRAM_GATE_DIR)/sram_gate_proof.status
@@ -425,9 +424,6 @@ checks-cases:
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
 	    decoder_port_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case $(DECODER_PORT_SOURCE) $$out/case/decoder_port.sv && \
 	      $(MAKE) --no-print-directory decoder-port-proof DECODER_PORT_DIR=$$out DECODER_PORT=$$out/case/decoder_port.sv";; \
-	    sram_gate_top_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/assembly.sv $$out/case/assembly.sv && \
-	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=ppmrx \
-	      SRAM_GATE_FILES='$(subst rtl/assembly.sv,$$out/case/assembly.sv,$(RTL_FILES))'";; \
 	    sram_gate_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/sram_256x32.sv $$out/case/sram_256x32.sv && \
 	      $(MAKE) --no-print-directory sram-gate-proof SRAM_GATE_DIR=$$out SRAM_GATE_TASKS=sram_256x32 \
 	      SRAM_GATE_FILES='$(subst rtl/sram_256x32.sv,$$out/case/sram_256x32.sv,$(RTL_FILES))'";; \

@@ -12,8 +12,8 @@ import time
 
 WRAPPERS = ("sram_256x32", "sram_512x32")
 MODELS = ("tb/models/sram_macros.v", "tb/models/sky130_fd_sc_hd__sdlclkp_1.v", "tb/models/sky130_fd_sc_hd__mux2_1.v")
-BENCHES = ("scripts/sram_gate_pair.sv", "scripts/sram_gate_proof.sv", "scripts/sram_gate_top.sv")
-JOBS = {"sram_256x32": "sram_gate_proof.sby", "sram_512x32": "sram_gate_proof.sby", "ppmrx": "sram_gate_top.sby"}
+BENCHES = ("scripts/sram_gate_pair.sv", "scripts/sram_gate_proof.sv")
+JOBS = {"sram_256x32": "sram_gate_proof.sby", "sram_512x32": "sram_gate_proof.sby"}
 TIME_LIMIT = 3600  # s, past sby's own limit
 passed = 0
 failed = 0
@@ -46,14 +46,9 @@ def rename(text, name, path):
     return renamed
 
 
-def prepare(out, release, wrapper_release, files):
+def prepare(out, wrapper_release, files):
     inputs = os.path.join(out, "inputs")
     shutil.rmtree(inputs, ignore_errors=True)
-
-    # Take the top's reference release
-    release_files = json.loads(git_show(release, "design.json"))["files"]
-    for path in release_files:
-        write(os.path.join(inputs, "release", os.path.basename(path)), git_show(release, path))
 
     # Take renamed copies of the reference wrappers and their clock gate
     for name in WRAPPERS:
@@ -75,20 +70,15 @@ def prepare(out, release, wrapper_release, files):
         shutil.copy(os.path.join("scripts", name), os.path.join(out, name))
 
     # List the files of each read
-    # Both tops take the new wrappers, read as black boxes, for their port list.
     new = [f"rtl/{os.path.basename(path)}" for path in files]
     for name in WRAPPERS:
         if f"rtl/{name}.sv" not in new:
             raise RuntimeError(f"no {name}.sv among the new sources")
     models = [f"models/{os.path.basename(path)}" for path in MODELS]
-    old = [f"release/{os.path.basename(path)}" for path in release_files
-           if os.path.basename(path) not in {f"{name}.sv" for name in WRAPPERS}]
     pair = [f"wrappers/{name}_release.sv" for name in WRAPPERS] + ["wrappers/clock_gate_release.sv"] \
         + [f"rtl/{name}.sv" for name in WRAPPERS] + ["rtl/clock_gate.sv", "scripts/sram_gate_pair.sv"] + models
-    write(os.path.join(inputs, "release.f"), "\n".join(old + [f"rtl/{name}.sv" for name in WRAPPERS] + models) + "\n")
-    write(os.path.join(inputs, "rtl.f"), "\n".join(new + models) + "\n")
     write(os.path.join(inputs, "pair.f"), "\n".join(pair) + "\n")
-    print(f"sram_gate_proof: top against {len(release_files)} files of {release}, {len(files)} new files", flush=True)
+    print(f"sram_gate_proof: wrappers against {wrapper_release}, {len(files)} new files", flush=True)
 
 
 def run(out, task):
@@ -122,7 +112,6 @@ def run(out, task):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--release", required=True)
     parser.add_argument("--wrapper-release", required=True)
     parser.add_argument("--tasks", nargs="+", required=True)
     parser.add_argument("--files", nargs="+", required=True)
@@ -134,7 +123,7 @@ def main():
         unknown = [task for task in options.tasks if task not in JOBS]
         if unknown:
             raise RuntimeError(f"unknown tasks {' '.join(unknown)}")
-        prepare(options.out, options.release, options.wrapper_release, options.files)
+        prepare(options.out, options.wrapper_release, options.files)
     except (OSError, RuntimeError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         report(False, f"inputs: {error}")
     else:
