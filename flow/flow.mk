@@ -12,7 +12,7 @@ FLOW_OVERRIDES ?=
 FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl $(FLOW_OVERRIDES)
 export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR FLOW_OVERRIDES
 
-STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place \
+STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 6_spare_cells 7_scan_stitch 8_detail_place \
 	9_cts 10_repair 11_global_route 12_detail_route 13_fill 14_eco
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 
@@ -48,7 +48,8 @@ $(eval $(call stage,3_grid,grid,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_grid.odb))
 $(eval $(call stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb $(FLOW_SDC_FILES)))
-$(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
+$(eval $(call stage,6_spare_cells,spare_cells,$(FLOW_DIR)/6_global_place.odb))
+$(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_spare_cells.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_SDC_FILES)))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(FLOW_SDC_FILES)))
 $(eval $(call stage,10_repair,repair,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))

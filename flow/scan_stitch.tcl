@@ -1,7 +1,7 @@
 # Scan stitch by location
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 6_global_place
+open_stage 6_spare_cells
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -99,7 +99,8 @@ foreach inst [[block] getInsts] {
 
 # Find the synchronizer first stages
 # A first stage takes its D straight from a flop of another clock, or is the
-# constant-fed head of a reset synchronizer. It is kept in one piece with the
+# constant-fed head of a reset synchronizer. A spare flop has a tied D too,
+# but its Q drives nothing until an ECO uses it, so it is no head. It is kept in one piece with the
 # stages behind it, so that in the chain each stage's output goes only to the
 # next stage and no chain begins or ends on a first stage.
 proc q_net {inst} {
@@ -117,7 +118,7 @@ foreach inst $flops {
   set source_master [[$source_inst getMaster] getName]
   if {[dict exists $domain $source_inst] && [dict get $domain $source_inst] ne [dict get $domain $inst]} {
     lappend first_stages $inst
-  } elseif {[string match *conb* $source_master]} {
+  } elseif {[string match *conb* $source_master] && [q_net $inst] ne "NULL"} {
     lappend first_stages $inst
   }
 }

@@ -131,6 +131,36 @@ if {$macro_arrangement eq "rows"} {
 # Scan
 set core_chains 8
 
+# Spare cells
+# A group of the kit below holds 14 cells, and 24 groups make about 1% of
+# the block's 33,500 cells. The regions take them roughly in proportion to
+# their cells at global placement, about one group for every 1,250. The
+# lanes' flops run on the lane clock, among that clock's registers in the
+# capture fence, so that the lane tree stays where it is.
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_kit {
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__nand2_2 2
+  sky130_fd_sc_hd__nor2_2 2
+  sky130_fd_sc_hd__and2_2 1
+  sky130_fd_sc_hd__or2_2 1
+  sky130_fd_sc_hd__a21oi_2 1
+  sky130_fd_sc_hd__o21ai_2 1
+  sky130_fd_sc_hd__mux2_2 2
+  sky130_fd_sc_hd__sdfxtp_1 1
+  sky130_fd_sc_hd__sdfrtp_1 1
+}
+set spare_regions {
+  lane0    {capture0 lane0} lane0_clk 3
+  lane1    {capture1 lane1} lane1_clk 3
+  lane2    {capture2 lane2} lane2_clk 3
+  lane3    {capture3 lane3} lane3_clk 3
+  centre   centre           core_clk  7
+  decoder  east             core_clk  2
+  register south            reg_clk   2
+  free     {}               core_clk  1
+}
+
 # Placement
 # The logic band has about three times the room that the cells need, and
 # at a density of 0.55 the placer packed the loop, the register logic and
