@@ -51,20 +51,37 @@ proc sample_places {insts count} {
   return $places
 }
 
+proc inside {inst boxes} {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Find the cells of each spare region
-# A fenced region's spares stand among the cells of its fences and join the
-# fence that they stand in. The free region's stand among the cells of no
-# fence.
+# A fenced region's spares stand among the cells of its fences that lie
+# inside them, since the read registers of a fence stand at their memory
+# pins outside it, and join the fence that they stand in. The free region's
+# stand among the cells of no fence that lie outside every fence.
 set member [dict create]
+set fence_boxes {}
 foreach group [[block] getGroups] {
+  set boxes [[$group getRegion] getBoundaries]
+  lappend fence_boxes {*}$boxes
   foreach inst [$group getInsts] {
-    dict set member $inst $group
+    if {[inside $inst $boxes]} {
+      dict set member $inst $group
+    }
   }
 }
 set free {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {![dict exists $member $inst] && ![$master isBlock] && [$master getType] eq "CORE" && ![$inst isFixed]} {
+  if {[$inst getGroup] eq "NULL" && ![$master isBlock] && [$master getType] eq "CORE" && ![$inst isFixed]
+      && ![inside $inst $fence_boxes]} {
     lappend free $inst
   }
 }
@@ -89,7 +106,7 @@ foreach {region fences clock groups} $spare_regions {
         error "spare region $region names no fence $name"
       }
       lappend cells {*}[lsearch -all -inline -not -exact [lmap inst [$group getInsts] {
-        expr {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] ? $inst : ""}
+        expr {[dict exists $member $inst] && [[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] ? $inst : ""}
       }] {}]
     }
   } else {
