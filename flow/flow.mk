@@ -88,7 +88,7 @@ VIEW_THREADS ?= 4
 COMMITTED_VIEW_DIR = views
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ppmrx_$(mode)_$(corner).lib))
-COMMITTED_VIEWS = ppmrx.lef $(VIEW_MODELS) ppmrx_scan_chains.txt
+COMMITTED_VIEWS = ppmrx.lef $(VIEW_MODELS) ppmrx_scan_chains.txt ppmrx_spare_cells.txt
 VIEWS = ppmrx.gds ppmrx.def ppmrx.v $(COMMITTED_VIEWS) $(foreach corner,$(VIEW_CORNERS),ppmrx_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),ppmrx_$(mode).sdc)
 VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) $(PNR) flow/views.tcl
@@ -127,6 +127,14 @@ $(VIEW_DIR)/ppmrx.lef $(VIEW_DIR)/ppmrx.v &: flow/views.tcl $(FLOW_DIR)/14_eco.o
 $(VIEW_DIR)/ppmrx_scan_chains.txt: scripts/scan_order.py $(VIEW_DIR)/ppmrx.v
 	@mkdir -p $(@D)/logs
 	python3 scripts/scan_order.py $(VIEW_DIR)/ppmrx.v $@ 2>&1 | tee $(VIEW_DIR)/logs/views_scan_chains.log
+	test -s $@
+
+# Spare cells
+# Their names, cells, regions, places and clocks, read from the hand-off DEF
+$(VIEW_DIR)/ppmrx_spare_cells.txt: scripts/spare_list.tcl flow/settings.tcl $(VIEW_DIR)/ppmrx.def
+	@mkdir -p $(@D)/logs
+	SPARE_DEF=$(VIEW_DIR)/ppmrx.def SPARE_LIST=$@ $(OPENROAD) scripts/spare_list.tcl 2>&1 \
+		| tee $(VIEW_DIR)/logs/views_spare_cells.log
 	test -s $@
 
 # Parasitics, one corner a session

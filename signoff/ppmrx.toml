@@ -78,8 +78,9 @@ stage = "layout"
 reason = "The layout flow swaps in scan flops and stitches the thirteen chains; the RTL declares the ports and ties scan_out low"
 
 # Hand-off views
-# The abstract and the timing models, which integration reads from views/,
-# equal the ones that 'make handoff' builds from this layout.
+# The abstract, the timing models, the scan order and the spare list, which
+# integration reads from views/, equal the ones that 'make handoff' builds
+# from this layout.
 [[rebuilt]]
 committed = "views/ppmrx.lef"
 built = "build/flow/views/ppmrx.lef"
@@ -91,6 +92,10 @@ built = "build/flow/views/ppmrx_*.lib"
 [[rebuilt]]
 committed = "views/ppmrx_scan_chains.txt"
 built = "build/flow/views/ppmrx_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/ppmrx_spare_cells.txt"
+built = "build/flow/views/ppmrx_spare_cells.txt"
 
 # Power
 # The workload's steady window, and the feed points at the ends of the met5
