@@ -1077,6 +1077,73 @@ straps, and the memories are joined to the met5 straps through met4. Signals
 route on met1 to met4. The block is fed at the ends of its met5 straps on the
 east and west edges, and IR analysis uses those points as its sources.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later fix of the logic can be made
+in the metal layers alone, on the same base layers. Each placement region
+holds its own, so that a fix finds spares near the logic that it changes.
+There are 336 spares, about 1% of the block's cells, in groups of 14 cells:
+two inverters, two NAND2 and two NOR2 gates, one each of AND2, OR2, A21OI and
+O21AI, two 2-input muxes and two scan flip-flops, one without a reset and one
+with an asynchronous reset. The gates are the drive-2 cells of the library
+(``inv_2``, ``nand2_2``, ``mux2_2`` and so on), and the flops are
+``sdfxtp_1`` and ``sdfrtp_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 16 12 12
+
+   * - Region
+     - Placed among
+     - Flop clock
+     - Cells
+     - Flops
+   * - ``lane0`` to ``lane3``
+     - The lane band's fences, the flops in its capture fence
+     - ``laneN_clk``
+     - 42 each
+     - 6 each
+   * - ``centre``
+     - ``timing_loop`` and ``skew_estimator``
+     - ``core_clk``
+     - 98
+     - 14
+   * - ``decoder``
+     - ``decoder_port`` in the east strip
+     - ``core_clk``
+     - 28
+     - 4
+   * - ``register``
+     - ``csr``, ``reg_port`` and the register reset synchronizer
+     - ``reg_clk``
+     - 28
+     - 4
+   * - ``free``
+     - The logic outside the fences (``assembly``, deskew control)
+     - ``core_clk``
+     - 14
+     - 2
+
+A spare is named ``spare_<region>_<n>``. It is placed where its region's
+cells are densest, and a spare flop among the registers of its region's
+clock, so that the clock tree reaches it without a long branch. Every
+functional input is tied low by a ``conb_1`` of the spare's own, named
+``spare_<region>_<n>_tie``, and a flop's reset is tied high. Gate outputs
+are left open. The gates and their tie cells are kept from every repair of
+the flow, so they stay as placed. The flops are not, because the clock tree
+builder refuses a flop that it may not touch.
+
+The spare flops are scan flops on their region's clock, with ``SCE`` on
+``scan_en``, and they are stitched into that clock's chains like any other
+register, so every chain is longer than in release 1.1 by its spare flops.
+With ``D`` tied and ``scan_en`` low, a spare flop feeds only the scan path,
+and the block's function is unchanged. When you use a spare flop in a fix,
+reconnect its ``D`` and reset only, and leave ``CLK``, ``SCE``, ``SCD`` and
+its scan output as they are, so that the chains keep their order. The
+hand-off view ``views/ppmrx_spare_cells.txt`` lists each spare's cell,
+region, place, tie cell and clock.
+
 
 Clocking
 ========
