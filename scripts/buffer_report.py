@@ -27,6 +27,7 @@ REASONS = [
     ("antenna buffers", r"^(antbuf|antload)\d"),
     ("tie cells", r"^tie"),
     ("control trees", r"^control"),
+    ("spare cells and ties", r"^spare_"),
 ]
 
 # Read the components and the nets
