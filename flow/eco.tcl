@@ -153,7 +153,9 @@ proc half_way {x0 y0 x1 y1} {
 
 # Buffer the far loads
 # The buffer drives the loads beyond half of the longest reach. Antenna
-# diodes are no loads here, since the net's diodes are taken off.
+# diodes are no loads here, since the net's diodes are taken off, and
+# neither are the pins of cells under dont_touch, such as the memories'
+# clock gates, since no buffer may be put ahead of them.
 proc split_net {net} {
   global buffer_cell diode_cell
   set driver {}
@@ -161,7 +163,8 @@ proc split_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+        && ![[$iterm getInst] isDoNotTouch]} {
       lappend loads $iterm
     }
   }
@@ -199,7 +202,8 @@ proc split_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+        && ![[$iterm getInst] isDoNotTouch]} {
       lassign [$iterm getAvgXY] - x y
       lappend loads [list $iterm $x $y]
     }
@@ -233,7 +237,8 @@ proc isolate_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+        && ![[$iterm getInst] isDoNotTouch]} {
       lappend loads [$iterm getName]
     }
   }
@@ -372,9 +377,14 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
     }
     set load_count 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+          && ![[$iterm getInst] isDoNotTouch]} {
         incr load_count
       }
+    }
+    if {$load_count == 0} {
+      lappend left $name
+      continue
     }
     if {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
       lassign [isolate_loads $net] buffer location count
@@ -393,7 +403,7 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
   flush $edits
   progress "round $round: [dict size $edited] cells edited, [llength $left] nets left as they are"
   if {[llength $left] > 0} {
-    puts "flow: left, since no cell drives them: [join $left {, }]"
+    puts "flow: left, since no cell drives them or no buffer may go ahead of their loads: [join $left {, }]"
   }
   if {[dict size $edited] == 0} {
     global_route -end_incremental
