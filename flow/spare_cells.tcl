@@ -117,6 +117,24 @@ foreach {region fences clock groups} $spare_regions {
     expr {[is_flop $inst] && [clocked_by $inst $net] ? $inst : ""}
   }] {}]
 
+  # Keep the flops to the nearer half of the clock's registers
+  # A spare flop 150 um from the rest of lane 0's registers gave its tree
+  # another level and 0.24 ns more insertion at ss.
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $registers]}]
+  set centre_y [expr {$sum_y / [llength $registers]}]
+  set registers [lmap pair [lsort -real -index 0 [lmap inst $registers {
+    lassign [$inst getLocation] x y
+    list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst
+  }]] {lindex $pair 1}]
+  set registers [lrange $registers 0 [expr {[llength $registers] / 2}]]
+
   # Interleave the kit's kinds, so that each part of the region gets a mix
   set gates {}
   set flops {}
