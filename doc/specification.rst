@@ -1130,9 +1130,12 @@ cells are densest, and a spare flop among the registers of its region's
 clock, so that the clock tree reaches it without a long branch. Every
 functional input is tied low by a ``conb_1`` of the spare's own, named
 ``spare_<region>_<n>_tie``, and a flop's reset is tied high. Gate outputs
-are left open. The gates and their tie cells are kept from every repair of
-the flow, so they stay as placed. The flops are not, because the clock tree
-builder refuses a flop that it may not touch.
+are left open. The spare gates and every tie cell are kept from the repairs
+of the flow (dont_touch), so each keeps its cell and connections, and only
+legalization moves it. The spare flops are not, because the clock tree
+builder refuses a register that it may not touch and the stitcher and the
+scan enable tree must connect them, so the flow's sizing may give a spare
+flop a stronger cell of the same function.
 
 The spare flops are scan flops on their region's clock, with ``SCE`` on
 ``scan_en``, and they are stitched into that clock's chains like any other
