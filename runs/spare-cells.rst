@@ -32,8 +32,9 @@ The gates are the drive-2 cells and the flops ``sdfxtp_1`` and
 ``sdfrtp_1``. The lane flops run on their lane clock, the centre, decoder and free flops
 on ``core_clk`` and the register flops on ``reg_clk``. Every spare of SP1
 lies inside its fence (the free ones outside every fence), at most 14.9 um
-from where the stage put it (median 2.6 um). Two spare flops of the centre
-left the flow one size up (``sdfrtp_2``, ``sdfxtp_4``), see Open.
+from where the stage put it (median 2.6 um). Two spare flops left the flow one size
+up (``spare_centre_95`` as ``sdfrtp_2``, ``spare_free_12`` as
+``sdfxtp_4``), see Open.
 
 Fixes on the way
 ----------------
