@@ -316,3 +316,24 @@ checks-cases:
 	  fi; \
 	done; \
 	echo "checks-cases: $$(( $(words $(CHECK_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
+
+# Framing model of the timing loop
+# A cycle model of the loop, the framing and the testbench's transmitter.
+# It runs the RTL's behaviour and release 1.1's (live framing, slip requests
+# as two flags) over the testbench's Doppler sequence and a grid of rate steps.
+MODEL_DIR = build/model
+MODEL_RATES = 0,3200,-3200,1600,-1600,800,-800
+MODEL_WRAPS = 10000
+MODEL_BENCH_RUNS = 400
+
+.PHONY: framing-model
+
+$(MODEL_DIR)/framing_model: scripts/framing_model.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -Wall -Wextra -o $@ $<
+
+framing-model: $(MODEL_DIR)/framing_model
+	@for variant in "" "--mode=0 --flag-slips"; do \
+	  $< $$variant --bench=$(MODEL_BENCH_RUNS); \
+	  $< $$variant --rates=$(MODEL_RATES) --wraps=$(MODEL_WRAPS); \
+	done 2>&1 | tee $(MODEL_DIR)/framing_model.txt
