@@ -720,6 +720,219 @@ module slot_sync
     end
   end
 
+  // Framing at a slip
+  // A slip of the lane moves the framing of the symbols after it by a slot,
+  // and a wrap of the transmitter moves their pulses by a slot. The lane
+  // frames each symbol for delivery by the difference of the two, so the
+  // symbols between a slip and its wrap are framed from the wrap and not
+  // from the slip. The wrap is found where the measured offset turns from
+  // positive to negative (advance) or back (retard) without passing through
+  // the dead zone. The live symbol still feeds the loop.
+  typedef enum logic [2:0] {
+    ZONE_NONE,
+    ZONE_ARM_ADVANCE,
+    ZONE_ARM_RETARD,
+    ZONE_POST_ADVANCE,
+    ZONE_POST_RETARD
+  } zone_t;
+
+  logic             stage1_advanced;
+  logic             stage1_retarded;
+  zone_t            zone;
+  zone_t            zone_next;
+  logic [1:0]       shift;
+  logic [1:0]       shift_next;
+  logic [1:0]       tentative;
+  logic [1:0]       tentative_next;
+  logic [1:0]       peak_count;
+  logic             edge_valid;
+  logic             dead_zone;
+  logic             offset_positive;
+  logic             offset_negative;
+  logic             offset_zero;
+  logic             pulse_before;
+  logic             pulse_after;
+  logic [31:0]      framed_word;
+  logic [15:0][1:0] framed_slots;
+  logic [3:0]       framed_slot;
+  logic [15:0]      framed_three;
+  logic [15:0]      framed_two;
+  logic [15:0]      framed_one;
+  logic [15:0]      framed_peak;
+  logic [15:0]      first_peak;
+
+  // Carry the slip of the previous symbol beside the symbol slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_advanced <= 1'b0;
+      stage1_retarded <= 1'b0;
+    end else begin
+      stage1_advanced <= stage0_previous == 5'd21;
+      stage1_retarded <= stage0_previous == 5'd19;
+    end
+  end
+
+  // Classify the live symbol
+  always_comb begin
+    if (|is_three) begin
+      peak_count = 2'd3;
+    end else if (|is_two) begin
+      peak_count = 2'd2;
+    end else if (|is_one) begin
+      peak_count = 2'd1;
+    end else begin
+      peak_count = 2'd0;
+    end
+    pulse_before = neighbour_slots[0] > peak_count;
+    pulse_after = stage1_symbol[35:34] > peak_count;
+    edge_valid = peak_count != 2'd0 && !pulse_before && !pulse_after;
+    offset_zero = measured_offset == 3'd0;
+    offset_positive = !measured_offset[2] && !offset_zero;
+    offset_negative = measured_offset[2];
+    if (|is_three) begin
+      first_peak = first_three;
+    end else if (|is_two) begin
+      first_peak = first_two;
+    end else begin
+      first_peak = first_one;
+    end
+    dead_zone = edge_valid && offset_zero && |first_peak[13:2];
+  end
+
+  // Find the wrap and the framing shift of the symbol
+  // The shift is +1 when the lane frames a slot later than the transmitter
+  // and -1 when a slot earlier. A wrap found on an edge pulse (m = 0 in the
+  // first or last slot) is taken back if the next symbol shows the dead zone.
+  always_comb begin
+    logic signed [2:0] base;
+    logic signed [2:0] moved;
+    logic              wrap_advance;
+    logic              wrap_retard;
+    logic              edge_pulse;
+
+    base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
+    zone_next = zone;
+    tentative_next = tentative;
+    if (tentative != 2'd0) begin
+      if (dead_zone) begin
+        base = base + 3'($signed(tentative));
+        zone_next = ZONE_NONE;
+      end
+      if (edge_valid) begin
+        tentative_next = 2'd0;
+      end
+    end
+
+    wrap_advance = 1'b0;
+    wrap_retard = 1'b0;
+    edge_pulse = 1'b0;
+    case (zone_next)
+      ZONE_ARM_ADVANCE: begin
+        if (base == 3'sd1 && pulse_before) begin
+        end else if (base == 3'sd0 && pulse_after) begin
+          wrap_advance = 1'b1;
+        end else if (edge_valid && offset_negative) begin
+          wrap_advance = 1'b1;
+        end else if (edge_valid && offset_zero && (base == 3'sd1 ? first_peak[0] : base == 3'sd0 && first_peak[1])) begin
+          wrap_advance = 1'b1;
+          edge_pulse = 1'b1;
+        end
+      end
+      ZONE_ARM_RETARD: begin
+        if (base == -3'sd1 && pulse_after) begin
+        end else if (base == 3'sd0 && pulse_before) begin
+          wrap_retard = 1'b1;
+        end else if (edge_valid && offset_positive) begin
+          wrap_retard = 1'b1;
+        end else if (edge_valid && offset_zero && (base == -3'sd1 ? first_peak[15] : base == 3'sd0 && first_peak[14])) begin
+          wrap_retard = 1'b1;
+          edge_pulse = 1'b1;
+        end
+      end
+      ZONE_POST_ADVANCE: begin
+        wrap_retard = edge_valid && offset_positive;
+      end
+      ZONE_POST_RETARD: begin
+        wrap_advance = edge_valid && offset_negative;
+      end
+      default: begin
+      end
+    endcase
+
+    moved = base;
+    if (wrap_advance) begin
+      moved = base - 3'sd1;
+      zone_next = ZONE_POST_ADVANCE;
+      tentative_next = edge_pulse ? 2'd1 : 2'd0;
+    end else if (wrap_retard) begin
+      moved = base + 3'sd1;
+      zone_next = ZONE_POST_RETARD;
+      tentative_next = edge_pulse ? 2'b11 : 2'd0;
+    end else if (edge_valid) begin
+      if (offset_positive && zone_next == ZONE_NONE) begin
+        zone_next = ZONE_ARM_ADVANCE;
+      end else if (offset_negative && zone_next == ZONE_NONE) begin
+        zone_next = ZONE_ARM_RETARD;
+      end else if (dead_zone) begin
+        zone_next = ZONE_NONE;
+      end
+    end
+
+    // Hold the shift within one slot each way
+    if (moved > 3'sd1) begin
+      shift_next = 2'b01;
+    end else if (moved < -3'sd1) begin
+      shift_next = 2'b11;
+    end else begin
+      shift_next = moved[1:0];
+    end
+  end
+
+  // Framing state, cleared outside TRACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone <= ZONE_NONE;
+      shift <= '0;
+      tentative <= '0;
+    end else if (!stay_track) begin
+      zone <= ZONE_NONE;
+      shift <= '0;
+      tentative <= '0;
+    end else if (stage1_extract) begin
+      zone <= zone_next;
+      shift <= shift_next;
+      tentative <= tentative_next;
+    end
+  end
+
+  // Frame the delivered word and decide its slot
+  always_comb begin
+    case (shift_next)
+      2'b01: framed_word = stage1_symbol[31:0];
+      2'b11: framed_word = stage1_symbol[35:4];
+      default: framed_word = stage1_symbol[33:2];
+    endcase
+    framed_slots = framed_word;
+    for (int k = 0; k < DATA_SLOTS; k++) begin
+      framed_three[k] = framed_slots[k] == 2'd3;
+      framed_two[k] = framed_slots[k] == 2'd2;
+      framed_one[k] = framed_slots[k] == 2'd1;
+    end
+    if (|framed_three) begin
+      framed_peak = framed_three;
+    end else if (|framed_two) begin
+      framed_peak = framed_two;
+    end else begin
+      framed_peak = framed_one;
+    end
+    framed_slot = 4'd0;
+    for (int k = DATA_SLOTS - 1; k >= 0; k--) begin
+      if (framed_peak[k]) begin
+        framed_slot = 4'(k);
+      end
+    end
+  end
+
   // Symbol outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -729,8 +942,8 @@ module slot_sync
       err_offset <= '0;
     end else begin
       sym_valid <= stage1_extract && stay_track;
-      sym_data <= stage1_symbol[33:2];
-      sym_slot <= decided_slot;
+      sym_data <= framed_word;
+      sym_slot <= framed_slot;
       err_offset <= measured_offset;
     end
   end

@@ -366,9 +366,12 @@ module timing_loop
   end
 
   // Slip requests on a half-slot crossing, held until taken
-  // The taken pulse comes a cycle after the framing used the requests, so it
-  // clears only a request that was already offered then. A request raised in
-  // that cycle is kept to avoid losing a slip back across the same point.
+  // The two requests of a lane act as one count from -1 to +1, so a crossing
+  // back cancels a request not yet taken and a third crossing raises it
+  // again. Two requests that both stayed set would cancel at the framing and
+  // lose the slip that the phase made. The taken pulse comes a cycle after
+  // the framing used the requests, so it clears only a request that was
+  // already offered then, and a crossing in that cycle is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_advance <= '0;
@@ -379,20 +382,20 @@ module timing_loop
       advance_offered <= slip_advance;
       retard_offered <= slip_retard;
       for (int i = 0; i < LANES; i++) begin
+        logic cross_up;
+        logic cross_down;
+        logic advance_pending;
+        logic retard_pending;
+        cross_up = phase_live[i] && phase_top[i] == 2'b01 && resolved_top[i][7:6] == 2'b10;
+        cross_down = phase_live[i] && phase_top[i] == 2'b10 && resolved_top[i][7:6] == 2'b01;
+        advance_pending = slip_advance[i] && !(slip_taken[i] && advance_offered[i]);
+        retard_pending = slip_retard[i] && !(slip_taken[i] && retard_offered[i]);
         if (!lane_tracking[i]) begin
           slip_advance[i] <= 1'b0;
           slip_retard[i] <= 1'b0;
         end else begin
-          if (phase_live[i] && phase_top[i] == 2'b01 && resolved_top[i][7:6] == 2'b10) begin
-            slip_advance[i] <= 1'b1;
-          end else if (slip_taken[i] && advance_offered[i]) begin
-            slip_advance[i] <= 1'b0;
-          end
-          if (phase_live[i] && phase_top[i] == 2'b10 && resolved_top[i][7:6] == 2'b01) begin
-            slip_retard[i] <= 1'b1;
-          end else if (slip_taken[i] && retard_offered[i]) begin
-            slip_retard[i] <= 1'b0;
-          end
+          slip_advance[i] <= (advance_pending && !cross_down) || (cross_up && !retard_pending);
+          slip_retard[i] <= (retard_pending && !cross_up) || (cross_down && !advance_pending);
         end
       end
     end
