@@ -324,7 +324,7 @@ class Model {
         wrap = 1;
       } else if (valid && m < 0) {
         wrap = 1;
-      } else if (valid && m == 0 && k == 1 - base) {
+      } else if (valid && m == 0 && (base == 0 || base == 1) && k == 1 - base) {
         wrap = 1;
         edge = true;
       }
@@ -334,7 +334,7 @@ class Model {
         wrap = -1;
       } else if (valid && m > 0) {
         wrap = -1;
-      } else if (valid && m == 0 && k == 14 - base) {
+      } else if (valid && m == 0 && (base == 0 || base == -1) && k == 14 - base) {
         wrap = -1;
         edge = true;
       }
@@ -694,6 +694,8 @@ int main(int argc, char **argv) {
         std::printf("run %d wraps %ld off %ld\n", run, step.wraps - wraps_before, step.off - off_before);
     }
     std::printf("framing_model: %d runs of the testbench sequence at 1/800\n", bench);
+    std::printf("%-8s %-8s %8s %8s %8s %8s %9s %8s %8s %8s %8s %6s %6s\n", "from", "to", "wraps", "early", "on",
+                "late", "slip-wrap", "unpaired", "symbols", "off", "2 off", "extra", "clamp");
     print_step(1.0 / 800.0, -1.0 / 800.0, step);
     return 0;
   }
