@@ -744,6 +744,9 @@ module slot_sync
   logic [1:0]       shift_next;
   logic [1:0]       tentative;
   logic [1:0]       tentative_next;
+  logic [1:0]       arm_count;
+  logic [1:0]       arm_count_next;
+  logic             arm_negative;
   logic [1:0]       peak_count;
   logic             edge_valid;
   logic             dead_zone;
@@ -801,8 +804,10 @@ module slot_sync
 
   // Find the wrap and the framing shift of the symbol
   // The shift is +1 when the lane frames a slot later than the transmitter
-  // and -1 when a slot earlier. A wrap found on an edge pulse (m = 0 in the
-  // first or last slot) is taken back if the next symbol shows the dead zone.
+  // and -1 when a slot earlier. A zone counts only after three symbols of
+  // one sign, so that a background photon beside a pulse does not arm it. A
+  // wrap found on an edge pulse (m = 0 in the first or last slot) is taken
+  // back if the next symbol shows the dead zone.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
@@ -813,6 +818,7 @@ module slot_sync
     base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
     zone_next = zone;
     tentative_next = tentative;
+    arm_count_next = arm_count;
     if (tentative != 2'd0) begin
       if (dead_zone) begin
         base = base + 3'($signed(tentative));
@@ -869,12 +875,19 @@ module slot_sync
       zone_next = ZONE_POST_RETARD;
       tentative_next = edge_pulse ? 2'b11 : 2'd0;
     end else if (edge_valid) begin
-      if (offset_positive && zone_next == ZONE_NONE) begin
-        zone_next = ZONE_ARM_ADVANCE;
-      end else if (offset_negative && zone_next == ZONE_NONE) begin
-        zone_next = ZONE_ARM_RETARD;
+      if ((offset_positive || offset_negative) && zone_next == ZONE_NONE) begin
+        if (arm_count != 2'd0 && arm_negative != offset_negative) begin
+          arm_count_next = 2'd1;
+        end else if (arm_count != 2'd3) begin
+          arm_count_next = arm_count + 2'd1;
+        end
+        if (arm_count_next == 2'd3) begin
+          zone_next = offset_negative ? ZONE_ARM_RETARD : ZONE_ARM_ADVANCE;
+          arm_count_next = 2'd0;
+        end
       end else if (dead_zone) begin
         zone_next = ZONE_NONE;
+        arm_count_next = 2'd0;
       end
     end
 
@@ -894,14 +907,22 @@ module slot_sync
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      arm_count <= '0;
+      arm_negative <= 1'b0;
     end else if (!stay_track) begin
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      arm_count <= '0;
+      arm_negative <= 1'b0;
     end else if (stage1_extract) begin
       zone <= zone_next;
       shift <= shift_next;
       tentative <= tentative_next;
+      arm_count <= arm_count_next;
+      if (edge_valid && (offset_positive || offset_negative)) begin
+        arm_negative <= offset_negative;
+      end
     end
   end
 

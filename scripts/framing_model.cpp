@@ -136,6 +136,8 @@ struct Lane {
   int shift = 0;
   Zone zone = NEUTRAL;
   int tentative = 0;
+  int arm_count = 0;
+  bool arm_negative = false;
   int shift_age = 0;
   long timeouts = 0;
 
@@ -352,14 +354,22 @@ class Model {
       lane.zone = POST_RETARD;
       lane.tentative = edge ? -1 : 0;
     } else if (valid) {
-      if (m > 0) {
-        if (lane.zone == NEUTRAL) lane.zone = ARM_ADVANCE;
-      } else if (m < 0) {
-        if (lane.zone == NEUTRAL) lane.zone = ARM_RETARD;
+      if (m != 0 && lane.zone == NEUTRAL) {
+        if (lane.arm_count != 0 && lane.arm_negative != (m < 0)) {
+          lane.arm_count = 1;
+        } else if (lane.arm_count != 3) {
+          lane.arm_count++;
+        }
+        if (lane.arm_count == 3) {
+          lane.zone = m < 0 ? ARM_RETARD : ARM_ADVANCE;
+          lane.arm_count = 0;
+        }
       } else if (interior) {
         lane.zone = NEUTRAL;
+        lane.arm_count = 0;
       }
     }
+    if (valid && m != 0) lane.arm_negative = m < 0;
     if (lane.shift > 1 || lane.shift < -1) {
       lane.shift = lane.shift > 1 ? 1 : -1;
       lane.timeouts++;
