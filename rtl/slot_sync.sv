@@ -878,7 +878,7 @@ module slot_sync
       if ((offset_positive || offset_negative) && zone_next == ZONE_NONE) begin
         if (arm_count != 2'd0 && arm_negative != offset_negative) begin
           arm_count_next = 2'd1;
-        end else if (arm_count != 2'd3) begin
+        end else begin
           arm_count_next = arm_count + 2'd1;
         end
         if (arm_count_next == 2'd3) begin
