@@ -757,7 +757,6 @@ module slot_sync
   logic             pulse_after;
   logic [31:0]      framed_word;
   logic [15:0][1:0] framed_slots;
-  logic [3:0]       framed_slot;
   logic [15:0]      framed_three;
   logic [15:0]      framed_two;
   logic [15:0]      framed_one;
@@ -926,14 +925,33 @@ module slot_sync
     end
   end
 
-  // Frame the delivered word and decide its slot
+  // Frame the delivered word
   always_comb begin
     case (shift_next)
       2'b01: framed_word = stage1_symbol[31:0];
       2'b11: framed_word = stage1_symbol[35:4];
       default: framed_word = stage1_symbol[33:2];
     endcase
-    framed_slots = framed_word;
+  end
+
+  // Symbol outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_data <= '0;
+      err_offset <= '0;
+    end else begin
+      sym_valid <= stage1_extract && stay_track;
+      sym_data <= framed_word;
+      err_offset <= measured_offset;
+    end
+  end
+
+  // Decide the slot of the delivered word
+  // The slot is formed from the registered word, since the framing shift
+  // comes late in the cycle, and marker_detect registers it.
+  always_comb begin
+    framed_slots = sym_data;
     for (int k = 0; k < DATA_SLOTS; k++) begin
       framed_three[k] = framed_slots[k] == 2'd3;
       framed_two[k] = framed_slots[k] == 2'd2;
@@ -946,26 +964,11 @@ module slot_sync
     end else begin
       framed_peak = framed_one;
     end
-    framed_slot = 4'd0;
+    sym_slot = 4'd0;
     for (int k = DATA_SLOTS - 1; k >= 0; k--) begin
       if (framed_peak[k]) begin
-        framed_slot = 4'(k);
+        sym_slot = 4'(k);
       end
-    end
-  end
-
-  // Symbol outputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sym_valid <= 1'b0;
-      sym_data <= '0;
-      sym_slot <= '0;
-      err_offset <= '0;
-    end else begin
-      sym_valid <= stage1_extract && stay_track;
-      sym_data <= framed_word;
-      sym_slot <= framed_slot;
-      err_offset <= measured_offset;
     end
   end
 
