@@ -182,6 +182,13 @@ guard slots are not carried.
 The decided slot of a symbol is the index of its largest data-slot count, the
 lowest index on a tie. An all-zero word is an erasure.
 
+Near a slip of the lane the word is framed from the transmitter's wrap, one
+slot away from the lane's live framing where the two differ, as
+*Crinoid-PPMRX specification*, section Framing at a slip describes. The
+framing is chosen in the stage that registers the word, so a symbol reaches
+the decoder port as many core cycles after its last slot as in release 1.1,
+in every lane.
+
 
 Decoder port
 ============

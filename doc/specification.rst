@@ -404,9 +404,82 @@ because the measured offsets, and so the phase that matches them, lag the
 framing by about eight cycles.
 
 A request is held until ``slot_sync`` applies it to the first symbol whose
-slot 18 is not yet framed. A request raised in the cycle in which a slip is
-applied is kept. An advance and a retard pending together cancel. Slips are
-counted in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
+slot 18 is not yet framed. The two requests of a lane act as one count from
+-1 to +1, so a crossing back cancels a request that is not yet applied, and a
+third crossing raises it again. A request raised in the cycle in which a slip
+is applied is kept. Slips are counted in ``LANE_SLIP_ADV`` and
+``LANE_SLIP_RET``.
+
+Framing at a slip
+-----------------
+
+The dead zone lets ``p_i`` lag or lead the pulses by up to a quarter slot, so
+a slip can land several symbols before or after the transmitter's 21- or
+19-slot symbol (its wrap). The symbols between the two are framed a slot off
+by the live framing. ``slot_sync`` therefore frames each delivered symbol word
+by a shift of -1, 0 or +1 slot from the live framing, taken from the slips of
+the lane less the wraps that it has seen. The shift of a symbol is set before
+the symbol is delivered, from the symbol itself, so no symbol is held back and
+the delivery latency is unchanged. The live symbol alone feeds the loop, so
+the lane error, the loop latency and the slip test are as above.
+
+A wrap is seen in the measured offsets. Before an advance wrap the pulses lie
+late in their slots (m > 0), and after it they lie early (m < 0), and the
+mirror holds for a retard wrap. A change of sign without a symbol of the dead
+zone between (m = 0 with its decided slot in 2 to 13) is a wrap, once three
+symbols of the first sign in a row have armed the finder, so that a
+background photon beside a pulse does not arm it. An edge
+pulse, in slot 0 or 15, has no neighbour in the symbol and shows m = 0, and
+its position tells on which side of the wrap it lies. A wrap found on an edge
+pulse is taken back if the next symbol shows the dead zone. A symbol whose
+slot before data slot 0 or guard slot 16 holds more photons than its data
+slots is not used for the sign. The shift and the state of the finder are
+cleared when the lane leaves TRACK, so a new track starts with the live
+framing.
+
+The loop supports a pulse drift of up to 1/800 slot per slot either way
+(``DOPPLER`` from -32,212,255 to +32,212,255). The framing was checked with
+the cycle model of the loop (``make framing-model``, run FM1 of commit
+0cd4255), which runs the loop bit for bit with the testbench's transmitter
+over steps of the rate at 0, 1/3200, 1/1600 and 1/800 slot per slot of either
+sign, and also over 400 runs of the testbench's Doppler sequence. A step is
+held for 300 to 900 symbols, and each step ran over at least 10,000 wraps of
+the rate it starts or ends at. The bound is the count of symbols framed off
+or erased that the model gave over those wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Rate step (slot per slot)
+     - Steps
+     - Symbols off
+   * - Testbench sequence, 0 to +1/800, 0, -1/800, 0
+     - 1
+     - 0 in 48,000 wraps
+   * - Between 0 and +1/800 or -1/800
+     - 4
+     - 0 in 10,029 to 10,050 wraps (up) and 446 to 454 (down)
+   * - Between two rates of one sign
+     - 12
+     - 0 in 10,004 to 34,899 wraps each
+   * - From one sign to the other
+     - 18
+     - 98 to 6,950 in 10,002 to 34,439 wraps each (at most 0.69 a wrap)
+   * - Between 0 and a rate of 1/1600 or 1/3200
+     - 8
+     - 174,775 to 1,129,040 in 10,002 to 10,019 wraps (up) and 437 to 470 (down)
+
+The table is a bound of the loop as specified, not of the framing alone. At
+a step that reverses the rate the phase of the pulses turns back inside a
+zone, and an edge pulse can then be taken for a wrap. After a long hold at
+rate 0 the integrator keeps a residual rate and ``p_i`` can sit at the far
+end of the dead zone from the pulses. A following step to a slow rate then
+drives the phase across half a slot the wrong way, the lane slips against
+the drift, and its live framing ends two slots off, which no shift of one
+slot can mend. The model has no lock states and counts the symbols of such a
+lane until a later slip mends its framing. In the receiver the guard test of
+TRACK can send the lane to LOST first, which the model does not show.
 
 Loop latency
 ------------
