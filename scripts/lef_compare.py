@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Abstract interface comparison
 
+import argparse
 import re
 import sys
 from collections import Counter, defaultdict
@@ -262,11 +263,37 @@ def brief(items, count=3):
     return text + (f"; and {len(items) - count} more" if len(items) > count else "")
 
 
-if len(sys.argv) != 3:
-    print("usage: lef_compare.py REFERENCE.lef CANDIDATE.lef")
+def pitches(path):
+    found = {}
+    layer = None
+    routing = False
+    with open(path) as file:
+        for line in file:
+            text = line.split("#")[0]
+            words = text.replace(";", " ").split()
+            if words[:1] == ["LAYER"] and len(words) == 2 and ";" not in text and layer is None:
+                layer, routing = words[1], False
+            elif layer and words[:1] == ["END"] and words[1:] == [layer]:
+                layer = None
+            elif layer and words[:2] == ["TYPE", "ROUTING"]:
+                routing = True
+            elif layer and routing and words[:1] == ["PITCH"]:
+                found[layer] = min(nanometres(Decimal(value)) for value in words[1:])
+    return found
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("reference")
+parser.add_argument("candidate")
+parser.add_argument("--name", default="the reference", help="name of the reference in the report")
+parser.add_argument("--cut-outs", metavar="TECH_LEF",
+                    help="check that the candidate obstructs the outline less one pitch round each pin")
+try:
+    args = parser.parse_args()
+except SystemExit:
     print("lef_compare: 0 passed, 1 failed")
-    sys.exit(2)
-reference_path, candidate_path = sys.argv[1:]
+    raise
+reference_path, candidate_path = args.reference, args.candidate
 
 # Read both abstracts
 macros = []
@@ -347,8 +374,74 @@ for layer in sorted(set(reference["obs"]) & set(candidate["obs"])):
     outside = [piece for key, rects in shapes for rect in rects for piece in index.remainder(rect)]
     covered = union_area(rect for key, rects in shapes for rect in rects)
     summary = (f"obstructions on {layer}: {len(shapes)} shapes, {square(covered)} um2, "
-               f"{square(union_area(outside))} um2 outside release 1.0's {square(union_area(cover))} um2")
+               f"{square(union_area(outside))} um2 outside {args.name}'s {square(union_area(cover))} um2")
     report(not beyond, summary + (f", outside the outline {len(beyond)}: {brief(beyond)}" if beyond else ""))
+
+# Check the cut-outs
+# Every obstructed layer must close the whole outline but for a hole round
+# each pin shape on it, which reaches exactly one routing pitch of the layer
+# past the shape, clipped to the outline. A pin that an obstruction
+# touches, a hole short of that clearance and any other open area fail.
+def bloat(rect, margin, box):
+    return (max(box[0], rect[0] - margin), max(box[1], rect[1] - margin),
+            min(box[2], rect[2] + margin), min(box[3], rect[3] + margin))
+
+
+def open_area(box, rects):
+    index = Index(rects)
+    pieces = []
+    for left in range(box[0], box[2], BIN):
+        for bottom in range(box[1], box[3], BIN):
+            tile = (left, bottom, min(left + BIN, box[2]), min(bottom + BIN, box[3]))
+            pieces += index.remainder(tile)
+    return pieces
+
+
+def where(rect):
+    return f"({square(rect[0] * 1000)}, {square(rect[1] * 1000)})"
+
+
+if args.cut_outs:
+    try:
+        layer_pitches = pitches(args.cut_outs)
+    except (OSError, UnicodeDecodeError, InvalidOperation, ValueError) as error:
+        layer_pitches = {}
+        report(False, f"technology LEF {args.cut_outs} can't be read: {error}")
+    outline_box = (0, 0, nanometres(candidate["size"][0]), nanometres(candidate["size"][1])) if candidate["size"] else None
+    if outline_box is None:
+        report(False, "cut-outs: the candidate has no size")
+    for layer in sorted(candidate["obs"]) if outline_box and layer_pitches else []:
+        if layer not in layer_pitches:
+            report(False, f"cut-outs on {layer}: no routing pitch in {args.cut_outs}")
+            continue
+        pitch = layer_pitches[layer]
+        try:
+            obstructions = [rect for key in candidate["obs"][layer] for rect in rectangles(key)]
+            pins = [(name, rect) for name, pin in sorted(candidate["pins"].items()) for port in pin["ports"]
+                    for shape_layer, key in port if shape_layer == layer for rect in rectangles(key)]
+        except ValueError as error:
+            report(False, f"cut-outs on {layer}: {error}")
+            continue
+        index = Index(obstructions)
+        covered = []
+        short = []
+        for name, rect in pins:
+            if index.remainder(rect) != [rect]:
+                covered.append(name)
+            elif index.remainder(bloat(rect, pitch, outline_box)) != [bloat(rect, pitch, outline_box)]:
+                short.append(name)
+        holes = [bloat(rect, pitch, outline_box) for name, rect in pins]
+        extra = open_area(outline_box, obstructions + holes)
+        problems = []
+        if covered:
+            problems.append(f"{len(covered)} pins covered by obstruction on their own layer: {brief(covered)}")
+        if short:
+            problems.append(f"{len(short)} cut-outs with less than {square(pitch * 1000)} um clearance: {brief(short)}")
+        if extra:
+            problems.append(f"{square(union_area(extra))} um2 open outside the cut-outs, first at {where(extra[0])}")
+        text = (f"cut-outs on {layer}: {len(pins)} pins, pitch {square(pitch * 1000)} um, "
+                f"{square(union_area(holes))} um2 cut out, the rest of the outline closed")
+        report(not problems, text if not problems else f"cut-outs on {layer}: {'; '.join(problems)}")
 
 print(f"lef_compare: {passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

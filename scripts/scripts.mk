@@ -206,17 +206,25 @@ engine-gate:
 	tclsh scripts/engine_gate.tcl $$logs 2>&1 | tee $(GATE_DIR)/judge.log
 	$(call count_results,engine_gate,$(GATE_DIR)/judge.log)
 
-# Abstract against release 1.0
+# Abstract against releases 1.0 and 1.1
 # Integration swaps the views, so the size and every pin's shapes must equal
-# release 1.0's, and the same layers must be obstructed, inside the outline.
+# both releases', and the same layers must be obstructed, inside the outline.
+# Against release 1.1 the cut-outs are checked too: each obstructed layer
+# closes the outline but for one routing pitch of the technology LEF round
+# each pin shape on it.
 LEF_REFERENCE = views/release-1.0/ppmrx.lef
+LEF_RELEASE_11 = views/release-1.1/ppmrx.lef
+LEF_COMMITTED = views/ppmrx.lef
 LEF_CANDIDATE ?= $(FLOW_DIR)/views/ppmrx.lef
 
 lef-compare:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; python3 scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_CANDIDATE) 2>&1 \
-	  | tee $(CHECKS_DIR)/lef_compare.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare.status
-	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare.log)
+	@status=0; python3 scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_CANDIDATE) --name "release 1.0" 2>&1 \
+	  | tee $(CHECKS_DIR)/lef_compare_1.0.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare_1.0.status
+	@status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_11) $(LEF_CANDIDATE) --name "release 1.1" \
+	  --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_1.1.log || status=$$?; \
+	  echo $$status > $(CHECKS_DIR)/lef_compare_1.1.status
+	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare_1.0.log $(CHECKS_DIR)/lef_compare_1.1.log)
 
 # SRAM clock gates against release 1.0
 # Each gated wrapper against release 1.0's with the testbench's models, and
@@ -273,7 +281,7 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
+	tests/cases/lef_compare_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl))
 
 checks-cases:
 	@rm -rf $(CASES_DIR); mkdir -p $(CASES_DIR)
@@ -297,6 +305,8 @@ checks-cases:
 	    loop_*) command="tclsh scripts/patch_copy.tcl $$case $(LOOP_PACKAGE_SOURCE) $$out.sv && \
 	      $(MAKE) --no-print-directory loop-latency LOOP_DIR=$$out LOOP_RUNS=+test=acceptance LOOP_PACKAGE=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
+	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
+	    lef_cutout_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_COMMITTED) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
 	    sram_gate_top_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/assembly.sv $$out/case/assembly.sv && \
