@@ -154,14 +154,40 @@ Within each group the pins follow this order:
   ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[15]``.
 
 Signals route on met4 and below, and met5 carries only the supply straps.
-The abstract (``views/ppmrx.lef``) obstructs li1 to met4 where the block has
-shapes, which is most of the die (about 72% of it on met2 and over 97% on
-the other layers). The free areas are not a routing resource, and they move
-with each new routing, so you must plan no chip wiring across the block
-below met5. On met5 the abstract holds only the ``VDD`` and ``VSS`` pins, which are
-the straps described in `Power`_ and two short ``VDD`` pieces near the south
-edge (x 633.54 to 1,150.80 um at y 14.5 to 16.1 um, and x 1,854.84 to
-2,589.22 um at y 17.9 to 19.5 um).
+The abstract (``views/ppmrx.lef``) obstructs li1 to met4 over the whole
+outline, less a cut-out round each pin shape on the pin's own layer. A
+cut-out reaches one routing pitch of its layer past the pin, clipped to the
+outline: 0.46 um round the met2 pins of the south edge and 0.68 um round the
+met3 pins of the west and east edges. Your router therefore reaches every
+pin from outside the die on its own layer, and you must plan no chip wiring
+across the block below met5. The cut-outs follow from the pins alone, so a
+new layout of the block leaves the obstructions unchanged. On met5 the
+abstract holds only the ``VDD`` and ``VSS`` pins, which are the straps
+described in `Power`_ and two short ``VDD`` pieces near the south edge
+(x 633.54 to 1,150.80 um at y 14.5 to 16.1 um, and x 1,854.84 to 2,589.22
+um at y 17.9 to 19.5 um).
+
+Release 1.1's abstract obstructed each layer only where its routing had
+shapes, and those obstructions also covered all 286 signal pins on their
+own layers, so that a router found no access point on them. Release 1.2
+closes every layer instead. The table gives the obstructed area of both on
+the 5.0135 mm2 outline, as ``make lef-compare`` reported it on run ABS1
+(release 1.1's layout with release 1.2's abstract).
+
+=====  ====================  ===============================
+Layer  Release 1.1           Release 1.2
+=====  ====================  ===============================
+li1    2.9266 mm2 (58.4%)    the whole outline
+met1   4.9205 mm2 (98.1%)    the whole outline
+met2   3.6019 mm2 (71.8%)    the outline less 47.3 um2 round
+                             47 pins
+met3   4.8711 mm2 (97.2%)    the outline less 587.2 um2
+                             round 239 pins
+met4   4.9041 mm2 (97.8%)    the whole outline
+=====  ====================  ===============================
+
+The size and every pin, the supply pins included, are equal to those of
+releases 1.0 and 1.1, so the new abstract replaces release 1.1's in place.
 
 
 Clocks
