@@ -40,6 +40,67 @@ proc save_stage {name} {
   write_db $flow_dir/$name.odb
   write_def $flow_dir/$name.def
   progress "saved $name"
+  report_cell_area $name
+}
+
+# Write the cell area by reason
+# Taps, fill, decap and macros are left out, as in sign-off's cell area.
+# The reason comes from the name that each layout step gives its cells, the
+# first pattern that matches deciding, as in scripts/buffer_report.py.
+set cell_reasons {
+  {clock tree} {^(clk|clkbuf_|clkload)}
+  {port buffers} {^(input|output)[0-9]}
+  slew {^(load_slew|eco_slew)[0-9]}
+  capacitance {^max_cap[0-9]}
+  fanout {^fanout[0-9]}
+  {wire length} {^(max_length|wire)[0-9]}
+  {setup buffers} {^(rebuffer|split)[0-9]}
+  {setup, rebuilt logic} {^remap[0-9]}
+  hold {^hold[0-9]}
+  {antenna diodes} {^ANTENNA_}
+  {antenna buffers} {^(antbuf|antload)[0-9]}
+  {tie cells} {^tie}
+  {control trees} {^control}
+  spares {^spare}
+}
+
+proc report_cell_area {stage} {
+  global report_dir cell_reasons
+  set counts [dict create synthesized 0]
+  set areas [dict create synthesized 0.0]
+  foreach {reason pattern} $cell_reasons {
+    dict set counts $reason 0
+    dict set areas $reason 0.0
+  }
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill_|decap)} [$master getName]]} {
+      continue
+    }
+    set reason synthesized
+    foreach {name pattern} $cell_reasons {
+      if {[regexp $pattern [$inst getName]]} {
+        set reason $name
+        break
+      }
+    }
+    dict incr counts $reason
+    dict set areas $reason [expr {[dict get $areas $reason] + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set total_count 0
+  set total_area 0.0
+  set report [open $report_dir/${stage}_cell_area.txt w]
+  puts $report [format "%-24s %7s %11s" reason cells area_um2]
+  dict for {reason count} $counts {
+    if {$count > 0} {
+      puts $report [format "%-24s %7d %11.0f" $reason $count [dict get $areas $reason]]
+      incr total_count $count
+      set total_area [expr {$total_area + [dict get $areas $reason]}]
+    }
+  }
+  puts $report [format "%-24s %7d %11.0f" total $total_count $total_area]
+  close $report
+  progress [format "cell area of %s: %.0f um2 in %d cells, taps, fill and macros aside" $stage $total_area $total_count]
 }
 
 proc block {} {
