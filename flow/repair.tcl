@@ -87,8 +87,52 @@ progress "kept [llength $control_cells] control tree buffers"
 # netlist stays close to the synthesized one for the equivalence check.
 # Cutting it to the cells of failing paths alone (-few_cells) left a miss
 # of 0.7 ns after the wire-length repair.
+set masters [dict create]
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves {*}$setup_repair_options
 progress "repaired setup"
+
+# Take back the sizing on paths with slack
+# Setup repair sizes every cell that it times, most of them on paths that
+# already met, which took some 41,000 um2 in run REL11. A cell that it
+# made larger gets its old master back where the worst setup slack through
+# it, in either mode, stays above the recovery slack, and a repair of the
+# few cells on paths that then fail follows.
+if {$recovery_slack > 0} {
+  set reverts {}
+  set restored 0
+  set saved 0.0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [$inst isFixed]} {
+      continue
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$old eq $new || [$old getWidth] >= [$new getWidth]} {
+      continue
+    }
+    set worst inf
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set worst [expr {min($worst, [get_property [get_pins [$iterm getName]] slack_max])}]
+      }
+    }
+    if {$worst > $recovery_slack} {
+      lappend reverts [list $name [$old getName]]
+      set saved [expr {$saved + ([$new getWidth] - [$old getWidth]) * [$new getHeight]}]
+      incr restored
+    }
+  }
+  foreach item $reverts {
+    replace_cell {*}$item
+  }
+  progress [format "took back the sizing of %d cells, %.0f um2" $restored [expr {$saved / 1e6}]]
+  repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves -few_cells
+  progress "repaired setup on the few cells"
+}
 
 # Recover power on paths with slack
 if {$power_recovery > 0} {

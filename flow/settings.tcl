@@ -244,6 +244,13 @@ set setup_repair_options {}
 set power_recovery 0
 set power_recovery_options {}
 
+# Sizing taken back after setup repair
+# A cell that setup repair made larger returns to its old size where the
+# worst setup slack through it exceeds this (0 for none). At 0.75 ns the
+# repair of run AR2 afterwards resized 18 cells, and the few-cell repair
+# closes what the returned cells take.
+set recovery_slack 0.75
+
 # Global routing
 # The write channels of the deskew column carry two macro edges of pins
 # each, and the row of routing cells along each write edge overflows under
