@@ -326,3 +326,16 @@ checks-cases:
 	  fi; \
 	done; \
 	echo "checks-cases: $$(( $(words $(CHECK_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
+
+# Cell area by stage
+# Each stage's DEF against the floorplan's: cells and area by reason, and
+# the cells that kept their name and took another master, since the stage
+# before and since synthesis.
+CELL_AREA_DIR ?= $(FLOW_DIR)
+CELL_AREA_STAGES = 1_floorplan 5_scan_swap 7_scan_stitch 8_detail_place 9_cts 10_repair 11_global_route 14_eco
+
+.PHONY: cell-area
+cell-area:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_area.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach stage,$(CELL_AREA_STAGES),$(CELL_AREA_DIR)/$(stage).def) --out $(CHECKS_DIR)/cell_area.txt
