@@ -91,8 +91,12 @@ def changes(before, after):
         first = before.get(name)
         if first is None or first == master or master not in sizes or first not in sizes:
             continue
-        kind = "scan swap" if family(first) != family(master) or "__sdf" in master and "__sdf" not in first else (
-            "up" if sizes[master] > sizes[first] else "down")
+        if "__sdf" in master and "__sdf" not in first:
+            kind = "scan swap"
+        elif sizes[master] != sizes[first]:
+            kind = "up" if sizes[master] > sizes[first] else "down"
+        else:
+            kind = "same size" if family(first) == family(master) else "swap"
         key = (reason_of(name), kind)
         found[key][0] += 1
         found[key][1] += sizes[master] - sizes[first]
@@ -127,12 +131,12 @@ for path in args.defs:
         lines.append(f"  since the stage before: {sum(1 for name in cells if name not in previous)} cells added "
                      f"({added:+.0f} um2), {sum(1 for name in previous if name not in cells)} removed ({-removed:+.0f} um2)")
         for (reason, kind), (count, delta) in sorted(changes(previous, cells).items()):
-            lines.append(f"  since the stage before: {reason}, {kind}{' sized' if kind != 'scan swap' else ''}: "
+            lines.append(f"  since the stage before: {reason}, {kind}{' sized' if kind in ('up', 'down') else ''}: "
                          f"{count} cells, {delta:+.0f} um2")
     if cells is not baseline:
         for (reason, kind), (count, delta) in sorted(changes(baseline, cells).items()):
             if reason == "synthesized":
-                lines.append(f"  since the first stage: {reason}, {kind}{' sized' if kind != 'scan swap' else ''}: "
+                lines.append(f"  since the first stage: {reason}, {kind}{' sized' if kind in ('up', 'down') else ''}: "
                              f"{count} cells, {delta:+.0f} um2")
     previous = cells
     print("\n".join(lines[start:]), flush=True)
