@@ -1,31 +1,35 @@
-run,commit,netlist,stage,core_clk_wns_ns,core_clk_tns_ns,hold_ns,overflow,drc,placed_cells,design_area_um2,record
-P1,uncommitted,HYPOTHESES=16 first netlist (26000 cells),8_detail_place,-0.874,-9.75,not run,not run,not run,,,placement-timing.rst
-P2,uncommitted,HYPOTHESES=16 after the RTL timing changes,8_detail_place,0.428,0.000,not run,not run,not run,44488,,placement-timing.rst
-P3,1197c77,HYPOTHESES=5,8_detail_place,0.263,0.000,not run,not run,not run,37220,2379677,hypotheses.rst
-P3-h6,1197c77 with HYPOTHESES=6,HYPOTHESES=6,8_detail_place,0.120,0.000,not run,not run,not run,38038,,hypotheses.rst
-P3-h8,1197c77 with HYPOTHESES=8,HYPOTHESES=8,8_detail_place,1.081,0.000,not run,not run,not run,39449,,hypotheses.rst
-R1,dbf015a,HYPOTHESES=5 (RTL of eb39e59),13_fill + GDS,2.405,0.000,0.101,0,0,38605,,route-first.rst
-F1,dbf015a,HYPOTHESES=5,whole sign-off,2.449,0.000,0.098,0,12 npc.2,40500,,signoff-first.rst
-F2,42b8d45,HYPOTHESES=5,whole sign-off (PASS),2.313,0.000,0.108,0,0,40594,,signoff-pass.rst
-FS-columns-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,0.509,0.000,not run,7618,not run,38606,,floorplan-study.rst
-FS-rows-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,-0.332,-0.332,not run,21,not run,39432,,floorplan-study.rst
-FS-columns,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,2.235,0.000,0.090,0,0,34002,,floorplan-study.rst
-FS-rows,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,1.775,0.000,0.111,21,0,34307,,floorplan-study.rst
-H5,5380ee3,HYPOTHESES=5,8_detail_place,0.074,0.000,not run,not run,not run,32494,,hypotheses.rst
-H9,5380ee3 with HYPOTHESES=9,HYPOTHESES=9,8_detail_place,0.096,0.000,not run,not run,not run,34959,,hypotheses.rst
-H10,5380ee3 with HYPOTHESES=10,HYPOTHESES=10,8_detail_place,-0.054,-0.054,not run,not run,not run,37099,,hypotheses.rst
-H11,5380ee3 with HYPOTHESES=11,HYPOTHESES=11,8_detail_place,-0.014,-0.014,not run,not run,not run,37677,,hypotheses.rst
-H12,5380ee3 with HYPOTHESES=12,HYPOTHESES=12,8_detail_place,-0.756,-12.450,not run,not run,not run,38281,,hypotheses.rst
-G1,5f60fa7,HYPOTHESES=10,whole sign-off --record (FAIL: ir feed points of the old outline; drc 3 npc.2),1.731,0.000,0.096,0,3 npc.2,37099,,signoff-45.rst
-G2,63560e1,HYPOTHESES=10,whole sign-off --record (stopped after electrical failed),1.753,0.000,0.092,0,not run,37099,,signoff-45.rst
-G3,13cfcf7,HYPOTHESES=10,whole sign-off --record (PASS),1.754,0.000,0.092,0,0,37099,,signoff-45.rst
-REL1,bbb5425,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),1.754,0.000,0.092,0,0,37099,,release-1.0.rst
-REL1-R,d9ccb02,HYPOTHESES=10,sign-off parasitics slack electrical power (PARTIAL; rebuild of REL1),1.754,0.000,0.092,not run,not run,37099,,recovery.rst
-CAL1-R,f460a88 with max_wire_length 0,HYPOTHESES=10,sign-off parasitics (PARTIAL; wire calibration),not run,not run,not run,not run,not run,37099,,recovery.rst
-C3,uncommitted (read registers in the centre taps),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (FAIL electrical),0.984,0.000,0.086,not run,not run,,,recovery.rst
-C5,ffeb339,HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.994,0.000,0.084,not run,not run,,,recovery.rst
-S1,ffeb339 with setup_margin 0.25,HYPOTHESES=10,sign-off slack electrical power (PARTIAL),0.698,0.000,0.087,not run,not run,,,recovery.rst
-C6,3a8a13e with clock_mean_arrival 3.21 (ungated memories),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.744,0.000,0.087,not run,not run,,,recovery.rst
-I3,gated memories (content of 8a6700e),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.288,0.000,0.087,not run,not run,32108,,recovery.rst
-REC11,5d1a062,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS),0.288,0.000,0.087,0,0,32108,,release-1.1.rst
-REL11,357e276,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),0.288,0.000,0.087,0,0,32108,,release-1.1.rst
+run,commit,netlist,stage,core_clk_wns_ns,core_clk_tns_ns,hold_ns,overflow,drc,placed_cells,design_area_um2,cell_area_um2,record
+P1,uncommitted,HYPOTHESES=16 first netlist (26000 cells),8_detail_place,-0.874,-9.75,not run,not run,not run,,,,placement-timing.rst
+P2,uncommitted,HYPOTHESES=16 after the RTL timing changes,8_detail_place,0.428,0.000,not run,not run,not run,44488,,,placement-timing.rst
+P3,1197c77,HYPOTHESES=5,8_detail_place,0.263,0.000,not run,not run,not run,37220,2379677,,hypotheses.rst
+P3-h6,1197c77 with HYPOTHESES=6,HYPOTHESES=6,8_detail_place,0.120,0.000,not run,not run,not run,38038,,,hypotheses.rst
+P3-h8,1197c77 with HYPOTHESES=8,HYPOTHESES=8,8_detail_place,1.081,0.000,not run,not run,not run,39449,,,hypotheses.rst
+R1,dbf015a,HYPOTHESES=5 (RTL of eb39e59),13_fill + GDS,2.405,0.000,0.101,0,0,38605,,,route-first.rst
+F1,dbf015a,HYPOTHESES=5,whole sign-off,2.449,0.000,0.098,0,12 npc.2,40500,,,signoff-first.rst
+F2,42b8d45,HYPOTHESES=5,whole sign-off (PASS),2.313,0.000,0.108,0,0,40594,,,signoff-pass.rst
+FS-columns-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,0.509,0.000,not run,7618,not run,38606,,,floorplan-study.rst
+FS-rows-1,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),8_detail_place + route probe,-0.332,-0.332,not run,21,not run,39432,,,floorplan-study.rst
+FS-columns,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,2.235,0.000,0.090,0,0,34002,,,floorplan-study.rst
+FS-rows,4e479d8 with study settings,HYPOTHESES=5 (28225 cells),14_eco,1.775,0.000,0.111,21,0,34307,,,floorplan-study.rst
+H5,5380ee3,HYPOTHESES=5,8_detail_place,0.074,0.000,not run,not run,not run,32494,,,hypotheses.rst
+H9,5380ee3 with HYPOTHESES=9,HYPOTHESES=9,8_detail_place,0.096,0.000,not run,not run,not run,34959,,,hypotheses.rst
+H10,5380ee3 with HYPOTHESES=10,HYPOTHESES=10,8_detail_place,-0.054,-0.054,not run,not run,not run,37099,,,hypotheses.rst
+H11,5380ee3 with HYPOTHESES=11,HYPOTHESES=11,8_detail_place,-0.014,-0.014,not run,not run,not run,37677,,,hypotheses.rst
+H12,5380ee3 with HYPOTHESES=12,HYPOTHESES=12,8_detail_place,-0.756,-12.450,not run,not run,not run,38281,,,hypotheses.rst
+G1,5f60fa7,HYPOTHESES=10,whole sign-off --record (FAIL: ir feed points of the old outline; drc 3 npc.2),1.731,0.000,0.096,0,3 npc.2,37099,,,signoff-45.rst
+G2,63560e1,HYPOTHESES=10,whole sign-off --record (stopped after electrical failed),1.753,0.000,0.092,0,not run,37099,,,signoff-45.rst
+G3,13cfcf7,HYPOTHESES=10,whole sign-off --record (PASS),1.754,0.000,0.092,0,0,37099,,,signoff-45.rst
+REL1,bbb5425,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),1.754,0.000,0.092,0,0,37099,,,release-1.0.rst
+REL1-R,d9ccb02,HYPOTHESES=10,sign-off parasitics slack electrical power (PARTIAL; rebuild of REL1),1.754,0.000,0.092,not run,not run,37099,,,recovery.rst
+CAL1-R,f460a88 with max_wire_length 0,HYPOTHESES=10,sign-off parasitics (PARTIAL; wire calibration),not run,not run,not run,not run,not run,37099,,,recovery.rst
+C3,uncommitted (read registers in the centre taps),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (FAIL electrical),0.984,0.000,0.086,not run,not run,,,,recovery.rst
+C5,ffeb339,HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.994,0.000,0.084,not run,not run,,,,recovery.rst
+S1,ffeb339 with setup_margin 0.25,HYPOTHESES=10,sign-off slack electrical power (PARTIAL),0.698,0.000,0.087,not run,not run,,,,recovery.rst
+C6,3a8a13e with clock_mean_arrival 3.21 (ungated memories),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.744,0.000,0.087,not run,not run,,,,recovery.rst
+I3,gated memories (content of 8a6700e),HYPOTHESES=10,sign-off parasitics slack clocks electrical power (PARTIAL),0.288,0.000,0.087,not run,not run,32108,,,recovery.rst
+REC11,5d1a062,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS),0.288,0.000,0.087,0,0,32108,,,release-1.1.rst
+REL11,357e276,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS),0.288,0.000,0.087,0,0,32108,,,release-1.1.rst
+ABS1,1e49a0b,HYPOTHESES=10,make gds handoff; flow 14_eco report (GDS byte for byte that of REL11; abstract with pin cut-outs),0.375,0.000,0.086,not run,not run,33501,,504645,area-1.2.rst
+AR1,uncommitted (power_recovery 100),HYPOTHESES=10,10_repair on ABS1 clock tree,0.553,0.000,0.120,not run,not run,34280,,497148,area-1.2.rst
+AR2,uncommitted (recovery_slack 0.75),HYPOTHESES=10,10_repair on ABS1 clock tree,0.240,0.000,0.120,not run,not run,33307,,456542,area-1.2.rst
+AR3,38f28e8,HYPOTHESES=10,make gds handoff; sign-off slack electrical (PARTIAL; PASS both),0.321,0.000,0.079,not run,not run,33556,,459362,area-1.2.rst
