@@ -30,9 +30,10 @@ Timing repair      33,311  503,180  +4,429 of new cells, +41,417 of sizing
 Routed, ECO        33,501  504,645  +1,465 of antenna and slew cells
 =================  ======  =======  =========================================
 
-The timing repair stage holds most of the growth, and its log names the
-step. Setup repair, which sizes and swaps cells only since release 1.1,
-sized almost every cell that it timed, most of them on paths that met:
+Two steps of release 1.1 size cells where release 1.0 added buffers:
+driver sizing in placement and setup repair by sizing alone. The second is
+the larger, and its log shows that setup repair sized almost every cell
+that it timed, most of them on paths that met:
 
 ::
 
@@ -41,12 +42,12 @@ sized almost every cell that it timed, most of them on paths that met:
 
 Of the 41,417 um2, 22,728 fell on synthesized cells (6,905 larger, 667
 smaller) and 18,182 on the slew buffers of placement (1,790 larger, 219
-smaller). Release 1.0 repaired
-setup with 5,042 buffers instead, which cost cells but little area. The
-power recovery of run R11 in ``runs/recovery.rst``, which resized 2,941
-cells, was not carried on into the committed flow (``power_recovery 0``),
-so nothing took the sizing back. The drivers that placement sizes to the
-slew target (4,418 larger, +21,431 um2) replaced buffers of release 1.0 and are kept.
+smaller). Release 1.0 repaired setup with 5,042 buffers instead, which
+cost cells but little area. The power recovery of run R11 in
+``runs/recovery.rst``, which resized 2,941 cells, was not carried on into
+the committed flow (``power_recovery 0``), so nothing took the sizing
+back. The drivers that placement sizes to the slew target (4,418 larger,
++21,431 um2) replaced buffers of release 1.0 and are kept.
 
 Fix
 ---
