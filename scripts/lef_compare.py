@@ -240,6 +240,14 @@ class Index:
         return pieces
 
 
+def tiles(rect):
+    for left in range(rect[0] - rect[0] % BIN, rect[2], BIN):
+        for bottom in range(rect[1] - rect[1] % BIN, rect[3], BIN):
+            tile = (max(rect[0], left), max(rect[1], bottom), min(rect[2], left + BIN), min(rect[3], bottom + BIN))
+            if tile[0] < tile[2] and tile[1] < tile[3]:
+                yield tile
+
+
 def union_area(rects):
     index = Index()
     total = 0
@@ -371,7 +379,7 @@ for layer in sorted(set(reference["obs"]) & set(candidate["obs"])):
     beyond = [show(key) for key, rects in shapes for rect in rects
               if rect[0] < die[0] or rect[1] < die[1] or rect[2] > die[2] or rect[3] > die[3]]
     index = Index(cover)
-    outside = [piece for key, rects in shapes for rect in rects for piece in index.remainder(rect)]
+    outside = [piece for key, rects in shapes for rect in rects for tile in tiles(rect) for piece in index.remainder(tile)]
     covered = union_area(rect for key, rects in shapes for rect in rects)
     summary = (f"obstructions on {layer}: {len(shapes)} shapes, {square(covered)} um2, "
                f"{square(union_area(outside))} um2 outside {args.name}'s {square(union_area(cover))} um2")
