@@ -95,7 +95,9 @@ ss/tt/ff                                      -19 ps       -18 ps
 The layout gives back 45,283 um2 (9.0%). The rest of the sizing stays on
 paths within 0.75 ns of the margin. The 55 cells more are slew and antenna
 cells that the routing of smaller drivers needed. ``make clock-targets``
-passed 99 of 99 items on AR3, and ``make lef-compare`` 599 of 599.
+passed 99 of 99 items on AR3, ``make view-check`` 168 of 168 and ``make
+lef-compare`` 599 of 599. Of ``make checks-cases``, the clock, abstract,
+outline and power-group cases ran on AR3, and all 11 failed as they should.
 
 Release 1.2 adds logic and spare cells, so its cell area is held to
 release 1.1's 504,645 um2 plus the synthesized area of those cells. On
@@ -104,4 +106,5 @@ release 1.1's netlist the flow now leaves 45,283 um2 of that budget free.
 Not checked here: power, since the flow has no power report and the power
 group of sign-off was not run on AR3. The whole sign-off was not run, and
 the equivalence of AR3's netlist, whose cells changed size only, was not
-proved again.
+proved again. The other cases of ``make checks-cases`` (Gray report, clock
+slew, reset, scan, loop, engine gate, SRAM gate) were not run.
