@@ -266,17 +266,25 @@ $(ACQUISITION_UNIT_DIR)/run.sim.f: FORCE
 	    tests/acquisition/acquisition_tb.sv; \
 	  echo +acquisitions=$(ACQUISITION_UNIT_COUNT); echo +seed=$(ACQUISITION_UNIT_SEED); } > $@
 
-# Abstract against release 1.0
+# Abstract against releases 1.0 and 1.1
 # Integration swaps the views, so the size and every pin's shapes must equal
-# release 1.0's, and the same layers must be obstructed, inside the outline.
+# both releases', and the same layers must be obstructed, inside the outline.
+# Against release 1.1 the cut-outs are checked too: each obstructed layer
+# closes the outline but for one routing pitch of the technology LEF round
+# each pin shape on it.
 LEF_REFERENCE = views/release-1.0/ppmrx.lef
+LEF_RELEASE_11 = views/release-1.1/ppmrx.lef
+LEF_COMMITTED = views/ppmrx.lef
 LEF_CANDIDATE ?= $(FLOW_DIR)/views/ppmrx.lef
 
 lef-compare:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; python3 scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_CANDIDATE) 2>&1 \
-	  | tee $(CHECKS_DIR)/lef_compare.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare.status
-	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare.log)
+	@status=0; python3 scripts/lef_compare.py $(LEF_REFERENCE) $(LEF_CANDIDATE) --name "release 1.0" 2>&1 \
+	  | tee $(CHECKS_DIR)/lef_compare_1.0.log || status=$$?; echo $$status > $(CHECKS_DIR)/lef_compare_1.0.status
+	@status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_11) $(LEF_CANDIDATE) --name "release 1.1" \
+	  --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_1.1.log || status=$$?; \
+	  echo $$status > $(CHECKS_DIR)/lef_compare_1.1.status
+	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare_1.0.log $(CHECKS_DIR)/lef_compare_1.1.log)
 
 # SRAM clock gates
 # Each gated wrapper against release 1.1's (tag v1.1) with the testbench's
@@ -392,7 +400,7 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl tests/cases/acquisition_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
+	tests/cases/lef_compare_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
 	tests/cases/decoder_port_*.tcl))
 
 checks-cases:
@@ -420,6 +428,8 @@ checks-cases:
 	      $(MAKE) --no-print-directory acquisition-unit ACQUISITION_UNIT_DIR=$$out \
 	      ACQUISITION_UNIT_SLOT_SYNC=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
+	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
+	    lef_cutout_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_COMMITTED) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
 	    decoder_port_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case $(DECODER_PORT_SOURCE) $$out/case/decoder_port.sv && \
@@ -474,3 +484,16 @@ framing-model: $(MODEL_DIR)/framing_model
 	  $< $$variant --bench=$(MODEL_BENCH_RUNS); \
 	  $< $$variant --rates=$(MODEL_RATES) --wraps=$(MODEL_WRAPS); \
 	done 2>&1 | tee $(MODEL_DIR)/framing_model.txt
+
+# Cell area by stage
+# Each stage's DEF against the floorplan's: cells and area by reason, and
+# the cells that kept their name and took another master, since the stage
+# before and since synthesis.
+CELL_AREA_DIR ?= $(FLOW_DIR)
+CELL_AREA_STAGES = 1_floorplan 5_scan_swap 7_scan_stitch 8_detail_place 9_cts 10_repair 11_global_route 14_eco
+
+.PHONY: cell-area
+cell-area:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_area.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach stage,$(CELL_AREA_STAGES),$(CELL_AREA_DIR)/$(stage).def) --out $(CHECKS_DIR)/cell_area.txt
