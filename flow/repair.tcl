@@ -87,6 +87,12 @@ progress "kept [llength $control_cells] control tree buffers"
 # netlist stays close to the synthesized one for the equivalence check.
 # Cutting it to the cells of failing paths alone (-few_cells) left a miss
 # of 0.7 ns after the wire-length repair.
+# Pad hold first
+# Setup repair takes itself back when its sizing leaves hold worse than it
+# found it, which the narrow hold slack after the tree invites.
+repair_timing -hold -hold_margin $hold_margin
+progress "repaired hold ahead of setup"
+
 set masters [dict create]
 foreach inst [[block] getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
