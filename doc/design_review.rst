@@ -10,9 +10,12 @@ Rows DR-1 to DR-17 come from that review, rows R2-1 to R2-5 from a second
 review of the same plan, and rows F-1 onwards from what the first signed-off
 layout (run F2) and its tests left weak. Rows RR-1 to RR-5 come from a
 review of the release 1.1 plan, and rows A-1 onwards from the causes of
-release 1.0's repair cells and power that ``runs/recovery.rst`` measured. The last column names what checks the fix: a bench
-run by its test name, the layout check ``scripts/check_layout.tcl``, or a
-layout stage in ``flow/``. Where no check exists yet, the row says so.
+release 1.0's repair cells and power that ``runs/recovery.rst`` measured.
+Rows RR2-1 to RR2-5 come from a review of the release 1.2 plan, and rows
+B-1 onwards from what release 1.2's models, tests and layout found. The
+last column names what checks the fix: a bench run by its test name, the
+layout check ``scripts/check_layout.tcl``, or a layout stage in ``flow/``.
+Where no check exists yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +495,144 @@ layout stage in ``flow/``. Where no check exists yet, the row says so.
        against release 1.0's RTL over every port, and the locked testbench
        runs on it.
      - ``make sram-gate-proof``, the locked testbench
+   * - RR2-1
+     - Serious
+     - Late framing that looks back from a slip at the guard counts cannot
+       mend it. An advance slip at symbol S with the 21-slot symbol at
+       S + 4 leaves S + 1 to S + 4 framed a slot late, and a pulse moved by
+       a late slip reaches a guard slot only from edge slot 15, so five held
+       random symbols show nothing in 72% of late slips.
+     - Each delivered word is framed -1, 0 or +1 slot from the live
+       framing, by the lane's slips less the transmitter's wraps. A wrap is
+       found where the measured offsets change sign with no dead-zone symbol
+       between, so slips before and after the wrap are both mended, and no
+       symbol is held back. The cycle model of the loop has early and late
+       slips (``runs/framing-model.rst``).
+     - ``test=doppler``, held at 0 symbols off a wrap, and ``make
+       framing-model`` (run FM1)
+   * - RR2-2
+     - Serious
+     - Engine e tests the base offset plus e, so in VERIFY the neighbours
+       measure o + 1 and o + 2 and never o - 1. A true offset of 19 whose
+       slot 0 stays empty for a dwell ties with 0, the tie takes 0, and
+       VERIFY passes it one slot off.
+     - VERIFY sets the base to o - 1 modulo 20 (19 below 0), engines 0, 1
+       and 2 measure o - 1, o and o + 1, and the lane tracks at o only when
+       engine 1 leads both neighbours by 3 photons.
+     - ``test=acceptance,then=random_acquisition`` (offsets 0 and 19 in
+       every acquisition), ``make random-acquisition`` (20 seeds), ``make
+       acquisition-unit`` (4,000 acquisitions)
+   * - RR2-3
+     - Serious
+     - A caught wrong offset costs a search pass plus the failed verify
+       dwell, ceil(20/n) + 1 dwells, and at a dwell of 64 an empty edge slot
+       in a neighbour makes VERIFY reject the right offset in 3 to 15% of
+       verifies, so the released acquisition check would fail 12 to 48% of
+       four-lane random runs.
+     - A neighbour less than 3 photons from the centre gives one more
+       verify dwell instead of a new pass. The specification's bound counts
+       k rejections of ceil(20/n) + 2 dwells each, with k from the photon
+       statistics beside it, and the bench counts the extra verify dwell
+       explicitly.
+     - ``make acquisition-model``, ``make acquisition-unit``, and the
+       acquisition checks of ``test=missed_marker`` and
+       ``test=random_acquisition``
+   * - RR2-4
+     - Serious
+     - An obstruction on li1 to met4 over the whole outline covers all 286
+       signal pins, and the router finds no access point on a pin covered
+       on its own layer, so the chip cannot connect to the block.
+     - The abstract obstructs li1 to met4 over the whole outline less each
+       pin shape with one routing pitch of clearance on its own layer
+       (0.46 um on met2, 0.68 um on met3).
+     - ``make lef-compare`` against releases 1.0 and 1.1, with the cut-outs
+       checked, and its bad cases ``lef_cutout_*``
+   * - RR2-5
+     - Serious
+     - The scan swap turns every flip-flop, spares included, into a scan
+       flip-flop, and the stitcher stops at a tied clock, so spares added
+       after stitching fail the layout check and the chain check.
+     - The spares are placed after global placement and before stitching.
+       Spare flip-flops are scan flip-flops on their region's clock,
+       stitched into that domain's chains, with their functional inputs
+       tied, and the chain order view counts them.
+     - ``make check-layout``, ``make scan-shift``, sign-off check
+       ``rebuilt`` on ``views/ppmrx_spare_cells.txt``
+   * - B-1
+     - Serious
+     - The loop sets an advance and a retard request when the phase crosses
+       half a slot, dips back and crosses again. Both pending together
+       cancel at the framing, so the lane is left a slot off. The cycle
+       model found it.
+     - Each lane's slip requests are one count from -1 to +1, so a crossing
+       back takes back a request not yet applied.
+     - ``make framing-model``, ``test=doppler``
+   * - B-2
+     - Minor
+     - Release 1.1's cell area rose to 504,645 um2 while its count fell by
+       8,063, because setup repair resized 10,961 cells, 9,951 of them
+       larger, mostly on paths that already met, and the power recovery of
+       run R11 was not carried into the flow.
+     - After setup repair, each cell that it made larger goes back to its
+       old size where more than 0.75 ns of setup slack runs through it, and
+       a repair of the paths that then fail follows
+       (``runs/area-1.2.rst``).
+     - ``make cell-area``, sign-off checks ``size`` and ``record``
+   * - B-3
+     - Serious
+     - Release 1.1's notes put the SRAM write gate's opening on reads down
+       to the testbench's macro model. In the kit's netlist the write port
+       registers its select on clk0 and keeps the word line and write
+       drivers on while clk0 is low, so with clk0 parked after a write a
+       read of that address meets a held write in the silicon too.
+     - Each wrapper gives the write port one rising edge with ``csb0`` high
+       after every write and no longer opens it on reads
+       (``runs/sram-gate-1.2.rst``). This costs about 0.8 mW more than
+       release 1.1's gate on the deskew memories.
+     - ``make sram-gate-proof`` (with the assertion that no write is held)
+       and the testbench's macro model
+   * - B-4
+     - Minor
+     - The decoder port's three-entry skid arrays were read and written
+       with 2-bit pointers that could index a fourth entry, and synthesis
+       warned on every build.
+     - The pointers wrap to 0 from 2, and an assertion keeps them below 3.
+       Synthesis gives no warning.
+     - ``make decoder-port-proof`` against release 1.1's port
+   * - B-5
+     - Minor
+     - The core side learns of a lane reset only through the lane's reset
+       synchronizer. A lane clock that stops within two lane clock edges of
+       the reset leaves the lane tracking and stalls the group reads.
+     - The integration notes require the clock to run for the whole
+       minimum reset length before it stops.
+     - ``test=lane_loss,then=stopped_clock``
+   * - B-6
+     - Minor
+     - On random data, dwells under 64 symbols can hold runs of empty data
+       slots that pass as guard slots, and the model tracked a wrong offset
+       in 2.3e-4 of attempts at 16 symbols, whatever the margin.
+     - The specification asks for a ``DWELL`` of 64 or more on random data
+       and keeps shorter dwells for a swept preamble.
+     - ``make acquisition-model``
+   * - B-7
+     - Minor
+     - A variant with the hold of the marker group always allowed for a
+       returning lane passed every run of release 1.1.
+     - A lane returns early, before its place, and the run fails when a
+       marker group waits for it.
+     - ``test=missed_marker,then=early_return``
+   * - B-8
+     - Minor
+     - The mutant that inverts ``phase_outside`` for three codes of the
+       interval choice survived the control draws of release 1.1.
+     - A step of the phase across half a slot must give exactly one slip
+       ahead in each lane.
+     - ``test=registers,then=phase_step``
+   * - B-9
+     - Minor
+     - The mutant of the realignment vote's distance bit survived every
+       draw, and the sign-off prover does not settle it.
+     - A sequential proof from reset shows the mutant equal to the RTL at
+       every output.
+     - ``make vote-proof``
