@@ -92,10 +92,12 @@ bench: macros
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/bench
 
 # Continuous integration
-# The testbench, the layout through detailed placement with its own checks, the
-# equivalence of the placed netlist with the RTL and the early sign-off. Every
-# step runs, and the last line counts them.
-CI_STEPS = bench place equivalence-placed early check-layout check-layout-cases sram-gate-proof decoder-port-proof
+# The testbench and the two acquisition benches, the layout through detailed
+# placement with its own checks, the equivalence of the placed netlist with the
+# RTL, the early sign-off and the proofs of the SRAM wrappers, the decoder port
+# and the vote. Every step runs, and the last line counts them.
+CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed early check-layout check-layout-cases \
+	sram-gate-proof decoder-port-proof vote-proof
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v

@@ -344,9 +344,13 @@ You must meet these conditions for each reset:
   specification, section Resets.
 * Keep its clock and the other five clocks running throughout that time,
   because the handshake that clears the FIFOs needs both sides' clocks.
-* Stop a clock only while its domain's reset is asserted. After the clock
-  starts again, keep the reset asserted for the minimum length with the clock
-  running.
+* Stop a clock only while its domain's reset is asserted, and only after
+  the reset has been held for the minimum length with the clock running.
+  The core side learns of a lane reset only through the lane's reset
+  synchronizer, so a lane clock that stops within two of its edges of the
+  reset leaves the lane in the groups and stalls them. After the clock
+  starts again, keep the reset asserted for the minimum length with the
+  clock running.
 
 The last rule binds each front end in particular. A front end whose slot
 clock stops, for example on loss of signal, must hold its lane reset while the
@@ -673,12 +677,12 @@ Known limitations
      - Figure
      - Source
    * - Words near a slip
-     - At a step of the Doppler rate, words up to five symbols from a 19- or
-       21-slot symbol can be decided one slot off or erased. The Doppler run
-       allows at most four such words for each wrap of a lane.
-     - *Design review*, row F-10. A cycle model of the loop put one slip
-       five symbols from a wrap in 9,000 wraps. G3's bench passed
-       ``test=doppler`` with this allowance.
+     - Each delivered word is framed from the transmitter's wrap, and the
+       Doppler run holds 0 words off a slot at each wrap for rate steps
+       between 0 and 1/800 slot per slot. Steps that reverse the rate, and
+       steps between 0 and slower rates after a long hold at 0, keep the
+       bounds of the specification, section Framing at a slip.
+     - *Design review*, rows RR2-1 and B-1, and ``runs/framing-model.rst``
    * - Fade of a drifting lane
      - A lane that loses signal while its clock runs 200 ppm slow rejoins at
        its next marker after fades up to 24.6 ms, and a fast one after up to
@@ -705,15 +709,17 @@ Known limitations
        a read data pin at ss.
      - `SRAM views`_, and G3, check ``electrical``
    * - Stopped clocks
-     - No run stops a clock, so the rule that a stopped clock's domain is
-       held in reset is not covered by a test.
-     - *Design review*, row DR-12
+     - A lane clock may stop only after its reset has been held for the
+       minimum length with the clock running (see `Resets`_). The bench
+       stops lane 1's clock in reset for 30 us, and the other lanes read on.
+     - *Design review*, rows DR-12 and B-5, ``test=lane_loss,then=stopped_clock``
    * - Acquisition with random data
-     - With random symbols during acquisition a lane can lock a slot off,
-       lose lock after its first tracking dwell and acquire again, which the
-       search rules allow. G3's bench passed ``test=random_traffic`` with
-       seed 3.
-     - *Design review*, row F-11
+     - A lane tracks only at the true offset on random data with a
+       ``DWELL`` of 64 symbols or more. Each acquisition ends within the
+       bound of the specification, section Acquisition time, which counts
+       rejections and the extra verify dwell. Shorter dwells need a swept
+       preamble.
+     - *Design review*, rows RR2-2, RR2-3 and B-6
    * - Engine clock gating
      - The gating of idle engines changes only power. Two mutants that hold
        a gate open survived G3's draw, which caught 26 of 30 mutants over
