@@ -107,7 +107,7 @@
       "+test=missed_marker +then=early_return",
       "+test=reg_reset +then=lane_reset",
       "+test=acceptance +seed=2 +then=random_acquisition",
-      "+test=random_traffic +seed=3",
+      "+test=random_traffic +seed=3 +then=marker_counts",
       "+test=fade"
     ],
     "timescale": "1ns/1ps"
