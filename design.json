@@ -101,7 +101,7 @@
       "+test=acceptance",
       "+test=removed_symbol +then=deskew_range",
       "+test=lane_loss +then=stopped_clock",
-      "+test=resets",
+      "+test=resets +then=lane_step",
       "+test=registers +then=phase_step",
       "+test=doppler +then=full_pair",
       "+test=missed_marker +then=early_return",
