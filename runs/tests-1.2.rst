@@ -179,3 +179,108 @@ and mutants. ``WRAP_FRAMING_BOUND`` still waits for the specification's
 figure. The unit bench has no case in
 ``tests/cases/``. Its bad input is release 1.1's ``slot_sync``, which fails
 it above.
+
+Survivors of the integrated RTL
+-------------------------------
+
+The sign-off draw of the integrated RTL (run ``--out build/base``, commit
+e580185) left three survivors that these tests answer. The decided slot of
+the delivered word (``framed_three`` and ``framed_one`` in ``slot_sync``) is
+formed from every delivered word, not only from words shifted at a slip, and
+it feeds only ``marker_detect``. So the stimulus is in the markers and not
+near a wrap.
+
+=========================  ==============================================  =====================================================
+Survivor                   Test                                            Variant, first failing line
+=========================  ==============================================  =====================================================
+18, full count in slot 14  ``+test=random_traffic +seed=3                  ``bench_framed_three_slot14.tcl``:
+of lane 3 not seen         +then=marker_counts``                           ``212586000 ERROR: decoder port: lane 1: group 13455
+                                                                           word 00000400, sent 00000800 (slot 5 vs 5)``, after
+                                                                           a shaded decoy was taken for a marker
+23, empty slots of lane 2  the same                                        ``bench_framed_one_zero.tcl``:
+taken for single photons                                                   ``274614000 ERROR: decoder port: group 15007:
+                                                                           dec_marker 0, expected 1``, then ``LANE_MARKERS 0
+                                                                           ... reads 0001, expected 0009``
+103, no lane error for     ``+test=resets +then=lane_step``                ``bench_phase_outside_lane.tcl`` (lane 2):
+m < 0 from +1/8 slot                                                       ``614783700 ERROR: NCO_PHASE advanced -559 after the
+                                                                           step of lane 2, at least 512 expected``
+=========================  ==============================================  =====================================================
+
+In ``marker_counts`` every marker pulse carries 1 to 3 photons, and the data
+symbols between markers are decoy markers back to back. One symbol of each
+decoy puts a weaker photon in the marker's slot and a stronger count, or an
+equal count in a lower slot, elsewhere, and that other slot runs through all
+data slots. Every lane must count each marker once and no decoy (558 decoys
+a lane over 8 marker periods). The two variants change every lane, where the
+draw changed one, and the test checks every lane.
+
+Survivor 103 changes one lane only. The variant that drops the error in all
+lanes (``bench_phase_outside_low.tcl``) still fails ``phase_step``, but a
+copy that drops it in one lane passes it, because the common error E of the
+other three lanes carries that lane across the half slot. In ``lane_step``
+one lane at a time is stepped while the others sit mid-slot, so its own error
+is the only push, and the NCO must advance with it. On the RTL NCO_PHASE
+gains 3,078 to 3,285 after each step (simulator, ``+test=lane_step``), and on
+copies without the error in lane 0, 1, 2 or 3 it falls by 971 to 1,176 after
+that lane's step. Each of the four copies fails, and the RTL passes.
+
+A probe found a weakness of the loop here. At rate 0 a lone lane whose pulses
+wrap does not slip: its phase approaches +0.496 slot as its error shrinks,
+and nothing carries it across. With pulses in every data slot it is worse,
+because the edge pulses of the slot-off live framing read m = 0 and hold
+the phase near 0.48, and their photons in guard slot 16 send the lane to
+LOST at the end of the dwell. ``lane_step`` therefore keeps pulses off the
+edge data slots and checks the NCO rather than a slip. No test holds the
+single-lane slip, and it is listed as open.
+
+Slow Doppler steps on the RTL
+-----------------------------
+
+The framing model claims that a step from rate 0 to 1/1600 or 1/3200 slot
+per slot after a long hold at 0 can slip a lane against the drift and leave
+its live framing two slots off. ``+test=slow_doppler +rate=N`` holds rate 0
+for 900 symbols after alignment (the model's longest hold), steps for 900
+symbols and returns to 0 for 900. It runs from ``make slow-doppler`` and is
+not in the bench list.
+
+================  ===========  ========================================================  ===================================
+Step              Wraps        RTL (simulator, one run of each)                          Model (FM1, 10,002 to 10,019 wraps)
+================  ===========  ========================================================  ===================================
+0 to +1/1600      11 a lane    12 slips with the drift and 1 against it in every lane    174,775 to 1,129,040 symbols off
+0 to -1/1600      11 a lane    lane 2 out of the groups during the step (erasures from   (the four slow rates together)
+                               72.7 us), run stopped at the error limit
+0 to +1/3200      6 a lane     passes: 6 slips, 0 against, 0 words wrong, no loss
+0 to -1/3200      6 a lane     lane 0 out of the groups during the step (erasures from
+                               83.0 us), run stopped at the error limit
+================  ===========  ========================================================  ===================================
+
+A first probe that ran the four steps one after another in one run, with the
+error limit lifted, lost lanes at the first step (``LOCK_STATUS 0ea8`` after
++1/1600) and then counted thousands of mismatched words as the checker lost
+step, so only the runs from a fresh start above are figures. The RTL thus
+shows the model's fault as slips against the drift and as losses, which the
+model cannot show. The specification's bound for these steps counts symbols
+of a loop without lock states and says that the receiver can go LOST first,
+so no bench check can hold it. ``make slow-doppler`` fails 3 of 4 steps and
+is a listed miss.
+
+Sign-off run with these tests
+-----------------------------
+
+``signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants
+--out build/bench-t2`` on commit f90337b passed every item: bench 20 of 20
+(83 s with the build, 20.8 s of simulation by the report), lines 99.31%,
+branches 99.06%.
+
+========  ======  ========  ===========  ==========  =====
+Draw      Caught  Survived  Equivalent   Caught (%)  Bar
+========  ======  ========  ===========  ==========  =====
+all       28      2         1            93.3        85
+control   19      1         1            95.0        70
+========  ======  ========  ===========  ==========  =====
+
+Survivors 18 and 23 are caught by ``test=random_traffic,seed=3,then=marker_counts``
+and survivor 103 by ``test=resets,then=lane_step``. The survivors left are the
+``reg_port`` capture (14), the vote distance bit (27, which ``make vote-proof``
+proves equivalent) and the engine clock-gate enable of lane 2 (107, which
+``make engine-gate`` catches).

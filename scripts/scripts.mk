@@ -497,3 +497,34 @@ cell-area:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_area.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  $(foreach stage,$(CELL_AREA_STAGES),$(CELL_AREA_DIR)/$(stage).def) --out $(CHECKS_DIR)/cell_area.txt
+
+# Slow Doppler steps
+# The testbench's slow_doppler test for each step from rate 0 to 1/1600 or
+# 1/3200 slot per slot of either sign. It is not in the bench list, because
+# the specification's bound for these steps holds only for a loop without
+# lock states, and the RTL fails it (runs/tests-1.2.rst).
+SLOW_DOPPLER_DIR ?= $(CHECKS_DIR)/slow_doppler
+SLOW_DOPPLER_RATES = 0 1 2 3
+SLOW_DOPPLER_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv
+
+.PHONY: slow-doppler
+
+slow-doppler:
+	@rm -rf $(SLOW_DOPPLER_DIR); mkdir -p $(SLOW_DOPPLER_DIR)
+	@for rate in $(SLOW_DOPPLER_RATES); do \
+	  { printf '%s\n' $(SLOW_DOPPLER_FILES); echo +test=slow_doppler; echo +rate=$$rate; \
+	    echo +period_ns=$(BENCH_PERIOD); } > $(SLOW_DOPPLER_DIR)/rate$$rate.sim.f; \
+	done
+	@$(MAKE) --no-print-directory -j 4 $(foreach rate,$(SLOW_DOPPLER_RATES),$(SLOW_DOPPLER_DIR)/rate$(rate).sim.log) SIM_TOP=ppmrx_tb SIM_OPTIONS= THREADS=1
+	@passed=0; failed=0; \
+	for rate in $(SLOW_DOPPLER_RATES); do \
+	  log=$(SLOW_DOPPLER_DIR)/rate$$rate.sim.log; \
+	  step=$$(sed -n 's/.*slow_doppler: DOPPLER \([0-9a-f]*\), \([-0-9.]*\) slot per slot.*/\1 (\2 slot per slot)/p' $$log | head -1); \
+	  if grep -q "^BENCH PASS$$" $$log && [ "$$(cat $(SLOW_DOPPLER_DIR)/rate$$rate.sim.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "slow_doppler: rate $$rate PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "slow_doppler: rate $$rate FAIL $$step"; \
+	    grep -m 3 "ERROR" $$log | sed 's/^/slow_doppler:   /' || echo "slow_doppler:   no verdict in $$log"; \
+	  fi; \
+	done; \
+	echo "slow_doppler: $$passed passed, $$failed failed"; test $$failed -eq 0
