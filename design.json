@@ -101,13 +101,13 @@
       "+test=acceptance",
       "+test=removed_symbol +then=deskew_range",
       "+test=lane_loss +then=stopped_clock",
-      "+test=resets",
+      "+test=resets +then=lane_step",
       "+test=registers +then=phase_step",
       "+test=doppler +then=full_pair",
       "+test=missed_marker +then=early_return",
       "+test=reg_reset +then=lane_reset",
       "+test=acceptance +seed=2 +then=random_acquisition",
-      "+test=random_traffic +seed=3",
+      "+test=random_traffic +seed=3 +then=marker_counts",
       "+test=fade"
     ],
     "timescale": "1ns/1ps"
