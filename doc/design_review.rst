@@ -627,8 +627,9 @@ Where no check exists yet, the row says so.
      - The mutant that inverts ``phase_outside`` for three codes of the
        interval choice survived the control draws of release 1.1.
      - A step of the phase across half a slot must give exactly one slip
-       ahead in each lane.
-     - ``test=registers,then=phase_step``
+       ahead in each lane, and a step of one lane alone, with the others
+       mid-slot, must move the NCO ahead.
+     - ``test=registers,then=phase_step``, ``test=resets,then=lane_step``
    * - B-9
      - Minor
      - The mutant of the realignment vote's distance bit survived every
@@ -636,3 +637,30 @@ Where no check exists yet, the row says so.
      - A sequential proof from reset shows the mutant equal to the RTL at
        every output.
      - ``make vote-proof``
+   * - B-10
+     - Minor
+     - The decision of the delivered slot, which feeds marker detection,
+       left two mutants alive, since no run put counts of 1 and 3 beside a
+       marker's slot.
+     - Markers of 1 to 3 photons, with decoys that hold a stronger or an
+       equal lower count beside the marker's slot in every data slot, must
+       give every marker and no decoy in every lane.
+     - ``test=random_traffic,then=marker_counts``
+   * - B-11
+     - Serious
+     - A step of the rate from 0 to -1/1600 or -1/3200 slot per slot, after
+       900 symbols at 0, sends one lane out of the groups in the bench, and
+       the cycle model of the loop lets a lane slip against the drift after
+       a long hold at 0. The integrator's residual rate leaves the phase at
+       the far end of the dead zone.
+     - None in release 1.2. The specification gives the model's figures for
+       these steps, and the loop needs a change of its integrator or of its
+       detector.
+     - ``make slow-doppler``, which fails, as a listed miss
+   * - B-12
+     - Minor
+     - A lone lane whose pulses wrap at rate 0 does not slip. Its phase
+       creeps to about 0.496 slot and does not cross, and with pulses in the
+       edge slots its guard photons send it to LOST.
+     - None in release 1.2. No test holds a slip of one lane alone.
+     - No check
