@@ -111,9 +111,10 @@ RTL also failed on time: 36 of the 4,000 unit acquisitions, 7 of 20 seeds of
 the bound). With the specification's bound only the wrong offsets fail, so
 the test was lengthened from 16 to 48 acquisitions.
 
-``WRAP_FRAMING_BOUND`` in ``tb/ppmrx_tb.sv`` stays at 0 symbols framed a
-slot off or erased at one transmitter wrap. The specification states no bound
-for the framing at a slip yet, and 0 is the aim of release 1.2.
+``WRAP_FRAMING_BOUND`` in ``tb/ppmrx_tb.sv`` is 0 symbols framed a slot off
+or erased at one transmitter wrap, the bound that the specification, section
+Framing at a slip, gives for the Doppler run's steps between 0 and 1/800 slot
+per slot.
 
 The bench
 ---------
@@ -155,10 +156,13 @@ which hold lanes on swept data to the table's dwells exactly::
 
 Lane 0 verified for a second dwell, because the run's decoy markers took
 the place of swept symbols and left an edge data slot without a pulse in a
-dwell of 24 symbols. The decoys are now held off from the disable until every
-lane tracks, with the check unchanged, and the bench then ran 19 of 20 items
-to a pass. Only the Doppler run failed, as the verify leaves the framing as
-it was.
+dwell of 24 symbols. The decoys were first held off while the lanes
+reacquired. At the merge that change was taken back, and the acquisition
+check instead counts in the one extra verify dwell of the specification for
+a lane seen in VERIFY for over one and a half dwells, so the run keeps its
+decoys and its exact count of dwells. The bench then ran 19 of 20 items to a
+pass. Only the Doppler run failed, as the verify leaves the framing as it
+was.
 
 With the new framing the Doppler run passed (``0 symbols off by a slot near
 128 wraps``, no more than 0 at any wrap of any lane). The bench ran 18 of 20
@@ -171,14 +175,17 @@ a slot late, with no Doppler rate set::
 The first line is from ``+test=random_traffic +seed=3`` and the second from
 ``+test=acceptance +seed=2 +then=random_acquisition``.
 
-Not yet run
------------
+Together
+--------
 
-The tests have not run on the two RTL changes together, nor with coverage
-and mutants. ``WRAP_FRAMING_BOUND`` still waits for the specification's
-figure. The unit bench has no case in
-``tests/cases/``. Its bad input is release 1.1's ``slot_sync``, which fails
-it above.
+The wrap finder was then armed only after three symbols
+of one sign (commit debdef4), which cured both failures above. With both RTL
+changes merged (commit ac4be52) all twelve runs passed, with lines 99.2%
+and branches 98.9% covered and 26 of 30 mutants caught over all modules and
+18 of 20 in control logic (``signoff run signoff/ppmrx.toml --only
+lock,design,bench,coverage,mutants --out build/bench-int3``). The unit
+bench's bad case ``acquisition_leads_ignored.tcl``, a VERIFY that passes
+without the leads, fails it with 5 wrong offsets in 4,000 acquisitions.
 
 Survivors of the integrated RTL
 -------------------------------
