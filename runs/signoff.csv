@@ -2,16 +2,16 @@ name,figure,value
 ppmrx,bench_steady_end_ns,296718
 ppmrx,bench_steady_start_ns,47166
 ppmrx,bench_symbols_per_cycle,1.20023
-ppmrx,cell_area_um2,504645
+ppmrx,cell_area_um2,475495
 ppmrx,core_area_um2,4.91729e+06
 ppmrx,die_area_um2,5.01351e+06
 ppmrx,excepted_endpoints,820
 ppmrx,exceptions,23
-ppmrx,hold_slack_ns,0.086851
+ppmrx,hold_slack_ns,0.07809
 ppmrx,max_delays_ns,8
 ppmrx,period_ns,12
-ppmrx,power_mw,101.735
-ppmrx,setup_slack_ns,0.288391
-ppmrx,synth_cells,29217
-ppmrx,timed_endpoints,37060
-ppmrx,wire_length_um,2.48161e+06
+ppmrx,power_mw,101.504
+ppmrx,setup_slack_ns,0.419545
+ppmrx,synth_cells,30609
+ppmrx,timed_endpoints,37388
+ppmrx,wire_length_um,2.48828e+06
