@@ -10,23 +10,39 @@ document gives what the surrounding chip must provide and what it can rely
 on. The ports and registers are given in *Crinoid-PPMRX interface*, and the
 design in *Crinoid-PPMRX specification*.
 
-The figures come from the routed block of release 1.1 (``HYPOTHESES`` =
-10, the 45% outline, the SRAMs in columns, their clocks gated). Run REC11
+The figures come from the routed block of release 1.2 (``HYPOTHESES`` =
+10, the 45% outline, the SRAMs in columns, their clocks gated, spare cells
+in every region). Run REC12
 is the whole sign-off run with the project's own checks (``make signoff``)
-on that layout, and the release run REL11 rebuilt it from a clean checkout
-and passed with the release bars (``runs/release-1.1.rst``). Rows that
+on that layout, and the release run REL12 rebuilt it from a clean checkout
+and passed with the release bars (``runs/release-1.2.rst``). Rows that
 name run G3 come from release 1.0's sign-off and still hold, since release
 1.1 keeps its RTL apart from the memory clocks, its testbench and its
 constraints. Geometry is read from the layout, in die coordinates with the
 origin at the southwest corner.
 
-Release 1.1 replaces release 1.0 in place. The die, the pins, the macro
+Release 1.2 replaces release 1.1 in place. The die, the pins, the macro
 placement, the power grid and its feed points, each clock's entry and the
-scan chains' domains and lengths are unchanged, and each clock's mean
-insertion and each port group's mean arrival lie within 50 ps of release
-1.0's at ss, tt and ff (``make clock-targets``). The order of the registers
-inside each scan chain has changed, so you must generate the chip's scan
-patterns again for release 1.1 (see `Scan`_).
+scan chains' domains are unchanged, and each clock's mean insertion and
+each port group's mean arrival lie within 50 ps of release 1.0's at ss, tt
+and ff (``make clock-targets``). These things change for the chip:
+
+* Delivery latency. Near a slip each word is framed from the transmitter's
+  wrap, in the stage that registers it, so no word is held back and a
+  symbol reaches the decoder port as many core cycles after its last slot
+  as in release 1.1, in every lane.
+* Registers. ``VERSION`` reads 0x0102, and no register is added or moved.
+  Acquisition can take an extra verify dwell and rejections, within the
+  bound of the specification, section Acquisition time, and the
+  specification asks for a ``DWELL`` of 64 symbols or more on random data.
+* Abstract. The LEF obstructs li1 to met4 over the whole outline less a
+  cut-out round each pin (see `Outline and pins`_).
+* Spare cells. 336 spare gates and scan flops, each with a tie cell, stand
+  in every region for metal-only fixes, listed in
+  ``views/ppmrx_spare_cells.txt``.
+* Scan. The spare flops stand in the chains, which are longer, and every
+  chain is ordered anew, so you must generate the chip's scan patterns
+  again for release 1.2 (see `Scan`_).
 
 
 Outline and pins
@@ -235,7 +251,7 @@ Insertion delay
 
 Each clock tree is rooted at its pin. The table gives the insertion from the
 pin to the clock pins of the registers at both corners, measured by the
-checks of REC11 (``make clock-targets``) on the routed layout with extracted
+checks of REC12 (``make clock-targets``) on the routed layout with extracted
 parasitics. The figures are late arrivals, which include the 5% late derate
 of the constraints. An early arrival, with the 0.95 derate that hold checks
 use, is about 10% lower.
@@ -251,49 +267,48 @@ use, is about 10% lower.
      - Skew ss / ff (ns)
      - Limit (ns)
    * - ``core_clk``
-     - 6,236
-     - 3.384 to 3.741
-     - 1.242 to 1.392
-     - 0.357 / 0.150
+     - 6,304
+     - 3.351 to 3.796
+     - 1.227 to 1.396
+     - 0.444 / 0.169
      - 4.0, skew 0.7
    * - ``lane0_clk``
-     - 188
-     - 0.796 to 0.805
-     - 0.312 to 0.317
-     - 0.008 / 0.005
+     - 194
+     - 0.829 to 0.841
+     - 0.325 to 0.330
+     - 0.013 / 0.005
      - 3.0, skew 0.5
    * - ``lane1_clk``
-     - 188
-     - 0.817 to 0.830
-     - 0.322 to 0.327
-     - 0.013 / 0.006
+     - 194
+     - 0.808 to 0.816
+     - 0.318 to 0.321
+     - 0.008 / 0.003
      - 3.0, skew 0.5
    * - ``lane2_clk``
-     - 188
-     - 0.811 to 0.822
-     - 0.318 to 0.323
-     - 0.011 / 0.005
+     - 194
+     - 0.810 to 0.819
+     - 0.317 to 0.321
+     - 0.009 / 0.004
      - 3.0, skew 0.5
    * - ``lane3_clk``
-     - 188
-     - 0.802 to 0.815
-     - 0.316 to 0.321
-     - 0.014 / 0.005
+     - 194
+     - 0.806 to 0.815
+     - 0.317 to 0.320
+     - 0.009 / 0.003
      - 3.0, skew 0.5
    * - ``reg_clk``
-     - 124
-     - 0.757 to 0.766
-     - 0.294 to 0.298
-     - 0.010 / 0.004
+     - 128
+     - 0.738 to 0.745
+     - 0.289 to 0.291
+     - 0.007 / 0.003
      - None
 
 The 16 SRAM clock pins are on the ``core_clk`` tree, each behind a clock
 gate (``sdlclkp_4``) that opens on a read or write of its port and on
-``scan_en``. Their insertion is 3.555 to 3.765 ns at ss and 1.313 to
-1.368 ns at ff. Their load comes from the typical-only SRAM view, so their
+``scan_en``. Their load comes from the typical-only SRAM view, so their
 insertion is an estimate.
 
-The mean insertion of ``core_clk`` is 3.573, 2.002 and 1.336 ns at ss, tt
+The mean insertion of ``core_clk`` is 3.577, 2.005 and 1.336 ns at ss, tt
 and ff, against release 1.0's 3.564, 2.019 and 1.355 ns.
 
 You balance a chip clock against the block with these figures, or with the
@@ -416,7 +431,7 @@ In ``shift`` every port takes 0 to 20% of the 50 ns shift period each way
 (10 ns), and the functional budgets do not apply.
 
 The mean arrival that the decoder and register budgets count from is
-measured by REC11's clock check on the registers of each port's paths.
+measured by REC12's clock check on the registers of each port's paths.
 
 .. list-table::
    :header-rows: 1
@@ -428,19 +443,20 @@ measured by REC11's clock check on the registers of each port's paths.
      - ff (ns)
      - Release 1.0, ss / tt / ff (ns)
    * - ``core_clk``
-     - 3.403
-     - 1.906
-     - 1.273
+     - 3.407
+     - 1.909
+     - 1.272
      - 3.394 / 1.923 / 1.290
    * - ``reg_clk``
-     - 0.726
-     - 0.412
-     - 0.282
+     - 0.707
+     - 0.403
+     - 0.277
      - 0.693 / 0.397 / 0.271
 
-REC11's slack check passed in both modes at ss, tt and ff. The least setup
-slack of the block, 0.288 ns at ss, is on a path from ``dec_ready``, and the
-least output hold slack is 0.251 ns at ff on ``dec_data``.
+REC12's slack check passed in both modes at ss, tt and ff. The least setup
+slack of the block, 0.420 ns at ss, is inside a lane's slot synchronizer,
+the least from a port, 3.324 ns at tt, is from ``dec_ready``, and the least
+output hold slack is 0.258 ns at ff on ``dec_data``.
 
 
 Power
@@ -482,20 +498,22 @@ points adds to it, so the chip budget must leave room for this share.
    * - Figure
      - Value
      - Limit
-   * - Power, ``test=workload`` in ``func`` at tt (REC11)
-     - 101.7 mW
+   * - Power, ``test=workload`` in ``func`` at tt (REC12)
+     - 101.5 mW
      -
-   * - Static IR drop, ``VDD`` (REC11)
-     - 0.24% (4.28 mV), at the deskew SRAM of lane 2
+   * - Static IR drop, ``VDD`` (REC12)
+     - 0.24% (4.24 mV), at the deskew SRAM of lane 2
      - 3%
-   * - Static IR drop, ``VSS`` (REC11)
-     - 0.23% (4.11 mV), at the same SRAM
+   * - Static IR drop, ``VSS`` (REC12)
+     - 0.23% (4.06 mV), at the same SRAM
      - 3%
 
 The power comes from switching activity of a simulation without cell delays,
 so glitch power is left out, and the SRAM share rests on their typical
 views. Release 1.0 drew 120.4 mW on the same workload. The SRAM clocks are
-gated in release 1.1, which accounts for 18 mW of the difference.
+gated in release 1.1, which accounts for 18 mW of the difference. Release
+1.1 drew 101.7 mW, and release 1.2's deselect edge after each SRAM write
+and its new logic are offset by its smaller cells.
 
 
 Registers
@@ -590,16 +608,17 @@ Scan
 The block has 13 mux-D scan chains, inserted after synthesis and stitched
 after global placement. A chain does not mix clock domains, and no chain
 begins or ends on the first stage of a synchronizer. The lengths below are
-those of release 1.0 and of release 1.1, and the checks of REC11 (``make
+those of release 1.2, spare flops included, and the checks of REC12 (``make
 scan-shift``) shifted a pattern through each chain in exactly that many
-shifts.
+shifts. Releases 1.0 and 1.1 had 780 or 779 flops in each ``core_clk``
+chain, 188 in each lane chain and 124 in the ``reg_clk`` chain.
 
 Stitching follows the placement, so the order of the registers inside each
 chain differs from release 1.0's. ``views/ppmrx_scan_chains.txt`` lists each
 chain's registers from ``scan_in`` to ``scan_out``, generated from the
 hand-off netlist, and sign-off holds it to the layout. You must generate
-the chip's scan patterns again for release 1.1; patterns built from release
-1.0's netlist load the wrong bits.
+the chip's scan patterns again for release 1.2; patterns built from an
+earlier release's netlist load the wrong bits.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +629,13 @@ the chip's scan patterns again for release 1.1; patterns built from release
      - Flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 780, 779, 780, 779, 780, 779, 780, 779
+     - 788 each
    * - 8 to 11
      - ``lane0_clk`` to ``lane3_clk``
-     - 188 each
+     - 194 each
    * - 12
      - ``reg_clk``
-     - 124
+     - 128
 
 The ``core_clk`` chains are vertical strips of equal flop count from west to
 east. The ports sit on the west edge south of the lanes (see `Outline and
@@ -649,10 +668,9 @@ layout, the abstract and the models, with each file's size and sha256 in
 ``manifest.txt``. ``make view-check`` times the ss and ff models of both
 modes against the flat routed block on every port of the lane, decoder,
 register and scan groups, and passes when each arc lies within 15 ps or
-0.5% of the flat figure. REC11 found the committed abstract, the six models
-and the scan order equal to the ones built from its layout, and the checks
-of REC11 (``make
-view-check``) passed all 168 items at ss and ff in both modes.
+0.5% of the flat figure. REC12 found the committed abstract, the six models,
+the scan order and the spare cell list equal to the ones built from its
+layout, and the checks of REC12 (``make view-check``) passed all 168 items at ss and ff in both modes.
 
 
 SRAM views

@@ -241,3 +241,24 @@ Run BG12 (``runs/test-gaps-1.2.rst``) caught the inverted ``phase_outside``
 codes with the new ``phase_step`` test, which gives 27 of 30 over all
 modules (90.0%) and 19 of 20 in control logic (95.0%). The vote distance bit
 still survives the draw, and ``make vote-proof`` proves it equivalent.
+
+Release 1.2 draw
+----------------
+
+The RTL of release 1.2 frames delivered words from the wrap, counts slip
+requests as one count and verifies against both neighbours, which changes
+the draw again. On the merged RTL (``--out build/bench-int3``, commit
+ac4be52) the draw caught 26 of 30 over all modules and 18 of 20 in control
+logic. Two survivors lay in the decision of the delivered slot and one was
+the ``phase_outside`` value again, since the one-count slip requests let
+the other lanes carry a lane with the mutant across half a slot. The tests
+``marker_counts`` and ``lane_step`` (``runs/tests-1.2.rst``) catch them.
+Run REC12 then caught 28 of 30 over all modules (93.3%, one more proved
+equivalent) and 19 of 20 in control logic (95.0%). Its survivors:
+
+* (all) ``reg_port`` capture on every cycle, unobservable under the
+  protocol.
+* (all) The realignment vote's distance bit, which ``make vote-proof``
+  proves equal to the RTL.
+* (control) An engine clock-gate enable stuck on (lane 2), which ``make
+  engine-gate`` catches.

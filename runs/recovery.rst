@@ -65,13 +65,13 @@ extraction of the same layout on its 200 longest signal nets (557 to
 row is the repair stage's database, since the detail-placed one shares
 its driving cell with the routed layout on 9 of these nets only.
 
-===================================  =====  ===========  ===========
-Estimate (REL1-R, platform values)   Nets   Slew, median Slew, 95th
-                                            and max      percentile
-===================================  =====  ===========  ===========
-Placement, ``10_repair``             169    1.23, 2.18   1.65
-Global routing                       179    1.00, 1.32   1.19
-===================================  =====  ===========  ===========
+===================================  =====  ============  ===========
+Estimate (REL1-R, platform values)   Nets   Slew, median  Slew, 95th
+                                            and max       percentile
+===================================  =====  ============  ===========
+Placement, ``10_repair``             169    1.23, 2.18    1.65
+Global routing                       179    1.00, 1.32    1.19
+===================================  =====  ============  ===========
 
 Release 1.0 cut every net at 600 um, so no net of REL1-R is longer than
 1,764 um and none reaches 0.5 ns of extracted slew. A net of 2.4 mm

@@ -33,3 +33,5 @@ ABS1,1e49a0b,HYPOTHESES=10,make gds handoff; flow 14_eco report (GDS byte for by
 AR1,uncommitted (power_recovery 100),HYPOTHESES=10,10_repair on ABS1 clock tree,0.553,0.000,0.120,not run,not run,34280,,497148,area-1.2.rst
 AR2,uncommitted (recovery_slack 0.75),HYPOTHESES=10,10_repair on ABS1 clock tree,0.240,0.000,0.120,not run,not run,33307,,456542,area-1.2.rst
 AR3,38f28e8,HYPOTHESES=10,make gds handoff; sign-off slack electrical (PARTIAL; PASS both),0.321,0.000,0.079,not run,not run,33556,,459362,area-1.2.rst
+I5,46a7384,HYPOTHESES=10,make gds handoff; whole sign-off (FAIL: rebuilt before the views were copied; record),0.420,0.000,0.078,0,0,34216,,475495,release-1.2.rst
+REC12,d1a78bc,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS; checks 14 of 14),0.420,0.000,0.078,0,0,34216,,475495,release-1.2.rst

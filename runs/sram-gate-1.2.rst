@@ -74,16 +74,21 @@ request exactly in the cycle after a rising edge that took a write
 the macro's held request for every input sequence, ``scan_en`` included.
 The last assertion is also what closes the induction.
 
-==============================  ======  ==============================  ====
+==============================  ======  ==============================  ======
 Task                            Result  Method                          Time
-==============================  ======  ==============================  ====
+==============================  ======  ==============================  ======
 ``sram_256x32``                 PASS    k-induction, depth 8, closes    1 s
                                         over 3 steps
 ``sram_512x32``                 PASS    k-induction, depth 8, closes    2 s
                                         over 3 steps
-``ppmrx``, wrappers and decoder PASS    k-induction, depth 2, closes    249 s
-port cut                                over 1 step
-==============================  ======  ==============================  ====
+``ppmrx``, wrappers and         PASS    k-induction, depth 2, closes    249 s
+decoder port cut                        over 1 step
+==============================  ======  ==============================  ======
+
+The ``ppmrx`` task stood only while the rest of the top equalled release
+1.0's, and was dropped once release 1.2's changes to ``slot_sync`` and
+``timing_loop`` were merged. The two wrapper tasks and the decoder port proof
+remain in ``make checks``.
 
 ``make checks-cases`` with the ``sram_gate_*`` cases fails each bad input
 as its expect line says (6 of 6):

@@ -200,17 +200,17 @@ near a wrap.
 =========================  ==============================================  =====================================================
 Survivor                   Test                                            Variant, first failing line
 =========================  ==============================================  =====================================================
-18, full count in slot 14  ``+test=random_traffic +seed=3                  ``bench_framed_three_slot14.tcl``:
-of lane 3 not seen         +then=marker_counts``                           ``212586000 ERROR: decoder port: lane 1: group 13455
-                                                                           word 00000400, sent 00000800 (slot 5 vs 5)``, after
+18, full count in slot 14  ``+test=random_traffic``                        ``bench_framed_three_slot14.tcl``:
+of lane 3 not seen         ``+seed=3 +then=marker_counts``                 212586000 ERROR: decoder port: lane 1: group 13455
+                                                                           word 00000400, sent 00000800 (slot 5 vs 5), after
                                                                            a shaded decoy was taken for a marker
 23, empty slots of lane 2  the same                                        ``bench_framed_one_zero.tcl``:
-taken for single photons                                                   ``274614000 ERROR: decoder port: group 15007:
-                                                                           dec_marker 0, expected 1``, then ``LANE_MARKERS 0
-                                                                           ... reads 0001, expected 0009``
+taken for single photons                                                   274614000 ERROR: decoder port: group 15007:
+                                                                           dec_marker 0, expected 1, then LANE_MARKERS 0
+                                                                           ... reads 0001, expected 0009
 103, no lane error for     ``+test=resets +then=lane_step``                ``bench_phase_outside_lane.tcl`` (lane 2):
-m < 0 from +1/8 slot                                                       ``614783700 ERROR: NCO_PHASE advanced -559 after the
-                                                                           step of lane 2, at least 512 expected``
+m < 0 from +1/8 slot                                                       614783700 ERROR: NCO_PHASE advanced -559 after the
+                                                                           step of lane 2, at least 512 expected
 =========================  ==============================================  =====================================================
 
 In ``marker_counts`` every marker pulse carries 1 to 3 photons, and the data
