@@ -35,3 +35,4 @@ AR2,uncommitted (recovery_slack 0.75),HYPOTHESES=10,10_repair on ABS1 clock tree
 AR3,38f28e8,HYPOTHESES=10,make gds handoff; sign-off slack electrical (PARTIAL; PASS both),0.321,0.000,0.079,not run,not run,33556,,459362,area-1.2.rst
 I5,46a7384,HYPOTHESES=10,make gds handoff; whole sign-off (FAIL: rebuilt before the views were copied; record),0.420,0.000,0.078,0,0,34216,,475495,release-1.2.rst
 REC12,d1a78bc,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (PASS; checks 14 of 14),0.420,0.000,0.078,0,0,34216,,475495,release-1.2.rst
+REL12,4eb9a8c,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS; checks 14 of 14),0.420,0.000,0.078,0,0,34216,,475495,release-1.2.rst
