@@ -54,6 +54,15 @@ $(SYN_DIR)/modules/cell_usage.txt: $(SYN_DIR)/inputs.sha256
 	SYNTH_KEEP_HIERARCHY=1 $(SYNTH) $(SYN_DIR)/modules $(FUNC_SDC) $(RTL_FILES) > $(SYN_DIR)/modules/synth.log 2>&1
 	@grep "^synth:" $(SYN_DIR)/modules/synth.log | tail -1
 
+# Register pairs of an ECO
+# EQ_PAIRS may name a file of spare flops and the RTL registers that they
+# stand for, one pair a line. Each spare takes its register's name in the
+# netlist copy, so that eqcheck pairs them.
+EQ_PAIRS ?=
+ifneq ($(EQ_PAIRS),)
+$(EQ_DIR)/inputs.sha256: $(EQ_PAIRS) tools/pair_registers.tcl
+endif
+
 # Equivalence run
 # eqcheck refuses links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Only exit 0 is a pass.
@@ -63,6 +72,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) sources"
 	$(EQ_REF) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
 	tclsh tools/strip_ports.tcl $(NETLIST) $(EQ_DIR)/in/netlist.v scan_out
+	$(if $(EQ_PAIRS),tclsh tools/pair_registers.tcl $(EQ_DIR)/in/netlist.v $(EQ_PAIRS) $(SYNTH_NETLIST))
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
