@@ -45,6 +45,7 @@ EQ_DIR = $(EQ_ROOT)/$(EQ_NAME)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include eco/eco.mk
 
 .PHONY: synth synth-modules equivalence equivalence-placed early bench macros ci signoff readme-picture FORCE
 
@@ -113,7 +114,9 @@ ci:
 
 # Whole sign-off
 # Rebuilds the block to GDS and the hand-off views, then runs the sign-off
-# command and the project's own checks. The last line counts both.
+# command and the project's own checks. The ECO is then applied to the
+# rebuilt layout, and its level is signed off and checked in turn. The last
+# line counts all four.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 
@@ -121,6 +124,8 @@ signoff: gds handoff macros
 	@passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
 	if $(MAKE) --no-print-directory checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks failed"; fi; \
+	if $(MAKE) --no-print-directory eco-signoff; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the ECO's sign-off failed"; fi; \
+	if $(MAKE) --no-print-directory eco-checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks of the ECO failed"; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # README picture
