@@ -1,14 +1,20 @@
-// Framing model of the timing loop
+// Cycle model of the timing loop
 
+#include <algorithm>
+#include <atomic>
 #include <cmath>
+#include <cstdarg>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <deque>
 #include <map>
+#include <memory>
 #include <random>
 #include <string>
+#include <thread>
+#include <tuple>
 #include <vector>
 
 namespace {
@@ -21,25 +27,65 @@ constexpr int PULSE = 3;
 constexpr int RING = 1 << 16;
 constexpr double CORE_NS = 12.0;
 constexpr double LANE_NS = 16.0;
+constexpr int GUARD_RATIO_SHIFT = 5;
+
+// Words from LOST back to TRACK: two search dwells and a verify dwell of
+// 160 words each, and the drain, scan, settle and decide cycles between
+enum { REACQUIRE_WORDS = 506 };
 
 // Framing zones of the wrap finder
 enum Zone { NEUTRAL, ARM_ADVANCE, ARM_RETARD, POST_ADVANCE, POST_RETARD };
 
+// Source of the slip requests: the loop's half-slot crossings, a count of
+// the finder's wraps, or the registered framing shift (release 1.3)
+enum SlipSource { CROSSING, FINDER, SHIFT };
+
+// Change of a lane's drift at a step: none, a change of the drift's sign, or
+// a drift against the lane's last wrap (across a hold at rate 0)
+enum Change { STEADY, SIGN_CHANGE, WRAP_CHANGE, CHANGES };
+
+// Drift against the rate at a step: release 1.2's model, the testbench's,
+// or the rate from 16 cycles before the drift to 32 after it
+enum Timing { FM1_TIMING, BENCH_TIMING, SPREAD_TIMING };
+
+// Integrator at a write of the rate
+enum IntegralWrite { KEEP, CLEAR, HALVE };
+
 struct Options {
-  int mode = 1;          // 0 release 1.1, 1 wrap finder
-  int timeout = 0;       // symbols a framing shift may last without its pair, 0 for no limit
-  bool count_slips = true;   // requests kept as one signed count      // symbols a framing shift may last without its pair
+  int mode = 1;                  // 0 release 1.1 live framing, 1 wrap finder
+  bool count_slips = true;       // requests as one count, else two flags
   int kp_shift = 6;
   int ki_shift = 12;
   long min_wraps = 10000;
   int hold_min = 300;
-  int hold_max = 900;
+  int hold_max = 5000;
+  int first_hold = -1;           // hold before the first step, hold_max if negative
   unsigned seed = 1;
+  bool lock = true;              // guard test of TRACK, LOST and reacquisition
+  int dwell = 64;
+  int min_photons = 64;
+  double ppm = 200.0;            // clock offsets drawn within this, either way
+  int segments = 4;              // runs of a step pair, each with its own offsets
+  int slip_source = CROSSING;
+  bool doppler_bound = false;
+  int integral_write = KEEP;
+  bool lane_integral = false;
+  bool hold_tentative = false;   // a wrap on an edge pulse stays tentative over edge pulses
+  bool finder_bound = false;     // the finder takes no wrap against the sign of DOPPLER
+  bool confirm_slips = false;    // a wrap on an edge pulse asks for its slip once confirmed
+  bool post_guard = false;       // a pulse outside the data slots turns a wrap back
+  bool early_slip = false;       // a slip moves the symbol in collection when it can
+  bool guard_credit = false;     // the guard sum leaves out data pulses of a shifted symbol
+  bool late_one = false;         // symbols delivered one later, framed by the next one's finding
+  bool shift_guard = false;      // the guard sum counts a word only while the registered shift is 0
+  bool fm1_count = false;        // slip count of release 1.2's first model, not the RTL's
+  bool zero_wraps = false;       // steps to rate 0 also run to their wraps, from the clock offsets
+  int timing = SPREAD_TIMING;    // drift against the rate at a step
 };
 
 struct Phase {
   uint32_t value = 0;
-  uint32_t carry = 0;    // pending carries into bits 8, 16 and 24
+  uint32_t carry = 0;            // pending carries into bits 8, 16 and 24
 };
 
 // Three rows to two without carry propagation
@@ -68,11 +114,13 @@ Phase accumulate(const Phase &phase, uint32_t row1, uint32_t row2) {
     uint32_t in = k == 0 ? 0 : (phase.carry >> (k - 1)) & 1;
     uint32_t chunk = ((sum >> (8 * k)) & 0xFF) + ((carry >> (8 * k)) & 0xFF) + in;
     result.value |= (chunk & 0xFF) << (8 * k);
-    if (k < 3) {
-      result.carry |= (chunk >> 8) << k;
-    }
+    if (k < 3) result.carry |= (chunk >> 8) << k;
   }
   return result;
+}
+
+uint32_t pending_carries(const Phase &phase) {
+  return ((phase.carry >> 2) & 1) << 24 | ((phase.carry >> 1) & 1) << 16 | (phase.carry & 1) << 8;
 }
 
 uint32_t shift_row(uint64_t row, int shift) {
@@ -97,40 +145,98 @@ int nearest_end(int offset, int eighth) {
   return 0;
 }
 
-struct TxSymbol {
-  long start;
-  int length;
-};
+// Live decision and measured offset on slots -1..16 of a symbol
+void decide(const int *s, int &peak_count, int &decided, int &measured) {
+  peak_count = 0;
+  decided = 0;
+  for (int k = 0; k < 16; k++) {
+    if (s[k + 1] > peak_count) {
+      peak_count = s[k + 1];
+      decided = k;
+    }
+  }
+  measured = s[decided + 2] - s[decided];
+  if (measured < -4) measured += 8;
+}
+
+struct Step;
 
 struct Extracted {
   long cycle;
   long start;
   int previous_length;
+  int shift;
+  int zone;
+  long dwell;
+};
+
+// Inputs of one lane at one core edge
+struct LaneInput {
+  bool word_valid = false;
+  uint16_t word = 0;
 };
 
 struct Lane {
+  // transmitter
   std::mt19937_64 random;
   double tx_phase = 0.0;
-  double drift = 0.0;
-  double next_drift = 0.0;
-  long drift_switch_slot = -1;
+  double rate = 0.0;             // the host's rate for this lane's pulses
+  double offset = 0.0;           // drift of its clock offset, slot per slot
+  double next_rate = 0.0;
+  long rate_switch_slot = -1;
+  double previous_drift = 0.0;
+  long drift_changed_slot = 0;
   long slots_queued = 0;
   uint8_t slots[RING];
-  std::map<long, int> tx_starts;     // start slot to length, for the check
-  std::deque<long> wraps;            // start slots of 19- and 21-slot symbols
+  std::map<long, int> tx_starts;
+  std::deque<long> wraps;
   std::deque<int> wrap_kind;
   double first_word_ns = 0.0;
+  double word_ns = LANE_NS;
   long words = 0;
   long next_word_cycle = 0;
+  long tx_wraps = 0;
+  std::vector<long> all_wraps;
+  long reversal_slot = -100000;
+  long reversal_off = 0;
+  long reversals = 0;
+  long traced_wraps = 0;
+  int last_wrap = 0;
+  int change = STEADY;
+  long change_off = 0;
+  bool change_lost = false;
+  long changes[CHANGES] = {};
+  Step *change_step = nullptr;
+  Step *lost_step = nullptr;
+
+  // lock state
+  bool tracking = true;
+  bool track_start = false;
+  bool start_pending = false;
+  long outage_words = 0;
+  long dwell_count = 0;
+  long total_sum = 0;
+  long guard_sum = 0;
+  long judge_cycle = -1;
+  long dwell_index = 0;
+  long judge_total = 0;
+  long judge_guard = 0;
+  long losses = 0;
+  long erased = 0;
+  long lost_from_slot = 0;
 
   // slot_sync framing
   int frame_start = 32;
   bool frame_extracted = false;
   int previous_length = 20;
   bool slip_taken = false;
-  std::deque<Extracted> pipe;
+  std::deque<Extracted> finder_pipe;
+  std::deque<Extracted> out_pipe;
   bool err_valid = false;
   int err_offset = 0;
+  int own_count = 0;             // slip requests of the lane's own wrap finder
+  int length_history[2] = {20, 20};  // previous_length one and two cycles back
+  std::deque<std::tuple<long, int, long>> guard_pending;  // cycle, guard count, dwell
 
   // wrap finder
   int shift = 0;
@@ -138,14 +244,19 @@ struct Lane {
   int tentative = 0;
   int arm_count = 0;
   bool arm_negative = false;
-  int shift_age = 0;
-  long timeouts = 0;
+  long clamps = 0;
+  int took_back = 0;
+  Extracted held = {};
+  bool has_held = false;
 
   // results
   long slips_advance = 0;
   long slips_retard = 0;
+  long slips_against = 0;
   std::deque<long> slip_starts;
   std::deque<int> slip_kind;
+
+  double drift() const { return rate + offset; }
 };
 
 struct Loop {
@@ -160,39 +271,96 @@ struct Loop {
   uint32_t integral_step_sum = 0, integral_step_carry = 0;
   Phase integral;
   uint32_t rate_sum = 0, rate_carry = 0;
+  uint32_t lane_integral_step_sum[LANES] = {}, lane_integral_step_carry[LANES] = {};
+  Phase lane_integral[LANES];
+  uint32_t lane_rate_sum[LANES] = {}, lane_rate_carry[LANES] = {};
   uint32_t lane_rows_sum[LANES] = {}, lane_rows_carry[LANES] = {};
   Phase lane_phase[LANES];
   int phase_top[LANES] = {};
   bool phase_live[LANES] = {};
-  uint32_t phase_lead = 0;
+  uint32_t phase_lead[LANES] = {};
   bool slip_advance[LANES] = {}, slip_retard[LANES] = {};
   bool advance_offered[LANES] = {}, retard_offered[LANES] = {};
 };
 
 struct Step {
   long wraps = 0;
-  long off = 0;
   long symbols = 0;
-  long missing = 0;
-  long timeouts = 0;
-  long against = 0;
+  long off = 0;
+  long near = 0;
+  long reversals = 0;
+  long reversal_off = 0;
+  long most_per_reversal = 0;
   long far = 0;
+  long erased = 0;
+  long losses = 0;
+  long against = 0;
+  long unpaired = 0;
+  long clamps = 0;
+  long changes[CHANGES] = {};
+  long change_off[CHANGES] = {};
+  long change_most[CHANGES] = {};
+  long change_losses[CHANGES] = {};
+  long most_per_step = 0;
+  std::map<std::tuple<int, bool, long>, long> periods;
   std::map<int, long> slip_distance;
+
+  void add(const Step &other) {
+    wraps += other.wraps;
+    symbols += other.symbols;
+    off += other.off;
+    near += other.near;
+    reversals += other.reversals;
+    reversal_off += other.reversal_off;
+    most_per_reversal = std::max(most_per_reversal, other.most_per_reversal);
+    far += other.far;
+    erased += other.erased;
+    losses += other.losses;
+    against += other.against;
+    unpaired += other.unpaired;
+    clamps += other.clamps;
+    for (int c = 0; c < CHANGES; c++) {
+      changes[c] += other.changes[c];
+      change_off[c] += other.change_off[c];
+      change_most[c] = std::max(change_most[c], other.change_most[c]);
+      change_losses[c] += other.change_losses[c];
+    }
+    most_per_step = std::max(most_per_step, other.most_per_step);
+    for (auto &entry : other.periods) periods[entry.first] += entry.second;
+    for (auto &entry : other.slip_distance) slip_distance[entry.first] += entry.second;
+  }
 };
 
 class Model {
  public:
-  Model(const Options &options) : options_(options), random_(options.seed) {
+  explicit Model(const Options &options) : options_(options), random_(options.seed) {
     for (int i = 0; i < LANES; i++) {
-      lanes_[i].random.seed(options.seed * 16 + i + 1);
-      lanes_[i].first_word_ns = std::uniform_real_distribution<double>(0.0, 16.0)(random_);
-      lanes_[i].tx_phase = 0.0;
-      lanes_[i].next_word_cycle = 0;
-      std::memset(lanes_[i].slots, 0, sizeof(lanes_[i].slots));
+      Lane &lane = lanes_[i];
+      lane.random.seed(options.seed * 16 + i + 1);
+      lane.first_word_ns = std::uniform_real_distribution<double>(0.0, 16.0)(random_);
+      std::memset(lane.slots, 0, sizeof(lane.slots));
+      lane.tracking = true;
+      lane.track_start = true;
       loop_.lane_tracking[i] = true;
       loop_.lane_start[i] = true;
     }
   }
+
+  // Clock offsets of the lanes in ppm
+  void set_offsets(const double *ppm) {
+    for (int i = 0; i < LANES; i++) {
+      lanes_[i].offset = ppm[i] * 1e-6;
+      lanes_[i].word_ns = LANE_NS / (1.0 + ppm[i] * 1e-6);
+    }
+  }
+
+  void draw_offsets() {
+    double ppm[LANES];
+    for (auto &value : ppm) value = std::uniform_real_distribution<double>(-options_.ppm, options_.ppm)(random_);
+    set_offsets(ppm);
+  }
+
+  double offset_ppm(int lane) const { return lanes_[lane].offset * 1e6; }
 
   // One run of the testbench's Doppler sequence
   void run_bench(double rate, Step &step) {
@@ -209,21 +377,99 @@ class Model {
   }
 
   // Run steps between two rates until each has its wraps
-  void run_pair(double rate_a, double rate_b, Step &into_b, Step &into_a) {
+  void run_pair(double rate_a, double rate_b, Step &into_b, Step &into_a, long need) {
     bool at_b = false;
     set_rate(rate_a);
-    run_symbols(options_.hold_max, nullptr);
-    long need = options_.min_wraps;
+    run_symbols(options_.first_hold >= 0 ? options_.first_hold : options_.hold_max, nullptr);
+    for (auto &lane : lanes_) {
+      lane.reversals = 0;
+      for (auto &count : lane.changes) count = 0;
+    }
     while (true) {
-      bool enough_b = rate_b == 0.0 || into_b.wraps >= need;
-      bool enough_a = rate_a == 0.0 || into_a.wraps >= need;
-      if (enough_a && enough_b && into_b.symbols > 0 && into_a.symbols > 0) break;
+      bool enough_b = (rate_b == 0.0 && !options_.zero_wraps) || into_b.wraps >= need;
+      bool enough_a = (rate_a == 0.0 && !options_.zero_wraps) || into_a.wraps >= need;
+      if (enough_a && enough_b && into_b.symbols > 0 && into_a.symbols > 0) {
+        close_periods();
+        break;
+      }
       at_b = !at_b;
       set_rate(at_b ? rate_b : rate_a);
       int hold = std::uniform_int_distribution<int>(options_.hold_min, options_.hold_max)(random_);
-      run_symbols(hold, at_b ? &into_b : &into_a);
+      Step &into = at_b ? into_b : into_a;
+      long before = into.change_off[SIGN_CHANGE] + into.change_off[WRAP_CHANGE];
+      run_symbols(hold, &into);
+      into.most_per_step = std::max(into.most_per_step, into.change_off[SIGN_CHANGE] + into.change_off[WRAP_CHANGE] - before);
     }
   }
+
+  // Random walk over the rates, each step into the Step of its pair of rates
+  void run_walk(const std::vector<double> &rates, long steps, std::map<std::pair<int, int>, Step> &into) {
+    int at = 0;
+    set_rate(rates[at]);
+    run_symbols(options_.first_hold >= 0 ? options_.first_hold : options_.hold_max, nullptr);
+    for (auto &lane : lanes_) {
+      lane.reversals = 0;
+      for (auto &count : lane.changes) count = 0;
+    }
+    for (long k = 0; k < steps; k++) {
+      int next = std::uniform_int_distribution<int>(0, int(rates.size()) - 2)(random_);
+      if (next >= at) next++;
+      Step &step = into[{at, next}];
+      at = next;
+      set_rate(rates[at]);
+      int hold = std::uniform_int_distribution<int>(options_.hold_min, options_.hold_max)(random_);
+      long before = step.change_off[SIGN_CHANGE] + step.change_off[WRAP_CHANGE];
+      run_symbols(hold, &step);
+      step.most_per_step = std::max(step.most_per_step, step.change_off[SIGN_CHANGE] + step.change_off[WRAP_CHANGE] - before);
+    }
+    close_periods();
+  }
+
+  // Count each lane's symbols off since its last change of drift in that step
+  void close_periods() {
+    for (auto &lane : lanes_) {
+      if (lane.change_step) lane.change_step->periods[{lane.change, lane.change_lost, lane.change_off}]++;
+      lane.change_step = nullptr;
+    }
+  }
+
+  // A lane whose own clock offset drifts its pulses while the others are still
+  void run_lone(int lone, double ppm, long lone_wraps, Step &step) {
+    double offsets[LANES] = {};
+    offsets[lone] = ppm;
+    set_offsets(offsets);
+    set_rate(0.0);
+    run_symbols(300, nullptr);
+    long start = lanes_[lone].tx_wraps;
+    while (lanes_[lone].tx_wraps - start < lone_wraps) run_symbols(100, &step);
+    run_symbols(400, &step);
+  }
+
+  const Lane &lane(int i) const { return lanes_[i]; }
+
+  // Replay of recorded lane words and rates
+  void replay_cycle(long cycle, uint32_t doppler, const LaneInput *inputs, const bool *tracking,
+                    const bool *track_start, const int *frame_start) {
+    cycle_ = cycle;
+    loop_.doppler = doppler;
+    for (int i = 0; i < LANES; i++) {
+      Lane &lane = lanes_[i];
+      if (track_start[i] && !replay_started_[i]) {
+        lane.frame_start = frame_start[i];
+        lane.frame_extracted = false;
+        lane.previous_length = 20;
+        lane.dwell_count = 0;
+        lane.judge_cycle = -1;
+      }
+      replay_started_[i] = track_start[i];
+      lane.tracking = tracking[i];
+      lane.track_start = track_start[i];
+    }
+    tick(replay_scored_ ? &replay_step_ : nullptr, inputs);
+  }
+
+  bool trace_ = false;
+  std::vector<std::string> *events_ = nullptr;
 
  private:
   Options options_;
@@ -231,23 +477,74 @@ class Model {
   Lane lanes_[LANES];
   Loop loop_;
   long cycle_ = 0;
-  double rate_ = 0.0;
+  Step *current_step_ = nullptr;
+  bool slip_taken_seen_[LANES] = {};
+  int lane_offset_hold_[LANES] = {};
+  bool replay_started_[LANES] = {};
+  bool replay_ = false;
+  uint32_t doppler_pending_ = 0;
+  long doppler_cycle_ = -1;
+
+  // Trace line of an event, kept for a comparison or printed
+  void event(const char *format, ...) {
+    if (!trace_) return;
+    char text[256];
+    va_list arguments;
+    va_start(arguments, format);
+    std::vsnprintf(text, sizeof(text), format, arguments);
+    va_end(arguments);
+    if (events_) events_->push_back(text);
+    else std::fputs(text, stdout);
+  }
 
   void set_rate(double rate) {
-    rate_ = rate;
-    loop_.doppler = uint32_t(int64_t(std::llround(6.0 * rate * 4294967296.0)));
+    uint32_t doppler = uint32_t(int64_t(std::llround(6.0 * rate * 4294967296.0)));
+    if (options_.timing != FM1_TIMING) {
+      // The testbench starts the drift as the host's write is issued, at the
+      // next symbol sent, and the rate reaches the loop 14 cycles later. The
+      // spread moves the rate from 16 cycles before the drift to 32 after it.
+      int delay = options_.timing == BENCH_TIMING ? 14 : std::uniform_int_distribution<int>(-16, 32)(random_);
+      if (trace_) std::printf("rate %ld %08x integ %08x delay %d\n", cycle_, doppler, loop_.integral.value, delay);
+      doppler_pending_ = doppler;
+      doppler_cycle_ = cycle_ + std::max(0, delay);
+      for (auto &lane : lanes_) {
+        lane.next_rate = rate;
+        lane.rate_switch_slot = delay >= 0 ? lane.slots_queued
+                                           : long(((cycle_ - delay + 5) * CORE_NS - lane.first_word_ns) / lane.word_ns * 8.0);
+      }
+      return;
+    }
+    loop_.doppler = doppler;
+    if (trace_) std::printf("rate %ld %08x integ %08x\n", cycle_, loop_.doppler, loop_.integral.value);
     int jitter = std::uniform_int_distribution<int>(-16, 16)(random_);
     for (auto &lane : lanes_) {
-      lane.next_drift = rate;
-      lane.drift_switch_slot = long(((cycle_ + jitter) * CORE_NS - lane.first_word_ns) / LANE_NS * 8.0);
+      lane.next_rate = rate;
+      lane.rate_switch_slot = long(((cycle_ + jitter) * CORE_NS - lane.first_word_ns) / lane.word_ns * 8.0);
     }
   }
 
   // Emit one transmitter symbol into the slot ring
   void emit(Lane &lane) {
-    if (lane.drift_switch_slot >= 0 && lane.slots_queued >= lane.drift_switch_slot) {
-      lane.drift = lane.next_drift;
-      lane.drift_switch_slot = -1;
+    if (lane.rate_switch_slot >= 0 && lane.slots_queued >= lane.rate_switch_slot) {
+      double before = lane.drift(), after = lane.next_rate + lane.offset;
+      if ((before > 0) != (after > 0) || (before < 0) != (after < 0)) {
+        lane.reversal_slot = lane.slots_queued;
+        lane.reversal_off = 0;
+        lane.reversals++;
+      }
+      int sign_before = (before > 0) - (before < 0), sign_after = (after > 0) - (after < 0);
+      if (lane.change_step) lane.change_step->periods[{lane.change, lane.change_lost, lane.change_off}]++;
+      lane.change_step = current_step_;
+      lane.change_lost = false;
+      lane.change = STEADY;
+      if (sign_before != 0 && sign_after != 0 && sign_before != sign_after) lane.change = SIGN_CHANGE;
+      else if (sign_after != 0 && lane.last_wrap != 0 && sign_after != lane.last_wrap) lane.change = WRAP_CHANGE;
+      lane.change_off = 0;
+      lane.changes[lane.change]++;
+      lane.previous_drift = lane.drift();
+      lane.drift_changed_slot = lane.slots_queued;
+      lane.rate = lane.next_rate;
+      lane.rate_switch_slot = -1;
     }
     int slot = std::uniform_int_distribution<int>(0, 15)(lane.random);
     int counts[21] = {};
@@ -255,7 +552,7 @@ class Model {
     if (lane.tx_phase >= 0.25 && slot < 15) counts[slot + 1] = 1;
     if (lane.tx_phase <= -0.25 && slot > 0) counts[slot - 1] = 1;
     int length = 20;
-    lane.tx_phase += 20.0 * lane.drift;
+    lane.tx_phase += 20.0 * lane.drift();
     if (lane.tx_phase >= 0.5) {
       lane.tx_phase -= 1.0;
       length = 21;
@@ -268,34 +565,19 @@ class Model {
     if (length != 20) {
       lane.wraps.push_back(start);
       lane.wrap_kind.push_back(length == 21 ? 1 : -1);
+      lane.last_wrap = length == 21 ? 1 : -1;
+      lane.tx_wraps++;
+      if (trace_) lane.all_wraps.push_back(start);
     }
-    for (int k = 0; k < length; k++) {
-      lane.slots[(start + k) & (RING - 1)] = k < 16 ? counts[k] : 0;
-    }
+    for (int k = 0; k < length; k++) lane.slots[(start + k) & (RING - 1)] = k < 16 ? counts[k] : 0;
     lane.slots_queued += length;
   }
 
   int slot_at(const Lane &lane, long slot) const { return lane.slots[slot & (RING - 1)]; }
 
-  // Live decision and measured offset on slots -1..16 of a symbol
-  static void decide(const int *s, int &peak_count, int &decided, int &measured) {
-    peak_count = 0;
-    decided = 0;
-    for (int k = 0; k < 16; k++) {
-      if (s[k + 1] > peak_count) {
-        peak_count = s[k + 1];
-        decided = k;
-      }
-    }
-    int index = peak_count == 0 ? 0 : decided;
-    measured = s[index + 2] - s[index];
-    if (measured < -4) measured += 8;
-  }
-
   // Wrap finder and framing shift of one symbol
-  void find_wrap(Lane &lane, const int *s, int previous_length) {
-    if (previous_length == 21) lane.shift++;
-    if (previous_length == 19) lane.shift--;
+  void find_wrap(Lane &lane, const int *s, int previous_length, long dwell) {
+    lane.shift += previous_length - 20;
     if (options_.mode == 0) {
       lane.shift = 0;
       return;
@@ -311,11 +593,18 @@ class Model {
     // Take back a wrap found on an edge pulse when the dead zone follows
     if (lane.tentative != 0) {
       if (interior) {
+        lane.took_back = lane.tentative;
         lane.shift += lane.tentative;
-        lane.zone = NEUTRAL;
         base = lane.shift;
+        lane.zone = NEUTRAL;
+        if (options_.slip_source == FINDER && !options_.confirm_slips)
+          lane.own_count = std::max(-1, std::min(1, lane.own_count - lane.tentative));
+        lane.tentative = 0;
+      } else if (valid && (!options_.hold_tentative || m != 0)) {
+        if (options_.slip_source == FINDER && options_.confirm_slips)
+          lane.own_count = std::max(-1, std::min(1, lane.own_count + lane.tentative));
+        lane.tentative = 0;
       }
-      if (valid) lane.tentative = 0;
     }
 
     int wrap = 0;
@@ -340,10 +629,25 @@ class Model {
         wrap = -1;
         edge = true;
       }
-    } else if (lane.zone == POST_ADVANCE && valid && m > 0) {
-      wrap = -1;
-    } else if (lane.zone == POST_RETARD && valid && m < 0) {
-      wrap = 1;
+    } else if (lane.zone == POST_ADVANCE) {
+      if (options_.post_guard && base == -1 && after > peak) {
+      } else if (options_.post_guard && base == 0 && before > peak) {
+        wrap = -1;
+      } else if (valid && m > 0) {
+        wrap = -1;
+      }
+    } else if (lane.zone == POST_RETARD) {
+      if (options_.post_guard && base == 1 && before > peak) {
+      } else if (options_.post_guard && base == 0 && after > peak) {
+        wrap = 1;
+      } else if (valid && m < 0) {
+        wrap = 1;
+      }
+    }
+    int32_t host_rate = int32_t(loop_.loop_doppler);
+    if (options_.finder_bound && ((wrap > 0 && host_rate < 0) || (wrap < 0 && host_rate > 0))) {
+      wrap = 0;
+      edge = false;
     }
     if (wrap > 0) {
       lane.shift--;
@@ -370,98 +674,272 @@ class Model {
       }
     }
     if (valid && m != 0) lane.arm_negative = m < 0;
+    if (options_.slip_source == FINDER && wrap != 0 && !(edge && options_.confirm_slips)) lane.own_count = std::max(-1, std::min(1, lane.own_count + wrap));
     if (lane.shift > 1 || lane.shift < -1) {
       lane.shift = lane.shift > 1 ? 1 : -1;
-      lane.timeouts++;
-      if (getenv("FRAMING_CLAMPS")) std::fprintf(stderr, "clamp %ld lane %ld\n", cycle_, long(&lane - lanes_));
+      lane.clamps++;
     }
-    if (lane.shift == 0) {
-      lane.shift_age = 0;
-    } else if (options_.timeout > 0 && ++lane.shift_age > options_.timeout) {
-      lane.shift = 0;
-      lane.shift_age = 0;
-      lane.timeouts++;
+
+    // Take out of the guard sum a data pulse that the live framing put there
+    if (options_.guard_credit && lane.shift != 0) {
+      long credit = lane.shift < 0 ? after : before;
+      if (dwell == lane.dwell_index) lane.guard_sum = std::max(0L, lane.guard_sum - credit);
+      else if (lane.judge_cycle > cycle_) lane.judge_guard = std::max(0L, lane.judge_guard - credit);
     }
+  }
+
+  void clear_framing(Lane &lane) {
+    lane.shift = 0;
+    lane.zone = NEUTRAL;
+    lane.tentative = 0;
+    lane.arm_count = 0;
+    lane.arm_negative = false;
+    lane.own_count = 0;
+    lane.guard_pending.clear();
+    lane.finder_pipe.clear();
+    lane.out_pipe.clear();
+    lane.has_held = false;
   }
 
   void run_symbols(int symbols, Step *step) {
     long target = long(symbols) * 20;
     long start_slot = lanes_[0].words * 8;
-    while (lanes_[0].words * 8 - start_slot < target) {
-      tick(step);
+    while (lanes_[0].words * 8 - start_slot < target) tick(step, nullptr);
+  }
+
+  // Guard slots of the new word, as slot_sync marks them
+  int guard_photons(const Lane &lane, long w, int shifted, int length) const {
+    int photons = 0;
+    for (int j = 0; j < 8; j++) {
+      int index = 24 + j;
+      bool current = index >= shifted + 16 && index < shifted + length;
+      bool previous = index < shifted && index + lane.previous_length >= shifted + 16;
+      if (current || previous) photons += slot_at(lane, 8 * w + j);
+    }
+    return photons;
+  }
+
+  // Lock of one lane in the own transmitter's runs
+  void lock_word(int i, Lane &lane, long w, int shifted, int length, Step *step) {
+    if (!options_.lock) return;
+    int total = 0;
+    for (int j = 0; j < 8; j++) total += slot_at(lane, 8 * w + j);
+    if (lane.dwell_count == 0) {
+      lane.total_sum = 0;
+      lane.guard_sum = 0;
+    }
+    lane.total_sum += total;
+
+    // Count the guard slots at stage 3, three cycles on, where the shift gates them
+    if (options_.shift_guard) lane.guard_pending.emplace_back(cycle_ + 3, guard_photons(lane, w, shifted, length), lane.dwell_index);
+    else lane.guard_sum += guard_photons(lane, w, shifted, length);
+    long dwell_words = long(options_.dwell / 2) * 5;
+    if (++lane.dwell_count >= dwell_words) {
+      lane.dwell_count = 0;
+      lane.dwell_index++;
+      lane.judge_cycle = cycle_ + 4;
+      lane.judge_total = lane.total_sum;
+      lane.judge_guard = lane.guard_sum;
+    }
+    (void)i;
+    (void)step;
+  }
+
+  void lock_cycle(int i, Lane &lane, Step *step) {
+    if (!replay_) {
+      lane.track_start = lane.start_pending;
+      lane.start_pending = false;
+    }
+    if (!options_.lock) return;
+    if (lane.tracking && lane.judge_cycle == cycle_) {
+      lane.judge_cycle = -1;
+      event("dwell %ld %d guard %ld total %ld\n", cycle_, i, lane.judge_guard, lane.judge_total);
+      if (lane.judge_total < options_.min_photons || (lane.judge_guard << GUARD_RATIO_SHIFT) > lane.judge_total) {
+        event("lost %ld %d guard %ld total %ld\n", cycle_, i, lane.judge_guard, lane.judge_total);
+        if (replay_) return;
+        lane.tracking = false;
+        lane.outage_words = REACQUIRE_WORDS;
+        lane.losses++;
+        lane.lost_from_slot = lane.words * 8;
+        clear_framing(lane);
+        if (step) {
+          step->losses++;
+          step->change_losses[lane.change]++;
+        }
+        lane.change_lost = true;
+        lane.lost_step = step;
+      }
     }
   }
 
-  void tick(Step *step) {
+  // Back to TRACK at the transmitter's framing, as a new search finds it
+  void reacquire(Lane &lane, Step *step) {
+    long next = lane.words;
+    auto found = lane.tx_starts.lower_bound(8 * next);
+    long start = found == lane.tx_starts.end() ? 8 * next : found->first;
+    lane.frame_start = int(start - 8 * next + 32);
+    lane.frame_extracted = false;
+    lane.previous_length = 20;
+    lane.tracking = true;
+    lane.start_pending = true;
+    lane.dwell_count = 0;
+    lane.judge_cycle = -1;
+    long symbols = (next * 8 - lane.lost_from_slot) / 20;
+    lane.erased += symbols;
+
+    // Charge the erasure to the step in which the lane was lost
+    if (lane.lost_step) lane.lost_step->erased += symbols;
+    else if (step) step->erased += symbols;
+    lane.lost_step = nullptr;
+  }
+
+  void tick(Step *step, const LaneInput *inputs) {
+    current_step_ = step;
+    if (doppler_cycle_ >= 0 && cycle_ >= doppler_cycle_) {
+      loop_.doppler = doppler_pending_;
+      doppler_cycle_ = -1;
+    }
     Loop next = loop_;
+    bool tracking[LANES], track_start[LANES];
+    for (int i = 0; i < LANES; i++) {
+      tracking[i] = lanes_[i].tracking;
+      track_start[i] = lanes_[i].track_start;
+    }
 
     // Words into slot_sync and framing
     for (int i = 0; i < LANES; i++) {
       Lane &lane = lanes_[i];
       bool word_valid = false;
-      if (cycle_ >= lane.next_word_cycle) {
+      int length_now = lane.previous_length;
+
+      // Add the guard counts that reach stage 3 now, unless the shift is set
+      while (!lane.guard_pending.empty() && std::get<0>(lane.guard_pending.front()) <= cycle_) {
+        int guard = lane.shift == 0 ? std::get<1>(lane.guard_pending.front()) : 0;
+        long dwell = std::get<2>(lane.guard_pending.front());
+        lane.guard_pending.pop_front();
+        if (dwell == lane.dwell_index) lane.guard_sum += guard;
+        else if (lane.judge_cycle > cycle_) lane.judge_guard += guard;
+      }
+      if (inputs) {
+        word_valid = inputs[i].word_valid;
+        if (word_valid) {
+          for (int j = 0; j < 8; j++) lane.slots[(8 * lane.words + j) & (RING - 1)] = (inputs[i].word >> (2 * j)) & 3;
+          lane.words++;
+        }
+      } else if (cycle_ >= lane.next_word_cycle) {
         word_valid = true;
-        long w = lane.words;
-        while (lane.slots_queued < (w + 1) * 8 + 64) emit(lane);
+        while (lane.slots_queued < (lane.words + 1) * 8 + (options_.timing == FM1_TIMING ? 64 : 32)) emit(lane);
         lane.words++;
-        double t = lane.first_word_ns + lane.words * LANE_NS;
-        lane.next_word_cycle = long(std::ceil(t / CORE_NS));
+        lane.next_word_cycle = long(std::ceil((lane.first_word_ns + lane.words * lane.word_ns) / CORE_NS));
+        while (trace_ && lane.traced_wraps < long(lane.all_wraps.size()) && lane.all_wraps[lane.traced_wraps] < 8 * lane.words) {
+          event("wrap %ld %d\n", cycle_, i);
+          lane.traced_wraps++;
+        }
       }
       bool taken = false;
-      if (word_valid) {
+      bool stay = tracking[i] && lane.tracking;
+
+      // Move the start of a symbol not yet begun by the slip of a wrap just found
+      if (stay && options_.early_slip && options_.slip_source == FINDER && lane.own_count != 0 && !lane.frame_extracted &&
+          lane.frame_start + lane.own_count >= 16 && std::abs(lane.previous_length + lane.own_count - 20) <= 1) {
+        long w = lane.words - (word_valid ? 1 : 0);
+        int kind = lane.own_count;
+        lane.frame_start += kind;
+        lane.previous_length += kind;
+        lane.own_count = 0;
+        taken = true;
+        record_slip(i, lane, 8 * w - 24 + lane.frame_start - 20 - kind, kind, step);
+      }
+      if (word_valid && stay) {
         long w = lane.words - 1;
         int shifted = lane.frame_start - 8;
         bool complete = !lane.frame_extracted && shifted <= 15;
         bool decide_now = shifted <= 13;
-        bool adv = loop_.slip_advance[i], ret = loop_.slip_retard[i];
-        int length = (adv && !ret) ? 21 : (ret && !adv) ? 19 : 20;
-        if (complete) {
-          lane.pipe.push_back({cycle_ + 3, 8 * w - 24 + shifted, lane.previous_length});
+        bool adv, ret;
+        if (options_.slip_source == FINDER) {
+          adv = lane.own_count > 0;
+          ret = lane.own_count < 0;
+        } else if (options_.slip_source == SHIFT) {
+          // Slip towards a settled shift, unless a slip decided in the last
+          // two cycles has not yet reached the finder
+          bool settled = lane.tentative == 0 && lane.previous_length == 20 && lane.length_history[1] == 20;
+          adv = settled && lane.shift == -1;
+          ret = settled && lane.shift == 1;
+        } else {
+          adv = loop_.slip_advance[i];
+          ret = loop_.slip_retard[i];
         }
+        int length = (adv && !ret) ? 21 : (ret && !adv) ? 19 : 20;
+        long word_dwell = lane.dwell_index;
+        lock_word(i, lane, w, shifted, length, step);
+        if (complete) lane.finder_pipe.push_back({cycle_ + 2, 8 * w - 24 + shifted, lane.previous_length, 0, 0, word_dwell});
         if (decide_now) {
           long symbol_start = 8 * w - 24 + shifted;
           lane.frame_start = shifted + length;
           lane.frame_extracted = false;
           lane.previous_length = length;
           taken = adv || ret;
-          if (length == 21) {
-            lane.slips_advance++;
-            lane.slip_starts.push_back(symbol_start);
-            lane.slip_kind.push_back(1);
-          } else if (length == 19) {
-            lane.slips_retard++;
-            lane.slip_starts.push_back(symbol_start);
-            lane.slip_kind.push_back(-1);
-          }
+          if (options_.slip_source == FINDER && taken) lane.own_count = 0;
+          if (length != 20) record_slip(i, lane, symbol_start, length == 21 ? 1 : -1, step);
         } else {
           lane.frame_start = shifted;
           lane.frame_extracted = lane.frame_extracted || complete;
         }
+      } else if (word_valid && !inputs && options_.lock && !lane.tracking && --lane.outage_words <= 0) {
+        reacquire(lane, step);
       }
       lane.slip_taken = taken;
 
-      // Symbol outputs three cycles after the word
+      // Symbol outputs three cycles after the word, framing shift a cycle before
       lane.err_valid = false;
-      while (!lane.pipe.empty() && lane.pipe.front().cycle <= cycle_) {
-        Extracted symbol = lane.pipe.front();
-        lane.pipe.pop_front();
+      while (!lane.out_pipe.empty() && lane.out_pipe.front().cycle <= cycle_) {
+        Extracted symbol = lane.out_pipe.front();
+        lane.out_pipe.pop_front();
         int s[18];
         for (int k = 0; k < 18; k++) s[k] = slot_at(lane, symbol.start - 1 + k);
         int peak, k, m;
         decide(s, peak, k, m);
         lane.err_valid = true;
         lane.err_offset = m & 7;
-        find_wrap(lane, s, symbol.previous_length);
-        if (trace_ && step && i == trace_lane_ && cycle_ >= trace_from_ && trace_count_ < trace_) {
-          trace_count_++;
-          auto found = lane.tx_starts.find(symbol.start - lane.shift);
-          std::printf("trace %ld shift %d zone %d start %ld prev %d m %d k %d phase %.3f tx %s %.3f integ %d\n", cycle_, lane.shift, int(lane.zone), symbol.start,
-                      symbol.previous_length, m, k, int32_t(loop_.lane_phase[i].value) / 4294967296.0,
-                      found == lane.tx_starts.end() ? "off" : "on", lane.tx_phase, int32_t(loop_.integral.value));
+        {
+          event("sym %ld %d m %d k %d shift %d zone %d phase %08x adv %d ret %d\n", cycle_, i, m, k, symbol.shift, symbol.zone,
+                      loop_.lane_phase[i].value, int(loop_.slip_advance[i]), int(loop_.slip_retard[i]));
         }
-        if (step) score(lane, symbol.start, symbol.start - lane.shift, *step);
+        if (step && !options_.late_one && !score(lane, symbol.start, symbol.start - symbol.shift, *step) && trace_ && !replay_)
+          std::printf("off %ld %d\n", cycle_, i);
       }
+      while (!lane.finder_pipe.empty() && lane.finder_pipe.front().cycle <= cycle_) {
+        Extracted symbol = lane.finder_pipe.front();
+        lane.finder_pipe.pop_front();
+        int s[18];
+        for (int k = 0; k < 18; k++) s[k] = slot_at(lane, symbol.start - 1 + k);
+        lane.took_back = 0;
+        find_wrap(lane, s, symbol.previous_length, symbol.dwell);
+        symbol.cycle = cycle_ + 1;
+        symbol.shift = lane.shift;
+
+        // Deliver a symbol one later, with the shift that the next symbol confirms
+        if (options_.late_one) {
+          if (lane.has_held && step) {
+            lane.held.shift += lane.took_back;
+            if (!score(lane, lane.held.start, lane.held.start - lane.held.shift, *step) && trace_ && !replay_)
+              std::printf("off %ld %d\n", cycle_, i);
+          }
+          lane.held = symbol;
+          lane.has_held = true;
+        }
+        symbol.zone = int(lane.zone) | (lane.tentative != 0 ? 8 : 0);
+        lane.out_pipe.push_back(symbol);
+      }
+      if (!stay) {
+        lane.out_pipe.clear();
+        lane.finder_pipe.clear();
+        if (!tracking[i] || !lane.tracking) clear_framing(lane);
+      }
+      lane.length_history[1] = lane.length_history[0];
+      lane.length_history[0] = length_now;
     }
+
     // slip_taken is a register of slot_sync, seen by the loop next cycle
     bool slip_taken[LANES];
     for (int i = 0; i < LANES; i++) slip_taken[i] = lanes_[i].slip_taken;
@@ -469,14 +947,14 @@ class Model {
     // Loop registers
     next.loop_doppler = loop_.doppler;
     for (int i = 0; i < LANES; i++) {
-      next.error_valid[i] = lanes_[i].err_valid;
+      next.error_valid[i] = lanes_[i].err_valid && tracking[i];
       int end = nearest_end(lanes_[i].err_valid ? lanes_[i].err_offset : lane_offset_hold_[i],
                             loop_.lane_phase[i].value >> 29);
       if (lanes_[i].err_valid) lane_offset_hold_[i] = lanes_[i].err_offset;
       next.phase_outside[i] = end >> 3;
       next.range_end[i] = end & 7;
-      next.lane_tracking[i] = true;
-      next.lane_start[i] = false;
+      next.lane_tracking[i] = tracking[i];
+      next.lane_start[i] = track_start[i];
     }
 
     uint64_t lane_error[LANES];
@@ -499,26 +977,53 @@ class Model {
       compress(cs, cc, lane_error[i], os, oc);
       next.lane_step_sum[i] = shift_row(os, options_.kp_shift);
       next.lane_step_carry[i] = shift_row(oc, options_.kp_shift);
+      bool own_update = loop_.error_valid[i] && loop_.lane_tracking[i];
+      next.lane_integral_step_sum[i] = own_update ? shift_row(lane_error[i], options_.ki_shift) : 0;
+      next.lane_integral_step_carry[i] = 0;
     }
     next.integral_step_sum = update ? shift_row(cs, options_.ki_shift) : 0;
     next.integral_step_carry = update ? shift_row(cc, options_.ki_shift) : 0;
 
+    // Integrator, cleared or halved at a new rate
+    bool rate_written = loop_.doppler != loop_.loop_doppler;
     next.integral = accumulate(loop_.integral, loop_.integral_step_sum, loop_.integral_step_carry);
-    uint32_t pending = ((loop_.integral.carry >> 2) & 1) << 24 | ((loop_.integral.carry >> 1) & 1) << 16 |
-                       (loop_.integral.carry & 1) << 8;
+    for (int i = 0; i < LANES; i++)
+      next.lane_integral[i] = accumulate(loop_.lane_integral[i], loop_.lane_integral_step_sum[i], loop_.lane_integral_step_carry[i]);
+    if (rate_written && options_.integral_write != KEEP) {
+      if (options_.integral_write == CLEAR) {
+        next.integral = Phase();
+        for (auto &value : next.lane_integral) value = Phase();
+      } else {
+        next.integral = Phase();
+        next.integral.value = uint32_t(int32_t(loop_.integral.value + pending_carries(loop_.integral)) >> 1);
+        for (int i = 0; i < LANES; i++) {
+          next.lane_integral[i] = Phase();
+          next.lane_integral[i].value =
+              uint32_t(int32_t(loop_.lane_integral[i].value + pending_carries(loop_.lane_integral[i])) >> 1);
+        }
+      }
+    }
     uint64_t rs, rc;
-    compress(loop_.loop_doppler, loop_.integral.value, pending, rs, rc);
+    compress(loop_.loop_doppler, loop_.integral.value, pending_carries(loop_.integral), rs, rc);
     next.rate_sum = uint32_t(rs);
     next.rate_carry = uint32_t(rc);
+    for (int i = 0; i < LANES; i++) {
+      compress(loop_.loop_doppler, loop_.lane_integral[i].value, pending_carries(loop_.lane_integral[i]), rs, rc);
+      next.lane_rate_sum[i] = uint32_t(rs);
+      next.lane_rate_carry[i] = uint32_t(rc);
+    }
 
     for (int i = 0; i < LANES; i++) {
-      combine(loop_.rate_sum, loop_.rate_carry, loop_.lane_step_sum[i], loop_.lane_step_carry[i],
-              next.lane_rows_sum[i], next.lane_rows_carry[i]);
+      uint32_t rate_sum = options_.lane_integral ? loop_.lane_rate_sum[i] : loop_.rate_sum;
+      uint32_t rate_carry = options_.lane_integral ? loop_.lane_rate_carry[i] : loop_.rate_carry;
+      combine(rate_sum, rate_carry, loop_.lane_step_sum[i], loop_.lane_step_carry[i], next.lane_rows_sum[i],
+              next.lane_rows_carry[i]);
+      next.phase_lead[i] = ((rate_sum >> (31 - LEAD_SHIFT - 7)) + (rate_carry >> (31 - LEAD_SHIFT - 7))) & 0xFF;
     }
 
     uint32_t resolved[LANES];
     for (int i = 0; i < LANES; i++) {
-      resolved[i] = ((loop_.lane_phase[i].value >> 24) + ((loop_.lane_phase[i].carry >> 2) & 1) + loop_.phase_lead) & 0xFF;
+      resolved[i] = ((loop_.lane_phase[i].value >> 24) + ((loop_.lane_phase[i].carry >> 2) & 1) + loop_.phase_lead[i]) & 0xFF;
       if (loop_.lane_start[i] || !loop_.lane_tracking[i]) {
         next.lane_phase[i] = Phase();
       } else {
@@ -527,66 +1032,98 @@ class Model {
       next.phase_top[i] = resolved[i] >> 6;
       next.phase_live[i] = loop_.lane_tracking[i] && !loop_.lane_start[i];
     }
-    next.phase_lead = ((loop_.rate_sum >> (31 - LEAD_SHIFT - 7)) + (loop_.rate_carry >> (31 - LEAD_SHIFT - 7))) & 0xFF;
 
+    // Slip requests on a half-slot crossing
+    int32_t host_rate = int32_t(loop_.loop_doppler);
     for (int i = 0; i < LANES; i++) {
       next.advance_offered[i] = loop_.slip_advance[i];
       next.retard_offered[i] = loop_.slip_retard[i];
       int top = resolved[i] >> 6;
-      if (options_.count_slips) {
+      bool cross_up = loop_.phase_live[i] && loop_.phase_top[i] == 1 && top == 2;
+      bool cross_down = loop_.phase_live[i] && loop_.phase_top[i] == 2 && top == 1;
+      if (options_.doppler_bound) {
+        cross_up = cross_up && host_rate >= 0;
+        cross_down = cross_down && host_rate <= 0;
+      }
+      if (!loop_.lane_tracking[i]) {
+        next.slip_advance[i] = false;
+        next.slip_retard[i] = false;
+      } else if (options_.count_slips && options_.fm1_count) {
+        // Release 1.2's first model: a taken slip is subtracted even when a
+        // crossing back has already cancelled its request
         int count = int(loop_.slip_advance[i]) - int(loop_.slip_retard[i]);
         if (slip_taken_seen_[i] && loop_.advance_offered[i]) count--;
         if (slip_taken_seen_[i] && loop_.retard_offered[i]) count++;
-        if (loop_.phase_live[i] && loop_.phase_top[i] == 1 && top == 2) count++;
-        if (loop_.phase_live[i] && loop_.phase_top[i] == 2 && top == 1) count--;
+        count += int(cross_up) - int(cross_down);
         count = std::max(-1, std::min(1, count));
         next.slip_advance[i] = count > 0;
         next.slip_retard[i] = count < 0;
-      } else if (loop_.phase_live[i] && loop_.phase_top[i] == 1 && top == 2) {
-        next.slip_advance[i] = true;
-      } else if (slip_taken_seen_[i] && loop_.advance_offered[i]) {
-        next.slip_advance[i] = false;
+      } else if (options_.count_slips) {
+        bool advance_pending = loop_.slip_advance[i] && !(slip_taken_seen_[i] && loop_.advance_offered[i]);
+        bool retard_pending = loop_.slip_retard[i] && !(slip_taken_seen_[i] && loop_.retard_offered[i]);
+        next.slip_advance[i] = (advance_pending && !cross_down) || (cross_up && !retard_pending);
+        next.slip_retard[i] = (retard_pending && !cross_up) || (cross_down && !advance_pending);
+      } else {
+        if (cross_up) next.slip_advance[i] = true;
+        else if (slip_taken_seen_[i] && loop_.advance_offered[i]) next.slip_advance[i] = false;
+        if (cross_down) next.slip_retard[i] = true;
+        else if (slip_taken_seen_[i] && loop_.retard_offered[i]) next.slip_retard[i] = false;
       }
-      if (options_.count_slips) {
-      } else if (loop_.phase_live[i] && loop_.phase_top[i] == 2 && top == 1) {
-        next.slip_retard[i] = true;
-      } else if (slip_taken_seen_[i] && loop_.retard_offered[i]) {
-        next.slip_retard[i] = false;
-      }
-      if (trace_ && i == trace_lane_ && cycle_ >= trace_from_ && trace_count_ < trace_ &&
-          (next.slip_advance[i] != loop_.slip_advance[i] || next.slip_retard[i] != loop_.slip_retard[i] || slip_taken[i]))
-        std::printf("slip %ld adv %d ret %d taken %d top %u\n", cycle_, next.slip_advance[i], next.slip_retard[i],
-                    slip_taken[i], resolved[i]);
       slip_taken_seen_[i] = slip_taken[i];
     }
 
     loop_ = next;
+    for (int i = 0; i < LANES; i++) lock_cycle(i, lanes_[i], step);
     cycle_++;
     if (step) {
       for (auto &lane : lanes_) match_wraps(lane, *step);
     }
   }
 
-  int lane_offset_hold_[LANES] = {};
- public:
-  long trace_ = 0;
-  long trace_count_ = 0;
-  long trace_from_ = 0;
-  int trace_lane_ = 0;
- private:
-  bool slip_taken_seen_[LANES] = {};
+  void record_slip(int i, Lane &lane, long symbol_start, int kind, Step *step) {
+    if (kind > 0) lane.slips_advance++;
+    else lane.slips_retard++;
+    event("slip %ld %d %d\n", cycle_, i, kind > 0 ? 21 : 19);
+    if (trace_ && !replay_) std::printf("tx %ld %d %.3f\n", cycle_, i, lane.tx_phase);
+    if (replay_) return;
+    lane.slip_starts.push_back(symbol_start);
+    lane.slip_kind.push_back(kind);
+
+    // A slip goes against the drift when neither the drift now nor the one
+    // before a change within the last 100 symbols has its sign
+    double now = lane.drift();
+    double before = symbol_start - lane.drift_changed_slot < 2000 ? lane.previous_drift : now;
+    auto with = [&](double drift) { return (drift > 0 && kind > 0) || (drift < 0 && kind < 0); };
+    if (!with(now) && !with(before)) {
+      lane.slips_against++;
+      if (step) step->against++;
+    }
+  }
 
   // A delivered symbol is right when its first data slot starts a sent symbol
-  void score(Lane &lane, long live, long start, Step &step) {
+  bool score(Lane &lane, long live, long start, Step &step) {
     step.symbols++;
-    while (!lane.tx_starts.empty() && lane.tx_starts.begin()->first < start - 40) {
-      lane.tx_starts.erase(lane.tx_starts.begin());
-      }
-    if (!lane.tx_starts.count(start)) {
-      step.off++;
-      if (!lane.tx_starts.count(live - 1) && !lane.tx_starts.count(live) && !lane.tx_starts.count(live + 1))
-        step.far++;
+    while (!lane.tx_starts.empty() && lane.tx_starts.begin()->first < start - 400) lane.tx_starts.erase(lane.tx_starts.begin());
+    if (lane.tx_starts.count(start)) return true;
+    step.off++;
+    step.change_off[lane.change]++;
+    step.change_most[lane.change] = std::max(step.change_most[lane.change], ++lane.change_off);
+    if (lane.change == STEADY && trace_ && !replay_)
+      std::printf("off-steady %ld %ld, no reversal at the lane's last step\n", cycle_, long(&lane - lanes_));
+    if (start - lane.reversal_slot < 8000) {
+      step.reversal_off++;
+      step.most_per_reversal = std::max(step.most_per_reversal, ++lane.reversal_off);
+    } else if (trace_) {
+      std::printf("off-late %ld %ld %ld slots after a reversal\n", cycle_, long(&lane - lanes_), start - lane.reversal_slot);
     }
+    auto low = lane.tx_starts.lower_bound(start - 100);
+    for (auto it = low; it != lane.tx_starts.end() && it->first <= start + 100; ++it)
+      if (it->second != 20) {
+        step.near++;
+        break;
+      }
+    if (!lane.tx_starts.count(live - 1) && !lane.tx_starts.count(live) && !lane.tx_starts.count(live + 1)) step.far++;
+    return false;
   }
 
   // Pair each wrap with the nearest slip of its kind
@@ -613,18 +1150,48 @@ class Model {
         continue;
       }
       long d = lane.slip_starts[best_index] - wrap;
-      int symbols = int(std::lround(double(d) / 20.0));
-      step.slip_distance[symbols]++;
+      step.slip_distance[int(std::lround(double(d) / 20.0))]++;
       lane.slip_starts.erase(lane.slip_starts.begin() + best_index);
       lane.slip_kind.erase(lane.slip_kind.begin() + best_index);
     }
     while (!lane.slip_starts.empty() && lane.slip_starts.front() < framed - 800) {
-      step.against++;
+      step.unpaired++;
       lane.slip_starts.pop_front();
       lane.slip_kind.pop_front();
     }
-    step.timeouts += lane.timeouts;
-    lane.timeouts = 0;
+    step.clamps += lane.clamps;
+    lane.clamps = 0;
+    step.reversals += lane.reversals;
+    lane.reversals = 0;
+    for (int c = 0; c < CHANGES; c++) {
+      step.changes[c] += lane.changes[c];
+      lane.changes[c] = 0;
+    }
+  }
+
+ public:
+  // A symbol start of the testbench's transmitter, for the score of a replay
+  void sent(int i, long slot) {
+    Lane &lane = lanes_[i];
+    if (!lane.tx_starts.empty()) {
+      auto last = std::prev(lane.tx_starts.end());
+      last->second = int(slot - last->first);
+    }
+    lane.tx_starts[slot] = 20;
+    replay_scored_ = true;
+  }
+
+  Step replay_step_;
+  bool replay_scored_ = false;
+
+  void start_replay() {
+    replay_ = true;
+    for (int i = 0; i < LANES; i++) {
+      lanes_[i].tracking = false;
+      lanes_[i].track_start = false;
+      loop_.lane_tracking[i] = false;
+      loop_.lane_start[i] = false;
+    }
   }
 };
 
@@ -635,25 +1202,197 @@ std::string rate_name(double rate) {
   return text;
 }
 
-void print_step(double from, double to, const Step &step) {
-  long before = 0, after = 0, at = 0, unmatched = 0;
+// Step classes of the grid
+std::string step_class(double from, double to) {
+  if (from == 0.0) return std::fabs(to) >= 1.0 / 800.0 ? "0 to 1/800" : "0 to 1/1600 or 1/3200";
+  if (to == 0.0) return "to 0";
+  if ((from > 0) == (to > 0)) return "same sign";
+  return "sign reversal";
+}
+
+const char *HEADER = "%-8s %-8s %8s %6s %5s %5s %10s %8s %8s %7s %6s %7s %8s %6s\n";
+
+void print_header() {
+  std::printf(HEADER, "from", "to", "wraps", "early", "on", "late", "slip-wrap", "unpaired", "symbols", "off", "2 off",
+              "erased", "against", "lost");
+}
+
+void print_step(const std::string &from, const std::string &to, const Step &step) {
+  long before = 0, after = 0, at = 0;
   int earliest = 0, latest = 0;
   for (auto &entry : step.slip_distance) {
-    if (entry.first == 99) {
-      unmatched += entry.second;
-      continue;
-    }
+    if (entry.first == 99) continue;
     if (entry.first < 0) before += entry.second;
     if (entry.first > 0) after += entry.second;
     if (entry.first == 0) at += entry.second;
     earliest = std::min(earliest, entry.first);
     latest = std::max(latest, entry.first);
   }
-  std::printf("%-8s %-8s %8ld %8ld %8ld %8ld %5d..%-3d %8ld %8ld %8ld %8ld %6ld %6ld\n", rate_name(from).c_str(),
-              rate_name(to).c_str(), step.wraps, before, at, after, earliest, latest, unmatched, step.symbols,
-              step.off, step.far, step.against, step.timeouts);
-  std::fflush(stdout);
+  long unmatched = step.slip_distance.count(99) ? step.slip_distance.at(99) : 0;
+  char range[32];
+  std::snprintf(range, sizeof(range), "%d..%d", earliest, latest);
+  std::printf("%-8s %-8s %8ld %6ld %5ld %5ld %10s %8ld %8ld %7ld %6ld %7ld %8ld %6ld\n", from.c_str(), to.c_str(),
+              step.wraps, before, at, after, range, unmatched + step.unpaired, step.symbols, step.off, step.far,
+              step.erased, step.against, step.losses);
 }
+
+std::vector<double> parse_rates(const std::string &list) {
+  std::vector<double> rates;
+  size_t position = 0;
+  while (position < list.size()) {
+    size_t comma = list.find(',', position);
+    std::string item = list.substr(position, comma == std::string::npos ? std::string::npos : comma - position);
+    double denominator = std::stod(item);
+    rates.push_back(denominator == 0.0 ? 0.0 : 1.0 / denominator);
+    if (comma == std::string::npos) break;
+    position = comma + 1;
+  }
+  return rates;
+}
+
+std::string describe(const Options &options) {
+  std::string text = options.mode == 0 ? "live framing" : "wrap finder";
+  text += options.count_slips ? (options.fm1_count ? ", requests as FM1's count" : ", requests as a count")
+                              : ", requests as two flags";
+  if (options.slip_source == FINDER) text += ", slips from the wrap finder";
+  if (options.slip_source == SHIFT) text += ", slips from the settled framing shift";
+  if (options.doppler_bound) text += ", slips bounded by the sign of DOPPLER";
+  if (options.integral_write == CLEAR) text += ", integrator cleared at a rate write";
+  if (options.integral_write == HALVE) text += ", integrator halved at a rate write";
+  if (options.lane_integral) text += ", an integrator per lane";
+  if (options.hold_tentative) text += ", edge wraps held over edge pulses";
+  if (options.finder_bound) text += ", wraps bounded by the sign of DOPPLER";
+  if (options.confirm_slips) text += ", slips of edge wraps once confirmed";
+  if (options.post_guard) text += ", turns after a wrap seen outside the data slots";
+  if (options.early_slip) text += ", slips moving the symbol in collection";
+  if (options.guard_credit) text += ", guard sum without the data pulses of shifted symbols";
+  if (options.late_one) text += ", delivery one symbol late";
+  if (options.shift_guard) text += ", guard sum only while the shift is 0";
+  text += options.lock ? ", lock states" : ", no lock states";
+  text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
+  return text;
+}
+
+// Sort key of an event line: cycle, lane, kind
+std::tuple<long, int, std::string> event_key(const std::string &line) {
+  char kind[16] = {};
+  long cycle = 0;
+  int lane = 0;
+  std::sscanf(line.c_str(), "%15s %ld %d", kind, &cycle, &lane);
+  return {cycle, lane, kind};
+}
+
+// Replay of a recorded trace against the RTL's events in it
+int replay(const Options &options, const char *path, const char *name) {
+  FILE *file = std::fopen(path, "r");
+  if (!file) {
+    std::printf("loop_trace: FAIL cannot read %s\n", path);
+    return 2;
+  }
+  std::vector<std::string> rtl, own;
+  std::unique_ptr<Model> model;
+  Step scored;
+  char line[512];
+  long cycles = 0;
+  long resets = 0;
+  while (std::fgets(line, sizeof(line), file)) {
+    if (!std::strncmp(line, "reset ", 6) || !model) {
+      if (model) scored.add(model->replay_step_);
+      model.reset(new Model(options));
+      model->start_replay();
+      model->trace_ = true;
+      model->events_ = &own;
+      resets++;
+    }
+    if (!std::strncmp(line, "tx ", 3) && model) {
+      long cycle, slot;
+      int lane;
+      if (std::sscanf(line, "tx %ld %d %ld", &cycle, &lane, &slot) == 3) model->sent(lane, slot);
+      continue;
+    }
+    if (!std::strncmp(line, "sym ", 4) || !std::strncmp(line, "slip ", 5) || !std::strncmp(line, "lost ", 5) ||
+        !std::strncmp(line, "dwell ", 6)) {
+      rtl.push_back(line);
+      continue;
+    }
+    if (std::strncmp(line, "cycle ", 6) != 0) continue;
+    long cycle;
+    unsigned doppler;
+    LaneInput inputs[LANES];
+    bool tracking[LANES], track_start[LANES];
+    int frame_start[LANES];
+    int used = 0;
+    if (std::sscanf(line, "cycle %ld %x%n", &cycle, &doppler, &used) != 2) continue;
+    const char *rest = line + used;
+    for (int i = 0; i < LANES; i++) {
+      int valid, track, start, frame, n = 0;
+      unsigned word;
+      if (std::sscanf(rest, " %d %x %d %d %d%n", &valid, &word, &track, &start, &frame, &n) != 5) {
+        std::printf("loop_trace: FAIL bad stimulus line in %s: %s", path, line);
+        return 2;
+      }
+      inputs[i].word_valid = valid;
+      inputs[i].word = uint16_t(word);
+      tracking[i] = track;
+      track_start[i] = start;
+      frame_start[i] = frame;
+      rest += n;
+    }
+    model->replay_cycle(cycle, doppler, inputs, tracking, track_start, frame_start);
+    cycles++;
+  }
+  std::fclose(file);
+  if (model) scored.add(model->replay_step_);
+
+  // Compare the events of each kind
+  auto order = [](const std::string &a, const std::string &b) { return event_key(a) < event_key(b); };
+  std::stable_sort(rtl.begin(), rtl.end(), order);
+  std::stable_sort(own.begin(), own.end(), order);
+  std::map<std::string, long> counts, differences;
+  size_t a = 0, b = 0;
+  int shown = 0;
+  while (a < rtl.size() || b < own.size()) {
+    bool take_rtl = b >= own.size() || (a < rtl.size() && !order(own[b], rtl[a]));
+    bool take_own = a >= rtl.size() || (b < own.size() && !order(rtl[a], own[b]));
+    std::string kind = std::get<2>(event_key(take_rtl ? rtl[a] : own[b]));
+    counts[kind]++;
+    if (take_rtl && take_own && rtl[a] == own[b]) {
+      a++;
+      b++;
+      continue;
+    }
+    differences[kind]++;
+    if (shown++ < 6) {
+      std::printf("loop_trace: %s: RTL   %s", name, take_rtl ? rtl[a].c_str() : "(none)\n");
+      std::printf("loop_trace: %s: model %s", name, take_own ? own[b].c_str() : "(none)\n");
+    }
+    if (take_rtl) a++;
+    if (take_own) b++;
+  }
+  long total = 0;
+  std::string summary;
+  for (auto &entry : counts) {
+    char text[96];
+    std::snprintf(text, sizeof(text), "%s%ld %s lines, %ld differ", summary.empty() ? "" : "; ", entry.second,
+                  entry.first.c_str(), differences[entry.first]);
+    summary += text;
+    total += differences[entry.first];
+  }
+  std::printf("loop_trace: %s: %ld cycles replayed from %ld resets, %s\n", name, cycles, resets - 1, summary.c_str());
+  if (scored.symbols > 0)
+    std::printf("loop_trace: %s: model's score of the testbench's symbols: %ld delivered, %ld off (%ld within 5 symbols of a wrap)\n",
+                name, scored.symbols, scored.off, scored.near);
+  if (cycles == 0 || counts["sym"] == 0) {
+    std::printf("loop_trace: FAIL %s holds no traced symbol\n", path);
+    return 1;
+  }
+  return total == 0 ? 0 : 1;
+}
+
+struct PairResult {
+  double from, to;
+  Step step;
+};
 
 }  // namespace
 
@@ -661,81 +1400,265 @@ int main(int argc, char **argv) {
   Options options;
   std::vector<double> rates;
   int bench = 0;
+  int threads = 4;
+  std::string replay_path;
+  std::string lone;
+  long lone_wraps = 40;
+  bool trace = false;
+  bool from_zero = false;
+  int only_a = -1, only_b = -1;
+  long walk_steps = 0;
+  int walks = 16;
   for (int a = 1; a < argc; a++) {
     std::string arg = argv[a];
     auto value = [&](const char *name) { return arg.substr(std::strlen(name)); };
-    if (arg.rfind("--mode=", 0) == 0) options.mode = std::stoi(value("--mode="));
-    else if (arg.rfind("--wraps=", 0) == 0) options.min_wraps = std::stol(value("--wraps="));
-    else if (arg.rfind("--seed=", 0) == 0) options.seed = unsigned(std::stoul(value("--seed=")));
+    auto starts = [&](const char *name) { return arg.rfind(name, 0) == 0; };
+    if (starts("--mode=")) options.mode = std::stoi(value("--mode="));
+    else if (starts("--wraps=")) options.min_wraps = std::stol(value("--wraps="));
+    else if (starts("--seed=")) options.seed = unsigned(std::stoul(value("--seed=")));
     else if (arg == "--count-slips") options.count_slips = true;
     else if (arg == "--flag-slips") options.count_slips = false;
-    else if (arg.rfind("--bench=", 0) == 0) bench = std::stoi(value("--bench="));
-    else if (arg.rfind("--hold=", 0) == 0) {
+    else if (starts("--bench=")) bench = std::stoi(value("--bench="));
+    else if (starts("--threads=")) threads = std::stoi(value("--threads="));
+    else if (starts("--ppm=")) options.ppm = std::stod(value("--ppm="));
+    else if (starts("--segments=")) options.segments = std::stoi(value("--segments="));
+    else if (starts("--first-hold=")) options.first_hold = std::stoi(value("--first-hold="));
+    else if (arg == "--no-lock") options.lock = false;
+    else if (arg == "--trace") trace = true;
+    else if (arg == "--from-zero") from_zero = true;
+    else if (starts("--only=")) std::sscanf(value("--only=").c_str(), "%d,%d", &only_a, &only_b);
+    else if (arg == "--finder-slips") options.slip_source = FINDER;
+    else if (arg == "--doppler-bound") options.doppler_bound = true;
+    else if (arg == "--clear-integral") options.integral_write = CLEAR;
+    else if (arg == "--halve-integral") options.integral_write = HALVE;
+    else if (arg == "--lane-integral") options.lane_integral = true;
+    else if (arg == "--hold-tentative") options.hold_tentative = true;
+    else if (arg == "--finder-bound") options.finder_bound = true;
+    else if (arg == "--confirm-slips") options.confirm_slips = true;
+    else if (arg == "--post-guard") options.post_guard = true;
+    else if (arg == "--early-slip") options.early_slip = true;
+    else if (arg == "--guard-credit") options.guard_credit = true;
+    else if (arg == "--late-one") options.late_one = true;
+    else if (arg == "--shift-slips") options.slip_source = SHIFT;
+    else if (arg == "--shift-guard") options.shift_guard = true;
+    else if (arg == "--metal-eco") {
+      options.slip_source = SHIFT;
+      options.shift_guard = true;
+    }
+    else if (arg == "--fm1-count") options.fm1_count = true;
+    else if (arg == "--zero-wraps") options.zero_wraps = true;
+    else if (arg == "--timing=fm1") options.timing = FM1_TIMING;
+    else if (arg == "--timing=bench") options.timing = BENCH_TIMING;
+    else if (arg == "--timing=spread") options.timing = SPREAD_TIMING;
+    else if (starts("--replay=")) replay_path = value("--replay=");
+    else if (starts("--lone=")) lone = value("--lone=");
+    else if (starts("--walk=")) walk_steps = std::stol(value("--walk="));
+    else if (starts("--walks=")) walks = std::stoi(value("--walks="));
+    else if (starts("--lone-wraps=")) lone_wraps = std::stol(value("--lone-wraps="));
+    else if (starts("--hold=")) {
       std::string range = value("--hold=");
       size_t dash = range.find('-');
       options.hold_min = std::stoi(range.substr(0, dash));
       options.hold_max = std::stoi(range.substr(dash + 1));
-    } else if (arg.rfind("--timeout=", 0) == 0) options.timeout = std::stoi(value("--timeout="));
-    else if (arg.rfind("--rates=", 0) == 0) {
-      std::string list = value("--rates=");
-      size_t position = 0;
-      while (position < list.size()) {
-        size_t comma = list.find(',', position);
-        std::string item = list.substr(position, comma == std::string::npos ? std::string::npos : comma - position);
-        double denominator = std::stod(item);
-        rates.push_back(denominator == 0.0 ? 0.0 : 1.0 / denominator);
-        if (comma == std::string::npos) break;
-        position = comma + 1;
-      }
-    } else {
+    } else if (starts("--rates=")) rates = parse_rates(value("--rates="));
+    else {
       std::fprintf(stderr, "framing_model: unknown option %s\n", arg.c_str());
       return 2;
     }
   }
+
+  if (!replay_path.empty()) {
+    std::string name = replay_path.substr(replay_path.find_last_of('/') + 1);
+    return replay(options, replay_path.c_str(), name.substr(0, name.find('.')).c_str());
+  }
+
+  // Testbench sequence
   if (bench > 0) {
     Step step;
+    std::vector<double> per_run;
     for (int run = 0; run < bench; run++) {
       Options one = options;
       one.seed = options.seed * 7919 + unsigned(run);
       Model model(one);
-      long off_before = step.off, wraps_before = step.wraps;
+      model.trace_ = trace;
+      if (options.ppm > 0) model.draw_offsets();
+      if (trace) std::printf("reset 0\n");
+      long off = step.off, wraps = step.wraps;
       model.run_bench(1.0 / 800.0, step);
-      if (getenv("FRAMING_RUNS"))
-        std::printf("run %d wraps %ld off %ld\n", run, step.wraps - wraps_before, step.off - off_before);
+      per_run.push_back(double(step.off - off) / double(std::max(1L, step.wraps - wraps)));
     }
-    std::printf("framing_model: %d runs of the testbench sequence at 1/800\n", bench);
-    std::printf("%-8s %-8s %8s %8s %8s %8s %9s %8s %8s %8s %8s %6s %6s\n", "from", "to", "wraps", "early", "on",
-                "late", "slip-wrap", "unpaired", "symbols", "off", "2 off", "extra", "clamp");
-    print_step(1.0 / 800.0, -1.0 / 800.0, step);
+    std::sort(per_run.begin(), per_run.end());
+    long at_or_below = std::count_if(per_run.begin(), per_run.end(), [](double value) { return value <= 1.41; });
+    std::printf("framing_model: %d runs of the testbench sequence at 1/800, %s, offsets within %.0f ppm\n", bench,
+                describe(options).c_str(), options.ppm);
+    print_header();
+    print_step("bench", "+-1/800", step);
+    std::printf("framing_model: per run %.2f median, %.2f at 90%%, %ld of %d at or below 1.41 off a wrap (the RTL's)\n",
+                per_run[per_run.size() / 2], per_run[per_run.size() * 9 / 10], at_or_below, bench);
+    std::printf("framing_model: bench %ld off (%ld within 5 symbols of a wrap), %ld erased, %ld lost, %ld against in %ld wraps\n",
+                step.off, step.near, step.erased, step.losses, step.against, step.wraps);
     return 0;
   }
-  if (rates.empty()) rates = {0.0, 3200.0, -3200.0, 1600.0, -1600.0, 800.0, -800.0};
-  for (auto &rate : rates) {
-    if (rate != 0.0 && std::fabs(rate) > 1.0) rate = 1.0 / rate;
+
+  // Lone lane at rate 0
+  if (!lone.empty()) {
+    std::vector<double> offsets;
+    size_t position = 0;
+    while (position < lone.size()) {
+      size_t comma = lone.find(',', position);
+      offsets.push_back(std::stod(lone.substr(position, comma == std::string::npos ? std::string::npos : comma - position)));
+      if (comma == std::string::npos) break;
+      position = comma + 1;
+    }
+    std::printf("framing_model: lone lane at rate 0, %s, %ld wraps of the lane\n", describe(options).c_str(), lone_wraps);
+    std::printf("%-6s %4s %6s %9s %8s %8s %7s %7s %6s %6s\n", "ppm", "lane", "wraps", "with", "against", "symbols",
+                "off", "erased", "lost", "still");
+    long total_off = 0, total_erased = 0, total_lost = 0, total_against = 0, total_missed = 0;
+    for (double ppm : offsets) {
+      for (int lane = 0; lane < LANES; lane++) {
+        Options one = options;
+        one.seed = options.seed * 101 + unsigned(lane * 17) + unsigned(std::lround(std::fabs(ppm)));
+        Model model(one);
+        model.trace_ = trace;
+        Step step;
+        model.run_lone(lane, ppm, lone_wraps, step);
+        const Lane &own = model.lane(lane);
+        long with = ppm > 0 ? own.slips_advance : own.slips_retard;
+        long others = 0;
+        for (int i = 0; i < LANES; i++)
+          if (i != lane) others += model.lane(i).slips_advance + model.lane(i).slips_retard + model.lane(i).losses;
+        std::printf("%-6.0f %4d %6ld %9ld %8ld %8ld %7ld %7ld %6ld %6ld\n", ppm, lane, own.tx_wraps, with,
+                    own.slips_against, step.symbols, step.off, step.erased, step.losses, others);
+        total_off += step.off;
+        total_erased += step.erased;
+        total_lost += step.losses;
+        total_against += step.against;
+        total_missed += std::max(0L, own.tx_wraps - with - 1);
+      }
+    }
+    std::printf("framing_model: lone lane %ld off, %ld erased, %ld lost, %ld against, %ld wraps without a slip\n",
+                total_off, total_erased, total_lost, total_against, total_missed);
+    std::fflush(stdout);
+    return 0;
   }
 
-  std::printf("framing_model: %s framing, slip requests as %s, at least %ld wraps a step, seed %u\n",
-              options.mode == 0 ? "live" : "wrap-finder", options.count_slips ? "a count" : "two flags",
-              options.min_wraps, options.seed);
-  std::printf("%-8s %-8s %8s %8s %8s %8s %9s %8s %8s %8s %8s %6s %6s\n", "from", "to", "wraps", "early", "on",
-              "late", "slip-wrap", "unpaired", "symbols", "off", "2 off", "extra", "clamp");
-  long total_off = 0, total_wraps = 0;
-  for (size_t a = 0; a < rates.size(); a++) {
-    for (size_t b = a + 1; b < rates.size(); b++) {
-      Options pair = options;
-      pair.seed = options.seed * 1000 + unsigned(a * 31 + b);
-      Model model(pair);
-      if (getenv("FRAMING_TRACE")) model.trace_ = atol(getenv("FRAMING_TRACE"));
-      if (getenv("FRAMING_FROM")) model.trace_from_ = atol(getenv("FRAMING_FROM"));
-      if (getenv("FRAMING_LANE")) model.trace_lane_ = atoi(getenv("FRAMING_LANE"));
+  // Grid of rate steps
+  if (rates.empty()) rates = parse_rates("0,3200,-3200,1600,-1600,800,-800");
+  std::printf("framing_model: %s, offsets within %.0f ppm, holds %d to %d symbols, at least %ld wraps a step, seed %u\n",
+              describe(options).c_str(), options.ppm, options.hold_min, options.hold_max, options.min_wraps,
+              options.seed);
+  std::vector<PairResult> results;
+  std::vector<std::thread> workers;
+
+  // Random walks over the rates, each walk with its own offsets
+  if (walk_steps > 0) {
+    std::printf("framing_model: %d walks of %ld steps\n", walks, walk_steps);
+    std::vector<std::map<std::pair<int, int>, Step>> parts(walks);
+    std::atomic_int next_walk(0);
+    auto walk = [&]() {
+      while (true) {
+        int index = next_walk++;
+        if (index >= walks) return;
+        Options one = options;
+        one.seed = options.seed * 100000 + unsigned(index);
+        Model model(one);
+        model.trace_ = trace;
+        if (options.ppm > 0) model.draw_offsets();
+        model.run_walk(rates, walk_steps, parts[index]);
+      }
+    };
+    for (int t = 0; t < std::max(1, threads); t++) workers.emplace_back(walk);
+    for (auto &worker : workers) worker.join();
+    workers.clear();
+    std::map<std::pair<int, int>, Step> merged;
+    for (auto &part : parts)
+      for (auto &entry : part) merged[entry.first].add(entry.second);
+    for (auto &entry : merged) results.push_back({rates[entry.first.first], rates[entry.first.second], entry.second});
+  }
+
+  std::vector<std::pair<size_t, size_t>> pairs;
+  for (size_t a = 0; a < rates.size() && walk_steps == 0; a++)
+    for (size_t b = a + 1; b < rates.size(); b++)
+      if ((!from_zero || rates[a] == 0.0) && (only_a < 0 || (size_t(only_a) == a && size_t(only_b) == b))) pairs.push_back({a, b});
+  if (walk_steps == 0) results.resize(2 * pairs.size());
+  std::atomic_size_t next_pair(0);
+  auto work = [&]() {
+    while (true) {
+      size_t index = next_pair++;
+      if (index >= pairs.size()) return;
+      size_t a = pairs[index].first, b = pairs[index].second;
       Step into_b, into_a;
-      model.run_pair(rates[a], rates[b], into_b, into_a);
-      print_step(rates[a], rates[b], into_b);
-      print_step(rates[b], rates[a], into_a);
-      total_off += into_b.off + into_a.off;
-      total_wraps += into_b.wraps + into_a.wraps;
+      int segments = std::max(1, options.segments);
+      for (int segment = 0; segment < segments; segment++) {
+        Options pair = options;
+        pair.seed = options.seed * 1000 + unsigned(a * 31 + b) * 16 + unsigned(segment);
+        Model model(pair);
+        model.trace_ = trace;
+        if (options.ppm > 0) model.draw_offsets();
+        if (trace) std::printf("offsets %.1f %.1f %.1f %.1f\n", model.offset_ppm(0), model.offset_ppm(1), model.offset_ppm(2), model.offset_ppm(3));
+        Step part_b, part_a;
+        model.run_pair(rates[a], rates[b], part_b, part_a, (options.min_wraps + segments - 1) / segments);
+        into_b.add(part_b);
+        into_a.add(part_a);
+      }
+      results[2 * index] = {rates[a], rates[b], into_b};
+      results[2 * index + 1] = {rates[b], rates[a], into_a};
+    }
+  };
+  for (int t = 0; t < std::max(1, threads); t++) workers.emplace_back(work);
+  for (auto &worker : workers) worker.join();
+
+  print_header();
+  std::map<std::string, Step> classes;
+  Step total;
+  for (auto &result : results) {
+    print_step(rate_name(result.from), rate_name(result.to), result.step);
+    classes[step_class(result.from, result.to)].add(result.step);
+    total.add(result.step);
+  }
+  std::printf("framing_model: by class\n");
+  print_header();
+  for (auto &entry : classes) print_step(entry.first.substr(0, 8), "", entry.second);
+  std::printf("%-28s %8s %7s %7s %5s %7s %9s %9s %6s\n", "framing_model: class", "wraps", "off", "erased", "lost",
+              "against", "reversals", "off there", "most");
+  for (auto &entry : classes)
+    std::printf("class %-22s %8ld %7ld %7ld %5ld %7ld %9ld %9ld %6ld\n", entry.first.c_str(), entry.second.wraps,
+                entry.second.off, entry.second.erased, entry.second.losses, entry.second.against, entry.second.reversals,
+                entry.second.reversal_off, entry.second.most_per_reversal);
+  std::printf("%-28s %9s %6s %6s %6s %9s %6s %6s %6s %9s %6s %6s %6s %6s\n", "framing_model: lane steps", "steady", "off",
+              "lost", "most", "sign", "off", "lost", "most", "wrap", "off", "lost", "most", "step");
+  for (auto &entry : classes) {
+    const Step &c = entry.second;
+    std::printf("change %-21s %9ld %6ld %6ld %6ld %9ld %6ld %6ld %6ld %9ld %6ld %6ld %6ld %6ld\n", entry.first.c_str(),
+                c.changes[STEADY], c.change_off[STEADY], c.change_losses[STEADY], c.change_most[STEADY],
+                c.changes[SIGN_CHANGE], c.change_off[SIGN_CHANGE], c.change_losses[SIGN_CHANGE], c.change_most[SIGN_CHANGE],
+                c.changes[WRAP_CHANGE], c.change_off[WRAP_CHANGE], c.change_losses[WRAP_CHANGE], c.change_most[WRAP_CHANGE],
+                c.most_per_step);
+  }
+  std::printf("framing_model: lane steps by symbols off, lanes kept (off:count) and lanes lost\n");
+  const char *change_names[CHANGES] = {"steady", "sign", "wrap"};
+  for (auto &entry : classes) {
+    for (int c = 0; c < CHANGES; c++) {
+      std::map<long, long> kept;
+      long lost = 0, lost_most = 0, lost_off = 0;
+      for (auto &period : entry.second.periods) {
+        if (std::get<0>(period.first) != c) continue;
+        if (std::get<1>(period.first)) {
+          lost += period.second;
+          lost_most = std::max(lost_most, std::get<2>(period.first));
+          lost_off += std::get<2>(period.first) * period.second;
+        } else {
+          kept[std::get<2>(period.first)] += period.second;
+        }
+      }
+      if (kept.empty() && lost == 0) continue;
+      std::string text;
+      for (auto &count : kept) text += " " + std::to_string(count.first) + ":" + std::to_string(count.second);
+      std::printf("off %-22s %-6s kept%s, lost %ld (%ld off before, at most %ld)\n", entry.first.c_str(), change_names[c],
+                  text.c_str(), lost, lost_off, lost_most);
     }
   }
-  std::printf("framing_model: %ld symbols off in %ld wraps\n", total_off, total_wraps);
+  std::printf("framing_model: %ld symbols off, %ld erased, %ld lost, %ld against in %ld wraps\n", total.off,
+              total.erased, total.losses, total.against, total.wraps);
   return 0;
 }

@@ -464,26 +464,171 @@ acquisition-model:
 	$(ACQUISITION_DIR)/acquisition_model $(ACQUISITION_ATTEMPTS) $(ACQUISITION_MARGIN) $(ACQUISITION_DWELLS) \
 	  | tee $(ACQUISITION_DIR)/acquisition_model.txt
 
-# Framing model of the timing loop
-# A cycle model of the loop, the framing and the testbench's transmitter.
-# It runs the RTL's behaviour and release 1.1's (live framing, slip requests
-# as two flags) over the testbench's Doppler sequence and a grid of rate steps.
+# Cycle model of the timing loop
+# The loop, the framing and the lock test of TRACK bit for bit as the RTL
+# has them, with the testbench's transmitter and lanes at clock offsets.
+# First the testbench's Doppler sequence with release 1.1's and 1.2's loops
+# at the step timing of release 1.2's first model and at the testbench's,
+# then each variant of the loop on the lone lane, on slow steps after long
+# holds at 0, and on the grid of rate steps. A variant is its name, an equals
+# sign and its model options joined by plus signs. The variants of
+# MODEL_WALK_VARIANTS also run random walks over the rates, which add the
+# steps from a hold at 0 to the sign that the lane did not last wrap with,
+# and release 1.3's also runs at 0 ppm, as the testbench has it.
 MODEL_DIR = build/model
 MODEL_RATES = 0,3200,-3200,1600,-1600,800,-800
+MODEL_SLOW_RATES = 0,1600,-1600,3200,-3200
 MODEL_WRAPS = 10000
+MODEL_HOLDS = 300-5000
+MODEL_SLOW_HOLDS = 5000-5000
+MODEL_PPM = 200
+MODEL_LONE = 200,-200,100,-100,50,-50
+MODEL_LONE_WRAPS = 10
 MODEL_BENCH_RUNS = 400
+MODEL_THREADS = 4
+MODEL_REFINED = --finder-slips+--hold-tentative+--confirm-slips+--post-guard
+MODEL_VARIANTS = release-1.2= \
+	b-doppler-bound=--doppler-bound \
+	c-clear-integral=--clear-integral \
+	c-halve-integral=--halve-integral \
+	d-lane-integral=--lane-integral \
+	bc=--doppler-bound+--clear-integral \
+	bd=--doppler-bound+--lane-integral \
+	bcd=--doppler-bound+--clear-integral+--lane-integral \
+	a-finder-slips=--finder-slips \
+	a-finder-bound=--finder-slips+--finder-bound \
+	a-credit=--finder-slips+--guard-credit \
+	a-refined=$(MODEL_REFINED) \
+	a-refined-early=$(MODEL_REFINED)+--early-slip \
+	a-refined-credit=$(MODEL_REFINED)+--guard-credit \
+	a-refined-credit-late=$(MODEL_REFINED)+--guard-credit+--late-one \
+	without-hold=--finder-slips+--confirm-slips+--post-guard+--guard-credit \
+	without-confirm=--finder-slips+--hold-tentative+--post-guard+--guard-credit \
+	without-post=--finder-slips+--hold-tentative+--confirm-slips+--guard-credit \
+	metal-eco-slips=--shift-slips \
+	metal-eco=--metal-eco
+MODEL_WALK_VARIANTS = release-1.2= \
+	a-refined-credit=$(MODEL_REFINED)+--guard-credit \
+	metal-eco=--metal-eco
+MODEL_WALK_STEPS = 400
+MODEL_WALKS = 64
 
 .PHONY: framing-model
 
 $(MODEL_DIR)/framing_model: scripts/framing_model.cpp
 	@mkdir -p $(@D)
-	g++ -O2 -std=c++17 -Wall -Wextra -o $@ $<
+	g++ -O2 -std=c++17 -Wall -Wextra -pthread -o $@ $<
 
 framing-model: $(MODEL_DIR)/framing_model
-	@for variant in "" "--mode=0 --flag-slips"; do \
-	  $< $$variant --bench=$(MODEL_BENCH_RUNS); \
-	  $< $$variant --rates=$(MODEL_RATES) --wraps=$(MODEL_WRAPS); \
-	done 2>&1 | tee $(MODEL_DIR)/framing_model.txt
+	@start=$$(date +%s); \
+	{ for loop in "release-1.1 --mode=0 --flag-slips" "release-1.2-fm1-count --fm1-count" "release-1.2"; do \
+	    set -- $$loop; name=$$1; shift; \
+	    for timing in fm1 bench; do \
+	      echo "framing_model: sequence $$name timing $$timing"; \
+	      $< --bench=$(MODEL_BENCH_RUNS) --ppm=0 --no-lock --timing=$$timing $$@ | tail -2; \
+	    done; \
+	  done; \
+	  for variant in $(MODEL_VARIANTS); do \
+	    name=$${variant%%=*}; options=$$(echo $${variant#*=} | tr '+' ' '); \
+	    echo "framing_model: variant $$name ($$options)"; \
+	    $< --lone=$(MODEL_LONE) --lone-wraps=$(MODEL_LONE_WRAPS) --ppm=$(MODEL_PPM) $$options; \
+	    $< --rates=$(MODEL_SLOW_RATES) --from-zero --hold=$(MODEL_SLOW_HOLDS) --wraps=$(MODEL_WRAPS) \
+	      --ppm=$(MODEL_PPM) --threads=$(MODEL_THREADS) $$options | sed 's/^framing_model: \([0-9]\)/framing_model: slow \1/'; \
+	    $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_WRAPS) --zero-wraps --ppm=$(MODEL_PPM) \
+	      --threads=$(MODEL_THREADS) $$options | sed 's/^framing_model: \([0-9]\)/framing_model: grid \1/'; \
+	  done; \
+	  for variant in $(MODEL_WALK_VARIANTS); do \
+	    name=$${variant%%=*}; options=$$(echo $${variant#*=} | tr '+' ' '); \
+	    echo "framing_model: walks $$name ($$options)"; \
+	    $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_WALK_STEPS) --walks=$(MODEL_WALKS) --ppm=$(MODEL_PPM) \
+	      --threads=$(MODEL_THREADS) $$options | sed 's/^framing_model: \([0-9]\)/framing_model: walks \1/'; \
+	  done; \
+	  echo "framing_model: release 1.3 at 0 ppm (--metal-eco)"; \
+	  $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_WRAPS) --ppm=0 --threads=$(MODEL_THREADS) --metal-eco \
+	    | sed 's/^framing_model: \([0-9]\)/framing_model: grid at 0 ppm \1/'; \
+	  $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_WALK_STEPS) --walks=$(MODEL_WALKS) --ppm=0 \
+	    --threads=$(MODEL_THREADS) --metal-eco | sed 's/^framing_model: \([0-9]\)/framing_model: walks at 0 ppm \1/'; \
+	  echo "framing_model: $(words $(MODEL_VARIANTS)) variants in $$(( $$(date +%s) - start )) s"; \
+	} 2>&1 | tee $(MODEL_DIR)/framing_model.txt | grep --line-buffered "^framing_model: "
+
+# Timing loop against the model
+# Each testbench run goes through a probe top that writes, for every core
+# edge, the lane words, the rate at the loop and the lock of each lane, the
+# lane phase, framing shift and slip of every symbol, and the sums of every
+# dwell judged in TRACK. The model replays the words and must give the same
+# lines. LOOP_TRACE_RTL and LOOP_TRACE_TB name the folders of the RTL and
+# the testbench, for example a patched copy of both. The bench's own
+# verdict is shown and not judged, since some of these runs fail the bench
+# by design.
+LOOP_TRACE_DIR ?= build/loop-trace
+LOOP_TRACE_RUNS ?= +test=slow_doppler,+rate=0 +test=slow_doppler,+rate=1 +test=slow_doppler,+rate=2 \
+	+test=slow_doppler,+rate=3 +test=doppler +test=lane_step
+LOOP_TRACE_RTL ?= rtl
+LOOP_TRACE_TB ?= tb
+LOOP_TRACE_SOURCES ?= $(patsubst rtl/%,$(LOOP_TRACE_RTL)/%,$(RTL_FILES)) $(wildcard $(LOOP_TRACE_TB)/models/*.v) \
+	$(LOOP_TRACE_TB)/ppmrx_model.sv $(LOOP_TRACE_TB)/ppmrx_tb.sv
+LOOP_TRACE_DEFINES ?=
+LOOP_TRACE_MODEL ?=
+LOOP_TRACE_JOBS ?= 4
+
+.PHONY: loop-trace
+
+loop-trace: $(MODEL_DIR)/framing_model
+	@mkdir -p $(LOOP_TRACE_DIR)
+	@for run in $(LOOP_TRACE_RUNS); do \
+	  name=$$(echo $$run | sed 's/+test=//; s/+//g; s/[^a-z0-9]\+/_/g'); \
+	  { printf '%s\n' $(LOOP_TRACE_DEFINES) $(LOOP_TRACE_SOURCES) tests/loop/loop_trace_tb.sv; echo $$run | tr ',' '\n'; \
+	    echo "+period_ns=$(BENCH_PERIOD)"; echo "+loop_trace=$(LOOP_TRACE_DIR)/$$name.trace"; } > $(LOOP_TRACE_DIR)/$$name.sim.f; \
+	done
+	@echo "loop_trace: $(words $(LOOP_TRACE_RUNS)) runs in $(LOOP_TRACE_DIR), model options '$(LOOP_TRACE_MODEL)'"
+	@$(MAKE) --no-print-directory -j $(LOOP_TRACE_JOBS) SIM_TOP=loop_trace_tb SIM_OPTIONS= THREADS=1 \
+	  $(foreach run,$(LOOP_TRACE_RUNS),$(LOOP_TRACE_DIR)/$(shell echo '$(run)' | sed 's/+test=//; s/+//g; s/[^a-z0-9]\+/_/g').sim.log)
+	@passed=0; failed=0; \
+	for run in $(LOOP_TRACE_RUNS); do \
+	  name=$$(echo $$run | sed 's/+test=//; s/+//g; s/[^a-z0-9]\+/_/g'); \
+	  verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(LOOP_TRACE_DIR)/$$name.sim.log || echo "no verdict"); \
+	  echo "loop_trace: $$name: bench $$verdict, simulator exit $$(cat $(LOOP_TRACE_DIR)/$$name.sim.status)"; \
+	  if $< --replay=$(LOOP_TRACE_DIR)/$$name.trace $(LOOP_TRACE_MODEL) > $(LOOP_TRACE_DIR)/$$name.compare 2>&1; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $(LOOP_TRACE_DIR)/$$name.compare; \
+	done; \
+	echo "loop_trace: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Copies of the RTL with a change of the loop
+# Each patch in tests/loop is applied to a fresh copy of rtl/ in a folder
+# of its name, for the trace and the cell count. rtl/ itself is left alone.
+LOOP_VARIANTS_DIR = build/loop-trace/rtl-variants
+LOOP_VARIANT_PATCHES = $(wildcard tests/loop/*.patch)
+
+.PHONY: loop-variants
+loop-variants:
+	@for patch in $(LOOP_VARIANT_PATCHES); do \
+	  out=$(LOOP_VARIANTS_DIR)/$$(basename $$patch .patch); rm -rf $$out; mkdir -p $$out; cp rtl/*.sv $$out/; \
+	  patch -s -p1 -d $$out < $$patch || { echo "loop_variants: FAIL $$patch does not apply to rtl/"; exit 1; }; \
+	  echo "loop_variants: $$out from $$patch"; \
+	done
+
+# Cells of a changed module
+# Synthesis of one module alone (slot_sync unless told otherwise), from the
+# RTL and from a copy with a change, each against a clock of the core
+# period. Only the counts are read.
+LOOP_CELLS_DIR ?= build/loop-trace/cells
+LOOP_CELLS_VARIANT ?= $(LOOP_VARIANTS_DIR)/finder-slips
+LOOP_CELLS_MODULES = ppmrx_pkg.sv clock_gate.sv phase_hypothesis.sv slot_sync.sv
+LOOP_CELLS_TOP = slot_sync
+
+.PHONY: loop-cells
+loop-cells: TOP = $(LOOP_CELLS_TOP)
+loop-cells: THREADS = 4
+loop-cells: loop-variants
+	@for side in rtl $(LOOP_CELLS_VARIANT); do \
+	  name=$$(basename $$side); out=$(LOOP_CELLS_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
+	  echo "create_clock -name core_clk -period $(BENCH_PERIOD) [get_ports clk]" > $$out/clock.sdc; \
+	  echo "loop_cells: $(LOOP_CELLS_TOP) from $$side"; \
+	  $(SYNTH) $$out $$out/clock.sdc $(addprefix $$side/,$(LOOP_CELLS_MODULES)) > $$out/synth.log 2>&1 \
+	    || { echo "loop_cells: FAIL synthesis of $$side, see $$out/synth.log"; exit 1; }; \
+	  grep "^synth:" $$out/synth.log | tail -3; \
+	done
 
 # Cell area by stage
 # Each stage's DEF against the floorplan's: cells and area by reason, and
