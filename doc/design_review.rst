@@ -12,7 +12,9 @@ layout (run F2) and its tests left weak. Rows RR-1 to RR-5 come from a
 review of the release 1.1 plan, and rows A-1 onwards from the causes of
 release 1.0's repair cells and power that ``runs/recovery.rst`` measured.
 Rows RR2-1 to RR2-5 come from a review of the release 1.2 plan, and rows
-B-1 onwards from what release 1.2's models, tests and layout found. The
+B-1 onwards from what release 1.2's models, tests and layout found. Rows
+RR3-1 to RR3-5 come from a review of the release 1.3 plan, and rows C-1
+onwards from what release 1.3's model, tests and change found. The
 last column names what checks the fix: a bench run by its test name, the
 layout check ``scripts/check_layout.tcl``, or a layout stage in ``flow/``.
 Where no check exists yet, the row says so.
@@ -664,3 +666,94 @@ Where no check exists yet, the row says so.
        edge slots its guard photons send it to LOST.
      - None in release 1.2. No test holds a slip of one lane alone.
      - No check
+   * - RR3-1
+     - Serious
+     - A lone lane whose pulses wrap at rate 0, with the other three still,
+       must slip at its own wrap. A clear of the integrator on a host write
+       never fires there, a bound on slips can only remove slips, and
+       release 1.2 lets the lane's phase creep towards half a slot without
+       crossing. No listed candidate makes it slip.
+     - Slips come from the wrap that each lane's own wrap finder sees. The
+       cycle model ran every candidate, the per-lane integrator among them,
+       on the lone lane and the slow steps first (``runs/loop-model-1.3.rst``),
+       and only the finder's slips make the lone lane slip.
+     - ``test=registers,then=phase_step+lone_lane``
+   * - RR3-2
+     - Serious
+     - A slip bounded by the sign of ``doppler + integ + e_i`` blocks
+       nothing: inside the dead zone every error is 0, so after a step from
+       0 to +1/1600 with a residual below -1/1600 the bound has the sign of
+       the loop's own motion, and the retard slip against the drift passes.
+     - No bound by the loop's sum is used. The framing no longer takes the
+       loop's requests, so the integrator's residual cannot slip a lane.
+     - ``test=reg_reset,then=lane_reset+rate_steps``
+   * - RR3-3
+     - Serious
+     - Per-lane core_clk registers in ``slot_sync`` cannot be spares: the
+       lane regions' spare flops are on the lane clocks, and the centre's
+       lie 775 to 1,245 um away.
+     - The change adds no register. Its in-flight test reads the lane's
+       existing ``previous_length`` and stage-1 slip flags.
+     - ``signoff run signoff/ppmrx_eco.toml`` (frozen, clocks)
+   * - RR3-4
+     - Serious
+     - A used spare flop keeps its spare name, so a check that pairs
+       registers by name fails a correct change.
+     - The change uses no spare flop. The ECO still writes the pairing file
+       (empty), and the equivalence step renames a paired spare in its copy
+       of the netlist (``tools/pair_registers.tcl``).
+     - ``make eco-equivalence``
+   * - RR3-5
+     - Serious
+     - A change that places a cell where release 1.2 has fill removes a
+       filler, which a [frozen] table that keeps the base layers and goals
+       of zero cells added and removed reject.
+     - ``signoff/ppmrx_eco.toml`` keeps pins, pin order, outline and clock
+       tree, records the cells added and removed, and holds cells moved at
+       0. The release notes say that the change is not metal-only.
+     - ``signoff run signoff/ppmrx_eco.toml`` (frozen, goals)
+   * - C-1
+     - Serious
+     - The cycle model of release 1.2 (run FM1) started the drift about ten
+       cycles after the rate reached the loop, where the testbench starts it
+       eight cycles before, and removed a slip whose request a crossing back
+       had cancelled. Its bounds were not the RTL's, and that was the
+       release 1.1 difference of 3.1 against 1.4 symbols off a wrap.
+     - The model takes the bench's timing and the RTL's request rule, and
+       ``make loop-trace`` holds it to the RTL symbol by symbol.
+     - ``make loop-trace``
+   * - C-2
+     - Serious
+     - After a slip that lands after the wrap, the live framing is a slot
+       off for two symbols, and a data pulse in an edge slot then counts in
+       the guard test of TRACK. At a constant 1/800 slot per slot three such
+       pulses in one dwell of 64 symbols send a lane to LOST, about once in
+       300 dwells, in release 1.2 as with slips from the finder alone.
+     - The guard test leaves out words while the framing shift is other
+       than 0.
+     - ``test=reg_reset,then=lane_reset+rate_steps`` (5,000 symbols at
+       1/800)
+   * - C-3
+     - Serious
+     - The spare gates of the lane regions, drive 2 and up to 300 um from
+       their loads, met setup through the change but left 35 of their nets
+       over the 0.5 ns slew limit at ss.
+     - The lane part of the change adds cells on filler sites beside their
+       pins, behind a buffer on each register that it reads
+       (``runs/eco-1.3.rst``). The change is not metal-only.
+     - ``signoff run signoff/ppmrx_eco.toml`` (electrical)
+   * - C-4
+     - Serious
+     - At a step that turns a lane's pulses back (a reversal of the rate,
+       or a hold at 0 between rates of opposite sign), the finder keeps the
+       zone of the last wrap and misses a pulse beside the data slots at the
+       next wrap, and an edge pulse of the turning pulses can be taken for a
+       wrap. A symbol or more is framed a slot off, and rarely the lane
+       leaves the groups.
+     - None in release 1.3. The model's fix changes the finder inside its
+       logic and adds registers, an all-layer change of ``slot_sync`` that
+       is not made yet. The specification states the figures.
+     - ``test=removed_symbol,then=deskew_range+rate_reversals`` and
+       ``test=reg_reset,then=lane_reset+rate_steps``, which fail, as listed
+       misses
+

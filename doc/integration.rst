@@ -10,38 +10,73 @@ document gives what the surrounding chip must provide and what it can rely
 on. The ports and registers are given in *Crinoid-PPMRX interface*, and the
 design in *Crinoid-PPMRX specification*.
 
-The figures come from the routed block of release 1.2 (``HYPOTHESES`` =
-10, the 45% outline, the SRAMs in columns, their clocks gated, spare cells
-in every region). Run REC12
-is the whole sign-off run with the project's own checks (``make signoff``)
-on that layout, and the release run REL12 rebuilt it from a clean checkout
-and passed with the release bars (``runs/release-1.2.rst``). Rows that
-name run G3 come from release 1.0's sign-off and still hold, since release
-1.1 keeps its RTL apart from the memory clocks, its testbench and its
-constraints. Geometry is read from the layout, in die coordinates with the
-origin at the southwest corner.
+The figures come from release 1.3, which is release 1.2's routed block
+(``HYPOTHESES`` = 10, the 45% outline, the SRAMs in columns, their clocks
+gated, spare cells in every region) with the change of the loop described
+below, made on that layout (``runs/eco-1.3.rst``). Run REC13 is the whole
+sign-off run of both levels, release 1.2's ``ppmrx`` and release 1.3's
+``ppmrx_eco``, with the project's own checks on each layout (``make
+signoff``, ``runs/signoff-1.3.rst``). Rows that name run REC12 or REL12 come
+from release 1.2's sign-off and still hold, since release 1.3 keeps every
+cell, wire and pin of release 1.2 outside the change. Rows that name run G3
+come from release 1.0's sign-off. Geometry is read from the layout, in die
+coordinates with the origin at the southwest corner.
 
-Release 1.2 replaces release 1.1 in place. The die, the pins, the macro
-placement, the power grid and its feed points, each clock's entry and the
-scan chains' domains are unchanged, and each clock's mean insertion and
-each port group's mean arrival lie within 50 ps of release 1.0's at ss, tt
-and ff (``make clock-targets``). These things change for the chip:
+Release 1.3 is not signed off. Its level ``ppmrx_eco`` passes every check
+of layout, timing and equivalence in REC13, and its bench fails two runs at
+steps that turn a lane's pulses back, which stay listed as open items with
+coverage and mutants, which the sign-off runs only when every bench run
+passes (see `Known limitations`_).
+
+Release 1.3 replaces release 1.2 in place. The die, the pins, the abstract
+(``views/ppmrx.lef`` is release 1.2's byte for byte), the macro placement,
+the power grid and its feed points, the clock trees, the scan chains and
+their order are unchanged. These things change for the chip:
+
+* Slips. Each lane slips its framing at the wraps that its own wrap finder
+  sees in the pulses, where release 1.2 slipped it when the loop's phase
+  crossed half a slot. A step of ``DOPPLER`` between 0 and a slow rate,
+  after a long hold at 0, no longer slips a lane against its drift or sends
+  it out of the groups, and a lane whose own clock drifts its pulses at rate
+  0 slips at its wraps. Steps that keep the direction of the lanes' wraps
+  frame every symbol exactly. At a step that turns a lane's pulses back the
+  lane can frame a few symbols a slot off, and in rare cases leave the
+  groups until its next marker. The delivery latency and the loop latency
+  are unchanged.
+* Registers. ``VERSION`` reads 0x0103, and no register is added or moved.
+  ``NCO_PHASE`` and the slip counters keep their meaning.
+* Layers. The change adds 100 cells on filler sites of the lane regions and
+  connects one spare gate of the register region, and it reroutes 196 nets
+  on met1 to met4 (REC13). It touches the base layers, so it is not a
+  metal-only change: you take the block's GDS whole. met5 and the supply
+  straps are unchanged.
+* Timing models. The six Liberty models are rebuilt from the changed layout
+  (``views/``). Release 1.2's stay in ``views/release-1.2/``.
+* Scan. The chains and their order are unchanged, but the values that they
+  capture change, so you must generate the chip's scan patterns again for
+  release 1.3.
+
+Release 1.2 replaced release 1.1 in place, and kept the die, the pins, the
+macro placement, the power grid and its feed points, each clock's entry and
+the scan chains' domains. Each clock's mean insertion and each port group's
+mean arrival lie within 50 ps of release 1.0's at ss, tt and ff (``make
+clock-targets``). Release 1.2 changed these things for the chip:
 
 * Delivery latency. Near a slip each word is framed from the transmitter's
   wrap, in the stage that registers it, so no word is held back and a
   symbol reaches the decoder port as many core cycles after its last slot
   as in release 1.1, in every lane.
-* Registers. ``VERSION`` reads 0x0102, and no register is added or moved.
+* Registers. ``VERSION`` read 0x0102, and no register was added or moved.
   Acquisition can take an extra verify dwell and rejections, within the
   bound of the specification, section Acquisition time, and the
   specification asks for a ``DWELL`` of 64 symbols or more on random data.
 * Abstract. The LEF obstructs li1 to met4 over the whole outline less a
   cut-out round each pin (see `Outline and pins`_).
 * Spare cells. 336 spare gates and scan flops, each with a tie cell, stand
-  in every region for metal-only fixes, listed in
-  ``views/ppmrx_spare_cells.txt``.
+  in every region for later fixes, listed in ``views/ppmrx_spare_cells.txt``
+  (release 1.3 uses one, marked there).
 * Scan. The spare flops stand in the chains, which are longer, and every
-  chain is ordered anew, so you must generate the chip's scan patterns
+  chain is ordered anew, so the chip's scan patterns had to be generated
   again for release 1.2 (see `Scan`_).
 
 
@@ -695,12 +730,16 @@ Known limitations
      - Figure
      - Source
    * - Words near a slip
-     - Each delivered word is framed from the transmitter's wrap, and the
-       Doppler run holds 0 words off a slot at each wrap for rate steps
-       between 0 and 1/800 slot per slot. Steps that reverse the rate, and
-       steps between 0 and slower rates after a long hold at 0, keep the
-       bounds of the specification, section Framing at a slip.
-     - *Design review*, rows RR2-1 and B-1, and ``runs/framing-model.rst``
+     - Each lane slips at the wraps of its own pulses, and each delivered
+       word is framed from the transmitter's wrap. Steps of the rate that
+       keep the direction of a lane's wraps frame every symbol exactly. A
+       step that turns a lane's pulses back (a reversal of the rate, or a
+       rate of the other sign after a hold at 0) can frame a few symbols a
+       slot off at the next wrap, and in rare cases the lane leaves the
+       groups until its next marker. Two bench runs fail on it and stay
+       listed as open items.
+     - *Crinoid-PPMRX specification*, section Framing at a slip, *Design
+       review*, row C-4, and ``runs/loop-model-1.3.rst``
    * - Fade of a drifting lane
      - A lane that loses signal while its clock runs 200 ppm slow rejoins at
        its next marker after fades up to 24.6 ms, and a fast one after up to

@@ -287,7 +287,9 @@ slot 16.
 
 Over each dwell in TRACK the lane adds the guard counts G and all counts T of
 the symbols it frames. At the end of the dwell it goes to LOST if T is below
-``MIN_PHOTONS`` or G times 32 exceeds T. The engines are clock gated while the
+``MIN_PHOTONS`` or G times 32 exceeds T. The guard count of a word is left
+out of G while the framing shift is other than 0, because the live framing
+then puts its symbol a slot off (see `Framing at a slip`_). The engines are clock gated while the
 lane tracks and while it is lost.
 
 Loss, restart and disable
@@ -616,32 +618,40 @@ without the waiting carries.
 Slips
 -----
 
-When ``p_i`` crosses +0.5 slot (its top two bits go from 01 to 10) the lane
-gets an advance request and frames one 21-slot symbol. When it crosses -0.5
-slot (10 to 01) it gets a retard request and frames one 19-slot symbol. The
-slip test leads the phase by eight cycles of the rate ``doppler + integ``,
-because the measured offsets, and so the phase that matches them, lag the
-framing by about eight cycles.
+A lane slips its live framing when its own wrap finder has seen the
+transmitter wrap (see `Framing at a slip`_). While the framing shift is -1
+the lane requests an advance slip and frames one 21-slot symbol, and while
+it is +1 a retard slip and one 19-slot symbol. The slip is applied at the
+next symbol decision, and it brings the shift back to 0 when the slipped
+symbol reaches the finder. No request is made while the shift is tentative
+(a wrap found on an edge pulse, which the next symbol may take back), or
+while the last decided symbol, or the one before it in the finder's
+pipeline, is itself slipped, since that slip already clears the shift. Each
+lane therefore follows its own pulses, whatever the rate of the loop, and a
+lone lane whose pulses wrap at rate 0 slips at its wrap. Slips are counted
+in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
 
-A request is held until ``slot_sync`` applies it to the first symbol whose
-slot 18 is not yet framed. The two requests of a lane act as one count from
--1 to +1, so a crossing back cancels a request that is not yet applied, and a
-third crossing raises it again. A request raised in the cycle in which a slip
-is applied is kept. Slips are counted in ``LANE_SLIP_ADV`` and
-``LANE_SLIP_RET``.
+Release 1.2 slipped the lane when ``p_i`` crossed half a slot. After a long
+hold at rate 0 the integrator keeps a residual rate, and a step to a slow
+rate could drive ``p_i`` across half a slot against the drift. The loop
+still forms these requests (an advance when ``p_i`` crosses +0.5 slot, a
+retard at -0.5, with the test leading the phase by eight cycles of
+``doppler + integ``), because release 1.3 is made in metal on release 1.2's
+layout, but the framing no longer reads them. ``p_i`` and the NCO track the
+pulses as before, and ``NCO_PHASE`` shows the common phase.
 
 Framing at a slip
 -----------------
 
-The dead zone lets ``p_i`` lag or lead the pulses by up to a quarter slot, so
-a slip can land several symbols before or after the transmitter's 21- or
-19-slot symbol (its wrap). The symbols between the two are framed a slot off
-by the live framing. ``slot_sync`` therefore frames each delivered symbol word
-by a shift of -1, 0 or +1 slot from the live framing, taken from the slips of
-the lane less the wraps that it has seen. The shift of a symbol is set before
-the symbol is delivered, from the symbol itself, so no symbol is held back and
-the delivery latency is unchanged. The live symbol alone feeds the loop, so
-the lane error, the loop latency and the slip test are as above.
+A lane slips when its wrap finder has seen the transmitter's 21- or 19-slot
+symbol (its wrap), so the live framing is a slot off for the symbol in which
+the wrap is found and for the symbol decided before the slip takes effect.
+``slot_sync`` therefore frames each delivered symbol word by a shift of -1,
+0 or +1 slot from the live framing, taken from the slips of the lane less
+the wraps that it has seen. The shift of a symbol is set before the symbol
+is delivered, from the symbol itself, so no symbol is held back and the
+delivery latency is unchanged. The guard slots of the symbols that the live
+framing puts a slot off are left out of the guard test of TRACK.
 
 A wrap is seen in the measured offsets. Before an advance wrap the pulses lie
 late in their slots (m > 0), and after it they lie early (m < 0), and the
@@ -658,48 +668,57 @@ cleared when the lane leaves TRACK, so a new track starts with the live
 framing.
 
 The loop supports a pulse drift of up to 1/800 slot per slot either way
-(``DOPPLER`` from -32,212,255 to +32,212,255). The framing was checked with
-the cycle model of the loop (``make framing-model``, run FM1 of commit
-0cd4255), which runs the loop bit for bit with the testbench's transmitter
-over steps of the rate at 0, 1/3200, 1/1600 and 1/800 slot per slot of either
-sign, and also over 400 runs of the testbench's Doppler sequence. A step is
-held for 300 to 900 symbols, and each step ran over at least 10,000 wraps of
-the rate it starts or ends at. The bound is the count of symbols framed off
-or erased that the model gave over those wraps.
+(``DOPPLER`` from -32,212,255 to +32,212,255), and each lane's own drift of
+up to 1/5000 slot per slot (200 ppm) beside it. At every step of the rate
+between two of 0, 1/3200, 1/1600 and 1/800 slot per slot of one sign, or
+between 0 and a rate of either sign, after a hold of 300 to 5,000 symbols at
+the first rate, no lane slips against its drift or leaves the groups, and no
+symbol is framed a slot off or erased. A lone lane whose pulses wrap at rate
+0 slips at its own wraps with no symbol off.
+
+A step that turns the pulses back, so that a lane's next wrap goes the
+other way from its last one, is not yet held to that figure. Such a step
+reverses the rate, or follows a hold at rate 0 with a rate of the other
+sign from the one before the hold. The finder keeps the zone of the lane's
+last wrap across the step, and in that zone it takes only a symbol of the
+new sign, not one whose pulse lies beside the data slots, for the next
+wrap. An edge pulse of the turning pulses can also be taken for a wrap. A
+lane can then frame a symbol or more a slot off at the first wrap after the
+step, and in rare cases it slips against the framing and leaves the groups
+until its next marker. `Known limits at a reversal`_ gives the figures, and
+the bench runs ``rate_reversals`` and ``rate_steps`` show it.
+
+Known limits at a reversal
+--------------------------
+
+The cycle model of the loop (``make framing-model``, run LM2, variant
+``--metal-eco``, held to the RTL symbol by symbol by ``make loop-trace``)
+ran every step between two of 0, +-1/3200, +-1/1600 and +-1/800 slot per
+slot after holds of 300 to 5,000 symbols, over 1,030,396 wraps with the lane
+clocks within 200 ppm, and 64 random walks of 400 steps each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 40 60
 
-   * - Rate step (slot per slot)
-     - Steps
-     - Symbols off
-   * - Testbench sequence, 0 to +1/800, 0, -1/800, 0
-     - 1
-     - 0 in 48,000 wraps
-   * - Between 0 and +1/800 or -1/800
-     - 4
-     - 0 in 10,029 to 10,050 wraps (up) and 446 to 454 (down)
-   * - Between two rates of one sign
-     - 12
-     - 0 in 10,004 to 34,899 wraps each
-   * - From one sign to the other
-     - 18
-     - 98 to 6,950 in 10,002 to 34,439 wraps each (at most 0.69 a wrap)
-   * - Between 0 and a rate of 1/1600 or 1/3200
-     - 8
-     - 174,775 to 1,129,040 in 10,002 to 10,019 wraps (up) and 437 to 470 (down)
+   * - Steps
+     - Model (run LM2)
+   * - Keeping the direction of every lane's wraps
+     - 0 symbols off or erased, no lane lost, in every class
+   * - Lone lane at rate 0, up to 200 ppm
+     - 0 symbols off, a slip at every wrap
+   * - Turning a lane's pulses back, lane kept
+     - At most 5 symbols off at one reversal (4 of 43,452 lane reversals
+       reach 4 or 5), at most 3 at a turn across a hold at 0
+   * - Turning a lane's pulses back, lane lost
+     - 102 of 20,460 lane reversals of the grid and 37 of 7,512 turns of the
+       walks at 0 ppm. Up to 407 symbols off before the guard test sends the
+       lane to LOST, then 506 words erased until it rejoins
 
-The table is a bound of the loop as specified, not of the framing alone. At
-a step that reverses the rate the phase of the pulses turns back inside a
-zone, and an edge pulse can then be taken for a wrap. After a long hold at
-rate 0 the integrator keeps a residual rate and ``p_i`` can sit at the far
-end of the dead zone from the pulses. A following step to a slow rate then
-drives the phase across half a slot the wrong way, the lane slips against
-the drift, and its live framing ends two slots off, which no shift of one
-slot can mend. The model has no lock states and counts the symbols of such a
-lane until a later slip mends its framing. In the receiver the guard test of
-TRACK can send the lane to LOST first, which the model does not show.
+These are measured figures of the model, not a bound that the receiver
+guarantees. The bench runs ``rate_reversals`` and ``rate_steps`` hold every
+step to 0 symbols off and fail at the turns, and they stay listed as open
+items until the finder is changed (*Design review*, row C-4).
 
 Loop latency
 ------------
