@@ -96,9 +96,10 @@ bench: macros
 # The testbench and the two acquisition benches, the layout through detailed
 # placement with its own checks, the equivalence of the placed netlist with the
 # RTL, the early sign-off and the proofs of the SRAM wrappers, the decoder port
-# and the vote. Every step runs, and the last line counts them.
+# and the vote, then the ECO level's bench and its early sign-off on the
+# synthesized patched RTL. Every step runs, and the last line counts them.
 CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed early check-layout check-layout-cases \
-	sram-gate-proof decoder-port-proof vote-proof
+	sram-gate-proof decoder-port-proof vote-proof eco-bench eco-early
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v

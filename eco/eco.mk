@@ -224,3 +224,14 @@ eco-checks: $(ECO_VIEW_DIR)/manifest.txt
 # Sign-off of the ECO level
 eco-signoff: $(ECO_VIEW_DIR)/manifest.txt $(ECO_SYN_DIR)/$(TOP).v macros
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# Continuous integration of the ECO level
+# The bench of the patched sources, with its coverage and mutants, and the
+# early sign-off on the synthesized patched RTL.
+.PHONY: eco-bench eco-early
+
+eco-bench: $(ECO_SRC)/READY macros
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/bench
+
+eco-early: $(ECO_SYN_DIR)/$(TOP).v macros
+	signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/$(TOP).v --out $(ECO_DIR)/early
