@@ -644,10 +644,10 @@ cell-area:
 	  $(foreach stage,$(CELL_AREA_STAGES),$(CELL_AREA_DIR)/$(stage).def) --out $(CHECKS_DIR)/cell_area.txt
 
 # Slow Doppler steps
-# The testbench's slow_doppler test for each step from rate 0 to 1/1600 or
-# 1/3200 slot per slot of either sign. It is not in the bench list, because
-# the specification's bound for these steps holds only for a loop without
-# lock states, and the RTL fails it (runs/tests-1.2.rst).
+# Release 1.2's slow_doppler test for each step from rate 0 to 1/1600 or
+# 1/3200 slot per slot of either sign, on release 1.2's RTL, which fails it
+# (runs/tests-1.2.rst). Release 1.3's bench holds these steps in rate_steps
+# and slow_doppler of eco/testbench.patch.
 SLOW_DOPPLER_DIR ?= $(CHECKS_DIR)/slow_doppler
 SLOW_DOPPLER_RATES = 0 1 2 3
 SLOW_DOPPLER_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv
