@@ -235,3 +235,14 @@ eco-bench: $(ECO_SRC)/READY macros
 
 eco-early: $(ECO_SYN_DIR)/$(TOP).v macros
 	signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/$(TOP).v --out $(ECO_DIR)/early
+
+# Loop latency of the patched RTL
+# The runs of the ECO's bench on the patched copy, with the probe of make
+# loop-latency.
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("eco/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+.PHONY: eco-loop-latency
+
+eco-loop-latency: $(ECO_SRC)/READY
+	$(MAKE) --no-print-directory loop-latency RTL_FILES="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_SRC)/tb \
+		LOOP_PACKAGE_SOURCE=$(ECO_SRC)/rtl/ppmrx_pkg.sv LOOP_RUNS="$(ECO_BENCH_RUNS)" LOOP_DIR=$(ECO_DIR)/checks/loop

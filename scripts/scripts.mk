@@ -163,9 +163,10 @@ $(CHECKS_DIR)/scan/run.sim.f: FORCE
 # bound into the loop that counts the assertion's evaluations.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
-BENCH_FILES = $(filter-out $(LOOP_PACKAGE_SOURCE),$(RTL_FILES)) $(LOOP_PACKAGE) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv \
-	tests/loop/loop_latency_probe.sv
-LOOP_PACKAGE_SOURCE = rtl/ppmrx_pkg.sv
+BENCH_TB ?= tb
+BENCH_FILES = $(filter-out $(LOOP_PACKAGE_SOURCE),$(RTL_FILES)) $(LOOP_PACKAGE) $(wildcard tb/models/*.v) \
+	$(BENCH_TB)/ppmrx_model.sv $(BENCH_TB)/ppmrx_tb.sv tests/loop/loop_latency_probe.sv
+LOOP_PACKAGE_SOURCE ?= rtl/ppmrx_pkg.sv
 LOOP_PACKAGE ?= $(LOOP_PACKAGE_SOURCE)
 LOOP_DIR ?= $(CHECKS_DIR)/loop
 LOOP_RUNS ?= $(BENCH_RUNS)
