@@ -658,14 +658,18 @@ late in their slots (m > 0), and after it they lie early (m < 0), and the
 mirror holds for a retard wrap. A change of sign without a symbol of the dead
 zone between (m = 0 with its decided slot in 2 to 13) is a wrap, once three
 symbols of the first sign in a row have armed the finder, so that a
-background photon beside a pulse does not arm it. An edge
-pulse, in slot 0 or 15, has no neighbour in the symbol and shows m = 0, and
-its position tells on which side of the wrap it lies. A wrap found on an edge
-pulse is taken back if the next symbol shows the dead zone. A symbol whose
-slot before data slot 0 or guard slot 16 holds more photons than its data
-slots is not used for the sign. The shift and the state of the finder are
-cleared when the lane leaves TRACK, so a new track starts with the live
-framing.
+background photon beside a pulse does not arm it. After a wrap, a symbol of
+the other sign is a wrap back. An edge pulse, in slot 0 or 15, has no
+neighbour in the symbol and shows m = 0, and its position tells on which side
+of the wrap it lies. A wrap found on an edge pulse is tentative: a symbol of
+the dead zone takes it back, a symbol of either sign confirms it, and a
+further edge pulse leaves it tentative. No slip is requested while a wrap is
+tentative. A symbol whose slot before data slot 0 or guard slot 16 holds more
+photons than its data slots is not used for the sign; with the framing shift
+at 0 it is a wrap toward that slot, both before a wrap and after one, so
+that pulses that turn back across the edge are followed at once. The shift
+and the state of the finder are cleared when the lane leaves TRACK, so a new
+track starts with the live framing.
 
 The loop supports a pulse drift of up to 1/800 slot per slot either way
 (``DOPPLER`` from -32,212,255 to +32,212,255), and each lane's own drift of
@@ -673,52 +677,49 @@ up to 1/5000 slot per slot (200 ppm) beside it. At every step of the rate
 between two of 0, 1/3200, 1/1600 and 1/800 slot per slot of one sign, or
 between 0 and a rate of either sign, after a hold of 300 to 5,000 symbols at
 the first rate, no lane slips against its drift or leaves the groups, and no
-symbol is framed a slot off or erased. A lone lane whose pulses wrap at rate
-0 slips at its own wraps with no symbol off.
+symbol is framed a slot off or erased, unless the step turns the lane's
+pulses back. A lone lane whose pulses wrap at rate 0 slips at its own wraps
+with no symbol off.
 
-A step that turns the pulses back, so that a lane's next wrap goes the
-other way from its last one, is not yet held to that figure. Such a step
-reverses the rate, or follows a hold at rate 0 with a rate of the other
-sign from the one before the hold. The finder keeps the zone of the lane's
-last wrap across the step, and in that zone it takes only a symbol of the
-new sign, not one whose pulse lies beside the data slots, for the next
-wrap. An edge pulse of the turning pulses can also be taken for a wrap. A
-lane can then frame a symbol or more a slot off at the first wrap after the
-step, and in rare cases it slips against the framing and leaves the groups
-until its next marker. `Known limits at a reversal`_ gives the figures, and
-the bench runs ``rate_reversals`` and ``rate_steps`` show it.
+A step turns a lane's pulses back when the lane's next wrap goes the other
+way from its last one: a reversal of the rate, or a rate of the other sign
+after a hold at 0, or a lane whose own offset drifts it against a slow rate.
+Where the pulses turn back inside a zone, the first symbol of the dead zone
+can be an edge pulse, and one symbol cannot tell it from a wrap. From such a
+step to the next step of the rate, a lane delivers at most
+``TURN_FRAMING_BOUND`` = 6 symbols framed a slot off (decoded one slot early
+or late), and none erased; no lane slips against its drift or leaves the
+groups. The bound is taken from the cycle model (`Bound at a turn`_), not
+proven.
 
-Known limits at a reversal
---------------------------
+Bound at a turn
+---------------
 
-The cycle model of the loop (``make framing-model``, run LM2, variant
-``--metal-eco``, held to the RTL symbol by symbol by ``make loop-trace``)
+The cycle model of the loop (``make framing-model``, run LM3, variant
+``release-1.3``, held to the RTL symbol by symbol by ``make loop-trace``)
 ran every step between two of 0, +-1/3200, +-1/1600 and +-1/800 slot per
 slot after holds of 300 to 5,000 symbols, over 1,030,396 wraps with the lane
-clocks within 200 ppm, and 64 random walks of 400 steps each.
+clocks within 200 ppm, and 64 random walks of 400 steps each, which also
+hold lanes at 0 between rates of opposite sign.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Steps
-     - Model (run LM2)
+     - Model (run LM3)
    * - Keeping the direction of every lane's wraps
      - 0 symbols off or erased, no lane lost, in every class
    * - Lone lane at rate 0, up to 200 ppm
      - 0 symbols off, a slip at every wrap
-   * - Turning a lane's pulses back, lane kept
-     - At most 5 symbols off at one reversal (4 of 43,452 lane reversals
-       reach 4 or 5), at most 3 at a turn across a hold at 0
-   * - Turning a lane's pulses back, lane lost
-     - 102 of 20,460 lane reversals of the grid and 37 of 7,512 turns of the
-       walks at 0 ppm. Up to 407 symbols off before the guard test sends the
-       lane to LOST, then 506 words erased until it rejoins
+   * - Turning a lane's pulses back
+     - At most 5 symbols off from one step to the next in the grid and 6 in
+       the walks; no symbol erased, no lane lost, no slip against the drift
 
-These are measured figures of the model, not a bound that the receiver
-guarantees. The bench runs ``rate_reversals`` and ``rate_steps`` hold every
-step to 0 symbols off and fail at the turns, and they stay listed as open
-items until the finder is changed (*Design review*, row C-4).
+These are measured figures of the model. ``TURN_FRAMING_BOUND`` is the
+largest of them, and the bench runs ``rate_reversals`` and ``rate_steps``
+hold every step that keeps a lane's direction to 0 symbols off and every
+turning step to the bound.
 
 Loop latency
 ------------

@@ -1,7 +1,10 @@
-Release 1.3 RTL, made in metal on release 1.2's layout:
+Release 1.3 RTL, made as a change of release 1.2's layout:
 - VERSION reads 0x0103;
 - slot_sync slips its live framing from the lane's own wrap finder, and
   leaves out of the guard test of TRACK the symbols that it frames a slot off;
+- the wrap finder keeps a wrap found on an edge pulse tentative over further
+  edge pulses, and after a wrap turns it back on a pulse beside the data
+  slots, as it finds a wrap before one;
 - the loop's own slip requests are no longer read, and their registers are
   kept, as the layout keeps them.
 
@@ -64,7 +67,46 @@ Release 1.3 RTL, made in metal on release 1.2's layout:
        end
      end
    end
-@@ -972,6 +975,24 @@
+@@ -852,8 +855,9 @@
+   // The shift is +1 when the lane frames a slot later than the transmitter
+   // and -1 when a slot earlier. A zone counts only after three symbols of
+   // one sign, so that a background photon beside a pulse does not arm it. A
+-  // wrap found on an edge pulse (m = 0 in the first or last slot) is taken
+-  // back if the next symbol shows the dead zone.
++  // wrap found on an edge pulse (m = 0 in the first or last slot) stays
++  // tentative over further edge pulses. It is taken back by a symbol of the
++  // dead zone and confirmed by a symbol of either sign.
+   always_comb begin
+     logic signed [2:0] base;
+     logic signed [2:0] moved;
+@@ -870,7 +874,9 @@
+         base = base + 3'($signed(tentative));
+         zone_next = ZONE_NONE;
+       end
+-      if (edge_valid) begin
++      // Another edge pulse after the wrap (m = 0 outside the interior)
++      // neither takes the wrap back nor confirms it
++      if (edge_valid && !(offset_zero && !dead_zone && (zone == ZONE_POST_ADVANCE || zone == ZONE_POST_RETARD))) begin
+         tentative_next = 2'd0;
+       end
+     end
+@@ -901,11 +907,13 @@
+           edge_pulse = 1'b1;
+         end
+       end
++      // After a wrap a pulse beside the data slots turns it back, as it
++      // finds a wrap before one
+       ZONE_POST_ADVANCE: begin
+-        wrap_retard = edge_valid && offset_positive;
++        wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive);
+       end
+       ZONE_POST_RETARD: begin
+-        wrap_advance = edge_valid && offset_negative;
++        wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative);
+       end
+       default: begin
+       end
+@@ -972,6 +980,24 @@
      end
    end
  

@@ -527,6 +527,64 @@ LOOP_TRACE_RUNS=+test=doppler LOOP_TRACE_MODEL=--finder-slips`` reports 206
 of 231 slip lines and 7,884 of 12,660 symbol lines different and exits
 nonzero.
 
+Release 1.3 with the finder's refinements
+-----------------------------------------
+
+The first release 1.3 lost lanes at turns because it kept release 1.2's
+finder. The chosen design's refinements of the finder need no register of
+their own: only its slip count and guard credit do. Release 1.3 therefore
+takes two of them into ``eco/rtl.patch`` and keeps its slips from the
+settled framing shift and its guard gate.
+
+* A wrap found on an edge pulse stays tentative over a further edge pulse
+  (m = 0 outside slots 2 to 13) in the zone after the wrap. A symbol of the
+  dead zone takes it back, as before, and a symbol of either sign confirms
+  it. Since no slip is asked while a wrap is tentative, the lane slips only
+  once the wrap is confirmed.
+* After a wrap, with the shift at 0, a pulse beside the data slots (slot
+  -1 after an advance wrap, slot 16 after a retard wrap) turns the wrap
+  back, as it finds a wrap before one.
+
+The model runs this as ``--metal-eco --hold-tentative --post-guard``
+(variant ``release-1.3``, ``MODEL_RELEASE`` in ``scripts/scripts.mk``). Run
+LM3 is ``make framing-model`` on the tree of the commit that adds the
+variant, 750 s on 4 threads. It gives every figure of LM2 again and adds
+the variant, also at 0 ppm, where the testbench's lanes are.
+
+=====================  ===============  ===========================  ===============================  ===============================
+Variant (run LM3)      Lone lane (off,  Slow steps (off, erased,     Grid (off, erased, LOST,         Walks (off, erased, LOST,
+                       LOST, against)   LOST, against)               against)                         against)
+=====================  ===============  ===========================  ===============================  ===============================
+Chosen                 0, 0, 0          38, 0, 0, 0                  863, 0, 0, 0                     2,394, 0, 0, 0
+First release 1.3      0, 0, 0          364, 606, 3, 0               9,188, 21,008, 104, 14           24,844, 52,116, 258, 45
+Release 1.3            0, 0, 0          38, 0, 0, 0                  863, 0, 0, 0                     2,394, 0, 0, 0
+Release 1.3 at 0 ppm   not run          not run                      339, 0, 0, 0 (580,977 wraps)     2,114, 0, 0, 0 (3,389,098)
+=====================  ===============  ===========================  ===============================  ===============================
+
+Release 1.3 gives the chosen design's figures line for line on every step
+class. Every symbol off lies at a step that turns a lane's pulses back:
+steps that keep a lane's direction give 0 off in every class of the grid
+and the walks, at 200 ppm and at 0 ppm. The most symbols off that one lane
+delivers from a turning step to the next are 5 in the grid and 6 in the
+walks at 200 ppm, and 4 and 5 at 0 ppm. No lane is lost, none erased, and
+no slip goes against the drift. The specification (section Bound at a turn)
+takes 6 as ``TURN_FRAMING_BOUND``, and the bench holds each turning step of
+``rate_steps`` and ``rate_reversals`` to it and every other step to 0.
+
+``make loop-trace`` on the patched RTL and testbench with
+``LOOP_TRACE_MODEL="--metal-eco --hold-tentative --post-guard"`` (run LT3)
+replayed ``rate_reversals``, ``rate_steps``, ``lone_lane``, ``doppler`` and
+the four ``slow_doppler`` runs with 0 lines different in every one. The
+model's score of the bench's own symbols is 3 off in ``rate_reversals``
+(lane 0 one at -1/800 to +1/1600, lane 3 two at -1/1600 to +1/1600) and 1
+in ``rate_steps`` (lane 3 at 0 to +1/800 after -1/1600), all at turns.
+
+The bench's combined run ``test=reg_reset,then=lane_reset+rate_steps``
+passes, but its replay differs in one symbol line, the first after the
+lane reset (``RTL (none)`` against the model's symbol 10960 of lane 3). The
+same line differs with the first release 1.3 testbench, so it lies in the
+model's replay of a lane reset, not in the change. It stays open.
+
 What was not run
 ----------------
 

@@ -475,7 +475,8 @@ acquisition-model:
 # sign and its model options joined by plus signs. The variants of
 # MODEL_WALK_VARIANTS also run random walks over the rates, which add the
 # steps from a hold at 0 to the sign that the lane did not last wrap with,
-# and release 1.3's also runs at 0 ppm, as the testbench has it.
+# and release 1.3 and its first variant also run at 0 ppm, as the testbench
+# has it.
 MODEL_DIR = build/model
 MODEL_RATES = 0,3200,-3200,1600,-1600,800,-800
 MODEL_SLOW_RATES = 0,1600,-1600,3200,-3200
@@ -488,6 +489,9 @@ MODEL_LONE_WRAPS = 10
 MODEL_BENCH_RUNS = 400
 MODEL_THREADS = 4
 MODEL_REFINED = --finder-slips+--hold-tentative+--confirm-slips+--post-guard
+# Release 1.3: slips from the settled framing shift, the guard gate, and the
+# finder's hold of edge wraps and turn after a wrap
+MODEL_RELEASE = --metal-eco+--hold-tentative+--post-guard
 MODEL_VARIANTS = release-1.2= \
 	b-doppler-bound=--doppler-bound \
 	c-clear-integral=--clear-integral \
@@ -507,10 +511,12 @@ MODEL_VARIANTS = release-1.2= \
 	without-confirm=--finder-slips+--hold-tentative+--post-guard+--guard-credit \
 	without-post=--finder-slips+--hold-tentative+--confirm-slips+--guard-credit \
 	metal-eco-slips=--shift-slips \
-	metal-eco=--metal-eco
+	metal-eco=--metal-eco \
+	release-1.3=$(MODEL_RELEASE)
 MODEL_WALK_VARIANTS = release-1.2= \
 	a-refined-credit=$(MODEL_REFINED)+--guard-credit \
-	metal-eco=--metal-eco
+	metal-eco=--metal-eco \
+	release-1.3=$(MODEL_RELEASE)
 MODEL_WALK_STEPS = 400
 MODEL_WALKS = 64
 
@@ -544,11 +550,14 @@ framing-model: $(MODEL_DIR)/framing_model
 	    $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_WALK_STEPS) --walks=$(MODEL_WALKS) --ppm=$(MODEL_PPM) \
 	      --threads=$(MODEL_THREADS) $$options | sed 's/^framing_model: \([0-9]\)/framing_model: walks \1/'; \
 	  done; \
-	  echo "framing_model: release 1.3 at 0 ppm (--metal-eco)"; \
-	  $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_WRAPS) --ppm=0 --threads=$(MODEL_THREADS) --metal-eco \
-	    | sed 's/^framing_model: \([0-9]\)/framing_model: grid at 0 ppm \1/'; \
-	  $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_WALK_STEPS) --walks=$(MODEL_WALKS) --ppm=0 \
-	    --threads=$(MODEL_THREADS) --metal-eco | sed 's/^framing_model: \([0-9]\)/framing_model: walks at 0 ppm \1/'; \
+	  for variant in metal-eco=--metal-eco release-1.3=$(MODEL_RELEASE); do \
+	    name=$${variant%%=*}; options=$$(echo $${variant#*=} | tr '+' ' '); \
+	    echo "framing_model: $$name at 0 ppm ($$options)"; \
+	    $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_WRAPS) --ppm=0 --threads=$(MODEL_THREADS) $$options \
+	      | sed 's/^framing_model: \([0-9]\)/framing_model: grid at 0 ppm \1/'; \
+	    $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_WALK_STEPS) --walks=$(MODEL_WALKS) --ppm=0 \
+	      --threads=$(MODEL_THREADS) $$options | sed 's/^framing_model: \([0-9]\)/framing_model: walks at 0 ppm \1/'; \
+	  done; \
 	  echo "framing_model: $(words $(MODEL_VARIANTS)) variants in $$(( $$(date +%s) - start )) s"; \
 	} 2>&1 | tee $(MODEL_DIR)/framing_model.txt | grep --line-buffered "^framing_model: "
 
