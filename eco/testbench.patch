@@ -1,7 +1,8 @@
 Release 1.3 testbench: the rate steps, the sign reversals and a lone lane's wraps
-in the bench, VERSION 0x0103, exact slip counts in the Doppler run, and
-+then=NAME+NAME for several tests in one run. Apply with patch -p1 from the
-repository root.
+in the bench, with each lane held to 0 symbols a slot off from a step to the
+next and to TURN_FRAMING_BOUND after a step that turns its pulses back,
+VERSION 0x0103, exact slip counts in the Doppler run, and +then=NAME+NAME for
+several tests in one run. Apply with patch -p1 from the repository root.
 
 --- a/tb/ppmrx_tb.sv
 +++ b/tb/ppmrx_tb.sv
@@ -13,7 +14,58 @@ repository root.
  
    // Register fields
    localparam int EVENT_GROUP_DROP = 12;
-@@ -1266,7 +1267,7 @@
+@@ -407,6 +408,23 @@
+   logic [3:0] keep_previous = 4'h0;
+   int keep_rise_group [LANES] = '{-1, -1, -1, -1};
+ 
++  // Words a slot off away from a wrap
++  // The model takes a word decided one slot early or late only near a wrap,
++  // so while a lane turns its pulses back such a word is marked near a slip
++  // for its own check and counted with the symbols off. Outside a turn it
++  // stays a word wrong, and stray_off counts it for the rate sequence.
++  bit lane_turning [LANES] = '{0, 0, 0, 0};
++  int stray_off [LANES] = '{0, 0, 0, 0};
++  int turn_marked [LANES] = '{-1, -1, -1, -1};
++
++  function automatic bit slot_off(int lane, int index, logic [31:0] word);
++    int slot;
++    if (word == '0 || !transmitter[lane].sent.exists(index) || word == transmitter[lane].sent[index].word)
++      return 0;
++    slot = decided_slot(word);
++    return slot == transmitter[lane].sent[index].decided - 1 || slot == transmitter[lane].sent[index].decided + 1;
++  endfunction
++
+   always @(posedge core_clk) begin
+     core_cycle++;
+     if (!core_rst_n) begin
+@@ -437,8 +455,26 @@
+       fail("decoder group withdrawn or changed before dec_ready");
+ 
+     if (dec_valid && dec_ready && core_rst_n) begin
++
++      // mark the words a slot off away from a wrap
++      turn_marked = '{-1, -1, -1, -1};
++      if (model.synced && !model.searching_gap)
++        for (int i = 0; i < LANES; i++)
++          if (dec_keep[i] && slot_off(i, model.lane_index(i, model.next_group), dec_data[32*i +: 32]) &&
++              !transmitter[i].sent[model.lane_index(i, model.next_group)].near_slip) begin
++            if (lane_turning[i]) begin
++              turn_marked[i] = model.lane_index(i, model.next_group);
++              transmitter[i].sent[turn_marked[i]].near_slip = 1;
++            end else begin
++              stray_off[i]++;
++            end
++          end
+       model.check_group(dec_data, dec_keep, dec_marker);
+       for (int i = 0; i < LANES; i++)
++        if (turn_marked[i] >= 0)
++          transmitter[i].sent[turn_marked[i]].near_slip = 0;
++
++      for (int i = 0; i < LANES; i++)
+         if (dec_keep[i] && !keep_previous[i])
+           keep_rise_group[i] = model.next_group - 1;
+       keep_previous = dec_keep;
+@@ -1266,7 +1302,7 @@
      #(RESET_LENGTH);
      @(posedge reg_clk);
      core_rst_n = 1'b1;
@@ -22,7 +74,7 @@ repository root.
  
      // run again after the core resets
      configure_receiver(DWELL_SYMBOLS, marker_period, HYPOTHESES, 0);
-@@ -1374,7 +1375,7 @@
+@@ -1374,7 +1410,7 @@
      write_register(CONTROL, {3'b000, 5'(HYPOTHESES), 8'h00});
      note("reset values");
      expect_register(ID, 16'h5052, "ID");
@@ -31,7 +83,7 @@ repository root.
      expect_register(DWELL, 16'd128, "DWELL");
      expect_register(MIN_PHOTONS, 16'd64, "MIN_PHOTONS");
      expect_register(MARKER_PERIOD, 16'd3788, "MARKER_PERIOD");
-@@ -1396,7 +1397,7 @@
+@@ -1396,7 +1432,7 @@
      write_register(ID, 16'hFFFF);
      expect_register(ID, 16'h5052, "ID after a write");
      write_register(VERSION, 16'h0);
@@ -40,7 +92,7 @@ repository root.
      foreach (unmapped[k]) begin
        write_register(unmapped[k], 16'hFFFF);
        expect_register(unmapped[k], 16'h0, "unmapped address");
-@@ -1571,16 +1572,18 @@
+@@ -1571,16 +1607,18 @@
      write_register(DOPPLER_HI, 16'h0);
      #(3000.0);
  
@@ -62,7 +114,7 @@ repository root.
          fail($sformatf("lane %0d slipped %0d times against the drift", i, value));
      end
    endtask
-@@ -2833,74 +2836,463 @@
+@@ -2833,74 +2871,511 @@
      end
    endtask
  
@@ -92,10 +144,11 @@ repository root.
 +  localparam real STEP_DRIFTS [4] = '{0.0, 1.0 / 3200.0, 1.0 / 1600.0, 1.0 / 800.0};
 +  localparam int STEP_DIVISORS [4] = '{1, 3200, 1600, 800};
 +
-+  // Symbols framed a slot off or erased at one wrap, over the steps that keep
-+  // the sign of the rate or start or end at 0, and over those that reverse it
++  // Symbols framed a slot off or erased that a lane delivers from one step to
++  // the next, the specification's bounds for a step that keeps the direction
++  // of the lane's wraps and for one that turns its pulses back
 +  localparam int STEP_FRAMING_BOUND = 0;
-+  localparam int REVERSAL_FRAMING_BOUND = 0;
++  localparam int TURN_FRAMING_BOUND = 6;
 +
 +  // LOCK_STATUS polls, and the time left at the end of a hold for the counters
 +  localparam realtime HOLD_POLL = 4000.0;
@@ -216,11 +269,18 @@ repository root.
 +      fail($sformatf("%0d symbols off near %0d wraps %s, the bound is %0d a wrap", total_off, total_wraps, when, bound));
 +  endtask
 +
-+  task automatic run_rate_sequence(int rates [$], int holds [$], int bound);
++  task automatic run_rate_sequence(int rates [$], int holds [$]);
 +    int long_first [LANES];
 +    int short_first [LANES];
-+    int wraps_first [LANES];
 +    int tolerated_first [LANES];
++    int stray_first [LANES];
++    int tolerated_step [LANES];
++    int stray_step [LANES];
++    int last_way [LANES];
++    int turns [LANES];
++    int turn_off [LANES];
++    int turn_worst [LANES];
++    int step_off;
 +    int long_hold [LANES];
 +    int short_hold [LANES];
 +    int ahead_sum [LANES];
@@ -235,19 +295,24 @@ repository root.
 +    int errors_hold;
 +    int groups_hold;
 +    int full_hold;
-+    int wraps_hold;
-+    int wraps_before = 0;
 +    realtime hold_end;
 +    string when;
 +    string counts;
 +    string way;
 +    logic [15:0] status;
-+
-+    ready_random = 1;
-+    start_receiver(DWELL_SYMBOLS, HYPOTHESES);
-+    wait_acquisition(HYPOTHESES);
-+    wait_aligned((2 * marker_period + 200) * SYMBOL_TIME);
-+    model.may_erase = '{0, 0, 0, 0};
+ 
+-    void'($value$plusargs("rate=%d", choice));
+-    drift = SLOW_DRIFTS[choice % 4];
+-    rate = 32'($rtoi(6.0 * drift * 4294967296.0));
+     ready_random = 1;
+     start_receiver(DWELL_SYMBOLS, HYPOTHESES);
+     wait_acquisition(HYPOTHESES);
+     wait_aligned((2 * marker_period + 200) * SYMBOL_TIME);
+     model.may_erase = '{0, 0, 0, 0};
+-    #(SLOW_SYMBOLS * SYMBOL_TIME);
+-    for (int i = 0; i < LANES; i++)
+-      wraps_before[i] = transmitter[i].long_symbols + transmitter[i].short_symbols;
+-    errors_before = model.errors;
 +    if (doppler_rate(DRIFT) != DOPPLER_RATE)
 +      fail($sformatf("testbench plan: DOPPLER %08h for 1/800, expected %08h", doppler_rate(DRIFT), DOPPLER_RATE));
 +    for (int i = 0; i < LANES; i++) begin
@@ -255,11 +320,18 @@ repository root.
 +      expect_register(lane_register(i, LANE_SLIP_RET), 16'h0, "LANE_SLIP_RET before the steps");
 +      long_first[i] = transmitter[i].long_symbols;
 +      short_first[i] = transmitter[i].short_symbols;
-+      wraps_first[i] = transmitter[i].wrap_indices.size();
 +      tolerated_first[i] = model.tolerated_indices[i].size();
++      stray_first[i] = stray_off[i];
++      tolerated_step[i] = tolerated_first[i];
++      stray_step[i] = stray_first[i];
++      last_way[i] = 0;
++      turns[i] = 0;
++      turn_off[i] = 0;
++      turn_worst[i] = 0;
 +      ahead_sum[i] = 0;
 +      back_sum[i] = 0;
 +    end
++    lane_turning = '{0, 0, 0, 0};
 +    expect_no_losses("before the steps");
 +    hold_end = $realtime + holds[0] * SYMBOL_TIME;
 +
@@ -279,17 +351,23 @@ repository root.
 +      watch_lock(hold_end - HOLD_READS, when);
 +      read_slips(ahead, back);
 +      counts = "";
-+      wraps_hold = 0;
 +      for (int i = 0; i < LANES; i++) begin
 +        ahead_sum[i] += ahead[i];
 +        back_sum[i] += back[i];
-+        wraps_hold += transmitter[i].long_symbols - long_hold[i] + transmitter[i].short_symbols - short_hold[i];
 +        counts = {counts, $sformatf(" %0d/%0d:%0d/%0d", transmitter[i].long_symbols - long_hold[i], transmitter[i].short_symbols - short_hold[i],
 +                                    ahead[i], back[i])};
 +      end
 +      note($sformatf("%0d symbols %s, wraps ahead/back:slips ahead/back%s, %0d symbols off, %0d words wrong",
 +                     holds[k], when, counts, model.tolerated - tolerated_hold, model.errors - errors_hold));
-+
+ 
+-    // step up, then back to 0
+-    write_register(DOPPLER_LO, rate[15:0]);
+-    for (int i = 0; i < LANES; i++)
+-      transmitter[i].drift = drift;
+-    write_register(DOPPLER_HI, rate[31:16]);
+-    note($sformatf("DOPPLER %08h, %0.6f slot per slot after %0d symbols at 0", rate, drift, SLOW_SYMBOLS));
+-    #(SLOW_SYMBOLS * SYMBOL_TIME);
+-    write_register(DOPPLER_LO, 16'h0);
 +      // no slip against the rate of the hold, or at 0 against the rate before
 +      for (int i = 0; i < LANES; i++) begin
 +        case (rates[k] != 0 ? step_sign(rates[k]) : (k > 0 ? step_sign(rates[k - 1]) : 0))
@@ -300,11 +378,7 @@ repository root.
 +        if (against != 0)
 +          fail($sformatf("lane %0d slipped %0d ahead and %0d back %s, %0d against the drift", i, ahead[i], back[i], when, against));
 +      end
- 
-+      // symbols reach the port a deskew delay after their wrap, so the wraps of the hold before count too
-+      if (model.tolerated - tolerated_hold > bound * (wraps_hold + wraps_before))
-+        fail($sformatf("%0d symbols off by a slot or erased near %0d wraps %s", model.tolerated - tolerated_hold, wraps_hold, when));
-+      wraps_before = wraps_hold;
++
 +      if (model.groups - groups_hold != model.full_groups - full_hold)
 +        fail($sformatf("%0d groups with erasures %s", (model.groups - groups_hold) - (model.full_groups - full_hold), when));
 +
@@ -323,8 +397,45 @@ repository root.
 +      if ($realtime < hold_end)
 +        #(hold_end - $realtime);
 +
++      // hold each lane to the bound of the step, for the symbols delivered since it
++      counts = "";
++      for (int i = 0; i < LANES; i++) begin
++        step_off = model.tolerated_indices[i].size() - tolerated_step[i] + stray_off[i] - stray_step[i];
++        if (lane_turning[i]) begin
++          turn_off[i] += step_off;
++          if (step_off > turn_worst[i])
++            turn_worst[i] = step_off;
++          counts = {counts, $sformatf(" %0d:%0d", i, step_off)};
++          if (step_off > TURN_FRAMING_BOUND)
++            fail($sformatf("lane %0d: %0d symbols off by a slot or erased %s, which turned its pulses back, the bound at a turn is %0d",
++                           i, step_off, when, TURN_FRAMING_BOUND));
++        end else if (step_off > STEP_FRAMING_BOUND) begin
++          fail($sformatf("lane %0d: %0d symbols off by a slot or erased %s, which kept the direction of its wraps, the bound is %0d",
++                         i, step_off, when, STEP_FRAMING_BOUND));
++        end
++        tolerated_step[i] = model.tolerated_indices[i].size();
++        stray_step[i] = stray_off[i];
++      end
++      if (counts != "")
++        note($sformatf("symbols off by a slot or erased %s, lane:count for each lane turned back%s", when, counts));
++
 +      if (k + 1 == rates.size())
 +        break;
++
++      // Take each lane's last wrap from the transmitter, so that a step turns
++      // its pulses back where the new rate has the other sign. The lanes have
++      // no drift of their own, so one hold wraps them one way at most.
++      for (int i = 0; i < LANES; i++) begin
++        if (transmitter[i].long_symbols > long_hold[i] && transmitter[i].short_symbols > short_hold[i])
++          fail($sformatf("testbench plan: lane %0d wrapped both ways %s", i, when));
++        if (transmitter[i].long_symbols > long_hold[i])
++          last_way[i] = 1;
++        else if (transmitter[i].short_symbols > short_hold[i])
++          last_way[i] = -1;
++        lane_turning[i] = last_way[i] * step_sign(rates[k + 1]) < 0;
++        if (lane_turning[i])
++          turns[i]++;
++      end
 +
 +      // step
 +      step_rate(step_drift(rates[k + 1]));
@@ -361,8 +472,15 @@ repository root.
 +      end
 +    end
 +
-+    // no symbol off at any wrap, no event and the lock kept
-+    check_wrap_framing(tolerated_first, wraps_first, bound, "over the steps");
++    // symbols off over the steps, no event and the lock kept
++    lane_turning = '{0, 0, 0, 0};
+     for (int i = 0; i < LANES; i++)
+-      transmitter[i].drift = 0.0;
+-    write_register(DOPPLER_HI, 16'h0);
+-    #(SLOW_SYMBOLS * SYMBOL_TIME);
++      note($sformatf("lane %0d: %0d symbols off by a slot or erased over the steps, %0d of them after %0d turns, at most %0d at one",
++                     i, model.tolerated_indices[i].size() - tolerated_first[i] + stray_off[i] - stray_first[i], turn_off[i],
++                     turns[i], turn_worst[i]));
 +    expect_events(16'h0000, 16'hFFFF, "after the steps");
 +    read_register(LOCK_STATUS, status);
 +    if (status != 16'h0FAA)
@@ -370,7 +488,20 @@ repository root.
 +    if (model.full_groups != model.groups)
 +      fail($sformatf("%0d groups with erasures", model.groups - model.full_groups));
 +  endtask
-+
+ 
+-    // slips with the drift only, and the lock kept
+-    for (int i = 0; i < LANES; i++) begin
+-      wraps = transmitter[i].long_symbols + transmitter[i].short_symbols - wraps_before[i];
+-      read_register(lane_register(i, drift > 0 ? LANE_SLIP_ADV : LANE_SLIP_RET), value);
+-      with_drift = value;
+-      read_register(lane_register(i, drift > 0 ? LANE_SLIP_RET : LANE_SLIP_ADV), value);
+-      against = value;
+-      read_register(lane_register(i, LANE_LOSS_COUNT), status);
+-      note($sformatf("lane %0d: %0d transmitter wraps, %0d slips, %0d against the drift, %0d losses", i, wraps, with_drift, against, status));
+-      if (with_drift < wraps - 2 || with_drift > wraps + 2 || against != 0)
+-        fail($sformatf("lane %0d slipped %0d times with the drift and %0d against it for %0d wraps", i, with_drift, against, wraps));
+-      if (status != 16'h0)
+-        fail($sformatf("LANE_LOSS_COUNT %0d reads %0d after the slow step", i, status));
 +  function automatic int sequence_symbols(bit reversals);
 +    int total = 0;
 +    if (reversals)
@@ -389,7 +520,7 @@ repository root.
 +      rates.push_back(STEP_RATES[k]);
 +      holds.push_back(STEP_HOLDS[k]);
 +    end
-+    run_rate_sequence(rates, holds, STEP_FRAMING_BOUND);
++    run_rate_sequence(rates, holds);
 +  endtask
 +
 +  task automatic run_rate_reversals();
@@ -399,7 +530,7 @@ repository root.
 +      rates.push_back(REVERSAL_RATES[k]);
 +      holds.push_back(REVERSAL_HOLDS[k]);
 +    end
-+    run_rate_sequence(rates, holds, REVERSAL_FRAMING_BOUND);
++    run_rate_sequence(rates, holds);
 +  endtask
 +
 +  // Slow Doppler steps
@@ -413,12 +544,10 @@ repository root.
 +    int choice = 0;
 +    int rates [$];
 +    int holds [$];
-     void'($value$plusargs("rate=%d", choice));
--    drift = SLOW_DRIFTS[choice % 4];
--    rate = 32'($rtoi(6.0 * drift * 4294967296.0));
++    void'($value$plusargs("rate=%d", choice));
 +    rates = '{0, SLOW_CODES[choice % 4], 0};
 +    holds = '{SLOW_SYMBOLS, SLOW_SYMBOLS, SLOW_SYMBOLS};
-+    run_rate_sequence(rates, holds, STEP_FRAMING_BOUND);
++    run_rate_sequence(rates, holds);
 +  endtask
 +
 +  // Lone lane
@@ -457,30 +586,14 @@ repository root.
 +    bit reported;
 +    string when;
 +
-     ready_random = 1;
-     start_receiver(DWELL_SYMBOLS, HYPOTHESES);
-     wait_acquisition(HYPOTHESES);
-     wait_aligned((2 * marker_period + 200) * SYMBOL_TIME);
-     model.may_erase = '{0, 0, 0, 0};
--    #(SLOW_SYMBOLS * SYMBOL_TIME);
--    for (int i = 0; i < LANES; i++)
--      wraps_before[i] = transmitter[i].long_symbols + transmitter[i].short_symbols;
--    errors_before = model.errors;
++    ready_random = 1;
++    start_receiver(DWELL_SYMBOLS, HYPOTHESES);
++    wait_acquisition(HYPOTHESES);
++    wait_aligned((2 * marker_period + 200) * SYMBOL_TIME);
++    model.may_erase = '{0, 0, 0, 0};
 +    wait_markers(1, 2.0 * marker_period * SYMBOL_TIME);
 +    expect_no_losses("before the lone drifts");
- 
--    // step up, then back to 0
--    write_register(DOPPLER_LO, rate[15:0]);
--    for (int i = 0; i < LANES; i++)
--      transmitter[i].drift = drift;
--    write_register(DOPPLER_HI, rate[31:16]);
--    note($sformatf("DOPPLER %08h, %0.6f slot per slot after %0d symbols at 0", rate, drift, SLOW_SYMBOLS));
--    #(SLOW_SYMBOLS * SYMBOL_TIME);
--    write_register(DOPPLER_LO, 16'h0);
--    for (int i = 0; i < LANES; i++)
--      transmitter[i].drift = 0.0;
--    write_register(DOPPLER_HI, 16'h0);
--    #(SLOW_SYMBOLS * SYMBOL_TIME);
++
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      when = $sformatf("with lane %0d drifting alone", lane);
 +      read_slips(ahead, back);
@@ -515,20 +628,7 @@ repository root.
 +        end
 +        if (++polls % 20 != 0)
 +          continue;
- 
--    // slips with the drift only, and the lock kept
--    for (int i = 0; i < LANES; i++) begin
--      wraps = transmitter[i].long_symbols + transmitter[i].short_symbols - wraps_before[i];
--      read_register(lane_register(i, drift > 0 ? LANE_SLIP_ADV : LANE_SLIP_RET), value);
--      with_drift = value;
--      read_register(lane_register(i, drift > 0 ? LANE_SLIP_RET : LANE_SLIP_ADV), value);
--      against = value;
--      read_register(lane_register(i, LANE_LOSS_COUNT), status);
--      note($sformatf("lane %0d: %0d transmitter wraps, %0d slips, %0d against the drift, %0d losses", i, wraps, with_drift, against, status));
--      if (with_drift < wraps - 2 || with_drift > wraps + 2 || against != 0)
--        fail($sformatf("lane %0d slipped %0d times with the drift and %0d against it for %0d wraps", i, with_drift, against, wraps));
--      if (status != 16'h0)
--        fail($sformatf("LANE_LOSS_COUNT %0d reads %0d after the slow step", i, status));
++
 +        // the lock, and the slips of the lone lane as they come
 +        read_register(LOCK_STATUS, status);
 +        if (status != 16'h0FAA && !reported) begin
@@ -578,7 +678,7 @@ repository root.
    endtask
  
    // Test plans
-@@ -3024,6 +3416,21 @@
+@@ -3024,6 +3499,21 @@
          lane_skew = '{0, 40, 100, 150};
          setup_lanes(plan_period(lane_skew, HYPOTHESES), lane_skew, ppm);
        end
@@ -600,7 +700,7 @@ repository root.
        "phase_step", "lane_step": begin
          ppm = '{0.0, 0.0, 0.0, 0.0};
          lane_skew = '{0, 20, 50, 10};
-@@ -3086,6 +3493,9 @@
+@@ -3086,6 +3576,9 @@
        "phase_step": run_phase_step();
        "lane_step": run_lane_step();
        "slow_doppler": run_slow_doppler();
@@ -610,7 +710,7 @@ repository root.
        "marker_counts": run_marker_counts();
        default: ;
      endcase
-@@ -3106,10 +3516,13 @@
+@@ -3106,10 +3599,13 @@
    endtask
  
    // Main
@@ -626,7 +726,7 @@ repository root.
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -3125,7 +3538,17 @@
+@@ -3125,7 +3621,17 @@
      configured = 1;
      run_test();
  
