@@ -40,3 +40,27 @@ move _36559_/C {new eco_version_bit0}
 # limit (runs/eco-1.3.rst), so the change is not metal-only. The entries
 # are generated from release 1.2's netlist by eco/lanes.py.
 source [file join [file dirname [info script]] lanes.tcl]
+
+# Hold edge wraps and turn after a wrap in each lane's finder
+# Each lane gets 192 to 200 new cells. The 36 symbol registers are copied
+# twice, once for the peak logic and once, stronger, for the word. About
+# 40 gates form the peak of the data slots, the pulses beside them, the
+# zone and the base of the shift, and give the shift, zone and tentative
+# registers their new next state in one gate after the start database's
+# own, which arrives late. The word is not touched after its late select:
+# each bit's shift-0 leg, the input that reads symbol bit + 2, now reads a
+# four-way multiplexer of the turned symbol instead. The entries are
+# generated from release 1.2's netlist by eco/finder.py.
+source [file join [file dirname [info script]] finder.tcl]
+
+# Drive lane 1's word select from a gate of its own
+# The finder's copies load lane 1's symbol registers, and its word bits
+# then missed setup by up to 72 ps through the select _32116_, whose 20
+# loads include the inverter _32117_ that selects the word's shift. A
+# copy of the gate beside the inverter drives it alone, with a copy of its
+# input gate _32115_, which also drives the shift's select.
+cell eco_word_select1_input_gate sky130_fd_sc_hd__nand2b_2 {A_N {pin _32115_/A_N} B {pin _32115_/B} Y {new eco_word_select1_input}} \
+  -near {{_32115_/Y} {_32117_/A}}
+cell eco_word_select1_gate sky130_fd_sc_hd__and2b_4 {A_N {pin _32116_/A_N} B {new eco_word_select1_input} X {new eco_word_select1}} \
+  -near {{_32117_/A}}
+move _32117_/A {new eco_word_select1}

@@ -21,7 +21,9 @@ include tools/eco.mk
 
 eco-lanes: $(VIEW_DIR)/ppmrx.v $(VIEW_DIR)/ppmrx.def
 	python3 eco/lanes.py --netlist $(VIEW_DIR)/ppmrx.v --def $(VIEW_DIR)/ppmrx.def --out $(ECO_DIR)/lanes.tcl
+	python3 eco/finder.py --netlist $(VIEW_DIR)/ppmrx.v --def $(VIEW_DIR)/ppmrx.def --out $(ECO_DIR)/finder.tcl
 	cmp $(ECO_DIR)/lanes.tcl eco/lanes.tcl && echo "eco-lanes: eco/lanes.tcl is up to date"
+	cmp $(ECO_DIR)/finder.tcl eco/finder.tcl && echo "eco-lanes: eco/finder.tcl is up to date"
 
 # Patched copy of the sources
 # The RTL patch goes first, then the testbench's. A file that a patch
@@ -65,7 +67,7 @@ endif
 # Apply the change on the routed database
 # The start database is read, never made here, so that no stage of the
 # release 1.2 flow runs again. Its sha256 goes into the stamp instead.
-ECO_SCRIPTS = eco/spares.tcl eco/timing.tcl $(ECO_CHANGE) eco/lanes.tcl flow/settings.tcl flow/stage.tcl flow/wire_rc.tcl
+ECO_SCRIPTS = eco/spares.tcl eco/timing.tcl $(ECO_CHANGE) eco/lanes.tcl eco/finder.tcl flow/settings.tcl flow/stage.tcl flow/wire_rc.tcl
 ECO_ENV = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE)
 
 eco-layout: $(ECO_FLOW)/ppmrx.odb

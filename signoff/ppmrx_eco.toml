@@ -19,9 +19,10 @@ gds = "$eco/flow/ppmrx.gds"
 # Frozen layout
 # The change is made on release 1.2's routed layout. The VERSION bit takes a
 # spare gate, and each lane takes new cells on filler sites beside their
-# loads, since the lane regions' spare gates could not carry those nets
-# within the slew limit. No cell of the start layout moves, and no flop is
-# added, so the clock tree stays as it was. The fillers under the new cells
+# loads, for its slips and for its wrap finder, since the lane regions'
+# spare gates could not carry those nets within the slew limit. No cell of
+# the start layout moves, and no flop is added, so the clock tree stays as
+# it was. The fillers under the new cells
 # are removed and the sites that the cells leave free are filled again, so
 # the base layers are not kept.
 [frozen]
