@@ -745,15 +745,54 @@ Where no check exists yet, the row says so.
    * - C-4
      - Serious
      - At a step that turns a lane's pulses back (a reversal of the rate,
-       or a hold at 0 between rates of opposite sign), the finder keeps the
-       zone of the last wrap and misses a pulse beside the data slots at the
-       next wrap, and an edge pulse of the turning pulses can be taken for a
-       wrap. A symbol or more is framed a slot off, and rarely the lane
-       leaves the groups.
-     - None in release 1.3. The model's fix changes the finder inside its
-       logic and adds registers, an all-layer change of ``slot_sync`` that
-       is not made yet. The specification states the figures.
-     - ``test=removed_symbol,then=deskew_range+rate_reversals`` and
-       ``test=reg_reset,then=lane_reset+rate_steps``, which fail, as listed
-       misses
-
+       or a hold at 0 between rates of opposite sign), the first release
+       1.3 finder kept the zone of the last wrap and missed a pulse beside
+       the data slots at the next wrap, and confirmed a wrap found on an
+       edge pulse by a further edge pulse. A symbol or more was framed a
+       slot off, and rarely the lane left the groups (104 lanes lost in the
+       model's grid).
+     - The finder keeps an edge wrap tentative over a further edge pulse in
+       the zone after the wrap, and after a wrap turns it back on a pulse
+       beside the data slots with the shift at 0 (``eco/rtl.patch``). No
+       lane is lost in the model, and the symbols off at a turn are bounded
+       by ``TURN_FRAMING_BOUND`` = 6, the model's largest.
+     - Run LM3, ``test=removed_symbol,then=deskew_range+rate_reversals``
+       and ``test=reg_reset,then=lane_reset+rate_steps``
+   * - C-5
+     - Serious
+     - The finder's next state of ``shift``, ``zone`` and ``tentative`` and
+       the select of the delivered word arrive late at ss (0.16 to 0.65 ns
+       of slack in release 1.2), so the change's first layout, with its
+       logic after them, missed setup by 2.4 ns. The copies of the symbol
+       registers then took lane 1's word select 0.07 ns short, and left
+       register outputs just over the 0.5 ns slew limit.
+     - Each register takes one gate after its late next state, fed by
+       signals formed early from the registers. The word is not touched
+       after its select: each bit's shift-0 leg reads a multiplexer of the
+       turned symbol. A copy of lane 1's select gate drives its inverter
+       alone, and registers near the slew limit are copied from their own
+       inverters (``runs/eco-1.3.rst``).
+     - ``make eco-layout`` (``eco_timing.log``), ``signoff run
+       signoff/ppmrx_eco.toml`` (slack, electrical)
+   * - C-6
+     - Minor
+     - The model's replay of the combined run
+       ``test=reg_reset,then=lane_reset+rate_steps`` differs from the RTL in
+       the first symbol line after the lane reset, with the first release
+       1.3 testbench too. The replay of a lane reset in the middle of a
+       run is not modelled exactly.
+     - Open. The bench's own checks of that run pass, and the other
+       replays are equal line for line.
+     - ``make loop-trace`` on that run
+   * - C-7
+     - Minor
+     - Since the lanes frame from their own finders, a lane's loop phase
+       reaches the outputs only through the common loop, and the bench's
+       checks of words and slips no longer see a small fault in it. The
+       mutant of bit 22 of ``a & b`` in the lane rows' carry
+       (``timing_loop.sv``, line 102) survives the draw of release 1.3.
+     - Open in the bench. ``make loop-trace`` compares every symbol's lane
+       phase with the model, and a copy of the RTL with that bit held at 0
+       in the lane rows passes the bench and differs from the model from
+       symbol 4,552 of ``doppler`` on.
+     - ``make loop-trace`` (outside the sign-off bench)

@@ -164,6 +164,101 @@ The abstract and the scan order equal release 1.2's byte for byte, so the
 chip's scan patterns keep their chain order, though the captured values
 change.
 
+The finder change
+-----------------
+
+The finder's refinements (``runs/loop-model-1.3.rst``, section Release 1.3
+with the finder's refinements) change the next state of ``shift``,
+``zone`` and ``tentative`` and the framing of the delivered word
+``sym_data`` in each lane, inside logic that flat synthesis left without
+names. ``eco/finder.py`` generates the entries of ``eco/finder.tcl`` from
+release 1.2's hand-off netlist and DEF, and ``eco/change.tcl`` sources it
+after the slip entries. Every new gate reads registers of the lane or the
+start database's own next state on a register's D pin, found by the
+register's name, so the change needs no name inside the synthesized logic.
+
+* A turn after a wrap (the new rule) happens only where the start database
+  decides no wrap and the shift stays 0. Its new values are then constants
+  (shift +1 and zone POST_RETARD after an advance, the mirror after a
+  retard, tentative 0). The condition is formed early from the symbol
+  registers (peak of the data slots, pulse before or after them), the zone
+  and the base of the shift, and gated by ``sym_valid``'s next state,
+  which is ``stage1_extract`` with ``stay_track``.
+* A held edge wrap changes only ``tentative``, where the start database
+  confirms it. The new gates keep the register's value on an edge pulse of
+  m = 0 after the wrap unless the start database's next zone is NONE (a
+  dead-zone symbol, or leaving TRACK).
+* The word of a turned symbol is framed with a shift of +1 or -1 where the
+  start database frames it with 0. Each word bit's shift-0 leg, the gate
+  inputs that read symbol bit + 2 (directly or through an inverter) in the
+  gates that drive only that bit, now reads a four-way multiplexer of
+  symbol bits + 2, + 0 and + 4. The word's late select is not touched.
+
+``make eco-equivalence`` proved the ECO netlist equivalent to the patched
+RTL (``Verdict: EQUIVALENT (exit 0)``), with registers free, so the new
+logic is exact in every state of the registers and not only the reachable
+ones. The tentative rule of the RTL names the zone after the wrap for that
+reason.
+
+The first layout missed setup by far, and each later one was judged by the
+ECO's own timing (``eco_timing.log``, the flow's extraction, func ss and
+the changed paths) and its slew report before the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Layout
+     - Worst setup, func ss (ns)
+     - Pins over 0.5 ns slew
+     - Cause and next step
+   * - Override gates after the next state, gated by the next zone
+     - -2.445 (151 endpoints)
+     - not read
+     - The next zone arrives at 13.3 ns; the gating went early, the word
+       correction onto its shift-0 leg
+   * - One gate after each late next state, word legs
+     - -0.583
+     - over 100
+     - ``or3`` and ``or2`` take 0.7 to 1.2 ns at ss; inverting inputs
+       (``nand2b``, ``a21bo``) and stronger drivers
+   * - Tentative through ``a22oi`` and ``nand2``, copies of the zone
+     - -0.031 to -0.087
+     - 42 to 318
+     - The copies of the symbol registers drive peak logic and word legs
+       far apart; a second copy for the word
+   * - Second copies, inverter taps, lane 1's select
+     - +0.030
+     - 0
+     - Lane 1's word select had lost 0.07 ns to the loads of the copies; a
+       copy of the select gate drives its inverter alone
+
+The last row is the change as committed. Per lane it adds 192 to 200
+cells, 780 in all, placed 0 to 32.3 um from their places (median 4.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cell
+     - Count (four lanes)
+   * - Copies of the symbol and zone registers (``inv_2`` from a register's
+       own inverter, ``buf_1``, ``buf_2``)
+     - 156
+   * - Word copies (``buf_4``) and selects (``buf_8``)
+     - 144, 16
+   * - Word legs (``mux4_2``, with ``inv_2`` where the leg was inverted)
+     - 128, 88
+   * - Peak, pulses, zone, base and next state (``nor4``, ``and4``,
+       ``a22oi``, ``mux2``, ``nand2``, ``nand2b``, ``a21bo`` and others)
+     - 248
+
+With the slip entries, the spare OR gate and the two gates of lane 1's
+select, the change adds 882 cells, on 1,489 fillers of release 1.2 that
+the script removed and filled again with 856 of its own, moves 228 pins of
+start cells and routes 1,193 nets again. The global router found 5 antenna
+violations and the detailed router bridged them all.
+
 What is open
 ------------
 
@@ -171,5 +266,5 @@ What is open
 * The change leaves the loop's slip logic in place, unread, because it
   removes no cell. Its registers are kept in the patched RTL for the same
   reason.
-* The finder's behaviour at a step that turns the pulses back is release
-  1.2's (design review row C-4).
+* The change's setup margin is small by the ECO's own timing (+0.030 ns
+  at ss); the sign-off figures are in ``runs/signoff-1.3.rst``.

@@ -24,7 +24,7 @@ Tests
    * - Test
      - What it checks
      - Release 1.2's RTL
-     - Release 1.3's RTL
+     - First release 1.3 RTL, bound 0 at every step
    * - ``+test=rate_steps``
      - Every step between two of the rates 0, 1/3200, 1/1600 and 1/800 slot
        per slot that does not reverse the sign (24 steps, the slow steps from
@@ -91,10 +91,12 @@ slip still pending there would be taken later against the drift of the next
 phase, or never, so the exact count loses nothing.
 
 The ``+-2`` that ``doppler`` and ``slow_doppler`` allowed in release 1.2 is
-kept nowhere. The bounds of symbols off,
-``STEP_FRAMING_BOUND`` and ``REVERSAL_FRAMING_BOUND`` in
-``tb/ppmrx_tb.sv``, are both 0 a wrap, and the reversal bound stays 0 until
-the specification derives another.
+kept nowhere. The first release 1.3 testbench held every step to 0 symbols
+off a wrap (``STEP_FRAMING_BOUND`` and ``REVERSAL_FRAMING_BOUND``). Since
+the specification gives ``TURN_FRAMING_BOUND`` (section Bound at a turn),
+each lane is judged from one step to the next: 0 at a step that keeps the
+direction of its wraps, and at most 6 at one that turns its pulses back
+(see `At a turn`_ below).
 
 The lone lane's clock offset moves its pulses by that many millionths of a
 slot in each slot, 1/5,000 slot per slot at 200 ppm, which gives one wrap in
@@ -280,9 +282,68 @@ and mutants. The machine was shared and loaded, and the same runs of release
 took 3.6 s and ``removed_symbol`` with ``rate_reversals`` 5.2 s.
 ``rate_reversals`` stopped early here, and a full run adds about 1.5 s.
 
+At a turn
+---------
+
+With the finder's refinements in ``eco/rtl.patch`` the symbols off lie only
+at steps that turn a lane's pulses back, as the model predicts (run LM3 of
+``runs/loop-model-1.3.rst``). The testbench therefore decides for each lane
+at each step whether it turns: the direction of the lane's last wrap, from
+its transmitter's long and short symbols, against the sign of the new rate.
+The lanes have no clock offset of their own, so a hold wraps a lane one way
+at most, and the testbench fails its own plan otherwise. From that step to
+the next the lane may deliver ``TURN_FRAMING_BOUND`` = 6 symbols decoded
+one slot early or late, near a wrap or not. A word one slot off away from a
+wrap is marked near a slip for its own check only while its lane turns, so
+that the model does not count it as a word wrong, and outside a turn it
+stays one. Erasures, losses, slips against the drift and any other wrong
+word still fail at every step, and every step that keeps a lane's
+direction stays at 0.
+
+The bench's two runs with these tests and the tests alone, in the
+simulator on ``build/eco/src`` (``make loop-trace`` with the model at
+``--metal-eco --hold-tentative --post-guard``, run LT3 and its seeds):
+
+=============================================================  ========  ===============================================
+Run                                                            Verdict   Symbols off at a turn (lane:count)
+=============================================================  ========  ===============================================
+``+test=removed_symbol +then=deskew_range+rate_reversals``     PASS      as ``rate_reversals``
+``+test=reg_reset +then=lane_reset+rate_steps``                PASS      as ``rate_steps``
+``+test=rate_reversals`` (seed 1)                              PASS      0:1 at -1/800 to +1/1600, 3:2 at -1/1600 to
+                                                                         +1/1600, of 18 turns a lane
+``+test=rate_steps`` (seed 1)                                  PASS      3:1 at 0 to +1/800 after -1/1600, of 3 turns
+``+test=rate_reversals +seed=2`` to ``6``                      PASS      at most 4 (seed 6, lane 0), 1 to 6 a run
+``+test=rate_steps +seed=2`` to ``6``                          PASS      3:2 (seed 3), none in the others
+``+test=lone_lane``, ``doppler``, ``slow_doppler +rate=0..3``  PASS      no turn; 0 off
+=============================================================  ========  ===============================================
+
+Every replay was equal to the RTL line for line, except the one symbol
+line after the lane reset of the combined ``rate_steps`` run, which
+``runs/loop-model-1.3.rst`` explains. The two combined runs took 2.4 and
+3.0 s in the simulator alone.
+
+The check was seen to fail. With ``TURN_FRAMING_BOUND`` at 0 both runs
+fail at their turns::
+
+   299703700 ERROR: lane 0: 1 symbols off by a slot or erased at +1/1600 after the step from -1/800, which turned its pulses back, the bound at a turn is 0
+   1264263700 ERROR: lane 3: 1 symbols off by a slot or erased at +1/800 after the step from 0, which turned its pulses back, the bound at a turn is 0
+
+With every step taken as one that keeps the direction, ``rate_reversals``
+fails with "which kept the direction of its wraps, the bound is 0" and the
+word ``lane 3: group 37145 word c0000000, sent 30000000 (slot 15 vs 14)``.
+On release 1.2's RTL both runs still stop at 40 errors (``359790000
+ERROR: decoder port: lane 0: erasure in group 20068`` and ``256986000
+ERROR: decoder port: lane 3: erasure in group 17491``), and on the first
+release 1.3 RTL ``rate_reversals`` stops after lane 3 leaves the groups at
+-1/1600 to +1/1600 (``1042806000 ERROR: decoder port: lane 3: erasure in
+group 37137``). ``rate_steps`` passes on that RTL under the new rule, since
+its one symbol off lies at a turn.
+
 What was not run
 ----------------
 
-Coverage, mutants and gatesim were not run with the new bench. The bench
-runs use seed 1, and seeds 2 to 6 were run in the simulator only. No release
-1.3 RTL later than ``eco/rtl.patch`` of 23:23 UTC was run.
+The bench runs use seed 1, and seeds 2 to 6 were run in the simulator
+only. The sections above the last two describe the first release 1.3 RTL
+(``eco/rtl.patch`` of 23:23 UTC). Coverage, mutants and gatesim of the
+bench on release 1.3's RTL are measured by the sign-off runs
+(``runs/signoff-1.3.rst``).
