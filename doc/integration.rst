@@ -13,20 +13,15 @@ design in *Crinoid-PPMRX specification*.
 The figures come from release 1.3, which is release 1.2's routed block
 (``HYPOTHESES`` = 10, the 45% outline, the SRAMs in columns, their clocks
 gated, spare cells in every region) with the change of the loop described
-below, made on that layout (``runs/eco-1.3.rst``). Run REC13 is the whole
+below, made on that layout (``runs/eco-1.3.rst``). Run REC14 is the whole
 sign-off run of both levels, release 1.2's ``ppmrx`` and release 1.3's
 ``ppmrx_eco``, with the project's own checks on each layout (``make
-signoff``, ``runs/signoff-1.3.rst``). Rows that name run REC12 or REL12 come
+signoff``, ``runs/signoff-1.3.rst``), and run REL13 the release run
+(``runs/release-1.3.rst``). Rows that name run REC12 or REL12 come
 from release 1.2's sign-off and still hold, since release 1.3 keeps every
 cell, wire and pin of release 1.2 outside the change. Rows that name run G3
 come from release 1.0's sign-off. Geometry is read from the layout, in die
 coordinates with the origin at the southwest corner.
-
-Release 1.3 is not signed off. Its level ``ppmrx_eco`` passes every check
-of layout, timing and equivalence in REC13, and its bench fails two runs at
-steps that turn a lane's pulses back, which stay listed as open items with
-coverage and mutants, which the sign-off runs only when every bench run
-passes (see `Known limitations`_).
 
 Release 1.3 replaces release 1.2 in place. The die, the pins, the abstract
 (``views/ppmrx.lef`` is release 1.2's byte for byte), the macro placement,
@@ -39,15 +34,17 @@ their order are unchanged. These things change for the chip:
   after a long hold at 0, no longer slips a lane against its drift or sends
   it out of the groups, and a lane whose own clock drifts its pulses at rate
   0 slips at its wraps. Steps that keep the direction of the lanes' wraps
-  frame every symbol exactly. At a step that turns a lane's pulses back the
-  lane can frame a few symbols a slot off, and in rare cases leave the
-  groups until its next marker. The delivery latency and the loop latency
-  are unchanged.
+  frame every symbol exactly. At a step that turns a lane's pulses back
+  (a reversal of the rate, or a rate of the other sign after a hold at 0)
+  the lane can frame up to 6 symbols a slot off until the next step, and
+  it stays in the groups. The delivery latency and the loop latency are
+  unchanged.
 * Registers. ``VERSION`` reads 0x0103, and no register is added or moved.
   ``NCO_PHASE`` and the slip counters keep their meaning.
-* Layers. The change adds 100 cells on filler sites of the lane regions and
-  connects one spare gate of the register region, and it reroutes 196 nets
-  on met1 to met4 (REC13). It touches the base layers, so it is not a
+* Layers. The change adds 882 cells on filler sites of the lane regions
+  (the slips' gates and the wrap finder's new logic), connects one spare
+  gate of the register region, and reroutes 1,477 nets on met1 to met4
+  (REC14). It touches the base layers, diffusion to met4, so it is not a
   metal-only change: you take the block's GDS whole. met5 and the supply
   straps are unchanged.
 * Timing models. The six Liberty models are rebuilt from the changed layout
@@ -343,8 +340,8 @@ gate (``sdlclkp_4``) that opens on a read or write of its port and on
 ``scan_en``. Their load comes from the typical-only SRAM view, so their
 insertion is an estimate.
 
-The mean insertion of ``core_clk`` is 3.577, 2.005 and 1.336 ns at ss, tt
-and ff, against release 1.0's 3.564, 2.019 and 1.355 ns.
+The mean insertion of ``core_clk`` is 3.580, 2.006 and 1.336 ns at ss, tt
+and ff in REC14, against release 1.0's 3.564, 2.019 and 1.355 ns.
 
 You balance a chip clock against the block with these figures, or with the
 timing models, whose clock pins carry the tree's earliest and latest
@@ -533,8 +530,8 @@ points adds to it, so the chip budget must leave room for this share.
    * - Figure
      - Value
      - Limit
-   * - Power, ``test=workload`` in ``func`` at tt (REC12)
-     - 101.5 mW
+   * - Power, ``test=workload`` in ``func`` at tt (REC14)
+     - 101.8 mW (release 1.2, REC12: 101.5 mW)
      -
    * - Static IR drop, ``VDD`` (REC12)
      - 0.24% (4.24 mV), at the deskew SRAM of lane 2
@@ -734,12 +731,11 @@ Known limitations
        word is framed from the transmitter's wrap. Steps of the rate that
        keep the direction of a lane's wraps frame every symbol exactly. A
        step that turns a lane's pulses back (a reversal of the rate, or a
-       rate of the other sign after a hold at 0) can frame a few symbols a
-       slot off at the next wrap, and in rare cases the lane leaves the
-       groups until its next marker. Two bench runs fail on it and stay
-       listed as open items.
-     - *Crinoid-PPMRX specification*, section Framing at a slip, *Design
-       review*, row C-4, and ``runs/loop-model-1.3.rst``
+       rate of the other sign after a hold at 0) can frame up to 6 symbols
+       a slot off (decoded one slot early or late) until the next step.
+       That bound is the cycle model's largest, not a proof.
+     - *Crinoid-PPMRX specification*, sections Framing at a slip and Bound
+       at a turn, *Design review*, row C-4, and ``runs/loop-model-1.3.rst``
    * - Fade of a drifting lane
      - A lane that loses signal while its clock runs 200 ppm slow rejoins at
        its next marker after fades up to 24.6 ms, and a fast one after up to
