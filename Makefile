@@ -132,5 +132,10 @@ signoff: gds handoff macros
 # README picture
 # The renderer drops cells narrower than a pixel, so the picture is drawn at
 # full scale and then reduced by ImageMagick (Debian package imagemagick).
-readme-picture: $(FLOW_DIR)/routed.png
+# It shows the current release, the ECO layout of release 1.3; 'make
+# pictures' draws release 1.2's layout by stage.
+readme-picture: $(ECO_FLOW)/routed.png
 	magick $< -resize 800x -colors 64 doc/images/ppmrx_routed.png
+
+$(ECO_FLOW)/routed.png: flow/picture.tcl $(ECO_FLOW)/ppmrx.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_SIGNAL=true PICTURE_DEF=$(ECO_FLOW)/ppmrx.def PICTURE=$@ $(OPENROAD) flow/picture.tcl
