@@ -262,7 +262,9 @@ violations and the detailed router bridged them all.
 What is open
 ------------
 
-* The change is not metal-only: it adds 100 cells on the base layers.
+* The change is not metal-only: it adds 882 cells on the base layers, 100
+  for the slips and the guard sum, 780 for the finder and 2 for lane 1's
+  select.
 * The change leaves the loop's slip logic in place, unread, because it
   removes no cell. Its registers are kept in the patched RTL for the same
   reason.

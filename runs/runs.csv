@@ -40,3 +40,4 @@ ECO-M3,uncommitted (spare gates only),release 1.2 layout + loop change,eco on 14
 ECO-A1,0e5ba97,release 1.2 layout + loop change,eco on 14_eco with 100 new cells; sign-off subset (PASS but goals of the bench),0.417,0.000,0.078,not run,0,34316,,476210,eco-1.3.rst
 REC13,b801508,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (ppmrx PASS; ppmrx_eco OPEN: bench coverage mutants gatesim; checks 14 and 7),0.417,0.000,0.078,0,0,34316,,476210,signoff-1.3.rst
 REC14,b4db64f,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (ppmrx PASS; ppmrx_eco PASS; checks 14 and 7),0.354,0.000,0.078,0,0,35098,,483825,signoff-1.3.rst
+REL13,b4b88dc,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (ppmrx PASS; ppmrx_eco PASS; checks 14 and 7; lock not applicable there and passed alone),0.354,0.000,0.078,0,0,35098,,483825,release-1.3.rst
