@@ -56,7 +56,11 @@ files are missing or changed``), which is the lock item alone and no
 sign-off. By the sign-off report the bench's twelve runs took 63 s in
 REL13 and 47 s in REC14.
 
-@CI@
+CI (``.ci/run``, which runs ``make ci``) passed on a fresh clone of commit
+61eccbe, whose sources are those of b4b88dc but for the README picture's
+target and the records, with an empty HOME and an empty build folder: 13
+of 13 steps, the bench and early sign-off of ``ppmrx_eco`` on the patched
+sources among them, in 23 minutes 52 seconds.
 
 Before and after
 ----------------
