@@ -91,7 +91,8 @@
     "top": "ppmrx_tb",
     "files": [
       "tb/ppmrx_model.sv",
-      "tb/ppmrx_tb.sv"
+      "tb/ppmrx_tb.sv",
+      "tb/rate_takeup_check.sv"
     ],
     "inc": [],
     "data": [],
@@ -99,13 +100,13 @@
     "plusargs": [
       "+test=workload",
       "+test=acceptance",
-      "+test=removed_symbol +then=deskew_range",
+      "+test=removed_symbol +then=deskew_range+rate_reversals",
       "+test=lane_loss +then=stopped_clock",
       "+test=resets +then=lane_step",
-      "+test=registers +then=phase_step",
+      "+test=registers +then=phase_step+lone_lane",
       "+test=doppler +then=full_pair",
       "+test=missed_marker +then=early_return",
-      "+test=reg_reset +then=lane_reset",
+      "+test=reg_reset +then=lane_reset+rate_steps",
       "+test=acceptance +seed=2 +then=random_acquisition",
       "+test=random_traffic +seed=3 +then=marker_counts",
       "+test=fade"

@@ -63,9 +63,6 @@ module ppmrx
   logic [LANES-1:0][7:0]  word_drops;
   logic [LANES-1:0]       word_drop_event;
 
-  logic [LANES-1:0]       slip_advance;
-  logic [LANES-1:0]       slip_retard;
-  logic [LANES-1:0]       slip_taken;
   logic [LANES-1:0]       err_valid;
   logic [LANES-1:0][2:0]  err_offset;
   logic [LANES-1:0][7:0]  err_stamp;
@@ -178,9 +175,6 @@ module ppmrx
       .dwell          (dwell),
       .min_photons    (min_photons),
       .engines        (engines),
-      .slip_advance   (slip_advance[i]),
-      .slip_retard    (slip_retard[i]),
-      .slip_taken     (slip_taken[i]),
       .err_valid      (err_valid[i]),
       .err_offset     (err_offset[i]),
       .err_stamp      (err_stamp[i]),
@@ -225,9 +219,6 @@ module ppmrx
     .err_stamp    (err_stamp),
     .tracking     (tracking),
     .track_start  (track_start),
-    .slip_taken   (slip_taken),
-    .slip_advance (slip_advance),
-    .slip_retard  (slip_retard),
     .nco_phase    (nco_phase)
   );
 

@@ -16,9 +16,6 @@ module slot_sync
   input  logic [15:0] min_photons,
   input  logic [4:0]  engines,
 
-  input  logic        slip_advance,
-  input  logic        slip_retard,
-  output logic        slip_taken,
   output logic        err_valid,
   output logic [2:0]  err_offset,
   output logic [7:0]  err_stamp,
@@ -82,6 +79,9 @@ module slot_sync
   logic [5:0] frame_start;
   logic       frame_extracted;
   logic [4:0] previous_length;
+  logic       wrap_slip_advance;
+  logic       wrap_slip_retard;
+  logic [3:0] counted_guard;
   logic [5:0] shifted_start;
   logic       frame_complete;
   logic       frame_decide;
@@ -464,10 +464,10 @@ module slot_sync
     shifted_start = frame_start - 6'd8;
     frame_complete = !frame_extracted && shifted_start <= 6'd15;
     frame_decide = shifted_start <= 6'd13;
-    slip_apply = frame_decide && (slip_advance || slip_retard);
-    if (slip_advance && !slip_retard) begin
+    slip_apply = frame_decide && (wrap_slip_advance || wrap_slip_retard);
+    if (wrap_slip_advance && !wrap_slip_retard) begin
       frame_length = 5'd21;
-    end else if (slip_retard && !slip_advance) begin
+    end else if (wrap_slip_retard && !wrap_slip_advance) begin
       frame_length = 5'd19;
     end else begin
       frame_length = 5'd20;
@@ -481,11 +481,9 @@ module slot_sync
       frame_start <= '0;
       frame_extracted <= 1'b0;
       previous_length <= 5'd20;
-      slip_taken <= 1'b0;
       slip_adv_event <= 1'b0;
       slip_ret_event <= 1'b0;
     end else begin
-      slip_taken <= 1'b0;
       slip_adv_event <= 1'b0;
       slip_ret_event <= 1'b0;
       if (enter_track) begin
@@ -497,7 +495,6 @@ module slot_sync
           frame_start <= next_start;
           frame_extracted <= 1'b0;
           previous_length <= frame_length;
-          slip_taken <= slip_apply;
           slip_adv_event <= frame_decide && frame_length == 5'd21;
           slip_ret_event <= frame_decide && frame_length == 5'd19;
         end else begin
@@ -659,10 +656,10 @@ module slot_sync
       dwell_end <= stage2_dwell && stage2_last;
       if (stage2_dwell && stage2_first) begin
         total_sum <= 16'(stage2_total);
-        track_guard_sum <= 16'(stage2_track_guard);
+        track_guard_sum <= 16'(counted_guard);
       end else if (stage2_dwell) begin
         total_sum <= total_sum + 16'(stage2_total);
-        track_guard_sum <= track_guard_sum + 16'(stage2_track_guard);
+        track_guard_sum <= track_guard_sum + 16'(counted_guard);
       end
     end
   end
@@ -852,8 +849,9 @@ module slot_sync
   // The shift is +1 when the lane frames a slot later than the transmitter
   // and -1 when a slot earlier. A zone counts only after three symbols of
   // one sign, so that a background photon beside a pulse does not arm it. A
-  // wrap found on an edge pulse (m = 0 in the first or last slot) is taken
-  // back if the next symbol shows the dead zone.
+  // wrap found on an edge pulse (m = 0 in the first or last slot) stays
+  // tentative over further edge pulses. It is taken back by a symbol of the
+  // dead zone and confirmed by a symbol of either sign.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
@@ -870,7 +868,9 @@ module slot_sync
         base = base + 3'($signed(tentative));
         zone_next = ZONE_NONE;
       end
-      if (edge_valid) begin
+      // Another edge pulse after the wrap (m = 0 outside the interior)
+      // neither takes the wrap back nor confirms it
+      if (edge_valid && !(offset_zero && !dead_zone && (zone == ZONE_POST_ADVANCE || zone == ZONE_POST_RETARD))) begin
         tentative_next = 2'd0;
       end
     end
@@ -901,11 +901,13 @@ module slot_sync
           edge_pulse = 1'b1;
         end
       end
+      // After a wrap a pulse beside the data slots turns it back, as it
+      // finds a wrap before one
       ZONE_POST_ADVANCE: begin
-        wrap_retard = edge_valid && offset_positive;
+        wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive);
       end
       ZONE_POST_RETARD: begin
-        wrap_advance = edge_valid && offset_negative;
+        wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative);
       end
       default: begin
       end
@@ -971,6 +973,24 @@ module slot_sync
       end
     end
   end
+
+  // Slip the live framing toward the wrap that the finder saw
+  // A framing shift other than 0 is a wrap of the transmitter that the live
+  // framing has not followed. No request is made while the shift can still
+  // be taken back, or while a slip decided in one of the last two symbol
+  // decisions has not yet reached the finder, because that slip already
+  // clears the shift. previous_length only holds 19, 20 or 21.
+  assign wrap_slip_advance = shift == 2'b11 && tentative == 2'd0
+                             && previous_length[2] && !previous_length[0]
+                             && !stage1_advanced && !stage1_retarded;
+  assign wrap_slip_retard = shift == 2'b01 && tentative == 2'd0
+                            && previous_length[2] && !previous_length[0]
+                            && !stage1_advanced && !stage1_retarded;
+
+  // Leave out the guard slots of symbols that the live framing puts a slot off
+  // The shift is set in the cycle in which the word's guard count reaches
+  // stage 2, so it marks the symbol that the finder has just judged too.
+  assign counted_guard = shift == 2'b00 ? stage2_track_guard : 4'd0;
 
   // Frame the delivered word
   always_comb begin

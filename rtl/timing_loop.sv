@@ -15,9 +15,6 @@ module timing_loop
   input  logic [LANES-1:0][7:0] err_stamp,
   input  logic [LANES-1:0]      tracking,
   input  logic [LANES-1:0]      track_start,
-  input  logic [LANES-1:0]      slip_taken,
-  output logic [LANES-1:0]      slip_advance,
-  output logic [LANES-1:0]      slip_retard,
 
   output logic [15:0]           nco_phase
 );
@@ -26,9 +23,6 @@ module timing_loop
   // separately, which stays exact modulo 2^32 as long as the width is at
   // least 32 plus the largest shift.
   localparam int WIDE = 48;
-
-  // Slip test lead, 2^LEAD_SHIFT cycles
-  localparam int LEAD_SHIFT = 3;
 
   // Phase accumulators hold their value with carries still pending into
   // bits 8, 16 and 24, so no carry runs further than one byte in a cycle.
@@ -81,12 +75,6 @@ module timing_loop
   phase_t                 integral;
   phase_t                 nco;
   phase_t [LANES-1:0]     lane_phase;
-  logic [7:0]             phase_lead;
-  logic [LANES-1:0][7:0]  resolved_top;
-  logic [LANES-1:0]       advance_offered;
-  logic [LANES-1:0]       retard_offered;
-  logic [LANES-1:0][1:0]  phase_top;
-  logic [LANES-1:0]       phase_live;
 
   // Add three rows without carry propagation
   function automatic logic [2*WIDE-1:0] compress(
@@ -329,73 +317,12 @@ module timing_loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_phase <= '0;
-      phase_top <= '0;
-      phase_live <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         if (lane_start[i] || !lane_tracking[i]) begin
           lane_phase[i] <= '0;
         end else begin
           lane_phase[i] <= accumulate(lane_phase[i], lane_rows_sum[i], lane_rows_carry[i]);
-        end
-        phase_top[i] <= resolved_top[i][7:6];
-        phase_live[i] <= lane_tracking[i] && !lane_start[i];
-      end
-    end
-  end
-
-  // Estimate the phase gained over the measurement delay
-  // A lane phase that satisfies the detector describes symbols framed about
-  // eight cycles earlier, so the slip test looks that far ahead at the current
-  // rate. Only the top byte is formed, and carries from below are dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_lead <= '0;
-    end else begin
-      phase_lead <= rate_sum[31 - LEAD_SHIFT -: 8] + rate_carry[31 - LEAD_SHIFT -: 8];
-    end
-  end
-
-  // Resolve the top byte for the slip test
-  // A carry still pending into bit 24 would make a phase just above -0.5
-  // read as just below +0.5 for a cycle, so the test adds it first.
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      resolved_top[i] = lane_phase[i].value[31:24] + 8'(lane_phase[i].carry[2]) + phase_lead;
-    end
-  end
-
-  // Slip requests on a half-slot crossing, held until taken
-  // The two requests of a lane act as one count from -1 to +1, so a crossing
-  // back cancels a request not yet taken and a third crossing raises it
-  // again. Two requests that both stayed set would cancel at the framing and
-  // lose the slip that the phase made. The taken pulse comes a cycle after
-  // the framing used the requests, so it clears only a request that was
-  // already offered then, and a crossing in that cycle is kept.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slip_advance <= '0;
-      slip_retard <= '0;
-      advance_offered <= '0;
-      retard_offered <= '0;
-    end else begin
-      advance_offered <= slip_advance;
-      retard_offered <= slip_retard;
-      for (int i = 0; i < LANES; i++) begin
-        logic cross_up;
-        logic cross_down;
-        logic advance_pending;
-        logic retard_pending;
-        cross_up = phase_live[i] && phase_top[i] == 2'b01 && resolved_top[i][7:6] == 2'b10;
-        cross_down = phase_live[i] && phase_top[i] == 2'b10 && resolved_top[i][7:6] == 2'b01;
-        advance_pending = slip_advance[i] && !(slip_taken[i] && advance_offered[i]);
-        retard_pending = slip_retard[i] && !(slip_taken[i] && retard_offered[i]);
-        if (!lane_tracking[i]) begin
-          slip_advance[i] <= 1'b0;
-          slip_retard[i] <= 1'b0;
-        end else begin
-          slip_advance[i] <= (advance_pending && !cross_down) || (cross_up && !retard_pending);
-          slip_retard[i] <= (retard_pending && !cross_up) || (cross_down && !advance_pending);
         end
       end
     end

@@ -27,7 +27,6 @@ module acquisition_tb;
   logic [9:0] dwell = 10'd64;
   logic [4:0] engines = 5'(HYPOTHESES);
 
-  logic slip_taken;
   logic err_valid;
   logic [2:0] err_offset;
   logic [7:0] err_stamp;
@@ -53,9 +52,6 @@ module acquisition_tb;
     .dwell          (dwell),
     .min_photons    (16'(MIN_PHOTONS)),
     .engines        (engines),
-    .slip_advance   (1'b0),
-    .slip_retard    (1'b0),
-    .slip_taken     (slip_taken),
     .err_valid      (err_valid),
     .err_offset     (err_offset),
     .err_stamp      (err_stamp),
