@@ -132,33 +132,38 @@ if {$macro_arrangement eq "rows"} {
 set core_chains 8
 
 # Spare cells
-# A group of the kit below holds 14 cells, and 24 groups make about 1% of
-# the block's 33,500 cells. The regions take them roughly in proportion to
-# their cells at global placement, about one group for every 1,250. The
-# lanes' flops run on the lane clock, among that clock's registers in the
-# capture fence, so that the lane tree stays where it is.
+# Spares stand in clusters, each with one gate of every kind below, one
+# scan flop and one tie cell. Clusters are placed after global placement so
+# that every register and logic cell has a cluster within the reach, and
+# the clusters round the lane regions take further gates until every lane
+# register reaches the mix of the change sized from release 1.3's lane
+# logic. The reach is planned 15 um short of 150 um, since a cluster's own
+# width and legalization move its cells from its site.
 set spare_tie_cell sky130_fd_sc_hd__conb_1
-set spare_kit {
-  sky130_fd_sc_hd__inv_2 2
-  sky130_fd_sc_hd__nand2_2 2
-  sky130_fd_sc_hd__nor2_2 2
-  sky130_fd_sc_hd__and2_2 1
-  sky130_fd_sc_hd__or2_2 1
-  sky130_fd_sc_hd__a21oi_2 1
-  sky130_fd_sc_hd__o21ai_2 1
-  sky130_fd_sc_hd__mux2_2 2
-  sky130_fd_sc_hd__sdfxtp_1 1
-  sky130_fd_sc_hd__sdfrtp_1 1
+set spare_flop_cell sky130_fd_sc_hd__sdfxtp_1
+set spare_gates {
+  inv   sky130_fd_sc_hd__inv_4
+  buf   sky130_fd_sc_hd__buf_4
+  nand2 sky130_fd_sc_hd__nand2_4
+  nor2  sky130_fd_sc_hd__nor2_4
+  and2  sky130_fd_sc_hd__and2_4
+  or2   sky130_fd_sc_hd__or2_4
+  mux2  sky130_fd_sc_hd__mux2_4
+  a21oi sky130_fd_sc_hd__a21oi_4
+  o21ai sky130_fd_sc_hd__o21ai_4
 }
+set spare_reach 150.0
+set spare_plan_reach 135.0
+set spare_lane_mix {buf 8 and2 7 nor2 5 nand2 3 or2 1 inv 1}
 set spare_regions {
-  lane0    {capture0 lane0} lane0_clk 3
-  lane1    {capture1 lane1} lane1_clk 3
-  lane2    {capture2 lane2} lane2_clk 3
-  lane3    {capture3 lane3} lane3_clk 3
-  centre   centre           core_clk  7
-  decoder  east             core_clk  2
-  register south            reg_clk   2
-  free     {}               core_clk  1
+  lane0    {capture0 lane0} lane0_clk
+  lane1    {capture1 lane1} lane1_clk
+  lane2    {capture2 lane2} lane2_clk
+  lane3    {capture3 lane3} lane3_clk
+  centre   centre           core_clk
+  decoder  east             core_clk
+  register south            reg_clk
+  free     {}               core_clk
 }
 
 # Placement

@@ -3,54 +3,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 open_stage 6_global_place
 
-proc clock_net {port} {
-  return [[[block] findBTerm $port] getNet]
-}
-
-proc is_flop {inst} {
-  return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
-}
-
-proc clocked_by {inst net} {
-  set iterm [$inst findITerm CLK]
-  return [expr {$iterm ne "NULL" && [$iterm getNet] eq $net}]
-}
-
-# Sample places among a region's cells
-# The cells are cut into bands across the region's height and read in a
-# serpentine through the bands, so that evenly spaced picks from the list
-# follow the density of the logic and still cover the whole region.
-proc sample_places {insts count} {
-  if {[llength $insts] < $count} {
-    error "only [llength $insts] cells to place $count spares among"
-  }
-  set points [lmap inst $insts {
-    lassign [$inst getLocation] x y
-    list $x $y $inst
-  }]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set bands [expr {max(1, int(ceil(sqrt($count * double($height) / $width))))}]
-  set points [lsort -integer -index 1 $points]
-  set size [expr {int(ceil([llength $points] / double($bands)))}]
-  set order {}
-  for {set band 0} {$band < $bands} {incr band} {
-    set slice [lsort -integer -index 0 [lrange $points [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
-    if {$band % 2} {
-      set slice [lreverse $slice]
-    }
-    lappend order {*}$slice
-  }
-  set step [expr {[llength $order] / double($count)}]
-  set places {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend places [lindex $order [expr {int(($index + 0.5) * $step)}]]
-  }
-  return $places
-}
-
 proc inside {inst boxes} {
   lassign [$inst getLocation] x y
   foreach box $boxes {
@@ -61,155 +13,193 @@ proc inside {inst boxes} {
   return 0
 }
 
-# Find the cells of each spare region
-# A fenced region's spares stand among the cells of its fences that lie
-# inside them, since the read registers of a fence stand at their memory
-# pins outside it, and join the fence that they stand in. The free region's
-# stand among the cells of no fence that lie outside every fence.
-set member [dict create]
+# Trace a register's clock pin to its port, through clock gates
+proc clock_of {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return -
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set source $candidate
+      }
+    }
+    if {$source eq "NULL"} {
+      break
+    }
+    set input [[$source getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return -
+}
+
+# Name the spare region of each fence
+set region_of_fence [dict create]
+foreach {region fences clock} $spare_regions {
+  foreach fence $fences {
+    dict set region_of_fence $fence $region
+  }
+}
+
+# Write the placed logic for the site planner
+# A fenced cell counts in its fence's region when it lies inside the fence,
+# and in the free region otherwise, since the read registers of a fence
+# stand at their memory pins outside it. Only a cell inside its own fence,
+# or a free cell outside every fence, can host a cluster, because a cluster
+# joins the fence of the cell that it stands beside.
 set fence_boxes {}
 foreach group [[block] getGroups] {
-  set boxes [[$group getRegion] getBoundaries]
-  lappend fence_boxes {*}$boxes
-  foreach inst [$group getInsts] {
-    if {[inside $inst $boxes]} {
-      dict set member $inst $group
-    }
-  }
+  lappend fence_boxes {*}[[$group getRegion] getBoundaries]
 }
-set free {}
+set cells_file $report_dir/spare_logic.tsv
+set output [open $cells_file w]
+puts $output "name\tx_um\ty_um\tregion\tregister\tclock\tgroup\thost"
+set hosts [dict create]
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {[$inst getGroup] eq "NULL" && ![$master isBlock] && [$master getType] eq "CORE" && ![$inst isFixed]
-      && ![inside $inst $fence_boxes]} {
-    lappend free $inst
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set group [$inst getGroup]
+  set region free
+  set host 0
+  if {$group ne "NULL"} {
+    if {[inside $inst [[$group getRegion] getBoundaries]]} {
+      set region [dict get $region_of_fence [$group getName]]
+      set host 1
+    }
+  } elseif {![inside $inst $fence_boxes]} {
+    set host 1
+  }
+  set register [$master isSequential]
+  set clock [expr {$register ? [clock_of $inst] : "-"}]
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  puts $output [format "%s\t%.3f\t%.3f\t%s\t%d\t%s\t%s\t%d" [$inst getName] [um $x] [um $y] $region $register $clock \
+    [expr {$group eq "NULL" ? "-" : [$group getName]}] $host]
+  if {$host} {
+    dict set hosts [$inst getName] $inst
   }
 }
+close $output
 
-# Make the spares
-# Every functional input is tied low through a tie cell of the spare's own,
-# except a reset, which is tied high. The gates and the ties are kept from
-# every later repair. The flops are left free, since the tree builder stops
-# on a flop that it may not touch, and their clock and scan enable are
-# connected here, so that the stitcher chains them with their domain.
+# Plan the cluster sites
+set sites_file $report_dir/spare_sites.tsv
+set lane_clocks [lmap {region fences clock} $spare_regions {expr {[string match lane* $region] ? $clock : [continue]}}]
+set planner [list python3 [file join [file dirname [info script]] spare_sites.py] --cells $cells_file --out $sites_file \
+  --plan-reach $spare_plan_reach --lane-mix [join $spare_lane_mix ,] --lane-clocks [join $lane_clocks ,] \
+  --register-clock reg_clk]
+progress "planning cluster sites: [join $planner]"
+puts [exec {*}$planner 2>@1]
+
+# Make the clusters
+# Each gate input is tied low through the cluster's tie cell. The gates and
+# the tie are kept from every later repair. The flop is left free, since
+# the tree builder stops on a flop that it may not touch, and its clock and
+# scan enable are connected here, so that the stitcher chains it with its
+# domain.
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
-set scan_enable [clock_net scan_en]
+set scan_enable [[[block] findBTerm scan_en] getNet]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set cluster_width [micron 28.0]
 set report [open $report_dir/spare_cells.txt w]
+set input [open $sites_file]
+gets $input
+set numbers [dict create]
+set clusters 0
 set total 0
-set counts [dict create]
-foreach {region fences clock groups} $spare_regions {
-  if {[llength $fences] > 0} {
-    set cells {}
-    foreach name $fences {
-      set group [[block] findGroup $name]
-      if {$group eq "NULL"} {
-        error "spare region $region names no fence $name"
-      }
-      lappend cells {*}[lsearch -all -inline -not -exact [lmap inst [$group getInsts] {
-        expr {[dict exists $member $inst] && [[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] ? $inst : ""}
-      }] {}]
-    }
-  } else {
-    set cells $free
-  }
-  set net [clock_net $clock]
-  set registers [lsearch -all -inline -not -exact [lmap inst $cells {
-    expr {[is_flop $inst] && [clocked_by $inst $net] ? $inst : ""}
-  }] {}]
+while {[gets $input line] >= 0} {
+  lassign [split $line \t] region cluster x y clock neighbour extra
+  set host [dict get $hosts $neighbour]
+  set group [$host getGroup]
+  set tie_name spare_${region}_tie$cluster
+  set tie [odb::dbInst_create [block] $tie_master $tie_name]
+  set low [odb::dbNet_create [block] ${tie_name}_low]
+  set high [odb::dbNet_create [block] ${tie_name}_high]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
 
-  # Keep the flops to the nearer half of the clock's registers
-  # A spare flop 150 um from the rest of lane 0's registers gave its tree
-  # another level and 0.24 ns more insertion at ss.
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centre_x [expr {$sum_x / [llength $registers]}]
-  set centre_y [expr {$sum_y / [llength $registers]}]
-  set registers [lmap pair [lsort -real -index 0 [lmap inst $registers {
-    lassign [$inst getLocation] x y
-    list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst
-  }]] {lindex $pair 1}]
-  set registers [lrange $registers 0 [expr {[llength $registers] / 2}]]
-
-  # Interleave the kit's kinds, so that each part of the region gets a mix
-  set gates {}
-  set flops {}
-  for {set copy 0} {$copy < $groups} {incr copy} {
-    dict for {master count} $spare_kit {
+  # Make one gate of each kind, the planned further gates and the flop
+  set kinds [concat $spare_gates [list flop $spare_flop_cell]]
+  if {$extra ne "-"} {
+    foreach item [split $extra ,] {
+      lassign [split $item :] kind count
       for {set index 0} {$index < $count} {incr index} {
-        if {[string match {*__s*df*} $master]} {
-          lappend flops $master
-        } else {
-          lappend gates $master
-        }
+        lappend kinds $kind [dict get $spare_gates $kind]
       }
     }
   }
-  set places [concat [lmap master $gates place [sample_places $cells [llength $gates]] {list $master $place}] \
-                [lmap master $flops place [sample_places $registers [llength $flops]] {list $master $place}]]
-
-  set number 0
-  foreach item $places {
-    lassign $item master_name place
-    lassign $place x y neighbour
-    set name spare_${region}_$number
+  set members [list $tie]
+  foreach {kind master_name} $kinds {
+    set name spare_${region}_[expr {[dict exists $numbers $region] ? [dict get $numbers $region] : 0}]
+    dict incr numbers $region
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
       error "no cell $master_name for $name"
     }
     set inst [odb::dbInst_create [block] $master $name]
-    set tie [odb::dbInst_create [block] $tie_master ${name}_tie]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $tie setLocation [expr {$x + [$master getWidth]}] $y
-    $tie setPlacementStatus PLACED
-    if {[dict exists $member $neighbour]} {
-      [dict get $member $neighbour] addInst $inst
-      [dict get $member $neighbour] addInst $tie
-    }
-    set low [odb::dbNet_create [block] ${name}_low]
-    set high [odb::dbNet_create [block] ${name}_high]
-    [$tie findITerm LO] connect $low
-    [$tie findITerm HI] connect $high
-    set tied_high 0
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
         continue
       }
-      switch $pin {
-        CLK { $iterm connect $net }
+      switch [$mterm getName] {
+        CLK { $iterm connect [[[block] findBTerm $clock] getNet] }
         SCE { $iterm connect $scan_enable }
         SCD { }
-        RESET_B - SET_B { $iterm connect $high; incr tied_high }
         default { $iterm connect $low }
       }
     }
-    if {!$tied_high} {
-      odb::dbNet_destroy $high
-    }
-    $tie setDoNotTouch 1
-    if {![is_flop $inst]} {
+    if {$kind ne "flop"} {
       $inst setDoNotTouch 1
     }
-    puts $report [format "%-20s %-26s %-9s %-10s %9.2f %9.2f" $name $master_name $region \
-      [expr {[is_flop $inst] ? $clock : "-"}] [um $x] [um $y]]
-    dict incr counts $master_name
-    incr number
+    lappend members $inst
+    puts $report [format "%-20s %-26s %-9s %4d %-10s %9.2f %9.2f" $name $master_name $region $cluster \
+      [expr {$kind eq "flop" ? $clock : "-"}] $x $y]
     incr total
   }
-  progress [format "%s: %d gates and %d flops on %s among %d cells" $region [llength $gates] [llength $flops] \
-    $clock [llength $cells]]
+  if {[llength [$high getITerms]] < 2} {
+    odb::dbNet_destroy $high
+  }
+  $tie setDoNotTouch 1
+
+  # Lay the cluster out in rows round its site
+  set width 0
+  foreach inst $members {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set rows [expr {int(ceil(double($width) / $cluster_width)) + 1}]
+  set left [expr {[micron $x] - $cluster_width / 2}]
+  set place_x $left
+  set place_y [expr {[micron $y] - $rows * $row_height / 2}]
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    if {$place_x + $width > $left + $cluster_width} {
+      set place_x $left
+      set place_y [expr {$place_y + $row_height}]
+    }
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    set place_x [expr {$place_x + $width}]
+  }
+  incr clusters
 }
+close $input
 close $report
 global_connect
-dict for {master count} $counts {
-  progress "$count x $master"
-}
-progress "made $total spare cells, each with its own tie cell"
+progress "made $clusters spare clusters, $total spare cells and $clusters tie cells"
 
 save_stage 6_spare_cells

@@ -46,29 +46,44 @@ proc clock_port {iterm} {
   error "no clock port behind [[$iterm getInst] getName]/CLK"
 }
 
+# Find a spare's tie cell through its tied inputs
+proc tie_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [driver [$iterm getNet]]
+    if {$source ne "NULL" && [regexp {^spare_[a-z]+[0-9]*_tie[0-9]+$} [[$source getInst] getName]]} {
+      return [$source getInst]
+    }
+  }
+  return NULL
+}
+
 # List the spares
-# A tie cell belongs to the spare whose name it extends. A spare's region is
-# the one in its name.
+# A spare's region is the one in its name, and its cluster the number of
+# the tie cell that ties it.
 set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_([a-z]+[0-9]*)_([0-9]+)$} $name -> region number]} {
     continue
   }
-  set tie [$block findInst ${name}_tie]
+  set tie [tie_of $inst]
   set clock -
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin ne "NULL"} {
     set clock [clock_port $clock_pin]
   }
   lassign [$inst getLocation] x y
-  lappend rows [list $region $number $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] \
+  set cluster [expr {$tie eq "NULL" ? "-" : [regsub {^.*_tie} [$tie getName] {}]}]
+  lappend rows [list $region $number $name [[$inst getMaster] getName] $cluster [um $x] [um $y] [$inst getOrient] \
     [expr {$tie eq "NULL" ? "-" : [$tie getName]}] $clock]
 }
 if {[llength $rows] == 0} {
   error "no spare cells in $::env(SPARE_DEF)"
 }
-set regions [lmap {region fences clock groups} $spare_regions {set region}]
+set regions [lmap {region fences clock} $spare_regions {set region}]
 foreach row $rows {
   if {[lindex $row 0] ni $regions} {
     error "[lindex $row 2] names no spare region"
@@ -93,21 +108,21 @@ if {[info exists ::env(SPARE_USED)]} {
 
 proc line {fields} {
   if {[info exists ::env(SPARE_USED)]} {
-    return [format "%-20s %-26s %-9s %10s %10s %-6s %-24s %-10s %s" {*}$fields]
+    return [format "%-20s %-26s %-9s %-7s %10s %10s %-6s %-22s %-10s %s" {*}$fields]
   }
-  return [format "%-20s %-26s %-9s %10s %10s %-6s %-24s %s" {*}[lrange $fields 0 7]]
+  return [format "%-20s %-26s %-9s %-7s %10s %10s %-6s %-22s %s" {*}[lrange $fields 0 8]]
 }
 
 set output [open $::env(SPARE_LIST) w]
 puts $output $header
-puts $output [line {name master region x_um y_um orient tie clock used}]
+puts $output [line {name master region cluster x_um y_um orient tie clock used}]
 set rows [lsort -index 1 -integer $rows]
-foreach {region fences clock groups} $spare_regions {
+foreach {region fences clock} $spare_regions {
   set listed [lsearch -all -inline -exact -index 0 $rows $region]
   foreach row $listed {
-    lassign $row region number name master x y orient tie clock
+    lassign $row region number name master cluster x y orient tie clock
     set mark [expr {$name in $used ? "used" : "-"}]
-    puts $output [line [list $name $master $region $x $y $orient $tie $clock $mark]]
+    puts $output [line [list $name $master $region $cluster $x $y $orient $tie $clock $mark]]
   }
   puts "spare_list: $region [llength $listed] spares"
 }
