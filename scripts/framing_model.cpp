@@ -448,12 +448,15 @@ class Model {
   const Lane &lane(int i) const { return lanes_[i]; }
 
   // Replay of recorded lane words and rates
+  // A lane that is tracking now and not in the next cycle leaves TRACK in
+  // this one, and slot_sync frames no word and delivers no symbol from it.
   void replay_cycle(long cycle, uint32_t doppler, const LaneInput *inputs, const bool *tracking,
-                    const bool *track_start, const int *frame_start) {
+                    const bool *track_start, const int *frame_start, const bool *leaving) {
     cycle_ = cycle;
     loop_.doppler = doppler;
     for (int i = 0; i < LANES; i++) {
       Lane &lane = lanes_[i];
+      leaving_[i] = leaving[i];
       if (track_start[i] && !replay_started_[i]) {
         lane.frame_start = frame_start[i];
         lane.frame_extracted = false;
@@ -481,6 +484,7 @@ class Model {
   bool slip_taken_seen_[LANES] = {};
   int lane_offset_hold_[LANES] = {};
   bool replay_started_[LANES] = {};
+  bool leaving_[LANES] = {};
   bool replay_ = false;
   uint32_t doppler_pending_ = 0;
   long doppler_cycle_ = -1;
@@ -688,6 +692,24 @@ class Model {
     }
   }
 
+  // Slip requests that the lane's framing reads in this cycle, from the
+  // registers as they stand before the edge
+  void slip_requests(int i, const Lane &lane, int previous_length, int own_count, bool &adv, bool &ret) const {
+    if (options_.slip_source == FINDER) {
+      adv = own_count > 0;
+      ret = own_count < 0;
+    } else if (options_.slip_source == SHIFT) {
+      // Slip towards a settled shift, unless a slip decided in the last
+      // two cycles has not yet reached the finder
+      bool settled = lane.tentative == 0 && previous_length == 20 && lane.length_history[1] == 20;
+      adv = settled && lane.shift == -1;
+      ret = settled && lane.shift == 1;
+    } else {
+      adv = loop_.slip_advance[i];
+      ret = loop_.slip_retard[i];
+    }
+  }
+
   void clear_framing(Lane &lane) {
     lane.shift = 0;
     lane.zone = NEUTRAL;
@@ -811,6 +833,7 @@ class Model {
       Lane &lane = lanes_[i];
       bool word_valid = false;
       int length_now = lane.previous_length;
+      int count_now = lane.own_count;
 
       // Add the guard counts that reach stage 3 now, unless the shift is set
       while (!lane.guard_pending.empty() && std::get<0>(lane.guard_pending.front()) <= cycle_) {
@@ -837,7 +860,7 @@ class Model {
         }
       }
       bool taken = false;
-      bool stay = tracking[i] && lane.tracking;
+      bool stay = tracking[i] && lane.tracking && !leaving_[i];
 
       // Move the start of a symbol not yet begun by the slip of a wrap just found
       if (stay && options_.early_slip && options_.slip_source == FINDER && lane.own_count != 0 && !lane.frame_extracted &&
@@ -856,19 +879,7 @@ class Model {
         bool complete = !lane.frame_extracted && shifted <= 15;
         bool decide_now = shifted <= 13;
         bool adv, ret;
-        if (options_.slip_source == FINDER) {
-          adv = lane.own_count > 0;
-          ret = lane.own_count < 0;
-        } else if (options_.slip_source == SHIFT) {
-          // Slip towards a settled shift, unless a slip decided in the last
-          // two cycles has not yet reached the finder
-          bool settled = lane.tentative == 0 && lane.previous_length == 20 && lane.length_history[1] == 20;
-          adv = settled && lane.shift == -1;
-          ret = settled && lane.shift == 1;
-        } else {
-          adv = loop_.slip_advance[i];
-          ret = loop_.slip_retard[i];
-        }
+        slip_requests(i, lane, lane.previous_length, lane.own_count, adv, ret);
         int length = (adv && !ret) ? 21 : (ret && !adv) ? 19 : 20;
         long word_dwell = lane.dwell_index;
         lock_word(i, lane, w, shifted, length, step);
@@ -901,10 +912,10 @@ class Model {
         decide(s, peak, k, m);
         lane.err_valid = true;
         lane.err_offset = m & 7;
-        {
-          event("sym %ld %d m %d k %d shift %d zone %d phase %08x adv %d ret %d\n", cycle_, i, m, k, symbol.shift, symbol.zone,
-                      loop_.lane_phase[i].value, int(loop_.slip_advance[i]), int(loop_.slip_retard[i]));
-        }
+        bool adv, ret;
+        slip_requests(i, lane, length_now, count_now, adv, ret);
+        event("sym %ld %d m %d k %d shift %d zone %d phase %08x adv %d ret %d\n", cycle_, i, m, k, symbol.shift, symbol.zone,
+              loop_.lane_phase[i].value, int(adv), int(ret));
         if (step && !options_.late_one && !score(lane, symbol.start, symbol.start - symbol.shift, *step) && trace_ && !replay_)
           std::printf("off %ld %d\n", cycle_, i);
       }
@@ -1295,8 +1306,30 @@ int replay(const Options &options, const char *path, const char *name) {
   char line[512];
   long cycles = 0;
   long resets = 0;
+
+  // Each cycle is replayed once the next one is read, which tells the lanes
+  // that leave TRACK in it
+  struct Stimulus {
+    long cycle;
+    uint32_t doppler;
+    LaneInput inputs[LANES];
+    bool tracking[LANES];
+    bool track_start[LANES];
+    int frame_start[LANES];
+  };
+  Stimulus held = {};
+  bool holding = false;
+  auto release = [&](const bool *next_tracking) {
+    if (!holding) return;
+    bool leaving[LANES];
+    for (int i = 0; i < LANES; i++) leaving[i] = held.tracking[i] && next_tracking && !next_tracking[i];
+    model->replay_cycle(held.cycle, held.doppler, held.inputs, held.tracking, held.track_start, held.frame_start, leaving);
+    cycles++;
+    holding = false;
+  };
   while (std::fgets(line, sizeof(line), file)) {
     if (!std::strncmp(line, "reset ", 6) || !model) {
+      release(nullptr);
       if (model) scored.add(model->replay_step_);
       model.reset(new Model(options));
       model->start_replay();
@@ -1316,13 +1349,11 @@ int replay(const Options &options, const char *path, const char *name) {
       continue;
     }
     if (std::strncmp(line, "cycle ", 6) != 0) continue;
-    long cycle;
+    Stimulus next = {};
     unsigned doppler;
-    LaneInput inputs[LANES];
-    bool tracking[LANES], track_start[LANES];
-    int frame_start[LANES];
     int used = 0;
-    if (std::sscanf(line, "cycle %ld %x%n", &cycle, &doppler, &used) != 2) continue;
+    if (std::sscanf(line, "cycle %ld %x%n", &next.cycle, &doppler, &used) != 2) continue;
+    next.doppler = doppler;
     const char *rest = line + used;
     for (int i = 0; i < LANES; i++) {
       int valid, track, start, frame, n = 0;
@@ -1331,16 +1362,18 @@ int replay(const Options &options, const char *path, const char *name) {
         std::printf("loop_trace: FAIL bad stimulus line in %s: %s", path, line);
         return 2;
       }
-      inputs[i].word_valid = valid;
-      inputs[i].word = uint16_t(word);
-      tracking[i] = track;
-      track_start[i] = start;
-      frame_start[i] = frame;
+      next.inputs[i].word_valid = valid;
+      next.inputs[i].word = uint16_t(word);
+      next.tracking[i] = track;
+      next.track_start[i] = start;
+      next.frame_start[i] = frame;
       rest += n;
     }
-    model->replay_cycle(cycle, doppler, inputs, tracking, track_start, frame_start);
-    cycles++;
+    release(next.tracking);
+    held = next;
+    holding = true;
   }
+  release(nullptr);
   std::fclose(file);
   if (model) scored.add(model->replay_step_);
 

@@ -7,6 +7,10 @@ module loop_trace_tb;
 
   ppmrx_tb bench ();
 
+`ifdef LOOP_TRACE_LIVE_FRAMING
+`define LOOP_TRACE_LOOP_SLIPS
+`endif
+
   int file = 0;
   string path;
   longint cycle = 0;
@@ -108,8 +112,14 @@ module loop_trace_tb;
     assign guard_sum[i] = bench.dut.lane[i].u_sync.track_guard_sum;
     assign total_sum[i] = bench.dut.lane[i].u_sync.total_sum;
     assign phase[i] = bench.dut.u_timing_loop.lane_phase[i].value;
+`ifdef LOOP_TRACE_LOOP_SLIPS
+    // Releases 1.1 and 1.2 slip from the loop's half-slot crossings
     assign advance[i] = bench.dut.u_timing_loop.slip_advance[i];
     assign retard[i] = bench.dut.u_timing_loop.slip_retard[i];
+`else
+    assign advance[i] = bench.dut.lane[i].u_sync.wrap_slip_advance;
+    assign retard[i] = bench.dut.lane[i].u_sync.wrap_slip_retard;
+`endif
   end
 
   // Write the lines of one edge
