@@ -1,78 +1,26 @@
-# Release 1.3 metal-only ECO
+# Spare cell ECO
 
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_SYN_DIR = $(ECO_DIR)/syn
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_START = build/flow/14_eco.odb
-ECO_CHANGE = eco/change.tcl
-ECO_CONFIG = signoff/ppmrx_eco.toml
-ECO_SIGNOFF_OUT = build/signoff/ppmrx_eco
+ECO_DIR ?= build/eco
+ECO_CHANGE ?= eco/change.tcl
+ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+ECO_FLOW ?= $(ECO_DIR)/$(ECO_NAME)
+ECO_START ?= $(FLOW_DIR)/14_eco.odb
 
 include tools/eco.mk
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-handoff eco-equivalence eco-checks eco-signoff
+.PHONY: eco-layout eco-gds eco-handoff eco-equivalence eco-change-cases
 
-# Lane entries of the change
-# Generated once from release 1.2's hand-off netlist and DEF,
-# and committed. The target writes them again to show that they follow from
-# those files.
-.PHONY: eco-lanes
-
-eco-lanes: $(VIEW_DIR)/ppmrx.v $(VIEW_DIR)/ppmrx.def
-	python3 eco/lanes.py --netlist $(VIEW_DIR)/ppmrx.v --def $(VIEW_DIR)/ppmrx.def --out $(ECO_DIR)/lanes.tcl
-	python3 eco/finder.py --netlist $(VIEW_DIR)/ppmrx.v --def $(VIEW_DIR)/ppmrx.def --out $(ECO_DIR)/finder.tcl
-	cmp $(ECO_DIR)/lanes.tcl eco/lanes.tcl && echo "eco-lanes: eco/lanes.tcl is up to date"
-	cmp $(ECO_DIR)/finder.tcl eco/finder.tcl && echo "eco-lanes: eco/finder.tcl is up to date"
-
-# Patched copy of the sources
-# The RTL patch goes first, then the testbench's. A file that a patch
-# touches outside rtl/ and tb/ is copied too, and the copy is made again
-# when a source or a patch changes.
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/testbench.patch)
-ECO_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES) /dev/null | sort -u)
-ECO_COPIED = rtl tb $(filter-out rtl/% tb/%,$(ECO_PATCHED))
-ECO_SOURCES := $(shell find rtl tb -type f | sort) $(wildcard $(filter-out rtl/% tb/%,$(ECO_PATCHED)))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-eco-source: $(ECO_SRC)/READY
-
-$(ECO_DIR)/src.inputs.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	$(call stamp,patch -p1 $(ECO_PATCHES))
-
-$(ECO_SRC)/READY: $(ECO_DIR)/src.inputs.sha256
-	rm -rf $(ECO_SRC) $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	@for path in $(ECO_COPIED); do \
-	  if [ -e $$path ]; then mkdir -p $(ECO_SRC).new/$$(dirname $$path); cp -r $$path $(ECO_SRC).new/$$path; fi; \
-	done
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
-	done
-	mv $(ECO_SRC).new $(ECO_SRC)
-	@{ echo "patched copy of rtl/ and tb/"; $(if $(ECO_PATCHES),sha256sum $(ECO_PATCHES);) } > $@
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-# Synthesis of the patched RTL
-# The equivalence reference of the ECO level.
-eco-synth: $(ECO_SRC)/READY
-	$(ECO_SYNTH)
-
-ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
-$(ECO_SYN_DIR)/$(TOP).v: $(ECO_SRC)/READY FORCE
-	$(ECO_SYNTH)
-endif
-
-# Apply the change on the routed database
-# The start database is read, never made here, so that no stage of the
-# release 1.2 flow runs again. Its sha256 goes into the stamp instead.
-ECO_SCRIPTS = eco/spares.tcl eco/timing.tcl $(ECO_CHANGE) eco/lanes.tcl eco/finder.tcl flow/settings.tcl flow/stage.tcl flow/wire_rc.tcl
-ECO_ENV = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE)
+# Apply the change on a copy of the routed database
+# The start database is copied into the change's folder and never made
+# here, so that no stage of the flow runs again. Its sha256 goes into the
+# stamp instead.
+ECO_SCRIPTS = eco/spares.tcl eco/timing.tcl $(ECO_CHANGE) flow/settings.tcl flow/stage.tcl flow/wire_rc.tcl
+ECO_ENV = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_FLOW)/start.odb ECO_CHANGE=$(ECO_CHANGE)
 
 eco-layout: $(ECO_FLOW)/ppmrx.odb
 
 $(ECO_FLOW)/inputs.sha256: $(ECO_SCRIPTS) $(FLOW_SDC_FILES) $(SHIFT_SDC) $(MACRO_VIEWS) FORCE
+	@test -f $(ECO_CHANGE) || { echo "eco: no change file $(ECO_CHANGE); name one with ECO_CHANGE"; exit 1; }
 	@test -f $(ECO_START) || { echo "eco: no start database $(ECO_START); run 'make route' first"; exit 1; }
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(ECO_PNR) eco/spares.tcl'; sha256sum $(filter-out FORCE,$^) $(ECO_START); } > $@.new
@@ -80,11 +28,13 @@ $(ECO_FLOW)/inputs.sha256: $(ECO_SCRIPTS) $(FLOW_SDC_FILES) $(SHIFT_SDC) $(MACRO
 
 $(ECO_FLOW)/ppmrx.odb: $(ECO_FLOW)/inputs.sha256
 	@mkdir -p $(ECO_FLOW)/logs
+	cp $(ECO_START) $(ECO_FLOW)/start.odb
 	{ $(ECO_ENV) $(ECO_PNR) eco/spares.tcl 2>&1 || echo "flow: eco failed"; } | tee $(ECO_FLOW)/logs/eco.log
 	! grep -q "^flow: eco failed" $(ECO_FLOW)/logs/eco.log
 	@if grep -E "$(AUDIT_PATTERN)" $(ECO_FLOW)/logs/eco.log; then echo "flow: eco constraint audit failed"; exit 1; fi
 	{ $(ECO_ENV) $(ECO_PNR) eco/timing.tcl 2>&1 || echo "flow: eco timing failed"; } | tee $(ECO_FLOW)/logs/eco_timing.log
 	! grep -q "^flow: eco timing failed" $(ECO_FLOW)/logs/eco_timing.log
+	rm $(ECO_FLOW)/start.odb
 
 # Stream the ECO layout
 eco-gds: $(ECO_FLOW)/ppmrx.gds
@@ -94,82 +44,31 @@ $(ECO_FLOW)/ppmrx.gds: flow/gds.py $(ECO_FLOW)/ppmrx.odb
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --out $@ \
 		2>&1 | tee $(ECO_FLOW)/logs/gds.log
 
-# Hand-off views of the ECO
-# The rules of flow.mk, on the ECO folder. Each calls the view scripts
-# directly, since those rules would build the ECO folder's stages anew.
-ECO_VIEW_DIR = $(ECO_FLOW)/views
-ECO_VIEW_SDC_DIR = $(ECO_VIEW_DIR)/model_constraints
-ECO_VIEW_RUN = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) $(ECO_PNR) flow/views.tcl
+# Hand-off files of the ECO
+# eco/spares.tcl writes the DEF and netlist beside the database, and the
+# list marks each spare that the change used. The abstract and the timing
+# models are left to the flow's hand-off.
+eco-handoff: $(ECO_FLOW)/ppmrx_spare_cells.txt $(ECO_FLOW)/ppmrx.gds
 
-eco-handoff: $(ECO_VIEW_DIR)/manifest.txt
-	@cat $<
-
-# The checks of the ECO layout read these views under flow.mk's names.
-ifneq ($(VIEW_DIR),$(ECO_VIEW_DIR))
-$(ECO_VIEW_DIR)/manifest.txt: scripts/view_manifest.sh $(addprefix $(ECO_VIEW_DIR)/,$(VIEWS))
-	scripts/view_manifest.sh $(ECO_VIEW_DIR) $(VIEWS) > $@
-
-$(ECO_VIEW_DIR)/ppmrx.gds: $(ECO_FLOW)/ppmrx.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEW_DIR)/ppmrx.def: $(ECO_FLOW)/ppmrx.odb
-	@mkdir -p $(@D)
-	cp $(ECO_FLOW)/ppmrx.def $@
-
-$(ECO_VIEW_DIR)/ppmrx.lef $(ECO_VIEW_DIR)/ppmrx.v &: flow/views.tcl $(ECO_FLOW)/ppmrx.odb
-	@mkdir -p $(@D)/logs
-	VIEW_STEP=abstract $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_abstract.log
-	test -s $(ECO_VIEW_DIR)/ppmrx.lef && test -s $(ECO_VIEW_DIR)/ppmrx.v
-
-$(ECO_VIEW_DIR)/ppmrx_scan_chains.txt: scripts/scan_order.py $(ECO_VIEW_DIR)/ppmrx.v
-	@mkdir -p $(@D)/logs
-	python3 scripts/scan_order.py $(ECO_VIEW_DIR)/ppmrx.v $@ 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_scan_chains.log
+$(ECO_FLOW)/ppmrx_spare_cells.txt: scripts/spare_list.tcl flow/settings.tcl $(ECO_FLOW)/ppmrx.odb
+	FLOW_DIR=$(ECO_FLOW) SPARE_DEF=$(ECO_FLOW)/ppmrx.def SPARE_LIST=$@ SPARE_USED=$(ECO_FLOW)/used_spares.txt \
+		$(ECO_OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(ECO_FLOW)/logs/spare_list.log
 	test -s $@
 
-# Spare cells, each used one marked
-$(ECO_VIEW_DIR)/ppmrx_spare_cells.txt: scripts/spare_list.tcl flow/settings.tcl $(ECO_VIEW_DIR)/ppmrx.def
-	@mkdir -p $(@D)/logs
-	FLOW_DIR=$(ECO_FLOW) SPARE_DEF=$(ECO_VIEW_DIR)/ppmrx.def SPARE_LIST=$@ SPARE_USED=$(ECO_FLOW)/used_spares.txt \
-		$(ECO_OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_spare_cells.log
-	test -s $@
-
-$(ECO_VIEW_DIR)/ppmrx_%.spef: flow/views.tcl $(ECO_FLOW)/ppmrx.odb
-	@mkdir -p $(@D)/logs
-	VIEW_STEP=parasitics VIEW_CORNER=$* $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_parasitics_$*.log
-	test -s $@
-
-$(ECO_VIEW_SDC_DIR)/constraints.sha256: $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	cp $(CONSTRAINTS) $(@D)/
-	sed -i '/^set_driving_cell /d' $(@D)/*.tcl
-	sha256sum $(CONSTRAINTS) > $@
-
-define eco_view_mode
-$(ECO_VIEW_DIR)/ppmrx_$(1)_%.lib: flow/views.tcl $(ECO_VIEW_DIR)/ppmrx_%.spef $(ECO_VIEW_SDC_DIR)/constraints.sha256
-	@mkdir -p $$(@D)/logs
-	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_SDC=$(ECO_VIEW_SDC_DIR)/ppmrx_$(1).sdc $(ECO_VIEW_RUN) 2>&1 \
-		| tee $(ECO_VIEW_DIR)/logs/views_$(1)_$$*.log
-	test -s $$@
-
-$(ECO_VIEW_DIR)/ppmrx_$(1).sdc: flow/views.tcl $(ECO_VIEW_DIR)/ppmrx_ss.spef $(CONSTRAINTS)
-	@mkdir -p $$(@D)/logs
-	VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_SDC=constraints/ppmrx_$(1).sdc $(ECO_VIEW_RUN) 2>&1 \
-		| tee $(ECO_VIEW_DIR)/logs/views_$(1)_constraints.log
-	test -s $$@
-endef
-
-$(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_mode,$(mode))))
-endif
+# Equivalence of the ECO netlist with the RTL
+# The change's RTL is the one in rtl/, synthesized by 'make synth', and the
+# register pairs of the ECO name the spare flop that stands for each new
+# register.
+eco-equivalence: $(ECO_FLOW)/ppmrx.odb $(SYNTH_NETLIST)
+	$(ECO_EQUIV)
 
 # Show that the ECO stops on each bad change
 # A case is a change file that must stop the ECO script with the message
 # on its expect line. It runs on the start database in a folder of its own.
 ECO_CHANGE_CASES = $(sort $(wildcard tests/cases/eco_change_*.tcl))
 
-.PHONY: eco-change-cases
-
 eco-change-cases:
+	@test -f $(ECO_START) || { echo "eco-change-cases: no start database $(ECO_START); run 'make route' first"; exit 1; }
 	@failed=0; for case in $(ECO_CHANGE_CASES); do \
 	  name=$$(basename $$case .tcl); folder=$(ECO_DIR)/cases/$$name; log=$$folder.log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -185,66 +84,3 @@ eco-change-cases:
 	  fi; \
 	done; \
 	echo "eco-change-cases: $$(( $(words $(ECO_CHANGE_CASES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
-
-# Commit the ECO's views
-# Release 1.3's abstract, models, scan order and spare list go to views/,
-# where integration reads them.
-.PHONY: eco-update-views
-
-eco-update-views: eco-handoff
-	@mkdir -p $(COMMITTED_VIEW_DIR)
-	cp $(addprefix $(ECO_VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
-
-# Equivalence of the ECO netlist
-eco-equivalence: $(ECO_FLOW)/ppmrx.odb $(ECO_SRC)/READY
-	$(ECO_EQUIV)
-
-# Own checks on the ECO layout
-# The checks that read the routed layout run on the ECO's DEF, netlist and
-# views, and write to a folder of their own. The others read rtl/ and tb/
-# by name and never the layout (loop-latency, engine-gate, the acquisition
-# runs and the three proofs), so they stay with 'make checks'.
-# FLOW_DIR stays release 1.2's, because its stage rules would otherwise
-# build the ECO folder from the floorplan, and the ECO views are held as
-# old files, so that flow.mk's rules never remake them from release 1.2's
-# layout.
-ECO_CHECKS_DIR = $(ECO_DIR)/checks
-ECO_CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift view-check lef-compare
-ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FLOW)/ppmrx.def CHECKS_NETLIST=$(ECO_FLOW)/ppmrx.v \
-	OUTLINE_FINAL_DEF=$(ECO_FLOW)/ppmrx.def LEF_CANDIDATE=$(ECO_VIEW_DIR)/ppmrx.lef VIEW_DIR=$(ECO_VIEW_DIR) \
-	VIEW_CHECK_DIR=$(ECO_CHECKS_DIR)/views VIEW_THREADS=$(ECO_THREADS) THREADS=$(ECO_THREADS) \
-	$(addprefix -o ,$(addprefix $(ECO_VIEW_DIR)/,$(VIEWS)) $(ECO_VIEW_SDC_DIR)/constraints.sha256)
-
-eco-checks: $(ECO_VIEW_DIR)/manifest.txt
-	@passed=0; failed=0; \
-	for check in $(ECO_CHECK_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "eco-checks: $$check failed"; fi; \
-	done; \
-	echo "eco-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
-
-# Sign-off of the ECO level
-eco-signoff: $(ECO_VIEW_DIR)/manifest.txt $(ECO_SYN_DIR)/$(TOP).v macros
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
-
-# Continuous integration of the ECO level
-# The bench of the patched sources, with its coverage and mutants, and the
-# early sign-off on the synthesized patched RTL.
-.PHONY: eco-bench eco-early
-
-eco-bench: $(ECO_SRC)/READY macros
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/bench
-
-eco-early: $(ECO_SYN_DIR)/$(TOP).v macros
-	signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/$(TOP).v --out $(ECO_DIR)/early
-
-# Loop latency of the patched RTL
-# The runs of the ECO's bench on the patched copy, with the probe of make
-# loop-latency.
-ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("eco/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-
-.PHONY: eco-loop-latency
-
-eco-loop-latency: $(ECO_SRC)/READY
-	$(MAKE) --no-print-directory loop-latency RTL_FILES="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_SRC)/tb \
-		LOOP_PACKAGE_SOURCE=$(ECO_SRC)/rtl/ppmrx_pkg.sv LOOP_RUNS="$(ECO_BENCH_RUNS)" LOOP_DIR=$(ECO_DIR)/checks/loop

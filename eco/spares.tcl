@@ -130,15 +130,35 @@ proc resolve {target} {
   return $net
 }
 
+# Find a spare's tie cell through its tied inputs
+# A cluster shares one tie, so the tie is the spare tie cell that drives
+# any input of the spare.
+proc tie_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal] && [regexp {^spare_[a-z]+[0-9]*_tie[0-9]+$} [[$source getInst] getName]]} {
+        return [$source getInst]
+      }
+    }
+  }
+  return NULL
+}
+
 set edits {}
 dict for {name pins} $spares {
   if {![regexp {^spare_[a-z]+[0-9]*_[0-9]+$} $name]} {
     error "change: $name is no spare cell name"
   }
   set inst [[block] findInst $name]
-  set tie [[block] findInst ${name}_tie]
-  if {$inst eq "NULL" || $tie eq "NULL"} {
-    error "change: no spare $name with its tie in the start database"
+  if {$inst eq "NULL"} {
+    error "change: no spare $name in the start database"
+  }
+  set tie [tie_of $inst]
+  if {$tie eq "NULL"} {
+    error "change: spare $name has no input on a spare tie cell"
   }
   if {[dict exists $registers $name] && ![[$inst getMaster] isSequential]} {
     error "change: spare $name ([[$inst getMaster] getName]) is no flop and stands for no register"

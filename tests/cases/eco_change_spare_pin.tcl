@@ -1,4 +1,4 @@
 # Spare pin moved as a start cell's
-# expect: change: spare_register_19/A belongs to a spare
+# expect: change: spare_register_15/A belongs to a spare
 
-move spare_register_19/A {pin _36333_/X}
+move spare_register_15/A {pin _29835_/X}
