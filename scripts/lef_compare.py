@@ -101,7 +101,8 @@ def parse(path):
                     macro["size"] = (Decimal(words[1]), Decimal(words[3]))
                 elif words[0] == "PIN" and len(words) == 2 and words[1] not in macro["pins"]:
                     pin = words[1]
-                    macro["pins"][pin] = {"direction": None, "use": None, "shape": None, "ports": []}
+                    macro["pins"][pin] = {"direction": None, "use": None, "shape": None, "ports": [], "antenna": {}}
+                    model = "-"
                     state.append("pin")
                 elif text == "OBS":
                     layer = None
@@ -113,8 +114,13 @@ def parse(path):
             elif where == "pin":
                 if words[0] in ("DIRECTION", "USE", "SHAPE") and len(words) == 2 and text.endswith(";"):
                     macro["pins"][pin][words[0].lower()] = words[1]
+                elif text.startswith("ANTENNAMODEL ") and len(words) == 2 and text.endswith(";"):
+                    model = words[1]
                 elif words[0].startswith("ANTENNA") and text.endswith(";"):
-                    pass
+                    layer_name = words[3] if len(words) == 4 and words[2] == "LAYER" else "-"
+                    if len(words) not in (2, 4):
+                        raise ValueError
+                    macro["pins"][pin]["antenna"][(model, words[0], layer_name)] = Decimal(words[1])
                 elif text == "PORT":
                     port = []
                     layer = None
@@ -294,6 +300,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("reference")
 parser.add_argument("candidate")
 parser.add_argument("--name", default="the reference", help="name of the reference in the report")
+parser.add_argument("--antenna", action="store_true",
+                    help="compare each pin's antenna figures: gate and diffusion areas at or above, the rest at or below")
 parser.add_argument("--cut-outs", metavar="TECH_LEF",
                     help="check that the candidate obstructs the outline less one pitch round each pin")
 try:
@@ -350,6 +358,29 @@ for name, pin in sorted(reference["pins"].items()):
         passed += 1
 for name in sorted(set(candidate["pins"]) - set(reference["pins"])):
     report(False, f"pin {name} extra, not in the reference")
+# Compare the antenna figures pin by pin
+# A chip's antenna check passed on the reference's figures stays valid when
+# every gate and diffusion area is at or above them and every metal or cut
+# area and ratio at or below, a missing figure counting as 0.
+if args.antenna:
+    worse_pins = 0
+    for name, pin in sorted(reference["pins"].items()):
+        other = candidate["pins"].get(name)
+        if other is None or pin["use"] in ("POWER", "GROUND"):
+            continue
+        worse = []
+        for key in sorted(set(pin["antenna"]) | set(other["antenna"])):
+            old = pin["antenna"].get(key, Decimal(0))
+            new = other["antenna"].get(key, Decimal(0))
+            rising = key[1] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
+            if (new < old) if rising else (new > old):
+                worse.append(f"{key[1]} {key[2]} {new}, reference {old}")
+        if worse:
+            worse_pins += 1
+            report(False, f"pin {name} antenna: {brief(worse)}")
+    signal_pins = sum(1 for pin in reference["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    print(f"lef_compare: antenna figures of {signal_pins - worse_pins} of {signal_pins} signal pins at or better than {args.name}'s")
+
 for kind in ("signal", "supply"):
     total = sum(1 for pin in reference["pins"].values() if (pin["use"] in ("POWER", "GROUND")) == (kind == "supply"))
     print(f"lef_compare: {equal[kind]} of {total} {kind} pins equal")

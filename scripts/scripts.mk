@@ -163,9 +163,10 @@ $(CHECKS_DIR)/scan/run.sim.f: FORCE
 # bound into the loop that counts the assertion's evaluations.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+BENCH_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 BENCH_TB ?= tb
 BENCH_FILES = $(filter-out $(LOOP_PACKAGE_SOURCE),$(RTL_FILES)) $(LOOP_PACKAGE) $(wildcard tb/models/*.v) \
-	$(BENCH_TB)/ppmrx_model.sv $(BENCH_TB)/ppmrx_tb.sv tests/loop/loop_latency_probe.sv
+	$(patsubst tb/%,$(BENCH_TB)/%,$(BENCH_TB_FILES)) tests/loop/loop_latency_probe.sv
 LOOP_PACKAGE_SOURCE ?= rtl/ppmrx_pkg.sv
 LOOP_PACKAGE ?= $(LOOP_PACKAGE_SOURCE)
 LOOP_DIR ?= $(CHECKS_DIR)/loop
@@ -190,8 +191,8 @@ loop-latency:
 # engines that the specification calls idle.
 GATE_SLOT_SYNC_SOURCE = rtl/slot_sync.sv
 GATE_SLOT_SYNC ?= $(GATE_SLOT_SYNC_SOURCE)
-GATE_FILES = $(subst $(GATE_SLOT_SYNC_SOURCE),$(GATE_SLOT_SYNC),$(RTL_FILES)) $(wildcard tb/models/*.v) tb/ppmrx_model.sv \
-	tb/ppmrx_tb.sv tests/gate/engine_gate_probe.sv
+GATE_FILES = $(subst $(GATE_SLOT_SYNC_SOURCE),$(GATE_SLOT_SYNC),$(RTL_FILES)) $(wildcard tb/models/*.v) $(BENCH_TB_FILES) \
+	tests/gate/engine_gate_probe.sv
 GATE_DIR ?= $(CHECKS_DIR)/gate
 GATE_RUNS ?= $(BENCH_RUNS)
 
@@ -214,7 +215,7 @@ engine-gate:
 RANDOM_ACQUISITION_DIR ?= $(CHECKS_DIR)/random_acquisition
 RANDOM_ACQUISITION_SEEDS ?= $(shell seq 1 20)
 RANDOM_ACQUISITION_JOBS ?= 4
-RANDOM_ACQUISITION_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv
+RANDOM_ACQUISITION_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_TB_FILES)
 RANDOM_ACQUISITION_LOGS = $(foreach seed,$(RANDOM_ACQUISITION_SEEDS),$(RANDOM_ACQUISITION_DIR)/seed$(seed).sim.log)
 
 .PHONY: random-acquisition
@@ -267,14 +268,15 @@ $(ACQUISITION_UNIT_DIR)/run.sim.f: FORCE
 	    tests/acquisition/acquisition_tb.sv; \
 	  echo +acquisitions=$(ACQUISITION_UNIT_COUNT); echo +seed=$(ACQUISITION_UNIT_SEED); } > $@
 
-# Abstract against releases 1.0 and 1.1
+# Abstract against releases 1.0, 1.1 and 1.3
 # Integration swaps the views, so the size and every pin's shapes must equal
-# both releases', and the same layers must be obstructed, inside the outline.
-# Against release 1.1 the cut-outs are checked too: each obstructed layer
-# closes the outline but for one routing pitch of the technology LEF round
-# each pin shape on it.
+# these releases', and the same layers must be obstructed, inside the outline.
+# Against releases 1.1 and 1.3 the cut-outs are checked too: each obstructed
+# layer closes the outline but for one routing pitch of the technology LEF
+# round each pin shape on it.
 LEF_REFERENCE = views/release-1.0/ppmrx.lef
 LEF_RELEASE_11 = views/release-1.1/ppmrx.lef
+LEF_RELEASE_13 = views/release-1.3/ppmrx.lef
 LEF_COMMITTED = views/ppmrx.lef
 LEF_CANDIDATE ?= $(FLOW_DIR)/views/ppmrx.lef
 
@@ -285,7 +287,22 @@ lef-compare:
 	@status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_11) $(LEF_CANDIDATE) --name "release 1.1" \
 	  --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_1.1.log || status=$$?; \
 	  echo $$status > $(CHECKS_DIR)/lef_compare_1.1.status
-	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare_1.0.log $(CHECKS_DIR)/lef_compare_1.1.log)
+	@status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_13) $(LEF_CANDIDATE) --name "release 1.3" \
+	  --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_1.3.log || status=$$?; \
+	  echo $$status > $(CHECKS_DIR)/lef_compare_1.3.status
+	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare_1.0.log $(CHECKS_DIR)/lef_compare_1.1.log \
+	  $(CHECKS_DIR)/lef_compare_1.3.log)
+
+# Antenna figures against release 1.3
+# A new layout changes the pins' antenna figures. Where any is worse than
+# release 1.3's, the chip's antenna check must be run again, so this
+# comparison is recorded with the release and not part of 'make checks'.
+.PHONY: antenna-compare
+
+antenna-compare:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/lef_compare.py $(LEF_RELEASE_13) $(LEF_CANDIDATE) --name "release 1.3" --antenna 2>&1 \
+	  | tee $(CHECKS_DIR)/antenna_compare.log
 
 # SRAM clock gates
 # Each gated wrapper against release 1.1's (tag v1.1) with the testbench's
@@ -343,6 +360,51 @@ vote-proof:
 	done; \
 	echo "vote_proof: $$passed passed, $$failed failed" | tee $(VOTE_DIR)/vote_proof.log; test $$failed -eq 0
 
+# Spare reach
+# Every register and logic cell of CHECKS_DEF against the spares within
+# reach, and every register against the spare flops of its clock. A DEF
+# after the tree stage has no fences, and takes them from the placed DEF.
+# The table of cells is kept beside the log, with the cells short of spares.
+SPARE_REACH_TABLE = $(CHECKS_DIR)/spare_reach.tsv
+SPARE_REACH_FENCE_DEF ?= $(FLOW_DIR)/8_detail_place.def
+CHECK_TARGETS += spare-reach
+
+.PHONY: spare-reach spare-reach-cases
+
+spare-reach:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(SPARE_REACH_TABLE)
+	@echo "spare_reach: $(CHECKS_DEF)"
+	@$(CHECK_ENV) SPARE_REACH_DEF=$(CHECKS_DEF) SPARE_REACH_FENCE_DEF=$(SPARE_REACH_FENCE_DEF) \
+	  SPARE_REACH_TABLE=$(SPARE_REACH_TABLE) $(OPENROAD) scripts/spare_reach.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spare_reach_cells.log | grep --line-buffered "^spare_reach: " || true
+	@status=0; python3 scripts/spare_reach.py $(SPARE_REACH_TABLE) --short $(CHECKS_DIR)/spare_reach_short.tsv 2>&1 \
+	  | tee $(CHECKS_DIR)/spare_reach.log || status=$$?; echo $$status > $(CHECKS_DIR)/spare_reach.status
+	$(call count_results,spare_reach,$(CHECKS_DIR)/spare_reach.log)
+
+# Show that the judge fails on each bad table
+# A case is a small table of cells with the message of its expect line.
+SPARE_REACH_CASES = $(sort $(wildcard tests/cases/spare_reach_*.tsv))
+
+spare-reach-cases:
+	@mkdir -p $(CHECKS_DIR)/spare_reach_cases
+	@failed=0; for case in $(SPARE_REACH_CASES); do \
+	  log=$(CHECKS_DIR)/spare_reach_cases/$$(basename $$case .tsv).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "spare-reach-cases: $$case"; \
+	  if [ -z "$$expect" ]; then \
+	    echo "spare-reach-cases: $$case has no expect line"; failed=$$((failed + 1)); \
+	  elif python3 scripts/spare_reach.py $$case > $$log 2>&1; then \
+	    echo "spare-reach-cases: $$case: bad table passed"; failed=$$((failed + 1)); \
+	  elif grep -qF -- "$$expect" $$log; then \
+	    echo "spare-reach-cases: $$case: failed as expected ($$expect)"; \
+	  else \
+	    echo "spare-reach-cases: $$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "spare-reach-cases: $$(( $(words $(SPARE_REACH_CASES)) - failed )) passed, $$failed failed"; \
+	test $(words $(SPARE_REACH_CASES)) -gt 0 && test $$failed -eq 0
+
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
 # names and masters. The DEF must be the layout that the table came from,
@@ -367,7 +429,7 @@ SRAM_RATES_RUN ?= +test=workload
 .PHONY: sram-clock-rates
 sram-clock-rates:
 	@mkdir -p $(SRAM_RATES_DIR)
-	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv tests/gate/sram_clock_probe.sv; \
+	@{ printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_TB_FILES) tests/gate/sram_clock_probe.sv; \
 	  echo $(SRAM_RATES_RUN) | tr ' ' '\n'; echo "+period_ns=$(BENCH_PERIOD)"; } > $(SRAM_RATES_DIR)/run.sim.f
 	@$(MAKE) --no-print-directory $(SRAM_RATES_DIR)/run.sim.log SIM_TOP=ppmrx_tb SIM_OPTIONS=
 	@test "$$(cat $(SRAM_RATES_DIR)/run.sim.status)" = 0 || { echo "sram_clock: FAIL the run exited $$(cat $(SRAM_RATES_DIR)/run.sim.status)"; exit 1; }
@@ -401,7 +463,7 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl tests/cases/acquisition_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
+	tests/cases/lef_compare_*.tcl tests/cases/lef_antenna_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
 	tests/cases/decoder_port_*.tcl))
 
 checks-cases:
@@ -430,6 +492,8 @@ checks-cases:
 	      ACQUISITION_UNIT_SLOT_SYNC=$$out.sv";; \
 	    lef_compare_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_REFERENCE) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
+	    lef_antenna_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_RELEASE_13) $$out.lef && \
+	      $(MAKE) --no-print-directory antenna-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    lef_cutout_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_COMMITTED) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
@@ -564,21 +628,24 @@ framing-model: $(MODEL_DIR)/framing_model
 # Timing loop against the model
 # Each testbench run goes through a probe top that writes, for every core
 # edge, the lane words, the rate at the loop and the lock of each lane, the
-# lane phase, framing shift and slip of every symbol, and the sums of every
-# dwell judged in TRACK. The model replays the words and must give the same
-# lines. LOOP_TRACE_RTL and LOOP_TRACE_TB name the folders of the RTL and
-# the testbench, for example a patched copy of both. The bench's own
-# verdict is shown and not judged, since some of these runs fail the bench
-# by design.
+# lane phase, framing shift and slip requests of every symbol, each slip,
+# and the sums of every dwell judged in TRACK. The model replays the words
+# and must give the same lines. LOOP_TRACE_RTL and LOOP_TRACE_TB name the
+# folders of the RTL and the testbench, for example an older release. The
+# lanes slip from their own wrap finders, so the model runs as release 1.3
+# by default; an RTL that still slips from the loop's crossings needs
+# +define+LOOP_TRACE_LOOP_SLIPS and the model without options. The bench's
+# own verdict is shown and not judged.
 LOOP_TRACE_DIR ?= build/loop-trace
-LOOP_TRACE_RUNS ?= +test=slow_doppler,+rate=0 +test=slow_doppler,+rate=1 +test=slow_doppler,+rate=2 \
-	+test=slow_doppler,+rate=3 +test=doppler +test=lane_step
+LOOP_TRACE_RUNS ?= +test=rate_steps +test=rate_reversals +test=lone_lane +test=doppler +test=lane_step \
+	+test=slow_doppler,+rate=0 +test=slow_doppler,+rate=1 +test=slow_doppler,+rate=2 +test=slow_doppler,+rate=3 \
+	+test=removed_symbol,+then=deskew_range+rate_reversals +test=reg_reset,+then=lane_reset+rate_steps
 LOOP_TRACE_RTL ?= rtl
 LOOP_TRACE_TB ?= tb
 LOOP_TRACE_SOURCES ?= $(patsubst rtl/%,$(LOOP_TRACE_RTL)/%,$(RTL_FILES)) $(wildcard $(LOOP_TRACE_TB)/models/*.v) \
-	$(LOOP_TRACE_TB)/ppmrx_model.sv $(LOOP_TRACE_TB)/ppmrx_tb.sv
+	$(wildcard $(patsubst tb/%,$(LOOP_TRACE_TB)/%,$(BENCH_TB_FILES)))
 LOOP_TRACE_DEFINES ?=
-LOOP_TRACE_MODEL ?=
+LOOP_TRACE_MODEL ?= $(subst +, ,$(MODEL_RELEASE))
 LOOP_TRACE_JOBS ?= 4
 
 .PHONY: loop-trace
@@ -604,42 +671,6 @@ loop-trace: $(MODEL_DIR)/framing_model
 	done; \
 	echo "loop_trace: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Copies of the RTL with a change of the loop
-# Each patch in tests/loop is applied to a fresh copy of rtl/ in a folder
-# of its name, for the trace and the cell count. rtl/ itself is left alone.
-LOOP_VARIANTS_DIR = build/loop-trace/rtl-variants
-LOOP_VARIANT_PATCHES = $(wildcard tests/loop/*.patch)
-
-.PHONY: loop-variants
-loop-variants:
-	@for patch in $(LOOP_VARIANT_PATCHES); do \
-	  out=$(LOOP_VARIANTS_DIR)/$$(basename $$patch .patch); rm -rf $$out; mkdir -p $$out; cp rtl/*.sv $$out/; \
-	  patch -s -p1 -d $$out < $$patch || { echo "loop_variants: FAIL $$patch does not apply to rtl/"; exit 1; }; \
-	  echo "loop_variants: $$out from $$patch"; \
-	done
-
-# Cells of a changed module
-# Synthesis of one module alone (slot_sync unless told otherwise), from the
-# RTL and from a copy with a change, each against a clock of the core
-# period. Only the counts are read.
-LOOP_CELLS_DIR ?= build/loop-trace/cells
-LOOP_CELLS_VARIANT ?= $(LOOP_VARIANTS_DIR)/finder-slips
-LOOP_CELLS_MODULES = ppmrx_pkg.sv clock_gate.sv phase_hypothesis.sv slot_sync.sv
-LOOP_CELLS_TOP = slot_sync
-
-.PHONY: loop-cells
-loop-cells: TOP = $(LOOP_CELLS_TOP)
-loop-cells: THREADS = 4
-loop-cells: loop-variants
-	@for side in rtl $(LOOP_CELLS_VARIANT); do \
-	  name=$$(basename $$side); out=$(LOOP_CELLS_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
-	  echo "create_clock -name core_clk -period $(BENCH_PERIOD) [get_ports clk]" > $$out/clock.sdc; \
-	  echo "loop_cells: $(LOOP_CELLS_TOP) from $$side"; \
-	  $(SYNTH) $$out $$out/clock.sdc $(addprefix $$side/,$(LOOP_CELLS_MODULES)) > $$out/synth.log 2>&1 \
-	    || { echo "loop_cells: FAIL synthesis of $$side, see $$out/synth.log"; exit 1; }; \
-	  grep "^synth:" $$out/synth.log | tail -3; \
-	done
-
 # Cell area by stage
 # Each stage's DEF against the floorplan's: cells and area by reason, and
 # the cells that kept their name and took another master, since the stage
@@ -660,7 +691,7 @@ cell-area:
 # and slow_doppler of eco/testbench.patch.
 SLOW_DOPPLER_DIR ?= $(CHECKS_DIR)/slow_doppler
 SLOW_DOPPLER_RATES = 0 1 2 3
-SLOW_DOPPLER_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/ppmrx_model.sv tb/ppmrx_tb.sv
+SLOW_DOPPLER_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_TB_FILES)
 
 .PHONY: slow-doppler
 
