@@ -17,13 +17,21 @@ proc is_buffer {inst} {
   return [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)_} [[$inst getMaster] getName]]
 }
 
+# A reset synchronizer's scan multiplexer passes its A0 input in function
 proc data_source {net} {
   while {1} {
     set iterm [driver $net]
-    if {$iterm eq "NULL" || ![is_buffer [$iterm getInst]]} {
+    if {$iterm eq "NULL"} {
       return $iterm
     }
-    set net [[[$iterm getInst] findITerm A] getNet]
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {u_(sync_)?reset_mux$} [$inst getName]]} {
+      set net [[$inst findITerm A0] getNet]
+    } else {
+      return $iterm
+    }
   }
 }
 
@@ -98,9 +106,11 @@ foreach inst [[block] getInsts] {
 }
 
 # Find the synchronizer first stages
-# A first stage takes its D straight from a flop of another clock, or is the
-# constant-fed head of a reset synchronizer. A spare flop has a tied D too,
-# but its Q drives nothing until an ECO uses it, so it is no head. It is kept in one piece with the
+# A first stage takes its D from a flop of another clock, through buffers
+# and a reset synchronizer's scan multiplexer, or is the constant-fed head
+# of a reset synchronizer. A spare flop has a tied D too, but its Q drives
+# nothing until an ECO uses it, so it is no head. It is kept in one piece
+# with the
 # stages behind it, so that in the chain each stage's output goes only to the
 # next stage and no chain begins or ends on a first stage.
 proc q_net {inst} {

@@ -31,6 +31,20 @@ foreach flop $flops {
   $scan rename $name
   dict incr counts $twin_name
 }
+
+# Swap the synthesized and2_0 for and2_1
+# The layout never chooses and2_0, whose npc layer breaks rule npc.2 beside
+# some neighbours, but synthesis does. and2_1 has the same size and pins.
+set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set swapped 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+    $inst swapMaster $and2_1
+    incr swapped
+  }
+}
+progress "swapped $swapped and2_0 for and2_1"
+
 global_connect
 dict for {twin count} $counts {
   progress "$count x $twin"
