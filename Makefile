@@ -94,12 +94,41 @@ bench: macros
 
 # Continuous integration
 # The testbench and the two acquisition benches, the layout through detailed
-# placement with its own checks, the equivalence of the placed netlist with the
-# RTL, the early sign-off and the proofs of the SRAM wrappers, the decoder port
-# and the vote, then the ECO level's bench and its early sign-off on the
-# synthesized patched RTL. Every step runs, and the last line counts them.
-CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed early check-layout check-layout-cases \
-	sram-gate-proof decoder-port-proof vote-proof eco-bench eco-early
+# placement with its own checks and the spare reach check's bad case, the
+# equivalence of the placed netlist with the RTL and of the synthesized one
+# with release 1.3's, the early sign-off and the proofs of the SRAM
+# wrappers, the decoder port and the vote. Every step runs, and the last
+# line counts them.
+CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed respin-equivalence early check-layout \
+	check-layout-cases spare-reach-cases sram-gate-proof decoder-port-proof vote-proof
+
+# Equivalence with release 1.3
+# Release 1.3's RTL is its commit's sources with its change file applied,
+# taken from the repository's history, with VERSION set to this release's
+# value so that every port and register bit is compared. This release's
+# synthesized netlist, proven equal to its own RTL by 'make equivalence',
+# is proven equal to that reference.
+RESPIN_COMMIT = b4b88dc
+RESPIN_DIR = build/respin
+RESPIN_RTL_FILES = $(addprefix $(RESPIN_DIR)/src/,$(RTL_FILES))
+
+.PHONY: respin-source respin-equivalence
+
+respin-source: $(RESPIN_DIR)/src/READY
+
+$(RESPIN_DIR)/src/READY: Makefile
+	rm -rf $(RESPIN_DIR)/src
+	mkdir -p $(RESPIN_DIR)/src
+	git archive $(RESPIN_COMMIT) rtl eco/rtl.patch | tar -x -C $(RESPIN_DIR)/src
+	patch -p1 --batch --forward -d $(RESPIN_DIR)/src < $(RESPIN_DIR)/src/eco/rtl.patch
+	sed -i "s/VERSION_VALUE = 16'h0103;/VERSION_VALUE = 16'h0200;/" $(RESPIN_DIR)/src/rtl/ppmrx_pkg.sv
+	grep -q "VERSION_VALUE = 16'h0200;" $(RESPIN_DIR)/src/rtl/ppmrx_pkg.sv
+	@echo "respin: release 1.3's RTL from $(RESPIN_COMMIT) with VERSION 0x0200 in $(RESPIN_DIR)/src"
+	touch $@
+
+respin-equivalence: $(RESPIN_DIR)/src/READY $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(RESPIN_RTL_FILES)" EQ_ROOT=$(RESPIN_DIR)/eq \
+	  -o $(SYN_DIR)/inputs.sha256 -o $(SYNTH_NETLIST)
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v
@@ -115,27 +144,26 @@ ci:
 
 # Whole sign-off
 # Rebuilds the block to GDS and the hand-off views, then runs the sign-off
-# command and the project's own checks. The ECO is then applied to the
-# rebuilt layout, and its level is signed off and checked in turn. The last
-# line counts all four.
+# command and the project's own checks side by side, since both only read
+# the layout and the views. The command's output goes to
+# build/signoff/command.log and is shown when it ends. The last line counts
+# both.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 
 signoff: gds handoff macros
+	@mkdir -p build/signoff
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/command.log 2>&1; echo $$? > build/signoff/command.status; } & \
+	command=$$!; \
 	if $(MAKE) --no-print-directory checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks failed"; fi; \
-	if $(MAKE) --no-print-directory eco-signoff; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the ECO's sign-off failed"; fi; \
-	if $(MAKE) --no-print-directory eco-checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the project's checks of the ECO failed"; fi; \
+	wait $$command; cat build/signoff/command.log; \
+	if [ "$$(cat build/signoff/command.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # README picture
 # The renderer drops cells narrower than a pixel, so the picture is drawn at
 # full scale and then reduced by ImageMagick (Debian package imagemagick).
-# It shows the current release, the ECO layout of release 1.3; 'make
-# pictures' draws release 1.2's layout by stage.
-readme-picture: $(ECO_FLOW)/routed.png
+# 'make pictures' draws the layout by stage.
+readme-picture: $(FLOW_DIR)/routed.png
 	magick $< -resize 800x -colors 64 doc/images/ppmrx_routed.png
-
-$(ECO_FLOW)/routed.png: flow/picture.tcl $(ECO_FLOW)/ppmrx.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_SIGNAL=true PICTURE_DEF=$(ECO_FLOW)/ppmrx.def PICTURE=$@ $(OPENROAD) flow/picture.tcl

@@ -16,8 +16,8 @@ CHECK_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_DIR=$(MACRO_DIR) CHECK_CASE=$(CHECK_CASE)
 
 .PHONY: checks clock-targets clock-reference clock-slew gray-report outline xreset scan-shift loop-latency engine-gate lef-compare sram-gate-proof decoder-port-proof vote-proof checks-cases
 
-CHECK_TARGETS = clock-targets gray-report outline xreset scan-shift loop-latency engine-gate acquisition-unit random-acquisition \
-	view-check lef-compare sram-gate-proof decoder-port-proof vote-proof
+CHECK_TARGETS = check-layout clock-targets gray-report outline xreset scan-shift loop-latency engine-gate acquisition-unit \
+	random-acquisition view-check lef-compare sram-gate-proof decoder-port-proof vote-proof
 
 # Add up count lines
 # A log without its count line, as after a crash, counts as one failure, and

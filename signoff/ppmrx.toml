@@ -78,24 +78,22 @@ stage = "layout"
 reason = "The layout flow swaps in scan flops and stitches the thirteen chains; the RTL declares the ports and ties scan_out low"
 
 # Hand-off views
-# The abstract, the timing models, the scan order and the spare list of
-# release 1.2, kept in views/release-1.2/ since integration reads release
-# 1.3's from views/, equal the ones that 'make handoff' builds from this
-# layout.
+# The abstract, the timing models, the scan order and the spare list in
+# views/ equal the ones that 'make handoff' builds from this layout.
 [[rebuilt]]
-committed = "views/release-1.2/ppmrx.lef"
+committed = "views/ppmrx.lef"
 built = "build/flow/views/ppmrx.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/ppmrx_*.lib"
+committed = "views/ppmrx_*.lib"
 built = "build/flow/views/ppmrx_*.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/ppmrx_scan_chains.txt"
+committed = "views/ppmrx_scan_chains.txt"
 built = "build/flow/views/ppmrx_scan_chains.txt"
 
 [[rebuilt]]
-committed = "views/release-1.2/ppmrx_spare_cells.txt"
+committed = "views/ppmrx_spare_cells.txt"
 built = "build/flow/views/ppmrx_spare_cells.txt"
 
 # Power
