@@ -14,7 +14,9 @@ release 1.0's repair cells and power that ``runs/recovery.rst`` measured.
 Rows RR2-1 to RR2-5 come from a review of the release 1.2 plan, and rows
 B-1 onwards from what release 1.2's models, tests and layout found. Rows
 RR3-1 to RR3-5 come from a review of the release 1.3 plan, and rows C-1
-onwards from what release 1.3's model, tests and change found. The
+onwards from what release 1.3's model, tests and change found. Rows RR4-1
+to RR4-5 come from a review of the release 2.0 plan, and rows D-1 onwards
+from what release 2.0's layout and records found. The
 last column names what checks the fix: a bench run by its test name, the
 layout check ``scripts/check_layout.tcl``, or a layout stage in ``flow/``.
 Where no check exists yet, the row says so.
@@ -776,23 +778,172 @@ Where no check exists yet, the row says so.
        signoff/ppmrx_eco.toml`` (slack, electrical)
    * - C-6
      - Minor
-     - The model's replay of the combined run
-       ``test=reg_reset,then=lane_reset+rate_steps`` differs from the RTL in
-       the first symbol line after the lane reset, with the first release
-       1.3 testbench too. The replay of a lane reset in the middle of a
-       run is not modelled exactly.
-     - Open. The bench's own checks of that run pass, and the other
-       replays are equal line for line.
-     - ``make loop-trace`` on that run
+     - The model's replay of ``test=reg_reset,then=lane_reset+rate_steps``
+       delivered a symbol that the RTL does not, the first after the lane
+       reset. The replay framed and delivered a lane's symbols while its lock
+       state read TRACK, where ``slot_sync`` uses ``stay_track``, which is
+       also low in the cycle in which the lane leaves TRACK (a restart or a
+       failed guard test), so the RTL drops the symbol in stage 1 then.
+       ``lane_loss`` showed the same line at a loss of lock.
+     - Closed in release 2.0. The replay reads one cycle ahead and takes a
+       lane that tracks in this cycle and not in the next as leaving TRACK
+       in this one. Every line of the eleven runs of ``make loop-trace`` is
+       equal, and of ``resets``, ``lane_reset``, ``lane_loss`` and ``fade``.
+     - ``make loop-trace``
    * - C-7
      - Minor
      - Since the lanes frame from their own finders, a lane's loop phase
        reaches the outputs only through the common loop, and the bench's
        checks of words and slips no longer see a small fault in it. The
-       mutant of bit 22 of ``a & b`` in the lane rows' carry
-       (``timing_loop.sv``, line 102) survives the draw of release 1.3.
-     - Open in the bench. ``make loop-trace`` compares every symbol's lane
-       phase with the model, and a copy of the RTL with that bit held at 0
-       in the lane rows passes the bench and differs from the model from
-       symbol 4,552 of ``doppler`` on.
-     - ``make loop-trace`` (outside the sign-off bench)
+       mutant of bit 22 of ``a & b`` in lane 1's rows of the lane carry
+       survived the draw of release 1.3.
+     - Closed in release 2.0. The doppler test ends with rates that the
+       still pulses do not have (2^-11, then 2^-12 slot per core cycle, then
+       0), and ``NCO_PHASE`` must move only the way of each change, by at
+       most half a slot and 1/8 slot more, and never 1/8 slot against it
+       (``tb/rate_takeup_check.sv``). The RTL moves 0 to 1,125 counts
+       against it over seeds 1 to 6. The mutant moves 40,036 against it and
+       is caught by ``test=doppler,then=full_pair`` in sign-off's draw
+       (mutants caught, all: 28 of 30).
+     - ``signoff run signoff/ppmrx.toml`` (bench, mutants),
+       ``tests/cases/bench_lane_rows_carry22.tcl``
+   * - RR4-1
+     - Serious
+     - Marking every spare so that no stage sizes, buffers or removes it
+       also marks the spare flops, and the tree builder stops on a flop that
+       it may not touch, so the spare flops are left off the clock trees and
+       the clock and chain checks fail.
+     - The spare stage keeps the gates and the tie cells from every repair
+       and leaves the flops free. It connects each flop's clock and scan
+       enable when it places it, the stitcher chains it with its domain,
+       and the spare view records its final master (61 sdfxtp_1, 4 sdfxtp_2
+       and 5 sdfxtp_4 in REC21).
+     - ``make clock-targets``, ``make scan-shift``, ``signoff run``
+       (clocks, rebuilt)
+   * - RR4-2
+     - Serious
+     - A lane-clock spare flop in every lane-region cluster spreads each
+       lane tree over the lane strip. In release 1.2 one lane 0 spare flop
+       150 um from the other lane registers added a tree level and put
+       ``lane0_clk``'s mean insertion 242 ps above release 1.0's.
+     - A lane clock's spare flop stands only within the median distance of
+       that clock's registers from their centre, and the other clusters take
+       ``core_clk`` or the clock of most registers within reach. Each lane
+       has one lane-clock spare flop, and the lane clocks' mean insertions
+       lie 32 ps below to 19 ps above release 1.0's at ss (REC21).
+     - ``make clock-targets`` at ss, tt and ff
+   * - RR4-3
+     - Serious
+     - A cluster holds one gate of a kind, so a check of the distance to the
+       nearest spare passes with 3 to 5 clusters in reach while the sized
+       change needs 8 buffers, 7 and2, 5 nor2 and 3 nand2 within about 150
+       um of each other.
+     - The clusters round the lane regions take further buf, and2, nor2
+       and nand2 gates until every lane register reaches the mix within the
+       planned 135 um. The spare reach check counts each kind within 150 um
+       of every register against the mix and fails where a region falls
+       short, and a trial change of that shape made of spares alone is timed
+       and checked for slew (``runs/release-2.0.rst``).
+     - ``make spare-reach``, ``make spare-reach-cases``
+   * - RR4-4
+     - Serious
+     - The abstract comparison skipped every ANTENNA line, so an abstract
+       whose pins' antenna figures changed still compared equal.
+     - The comparison with release 1.3 holds pin shapes, obstructions and
+       cut-outs equal, and ``make antenna-compare`` compares each pin's
+       antenna figures with release 1.3's. 56 of 286 signal pins are worse,
+       so the integration notes ask for the chip's antenna check to be run
+       again.
+     - ``make lef-compare``, ``make antenna-compare``,
+       ``tests/cases/lef_antenna_metal_up.tcl``
+   * - RR4-5
+     - Serious
+     - ``VERSION`` 0x0103 and 0x0200 differ in bits 0, 1, 8 and 9, so a
+       proof that leaves ``VERSION`` out drops those bits of the read data
+       path for every register, and a fault there passes.
+     - ``make respin-equivalence`` builds release 1.3's patched RTL from
+       its commit with ``VERSION_VALUE`` set to 0x0200 and proves release
+       2.0's synthesized netlist equal to it at every port. With 0x0103 left
+       in, the same proof fails at ``reg_rdata[0]``, on exactly bits 0, 1, 8
+       and 9. The removed registers drive nothing, so their absence changes
+       no port.
+     - ``make respin-equivalence``, in CI
+   * - D-1
+     - Major
+     - The spare plan cannot hold both its reach and its budget. Every lane
+       register must reach the sized mix, 25 gates, within 150 um, and the
+       lane regions cover about 1.05 mm2, so even a perfect covering needs
+       about 18 full clusters there, and the rest of the block needs about
+       40 plain ones, close to 1,000 cells before any margin.
+     - Not fixed. Reach and mix are kept, and the budget is missed: 1,377
+       spares and ties, 3.8% of the 35,917 placed cells and 3.1% of the
+       standard-cell area in REC20, against 3%.
+     - ``make spare-reach`` (prints the budget)
+   * - D-2
+     - Minor
+     - The engine gate and SRAM clock probes named the bench's files by
+       hand, so a new bench file broke ``make engine-gate``.
+     - Every file list of the bench comes from ``design.json``.
+     - ``make engine-gate``
+   * - D-3
+     - Minor
+     - The synthesis stamp holds the file list and thread count of the
+       command, so an equivalence run against another RTL, or with another
+       thread count, synthesizes that RTL into ``build/syn`` in place of
+       the block's.
+     - ``make respin-equivalence`` keeps the block's synthesis as it is
+       (``-o``), and thread counts are left at their defaults.
+     - ``make respin-equivalence``
+   * - D-4
+     - Minor
+     - The layout tool's own extraction differs from sign-off's: it adds
+       about 0.13 fF a pin and 0.05 fF a via and reads met3 and met4 6% and
+       12% light. On release 1.3's ECO this made its timing read +0.030 ns
+       where sign-off read +0.354 ns. On release 2.0 it reads the worst
+       setup 25 ps and the fast hold 20 ps optimistic.
+     - The ECO timing script extracts the written DEF as sign-off does and
+       agrees within 1 ps. The flow's stages still use the layout tool's
+       extraction (``runs/correlation-2.0.rst``).
+     - ``eco/timing.tcl``, ``make slack-correlation``
+   * - D-5
+     - Minor
+     - On output ports with a reference pin, sign-off's timer reads setup
+       0.26 ns better at ss and hold 0.10 ns better at ff than the flow's
+       timer on the same parasitics, taking the reference pin's late
+       arrival for setup and its early one for hold. Whether this is
+       intended was not settled.
+     - None. The flow's own figures, the more pessimistic, leave these
+       ports at least 4.6 ns of setup and 0.15 ns of hold.
+     - ``runs/correlation-2.0.rst``
+   * - D-6
+     - Major
+     - The spare clusters are planned on the global placement, and the
+       repair stages then add slew, capacitance and antenna buffers, most of
+       them in the macro channels where no logic stood, and move some
+       synthesized cells. On the routed layout of run REC20, 516 logic
+       cells, mostly such buffers, had no spare of some kind within 150 um,
+       so ``make spare-reach`` fails, though every register reaches its
+       requirement.
+     - Open. Covering the channels as well took 42 more clusters on that
+       layout, which the budget of row D-1 cannot hold. The check keeps
+       every logic cell.
+     - ``make spare-reach``
+   * - D-7
+     - Minor
+     - Synthesis chose ``and2_0``, which the layout stages never use
+       because its npc layer breaks rule npc.2 beside some neighbours, and
+       one of them failed sign-off's DRC in run REC20 at (383.10, 281.28).
+     - The scan swap stage replaces every synthesized ``and2_0`` by
+       ``and2_1``, of the same size and pins.
+     - ``signoff run`` (drc)
+   * - D-8
+     - Serious
+     - Synthesis folded the constant D of two lane FIFOs' read reset
+       synchronizers into the core reset, which reaches them through the
+       core reset synchronizer's scan multiplexer, so the stitcher took
+       their first stages for plain flops and ended chains 8 and 9 on them.
+       Sign-off's crossings item failed in run REC20.
+     - The stitcher traces a flop's D through buffers, inverters and a
+       reset synchronizer's scan multiplexer, and finds 156 first stages in
+       place of 144.
+     - ``signoff run`` (crossings), ``make check-layout``

@@ -10,23 +10,52 @@ document gives what the surrounding chip must provide and what it can rely
 on. The ports and registers are given in *Crinoid-PPMRX interface*, and the
 design in *Crinoid-PPMRX specification*.
 
-The figures come from release 1.3, which is release 1.2's routed block
-(``HYPOTHESES`` = 10, the 45% outline, the SRAMs in columns, their clocks
-gated, spare cells in every region) with the change of the loop described
-below, made on that layout (``runs/eco-1.3.rst``). Run REC14 is the whole
-sign-off run of both levels, release 1.2's ``ppmrx`` and release 1.3's
-``ppmrx_eco``, with the project's own checks on each layout (``make
-signoff``, ``runs/signoff-1.3.rst``), and run REL13 the release run
-(``runs/release-1.3.rst``). Rows that name run REC12 or REL12 come
-from release 1.2's sign-off and still hold, since release 1.3 keeps every
-cell, wire and pin of release 1.2 outside the change. Rows that name run G3
-come from release 1.0's sign-off. Geometry is read from the layout, in die
-coordinates with the origin at the southwest corner.
+The figures come from release 2.0, a new synthesis and layout of release
+1.3's function on release 1.3's outline (``HYPOTHESES`` = 10, the 45%
+outline, the SRAMs in columns, their clocks gated, spare clusters in every
+region). Run REC20 is its whole sign-off run with the project's own checks
+(``make signoff``, ``runs/release-2.0.rst``). Rows that name run REC14,
+REC12 or G3 come from the sign-off of releases 1.3, 1.2 and 1.0, and hold
+where release 2.0 keeps what they describe. Geometry is read from the
+layout, in die coordinates with the origin at the southwest corner.
 
-Release 1.3 replaces release 1.2 in place. The die, the pins, the abstract
+Release 2.0 replaces release 1.3 in place, as a new mask set. The die, the
+pins and their order, the macro placement, the power grid and its feed
+points, each clock's entry and the scan chains' domains are release 1.3's,
+and the abstract's pin shapes and obstructions equal release 1.3's (``make
+lef-compare``). These things change for the chip:
+
+* Function. Release 2.0 has release 1.3's function. Its synthesized netlist
+  is proven equal to release 1.3's RTL, built with release 2.0's
+  ``VERSION``, at every port (``make respin-equivalence``), so the loop,
+  the slips and the delivery behave as in release 1.3. The loop's own slip
+  requests, which no lane read in release 1.3, are gone from the layout.
+* Registers. ``VERSION`` reads 0x0200, and no register is added or moved.
+* Layers. Every layer is new, so you take the block's GDS whole.
+* Antennas. The pins' antenna figures come from the new layout. 56 of the
+  286 signal pins have a figure worse than release 1.3's (a larger partial
+  metal area or ratio, or a smaller gate or diffusion area, ``make
+  antenna-compare``), so you must run the chip's antenna check again with
+  release 2.0's abstract.
+* Timing models. The six Liberty models are rebuilt from the new layout
+  (``views/``). Release 1.3's stay in ``views/release-1.3/``.
+* Scan. The chains are stitched again over the new placement, with the
+  spare flops in them, so the chain order is new and you must generate the
+  chip's scan patterns again (see `Scan`_).
+* Spare cells. Spares stand in 70 clusters, listed with their cluster in
+  ``views/ppmrx_spare_cells.txt``. Each cluster holds one tie cell, one
+  drive-4 gate of each of the kinds inv, buf, nand2, nor2, and2, or2, mux2,
+  a21oi and o21ai, and one scan flop, and every register and logic cell
+  lies within 150 um of a cluster. The clusters round the lane regions hold
+  further buf, and2, nor2 and nand2 gates, so that every lane register
+  reaches 8 buffers, 7 and2, 5 nor2, 3 nand2, an or2 and an inverter within
+  150 um, the size of release 1.3's change of a lane (see `Metal-only
+  changes`_).
+
+Release 1.3 replaced release 1.2 in place. The die, the pins, the abstract
 (``views/ppmrx.lef`` is release 1.2's byte for byte), the macro placement,
 the power grid and its feed points, the clock trees, the scan chains and
-their order are unchanged. These things change for the chip:
+their order were unchanged. These things changed for the chip:
 
 * Slips. Each lane slips its framing at the wraps that its own wrap finder
   sees in the pulses, where release 1.2 slipped it when the loop's phase
@@ -640,16 +669,17 @@ Scan
 The block has 13 mux-D scan chains, inserted after synthesis and stitched
 after global placement. A chain does not mix clock domains, and no chain
 begins or ends on the first stage of a synchronizer. The lengths below are
-those of release 1.2, spare flops included, and the checks of REC12 (``make
+those of release 2.0, spare flops included, and the checks of REC20 (``make
 scan-shift``) shifted a pattern through each chain in exactly that many
-shifts. Releases 1.0 and 1.1 had 780 or 779 flops in each ``core_clk``
+shifts. Release 1.2 and 1.3 had 788 flops in each ``core_clk`` chain, 194
+in each lane chain and 128 in the ``reg_clk`` chain. Releases 1.0 and 1.1 had 780 or 779 flops in each ``core_clk``
 chain, 188 in each lane chain and 124 in the ``reg_clk`` chain.
 
 Stitching follows the placement, so the order of the registers inside each
 chain differs from release 1.0's. ``views/ppmrx_scan_chains.txt`` lists each
 chain's registers from ``scan_in`` to ``scan_out``, generated from the
 hand-off netlist, and sign-off holds it to the layout. You must generate
-the chip's scan patterns again for release 1.2; patterns built from an
+the chip's scan patterns again for release 2.0; patterns built from an
 earlier release's netlist load the wrong bits.
 
 .. list-table::
@@ -661,13 +691,13 @@ earlier release's netlist load the wrong bits.
      - Flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 788 each
+     - 789 in chains 0, 1, 3, 4 and 6, 788 in chains 2, 5 and 7
    * - 8 to 11
      - ``lane0_clk`` to ``lane3_clk``
-     - 194 each
+     - 189 each
    * - 12
      - ``reg_clk``
-     - 128
+     - 125
 
 The ``core_clk`` chains are vertical strips of equal flop count from west to
 east. The ports sit on the west edge south of the lanes (see `Outline and
@@ -715,6 +745,24 @@ includes the half-cycle SRAM read, the load that the macro outputs may drive,
 the SRAM clock pin insertion, and the block's timing views where a path
 ends at a macro. IR analysis assumes 5 mW for each SRAM.
 
+
+Metal-only changes
+==================
+
+A later change of the function can be made in metal on release 2.0's
+masks, with the spare clusters. ``views/ppmrx_spare_cells.txt`` gives each
+spare's master, region, cluster, place and, for a flop, its clock. A
+change file names each spare that it uses and the pins or nets that each
+pin of the spare joins. ``make eco-layout ECO_CHANGE=FILE`` takes each
+named pin off its tie, connects it, reroutes the nets that it touched on
+release 2.0's routed database, and times the changed paths. A spare flop
+that stands for a new register keeps its spare name, so the change lists
+each such pair and the equivalence step renames the flop before it
+compares. A spare gate has drive 4 and no buffer can be added, so a net
+from a spare should reach loads within about 150 um. Every lane register
+has the mix of a lane change of release 1.3's size within that reach. The
+chain order does not change with a metal-only change, but the captured
+values may, so the scan patterns must then be generated again.
 
 Known limitations
 =================

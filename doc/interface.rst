@@ -283,9 +283,9 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x0103
-     - [15:8] major, [7:0] minor release. Release 1.2 reads 0x0102, and
-       releases 1.0 and 1.1 read 0x0100.
+     - 0x0200
+     - [15:8] major, [7:0] minor release. Release 1.3 reads 0x0103,
+       release 1.2 reads 0x0102, and releases 1.0 and 1.1 read 0x0100.
    * - 0x02
      - ``CONTROL``
      - RW

@@ -633,12 +633,10 @@ in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
 
 Release 1.2 slipped the lane when ``p_i`` crossed half a slot. After a long
 hold at rate 0 the integrator keeps a residual rate, and a step to a slow
-rate could drive ``p_i`` across half a slot against the drift. The loop
-still forms these requests (an advance when ``p_i`` crosses +0.5 slot, a
-retard at -0.5, with the test leading the phase by eight cycles of
-``doppler + integ``), because release 1.3 is made in metal on release 1.2's
-layout, but the framing no longer reads them. ``p_i`` and the NCO track the
-pulses as before, and ``NCO_PHASE`` shows the common phase.
+rate could drive ``p_i`` across half a slot against the drift. Release 1.3
+still formed these requests, unread, because it was made on release 1.2's
+layout, and release 2.0 removes them. ``p_i`` and the NCO track the pulses
+as before, and ``NCO_PHASE`` shows the common phase.
 
 Framing at a slip
 -----------------
@@ -1393,72 +1391,52 @@ east and west edges, and IR analysis uses those points as its sources.
 Spare cells
 -----------
 
-The block carries spare cells so that a later fix of the logic can be made
-in the metal layers alone, on the same base layers. Each placement region
-holds its own, so that a fix finds spares near the logic that it changes.
-There are 336 spares, about 1% of the block's cells, in groups of 14 cells:
-two inverters, two NAND2 and two NOR2 gates, one each of AND2, OR2, A21OI and
-O21AI, two 2-input muxes and two scan flip-flops, one without a reset and one
-with an asynchronous reset. The gates are the drive-2 cells of the library
-(``inv_2``, ``nand2_2``, ``mux2_2`` and so on), and the flops are
-``sdfxtp_1`` and ``sdfrtp_1``.
+The block carries spare cells so that a later change of the logic can be
+made in the metal layers alone, on the same base layers. Spares stand in
+clusters, placed after global placement where the logic is, so that every
+register and logic cell of the placement has a cluster within 150 um. A
+cluster holds one tie cell (``conb_1``, named ``spare_<region>_tie<k>``),
+one drive-4 gate of each kind (``inv_4``, ``buf_4``, ``nand2_4``,
+``nor2_4``, ``and2_4``, ``or2_4``, ``mux2_4``, ``a21oi_4`` and
+``o21ai_4``) and one scan flop (``sdfxtp_1``). The clusters round the lane
+regions hold further ``buf_4``, ``and2_4``, ``nor2_4`` and ``nand2_4``
+gates, so that every lane register reaches 8 buffers, 7 and2, 5 nor2, 3
+nand2, an or2 and an inverter within 150 um. That is the size of release
+1.3's change of one lane, whose loads lay within about 150 um of each
+other, and a metal-only change must drive each new net from a spare with
+no buffer added.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 16 12 12
+The cluster sites are planned on the global placement by
+``flow/spare_sites.py``: a greedy cover of the placed cells, within 135 um
+of each site to leave room for the cluster's width and legalization, then
+the further lane gates, each where it brings the most lane registers still
+short up by one. A cluster's flop takes the clock of most registers within
+reach. A lane clock's flop stands only within the median distance of that
+clock's registers from their centre, because a lane flop farther out adds
+a level to the lane tree (release 1.2 put ``lane0_clk``'s mean insertion
+242 ps above release 1.0's that way), so each lane has one lane-clock
+spare flop and the other clusters of the lane regions carry ``core_clk``
+flops, as ``slot_sync`` runs on ``core_clk`` there.
 
-   * - Region
-     - Placed among
-     - Flop clock
-     - Cells
-     - Flops
-   * - ``lane0`` to ``lane3``
-     - The lane band's fences, the flops in its capture fence
-     - ``laneN_clk``
-     - 42 each
-     - 6 each
-   * - ``centre``
-     - ``timing_loop`` and ``skew_estimator``
-     - ``core_clk``
-     - 98
-     - 14
-   * - ``decoder``
-     - ``decoder_port`` in the east strip
-     - ``core_clk``
-     - 28
-     - 4
-   * - ``register``
-     - ``csr``, ``reg_port`` and the register reset synchronizer
-     - ``reg_clk``
-     - 28
-     - 4
-   * - ``free``
-     - The logic outside the fences (``assembly``, deskew control)
-     - ``core_clk``
-     - 14
-     - 2
+A spare is named ``spare_<region>_<n>``, and its cluster is the tie cell
+that drives its inputs. Every functional input is tied low by the
+cluster's tie, and gate outputs are left open. The spare gates and the tie
+cells are kept from the repairs of the flow (dont_touch), so each keeps
+its cell and connections, and only legalization moves it. The spare flops
+are not, because the clock tree builder refuses a register that it may not
+touch, and the stitcher and the scan enable tree must connect them, so the
+flow's sizing may give a spare flop a stronger cell of the same function.
 
-A spare is named ``spare_<region>_<n>``. It is placed where its region's
-cells are densest, and a spare flop among the registers of its region's
-clock, so that the clock tree reaches it without a long branch. Every
-functional input is tied low by a ``conb_1`` of the spare's own, named
-``spare_<region>_<n>_tie``, and a flop's reset is tied high. Gate outputs
-are left open. The spare gates and every tie cell are kept from the repairs
-of the flow (dont_touch), so each keeps its cell and connections, and only
-legalization moves it. The spare flops are not, because the clock tree
-builder refuses a register that it may not touch and the stitcher and the
-scan enable tree must connect them, so the flow's sizing may give a spare
-flop a stronger cell of the same function.
-
-The spare flops are scan flops on their region's clock, with ``SCE`` on
-``scan_en``, and they are stitched into that clock's chains like any other
-register, so every chain is longer than in release 1.1 by its spare flops.
-With ``D`` tied and ``scan_en`` low, a spare flop feeds only the scan path,
-and the block's function is unchanged. When you use a spare flop in a fix,
-reconnect its ``D`` and reset only, and leave ``CLK``, ``SCE``, ``SCD`` and
-its scan output as they are, so that the chains keep their order. The
-hand-off view ``views/ppmrx_spare_cells.txt`` lists each spare's cell,
-region, place, tie cell and clock.
+The spare flops are scan flops with ``SCE`` on ``scan_en``, stitched into
+their clock's chains like any other register. With ``D`` tied and
+``scan_en`` low, a spare flop feeds only the scan path, and the block's
+function is unchanged. When you use a spare flop in a change, reconnect
+its ``D`` only, and leave ``CLK``, ``SCE``, ``SCD`` and its scan output as
+they are, so that the chains keep their order. The hand-off view
+``views/ppmrx_spare_cells.txt`` lists each spare's cell, region, cluster,
+place, tie cell and clock. ``make spare-reach`` counts the free spares of
+each kind within 150 um of every register and logic cell and fails where a
+region falls short.
 
 
 Clocking
