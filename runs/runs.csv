@@ -41,3 +41,5 @@ ECO-A1,0e5ba97,release 1.2 layout + loop change,eco on 14_eco with 100 new cells
 REC13,b801508,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (ppmrx PASS; ppmrx_eco OPEN: bench coverage mutants gatesim; checks 14 and 7),0.417,0.000,0.078,0,0,34316,,476210,signoff-1.3.rst
 REC14,b4db64f,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--record (ppmrx PASS; ppmrx_eco PASS; checks 14 and 7),0.354,0.000,0.078,0,0,35098,,483825,signoff-1.3.rst
 REL13,b4b88dc,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (ppmrx PASS; ppmrx_eco PASS; checks 14 and 7; lock not applicable there and passed alone),0.354,0.000,0.078,0,0,35098,,483825,release-1.3.rst
+REC20,uncommitted (the first layout of release 2.0),HYPOTHESES=10,signoff run --record (FAIL: crossings and drc; checks 14 of 15 with spare-reach failing),0.157,0.000,0.070,1 track,1,35917,,481963,release-2.0.rst
+REC21,b9bc7e2,HYPOTHESES=10,make signoff layout with signoff run --record (PASS; checks as in release-2.0.rst),0.240,0.000,0.062,1 track,0,35799,,480525,release-2.0.rst
