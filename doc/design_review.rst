@@ -875,9 +875,10 @@ Where no check exists yet, the row says so.
        lane regions cover about 1.05 mm2, so even a perfect covering needs
        about 18 full clusters there, and the rest of the block needs about
        40 plain ones, close to 1,000 cells before any margin.
-     - Not fixed. Reach and mix are kept, and the budget is missed: 1,377
-       spares and ties, 3.8% of the 35,917 placed cells and 3.1% of the
-       standard-cell area in REC20, against 3%.
+     - Not fixed. Reach and mix are kept, and the count budget is missed:
+       1,272 spares and ties in 70 clusters, 3.55% of the 35,799 placed
+       cells in REC21, against 3%. Their area, 13,777 um2, is 2.87% of the
+       standard-cell area and within the budget.
      - ``make spare-reach`` (prints the budget)
    * - D-2
      - Minor
@@ -920,12 +921,13 @@ Where no check exists yet, the row says so.
      - The spare clusters are planned on the global placement, and the
        repair stages then add slew, capacitance and antenna buffers, most of
        them in the macro channels where no logic stood, and move some
-       synthesized cells. On the routed layout of run REC20, 516 logic
-       cells, mostly such buffers, had no spare of some kind within 150 um,
-       so ``make spare-reach`` fails, though every register reaches its
-       requirement.
-     - Open. Covering the channels as well took 42 more clusters on that
-       layout, which the budget of row D-1 cannot hold. The check keeps
+       synthesized cells. On the routed layout of run REC21, 529 logic
+       cells, mostly such buffers, and 2 registers of the free region (an
+       inverter and an a21oi short) have no spare of some kind within 150
+       um, so ``make spare-reach`` fails. Every lane register reaches the
+       lane mix.
+     - Open. Covering the cells short on REC20's layout took 42 more
+       clusters, which the budget of row D-1 cannot hold. The check keeps
        every logic cell.
      - ``make spare-reach``
    * - D-7
