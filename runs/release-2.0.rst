@@ -13,7 +13,11 @@ next change can be made in metal.
 
 Release 2.0 is commit 66e7702, tagged v2.0. Run REL20 was ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of that commit, made beside
-the locked limit files, with an empty build folder. ended in ``SIGNOFF PASS`` (31 passed, the lock and record items among them, nothing pending), while the project's checks passed 15 of 16, the spare reach check failing as in REC21, so ``make signoff`` ended ``1 passed, 1 failed``. It took 56 min 54 s.
+the locked limit files, with an empty build folder. The sign-off command
+ended in ``SIGNOFF PASS`` (31 passed, the lock and record items among
+them, nothing pending). The project's checks passed 15 of 16, the spare
+reach check failing as in REC21, so ``make signoff`` ended with ``1
+passed, 1 failed``. The run took 56 min 54 s.
 
 ::
 
@@ -22,8 +26,9 @@ the locked limit files, with an empty build folder. ended in ``SIGNOFF PASS`` (3
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
    checks: 15 passed, 1 failed
-   1 passed, 1 failed Its GDS
-(sha256 7582915b...), DEF (388661578...) and every view of
+   1 passed, 1 failed
+
+Its GDS (sha256 7582915b...), DEF (388661578...) and every view of
 ``build/flow/views/manifest.txt`` equal those of run REC21 byte for byte,
 two builds of the same inputs.
 
