@@ -51,6 +51,21 @@ enum Timing { FM1_TIMING, BENCH_TIMING, SPREAD_TIMING };
 // Integrator at a write of the rate
 enum IntegralWrite { KEEP, CLEAR, HALVE };
 
+// Lane periods from one step to the next: steps that keep the lane's
+// direction, the three kinds of turning step, the lone lane and the lane
+// after a reset or a reacquisition
+enum Kind { KEEP_KIND, REVERSAL_KIND, TO_ZERO_KIND, FROM_ZERO_KIND, LONE_KIND, REACQUIRE_KIND, KINDS };
+const char *KIND_NAMES[KINDS] = {"keep", "reversal", "to 0", "from 0", "lone", "reacquire"};
+
+// Turn signals of the wrap finder
+enum TurnRate { RATE_NONE, RATE_EDGE, RATE_ALL };
+enum TurnChange { CHANGE_NONE, CHANGE_HOLD, CHANGE_ERASE };
+enum TurnErase { ERASE_NONE, ERASE_ALL, ERASE_RATE, ERASE_MEMORY };
+
+// A rate below this magnitude (about 244 ppm) counts as 0, since a lane's
+// own offset of up to 200 ppm can then drift it either way
+constexpr int32_t RATE_FLOOR = 0x600000;
+
 struct Options {
   int mode = 1;                  // 0 release 1.1 live framing, 1 wrap finder
   bool count_slips = true;       // requests as one count, else two flags
@@ -81,6 +96,16 @@ struct Options {
   bool fm1_count = false;        // slip count of release 1.2's first model, not the RTL's
   bool zero_wraps = false;       // steps to rate 0 also run to their wraps, from the clock offsets
   int timing = SPREAD_TIMING;    // drift against the rate at a step
+  int turn_rate = RATE_NONE;     // no edge wrap (or no wrap) against the sign of a nonzero rate
+  int turn_change = CHANGE_NONE; // edge wraps after a rate write held back or erased
+  int turn_erase = ERASE_NONE;   // symbols erased while an edge wrap is tentative
+  bool turn_sides = false;       // tentative edge wraps settled by the slot and the side pulses
+  bool turn_memory = false;      // direction of the last wrap at rate 0, used at rate 0
+  bool turn_take_back = false;   // a tentative wrap against the turn signal is taken back
+  bool memory_by_sign = false;   // the memory learns from wraps found by sign only
+  bool memory_settled = false;   // the memory learns only 64 cycles or more after a rate write
+  bool turn_post = false;        // an edge pulse after a wrap is a wrap back when the signal agrees
+  bool memory_twice = false;     // the memory learns from two wraps of one way between rate writes
 };
 
 struct Phase {
@@ -168,6 +193,7 @@ struct Extracted {
   int shift;
   int zone;
   long dwell;
+  bool erase;
 };
 
 // Inputs of one lane at one core edge
@@ -208,6 +234,13 @@ struct Lane {
   long changes[CHANGES] = {};
   Step *change_step = nullptr;
   Step *lost_step = nullptr;
+  int kind = KEEP_KIND;
+  long period_off = 0;
+  long period_erased = 0;
+  bool forced_out = false;       // out of TRACK by a reset or a blanking, not a loss
+  bool period_early = false;     // period begun as the rate reached the loop, ahead of the drift
+  long blank_from = -1;          // transmitter slots sent without pulses
+  long blank_to = -1;
 
   // lock state
   bool tracking = true;
@@ -248,6 +281,11 @@ struct Lane {
   int took_back = 0;
   Extracted held = {};
   bool has_held = false;
+  int memory = 0;                // direction of the last wrap at rate 0
+  int memory_candidate = 0;      // direction of the last wrap at rate 0 since the last rate write
+  bool rate_changed = false;     // a rate write not yet followed by a wrap or the dead zone
+  uint32_t seen_doppler = 0;
+  bool erase = false;
 
   // results
   long slips_advance = 0;
@@ -302,6 +340,15 @@ struct Step {
   long change_most[CHANGES] = {};
   long change_losses[CHANGES] = {};
   long most_per_step = 0;
+  long kind_periods[KINDS] = {};
+  long kind_symbols[KINDS] = {};
+  long kind_off[KINDS] = {};
+  long kind_erased[KINDS] = {};
+  long kind_most_off[KINDS] = {};
+  long kind_most_erased[KINDS] = {};
+  long kind_lost[KINDS] = {};
+  long kind_against[KINDS] = {};
+  long turn_erased = 0;
   std::map<std::tuple<int, bool, long>, long> periods;
   std::map<int, long> slip_distance;
 
@@ -326,6 +373,17 @@ struct Step {
       change_losses[c] += other.change_losses[c];
     }
     most_per_step = std::max(most_per_step, other.most_per_step);
+    turn_erased += other.turn_erased;
+    for (int k = 0; k < KINDS; k++) {
+      kind_periods[k] += other.kind_periods[k];
+      kind_symbols[k] += other.kind_symbols[k];
+      kind_off[k] += other.kind_off[k];
+      kind_erased[k] += other.kind_erased[k];
+      kind_most_off[k] = std::max(kind_most_off[k], other.kind_most_off[k]);
+      kind_most_erased[k] = std::max(kind_most_erased[k], other.kind_most_erased[k]);
+      kind_lost[k] += other.kind_lost[k];
+      kind_against[k] += other.kind_against[k];
+    }
     for (auto &entry : other.periods) periods[entry.first] += entry.second;
     for (auto &entry : other.slip_distance) slip_distance[entry.first] += entry.second;
   }
@@ -433,6 +491,22 @@ class Model {
     }
   }
 
+  // Kind of a lane's step from its change of drift
+  int turn_kind(const Lane &lane, int change) const {
+    if (change == STEADY) return KEEP_KIND;
+    if (lane.rate != 0.0 && lane.next_rate != 0.0 && (lane.rate > 0) != (lane.next_rate > 0)) return REVERSAL_KIND;
+    if (lane.next_rate == 0.0) return TO_ZERO_KIND;
+    return FROM_ZERO_KIND;
+  }
+
+  // Start a lane's period of the given kind
+  void start_period(Lane &lane, int kind, Step *step) {
+    lane.kind = kind;
+    lane.period_off = 0;
+    lane.period_erased = 0;
+    if (step) step->kind_periods[kind]++;
+  }
+
   // A lane whose own clock offset drifts its pulses while the others are still
   void run_lone(int lone, double ppm, long lone_wraps, Step &step) {
     double offsets[LANES] = {};
@@ -440,9 +514,32 @@ class Model {
     set_offsets(offsets);
     set_rate(0.0);
     run_symbols(300, nullptr);
+    for (auto &lane : lanes_) start_period(lane, LONE_KIND, &step);
     long start = lanes_[lone].tx_wraps;
     while (lanes_[lone].tx_wraps - start < lone_wraps) run_symbols(100, &step);
     run_symbols(400, &step);
+  }
+
+  // A lane taken out of TRACK at a steady rate, by a lane reset or by
+  // pulses blanked until the lock test drops it, and then reacquired
+  void run_reacquire(int lane_index, double rate, int outages, Step &step) {
+    set_rate(rate);
+    run_symbols(options_.hold_max, nullptr);
+    for (auto &lane : lanes_) start_period(lane, KEEP_KIND, &step);
+    Lane &lane = lanes_[lane_index];
+    for (int k = 0; k < outages; k++) {
+      run_symbols(std::uniform_int_distribution<int>(options_.hold_min, options_.hold_max)(random_), &step);
+      if (k % 2 == 0) {
+        force_out_ = lane_index;
+      } else {
+        lane.blank_from = lane.slots_queued;
+        lane.blank_to = lane.slots_queued + 150 * 20;
+        lane.forced_out = true;
+      }
+      while (lane.forced_out) run_symbols(1, &step);
+    }
+    run_symbols(options_.hold_max, &step);
+    close_periods();
   }
 
   const Lane &lane(int i) const { return lanes_[i]; }
@@ -486,6 +583,8 @@ class Model {
   bool replay_started_[LANES] = {};
   bool leaving_[LANES] = {};
   bool replay_ = false;
+  int force_out_ = -1;
+  long rate_write_cycle_ = -1000;
   uint32_t doppler_pending_ = 0;
   long doppler_cycle_ = -1;
 
@@ -545,6 +644,11 @@ class Model {
       else if (sign_after != 0 && lane.last_wrap != 0 && sign_after != lane.last_wrap) lane.change = WRAP_CHANGE;
       lane.change_off = 0;
       lane.changes[lane.change]++;
+      if (lane.kind != LONE_KIND && lane.kind != REACQUIRE_KIND) {
+        if (lane.period_early) lane.kind = turn_kind(lane, lane.change);
+        else start_period(lane, turn_kind(lane, lane.change), current_step_);
+      }
+      lane.period_early = false;
       lane.previous_drift = lane.drift();
       lane.drift_changed_slot = lane.slots_queued;
       lane.rate = lane.next_rate;
@@ -552,9 +656,12 @@ class Model {
     }
     int slot = std::uniform_int_distribution<int>(0, 15)(lane.random);
     int counts[21] = {};
-    counts[slot] = PULSE;
-    if (lane.tx_phase >= 0.25 && slot < 15) counts[slot + 1] = 1;
-    if (lane.tx_phase <= -0.25 && slot > 0) counts[slot - 1] = 1;
+    bool blank = lane.slots_queued >= lane.blank_from && lane.slots_queued < lane.blank_to;
+    if (!blank) {
+      counts[slot] = PULSE;
+      if (lane.tx_phase >= 0.25 && slot < 15) counts[slot + 1] = 1;
+      if (lane.tx_phase <= -0.25 && slot > 0) counts[slot - 1] = 1;
+    }
     int length = 20;
     lane.tx_phase += 20.0 * lane.drift();
     if (lane.tx_phase >= 0.5) {
@@ -579,6 +686,12 @@ class Model {
 
   int slot_at(const Lane &lane, long slot) const { return lane.slots[slot & (RING - 1)]; }
 
+  // Learn the direction of a wrap at rate 0
+  void remember(Lane &lane, int direction) const {
+    if (!options_.memory_twice || lane.memory_candidate == direction) lane.memory = direction;
+    lane.memory_candidate = direction;
+  }
+
   // Wrap finder and framing shift of one symbol
   void find_wrap(Lane &lane, const int *s, int previous_length, long dwell) {
     lane.shift += previous_length - 20;
@@ -594,9 +707,34 @@ class Model {
     bool valid = peak > 0 && before <= peak && after <= peak;
     bool interior = valid && m == 0 && k >= 2 && k <= 13;
 
+    // Turn signals: the sign of a nonzero rate, else the lane's memory at rate 0
+    int32_t doppler_now = int32_t(loop_.loop_doppler);
+    int rate_sign = doppler_now >= RATE_FLOOR ? 1 : doppler_now <= -RATE_FLOOR ? -1 : 0;
+    int expect = 0;
+    if (options_.turn_rate != RATE_NONE && rate_sign != 0) expect = rate_sign;
+    if (options_.turn_memory && rate_sign == 0) expect = lane.memory;
+    bool learn = (options_.turn_memory || options_.turn_erase == ERASE_MEMORY) &&
+                 (!options_.memory_settled || cycle_ - rate_write_cycle_ >= 64);
+    if (loop_.loop_doppler != lane.seen_doppler) {
+      if (options_.turn_change != CHANGE_NONE) lane.rate_changed = true;
+      lane.memory_candidate = 0;
+    }
+    lane.seen_doppler = loop_.loop_doppler;
+
+    // A true edge wrap puts its later edge pulses in one slot and the pulse
+    // of its last data slot beside the symbol; any other edge pulse is the
+    // dead zone
+    bool side_back = false, side_confirm = false;
+    if (options_.turn_sides && lane.tentative != 0) {
+      int edge_slot = lane.tentative > 0 ? -base : 15 - base;
+      side_back = valid && m == 0 && k != edge_slot;
+      side_confirm = lane.tentative > 0 ? after > peak : before > peak;
+    }
+    bool signal_back = options_.turn_take_back && expect != 0 && lane.tentative != 0 && lane.tentative != expect;
+
     // Take back a wrap found on an edge pulse when the dead zone follows
     if (lane.tentative != 0) {
-      if (interior) {
+      if (interior || side_back || signal_back) {
         lane.took_back = lane.tentative;
         lane.shift += lane.tentative;
         base = lane.shift;
@@ -604,10 +742,13 @@ class Model {
         if (options_.slip_source == FINDER && !options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count - lane.tentative));
         lane.tentative = 0;
-      } else if (valid && (!options_.hold_tentative || m != 0)) {
+        lane.rate_changed = false;
+      } else if ((valid && (!options_.hold_tentative || m != 0)) || side_confirm) {
         if (options_.slip_source == FINDER && options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count + lane.tentative));
+        if (learn && rate_sign == 0 && !options_.memory_by_sign) remember(lane, lane.tentative);
         lane.tentative = 0;
+        lane.rate_changed = false;
       }
     }
 
@@ -639,6 +780,9 @@ class Model {
         wrap = -1;
       } else if (valid && m > 0) {
         wrap = -1;
+      } else if (options_.turn_post && expect < 0 && valid && m == 0 && (base == 0 || base == -1) && k == 14 - base) {
+        wrap = -1;
+        edge = true;
       }
     } else if (lane.zone == POST_RETARD) {
       if (options_.post_guard && base == 1 && before > peak) {
@@ -646,6 +790,9 @@ class Model {
         wrap = 1;
       } else if (valid && m < 0) {
         wrap = 1;
+      } else if (options_.turn_post && expect > 0 && valid && m == 0 && (base == 0 || base == 1) && k == 1 - base) {
+        wrap = 1;
+        edge = true;
       }
     }
     int32_t host_rate = int32_t(loop_.loop_doppler);
@@ -653,6 +800,22 @@ class Model {
       wrap = 0;
       edge = false;
     }
+
+    // Leave out a wrap against the turn signal, or an edge wrap after a rate write
+    if (wrap != 0 && expect != 0 && wrap != expect &&
+        (edge || (options_.turn_rate == RATE_ALL && rate_sign != 0))) {
+      wrap = 0;
+      edge = false;
+    }
+    if (wrap != 0 && edge && lane.rate_changed && options_.turn_change == CHANGE_HOLD) {
+      wrap = 0;
+      edge = false;
+    }
+    if (wrap != 0 && !edge) {
+      lane.rate_changed = false;
+      if (learn && rate_sign == 0) remember(lane, wrap);
+    }
+    if (wrap == 0 && interior) lane.rate_changed = false;
     if (wrap > 0) {
       lane.shift--;
       lane.zone = POST_ADVANCE;
@@ -683,6 +846,16 @@ class Model {
       lane.shift = lane.shift > 1 ? 1 : -1;
       lane.clamps++;
     }
+
+    // Erase the symbol while an edge wrap is tentative
+    int t = lane.tentative;
+    switch (options_.turn_erase) {
+      case ERASE_ALL: lane.erase = t != 0; break;
+      case ERASE_RATE: lane.erase = t != 0 && rate_sign != 0 && t != rate_sign; break;
+      case ERASE_MEMORY: lane.erase = t != 0 && rate_sign == 0 && lane.memory != 0 && t != lane.memory; break;
+      default: lane.erase = false;
+    }
+    if (options_.turn_change == CHANGE_ERASE && t != 0 && lane.rate_changed) lane.erase = true;
 
     // Take out of the guard sum a data pulse that the live framing put there
     if (options_.guard_credit && lane.shift != 0) {
@@ -721,6 +894,10 @@ class Model {
     lane.finder_pipe.clear();
     lane.out_pipe.clear();
     lane.has_held = false;
+    lane.memory = 0;
+    lane.memory_candidate = 0;
+    lane.rate_changed = false;
+    lane.erase = false;
   }
 
   void run_symbols(int symbols, Step *step) {
@@ -781,12 +958,14 @@ class Model {
         if (replay_) return;
         lane.tracking = false;
         lane.outage_words = REACQUIRE_WORDS;
-        lane.losses++;
         lane.lost_from_slot = lane.words * 8;
         clear_framing(lane);
+        if (lane.forced_out) return;
+        lane.losses++;
         if (step) {
           step->losses++;
           step->change_losses[lane.change]++;
+          step->kind_lost[lane.kind]++;
         }
         lane.change_lost = true;
         lane.lost_step = step;
@@ -797,7 +976,24 @@ class Model {
   // Back to TRACK at the transmitter's framing, as a new search finds it
   void reacquire(Lane &lane, Step *step) {
     long next = lane.words;
+
+    // Bring a reset lane back only with its pulses 0.35 slot or less from
+    // the slot centre. Near the edge a wrap can come before the finder has
+    // armed, and the lane then stays a slot off whatever the finder's rules.
+    if (lane.forced_out && std::fabs(lane.tx_phase) > 0.35) {
+      lane.outage_words = 1;
+      return;
+    }
     auto found = lane.tx_starts.lower_bound(8 * next);
+
+    // Start a reset lane on a symbol of 20 slots. A lane that comes back on
+    // a wrap is a slot off with its finder cleared, which no rule of the
+    // finder can see, and that fault belongs to acquisition.
+    while (lane.forced_out && found != lane.tx_starts.end() && found->second != 20) {
+      long after = found->first + found->second;
+      while (lane.slots_queued <= after) emit(lane);
+      found = lane.tx_starts.lower_bound(after);
+    }
     long start = found == lane.tx_starts.end() ? 8 * next : found->first;
     lane.frame_start = int(start - 8 * next + 32);
     lane.frame_extracted = false;
@@ -807,6 +1003,11 @@ class Model {
     lane.dwell_count = 0;
     lane.judge_cycle = -1;
     long symbols = (next * 8 - lane.lost_from_slot) / 20;
+    if (lane.forced_out) {
+      lane.forced_out = false;
+      start_period(lane, REACQUIRE_KIND, step);
+      return;
+    }
     lane.erased += symbols;
 
     // Charge the erasure to the step in which the lane was lost
@@ -820,7 +1021,21 @@ class Model {
     if (doppler_cycle_ >= 0 && cycle_ >= doppler_cycle_) {
       loop_.doppler = doppler_pending_;
       doppler_cycle_ = -1;
+
+      // A rate that reaches the loop before the drift changes begins the
+      // lane's next period, since the finder can act on it from then
+      for (auto &lane : lanes_) {
+        if (lane.rate_switch_slot < 0 || lane.kind == LONE_KIND || lane.kind == REACQUIRE_KIND) continue;
+        double before = lane.drift(), after = lane.next_rate + lane.offset;
+        int sign_before = (before > 0) - (before < 0), sign_after = (after > 0) - (after < 0);
+        int change = STEADY;
+        if (sign_before != 0 && sign_after != 0 && sign_before != sign_after) change = SIGN_CHANGE;
+        else if (sign_after != 0 && lane.last_wrap != 0 && sign_after != lane.last_wrap) change = WRAP_CHANGE;
+        start_period(lane, turn_kind(lane, change), current_step_);
+        lane.period_early = true;
+      }
     }
+    if (loop_.loop_doppler != loop_.doppler) rate_write_cycle_ = cycle_ + 1;
     Loop next = loop_;
     bool tracking[LANES], track_start[LANES];
     for (int i = 0; i < LANES; i++) {
@@ -883,7 +1098,7 @@ class Model {
         int length = (adv && !ret) ? 21 : (ret && !adv) ? 19 : 20;
         long word_dwell = lane.dwell_index;
         lock_word(i, lane, w, shifted, length, step);
-        if (complete) lane.finder_pipe.push_back({cycle_ + 2, 8 * w - 24 + shifted, lane.previous_length, 0, 0, word_dwell});
+        if (complete) lane.finder_pipe.push_back({cycle_ + 2, 8 * w - 24 + shifted, lane.previous_length, 0, 0, word_dwell, false});
         if (decide_now) {
           long symbol_start = 8 * w - 24 + shifted;
           lane.frame_start = shifted + length;
@@ -916,8 +1131,9 @@ class Model {
         slip_requests(i, lane, length_now, count_now, adv, ret);
         event("sym %ld %d m %d k %d shift %d zone %d phase %08x adv %d ret %d\n", cycle_, i, m, k, symbol.shift, symbol.zone,
               loop_.lane_phase[i].value, int(adv), int(ret));
-        if (step && !options_.late_one && !score(lane, symbol.start, symbol.start - symbol.shift, *step) && trace_ && !replay_)
-          std::printf("off %ld %d\n", cycle_, i);
+        if (step && !options_.late_one && !lane.forced_out && !score(lane, symbol.start, symbol.start - symbol.shift, *step, symbol.erase) &&
+            trace_ && !replay_)
+          std::printf("%s %ld %d\n", symbol.erase ? "erased" : "off", cycle_, i);
       }
       while (!lane.finder_pipe.empty() && lane.finder_pipe.front().cycle <= cycle_) {
         Extracted symbol = lane.finder_pipe.front();
@@ -928,6 +1144,7 @@ class Model {
         find_wrap(lane, s, symbol.previous_length, symbol.dwell);
         symbol.cycle = cycle_ + 1;
         symbol.shift = lane.shift;
+        symbol.erase = lane.erase;
 
         // Deliver a symbol one later, with the shift that the next symbol confirms
         if (options_.late_one) {
@@ -1085,6 +1302,17 @@ class Model {
 
     loop_ = next;
     for (int i = 0; i < LANES; i++) lock_cycle(i, lanes_[i], step);
+
+    // Lane reset: out of TRACK until a new search finds the lane again
+    if (force_out_ >= 0) {
+      Lane &lane = lanes_[force_out_];
+      lane.tracking = false;
+      lane.outage_words = REACQUIRE_WORDS;
+      lane.lost_from_slot = lane.words * 8;
+      lane.forced_out = true;
+      clear_framing(lane);
+      force_out_ = -1;
+    }
     cycle_++;
     if (step) {
       for (auto &lane : lanes_) match_wraps(lane, *step);
@@ -1107,16 +1335,30 @@ class Model {
     auto with = [&](double drift) { return (drift > 0 && kind > 0) || (drift < 0 && kind < 0); };
     if (!with(now) && !with(before)) {
       lane.slips_against++;
-      if (step) step->against++;
+      if (step) {
+        step->against++;
+        step->kind_against[lane.kind]++;
+      }
     }
   }
 
   // A delivered symbol is right when its first data slot starts a sent symbol
-  bool score(Lane &lane, long live, long start, Step &step) {
+  bool score(Lane &lane, long live, long start, Step &step, bool erase = false) {
     step.symbols++;
+    step.kind_symbols[lane.kind]++;
     while (!lane.tx_starts.empty() && lane.tx_starts.begin()->first < start - 400) lane.tx_starts.erase(lane.tx_starts.begin());
+    if (erase) {
+      step.turn_erased++;
+      step.kind_erased[lane.kind]++;
+      step.kind_most_erased[lane.kind] = std::max(step.kind_most_erased[lane.kind], ++lane.period_erased);
+      if (lane.kind == KEEP_KIND && trace_ && !replay_)
+        std::printf("erased-keep %ld %ld\n", cycle_, long(&lane - lanes_));
+      return false;
+    }
     if (lane.tx_starts.count(start)) return true;
     step.off++;
+    step.kind_off[lane.kind]++;
+    step.kind_most_off[lane.kind] = std::max(step.kind_most_off[lane.kind], ++lane.period_off);
     step.change_off[lane.change]++;
     step.change_most[lane.change] = std::max(step.change_most[lane.change], ++lane.change_off);
     if (lane.change == STEADY && trace_ && !replay_)
@@ -1247,6 +1489,37 @@ void print_step(const std::string &from, const std::string &to, const Step &step
               step.erased, step.against, step.losses);
 }
 
+// Lane periods by kind: symbols off and erased, most in one period, losses, slips against
+void print_kinds(const Step &step) {
+  std::printf("%-26s %9s %11s %7s %7s %5s %7s %8s %11s\n", "framing_model: period", "periods", "symbols", "off",
+              "erased", "lost", "against", "most off", "most erased");
+  for (int k = 0; k < KINDS; k++) {
+    if (step.kind_periods[k] == 0 && step.kind_symbols[k] == 0) continue;
+    std::printf("period %-19s %9ld %11ld %7ld %7ld %5ld %7ld %8ld %11ld\n", KIND_NAMES[k], step.kind_periods[k],
+                step.kind_symbols[k], step.kind_off[k], step.kind_erased[k], step.kind_lost[k], step.kind_against[k],
+                step.kind_most_off[k], step.kind_most_erased[k]);
+  }
+  long turn_off = 0, turn_erased = 0, turn_most_off = 0, turn_most_erased = 0;
+  for (int k = REVERSAL_KIND; k <= FROM_ZERO_KIND; k++) {
+    turn_off += step.kind_off[k];
+    turn_erased += step.kind_erased[k];
+    turn_most_off = std::max(turn_most_off, step.kind_most_off[k]);
+    turn_most_erased = std::max(turn_most_erased, step.kind_most_erased[k]);
+  }
+  long other_off = 0, other_erased = 0, lost = 0, against = 0;
+  for (int k = 0; k < KINDS; k++) {
+    if (k < REVERSAL_KIND || k > FROM_ZERO_KIND) {
+      other_off += step.kind_off[k];
+      other_erased += step.kind_erased[k];
+    }
+    lost += step.kind_lost[k];
+    against += step.kind_against[k];
+  }
+  std::printf("framing_model: turns %ld off, %ld erased, at most %ld off and %ld erased in a lane; "
+              "elsewhere %ld off, %ld erased; %ld lost, %ld against\n",
+              turn_off, turn_erased, turn_most_off, turn_most_erased, other_off, other_erased, lost, against);
+}
+
 std::vector<double> parse_rates(const std::string &list) {
   std::vector<double> rates;
   size_t position = 0;
@@ -1279,6 +1552,19 @@ std::string describe(const Options &options) {
   if (options.guard_credit) text += ", guard sum without the data pulses of shifted symbols";
   if (options.late_one) text += ", delivery one symbol late";
   if (options.shift_guard) text += ", guard sum only while the shift is 0";
+  if (options.turn_rate == RATE_EDGE) text += ", no edge wrap against the rate";
+  if (options.turn_rate == RATE_ALL) text += ", no wrap against the rate";
+  if (options.turn_change == CHANGE_HOLD) text += ", edge wraps after a rate write held";
+  if (options.turn_change == CHANGE_ERASE) text += ", edge wraps after a rate write erased";
+  if (options.turn_erase == ERASE_ALL) text += ", tentative symbols erased";
+  if (options.turn_erase == ERASE_RATE) text += ", tentative symbols against the rate erased";
+  if (options.turn_erase == ERASE_MEMORY) text += ", tentative symbols against the memory erased";
+  if (options.turn_sides) text += ", tentative wraps settled by slot and side pulses";
+  if (options.turn_memory) text += options.memory_by_sign ? ", memory of sign wraps at rate 0" : ", memory of wraps at rate 0";
+  if (options.turn_take_back) text += ", tentative wraps against the signal taken back";
+  if (options.memory_settled) text += ", memory learnt 64 cycles after a rate write";
+  if (options.memory_twice) text += ", memory learnt from two wraps between rate writes";
+  if (options.turn_post) text += ", edge wraps back after a wrap with the signal";
   text += options.lock ? ", lock states" : ", no lock states";
   text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
   return text;
@@ -1442,6 +1728,8 @@ int main(int argc, char **argv) {
   int only_a = -1, only_b = -1;
   long walk_steps = 0;
   int walks = 16;
+  std::string reacquire;
+  int outages = 20;
   for (int a = 1; a < argc; a++) {
     std::string arg = argv[a];
     auto value = [&](const char *name) { return arg.substr(std::strlen(name)); };
@@ -1480,6 +1768,22 @@ int main(int argc, char **argv) {
     }
     else if (arg == "--fm1-count") options.fm1_count = true;
     else if (arg == "--zero-wraps") options.zero_wraps = true;
+    else if (arg == "--turn-rate=edge") options.turn_rate = RATE_EDGE;
+    else if (arg == "--turn-rate=all") options.turn_rate = RATE_ALL;
+    else if (arg == "--turn-change=hold") options.turn_change = CHANGE_HOLD;
+    else if (arg == "--turn-change=erase") options.turn_change = CHANGE_ERASE;
+    else if (arg == "--turn-erase=all") options.turn_erase = ERASE_ALL;
+    else if (arg == "--turn-erase=rate") options.turn_erase = ERASE_RATE;
+    else if (arg == "--turn-erase=memory") options.turn_erase = ERASE_MEMORY;
+    else if (arg == "--turn-sides") options.turn_sides = true;
+    else if (arg == "--turn-memory") options.turn_memory = true;
+    else if (arg == "--memory-by-sign") options.memory_by_sign = true;
+    else if (arg == "--turn-take-back") options.turn_take_back = true;
+    else if (arg == "--memory-settled") options.memory_settled = true;
+    else if (arg == "--memory-twice") options.memory_twice = true;
+    else if (arg == "--turn-post") options.turn_post = true;
+    else if (starts("--reacquire=")) reacquire = value("--reacquire=");
+    else if (starts("--outages=")) outages = std::stoi(value("--outages="));
     else if (arg == "--timing=fm1") options.timing = FM1_TIMING;
     else if (arg == "--timing=bench") options.timing = BENCH_TIMING;
     else if (arg == "--timing=spread") options.timing = SPREAD_TIMING;
@@ -1547,6 +1851,7 @@ int main(int argc, char **argv) {
     std::printf("%-6s %4s %6s %9s %8s %8s %7s %7s %6s %6s\n", "ppm", "lane", "wraps", "with", "against", "symbols",
                 "off", "erased", "lost", "still");
     long total_off = 0, total_erased = 0, total_lost = 0, total_against = 0, total_missed = 0;
+    Step all;
     for (double ppm : offsets) {
       for (int lane = 0; lane < LANES; lane++) {
         Options one = options;
@@ -1567,8 +1872,10 @@ int main(int argc, char **argv) {
         total_lost += step.losses;
         total_against += step.against;
         total_missed += std::max(0L, own.tx_wraps - with - 1);
+        all.add(step);
       }
     }
+    print_kinds(all);
     std::printf("framing_model: lone lane %ld off, %ld erased, %ld lost, %ld against, %ld wraps without a slip\n",
                 total_off, total_erased, total_lost, total_against, total_missed);
     std::fflush(stdout);
@@ -1577,6 +1884,62 @@ int main(int argc, char **argv) {
 
   // Grid of rate steps
   if (rates.empty()) rates = parse_rates("0,3200,-3200,1600,-1600,800,-800");
+
+  // Loss and reacquisition of each lane in turn at each rate and offset
+  if (!reacquire.empty()) {
+    std::vector<double> offsets;
+    size_t position = 0;
+    while (position < reacquire.size()) {
+      size_t comma = reacquire.find(',', position);
+      offsets.push_back(std::stod(reacquire.substr(position, comma == std::string::npos ? std::string::npos : comma - position)));
+      if (comma == std::string::npos) break;
+      position = comma + 1;
+    }
+    std::printf("framing_model: reacquisition, %s, %d outages a run, other lanes within %.0f ppm\n", describe(options).c_str(),
+                outages, options.ppm);
+    struct Job {
+      double rate, ppm;
+      int lane;
+    };
+    std::vector<Job> jobs;
+    for (double rate : rates)
+      for (double ppm : offsets)
+        for (int lane = 0; lane < LANES; lane++) jobs.push_back({rate, ppm, lane});
+    std::vector<Step> parts(jobs.size());
+    std::atomic_size_t next_job(0);
+    auto work = [&]() {
+      while (true) {
+        size_t index = next_job++;
+        if (index >= jobs.size()) return;
+        Options one = options;
+        one.seed = options.seed * 5003 + unsigned(index);
+        Model model(one);
+        model.trace_ = trace;
+        model.draw_offsets();
+        double ppm[LANES];
+        for (int i = 0; i < LANES; i++) ppm[i] = model.offset_ppm(i);
+        ppm[jobs[index].lane] = jobs[index].ppm;
+        model.set_offsets(ppm);
+        model.run_reacquire(jobs[index].lane, jobs[index].rate, outages, parts[index]);
+      }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 0; t < std::max(1, threads); t++) pool.emplace_back(work);
+    for (auto &worker : pool) worker.join();
+    std::printf("%-8s %-6s %8s %9s %7s %7s %5s %7s\n", "rate", "ppm", "wraps", "symbols", "off", "erased", "lost", "against");
+    Step all;
+    for (size_t j = 0; j < jobs.size(); j++) {
+      all.add(parts[j]);
+      if (jobs[j].lane != LANES - 1) continue;
+      Step row;
+      for (int i = 0; i < LANES; i++) row.add(parts[j - size_t(LANES - 1) + size_t(i)]);
+      std::printf("%-8s %-6.0f %8ld %9ld %7ld %7ld %5ld %7ld\n", rate_name(jobs[j].rate).c_str(), jobs[j].ppm, row.wraps,
+                  row.kind_symbols[REACQUIRE_KIND], row.kind_off[REACQUIRE_KIND], row.kind_erased[REACQUIRE_KIND],
+                  row.kind_lost[REACQUIRE_KIND], row.kind_against[REACQUIRE_KIND]);
+    }
+    print_kinds(all);
+    return 0;
+  }
   std::printf("framing_model: %s, offsets within %.0f ppm, holds %d to %d symbols, at least %ld wraps a step, seed %u\n",
               describe(options).c_str(), options.ppm, options.hold_min, options.hold_max, options.min_wraps,
               options.seed);
@@ -1693,5 +2056,6 @@ int main(int argc, char **argv) {
   }
   std::printf("framing_model: %ld symbols off, %ld erased, %ld lost, %ld against in %ld wraps\n", total.off,
               total.erased, total.losses, total.against, total.wraps);
+  print_kinds(total);
   return 0;
 }

@@ -625,6 +625,83 @@ framing-model: $(MODEL_DIR)/framing_model
 	  echo "framing_model: $(words $(MODEL_VARIANTS)) variants in $$(( $$(date +%s) - start )) s"; \
 	} 2>&1 | tee $(MODEL_DIR)/framing_model.txt | grep --line-buffered "^framing_model: "
 
+# Framing at a turn (release 2.1)
+# Candidate turn signals of the wrap finder on top of release 2.0, each on
+# the lone lane, the slow steps, the grid and the walks at MODEL_PPM and the
+# grid, walks and reacquisitions at 0 ppm, and on lanes reset or blanked at a
+# steady rate. The lines "framing_model: <variant> <run> turns" give the
+# symbols off and erased at turning steps and elsewhere, the most in one lane
+# from one turning step to the next, losses and slips against the drift.
+# MODEL_TURN_OUT names the output, so that two lists can run side by side.
+MODEL_TURN_DIR = build/model21
+MODEL_TURN_OUT = framing_model_turn
+MODEL_TURN_WRAPS = $(MODEL_WRAPS)
+MODEL_TURN_WALKS = $(MODEL_WALKS)
+MODEL_TURN_WALK_STEPS = $(MODEL_WALK_STEPS)
+MODEL_TURN_REACQUIRE = 200,-200,100,-100,50,-50
+MODEL_TURN_OUTAGES = 20
+MODEL_TURN_THREADS = 4
+MODEL_TURN_RUNS = lone slow grid walks grid0 walks0 reacquire reacquire0
+MODEL_TURN_RATE = --turn-rate=edge
+MODEL_TURN_VARIANTS = release-2.0=$(MODEL_RELEASE) \
+	r-edge=$(MODEL_RELEASE)+$(MODEL_TURN_RATE) \
+	r-edge-take-back=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-take-back \
+	r-all=$(MODEL_RELEASE)+--turn-rate=all+--turn-take-back \
+	r-erase=$(MODEL_RELEASE)+--turn-erase=rate \
+	c-hold=$(MODEL_RELEASE)+--turn-change=hold \
+	c-hold-sides=$(MODEL_RELEASE)+--turn-change=hold+--turn-sides \
+	c-erase=$(MODEL_RELEASE)+--turn-change=erase \
+	e-all=$(MODEL_RELEASE)+--turn-erase=all \
+	e-memory=$(MODEL_RELEASE)+--turn-erase=memory \
+	s-sides=$(MODEL_RELEASE)+--turn-sides \
+	m-memory=$(MODEL_RELEASE)+--turn-memory+--turn-take-back \
+	m-settled=$(MODEL_RELEASE)+--turn-memory+--memory-settled \
+	rs=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides \
+	rs-erase=$(MODEL_RELEASE)+--turn-erase=rate+--turn-sides \
+	rsp=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post \
+	rsp-erase=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--turn-erase=rate \
+	rmsp=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--turn-sides+--turn-post \
+	rmsp-twice=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post
+
+.PHONY: framing-model-turn
+
+$(MODEL_TURN_DIR)/framing_model: scripts/framing_model.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -Wall -Wextra -pthread -o $@ $<
+
+framing-model-turn: $(MODEL_TURN_DIR)/framing_model
+	@start=$$(date +%s); \
+	{ for variant in $(MODEL_TURN_VARIANTS); do \
+	    name=$${variant%%=*}; options=$$(echo $${variant#*=} | tr '+' ' '); \
+	    echo "framing_model: turn variant $$name ($$options)"; \
+	    for run in $(MODEL_TURN_RUNS); do \
+	      began=$$(date +%s); \
+	      case $$run in \
+	        lone) $< --lone=$(MODEL_LONE) --lone-wraps=$(MODEL_LONE_WRAPS) --ppm=$(MODEL_PPM) $$options;; \
+	        slow) $< --rates=$(MODEL_SLOW_RATES) --from-zero --hold=$(MODEL_SLOW_HOLDS) --wraps=$(MODEL_TURN_WRAPS) \
+	                --ppm=$(MODEL_PPM) --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        grid) $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_TURN_WRAPS) --zero-wraps --ppm=$(MODEL_PPM) \
+	                --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        walks) $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_TURN_WALK_STEPS) --walks=$(MODEL_TURN_WALKS) \
+	                 --ppm=$(MODEL_PPM) --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        grid0) $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --wraps=$(MODEL_TURN_WRAPS) --ppm=0 \
+	                 --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        walks0) $< --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) --walk=$(MODEL_TURN_WALK_STEPS) --walks=$(MODEL_TURN_WALKS) \
+	                  --ppm=0 --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        reacquire) $< --reacquire=$(MODEL_TURN_REACQUIRE) --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) \
+	                     --outages=$(MODEL_TURN_OUTAGES) --ppm=$(MODEL_PPM) --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        reacquire0) $< --reacquire=0 --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) \
+	                      --outages=$(MODEL_TURN_OUTAGES) --ppm=0 --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        *) echo "framing_model: FAIL unknown run $$run"; exit 1;; \
+	      esac | sed "s/^framing_model: turns/framing_model: $$name $$run turns/"; \
+	      test $${PIPESTATUS[0]} -eq 0 || { echo "framing_model: FAIL $$name $$run"; exit 1; }; \
+	      echo "framing_model: $$name $$run in $$(( $$(date +%s) - began )) s"; \
+	    done; \
+	  done; \
+	  echo "framing_model: $(words $(MODEL_TURN_VARIANTS)) turn variants in $$(( $$(date +%s) - start )) s"; \
+	} 2>&1 | tee $(MODEL_TURN_DIR)/$(MODEL_TURN_OUT).txt | grep --line-buffered -E "^framing_model: (turn variant|[^ ]+ [^ ]+ turns|[^ ]+ [^ ]+ in [0-9]+ s$$|FAIL)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # Timing loop against the model
 # Each testbench run goes through a probe top that writes, for every core
 # edge, the lane words, the rate at the loop and the lock of each lane, the
