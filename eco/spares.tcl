@@ -413,11 +413,14 @@ progress "connected [llength $edits] pins on [dict size $touched] nets"
 # Time the change before routing
 # The edited nets have no wires yet, so every net is estimated from the
 # placement, with the spares where they stand. The slack is the worst of
-# the paths through the spares' outputs and the moved pins.
+# the paths through the spares' outputs and the moved pins, and the paths
+# that end at a used spare flop's data input, which no output leads to.
 set through {}
 foreach item $edits {
   lassign $item iterm
-  if {[$iterm isOutputSignal] || ![string match spare_* [[$iterm getInst] getName]]} {
+  set spare [string match spare_* [[$iterm getInst] getName]]
+  set register [[[$iterm getInst] getMaster] isSequential]
+  if {[$iterm isOutputSignal] || !$spare || ($register && [[$iterm getMTerm] getName] eq "D")} {
     lappend through [$iterm getName]
   }
 }

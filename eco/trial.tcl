@@ -1,218 +1,261 @@
 # Trial change on the lane spares
 
-# Use lane 0's spares round spare_lane0_tie0, tied high on net58216
+# The spare ties drive only their low output, so each and2 and nand2 takes
+# its signal on both inputs and each nor2 keeps input B on the tie.
 
-# Buffer _34596_/Y, then and2 and and2
-spare spare_lane0_1 {A {pin _34596_/Y} X {new trial_lane0_0_buffered}}
-spare spare_lane0_4 {A {new trial_lane0_0_buffered} B {net net58216} X {new trial_lane0_0_middle}}
-spare spare_lane0_17 {A {new trial_lane0_0_middle} B {net net58216} X {new trial_lane0_0}}
-move _46560_/B {new trial_lane0_0}
-move _34604_/B {new trial_lane0_0}
-move _34597_/B {new trial_lane0_0}
+# Use lane 0's spares round spare_lane0_tie5
 
-# Buffer _34599_/Y, then and2 and and2
-spare spare_lane0_10 {A {pin _34599_/Y} X {new trial_lane0_1_buffered}}
-spare spare_lane0_18 {A {new trial_lane0_1_buffered} B {net net58216} X {new trial_lane0_1_middle}}
-spare spare_lane0_19 {A {new trial_lane0_1_middle} B {net net58216} X {new trial_lane0_1}}
-move load_slew60842/A {new trial_lane0_1}
+# Take u_sync.g_engine[0].u_engine.word_guard[1] (drive 1, 28 um) through a buffer and an and2
+spare spare_lane0_148 {A {pin lane\[0\].u_sync.g_engine\[0\].u_engine.word_guard\[1\]$_DFF_PN0_/Q} X {new trial_lane0_0_buffered}}
+spare spare_lane0_142 {A {new trial_lane0_0_buffered} B {new trial_lane0_0_buffered} X {new trial_lane0_0}}
+move _45728_/B1 {new trial_lane0_0}
+move _45727_/A {new trial_lane0_0}
 
-# Buffer _34605_/Y, then and2 and and2
-spare spare_lane0_11 {A {pin _34605_/Y} X {new trial_lane0_2_buffered}}
-spare spare_lane0_20 {A {new trial_lane0_2_buffered} B {net net58216} X {new trial_lane0_2_middle}}
-spare spare_lane0_21 {A {new trial_lane0_2_middle} B {net net58216} X {new trial_lane0_2}}
-move load_slew60848/A {new trial_lane0_2}
+# Take u_sync.g_engine[6].u_engine.word_guard[1] (drive 1, 63 um) through a buffer, nand2 and nor2
+spare spare_lane0_153 {A {pin lane\[0\].u_sync.g_engine\[6\].u_engine.word_guard\[1\]$_DFF_PN0_/Q} X {new trial_lane0_1_buffered}}
+spare spare_lane0_140 {A {new trial_lane0_1_buffered} B {new trial_lane0_1_buffered} Y {new trial_lane0_1_middle}}
+spare spare_lane0_141 {A {new trial_lane0_1_middle} Y {new trial_lane0_1}}
+move _46047_/B1 {new trial_lane0_1}
+move _46046_/B {new trial_lane0_1}
 
-# Buffer _34597_/Y, then nand2 and nor2
-spare spare_lane0_12 {A {pin _34597_/Y} X {new trial_lane0_3_buffered}}
-spare spare_lane0_2 {A {new trial_lane0_3_buffered} B {net net58216} Y {new trial_lane0_3_middle}}
-spare spare_lane0_3 {A {new trial_lane0_3_middle} Y {new trial_lane0_3}}
-move load_slew60841/A {new trial_lane0_3}
+# Take u_sync.stage0_position[3] (drive 1, 100 um) through a buffer and two and2
+spare spare_lane0_152 {A {pin lane\[0\].u_sync.stage0_position\[3\]$_DFF_PN0_/Q} X {new trial_lane0_2_buffered}}
+spare spare_lane0_155 {A {new trial_lane0_2_buffered} B {new trial_lane0_2_buffered} X {new trial_lane0_2_middle}}
+spare spare_lane0_156 {A {new trial_lane0_2_middle} B {new trial_lane0_2_middle} X {new trial_lane0_2}}
+move {lane\[0\].u_sync.stage1_position\[3\]$_DFF_PN0_/D} {new trial_lane0_2}
 
-# Buffer _34603_/Y, then nand2 and nor2
-spare spare_lane0_13 {A {pin _34603_/Y} X {new trial_lane0_4_buffered}}
-spare spare_lane0_27 {A {new trial_lane0_4_buffered} B {net net58216} Y {new trial_lane0_4_middle}}
-spare spare_lane0_23 {A {new trial_lane0_4_middle} Y {new trial_lane0_4}}
-move load_slew60845/A {new trial_lane0_4}
+# Take u_sync.g_engine[9].u_engine.guard_sum[2] (drive 2, 74 um) through a buffer and two nor2
+spare spare_lane0_139 {A {pin lane\[0\].u_sync.g_engine\[9\].u_engine.guard_sum\[2\]$_DFFE_PN0P_/Q} X {new trial_lane0_3_buffered}}
+spare spare_lane0_161 {A {new trial_lane0_3_buffered} Y {new trial_lane0_3_middle}}
+spare spare_lane0_162 {A {new trial_lane0_3_middle} Y {new trial_lane0_3}}
+move _46209_/B2 {new trial_lane0_3}
+move _46207_/A {new trial_lane0_3}
+move _45649_/A2 {new trial_lane0_3}
 
-# Buffer _35756_/Y, then nand2 and nor2
-spare spare_lane0_14 {A {pin _35756_/Y} X {new trial_lane0_5_buffered}}
-spare spare_lane0_28 {A {new trial_lane0_5_buffered} B {net net58216} Y {new trial_lane0_5_middle}}
-spare spare_lane0_24 {A {new trial_lane0_5_middle} Y {new trial_lane0_5}}
-move _46567_/A {new trial_lane0_5}
+# Take u_sync.g_engine[6].u_engine.guard_sum[12] (drive 2, 171 um) through a buffer, nand2 and nor2
+spare spare_lane0_151 {A {pin lane\[0\].u_sync.g_engine\[6\].u_engine.guard_sum\[12\]$_DFFE_PN0P_/Q} X {new trial_lane0_4_buffered}}
+spare spare_lane0_165 {A {new trial_lane0_4_buffered} B {new trial_lane0_4_buffered} Y {new trial_lane0_4_middle}}
+spare spare_lane0_163 {A {new trial_lane0_4_middle} Y {new trial_lane0_4}}
+move _46086_/A1_N {new trial_lane0_4}
+move _46085_/A1 {new trial_lane0_4}
+move _46084_/B {new trial_lane0_4}
+move _45707_/A2 {new trial_lane0_4}
 
-# Buffer _34595_/Y, then nor2 and nor2
-spare spare_lane0_15 {A {pin _34595_/Y} X {new trial_lane0_6_buffered}}
-spare spare_lane0_25 {A {new trial_lane0_6_buffered} Y {new trial_lane0_6_middle}}
-spare spare_lane0_26 {A {new trial_lane0_6_middle} Y {new trial_lane0_6}}
-move _34603_/A {new trial_lane0_6}
-move _34601_/A {new trial_lane0_6}
-move _34597_/A {new trial_lane0_6}
+# Take u_sync.window[32] (drive 2, 277 um) through a buffer and two and2
+spare spare_lane0_149 {A {pin lane\[0\].u_sync.window\[32\]$_DFFE_PN0P_/Q} X {new trial_lane0_5_buffered}}
+spare spare_lane0_157 {A {new trial_lane0_5_buffered} B {new trial_lane0_5_buffered} X {new trial_lane0_5_middle}}
+spare spare_lane0_158 {A {new trial_lane0_5_middle} B {new trial_lane0_5_middle} X {new trial_lane0_5}}
+move _33496_/A2 {new trial_lane0_5}
+move _32517_/A2 {new trial_lane0_5}
+move _32482_/B {new trial_lane0_5}
+move _33479_/B1 {new trial_lane0_5}
 
-# Buffer _34604_/Y, then give it back through an inverter, and2 and or2
-spare spare_lane0_16 {A {pin _34604_/Y} X {new trial_lane0_7_buffered}}
-spare spare_lane0_0 {A {new trial_lane0_7_buffered} Y {new trial_lane0_7_inverted}}
-spare spare_lane0_22 {A {new trial_lane0_7_buffered} B {new trial_lane0_7_inverted} X {new trial_lane0_7_low}}
-spare spare_lane0_5 {A {new trial_lane0_7_buffered} B {new trial_lane0_7_low} X {new trial_lane0_7}}
-move load_slew60846/A {new trial_lane0_7}
+# Take u_sync.g_engine[6].u_engine.guard_sum[3] (drive 2, 116 um) through a buffer, inverter, and2 and or2
+spare spare_lane0_150 {A {pin lane\[0\].u_sync.g_engine\[6\].u_engine.guard_sum\[3\]$_DFFE_PN0P_/Q} X {new trial_lane0_6_buffered}}
+spare spare_lane0_138 {A {new trial_lane0_6_buffered} Y {new trial_lane0_6_inverted}}
+spare spare_lane0_159 {A {new trial_lane0_6_buffered} B {new trial_lane0_6_inverted} X {new trial_lane0_6_low}}
+spare spare_lane0_143 {A {new trial_lane0_6_buffered} B {new trial_lane0_6_low} X {new trial_lane0_6}}
+move _46054_/B2 {new trial_lane0_6}
+move _46052_/A {new trial_lane0_6}
+move _45656_/A2 {new trial_lane0_6}
 
-# Use lane 1's spares round spare_lane1_tie0, tied high on net58219
+# Register u_sync.g_engine[8].u_engine.word_guard[1] (23 um) in spare_lane0_147
+spare spare_lane0_147 {D {pin lane\[0\].u_sync.g_engine\[8\].u_engine.word_guard\[1\]$_DFF_PN0_/Q}}
 
-# Buffer _34759_/Y, then and2 and and2
-spare spare_lane1_1 {A {pin _34759_/Y} X {new trial_lane1_0_buffered}}
-spare spare_lane1_4 {A {new trial_lane1_0_buffered} B {net net58219} X {new trial_lane1_0_middle}}
-spare spare_lane1_17 {A {new trial_lane1_0_middle} B {net net58219} X {new trial_lane1_0}}
-move load_slew61026/A {new trial_lane1_0}
+# Feed it to the and2, nand2 and nor2 of lane0 cluster 4, 227 um away, and leave the nor2 open
+spare spare_lane0_154 {A {net spare_lane0_147_scan_q} X {new trial_lane0_register_buffered}}
+spare spare_lane0_113 {A {new trial_lane0_register_buffered} B {new trial_lane0_register_buffered} X {new trial_lane0_register_middle}}
+spare spare_lane0_111 {A {new trial_lane0_register_middle} B {new trial_lane0_register_middle} Y {new trial_lane0_register_inverted}}
+spare spare_lane0_112 {A {new trial_lane0_register_inverted}}
 
-# Buffer _33973_/X, then and2 and and2
-spare spare_lane1_10 {A {pin _33973_/X} X {new trial_lane1_1_buffered}}
-spare spare_lane1_18 {A {new trial_lane1_1_buffered} B {net net58219} X {new trial_lane1_1_middle}}
-spare spare_lane1_19 {A {new trial_lane1_1_middle} B {net net58219} X {new trial_lane1_1}}
-move load_slew60289/A {new trial_lane1_1}
+# Use lane 1's spares round spare_lane1_tie4
 
-# Buffer _33972_/X, then and2 and and2
-spare spare_lane1_11 {A {pin _33972_/X} X {new trial_lane1_2_buffered}}
-spare spare_lane1_20 {A {new trial_lane1_2_buffered} B {net net58219} X {new trial_lane1_2_middle}}
-spare spare_lane1_21 {A {new trial_lane1_2_middle} B {net net58219} X {new trial_lane1_2}}
-move load_slew60579/A {new trial_lane1_2}
+# Take u_sync.stage2_total[4] (drive 1, 26 um) through a buffer and an and2
+spare spare_lane1_131 {A {pin lane\[1\].u_sync.stage2_total\[4\]$_DFF_PN0_/Q} X {new trial_lane1_0_buffered}}
+spare spare_lane1_120 {A {new trial_lane1_0_buffered} B {new trial_lane1_0_buffered} X {new trial_lane1_0}}
+move _42624_/A1 {new trial_lane1_0}
+move _42623_/B {new trial_lane1_0}
 
-# Buffer _33975_/X, then nand2 and nor2
-spare spare_lane1_12 {A {pin _33975_/X} X {new trial_lane1_3_buffered}}
-spare spare_lane1_2 {A {new trial_lane1_3_buffered} B {net net58219} Y {new trial_lane1_3_middle}}
-spare spare_lane1_3 {A {new trial_lane1_3_middle} Y {new trial_lane1_3}}
-move _33976_/A {new trial_lane1_3}
-move _34025_/A {new trial_lane1_3}
+# Take u_sync.g_engine[0].u_engine.word_guard[2] (drive 1, 63 um) through a buffer, nand2 and nor2
+spare spare_lane1_128 {A {pin lane\[1\].u_sync.g_engine\[0\].u_engine.word_guard\[2\]$_DFF_PN0_/Q} X {new trial_lane1_1_buffered}}
+spare spare_lane1_118 {A {new trial_lane1_1_buffered} B {new trial_lane1_1_buffered} Y {new trial_lane1_1_middle}}
+spare spare_lane1_119 {A {new trial_lane1_1_middle} Y {new trial_lane1_1}}
+move _43879_/B1 {new trial_lane1_1}
+move _43878_/A {new trial_lane1_1}
 
-# Buffer _33969_/X, then nand2 and nor2
-spare spare_lane1_13 {A {pin _33969_/X} X {new trial_lane1_4_buffered}}
-spare spare_lane1_27 {A {new trial_lane1_4_buffered} B {net net58219} Y {new trial_lane1_4_middle}}
-spare spare_lane1_23 {A {new trial_lane1_4_middle} Y {new trial_lane1_4}}
-move _34091_/A2 {new trial_lane1_4}
-move _33972_/B {new trial_lane1_4}
-move _33970_/B {new trial_lane1_4}
+# Take u_sync.g_engine[2].u_engine.word_guard[2] (drive 1, 118 um) through a buffer and two and2
+spare spare_lane1_132 {A {pin lane\[1\].u_sync.g_engine\[2\].u_engine.word_guard\[2\]$_DFF_PN0_/Q} X {new trial_lane1_2_buffered}}
+spare spare_lane1_133 {A {new trial_lane1_2_buffered} B {new trial_lane1_2_buffered} X {new trial_lane1_2_middle}}
+spare spare_lane1_134 {A {new trial_lane1_2_middle} B {new trial_lane1_2_middle} X {new trial_lane1_2}}
+move _43988_/B1 {new trial_lane1_2}
+move _43987_/A {new trial_lane1_2}
 
-# Buffer _30999_/X, then nand2 and nor2
-spare spare_lane1_14 {A {pin _30999_/X} X {new trial_lane1_5_buffered}}
-spare spare_lane1_28 {A {new trial_lane1_5_buffered} B {net net58219} Y {new trial_lane1_5_middle}}
-spare spare_lane1_24 {A {new trial_lane1_5_middle} Y {new trial_lane1_5}}
-move _46627_/C1 {new trial_lane1_5}
-move _34019_/A {new trial_lane1_5}
-move _31000_/A {new trial_lane1_5}
+# Take u_sync.track_guard_sum[3] (drive 2, 63 um) through a buffer and two nor2
+spare spare_lane1_130 {A {pin lane\[1\].u_sync.track_guard_sum\[3\]$_DFFE_PN0P_/Q} X {new trial_lane1_3_buffered}}
+spare spare_lane1_139 {A {new trial_lane1_3_buffered} Y {new trial_lane1_3_middle}}
+spare spare_lane1_140 {A {new trial_lane1_3_middle} Y {new trial_lane1_3}}
+move _41848_/A2 {new trial_lane1_3}
+move _41847_/A {new trial_lane1_3}
+move _29283_/B1 {new trial_lane1_3}
+move _29281_/B2 {new trial_lane1_3}
 
-# Buffer _34008_/X, then nor2 and nor2
-spare spare_lane1_15 {A {pin _34008_/X} X {new trial_lane1_6_buffered}}
-spare spare_lane1_25 {A {new trial_lane1_6_buffered} Y {new trial_lane1_6_middle}}
-spare spare_lane1_26 {A {new trial_lane1_6_middle} Y {new trial_lane1_6}}
-move _34028_/A {new trial_lane1_6}
-move _34009_/A {new trial_lane1_6}
+# Take u_sync.g_engine[1].u_engine.guard_sum[14] (drive 2, 149 um) through a buffer, nand2 and nor2
+spare spare_lane1_129 {A {pin lane\[1\].u_sync.g_engine\[1\].u_engine.guard_sum\[14\]$_DFFE_PN0P_/Q} X {new trial_lane1_4_buffered}}
+spare spare_lane1_143 {A {new trial_lane1_4_buffered} B {new trial_lane1_4_buffered} Y {new trial_lane1_4_middle}}
+spare spare_lane1_141 {A {new trial_lane1_4_middle} Y {new trial_lane1_4}}
+move _43865_/B1 {new trial_lane1_4}
+move _43976_/A {new trial_lane1_4}
+move _43977_/B1 {new trial_lane1_4}
+move _47882_/B {new trial_lane1_4}
 
-# Buffer _33970_/X, then give it back through an inverter, and2 and or2
-spare spare_lane1_16 {A {pin _33970_/X} X {new trial_lane1_7_buffered}}
-spare spare_lane1_0 {A {new trial_lane1_7_buffered} Y {new trial_lane1_7_inverted}}
-spare spare_lane1_22 {A {new trial_lane1_7_buffered} B {new trial_lane1_7_inverted} X {new trial_lane1_7_low}}
-spare spare_lane1_5 {A {new trial_lane1_7_buffered} B {new trial_lane1_7_low} X {new trial_lane1_7}}
-move load_slew60578/A {new trial_lane1_7}
+# Take u_marker.recent_slots[23] (drive 2, 272 um) through a buffer and two and2
+spare spare_lane1_126 {A {pin lane\[1\].u_marker.recent_slots\[23\]$_DFFE_PN0P_/Q} X {new trial_lane1_5_buffered}}
+spare spare_lane1_135 {A {new trial_lane1_5_buffered} B {new trial_lane1_5_buffered} X {new trial_lane1_5_middle}}
+spare spare_lane1_136 {A {new trial_lane1_5_middle} B {new trial_lane1_5_middle} X {new trial_lane1_5}}
+move _47704_/A2 {new trial_lane1_5}
+move _47700_/B1 {new trial_lane1_5}
+move _47433_/A {new trial_lane1_5}
 
-# Use lane 2's spares round spare_lane2_tie0, tied high on net58222
+# Take u_sync.lane_dwell[3] (drive 2, 171 um) through a buffer, inverter, and2 and or2
+spare spare_lane1_127 {A {pin lane\[1\].u_sync.lane_dwell\[3\]$_DFF_PN0_/Q} X {new trial_lane1_6_buffered}}
+spare spare_lane1_116 {A {new trial_lane1_6_buffered} Y {new trial_lane1_6_inverted}}
+spare spare_lane1_137 {A {new trial_lane1_6_buffered} B {new trial_lane1_6_inverted} X {new trial_lane1_6_low}}
+spare spare_lane1_121 {A {new trial_lane1_6_buffered} B {new trial_lane1_6_low} X {new trial_lane1_6}}
+move _46647_/A {new trial_lane1_6}
+move _46642_/A2 {new trial_lane1_6}
+move _46641_/B {new trial_lane1_6}
 
-# Buffer _34908_/Y, then and2 and and2
-spare spare_lane2_1 {A {pin _34908_/Y} X {new trial_lane2_0_buffered}}
-spare spare_lane2_4 {A {new trial_lane2_0_buffered} B {net net58222} X {new trial_lane2_0_middle}}
-spare spare_lane2_17 {A {new trial_lane2_0_middle} B {net net58222} X {new trial_lane2_0}}
-move load_slew60851/A {new trial_lane2_0}
+# Register u_sync.lane_min_photons[5] (21 um) in spare_lane1_125
+spare spare_lane1_125 {D {pin lane\[1\].u_sync.lane_min_photons\[5\]$_DFF_PN0_/Q}}
 
-# Buffer _34907_/Y, then and2 and and2
-spare spare_lane2_10 {A {pin _34907_/Y} X {new trial_lane2_1_buffered}}
-spare spare_lane2_18 {A {new trial_lane2_1_buffered} B {net net58222} X {new trial_lane2_1_middle}}
-spare spare_lane2_19 {A {new trial_lane2_1_middle} B {net net58222} X {new trial_lane2_1}}
-move load_slew60850/A {new trial_lane2_1}
+# Feed it to the and2, nand2 and nor2 of lane1 cluster 1, 266 um away, and leave the nor2 open
+spare spare_lane1_117 {A {net spare_lane1_125_scan_q} X {new trial_lane1_register_buffered}}
+spare spare_lane1_33 {A {new trial_lane1_register_buffered} B {new trial_lane1_register_buffered} X {new trial_lane1_register_middle}}
+spare spare_lane1_31 {A {new trial_lane1_register_middle} B {new trial_lane1_register_middle} Y {new trial_lane1_register_inverted}}
+spare spare_lane1_32 {A {new trial_lane1_register_inverted}}
 
-# Buffer _34909_/Y, then and2 and and2
-spare spare_lane2_11 {A {pin _34909_/Y} X {new trial_lane2_2_buffered}}
-spare spare_lane2_20 {A {new trial_lane2_2_buffered} B {net net58222} X {new trial_lane2_2_middle}}
-spare spare_lane2_21 {A {new trial_lane2_2_middle} B {net net58222} X {new trial_lane2_2}}
-move load_slew60852/A {new trial_lane2_2}
+# Use lane 2's spares round spare_lane2_tie1
 
-# Buffer _34915_/Y, then nand2 and nor2
-spare spare_lane2_12 {A {pin _34915_/Y} X {new trial_lane2_3_buffered}}
-spare spare_lane2_2 {A {new trial_lane2_3_buffered} B {net net58222} Y {new trial_lane2_3_middle}}
-spare spare_lane2_3 {A {new trial_lane2_3_middle} Y {new trial_lane2_3}}
-move load_slew60857/A {new trial_lane2_3}
+# Take u_sync.g_engine[1].u_engine.word_guard[3] (drive 1, 25 um) through a buffer and an and2
+spare spare_lane2_44 {A {pin lane\[2\].u_sync.g_engine\[1\].u_engine.word_guard\[3\]$_DFF_PN0_/Q} X {new trial_lane2_0_buffered}}
+spare spare_lane2_33 {A {new trial_lane2_0_buffered} B {new trial_lane2_0_buffered} X {new trial_lane2_0}}
+move _43048_/B1 {new trial_lane2_0}
+move _43047_/A {new trial_lane2_0}
 
-# Buffer _34235_/X, then nand2 and nor2
-spare spare_lane2_13 {A {pin _34235_/X} X {new trial_lane2_4_buffered}}
-spare spare_lane2_27 {A {new trial_lane2_4_buffered} B {net net58222} Y {new trial_lane2_4_middle}}
-spare spare_lane2_23 {A {new trial_lane2_4_middle} Y {new trial_lane2_4}}
-move load_slew60292/A {new trial_lane2_4}
+# Take u_sync.g_engine[0].u_engine.guard_sum[5] (drive 1, 64 um) through a buffer, nand2 and nor2
+spare spare_lane2_43 {A {pin lane\[2\].u_sync.g_engine\[0\].u_engine.guard_sum\[5\]$_DFFE_PN0P_/Q} X {new trial_lane2_1_buffered}}
+spare spare_lane2_31 {A {new trial_lane2_1_buffered} B {new trial_lane2_1_buffered} Y {new trial_lane2_1_middle}}
+spare spare_lane2_32 {A {new trial_lane2_1_middle} Y {new trial_lane2_1}}
+move _43002_/A1 {new trial_lane2_1}
+move _43001_/B {new trial_lane2_1}
+move _42899_/A2 {new trial_lane2_1}
+move _34989_/A {new trial_lane2_1}
 
-# Buffer _34241_/X, then nand2 and nor2
-spare spare_lane2_14 {A {pin _34241_/X} X {new trial_lane2_5_buffered}}
-spare spare_lane2_28 {A {new trial_lane2_5_buffered} B {net net58222} Y {new trial_lane2_5_middle}}
-spare spare_lane2_24 {A {new trial_lane2_5_middle} Y {new trial_lane2_5}}
-move load_slew60581/A {new trial_lane2_5}
+# Take u_sync.lane_engines[3] (drive 1, 132 um) through a buffer and two and2
+spare spare_lane2_39 {A {pin lane\[2\].u_sync.lane_engines\[3\]$_DFF_PN1_/Q} X {new trial_lane2_2_buffered}}
+spare spare_lane2_46 {A {new trial_lane2_2_buffered} B {new trial_lane2_2_buffered} X {new trial_lane2_2_middle}}
+spare spare_lane2_47 {A {new trial_lane2_2_middle} B {new trial_lane2_2_middle} X {new trial_lane2_2}}
+move _35267_/B {new trial_lane2_2}
+move _35265_/B1 {new trial_lane2_2}
 
-# Buffer _34242_/X, then nor2 and nor2
-spare spare_lane2_15 {A {pin _34242_/X} X {new trial_lane2_6_buffered}}
-spare spare_lane2_25 {A {new trial_lane2_6_buffered} Y {new trial_lane2_6_middle}}
-spare spare_lane2_26 {A {new trial_lane2_6_middle} Y {new trial_lane2_6}}
-move load_slew60294/A {new trial_lane2_6}
+# Take u_sync.g_engine[3].u_engine.guard_sum[1] (drive 2, 65 um) through a buffer and two nor2
+spare spare_lane2_30 {A {pin lane\[2\].u_sync.g_engine\[3\].u_engine.guard_sum\[1\]$_DFFE_PN0P_/Q} X {new trial_lane2_3_buffered}}
+spare spare_lane2_52 {A {new trial_lane2_3_buffered} Y {new trial_lane2_3_middle}}
+spare spare_lane2_53 {A {new trial_lane2_3_middle} Y {new trial_lane2_3}}
+move _43131_/B2 {new trial_lane2_3}
+move _43129_/A {new trial_lane2_3}
+move _42874_/B2 {new trial_lane2_3}
 
-# Buffer _34014_/X, then give it back through an inverter, and2 and or2
-spare spare_lane2_16 {A {pin _34014_/X} X {new trial_lane2_7_buffered}}
-spare spare_lane2_0 {A {new trial_lane2_7_buffered} Y {new trial_lane2_7_inverted}}
-spare spare_lane2_22 {A {new trial_lane2_7_buffered} B {new trial_lane2_7_inverted} X {new trial_lane2_7_low}}
-spare spare_lane2_5 {A {new trial_lane2_7_buffered} B {new trial_lane2_7_low} X {new trial_lane2_7}}
-move load_slew60290/A {new trial_lane2_7}
+# Take u_sync.window[61] (drive 2, 168 um) through a buffer, nand2 and nor2
+spare spare_lane2_40 {A {pin lane\[2\].u_sync.window\[61\]$_DFFE_PN0P_/Q} X {new trial_lane2_4_buffered}}
+spare spare_lane2_56 {A {new trial_lane2_4_buffered} B {new trial_lane2_4_buffered} Y {new trial_lane2_4_middle}}
+spare spare_lane2_54 {A {new trial_lane2_4_middle} Y {new trial_lane2_4}}
+move load_slew58894/A {new trial_lane2_4}
 
-# Use lane 3's spares round spare_lane3_tie0, tied high on net58225
+# Take u_sync.shift[0] (drive 2, 288 um) through a buffer and two and2
+spare spare_lane2_42 {A {pin lane\[2\].u_sync.shift\[0\]$_DFFE_PN0P_/Q} X {new trial_lane2_5_buffered}}
+spare spare_lane2_48 {A {new trial_lane2_5_buffered} B {new trial_lane2_5_buffered} X {new trial_lane2_5_middle}}
+spare spare_lane2_49 {A {new trial_lane2_5_middle} B {new trial_lane2_5_middle} X {new trial_lane2_5}}
+move _30273_/B {new trial_lane2_5}
+move _33240_/B1 {new trial_lane2_5}
+move _34345_/A {new trial_lane2_5}
+move _42151_/A_N {new trial_lane2_5}
 
-# Buffer _46601_/X, then and2 and and2
-spare spare_lane3_1 {A {pin _46601_/X} X {new trial_lane3_0_buffered}}
-spare spare_lane3_4 {A {new trial_lane3_0_buffered} B {net net58225} X {new trial_lane3_0_middle}}
-spare spare_lane3_17 {A {new trial_lane3_0_middle} B {net net58225} X {new trial_lane3_0}}
-move _46602_/A2 {new trial_lane3_0}
+# Take u_sync.g_engine[4].u_engine.guard_sum[4] (drive 2, 132 um) through a buffer, inverter, and2 and or2
+spare spare_lane2_41 {A {pin lane\[2\].u_sync.g_engine\[4\].u_engine.guard_sum\[4\]$_DFFE_PN0P_/Q} X {new trial_lane2_6_buffered}}
+spare spare_lane2_29 {A {new trial_lane2_6_buffered} Y {new trial_lane2_6_inverted}}
+spare spare_lane2_50 {A {new trial_lane2_6_buffered} B {new trial_lane2_6_inverted} X {new trial_lane2_6_low}}
+spare spare_lane2_34 {A {new trial_lane2_6_buffered} B {new trial_lane2_6_low} X {new trial_lane2_6}}
+move _43194_/A2_N {new trial_lane2_6}
+move _43193_/A1 {new trial_lane2_6}
+move _43192_/A {new trial_lane2_6}
+move _42892_/B1 {new trial_lane2_6}
 
-# Buffer _46608_/Y, then and2 and and2
-spare spare_lane3_10 {A {pin _46608_/Y} X {new trial_lane3_1_buffered}}
-spare spare_lane3_18 {A {new trial_lane3_1_buffered} B {net net58225} X {new trial_lane3_1_middle}}
-spare spare_lane3_19 {A {new trial_lane3_1_middle} B {net net58225} X {new trial_lane3_1}}
-move _46609_/B1 {new trial_lane3_1}
+# Register u_sync.g_engine[0].u_engine.word_guard[0] (27 um) in spare_lane2_38
+spare spare_lane2_38 {D {pin lane\[2\].u_sync.g_engine\[0\].u_engine.word_guard\[0\]$_DFF_PN0_/Q}}
 
-# Buffer _35046_/Y, then and2 and and2
-spare spare_lane3_11 {A {pin _35046_/Y} X {new trial_lane3_2_buffered}}
-spare spare_lane3_20 {A {new trial_lane3_2_buffered} B {net net58225} X {new trial_lane3_2_middle}}
-spare spare_lane3_21 {A {new trial_lane3_2_middle} B {net net58225} X {new trial_lane3_2}}
-move _46611_/A {new trial_lane3_2}
+# Feed it to the and2, nand2 and nor2 of lane2 cluster 4, 183 um away, and leave the nor2 open
+spare spare_lane2_45 {A {net spare_lane2_38_scan_q} X {new trial_lane2_register_buffered}}
+spare spare_lane2_116 {A {new trial_lane2_register_buffered} B {new trial_lane2_register_buffered} X {new trial_lane2_register_middle}}
+spare spare_lane2_114 {A {new trial_lane2_register_middle} B {new trial_lane2_register_middle} Y {new trial_lane2_register_inverted}}
+spare spare_lane2_115 {A {new trial_lane2_register_inverted}}
 
-# Buffer _35050_/Y, then nand2 and nor2
-spare spare_lane3_12 {A {pin _35050_/Y} X {new trial_lane3_3_buffered}}
-spare spare_lane3_2 {A {new trial_lane3_3_buffered} B {net net58225} Y {new trial_lane3_3_middle}}
-spare spare_lane3_3 {A {new trial_lane3_3_middle} Y {new trial_lane3_3}}
-move load_slew60980/A {new trial_lane3_3}
+# Use lane 3's spares round spare_lane3_tie1
 
-# Buffer _35045_/Y, then nand2 and nor2
-spare spare_lane3_13 {A {pin _35045_/Y} X {new trial_lane3_4_buffered}}
-spare spare_lane3_27 {A {new trial_lane3_4_buffered} B {net net58225} Y {new trial_lane3_4_middle}}
-spare spare_lane3_23 {A {new trial_lane3_4_middle} Y {new trial_lane3_4}}
-move _35046_/A2 {new trial_lane3_4}
-move load_slew60977/A {new trial_lane3_4}
+# Take u_sync.stage0_position[0] (drive 1, 21 um) through a buffer and an and2
+spare spare_lane3_39 {A {pin lane\[3\].u_sync.stage0_position\[0\]$_DFF_PN0_/Q} X {new trial_lane3_0_buffered}}
+spare spare_lane3_33 {A {new trial_lane3_0_buffered} B {new trial_lane3_0_buffered} X {new trial_lane3_0}}
+move {lane\[3\].u_sync.stage1_position\[0\]$_DFF_PN0_/D} {new trial_lane3_0}
 
-# Buffer _35207_/Y, then nand2 and nor2
-spare spare_lane3_14 {A {pin _35207_/Y} X {new trial_lane3_5_buffered}}
-spare spare_lane3_28 {A {new trial_lane3_5_buffered} B {net net58225} Y {new trial_lane3_5_middle}}
-spare spare_lane3_24 {A {new trial_lane3_5_middle} Y {new trial_lane3_5}}
-move _46614_/A1 {new trial_lane3_5}
+# Take u_sync.stage0_length[1] (drive 1, 62 um) through a buffer, nand2 and nor2
+spare spare_lane3_44 {A {pin lane\[3\].u_sync.stage0_length\[1\]$_DFF_PN0_/Q} X {new trial_lane3_1_buffered}}
+spare spare_lane3_31 {A {new trial_lane3_1_buffered} B {new trial_lane3_1_buffered} Y {new trial_lane3_1_middle}}
+spare spare_lane3_32 {A {new trial_lane3_1_middle} Y {new trial_lane3_1}}
+move _41749_/A {new trial_lane3_1}
 
-# Buffer _34396_/Y, then nor2 and nor2
-spare spare_lane3_15 {A {pin _34396_/Y} X {new trial_lane3_6_buffered}}
-spare spare_lane3_25 {A {new trial_lane3_6_buffered} Y {new trial_lane3_6_middle}}
-spare spare_lane3_26 {A {new trial_lane3_6_middle} Y {new trial_lane3_6}}
-move _46615_/B {new trial_lane3_6}
-move _34413_/A_N {new trial_lane3_6}
-move _34397_/A_N {new trial_lane3_6}
+# Take u_sync.stage1_slots[9] (drive 1, 150 um) through a buffer and two and2
+spare spare_lane3_30 {A {pin lane\[3\].u_sync.stage1_slots\[9\]$_DFF_PN0_/Q} X {new trial_lane3_2_buffered}}
+spare spare_lane3_46 {A {new trial_lane3_2_buffered} B {new trial_lane3_2_buffered} X {new trial_lane3_2_middle}}
+spare spare_lane3_47 {A {new trial_lane3_2_middle} B {new trial_lane3_2_middle} X {new trial_lane3_2}}
+move _42031_/B {new trial_lane3_2}
 
-# Buffer _34405_/X, then give it back through an inverter, and2 and or2
-spare spare_lane3_16 {A {pin _34405_/X} X {new trial_lane3_7_buffered}}
-spare spare_lane3_0 {A {new trial_lane3_7_buffered} Y {new trial_lane3_7_inverted}}
-spare spare_lane3_22 {A {new trial_lane3_7_buffered} B {new trial_lane3_7_inverted} X {new trial_lane3_7_low}}
-spare spare_lane3_5 {A {new trial_lane3_7_buffered} B {new trial_lane3_7_low} X {new trial_lane3_7}}
-move load_slew60299/A {new trial_lane3_7}
+# Take u_sync.g_engine[1].u_engine.guard_sum[6] (drive 2, 115 um) through a buffer and two nor2
+spare spare_lane3_43 {A {pin lane\[3\].u_sync.g_engine\[1\].u_engine.guard_sum\[6\]$_DFFE_PN0P_/Q} X {new trial_lane3_3_buffered}}
+spare spare_lane3_52 {A {new trial_lane3_3_buffered} Y {new trial_lane3_3_middle}}
+spare spare_lane3_53 {A {new trial_lane3_3_middle} Y {new trial_lane3_3}}
+move _44812_/A {new trial_lane3_3}
+move _29549_/A {new trial_lane3_3}
+move _30576_/B {new trial_lane3_3}
+move _33215_/A {new trial_lane3_3}
+
+# Take u_sync.g_engine[3].u_engine.guard_sum[3] (drive 2, 164 um) through a buffer, nand2 and nor2
+spare spare_lane3_40 {A {pin lane\[3\].u_sync.g_engine\[3\].u_engine.guard_sum\[3\]$_DFFE_PN0P_/Q} X {new trial_lane3_4_buffered}}
+spare spare_lane3_56 {A {new trial_lane3_4_buffered} B {new trial_lane3_4_buffered} Y {new trial_lane3_4_middle}}
+spare spare_lane3_54 {A {new trial_lane3_4_middle} Y {new trial_lane3_4}}
+move _45037_/B2 {new trial_lane3_4}
+move _45035_/A {new trial_lane3_4}
+move _44783_/B2 {new trial_lane3_4}
+
+# Take u_sync.g_engine[5].u_engine.guard_sum[14] (drive 2, 271 um) through a buffer and two and2
+spare spare_lane3_42 {A {pin lane\[3\].u_sync.g_engine\[5\].u_engine.guard_sum\[14\]$_DFFE_PN0P_/Q} X {new trial_lane3_5_buffered}}
+spare spare_lane3_48 {A {new trial_lane3_5_buffered} B {new trial_lane3_5_buffered} X {new trial_lane3_5_middle}}
+spare spare_lane3_49 {A {new trial_lane3_5_middle} B {new trial_lane3_5_middle} X {new trial_lane3_5}}
+move _45185_/A2_N {new trial_lane3_5}
+move _45184_/A {new trial_lane3_5}
+move _44863_/B2 {new trial_lane3_5}
+
+# Take u_sync.slip_adv_event (drive 2, 152 um) through a buffer, inverter, and2 and or2
+spare spare_lane3_41 {A {pin lane\[3\].u_sync.slip_adv_event$_DFF_PN0_/Q} X {new trial_lane3_6_buffered}}
+spare spare_lane3_29 {A {new trial_lane3_6_buffered} Y {new trial_lane3_6_inverted}}
+spare spare_lane3_50 {A {new trial_lane3_6_buffered} B {new trial_lane3_6_inverted} X {new trial_lane3_6_low}}
+spare spare_lane3_34 {A {new trial_lane3_6_buffered} B {new trial_lane3_6_low} X {new trial_lane3_6}}
+move load_slew58925/A {new trial_lane3_6}
+
+# Register u_sync.track_guard_sum[0] (23 um) in spare_lane3_38
+spare spare_lane3_38 {D {pin lane\[3\].u_sync.track_guard_sum\[0\]$_DFFE_PN0P_/Q}}
+
+# Feed it to the and2, nand2 and nor2 of lane3 cluster 2, 143 um away, and leave the nor2 open
+spare spare_lane3_45 {A {net spare_lane3_38_scan_q} X {new trial_lane3_register_buffered}}
+spare spare_lane3_62 {A {new trial_lane3_register_buffered} B {new trial_lane3_register_buffered} X {new trial_lane3_register_middle}}
+spare spare_lane3_60 {A {new trial_lane3_register_middle} B {new trial_lane3_register_middle} Y {new trial_lane3_register_inverted}}
+spare spare_lane3_61 {A {new trial_lane3_register_inverted}}
