@@ -3,12 +3,12 @@ at every step of the rate, the Doppler run and the lone lanes, the bounds at
 a turn set by +turn_framing_bound=N and +turn_erase_bound=N (release 2.0's 6
 and 0 by default), and a lane reset or loss in steady drift followed by an
 edge-pulse wrap that keeps the lane's direction (tests reset_drift_ahead,
-reset_drift_back, loss_drift_ahead and loss_drift_back). Apply with patch -p1
-from the repository root.
+reset_drift_back, loss_drift_ahead and loss_drift_back). VERSION must read
+0x0201. Apply with patch -p1 from the repository root.
 
 diff -ruN a/tb/ppmrx_model.sv b/tb/ppmrx_model.sv
---- a/tb/ppmrx_model.sv	2026-12-24 21:16:44.802746649 +0000
-+++ b/tb/ppmrx_model.sv	2026-12-24 21:16:44.825101086 +0000
+--- a/tb/ppmrx_model.sv
++++ b/tb/ppmrx_model.sv
 @@ -113,6 +113,8 @@
      bit sweep;
      bit inner;
@@ -39,8 +39,17 @@ diff -ruN a/tb/ppmrx_model.sv b/tb/ppmrx_model.sv
  
        // place the photons
 diff -ruN a/tb/ppmrx_tb.sv b/tb/ppmrx_tb.sv
---- a/tb/ppmrx_tb.sv	2026-12-24 21:16:44.814888525 +0000
-+++ b/tb/ppmrx_tb.sv	2026-12-24 21:16:44.825207510 +0000
+--- a/tb/ppmrx_tb.sv
++++ b/tb/ppmrx_tb.sv
+@@ -28,7 +28,7 @@
+   localparam int LANE_SLIP_RET = 5;
+   localparam int LANE_MISSED_MARKERS = 6;
+   localparam int LANE_MARKERS = 7;
+-  localparam logic [15:0] RELEASE = 16'h0200;
++  localparam logic [15:0] RELEASE = 16'h0201;
+ 
+   // Register fields
+   localparam int EVENT_GROUP_DROP = 12;
 @@ -420,6 +420,25 @@
    int stray_off [LANES] = '{0, 0, 0, 0};
    int turn_marked [LANES] = '{-1, -1, -1, -1};

@@ -1,0 +1,137 @@
+{
+  "top": "ppmrx",
+  "files": [
+    "build/eco/src/rtl/ppmrx_pkg.sv",
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sram_256x32.sv",
+    "build/eco/src/rtl/sram_512x32.sv",
+    "build/eco/src/rtl/async_fifo.sv",
+    "build/eco/src/rtl/lane_capture.sv",
+    "build/eco/src/rtl/phase_hypothesis.sv",
+    "build/eco/src/rtl/slot_sync.sv",
+    "build/eco/src/rtl/marker_detect.sv",
+    "build/eco/src/rtl/timing_loop.sv",
+    "build/eco/src/rtl/deskew_buffer.sv",
+    "build/eco/src/rtl/skew_estimator.sv",
+    "build/eco/src/rtl/assembly.sv",
+    "build/eco/src/rtl/decoder_port.sv",
+    "build/eco/src/rtl/lane_align.sv",
+    "build/eco/src/rtl/reg_port.sv",
+    "build/eco/src/rtl/csr.sv",
+    "build/eco/src/rtl/ppmrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 15.9968,
+      "target_ns": 15.9968
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ppmrx_tb",
+    "files": [
+      "build/eco/src/tb/ppmrx_model.sv",
+      "build/eco/src/tb/ppmrx_tb.sv",
+      "build/eco/src/tb/rate_takeup_check.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=acceptance +then=reset_drift_ahead+reset_drift_back",
+      "+test=removed_symbol +then=deskew_range+rate_reversals +turn_framing_bound=3 +turn_erase_bound=0",
+      "+test=lane_loss +then=stopped_clock+loss_drift_ahead+loss_drift_back",
+      "+test=resets +then=lane_step",
+      "+test=registers +then=phase_step+lone_lane",
+      "+test=doppler +then=full_pair",
+      "+test=missed_marker +then=early_return",
+      "+test=reg_reset +then=lane_reset+rate_steps +turn_framing_bound=3 +turn_erase_bound=0",
+      "+test=acceptance +seed=2 +then=random_acquisition",
+      "+test=random_traffic +seed=3 +then=marker_counts",
+      "+test=fade"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/ppmrx_model.sv",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ppmrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
