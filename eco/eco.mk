@@ -5,10 +5,54 @@ ECO_CHANGE ?= eco/change.tcl
 ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
 ECO_FLOW ?= $(ECO_DIR)/$(ECO_NAME)
 ECO_START ?= $(FLOW_DIR)/14_eco.odb
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYN_DIR = $(ECO_DIR)/syn
+ECO_CONFIG = signoff/ppmrx_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/ppmrx_eco
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 include tools/eco.mk
 
-.PHONY: eco-layout eco-gds eco-handoff eco-equivalence eco-change-cases
+.PHONY: eco-start eco-source eco-synth eco-layout eco-gds eco-handoff eco-equivalence eco-change-cases \
+	eco-checks eco-signoff eco-bench eco-early
+
+# Check the start layout
+# The change names cells and nets of release 2.0's routed layout, so the
+# layout that the flow rebuilt must be that one, byte for byte.
+eco-start: $(FLOW_DIR)/ppmrx.gds
+	@cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/start.sha256
+	@echo "eco: the start layout is release 2.0's"
+
+# Patched copy of the sources
+# The RTL patch goes first, then the testbench's, and the copy is made
+# again when a source or a patch changes.
+ECO_PATCHES = eco/rtl.patch eco/testbench.patch
+ECO_SOURCES := $(shell find rtl tb -type f | sort)
+
+eco-source: $(ECO_SRC)/READY
+
+$(ECO_DIR)/src.inputs.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(call stamp,patch -p1 $(ECO_PATCHES))
+
+$(ECO_SRC)/READY: $(ECO_DIR)/src.inputs.sha256
+	rm -rf $(ECO_SRC) $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
+	done
+	mv $(ECO_SRC).new $(ECO_SRC)
+	sha256sum $(ECO_PATCHES) > $@
+
+# Synthesis of the patched RTL
+# The equivalence reference of the ECO level.
+eco-synth: $(ECO_SYN_DIR)/$(TOP).v
+
+ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
+$(ECO_SYN_DIR)/$(TOP).v: $(ECO_SRC)/READY FORCE
+	$(ECO_SYNTH)
+endif
 
 # Apply the change on a copy of the routed database
 # The start database is copied into the change's folder and never made
@@ -19,7 +63,10 @@ ECO_ENV = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_FLOW)
 
 eco-layout: $(ECO_FLOW)/ppmrx.odb
 
-$(ECO_FLOW)/inputs.sha256: $(ECO_SCRIPTS) $(FLOW_SDC_FILES) $(SHIFT_SDC) $(MACRO_VIEWS) FORCE
+# A trial on another start names no check (ECO_START_CHECK=).
+ECO_START_CHECK ?= eco-start
+
+$(ECO_FLOW)/inputs.sha256: $(ECO_SCRIPTS) $(FLOW_SDC_FILES) $(SHIFT_SDC) $(MACRO_VIEWS) FORCE | $(ECO_START_CHECK)
 	@test -f $(ECO_CHANGE) || { echo "eco: no change file $(ECO_CHANGE); name one with ECO_CHANGE"; exit 1; }
 	@test -f $(ECO_START) || { echo "eco: no start database $(ECO_START); run 'make route' first"; exit 1; }
 	@mkdir -p $(@D)
@@ -44,22 +91,78 @@ $(ECO_FLOW)/ppmrx.gds: flow/gds.py $(ECO_FLOW)/ppmrx.odb
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --out $@ \
 		2>&1 | tee $(ECO_FLOW)/logs/gds.log
 
-# Hand-off files of the ECO
-# eco/spares.tcl writes the DEF and netlist beside the database, and the
-# list marks each spare that the change used. The abstract and the timing
-# models are left to the flow's hand-off.
-eco-handoff: $(ECO_FLOW)/ppmrx_spare_cells.txt $(ECO_FLOW)/ppmrx.gds
+# Hand-off views of the ECO
+# The rules of flow.mk, on the ECO folder. Each calls the view scripts
+# directly, since those rules would build the ECO folder's stages anew.
+ECO_VIEW_DIR = $(ECO_FLOW)/views
+ECO_VIEW_SDC_DIR = $(ECO_VIEW_DIR)/model_constraints
+ECO_VIEW_RUN = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) \
+	$(ECO_PNR) flow/views.tcl
 
-$(ECO_FLOW)/ppmrx_spare_cells.txt: scripts/spare_list.tcl flow/settings.tcl $(ECO_FLOW)/ppmrx.odb
-	FLOW_DIR=$(ECO_FLOW) SPARE_DEF=$(ECO_FLOW)/ppmrx.def SPARE_LIST=$@ SPARE_USED=$(ECO_FLOW)/used_spares.txt \
-		$(ECO_OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(ECO_FLOW)/logs/spare_list.log
+eco-handoff: $(ECO_VIEW_DIR)/manifest.txt
+	@cat $<
+
+ifneq ($(VIEW_DIR),$(ECO_VIEW_DIR))
+$(ECO_VIEW_DIR)/manifest.txt: scripts/view_manifest.sh $(addprefix $(ECO_VIEW_DIR)/,$(VIEWS))
+	scripts/view_manifest.sh $(ECO_VIEW_DIR) $(VIEWS) > $@
+
+$(ECO_VIEW_DIR)/ppmrx.gds: $(ECO_FLOW)/ppmrx.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEW_DIR)/ppmrx.def: $(ECO_FLOW)/ppmrx.odb
+	@mkdir -p $(@D)
+	cp $(ECO_FLOW)/ppmrx.def $@
+
+$(ECO_VIEW_DIR)/ppmrx.lef $(ECO_VIEW_DIR)/ppmrx.v &: flow/views.tcl $(ECO_FLOW)/ppmrx.odb
+	@mkdir -p $(@D)/logs
+	VIEW_STEP=abstract $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_abstract.log
+	test -s $(ECO_VIEW_DIR)/ppmrx.lef && test -s $(ECO_VIEW_DIR)/ppmrx.v
+
+$(ECO_VIEW_DIR)/ppmrx_scan_chains.txt: scripts/scan_order.py $(ECO_VIEW_DIR)/ppmrx.v
+	@mkdir -p $(@D)/logs
+	python3 scripts/scan_order.py $(ECO_VIEW_DIR)/ppmrx.v $@ 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_scan_chains.log
 	test -s $@
 
-# Equivalence of the ECO netlist with the RTL
-# The change's RTL is the one in rtl/, synthesized by 'make synth', and the
-# register pairs of the ECO name the spare flop that stands for each new
-# register.
-eco-equivalence: $(ECO_FLOW)/ppmrx.odb $(SYNTH_NETLIST)
+# Spare cells, each used one marked
+$(ECO_VIEW_DIR)/ppmrx_spare_cells.txt: scripts/spare_list.tcl flow/settings.tcl $(ECO_VIEW_DIR)/ppmrx.def
+	@mkdir -p $(@D)/logs
+	FLOW_DIR=$(ECO_FLOW) SPARE_DEF=$(ECO_VIEW_DIR)/ppmrx.def SPARE_LIST=$@ SPARE_USED=$(ECO_FLOW)/used_spares.txt \
+		$(ECO_OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_spare_cells.log
+	test -s $@
+
+$(ECO_VIEW_DIR)/ppmrx_%.spef: flow/views.tcl $(ECO_FLOW)/ppmrx.odb
+	@mkdir -p $(@D)/logs
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEW_DIR)/logs/views_parasitics_$*.log
+	test -s $@
+
+$(ECO_VIEW_SDC_DIR)/constraints.sha256: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cp $(CONSTRAINTS) $(@D)/
+	sed -i '/^set_driving_cell /d' $(@D)/*.tcl
+	sha256sum $(CONSTRAINTS) > $@
+
+define eco_view_mode
+$(ECO_VIEW_DIR)/ppmrx_$(1)_%.lib: flow/views.tcl $(ECO_VIEW_DIR)/ppmrx_%.spef $(ECO_VIEW_SDC_DIR)/constraints.sha256
+	@mkdir -p $$(@D)/logs
+	VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_SDC=$(ECO_VIEW_SDC_DIR)/ppmrx_$(1).sdc $(ECO_VIEW_RUN) 2>&1 \
+		| tee $(ECO_VIEW_DIR)/logs/views_$(1)_$$*.log
+	test -s $$@
+
+$(ECO_VIEW_DIR)/ppmrx_$(1).sdc: flow/views.tcl $(ECO_VIEW_DIR)/ppmrx_ss.spef $(CONSTRAINTS)
+	@mkdir -p $$(@D)/logs
+	VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_SDC=constraints/ppmrx_$(1).sdc $(ECO_VIEW_RUN) 2>&1 \
+		| tee $(ECO_VIEW_DIR)/logs/views_$(1)_constraints.log
+	test -s $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_mode,$(mode))))
+endif
+
+# Equivalence of the ECO netlist with the patched RTL
+# The register pairs of the ECO name the spare flop that stands for each
+# new register.
+eco-equivalence: $(ECO_FLOW)/ppmrx.odb $(ECO_SYN_DIR)/$(TOP).v
 	$(ECO_EQUIV)
 
 # Show that the ECO stops on each bad change
@@ -84,3 +187,47 @@ eco-change-cases:
 	  fi; \
 	done; \
 	echo "eco-change-cases: $$(( $(words $(ECO_CHANGE_CASES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# Own checks on the ECO layout
+# The checks that read the routed layout run on the ECO's DEF, netlist and
+# views, and write to a folder of their own. FLOW_DIR stays release 2.0's,
+# because its stage rules would otherwise build the ECO folder from the
+# floorplan, and the ECO views are held as old files, so that flow.mk's
+# rules never remake them from release 2.0's layout. The abstract is
+# compared with release 2.0's, and so are its antenna figures.
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_CHECK_TARGETS = check-layout clock-targets gray-report outline xreset scan-shift view-check lef-compare spare-reach
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FLOW)/ppmrx.def CHECKS_NETLIST=$(ECO_FLOW)/ppmrx.v \
+	OUTLINE_FINAL_DEF=$(ECO_FLOW)/ppmrx.def LEF_CANDIDATE=$(ECO_VIEW_DIR)/ppmrx.lef VIEW_DIR=$(ECO_VIEW_DIR) \
+	VIEW_CHECK_DIR=$(ECO_CHECKS_DIR)/views VIEW_THREADS=$(ECO_THREADS) THREADS=$(ECO_THREADS) \
+	LEF_RELEASE_PREVIOUS=views/release-2.0/ppmrx.lef ANTENNA_REFERENCE=views/release-2.0/ppmrx.lef \
+	ANTENNA_REFERENCE_NAME="release 2.0" \
+	$(addprefix -o ,$(addprefix $(ECO_VIEW_DIR)/,$(VIEWS)) $(ECO_VIEW_SDC_DIR)/constraints.sha256)
+
+eco-checks: $(ECO_VIEW_DIR)/manifest.txt
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco-checks: $$check failed"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Antenna figures against release 2.0
+# Recorded with the release, as for release 2.0 against release 1.3.
+.PHONY: eco-antenna-compare
+
+eco-antenna-compare: $(ECO_VIEW_DIR)/ppmrx.lef
+	$(MAKE) --no-print-directory antenna-compare $(ECO_CHECK_SETTINGS)
+
+# Sign-off of the ECO level
+eco-signoff: $(ECO_VIEW_DIR)/manifest.txt $(ECO_SYN_DIR)/$(TOP).v macros
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# Continuous integration of the ECO level
+# The bench of the patched sources, with its coverage and mutants, and the
+# early sign-off on the synthesized patched RTL.
+eco-bench: $(ECO_SRC)/READY macros
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/bench
+
+eco-early: $(ECO_SYN_DIR)/$(TOP).v macros
+	signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/$(TOP).v --out $(ECO_DIR)/early

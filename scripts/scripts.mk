@@ -279,6 +279,8 @@ LEF_RELEASE_11 = views/release-1.1/ppmrx.lef
 LEF_RELEASE_13 = views/release-1.3/ppmrx.lef
 LEF_COMMITTED = views/ppmrx.lef
 LEF_CANDIDATE ?= $(FLOW_DIR)/views/ppmrx.lef
+LEF_RELEASE_PREVIOUS ?=
+LEF_PREVIOUS_NAME ?= release 2.0
 
 lef-compare:
 	@mkdir -p $(CHECKS_DIR)
@@ -290,8 +292,12 @@ lef-compare:
 	@status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_13) $(LEF_CANDIDATE) --name "release 1.3" \
 	  --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_1.3.log || status=$$?; \
 	  echo $$status > $(CHECKS_DIR)/lef_compare_1.3.status
+	@if [ -n "$(LEF_RELEASE_PREVIOUS)" ]; then \
+	  status=0; python3 scripts/lef_compare.py $(LEF_RELEASE_PREVIOUS) $(LEF_CANDIDATE) --name "$(LEF_PREVIOUS_NAME)" \
+	    --cut-outs $(TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/lef_compare_previous.log || status=$$?; \
+	  echo $$status > $(CHECKS_DIR)/lef_compare_previous.status; fi
 	$(call count_results,lef_compare,$(CHECKS_DIR)/lef_compare_1.0.log $(CHECKS_DIR)/lef_compare_1.1.log \
-	  $(CHECKS_DIR)/lef_compare_1.3.log)
+	  $(CHECKS_DIR)/lef_compare_1.3.log $(if $(LEF_RELEASE_PREVIOUS),$(CHECKS_DIR)/lef_compare_previous.log))
 
 # Antenna figures against release 1.3
 # A new layout changes the pins' antenna figures. Where any is worse than
@@ -299,9 +305,12 @@ lef-compare:
 # comparison is recorded with the release and not part of 'make checks'.
 .PHONY: antenna-compare
 
+ANTENNA_REFERENCE ?= $(LEF_RELEASE_13)
+ANTENNA_REFERENCE_NAME ?= release 1.3
+
 antenna-compare:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/lef_compare.py $(LEF_RELEASE_13) $(LEF_CANDIDATE) --name "release 1.3" --antenna 2>&1 \
+	python3 scripts/lef_compare.py $(ANTENNA_REFERENCE) $(LEF_CANDIDATE) --name "$(ANTENNA_REFERENCE_NAME)" --antenna 2>&1 \
 	  | tee $(CHECKS_DIR)/antenna_compare.log
 
 # SRAM clock gates
