@@ -65,6 +65,12 @@ enum TurnErase { ERASE_NONE, ERASE_ALL, ERASE_RATE, ERASE_MEMORY };
 // A rate below this magnitude (about 244 ppm) counts as 0, since a lane's
 // own offset of up to 200 ppm can then drift it either way
 constexpr int32_t RATE_FLOOR = 0x600000;
+constexpr int MAX_RATE_DELAY = 8;
+
+int sign_of_rate(uint32_t doppler) {
+  int32_t value = int32_t(doppler);
+  return value >= RATE_FLOOR ? 1 : value <= -RATE_FLOOR ? -1 : 0;
+}
 
 struct Options {
   int mode = 1;                  // 0 release 1.1 live framing, 1 wrap finder
@@ -106,6 +112,7 @@ struct Options {
   bool memory_settled = false;   // the memory learns only 64 cycles or more after a rate write
   bool turn_post = false;        // an edge pulse after a wrap is a wrap back when the signal agrees
   bool memory_twice = false;     // the memory learns from two wraps of one way between rate writes
+  int rate_delay = 0;            // core cycles from the loop's rate to the lanes' finders
 };
 
 struct Phase {
@@ -286,6 +293,7 @@ struct Lane {
   bool rate_changed = false;     // a rate write not yet followed by a wrap or the dead zone
   uint32_t seen_doppler = 0;
   bool erase = false;
+  int rate_signs[MAX_RATE_DELAY] = {};  // sign of the rate on its way to the finder
 
   // results
   long slips_advance = 0;
@@ -708,8 +716,7 @@ class Model {
     bool interior = valid && m == 0 && k >= 2 && k <= 13;
 
     // Turn signals: the sign of a nonzero rate, else the lane's memory at rate 0
-    int32_t doppler_now = int32_t(loop_.loop_doppler);
-    int rate_sign = doppler_now >= RATE_FLOOR ? 1 : doppler_now <= -RATE_FLOOR ? -1 : 0;
+    int rate_sign = options_.rate_delay > 0 ? lane.rate_signs[options_.rate_delay - 1] : sign_of_rate(loop_.loop_doppler);
     int expect = 0;
     if (options_.turn_rate != RATE_NONE && rate_sign != 0) expect = rate_sign;
     if (options_.turn_memory && rate_sign == 0) expect = lane.memory;
@@ -1300,6 +1307,15 @@ class Model {
       slip_taken_seen_[i] = slip_taken[i];
     }
 
+    // Shift the rate's sign towards the finders. The spare flops have no
+    // reset, so each stage takes no sign through its D while the lane is out
+    // of TRACK.
+    for (int i = 0; i < LANES; i++) {
+      int *signs = lanes_[i].rate_signs;
+      for (int k = options_.rate_delay - 1; k > 0; k--) signs[k] = tracking[i] ? signs[k - 1] : 0;
+      if (options_.rate_delay > 0) signs[0] = tracking[i] ? sign_of_rate(loop_.loop_doppler) : 0;
+    }
+
     loop_ = next;
     for (int i = 0; i < LANES; i++) lock_cycle(i, lanes_[i], step);
 
@@ -1565,6 +1581,9 @@ std::string describe(const Options &options) {
   if (options.memory_settled) text += ", memory learnt 64 cycles after a rate write";
   if (options.memory_twice) text += ", memory learnt from two wraps between rate writes";
   if (options.turn_post) text += ", edge wraps back after a wrap with the signal";
+  if (options.rate_delay > 0)
+    text += ", rate at the lanes " + std::to_string(options.rate_delay) + (options.rate_delay == 1 ? " cycle" : " cycles") +
+            " late and no sign outside TRACK";
   text += options.lock ? ", lock states" : ", no lock states";
   text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
   return text;
@@ -1782,6 +1801,13 @@ int main(int argc, char **argv) {
     else if (arg == "--memory-settled") options.memory_settled = true;
     else if (arg == "--memory-twice") options.memory_twice = true;
     else if (arg == "--turn-post") options.turn_post = true;
+    else if (starts("--rate-delay=")) {
+      options.rate_delay = std::stoi(value("--rate-delay="));
+      if (options.rate_delay < 0 || options.rate_delay > MAX_RATE_DELAY) {
+        std::fprintf(stderr, "framing_model: --rate-delay must be 0 to %d\n", MAX_RATE_DELAY);
+        return 2;
+      }
+    }
     else if (starts("--reacquire=")) reacquire = value("--reacquire=");
     else if (starts("--outages=")) outages = std::stoi(value("--outages="));
     else if (arg == "--timing=fm1") options.timing = FM1_TIMING;

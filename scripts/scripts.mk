@@ -642,6 +642,8 @@ framing-model: $(MODEL_DIR)/framing_model
 # symbols off and erased at turning steps and elsewhere, the most in one lane
 # from one turning step to the next, losses and slips against the drift.
 # MODEL_TURN_OUT names the output, so that two lists can run side by side.
+# The rsp-late variants take the rate's sign to the lanes through one or two
+# registers a lane, which read no sign while the lane is out of TRACK.
 MODEL_TURN_DIR = build/model21
 MODEL_TURN_OUT = framing_model_turn
 MODEL_TURN_WRAPS = $(MODEL_WRAPS)
@@ -670,7 +672,9 @@ MODEL_TURN_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 	rsp=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post \
 	rsp-erase=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--turn-erase=rate \
 	rmsp=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--turn-sides+--turn-post \
-	rmsp-twice=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post
+	rmsp-twice=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post \
+	rsp-late1=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--rate-delay=1 \
+	rsp-late2=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--rate-delay=2
 
 .PHONY: framing-model-turn
 
