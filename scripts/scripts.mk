@@ -642,7 +642,7 @@ framing-model: $(MODEL_DIR)/framing_model
 # symbols off and erased at turning steps and elsewhere, the most in one lane
 # from one turning step to the next, losses and slips against the drift.
 # MODEL_TURN_OUT names the output, so that two lists can run side by side.
-# The rsp-late variants take the rate's sign to the lanes through one or two
+# The late variants take the rate's sign to the lanes through one or two
 # registers a lane, which read no sign while the lane is out of TRACK.
 MODEL_TURN_DIR = build/model21
 MODEL_TURN_OUT = framing_model_turn
@@ -656,6 +656,7 @@ MODEL_TURN_RUNS = lone slow grid walks grid0 walks0 reacquire reacquire0
 MODEL_TURN_RATE = --turn-rate=edge
 MODEL_TURN_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 	r-edge=$(MODEL_RELEASE)+$(MODEL_TURN_RATE) \
+	r-edge-late1=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--rate-delay=1 \
 	r-edge-take-back=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-take-back \
 	r-all=$(MODEL_RELEASE)+--turn-rate=all+--turn-take-back \
 	r-erase=$(MODEL_RELEASE)+--turn-erase=rate \
