@@ -97,10 +97,11 @@ bench: macros
 # placement with its own checks and the spare reach check's bad case, the
 # equivalence of the placed netlist with the RTL and of the synthesized one
 # with release 1.3's, the early sign-off and the proofs of the SRAM
-# wrappers, the decoder port and the vote. Every step runs, and the last
-# line counts them.
+# wrappers, the decoder port and the vote. The patches of eco/ are applied
+# to a copy, which runs the ECO level's bench and its early sign-off on the
+# synthesized copy. Every step runs, and the last line counts them.
 CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed respin-equivalence early check-layout \
-	check-layout-cases spare-reach-cases sram-gate-proof decoder-port-proof vote-proof
+	check-layout-cases spare-reach-cases sram-gate-proof decoder-port-proof vote-proof eco-bench eco-early
 
 # Equivalence with release 1.3
 # Release 1.3's RTL is its commit's sources with its change file applied,

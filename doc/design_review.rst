@@ -16,8 +16,9 @@ B-1 onwards from what release 1.2's models, tests and layout found. Rows
 RR3-1 to RR3-5 come from a review of the release 1.3 plan, and rows C-1
 onwards from what release 1.3's model, tests and change found. Rows RR4-1
 to RR4-5 come from a review of the release 2.0 plan, and rows D-1 onwards
-from what release 2.0's layout and records found. The
-last column names what checks the fix: a bench run by its test name, the
+from what release 2.0's layout and records found. Rows RR5-1 to RR5-5 come
+from a review of the release 2.1 plan, and rows E-1 onwards from what its
+model, trial and mappings found. The last column names what checks the fix: a bench run by its test name, the
 layout check ``scripts/check_layout.tcl``, or a layout stage in ``flow/``.
 Where no check exists yet, the row says so.
 
@@ -949,3 +950,95 @@ Where no check exists yet, the row says so.
        reset synchronizer's scan multiplexer, and finds 156 first stages in
        place of 144.
      - ``signoff run`` (crossings), ``make check-layout``
+   * - RR5-1
+     - Serious
+     - The finder arms toward a wrap in the direction of the lane's last
+       wrap, so "erase while tentative against the last wrap" never fires
+       where a lane turns, while it fires on true wraps of a lane that has
+       already turned. At a step from a rate to 0, lanes at 200 ppm both
+       turn and keep direction, and one symbol cannot tell the two apart.
+     - The cycle model counts symbols off and erased by step class
+       (reversal, to 0, from 0, keeping direction, lone lane, reacquired)
+       and compares 21 candidate variants, among them the host rate's sign against
+       a wrap. Erasing while tentative erased up to about 13,000 symbols at
+       steps that keep direction, and erasing on a rate change 81 to 103;
+       the rate's sign (R), the side slots (S) and a wrap back after a wrap
+       (P) keep them at 0 and lower the turn bound from 6 to 3
+       (``runs/eco-2.1.rst``).
+     - ``make framing-model-turn`` (runs TM1 to TM5)
+   * - RR5-2
+     - Serious
+     - A register that remembers a lane's last wrap must sit on a spare
+       flop without a reset, and a lane that reacquires in steady drift
+       must not erase its first edge-pulse wrap. The model never lost a
+       lane, and the trace replayed lane resets only at 0 ppm.
+     - The model gains lanes reset or blanked and acquired again at up to
+       200 ppm (``--reacquire``, ``--outages``), and the testbench patch
+       adds ``reset_drift_ahead``, ``reset_drift_back``,
+       ``loss_drift_ahead`` and ``loss_drift_back``, each followed by an
+       edge-pulse wrap that keeps the lane's direction, with 0 off and 0
+       erased. A register added by the change is written without a reset
+       and cleared while the lane is out of TRACK (``--rate-delay``).
+     - ``make framing-model-turn``, bench runs of ``eco/design.json``,
+       ``tests/cases/bench_tentative_erased.tcl``,
+       ``bench_tentative_live.tcl``
+   * - RR5-3
+     - Serious
+     - An erasure zeroes the whole 32-bit word, 32 two-input gates a lane,
+       and gating the framing select instead lands on the finder's latest
+       logic. The reach check and the trial covered only release 1.3's
+       25-cell shape.
+     - The free and2 and mux2 spares within 150 um of each lane's 32 symbol
+       register D pins, matched one to a pin, cover 26, 26, 24 and 32 bits,
+       so every erasing candidate is rejected. The non-erasing candidates
+       were mapped gate by gate onto each lane's proven nets and placed by
+       an integer program under the net rule: RSP, S and R with the sign
+       one cycle late do not fit, so release 2.1 is not made
+       (``runs/eco-2.1.rst``, section Outcome).
+     - Open: the SAT miters and placements of each lane's finder cone ran
+       in the build folder and are not a committed check
+   * - RR5-4
+     - Serious
+     - The change script reroutes each touched net whole, and one spare
+       buffer of the nearest cluster after a weak driver put 14 pins over
+       the slew limit in release 2.0's trial.
+     - The trial was made again on release 2.0's released layout under the
+       net rule and passed sign-off's slack and electrical items (run
+       TR21). Its slews set the added wire per driver class: 100 um from a
+       drive-1 output, 150 um from drive 2, 300 um from a spare buf_4,
+       and2_4, or2_4 or nand2_4 and 80 um from a spare nor2_4.
+     - ``make eco-layout ECO_CHANGE=eco/trial.tcl``, ``signoff run
+       signoff/ppmrx.toml --only slack,electrical``
+   * - RR5-5
+     - Serious
+     - The change uses lane spares that the reach check counts, and release
+       2.0's spare reach, spare count and power cannot change in metal.
+     - Power stays held to 101.8 mW and the reach check's failure, the
+       spare count budget and power stay listed misses of release 2.0's
+       base layers. No change was made on the layout, so no spares left
+       per region were counted.
+     - ``make eco-checks`` (spare-reach), when a change is made
+   * - E-1
+     - Serious
+     - After a reset in steady drift at up to 200 ppm the finder can arm the
+       wrong way and take the first edge pulse of the dead zone as a wrap.
+       The model frames 133 symbols off in its reacquisitions at 200 ppm
+       (at most 4 in a lane) and 27 at 0 ppm. The bench's runs, at 1/16000
+       slot per slot and 0 ppm, do not show it.
+     - Open. RSP lowers it to 19 at 200 ppm and 0 at 0 ppm, S to 104 and
+       19.
+     - ``make framing-model-turn`` (reacquire)
+   * - E-2
+     - Minor
+     - The change script's timing of the changed pins left out paths that
+       end at a used spare flop's data input, where the trial's worst hold
+       of the layout lay (0.053 ns at ff).
+     - The data inputs of used spare flops join the changed pins.
+     - ``make eco-layout`` (``eco_timing.log``)
+   * - E-3
+     - Minor
+     - Release 2.0's spare tie cells drive only their low output, so no
+       spare input can be held high in metal: an and2 used as a buffer
+       takes its signal on both inputs, and a mux2 cannot select a 1.
+     - Open for the next spare plan.
+     - ``eco/trial.tcl``

@@ -44,3 +44,4 @@ REL13,b4b88dc,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean ch
 REC20,uncommitted (the first layout of release 2.0),HYPOTHESES=10,signoff run --record (FAIL: crossings and drc; checks 14 of 15 with spare-reach failing),0.157,0.000,0.070,1 track,1,35917,,481963,release-2.0.rst
 REC21,b9bc7e2,HYPOTHESES=10,make signoff layout with signoff run --record (PASS; checks as in release-2.0.rst),0.240,0.000,0.062,1 track,0,35799,,480525,release-2.0.rst
 REL20,66e7702,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS 31; checks 15 of 16 with spare-reach failing),0.240,0.000,0.062,1 track,0,35799,,480525,release-2.0.rst
+TR21,2067d5f,HYPOTHESES=10,make eco-layout ECO_CHANGE=eco/trial.tcl on REL20's layout; signoff run --only slack and electrical (PASS),0.240,0.000,0.053,not run,not run,35799,,480525,eco-2.1.rst
