@@ -361,6 +361,11 @@ high. ``eco/turn_sides.tcl`` keeps the attempt at S for lanes 0, 1 and 3
 (proven equal to the S RTL lane by lane, and breaking the net rule at 8 to
 14 places a lane); it was never applied to a layout.
 
+``.ci/run`` on a clean clone of commit 83a7307 with an empty home folder
+ran ``make ci`` with the two ECO steps added and ended ``15 passed, 0
+failed`` in 1,986 s. The lock item is not applicable there, since the
+clone stands without the locked files beside it.
+
 Not run or open
 ---------------
 
