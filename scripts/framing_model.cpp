@@ -113,6 +113,13 @@ struct Options {
   bool turn_post = false;        // an edge pulse after a wrap is a wrap back when the signal agrees
   bool memory_twice = false;     // the memory learns from two wraps of one way between rate writes
   int rate_delay = 0;            // core cycles from the loop's rate to the lanes' finders
+  int keep = 0;                  // symbols a lane holds before it delivers them
+  bool keep_erase = false;       // a kept symbol that leaves while its wrap is tentative is erased
+  int window_before = -1;        // erase symbols framed this many cycles before a rate write ...
+  int window_after = 0;          // ... to this many after it, when window_before is 0 or more
+  bool restart_edge = false;     // no edge wrap after a return to TRACK before a dead-zone pulse
+  bool keep_back = false;        // a wrap found after edge pulses takes the kept edge symbols too
+  bool confirm_sign = false;     // a tentative wrap is confirmed only by m of the far side, taken back by the near side
 };
 
 struct Phase {
@@ -201,12 +208,39 @@ struct Extracted {
   int zone;
   long dwell;
   bool erase;
+  long episode = 0;              // tentative wrap open when the symbol was framed, 0 if none
+  int edge_of = 0;               // direction of the wrap whose first symbol this edge pulse could be
+  int kind = 0;
+  long period = 0;
+  long framed = 0;
 };
 
 // Inputs of one lane at one core edge
 struct LaneInput {
   bool word_valid = false;
   uint16_t word = 0;
+};
+
+// A lane's return to TRACK after a reset or a blanking, for the list of reacquisitions
+struct Restart {
+  bool active = false;
+  int outage = 0;
+  bool reset = false;
+  int hold = 0;
+  long cycle = 0;
+  long start = 0;
+  long symbol = 0;
+  double phase = 0.0;
+  double drift = 0.0;
+  double rate = 0.0;
+  long off = 0;
+  long erased = 0;
+  std::string symbols_off;
+  long last_off = 0;
+  std::vector<int> pulse_slots;
+  long last_wrap = -1;
+  int last_wrap_direction = 0;
+  std::vector<std::pair<long, int>> next_wraps;
 };
 
 struct Lane {
@@ -242,12 +276,19 @@ struct Lane {
   Step *change_step = nullptr;
   Step *lost_step = nullptr;
   int kind = KEEP_KIND;
+  long period = 0;
   long period_off = 0;
   long period_erased = 0;
+  long last_period_off = 0;
+  long last_period_erased = 0;
   bool forced_out = false;       // out of TRACK by a reset or a blanking, not a loss
   bool period_early = false;     // period begun as the rate reached the loop, ahead of the drift
   long blank_from = -1;          // transmitter slots sent without pulses
   long blank_to = -1;
+  long tx_symbols = 0;
+  std::map<long, std::tuple<long, double, int>> tx_info;  // symbol number, pulse phase and slot by start
+  std::deque<std::pair<long, int>> tx_wrap_symbols;        // symbol number and direction of recent wraps
+  Restart restart;
 
   // lock state
   bool tracking = true;
@@ -294,6 +335,14 @@ struct Lane {
   uint32_t seen_doppler = 0;
   bool erase = false;
   int rate_signs[MAX_RATE_DELAY] = {};  // sign of the rate on its way to the finder
+  long episode = 0;              // count of tentative wraps opened
+  long took_back_episode = 0;
+  int found_wrap = 0;            // wrap found on the last symbol, not on an edge pulse
+  long open_episode = 0;         // tentative wrap open after the last symbol, 0 if none
+  int open_run = 0;              // symbols framed at its offset so far
+  int edge_of = 0;               // the last symbol's edge pulse, as for Extracted
+  std::deque<Extracted> kept;    // symbols framed and not yet delivered
+  bool fresh = true;             // back in TRACK and no dead-zone pulse seen since
 
   // results
   long slips_advance = 0;
@@ -348,6 +397,15 @@ struct Step {
   long change_most[CHANGES] = {};
   long change_losses[CHANGES] = {};
   long most_per_step = 0;
+  std::map<int, long> back_runs;     // tentative wraps taken back, by symbols framed at their offset
+  std::map<int, long> confirm_runs;  // and those confirmed
+  long delayed = 0;
+  long delay_sum = 0;
+  long delay_most = 0;
+  long delay_least = -1;
+  long restarts = 0;
+  long restarts_off = 0;
+  std::vector<std::string> notes;
   long kind_periods[KINDS] = {};
   long kind_symbols[KINDS] = {};
   long kind_off[KINDS] = {};
@@ -392,6 +450,15 @@ struct Step {
       kind_lost[k] += other.kind_lost[k];
       kind_against[k] += other.kind_against[k];
     }
+    for (auto &entry : other.back_runs) back_runs[entry.first] += entry.second;
+    for (auto &entry : other.confirm_runs) confirm_runs[entry.first] += entry.second;
+    delayed += other.delayed;
+    delay_sum += other.delay_sum;
+    delay_most = std::max(delay_most, other.delay_most);
+    if (other.delay_least >= 0 && (delay_least < 0 || other.delay_least < delay_least)) delay_least = other.delay_least;
+    restarts += other.restarts;
+    restarts_off += other.restarts_off;
+    notes.insert(notes.end(), other.notes.begin(), other.notes.end());
     for (auto &entry : other.periods) periods[entry.first] += entry.second;
     for (auto &entry : other.slip_distance) slip_distance[entry.first] += entry.second;
   }
@@ -510,6 +577,9 @@ class Model {
   // Start a lane's period of the given kind
   void start_period(Lane &lane, int kind, Step *step) {
     lane.kind = kind;
+    lane.period++;
+    lane.last_period_off = lane.period_off;
+    lane.last_period_erased = lane.period_erased;
     lane.period_off = 0;
     lane.period_erased = 0;
     if (step) step->kind_periods[kind]++;
@@ -536,7 +606,11 @@ class Model {
     for (auto &lane : lanes_) start_period(lane, KEEP_KIND, &step);
     Lane &lane = lanes_[lane_index];
     for (int k = 0; k < outages; k++) {
-      run_symbols(std::uniform_int_distribution<int>(options_.hold_min, options_.hold_max)(random_), &step);
+      int hold = std::uniform_int_distribution<int>(options_.hold_min, options_.hold_max)(random_);
+      run_symbols(hold, &step);
+      close_restart(lane, lane_index, &step);
+      outage_index_ = k;
+      outage_hold_ = hold;
       if (k % 2 == 0) {
         force_out_ = lane_index;
       } else {
@@ -547,6 +621,7 @@ class Model {
       while (lane.forced_out) run_symbols(1, &step);
     }
     run_symbols(options_.hold_max, &step);
+    close_restart(lane, lane_index, &step);
     close_periods();
   }
 
@@ -577,6 +652,7 @@ class Model {
   }
 
   bool trace_ = false;
+  bool list_restarts_ = false;
   std::vector<std::string> *events_ = nullptr;
 
  private:
@@ -592,6 +668,8 @@ class Model {
   bool leaving_[LANES] = {};
   bool replay_ = false;
   int force_out_ = -1;
+  int outage_index_ = -1;
+  int outage_hold_ = 0;
   long rate_write_cycle_ = -1000;
   uint32_t doppler_pending_ = 0;
   long doppler_cycle_ = -1;
@@ -632,6 +710,86 @@ class Model {
       lane.next_rate = rate;
       lane.rate_switch_slot = long(((cycle_ + jitter) * CORE_NS - lane.first_word_ns) / lane.word_ns * 8.0);
     }
+  }
+
+  // Keep a sent symbol's number, phase and slot for the list of reacquisitions
+  void note_symbol(Lane &lane, long start, int slot, int length) {
+    if (!list_restarts_) return;
+    double phase = lane.tx_phase - 20.0 * lane.drift() + (length == 21 ? 1.0 : length == 19 ? -1.0 : 0.0);
+    long number = lane.tx_symbols++;
+    lane.tx_info[start] = {number, phase, slot};
+    while (lane.tx_info.size() > 4096) lane.tx_info.erase(lane.tx_info.begin());
+    Restart &r = lane.restart;
+    if (r.active && number > r.symbol && number - r.symbol < 256) r.pulse_slots.push_back(slot);
+    if (length != 20) {
+      lane.tx_wrap_symbols.push_back({number, length - 20});
+      while (lane.tx_wrap_symbols.size() > 512) lane.tx_wrap_symbols.pop_front();
+      if (r.active && number >= r.symbol && r.next_wraps.size() < 2) r.next_wraps.push_back({number - r.symbol, length - 20});
+    }
+  }
+
+  // Open the record of a lane's return to TRACK at the sent symbol at start
+  void open_restart(Lane &lane, long start) {
+    if (!list_restarts_) return;
+    Restart &r = lane.restart;
+    r = Restart();
+    auto info = lane.tx_info.find(start);
+    if (info == lane.tx_info.end()) return;
+    r.active = true;
+    r.outage = outage_index_;
+    r.reset = outage_index_ % 2 == 0;
+    r.hold = outage_hold_;
+    r.cycle = cycle_;
+    r.start = start;
+    r.symbol = std::get<0>(info->second);
+    r.phase = std::get<1>(info->second);
+    r.drift = lane.drift();
+    r.rate = lane.rate;
+    for (auto &wrap : lane.tx_wrap_symbols) {
+      if (wrap.first < r.symbol) {
+        r.last_wrap = r.symbol - wrap.first;
+        r.last_wrap_direction = wrap.second;
+      } else if (r.next_wraps.size() < 2) {
+        r.next_wraps.push_back({wrap.first - r.symbol, wrap.second});
+      }
+    }
+    for (auto it = info; it != lane.tx_info.end(); ++it) r.pulse_slots.push_back(std::get<2>(it->second));
+  }
+
+  // Close a lane's record, noting it in the step when it framed or erased a symbol
+  void close_restart(Lane &lane, int index, Step *step) {
+    Restart &r = lane.restart;
+    if (!r.active || !step) {
+      r.active = false;
+      return;
+    }
+    r.active = false;
+    step->restarts++;
+    if (r.off == 0 && r.erased == 0) return;
+    step->restarts_off++;
+    auto wrap_text = [](long symbols, int direction) {
+      return std::to_string(symbols) + (direction > 0 ? " (21 slots)" : " (19 slots)");
+    };
+    std::string wraps = r.last_wrap >= 0 ? wrap_text(r.last_wrap, r.last_wrap_direction) + " before" : "none before";
+    for (auto &wrap : r.next_wraps) wraps += ", " + wrap_text(wrap.first, wrap.second) + " after";
+    std::string slots;
+    for (long k = 0; k < long(r.pulse_slots.size()) && k <= r.last_off + 1; k++)
+      slots += " " + (r.pulse_slots[k] < 0 ? std::string("-") : std::to_string(r.pulse_slots[k]));
+    char text[2048];
+    std::snprintf(text, sizeof(text),
+                  "restart lane %d outage %d %s rate %s hold %d drift %+.7f (%s) phase %+.3f cycle %ld symbol %ld "
+                  "wraps %s; off %ld erased %ld: %s; pulse slots%s",
+                  index, r.outage, r.reset ? "reset" : "loss", rate_text(r.rate).c_str(), r.hold, r.drift,
+                  rate_text(r.drift).c_str(), r.phase, r.cycle, r.symbol, wraps.c_str(), r.off, r.erased,
+                  r.symbols_off.c_str(), slots.c_str());
+    step->notes.push_back(text);
+  }
+
+  static std::string rate_text(double rate) {
+    if (rate == 0.0) return "0";
+    char text[32];
+    std::snprintf(text, sizeof(text), "%s1/%.0f", rate < 0 ? "-" : "+", 1.0 / std::fabs(rate));
+    return text;
   }
 
   // Emit one transmitter symbol into the slot ring
@@ -681,6 +839,7 @@ class Model {
     }
     long start = lane.slots_queued;
     lane.tx_starts[start] = length;
+    note_symbol(lane, start, blank ? -1 : slot, length);
     if (length != 20) {
       lane.wraps.push_back(start);
       lane.wrap_kind.push_back(length == 21 ? 1 : -1);
@@ -739,10 +898,15 @@ class Model {
     }
     bool signal_back = options_.turn_take_back && expect != 0 && lane.tentative != 0 && lane.tentative != expect;
 
+    // A wrap leaves its pulses at the far side of the slot, so a pulse still
+    // on the near side shows that the lane has not wrapped
+    bool near_back = options_.confirm_sign && lane.tentative != 0 && valid && m != 0 && (m > 0) == (lane.tentative > 0);
+
     // Take back a wrap found on an edge pulse when the dead zone follows
     if (lane.tentative != 0) {
-      if (interior || side_back || signal_back) {
+      if (interior || side_back || signal_back || near_back) {
         lane.took_back = lane.tentative;
+        lane.took_back_episode = lane.episode;
         lane.shift += lane.tentative;
         base = lane.shift;
         lane.zone = NEUTRAL;
@@ -758,6 +922,10 @@ class Model {
         lane.rate_changed = false;
       }
     }
+
+    lane.edge_of = 0;
+    if (valid && m == 0 && (base == 0 || base == 1) && k == 1 - base) lane.edge_of = 1;
+    if (valid && m == 0 && (base == 0 || base == -1) && k == 14 - base) lane.edge_of = -1;
 
     int wrap = 0;
     bool edge = false;
@@ -818,6 +986,17 @@ class Model {
       wrap = 0;
       edge = false;
     }
+
+    // Take no edge wrap after a return to TRACK until a pulse of the dead zone
+    // shows which side the lane came back on, since the finder may have armed
+    // on the side that the lane is drifting away from
+    if (options_.restart_edge && lane.fresh && edge) {
+      wrap = 0;
+      edge = false;
+    }
+    if (interior || (wrap != 0 && !edge)) lane.fresh = false;
+    if (wrap != 0 && edge) lane.episode++;
+    lane.found_wrap = edge ? 0 : wrap;
     if (wrap != 0 && !edge) {
       lane.rate_changed = false;
       if (learn && rate_sign == 0) remember(lane, wrap);
@@ -905,6 +1084,9 @@ class Model {
     lane.memory_candidate = 0;
     lane.rate_changed = false;
     lane.erase = false;
+    lane.kept.clear();
+    lane.fresh = true;
+    lane.open_episode = 0;
   }
 
   void run_symbols(int symbols, Step *step) {
@@ -1013,6 +1195,7 @@ class Model {
     if (lane.forced_out) {
       lane.forced_out = false;
       start_period(lane, REACQUIRE_KIND, step);
+      open_restart(lane, start);
       return;
     }
     lane.erased += symbols;
@@ -1042,7 +1225,15 @@ class Model {
         lane.period_early = true;
       }
     }
-    if (loop_.loop_doppler != loop_.doppler) rate_write_cycle_ = cycle_ + 1;
+    if (loop_.loop_doppler != loop_.doppler) {
+      rate_write_cycle_ = cycle_ + 1;
+
+      // Erase the kept symbols framed in the window before the write
+      if (options_.window_before >= 0)
+        for (auto &lane : lanes_)
+          for (auto &held : lane.kept)
+            if (held.framed >= rate_write_cycle_ - options_.window_before) held.erase = true;
+    }
     Loop next = loop_;
     bool tracking[LANES], track_start[LANES];
     for (int i = 0; i < LANES; i++) {
@@ -1138,8 +1329,8 @@ class Model {
         slip_requests(i, lane, length_now, count_now, adv, ret);
         event("sym %ld %d m %d k %d shift %d zone %d phase %08x adv %d ret %d\n", cycle_, i, m, k, symbol.shift, symbol.zone,
               loop_.lane_phase[i].value, int(adv), int(ret));
-        if (step && !options_.late_one && !lane.forced_out && !score(lane, symbol.start, symbol.start - symbol.shift, *step, symbol.erase) &&
-            trace_ && !replay_)
+        if (step && !options_.late_one && !keeping() && !lane.forced_out &&
+            !score(lane, symbol.start, symbol.start - symbol.shift, *step, symbol.erase) && trace_ && !replay_)
           std::printf("%s %ld %d\n", symbol.erase ? "erased" : "off", cycle_, i);
       }
       while (!lane.finder_pipe.empty() && lane.finder_pipe.front().cycle <= cycle_) {
@@ -1149,9 +1340,11 @@ class Model {
         for (int k = 0; k < 18; k++) s[k] = slot_at(lane, symbol.start - 1 + k);
         lane.took_back = 0;
         find_wrap(lane, s, symbol.previous_length, symbol.dwell);
+        count_tentative(lane, step);
         symbol.cycle = cycle_ + 1;
         symbol.shift = lane.shift;
         symbol.erase = lane.erase;
+        if (keeping()) keep_symbol(lane, symbol, step);
 
         // Deliver a symbol one later, with the shift that the next symbol confirms
         if (options_.late_one) {
@@ -1169,6 +1362,7 @@ class Model {
       if (!stay) {
         lane.out_pipe.clear();
         lane.finder_pipe.clear();
+        lane.kept.clear();
         if (!tracking[i] || !lane.tracking) clear_framing(lane);
       }
       lane.length_history[1] = lane.length_history[0];
@@ -1335,6 +1529,63 @@ class Model {
     }
   }
 
+  bool keeping() const { return options_.keep > 0 || options_.window_before >= 0; }
+
+  // Length of each tentative wrap in symbols framed at its offset, by outcome
+  void count_tentative(Lane &lane, Step *step) {
+    if (lane.open_episode != 0 && (lane.tentative == 0 || lane.episode != lane.open_episode)) {
+      if (step) (lane.took_back != 0 ? step->back_runs : step->confirm_runs)[lane.open_run]++;
+      lane.open_episode = 0;
+    }
+    if (lane.tentative == 0) return;
+    if (lane.open_episode == lane.episode) {
+      lane.open_run++;
+    } else {
+      lane.open_episode = lane.episode;
+      lane.open_run = 1;
+    }
+  }
+
+  // Hold a framed symbol until the symbols after it have settled its wrap
+  void keep_symbol(Lane &lane, Extracted symbol, Step *step) {
+    if (lane.took_back != 0) {
+      for (auto &held : lane.kept) {
+        if (held.episode != lane.took_back_episode) continue;
+        held.shift += lane.took_back;
+        held.episode = 0;
+      }
+    }
+    // A wrap seen on this symbol began at the edge pulses just before it,
+    // since no pulse can cross the dead zone within one symbol
+    if (options_.keep_back && lane.found_wrap != 0) {
+      for (auto held = lane.kept.rbegin(); held != lane.kept.rend() && held->edge_of == lane.found_wrap; ++held) {
+        held->shift -= lane.found_wrap;
+        held->edge_of = 0;
+      }
+    }
+    symbol.episode = lane.tentative != 0 ? lane.episode : 0;
+    symbol.edge_of = lane.edge_of;
+    symbol.kind = lane.kind;
+    symbol.period = lane.period;
+    symbol.framed = cycle_;
+    if (options_.window_before >= 0 && cycle_ <= rate_write_cycle_ + options_.window_after) symbol.erase = true;
+    lane.kept.push_back(symbol);
+    while (long(lane.kept.size()) > options_.keep) {
+      Extracted held = lane.kept.front();
+      lane.kept.pop_front();
+      bool open = held.episode != 0 && held.episode == lane.episode && lane.tentative != 0;
+      if (!step || lane.forced_out) continue;
+      long delay = cycle_ - held.framed;
+      step->delayed++;
+      step->delay_sum += delay;
+      step->delay_most = std::max(step->delay_most, delay);
+      if (step->delay_least < 0 || delay < step->delay_least) step->delay_least = delay;
+      bool erase = held.erase || (options_.keep_erase && open);
+      if (!score(lane, held.start, held.start - held.shift, *step, erase, held.kind, held.period) && trace_ && !replay_)
+        std::printf("%s %ld %ld\n", erase ? "erased" : "off", cycle_, long(&lane - lanes_));
+    }
+  }
+
   void record_slip(int i, Lane &lane, long symbol_start, int kind, Step *step) {
     if (kind > 0) lane.slips_advance++;
     else lane.slips_retard++;
@@ -1359,22 +1610,50 @@ class Model {
   }
 
   // A delivered symbol is right when its first data slot starts a sent symbol
-  bool score(Lane &lane, long live, long start, Step &step, bool erase = false) {
+  bool score(Lane &lane, long live, long start, Step &step, bool erase = false, int framed_kind = -1, long period = -1) {
+    int kind = framed_kind >= 0 ? framed_kind : lane.kind;
+
+    // A kept symbol framed in the lane's last period counts there
+    long spare_off = 0, spare_erased = 0;
+    long *period_off = &lane.period_off, *period_erased = &lane.period_erased;
+    if (period >= 0 && period == lane.period - 1) {
+      period_off = &lane.last_period_off;
+      period_erased = &lane.last_period_erased;
+    } else if (period >= 0 && period != lane.period) {
+      period_off = &spare_off;
+      period_erased = &spare_erased;
+    }
     step.symbols++;
-    step.kind_symbols[lane.kind]++;
+    step.kind_symbols[kind]++;
     while (!lane.tx_starts.empty() && lane.tx_starts.begin()->first < start - 400) lane.tx_starts.erase(lane.tx_starts.begin());
+    Restart &r = lane.restart;
+    if (r.active && (erase || !lane.tx_starts.count(start))) {
+      auto after = lane.tx_starts.lower_bound(start);
+      long nearest = after == lane.tx_starts.end() ? start : after->first;
+      if (after != lane.tx_starts.begin() && (after == lane.tx_starts.end() || start - std::prev(after)->first < after->first - start))
+        nearest = std::prev(after)->first;
+      auto info = lane.tx_info.find(nearest);
+      long number = info == lane.tx_info.end() ? -1 : std::get<0>(info->second) - r.symbol;
+      char text[48];
+      if (erase) std::snprintf(text, sizeof(text), "%s%ld erased", r.symbols_off.empty() ? "" : ", ", number);
+      else std::snprintf(text, sizeof(text), "%s%ld %+ld", r.symbols_off.empty() ? "" : ", ", number, start - nearest);
+      if (r.symbols_off.size() < 400) r.symbols_off += text;
+      if (erase) r.erased++;
+      else r.off++;
+      r.last_off = std::max(r.last_off, number);
+    }
     if (erase) {
       step.turn_erased++;
-      step.kind_erased[lane.kind]++;
-      step.kind_most_erased[lane.kind] = std::max(step.kind_most_erased[lane.kind], ++lane.period_erased);
-      if (lane.kind == KEEP_KIND && trace_ && !replay_)
+      step.kind_erased[kind]++;
+      step.kind_most_erased[kind] = std::max(step.kind_most_erased[kind], ++*period_erased);
+      if (kind == KEEP_KIND && trace_ && !replay_)
         std::printf("erased-keep %ld %ld\n", cycle_, long(&lane - lanes_));
       return false;
     }
     if (lane.tx_starts.count(start)) return true;
     step.off++;
-    step.kind_off[lane.kind]++;
-    step.kind_most_off[lane.kind] = std::max(step.kind_most_off[lane.kind], ++lane.period_off);
+    step.kind_off[kind]++;
+    step.kind_most_off[kind] = std::max(step.kind_most_off[kind], ++*period_off);
     step.change_off[lane.change]++;
     step.change_most[lane.change] = std::max(step.change_most[lane.change], ++lane.change_off);
     if (lane.change == STEADY && trace_ && !replay_)
@@ -1534,6 +1813,16 @@ void print_kinds(const Step &step) {
   std::printf("framing_model: turns %ld off, %ld erased, at most %ld off and %ld erased in a lane; "
               "elsewhere %ld off, %ld erased; %ld lost, %ld against\n",
               turn_off, turn_erased, turn_most_off, turn_most_erased, other_off, other_erased, lost, against);
+  auto runs = [](const std::map<int, long> &counts) {
+    std::string text;
+    for (auto &entry : counts) text += " " + std::to_string(entry.first) + ":" + std::to_string(entry.second);
+    return text.empty() ? std::string(" none") : text;
+  };
+  std::printf("framing_model: tentative wraps by symbols at their offset, taken back%s; confirmed%s\n",
+              runs(step.back_runs).c_str(), runs(step.confirm_runs).c_str());
+  if (step.delayed > 0)
+    std::printf("framing_model: delay %ld symbols kept, %ld to %ld core cycles, mean %.2f\n", step.delayed,
+                step.delay_least, step.delay_most, double(step.delay_sum) / double(step.delayed));
 }
 
 std::vector<double> parse_rates(const std::string &list) {
@@ -1584,6 +1873,14 @@ std::string describe(const Options &options) {
   if (options.rate_delay > 0)
     text += ", rate at the lanes " + std::to_string(options.rate_delay) + (options.rate_delay == 1 ? " cycle" : " cycles") +
             " late and no sign outside TRACK";
+  if (options.keep > 0) text += ", " + std::to_string(options.keep) + (options.keep == 1 ? " symbol" : " symbols") + " kept";
+  if (options.keep_erase) text += ", kept symbols of an open wrap erased";
+  if (options.window_before >= 0)
+    text += ", symbols erased from " + std::to_string(options.window_before) + " cycles before a rate write to " +
+            std::to_string(options.window_after) + " after";
+  if (options.restart_edge) text += ", no edge wrap after a return to TRACK before a dead-zone pulse";
+  if (options.keep_back) text += ", kept edge pulses before a wrap framed with it";
+  if (options.confirm_sign) text += ", tentative wraps taken back by a pulse on the near side";
   text += options.lock ? ", lock states" : ", no lock states";
   text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
   return text;
@@ -1749,6 +2046,8 @@ int main(int argc, char **argv) {
   int walks = 16;
   std::string reacquire;
   int outages = 20;
+  bool list_restarts = false;
+  long only_job = -1;
   for (int a = 1; a < argc; a++) {
     std::string arg = argv[a];
     auto value = [&](const char *name) { return arg.substr(std::strlen(name)); };
@@ -1808,8 +2107,16 @@ int main(int argc, char **argv) {
         return 2;
       }
     }
+    else if (starts("--keep=")) options.keep = std::stoi(value("--keep="));
+    else if (arg == "--keep-erase") options.keep_erase = true;
+    else if (starts("--erase-window=")) std::sscanf(value("--erase-window=").c_str(), "%d,%d", &options.window_before, &options.window_after);
+    else if (arg == "--restart-edge") options.restart_edge = true;
+    else if (arg == "--keep-back") options.keep_back = true;
+    else if (arg == "--confirm-sign") options.confirm_sign = true;
     else if (starts("--reacquire=")) reacquire = value("--reacquire=");
     else if (starts("--outages=")) outages = std::stoi(value("--outages="));
+    else if (arg == "--list-restarts") list_restarts = true;
+    else if (starts("--job=")) only_job = std::stol(value("--job="));
     else if (arg == "--timing=fm1") options.timing = FM1_TIMING;
     else if (arg == "--timing=bench") options.timing = BENCH_TIMING;
     else if (arg == "--timing=spread") options.timing = SPREAD_TIMING;
@@ -1937,10 +2244,12 @@ int main(int argc, char **argv) {
       while (true) {
         size_t index = next_job++;
         if (index >= jobs.size()) return;
+        if (only_job >= 0 && long(index) != only_job) continue;
         Options one = options;
         one.seed = options.seed * 5003 + unsigned(index);
         Model model(one);
         model.trace_ = trace;
+        model.list_restarts_ = list_restarts;
         model.draw_offsets();
         double ppm[LANES];
         for (int i = 0; i < LANES; i++) ppm[i] = model.offset_ppm(i);
@@ -1964,6 +2273,12 @@ int main(int argc, char **argv) {
                   row.kind_lost[REACQUIRE_KIND], row.kind_against[REACQUIRE_KIND]);
     }
     print_kinds(all);
+    if (list_restarts) {
+      for (size_t j = 0; j < jobs.size(); j++)
+        for (auto &note : parts[j].notes)
+          std::printf("job %zu seed %u ppm %.0f %s\n", j, options.seed * 5003 + unsigned(j), jobs[j].ppm, note.c_str());
+      std::printf("framing_model: %ld restarts listed, %ld with symbols off or erased\n", all.restarts, all.restarts_off);
+    }
     return 0;
   }
   std::printf("framing_model: %s, offsets within %.0f ppm, holds %d to %d symbols, at least %ld wraps a step, seed %u\n",

@@ -644,6 +644,9 @@ framing-model: $(MODEL_DIR)/framing_model
 # MODEL_TURN_OUT names the output, so that two lists can run side by side.
 # The late variants take the rate's sign to the lanes through one or two
 # registers a lane, which read no sign while the lane is out of TRACK.
+# Lines "framing_model: <variant> <run> tentative" give the tentative wraps
+# by the symbols framed at their offset, and "delay" the core cycles that a
+# kept symbol waits.
 MODEL_TURN_DIR = build/model21
 MODEL_TURN_OUT = framing_model_turn
 MODEL_TURN_WRAPS = $(MODEL_WRAPS)
@@ -677,6 +680,26 @@ MODEL_TURN_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 	rsp-late1=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--rate-delay=1 \
 	rsp-late2=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post+--rate-delay=2
 
+# Framing at a turn (release 3.0)
+# Candidates that keep each lane's last symbols until its tentative wrap is
+# decided, run with MODEL_TURN_VARIANTS='$(MODEL_KEEP_VARIANTS)'. --keep-back
+# frames the kept edge pulses just before a wrap with that wrap, and
+# --confirm-sign takes a tentative wrap back on a pulse of the near side.
+MODEL_RSP = $(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-sides+--turn-post
+MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
+	rsp=$(MODEL_RSP) \
+	rmsp-twice=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post \
+	keep6=$(MODEL_RELEASE)+--keep=6 \
+	rsp-keep2=$(MODEL_RSP)+--keep=2 \
+	keep4-back=$(MODEL_RELEASE)+--keep=4+--keep-back \
+	keep6-back=$(MODEL_RELEASE)+--keep=6+--keep-back \
+	rsp-keep1-back=$(MODEL_RSP)+--keep=1+--keep-back \
+	rsp-keep2-back=$(MODEL_RSP)+--keep=2+--keep-back \
+	s-keep2-back=$(MODEL_RELEASE)+--turn-sides+--keep=2+--keep-back \
+	s-keep1-back=$(MODEL_RELEASE)+--turn-sides+--keep=1+--keep-back \
+	rmsp-keep1-back=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post+--keep=1+--keep-back \
+	keep1-back=$(MODEL_RELEASE)+--keep=1+--keep-back
+
 .PHONY: framing-model-turn
 
 $(MODEL_TURN_DIR)/framing_model: scripts/framing_model.cpp
@@ -707,13 +730,14 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 	        reacquire0) $< --reacquire=0 --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) \
 	                      --outages=$(MODEL_TURN_OUTAGES) --ppm=0 --threads=$(MODEL_TURN_THREADS) $$options;; \
 	        *) echo "framing_model: FAIL unknown run $$run"; exit 1;; \
-	      esac | sed "s/^framing_model: turns/framing_model: $$name $$run turns/"; \
+	      esac | sed -E "s/^framing_model: (turns|tentative|delay)/framing_model: $$name $$run \1/"; \
 	      test $${PIPESTATUS[0]} -eq 0 || { echo "framing_model: FAIL $$name $$run"; exit 1; }; \
 	      echo "framing_model: $$name $$run in $$(( $$(date +%s) - began )) s"; \
 	    done; \
 	  done; \
 	  echo "framing_model: $(words $(MODEL_TURN_VARIANTS)) turn variants in $$(( $$(date +%s) - start )) s"; \
-	} 2>&1 | tee $(MODEL_TURN_DIR)/$(MODEL_TURN_OUT).txt | grep --line-buffered -E "^framing_model: (turn variant|[^ ]+ [^ ]+ turns|[^ ]+ [^ ]+ in [0-9]+ s$$|FAIL)"; \
+	} 2>&1 | tee $(MODEL_TURN_DIR)/$(MODEL_TURN_OUT).txt \
+	  | grep --line-buffered -E "^framing_model: (turn variant|[^ ]+ [^ ]+ (turns|delay)|[^ ]+ [^ ]+ in [0-9]+ s$$|FAIL)"; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Timing loop against the model

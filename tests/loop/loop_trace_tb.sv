@@ -73,16 +73,42 @@ module loop_trace_tb;
   logic [LANES-1:0][31:0] phase;
   logic [LANES-1:0]       advance;
   logic [LANES-1:0]       retard;
+  logic [LANES-1:0]       fifo_pop;
+  logic [LANES-1:0][2:0]  fifo_read;
   int                     wraps [LANES];
 
   // Symbol starts and wraps of the transmitter are written at the pop of the
-  // word that holds the symbol's first slot, in slots from the stream origin
+  // word that holds the symbol's first slot, in slots of the words that the
+  // core has taken, which is how the model counts them
   longint                 wrap_slots [LANES][$];
   longint                 words [LANES];
   longint                 sent_start [LANES];
   real                    drift [LANES];
   longint                 sent_slots [LANES][$];
   longint                 sent_cycles [LANES][$];
+
+  // Follow each word's first slot through the lane FIFO. A lane reset
+  // empties the FIFO and drops the words sent while it lasts, so the slot of
+  // a popped word is taken from its FIFO entry; counting from the stream
+  // origin would leave the lane's symbol starts short by the dropped slots.
+  longint                 presented_slot [LANES];
+  longint                 input_slot [LANES];
+  longint                 entry_slot [LANES][8];
+  longint                 popped_slot [LANES];
+  longint                 word_slot [LANES];
+  longint                 dropped_starts [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : fifo_slots
+    always @(posedge bench.lane_clk[i]) begin
+      if (bench.dut.lane[i].u_capture.push)
+        entry_slot[i][bench.dut.lane[i].u_capture.u_fifo.wr_binary[2:0]] = input_slot[i];
+      input_slot[i] = presented_slot[i];
+
+      // Read the slot of the next word once the testbench has put it on the pins
+      #(bench.LANE_INPUT_DELAY + 0.001);
+      presented_slot[i] = bench.transmitter[i] != null ? bench.transmitter[i].slots_sent - 8 : 0;
+    end
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : tap
     assign word_valid[i] = bench.dut.lane[i].u_sync.word_valid;
@@ -112,6 +138,8 @@ module loop_trace_tb;
     assign guard_sum[i] = bench.dut.lane[i].u_sync.track_guard_sum;
     assign total_sum[i] = bench.dut.lane[i].u_sync.total_sum;
     assign phase[i] = bench.dut.u_timing_loop.lane_phase[i].value;
+    assign fifo_pop[i] = bench.dut.lane[i].u_capture.pop;
+    assign fifo_read[i] = bench.dut.lane[i].u_capture.u_fifo.rd_binary[2:0];
 `ifdef LOOP_TRACE_LOOP_SLIPS
     // Releases 1.1 and 1.2 slip from the loop's half-slot crossings
     assign advance[i] = bench.dut.u_timing_loop.slip_advance[i];
@@ -140,6 +168,7 @@ module loop_trace_tb;
           wrap_slots[i].delete();
           sent_slots[i].delete();
           sent_cycles[i].delete();
+          dropped_starts[i] = 0;
         end
       end
       in_reset = 0;
@@ -160,35 +189,51 @@ module loop_trace_tb;
         if (failing[i])
           $fwrite(file, "lost %0d %0d guard %0d total %0d\n", cycle, i, guard_sum[i], total_sum[i]);
         if (bench.transmitter[i] != null && bench.transmitter[i].long_symbols + bench.transmitter[i].short_symbols != wraps[i]) begin
-          wrap_slots[i].push_back(bench.transmitter[i].symbol_start - bench.stream_origin[i]);
+          wrap_slots[i].push_back(bench.transmitter[i].symbol_start);
           wraps[i] = bench.transmitter[i].long_symbols + bench.transmitter[i].short_symbols;
         end
         if (bench.transmitter[i] != null && bench.transmitter[i].symbol_start != sent_start[i]) begin
           sent_start[i] = bench.transmitter[i].symbol_start;
-          sent_slots[i].push_back(sent_start[i] - bench.stream_origin[i]);
+          sent_slots[i].push_back(sent_start[i]);
           sent_cycles[i].push_back(cycle);
         end
         if (bench.transmitter[i] != null && bench.transmitter[i].drift != drift[i]) begin
           drift[i] = bench.transmitter[i].drift;
           $fwrite(file, "drift %0d %0d %0.6f\n", cycle, i, drift[i]);
         end
-        if (word_valid[i])
+
+        // Write the starts up to this word in the core's slot count, and
+        // drop those that lie in words the core never took
+        if (word_valid[i]) begin
+          word_slot[i] = popped_slot[i];
           words[i]++;
-        while (sent_slots[i].size() > 0 && sent_slots[i][0] < 8 * words[i]) begin
-          if (sent_slots[i][0] >= 0)
-            $fwrite(file, "tx %0d %0d %0d %0d\n", cycle, i, sent_slots[i][0], sent_cycles[i][0]);
-          void'(sent_slots[i].pop_front());
-          void'(sent_cycles[i].pop_front());
+          while (sent_slots[i].size() > 0 && sent_slots[i][0] < word_slot[i] + 8) begin
+            if (sent_slots[i][0] >= word_slot[i])
+              $fwrite(file, "tx %0d %0d %0d %0d\n", cycle, i, sent_slots[i][0] - word_slot[i] + 8 * (words[i] - 1),
+                      sent_cycles[i][0]);
+            else if (words[i] > 1)
+              dropped_starts[i]++;
+            void'(sent_slots[i].pop_front());
+            void'(sent_cycles[i].pop_front());
+          end
+          while (wrap_slots[i].size() > 0 && wrap_slots[i][0] < word_slot[i] + 8) begin
+            if (wrap_slots[i][0] >= word_slot[i])
+              $fwrite(file, "wrap %0d %0d\n", cycle, i);
+            void'(wrap_slots[i].pop_front());
+          end
         end
-        while (wrap_slots[i].size() > 0 && wrap_slots[i][0] < 8 * words[i]) begin
-          $fwrite(file, "wrap %0d %0d\n", cycle, i);
-          void'(wrap_slots[i].pop_front());
-        end
+        if (fifo_pop[i])
+          popped_slot[i] = entry_slot[i][fifo_read[i]];
         if (extract[i])
           held_slot[i] <= decided[i];
       end
       cycle++;
     end
   end
+
+  final
+    for (int i = 0; i < LANES; i++)
+      if (dropped_starts[i] > 0)
+        $display("loop_trace: lane %0d: %0d symbol starts in words that the core never took", i, dropped_starts[i]);
 
 endmodule
