@@ -12,3 +12,6 @@ progress "routed in detail"
 # Check the antennas
 check_antennas -report_file $report_dir/12_antennas.txt
 save_stage 12_detail_route
+
+# Time the extracted layout
+report_routed 12_detail_route

@@ -5,7 +5,7 @@ open_stage 13_fill
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the filled layout
-# The parasitics are the ones extracted from 13_fill, one file a corner.
+# The parasitics are the ones extracted from 13_fill.def, one file a corner.
 read_modes [dict create ss $flow_dir/13_fill_ss.spef ff $flow_dir/13_fill_ff.spef]
 
 # Lift the scan controls' case analysis
@@ -25,10 +25,10 @@ foreach mode {func shift} {
 set_mode func
 
 # Find pins over the slew target
-# On the long write-channel nets this extraction gives slews up to 12% below
-# those of sign-off, so the target sits 12% under the 0.5 ns limit of the
-# constraints. Clock nets are left to the tree.
-set slew_target 0.44
+# The extraction is sign-off's, so the target keeps the same 10% of the
+# 0.5 ns limit of the constraints in hand as repair does, for the nets that
+# the edits route again. Clock nets are left to the tree.
+set slew_target 0.45
 
 proc pin_slew {iterm} {
   return [get_property [get_pins [$iterm getName]] slew_max]
@@ -319,19 +319,12 @@ proc route_edits {} {
   }
 }
 
-# Extract both corners for the timer
-# Each corner takes the kit's RC rules of its own side. Reading a file again
-# under its old name leaves the scenes as they were, so each scene is given
-# the file directly.
-proc read_extraction {name} {
-  global flow_dir rc_rules_dir
-  foreach corner {ss ff} rules {max min} {
-    extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow_dir/${name}_$corner.spef
-    foreach mode {func shift} {
-      read_spef -corner ${mode}_$corner $flow_dir/${name}_$corner.spef
-    }
-  }
+# Extract the edited layout
+# The layout is written and extracted as sign-off extracts it.
+proc read_extraction {} {
+  global flow_dir
+  write_def $flow_dir/14_eco.def
+  read_parasitics [extract_def 14_eco]
 }
 
 # Repair in rounds
@@ -414,7 +407,7 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
   clear_wires $edited
   global_route -end_incremental
   route_edits
-  read_extraction 14_eco
+  read_extraction
   set over [slew_list $slew_target]
   progress "round $round: [llength $over] pins over $slew_target ns"
 }
@@ -437,7 +430,7 @@ write_abstract_lef $flow_dir/ppmrx.lef
 progress "wrote the final views"
 
 # Time the extracted layout
-read_extraction ppmrx
+read_parasitics [extract_def ppmrx]
 set after [slew_list $slew_target]
 write_slew_list $report_dir/14_eco_after_slews.txt $after
 progress "[llength $after] pins over $slew_target ns after the edits"

@@ -9,7 +9,7 @@ MACRO_DIR ?= build/macros
 # A trial may name a Tcl file of changed settings, which every stage reads
 # last and which its stamp counts.
 FLOW_OVERRIDES ?=
-FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl $(FLOW_OVERRIDES)
+FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl tools/timer.tcl $(FLOW_OVERRIDES)
 export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR FLOW_OVERRIDES
 
 STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 6_spare_cells 7_scan_stitch 8_detail_place \

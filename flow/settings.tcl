@@ -262,15 +262,14 @@ set max_wire_length 0
 set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 
-# Setup margin
-# Over the 1,000 worst endpoints of run C4, routed and extracted slack at
-# func ss came out 0.005 ns under the repaired placement's at the median and
-# 0.232 ns under at the 1st percentile (scripts/slack_correlation.py), so
-# setup repair keeps 0.25 ns in hand.
-set setup_margin 0.25
-
-# Hold keeps a margin at the fast corner for the routed wires and crosstalk.
-set hold_margin 0.12
+# Setup and hold margins
+# Repair times the placement's estimates. On release 2.0's repaired
+# placement, over each timer's 20 worst endpoints of every clock in both
+# modes, sign-off's slack came out at most 0.408 ns under the estimate in
+# setup at ss and 0.065 ns under in hold at ff (run COR30-P in
+# runs/correlation-3.0.rst), so repair keeps those amounts in hand.
+set setup_margin 0.41
+set hold_margin 0.07
 
 # Setup repair moves and options, and the share of paths with slack whose cells are
 # downsized for power after it (0 for none)
@@ -297,7 +296,12 @@ set antenna_margin 30
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Extraction
+# Routed stages extract with the kit's RC rules and the via resistances of
+# its nominal technology LEF, in ohms a cut, as sign-off does.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Trial settings
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {

@@ -29,6 +29,21 @@ proc read_wire_values {} {
   source $wire_values
 }
 
+# Read the router's own timer settings
+# The timer settings that only the router knows stand with the tool's other
+# files, so that the layout scripts keep to OpenROAD's commands. Sign-off's
+# timer takes a gate's inputs that carry one signal one by one, and the
+# file sets the router's timer to do the same.
+set timer_settings [file join [file dirname [info script]] .. tools timer.tcl]
+if {[info exists ::env(FLOW_TIMER_SETTINGS)]} {
+  set timer_settings $::env(FLOW_TIMER_SETTINGS)
+}
+if {[file exists $timer_settings]} {
+  source $timer_settings
+} else {
+  progress "no $timer_settings, so gates whose inputs share a signal are timed as the router's timer does by default"
+}
+
 proc open_stage {name} {
   global flow_dir
   progress "reading $name"
@@ -219,6 +234,7 @@ proc read_modes {parasitics} {
   if {$estimated} {
     estimate_parasitics -$parasitics
   }
+  set ::modes_read 1
   set ::clock_tree_built 1
   foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
     set_mode $mode
@@ -226,6 +242,70 @@ proc read_modes {parasitics} {
     set_propagated_clock [all_clocks]
   }
   set_mode func
+}
+
+# Extract a written DEF
+# The router's own extraction adds about 0.1 fF a pin and 0.06 fF a via and
+# reads long met3 and met4 wires light, which put release 2.0's routed
+# slack up to 0.2 ns away from sign-off's. OpenROAD extracts the DEF
+# instead, as sign-off does, with the kit's via resistances and each
+# corner's rules of its own side. The files are named after the DEF.
+proc extract_def {name} {
+  global tech_lef cell_lef sram_masters macro_dir cut_ohms rc_rules_dir flow_dir threads
+  set lefs [concat $tech_lef $cell_lef [lmap master $sram_masters {string cat $macro_dir/$master.lef}]]
+  set parasitics {}
+  foreach corner {ss ff} {
+    file delete $flow_dir/${name}_$corner.spef
+    dict set parasitics $corner $flow_dir/${name}_$corner.spef
+  }
+  set script [format {
+    foreach lef {%s} { read_lef $lef }
+    read_def %s
+    foreach {layer ohms} {%s} { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {ss max ff min} {
+      extract_parasitics -ext_model_file %s/rules.openrcx.sky130A.$rules.calibre
+      write_spef %s/%s_$corner.spef
+    }
+  } $lefs $flow_dir/$name.def $cut_ohms $rc_rules_dir $flow_dir $name]
+  exec openroad -threads $threads -no_splash -exit << $script >@ stdout 2>@ stderr
+  dict for {corner file} $parasitics {
+    if {![file exists $file]} {
+      error "no extraction of $name.def at $corner"
+    }
+  }
+  progress "extracted $name.def at both corners"
+  return $parasitics
+}
+
+# Give every scene its corner's extraction
+# Reading a file again under its old name leaves the scenes as they were,
+# so each scene is given the file directly.
+proc read_parasitics {parasitics} {
+  dict for {corner file} $parasitics {
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $file
+    }
+  }
+}
+
+# Time a routed stage
+# The stage's written DEF is extracted and timed in both modes at both
+# corners. A session that has no scenes yet reads them here.
+proc report_routed {stage} {
+  global report_dir path_count
+  set parasitics [extract_def $stage]
+  if {[info exists ::modes_read]} {
+    read_parasitics $parasitics
+  } else {
+    read_modes $parasitics
+  }
+  report_slack $stage
+  report_checks -path_delay max -scenes func_ss -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_setup_paths.txt
+  report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count $path_count -endpoint_path_count 1 \
+    -sort_by_slack -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.txt
 }
 
 # Write setup and hold slack by mode, clock and corner

@@ -447,22 +447,90 @@ sram-clock-rates:
 	  $$2, $$6 / $$4, $$8 / $$4, $$10 / $$4, $$12 / $$4, $$14 / $$4, $$16 / $$4 }' | tee $(SRAM_RATES_DIR)/rates.txt
 	@test -s $(SRAM_RATES_DIR)/rates.txt || { echo "sram_clock: FAIL no probe lines in $(SRAM_RATES_DIR)/run.sim.log"; exit 1; }
 
-# Placed against routed setup slack
-# Each endpoint's setup slack at func ss on the repaired placement and on
-# the routed, extracted layout, for the setup margin of repair.
+# Slack correlation
+# Every endpoint's slack in both modes at both corners on the repaired
+# placement and the global routes, with their estimates, and on the routed
+# layout with the flow's own extraction. Placed against routed setup slack
+# at func ss gives the spread that repair works within. Where SLACK_SIGNOFF
+# holds a sign-off run with the slack item on the same layout, each table is
+# compared with it over each timer's worst endpoints of every clock: the
+# routed layout within SLACK_TOLERANCE, the estimates in setup at ss and hold
+# at ff for the repair margins.
 SLACK_CORRELATION_DIR = $(CHECKS_DIR)/slack_correlation
+SLACK_SIGNOFF ?= build/signoff/ppmrx
+SLACK_TOLERANCE = 0.010
+SLACK_ALL_CHECKS = func_ss max func_ss min func_ff max func_ff min shift_ss max shift_ss min shift_ff max shift_ff min
+SLACK_STAGES = placed:10_repair:placement groute:11_global_route:global_routing routed:ppmrx:$(FLOW_DIR)
 
 .PHONY: slack-correlation
 slack-correlation:
 	@mkdir -p $(SLACK_CORRELATION_DIR)
-	@$(CHECK_ENV) SLACK_DB=$(FLOW_DIR)/10_repair.odb SLACK_PARASITICS=placement \
-	  SLACK_TABLE=$(SLACK_CORRELATION_DIR)/placed.tsv $(PNR) scripts/slack_correlation.tcl 2>&1 \
-	  | tee $(SLACK_CORRELATION_DIR)/placed.log | grep --line-buffered "^slack_correlation: "
-	@$(CHECK_ENV) SLACK_DB=$(FLOW_DIR)/ppmrx.odb SLACK_PARASITICS=$(FLOW_DIR) \
-	  SLACK_TABLE=$(SLACK_CORRELATION_DIR)/routed.tsv $(PNR) scripts/slack_correlation.tcl 2>&1 \
-	  | tee $(SLACK_CORRELATION_DIR)/routed.log | grep --line-buffered "^slack_correlation: "
-	@python3 scripts/slack_correlation.py $(SLACK_CORRELATION_DIR)/placed.tsv $(SLACK_CORRELATION_DIR)/routed.tsv \
-	  | tee $(SLACK_CORRELATION_DIR)/correlation.txt
+	@for stage in $(SLACK_STAGES); do \
+	  name=$${stage%%:*}; rest=$${stage#*:}; database=$${rest%%:*}; parasitics=$${rest#*:}; \
+	  echo "slack_correlation: $$name from $(FLOW_DIR)/$$database.odb"; \
+	  $(CHECK_ENV) SLACK_DB=$(FLOW_DIR)/$$database.odb SLACK_PARASITICS=$$parasitics SLACK_BOUND=1e6 \
+	    SLACK_CHECKS="$(SLACK_ALL_CHECKS)" SLACK_TABLE=$(SLACK_CORRELATION_DIR)/$$name $(PNR) scripts/slack_correlation.tcl \
+	    > $(SLACK_CORRELATION_DIR)/$$name.log 2>&1; \
+	  grep "^slack_correlation: " $(SLACK_CORRELATION_DIR)/$$name.log; \
+	  if ! grep -q "expanded the 40 worst" $(SLACK_CORRELATION_DIR)/$$name.log; then \
+	    echo "slack_correlation: FAIL no tables of $$name, see $(SLACK_CORRELATION_DIR)/$$name.log"; exit 1; fi; \
+	done
+	@python3 scripts/slack_correlation.py $(SLACK_CORRELATION_DIR)/placed/func_ss_max.tsv \
+	  $(SLACK_CORRELATION_DIR)/routed/func_ss_max.tsv | tee $(SLACK_CORRELATION_DIR)/correlation.txt
+	@if [ ! -d $(SLACK_SIGNOFF)/timing ]; then \
+	  echo "slack_correlation: no sign-off timing in $(SLACK_SIGNOFF), so nothing is compared with it"; \
+	else \
+	  python3 scripts/slack_correlation.py clocks --flow $(SLACK_CORRELATION_DIR)/routed --signoff $(SLACK_SIGNOFF) \
+	    --tolerance $(SLACK_TOLERANCE) --details $(SLACK_CORRELATION_DIR)/routed_signoff.tsv \
+	    | tee $(SLACK_CORRELATION_DIR)/routed_signoff.txt && \
+	  for name in placed groute; do \
+	    python3 scripts/slack_correlation.py clocks --flow $(SLACK_CORRELATION_DIR)/$$name --signoff $(SLACK_SIGNOFF) \
+	      --corners ss --checks setup --details $(SLACK_CORRELATION_DIR)/$${name}_setup.tsv \
+	      > $(SLACK_CORRELATION_DIR)/$${name}_setup.txt && \
+	    python3 scripts/slack_correlation.py clocks --flow $(SLACK_CORRELATION_DIR)/$$name --signoff $(SLACK_SIGNOFF) \
+	      --corners ff --checks hold --details $(SLACK_CORRELATION_DIR)/$${name}_hold.tsv \
+	      > $(SLACK_CORRELATION_DIR)/$${name}_hold.txt && \
+	    grep -h "endpoint rows" $(SLACK_CORRELATION_DIR)/$${name}_setup.txt $(SLACK_CORRELATION_DIR)/$${name}_hold.txt \
+	      | sed "s/^/slack_correlation: $$name, /" || exit 1; \
+	  done; \
+	fi
+
+# Output ports with a reference pin
+# Sign-off reads these ports' reference pin as a late clock for setup and an
+# early one for hold. The check holds them to the other reading, in both
+# modes at both corners.
+PORT_REFERENCE_MODES = func shift
+CHECK_TARGETS += port-reference
+
+.PHONY: port-reference port-reference-cases
+port-reference:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in $(PORT_REFERENCE_MODES); do for corner in $(CHECK_CORNERS); do \
+	  echo "port_reference: $(CHECKS_DEF) in $$mode at $$corner"; \
+	  $(CHECK_ENV) CHECK_DEF=$(CHECKS_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode $(OPENROAD) scripts/port_reference.tcl 2>&1 \
+	    | tee $(CHECKS_DIR)/port_reference_$${mode}_$$corner.log | grep --line-buffered "^port_reference: " || true; \
+	done; done
+	$(call count_results,port_reference,$(foreach mode,$(PORT_REFERENCE_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/port_reference_$(mode)_$(corner).log)))
+
+# Show that the check fails on each bad case
+# A case is sourced after the functional constraints at the slow corner.
+PORT_REFERENCE_CASES = $(sort $(wildcard tests/cases/port_reference_*.tcl))
+
+port-reference-cases:
+	@mkdir -p $(CASES_DIR)
+	@misses=0; for case in $(PORT_REFERENCE_CASES); do \
+	  out=$(CASES_DIR)/$$(basename $$case .tcl); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "port-reference-cases: $$case"; \
+	  if $(MAKE) --no-print-directory port-reference PORT_REFERENCE_MODES=func CHECK_CORNERS=ss CHECKS_DIR=$$out \
+	    CHECK_CASE=$$case > $$out.log 2>&1; then \
+	    echo "port-reference-cases: $$case: bad input passed"; misses=$$((misses + 1)); \
+	  elif grep -qF -- "$$expect" $$out.log; then \
+	    echo "port-reference-cases: $$case: failed as expected ($$expect)"; \
+	  else \
+	    echo "port-reference-cases: $$case: failed without '$$expect', see $$out.log"; misses=$$((misses + 1)); \
+	  fi; \
+	done; \
+	echo "port-reference-cases: $$(( $(words $(PORT_REFERENCE_CASES)) - misses )) passed, $$misses failed"; test $$misses -eq 0
 
 # Bad inputs
 # Each case must make its check fail with the message on its expect line.

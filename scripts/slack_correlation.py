@@ -9,7 +9,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-COMMANDS = ("signoff", "spef")
+COMMANDS = ("signoff", "clocks", "spef")
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 SIDES = (("max", "setup"), ("min", "hold"))
@@ -28,9 +28,9 @@ def fail(message):
 # The first two columns are the endpoint and its slack; later columns
 # (clock, startpoint, check) are read where the table has them. An endpoint
 # of several path groups keeps its worst row.
-def read_table(path):
+def read_table(path, side="max"):
     if os.path.basename(path) == "sta.tsv":
-        return {name: row["slack"] for name, row in read_signoff(os.path.dirname(path), "max").items()}
+        return {name: row["slack"] for name, row in read_signoff(os.path.dirname(path), side).items()}
     slacks = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -84,12 +84,13 @@ def figure(value):
 def placed_routed(argv):
     parser = argparse.ArgumentParser(prog="slack_correlation.py")
     parser.add_argument("placed")
-    parser.add_argument("routed", help="a table of the routed layout, or sign-off's sta.tsv of func at ss")
+    parser.add_argument("routed", help="a table of the routed layout, or sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--worst", type=int, default=1000, help="endpoints taken, worst placed slack first")
+    parser.add_argument("--side", choices=("max", "min"), default="max", help="side of sign-off's rows, min for hold")
     args = parser.parse_args(argv)
 
     placed = read_table(args.placed)
-    routed = read_table(args.routed)
+    routed = read_table(args.routed, args.side)
     common = sorted((name for name in placed if name in routed), key=lambda name: placed[name])[: args.worst]
     if len(common) < 30:
         fail(f"only {len(common)} endpoints in both tables")
@@ -140,7 +141,8 @@ def read_signoff(folder, side):
                     fail(f"{path} line {number} unparsed: {line.strip()}")
                 slack = float(fields[4])
                 if fields[5] not in slacks or slack < slacks[fields[5]]["slack"]:
-                    slacks[fields[5]] = {"slack": slack, "start": fields[6], "check": fields[2]}
+                    slacks[fields[5]] = {"slack": slack, "start": fields[6], "check": fields[2],
+                                         "port": fields[3] == "1"}
             elif fields[0] == "worst" and fields[1] == side:
                 worst = float(fields[2])
     if not slacks or worst is None:
@@ -339,6 +341,88 @@ def compare_signoff(argv):
             progress("no endpoint of the union in the expanded reports of two sources")
 
 
+# Worst endpoints of each clock against sign-off
+# For each mode, corner, check and clock, the union of each timer's worst
+# endpoints is compared, sign-off's endpoints taking the clock that the
+# flow's table gives them.
+def clock_unions(flow_dir, signoff_dir, count, corners, sides):
+    groups = []
+    for mode in MODES:
+        for corner in corners:
+            folder = signoff_folder(signoff_dir, mode, corner)
+            for side, word in SIDES:
+                if word not in sides:
+                    continue
+                flow = read_rows(os.path.join(flow_dir, f"{mode}_{corner}_{side}.tsv"))
+                signoff = read_signoff(folder, side)
+                for clock in sorted(set(row["clock"] for row in flow.values()) - {"-"}):
+                    ends = [name for name, row in flow.items() if row["clock"] == clock and name in signoff]
+                    if not ends:
+                        continue
+                    flow_worst = sorted(ends, key=lambda name: flow[name]["slack"])[:count]
+                    signoff_worst = sorted(ends, key=lambda name: signoff[name]["slack"])[:count]
+                    union = sorted(set(flow_worst) | set(signoff_worst), key=lambda name: signoff[name]["slack"])
+                    rows = [{"endpoint": name, "flow": flow[name]["slack"], "signoff": signoff[name]["slack"],
+                             "port": signoff[name]["port"]} for name in union]
+                    groups.append({"mode": mode, "corner": corner, "check": word, "clock": clock, "rows": rows})
+    if not groups:
+        fail(f"no endpoint of {flow_dir} in {signoff_dir}")
+    return groups
+
+
+def compare_clocks(argv):
+    parser = argparse.ArgumentParser(prog="slack_correlation.py clocks")
+    parser.add_argument("--flow", required=True, help="tables of the flow's timing (slack_correlation.tcl, SLACK_CHECKS of all eight)")
+    parser.add_argument("--signoff", required=True, help="output folder of a sign-off run with the slack item")
+    parser.add_argument("--count", type=int, default=20, help="worst endpoints taken from each timer for each clock")
+    parser.add_argument("--corners", default="ss,ff", help="corners compared, for example ss for setup estimates")
+    parser.add_argument("--checks", default="setup,hold", help="checks compared")
+    parser.add_argument("--tolerance", type=float, default=0.010, help="difference in ns that a row may have")
+    parser.add_argument("--details", help="file to write every compared endpoint to")
+    args = parser.parse_args(argv)
+
+    groups = clock_unions(args.flow, args.signoff, args.count, args.corners.split(","), args.checks.split(","))
+    progress(f"{len(groups)} groups of mode, corner, check and clock from {args.flow} against {args.signoff}")
+    print(f"Worst {args.count} endpoints of each timer for each clock, sign-off less flow (ns)\n")
+    header = ["mode", "corner", "check", "clock", "ends", "flow worst", "signoff worst", "least", "median", "most",
+              f"over {args.tolerance:.3f}", "ports over"]
+    rows = []
+    every = []
+    outside = []
+    for group in groups:
+        differences = [row["signoff"] - row["flow"] for row in group["rows"]]
+        every += differences
+        over = [row for row in group["rows"] if abs(row["signoff"] - row["flow"]) > args.tolerance]
+        outside += [(group, row) for row in over]
+        rows.append([group["mode"], group["corner"], group["check"], group["clock"], len(group["rows"]),
+                     figure(min(row["flow"] for row in group["rows"])),
+                     figure(min(row["signoff"] for row in group["rows"])),
+                     figure(min(differences)), figure(statistics.median(differences)), figure(max(differences)),
+                     len(over), sum(row["port"] for row in over)])
+    print(table(header, rows))
+    inside = [value for value in every if abs(value) <= args.tolerance]
+    print(f"\n{len(every)} endpoint rows, {len(inside)} within {args.tolerance:.3f} ns, "
+          f"1st percentile {percentile(every, 0.01):+.3f}, 99th {percentile(every, 0.99):+.3f}; "
+          f"{len(every) - len(inside)} outside ({sum(row['port'] for _, row in outside)} of them ports); "
+          f"sign-off less flow from {min(every):+.3f} to {max(every):+.3f}, median {statistics.median(every):+.3f}")
+    if outside:
+        print(f"\nEndpoints outside {args.tolerance:.3f} ns\n")
+        print(table(["mode", "corner", "check", "clock", "endpoint", "flow", "signoff", "signoff - flow"],
+                    [[group["mode"], group["corner"], group["check"], group["clock"], row["endpoint"]
+                      + (" (port)" if row["port"] else ""), figure(row["flow"]), figure(row["signoff"]),
+                      figure(row["signoff"] - row["flow"])]
+                     for group, row in sorted(outside, key=lambda item: item[1]["flow"] - item[1]["signoff"])]))
+    if args.details:
+        with open(args.details, "w") as out:
+            out.write("mode\tcorner\tcheck\tclock\tendpoint\tport\tflow_ns\tsignoff_ns\tdifference_ns\n")
+            for group in groups:
+                for row in group["rows"]:
+                    out.write(f"{group['mode']}\t{group['corner']}\t{group['check']}\t{group['clock']}\t"
+                              f"{row['endpoint']}\t{int(row['port'])}\t{row['flow']:.4f}\t{row['signoff']:.4f}\t"
+                              f"{row['signoff'] - row['flow']:.4f}\n")
+        progress(f"wrote every compared endpoint to {args.details}")
+
+
 # Net parasitics of two extractions
 def read_spef(path):
     names = {}
@@ -455,7 +539,7 @@ def compare_spef(argv):
 
 def main():
     if len(sys.argv) > 1 and sys.argv[1] in COMMANDS:
-        {"signoff": compare_signoff, "spef": compare_spef}[sys.argv[1]](sys.argv[2:])
+        {"signoff": compare_signoff, "clocks": compare_clocks, "spef": compare_spef}[sys.argv[1]](sys.argv[2:])
     else:
         placed_routed(sys.argv[1:])
 

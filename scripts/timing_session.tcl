@@ -100,11 +100,65 @@ foreach net [$block getNets] {
 }
 set routed [expr {$signal_nets > 0 && $wired_nets == $signal_nets}]
 
-# Read the functional constraints
+# Annotate parasitics
+# A database that is not fully routed gets placement estimates, and every
+# figure from it is then an estimate that the check does not accept. A
+# check that sets signoff_extraction before it sources this file gets the
+# kit's via resistances and the parasitics ahead of the constraints, as in
+# sign-off. The clock checks keep the extraction of their recorded
+# reference, which reads core_clk's mean insertion about 11 ps earlier at ss.
+if {![info exists signoff_extraction]} {
+  set signoff_extraction 0
+}
+set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/checks/parasitics"}]
+file mkdir $spef_dir
+
+proc annotate_parasitics {} {
+  global routed block signoff_extraction cut_ohms corner rc_rules spef_dir def wired_nets signal_nets parasitics
+  if {$routed} {
+    # Rename each instance that shares a net's name, in this session only,
+    # because the SPEF reader otherwise takes that net's nodes for pins of the
+    # instance and drops their resistors and capacitors.
+    set renamed 0
+    foreach inst [$block getInsts] {
+      if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+        incr renamed
+      }
+    }
+    say "renamed $renamed instances that share a net's name"
+    if {$signoff_extraction} {
+      dict for {layer ohms} $cut_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
+    }
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rc_rules
+    set spef $spef_dir/[file rootname [file tail $def]]_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted with [file tail $rc_rules]"
+  } else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement ($wired_nets of $signal_nets nets routed)"
+  }
+}
+
+if {$signoff_extraction} {
+  annotate_parasitics
+}
+
+# Read the constraints
+# The functional mode unless CHECK_MODE names another.
+set mode func
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+  set mode $::env(CHECK_MODE)
+}
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/ppmrx_func.sdc
+read_sdc constraints/ppmrx_$mode.sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -115,34 +169,10 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-# Annotate parasitics
-# A database that is not fully routed gets placement estimates, and every
-# figure from it is then an estimate that the check does not accept.
-set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/checks/parasitics"}]
-file mkdir $spef_dir
-if {$routed} {
-  # Rename each instance that shares a net's name, in this session only,
-  # because the SPEF reader otherwise takes that net's nodes for pins of the
-  # instance and drops their resistors and capacitors.
-  set renamed 0
-  foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-      $inst rename "[$inst getName]_cell"
-      incr renamed
-    }
-  }
-  say "renamed $renamed instances that share a net's name"
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rc_rules
-  set spef $spef_dir/[file rootname [file tail $def]]_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted with [file tail $rc_rules]"
-} else {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement ($wired_nets of $signal_nets nets routed)"
+if {!$signoff_extraction} {
+  annotate_parasitics
 }
+
 suppress_message STA 1010
 sta::find_timing
 
@@ -175,7 +205,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 
-say "read $def at $corner ([file tail $cell_liberty])"
+say "read $def at $corner ([file tail $cell_liberty]), mode $mode"
 say "clocks [expr {$tree_built ? {propagated through the built tree} : {ideal, no clock tree in this database}}]"
 say "parasitics $parasitics"
 result database_routed $routed "[file tail $def]: $wired_nets of $signal_nets signal nets routed"
