@@ -25,8 +25,10 @@ eco-start: $(FLOW_DIR)/ppmrx.gds
 
 # Patched copy of the sources
 # The RTL patch goes first, then the testbench's, and the copy is made
-# again when a source or a patch changes.
-ECO_PATCHES = eco/rtl.patch eco/testbench.patch
+# again when a source or a patch changes. With no patch in eco/ the copy is
+# the sources as they are, the reference of a change that keeps the
+# function, such as the spare trial.
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/testbench.patch)
 ECO_SOURCES := $(shell find rtl tb -type f | sort)
 
 eco-source: $(ECO_SRC)/READY
@@ -43,7 +45,7 @@ $(ECO_SRC)/READY: $(ECO_DIR)/src.inputs.sha256
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
 	done
 	mv $(ECO_SRC).new $(ECO_SRC)
-	sha256sum $(ECO_PATCHES) > $@
+	sha256sum $(ECO_PATCHES) /dev/null > $@
 
 # Synthesis of the patched RTL
 # The equivalence reference of the ECO level.
@@ -187,6 +189,91 @@ eco-change-cases:
 	  fi; \
 	done; \
 	echo "eco-change-cases: $$(( $(words $(ECO_CHANGE_CASES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# Plan a change on the spares
+# The step proves the functions that the change description expects on the
+# start layout's netlist with the change made, places the change's gates on
+# free spares under the net rule and writes the change file for eco-layout
+# (ECO_CHANGE=$(ECO_PLAN_DIR)/NAME.tcl) with its placement report. It reads
+# the start as DEF, from beside the database or written from it.
+ECO_PLAN ?=
+ECO_PLAN_NAME = $(basename $(notdir $(ECO_PLAN)))
+ECO_PLAN_DIR = $(ECO_DIR)/plan
+ECO_PLAN_SPARES ?= views/ppmrx_spare_cells.txt
+ECO_PLAN_DEF ?= $(if $(filter %.def,$(ECO_START)),$(ECO_START),$(if $(wildcard $(basename $(ECO_START)).def),$(basename \
+	$(ECO_START)).def,$(ECO_PLAN_DIR)/start.def))
+ECO_PLAN_WRITTEN = $(filter $(ECO_PLAN_DIR)/start.def,$(ECO_PLAN_DEF))
+ECO_PLAN_LIBRARY = --liberty $(SLOW_LIB) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+ECO_PLAN_RUN = python3 eco/plan/plan.py $(ECO_PLAN_LIBRARY) --threads $(ECO_THREADS)
+
+.PHONY: eco-plan eco-plan-cases eco-trial-plan
+
+# Write the start as DEF
+# The database is never made here, so that no stage of the flow runs again,
+# and the DEF is written again when the database's sha256 changes.
+$(ECO_PLAN_DIR)/start.def: FORCE
+	@test -f $(ECO_START) || { echo "eco-plan: no start database $(ECO_START)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START) > $@.source.new
+	@if test -f $@ && cmp -s $@.source.new $@.source; then rm $@.source.new; else \
+	  ECO_START=$(ECO_START) ECO_PLAN_DEF=$@ $(ECO_PNR) eco/plan/start_def.tcl 2>&1 | tee $(ECO_PLAN_DIR)/start_def.log; \
+	  mv $@.source.new $@.source; fi
+
+eco-plan: $(ECO_PLAN_WRITTEN) | $(ECO_PLAN_DEF)
+	@test -n "$(ECO_PLAN)" || { echo "eco-plan: name a change description with ECO_PLAN"; exit 1; }
+	@mkdir -p $(ECO_PLAN_DIR)
+	$(ECO_PLAN_RUN) $(ECO_PLAN) --def $(ECO_PLAN_DEF) --spares $(ECO_PLAN_SPARES) \
+		--tcl $(ECO_PLAN_DIR)/$(ECO_PLAN_NAME).tcl --report $(ECO_PLAN_DIR)/$(ECO_PLAN_NAME).txt \
+		2>&1 | tee $(ECO_PLAN_DIR)/$(ECO_PLAN_NAME).log
+
+# Show that the planning step stops on each bad change
+# The cases name cells and nets of release 2.0's routed layout, so they run
+# on that DEF (ECO_PLAN_CASES_DEF), checked against its sha256, with its spare
+# view. A case's status line says whether the step must pass or fail, and
+# its expect line what it must print.
+ECO_PLAN_CASES = $(sort $(wildcard tests/cases/eco_plan_*.py))
+ECO_PLAN_CASES_DEF ?= $(ECO_PLAN_DEF)
+ECO_PLAN_CASES_SHA256 = 388661578b3c7bc38375237839b7950c92bb507b6d6d1edd75a7b72ca6d5c5c0
+ECO_PLAN_CASES_SPARES = views/release-2.0/ppmrx_spare_cells.txt
+
+eco-plan-cases:
+	@test -f $(ECO_PLAN_CASES_DEF) || { echo "eco-plan-cases: no DEF $(ECO_PLAN_CASES_DEF); name release 2.0's with ECO_PLAN_CASES_DEF"; exit 1; }
+	@echo "$(ECO_PLAN_CASES_SHA256)  $(ECO_PLAN_CASES_DEF)" | sha256sum --check --quiet \
+	  || { echo "eco-plan-cases: $(ECO_PLAN_CASES_DEF) is not release 2.0's routed DEF"; exit 1; }
+	@mkdir -p $(ECO_PLAN_DIR)/cases
+	@failed=0; for case in $(ECO_PLAN_CASES); do \
+	  name=$$(basename $$case .py); out=$(ECO_PLAN_DIR)/cases/$$name; \
+	  status=$$(sed -n 's/^# status: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "eco-plan-cases: $$case"; \
+	  if [ -z "$$status" ] || [ -z "$$expect" ]; then \
+	    echo "eco-plan-cases: $$case has no status or expect line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(ECO_PLAN_RUN) $$case --def $(ECO_PLAN_CASES_DEF) --spares $(ECO_PLAN_CASES_SPARES) \
+	    --tcl $$out.tcl --report $$out.txt > $$out.log 2>&1; then result=pass; else result=fail; fi; \
+	  if [ $$result != $$status ]; then \
+	    echo "eco-plan-cases: $$case: the step ended $$result where it must $$status, see $$out.log"; failed=$$((failed + 1)); \
+	  elif grep -qF -- "$$expect" $$out.log; then \
+	    echo "eco-plan-cases: $$case: $$result as expected ($$expect)"; \
+	  else \
+	    echo "eco-plan-cases: $$case: $$result without '$$expect', see $$out.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "eco-plan-cases: $$(( $(words $(ECO_PLAN_CASES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# Plan the spare-only trial of the change tier
+# The generator builds the change tier's shape in every lane and at the
+# loop from spares alone, leaving the netlist's function as it is, and the
+# planning step proves and places it. Copy the change file to eco/trial.tcl
+# for the trial on the release candidate. ECO_TRIAL_FLAGS takes the
+# generator's options (--shape pieces, --regions, --skip-short) for a try on
+# another layout.
+ECO_TRIAL_FLAGS ?=
+
+eco-trial-plan: $(ECO_PLAN_WRITTEN) | $(ECO_PLAN_DEF)
+	@mkdir -p $(ECO_PLAN_DIR)
+	python3 eco/plan/trial.py $(ECO_PLAN_LIBRARY) --def $(ECO_PLAN_DEF) --spares $(ECO_PLAN_SPARES) \
+		$(ECO_TRIAL_FLAGS) --out $(ECO_PLAN_DIR)/trial.py 2>&1 | tee $(ECO_PLAN_DIR)/trial_description.log
+	$(MAKE) --no-print-directory eco-plan ECO_PLAN=$(ECO_PLAN_DIR)/trial.py
 
 # Own checks on the ECO layout
 # The checks that read the routed layout run on the ECO's DEF, netlist and

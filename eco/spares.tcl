@@ -149,7 +149,8 @@ proc tie_of {inst} {
 
 set edits {}
 dict for {name pins} $spares {
-  if {![regexp {^spare_[a-z]+[0-9]*_[0-9]+$} $name]} {
+  # A spare flop's clock gate is named as a spare too, so that a change can tie its enable high
+  if {![regexp {^spare_[a-z]+[0-9]*_(gate)?[0-9]+$} $name]} {
     error "change: $name is no spare cell name"
   }
   set inst [[block] findInst $name]
