@@ -13,6 +13,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("table", help="sign-off's per-instance power table (instances.tsv)")
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout, for the scan control trees")
+parser.add_argument("--registers", help="clock-pin power of each register from the same run (registers.tsv)")
 parser.add_argument("--out")
 args = parser.parse_args()
 
@@ -31,6 +32,40 @@ for node in ast.parse(report_script.read_text()).body:
         REASONS = ast.literal_eval(node.value)
 if not REASONS:
     fail(f"no REASONS list in {report_script}")
+
+# Read the registers' clock-pin power
+# The rest of a register's power is its data pins' and output's.
+clock_parts = None
+register_rows = {}
+if args.registers:
+    print(f"power_groups: reading {args.registers}")
+    try:
+        handle = open(args.registers)
+    except OSError as error:
+        fail(f"can't read {args.registers}: {error.strerror}")
+    with handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["instance", "cell", "clock_density", "q_density", "enable_duty", "clock_w", "total_w"]:
+            fail(f"line 1 of {args.registers} is not the header of a register table")
+        clock_parts = {}
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or not fields[0]:
+                fail(f"line {number} of {args.registers} is unparsed: {line.strip()[:80]}")
+            name = fields[0]
+            try:
+                clock_density, q_density, clock_power, total_power = (float(fields[index]) for index in (2, 3, 5, 6))
+                enable_duty = None if fields[4] == "-" else float(fields[4])
+            except ValueError:
+                fail(f"line {number} of {args.registers} has a figure that is no number: {line.strip()[:80]}")
+            if not 0.0 <= clock_power <= total_power * (1 + 1e-9) + 1e-18:
+                fail(f"line {number} of {args.registers}: clock-pin power {clock_power} W outside 0 to the total {total_power} W")
+            if name in clock_parts:
+                fail(f"line {number} of {args.registers} repeats {name}")
+            clock_parts[name] = clock_power
+            register_rows[name] = (fields[1], clock_density, q_density, enable_duty, clock_power, total_power)
+    if not clock_parts:
+        fail(f"no registers in {args.registers}")
 
 # Read the table
 # Every line after the header must hold exactly six fields, and each row's
@@ -67,6 +102,14 @@ with handle:
 if not rows:
     fail(f"no instances in {args.table}")
 print(f"power_groups: {len(rows)} instances")
+
+# Match the register table to the power table
+# Both must come from one run, so each register keeps the table's total.
+for name, (cell, clock_density, q_density, enable_duty, clock_power, total_power) in register_rows.items():
+    if name not in rows:
+        fail(f"{args.registers} names {name}, which {args.table} lacks")
+    if abs(rows[name][4] - total_power) > 1e-6 * abs(total_power) + 1e-15:
+        fail(f"{args.registers} gives {name} {total_power} W, {args.table} {rows[name][4]} W")
 
 # Read the components and nets of the layout
 # The DEF escapes brackets and dots in names, which the table does not.
@@ -148,6 +191,10 @@ def classify(instance, cell):
     if clock_pattern.search(instance):
         return ("clock network", "tree buffers and inverters")
     if register_master.search(cell):
+        if instance.startswith("spare_"):
+            return ("registers", "spare flops")
+        if clock_parts is not None:
+            return ("registers", "clock pins")
         return ("registers", "flip-flops" if "__dl" not in cell else "latches")
     if instance in control_tree:
         return ("scan control trees", f"{control_tree[instance]} tree")
@@ -190,15 +237,38 @@ groups = collections.defaultdict(new_sums)
 subgroups = collections.defaultdict(new_sums)
 roles = collections.defaultdict(new_sums)
 masters = collections.defaultdict(lambda: collections.defaultdict(new_sums))
+
+
+def add(sums, values, count=1):
+    sums[0] += count
+    for index, value in enumerate(values, 1):
+        sums[index].append(value)
+
+
 for instance, (cell, *values) in rows.items():
     group, subgroup = classify(instance, cell)
-    targets = [groups[group], subgroups[(group, subgroup)], masters[group][cell.replace("sky130_fd_sc_hd__", "")]]
+    targets = [groups[group], masters[group][cell.replace("sky130_fd_sc_hd__", "")]]
     if group == "clock network":
         targets.append(roles[clock_role(instance, cell)])
     for sums in targets:
-        sums[0] += 1
-        for index, value in enumerate(values, 1):
-            sums[index].append(value)
+        add(sums, values)
+
+    # Split a register into its clock pin and the rest
+    # The clock pin's share is taken from internal power, where the table
+    # books it. Switching power belongs to the output's net.
+    if subgroup == "clock pins":
+        if instance not in clock_parts:
+            fail(f"register {instance} of the table is not in {args.registers}")
+        internal, switching, leakage, total = values
+        clock = clock_parts[instance]
+        add(subgroups[(group, "clock pins")], (clock, 0.0, 0.0, clock))
+        add(subgroups[(group, "data and outputs")], (internal - clock, switching, leakage, total - clock), count=0)
+    else:
+        add(subgroups[(group, subgroup)], values)
+
+
+if clock_parts is not None and len(clock_parts) != groups["registers"][0]:
+    fail(f"{args.registers} holds {len(clock_parts)} registers, the table {groups['registers'][0]}")
 
 
 def milliwatts(sums):
@@ -218,7 +288,7 @@ if sum_figures[0] != table_figures[0] or abs(sum_figures[4] - table_total) > 1e-
 ORDER = {
     "memories": [],
     "clock network": ["tree buffers and inverters", "clock gates"],
-    "registers": ["flip-flops", "latches"],
+    "registers": ["clock pins", "data and outputs", "flip-flops", "latches", "spare flops"],
     "combinational logic": [],
     "repair cells": list(dict.fromkeys([reason for reason, _ in repair_reasons] + ["tie cells"])),
     "scan control trees": ["scan_en tree", "scan_mode tree"],
@@ -243,7 +313,7 @@ lines = [f"power_groups: {args.table}", heading("group")]
 for group, parts in ORDER.items():
     lines.append(line(group, milliwatts(groups[group])))
     for part in parts:
-        if subgroups[(group, part)][0]:
+        if subgroups[(group, part)][4]:
             lines.append(line(f"  {part}", milliwatts(subgroups[(group, part)])))
 lines.append(line("sum of groups", sum_figures))
 lines.append(line("table total", table_figures))
@@ -257,6 +327,29 @@ for title, first, sums_by_name in (("clock network by role", "role", roles),
     for name in sorted(sums_by_name, key=lambda item: -math.fsum(sums_by_name[item][4])):
         figures = milliwatts(sums_by_name[name])
         lines.append(line(name, figures) + f" {1e3 * figures[4] / figures[0]:>8.2f}")
+
+# Write the registers by bus
+# Lanes and deskew buffers are folded together. Q transitions are counted
+# per cycle of the register's own clock, so a bus that holds most of the
+# time shows a small figure, and the enable duty is the DE pin's where the
+# flop has one.
+if register_rows:
+    buses = collections.defaultdict(lambda: [0, [], [], []])
+    for instance, (cell, clock_density, q_density, enable_duty, clock_power, _) in register_rows.items():
+        bus = re.sub(r"\$.*$", "", instance)
+        bus = re.sub(r"\[\d+\]$", "", bus)
+        bus = re.sub(r"^(lane|.*deskew|.*bank)\[\d+\]", r"\1[*]", bus)
+        entry = buses[bus]
+        entry[0] += 1
+        entry[1].append(clock_power)
+        entry[2].append(2.0 * q_density / clock_density if clock_density > 0 else 0.0)
+        if enable_duty is not None:
+            entry[3].append(enable_duty)
+    lines += ["", "registers by bus, largest clock-pin power first",
+              f"{'bus':<56} {'flops':>6} {'clock_mW':>9} {'q_per_cycle':>11} {'enable':>7}"]
+    for bus, (count, powers, rates, duties) in sorted(buses.items(), key=lambda item: -math.fsum(item[1][1]))[:40]:
+        duty = f"{sum(duties) / len(duties):7.3f}" if duties else f"{'-':>7}"
+        lines.append(f"{bus:<56} {count:>6} {math.fsum(powers) * 1e3:>9.3f} {sum(rates) / count:>11.4f} {duty}")
 
 lines.append(f"power_groups: sum {sum_figures[4]:.3f} mW equals the table's total {table_total:.3f} mW")
 text = "\n".join(lines)

@@ -417,16 +417,68 @@ spare-reach-cases:
 # Power by group
 # Sign-off's table of power by instance, split into groups by the cells'
 # names and masters. The DEF must be the layout that the table came from,
-# since the scan control trees are traced in its nets.
-POWER_TABLE ?= build/signoff/ppmrx/power/instances.tsv
+# since the scan control trees are traced in its nets. With a register
+# table from power-recovery on the same run, the registers' clock pins are
+# split from their data.
+POWER_SIGNOFF_DIR ?= build/signoff/ppmrx
+POWER_TABLE ?= $(POWER_SIGNOFF_DIR)/power/instances.tsv
 POWER_DEF ?= $(FINAL_DEF)
 POWER_GROUPS_DIR ?= $(CHECKS_DIR)
+POWER_REGISTERS ?=
 
-.PHONY: power-groups
+.PHONY: power-groups power-recovery clock-gate-model power-candidates
 
 power-groups:
 	@mkdir -p $(POWER_GROUPS_DIR)
-	@python3 scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) --out $(POWER_GROUPS_DIR)/power_groups.txt
+	@python3 scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) $(if $(POWER_REGISTERS),--registers $(POWER_REGISTERS)) \
+	  --out $(POWER_GROUPS_DIR)/power_groups.txt
+
+# Power recovery on a sign-off power run
+# Reads the run's layout, parasitics and activity again, checks its total
+# against the run's table, and writes each register's clock-pin power, the
+# spare flops' clock nets and the leaf buffers that can take half the drive
+# within RECOVERY_LEAF_SLEW at tt.
+POWER_RECOVERY_DIR ?= build/power/recovery
+POWER_CELL_LIB = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RECOVERY_LEAF_SLEW ?= 0.120
+POWER_SPARE_VIEW ?= views/ppmrx_spare_cells.txt
+
+power-recovery:
+	@mkdir -p $(POWER_RECOVERY_DIR)
+	POWER_DIR=$(POWER_SIGNOFF_DIR)/power POWER_CELL_LIB=$(POWER_CELL_LIB) POWER_ODB=$(POWER_SIGNOFF_DIR)/layout/final.odb \
+	  POWER_SPEF=$(POWER_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef POWER_ACTIVITY=$(POWER_SIGNOFF_DIR)/activity/activity.tcl \
+	  POWER_TABLE=$(POWER_TABLE) SPARE_VIEW=$(POWER_SPARE_VIEW) RECOVERY_DIR=$(POWER_RECOVERY_DIR) \
+	  LEAF_SLEW_NS=$(RECOVERY_LEAF_SLEW) $(OPENROAD) -no_init scripts/power_recovery.tcl 2>&1 | tee $(POWER_RECOVERY_DIR)/run.log
+	@grep -q "^power_recovery: clock buffers" $(POWER_RECOVERY_DIR)/run.log
+
+# Clock gate model
+# Spare flops behind a shut gate and kept symbols behind a gate on the
+# symbol strobe, against free-running flops. The leaf load, wire per sink
+# and rates are those that power-recovery and the activity gave on release
+# 2.0's layout.
+GATE_MODEL_DIR ?= build/power/gate-model
+GATE_MODEL_SETTINGS ?= MODEL_BASE_PF=0.0540 MODEL_WIRE_PF=0.00224 MODEL_SLEW_NS=0.1 MODEL_LEAF_SINKS=13 \
+	MODEL_STROBE_SHARE=0.300 MODEL_DATA_RATE=0.0854 MODEL_ENTRY_SHARE=0.125 MODEL_ENTRY_RATE=0.0117
+
+clock-gate-model:
+	@mkdir -p $(GATE_MODEL_DIR)
+	POWER_CELL_LIB=$(POWER_CELL_LIB) RECOVERY_DIR=$(GATE_MODEL_DIR) $(GATE_MODEL_SETTINGS) \
+	  sta -no_splash -exit scripts/clock_gate_model.tcl 2>&1 | tee $(GATE_MODEL_DIR)/run.log
+	@test "$$(grep -c '^clock_gate_model: ' $(GATE_MODEL_DIR)/run.log)" -gt 0
+
+# Power of synthesized candidates
+# Each candidate's flops, gates and logic cells against the reference
+# netlist, priced from the reference layout's power run.
+POWER_CANDIDATES_REFERENCE ?=
+POWER_CANDIDATES ?=
+POWER_CANDIDATES_DIR ?= build/power/candidates
+POWER_STROBE_SHARE ?= 0.300
+
+power-candidates:
+	@mkdir -p $(POWER_CANDIDATES_DIR)
+	python3 scripts/power_candidates.py $(POWER_CANDIDATES_REFERENCE) $(POWER_CANDIDATES) \
+	  --registers $(POWER_RECOVERY_DIR)/registers.tsv --table $(POWER_TABLE) --model $(GATE_MODEL_DIR)/gate_model.tsv \
+	  --strobe $(POWER_STROBE_SHARE) --out $(POWER_CANDIDATES_DIR)/candidates.txt
 
 # SRAM write clock edges
 # The workload run on the RTL, with a probe bound into each SRAM wrapper
@@ -540,7 +592,7 @@ CHECK_CASE ?=
 CHECK_CASES = $(sort $(wildcard tests/cases/clock_targets_*.tcl tests/cases/clock_reference_*.tcl tests/cases/clock_slew_*.tcl \
 	tests/cases/gray_report_*.tcl tests/cases/outline_*.def \
 	tests/cases/xreset_*.tcl tests/cases/scan_*.tcl tests/cases/loop_*.tcl tests/cases/engine_gate_*.tcl tests/cases/acquisition_*.tcl \
-	tests/cases/lef_compare_*.tcl tests/cases/lef_antenna_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/sram_gate_*.tcl \
+	tests/cases/lef_compare_*.tcl tests/cases/lef_antenna_*.tcl tests/cases/lef_cutout_*.tcl tests/cases/power_groups_*.tsv tests/cases/power_registers_*.tsv tests/cases/sram_gate_*.tcl \
 	tests/cases/decoder_port_*.tcl))
 
 checks-cases:
@@ -574,6 +626,7 @@ checks-cases:
 	    lef_cutout_*) command="tclsh scripts/patch_copy.tcl $$case $(LEF_COMMITTED) $$out.lef && \
 	      $(MAKE) --no-print-directory lef-compare CHECKS_DIR=$$out LEF_CANDIDATE=$$out.lef";; \
 	    power_groups_*) command="$(MAKE) --no-print-directory power-groups POWER_TABLE=$$case POWER_GROUPS_DIR=$$out";; \
+	    power_registers_*) command="$(MAKE) --no-print-directory power-groups POWER_REGISTERS=$$case POWER_GROUPS_DIR=$$out";; \
 	    decoder_port_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case $(DECODER_PORT_SOURCE) $$out/case/decoder_port.sv && \
 	      $(MAKE) --no-print-directory decoder-port-proof DECODER_PORT_DIR=$$out DECODER_PORT=$$out/case/decoder_port.sv";; \
 	    sram_gate_*) command="mkdir -p $$out/case && tclsh scripts/patch_copy.tcl $$case rtl/sram_256x32.sv $$out/case/sram_256x32.sv && \
