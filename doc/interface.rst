@@ -184,10 +184,20 @@ lowest index on a tie. An all-zero word is an erasure.
 
 Near a slip of the lane the word is framed from the transmitter's wrap, one
 slot away from the lane's live framing where the two differ, as
-*Crinoid-PPMRX specification*, section Framing at a slip describes. The
-framing is chosen in the stage that registers the word, so a symbol reaches
-the decoder port as many core cycles after its last slot as in release 1.1,
-in every lane.
+*Crinoid-PPMRX specification*, section Framing at a slip describes. After a
+step of the rate that turns a lane's pulses back, the lane can deliver up to
+2 words framed a slot off (``TURN_FRAMING_BOUND``), and after the lane is
+reset or lost and acquired again, up to 1 while its clock drifts and none
+while it does not (``REACQUIRE_FRAMING_BOUND``, section Reacquisition of the
+specification). Such a word holds the slots from one slot early or late.
+The lane replaces none of these words by zeros (``TURN_ERASE_BOUND`` = 0).
+
+Each lane keeps one symbol until its next symbol has settled the kept
+symbol's framing (specification, section Keep of one symbol). A symbol
+therefore reaches the decoder port one symbol later than in release 2.0,
+2 to 5 core cycles, and the delay is the same in every lane, so the lanes'
+relative delay, the deskew buffer's range and the alignment are unchanged.
+The last symbol that a lane frames before it leaves TRACK is not delivered.
 
 
 Decoder port
@@ -205,7 +215,9 @@ waiting, the port moves one group in every cycle.
 four words of a group are aligned symbols of the four lanes. Groups arrive in
 symbol order. Bit i of ``dec_keep`` is the OR of lane i's word, so it is clear
 for an erasure. An erasure is either a lane that is not aligned, or an
-all-zero symbol. ``dec_marker`` is high with the group that holds the last
+all-zero symbol, which is a word in which no data slot holds a photon. A
+lane does not replace a symbol by zeros at a turn of the rate or after a
+reacquisition. ``dec_marker`` is high with the group that holds the last
 symbol of the aligned lanes' sync marker.
 
 No group is lost or repeated under any pattern of ``dec_ready``. When the
@@ -283,9 +295,10 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x0200
-     - [15:8] major, [7:0] minor release. Release 1.3 reads 0x0103,
-       release 1.2 reads 0x0102, and releases 1.0 and 1.1 read 0x0100.
+     - 0x0300
+     - [15:8] major, [7:0] minor release. Release 2.0 reads 0x0200,
+       release 1.3 reads 0x0103, release 1.2 reads 0x0102, and releases 1.0
+       and 1.1 read 0x0100.
    * - 0x02
      - ``CONTROL``
      - RW

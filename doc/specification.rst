@@ -624,7 +624,7 @@ the lane requests an advance slip and frames one 21-slot symbol, and while
 it is +1 a retard slip and one 19-slot symbol. The slip is applied at the
 next symbol decision, and it brings the shift back to 0 when the slipped
 symbol reaches the finder. No request is made while the shift is tentative
-(a wrap found on an edge pulse, which the next symbol may take back), or
+(a wrap found on an edge pulse, which a later symbol may take back), or
 while the last decided symbol, or the one before it in the finder's
 pipeline, is itself slipped, since that slip already clears the shift. Each
 lane therefore follows its own pulses, whatever the rate of the loop, and a
@@ -646,10 +646,11 @@ symbol (its wrap), so the live framing is a slot off for the symbol in which
 the wrap is found and for the symbol decided before the slip takes effect.
 ``slot_sync`` therefore frames each delivered symbol word by a shift of -1,
 0 or +1 slot from the live framing, taken from the slips of the lane less
-the wraps that it has seen. The shift of a symbol is set before the symbol
-is delivered, from the symbol itself, so no symbol is held back and the
-delivery latency is unchanged. The guard slots of the symbols that the live
-framing puts a slot off are left out of the guard test of TRACK.
+the wraps that it has seen. The shift of a symbol is set from the symbol
+itself and can be corrected once by the next symbol, which is why each lane
+keeps one symbol before it delivers it (`Keep of one symbol`_). The guard
+slots of the symbols that the live framing puts a slot off are left out of
+the guard test of TRACK.
 
 A wrap is seen in the measured offsets. Before an advance wrap the pulses lie
 late in their slots (m > 0), and after it they lie early (m < 0), and the
@@ -659,10 +660,26 @@ symbols of the first sign in a row have armed the finder, so that a
 background photon beside a pulse does not arm it. After a wrap, a symbol of
 the other sign is a wrap back. An edge pulse, in slot 0 or 15, has no
 neighbour in the symbol and shows m = 0, and its position tells on which side
-of the wrap it lies. A wrap found on an edge pulse is tentative: a symbol of
-the dead zone takes it back, a symbol of either sign confirms it, and a
-further edge pulse leaves it tentative. No slip is requested while a wrap is
-tentative. A symbol whose slot before data slot 0 or guard slot 16 holds more
+of the wrap it lies. A wrap found on an edge pulse is tentative. It stays
+tentative while further edge pulses fall in the edge slot that the wrap
+leaves the pulses in (data slot 0 after an advance wrap, data slot 15 after
+a retard wrap, counted in the framing of the delivered word), and any other
+symbol of m = 0 takes it back. A symbol of either sign confirms it, and so
+does a pulse beside the data slots on the side to which the wrap moved the
+pulses (guard slot 16 after an advance wrap, the slot before data slot 0
+after a retard wrap). No slip is requested while a wrap is tentative.
+
+The finder also reads the sign of the host's rate. ``timing_loop`` forms it
+from its registered ``DOPPLER``: positive at +0x600000 or more, negative at
+-0x600000 or less, and none in between. The threshold is about 1/4096 slot
+per slot, above a lane's own drift of up to 200 ppm, so that a lane whose
+own offset drifts it against a slow rate is not held to the rate's
+direction. A positive rate agrees with advance wraps and a negative one with
+retard wraps. No edge pulse is taken as a wrap against the rate's sign, and
+after a wrap an edge pulse that the rate's sign agrees with is a tentative
+wrap back.
+
+A symbol whose slot before data slot 0 or guard slot 16 holds more
 photons than its data slots is not used for the sign; with the framing shift
 at 0 it is a wrap toward that slot, both before a wrap and after one, so
 that pulses that turn back across the edge are followed at once. The shift
@@ -685,39 +702,124 @@ after a hold at 0, or a lane whose own offset drifts it against a slow rate.
 Where the pulses turn back inside a zone, the first symbol of the dead zone
 can be an edge pulse, and one symbol cannot tell it from a wrap. From such a
 step to the next step of the rate, a lane delivers at most
-``TURN_FRAMING_BOUND`` = 6 symbols framed a slot off (decoded one slot early
-or late), and none erased; no lane slips against its drift or leaves the
-groups. The bound is taken from the cycle model (`Bound at a turn`_), not
-proven.
+``TURN_FRAMING_BOUND`` = 2 symbols framed a slot off (decoded one slot early
+or late) and at most ``TURN_ERASE_BOUND`` = 0 erased, and no lane slips
+against its drift or leaves the groups. The bounds are taken from the cycle
+model (`Bound at a turn`_), not proven. A turn with no symbol off is the aim,
+and it is not reached.
+
+Keep of one symbol
+------------------
+
+Each lane keeps its last framed symbol (36 bits, the slot before data slot
+0, the 16 data slots and guard slot 16) until the finder has judged its next
+symbol, and only then delivers it. The next symbol can change the kept
+symbol's shift in two ways:
+
+* If it takes back a tentative wrap, the kept symbol was framed while that
+  wrap was open, and it leaves at the shift from before the wrap.
+* If it shows a wrap that is not found on an edge pulse (a change of the
+  neighbour photon's side, or a pulse beside the data slots), and the kept
+  symbol is an edge pulse of a wrap the same way, the kept symbol leaves
+  with the new shift too. An edge pulse of an advance wrap shows m = 0 with
+  its pulse in data slot 1 of its delivered framing, and one of a retard
+  wrap in data slot 14.
+
+The second rule rests on the drift. A pulse cannot cross the dead zone,
+half a slot, within one symbol at any rate of this specification (at most
+0.029 slot a symbol at 1/800 slot per slot and 200 ppm), so an edge pulse
+just before such a wrap already lies after it. The shift of the kept symbol
+stays within one slot each way.
+
+The kept slots and the delivered word are written on the lane's symbol
+strobe only, through a clock gate that the scan enable opens in shift. The
+loop takes its error from the live symbol, ahead of the keep, so the loop
+latency (`Loop latency`_) is unchanged. The keep delays every lane's data by
+one symbol, 2 to 5 core cycles (mean 3.33, run FM10 of
+``runs/framing-3.0.rst``), the same in every lane, so the deskew buffer's
+range and alignment are unchanged. A lane that leaves TRACK drops its kept
+symbol, so every track delivers one symbol fewer than it frames.
+
+A tentative wrap can stay open for more than one symbol (up to 3 symbols
+before it is taken back in the model), and a keep of one symbol mends only
+the last of them. The symbols framed before that still leave at the
+tentative offset, and they make up the bounds below.
 
 Bound at a turn
 ---------------
 
-The cycle model of the loop (``make framing-model``, run LM3, variant
-``release-1.3``, held to the RTL symbol by symbol by ``make loop-trace``)
-ran every step between two of 0, +-1/3200, +-1/1600 and +-1/800 slot per
-slot after holds of 300 to 5,000 symbols, over 1,030,396 wraps with the lane
-clocks within 200 ppm, and 64 random walks of 400 steps each, which also
-hold lanes at 0 between rates of opposite sign.
+The cycle model of the loop (``make framing-model-turn``, run FM10 of
+``runs/framing-3.0.rst``, variant ``rsp-keep1-back``, held to the RTL by
+``make loop-trace``) ran every step between two of 0, +-1/3200, +-1/1600
+and +-1/800 slot per slot after holds of 300 to 5,000 symbols, over
+1,030,396 wraps with the lane clocks within 200 ppm and 580,977 with every
+lane clock exact (0 ppm), and 64 random walks of 400 steps each at both,
+which also hold lanes at 0 between rates of opposite sign.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Steps
-     - Model (run LM3)
+     - Model (run FM10)
    * - Keeping the direction of every lane's wraps
      - 0 symbols off or erased, no lane lost, in every class
    * - Lone lane at rate 0, up to 200 ppm
      - 0 symbols off, a slip at every wrap
-   * - Turning a lane's pulses back
-     - At most 5 symbols off from one step to the next in the grid and 6 in
-       the walks; no symbol erased, no lane lost, no slip against the drift
+   * - Turning back, slow steps from 0
+     - 1 symbol off, at most 1 in a lane from one step to the next
+   * - Turning back, grid at 200 ppm
+     - 14 symbols off, at most 1 in a lane from one step to the next
+   * - Turning back, walks at 200 ppm
+     - 82 symbols off, at most 2 in a lane from one step to the next
+   * - Turning back, grid at 0 ppm
+     - 11 symbols off, at most 1 in a lane from one step to the next
+   * - Turning back, walks at 0 ppm
+     - 43 symbols off, at most 2 in a lane from one step to the next
+   * - Every turning class
+     - No symbol erased, no lane lost, no slip against the drift
 
 These are measured figures of the model. ``TURN_FRAMING_BOUND`` is the
-largest of them, and the bench runs ``rate_reversals`` and ``rate_steps``
-hold every step that keeps a lane's direction to 0 symbols off and every
-turning step to the bound.
+largest of them, 1 in the grid and 2 in the walks, against 2 and 3 for the
+same finder without the keep (run FM4) and 5 and 6 for release 2.0's finder
+(run LM3). The bench runs ``rate_reversals`` and ``rate_steps`` hold every
+step that keeps a lane's direction to 0 symbols off and 0 erased, and every
+turning step to ``TURN_FRAMING_BOUND`` off and ``TURN_ERASE_BOUND`` erased
+(``+turn_framing_bound=2 +turn_erase_bound=0``).
+
+Reacquisition
+-------------
+
+A lane that is reset, or whose pulses are lost and come back, acquires
+again through SEARCH and VERIFY while its own clock offset keeps drifting
+its pulses, and its finder starts again from a cleared state when it enters
+TRACK. Early in the new track the finder can arm the wrong way and take the
+first edge pulse of the dead zone as a wrap, so a few symbols can leave a
+slot off before the wrap is taken back. The keep mends the last of them,
+the symbol kept when the wrap is taken back. From the lane's entry into
+TRACK to the next step of the rate, or to its next loss, a lane delivers at
+most ``REACQUIRE_FRAMING_BOUND`` = 1 symbol framed a slot off while its
+drift is up to 200 ppm, none while its drift is 0, and none erased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Drift of the lane's clock
+     - Model (run FM10)
+   * - 50, 100 and 200 ppm either way (200 ppm is 1/5000 slot per slot)
+     - 2 symbols off in 3,360 reacquisitions, at most 1 in a lane after one,
+       none erased
+   * - 0 ppm
+     - 0 symbols off in 560 reacquisitions, none erased
+
+In the model a lane is reset, or its pulses are blanked for 150 symbols, at
+rate 0 and at the grid's rates. The model brings a lane back only on a whole
+symbol with its pulses near the slot centre, and a lane brought back on or
+just before a wrap starts a slot off and is lost again, with every finder
+alike (``runs/framing-3.0.rst``, section Reacquisition in steady drift). A
+reacquisition with no symbol off is the aim, and it is not reached at
+200 ppm.
 
 Loop latency
 ------------

@@ -96,6 +96,8 @@ module ppmrx
   logic [3:0]             kp_shift;
   logic [3:0]             ki_shift;
   logic [15:0]            nco_phase;
+  logic                   rate_up;
+  logic                   rate_down;
 
   logic                   request_valid;
   logic                   request_write;
@@ -175,6 +177,8 @@ module ppmrx
       .dwell          (dwell),
       .min_photons    (min_photons),
       .engines        (engines),
+      .rate_up        (rate_up),
+      .rate_down      (rate_down),
       .err_valid      (err_valid[i]),
       .err_offset     (err_offset[i]),
       .err_stamp      (err_stamp[i]),
@@ -219,7 +223,9 @@ module ppmrx
     .err_stamp    (err_stamp),
     .tracking     (tracking),
     .track_start  (track_start),
-    .nco_phase    (nco_phase)
+    .nco_phase    (nco_phase),
+    .rate_up      (rate_up),
+    .rate_down    (rate_down)
   );
 
   // Align lanes and feed the decoder

@@ -34,7 +34,7 @@ package ppmrx_pkg;
 
   // Register defaults
   parameter logic [15:0] ID_VALUE = 16'h5052;
-  parameter logic [15:0] VERSION_VALUE = 16'h0200;
+  parameter logic [15:0] VERSION_VALUE = 16'h0300;
   parameter logic [9:0] DWELL_DEFAULT = 10'd128;
   parameter logic [15:0] MIN_PHOTONS_DEFAULT = 16'd64;
   parameter logic [15:0] MARKER_PERIOD_DEFAULT = 16'd3788;

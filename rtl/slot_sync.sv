@@ -16,6 +16,9 @@ module slot_sync
   input  logic [15:0] min_photons,
   input  logic [4:0]  engines,
 
+  input  logic        rate_up,
+  input  logic        rate_down,
+
   output logic        err_valid,
   output logic [2:0]  err_offset,
   output logic [7:0]  err_stamp,
@@ -191,7 +194,6 @@ module slot_sync
 
   assign state = lock_state;
   assign tracking = lock_state == TRACK;
-  assign err_valid = sym_valid;
 
   // Copy the configuration into the lane
   // The registers sit far from the lanes, so each lane keeps its own copy a cycle behind.
@@ -806,6 +808,11 @@ module slot_sync
   logic [15:0]      framed_one;
   logic [15:0]      framed_peak;
   logic [15:0]      first_peak;
+  logic             edge_advance;
+  logic             edge_retard;
+  logic             wrap_taken_back;
+  logic             found_advance;
+  logic             found_retard;
 
   // Carry the slip of the previous symbol beside the symbol slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -850,30 +857,49 @@ module slot_sync
   // and -1 when a slot earlier. A zone counts only after three symbols of
   // one sign, so that a background photon beside a pulse does not arm it. A
   // wrap found on an edge pulse (m = 0 in the first or last slot) stays
-  // tentative over further edge pulses. It is taken back by a symbol of the
-  // dead zone and confirmed by a symbol of either sign.
+  // tentative while further edge pulses fall in the slot that the wrap
+  // leaves them in. Any other symbol of m = 0 takes it back. A symbol of
+  // either sign, or a pulse beside the data slots on the side that the wrap
+  // moves the last pulse to, confirms it. No edge pulse wraps against the
+  // sign of the host's rate at the loop, and after a wrap an edge pulse that
+  // the rate's sign agrees with is a tentative wrap back.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
     logic              wrap_advance;
     logic              wrap_retard;
     logic              edge_pulse;
+    logic              own_edge;
+    logic              side_confirm;
 
     base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
     zone_next = zone;
     tentative_next = tentative;
     arm_count_next = arm_count;
+    wrap_taken_back = 1'b0;
+
+    // Settle a tentative wrap
+    if (tentative == 2'd1) begin
+      own_edge = base == 3'sd0 ? first_peak[0] : base == -3'sd1 && first_peak[1];
+      side_confirm = pulse_after;
+    end else begin
+      own_edge = base == 3'sd0 ? first_peak[15] : base == 3'sd1 && first_peak[14];
+      side_confirm = pulse_before;
+    end
     if (tentative != 2'd0) begin
-      if (dead_zone) begin
+      if (edge_valid && offset_zero && !own_edge) begin
         base = base + 3'($signed(tentative));
+        wrap_taken_back = 1'b1;
         zone_next = ZONE_NONE;
-      end
-      // Another edge pulse after the wrap (m = 0 outside the interior)
-      // neither takes the wrap back nor confirms it
-      if (edge_valid && !(offset_zero && !dead_zone && (zone == ZONE_POST_ADVANCE || zone == ZONE_POST_RETARD))) begin
+        tentative_next = 2'd0;
+      end else if ((edge_valid && !offset_zero) || side_confirm) begin
         tentative_next = 2'd0;
       end
     end
+
+    // Edge pulses of a wrap each way from the base
+    edge_advance = edge_valid && offset_zero && (base == 3'sd1 ? first_peak[0] : base == 3'sd0 && first_peak[1]);
+    edge_retard = edge_valid && offset_zero && (base == -3'sd1 ? first_peak[15] : base == 3'sd0 && first_peak[14]);
 
     wrap_advance = 1'b0;
     wrap_retard = 1'b0;
@@ -885,7 +911,7 @@ module slot_sync
           wrap_advance = 1'b1;
         end else if (edge_valid && offset_negative) begin
           wrap_advance = 1'b1;
-        end else if (edge_valid && offset_zero && (base == 3'sd1 ? first_peak[0] : base == 3'sd0 && first_peak[1])) begin
+        end else if (edge_advance && !rate_down) begin
           wrap_advance = 1'b1;
           edge_pulse = 1'b1;
         end
@@ -896,7 +922,7 @@ module slot_sync
           wrap_retard = 1'b1;
         end else if (edge_valid && offset_positive) begin
           wrap_retard = 1'b1;
-        end else if (edge_valid && offset_zero && (base == -3'sd1 ? first_peak[15] : base == 3'sd0 && first_peak[14])) begin
+        end else if (edge_retard && !rate_up) begin
           wrap_retard = 1'b1;
           edge_pulse = 1'b1;
         end
@@ -904,14 +930,18 @@ module slot_sync
       // After a wrap a pulse beside the data slots turns it back, as it
       // finds a wrap before one
       ZONE_POST_ADVANCE: begin
-        wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive);
+        wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive) || (edge_retard && rate_down);
+        edge_pulse = edge_retard && rate_down;
       end
       ZONE_POST_RETARD: begin
-        wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative);
+        wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative) || (edge_advance && rate_up);
+        edge_pulse = edge_advance && rate_up;
       end
       default: begin
       end
     endcase
+    found_advance = wrap_advance && !edge_pulse;
+    found_retard = wrap_retard && !edge_pulse;
 
     moved = base;
     if (wrap_advance) begin
@@ -992,25 +1022,107 @@ module slot_sync
   // stage 2, so it marks the symbol that the finder has just judged too.
   assign counted_guard = shift == 2'b00 ? stage2_track_guard : 4'd0;
 
-  // Frame the delivered word
+  // Keep one symbol until the next one has been judged
+  // The next symbol can take back the wrap that was tentative when the kept
+  // symbol was framed, or find a wrap from the photons' side just after a
+  // kept edge pulse, and either moves the kept symbol by a slot. The loop
+  // takes its error from the live symbol, ahead of the keep.
+  logic              symbol_strobe;
+  logic              keep_clock;
+  logic [35:0]       keep_symbol;
+  logic [1:0]        keep_shift;
+  logic              keep_edge_advance;
+  logic              keep_edge_retard;
+  logic              keep_valid;
+  logic signed [2:0] keep_moved;
+  logic [1:0]        keep_settled;
+
+  assign symbol_strobe = stage1_extract && stay_track;
+
+  // Write the kept symbol on the symbol strobe only
+  clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (symbol_strobe),
+    .test_enable (scan_en),
+    .gclk        (keep_clock)
+  );
+
+  always_ff @(posedge keep_clock) begin
+    keep_symbol <= stage1_symbol;
+  end
+
+  always_ff @(posedge keep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_shift <= '0;
+      keep_edge_advance <= 1'b0;
+      keep_edge_retard <= 1'b0;
+    end else begin
+      keep_shift <= shift_next;
+      keep_edge_advance <= edge_advance;
+      keep_edge_retard <= edge_retard;
+    end
+  end
+
+  // Drop the kept symbol of a lane that leaves TRACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_valid <= 1'b0;
+    end else if (!stay_track) begin
+      keep_valid <= 1'b0;
+    end else if (symbol_strobe) begin
+      keep_valid <= 1'b1;
+    end
+  end
+
+  // Settle the shift of the kept symbol
+  // The tentative register still holds the wrap that was open when the
+  // kept symbol was framed, so a wrap taken back now is that wrap.
   always_comb begin
-    case (shift_next)
-      2'b01: framed_word = stage1_symbol[31:0];
-      2'b11: framed_word = stage1_symbol[35:4];
-      default: framed_word = stage1_symbol[33:2];
+    keep_moved = 3'($signed(keep_shift));
+    if (wrap_taken_back) begin
+      keep_moved = keep_moved + 3'($signed(tentative));
+    end else if (found_advance && keep_edge_advance) begin
+      keep_moved = keep_moved - 3'sd1;
+    end else if (found_retard && keep_edge_retard) begin
+      keep_moved = keep_moved + 3'sd1;
+    end
+    if (keep_moved > 3'sd1) begin
+      keep_settled = 2'b01;
+    end else if (keep_moved < -3'sd1) begin
+      keep_settled = 2'b11;
+    end else begin
+      keep_settled = keep_moved[1:0];
+    end
+  end
+
+  // Frame the kept symbol
+  always_comb begin
+    case (keep_settled)
+      2'b01: framed_word = keep_symbol[31:0];
+      2'b11: framed_word = keep_symbol[35:4];
+      default: framed_word = keep_symbol[33:2];
     endcase
   end
 
   // Symbol outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_valid <= 1'b0;
-      sym_data <= '0;
+      err_valid <= 1'b0;
       err_offset <= '0;
+      sym_valid <= 1'b0;
     end else begin
-      sym_valid <= stage1_extract && stay_track;
-      sym_data <= framed_word;
+      err_valid <= symbol_strobe;
       err_offset <= measured_offset;
+      sym_valid <= symbol_strobe && keep_valid;
+    end
+  end
+
+  // Deliver the settled word on the symbol strobe only
+  always_ff @(posedge keep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_data <= '0;
+    end else begin
+      sym_data <= framed_word;
     end
   end
 

@@ -16,7 +16,9 @@ module timing_loop
   input  logic [LANES-1:0]      tracking,
   input  logic [LANES-1:0]      track_start,
 
-  output logic [15:0]           nco_phase
+  output logic [15:0]           nco_phase,
+  output logic                  rate_up,
+  output logic                  rate_down
 );
 
   // Sums are kept as sum and carry rows this wide. The rows are shifted
@@ -198,6 +200,14 @@ module timing_loop
       loop_ki_shift <= ki_shift;
     end
   end
+
+  // Sign of the host's rate
+  // A rate within 0x600000 of 0 (about 244 ppm) has no sign, because a
+  // lane's own clock offset can then drift its pulses either way.
+  localparam logic signed [31:0] RATE_FLOOR = 32'sh0060_0000;
+
+  assign rate_up = $signed(loop_doppler) >= RATE_FLOOR;
+  assign rate_down = $signed(loop_doppler) <= -RATE_FLOOR;
 
   // Register lane errors at the loop
   // The range end is chosen from the lane phase a cycle before the error is
