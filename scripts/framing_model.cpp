@@ -296,6 +296,7 @@ struct Lane {
   bool start_pending = false;
   long outage_words = 0;
   long dwell_count = 0;
+  long dwell_words = 0;          // the dwell that the lane took at its search, as the RTL latches it
   long total_sum = 0;
   long guard_sum = 0;
   long judge_cycle = -1;
@@ -642,6 +643,7 @@ class Model {
         lane.frame_extracted = false;
         lane.previous_length = 20;
         lane.dwell_count = 0;
+        lane.dwell_words = long(options_.dwell / 2) * 5;
         lane.judge_cycle = -1;
       }
       replay_started_[i] = track_start[i];
@@ -654,6 +656,12 @@ class Model {
   bool trace_ = false;
   bool list_restarts_ = false;
   std::vector<std::string> *events_ = nullptr;
+
+  // Take the lanes' dwell and photon floor that a trace's register writes set
+  void configure(int dwell, int min_photons) {
+    options_.dwell = dwell;
+    options_.min_photons = min_photons;
+  }
 
  private:
   Options options_;
@@ -1121,7 +1129,7 @@ class Model {
     // Count the guard slots at stage 3, three cycles on, where the shift gates them
     if (options_.shift_guard) lane.guard_pending.emplace_back(cycle_ + 3, guard_photons(lane, w, shifted, length), lane.dwell_index);
     else lane.guard_sum += guard_photons(lane, w, shifted, length);
-    long dwell_words = long(options_.dwell / 2) * 5;
+    long dwell_words = lane.dwell_words > 0 ? lane.dwell_words : long(options_.dwell / 2) * 5;
     if (++lane.dwell_count >= dwell_words) {
       lane.dwell_count = 0;
       lane.dwell_index++;
@@ -1908,6 +1916,9 @@ int replay(const Options &options, const char *path, const char *name) {
   char line[512];
   long cycles = 0;
   long resets = 0;
+  int config_dwell = 0;
+  int config_photons = 0;
+  bool configured = false;
 
   // Each cycle is replayed once the next one is read, which tells the lanes
   // that leave TRACK in it
@@ -1950,6 +1961,15 @@ int replay(const Options &options, const char *path, const char *name) {
       rtl.push_back(line);
       continue;
     }
+    if (!std::strncmp(line, "config ", 7)) {
+      long cycle;
+      if (std::sscanf(line, "config %ld dwell %d photons %d", &cycle, &config_dwell, &config_photons) != 3) {
+        std::printf("loop_trace: FAIL bad config line in %s: %s", path, line);
+        return 2;
+      }
+      configured = true;
+      continue;
+    }
     if (std::strncmp(line, "cycle ", 6) != 0) continue;
     Stimulus next = {};
     unsigned doppler;
@@ -1972,6 +1992,10 @@ int replay(const Options &options, const char *path, const char *name) {
       rest += n;
     }
     release(next.tracking);
+    if (configured) {
+      model->configure(config_dwell, config_photons);
+      configured = false;
+    }
     held = next;
     holding = true;
   }

@@ -868,20 +868,23 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 # and the sums of every dwell judged in TRACK. The model replays the words
 # and must give the same lines. LOOP_TRACE_RTL and LOOP_TRACE_TB name the
 # folders of the RTL and the testbench, for example an older release. The
-# lanes slip from their own wrap finders, so the model runs as release 1.3
-# by default; an RTL that still slips from the loop's crossings needs
-# +define+LOOP_TRACE_LOOP_SLIPS and the model without options. The bench's
+# lanes slip from their own wrap finders and keep one symbol, so the model
+# runs as release 3.0 by default; an RTL that still slips from the loop's
+# crossings needs +define+LOOP_TRACE_LOOP_SLIPS and the model without
+# options. The bench's
 # own verdict is shown and not judged.
 LOOP_TRACE_DIR ?= build/loop-trace
 LOOP_TRACE_RUNS ?= +test=rate_steps +test=rate_reversals +test=lone_lane +test=doppler +test=lane_step \
 	+test=slow_doppler,+rate=0 +test=slow_doppler,+rate=1 +test=slow_doppler,+rate=2 +test=slow_doppler,+rate=3 \
-	+test=removed_symbol,+then=deskew_range+rate_reversals +test=reg_reset,+then=lane_reset+rate_steps
+	+test=removed_symbol,+then=deskew_range+rate_reversals +test=reg_reset,+then=lane_reset+rate_steps \
+	+test=reset_drift_ahead,+then=reset_drift_back+far_reset_200 +test=loss_drift_ahead,+then=loss_drift_back+far_loss_200 \
+	+test=far_reset_0
 LOOP_TRACE_RTL ?= rtl
 LOOP_TRACE_TB ?= tb
 LOOP_TRACE_SOURCES ?= $(patsubst rtl/%,$(LOOP_TRACE_RTL)/%,$(RTL_FILES)) $(wildcard $(LOOP_TRACE_TB)/models/*.v) \
 	$(wildcard $(patsubst tb/%,$(LOOP_TRACE_TB)/%,$(BENCH_TB_FILES)))
 LOOP_TRACE_DEFINES ?=
-LOOP_TRACE_MODEL ?= $(subst +, ,$(MODEL_RELEASE))
+LOOP_TRACE_MODEL ?= $(subst +, ,$(MODEL_RSP)+--keep=1+--keep-back)
 LOOP_TRACE_JOBS ?= 4
 
 .PHONY: loop-trace

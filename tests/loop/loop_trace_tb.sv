@@ -116,7 +116,8 @@ module loop_trace_tb;
     assign tracking[i] = bench.dut.lane[i].u_sync.tracking;
     assign track_start[i] = bench.dut.lane[i].u_sync.track_start;
     assign frame_start[i] = bench.dut.lane[i].u_sync.frame_start;
-    assign sym_valid[i] = bench.dut.lane[i].u_sync.sym_valid;
+    // The live symbol's strobe, since sym_valid marks a kept symbol leaving
+    assign sym_valid[i] = bench.dut.lane[i].u_sync.err_valid;
     assign err_offset[i] = bench.dut.lane[i].u_sync.err_offset;
 `ifdef LOOP_TRACE_LIVE_FRAMING
     // Release 1.1 frames every symbol live and has no wrap finder
@@ -156,6 +157,8 @@ module loop_trace_tb;
   logic [LANES-1:0][3:0] held_slot;
 
   bit in_reset = 1;
+  int written_dwell = -1;
+  int written_photons = -1;
 
   always @(posedge bench.core_clk) begin
     if (!bench.dut.core_reset_n)
@@ -163,6 +166,7 @@ module loop_trace_tb;
     if (file != 0 && bench.dut.core_reset_n) begin
       if (in_reset) begin
         $fwrite(file, "reset %0d\n", cycle);
+        written_dwell = -1;
         for (int i = 0; i < LANES; i++) begin
           words[i] = 0;
           wrap_slots[i].delete();
@@ -172,6 +176,14 @@ module loop_trace_tb;
         end
       end
       in_reset = 0;
+
+      // Write the lanes' dwell and photon floor when they change
+      if (bench.dut.lane[0].u_sync.lane_dwell != written_dwell ||
+          bench.dut.lane[0].u_sync.lane_min_photons != written_photons) begin
+        written_dwell = bench.dut.lane[0].u_sync.lane_dwell;
+        written_photons = bench.dut.lane[0].u_sync.lane_min_photons;
+        $fwrite(file, "config %0d dwell %0d photons %0d\n", cycle, written_dwell, written_photons);
+      end
       $fwrite(file, "cycle %0d %08h", cycle, bench.dut.u_timing_loop.doppler);
       for (int i = 0; i < LANES; i++)
         $fwrite(file, " %0d %04h %0d %0d %0d", word_valid[i], word_valid[i] ? word[i] : 16'h0, tracking[i], track_start[i],
