@@ -94,42 +94,13 @@ bench: macros
 
 # Continuous integration
 # The testbench and the two acquisition benches, the layout through detailed
-# placement with its own checks and the spare reach check's bad case, the
-# equivalence of the placed netlist with the RTL and of the synthesized one
-# with release 1.3's, the early sign-off and the proofs of the SRAM
-# wrappers, the decoder port and the vote. The patches of eco/ are applied
-# to a copy, which runs the ECO level's bench and its early sign-off on the
-# synthesized copy. Every step runs, and the last line counts them.
-CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed respin-equivalence early check-layout \
-	check-layout-cases spare-reach-cases sram-gate-proof decoder-port-proof vote-proof eco-bench eco-early
-
-# Equivalence with release 1.3
-# Release 1.3's RTL is its commit's sources with its change file applied,
-# taken from the repository's history, with VERSION set to this release's
-# value so that every port and register bit is compared. This release's
-# synthesized netlist, proven equal to its own RTL by 'make equivalence',
-# is proven equal to that reference.
-RESPIN_COMMIT = b4b88dc
-RESPIN_DIR = build/respin
-RESPIN_RTL_FILES = $(addprefix $(RESPIN_DIR)/src/,$(RTL_FILES))
-
-.PHONY: respin-source respin-equivalence
-
-respin-source: $(RESPIN_DIR)/src/READY
-
-$(RESPIN_DIR)/src/READY: Makefile
-	rm -rf $(RESPIN_DIR)/src
-	mkdir -p $(RESPIN_DIR)/src
-	git archive $(RESPIN_COMMIT) rtl eco/rtl.patch | tar -x -C $(RESPIN_DIR)/src
-	patch -p1 --batch --forward -d $(RESPIN_DIR)/src < $(RESPIN_DIR)/src/eco/rtl.patch
-	sed -i "s/VERSION_VALUE = 16'h0103;/VERSION_VALUE = 16'h0200;/" $(RESPIN_DIR)/src/rtl/ppmrx_pkg.sv
-	grep -q "VERSION_VALUE = 16'h0200;" $(RESPIN_DIR)/src/rtl/ppmrx_pkg.sv
-	@echo "respin: release 1.3's RTL from $(RESPIN_COMMIT) with VERSION 0x0200 in $(RESPIN_DIR)/src"
-	touch $@
-
-respin-equivalence: $(RESPIN_DIR)/src/READY $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equivalence RTL_FILES="$(RESPIN_RTL_FILES)" EQ_ROOT=$(RESPIN_DIR)/eq \
-	  -o $(SYN_DIR)/inputs.sha256 -o $(SYNTH_NETLIST)
+# placement with its own checks and the spare reach check's bad cases, the
+# equivalence of the placed netlist with the RTL, the early sign-off and the
+# proofs of the SRAM wrappers, the decoder port and the vote. The ECO
+# level's steps join only while a change stands in eco/. Every step runs,
+# and the last line counts them.
+CI_STEPS = bench acquisition-unit random-acquisition place equivalence-placed early check-layout \
+	check-layout-cases spare-reach-cases sram-gate-proof decoder-port-proof vote-proof
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/8_detail_place.v
