@@ -33,6 +33,15 @@ proc add_buffer {name master x y loads} {
   return $inst
 }
 
+proc output_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,7 +115,7 @@ foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
   set y [um [$box yMin]]
   set lane [expr {max(0, min(3, int(($band_top - $y) / $band)))}]
   set half [expr {$y >= $channel_y ? "north" : "south"}]
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
     dict lappend groups gates$lane $iterm
   } elseif {$x >= $east_left_x} {
     dict lappend groups east $iterm
@@ -182,8 +191,47 @@ dict for {group tap} $taps {
     lappend tree_nets [[[output_of $tap] getNet] getName]
   }
 }
+# A spare clock gate whose flops stand close to it drives them directly at
+# its own size, since a tree would only make them later. One with a tree
+# below takes the size of the other clock gates, which drive the roots of
+# their trees. They are kept from later repairs once the trees stand.
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A lane or register clock gate without a tree leaves its clock for the
+# tree builder's run and joins the root net after it. One more sink gave a
+# lane tree a second level, 0.17 ns later at ss.
 set gated {}
+set spare_clock_gates {}
+set untreed 0
+set held_gates {}
 foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+    lappend spare_clock_gates $inst
+    set net [[$inst findITerm GCLK] getNet]
+    if {[sink_span $net] > $spare_gate_tree_span} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+      lappend tree_nets [$net getName]
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $spare_clock_gate_cell]
+      incr untreed
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {[string match clknet_root_* [$clock_net getName]]} {
+        lappend held_gates [list [$inst findITerm CLK] $clock_net]
+        [$inst findITerm CLK] disconnect
+      }
+    }
+    continue
+  }
   if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     set net [[$inst findITerm GCLK] getNet]
@@ -205,7 +253,78 @@ clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none \
   -max_skew $max_clock_skew -max_sink_slew $max_clock_sink_slew {*}$clock_cluster_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-progress "trees built on [llength $tree_nets] nets"
+progress "trees built on [llength $tree_nets] nets, [llength $spare_clock_gates] of them behind spare clock gates"
+foreach item $held_gates {
+  lassign $item clock_pin clock_net
+  $clock_pin connect $clock_net
+}
+
+# Hang the spare clock gates higher on their trees
+# A gate and the tree below it delay its flops past the other registers of
+# the leaf that feeds it, by up to 1.7 ns at ss. Each gate with a tree
+# moves up its tree, through the tree builder's buffers only, to the net
+# whose arrival best matches that leaf's less the delay behind the gate.
+# A gate without one stays on its leaf, since a long stub on a lane root
+# moved the whole lane tree by 0.2 ns.
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  with_output_to_variable report [list report_arrival -scene ss -digits 4 $pin]
+  if {![regexp {r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    error "no arrival at [$iterm getName]"
+  }
+  return $late
+}
+
+proc latest_sink {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    } else {
+      set latest [expr {max($latest, [latest_sink [[output_of $inst] getNet]])}]
+    }
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+foreach inst $spare_clock_gates {
+  if {[lsearch -exact $tree_nets [[[$inst findITerm GCLK] getNet] getName]] < 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [pin_arrival $clock_pin]
+  set needed [expr {$leaf - ([latest_sink [[$inst findITerm GCLK] getNet]] - $leaf)}]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_arrival $leaf
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [output_of_net $net]
+    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]] ||
+        [string match clk_* [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set arrival [pin_arrival $input]
+    if {abs($arrival - $needed) < abs($best_arrival - $needed)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  progress [format "spare gate %s on %s, %.3f ns against %.3f ns at its leaf" [$inst getName] [$best getName] \
+    $best_arrival $leaf]
+}
+estimate_parasitics -placement
+progress "[llength $spare_clock_gates] spare clock gates, $untreed of them with no tree below and left on their leaves"
 
 # Measure each gate tap by the registers behind its gates
 set measured [dict merge $groups $gated]
@@ -324,6 +443,11 @@ foreach inst [[block] getInsts] {
   if {[string match clk_* [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
+}
+
+# Keep the spare clock gates as built
+foreach inst $spare_clock_gates {
+  $inst setDoNotTouch 1
 }
 
 # Legalize

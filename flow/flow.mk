@@ -13,7 +13,7 @@ FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl tools/timer.tcl $(FLOW_OVERRIDES
 export FLOW_DIR FLOW_NETLIST FUNC_SDC SHIFT_SDC MACRO_DIR FLOW_OVERRIDES
 
 STAGES = 1_floorplan 2_macros 3_grid 4_taps 5_scan_swap 6_global_place 6_spare_cells 7_scan_stitch 8_detail_place \
-	9_cts 10_repair 11_global_route 12_detail_route 13_fill 14_eco
+	9_cts 10_repair 10_spare_gates 11_global_route 12_detail_route 13_fill 14_eco
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: floorplan place cts route gds handoff pictures check-layout check-layout-cases flow-clean
@@ -53,7 +53,8 @@ $(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_spare_cells.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb $(FLOW_SDC_FILES)))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb $(FLOW_SDC_FILES)))
 $(eval $(call stage,10_repair,repair,$(FLOW_DIR)/9_cts.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
-$(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_repair.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,10_spare_gates,spare_gates,$(FLOW_DIR)/10_repair.odb flow/spare_sites.py))
+$(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_spare_gates.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,13_fill,fill,$(FLOW_DIR)/12_detail_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,14_eco,eco,$(FLOW_DIR)/13_fill.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))

@@ -1,7 +1,7 @@
 # Global routing
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 10_repair
+open_stage 10_spare_gates
 read_modes placement
 
 # Route on met1 to met4

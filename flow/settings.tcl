@@ -132,13 +132,20 @@ if {$macro_arrangement eq "rows"} {
 set core_chains 8
 
 # Spare cells
-# Spares stand in clusters, each with one gate of every kind below, one
-# scan flop and one tie cell. Clusters are placed after global placement so
-# that every register and logic cell has a cluster within the reach, and
-# the clusters round the lane regions take further gates until every lane
-# register reaches the mix of the change sized from release 1.3's lane
-# logic. The reach is planned 15 um short of 150 um, since a cluster's own
-# width and legalization move its cells from its site.
+# Spares stand in two tiers, each cluster with a tie cell whose low output
+# ties every input and whose high output is left for a change. The early
+# spare stage, after global placement, places the change tier and the
+# spare flops with their clock gates and enable flops, since a flop placed
+# later would be off the tree and out of the chains. The late spare stage,
+# after the last repair that adds logic cells, covers the repaired cells
+# with the base tier's gates: plain clusters with one gate of each kind
+# within the reach, and lone buffers within the buffer reach. The change
+# tier puts what release 2.1's mappings needed, one more of each kind,
+# beside each lane's wrap finder and beside the loop's rate and phase
+# registers, so that every one of them lies within the net rule's reach of
+# the targets.
+# Reach is planned short by the margin, since a cluster's own size and
+# legalization move its cells from its site.
 set spare_tie_cell sky130_fd_sc_hd__conb_1
 set spare_flop_cell sky130_fd_sc_hd__sdfxtp_1
 set spare_gates {
@@ -153,17 +160,70 @@ set spare_gates {
   o21ai sky130_fd_sc_hd__o21ai_4
 }
 set spare_reach 150.0
-set spare_plan_reach 135.0
-set spare_lane_mix {buf 8 and2 7 nor2 5 nand2 3 or2 1 inv 1}
+set spare_buffer_reach 100.0
+set spare_flop_reach 150.0
+set spare_plan_margin 7.0
+# Once placed, late spares go where the others still reach every cell
+# within the reach less this margin, which is left for the cells that the
+# slew repair after routing adds.
+set spare_prune_margin 2.0
+set spare_grid 20.0
 set spare_regions {
-  lane0    {capture0 lane0} lane0_clk
-  lane1    {capture1 lane1} lane1_clk
-  lane2    {capture2 lane2} lane2_clk
-  lane3    {capture3 lane3} lane3_clk
-  centre   centre           core_clk
-  decoder  east             core_clk
-  register south            reg_clk
-  free     {}               core_clk
+  lane0    {capture0 lane0}
+  lane1    {capture1 lane1}
+  lane2    {capture2 lane2}
+  lane3    {capture3 lane3}
+  centre   centre
+  decoder  east
+  register south
+  free     {}
+}
+set spare_lane_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}
+
+# A lane clock's spare flop must stand this close to a register of its clock.
+set spare_flop_among 30.0
+
+# Spare clock gates
+# Each gate clocks up to this many spare flops of one clock, within the
+# span of the first of them. A gate's own clock pin draws power in
+# function, so fewer, fuller gates draw less, but the tree builder gave a
+# gate over 500 um four levels below it, 1.5 ns that no tap can make up.
+set spare_clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+set spare_flops_per_gate 6
+set spare_gate_span 350.0
+# A gate whose flops span less than this, in x plus y, gets no tree below.
+set spare_gate_tree_span 100.0
+
+# One enable flop holds shut the gates of its clock within this span, and
+# repair buffers its net. Each enable flop draws about 4.5 uW of clock
+# power at tt, and the enable net is constant in function, so one flop
+# serves every gate of a clock across the block.
+set spare_enable_span 4000.0
+
+# Change tier
+# Each group names a pattern on its registers' flat names and its spares.
+# The targets are those registers and the gates that drive their data
+# inputs. A register that drives a target's data input is left out.
+# The net rule bounds the wire that a change may add from a driver of each
+# drive strength, and a stronger driver counts as drive 2.
+set spare_change_clock core_clk
+set spare_net_rule {1 100.0 2 150.0}
+
+# The targets are sized up to this drive, because a drive-1 output reaches
+# too little wire for one cluster beside all of a group's targets
+# (loop_doppler[29] and [22] stood 172 um apart in x - y).
+set spare_change_drive 2
+set spare_change_tier {
+  lane0 {^lane\[0\]\.u_sync\.(tentative|stage1_extract)}
+    {buf 13 mux2 9 nor2 6 nand2 5 or2 3 o21ai 3 inv 1 and2 1 a21oi 1 flop 3}
+  lane1 {^lane\[1\]\.u_sync\.(tentative|stage1_extract)}
+    {buf 13 mux2 9 nor2 6 nand2 5 or2 3 o21ai 3 inv 1 and2 1 a21oi 1 flop 3}
+  lane2 {^lane\[2\]\.u_sync\.(tentative|stage1_extract)}
+    {buf 13 mux2 9 nor2 6 nand2 5 or2 3 o21ai 3 inv 1 and2 1 a21oi 1 flop 3}
+  lane3 {^lane\[3\]\.u_sync\.(tentative|stage1_extract)}
+    {buf 13 mux2 9 nor2 6 nand2 5 or2 3 o21ai 3 inv 1 and2 1 a21oi 1 flop 3}
+  loop {^u_timing_loop\.(loop_doppler\[(2[1-9]|3[01])\]|nco\[(2[89]|3[01])\])}
+    {nand2 8 nor2 8 buf 4 inv 1 and2 1 or2 1 mux2 1 a21oi 1 o21ai 1}
 }
 
 # Placement

@@ -1,6 +1,6 @@
 # Scan chain trace of a netlist
 
-lassign $argv netlist plusargs_file
+lassign $argv netlist plusargs_file liberty
 set passed 0
 set failed 0
 proc result {name ok detail} {
@@ -79,13 +79,66 @@ proc pin_net {name pin} {
   return [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
 }
 
+# Read the buffers and inverters of the cell library
+# A cell with one input and one output whose function is that input, or
+# its complement, passes the scan data on.
+if {$liberty eq ""} {
+  puts "scan_chains: FAIL no cell library given"
+  puts "scan_chains: 0 passed, 1 failed"
+  exit 1
+}
+puts "scan_chains: reading $liberty"
+set repeaters [dict create]
+proc add_repeater {cell inputs outputs} {
+  global repeaters
+  if {$cell eq "" || [llength $inputs] != 1 || [llength $outputs] != 2} {
+    return
+  }
+  lassign $outputs pin function
+  set function [string map {( "" ) "" " " ""} $function]
+  if {$function eq [lindex $inputs 0]} {
+    dict set repeaters $cell [list buffer $pin]
+  } elseif {$function eq "![lindex $inputs 0]"} {
+    dict set repeaters $cell [list inverter $pin]
+  }
+}
+set file [open $liberty]
+set cell ""
+set pin ""
+set inputs {}
+set outputs {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    add_repeater $cell $inputs $outputs
+    set cell $name
+    set pin ""
+    set inputs {}
+    set outputs {}
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?input"?\s*;} $line]} {
+    lappend inputs $pin
+  } elseif {$pin ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+    lappend outputs $pin $function
+  }
+}
+add_repeater $cell $inputs $outputs
+close $file
+if {![dict size $repeaters]} {
+  puts "scan_chains: FAIL no buffer or inverter in $liberty"
+  puts "scan_chains: 0 passed, 1 failed"
+  exit 1
+}
+puts "scan_chains: [dict size $repeaters] buffers and inverters in the library"
+
 proc buffer_kind {name} {
+  global repeaters
   set master [master $name]
-  if {$master eq "assign" || [regexp {__(buf|clkbuf|dlygate|dlymetal)\w*_[0-9]+$} $master]} {
+  if {$master eq "assign"} {
     return buffer
   }
-  if {[regexp {__(inv|clkinv)\w*_[0-9]+$} $master]} {
-    return inverter
+  if {[dict exists $repeaters $master]} {
+    return [lindex [dict get $repeaters $master] 0]
   }
   return ""
 }
@@ -105,7 +158,7 @@ proc sinks {net parity} {
       lappend result [list $name $pin $parity]
       continue
     }
-    set output [expr {[master $name] eq "assign" ? [pin_net $name X] : [pin_net $name [expr {$kind eq "inverter" ? "Y" : "X"}]]}]
+    set output [expr {[master $name] eq "assign" ? [pin_net $name X] : [pin_net $name [lindex [dict get $::repeaters [master $name]] 1]]}]
     if {$output eq ""} {
       continue
     }

@@ -153,7 +153,7 @@ $(CHECKS_DIR)/scan/%.sim.log: SIM_OPTIONS = $(GATE_SIM_OPTIONS)
 
 $(CHECKS_DIR)/scan/run.sim.f: FORCE
 	@mkdir -p $(@D)
-	@tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(@D)/run.chains.f > $(@D)/run.trace.log 2>&1 || true
+	@tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(@D)/run.chains.f $(SLOW_LIB) > $(@D)/run.trace.log 2>&1 || true
 	@cat $(@D)/run.trace.log
 	@printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $@
 	@cat $(@D)/run.chains.f >> $@
@@ -370,10 +370,12 @@ vote-proof:
 	echo "vote_proof: $$passed passed, $$failed failed" | tee $(VOTE_DIR)/vote_proof.log; test $$failed -eq 0
 
 # Spare reach
-# Every register and logic cell of CHECKS_DEF against the spares within
-# reach, and every register against the spare flops of its clock. A DEF
-# after the tree stage has no fences, and takes them from the placed DEF.
-# The table of cells is kept beside the log, with the cells short of spares.
+# Both tiers of CHECKS_DEF: every register and logic cell against the base
+# tier's spares within reach, every register against the spare flops of its
+# clock, and each change group's targets against the spares within the net
+# rule's reach, with the budget. A DEF after the tree stage has no fences,
+# and takes them from the placed DEF. The table of cells is kept beside the
+# log, with the cells and groups short of spares.
 SPARE_REACH_TABLE = $(CHECKS_DIR)/spare_reach.tsv
 SPARE_REACH_FENCE_DEF ?= $(FLOW_DIR)/8_detail_place.def
 CHECK_TARGETS += spare-reach
@@ -392,7 +394,8 @@ spare-reach:
 	$(call count_results,spare_reach,$(CHECKS_DIR)/spare_reach.log)
 
 # Show that the judge fails on each bad table
-# A case is a small table of cells with the message of its expect line.
+# A case is a small table of cells with the message of its expect line,
+# and each tier has cases of its own.
 SPARE_REACH_CASES = $(sort $(wildcard tests/cases/spare_reach_*.tsv))
 
 spare-reach-cases:

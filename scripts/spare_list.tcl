@@ -26,7 +26,7 @@ proc driver {net} {
   return NULL
 }
 
-# Trace a clock pin back to its port through the tree's buffers and inverters
+# Trace a clock pin back to its port through the tree and the clock gates
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -37,13 +37,59 @@ proc clock_port {iterm} {
     if {$source eq "NULL"} {
       break
     }
-    set input [[$source getInst] findITerm A]
+    set cell [$source getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
     if {$input eq "NULL"} {
       break
     }
     set net [$input getNet]
   }
-  error "no clock port behind [[$iterm getInst] getName]/CLK"
+  error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find the spare clock gate ahead of a flop, through the tree's buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set cell [$source getInst]
+    if {[regexp {^spare_[a-z]+[0-9]*_gate[0-9]+$} [$cell getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return -
+}
+
+# Find the enable flop ahead of a clock gate, through repair's buffers
+proc enable_of {gate} {
+  set net [[$gate findITerm GATE] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set cell [$source getInst]
+    if {[regexp {^spare_[a-z]+[0-9]*_enable[0-9]+$} [$cell getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return -
 }
 
 # Find a spare's tie cell through its tied inputs
@@ -60,34 +106,40 @@ proc tie_of {inst} {
   return NULL
 }
 
-# List the spares
-# A spare's region is the one in its name, and its cluster the number of
-# the tie cell that ties it.
+# List the spares, their clock gates and enable flops
+# A spare's group is the one in its name, its tier the group's, and its
+# cluster the number of the tie cell that ties it. A flop's clock gate
+# column names its gate, and a gate's names the enable flop that holds it
+# shut.
+set change_groups [lmap {group pattern counts} $spare_change_tier {set group}]
 set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_([a-z]+[0-9]*)_([0-9]+)$} $name -> region number]} {
+  if {![regexp {^spare_([a-z]+[0-9]*)_(gate|enable)?([0-9]+)$} $name -> group role number]} {
     continue
   }
   set tie [tie_of $inst]
   set clock -
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} {
-    set clock [clock_port $clock_pin]
+  set clock_gate -
+  if {$role eq "gate"} {
+    set clock [clock_port [$inst findITerm CLK]]
+    set clock_gate [enable_of $inst]
+    set number [expr {100000 + $number}]
+  } elseif {$role eq "enable"} {
+    set clock [clock_port [$inst findITerm CLK]]
+    set number [expr {200000 + $number}]
+  } elseif {[$inst findITerm CLK] ne "NULL"} {
+    set clock [clock_port [$inst findITerm CLK]]
+    set clock_gate [clock_gate_of $inst]
   }
   lassign [$inst getLocation] x y
   set cluster [expr {$tie eq "NULL" ? "-" : [regsub {^.*_tie} [$tie getName] {}]}]
-  lappend rows [list $region $number $name [[$inst getMaster] getName] $cluster [um $x] [um $y] [$inst getOrient] \
-    [expr {$tie eq "NULL" ? "-" : [$tie getName]}] $clock]
+  set tier [expr {$group in $change_groups ? "change" : "base"}]
+  lappend rows [list $group $number $name [[$inst getMaster] getName] $tier $cluster [um $x] [um $y] \
+    [$inst getOrient] [expr {$tie eq "NULL" ? "-" : [$tie getName]}] $clock_gate $clock]
 }
 if {[llength $rows] == 0} {
   error "no spare cells in $::env(SPARE_DEF)"
-}
-set regions [lmap {region fences clock} $spare_regions {set region}]
-foreach row $rows {
-  if {[lindex $row 0] ni $regions} {
-    error "[lindex $row 2] names no spare region"
-  }
 }
 
 # Mark the spares that an ECO used
@@ -107,24 +159,29 @@ if {[info exists ::env(SPARE_USED)]} {
 }
 
 proc line {fields} {
+  set format "%-22s %-28s %-6s %-6s %-7s %10s %10s %-6s %-20s %-20s %-10s"
   if {[info exists ::env(SPARE_USED)]} {
-    return [format "%-20s %-26s %-9s %-7s %10s %10s %-6s %-22s %-10s %s" {*}$fields]
+    return [format "$format %s" {*}$fields]
   }
-  return [format "%-20s %-26s %-9s %-7s %10s %10s %-6s %-22s %s" {*}[lrange $fields 0 8]]
+  return [format $format {*}[lrange $fields 0 10]]
 }
 
 set output [open $::env(SPARE_LIST) w]
 puts $output $header
-puts $output [line {name master region cluster x_um y_um orient tie clock used}]
+puts $output [line {name master tier group cluster x_um y_um orient tie clock_gate clock used}]
 set rows [lsort -index 1 -integer $rows]
-foreach {region fences clock} $spare_regions {
-  set listed [lsearch -all -inline -exact -index 0 $rows $region]
+foreach group [concat $change_groups base] {
+  set listed [lsearch -all -inline -exact -index 0 $rows $group]
   foreach row $listed {
-    lassign $row region number name master cluster x y orient tie clock
+    lassign $row group number name master tier cluster x y orient tie clock_gate clock
     set mark [expr {$name in $used ? "used" : "-"}]
-    puts $output [line [list $name $master $region $cluster $x $y $orient $tie $clock $mark]]
+    puts $output [line [list $name $master $tier $group $cluster $x $y $orient $tie $clock_gate $clock $mark]]
   }
-  puts "spare_list: $region [llength $listed] spares"
+  puts "spare_list: $group [llength $listed] spares, clock gates and enable flops"
+}
+set unlisted [lsearch -all -inline -not -regexp [lmap row $rows {lindex $row 0}] "^([join [concat $change_groups base] |])\$"]
+if {[llength $unlisted]} {
+  error "spares of the unknown groups [lsort -unique $unlisted]"
 }
 close $output
-puts "spare_list: wrote [llength $rows] spares to $::env(SPARE_LIST)"
+puts "spare_list: wrote [llength $rows] spares, clock gates and enable flops to $::env(SPARE_LIST)"
