@@ -89,8 +89,20 @@ progress "kept [llength $control_cells] control tree buffers"
 # of 0.7 ns after the wire-length repair.
 # Pad hold first
 # Setup repair takes itself back when its sizing leaves hold worse than it
-# found it, which the narrow hold slack after the tree invites.
+# found it, which the narrow hold slack after the tree invites. Hold repair
+# pads with the hold cells alone, because most hold ends are the scan
+# inputs of the gated spare flops, whose clocks come late in shift, and a
+# chain of small buffers there costs more cells than one delay cell.
+set hold_buffers [get_lib_cells {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*}]
+set other_buffers [lmap cell $hold_buffers {
+  if {[lsearch -exact $hold_cells [get_name $cell]] >= 0} continue
+  set cell
+}]
+set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $other_buffers
+set_dont_use $dont_use_cells
 progress "repaired hold ahead of setup"
 
 set masters [dict create]
@@ -105,9 +117,21 @@ progress "repaired setup"
 # already met, which took some 41,000 um2 in run REL11. A cell that it
 # made larger gets its old master back where the worst setup slack through
 # it, in either mode, stays above the recovery slack, and a repair of the
-# few cells on paths that then fail follows.
+# few cells on paths that then fail follows. Each cell is timed again once
+# it is back, and keeps its new size where that leaves its path at or below
+# the recovery slack, because setup repair leaves the worst path above it
+# too, and taking back every cell of that path at once undid the repair.
+proc output_slack {inst} {
+  set worst inf
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set worst [expr {min($worst, [get_property [get_pins [$iterm getName]] slack_max])}]
+    }
+  }
+  return $worst
+}
+
 if {$recovery_slack > 0} {
-  set reverts {}
   set restored 0
   set saved 0.0
   foreach inst [[block] getInsts] {
@@ -120,20 +144,16 @@ if {$recovery_slack > 0} {
     if {$old eq $new || [$old getWidth] >= [$new getWidth]} {
       continue
     }
-    set worst inf
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set worst [expr {min($worst, [get_property [get_pins [$iterm getName]] slack_max])}]
-      }
+    if {[output_slack $inst] <= $recovery_slack} {
+      continue
     }
-    if {$worst > $recovery_slack} {
-      lappend reverts [list $name [$old getName]]
-      set saved [expr {$saved + ([$new getWidth] - [$old getWidth]) * [$new getHeight]}]
-      incr restored
+    replace_cell $name [$old getName]
+    if {[output_slack $inst] <= $recovery_slack} {
+      replace_cell $name [$new getName]
+      continue
     }
-  }
-  foreach item $reverts {
-    replace_cell {*}$item
+    set saved [expr {$saved + ([$new getWidth] - [$old getWidth]) * [$new getHeight]}]
+    incr restored
   }
   progress [format "took back the sizing of %d cells, %.0f um2" $restored [expr {$saved / 1e6}]]
   repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves -few_cells
@@ -147,7 +167,10 @@ if {$power_recovery > 0} {
 }
 unset_dont_touch $kept
 unset_dont_touch $control_cells
+set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $other_buffers
+set_dont_use $dont_use_cells
 progress "repaired hold"
 
 # Legalize

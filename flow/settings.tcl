@@ -338,6 +338,12 @@ set setup_repair_options {}
 set power_recovery 0
 set power_recovery_options {}
 
+# Hold cells
+# Hold repair pads with these delay cells alone. The scan inputs of the
+# gated spare flops need about 0.75 ns at ss in shift, which took chains of
+# clkbuf_1 before.
+set hold_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1}
+
 # Sizing taken back after setup repair
 # A cell that setup repair made larger returns to its old size where the
 # worst setup slack through it exceeds this (0 for none). At 0.75 ns the
