@@ -57,6 +57,11 @@ class Spare:
             clock_driver = layout.driver(clock) if clock else None
             if self.gate_cell is None and clock_driver and "lclkp" in layout.masters[clock_driver[0]]:
                 self.gate_cell = clock_driver[0]
+
+            # An enable flop holds spare clock gates shut and is never free
+            output = layout.pins.get((self.name, "Q"))
+            if output and any(pin == "GATE" and "lclkp" in layout.masters[inst] for inst, pin in layout.loads(output)):
+                return False
             return driver is None or layout.masters[driver[0]].endswith("conb_1")
         for pin, net in layout.cell_pins.get(self.name, ()):
             if layout.library.is_output(self.master, pin) and layout.loads(net):

@@ -13,12 +13,11 @@ from layout import Layout, Library, progress, read_spare_view
 from place import REACH_SPARE, distance, kind_of, reach_of_driver, read_spares
 
 # Gates of one lane's finder and of the loop's rate decode, as release 2.1's
-# mappings needed them
+# mappings needed them: the change tier's groups less one of each kind
 SHAPES = {
     "tier": {
-        "lane": {"buf": 12, "and2": 6, "or2": 2, "mux2": 8, "inv": 3, "o21ai": 2, "nand2": 4, "a21oi": 1, "nor2": 4,
-                 "sdfxtp": 2},
-        "loop": {"buf": 4, "nand2": 7, "nor2": 7},
+        "lane": {"buf": 12, "mux2": 8, "nor2": 5, "nand2": 4, "or2": 2, "o21ai": 2, "sdfxtp": 2},
+        "loop": {"buf": 3, "nand2": 7, "nor2": 7},
     },
     "pieces": {
         "lane": {"buf": 5, "and2": 1, "or2": 1, "mux2": 1, "inv": 1, "o21ai": 1, "nand2": 2, "a21oi": 1,
@@ -78,10 +77,15 @@ class Writer:
         if driver is None:
             return False
         master = self.layout.masters[driver[0]]
-        if self.layout.is_register(driver[0]) or kind_of(master)[1] >= 2:
-            return True
-        progress(f"{label}: next state of {name} comes from {plain(driver[0])} ({master.split('__')[-1]}), left out")
-        return False
+        if not (self.layout.is_register(driver[0]) or kind_of(master)[1] >= 2):
+            progress(f"{label}: next state of {name} comes from {plain(driver[0])} ({master.split('__')[-1]}), left out")
+            return False
+
+        # The next state enters the change through a buffer within the driver's reach
+        if self.nearest(driver[0], ["buf"]) > reach_of_driver(master, False):
+            progress(f"{label}: next state of {name} has no free buffer within reach of {plain(driver[0])}, left out")
+            return False
+        return True
 
     def short(self, label, name, inst, site):
         # A register out of the spares' reach, left out only when asked
@@ -229,6 +233,9 @@ def main():
     progress(f"{len(spares)} spares, {'with' if tiers else 'without'} tiers, "
              f"{'every' if high else 'not every'} tie with a high output")
 
+    # Judge reach among the spares that the trial may use
+    if tiers:
+        spares = [spare for spare in spares if spare.tier == args.tier]
     writer = Writer(layout, spares, high, args.skip_short)
     writer.lines = ["# Spare-only trial of the change tier", "",
                     f"# Written by eco/plan/trial.py (shape {args.shape}) from {args.def_path}.",
