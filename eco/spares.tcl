@@ -158,6 +158,37 @@ dict for {name pins} $spares {
     error "change: no spare $name in the start database"
   }
   set tie [tie_of $inst]
+
+  # A spare clock gate's enable comes from its clock's enable flop, and the
+  # change ties it to the high net of the tie that it names
+  set gate [regexp {_gate[0-9]+$} $name]
+  if {$gate} {
+    foreach {pin target} $pins {
+      set source [lindex [split [lindex $target 1] /] 0]
+      if {$pin ne "GATE" || [lindex $target 0] ne "pin" || ![regexp {^spare_[a-z]+[0-9]*_tie[0-9]+$} $source]} {
+        error "change: spare clock gate $name takes only its GATE, tied to a spare tie cell"
+      }
+      set tie [[block] findInst $source]
+      # Trace the enable net back through the buffers that repair put on it
+      set net [[$inst findITerm GATE] getNet]
+      set driver NULL
+      for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![string match {*__*buf_*} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver eq "NULL" || ![regexp {^spare_[a-z]+[0-9]*_enable[0-9]+$} [$driver getName]]} {
+        error "change: spare clock gate $name has no enable flop on its GATE"
+      }
+    }
+  }
   if {$tie eq "NULL"} {
     error "change: spare $name has no input on a spare tie cell"
   }
@@ -176,7 +207,7 @@ dict for {name pins} $spares {
       error "change: spare $name ([[$inst getMaster] getName]) has no pin $pin"
     }
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ni $tie_nets} {
+    if {[$iterm isInputSignal] && $net ni $tie_nets && !$gate} {
       error "change: $name/$pin is not on its tie cell"
     }
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
