@@ -329,10 +329,11 @@ proc read_extraction {} {
 
 # Repair in rounds
 # A split net is timed only once it is routed, so a round that leaves new
-# nets over the target is followed by another.
+# nets over the target is followed by another. Release 3.0's first layout
+# left 3 pins over after three rounds (685, 97, 36, 3), so five are run.
 set buffer_cell sky130_fd_sc_hd__buf_8
 set isolation_cell sky130_fd_sc_hd__buf_4
-set rounds 3
+set rounds 5
 set edits [open $report_dir/14_eco_edits.txt w]
 remove_fillers
 set over $before

@@ -274,7 +274,7 @@ foreach site $sites {
   }
   foreach number [split $enables ,] {
     set flop [odb::dbInst_create [block] $flop_master spare_${group}_enable$number]
-    set enable [odb::dbNet_create [block] spare_${group}_enable$number]
+    set enable [odb::dbNet_create [block] spare_${group}_enable${number}_q]
     connect_inputs $flop $low
     [$flop findITerm SCE] connect $scan_enable
     [$flop findITerm Q] connect $enable
