@@ -188,7 +188,9 @@ set spare_flop_among 30.0
 # span of the first of them. A gate's own clock pin draws power in
 # function, so fewer, fuller gates draw less, but the tree builder gave a
 # gate over 500 um four levels below it, 1.5 ns that no tap can make up.
-set spare_clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+# A drive-1 gate with no tree gave 171 ps of clock slew at tt over 100 um
+# (run REC30, limit 150 ps), so such gates take drive 2.
+set spare_clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
 set spare_flops_per_gate 6
 set spare_gate_span 350.0
 # A gate whose flops span less than this, in x plus y, gets no tree below.
