@@ -18,7 +18,9 @@ onwards from what release 1.3's model, tests and change found. Rows RR4-1
 to RR4-5 come from a review of the release 2.0 plan, and rows D-1 onwards
 from what release 2.0's layout and records found. Rows RR5-1 to RR5-5 come
 from a review of the release 2.1 plan, and rows E-1 onwards from what its
-model, trial and mappings found. The last column names what checks the fix: a bench run by its test name, the
+model, trial and mappings found. Rows RR6-1 to RR6-5 come from a review of
+the release 3.0 plan, and rows G-1 onwards from what release 3.0's model,
+bench, spare plan and layouts found. The last column names what checks the fix: a bench run by its test name, the
 layout check ``scripts/check_layout.tcl``, or a layout stage in ``flow/``.
 Where no check exists yet, the row says so.
 
@@ -1025,9 +1027,13 @@ Where no check exists yet, the row says so.
        The model frames 133 symbols off in its reacquisitions at 200 ppm
        (at most 4 in a lane) and 27 at 0 ppm. The bench's runs, at 1/16000
        slot per slot and 0 ppm, do not show it.
-     - Open. RSP lowers it to 19 at 200 ppm and 0 at 0 ppm, S to 104 and
-       19.
-     - ``make framing-model-turn`` (reacquire)
+     - Release 3.0 keeps one symbol a lane with RSP's finder: 2 off at 200
+       ppm (at most 1 in a lane) and 0 at 0 ppm in the model (run FM10).
+       The bench's ``far_reset_200``, ``far_loss_200`` and ``far_reset_0``
+       rebuild the model's failing cases; release 2.0's RTL fails the first
+       and the last with 3 off.
+     - ``make framing-model-turn`` (reacquire), bench runs
+       ``far_reset_200``, ``far_loss_200``, ``far_reset_0``
    * - E-2
      - Minor
      - The change script's timing of the changed pins left out paths that
@@ -1040,5 +1046,158 @@ Where no check exists yet, the row says so.
      - Release 2.0's spare tie cells drive only their low output, so no
        spare input can be held high in metal: an and2 used as a buffer
        takes its signal on both inputs, and a mux2 cannot select a 1.
-     - Open for the next spare plan.
-     - ``eco/trial.tcl``
+     - Release 3.0's tie cells give every cluster a low and a high net
+       (``flow/spare_cells.tcl``, ``flow/spare_gates.tcl``).
+     - ``make spare-reach`` (``spare_reach_tie_low_only.tsv`` fails)
+   * - RR6-1
+     - Serious
+     - A keep of one symbol lets symbol k leave when k+1 is judged, but a
+       tentative wrap is taken back up to 6 symbols later with release
+       2.0's finder and 3 with RSP, so the earlier symbols still leave at
+       the tentative offset.
+     - The keep depth is a parameter of the model (``--keep``), which
+       reports the tentative runs: taken back after up to 6 symbols with
+       release 2.0's finder and 3 with RSP. A kept edge pulse just before a
+       wrap found off an edge pulse is framed with that wrap
+       (``--keep-back``). With a keep of 1, RSP frames at most 1 off a lane
+       from one step to the next in the grid and 2 in the walks (FM10).
+     - ``make framing-model-turn`` (runs FM2 to FM19,
+       ``runs/framing-3.0.rst``)
+   * - RR6-2
+     - Serious
+     - The area left under release 1.2's is about 8,700 um2, and a keep of
+       several symbols or an erasing window costs more than that.
+     - Every candidate was synthesized and its layout area projected
+       before the choice. Keeps of 2 or more symbols and every erasing
+       candidate exceed 475,495 um2 and were rejected; RSP with a keep of 1
+       projects to 474,873 um2 with the scan swap of its 168 flops.
+     - ``runs/framing-3.0.rst`` (section Data delay and cost)
+   * - RR6-3
+     - Serious
+     - Release 2.0 is already over the power budget, and kept symbols and
+       more spare flops add clock power.
+     - Kept words are clocked through a gate on the symbol strobe, and
+       every spare flop sits behind a clock gate whose enable is held by
+       an enable flop with its data tied low, opened by the scan enable in
+       shift. A gate over N spare flops saves 4.547 N - 4.021 uW at tt, so
+       the flops share gates (up to 6 a gate within 350 um).
+     - ``make clock-gate-model``, sign-off's power item
+   * - RR6-4
+     - Serious
+     - The flow's routed timing used the router's own extraction and read
+       release 2.0's worst path 25 ps optimistic, a full adder's inputs
+       that share a signal were timed as switching together (53 ps), and
+       repair worked on estimates 0.448 ns optimistic with default margins.
+     - The routed stages extract the written DEF as sign-off does, the
+       router times such inputs one by one (``tools/timer.tcl``), and on
+       release 2.0's layout every endpoint among each timer's 20 worst
+       agrees within 3 ps, the referenced output ports aside. Repair keeps
+       0.41 ns of setup and 0.07 ns of hold, the measured spread.
+     - ``make slack-correlation`` (``runs/correlation-3.0.rst``)
+   * - RR6-5
+     - Serious
+     - A spare trial run on the released layout after the release cannot
+       stop the release.
+     - The trial runs on the release candidate's routed database before the
+       release run, placed by the planning step (``make eco-trial-plan``)
+       and checked with sign-off's slack and electrical items.
+     - ``runs/spare-trial-3.0.rst``
+   * - G-1
+     - Major
+     - The spare budget of 3% of the cells cannot hold a 150 um reach over
+       the block (row D-1).
+     - The budget moves from count to area: spares, clock gates, enable
+       flops and ties at most 3% of the standard-cell area, with the count's
+       share reported. Run S31: 2.91% of the area and 3.44% of the cells.
+     - ``make spare-reach`` (``spare_reach_budget_area.tsv`` fails)
+   * - G-2
+     - Serious
+     - A spare clock gate with its enable on a tie reads as a constant
+       clock to the timer, whatever the scan enable, so every spare flop
+       was unclocked in both modes and sign-off's constrained item found 61
+       unconstrained scan inputs after them (run S30).
+     - The gates' enable comes from an enable flop of each clock with its
+       data tied low, so the gate is shut in function and the timer sees a
+       clocked flop. Run S31 passes constrained, clocks, slack and
+       electrical.
+     - ``signoff run --only constrained,clocks``, ``make spare-reach``
+       (``spare_reach_gate_tied.tsv`` fails)
+   * - G-3
+     - Major
+     - Taps of weak drivers broke the slew limit in the trials on release
+       2.0: logic cells of drive 0 or 1 gave up to 0.80 ns at one spare
+       buffer's input 58 um away, and the finders' next-state drivers of
+       lanes 1 and 3 are all of drive 0 or 1.
+     - The planning step taps no logic cell of drive 0 or 1 and feeds a
+       start net to one spare buffer or flop input. The change tier's
+       targets are sized to drive 2 in the spare stage.
+     - ``make eco-plan-cases`` (``eco_plan_lane3_side_confirm.py``,
+       ``eco_plan_lane3_unbuffered.py``)
+   * - G-4
+     - Minor
+     - The loop trace numbered symbol starts from the bench's stream
+       origin, which does not move when a lane reset drops words from the
+       lane FIFO, so it scored about 835 symbols of lane 3 off after its
+       lane reset where the RTL framed them right.
+     - The trace follows each word's slot through the FIFO pointers: the
+       score falls to 0 with the same 225,224 symbols. The replay also
+       takes the lanes' dwell and photon floor from the bench's writes.
+     - ``make loop-trace`` (14 runs, 0 lines different)
+   * - G-5
+     - Minor
+     - The model brings a lane back exactly on a symbol boundary, which the
+       RTL reaches only with short dwells, so the bench's reacquisition
+       runs use a dwell of 16 and a photon floor of 40 to reach the model's
+       failing states.
+     - Stated in the runs' comments and the record; no bench run covers a
+       loss at 0 ppm on the far side of the dead zone.
+     - Bench runs ``far_reset_200``, ``far_loss_200``, ``far_reset_0``
+   * - G-6
+     - Major
+     - The change tier stands beside each lane's ``tentative`` and
+       ``stage1_extract`` registers and their next-state drivers, but a
+       change of the finder also moves the loads of its ``zone``,
+       ``shift`` and ``arm_count`` registers. On the candidate layout of
+       run C32 the trial's shape places in lanes 0 and 1 and at the loop,
+       and not in lanes 2 and 3, whose zone and shift loads lie 87 to 192
+       um from the nearest change-tier gate of the kind.
+     - Open. The change tier's targets must take in the finder's other
+       registers and the loads they drive, and the trial must place in
+       every lane before the release.
+     - ``make eco-trial-plan`` (``runs/spare-trial-3.0.rst``)
+   * - G-7
+     - Serious
+     - Each enable flop's output net had the flop's own name, which the
+       sign-off netlist reader cannot hold, so the parasitics, gate-level
+       simulation, equivalence, structure, crossings and power items
+       failed on run REC30's layout.
+     - The enable nets are named ``NAME_q``. Run C32 passes those items.
+     - ``signoff run`` (parasitics, equiv, gatesim)
+   * - G-8
+     - Minor
+     - With the routed stages timed as sign-off extracts them, the slew
+       ECO found 685 pins over its target and left 3 after three rounds,
+       the worst 0.947 ns at ss against 0.5 ns (run REC30).
+     - The ECO runs five rounds (685, 97, 36, 3, 0 in run C31).
+     - ``signoff run`` (electrical)
+   * - G-9
+     - Minor
+     - A drive-1 spare clock gate with no tree below it gave 171 ps of
+       clock slew at tt at a spare flop 100 um away (run REC30, limit
+       150 ps), and the core clock's mean insertion landed 81 ps over
+       release 1.0's at ss.
+     - Such gates take drive 2, and the tree aims 50 ps lower (3.14 ns in
+       the flow's estimate).
+     - ``signoff run`` (clocks), ``make clock-targets``
+   * - G-10
+     - Major
+     - The standard-cell area with the spares aside is about 478,800 um2
+       on the candidate layouts, over release 1.2's 475,495 um2: the new
+       mechanism's synthesis adds 7,800 um2, the clock tree about 2,500
+       um2 (the trees below the spare gates and the kept words' gates) and
+       repair about 1,600 um2 (capacitance buffers at the deskew SRAMs'
+       read pins, whose read registers stand farther away than in release
+       2.0).
+     - Open. The keep was chosen on a projection that held every other
+       cost at release 2.0's (``runs/framing-3.0.rst``).
+     - The flow's cell area report (``runs/area-3.0.rst``)

@@ -19,6 +19,52 @@ REC12 or G3 come from the sign-off of releases 1.3, 1.2 and 1.0, and hold
 where release 2.0 keeps what they describe. Geometry is read from the
 layout, in die coordinates with the origin at the southwest corner.
 
+Release 3.0, not yet released, will replace release 2.0 in place as a new
+mask set on release 2.0's die, pins and pin order, macro places, power
+grid, clock entry points and scan domains. Its candidate layouts are
+recorded in ``runs/signoff-3.0.rst``. These things will change for the
+chip:
+
+* Function. Each lane's wrap finder reads the sign of the host's rate and
+  the slots beside the data slots, and each lane keeps its last framed
+  symbol until the next one is judged, so a wrap taken back, or found off
+  an edge pulse, reframes the kept symbol before it leaves. At a turn of
+  the rate a lane delivers at most 2 symbols framed a slot off from one
+  step to the next, and none erased (release 2.0: 6). After a reset or a
+  loss in steady drift it delivers at most 1 symbol off with a clock
+  offset and none at 0 ppm. Both bounds are the cycle model's
+  (``runs/framing-3.0.rst``, run FM10), held by the bench. A symbol that is
+  erased still reaches you as a word of zeros with ``dec_keep`` clear, and
+  release 3.0 erases none.
+* Data delay. Every lane's symbols reach the deskew buffer one symbol
+  later, 2 to 5 core cycles, the same in every lane, so the deskew range,
+  the alignment and the decoder port's timing are unchanged. The last
+  symbol a lane frames before it leaves TRACK is not delivered.
+* Registers. ``VERSION`` reads 0x0300, and no register is added or moved.
+* Layers and views. Every layer is new, so you take the block's GDS whole,
+  and the six Liberty models are rebuilt. The abstract's pins and
+  obstructions must equal release 2.0's (``make lef-compare``); the pins'
+  antenna figures are compared pin by pin with release 2.0's (``make
+  antenna-compare``), and where any is worse you must run the chip's
+  antenna check again.
+* Scan. The chains are stitched again over the new placement, with the
+  spare flops and their enable flops in them, so you must generate the
+  chip's scan patterns again.
+* Spares. The spares stand in two tiers. The base tier gives every
+  register and logic cell a free spare ``buf_4`` within 100 um and one
+  spare of each of inv, buf, nand2, nor2, and2, or2, mux2, a21oi and o21ai
+  (drive 4) within 150 um, and every register a spare flop of its own
+  clock within 150 um. The change tier holds, beside each lane's wrap
+  finder, 13 ``buf_4``, 9 mux2, 6 nor2, 5 nand2, 3 or2, 3 o21ai, one each of
+  inv, and2 and a21oi and 3 core clock flops, and beside the loop's rate
+  registers 8 nand2, 8 nor2, 4 buffers and one of each other kind. Every
+  tie cell gives a high and a low net. Each spare flop sits behind a clock
+  gate whose enable comes from an enable flop of its clock with its data
+  tied low, so the flops draw no clock in function and shift in the
+  chains; a change that uses a flop ties its gate's enable high in metal.
+  ``views/ppmrx_spare_cells.txt`` lists every spare with its tier, group,
+  cluster, tie, clock gate and clock.
+
 Release 2.0 replaces release 1.3 in place, as a new mask set. The die, the
 pins and their order, the macro placement, the power grid and its feed
 points, each clock's entry and the scan chains' domains are release 1.3's,

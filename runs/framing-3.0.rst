@@ -257,7 +257,7 @@ to synthesized area (1.363) it reads higher, and only the layout settles
 it.
 
 ========================  ===============  ===================  =====  ==========  ==========  ===========  ===========
-Candidate                 Delay (symbols)  Delay (core cycles)  Flops  Synthesized  Layout,    Layout,      Power at tt
+Candidate                 Delay (symbols)  Delay (core cycles)  Flops  Synthesis   Layout,     Layout,      Power at tt
                                                                        change um2   +swap um2  x1.363 um2   change mW
 ========================  ===============  ===================  =====  ==========  ==========  ===========  ===========
 Release 2.0               0                0                    7,120  0           466,748     466,748      0

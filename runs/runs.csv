@@ -45,3 +45,11 @@ REC20,uncommitted (the first layout of release 2.0),HYPOTHESES=10,signoff run --
 REC21,b9bc7e2,HYPOTHESES=10,make signoff layout with signoff run --record (PASS; checks as in release-2.0.rst),0.240,0.000,0.062,1 track,0,35799,,480525,release-2.0.rst
 REL20,66e7702,HYPOTHESES=10,make signoff SIGNOFF_FLAGS=--release from a clean checkout (PASS 31; checks 15 of 16 with spare-reach failing),0.240,0.000,0.062,1 track,0,35799,,480525,release-2.0.rst
 TR21,2067d5f,HYPOTHESES=10,make eco-layout ECO_CHANGE=eco/trial.tcl on REL20's layout; signoff run --only slack and electrical (PASS),0.240,0.000,0.053,not run,not run,35799,,480525,eco-2.1.rst
+S30,uncommitted (two tiers; gate enables on ties),release 2.0 netlist,make route; signoff --only constrained clocks slack (FAIL constrained: 61 unconstrained scan inputs),0.397,0.000,0.042,0,0,36080,,482248,spare-cells.rst
+S31,95bd026,release 2.0 netlist,make route; spare-reach; signoff --only constrained clocks slack electrical (PASS),0.286,0.000,0.013,0,0,35754,,481519,spare-cells.rst
+W30,uncommitted (release 3.0 RTL on the flow of that hour),release 3.0 netlist (31159 cells),make route (core_clk -0.557 at ss),-0.557,-3.501,0.046,0,0,37025,,492784,area-3.0.rst
+R30-7,uncommitted (take-back fix; hold cells),release 3.0 netlist,make route from 10_repair,0.733,0.000,0.050,0,0,37002,,,area-3.0.rst
+REC30,0b9e3c2,release 3.0 netlist,make signoff SIGNOFF_FLAGS=--record (FAIL: enable nets named as their flops; slew; clock slew; checks: clock-targets),0.684,0.000,0.061,0,0,36844,,493361,signoff-3.0.rst
+C31,67be109,release 3.0 netlist,make gds handoff in build/flow31 (not signed off),0.671,0.000,0.041,0,0,36847,,493426,signoff-3.0.rst
+C32,4368cd3,release 3.0 netlist,make gds handoff in build/flow32; signoff run --record (PASS 30); spare-reach FAIL (change tier lanes 2 and 3),0.709,0.000,0.046,0,0,36863,,493003,signoff-3.0.rst
+TR32,4368cd3,release 3.0 netlist,make eco-trial-plan (lanes 0 and 1 and the loop) and eco-layout on C32; signoff --only slack electrical (PASS),0.092,0.000,0.046,not run,not run,36863,,,spare-trial-3.0.rst

@@ -1,0 +1,203 @@
+Release 3.0: candidate layouts
+==============================
+
+Release 3.0 lays the block out again with the keep of one symbol on RSP's
+finder (``runs/framing-3.0.rst``), the spares in two tiers
+(``runs/spare-cells.rst``), the routed stages timed as sign-off extracts
+them (``runs/correlation-3.0.rst``) and the repair settings of
+``runs/area-3.0.rst``. This record holds the three candidate layouts of
+the release's sources, what sign-off and the project's checks found on
+each, and what stays open before a release run. No release run was made.
+
+Runs
+----
+
+All three use the synthesis of commit 359d88a's RTL (31,159 cells, 7,288
+flops, 349,564 um2 of cells) and the outline, pins and macro places of
+release 2.0.
+
+======  ========  ============================================================
+Run     Commit    Command and result
+======  ========  ============================================================
+REC30   0b9e3c2   ``make signoff SIGNOFF_FLAGS=--record``, about 60 min: SIGNOFF
+                  FAIL (19 passed); the project's checks stopped after
+                  clock-targets failed
+C31     67be109   ``make FLOW_DIR=build/flow31 gds handoff``, 20 min; not signed
+                  off
+C32     4368cd3   ``make FLOW_DIR=build/flow32 gds handoff`` (19 min), then
+                  ``signoff run signoff/ppmrx.toml -D flow=build/flow32
+                  --record`` with the views copied to ``build/flow/views``, and
+                  ``make checks FLOW_DIR=build/flow32``
+======  ========  ============================================================
+
+Run REC30 failed on three causes, each mended in the flow before C31 and
+C32 (review rows G-7 to G-9):
+
+* Each spare enable flop's output net had the flop's own name, which the
+  sign-off netlist reader cannot hold::
+
+     error run: yosys exited with 1: .../layout/final.v:164485: ERROR: Cannot
+     add cell `\spare_base_enable0' because a signal with the same name was
+     already created
+
+  so parasitics, gate-level simulation, equivalence, the RTL item,
+  structure, crossings, power and IR failed. The nets are now ``NAME_q``.
+* The slew ECO left 3 pins over after its three rounds::
+
+     fail slew/func/ss_100C_1v60: 3 pins over; worst eco_slew61966/A 0.9468 ns
+
+  It now runs five (C31: 685, 97, 36, 3, 0 pins over 0.45 ns).
+* A drive-1 spare clock gate with no tree gave 171.3 ps of clock slew at tt
+  (``spare_base_46/CLK``, limit 150 ps), and ``make clock-targets`` found
+  the core clock's mean insertion 81.4 ps over release 1.0's at ss. Such
+  gates now take drive 2 and the tree aims at 3.14 ns in the flow's
+  estimate (C32: -15.6 ps).
+
+Sign-off of run C32
+-------------------
+
+::
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       40 of 40 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  power        8 of 8 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=102.85 period_ns=12 setup_slack_ns=0.70923
+   hold_slack_ns=0.046231 timed_endpoints=37990 ...
+   SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record
+
+The run took about 42 minutes and renewed ``runs/signoff.csv``. Sign-off
+holds no figure of standard-cell area, spare reach or power against the
+specification's targets of this release, so its pass leaves those open
+(below). Its mutant survivors are 14, 28 and 109, the ones that
+``runs/mutants.rst`` explains for release 1.2 (the register port's capture
+on every cycle, unobservable under the protocol; the vote's distance bit,
+which ``make vote-proof`` proves equal to the RTL; an engine clock-gate
+enable stuck on, which ``make engine-gate`` catches).
+
+The project's checks on C32 (``make checks FLOW_DIR=build/flow32
+CHECKS_DIR=build/checks32``) are given in the table below where they
+finished; ``make spare-reach`` and the abstract comparisons were also run
+on their own.
+
+Section 5 targets
+-----------------
+
+=====================================  ======================  ======================
+Figure                                 Release 2.0 (REC21)     Release 3.0, run C32
+=====================================  ======================  ======================
+Symbols off at a turn, step to step    at most 6 (model)       at most 1 grid, 2 walks
+                                                               (model FM10); bench
+                                                               bound 2, passes
+Symbols erased at a turn               0                       0 (model, bench)
+Off after reacquisition, 200 / 0 ppm   133 / 27 (model)        2 / 0 (model FM10);
+                                                               bench bound 1 / 0,
+                                                               passes
+Steps keeping direction; Doppler run   0 off or erased         0 (model, bench)
+Lanes lost; slips against the drift    0; 0                    0; 0 (model)
+Loop latency; symbols per core cycle   12; 1.2002              12; 1.2002 (bench)
+Model against RTL                      0 lines different       14 runs, 0 lines
+                                                               different (FM20);
+                                                               lane 3's 835 traced
+``VERSION``                            0x0200                  0x0300
+Setup, hold, both modes, ss/tt/ff      +0.240 / +0.062 ns      +0.709 / +0.046 ns
+Slew, capacitance, fanout; DRC, LVS    pass; 0                 pass; 0
+core_clk insertion, skew at ss         3.808 / 0.416 ns        3.800 / 0.538 ns
+Mean insertion against release 1.0     within 50 ps            99 of 99 items pass
+                                                               (core_clk -15.6 ps at
+                                                               ss)
+Cells placed, spares and ties in       35,799                  36,863
+Standard-cell area, spares aside       466,748 um2             478,802 um2 (miss,
+                                                               cap 475,495)
+Repair cells (slew, capacitance,       2,530                   2,565
+hold)
+Spares and ties                        3.55% of cells          2.88% of area, 3.39%
+                                                               of cells
+Spare reach                            531 cells short         base tier met; change
+                                                               tier fails in lanes 2
+                                                               and 3
+Spare-only trial                       TR21                    lanes 0, 1 and the
+                                                               loop pass (TR32);
+                                                               lanes 2, 3 do not
+                                                               place
+Power at tt                            101.86 mW (miss)        102.85 mW (miss)
+Abstract                               equal to 1.3's          pins and obstructions
+                                                               equal 2.0's (297
+                                                               items); antenna worse
+                                                               on 41 pins
+Mutants all / control; coverage        93.3 / 95.0%;           93.3 / 95.0%;
+                                       98.9 / 98.3%            98.6 / 97.8%
+=====================================  ======================  ======================
+
+The area and cell figures are the flow's cell area report of C32
+(``14_eco``, taps, fill and macros aside; the spares, ties, clock gates and
+enable flops make 14,201 um2, and the trees below the spare gates 744 um2,
+counted with the clock tree). Power is sign-off's table of C32 at tt plus
+the 40 mW of the SRAM supplies.
+
+Power
+-----
+
+Against release 2.0's sign-off table, by group of instances (mW at tt):
+
+==============  ===========  ===========  =======
+Group           Release 2.0  C32          Change
+==============  ===========  ===========  =======
+Clock tree      15.770       16.596       +0.825
+Registers       25.193       24.984       -0.209
+Logic           3.494        3.727        +0.233
+Repair          2.769        3.031        +0.261
+Spares          0.226        0.070        -0.157
+Clock gates     0.194        0.220        +0.026
+SRAMs           14.212       14.225       +0.013
+Total           61.859       62.852       +0.993
+==============  ===========  ===========  =======
+
+The gated spare flops and the kept words' strobe save what was planned
+(0.37 mW between them), but the clock tree grew by 0.83 mW: 1,177 tree
+cells against 1,160, with the 168 kept flops and the trees below the
+spare gates. The recovery that ``runs/power-3.0.rst`` sized and that was
+not applied, smaller clock leaves within 120 ps of slew (0.88 mW on
+release 2.0), is the next step.
+
+Spare-only trial on C32
+-----------------------
+
+``runs/spare-trial-3.0.rst`` gives the method. On C32 the planning step
+places the trial's shape in lanes 0 and 1 and at the loop (79 gates,
+2,580 um of added wire), and finds no placement in lanes 2 and 3, whose
+``zone`` and ``shift`` loads lie 87 to 192 um from the nearest change-tier
+gate of the kind (review row G-6), and whose change groups also fail
+``make spare-reach`` (lane 2 short of one buf_4, the and2 and a flop;
+lane 3's group stands out of reach of its targets). Run TR32 routed the
+placeable part (``make eco-layout``, 4 min) and passed sign-off's slack
+and electrical items (``signoff run ... -D flow=build/trial32/trial
+--only slack,electrical --out build/trial32/signoff``, 503 s)::
+
+   PASS  electrical   19 of 19 items passed, 502 s
+   PASS  slack        42 of 42 items passed, 503 s
+   figures: period_ns=12 setup_slack_ns=0.091827 hold_slack_ns=0.046193
+
+The trial's changed paths set the new worst setup, 0.092 ns at ss. The
+trial's netlist was not proven equal to C32's (``make eco-equivalence``
+was not run).
+
+Open before a release run
+-------------------------
+
+* Standard-cell area 478,802 um2 against 475,495 (row G-10) and power
+  102.85 mW against 101.8.
+* The change tier in lanes 2 and 3, and the trial in every lane (row G-6).
+* The trial's equivalence proof, and the release run itself (a clean
+  checkout with an empty build folder, ``SIGNOFF_FLAGS=--release``).
+* 41 pins have antenna figures worse than release 2.0's, so the chip's
+  antenna check must run again with the new abstract.
