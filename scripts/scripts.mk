@@ -930,7 +930,7 @@ cell-area:
 # Release 1.2's slow_doppler test for each step from rate 0 to 1/1600 or
 # 1/3200 slot per slot of either sign, on release 1.2's RTL, which fails it
 # (runs/tests-1.2.rst). Release 1.3's bench holds these steps in rate_steps
-# and slow_doppler of eco/testbench.patch.
+# and slow_doppler of the bench.
 SLOW_DOPPLER_DIR ?= $(CHECKS_DIR)/slow_doppler
 SLOW_DOPPLER_RATES = 0 1 2 3
 SLOW_DOPPLER_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_TB_FILES)
