@@ -85,9 +85,35 @@ which ``make vote-proof`` proves equal to the RTL; an engine clock-gate
 enable stuck on, which ``make engine-gate`` catches).
 
 The project's checks on C32 (``make checks FLOW_DIR=build/flow32
-CHECKS_DIR=build/checks32``) are given in the table below where they
-finished; ``make spare-reach`` and the abstract comparisons were also run
-on their own.
+CHECKS_DIR=build/checks32``), as their count lines read:
+
+===============================  =========================================
+Check                            Result
+===============================  =========================================
+``check-layout``                 12 passed, 0 failed
+``clock-targets``                99 passed, 0 failed (ss, tt, ff)
+``gray-report``                  38 passed, 0 failed
+``outline``, ``xreset``          4 and 4 passed
+``scan-shift``                   trace 19 passed, shift 13 passed
+``loop-latency``                 14 passed, 0 failed
+``engine-gate``                  13 passed, 0 failed
+``acquisition-unit``             4,000 passed, 0 failed
+``random-acquisition``           20 passed, 0 failed
+``view-check``                   168 passed, 0 failed
+``lef-compare``                  901 passed, 0 failed (against 1.0, 1.1,
+                                 1.3); against 2.0's abstract 297 passed
+``sram-gate-proof``,             2, 1 and 2 passed
+``decoder-port-proof``,
+``vote-proof``
+``spare-reach``                  22 passed, 2 failed (change tier, lanes 2
+                                 and 3)
+``port-reference``               still running when this record was
+                                 written; not counted
+===============================  =========================================
+
+``make antenna-compare`` against release 2.0's abstract
+(``views/release-2.0/ppmrx.lef``) finds 41 pins with worse antenna figures,
+so the chip's antenna check must run again.
 
 Section 5 targets
 -----------------
