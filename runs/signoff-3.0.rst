@@ -27,7 +27,7 @@ C31     67be109   ``make FLOW_DIR=build/flow31 gds handoff``, 20 min; not signed
 C32     4368cd3   ``make FLOW_DIR=build/flow32 gds handoff`` (19 min), then
                   ``signoff run signoff/ppmrx.toml -D flow=build/flow32
                   --record`` with the views copied to ``build/flow/views``, and
-                  ``make checks FLOW_DIR=build/flow32``
+                  ``make checks FLOW_DIR=build/flow32`` (58 min; 16 passed, 1 failed)
 ======  ========  ============================================================
 
 Run REC30 failed on three causes, each mended in the flow before C31 and
@@ -107,8 +107,7 @@ Check                            Result
 ``vote-proof``
 ``spare-reach``                  22 passed, 2 failed (change tier, lanes 2
                                  and 3)
-``port-reference``               still running when this record was
-                                 written; not counted
+``port-reference``               16 passed, 0 failed
 ===============================  =========================================
 
 ``make antenna-compare`` against release 2.0's abstract
