@@ -784,8 +784,8 @@ largest of them, 1 in the grid and 2 in the walks, against 2 and 3 for the
 same finder without the keep (run FM4) and 5 and 6 for release 2.0's finder
 (run LM3). The bench runs ``rate_reversals`` and ``rate_steps`` hold every
 step that keeps a lane's direction to 0 symbols off and 0 erased, and every
-turning step to ``TURN_FRAMING_BOUND`` off and ``TURN_ERASE_BOUND`` erased
-(``+turn_framing_bound=2 +turn_erase_bound=0``).
+turning step to ``TURN_FRAMING_BOUND`` off and ``TURN_ERASE_BOUND`` erased,
+which are the testbench's defaults.
 
 Reacquisition
 -------------

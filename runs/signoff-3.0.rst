@@ -216,6 +216,21 @@ The trial's changed paths set the new worst setup, 0.092 ns at ss. The
 trial's netlist was not proven equal to C32's (``make eco-equivalence``
 was not run).
 
+Turn bound in the bench
+-----------------------
+
+Run C32's bench held the two runs with turning steps (``removed_symbol``
+with ``rate_reversals``, ``reg_reset`` with ``rate_steps``) to 3 symbols
+off a slot at a turn through a plusarg, the figure of the finder without
+the keep (run FM4), while the specification gives 2. The plusarg was
+dropped from both runs in ``design.json`` and ``eco/design.json``, so the
+testbench's default of 2 applies. Run B34 (``signoff run --only
+lock,design,bench``) passed 20 of 20 at the bound of 2, and every turning
+step in both runs delivered 0 symbols off and 0 erased::
+
+   rate_reversals: bounds at a turn: 2 symbols off by a slot and 0 erased
+   rate_steps: bounds at a turn: 2 symbols off by a slot and 0 erased
+
 Open before a release run
 -------------------------
 
