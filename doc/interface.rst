@@ -446,7 +446,9 @@ LOCK_STATUS
 -----------
 
 Bits [2N+1:2N] give the state of lane N: 0 search, 1 verify, 2 track, 3 lost.
-Bit 8 + N is set while lane N is aligned. The other bits are reserved.
+Bit 8 + N is set while lane N is aligned. It clears three core cycles after
+lane N leaves TRACK, so a read can show the lane aligned in state 3 or 0.
+The other bits are reserved.
 
 EVENTS
 ------

@@ -177,7 +177,9 @@ Slot synchronization
 ====================
 
 ``slot_sync`` keeps a slot index g, modulo 20, that advances by 8 with each
-word, so a word holds slots g to g + 7. A framing offset o puts a symbol
+word, so a word holds slots g to g + 7. g is 0 at the first word that the
+lane takes after a core reset and counts every word taken since, across lane
+resets and restarts. A framing offset o puts a symbol
 boundary where ``(g - o) mod 20 == 0``, and positions 16 to 19 of the symbol
 are its guard slots.
 
@@ -438,9 +440,20 @@ The figures below hold for random symbols whose pulse falls in any of the
 with one background photon in 1,024 slots in every slot, guard slots
 included, and with ``MIN_PHOTONS`` at most half of ``DWELL`` (the reset
 values). A dwell of D symbols then holds at least D - 1 photons, so T always
-reaches ``MIN_PHOTONS``. The lane clocks' offsets of up to 200 ppm do not change
-the counts, because a lane counts slots in the clock that its front end
-recovers, and only lengthen the dwells as given above.
+reaches ``MIN_PHOTONS``. A pulse that lies more than a quarter slot from its
+slot centre puts one of its photons in the neighbouring slot, which is a
+guard slot for a pulse in data slot 15 or 0. The table below and the time
+bound above are for pulses within a quarter slot of their centres that keep
+their place in the lane's slots.
+
+A lane clock offset of up to 200 ppm that drifts no pulse only lengthens the
+dwells, as given above. Where a lane's own offset drifts its pulses against
+its slots (up to 1/5000 slot per slot, section Framing at a slip), a pulse
+moves by up to half a slot in a dwell of 128 symbols and spreads its photons
+over two slots. The odds below do not bound such a lane, and no acquisition
+time is stated for it. In the bench's runs at 200 ppm of own drift the lane
+reaches TRACK again (``far_loss_200`` at ``DWELL`` 16: 88 symbols after its
+reset).
 
 A neighbour of the right offset leads it by the photons of one edge data
 slot less the background of one guard slot. The first three columns of the
@@ -866,8 +879,8 @@ from its pin into the core domain comes before this count.
 
 An assertion in ``timing_loop`` checks the bound in each simulation. It
 stamps a symbol in the cycle in which ``slot_sync`` receives its first word,
-one cycle after the pop, so it counts one cycle less than the table and
-would pass a latency of 13 by this count.
+one cycle after the pop, and adds that cycle back, so it counts from the pop
+edge as the table does and stops a latency of 13.
 
 
 Sync marker
@@ -1048,7 +1061,8 @@ Leaving the groups
 
 An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
 its range error is flagged in ``EVENTS``. A lane that leaves TRACK, or gets a
-restart, leaves the groups at once and drops its pending marker. When no lane
+restart, leaves the groups, and drops its pending marker, within three core
+cycles. The groups read meanwhile carry symbols framed in TRACK. When no lane
 is aligned, nothing is read and the next alignment is an initial one.
 
 Drift limit
