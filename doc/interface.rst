@@ -318,7 +318,7 @@ ignore writes and are acknowledged. Reserved bits read 0 and ignore writes.
      - ``MARKER_PERIOD``
      - RW
      - 3788
-     - [15:0] symbols from one marker to the next, minimum 256
+     - [15:0] symbols from one marker to the next, minimum 512
    * - 0x06
      - ``DOPPLER_LO``
      - RW
@@ -430,7 +430,7 @@ DWELL and MARKER_PERIOD
 
 ``DWELL`` stores bits [9:0] of the write with bit 0 cleared, and a result
 below 16 stores 16. ``MARKER_PERIOD`` stores the written value, and a value
-below 256 stores 256.
+below 512 stores 512.
 
 DOPPLER_LO and DOPPLER_HI
 -------------------------

@@ -322,4 +322,8 @@ module csr
     end
   end
 
+  // Check the marker period
+  assert property (@(posedge clk) disable iff (!rst_n) marker_period >= MARKER_PERIOD_MIN)
+    else $error("MARKER_PERIOD below its minimum");
+
 endmodule

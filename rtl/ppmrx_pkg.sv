@@ -38,7 +38,7 @@ package ppmrx_pkg;
   parameter logic [9:0] DWELL_DEFAULT = 10'd128;
   parameter logic [15:0] MIN_PHOTONS_DEFAULT = 16'd64;
   parameter logic [15:0] MARKER_PERIOD_DEFAULT = 16'd3788;
-  parameter logic [15:0] MARKER_PERIOD_MIN = 16'd256;
+  parameter logic [15:0] MARKER_PERIOD_MIN = 16'd512;
   parameter logic [3:0] KP_SHIFT_DEFAULT = 4'd6;
   parameter logic [3:0] KI_SHIFT_DEFAULT = 4'd12;
 
