@@ -13,15 +13,22 @@ module deskew_buffer
   input  logic        sym_marker,
   input  logic        tracking,
 
+  // Words taken from the front end
+  input  logic        word_taken,
+  input  logic        restart,
+
   // Commands from the skew estimator
   input  logic        read,
   input  logic        align,
   input  logic        align_initial,
   input  logic        realign,
   input  logic [7:0]  align_distance,
+  input  logic [7:0]  align_age,
   input  logic        rebase,
   input  logic [8:0]  base_surplus,
   input  logic [1:0]  base_age,
+  input  logic        any_aligned,
+  input  logic        evict,
 
   // Lane state for the skew estimator
   output logic        lane_tracking,
@@ -29,7 +36,11 @@ module deskew_buffer
   output logic        marker_valid,
   output logic        marker_due,
   output logic        marker_old,
-  output logic        marker_overdue,
+  output logic [7:0]  marker_age,
+  output logic        place_known,
+  output logic        place_behind,
+  output logic        frame_match,
+  output logic        silent,
   output logic        ready,
   output logic        stall_full,
   output logic        changing,
@@ -46,6 +57,10 @@ module deskew_buffer
 );
 
   localparam int AGE_LIMIT = RANGE_LIMIT - MARKER_LENGTH;
+  localparam logic signed [17:0] MATCH_WINDOW = 18'(int'(MARKER_PERIOD_MIN) / 2);
+  localparam logic signed [15:0] BEHIND_HIGH = 16'(PLACE_MARGIN);
+  localparam logic signed [15:0] BEHIND_LOW = 16'(-AGE_LIMIT);
+  localparam int QUIET_WIDTH = $clog2(SILENT_LIMIT + 1);
 
   logic        write_valid;
   logic [31:0] write_data;
@@ -53,10 +68,19 @@ module deskew_buffer
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
   logic [7:0]  marker_address;
-  logic [7:0]  marker_age;
   logic [7:0]  occupancy_count;
+  logic [7:0]  occupancy_next;
   logic [8:0]  written_count;
-  logic [7:0]  place;
+  logic [4:0]  slot_count;
+  logic [4:0]  slot_add;
+  logic [5:0]  slot_sum;
+  logic        symbol_time;
+  logic [15:0] place;
+  logic        place_step;
+  logic [16:0] place_next;
+  logic [17:0] place_gap;
+  logic        gap_in_window;
+  logic [QUIET_WIDTH-1:0] quiet_count;
   logic        clamp;
   logic [7:0]  occupancy_step;
   logic [7:0]  occupancy_back;
@@ -154,11 +178,11 @@ module deskew_buffer
   assign join_stale = align && lane_tracking && !aligned && load_in_range && !load_fresh;
   assign shift_lane = realign && lane_tracking && aligned && load_in_range;
   assign shift_fail = realign && lane_tracking && aligned && !load_in_range;
-  assign leave = aligned && (!lane_tracking || out_of_range || shift_fail);
+  assign leave = aligned && (!lane_tracking || out_of_range || shift_fail || evict);
 
   // Flag state that the estimator must see settle
   // The estimator's own commands are left out here, to avoid a loop through its apply decision.
-  assign changing = record || marker_expired || (aligned && out_of_range) || (tracking != lane_tracking) || (!lane_tracking && (marker_valid || aligned));
+  assign changing = record || marker_expired || (aligned && (out_of_range || evict)) || (tracking != lane_tracking) || (!lane_tracking && (marker_valid || aligned));
 
   // Count symbols written in TRACK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,24 +195,76 @@ module deskew_buffer
     end
   end
 
-  // Keep the delay of a lane that leaves
+  // Count symbol times from the words taken
+  // A lane out of TRACK writes no symbol, so its time is counted in slots, 8 for each word taken.
+  // While its words are lost (a drop or a lane reset) the core clock stands in for the lane clock.
+  assign slot_add = (word_taken ? 5'(SLOTS_PER_WORD) : 5'd0) + (restart ? 5'(CORE_CYCLE_SLOTS) : 5'd0);
+  assign slot_sum = {1'b0, slot_count} + {1'b0, slot_add};
+  assign symbol_time = slot_sum >= 6'(SLOTS_PER_SYMBOL);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      place <= '0;
-    end else if (leave) begin
-      place <= occupancy_count;
+      slot_count <= '0;
+    end else if (symbol_time) begin
+      slot_count <= 5'(slot_sum - 6'(SLOTS_PER_SYMBOL));
+    end else begin
+      slot_count <= slot_sum[4:0];
     end
   end
 
-  // Flag a lane that has tracked for longer than that delay
-  // Had it kept its place, its next marker would be written by now.
+  // Keep the place of a lane out of the groups
+  // The place is the occupancy that the lane would have had in the groups. It starts from the
+  // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
+  // before the lane's first leave, while no lane is aligned and once it leaves the 16-bit range.
+  assign occupancy_next = lane_read ? occupancy_back : occupancy_step;
+  assign place_step = lane_tracking ? write_valid : symbol_time;
+  assign place_next = {place[15], place} + {16'd0, place_step} - {16'd0, read};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marker_overdue <= 1'b0;
-    end else begin
-      marker_overdue <= written_count > {1'b0, place};
+      place <= '0;
+      place_known <= 1'b0;
+    end else if (leave) begin
+      place <= {8'd0, occupancy_next};
+      place_known <= 1'b1;
+    end else if (!aligned) begin
+      place <= place_next[15:0];
+      if (!any_aligned || (place_next[16] != place_next[15])) begin
+        place_known <= 1'b0;
+      end
     end
   end
+
+  // Predict the frame of a pending marker
+  // The marker lies place - marker_age symbols past the groups' read point, so it belongs to the
+  // aligned lanes' marker at the alignment distance when the two lie within half the shortest
+  // period. The flags are registered to keep this sum off the read path. A marker being recorded
+  // is matched in the same cycle, so that the match is ready with the marker.
+  assign place_gap = {{2{place[15]}}, place} - (record ? 18'd0 : {10'd0, marker_age}) - {10'd0, align_distance};
+  assign gap_in_window = ($signed(place_gap) > -MATCH_WINDOW) && ($signed(place_gap) < MATCH_WINDOW);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_match <= 1'b0;
+      place_behind <= 1'b0;
+    end else begin
+      frame_match <= place_known && (marker_valid || record) && !aligned && gap_in_window;
+      place_behind <= !place_known || (($signed(place) <= BEHIND_HIGH) && ($signed(place) > BEHIND_LOW));
+    end
+  end
+
+  // Time the gap since the last write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (write_valid) begin
+      quiet_count <= '0;
+    end else if (quiet_count != QUIET_WIDTH'(SILENT_LIMIT)) begin
+      quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  assign silent = aligned && (quiet_count == QUIET_WIDTH'(SILENT_LIMIT));
 
   // Advance write pointer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,11 +325,13 @@ module deskew_buffer
   assign surplus_clamped = (clamp && ($signed(surplus) > $signed({1'b0, occupancy_count}))) ? {1'b0, occupancy_step} : surplus_step;
 
   // Place a joining lane's floor
-  // Only the initial alignment waits FLOOR_MARGIN symbols, so that a lost lane's marker later
-  // finds the others' markers pending. A rejoining lane gets one symbol above the slowest lane,
-  // because with less it could hold the reads and the next rebase would add that to every
-  // other lane's delay. The rebase after its marker group then sets the exact value.
-  assign surplus_join = align_initial ? 9'(1 - FLOOR_MARGIN) + {8'd0, write_valid} : surplus_rebase + (write_valid ? 9'd2 : 9'd1);
+  // At an initial alignment every lane takes the age of the youngest marker less FLOOR_MARGIN as
+  // its surplus. The lane with that marker then settles FLOOR_MARGIN symbols deep, as if its
+  // marker had just arrived, and the others keep their distance from it. A rejoining lane gets
+  // one symbol above the slowest lane, because with less it could hold the reads and the next
+  // rebase would add that to every other lane's delay. The rebase after its marker group then
+  // sets the exact value.
+  assign surplus_join = align_initial ? {1'b0, align_age} + {8'd0, write_valid} - 9'(FLOOR_MARGIN) : surplus_rebase + (write_valid ? 9'd2 : 9'd1);
 
   // Count cycles since the last write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,7 +414,7 @@ module deskew_buffer
     if (!rst_n) begin
       range_event <= 1'b0;
     end else begin
-      range_event <= join_fail || shift_fail || (out_of_range && lane_tracking) || (marker_expired && lane_tracking);
+      range_event <= join_fail || shift_fail || (out_of_range && lane_tracking) || (marker_expired && lane_tracking) || (evict && aligned);
     end
   end
 
@@ -402,5 +480,11 @@ module deskew_buffer
     else $error("deskew marker age differs from the pointers");
   assert property (@(posedge clk) disable iff (!rst_n) !(align || realign) || ((align != aligned) && (realign == aligned)))
     else $error("deskew command for the wrong lane state");
+  assert property (@(posedge clk) disable iff (!rst_n) !(join_lane && align_initial) || ($signed(surplus_join) <= $signed({1'b0, load_sum[7:0]})))
+    else $error("deskew initial floor below zero");
+  assert property (@(posedge clk) disable iff (!rst_n) !(join_lane && place_known) || gap_in_window)
+    else $error("deskew lane joined a frame away from its kept place");
+  assert property (@(posedge clk) disable iff (!rst_n) (aligned && evict) |=> !aligned)
+    else $error("deskew silent lane stayed in the groups at a stall");
 
 endmodule

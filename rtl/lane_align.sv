@@ -13,6 +13,10 @@ module lane_align
   input  logic [LANES-1:0]       sym_marker,
   input  logic [LANES-1:0]       tracking,
 
+  // Lane words
+  input  logic [LANES-1:0]       word_valid,
+  input  logic [LANES-1:0]       restart,
+
   // Decoder
   output logic                   dec_valid,
   input  logic                   dec_ready,
@@ -33,15 +37,21 @@ module lane_align
   logic                   align_initial;
   logic [LANES-1:0]       realign;
   logic [7:0]             align_distance;
+  logic [7:0]             align_age;
   logic                   rebase;
   logic [8:0]             base_surplus;
   logic [1:0]             base_age;
+  logic [LANES-1:0]       evict;
 
   logic [LANES-1:0]       lane_tracking;
   logic [LANES-1:0]       marker_valid;
   logic [LANES-1:0]       marker_due;
   logic [LANES-1:0]       marker_old;
-  logic [LANES-1:0]       marker_overdue;
+  logic [LANES-1:0][7:0]  marker_age;
+  logic [LANES-1:0]       place_known;
+  logic [LANES-1:0]       place_behind;
+  logic [LANES-1:0]       frame_match;
+  logic [LANES-1:0]       silent;
   logic [LANES-1:0]       ready;
   logic [LANES-1:0]       stall_full;
   logic [LANES-1:0]       changing;
@@ -69,20 +79,29 @@ module lane_align
       .sym_data        (sym_data[lane]),
       .sym_marker      (sym_marker[lane]),
       .tracking        (tracking[lane]),
+      .word_taken      (word_valid[lane]),
+      .restart         (restart[lane]),
       .read            (read),
       .align           (align[lane]),
       .align_initial   (align_initial),
       .realign         (realign[lane]),
       .align_distance  (align_distance),
+      .align_age       (align_age),
       .rebase          (rebase),
       .base_surplus    (base_surplus),
       .base_age        (base_age),
+      .any_aligned     (|aligned),
+      .evict           (evict[lane]),
       .lane_tracking   (lane_tracking[lane]),
       .aligned         (aligned[lane]),
       .marker_valid    (marker_valid[lane]),
       .marker_due      (marker_due[lane]),
       .marker_old      (marker_old[lane]),
-      .marker_overdue  (marker_overdue[lane]),
+      .marker_age      (marker_age[lane]),
+      .place_known     (place_known[lane]),
+      .place_behind    (place_behind[lane]),
+      .frame_match     (frame_match[lane]),
+      .silent          (silent[lane]),
       .ready           (ready[lane]),
       .stall_full      (stall_full[lane]),
       .changing        (changing[lane]),
@@ -103,7 +122,11 @@ module lane_align
     .marker_valid     (marker_valid),
     .marker_due       (marker_due),
     .marker_old       (marker_old),
-    .marker_overdue   (marker_overdue),
+    .marker_age       (marker_age),
+    .place_known      (place_known),
+    .place_behind     (place_behind),
+    .frame_match      (frame_match),
+    .silent           (silent),
     .ready            (ready),
     .stall_full       (stall_full),
     .changing         (changing),
@@ -116,9 +139,11 @@ module lane_align
     .align_initial    (align_initial),
     .realign          (realign),
     .align_distance   (align_distance),
+    .align_age        (align_age),
     .rebase           (rebase),
     .base_surplus     (base_surplus),
     .base_age         (base_age),
+    .evict            (evict),
     .group_issue      (group_issue),
     .group_marker     (group_marker),
     .realign_event    (realign_event),

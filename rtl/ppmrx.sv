@@ -237,6 +237,8 @@ module ppmrx
     .sym_data         (sym_data),
     .sym_marker       (sym_marker),
     .tracking         (sym_tracking),
+    .word_valid       (word_valid),
+    .restart          (restart),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_data         (dec_data),

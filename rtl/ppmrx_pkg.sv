@@ -32,6 +32,15 @@ package ppmrx_pkg;
   // Floor margin at alignment and rejoin, in symbols
   parameter int FLOOR_MARGIN = 2;
 
+  // Kept place of a lane out of the groups
+  // A lane that has lost its words counts time at 6 slots per core cycle.
+  // A kept place may be off by PLACE_MARGIN symbols.
+  parameter int CORE_CYCLE_SLOTS = 6;
+  parameter int PLACE_MARGIN = 8;
+
+  // Core cycles without a symbol after which an aligned lane is silent
+  parameter int SILENT_LIMIT = 128;
+
   // Register defaults
   parameter logic [15:0] ID_VALUE = 16'h5052;
   parameter logic [15:0] VERSION_VALUE = 16'h0300;

@@ -12,7 +12,11 @@ module skew_estimator
   input  logic [LANES-1:0]      marker_valid,
   input  logic [LANES-1:0]      marker_due,
   input  logic [LANES-1:0]      marker_old,
-  input  logic [LANES-1:0]      marker_overdue,
+  input  logic [LANES-1:0][7:0] marker_age,
+  input  logic [LANES-1:0]      place_known,
+  input  logic [LANES-1:0]      place_behind,
+  input  logic [LANES-1:0]      frame_match,
+  input  logic [LANES-1:0]      silent,
   input  logic [LANES-1:0]      ready,
   input  logic [LANES-1:0]      stall_full,
   input  logic [LANES-1:0]      changing,
@@ -29,9 +33,11 @@ module skew_estimator
   output logic                  align_initial,
   output logic [LANES-1:0]      realign,
   output logic [7:0]            align_distance,
+  output logic [7:0]            align_age,
   output logic                  rebase,
   output logic [8:0]            base_surplus,
   output logic [1:0]            base_age,
+  output logic [LANES-1:0]      evict,
 
   // Groups for assembly
   output logic                  group_issue,
@@ -58,6 +64,7 @@ module skew_estimator
   logic [LANES-1:0]      member;
   logic [LANES-1:0]      due;
   logic [LANES-1:0]      candidate;
+  logic                  complete;
   logic                  mismatch;
   logic                  initial_request;
   logic                  rejoin_request;
@@ -71,6 +78,8 @@ module skew_estimator
   logic [LANES-1:0]      waiting;
   logic                  wait_in_range;
   logic                  marker_wait;
+  logic [7:0]            youngest_age;
+  logic                  age_order;
 
   logic [LANES-1:0][7:0]       distance;
   logic [LANES-1:0][LANES-1:0] distance_equal;
@@ -88,14 +97,18 @@ module skew_estimator
   logic [10:0]                 progress_slowest;
 
   // Classify lanes
+  // A lane with a kept place joins only the aligned lanes' marker of its own frame.
   assign any_aligned = |aligned;
   assign member = aligned & marker_valid;
   assign due = aligned & marker_due;
-  assign candidate = lane_tracking & marker_valid & ~aligned;
-  assign waiting = returning & lane_tracking & ~aligned & ~marker_valid & marker_overdue;
+  assign candidate = lane_tracking & marker_valid & ~aligned & (~place_known | frame_match);
+  assign waiting = returning & lane_tracking & ~aligned & ~marker_valid & place_behind;
+  assign complete = (aligned & ~marker_valid) == '0;
 
   // Check markers before a read
-  assign mismatch = (|due) && ((member & ~marker_due) != '0);
+  // The markers are compared once every aligned lane's marker has arrived, or once the hold
+  // for them has ended.
+  assign mismatch = (|due) && ((member & ~marker_due) != '0) && (complete || !wait_in_range);
 
   // Request alignment changes
   assign initial_request = !any_aligned && (|candidate) && (((lane_tracking & ~marker_valid) == '0) || (|(candidate & marker_old)));
@@ -106,11 +119,16 @@ module skew_estimator
   assign settled = (stable_count == 3'(SETTLE)) && !(|changing);
   assign apply = (state == HOLD) && request && settled;
 
-  // Hold a marker group for lanes back in TRACK
-  // A lane that drifted late while it was lost sends its marker after the others' markers are
-  // due. The marker group waits for it, as the initial alignment does, until a marker is
-  // RANGE_LIMIT - MARKER_LENGTH symbols old or a lane reaches the stall limit.
-  assign marker_wait = (|due) && (|waiting) && wait_in_range;
+  // Hold a marker group for late markers
+  // The group waits for every aligned lane's marker and for a returning lane whose place is
+  // behind the reads, until a marker is RANGE_LIMIT - MARKER_LENGTH symbols old or a lane
+  // reaches the stall limit.
+  assign marker_wait = (|due) && ((|waiting) || !complete) && wait_in_range;
+
+  // Evict a silent lane at a stall
+  // A lane whose front end withholds its words paces the reads, so the other lanes fill up.
+  // Once one of them reaches the stall limit the silent lane leaves instead of them.
+  assign evict = aligned & silent & {LANES{|stall_full}};
 
   // Read a group in lockstep
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
@@ -157,21 +175,39 @@ module skew_estimator
     end
   end
 
-  // Mark lanes out of TRACK
-  // The mark is cleared by a join attempt, or by a marker group read once the lane's marker
-  // is overdue, so a returning lane holds one marker group at most. A lane that entered TRACK
-  // after its own marker passed is not yet overdue at that group and keeps the mark.
+  // Mark lanes out of TRACK or out of the groups
+  // The mark is cleared by a join attempt, or by a marker group read while the lane's place is
+  // behind the reads, so a returning lane holds one marker group at most. A lane whose place is
+  // ahead keeps the mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returning <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        if (!lane_tracking[i]) begin
+        if (!lane_tracking[i] || aligned[i]) begin
           returning[i] <= 1'b1;
-        end else if (align[i] || (group_marker && marker_overdue[i])) begin
+        end else if (align[i] || (group_marker && place_behind[i])) begin
           returning[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Find the youngest marker of an initial alignment
+  always_comb begin
+    youngest_age = 8'hff;
+    for (int i = 0; i < LANES; i++) begin
+      if (candidate[i] && (marker_age[i] < youngest_age)) begin
+        youngest_age = marker_age[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_age <= '0;
+    end else begin
+      align_age <= youngest_age;
     end
   end
 
@@ -354,6 +390,15 @@ module skew_estimator
   end
 
   // Check read rules
+  always_comb begin
+    age_order = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      if (candidate[i] && (align_age > marker_age[i])) begin
+        age_order = 1'b0;
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) !read || (!mismatch && group_ready))
     else $error("group read past a marker mismatch");
   assert property (@(posedge clk) disable iff (!rst_n) !(apply && !initial_request && mismatch) || (realign_mask != '0))
@@ -364,5 +409,9 @@ module skew_estimator
     else $error("group read during an alignment change");
   assert property (@(posedge clk) disable iff (!rst_n) !rebase || ((state != CLAMP) && (align == '0) && (realign == '0)))
     else $error("floor rebase during an alignment change");
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !(|due) || complete || !wait_in_range)
+    else $error("marker group read before every aligned lane's marker arrived");
+  assert property (@(posedge clk) disable iff (!rst_n) !(apply && initial_request) || age_order)
+    else $error("initial floors taken from a marker that is not the youngest");
 
 endmodule
