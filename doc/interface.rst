@@ -150,7 +150,11 @@ Lane words
 A front end presents one word per lane clock cycle, with ``laneN_valid``
 high. The slot stream of a lane is the sequence of its valid words, so a
 cycle with ``laneN_valid`` low carries no slots and leaves no gap in the
-stream.
+stream. Withheld words delay the lane's stream against the
+other lanes. While the lane is aligned, a front end that withholds its words
+for more than 128 core cycles (1.54 us) can take the lane out of the groups,
+and the lane joins again only if its delay can be taken back
+(specification, sections Leaving the groups and Late return).
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +230,14 @@ and counted in ``GROUP_DROP_COUNT``. ``dec_valid`` is low while the core is in
 reset and until the first aligned group, and ``dec_data``, ``dec_keep`` and
 ``dec_marker`` are zero until then.
 
-When a lane comes back to TRACK after a loss, the group that carries the next
-marker can wait for that lane's marker, as *Crinoid-PPMRX specification*,
-section Late return describes. No group arrives during the wait, which lasts
-at most about ``RANGE_LIMIT - MARKER_LENGTH`` symbol times (244 symbols, or
-9.8 us). If the lane rejoins, the groups go on at their usual rate, delayed by
-about the wait. If it does not, the groups held back follow at up to one per
-cycle.
+A group that carries a marker can wait for a marker that is late: an aligned
+lane's marker after the lane's stream gained or lost symbols, or a missed
+one, and the marker of a lane that comes back to TRACK behind its place. The
+sections Realignment and Late return of *Crinoid-PPMRX specification*
+describe both. No group arrives during the wait, which lasts at most about
+``RANGE_LIMIT - MARKER_LENGTH`` symbol times (244 symbols, or 9.8 us). If the
+lane rejoins, the groups go on at their usual rate, delayed by about the
+wait. Otherwise the groups held back follow at up to one per cycle.
 
 
 Register port
@@ -461,8 +466,9 @@ EVENTS
      - Lane N dropped a word
    * - [4 + N]
      - Lane N is out of range: its occupancy reached ``RANGE_LIMIT``, its
-       rejoin or realignment would have been out of range, or its pending
-       marker expired unpaired while it tracked
+       rejoin or realignment would have been out of range, its pending
+       marker expired unpaired while it tracked, or it left the groups
+       silent while another lane reached ``STALL_LIMIT``
    * - [8 + N]
      - Lane N lost lock
    * - [12]

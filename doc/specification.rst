@@ -880,8 +880,10 @@ decided slots equal ``MARKER_SLOTS``. Markers found are counted in
 ``LANE_MARKERS``.
 
 ``MARKER_PERIOD`` is the number of symbols from one marker to the next. The
-reset value is 3788, and tests can set shorter
-frames down to the minimum of 256. While the lane tracks, ``marker_detect``
+reset value is 3788, and tests can set shorter frames down to the minimum of
+512. The minimum is at least 2 x ``RANGE_LIMIT`` (504), so that two lanes
+within the deskew range of each other can pair their markers in one way
+only (see `Initial alignment`_). While the lane tracks, ``marker_detect``
 counts symbols since the last marker. When ``MARKER_PERIOD`` + 8 symbols pass
 without one, it counts a missed marker in ``LANE_MISSED_MARKERS`` and
 ``EVENTS`` and restarts the count. The count also restarts when the lane
@@ -899,7 +901,8 @@ and a newer one replaces it. The occupancy of a lane is
 read, which is its delay. ``LANE_OCCUPANCY`` reports it (0 while the lane is
 not aligned). An aligned lane also has a floor, and its surplus is its
 occupancy above the floor. Each lane counts the symbols it has written since
-it entered TRACK.
+it entered TRACK, and a lane out of the groups keeps its place (see
+`Kept place`_).
 
 Initial alignment
 -----------------
@@ -913,11 +916,27 @@ With no lane aligned, the initial alignment takes place when each tracking
 lane has a pending marker (at least one lane), or when some pending marker is
 ``RANGE_LIMIT - MARKER_LENGTH`` symbols old. In the second case the lanes
 that have a pending marker take part. Each lane that takes part sets
-``rd_ptr`` to its ``mk_addr`` and becomes aligned, with its floor
-``FLOOR_MARGIN - 1`` symbols above its occupancy. Reads therefore start once
-each of these lanes has written ``FLOOR_MARGIN`` more symbols. The margin
-keeps the aligned lanes' markers pending a little longer, so that a lane that
-is lost later finds them pending when its own marker arrives.
+``rd_ptr`` to its ``mk_addr`` and becomes aligned. All of them take the same
+surplus, the age of the youngest of their markers (``wr_ptr - mk_addr`` of
+that lane) less ``FLOOR_MARGIN``. The lane with the youngest marker therefore
+settles ``FLOOR_MARGIN`` symbols deep, as if its marker had just arrived, and
+every other lane keeps its distance from it. Reads start once that lane has
+written ``FLOOR_MARGIN`` more symbols. After an alignment by the age rule the
+reads drain the excess of every lane once, at up to one group per cycle,
+which is faster than any lane writes, so the first group carries the markers
+and no symbol is lost. A lane that did not take part joins at its next
+marker (see `Rejoin`_). The margin keeps the aligned lanes' markers pending a
+little longer, so that a lane that is lost later finds them pending when its
+own marker arrives.
+
+The initial alignment never pairs markers of different frames, as long as
+the lanes lie within the deskew range of each other. Markers of adjacent
+frames in two lanes whose streams differ by D symbols, with D below
+``RANGE_LIMIT``, arrive at least ``MARKER_PERIOD`` - D symbols apart, which
+is more than 260 symbols at the minimum period. By then the older marker has
+either expired at ``RANGE_LIMIT`` or reached ``RANGE_LIMIT -
+MARKER_LENGTH`` and aligned its lanes by the age rule, a few cycles after
+that age. Markers that are pending together therefore belong to one frame.
 
 Group reads
 -----------
@@ -929,7 +948,7 @@ one. Reads therefore run at the rate of the slowest aligned lane, and a
 faster lane's occupancy grows while no symbol is skipped. A lane that reads
 its pending marker clears ``mk_valid``. Lanes that are not aligned give an
 erasure (a zero word) in each group. A group that carries the aligned lanes'
-markers can also wait for a lane that has come back to TRACK (see
+markers can wait for a marker that is late (see `Realignment`_ and
 `Late return`_).
 
 The floor keeps each lane's delay when another lane leaves the groups.
@@ -967,9 +986,18 @@ Initial alignment comes first, then realignment, then a rejoin.
 Realignment
 ~~~~~~~~~~~
 
-Before each read, the aligned lanes with a pending marker form the set S, and
-each lane of S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``.
-When some ``d_i`` is 0, one of two cases applies:
+A marker group is checked against the marker of every aligned lane. When an
+aligned lane's pending marker is due, that is ``rd_ptr`` has reached its
+``mk_addr``, and another aligned lane has no pending marker, the reads are
+held until each aligned lane has one. A lane whose stream lost symbols brings
+its marker early and one that gained symbols brings it late, and the hold
+lets both be measured. The hold ends as a Late return hold does, when a
+marker is ``RANGE_LIMIT - MARKER_LENGTH`` symbols old or a lane reaches
+``STALL_LIMIT``.
+
+The aligned lanes with a pending marker then form the set S, and each lane of
+S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``. One of two cases
+applies:
 
 * If each lane of S has d = 0, the markers line up and the read goes ahead.
   An aligned lane outside S has missed its marker. That is no measurement, so
@@ -981,19 +1009,30 @@ When some ``d_i`` is 0, one of two cases applies:
   with a range error. One realignment is counted in ``REALIGN_COUNT`` and
   ``EVENTS``.
 
-A symbol removed from one lane therefore gives exactly one realignment at the
-next marker.
+Symbols removed from or added to one lane therefore give exactly one
+realignment at the next marker, and one marker group. A missed marker costs
+a hold of up to about ``RANGE_LIMIT - MARKER_LENGTH`` symbol times less the
+occupancy of the earliest aligned lane, after which the held groups follow
+at up to one per cycle.
 
 Rejoin
 ~~~~~~
 
 A tracking lane j that is not aligned and has a pending marker rejoins while
-an aligned lane has a pending marker. With r the lowest such aligned lane, it
-sets ``rd_ptr_j = mk_addr_j - (mk_addr_r - rd_ptr_r)`` and becomes aligned.
-Its surplus is the one the rebase would give it plus one symbol. With less,
-the lane could pace the reads, and the next rebase would add the shortfall
-to every other lane's delay. The rebase after its marker group then sets the
-exact value.
+an aligned lane has a pending marker of the same frame. With r the lowest
+aligned lane that has a pending marker, it sets ``rd_ptr_j = mk_addr_j -
+(mk_addr_r - rd_ptr_r)`` and becomes aligned. Its surplus is the one the
+rebase would give it plus one symbol. With less, the lane could pace the
+reads, and the next rebase would add the shortfall to every other lane's
+delay. The rebase after its marker group then sets the exact value.
+
+Lane j's marker is of lane r's frame when its predicted distance, its place
+less the age of its marker, lies within ``MARKER_PERIOD_MIN`` / 2 (256)
+symbols of ``mk_addr_r - rd_ptr_r``. Any other marker is not paired. One
+whose frame's group has been read expires unpaired at ``RANGE_LIMIT``, with a
+range error, and so does one whose frame the aligned lanes will not reach
+within the range. A lane without a kept place pairs with lane r's pending
+marker, as at the initial alignment.
 
 The new occupancy must meet two conditions:
 
@@ -1004,24 +1043,46 @@ The new occupancy must meet two conditions:
   a lane reset. Otherwise the marker is dropped without a flag and the lane
   waits for its next marker. The initial alignment follows the same rule.
 
+Kept place
+~~~~~~~~~~
+
+A lane that leaves the groups keeps its place, the occupancy that it would
+have if it had stayed. The place starts from its occupancy at the leave and
+falls by one with each group read. It rises by one with each symbol that the
+lane writes in TRACK, and out of TRACK by one for each 20 slots of the words
+that the lane takes, at 8 slots a word. While a restart from
+``lane_capture`` stands (a dropped word or a lane reset), the words are lost
+although the front end keeps time, so 6 slots are counted for each core
+cycle. A cycle with ``laneN_valid`` low carries no slots and counts no time,
+so a front end that withholds words moves the lane's place back by the
+symbols withheld.
+
+The place is a signed 16-bit count. It is unknown until the lane first
+leaves the groups, once no lane is aligned, and once the count leaves its
+range, which takes about 1.3 ms of withheld words. Around a change in or out
+of TRACK the count can be off by a few symbols, and a restart adds up to
+200 ppm of its length. The rules allow ``PLACE_MARGIN`` (8) symbols for this.
+
 Late return
 ~~~~~~~~~~~
 
-A lane keeps running on its own clock while it is lost, so it can come back
-later than its place. Its marker then arrives after the aligned lanes' markers
-are due, and the rule above cannot pair it. The group that carries the
-aligned lanes' markers therefore waits while a returning lane waits for its
-marker. A lane waits when all of these hold:
+A lane whose place has fallen behind the reads brings its marker after the
+aligned lanes' markers are due, and the rule above cannot pair it. The group
+that carries the aligned lanes' markers therefore waits while a returning
+lane waits for its marker. A lane waits when all of these hold:
 
 * It tracks, is not aligned and has no pending marker.
-* It has been out of TRACK since its mark was last cleared. The mark is
-  cleared when an alignment is applied to the lane, whether it joins or its
-  marker is discarded, or when a marker group is read while the lane waits.
-  A returning lane therefore holds one marker group at most.
-* It has written more symbols since it entered TRACK than its occupancy when
-  it last left the groups (0 if it has not been aligned). With fewer, its
-  marker may have passed before it entered TRACK, and it joins at its next
-  marker instead, without a hold.
+* It has been out of TRACK or out of the groups since its mark was last
+  cleared. The mark is cleared when an alignment is applied to the lane,
+  whether it joins or its marker is discarded, or when a marker group is
+  read while the lane's place is behind. A returning lane therefore holds one
+  marker group at most.
+* Its place is behind: at most ``PLACE_MARGIN`` and above
+  -(``RANGE_LIMIT - MARKER_LENGTH``), or unknown. A lane with a larger place
+  has written its symbol of the held group already, so its marker is
+  pending or passed before the lane entered TRACK, and it joins at its next
+  marker instead, without a hold. A lane further behind cannot arrive within
+  a hold.
 
 The hold ends when the lane's marker arrives and the lane rejoins by the rule
 above, with a distance of 0, so that its marker is in the held group. It also
@@ -1033,15 +1094,13 @@ While the reads wait, each aligned lane's occupancy grows by the same amount,
 so their alignment is kept and no symbol is lost. The floors do not move. A
 lane that rejoins comes back at a small occupancy, and the rebase after the
 marker group raises the other floors, so the other lanes' delays grow by the
-lane's lag less the occupancy that it gave up. If the hold ends without the
-marker, the extra occupancy drains once reads resume, and the late marker
-expires unpaired with a range error.
+lane's lag behind its place. If the hold ends without the marker, the extra
+occupancy drains once reads resume, and the late marker expires unpaired
+with a range error. The lane then stays out of the groups, with a range
+error at each of its markers, until you start a fresh alignment.
 
-The lag that can be taken back is therefore about ``RANGE_LIMIT -
-MARKER_LENGTH`` less the occupancy of the earliest aligned lane, plus the
-occupancy that the returning lane had. With a ``MARKER_PERIOD`` below
-2 x ``RANGE_LIMIT``, a marker that arrives during a hold can belong to the
-next frame.
+The hold can take back a place down to about -(``RANGE_LIMIT -
+MARKER_LENGTH``) plus the occupancy of the earliest aligned lane.
 
 Leaving the groups
 ------------------
@@ -1050,6 +1109,16 @@ An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
 its range error is flagged in ``EVENTS``. A lane that leaves TRACK, or gets a
 restart, leaves the groups at once and drops its pending marker. When no lane
 is aligned, nothing is read and the next alignment is an initial one.
+
+A lane whose front end withholds its words stays in TRACK but writes
+nothing, so it paces the reads and the other lanes fill up. An aligned lane
+that has written no symbol for ``SILENT_LIMIT`` (128) core cycles is silent.
+When another aligned lane reaches ``STALL_LIMIT`` while a lane is silent,
+the silent lane leaves the groups with a range error and the reads go on.
+Its place then falls behind by the words it withholds (see `Kept place`_).
+A lane already within about 38 symbols of ``STALL_LIMIT`` when another lane
+falls silent can reach ``RANGE_LIMIT`` first and leave with its own range
+error.
 
 Drift limit
 -----------
@@ -1060,7 +1129,8 @@ occupancy in the faster lane. With 150 symbols of skew the earliest lane holds
 about 150 symbols, which leaves about 100 symbols of spare range below
 ``RANGE_LIMIT``. When the earliest lane is also the fastest, this range lasts
 about 10 ms at 400 ppm. The lane then leaves the groups with a range error,
-and it cannot rejoin while its delay stays out of range. You start a fresh
+because the lane that paces the reads keeps writing and is never silent. It
+cannot rejoin while its delay stays out of range. You start a fresh
 alignment by clearing and setting ``CONTROL`` enable.
 
 
@@ -1361,6 +1431,29 @@ Sizes and margins
      - 4 symbols
      - ``STALL_LIMIT`` lies 4 below ``RANGE_LIMIT``, so a stall drops groups
        before a lane goes out of range.
+   * - Minimum marker period
+     - 512 symbols
+     - At least 2 x ``RANGE_LIMIT`` (504), so that markers of adjacent frames
+       in two lanes within the range arrive more than ``RANGE_LIMIT -
+       MARKER_LENGTH`` symbols apart.
+   * - Frame window
+     - 256 symbols
+     - Half the minimum marker period, so that the window around a predicted
+       marker holds one frame of the aligned lanes. A kept place is off by
+       at most ``PLACE_MARGIN`` (8) symbols.
+   * - Kept place
+     - 16 bits, signed
+     - 32,767 symbols either way, or 1.3 ms of withheld words at 25 M
+       symbols/s.
+   * - Silent limit
+     - 128 core cycles (1.54 us)
+     - A lane that presents a word in each lane cycle writes a symbol every
+       3.3 core cycles on average. A 21-slot symbol at the slowest lane clock
+       takes 3.5 cycles, the crossing adds a cycle and a withheld lane cycle
+       1.3, so a working lane writes within about 6 cycles. The limit is 20
+       times that. The other lanes fill by a symbol in 3.3 cycles, so a lane
+       that starts below about 210 symbols reaches ``STALL_LIMIT`` after the
+       silent lane has been recognised.
    * - Banks
      - 512 groups (20.48 us)
      - 512 groups at 25 M groups/s absorb a decoder stall of 20.48 us before
@@ -1372,8 +1465,8 @@ Sizes and margins
        one group per cycle.
    * - Marker queue
      - 4 entries
-     - At the minimum ``MARKER_PERIOD`` of 256 symbols the banks hold at
-       most three marker groups.
+     - At the minimum ``MARKER_PERIOD`` of 512 symbols the banks hold at
+       most two marker groups.
    * - Register FIFOs
      - 2 entries
      - The four-phase port has one request outstanding, and one entry is
