@@ -1371,6 +1371,11 @@ Overflow and error reporting
      - Lane leaves the groups, or the marker is discarded
      -
      - 4 + N
+   * - Aligned lane silent for ``SILENT_LIMIT`` core cycles while another
+       aligned lane reaches ``STALL_LIMIT``
+     - Silent lane leaves the groups
+     -
+     - 4 + N
    * - Lane enters LOST, or restarts from TRACK
      - Lane leaves the groups
      - ``LANE_LOSS_COUNT``

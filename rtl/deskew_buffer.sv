@@ -69,7 +69,6 @@ module deskew_buffer
   logic [7:0]  read_pointer;
   logic [7:0]  marker_address;
   logic [7:0]  occupancy_count;
-  logic [7:0]  occupancy_next;
   logic [8:0]  written_count;
   logic [4:0]  slot_count;
   logic [4:0]  slot_add;
@@ -77,6 +76,8 @@ module deskew_buffer
   logic        symbol_time;
   logic [15:0] place;
   logic        place_step;
+  logic [16:0] place_up;
+  logic [16:0] place_down;
   logic [16:0] place_next;
   logic [17:0] place_gap;
   logic        gap_in_window;
@@ -216,16 +217,18 @@ module deskew_buffer
   // The place is the occupancy that the lane would have had in the groups. It starts from the
   // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
   // before the lane's first leave, while no lane is aligned and once it leaves the 16-bit range.
-  assign occupancy_next = lane_read ? occupancy_back : occupancy_step;
+  // The read only selects between two sums, as for the occupancy.
   assign place_step = lane_tracking ? write_valid : symbol_time;
-  assign place_next = {place[15], place} + {16'd0, place_step} - {16'd0, read};
+  assign place_up = {place[15], place} + {16'd0, place_step};
+  assign place_down = place_up - 17'd1;
+  assign place_next = read ? place_down : place_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       place <= '0;
       place_known <= 1'b0;
     end else if (leave) begin
-      place <= {8'd0, occupancy_next};
+      place <= {8'd0, occupancy_count};
       place_known <= 1'b1;
     end else if (!aligned) begin
       place <= place_next[15:0];
