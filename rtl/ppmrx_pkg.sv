@@ -32,13 +32,22 @@ package ppmrx_pkg;
   // Floor margin at alignment and rejoin, in symbols
   parameter int FLOOR_MARGIN = 2;
 
+  // Kept place of a lane out of the groups
+  // A lane that has lost its words counts time at 6 slots per core cycle.
+  // A kept place may be off by PLACE_MARGIN symbols.
+  parameter int CORE_CYCLE_SLOTS = 6;
+  parameter int PLACE_MARGIN = 8;
+
+  // Core cycles without a symbol after which an aligned lane is silent
+  parameter int SILENT_LIMIT = 128;
+
   // Register defaults
   parameter logic [15:0] ID_VALUE = 16'h5052;
   parameter logic [15:0] VERSION_VALUE = 16'h0300;
   parameter logic [9:0] DWELL_DEFAULT = 10'd128;
   parameter logic [15:0] MIN_PHOTONS_DEFAULT = 16'd64;
   parameter logic [15:0] MARKER_PERIOD_DEFAULT = 16'd3788;
-  parameter logic [15:0] MARKER_PERIOD_MIN = 16'd256;
+  parameter logic [15:0] MARKER_PERIOD_MIN = 16'd512;
   parameter logic [3:0] KP_SHIFT_DEFAULT = 4'd6;
   parameter logic [3:0] KI_SHIFT_DEFAULT = 4'd12;
 
