@@ -865,9 +865,11 @@ wires between the loop and the four lane regions. The lane word's crossing
 from its pin into the core domain comes before this count.
 
 An assertion in ``timing_loop`` checks the bound in each simulation. It
-stamps a symbol in the cycle in which ``slot_sync`` receives its first word,
-one cycle after the pop, so it counts one cycle less than the table and
-would pass a latency of 13 by this count.
+counts the core cycles from the pop of the word that completes a symbol to
+the update in ``p_i``, and adds 5 cycles for the first to last word, the
+longest span in the table. A lane cycle without a word (``laneN_valid``
+low) therefore adds nothing to the count, and a loop path one register
+longer than the table fails the check at every symbol.
 
 
 Sync marker

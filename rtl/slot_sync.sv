@@ -1151,28 +1151,26 @@ module slot_sync
     end
   end
 
-  // Stamp each symbol with the pop of its first word
-  // The stamps feed only the latency assertion, so synthesis drops them.
-  logic [7:0]      cycle_count;
-  logic [3:0][7:0] window_stamp;
-  logic [7:0]      stage1_stamp;
+  // Stamp each symbol with the pop of the word that completes it
+  // The stamps feed only the latency assertion, so synthesis drops them. A
+  // later word is the front end's, and a cycle with no word would be counted
+  // as the design's own, so the stamp is never taken from the first word.
+  logic [7:0] cycle_count;
+  logic [7:0] word_stamp;
+  logic [7:0] stage1_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
-      window_stamp <= '0;
+      word_stamp <= '0;
       stage1_stamp <= '0;
       err_stamp <= '0;
     end else begin
       cycle_count <= cycle_count + 8'd1;
       if (word_valid) begin
-        window_stamp <= {cycle_count, window_stamp[3:1]};
+        word_stamp <= cycle_count;
       end
-      if (stage0_select == 3'd0) begin
-        stage1_stamp <= window_stamp[0];
-      end else begin
-        stage1_stamp <= window_stamp[1];
-      end
+      stage1_stamp <= word_stamp;
       err_stamp <= stage1_stamp;
     end
   end

@@ -365,15 +365,27 @@ module timing_loop
   end
 
   // Check the loop bound as the step enters the lane phases
-  // The stamp holds the count that followed the pop edge, and the count
-  // read here is the one before this edge, so the latency in edges is their
-  // difference plus one.
+  // The stamp is the count in the cycle that the completing word's pop edge
+  // began, and the count read here is the one before the phase edge, so the
+  // loop's own edges are their difference plus one. The words before it are
+  // the front end's and are taken at their longest span of 5 cycles, so a
+  // lane cycle without a word is never counted.
+  localparam int WORD_SPAN = 5;
+
+  logic [LANES-1:0][7:0] rows_latency;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rows_latency[i] = 8'(cycle_count - rows_stamp[i] + 8'd1 + 8'(WORD_SPAN));
+    end
+  end
+
   always @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst_n && rows_valid[i]) begin
-        assert (8'(cycle_count - rows_stamp[i] + 8'd1) <= 8'(LOOP_LATENCY_LIMIT))
+        assert (rows_latency[i] <= 8'(LOOP_LATENCY_LIMIT))
           else $error("timing_loop: lane %0d update reached the lane phases %0d cycles after its first word",
-                      i, 8'(cycle_count - rows_stamp[i] + 8'd1));
+                      i, rows_latency[i]);
       end
     end
   end

@@ -5,23 +5,22 @@ module loop_latency_probe
 (
   input logic                     clk,
   input logic                     rst_n,
-  input logic [7:0]               cycle_count,
   input logic [LANES-1:0]         rows_valid,
-  input logic [LANES-1:0][7:0]    rows_stamp
+  input logic [LANES-1:0][7:0]    rows_latency
 );
 
   int checks = 0;
   int longest = -1;
 
   // Count what the loop assertion sees
-  // The same condition and difference as the assertion in timing_loop, so
-  // that a run shows the assertion was evaluated and how close it came.
+  // The same condition and count as the assertion in timing_loop, so that a
+  // run shows the assertion was evaluated and how close it came.
   always @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst_n && rows_valid[i]) begin
         checks++;
-        if (int'(8'(cycle_count - rows_stamp[i] + 8'd1)) > longest) begin
-          longest = int'(8'(cycle_count - rows_stamp[i] + 8'd1));
+        if (int'(rows_latency[i]) > longest) begin
+          longest = int'(rows_latency[i]);
         end
       end
     end
@@ -34,9 +33,8 @@ module loop_latency_probe
 endmodule
 
 bind timing_loop loop_latency_probe u_loop_latency_probe (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .cycle_count (cycle_count),
-  .rows_valid  (rows_valid),
-  .rows_stamp  (rows_stamp)
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .rows_valid   (rows_valid),
+  .rows_latency (rows_latency)
 );
