@@ -120,7 +120,15 @@ struct Options {
   bool restart_edge = false;     // no edge wrap after a return to TRACK before a dead-zone pulse
   bool keep_back = false;        // a wrap found after edge pulses takes the kept edge symbols too
   bool confirm_sign = false;     // a tentative wrap is confirmed only by m of the far side, taken back by the near side
+  bool data_light = false;       // an edge pulse off centre puts its neighbour photon nowhere (release 3.0's model)
+  int background = 0;            // one background photon in this many slots, 0 for none
+  bool edge_guard = false;       // the guard test leaves out the guard slot beside a decided edge pulse
+  bool two_symbols = false;      // a wrap seen by the sign alone is tentative, and ties and two-sided pulses are not judged
 };
+
+// Forms of a background photon beside a pulse, each on one lane
+enum Form { NO_FORM, TIE_FORM, FALSE_WRAP_FORM, MISSED_WRAP_FORM, FORMS };
+const char *FORM_NAMES[FORMS] = {"none", "tie", "false wrap", "missed wrap"};
 
 struct Phase {
   uint32_t value = 0;
@@ -318,7 +326,7 @@ struct Lane {
   int err_offset = 0;
   int own_count = 0;             // slip requests of the lane's own wrap finder
   int length_history[2] = {20, 20};  // previous_length one and two cycles back
-  std::deque<std::tuple<long, int, long>> guard_pending;  // cycle, guard count, dwell
+  std::deque<std::tuple<long, int, long, int, int>> guard_pending;  // cycle, guard count, dwell, edge and beside credits
 
   // wrap finder
   int shift = 0;
@@ -344,6 +352,12 @@ struct Lane {
   int edge_of = 0;               // the last symbol's edge pulse, as for Extracted
   std::deque<Extracted> kept;    // symbols framed and not yet delivered
   bool fresh = true;             // back in TRACK and no dead-zone pulse seen since
+  bool tentative_sign = false;   // the tentative wrap was seen by the sign of m, not on an edge pulse
+
+  // form of a background photon sent on this lane
+  int form = NO_FORM;
+  long form_symbols = 0;
+  int form_sent = 0;
 
   // results
   long slips_advance = 0;
@@ -626,6 +640,20 @@ class Model {
     close_periods();
   }
 
+  // One form on its lane, the other lanes still at the slot centre
+  void run_form(int form, Step &step) {
+    double offsets[LANES] = {};
+    int index = form == MISSED_WRAP_FORM ? 2 : 1;
+    if (form != TIE_FORM) offsets[index] = -200.0;
+    set_offsets(offsets);
+    set_rate(0.0);
+    Lane &lane = lanes_[index];
+    lane.tx_phase = form == TIE_FORM ? -0.35 : form == FALSE_WRAP_FORM ? 0.45 : -0.3;
+    lane.form = form;
+    for (auto &each : lanes_) start_period(each, KEEP_KIND, &step);
+    run_symbols(form == TIE_FORM ? 600 : 250, &step);
+  }
+
   const Lane &lane(int i) const { return lanes_[i]; }
 
   // Replay of recorded lane words and rates
@@ -830,12 +858,19 @@ class Model {
     }
     int slot = std::uniform_int_distribution<int>(0, 15)(lane.random);
     int counts[21] = {};
+    int before = 0;
     bool blank = lane.slots_queued >= lane.blank_from && lane.slots_queued < lane.blank_to;
+
+    // Put the neighbour photon of a pulse off centre in the next slot, a
+    // guard slot included, unless the old model is asked for
     if (!blank) {
       counts[slot] = PULSE;
-      if (lane.tx_phase >= 0.25 && slot < 15) counts[slot + 1] = 1;
+      if (lane.tx_phase >= 0.25 && (slot < 15 || !options_.data_light)) counts[slot + 1] = 1;
       if (lane.tx_phase <= -0.25 && slot > 0) counts[slot - 1] = 1;
+      if (lane.tx_phase <= -0.25 && slot == 0 && !options_.data_light) before = 1;
     }
+    if (lane.form != NO_FORM && !blank) send_form(lane, slot, counts, before);
+    lane.form_symbols++;
     int length = 20;
     lane.tx_phase += 20.0 * lane.drift();
     if (lane.tx_phase >= 0.5) {
@@ -855,8 +890,50 @@ class Model {
       lane.tx_wraps++;
       if (trace_) lane.all_wraps.push_back(start);
     }
-    for (int k = 0; k < length; k++) lane.slots[(start + k) & (RING - 1)] = k < 16 ? counts[k] : 0;
+    // Add background photons to every slot, guard slots included
+    if (options_.background > 0) {
+      std::uniform_int_distribution<int> odds(0, options_.background - 1);
+      for (int k = 0; k < length; k++)
+        if (odds(lane.random) == 0) counts[k] = std::min(3, counts[k] + 1);
+      if (odds(lane.random) == 0) before++;
+    }
+    for (int k = 0; k < length; k++) lane.slots[(start + k) & (RING - 1)] = counts[k];
+    if (before > 0) {
+      uint8_t &last = lane.slots[(start - 1) & (RING - 1)];
+      last = uint8_t(std::min(3, last + before));
+    }
     lane.slots_queued += length;
+  }
+
+  // Rewrite one symbol of a lane's form
+  // The tie puts a pulse of 2 photons beside 2 in the slot before it every
+  // 150 symbols, three times. The false wrap puts the first pulse within a
+  // quarter slot of the centre in data slot 0, with a photon before it. The
+  // missed wrap puts a pulse of 2 photons in data slot 8, two symbols before
+  // a retard wrap, with one photon each side.
+  void send_form(Lane &lane, int &slot, int *counts, int &before) {
+    double step = 20.0 * lane.drift();
+    if (lane.form == TIE_FORM && lane.form_sent < 3 && lane.form_symbols % 150 == 149) {
+      for (int k = 0; k < 17; k++) counts[k] = 0;
+      slot = std::max(slot, 1);
+      counts[slot] = 2;
+      counts[slot - 1] = 2;
+      lane.form_sent++;
+    } else if (lane.form == FALSE_WRAP_FORM && lane.form_sent == 0 && std::fabs(lane.tx_phase) < 0.25) {
+      for (int k = 0; k < 17; k++) counts[k] = 0;
+      slot = 0;
+      counts[0] = PULSE;
+      before = 1;
+      lane.form_sent++;
+    } else if (lane.form == MISSED_WRAP_FORM && lane.form_sent == 0 && lane.tx_phase + 3.0 * step < -0.5 &&
+               lane.tx_phase + 2.0 * step >= -0.5) {
+      for (int k = 0; k < 17; k++) counts[k] = 0;
+      slot = 8;
+      counts[7] = 1;
+      counts[8] = 2;
+      counts[9] = 1;
+      lane.form_sent++;
+    }
   }
 
   int slot_at(const Lane &lane, long slot) const { return lane.slots[slot & (RING - 1)]; }
@@ -880,6 +957,10 @@ class Model {
     int after = s[17];
     int base = lane.shift;
     bool valid = peak > 0 && before <= peak && after <= peak;
+
+    // One background photon beside a pulse can tie it or give it a photon
+    // on both sides, so such a symbol is not judged
+    if (options_.two_symbols && valid && (s[k] == peak || s[k + 2] == peak || (m == 0 && s[k] > 0))) valid = false;
     bool interior = valid && m == 0 && k >= 2 && k <= 13;
 
     // Turn signals: the sign of a nonzero rate, else the lane's memory at rate 0
@@ -910,9 +991,23 @@ class Model {
     // on the near side shows that the lane has not wrapped
     bool near_back = options_.confirm_sign && lane.tentative != 0 && valid && m != 0 && (m > 0) == (lane.tentative > 0);
 
+    // A wrap seen by the sign alone is confirmed by a pulse of the same
+    // sign, or beside the data slots. A pulse of the sign before it takes it
+    // back, since after a true wrap it would be a turn at once, and so does
+    // a pulse of m = 0 other than an edge pulse in the slot that the wrap
+    // leaves the pulses in, whose neighbour photon may be lost.
+    bool sign_confirm = false, sign_back = false;
+    if (lane.tentative_sign) {
+      int edge_slot = lane.tentative > 0 ? -base : 15 - base;
+      bool own_edge = valid && m == 0 && k == edge_slot;
+      bool before_sign = valid && m != 0 && (m > 0) == (lane.tentative > 0);
+      sign_confirm = (valid && m != 0 && !before_sign) || (lane.tentative > 0 ? after > peak : before > peak);
+      sign_back = !sign_confirm && valid && !own_edge;
+    }
+
     // Take back a wrap found on an edge pulse when the dead zone follows
     if (lane.tentative != 0) {
-      if (interior || side_back || signal_back || near_back) {
+      if (lane.tentative_sign ? sign_back : (interior || side_back || signal_back || near_back)) {
         lane.took_back = lane.tentative;
         lane.took_back_episode = lane.episode;
         lane.shift += lane.tentative;
@@ -921,12 +1016,14 @@ class Model {
         if (options_.slip_source == FINDER && !options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count - lane.tentative));
         lane.tentative = 0;
+        lane.tentative_sign = false;
         lane.rate_changed = false;
-      } else if ((valid && (!options_.hold_tentative || m != 0)) || side_confirm) {
+      } else if (lane.tentative_sign ? sign_confirm : (valid && (!options_.hold_tentative || m != 0)) || side_confirm) {
         if (options_.slip_source == FINDER && options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count + lane.tentative));
         if (learn && rate_sign == 0 && !options_.memory_by_sign) remember(lane, lane.tentative);
         lane.tentative = 0;
+        lane.tentative_sign = false;
         lane.rate_changed = false;
       }
     }
@@ -937,12 +1034,15 @@ class Model {
 
     int wrap = 0;
     bool edge = false;
+    bool sign = false;
+    bool beside = false;
     if (lane.zone == ARM_ADVANCE) {
       if (base == 1 && before > peak) {
       } else if (base == 0 && after > peak) {
         wrap = 1;
       } else if (valid && m < 0) {
         wrap = 1;
+        sign = options_.two_symbols;
       } else if (valid && m == 0 && (base == 0 || base == 1) && k == 1 - base) {
         wrap = 1;
         edge = true;
@@ -951,8 +1051,10 @@ class Model {
       if (base == -1 && after > peak) {
       } else if (base == 0 && before > peak) {
         wrap = -1;
+        beside = true;
       } else if (valid && m > 0) {
         wrap = -1;
+        sign = options_.two_symbols;
       } else if (valid && m == 0 && (base == 0 || base == -1) && k == 14 - base) {
         wrap = -1;
         edge = true;
@@ -961,8 +1063,10 @@ class Model {
       if (options_.post_guard && base == -1 && after > peak) {
       } else if (options_.post_guard && base == 0 && before > peak) {
         wrap = -1;
+        beside = true;
       } else if (valid && m > 0) {
         wrap = -1;
+        sign = options_.two_symbols;
       } else if (options_.turn_post && expect < 0 && valid && m == 0 && (base == 0 || base == -1) && k == 14 - base) {
         wrap = -1;
         edge = true;
@@ -973,6 +1077,7 @@ class Model {
         wrap = 1;
       } else if (valid && m < 0) {
         wrap = 1;
+        sign = options_.two_symbols;
       } else if (options_.turn_post && expect > 0 && valid && m == 0 && (base == 0 || base == 1) && k == 1 - base) {
         wrap = 1;
         edge = true;
@@ -982,6 +1087,7 @@ class Model {
     if (options_.finder_bound && ((wrap > 0 && host_rate < 0) || (wrap < 0 && host_rate > 0))) {
       wrap = 0;
       edge = false;
+      sign = false;
     }
 
     // Leave out a wrap against the turn signal, or an edge wrap after a rate write
@@ -989,10 +1095,12 @@ class Model {
         (edge || (options_.turn_rate == RATE_ALL && rate_sign != 0))) {
       wrap = 0;
       edge = false;
+      sign = false;
     }
     if (wrap != 0 && edge && lane.rate_changed && options_.turn_change == CHANGE_HOLD) {
       wrap = 0;
       edge = false;
+      sign = false;
     }
 
     // Take no edge wrap after a return to TRACK until a pulse of the dead zone
@@ -1001,9 +1109,15 @@ class Model {
     if (options_.restart_edge && lane.fresh && edge) {
       wrap = 0;
       edge = false;
+      sign = false;
     }
+    // Credit a retard wrap's pulse in the slot before data slot 0, which an
+    // earlier word counted as guard light while the shift was 0
+    if (options_.edge_guard && beside && wrap < 0)
+      for (auto &entry : lane.guard_pending)
+        if (std::get<0>(entry) == cycle_ + 1) std::get<4>(entry) += before;
     if (interior || (wrap != 0 && !edge)) lane.fresh = false;
-    if (wrap != 0 && edge) lane.episode++;
+    if (wrap != 0 && (edge || sign)) lane.episode++;
     lane.found_wrap = edge ? 0 : wrap;
     if (wrap != 0 && !edge) {
       lane.rate_changed = false;
@@ -1013,11 +1127,13 @@ class Model {
     if (wrap > 0) {
       lane.shift--;
       lane.zone = POST_ADVANCE;
-      lane.tentative = edge ? 1 : 0;
+      lane.tentative = edge || sign ? 1 : 0;
+      lane.tentative_sign = sign;
     } else if (wrap < 0) {
       lane.shift++;
       lane.zone = POST_RETARD;
-      lane.tentative = edge ? -1 : 0;
+      lane.tentative = edge || sign ? -1 : 0;
+      lane.tentative_sign = sign;
     } else if (valid) {
       if (m != 0 && lane.zone == NEUTRAL) {
         if (lane.arm_count != 0 && lane.arm_negative != (m < 0)) {
@@ -1081,6 +1197,7 @@ class Model {
     lane.shift = 0;
     lane.zone = NEUTRAL;
     lane.tentative = 0;
+    lane.tentative_sign = false;
     lane.arm_count = 0;
     lane.arm_negative = false;
     lane.own_count = 0;
@@ -1115,8 +1232,21 @@ class Model {
     return photons;
   }
 
+  // Photons of the guard slot beside a decided edge pulse, fewer than the
+  // pulse's own, in the symbol that the word completes
+  int edge_credit(const Lane &lane, long w, int shifted, bool complete) const {
+    if (!options_.edge_guard || !complete) return 0;
+    int s[18];
+    for (int k = 0; k < 18; k++) s[k] = slot_at(lane, 8 * w - 24 + shifted - 1 + k);
+    int peak, k, m;
+    decide(s, peak, k, m);
+    if (peak > 0 && k == 15 && s[17] < peak) return s[17];
+    if (peak > 0 && k == 0 && s[0] < peak) return s[0];
+    return 0;
+  }
+
   // Lock of one lane in the own transmitter's runs
-  void lock_word(int i, Lane &lane, long w, int shifted, int length, Step *step) {
+  void lock_word(int i, Lane &lane, long w, int shifted, int length, bool complete, Step *step) {
     if (!options_.lock) return;
     int total = 0;
     for (int j = 0; j < 8; j++) total += slot_at(lane, 8 * w + j);
@@ -1127,8 +1257,11 @@ class Model {
     lane.total_sum += total;
 
     // Count the guard slots at stage 3, three cycles on, where the shift gates them
-    if (options_.shift_guard) lane.guard_pending.emplace_back(cycle_ + 3, guard_photons(lane, w, shifted, length), lane.dwell_index);
-    else lane.guard_sum += guard_photons(lane, w, shifted, length);
+    int credit = edge_credit(lane, w, shifted, complete);
+    if (options_.shift_guard)
+      lane.guard_pending.emplace_back(cycle_ + 3, guard_photons(lane, w, shifted, length), lane.dwell_index, credit, 0);
+    else
+      lane.guard_sum = std::max(0L, lane.guard_sum + guard_photons(lane, w, shifted, length) - credit);
     long dwell_words = lane.dwell_words > 0 ? lane.dwell_words : long(options_.dwell / 2) * 5;
     if (++lane.dwell_count >= dwell_words) {
       lane.dwell_count = 0;
@@ -1260,9 +1393,10 @@ class Model {
       while (!lane.guard_pending.empty() && std::get<0>(lane.guard_pending.front()) <= cycle_) {
         int guard = lane.shift == 0 ? std::get<1>(lane.guard_pending.front()) : 0;
         long dwell = std::get<2>(lane.guard_pending.front());
+        int credit = (lane.shift == 0 ? std::get<3>(lane.guard_pending.front()) : 0) + std::get<4>(lane.guard_pending.front());
         lane.guard_pending.pop_front();
-        if (dwell == lane.dwell_index) lane.guard_sum += guard;
-        else if (lane.judge_cycle > cycle_) lane.judge_guard += guard;
+        if (dwell == lane.dwell_index) lane.guard_sum = std::max(0L, lane.guard_sum + guard - credit);
+        else if (lane.judge_cycle > cycle_) lane.judge_guard = std::max(0L, lane.judge_guard + guard - credit);
       }
       if (inputs) {
         word_valid = inputs[i].word_valid;
@@ -1303,7 +1437,7 @@ class Model {
         slip_requests(i, lane, lane.previous_length, lane.own_count, adv, ret);
         int length = (adv && !ret) ? 21 : (ret && !adv) ? 19 : 20;
         long word_dwell = lane.dwell_index;
-        lock_word(i, lane, w, shifted, length, step);
+        lock_word(i, lane, w, shifted, length, complete, step);
         if (complete) lane.finder_pipe.push_back({cycle_ + 2, 8 * w - 24 + shifted, lane.previous_length, 0, 0, word_dwell, false});
         if (decide_now) {
           long symbol_start = 8 * w - 24 + shifted;
@@ -1889,6 +2023,10 @@ std::string describe(const Options &options) {
   if (options.restart_edge) text += ", no edge wrap after a return to TRACK before a dead-zone pulse";
   if (options.keep_back) text += ", kept edge pulses before a wrap framed with it";
   if (options.confirm_sign) text += ", tentative wraps taken back by a pulse on the near side";
+  if (options.two_symbols) text += ", wraps by sign tentative and ties and two-sided pulses not judged";
+  if (options.edge_guard) text += ", guard slot beside a decided edge pulse left out of the guard test";
+  text += options.data_light ? ", edge neighbour photons dropped" : ", edge neighbour photons in the guard slots";
+  if (options.background > 0) text += ", background 1 in " + std::to_string(options.background) + " slots";
   text += options.lock ? ", lock states" : ", no lock states";
   text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
   return text;
@@ -2071,6 +2209,7 @@ int main(int argc, char **argv) {
   std::string reacquire;
   int outages = 20;
   bool list_restarts = false;
+  int forms = 0;
   long only_job = -1;
   for (int a = 1; a < argc; a++) {
     std::string arg = argv[a];
@@ -2137,6 +2276,11 @@ int main(int argc, char **argv) {
     else if (arg == "--restart-edge") options.restart_edge = true;
     else if (arg == "--keep-back") options.keep_back = true;
     else if (arg == "--confirm-sign") options.confirm_sign = true;
+    else if (arg == "--data-light") options.data_light = true;
+    else if (starts("--background=")) options.background = std::stoi(value("--background="));
+    else if (arg == "--edge-guard") options.edge_guard = true;
+    else if (arg == "--two-symbols") options.two_symbols = true;
+    else if (starts("--forms=")) forms = std::stoi(value("--forms="));
     else if (starts("--reacquire=")) reacquire = value("--reacquire=");
     else if (starts("--outages=")) outages = std::stoi(value("--outages="));
     else if (arg == "--list-restarts") list_restarts = true;
@@ -2191,6 +2335,35 @@ int main(int argc, char **argv) {
                 per_run[per_run.size() / 2], per_run[per_run.size() * 9 / 10], at_or_below, bench);
     std::printf("framing_model: bench %ld off (%ld within 5 symbols of a wrap), %ld erased, %ld lost, %ld against in %ld wraps\n",
                 step.off, step.near, step.erased, step.losses, step.against, step.wraps);
+    return 0;
+  }
+
+  // Forms of a background photon beside a pulse
+  if (forms > 0) {
+    std::printf("framing_model: forms, %s, %d runs of each\n", describe(options).c_str(), forms);
+    std::printf("%-12s %5s %8s %6s %7s %5s %8s %7s\n", "form", "runs", "symbols", "off", "erased", "lost", "advance", "retard");
+    Step all;
+    for (int form = TIE_FORM; form < FORMS; form++) {
+      Step step;
+      long advance = 0, retard = 0;
+      for (int run = 0; run < forms; run++) {
+        Options one = options;
+        one.seed = options.seed * 7717 + unsigned(form * 1000 + run);
+        Model model(one);
+        model.trace_ = trace;
+        model.run_form(form, step);
+        for (int i = 0; i < LANES; i++) {
+          advance += model.lane(i).slips_advance;
+          retard += model.lane(i).slips_retard;
+        }
+      }
+      std::printf("%-12s %5d %8ld %6ld %7ld %5ld %8ld %7ld\n", FORM_NAMES[form], forms, step.symbols, step.off,
+                  step.turn_erased, step.losses, advance, retard);
+      std::printf("framing_model: form %s %ld off, %ld erased, %ld lost in %d runs\n", FORM_NAMES[form], step.off,
+                  step.turn_erased, step.losses, forms);
+      all.add(step);
+    }
+    print_kinds(all);
     return 0;
   }
 

@@ -779,7 +779,8 @@ MODEL_TURN_WALK_STEPS = $(MODEL_WALK_STEPS)
 MODEL_TURN_REACQUIRE = 200,-200,100,-100,50,-50
 MODEL_TURN_OUTAGES = 20
 MODEL_TURN_THREADS = 4
-MODEL_TURN_RUNS = lone slow grid walks grid0 walks0 reacquire reacquire0
+MODEL_TURN_FORMS = 100
+MODEL_TURN_RUNS = lone slow grid walks grid0 walks0 reacquire reacquire0 forms
 MODEL_TURN_RATE = --turn-rate=edge
 MODEL_TURN_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 	r-edge=$(MODEL_RELEASE)+$(MODEL_TURN_RATE) \
@@ -824,6 +825,24 @@ MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 	rmsp-keep1-back=$(MODEL_RELEASE)+$(MODEL_TURN_RATE)+--turn-memory+--memory-twice+--turn-sides+--turn-post+--keep=1+--keep-back \
 	keep1-back=$(MODEL_RELEASE)+--keep=1+--keep-back
 
+# Framing with edge light and background
+# The neighbour photon of an edge pulse off centre falls in the guard slot
+# beside it, and --data-light drops it as the models before did. The forms
+# run puts one background photon beside a pulse on one lane in three ways
+# (a tie, a false wrap and a missed wrap), MODEL_TURN_FORMS times each. Run
+# with MODEL_TURN_VARIANTS='$(MODEL_LIGHT_VARIANTS)'. --edge-guard leaves the
+# guard slot beside a decided edge pulse out of the guard test, and
+# --two-symbols makes a wrap seen by the sign alone tentative and leaves
+# ties and pulses with a photon on both sides unjudged.
+MODEL_KEEP = $(MODEL_RSP)+--keep=1+--keep-back
+MODEL_MENDED = $(MODEL_KEEP)+--edge-guard+--two-symbols
+MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
+	rsp-keep1-back-bg=$(MODEL_KEEP)+--background=1024 \
+	edge-guard=$(MODEL_KEEP)+--edge-guard \
+	two-symbols=$(MODEL_MENDED) \
+	two-symbols-bg=$(MODEL_MENDED)+--background=1024 \
+	data-light=$(MODEL_KEEP)+--data-light
+
 .PHONY: framing-model-turn
 
 $(MODEL_TURN_DIR)/framing_model: scripts/framing_model.cpp
@@ -853,6 +872,7 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 	                     --outages=$(MODEL_TURN_OUTAGES) --ppm=$(MODEL_PPM) --threads=$(MODEL_TURN_THREADS) $$options;; \
 	        reacquire0) $< --reacquire=0 --rates=$(MODEL_RATES) --hold=$(MODEL_HOLDS) \
 	                      --outages=$(MODEL_TURN_OUTAGES) --ppm=0 --threads=$(MODEL_TURN_THREADS) $$options;; \
+	        forms) $< --forms=$(MODEL_TURN_FORMS) $$options;; \
 	        *) echo "framing_model: FAIL unknown run $$run"; exit 1;; \
 	      esac | sed -E "s/^framing_model: (turns|tentative|delay)/framing_model: $$name $$run \1/"; \
 	      test $${PIPESTATUS[0]} -eq 0 || { echo "framing_model: FAIL $$name $$run"; exit 1; }; \
@@ -861,7 +881,7 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 	  done; \
 	  echo "framing_model: $(words $(MODEL_TURN_VARIANTS)) turn variants in $$(( $$(date +%s) - start )) s"; \
 	} 2>&1 | tee $(MODEL_TURN_DIR)/$(MODEL_TURN_OUT).txt \
-	  | grep --line-buffered -E "^framing_model: (turn variant|[^ ]+ [^ ]+ (turns|delay)|[^ ]+ [^ ]+ in [0-9]+ s$$|FAIL)"; \
+	  | grep --line-buffered -E "^framing_model: (turn variant|[^ ]+ [^ ]+ (turns|delay)|form |[^ ]+ [^ ]+ in [0-9]+ s$$|FAIL)"; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Timing loop against the model
@@ -887,7 +907,7 @@ LOOP_TRACE_TB ?= tb
 LOOP_TRACE_SOURCES ?= $(patsubst rtl/%,$(LOOP_TRACE_RTL)/%,$(RTL_FILES)) $(wildcard $(LOOP_TRACE_TB)/models/*.v) \
 	$(wildcard $(patsubst tb/%,$(LOOP_TRACE_TB)/%,$(BENCH_TB_FILES)))
 LOOP_TRACE_DEFINES ?=
-LOOP_TRACE_MODEL ?= $(subst +, ,$(MODEL_RSP)+--keep=1+--keep-back)
+LOOP_TRACE_MODEL ?= $(subst +, ,$(MODEL_MENDED))
 LOOP_TRACE_JOBS ?= 4
 
 .PHONY: loop-trace
