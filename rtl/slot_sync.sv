@@ -85,6 +85,7 @@ module slot_sync
   logic       wrap_slip_advance;
   logic       wrap_slip_retard;
   logic [3:0] counted_guard;
+  logic [1:0] counted_credit;
   logic [5:0] shifted_start;
   logic       frame_complete;
   logic       frame_decide;
@@ -131,11 +132,15 @@ module slot_sync
   logic       stage2_last;
   logic [4:0] stage2_total;
   logic [3:0] stage2_track_guard;
+  logic [1:0] stage2_edge_credit;
+  logic [1:0] stage2_beside_credit;
 
   // Stage 3
   logic        dwell_end;
   logic [15:0] total_sum;
   logic [15:0] track_guard_sum;
+  logic [16:0] guard_added;
+  logic [2:0]  guard_removed;
 
   // Engines
   logic [HYPOTHESES-1:0]       engine_enable;
@@ -648,6 +653,12 @@ module slot_sync
     end
   end
 
+  // Take the credited light out of the word's guard count
+  always_comb begin
+    guard_added = (stage2_first ? 17'd0 : 17'(track_guard_sum)) + 17'(counted_guard);
+    guard_removed = 3'(counted_credit) + 3'(stage2_beside_credit);
+  end
+
   // Stage 3 dwell sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,10 +669,11 @@ module slot_sync
       dwell_end <= stage2_dwell && stage2_last;
       if (stage2_dwell && stage2_first) begin
         total_sum <= 16'(stage2_total);
-        track_guard_sum <= 16'(counted_guard);
       end else if (stage2_dwell) begin
         total_sum <= total_sum + 16'(stage2_total);
-        track_guard_sum <= track_guard_sum + 16'(counted_guard);
+      end
+      if (stage2_dwell) begin
+        track_guard_sum <= guard_added < 17'(guard_removed) ? 16'd0 : 16'(guard_added - 17'(guard_removed));
       end
     end
   end
@@ -801,6 +813,8 @@ module slot_sync
   logic             offset_zero;
   logic             pulse_before;
   logic             pulse_after;
+  logic [1:0]       edge_credit;
+  logic             beside_retard;
   logic [31:0]      framed_word;
   logic [15:0][1:0] framed_slots;
   logic [15:0]      framed_three;
@@ -850,6 +864,15 @@ module slot_sync
       first_peak = first_one;
     end
     dead_zone = edge_valid && offset_zero && |first_peak[13:2];
+
+    // Credit the neighbour photon of a decided edge pulse in a guard slot
+    if (peak_count != 2'd0 && first_peak[15] && stage1_symbol[35:34] < peak_count) begin
+      edge_credit = stage1_symbol[35:34];
+    end else if (peak_count != 2'd0 && first_peak[0] && neighbour_slots[0] < peak_count) begin
+      edge_credit = neighbour_slots[0];
+    end else begin
+      edge_credit = 2'd0;
+    end
   end
 
   // Find the wrap and the framing shift of the symbol
@@ -904,6 +927,7 @@ module slot_sync
     wrap_advance = 1'b0;
     wrap_retard = 1'b0;
     edge_pulse = 1'b0;
+    beside_retard = 1'b0;
     case (zone_next)
       ZONE_ARM_ADVANCE: begin
         if (base == 3'sd1 && pulse_before) begin
@@ -920,6 +944,7 @@ module slot_sync
         if (base == -3'sd1 && pulse_after) begin
         end else if (base == 3'sd0 && pulse_before) begin
           wrap_retard = 1'b1;
+          beside_retard = 1'b1;
         end else if (edge_valid && offset_positive) begin
           wrap_retard = 1'b1;
         end else if (edge_retard && !rate_up) begin
@@ -932,6 +957,7 @@ module slot_sync
       ZONE_POST_ADVANCE: begin
         wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive) || (edge_retard && rate_down);
         edge_pulse = edge_retard && rate_down;
+        beside_retard = base == 3'sd0 && pulse_before;
       end
       ZONE_POST_RETARD: begin
         wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative) || (edge_advance && rate_up);
@@ -1021,6 +1047,7 @@ module slot_sync
   // The shift is set in the cycle in which the word's guard count reaches
   // stage 2, so it marks the symbol that the finder has just judged too.
   assign counted_guard = shift == 2'b00 ? stage2_track_guard : 4'd0;
+  assign counted_credit = shift == 2'b00 ? stage2_edge_credit : 2'd0;
 
   // Keep one symbol until the next one has been judged
   // The next symbol can take back the wrap that was tentative when the kept
@@ -1038,6 +1065,23 @@ module slot_sync
   logic [1:0]        keep_settled;
 
   assign symbol_strobe = stage1_extract && stay_track;
+
+  // Register the light to credit beside the word's guard count
+  // A decided edge pulse puts its neighbour photon in the guard slot beside
+  // it, and a retard wrap found from a pulse in the slot before data slot 0
+  // puts that pulse there while the live framing is still a slot late. That
+  // slot is in an earlier word, counted while the shift was 0, so its
+  // credit is not held back by the shift.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_edge_credit <= '0;
+      stage2_beside_credit <= '0;
+    end else begin
+      stage2_edge_credit <= symbol_strobe ? edge_credit : 2'd0;
+      stage2_beside_credit <= symbol_strobe && beside_retard ? neighbour_slots[0] : 2'd0;
+    end
+  end
+
 
   // Write the kept symbol on the symbol strobe only
   clock_gate u_keep_gate (
