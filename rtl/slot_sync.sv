@@ -802,6 +802,8 @@ module slot_sync
   logic [1:0]       shift_next;
   logic [1:0]       tentative;
   logic [1:0]       tentative_next;
+  logic             tentative_sign;
+  logic             tentative_sign_next;
   logic [1:0]       arm_count;
   logic [1:0]       arm_count_next;
   logic             arm_negative;
@@ -813,6 +815,9 @@ module slot_sync
   logic             offset_zero;
   logic             pulse_before;
   logic             pulse_after;
+  logic [1:0]       peak_before;
+  logic [1:0]       peak_after;
+  logic             unjudged;
   logic [1:0]       edge_credit;
   logic             beside_retard;
   logic [31:0]      framed_word;
@@ -852,7 +857,6 @@ module slot_sync
     end
     pulse_before = neighbour_slots[0] > peak_count;
     pulse_after = stage1_symbol[35:34] > peak_count;
-    edge_valid = peak_count != 2'd0 && !pulse_before && !pulse_after;
     offset_zero = measured_offset == 3'd0;
     offset_positive = !measured_offset[2] && !offset_zero;
     offset_negative = measured_offset[2];
@@ -863,6 +867,21 @@ module slot_sync
     end else begin
       first_peak = first_one;
     end
+
+    // Pick the slots beside the decided slot
+    peak_before = '0;
+    peak_after = '0;
+    for (int k = 0; k < DATA_SLOTS; k++) begin
+      peak_before = peak_before | ({2{first_peak[k]}} & neighbour_slots[k]);
+      peak_after = peak_after | ({2{first_peak[k]}} & neighbour_slots[k + 2]);
+    end
+
+    // Leave unjudged a pulse that one background photon can disturb
+    // A photon beside the pulse can tie it, or stand opposite its own
+    // neighbour photon so that m reads 0, and such a symbol tells nothing
+    // of the phase.
+    unjudged = peak_before == peak_count || peak_after == peak_count || (offset_zero && peak_before != 2'd0);
+    edge_valid = peak_count != 2'd0 && !pulse_before && !pulse_after && !unjudged;
     dead_zone = edge_valid && offset_zero && |first_peak[13:2];
 
     // Credit the neighbour photon of a decided edge pulse in a guard slot
@@ -883,21 +902,30 @@ module slot_sync
   // tentative while further edge pulses fall in the slot that the wrap
   // leaves them in. Any other symbol of m = 0 takes it back. A symbol of
   // either sign, or a pulse beside the data slots on the side that the wrap
-  // moves the last pulse to, confirms it. No edge pulse wraps against the
-  // sign of the host's rate at the loop, and after a wrap an edge pulse that
-  // the rate's sign agrees with is a tentative wrap back.
+  // moves the last pulse to, confirms it. A wrap seen by the sign of m alone
+  // is tentative too, since a background photon beside a pulse of the dead
+  // zone gives it a sign. The next symbol of that sign, or a pulse beside,
+  // confirms it, an edge pulse in the slot that the wrap leaves the pulses
+  // in keeps it open, and any other symbol judged takes it back. No edge
+  // pulse wraps against the sign of the host's rate at the loop, and after a
+  // wrap an edge pulse that the rate's sign agrees with is a tentative wrap
+  // back.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
     logic              wrap_advance;
     logic              wrap_retard;
     logic              edge_pulse;
+    logic              sign_wrap;
     logic              own_edge;
     logic              side_confirm;
+    logic              sign_before;
+    logic              sign_confirm;
 
     base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
     zone_next = zone;
     tentative_next = tentative;
+    tentative_sign_next = tentative_sign;
     arm_count_next = arm_count;
     wrap_taken_back = 1'b0;
 
@@ -909,14 +937,21 @@ module slot_sync
       own_edge = base == 3'sd0 ? first_peak[15] : base == 3'sd1 && first_peak[14];
       side_confirm = pulse_before;
     end
+    // A symbol of the sign before a wrap seen by the sign would be a turn at
+    // once, so it takes the wrap back like a pulse of m = 0 does
+    sign_before = edge_valid && !offset_zero && (offset_positive == (tentative == 2'd1));
+    sign_confirm = (edge_valid && !offset_zero && !sign_before) || side_confirm;
     if (tentative != 2'd0) begin
-      if (edge_valid && offset_zero && !own_edge) begin
+      if (tentative_sign ? !sign_confirm && edge_valid && !(offset_zero && own_edge)
+                         : edge_valid && offset_zero && !own_edge) begin
         base = base + 3'($signed(tentative));
         wrap_taken_back = 1'b1;
         zone_next = ZONE_NONE;
         tentative_next = 2'd0;
-      end else if ((edge_valid && !offset_zero) || side_confirm) begin
+        tentative_sign_next = 1'b0;
+      end else if (tentative_sign ? sign_confirm : (edge_valid && !offset_zero) || side_confirm) begin
         tentative_next = 2'd0;
+        tentative_sign_next = 1'b0;
       end
     end
 
@@ -927,6 +962,7 @@ module slot_sync
     wrap_advance = 1'b0;
     wrap_retard = 1'b0;
     edge_pulse = 1'b0;
+    sign_wrap = 1'b0;
     beside_retard = 1'b0;
     case (zone_next)
       ZONE_ARM_ADVANCE: begin
@@ -935,6 +971,7 @@ module slot_sync
           wrap_advance = 1'b1;
         end else if (edge_valid && offset_negative) begin
           wrap_advance = 1'b1;
+          sign_wrap = 1'b1;
         end else if (edge_advance && !rate_down) begin
           wrap_advance = 1'b1;
           edge_pulse = 1'b1;
@@ -947,6 +984,7 @@ module slot_sync
           beside_retard = 1'b1;
         end else if (edge_valid && offset_positive) begin
           wrap_retard = 1'b1;
+          sign_wrap = 1'b1;
         end else if (edge_retard && !rate_up) begin
           wrap_retard = 1'b1;
           edge_pulse = 1'b1;
@@ -957,11 +995,13 @@ module slot_sync
       ZONE_POST_ADVANCE: begin
         wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive) || (edge_retard && rate_down);
         edge_pulse = edge_retard && rate_down;
+        sign_wrap = edge_valid && offset_positive;
         beside_retard = base == 3'sd0 && pulse_before;
       end
       ZONE_POST_RETARD: begin
         wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative) || (edge_advance && rate_up);
         edge_pulse = edge_advance && rate_up;
+        sign_wrap = edge_valid && offset_negative;
       end
       default: begin
       end
@@ -973,11 +1013,13 @@ module slot_sync
     if (wrap_advance) begin
       moved = base - 3'sd1;
       zone_next = ZONE_POST_ADVANCE;
-      tentative_next = edge_pulse ? 2'd1 : 2'd0;
+      tentative_next = edge_pulse || sign_wrap ? 2'd1 : 2'd0;
+      tentative_sign_next = sign_wrap;
     end else if (wrap_retard) begin
       moved = base + 3'sd1;
       zone_next = ZONE_POST_RETARD;
-      tentative_next = edge_pulse ? 2'b11 : 2'd0;
+      tentative_next = edge_pulse || sign_wrap ? 2'b11 : 2'd0;
+      tentative_sign_next = sign_wrap;
     end else if (edge_valid) begin
       if ((offset_positive || offset_negative) && zone_next == ZONE_NONE) begin
         if (arm_count != 2'd0 && arm_negative != offset_negative) begin
@@ -1011,18 +1053,21 @@ module slot_sync
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      tentative_sign <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (!stay_track) begin
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      tentative_sign <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (stage1_extract) begin
       zone <= zone_next;
       shift <= shift_next;
       tentative <= tentative_next;
+      tentative_sign <= tentative_sign_next;
       arm_count <= arm_count_next;
       if (edge_valid && (offset_positive || offset_negative)) begin
         arm_negative <= offset_negative;
@@ -1081,7 +1126,6 @@ module slot_sync
       stage2_beside_credit <= symbol_strobe && beside_retard ? neighbour_slots[0] : 2'd0;
     end
   end
-
 
   // Write the kept symbol on the symbol strobe only
   clock_gate u_keep_gate (
