@@ -289,8 +289,22 @@ Over each dwell in TRACK the lane adds the guard counts G and all counts T of
 the symbols it frames. At the end of the dwell it goes to LOST if T is below
 ``MIN_PHOTONS`` or G times 32 exceeds T. The guard count of a word is left
 out of G while the framing shift is other than 0, because the live framing
-then puts its symbol a slot off (see `Framing at a slip`_). The engines are clock gated while the
-lane tracks and while it is lost.
+then puts its symbol a slot off (see `Framing at a slip`_).
+
+Light that belongs to a pulse is also taken out of G, down to 0:
+
+* The neighbour photon of an edge pulse (`Photon statistics`_). When a
+  symbol's decided slot is data slot 15 and guard slot 16 holds fewer
+  photons than the decided slot, or its decided slot is data slot 0 and the
+  slot before it holds fewer, those photons leave G, while the framing
+  shift is 0.
+* The pulse in the slot before data slot 0 from which the finder takes a
+  retard wrap. That slot was counted in an earlier word while the shift was
+  still 0.
+
+A framing a slot off that the finder does not correct puts whole pulses in
+its guard slots, so the test still drops such a lane. The engines are clock
+gated while the lane tracks and while it is lost.
 
 Loss, restart and disable
 -------------------------
@@ -624,12 +638,12 @@ the lane requests an advance slip and frames one 21-slot symbol, and while
 it is +1 a retard slip and one 19-slot symbol. The slip is applied at the
 next symbol decision, and it brings the shift back to 0 when the slipped
 symbol reaches the finder. No request is made while the shift is tentative
-(a wrap found on an edge pulse, which a later symbol may take back), or
-while the last decided symbol, or the one before it in the finder's
-pipeline, is itself slipped, since that slip already clears the shift. Each
-lane therefore follows its own pulses, whatever the rate of the loop, and a
-lone lane whose pulses wrap at rate 0 slips at its wrap. Slips are counted
-in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
+(a wrap found on an edge pulse or by the sign alone, which a later symbol
+may take back), or while the last decided symbol, or the one before it in
+the finder's pipeline, is itself slipped, since that slip already clears
+the shift. Each lane therefore follows its own pulses, whatever the rate of
+the loop, and a lone lane whose pulses wrap at rate 0 slips at its wrap.
+Slips are counted in ``LANE_SLIP_ADV`` and ``LANE_SLIP_RET``.
 
 Release 1.2 slipped the lane when ``p_i`` crossed half a slot. After a long
 hold at rate 0 the integrator keeps a residual rate, and a step to a slow
@@ -654,20 +668,33 @@ the guard test of TRACK.
 
 A wrap is seen in the measured offsets. Before an advance wrap the pulses lie
 late in their slots (m > 0), and after it they lie early (m < 0), and the
-mirror holds for a retard wrap. A change of sign without a symbol of the dead
-zone between (m = 0 with its decided slot in 2 to 13) is a wrap, once three
-symbols of the first sign in a row have armed the finder, so that a
-background photon beside a pulse does not arm it. After a wrap, a symbol of
-the other sign is a wrap back. An edge pulse, in slot 0 or 15, has no
-neighbour in the symbol and shows m = 0, and its position tells on which side
-of the wrap it lies. A wrap found on an edge pulse is tentative. It stays
-tentative while further edge pulses fall in the edge slot that the wrap
-leaves the pulses in (data slot 0 after an advance wrap, data slot 15 after
-a retard wrap, counted in the framing of the delivered word), and any other
-symbol of m = 0 takes it back. A symbol of either sign confirms it, and so
-does a pulse beside the data slots on the side to which the wrap moved the
-pulses (guard slot 16 after an advance wrap, the slot before data slot 0
-after a retard wrap). No slip is requested while a wrap is tentative.
+mirror holds for a retard wrap. A symbol whose pulse ties with a slot beside
+it, or that has photons on both sides with m = 0, is not judged: one
+background photon beside a pulse makes either, so such a symbol neither
+arms the finder, finds or settles a wrap, nor clears the arming. A change of
+sign without a symbol of the dead zone between (m = 0 with its decided slot
+in 2 to 13) is a wrap, once three symbols of the first sign in a row have
+armed the finder. After a wrap, a symbol of the other sign is a wrap back.
+
+A wrap seen by the sign alone is tentative, because a background photon
+beside a pulse of the dead zone gives that pulse a sign. The next judged
+symbol of the same sign confirms it, and so does a pulse beside the data
+slots on the side to which the wrap moved the pulses (guard slot 16 after an
+advance wrap, the slot before data slot 0 after a retard wrap). A symbol of
+m = 0 takes it back, since the pulses after a true wrap lie more than a
+quarter slot off centre and show their neighbour photon, and so does a
+symbol of the first sign, which would be a wrap back at once. An edge pulse
+in the slot that the wrap leaves the pulses in (below) keeps it open.
+
+An edge pulse, in slot 0 or 15 of the live framing with no neighbour photon,
+shows m = 0, and its position tells on which side of the wrap it lies. A
+wrap found on an edge pulse is tentative. It stays tentative while further
+edge pulses fall in the edge slot that the wrap leaves the pulses in (data
+slot 0 after an advance wrap, data slot 15 after a retard wrap, counted in
+the framing of the delivered word), and any other symbol of m = 0 takes it
+back. A symbol of either sign confirms it, and so does a pulse beside the
+data slots on the side to which the wrap moved the pulses. No slip is
+requested while a wrap is tentative.
 
 The finder also reads the sign of the host's rate. ``timing_loop`` forms it
 from its registered ``DOPPLER``: positive at +0x600000 or more, negative at
@@ -694,7 +721,20 @@ between 0 and a rate of either sign, after a hold of 300 to 5,000 symbols at
 the first rate, no lane slips against its drift or leaves the groups, and no
 symbol is framed a slot off or erased, unless the step turns the lane's
 pulses back. A lone lane whose pulses wrap at rate 0 slips at its own wraps
-with no symbol off.
+with no symbol off. These statements hold for the pulses of `Photon
+statistics`_ without background photons.
+
+A background photon can still frame a symbol a slot off, and the bounds below
+do not cover it. The first symbol after a wrap with a background photon
+opposite its neighbour photon is not judged, so it leaves at the shift from
+before the wrap. Two background photons beside the pulses of the two
+symbols that enter the dead zone confirm a false wrap, and the lane then
+stays a slot off until its next wrap or its loss. In the cycle model with
+one background photon in 1,024 slots (run FM21 of
+``runs/framing-background.rst``), the slow steps, grids and walks framed
+4,951 symbols off at steps that keep the direction over 8,531,357 wraps of
+all steps, at most 343 in a lane from one step to the next, and lost 12
+lanes in all.
 
 A step turns a lane's pulses back when the lane's next wrap goes the other
 way from its last one: a reversal of the rate, or a rate of the other sign
@@ -716,12 +756,13 @@ Each lane keeps its last framed symbol (36 bits, the slot before data slot
 symbol, and only then delivers it. The next symbol can change the kept
 symbol's shift in two ways:
 
-* If it takes back a tentative wrap, the kept symbol was framed while that
-  wrap was open, and it leaves at the shift from before the wrap.
+* If it takes back a tentative wrap, found on an edge pulse or by the sign
+  alone, the kept symbol was framed while that wrap was open, and it leaves
+  at the shift from before the wrap.
 * If it shows a wrap that is not found on an edge pulse (a change of the
-  neighbour photon's side, or a pulse beside the data slots), and the kept
-  symbol is an edge pulse of a wrap the same way, the kept symbol leaves
-  with the new shift too. An edge pulse of an advance wrap shows m = 0 with
+  neighbour photon's side, tentative or not, or a pulse beside the data
+  slots), and the kept symbol is an edge pulse of a wrap the same way, the
+  kept symbol leaves with the new shift too. An edge pulse of an advance wrap shows m = 0 with
   its pulse in data slot 1 of its delivered framing, and one of a retard
   wrap in data slot 14.
 
@@ -735,33 +776,35 @@ The kept slots and the delivered word are written on the lane's symbol
 strobe only, through a clock gate that the scan enable opens in shift. The
 loop takes its error from the live symbol, ahead of the keep, so the loop
 latency (`Loop latency`_) is unchanged. The keep delays every lane's data by
-one symbol, 2 to 5 core cycles (mean 3.33, run FM10 of
-``runs/framing-3.0.rst``), the same in every lane, so the deskew buffer's
-range and alignment are unchanged. A lane that leaves TRACK drops its kept
+one symbol, 2 to 5 core cycles (mean 3.33, run FM22 of
+``runs/framing-background.rst``), the same in every lane, so the deskew
+buffer's range and alignment are unchanged. A lane that leaves TRACK drops its kept
 symbol, so every track delivers one symbol fewer than it frames.
 
 A tentative wrap can stay open for more than one symbol (up to 3 symbols
-before it is taken back in the model), and a keep of one symbol mends only
+before it is taken back in run FM22), and a keep of one symbol mends only
 the last of them. The symbols framed before that still leave at the
 tentative offset, and they make up the bounds below.
 
 Bound at a turn
 ---------------
 
-The cycle model of the loop (``make framing-model-turn``, run FM10 of
-``runs/framing-3.0.rst``, variant ``rsp-keep1-back``, held to the RTL by
+The cycle model of the loop (``make framing-model-turn``, run FM22 of
+``runs/framing-background.rst``, variant ``two-symbols``, held to the RTL by
 ``make loop-trace``) ran every step between two of 0, +-1/3200, +-1/1600
 and +-1/800 slot per slot after holds of 300 to 5,000 symbols, over
 1,030,396 wraps with the lane clocks within 200 ppm and 580,977 with every
 lane clock exact (0 ppm), and 64 random walks of 400 steps each at both,
-which also hold lanes at 0 between rates of opposite sign.
+which also hold lanes at 0 between rates of opposite sign. Its pulses carry
+3 photons and the neighbour photon of `Photon statistics`_, and no
+background.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Steps
-     - Model (run FM10)
+     - Model (run FM22)
    * - Keeping the direction of every lane's wraps
      - 0 symbols off or erased, no lane lost, in every class
    * - Lone lane at rate 0, up to 200 ppm
@@ -769,23 +812,26 @@ which also hold lanes at 0 between rates of opposite sign.
    * - Turning back, slow steps from 0
      - 1 symbol off, at most 1 in a lane from one step to the next
    * - Turning back, grid at 200 ppm
-     - 14 symbols off, at most 1 in a lane from one step to the next
+     - 90 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 200 ppm
-     - 82 symbols off, at most 2 in a lane from one step to the next
+     - 453 symbols off, at most 2 in a lane from one step to the next
    * - Turning back, grid at 0 ppm
-     - 11 symbols off, at most 1 in a lane from one step to the next
+     - 70 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 0 ppm
-     - 43 symbols off, at most 2 in a lane from one step to the next
+     - 497 symbols off, at most 2 in a lane from one step to the next
    * - Every turning class
      - No symbol erased, no lane lost, no slip against the drift
 
 These are measured figures of the model. ``TURN_FRAMING_BOUND`` is the
-largest of them, 1 in the grid and 2 in the walks, against 2 and 3 for the
-same finder without the keep (run FM4) and 5 and 6 for release 2.0's finder
-(run LM3). The bench runs ``rate_reversals`` and ``rate_steps`` hold every
-step that keeps a lane's direction to 0 symbols off and 0 erased, and every
-turning step to ``TURN_FRAMING_BOUND`` off and ``TURN_ERASE_BOUND`` erased
-(``+turn_framing_bound=2 +turn_erase_bound=0``).
+largest of them, 1 in the grid and 2 in the walks. The symbols off include
+the symbol between a wrap and a wrap back at once, which the finder takes
+back as it takes back a false wrap. The bench runs ``rate_reversals`` and
+``rate_steps`` hold every step that keeps a lane's direction to 0 symbols
+off and 0 erased, and every turning step to ``TURN_FRAMING_BOUND`` off and
+``TURN_ERASE_BOUND`` erased (``+turn_framing_bound=2
++turn_erase_bound=0``). With background photons the turning classes of run
+FM21 framed up to 3 symbols off in a lane from one step to the next in the
+grids, besides the cases of `Framing at a slip`_.
 
 Reacquisition
 -------------
@@ -806,7 +852,7 @@ drift is up to 200 ppm, none while its drift is 0, and none erased.
    :widths: 40 60
 
    * - Drift of the lane's clock
-     - Model (run FM10)
+     - Model (run FM22)
    * - 50, 100 and 200 ppm either way (200 ppm is 1/5000 slot per slot)
      - 2 symbols off in 3,360 reacquisitions, at most 1 in a lane after one,
        none erased
@@ -819,7 +865,9 @@ symbol with its pulses near the slot centre, and a lane brought back on or
 just before a wrap starts a slot off and is lost again, with every finder
 alike (``runs/framing-3.0.rst``, section Reacquisition in steady drift). A
 reacquisition with no symbol off is the aim, and it is not reached at
-200 ppm.
+200 ppm. With one background photon in 1,024 slots (run FM21) the same
+reacquisitions framed 145 symbols off at 50 to 200 ppm, at most 2 in a lane
+after one, and 18 at 0 ppm, which the bound above does not cover.
 
 Loop latency
 ------------

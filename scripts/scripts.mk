@@ -891,11 +891,12 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 # and the sums of every dwell judged in TRACK. The model replays the words
 # and must give the same lines. LOOP_TRACE_RTL and LOOP_TRACE_TB name the
 # folders of the RTL and the testbench, for example an older release. The
-# lanes slip from their own wrap finders and keep one symbol, so the model
-# runs as release 3.0 by default; an RTL that still slips from the loop's
-# crossings needs +define+LOOP_TRACE_LOOP_SLIPS and the model without
-# options. The bench's
-# own verdict is shown and not judged.
+# lanes slip from their own wrap finders, keep one symbol, credit the light
+# of edge pulses in the guard test and judge no wrap on one disturbed
+# symbol, so the model runs with MODEL_MENDED by default; release 3.0's RTL
+# needs '$(subst +, ,$(MODEL_KEEP))', and an RTL that still slips from the
+# loop's crossings needs +define+LOOP_TRACE_LOOP_SLIPS and the model without
+# options. The bench's own verdict is shown and not judged.
 LOOP_TRACE_DIR ?= build/loop-trace
 LOOP_TRACE_RUNS ?= +test=rate_steps +test=rate_reversals +test=lone_lane +test=doppler +test=lane_step \
 	+test=slow_doppler,+rate=0 +test=slow_doppler,+rate=1 +test=slow_doppler,+rate=2 +test=slow_doppler,+rate=3 \
