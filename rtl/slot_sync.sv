@@ -1240,9 +1240,9 @@ module slot_sync
   end
 
   // Stamp each symbol with the pop of the word that completes it
-  // The stamps feed only the latency assertion, so synthesis drops them. A
-  // later word is the front end's, and a cycle with no word would be counted
-  // as the design's own, so the stamp is never taken from the first word.
+  // The stamps feed only the latency assertion, so synthesis drops them. The
+  // gaps between a symbol's words are the front end's, and a lane cycle
+  // without a word would count as the design's own from an earlier stamp.
   logic [7:0] cycle_count;
   logic [7:0] word_stamp;
   logic [7:0] stage1_stamp;
