@@ -85,6 +85,7 @@ module slot_sync
   logic       wrap_slip_advance;
   logic       wrap_slip_retard;
   logic [3:0] counted_guard;
+  logic [1:0] counted_credit;
   logic [5:0] shifted_start;
   logic       frame_complete;
   logic       frame_decide;
@@ -131,11 +132,15 @@ module slot_sync
   logic       stage2_last;
   logic [4:0] stage2_total;
   logic [3:0] stage2_track_guard;
+  logic [1:0] stage2_edge_credit;
+  logic [1:0] stage2_beside_credit;
 
   // Stage 3
   logic        dwell_end;
   logic [15:0] total_sum;
   logic [15:0] track_guard_sum;
+  logic [16:0] guard_added;
+  logic [2:0]  guard_removed;
 
   // Engines
   logic [HYPOTHESES-1:0]       engine_enable;
@@ -648,6 +653,12 @@ module slot_sync
     end
   end
 
+  // Take the credited light out of the word's guard count
+  always_comb begin
+    guard_added = (stage2_first ? 17'd0 : 17'(track_guard_sum)) + 17'(counted_guard);
+    guard_removed = 3'(counted_credit) + 3'(stage2_beside_credit);
+  end
+
   // Stage 3 dwell sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,10 +669,11 @@ module slot_sync
       dwell_end <= stage2_dwell && stage2_last;
       if (stage2_dwell && stage2_first) begin
         total_sum <= 16'(stage2_total);
-        track_guard_sum <= 16'(counted_guard);
       end else if (stage2_dwell) begin
         total_sum <= total_sum + 16'(stage2_total);
-        track_guard_sum <= track_guard_sum + 16'(counted_guard);
+      end
+      if (stage2_dwell) begin
+        track_guard_sum <= guard_added < 17'(guard_removed) ? 16'd0 : 16'(guard_added - 17'(guard_removed));
       end
     end
   end
@@ -790,6 +802,8 @@ module slot_sync
   logic [1:0]       shift_next;
   logic [1:0]       tentative;
   logic [1:0]       tentative_next;
+  logic             tentative_sign;
+  logic             tentative_sign_next;
   logic [1:0]       arm_count;
   logic [1:0]       arm_count_next;
   logic             arm_negative;
@@ -801,6 +815,11 @@ module slot_sync
   logic             offset_zero;
   logic             pulse_before;
   logic             pulse_after;
+  logic [1:0]       peak_before;
+  logic [1:0]       peak_after;
+  logic             unjudged;
+  logic [1:0]       edge_credit;
+  logic             beside_retard;
   logic [31:0]      framed_word;
   logic [15:0][1:0] framed_slots;
   logic [15:0]      framed_three;
@@ -838,7 +857,6 @@ module slot_sync
     end
     pulse_before = neighbour_slots[0] > peak_count;
     pulse_after = stage1_symbol[35:34] > peak_count;
-    edge_valid = peak_count != 2'd0 && !pulse_before && !pulse_after;
     offset_zero = measured_offset == 3'd0;
     offset_positive = !measured_offset[2] && !offset_zero;
     offset_negative = measured_offset[2];
@@ -849,7 +867,31 @@ module slot_sync
     end else begin
       first_peak = first_one;
     end
+
+    // Pick the slots beside the decided slot
+    peak_before = '0;
+    peak_after = '0;
+    for (int k = 0; k < DATA_SLOTS; k++) begin
+      peak_before = peak_before | ({2{first_peak[k]}} & neighbour_slots[k]);
+      peak_after = peak_after | ({2{first_peak[k]}} & neighbour_slots[k + 2]);
+    end
+
+    // Leave unjudged a pulse that one background photon can disturb
+    // A photon beside the pulse can tie it, or stand opposite its own
+    // neighbour photon so that m reads 0, and such a symbol tells nothing
+    // of the phase.
+    unjudged = peak_before == peak_count || peak_after == peak_count || (offset_zero && peak_before != 2'd0);
+    edge_valid = peak_count != 2'd0 && !pulse_before && !pulse_after && !unjudged;
     dead_zone = edge_valid && offset_zero && |first_peak[13:2];
+
+    // Credit the neighbour photon of a decided edge pulse in a guard slot
+    if (peak_count != 2'd0 && first_peak[15] && stage1_symbol[35:34] < peak_count) begin
+      edge_credit = stage1_symbol[35:34];
+    end else if (peak_count != 2'd0 && first_peak[0] && neighbour_slots[0] < peak_count) begin
+      edge_credit = neighbour_slots[0];
+    end else begin
+      edge_credit = 2'd0;
+    end
   end
 
   // Find the wrap and the framing shift of the symbol
@@ -860,21 +902,30 @@ module slot_sync
   // tentative while further edge pulses fall in the slot that the wrap
   // leaves them in. Any other symbol of m = 0 takes it back. A symbol of
   // either sign, or a pulse beside the data slots on the side that the wrap
-  // moves the last pulse to, confirms it. No edge pulse wraps against the
-  // sign of the host's rate at the loop, and after a wrap an edge pulse that
-  // the rate's sign agrees with is a tentative wrap back.
+  // moves the last pulse to, confirms it. A wrap seen by the sign of m alone
+  // is tentative too, since a background photon beside a pulse of the dead
+  // zone gives it a sign. The next symbol of that sign, or a pulse beside,
+  // confirms it, an edge pulse in the slot that the wrap leaves the pulses
+  // in keeps it open, and any other symbol judged takes it back. No edge
+  // pulse wraps against the sign of the host's rate at the loop, and after a
+  // wrap an edge pulse that the rate's sign agrees with is a tentative wrap
+  // back.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
     logic              wrap_advance;
     logic              wrap_retard;
     logic              edge_pulse;
+    logic              sign_wrap;
     logic              own_edge;
     logic              side_confirm;
+    logic              sign_before;
+    logic              sign_confirm;
 
     base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
     zone_next = zone;
     tentative_next = tentative;
+    tentative_sign_next = tentative_sign;
     arm_count_next = arm_count;
     wrap_taken_back = 1'b0;
 
@@ -886,14 +937,21 @@ module slot_sync
       own_edge = base == 3'sd0 ? first_peak[15] : base == 3'sd1 && first_peak[14];
       side_confirm = pulse_before;
     end
+    // A symbol of the sign before a wrap seen by the sign would be a turn at
+    // once, so it takes the wrap back like a pulse of m = 0 does
+    sign_before = edge_valid && !offset_zero && (offset_positive == (tentative == 2'd1));
+    sign_confirm = (edge_valid && !offset_zero && !sign_before) || side_confirm;
     if (tentative != 2'd0) begin
-      if (edge_valid && offset_zero && !own_edge) begin
+      if (tentative_sign ? !sign_confirm && edge_valid && !(offset_zero && own_edge)
+                         : edge_valid && offset_zero && !own_edge) begin
         base = base + 3'($signed(tentative));
         wrap_taken_back = 1'b1;
         zone_next = ZONE_NONE;
         tentative_next = 2'd0;
-      end else if ((edge_valid && !offset_zero) || side_confirm) begin
+        tentative_sign_next = 1'b0;
+      end else if (tentative_sign ? sign_confirm : (edge_valid && !offset_zero) || side_confirm) begin
         tentative_next = 2'd0;
+        tentative_sign_next = 1'b0;
       end
     end
 
@@ -904,6 +962,8 @@ module slot_sync
     wrap_advance = 1'b0;
     wrap_retard = 1'b0;
     edge_pulse = 1'b0;
+    sign_wrap = 1'b0;
+    beside_retard = 1'b0;
     case (zone_next)
       ZONE_ARM_ADVANCE: begin
         if (base == 3'sd1 && pulse_before) begin
@@ -911,6 +971,7 @@ module slot_sync
           wrap_advance = 1'b1;
         end else if (edge_valid && offset_negative) begin
           wrap_advance = 1'b1;
+          sign_wrap = 1'b1;
         end else if (edge_advance && !rate_down) begin
           wrap_advance = 1'b1;
           edge_pulse = 1'b1;
@@ -920,8 +981,10 @@ module slot_sync
         if (base == -3'sd1 && pulse_after) begin
         end else if (base == 3'sd0 && pulse_before) begin
           wrap_retard = 1'b1;
+          beside_retard = 1'b1;
         end else if (edge_valid && offset_positive) begin
           wrap_retard = 1'b1;
+          sign_wrap = 1'b1;
         end else if (edge_retard && !rate_up) begin
           wrap_retard = 1'b1;
           edge_pulse = 1'b1;
@@ -932,10 +995,13 @@ module slot_sync
       ZONE_POST_ADVANCE: begin
         wrap_retard = (base == 3'sd0 && pulse_before) || (edge_valid && offset_positive) || (edge_retard && rate_down);
         edge_pulse = edge_retard && rate_down;
+        sign_wrap = edge_valid && offset_positive;
+        beside_retard = base == 3'sd0 && pulse_before;
       end
       ZONE_POST_RETARD: begin
         wrap_advance = (base == 3'sd0 && pulse_after) || (edge_valid && offset_negative) || (edge_advance && rate_up);
         edge_pulse = edge_advance && rate_up;
+        sign_wrap = edge_valid && offset_negative;
       end
       default: begin
       end
@@ -947,11 +1013,13 @@ module slot_sync
     if (wrap_advance) begin
       moved = base - 3'sd1;
       zone_next = ZONE_POST_ADVANCE;
-      tentative_next = edge_pulse ? 2'd1 : 2'd0;
+      tentative_next = edge_pulse || sign_wrap ? 2'd1 : 2'd0;
+      tentative_sign_next = sign_wrap;
     end else if (wrap_retard) begin
       moved = base + 3'sd1;
       zone_next = ZONE_POST_RETARD;
-      tentative_next = edge_pulse ? 2'b11 : 2'd0;
+      tentative_next = edge_pulse || sign_wrap ? 2'b11 : 2'd0;
+      tentative_sign_next = sign_wrap;
     end else if (edge_valid) begin
       if ((offset_positive || offset_negative) && zone_next == ZONE_NONE) begin
         if (arm_count != 2'd0 && arm_negative != offset_negative) begin
@@ -985,18 +1053,21 @@ module slot_sync
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      tentative_sign <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (!stay_track) begin
       zone <= ZONE_NONE;
       shift <= '0;
       tentative <= '0;
+      tentative_sign <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (stage1_extract) begin
       zone <= zone_next;
       shift <= shift_next;
       tentative <= tentative_next;
+      tentative_sign <= tentative_sign_next;
       arm_count <= arm_count_next;
       if (edge_valid && (offset_positive || offset_negative)) begin
         arm_negative <= offset_negative;
@@ -1021,6 +1092,7 @@ module slot_sync
   // The shift is set in the cycle in which the word's guard count reaches
   // stage 2, so it marks the symbol that the finder has just judged too.
   assign counted_guard = shift == 2'b00 ? stage2_track_guard : 4'd0;
+  assign counted_credit = shift == 2'b00 ? stage2_edge_credit : 2'd0;
 
   // Keep one symbol until the next one has been judged
   // The next symbol can take back the wrap that was tentative when the kept
@@ -1038,6 +1110,22 @@ module slot_sync
   logic [1:0]        keep_settled;
 
   assign symbol_strobe = stage1_extract && stay_track;
+
+  // Register the light to credit beside the word's guard count
+  // A decided edge pulse puts its neighbour photon in the guard slot beside
+  // it, and a retard wrap found from a pulse in the slot before data slot 0
+  // puts that pulse there while the live framing is still a slot late. That
+  // slot is in an earlier word, counted while the shift was 0, so its
+  // credit is not held back by the shift.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_edge_credit <= '0;
+      stage2_beside_credit <= '0;
+    end else begin
+      stage2_edge_credit <= symbol_strobe ? edge_credit : 2'd0;
+      stage2_beside_credit <= symbol_strobe && beside_retard ? neighbour_slots[0] : 2'd0;
+    end
+  end
 
   // Write the kept symbol on the symbol strobe only
   clock_gate u_keep_gate (
@@ -1151,28 +1239,26 @@ module slot_sync
     end
   end
 
-  // Stamp each symbol with the pop of its first word
-  // The stamps feed only the latency assertion, so synthesis drops them.
-  logic [7:0]      cycle_count;
-  logic [3:0][7:0] window_stamp;
-  logic [7:0]      stage1_stamp;
+  // Stamp each symbol with the pop of the word that completes it
+  // The stamps feed only the latency assertion, so synthesis drops them. The
+  // gaps between a symbol's words are the front end's, and a lane cycle
+  // without a word would count as the design's own from an earlier stamp.
+  logic [7:0] cycle_count;
+  logic [7:0] word_stamp;
+  logic [7:0] stage1_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
-      window_stamp <= '0;
+      word_stamp <= '0;
       stage1_stamp <= '0;
       err_stamp <= '0;
     end else begin
       cycle_count <= cycle_count + 8'd1;
       if (word_valid) begin
-        window_stamp <= {cycle_count, window_stamp[3:1]};
+        word_stamp <= cycle_count;
       end
-      if (stage0_select == 3'd0) begin
-        stage1_stamp <= window_stamp[0];
-      end else begin
-        stage1_stamp <= window_stamp[1];
-      end
+      stage1_stamp <= word_stamp;
       err_stamp <= stage1_stamp;
     end
   end
