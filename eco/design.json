@@ -102,14 +102,14 @@
       "+test=acceptance +then=reset_drift_ahead+reset_drift_back+far_reset_200",
       "+test=removed_symbol +then=deskew_range+rate_reversals +turn_framing_bound=3 +turn_erase_bound=0",
       "+test=lane_loss +then=stopped_clock+loss_drift_ahead+loss_drift_back+far_loss_200",
-      "+test=resets +then=lane_step",
-      "+test=registers +then=phase_step+lone_lane",
+      "+test=resets +then=lane_step+silent_lane",
+      "+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap",
       "+test=doppler +then=full_pair+far_reset_0",
-      "+test=missed_marker +then=early_return",
+      "+test=missed_marker +then=early_return+align_frame+shift_realign+late_lag",
       "+test=reg_reset +then=lane_reset+rate_steps +turn_framing_bound=3 +turn_erase_bound=0",
       "+test=acceptance +seed=2 +then=random_acquisition",
-      "+test=random_traffic +seed=3 +then=marker_counts",
-      "+test=fade"
+      "+test=random_traffic +seed=3 +then=marker_counts+align_age+idle_cycles",
+      "+test=fade +then=guard_light"
     ],
     "timescale": "1ns/1ps"
   },
