@@ -105,7 +105,7 @@
       "+test=resets +then=lane_step+silent_lane",
       "+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap",
       "+test=doppler +then=full_pair+far_reset_0",
-      "+test=missed_marker +then=early_return+align_frame+shift_realign+late_lag",
+      "+test=missed_marker +then=early_return+align_frame+shift_realign+gain_realign+late_lag",
       "+test=reg_reset +then=lane_reset+rate_steps +turn_framing_bound=3 +turn_erase_bound=0",
       "+test=acceptance +seed=2 +then=random_acquisition",
       "+test=random_traffic +seed=3 +then=marker_counts+align_age+idle_cycles",
