@@ -1,0 +1,354 @@
+Tests of release 3.0: alignment, framing and the loop check
+============================================================
+
+Release 3.0's RTL (``VERSION`` 0x0300) pairs lanes a frame or a few symbols
+off without a flag, loses or misframes lanes under light that the documents
+allow, stops every group when one front end withholds its words, and stops
+on its own loop latency assertion when a lane cycle carries no word. The
+tests below were written from the specification, the interface and the
+outcomes that those documents require, one test for each fault, and each
+was run on release 3.0's RTL as it stands (``rtl/`` of commit ``ae96f51``),
+where it must fail. The testbench's transmitter also puts light in the guard
+slots now, and every run of the bench was repeated with it.
+
+The tests were run alone in the simulator with seed 1, each with the loop
+latency probe of ``tests/loop`` bound in, from commit ``73d8855``.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 30 16
+
+   * - Test
+     - What it drives
+     - What it checks
+     - Release 3.0's RTL
+   * - ``align_frame``
+     - ``MARKER_PERIOD`` written as 256 after the core reset and read back,
+       and the transmitters' frames set to the period read back. Lanes 0
+       and 2 only, at 0 ppm, lane 2's stream 150 symbols ahead, with a swept
+       preamble and ``DWELL`` 128. Both are enabled so that they track about
+       110 symbols after lane 2's marker of a frame and 40 before lane 0's
+       marker of the same frame.
+     - Both lanes reach the groups within three periods, and every group
+       holds their symbols of one index k, with ``dec_marker`` on the marker
+       groups. Lane 2's occupancy is lane 0's plus 150 (within 3),
+       ``LOCK_STATUS`` 0x0522, ``REALIGN_COUNT`` 0, no loss or realignment
+       in ``EVENTS``.
+     - FAIL, 256 reads back and lane 2 is paired a frame off
+   * - ``align_age``
+     - The same pair at the reset period of 3788, through two of lane 2's
+       later markers.
+     - As ``align_frame``, and lane 0, the later lane, at an occupancy of
+       1 to 8.
+     - FAIL, lane 0 aligned alone at 245, lane 2 never joins
+   * - ``late_lag``
+     - Four lanes at a period of 512, skews of 0, 5, 10 and 15 symbols
+       (0 to 300 slots), 0 ppm. Lane 2 dark for 424 symbols until it is
+       lost, then ``lane2_valid`` low for 350 symbol times with its
+       transmitter held, so that its stream comes back 350 symbols late, then
+       its light again. It tracks before its own marker.
+     - Three periods later lane 2 is either aligned with every word at its
+       own k, or out of the groups with its range bit in ``EVENTS``. The
+       other lanes stay aligned, only lane 2's loss and range bits are set,
+       ``REALIGN_COUNT`` 0 and one loss, of lane 2.
+     - FAIL, lane 2 joins with its symbol of k - 512
+   * - ``shift_realign``
+     - Four lanes at a period of 512, 0 ppm, lane 2 100 symbols ahead of the
+       others. Lane 2's transmitter leaves out six whole symbols (120
+       slots), 40 symbols before its next marker.
+     - Lane 2 runs six ahead until its marker, and the group of its marker
+       holds every lane's marker. ``REALIGN_COUNT`` 1, ``EVENTS`` 0x2000,
+       lane 2's occupancy six symbols larger, ``LOCK_STATUS`` 0x0FAA, no
+       erasure.
+     - FAIL, lane 2's marker six groups early, never realigned
+   * - ``gain_realign``
+     - Four lanes at equal delay, and lane 1's transmitter sends the five
+       symbols before one 40 symbols ahead of its marker again, so that its
+       stream gains five.
+     - Lane 1 runs five behind until its marker, then at its own k.
+       ``REALIGN_COUNT`` 1, ``EVENTS`` 0x2000, the other lanes' occupancy
+       five above lane 1's, ``LOCK_STATUS`` 0x0FAA, no erasure.
+     - FAIL, an ordinary symbol in lane 1's place of its marker
+   * - ``silent_lane``
+     - Four lanes at a period of 512, skews of 150 (lane 0), 0, 50 and 100
+       symbols. Lane 0's front end holds ``lane0_valid`` low for 200 us with
+       its clock running and its transmitter held. From all resets, lane 1,
+       the earliest, does the same for 100 us (``+silent_from=1`` runs this
+       part alone).
+     - From 20 us after the silence starts, at least 90% of a group a symbol
+       time in every 20 us, lanes other than the silent one tracking and
+       aligned with no range or loss bits, no erasure of theirs, and the
+       three in the groups through the next marker.
+     - FAIL, 6 groups in 182 us, the three others out with range errors
+   * - ``guard_light``
+     - Four lanes aligned at the reset ``DWELL`` and ``MIN_PHOTONS``, random
+       symbols of 1 to 3 photons (2 or 3 where the neighbouring slot is lit)
+       and no background. The pulses drift by +200, -200, +200 and -200 ppm
+       of their own for 500 us with ``DOPPLER`` at 0.
+     - ``LOCK_STATUS`` 0x0FAA at every poll (4 us), ``LANE_LOSS_COUNT`` 0,
+       ``EVENTS`` 0, no erasure away from a wrap.
+     - FAIL, lane 2 lost 357 us into the drift
+   * - ``background_tie``
+     - Four lanes aligned at ``DWELL`` 512. Lane 1's pulses held 0.35 slot
+       early, and three of its symbols, 150 apart, with 2 photons in data
+       slot 8 and 2 in slot 7.
+     - No word a slot off or erased, near a wrap or away from one, no loss
+       and ``LOCK_STATUS`` 0x0FAA.
+     - FAIL, each tie leaves a slot off, with three slips each way
+   * - ``background_false_wrap``
+     - As above, lane 1's pulses 0.45 slot late and drifting by -1/5000 slot
+       per slot of their own. The first symbol within a quarter slot of its
+       centre has 3 photons in data slot 0 and one in the slot before it.
+       The pulses stop near the centre.
+     - As ``background_tie``.
+     - FAIL, lane 1 framed a slot late from that symbol on
+   * - ``background_missed_wrap``
+     - As above, lane 2's pulses 0.3 slot early and drifting by -1/5000
+       slot per slot toward a retard wrap. Two symbols before the wrap,
+       2 photons in data slot 8 and one each in slots 7 and 9. The pulses
+       stop near the centre after the wrap.
+     - As ``background_tie``.
+     - FAIL, lane 2 a slot off from the wrap on
+   * - ``idle_cycles``
+     - Lane 0 alone at 0 ppm, lanes 1 to 3 dark, lane 0 moved to framing
+       offset 8 before the enable. Once it is aligned, single lane cycles
+       with ``lane0_valid`` low and the transmitter held, one every 200 to
+       600 ns for 100 us.
+     - No assertion, ``LOCK_STATUS`` 0x0102, ``LANE_LOSS_COUNT`` 0,
+       ``EVENTS`` 0 and at least 90% of a group a symbol time.
+     - FAIL, the loop latency assertion, 51 times
+
+``late_lag`` and ``silent_lane`` hold the words with the transmitter
+stopped, because a cycle with ``laneN_valid`` low carries no slots and
+leaves no gap in the stream (interface, Lane words). The stream then resumes
+late by the length of the hold.
+
+At framing offset 8 every other symbol's slots, from the one before data
+slot 0 to guard slot 16, span four lane words, the longest count of the loop
+latency (specification, Loop latency). The offset is set because at the
+offsets of seed 1 (and seeds 3 to 5) an idle cycle never brought the count
+past 11, while seed 2 reached 13. With offset 8 the assertion fired in seeds
+1 to 4 alike.
+
+Lines printed on release 3.0's RTL
+----------------------------------
+
+``align_frame`` reads back 256, and the groups of lanes 0 and 2 match no
+sent sequence at one index::
+
+   2263700 align_frame: MARKER_PERIOD 256 written, 256 read back
+   24103700 align_frame: tracking at symbol 5751 of lane 2 and 5601 of lane 0, the marker of frame 22 ends at symbol 5639
+   30366000 ERROR: decoder port: the group stream matches no sent sequence (2 groups, keep 0101)
+
+``align_age``::
+
+   472703700 ERROR: lanes 0 and 2 not both in the groups 315.0 us after they track (LOCK_STATUS 0122, EVENTS 0040, occupancy 245 and 0)
+
+``late_lag``, where lane 2 joins at its own marker of the frame before::
+
+   107358000 ERROR: decoder port: lane 2: group 12789 holds a symbol that was never sent
+   107742000 checker: lane 2 runs -512 symbols from the others
+
+``shift_realign``::
+
+   47383700 shift_realign: lane 2 loses symbols 11743 to 11748 before its marker 11783, realignment expected at index 11777
+   66810000 ERROR: decoder port: lane 2: group 11777 word 00000c00, sent 03000000 (slot 5 vs 12)
+   66810000 ERROR: decoder port: group 11777: dec_marker 1, expected 0
+
+``gain_realign``::
+
+   67062000 ERROR: decoder port: lane 1: group 11783 word 00000003, sent 00000c00 (slot 0 vs 5)
+   67518000 checker: lane 1 runs -5 symbols from the others
+
+``silent_lane``, and with ``+silent_from=1`` for the earliest lane::
+
+   87743700 ERROR: 0 groups in 20 us, 41 us after lane 0 fell silent (LOCK_STATUS 01aa, EVENTS 00e0)
+   228503700 silent_lane: 6 groups in 182 us since lane 0 fell silent, LOCK_STATUS 01aa, EVENTS 00e0
+   87743700 ERROR: 0 groups in 20 us, 41 us after lane 1 fell silent (LOCK_STATUS 02aa, EVENTS 00d0)
+
+The loop latency assertion also fires once in each part of ``silent_lane``
+(``timing_loop: lane 0 update reached the lane phases 178 cycles after its
+first word``, 151 cycles for lane 1), since the hold falls inside a symbol.
+
+``guard_light``::
+
+   84503700 guard_light: pulses drift 200 -200 200 -200 ppm for 500 us
+   441354000 ERROR: decoder port: lane 2: erasure in group 29699, sent 0000d000
+   442023700 ERROR: LOCK_STATUS 0b8a with the lanes drifting
+
+``background_tie`` frames the first tie symbol a slot late, and lane 1
+slips three times each way with no wrap::
+
+   85734000 ERROR: decoder port: lane 1: group 38010 word 000a0000, sent 00028000 (slot 8 vs 7)
+   103063700 background_tie: lane 1: 0 wraps, 3 slips ahead and 3 back, 0 words a slot off near a wrap and 0 erased after the ties
+
+``background_false_wrap`` erases the symbol with its pulse in data slot 0
+and frames the next ones a slot late::
+
+   85338000 ERROR: decoder port: lane 1: erasure in group 38000, sent 00000003
+   85386000 ERROR: decoder port: lane 1: erasure in group 38001, sent 00000003
+   85422000 ERROR: decoder port: lane 1: group 38002 word 00000c00, sent 00003000 (slot 5 vs 6)
+
+``background_missed_wrap`` (wrap at symbol 37970), from the first symbol
+outside the five that the model allows on each side of a wrap::
+
+   84378000 ERROR: decoder port: lane 2: group 37976 word 000001c0, sent 00000700 (slot 3 vs 4)
+   84414000 ERROR: decoder port: lane 2: group 37977 word 00007000, sent 0001c000 (slot 6 vs 7)
+
+``idle_cycles``::
+
+   ERROR: rtl/timing_loop.sv:375: timing_loop: lane 0 update reached the lane phases 13 cycles after its first word
+   loop_latency: 3470 checks, longest 13 core cycles, limit 12
+
+The testbench's own last line in ``idle_cycles`` is BENCH PASS, since the
+lane tracks and delivers every group. The run fails on the assertion's
+error, which sign-off counts as a failed run.
+
+Each test was also run with its fault taken out, on the same RTL, to see
+that the checks pass where the RTL is right: a lag of 100 symbols in
+``late_lag``, one symbol removed in ``shift_realign``, two gained in
+``gain_realign``, offset 1 in ``idle_cycles``, lane 2 tracking 30 symbols
+before its marker in ``align_age`` (both aligned at one k, occupancies 3 and
+154), and no background photon in the three framing tests. All passed, and
+so did ``guard_light``, run for 1 ms with the guard photon dropped (100
+wraps and 100 slips a lane, no word off).
+
+Light in the guard slots
+------------------------
+
+A pulse more than a quarter slot from its slot centre puts one of its
+photons in the neighbouring slot (specification, Photon statistics, and the
+measured offsets of section Lane error). The transmitter put that photon in
+a data slot only and dropped it beside data slot 15 or 0. It now puts it in
+guard slot 16 after a late pulse in data slot 15, and in the slot before
+data slot 0, the previous symbol's last, for an early pulse in data slot 0.
+Each symbol is emitted while that slot is still queued, and a lane with
+shaped counts is emitted one word earlier than before, so that the
+testbench always shapes the symbol. Full pairs keep the guard slots dark,
+and under random counts a pulse that lights its neighbour keeps 2 or 3
+photons.
+
+The twelve runs of the bench, in the simulator with seed 1, before and after
+the change, with the new tests taken out of the chains for the column
+before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 10 42
+
+   * - Run
+     - Old light
+     - New light
+     - First failure with the new light
+   * - ``workload``
+     - PASS
+     - PASS
+     -
+   * - ``acceptance`` then the reset drifts and ``far_reset_200``
+     - PASS
+     - FAIL
+     - ``reset_drift_ahead``, ``lane 1: erasure in group 13397``
+   * - ``removed_symbol`` then ``deskew_range``, ``rate_reversals``
+     - PASS
+     - FAIL
+     - ``rate_reversals``, ``LOCK_STATUS 0ea8 at -1/800 after the step
+       from +1/800``
+   * - ``lane_loss`` then ``stopped_clock``, the loss drifts and
+       ``far_loss_200``
+     - PASS
+     - FAIL
+     - ``loss_drift_ahead``, ``lane 1: erasure in group 13395``
+   * - ``resets`` then ``lane_step``
+     - PASS
+     - PASS
+     -
+   * - ``registers`` then ``phase_step``, ``lone_lane``
+     - PASS
+     - FAIL
+     - ``phase_step``, ``lane 3: erasure in group 12948``
+   * - ``doppler`` then ``full_pair``, ``far_reset_0``
+     - PASS
+     - FAIL
+     - ``full_pair``, ``lane 3: erasure in group 12948``
+   * - ``missed_marker`` then ``early_return``
+     - PASS
+     - PASS
+     -
+   * - ``reg_reset`` then ``lane_reset``, ``rate_steps``
+     - PASS
+     - FAIL
+     - ``rate_steps``, ``lane 3: erasure in group 17689``
+   * - ``acceptance +seed=2`` then ``random_acquisition``
+     - PASS
+     - PASS
+     -
+   * - ``random_traffic +seed=3`` then ``marker_counts``
+     - PASS
+     - PASS
+     -
+   * - ``fade``
+     - PASS
+     - PASS
+     -
+
+A run stops at 40 errors, so the tests after the first failure of a chain
+were run alone with the new light as well. ``doppler``, ``lone_lane`` and
+``lane_step`` pass. ``reset_drift_back``, ``loss_drift_back``,
+``far_loss_200`` and ``far_reset_0`` fail with lanes lost or framed off
+(``far_loss_200``: ``lane 2: 35 symbols off by a slot and 35 erased after
+its loss in drift``). ``far_reset_200`` fails its own plan: lane 2 misses the
+marker that the test places it before and rejoins one period later
+(``testbench plan: lane 2 rejoined at symbol 14724, not at the marker of
+symbol 14087``).
+
+Every failure above is a lane lost while its pulses lie beyond a quarter
+slot, in a run that drifts them or holds them there (the Doppler steps, the
+ramp of ``phase_step`` and ``full_pair`` to 0.36 to 0.39 slot, the drifts of
+the reacquisition runs). A copy of the new transmitter that drops the guard
+photon again, with the early emission kept, passes all six failing runs.
+
+The bench
+---------
+
+The bench keeps its twelve runs. The new tests follow existing runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Run
+     - Added
+   * - ``+test=resets +then=lane_step+silent_lane``
+     - ``silent_lane``
+   * - ``+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap``
+     - the three framing tests
+   * - ``+test=missed_marker +then=early_return+align_frame+shift_realign+gain_realign+late_lag``
+     - ``align_frame``, ``shift_realign``, ``gain_realign``, ``late_lag``
+   * - ``+test=random_traffic +seed=3 +then=marker_counts+align_age+idle_cycles``
+     - ``align_age``, ``idle_cycles``
+   * - ``+test=fade +then=guard_light``
+     - ``guard_light``
+
+On release 3.0's RTL, in the simulator, ten of the twelve runs fail and
+``workload`` and ``acceptance +seed=2`` pass. The six runs of the light
+model fail as in the table, and the four others fail at their first new
+test. The three framing tests are not reached in the bench, because
+``phase_step`` stops their run first.
+
+What was not run
+----------------
+
+No RTL with the faults mended was available, so no test has been seen to
+pass on a right design. The runs with each fault taken out (above) are the
+only evidence that the checks accept right behaviour. Seeds other than 1
+were run for ``idle_cycles`` only (seeds 1 to 4). The loop trace
+(``make loop-trace``) and its cycle model were not run with the new light,
+and the model does not put photons in the guard slots. ``guard_light``
+drifts for 500 us and ``silent_lane`` holds lane 0 for 200 us, where the
+faults were first found over 1 ms and 300 us, to keep the bench short. A
+period of 256 with a lane 1,750 symbols late was not tested, because
+``align_frame`` makes the period read back and only 512 and above remain
+once the minimum is raised.
