@@ -1,0 +1,290 @@
+Edge light, background photons and the loop latency check
+=========================================================
+
+Three faults of release 3.0's lanes were found with input that the
+documents allow. A pulse in an edge slot lying beyond a quarter slot puts
+its neighbour photon in a guard slot, and TRACK's guard test counted it and
+lost lanes in steady drift. One background photon beside a pulse framed a
+lane a slot off in the wrap finder, in three forms (a tie, a false wrap and
+a missed wrap). And the loop latency assertion counted the front end's idle
+lane cycles as the design's own and stopped simulations on legal input.
+This record gives the cause and fix of each, the cycle model runs that
+chose the finder's rule (FM21 to FM26, on from ``runs/framing-3.0.rst``),
+the loop trace, the latency runs (LL1 to LL4), the bench and synthesis.
+
+Guard light of an edge pulse
+----------------------------
+
+TRACK adds the guard slots of each word to G and drops the lane when G x 32
+exceeds T at the end of a dwell. For a pulse in data slot 15 lying late, or
+in data slot 0 lying early, the neighbour photon falls in guard slot 16 or
+in the previous symbol's last guard slot, and only words framed with a
+shift other than 0 were left out of G. The cycle model put that photon
+nowhere, so it never showed the fault. It now puts it in the guard slot
+(``--data-light`` keeps the old placement), and the present RTL's rule
+then lost lanes at every drift: 18 losses in the lone-lane run and 4,633
+at steps that keep the direction in the grid (FM24).
+
+The fix credits the photon back. When a symbol's decided slot is data slot
+15 and guard slot 16 holds fewer photons than it, or its decided slot is 0
+and the slot before holds fewer, those photons leave the dwell's G (down to
+0) three cycles after the word, gated by the shift as the guard count is.
+The same credit takes out the pulse in the slot before data slot 0 from
+which the finder finds a retard wrap, which an earlier word had counted
+while the shift was 0. Without that second credit a quick grid with
+background (1,500 wraps a step) lost 3 lanes, and the one traced was lost
+on a dwell that held two such wraps. With it the same grid lost none. A
+framing a slot off still leaves whole pulses in its guard slots. The cycle
+model's option is ``--edge-guard``. SEARCH and VERIFY still count the
+neighbour photon in their engines' guard sums (below).
+
+A photon beside a pulse in the wrap finder
+------------------------------------------
+
+The finder armed on three symbols of one sign, and then took one symbol of
+the other sign as a found wrap, the next symbol of the first sign as a wrap
+back, and one symbol of the dead zone as the end of the arming. One
+background photon beside a pulse does each of these:
+
+* A tie: a pulse of 2 photons beside 2 in the slot before it moves the
+  decided slot a slot early and turns the sign.
+* A false wrap: the first pulse of the dead zone with a photon before it
+  reads m < 0.
+* A missed wrap: a pulse with its neighbour photon on one side and a
+  background photon on the other reads m = 0 and clears the arming.
+
+The fix leaves unjudged a symbol whose pulse ties with a slot beside it, or
+that has photons on both sides with m = 0, and makes a wrap seen by the
+sign alone tentative. The next judged symbol of the same sign, or a pulse
+beside the data slots, confirms it, and a symbol of m = 0 or of the first
+sign takes it back, with the kept symbol. An edge pulse in the slot that
+the wrap leaves the pulses in keeps it open. That exception is needed by
+the testbench, whose transmitter still drops the neighbour photon of an
+edge pulse: without it 13 of the 14 loop-trace runs failed the bench (about
+60 to 100 symbols off each), since a true wrap was taken back by such a
+pulse. The cycle model's option is ``--two-symbols``.
+
+The alternative that confirms a sign wrap on a symbol of either sign, and
+so frames a wrap and a wrap back at once with no symbol off, was tried on
+the quick grid. It framed 0 symbols off at turns without background, but
+with background a false wrap followed by a turn was confirmed, and one lane
+stayed 59 symbols off. Taking the wrap back on the first sign costs the
+symbol between a wrap and a wrap back at once: 90 symbols off at turns in
+FM22's grid against 4 with the credit alone (FM25), at most 1 in a lane.
+
+Runs
+----
+
+Every FM run is ``make framing-model-turn`` at run LM3's sizes with one
+variant of ``MODEL_LIGHT_VARIANTS``, on 2 threads, two runs side by side,
+on the model source with sha256 53c6d6ac... (commit 3987d5b), for example::
+
+   make framing-model-turn MODEL_TURN_DIR=build/model-frame/FM21 MODEL_TURN_THREADS=2 \
+     'MODEL_TURN_VARIANTS=$(filter two-symbols-bg=%,$(MODEL_LIGHT_VARIANTS))'
+
+The eight runs of release 3.0 now have a ninth, ``forms``, which sends each
+form 100 times on one lane with the other lanes at the slot centre.
+
+=====  ========================  ===========================================  =========
+Run    Variant                   Rules                                        Wall time
+=====  ========================  ===========================================  =========
+FM21   ``two-symbols-bg``        both fixes, background 1 in 1,024 slots      7 min 3 s
+FM22   ``two-symbols``           both fixes, no background                    5 min 12 s
+FM23   ``rsp-keep1-back-bg``     release 3.0, background 1 in 1,024 slots     7 min 11 s
+FM24   ``rsp-keep1-back``        release 3.0, no background                   5 min 27 s
+FM25   ``edge-guard``            guard credit only, no background             5 min 42 s
+FM26   ``data-light``            release 3.0 with the old photon placement    5 min 7 s
+FM27   ``make loop-trace``       14 runs, both fixes                          about 2 min
+=====  ========================  ===========================================  =========
+
+FM26 gives FM10's figures again exactly in all eight runs (14, 82, 11 and
+43 symbols off at turns in the grids and walks, 2 and 0 after the
+reacquisitions), so the new options leave the old model unchanged. FM25,
+the guard credit alone, loses no lane and frames nothing off at steps that
+keep the direction, and 4, 46, 8 and 28 symbols off at turns (at most 1 in
+the grids and 2 in the walks), but it fails the three forms as release 3.0
+does (300, 9,109 and 9,220 symbols off).
+
+Symbols off per step class, in all lanes, with the most in one lane from
+one step to the next in parentheses, then lanes lost. *Keep* is the steps
+that keep every lane's direction, *turn* the turning steps:
+
+===================  =========================  ==========  ============================  ======================
+Run and class        FM24 release 3.0           FM22 fixed  FM23 release 3.0, background  FM21 fixed, background
+===================  =========================  ==========  ============================  ======================
+Lone lane            0, 18 lost                 0, 0 lost   100 (96), 26 lost             1 (1), 0 lost
+Slow, keep           1,172 (187), 549 lost      0           10,300 (416), 906 lost        30 (2)
+Slow, turn           745 (126), 626 lost        1 (1)       7,770 (511), 1,007 lost       24 (1)
+Grid 200, keep       6,215 (314), 4,633 lost    0           169,115 (571), 9,152 lost     552 (3)
+Grid 200, turn       7,503 (305), 5,742 lost    90 (1)      181,995 (398), 10,823 lost    728 (3)
+Walks 200, keep      17,434 (432), 10,465 lost  0           507,160 (550), 21,913 lost    2,029 (343), 2 lost
+Walks 200, turn      24,949 (314), 14,071 lost  453 (2)     679,930 (521), 29,696 lost    2,985 (208), 2 lost
+Grid 0, keep         1,964 (125), 2,552 lost    0           91,523 (404), 5,115 lost      403 (72), 1 lost
+Grid 0, turn         2,168 (190), 1,862 lost    70 (1)      99,996 (601), 4,033 lost      413 (3)
+Walks 0, keep        8,048 (250), 13,097 lost   0           484,477 (1,571), 26,033 lost  1,937 (253), 4 lost
+Walks 0, turn        13,554 (252), 10,436 lost  497 (2)     655,191 (565), 24,301 lost    2,861 (93), 3 lost
+Reacquired, 200 ppm  1,526 (252), 777 lost      2 (1)       40,452 (347), 1,685 lost      145 (2), 30 against
+Reacquired, 0 ppm    0, 86 lost                 0           5,243 (239), 234 lost         18 (1), 4 against
+===================  =========================  ==========  ============================  ======================
+
+No run erased a symbol at a turn. FM22 slipped no lane against its drift.
+FM21 slipped lanes against their drift 14 times in the grids and walks and
+35 times in the reacquisition runs. The three forms, 100 runs each:
+
+=============  ===============  ============  ================  ============
+Form           FM24             FM22          FM23              FM21
+=============  ===============  ============  ================  ============
+Tie            288 off          0             281 off           0
+False wrap     6,646 off        12 off        7,148 off         8 off
+Missed wrap    8,204 off        0             7,940 off         0
+=============  ===============  ============  ================  ============
+
+The false wrap's remaining symbols off come from the exception for an edge
+pulse: when the next pulse of the dead zone falls in the slot that the
+false wrap would leave the pulses in, the wrap stays open and the kept
+symbol leaves at its offset, one symbol each time.
+
+The fixed finder's turn bound is unchanged without background:
+``TURN_FRAMING_BOUND`` = 2 and ``TURN_ERASE_BOUND`` = 0 (FM22), and
+``REACQUIRE_FRAMING_BOUND`` = 1 at 200 ppm and 0 at 0 ppm. The data delay
+of the keep is unchanged (2 to 5 core cycles, mean 3.33, FM22), and so is
+the loop latency.
+
+Background left open
+--------------------
+
+With background the fixed finder is far better than release 3.0 but not
+clean (FM21). About 1 symbol in 1,700 wraps leaves a slot off at steps that
+keep the direction: the first symbol after a wrap with a background photon
+opposite its neighbour photon is unjudged and leaves at the shift from
+before the wrap, and one symbol cannot tell on which side of the wrap it
+lies. The long runs off (up to 343 symbols in a lane from one step to the
+next in the walks at 200 ppm) come from two background photons, each just
+before the pulse, in the two symbols that enter the dead zone. Walks 3 and 4
+at 200 ppm, traced alone, each held one such run (107 and 208 symbols off),
+and walk 3's began so::
+
+   bg 2209700 0 slot -1 pulse 0 phase 0.243
+   bg 2209703 0 slot 6 pulse 7 phase 0.238
+   sym 2209711 0 m -1 k 0 shift -1 zone 11
+   sym 2209714 0 m -1 k 7 shift -1 zone 3 adv 1 ret 0
+   slip 2209715 0 21
+
+The false wrap is confirmed and slipped, and the lane stays a slot off
+until its next wrap or its loss. A keep of two symbols would need the
+second symbol to agree too, and it was not tried. The turning classes with
+background reach 3 symbols off in a lane in the grids, so the bench's turn
+bound of 2 holds only for runs without background.
+
+Loop latency check
+------------------
+
+The assertion stamped a symbol when ``slot_sync`` received its first word
+and required the update in ``p_i`` within ``LOOP_LATENCY_LIMIT`` (12) core
+cycles of that stamp. A cycle with ``laneN_valid`` low between the symbol's
+words added to the count. It now stamps the word that completes the symbol
+and adds the 5 cycles that the specification's table allows from the
+first word to the last, so the count is the design's own 7 cycles plus 5.
+The latency probe reads the same count.
+
+The runs used ``+test=lone_lane`` on the bench, a copy of the bench whose
+lanes withhold 2% of their lane cycles at random (the word is held, not
+dropped), and a copy of the RTL with one more register between
+``measured_offset`` and ``err_valid``, ``err_offset`` and ``err_stamp``,
+in ``build/scratch-latency``:
+
+=====  ========================  ============  ==================================  =============
+Run    RTL and bench             Probe         Assertion                           Bench
+=====  ========================  ============  ==================================  =============
+LL1    release 3.0, gaps         longest 14    fired, 39 times ("13 cycles")       BENCH PASS
+LL2    fixed, gaps               longest 12    never                               BENCH PASS
+LL3    fixed, bench              longest 12    never, 47,007 checks                BENCH PASS
+LL4    fixed, one more register  longest 13    fired at every symbol (47,007)      BENCH PASS
+=====  ========================  ============  ==================================  =============
+
+The simulator exited with status 1 in LL1 and LL4 and 0 in LL2 and LL3.
+
+Loop trace
+----------
+
+``make loop-trace`` (FM27, model options of ``MODEL_MENDED``) gave 14
+passed with 0 lines different in every run, every bench run ``BENCH PASS``
+and a score of 0 symbols off in each. Replaying the same traces with the
+model's release 3.0 options differs in every run (for example 121,674 of
+127,778 ``sym`` lines in ``rate_reversals``), and replaying
+``rate_steps`` without ``--edge-guard`` differs in 42 of its 3,252 dwell
+lines, so the trace sees both rules.
+
+``make loop-latency`` on the fixed RTL (``build/loop-latency-frame``, 2
+threads) gave 14 passed, every bench run ``BENCH PASS`` with the assertion
+silent::
+
+   loop_latency: pass loop latency: longest 12 core cycles over 951509 evaluations of the assertion, limit 12
+
+Bench and synthesis
+-------------------
+
+The bench (``signoff run ... --only lock,design,bench,coverage,mutants``,
+2 cores) on release 3.0 (``build/bench-before``) and on the fixed RTL
+(``build/bench-after``):
+
+==============================  ==========================  ==========================
+Item                            Release 3.0                 Fixed
+==============================  ==========================  ==========================
+Bench runs                      20 of 20 passed             20 of 20 passed
+Lines covered                   98.64 % (1,450 of 1,470)    98.55 % (1,493 of 1,515)
+Branches covered                97.81 % (537 of 549)        97.69 % (549 of 562)
+Mutants caught                  93.3 % (28 of 30)           90.0 % (27 of 30)
+Control mutants caught          95 % (19 of 20)             90 % (18 of 20)
+Survivors                       14, 28, 109                 14, 25, 29, 104, 110
+==============================  ==========================  ==========================
+
+Survivors 14, 29 and 110 are release 3.0's 14, 28 and 109 renumbered. The
+two new ones reach only the sign bit of a tentative wrap
+(``tentative_sign_next``): 25 inverts a term of the armed retard zone
+(``slot_sync.sv`` line 981), and 104 sticks a term of the settling of a
+tentative wrap at 0 (line 946). The bench has no background photon at the
+first pulse of a dead zone and no wrap with a wrap back at once, so a
+sign wrap behaves there as a confirmed one, and it cannot tell either
+mutant. The loop trace compares the finder's zone and shift at every
+symbol, but it is not part of the bench, and neither mutant was run
+through it.
+
+Synthesis with the project's script (1 thread, ``ss_100C_1v60``, 12.0 ns),
+on release 3.0 (``build/syn-before``) and the fixed RTL (``build/syn``):
+
+====================================  ===============  ===============  ===========
+Figure                                Release 3.0      Fixed            Change
+====================================  ===============  ===============  ===========
+Cells                                 31,159           31,882           +723
+Registers                             7,288            7,308            +20
+Area, SRAM macros included            2,250,568 um2    2,256,564 um2    +5,996 um2
+``slot_sync`` a lane (hierarchical)   2,471, 25,052    2,700, 26,568    +229, +1,516
+Estimated slack at 12.0 ns            0.01 ns          0.03 ns
+====================================  ===============  ===============  ===========
+
+Of the lane's +1,516 um2, the guard credit alone gives about +647 um2
+(commit d73eabd's ``slot_sync``, ``build/syn-c6``, synthesized on 2
+threads, where the thread count alone moves the area by hundreds of um2),
+and the rest is the finder's. The 20
+registers are 5 a lane: the sign bit of a tentative wrap and two 2-bit
+credits. The keep's data delay and the loop latency are unchanged. Release
+3.0's layout already missed the area cap of 475,495 um2 by 3,897 um2 and
+the cell cap of 37,000 by 2 cells (``runs/area-3.0.rst``), and this change
+adds to both. No layout was made.
+
+Not run or open
+---------------
+
+* SEARCH and VERIFY still count the neighbour photon of an edge pulse in
+  the engines' guard sums. Crediting it there needs a decided slot for
+  every engine's offset and was not done. With pulses held beyond a
+  quarter slot, the right offset's guard sum rises by about one photon in
+  16 symbols, against a limit of T / 32, so a pass or a verify dwell is
+  rejected now and then. The acquisition model was not run on it.
+* The cycle model's pulses carry 3 photons and always show their neighbour
+  photon beyond a quarter slot, and its dwell is 64 symbols. The fixed
+  finder takes a sign wrap back on a symbol of m = 0, so a pulse beyond a
+  quarter slot that shows no neighbour photon would take back a true wrap.
+* The testbench's transmitter still drops the neighbour photon of an edge
+  pulse, so the bench does not exercise the guard credit's main case.
