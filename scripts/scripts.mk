@@ -827,7 +827,9 @@ MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 
 # Framing with edge light and background
 # The neighbour photon of an edge pulse off centre falls in the guard slot
-# beside it, and --data-light drops it as the models before did. The forms
+# beside it, and --data-light drops it as the models before did. The runs
+# recorded before runs/framing-background.rst need --data-light added to
+# their options to give their figures again. The forms
 # run puts one background photon beside a pulse on one lane in three ways
 # (a tie, a false wrap and a missed wrap), MODEL_TURN_FORMS times each. Run
 # with MODEL_TURN_VARIANTS='$(MODEL_LIGHT_VARIANTS)'. --edge-guard leaves the
