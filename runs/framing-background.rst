@@ -247,8 +247,19 @@ tentative wrap at 0 (line 946). The bench has no background photon at the
 first pulse of a dead zone and no wrap with a wrap back at once, so a
 sign wrap behaves there as a confirmed one, and it cannot tell either
 mutant. The loop trace compares the finder's zone and shift at every
-symbol, but it is not part of the bench, and neither mutant was run
-through it.
+symbol, but it is not part of the bench. Each mutant was written again by
+hand as read from its note and put through ``make loop-trace``
+(``build/loop-trace-mut25`` and ``build/loop-trace-mut104``). Mutant 25,
+read as the sign bit of a retard wrap found by the sign held at 0, failed
+11 of the 14 runs while all 14 benches passed::
+
+   loop_trace: rate_steps: 174658 cycles replayed from 0 resets, 3252 dwell lines, 0 differ; 2371 slip lines, 1298 differ; 208368 sym lines, 154305 differ
+
+Mutant 104, read as the settling of a sign wrap by the edge rule, passed
+all 14. As read it changes nothing: a sign wrap that the take-back did not
+settle is confirmed by either rule exactly when a symbol of the wrap's sign
+or a pulse beside follows. Whether the tool's mutant is that one was not
+checked.
 
 Synthesis with the project's script (1 thread, ``ss_100C_1v60``, 12.0 ns),
 on release 3.0 (``build/syn-before``) and the fixed RTL (``build/syn``):
