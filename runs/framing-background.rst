@@ -61,7 +61,7 @@ sign takes it back, with the kept symbol. An edge pulse in the slot that
 the wrap leaves the pulses in keeps it open. That exception is needed by
 the testbench, whose transmitter still drops the neighbour photon of an
 edge pulse: without it 13 of the 14 loop-trace runs failed the bench (about
-60 to 100 symbols off each), since a true wrap was taken back by such a
+50 to 100 symbols off each), since a true wrap was taken back by such a
 pulse. The cycle model's option is ``--two-symbols``.
 
 The alternative that confirms a sign wrap on a symbol of either sign, and
