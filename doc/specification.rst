@@ -1041,8 +1041,8 @@ Alignment changes
 -----------------
 
 An initial alignment, a realignment or a rejoin waits until the lanes have
-been quiet for four cycles, so that the registered marker distances are
-current, and no group is read from the request until the change applies.
+been quiet for five cycles, so that the registered marker distances and
+frame predictions are current, and no group is read from the request until the change applies.
 Initial alignment comes first, then realignment, then a rejoin.
 
 Realignment

@@ -241,9 +241,17 @@ module deskew_buffer
   // Predict the frame of a pending marker
   // The marker lies place - marker_age symbols past the groups' read point, so it belongs to the
   // aligned lanes' marker at the alignment distance when the two lie within half the shortest
-  // period. The flags are registered to keep this sum off the read path. A marker being recorded
-  // is matched in the same cycle, so that the match is ready with the marker.
-  assign place_gap = {{2{place[15]}}, place} - (record ? 18'd0 : {10'd0, marker_age}) - {10'd0, align_distance};
+  // period. The gap and the flags are registered in turn to keep the sum and the window test
+  // in separate cycles. A change waits five quiet cycles after a marker is recorded or a group
+  // is read, so the match is current before any change can use it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_gap <= '0;
+    end else begin
+      place_gap <= {{2{place[15]}}, place} - {10'd0, marker_age} - {10'd0, align_distance};
+    end
+  end
+
   assign gap_in_window = ($signed(place_gap) > -MATCH_WINDOW) && ($signed(place_gap) < MATCH_WINDOW);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -251,7 +259,7 @@ module deskew_buffer
       frame_match <= 1'b0;
       place_behind <= 1'b0;
     end else begin
-      frame_match <= place_known && (marker_valid || record) && !aligned && gap_in_window;
+      frame_match <= place_known && marker_valid && !record && !aligned && gap_in_window;
       place_behind <= !place_known || (($signed(place) <= BEHIND_HIGH) && ($signed(place) > BEHIND_LOW));
     end
   end

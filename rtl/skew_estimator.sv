@@ -49,7 +49,7 @@ module skew_estimator
 );
 
   // Cycles for the distance pipeline to follow a change
-  localparam int SETTLE = 4;
+  localparam int SETTLE = 5;
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
