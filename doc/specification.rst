@@ -1097,7 +1097,8 @@ marker group raises the other floors, so the other lanes' delays grow by the
 lane's lag behind its place. If the hold ends without the marker, the extra
 occupancy drains once reads resume, and the late marker expires unpaired
 with a range error. The lane then stays out of the groups, with a range
-error at each of its markers, until you start a fresh alignment.
+error at each of its markers, while its place stays out of reach. You start
+a fresh alignment by clearing and setting ``CONTROL`` enable.
 
 The hold can take back a place down to about -(``RANGE_LIMIT -
 MARKER_LENGTH``) plus the occupancy of the earliest aligned lane.
