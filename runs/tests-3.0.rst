@@ -338,6 +338,29 @@ model fail as in the table, and the four others fail at their first new
 test. The three framing tests are not reached in the bench, because
 ``phase_step`` stops their run first.
 
+Sign-off ran the bench on commit ``73d8855`` (``signoff run
+signoff/ppmrx.toml -j 4 --only lock,design,bench,coverage,mutants --out
+build/bench``, the command of ``make bench`` with four cores). It passed 10
+of 20 bench items: ``workload``, ``acceptance +seed=2`` and the eight checks
+of the clocks, resets and top. The other ten runs fail as in the simulator,
+except that sign-off's simulator stops at the loop latency assertion, so
+the runs with ``silent_lane`` and ``idle_cycles`` end there::
+
+   fail run/test=resets,then=lane_step+silent_lane: %Error: timing_loop.sv:375: Assertion failed in ppmrx_tb.dut.u_timing_loop.unnamedblk9: timing_loop: lane 0 update reached the lane phases 36 cycles after its first word
+   fail run/test=random_traffic,seed=3,then=marker_counts+align_age+idle_cycles: %Error: timing_loop.sv:375: Assertion failed in ppmrx_tb.dut.u_timing_loop.unnamedblk9: timing_loop: lane 0 update reached the lane phases 13 cycles after its first word
+
+Coverage and mutants stopped at their first step, since they need every run
+to pass with no mutant on. The workload figure stays at 1.2002 symbols per
+cycle.
+
+With the faults taken out the new tests simulate about 2.4 ms together
+(about 0.3 ms each for ``align_age`` and the three framing tests, 0.5 to
+0.6 ms for ``silent_lane`` and ``guard_light``, and 0.1 to 0.16 ms for the
+others), against 11.4 ms for the twelve runs before them. Sign-off's
+simulator ran 225 to 350 us a second here, so the bench can be expected to
+take some 45 s once every run passes, above the 40 s that ``design.json``
+gives it.
+
 What was not run
 ----------------
 
