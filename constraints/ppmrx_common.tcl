@@ -38,6 +38,24 @@ proc synchronizer_inputs {clock} {
 }
 
 # Asynchronous FIFO words
+# Registers by name
+proc registers_named {clock patterns} {
+  set found {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set name [get_full_name $cell]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $cell
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no register named $patterns on $clock"
+  }
+  return $found
+}
+
 proc fifo_words {clock} {
   set found {}
   foreach cell [all_registers -clock $clock -cells] {

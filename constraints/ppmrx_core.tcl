@@ -44,3 +44,13 @@ foreach source {lane0_clk lane1_clk lane2_clk lane3_clk reg_clk} {
   # Bound them from below at 0 ns with latency ignored, so each reader's hold time is checked against the writing edge.
   set_min_delay 0.0 -ignore_clock_latency -from $words -to [get_clocks core_clk]
 }
+
+# Verify tests of the lanes
+if {$mode eq "func"} {
+  set verify_sums [registers_named core_clk {*.u_sync.g_engine*.u_engine.guard_sum* *.u_sync.total_sum*}]
+  set verify_tests [registers_named core_clk {*.u_sync.verify_ok* *.u_sync.verify_wait*}]
+  # Give the verify tests two cycles from the engine sums and the dwell total, because the sums are final when the dwell's end is flagged and the decision reads the tests two cycles later (asserted in slot_sync).
+  set_multicycle_path 2 -setup -from $verify_sums -to $verify_tests
+  # Keep their hold check at the launching edge.
+  set_multicycle_path 1 -hold -from $verify_sums -to $verify_tests
+}

@@ -40,6 +40,7 @@ module deskew_buffer
   output logic        place_known,
   output logic        place_behind,
   output logic        frame_match,
+  output logic        marker_settling,
   output logic        silent,
   output logic        ready,
   output logic        stall_full,
@@ -58,6 +59,7 @@ module deskew_buffer
 
   localparam int AGE_LIMIT = RANGE_LIMIT - MARKER_LENGTH;
   localparam logic signed [17:0] MATCH_WINDOW = 18'(int'(MARKER_PERIOD_MIN) / 2);
+  localparam logic signed [17:0] MATCH_WINDOW_BUILT = 18'sd256;
   localparam logic signed [15:0] BEHIND_HIGH = 16'(PLACE_MARGIN);
   localparam logic signed [15:0] BEHIND_LOW = 16'(-AGE_LIMIT);
   localparam int QUIET_WIDTH = $clog2(SILENT_LIMIT + 1);
@@ -76,10 +78,17 @@ module deskew_buffer
   logic        symbol_time;
   logic [15:0] place;
   logic        place_step;
-  logic [16:0] place_up;
-  logic [16:0] place_down;
-  logic [16:0] place_next;
-  logic [17:0] place_gap;
+  logic [15:0] place_up;
+  logic [15:0] place_down;
+  logic [15:0] place_next;
+  logic        place_overflow;
+  logic [15:0] marker_place;
+  logic        recorded;
+  logic [8:0]  leave_gap;
+  logic [8:0]  gap_low;
+  logic        high_zero;
+  logic        high_one;
+  logic        high_ones;
   logic        gap_in_window;
   logic [QUIET_WIDTH-1:0] quiet_count;
   logic        clamp;
@@ -217,11 +226,13 @@ module deskew_buffer
   // The place is the occupancy that the lane would have had in the groups. It starts from the
   // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
   // before the lane's first leave, while no lane is aligned and once it leaves the 16-bit range.
-  // The read only selects between two sums, as for the occupancy.
+  // The read only selects between the step up and the step down, which are formed side by
+  // side, and the range test compares the place with its two ends.
   assign place_step = lane_tracking ? write_valid : symbol_time;
-  assign place_up = {place[15], place} + {16'd0, place_step};
-  assign place_down = place_up - 17'd1;
+  assign place_up = place + {15'd0, place_step};
+  assign place_down = place_step ? place : place - 16'd1;
   assign place_next = read ? place_down : place_up;
+  assign place_overflow = read ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,28 +242,54 @@ module deskew_buffer
       place <= {8'd0, occupancy_count};
       place_known <= 1'b1;
     end else if (!aligned) begin
-      place <= place_next[15:0];
-      if (!any_aligned || (place_next[16] != place_next[15])) begin
+      place <= place_next;
+      if (!any_aligned || place_overflow) begin
         place_known <= 1'b0;
       end
     end
   end
 
-  // Predict the frame of a pending marker
-  // The marker lies place - marker_age symbols past the groups' read point, so it belongs to the
-  // aligned lanes' marker at the alignment distance when the two lie within half the shortest
-  // period. The gap and the flags are registered in turn to keep the sum and the window test
-  // in separate cycles. A change waits five quiet cycles after a marker is recorded or a group
-  // is read, so the match is current before any change can use it.
+  // Keep the place of the pending marker
+  // The marker lies place - marker_age symbols past the groups' read point. Writes move both
+  // terms alike, so the difference is kept as a counter of its own that only loads and reads
+  // move, and the window test below needs no wide sum.
+  assign leave_gap = {1'b0, occupancy_count} - (record ? 9'd1 : {1'b0, marker_age} + {8'd0, write_valid});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      place_gap <= '0;
-    end else begin
-      place_gap <= {{2{place[15]}}, place} - {10'd0, marker_age} - {10'd0, align_distance};
+      marker_place <= '0;
+    end else if (leave) begin
+      marker_place <= {{7{leave_gap[8]}}, leave_gap};
+    end else if (record) begin
+      marker_place <= read ? place - 16'd1 : place;
+    end else if (read) begin
+      marker_place <= marker_place - 16'd1;
     end
   end
 
-  assign gap_in_window = ($signed(place_gap) > -MATCH_WINDOW) && ($signed(place_gap) < MATCH_WINDOW);
+  // Flag a marker whose match is not yet formed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded <= 1'b0;
+    end else begin
+      recorded <= record;
+    end
+  end
+
+  assign marker_settling = record || recorded;
+
+  // Predict the frame of a pending marker
+  // The marker belongs to the aligned lanes' marker at the alignment distance when the two lie
+  // within half the shortest period, 256 symbols. The gap's low byte is formed with its borrow,
+  // which picks the test of the high byte, so the gap lies in the window when its high byte is
+  // 0, or -1 with a low byte other than 0. A change waits five quiet cycles after a marker is
+  // recorded or a group is read, so the match is current before any change can use it.
+  assign gap_low = {1'b0, marker_place[7:0]} - {1'b0, align_distance};
+  assign high_zero = marker_place[15:8] == 8'h00;
+  assign high_one = marker_place[15:8] == 8'h01;
+  assign high_ones = marker_place[15:8] == 8'hff;
+  assign gap_in_window = gap_low[8] ? (high_one || (high_zero && (gap_low[7:0] != 8'd0)))
+                                    : (high_zero || (high_ones && (gap_low[7:0] != 8'd0)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -493,6 +530,15 @@ module deskew_buffer
     else $error("deskew command for the wrong lane state");
   assert property (@(posedge clk) disable iff (!rst_n) !(join_lane && align_initial) || ($signed(surplus_join) <= $signed({1'b0, load_sum[7:0]})))
     else $error("deskew initial floor below zero");
+  initial begin
+    assert (MATCH_WINDOW == MATCH_WINDOW_BUILT)
+      else $error("deskew frame window built for 256 symbols, the shortest period gives %0d", MATCH_WINDOW);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(marker_valid && !aligned && place_known) || (marker_place == 16'(place - {8'd0, marker_age})))
+    else $error("deskew marker place differs from the place less the marker's age");
+  assert property (@(posedge clk) disable iff (!rst_n) gap_in_window == (($signed({{2{marker_place[15]}}, marker_place} - {10'd0, align_distance}) > -MATCH_WINDOW_BUILT) && ($signed({{2{marker_place[15]}}, marker_place} - {10'd0, align_distance}) < MATCH_WINDOW_BUILT)))
+    else $error("deskew frame window test differs from the gap");
   assert property (@(posedge clk) disable iff (!rst_n) !(join_lane && place_known) || gap_in_window)
     else $error("deskew lane joined a frame away from its kept place");
   assert property (@(posedge clk) disable iff (!rst_n) (aligned && evict) |=> !aligned)

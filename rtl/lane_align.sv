@@ -51,6 +51,7 @@ module lane_align
   logic [LANES-1:0]       place_known;
   logic [LANES-1:0]       place_behind;
   logic [LANES-1:0]       frame_match;
+  logic [LANES-1:0]       marker_settling;
   logic [LANES-1:0]       silent;
   logic [LANES-1:0]       ready;
   logic [LANES-1:0]       stall_full;
@@ -101,6 +102,7 @@ module lane_align
       .place_known     (place_known[lane]),
       .place_behind    (place_behind[lane]),
       .frame_match     (frame_match[lane]),
+      .marker_settling (marker_settling[lane]),
       .silent          (silent[lane]),
       .ready           (ready[lane]),
       .stall_full      (stall_full[lane]),
@@ -126,6 +128,7 @@ module lane_align
     .place_known      (place_known),
     .place_behind     (place_behind),
     .frame_match      (frame_match),
+    .marker_settling  (marker_settling),
     .silent           (silent),
     .ready            (ready),
     .stall_full       (stall_full),

@@ -16,6 +16,7 @@ module skew_estimator
   input  logic [LANES-1:0]      place_known,
   input  logic [LANES-1:0]      place_behind,
   input  logic [LANES-1:0]      frame_match,
+  input  logic [LANES-1:0]      marker_settling,
   input  logic [LANES-1:0]      silent,
   input  logic [LANES-1:0]      ready,
   input  logic [LANES-1:0]      stall_full,
@@ -78,6 +79,7 @@ module skew_estimator
   logic [LANES-1:0]      waiting;
   logic                  wait_in_range;
   logic                  marker_wait;
+  logic [LANES-1:0]      settling;
   logic [7:0]            youngest_age;
   logic                  age_order;
 
@@ -130,10 +132,16 @@ module skew_estimator
   // Once one of them reaches the stall limit the silent lane leaves instead of them.
   assign evict = aligned & silent & {LANES{|stall_full}};
 
+  // Hold reads while a new marker's frame is predicted
+  // A lane out of the groups with a kept place learns whether its new marker matches two cycles
+  // after the marker is written. Reads wait for it, so that the aligned lanes' marker of that
+  // frame is still pending when the match arrives.
+  assign settling = marker_settling & lane_tracking & ~aligned & place_known;
+
   // Read a group in lockstep
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
   assign group_ready = any_aligned && ((aligned & ~ready) == '0);
-  assign read = (state == IDLE) && !request && !rebase && !marker_wait && group_ready && (!bank_full || (|stall_full));
+  assign read = (state == IDLE) && !request && !rebase && !marker_wait && !(|settling) && group_ready && (!bank_full || (|stall_full));
   assign drop = read && bank_full;
   assign group_issue = read && !bank_full;
   assign group_marker = read && (|due);

@@ -160,11 +160,6 @@ module slot_sync
   logic        verify_extra;
   logic [4:0]  verify_base;
   logic        verify_counts_ok;
-  logic        counts_settled;
-  logic        below_far_settled;
-  logic        above_far_settled;
-  logic signed [12:0] below_lead_settled;
-  logic signed [12:0] above_lead_settled;
   logic        verify_leads_ok;
   logic        below_far;
   logic        above_far;
@@ -285,32 +280,12 @@ module slot_sync
     above_far = |engine_guard[2][14:12];
     below_lead = $signed({1'b0, engine_guard[0][11:0]}) - $signed({1'b0, engine_guard[1][11:0]});
     above_lead = $signed({1'b0, engine_guard[2][11:0]}) - $signed({1'b0, engine_guard[1][11:0]});
-    verify_leads_ok = (below_far_settled || below_lead_settled >= VERIFY_MARGIN)
-                      && (above_far_settled || above_lead_settled >= VERIFY_MARGIN);
+    verify_leads_ok = (below_far || below_lead >= VERIFY_MARGIN)
+                      && (above_far || above_lead >= VERIFY_MARGIN);
     if (best_offset == 5'd0) begin
       verify_base = 5'(SYMBOL - 1);
     end else begin
       verify_base = best_offset - 5'd1;
-    end
-  end
-
-  // Register the verify sums' comparisons
-  // The engines' sums are final in the cycle that flags the dwell's end, two
-  // cycles before the decision, so the verify tests take two register stages
-  // to keep the subtractions and the comparisons in separate cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counts_settled <= 1'b0;
-      below_far_settled <= 1'b0;
-      above_far_settled <= 1'b0;
-      below_lead_settled <= '0;
-      above_lead_settled <= '0;
-    end else begin
-      counts_settled <= verify_counts_ok;
-      below_far_settled <= below_far;
-      above_far_settled <= above_far;
-      below_lead_settled <= below_lead;
-      above_lead_settled <= above_lead;
     end
   end
 
@@ -327,12 +302,12 @@ module slot_sync
     end else begin
       last_dwell <= offset_sum >= 6'(SYMBOL);
       total_ok <= total_sum >= lane_min_photons;
-      verify_ok <= counts_settled && verify_leads_ok;
+      verify_ok <= verify_counts_ok && verify_leads_ok;
 
       // A neighbour too close to judge earns one more dwell, not a new pass
-      verify_wait <= !verify_extra && counts_settled && !verify_leads_ok
-                     && (below_far_settled || below_lead_settled > -VERIFY_MARGIN)
-                     && (above_far_settled || above_lead_settled > -VERIFY_MARGIN);
+      verify_wait <= !verify_extra && verify_counts_ok && !verify_leads_ok
+                     && (below_far || below_lead > -VERIFY_MARGIN)
+                     && (above_far || above_lead > -VERIFY_MARGIN);
     end
   end
 
@@ -1288,12 +1263,27 @@ module slot_sync
     end
   end
 
-  // Verify tests come from the final sums
+  // Hold the verify sums for two cycles before the decision
+  // The constraints give the paths from the engine sums and the dwell total to the verify tests
+  // two cycles, since the sums are final when the dwell's end is flagged, two cycles before the
+  // decision reads the tests.
+  logic [2:0][14:0] verify_guard_previous;
+  logic [2:0][14:0] verify_guard_before;
+  logic [15:0]      verify_total_previous;
+  logic [15:0]      verify_total_before;
+
+  always_ff @(posedge clk) begin
+    verify_guard_previous <= engine_guard[2:0];
+    verify_guard_before <= verify_guard_previous;
+    verify_total_previous <= total_sum;
+    verify_total_before <= verify_total_previous;
+  end
+
   always @(posedge clk) begin
     if (rst_n && lock_state == VERIFY && dwell_phase == DWELL_DECIDE) begin
-      assert (verify_ok == (verify_counts_ok && (below_far || below_lead >= VERIFY_MARGIN)
-                            && (above_far || above_lead >= VERIFY_MARGIN)))
-        else $error("slot_sync: verify decision from sums that were not final");
+      assert (verify_guard_previous == engine_guard[2:0] && verify_guard_before == engine_guard[2:0]
+              && verify_total_previous == total_sum && verify_total_before == total_sum)
+        else $error("slot_sync: verify sums changed in the two cycles before the decision");
     end
   end
 
