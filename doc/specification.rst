@@ -1094,7 +1094,9 @@ symbols of ``mk_addr_r - rd_ptr_r``. Any other marker is not paired. One
 whose frame's group has been read expires unpaired at ``RANGE_LIMIT``, with a
 range error, and so does one whose frame the aligned lanes will not reach
 within the range. A lane without a kept place pairs with lane r's pending
-marker, as at the initial alignment.
+marker, as at the initial alignment. The prediction is ready two cycles
+after the marker is written, and reads wait for it, so that lane r's marker
+of that frame is still pending when it is ready.
 
 The new occupancy must meet two conditions:
 
