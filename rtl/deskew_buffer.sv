@@ -83,6 +83,8 @@ module deskew_buffer
   logic [15:0] place_next;
   logic        place_overflow;
   logic [15:0] marker_place;
+  logic        read_previous;
+  logic        left;
   logic        recorded;
   logic [8:0]  leave_gap;
   logic [8:0]  gap_low;
@@ -226,19 +228,34 @@ module deskew_buffer
   // The place is the occupancy that the lane would have had in the groups. It starts from the
   // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
   // before the lane's first leave, while no lane is aligned and once it leaves the 16-bit range.
-  // The read only selects between the step up and the step down, which are formed side by
-  // side, and the range test compares the place with its two ends.
+  // A group read is taken off a cycle later, to keep the place off the read path, so the place
+  // is exact once no group has been read for a cycle. The range test compares the place with
+  // its two ends.
+  // The place is loaded in the cycle after the leave, from the occupancy that includes the
+  // leave cycle's read, for the same reason.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_previous <= 1'b0;
+      left <= 1'b0;
+    end else begin
+      read_previous <= read;
+      left <= leave;
+    end
+  end
+
   assign place_step = lane_tracking ? write_valid : symbol_time;
   assign place_up = place + {15'd0, place_step};
   assign place_down = place_step ? place : place - 16'd1;
-  assign place_next = read ? place_down : place_up;
-  assign place_overflow = read ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
+  assign place_next = read_previous ? place_down : place_up;
+  assign place_overflow = read_previous ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       place <= '0;
       place_known <= 1'b0;
     end else if (leave) begin
+      place_known <= 1'b0;
+    end else if (left) begin
       place <= {8'd0, occupancy_count};
       place_known <= 1'b1;
     end else if (!aligned) begin
@@ -258,11 +275,11 @@ module deskew_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_place <= '0;
-    end else if (leave) begin
+    end else if (left) begin
       marker_place <= {{7{leave_gap[8]}}, leave_gap};
     end else if (record) begin
-      marker_place <= read ? place - 16'd1 : place;
-    end else if (read) begin
+      marker_place <= read_previous ? place - 16'd1 : place;
+    end else if (read_previous) begin
       marker_place <= marker_place - 16'd1;
     end
   end
