@@ -841,9 +841,10 @@ the symbol between a wrap and a wrap back at once, which the finder takes
 back as it takes back a false wrap. The bench runs ``rate_reversals`` and
 ``rate_steps`` hold every step that keeps a lane's direction to 0 symbols
 off and 0 erased, and every turning step to ``TURN_FRAMING_BOUND`` off and
-``TURN_ERASE_BOUND`` erased, which are the testbench's defaults. With background photons the turning classes of run
-FM21 framed up to 3 symbols off in a lane from one step to the next in the
-grids, besides the cases of `Framing at a slip`_.
+``TURN_ERASE_BOUND`` erased, which are the testbench's defaults. With
+background photons the turning classes of run FM21 framed up to 3 symbols
+off in a lane from one step to the next in the grids, besides the cases of
+`Framing at a slip`_.
 
 Reacquisition
 -------------
