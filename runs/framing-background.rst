@@ -297,5 +297,8 @@ Not run or open
   photon beyond a quarter slot, and its dwell is 64 symbols. The fixed
   finder takes a sign wrap back on a symbol of m = 0, so a pulse beyond a
   quarter slot that shows no neighbour photon would take back a true wrap.
-* The testbench's transmitter still drops the neighbour photon of an edge
-  pulse, so the bench does not exercise the guard credit's main case.
+* The runs above used a testbench transmitter that dropped the neighbour
+  photon of an edge pulse. The transmitter now lights the guard slot beside
+  an edge pulse (``runs/tests-3.0.rst``), and the bench's ``guard_light``
+  run holds the guard credit's main case; the loop trace and the bench were
+  run again on the joined sources (``runs/signoff-3.0.rst``, run C34).
