@@ -78,8 +78,6 @@ module deskew_buffer
   logic        symbol_time;
   logic [15:0] place;
   logic        place_step;
-  logic [15:0] place_plus;
-  logic [15:0] place_minus;
   logic [15:0] place_up;
   logic [15:0] place_down;
   logic [15:0] place_next;
@@ -231,9 +229,8 @@ module deskew_buffer
   // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
   // before the lane's first leave, while no lane is aligned and once it leaves the 16-bit range.
   // A group read is taken off a cycle later, to keep the place off the read path, so the place
-  // is exact once no group has been read for a cycle. The step up and the step down are formed
-  // from the place alone, and the lane's step only selects, as it comes from across the lane's
-  // logic. The range test compares the place with its two ends.
+  // is exact once no group has been read for a cycle. The range test compares the place with
+  // its two ends.
   // The place is loaded in the cycle after the leave, from the occupancy that includes the
   // leave cycle's read, for the same reason.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,10 +244,8 @@ module deskew_buffer
   end
 
   assign place_step = lane_tracking ? write_valid : symbol_time;
-  assign place_plus = place + 16'd1;
-  assign place_minus = place - 16'd1;
-  assign place_up = place_step ? place_plus : place;
-  assign place_down = place_step ? place : place_minus;
+  assign place_up = place + {15'd0, place_step};
+  assign place_down = place_step ? place : place - 16'd1;
   assign place_next = read_previous ? place_down : place_up;
   assign place_overflow = read_previous ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
 
@@ -283,7 +278,7 @@ module deskew_buffer
     end else if (left) begin
       marker_place <= {{7{leave_gap[8]}}, leave_gap};
     end else if (record) begin
-      marker_place <= read_previous ? place_minus : place;
+      marker_place <= read_previous ? place - 16'd1 : place;
     end else if (read_previous) begin
       marker_place <= marker_place - 16'd1;
     end
