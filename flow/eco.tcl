@@ -414,6 +414,61 @@ for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
 }
 close $edits
 
+# Repair the last setup misses
+# Timed with sign-off's extraction, the routed layout can miss setup at a few
+# endpoints that repair before routing met on its estimates (run C33: two
+# bits of lane 3's kept place, 0.091 ns short). Cells on the failing paths
+# are sized, the edited nets are routed again as in the slew rounds, and the
+# slews are listed again. The scan controls are held as in the modes while
+# the repair times the paths.
+set eco_setup_margin 0.05
+dict for {mode values} $held {
+  set_mode $mode
+  dict for {port value} $values {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+set_mode func
+set worst_setup [worst_slack -max]
+progress [format "worst setup slack %.3f ns before the setup round" $worst_setup]
+if {$worst_setup < $eco_setup_margin} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence size
+  set edited {}
+  set edits [open $report_dir/14_eco_edits.txt a]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      dict set edited $name 1
+      puts $edits [format "setup %-24s added as %s" $name $master]
+    } elseif {[dict get $masters $name] ne $master} {
+      dict set edited $name 1
+      puts $edits [format "setup %-24s size %s to %s" $name [dict get $masters $name] $master]
+    }
+  }
+  close $edits
+  if {[dict size $edited] > 0} {
+    legalize $edited
+    clear_wires $edited
+  }
+  global_route -end_incremental
+  if {[dict size $edited] > 0} {
+    route_edits
+    read_extraction
+  }
+  progress [format "setup round: %d cells edited, worst setup slack %.3f ns" [dict size $edited] [worst_slack -max]]
+}
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $scan_controls
+}
+set_mode func
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect
