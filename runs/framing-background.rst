@@ -301,4 +301,4 @@ Not run or open
   photon of an edge pulse. The transmitter now lights the guard slot beside
   an edge pulse (``runs/tests-3.0.rst``), and the bench's ``guard_light``
   run holds the guard credit's main case; the loop trace and the bench were
-  run again on the joined sources (``runs/signoff-3.0.rst``, run C34).
+  run again on the joined sources (``runs/signoff-3.0.rst``, run C35).
