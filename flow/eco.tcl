@@ -333,94 +333,96 @@ proc read_extraction {} {
 # left 3 pins over after three rounds (685, 97, 36, 3), so five are run.
 set buffer_cell sky130_fd_sc_hd__buf_8
 set isolation_cell sky130_fd_sc_hd__buf_4
-set rounds 5
 set edits [open $report_dir/14_eco_edits.txt w]
 remove_fillers
-set over $before
-for {set round 1} {$round <= $rounds && [llength $over] > 0} {incr round} {
-  global_route -start_incremental
-  set edited {}
-  set left {}
-  foreach name [lsort -unique [lmap item $over {lindex $item 1}]] {
-    set net [[block] findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+proc repair_slews {over first last} {
+  global edits slew_target
+  for {set round $first} {$round <= $last && [llength $over] > 0} {incr round} {
+    global_route -start_incremental
+    set edited {}
+    set left {}
+    foreach name [lsort -unique [lmap item $over {lindex $item 1}]] {
+      set net [[block] findNet $name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        lappend left $name
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set start [net_slew $net]
+      lassign [size_driver $inst $net] best best_slew
+      if {$best ne $master} {
+        dict set edited [$inst getName] 1
+        puts $edits [format "%d %-24s size %-24s %s to %s, %.3f to %.3f ns" $round $name [$inst getName] \
+                       $master $best $start $best_slew]
+      }
+
+      # Split long wires
+      # Where the far pins stay over the target though the driver is sized, the
+      # wire itself is too slow.
+      if {$best_slew <= $slew_target} {
+        continue
+      }
+      set load_count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+            && ![[$iterm getInst] isDoNotTouch]} {
+          incr load_count
+        }
+      }
+      if {$load_count == 0} {
+        lappend left $name
+        continue
+      }
+      if {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
+        lassign [isolate_loads $net] buffer location count
+        dict set edited $buffer 1
+        puts $edits [format "%d %-24s isolate %-21s at (%.1f, %.1f), %d pins" $round $name $buffer {*}$location $count]
+      } elseif {$best_slew - [pin_slew $driver] > 0.05} {
+        lassign [split_net $net] buffer location count
+        dict set edited $buffer 1
+        puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
+      } else {
+        lassign [split_loads $net] buffer location count
+        dict set edited $buffer 1
+        puts $edits [format "%d %-24s unload %-22s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
       }
     }
-    if {$driver eq ""} {
-      lappend left $name
-      continue
+    flush $edits
+    progress "round $round: [dict size $edited] cells edited, [llength $left] nets left as they are"
+    if {[llength $left] > 0} {
+      puts "flow: left, since no cell drives them or no buffer may go ahead of their loads: [join $left {, }]"
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set start [net_slew $net]
-    lassign [size_driver $inst $net] best best_slew
-    if {$best ne $master} {
-      dict set edited [$inst getName] 1
-      puts $edits [format "%d %-24s size %-24s %s to %s, %.3f to %.3f ns" $round $name [$inst getName] \
-                     $master $best $start $best_slew]
+    if {[dict size $edited] == 0} {
+      global_route -end_incremental
+      break
     }
 
-    # Split long wires
-    # Where the far pins stay over the target though the driver is sized, the
-    # wire itself is too slow.
-    if {$best_slew <= $slew_target} {
-      continue
-    }
-    set load_count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
-          && ![[$iterm getInst] isDoNotTouch]} {
-        incr load_count
-      }
-    }
-    if {$load_count == 0} {
-      lappend left $name
-      continue
-    }
-    if {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
-      lassign [isolate_loads $net] buffer location count
-      dict set edited $buffer 1
-      puts $edits [format "%d %-24s isolate %-21s at (%.1f, %.1f), %d pins" $round $name $buffer {*}$location $count]
-    } elseif {$best_slew - [pin_slew $driver] > 0.05} {
-      lassign [split_net $net] buffer location count
-      dict set edited $buffer 1
-      puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
-    } else {
-      lassign [split_loads $net] buffer location count
-      dict set edited $buffer 1
-      puts $edits [format "%d %-24s unload %-22s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
-    }
-  }
-  flush $edits
-  progress "round $round: [dict size $edited] cells edited, [llength $left] nets left as they are"
-  if {[llength $left] > 0} {
-    puts "flow: left, since no cell drives them or no buffer may go ahead of their loads: [join $left {, }]"
-  }
-  if {[dict size $edited] == 0} {
+    legalize $edited
+    clear_wires $edited
     global_route -end_incremental
-    break
+    route_edits
+    read_extraction
+    set over [slew_list $slew_target]
+    progress "round $round: [llength $over] pins over $slew_target ns"
   }
-
-  legalize $edited
-  clear_wires $edited
-  global_route -end_incremental
-  route_edits
-  read_extraction
-  set over [slew_list $slew_target]
-  progress "round $round: [llength $over] pins over $slew_target ns"
+  return $over
 }
-close $edits
+
+set over [repair_slews $before 1 5]
 
 # Repair the last setup misses
 # Timed with sign-off's extraction, the routed layout can miss setup at a few
 # endpoints that repair before routing met on its estimates (run C33: two
 # bits of lane 3's kept place, 0.091 ns short). Cells on the failing paths
-# are sized, the edited nets are routed again as in the slew rounds, and the
-# slews are listed again. The scan controls are held as in the modes while
-# the repair times the paths.
+# are sized and the edited nets are routed again as in the slew rounds. The
+# scan controls are held as in the modes while the repair times the paths.
 set eco_setup_margin 0.05
 dict for {mode values} $held {
   set_mode $mode
@@ -439,7 +441,6 @@ if {$worst_setup < $eco_setup_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -sequence size
   set edited {}
-  set edits [open $report_dir/14_eco_edits.txt a]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -451,7 +452,7 @@ if {$worst_setup < $eco_setup_margin} {
       puts $edits [format "setup %-24s size %s to %s" $name [dict get $masters $name] $master]
     }
   }
-  close $edits
+  flush $edits
   if {[dict size $edited] > 0} {
     legalize $edited
     clear_wires $edited
@@ -468,6 +469,14 @@ foreach mode {func shift} {
   unset_case_analysis $scan_controls
 }
 set_mode func
+
+# Repair the slews that the setup round left
+# Its sizing is timed on the old routes, so a cell made smaller can drive its
+# new route over the slew target (run C35's first pass left 5 pins at up to
+# 0.67 ns). The slew rounds run again on the pins then over the target.
+set over [repair_slews [slew_list $slew_target] 6 8]
+progress "[llength $over] pins over $slew_target ns after the setup round"
+close $edits
 
 # Fill the rows
 filler_placement $fill_cells
