@@ -336,7 +336,7 @@ set isolation_cell sky130_fd_sc_hd__buf_4
 set edits [open $report_dir/14_eco_edits.txt w]
 remove_fillers
 proc repair_slews {over first last} {
-  global edits slew_target
+  global edits slew_target diode_cell
   for {set round $first} {$round <= $last && [llength $over] > 0} {incr round} {
     global_route -start_incremental
     set edited {}

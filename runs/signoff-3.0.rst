@@ -231,6 +231,75 @@ step in both runs delivered 0 symbols off and 0 erased::
    rate_reversals: bounds at a turn: 2 symbols off by a slot and 0 erased
    rate_steps: bounds at a turn: 2 symbols off by a slot and 0 erased
 
+Layouts of the mended sources
+-----------------------------
+
+The alignment by frame (``runs/alignment-3.0.rst``), the framing mends
+(``runs/framing-background.rst``) and their tests (``runs/tests-3.0.rst``)
+were laid out again on C32's outline, pins, macro places and flow. The
+first layouts missed setup on paths that the new logic made, and each
+fix went into the next run. The figures are the flow's routed reports,
+which extract the layout as sign-off does.
+
+======  ========  ==========================================  ============  ==========
+Run     Commit    Stage reached                               Setup, ss     Hold, ss/ff
+======  ========  ==========================================  ============  ==========
+L1      779ec72   ``make gds handoff``                        -0.750 (9)    0.269/0.070
+L2      1c41bdc   detailed route, stopped                     -0.898 (28)   0.273
+L3      6e55afb   ``make gds handoff``                        -4.370 (240)  0.327
+C33     3e59d6c   ``make gds handoff``                        -0.091 (2)    0.319/0.056
+C34     5305112   global route overflowed (5065 edges)        not reached   not reached
+C35     dbb50ff   ``make gds handoff``, ECO stage's setup     +0.086 (0)    0.319/0.056
+                  round
+======  ========  ==========================================  ============  ==========
+
+Setup figures are core_clk's worst slack in ns at ss in the mode func, with
+the failing endpoints in parentheses.
+
+* L1: the verify tests of lane 0 (12-bit subtraction and comparison of
+  the engines' sums in one cycle, -0.750 ns) and the deskew buffer's new
+  frame window (a marker's write through an 18-bit sum, -0.718 ns). The
+  verify paths met with +0.774 ns in C32 on the same RTL; the new
+  synthesis mapped their ripple with every stage on its slow edge.
+* L2 split both over two registers. A 12-bit subtraction alone is eleven
+  full adders at about 0.93 ns each at ss, so the split paths still missed
+  (-0.533 ns), and the kept place's step down followed its step up in
+  series (-0.898 ns).
+* L3 kept the verify tests in one register with two cycles in the
+  constraints, since the sums are final two cycles before the decision
+  (an assertion in ``slot_sync`` checks it), and formed the place's steps
+  side by side. The group read now reached the place and the marker's
+  place in all four lanes through their selects, and the group read's
+  paths missed by up to 1.06 ns at global route. The slew ECO then made
+  the extracted figure worse.
+* C33 takes the read and the leave off the place a cycle late. It met at
+  detailed route (+0.599 ns), and the slew ECO's buffers left two bits of
+  lane 3's kept place 0.091 ns short::
+
+     Endpoint: u_lane_align.deskew[3].u_deskew_buffer.place[4]$_DFFE_PN0P_
+     ...  -0.091   slack (VIOLATED)
+
+* C34 formed the place's steps from the place alone. Its placement
+  changed enough that global routing overflowed beside the lane regions
+  (207% of what detailed routing can fill at (676, 1339) um), so the
+  change was taken back.
+* C35 is C33's layout again, stage for stage, with a setup round added to
+  the ECO stage after the slew rounds. It sized 7 cells of the two paths
+  and routed their nets again (``14_eco_edits.txt``), for +0.086 ns.
+
+Run C35's cell area by reason (``14_eco_cell_area.txt``):
+
+=================  ======  =========
+Reason             Cells   um2
+=================  ======  =========
+Synthesized        33,253  433,588
+Clock tree            770   16,667
+Repair, antennas    3,275   38,361
+Control trees         606   16,080
+Spares              1,244   14,112
+Total              39,148  518,809
+=================  ======  =========
+
 Open before a release run
 -------------------------
 
