@@ -361,6 +361,86 @@ simulator ran 225 to 350 us a second here, so the bench can be expected to
 take some 45 s once every run passes, above the 40 s that ``design.json``
 gives it.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check on commit ``537793f`` caught 25 of 30 mutants in
+the draw "all" (83.3 %, below the limit of 85 %), and two mutants of the
+draw "control" survived. Four tests were added for them, written from the
+specification (Realignment, Kept place, Late return and Framing at a
+slip). They run after existing tests, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Test
+     - What it checks
+     - Survivor that it catches
+   * - ``gain_realign_3``
+     - Lane 3 gains five symbols, so its marker comes last. One realignment
+       moves it on by five, and every group holds one k.
+     - 3, lane 3's marker taken as always present in the marker check
+   * - ``late_lag_3``
+     - Lane 3 comes back 350 symbols behind its place. It stays out with a
+       range error or joins at its own k.
+     - 17, lane 3's place never known
+   * - ``late_join_1``
+     - Lane 1 comes back 100 symbols behind its place. The hold must take
+       it back at its own k, with no range error.
+     - 99, bit 12 of lane 1's place stuck at 0
+   * - ``background_open_wrap``
+     - Lane 2's finder finds a wrap by the sign, an edge pulse keeps it
+       open and a late pulse takes it back. Only the first of the three
+       symbols leaves a slot off, and the lane does not slip.
+     - 105, the sign of an open wrap forgotten
+
+The first three run after ``far_reset_0`` and the fourth after
+``background_missed_wrap``. ``late_lag_3`` and ``late_join_1`` return the
+light 480 symbols before the marker, not 300 as ``late_lag`` does, because
+lane 3 took 361 symbols to track at 300 and then tracked after its marker.
+
+Each survivor was applied by hand to a copy of the RTL, in its own lane
+only, and the new test run on it in the simulator (seed 1). On the
+unchanged RTL every new test and both extended runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Survivor
+     - Test
+     - On the copy
+   * - 3
+     - ``gain_realign_3``
+     - fails, 21 errors, lane 3's words from group 11783 on belong to
+       other symbols (``slot 0 vs 5``)
+   * - 17
+     - ``late_lag_3``
+     - fails, 20 errors, lane 3 joins a frame away (``group 12790 holds a
+       symbol that was never sent``)
+   * - 99
+     - ``late_join_1``
+     - fails, lane 1 out with a range error (``LOCK_STATUS 0daa, EVENTS
+       0220``)
+   * - 105
+     - ``background_open_wrap``
+     - fails, the edge pulse leaves a slot off (``slot 0 vs 1``)
+
+Each new test passes on the copies that it was not written for. The copy
+with survivor 26 (below) passes all twelve runs.
+
+Three survivors were left without a test. Survivor 14 (the register port's
+capture) is known. Survivor 31 holds lane 3's vote for lane 2's distance at
+0. Lane 2 then has the same distance and the full count of votes, so it wins
+whenever lane 3 should, and the lowest winner sets the distance and the
+lanes to move. No outcome changes, and the mutant is taken as equivalent.
+Survivor 26 inverts the sign of a tentative wrap in a branch of the retard
+arming, where no wrap is open. The sign is read only while a wrap is open,
+and each new wrap writes it, so this mutant too is taken as equivalent.
+Neither argument was checked by a proof, and the site of survivor 26 was
+read from its description in the table of mutants.
+
 What was not run
 ----------------
 
