@@ -53,3 +53,10 @@ REC30,0b9e3c2,release 3.0 netlist,make signoff SIGNOFF_FLAGS=--record (FAIL: ena
 C31,67be109,release 3.0 netlist,make gds handoff in build/flow31 (not signed off),0.671,0.000,0.041,0,0,36847,,493426,signoff-3.0.rst
 C32,4368cd3,release 3.0 netlist,make gds handoff in build/flow32; signoff run --record (PASS 30); spare-reach FAIL (change tier lanes 2 and 3),0.709,0.000,0.046,0,0,36863,,493003,signoff-3.0.rst
 TR32,4368cd3,release 3.0 netlist,make eco-trial-plan (lanes 0 and 1 and the loop) and eco-layout on C32; signoff --only slack electrical (PASS),0.092,0.000,0.046,not run,not run,36863,,,spare-trial-3.0.rst
+B34,9a241fa,RTL (bench only),signoff run --only lock design bench at the turn bound of 2 (PASS 20 of 20),,,,,,,,,signoff-3.0.rst
+L1,779ec72,mended sources joined,make gds handoff; setup missed at lane 0's verify tests and the frame window,-0.750,-3.630,0.269,0,0,37863,,507957,signoff-3.0.rst
+L2,1c41bdc,split verify tests and frame gap,stopped after detailed route,-0.898,-5.709,0.273,0,not run,38671,,517664,signoff-3.0.rst
+L3,6e55afb,verify multicycle and place steps side by side,make gds handoff; group read paths missed,-4.370,-290.391,0.327,0,0,39819,,524212,signoff-3.0.rst
+C33,3e59d6c,read and leave taken off the place a cycle late,make gds handoff,-0.091,-0.174,0.319,0,0,39148,,518809,signoff-3.0.rst
+C34,5305112,place steps formed from the place alone,global route overflowed (5065 gcell edges),not reached,not reached,not reached,5065,not run,,,,signoff-3.0.rst
+C35,712cf1b,read and leave taken off the place a cycle late (C33's sources),make gds handoff with the ECO stage's setup round and three more slew rounds,0.042,0.000,0.319,0,0,39148,,518823,signoff-3.0.rst

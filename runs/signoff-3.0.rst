@@ -249,8 +249,8 @@ L2      1c41bdc   detailed route, stopped                     -0.898 (28)   0.27
 L3      6e55afb   ``make gds handoff``                        -4.370 (240)  0.327
 C33     3e59d6c   ``make gds handoff``                        -0.091 (2)    0.319/0.056
 C34     5305112   global route overflowed (5065 edges)        not reached   not reached
-C35     dbb50ff   ``make gds handoff``, ECO stage's setup     +0.086 (0)    0.319/0.056
-                  round
+C35     712cf1b   ``make gds handoff``, ECO stage's setup     +0.042 (0)    0.319/0.056
+                  round and three more slew rounds
 ======  ========  ==========================================  ============  ==========
 
 Setup figures are core_clk's worst slack in ns at ss in the mode func, with
@@ -285,7 +285,16 @@ the failing endpoints in parentheses.
   change was taken back.
 * C35 is C33's layout again, stage for stage, with a setup round added to
   the ECO stage after the slew rounds. It sized 7 cells of the two paths
-  and routed their nets again (``14_eco_edits.txt``), for +0.086 ns.
+  and routed their nets again (``14_eco_edits.txt``), for +0.086 ns. Sign-off's
+  electrical check (``signoff run --only`` on that pass) then found 5 pins
+  over the 0.5 ns slew limit, at up to 0.67 ns, behind a nor3 that the
+  round had made smaller, since it times its sizing on the old routes::
+
+     fail slew/func/ss_100C_1v60: 5 pins over; worst
+     u_lane_align.u_skew_estimator.state[0]$_DFFE_PN0P_/D 0.6723 ns (at most 0.5)
+
+  Three more slew rounds now follow the setup round. They left no pin over
+  the flow's 0.45 ns target, and the worst setup slack at +0.042 ns.
 
 Run C35's cell area by reason (``14_eco_cell_area.txt``):
 
