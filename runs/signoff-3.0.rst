@@ -296,17 +296,33 @@ the failing endpoints in parentheses.
   Three more slew rounds now follow the setup round. They left no pin over
   the flow's 0.45 ns target, and the worst setup slack at +0.042 ns.
 
+The assertions that came with these fixes were each seen to fail once, on
+a copy of the RTL with its rule broken, in the simulator:
+
+====================================  ===============================  ==============================================
+Assertion                             Broken copy                      Run and first error
+====================================  ===============================  ==============================================
+Verify sums still for two cycles      VERIFY decides without its       ``idle_cycles``: verify sums changed in the
+(``slot_sync``, the multicycle        settle cycle                     two cycles before the decision
+paths' proof)
+Marker place is place less the age    marker place counts this         ``missed_marker`` + ``late_lag``: deskew marker
+(``deskew_buffer``)                   cycle's read                     place differs from the place less the marker's
+                                                                       age
+Frame window against the wide gap     high byte of -1 taken without    ``missed_marker`` + ``late_lag``: deskew frame
+(``deskew_buffer``)                   the low byte's test              window test differs from the gap
+====================================  ===============================  ==============================================
+
 Run C35's cell area by reason (``14_eco_cell_area.txt``):
 
 =================  ======  =========
 Reason             Cells   um2
 =================  ======  =========
-Synthesized        33,253  433,588
+Synthesized        33,253  433,602
 Clock tree            770   16,667
 Repair, antennas    3,275   38,361
 Control trees         606   16,080
 Spares              1,244   14,112
-Total              39,148  518,809
+Total              39,148  518,823
 =================  ======  =========
 
 Open before a release run
