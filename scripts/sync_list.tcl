@@ -18,11 +18,13 @@ say "$top from [llength $sources] sources"
 # Elaborate with the hierarchy kept
 # The kit cells and memories are read as black boxes. Each instance becomes a
 # module of its own, named after its wrapper and its path below the top, as in
-# sync_2ff$ppmrx.lane[2].u_capture.u_drop_sync.
+# sync_2ff$ppmrx.lane[2].u_capture.u_drop_sync. The assertions are left
+# out, since the list needs only the registers and the reader refuses some
+# of their temporal forms.
 foreach library $::env(SYNC_LIBS) {
   read_liberty -lib $library
 }
-read_slang --top $top --keep-hierarchy -j 4 {*}$sources
+read_slang --top $top --keep-hierarchy --ignore-assertions -j 4 {*}$sources
 hierarchy -top $top
 
 # List a selection without the warning of an empty one
