@@ -36,11 +36,22 @@ chip:
   (``runs/framing-3.0.rst``, run FM10), held by the bench. A symbol that is
   erased still reaches you as a word of zeros with ``dec_keep`` clear, and
   release 3.0 erases none.
+* Alignment. Lanes are aligned by frame. ``MARKER_PERIOD``'s minimum is
+  512, and a write below it stores 512. A lane out of the groups keeps its
+  place and joins only its own frame, or stays out with a range error, and
+  a marker group waits for every aligned lane's marker. While a lane is
+  aligned, a front end that withholds its words for more than 1.54 us can
+  take the lane out of the groups when another lane reaches the stall
+  limit. TRACK's guard test and the wrap finder no longer lose or misframe
+  a lane on an edge pulse's neighbour photon or on one background photon
+  beside a pulse (specification, sections Lane alignment and Framing at a
+  slip).
 * Data delay. Every lane's symbols reach the deskew buffer one symbol
   later, 2 to 5 core cycles, the same in every lane, so the deskew range,
   the alignment and the decoder port's timing are unchanged. The last
   symbol a lane frames before it leaves TRACK is not delivered.
 * Registers. ``VERSION`` reads 0x0300, and no register is added or moved.
+  ``MARKER_PERIOD`` keeps its address and reset value.
 * Layers and views. Every layer is new, so you take the block's GDS whole,
   and the six Liberty models are rebuilt. The abstract's pins and
   obstructions must equal release 2.0's (``make lef-compare``); the pins'
