@@ -42,10 +42,11 @@ chip:
   a marker group waits for every aligned lane's marker. While a lane is
   aligned, a front end that withholds its words for more than 1.54 us can
   take the lane out of the groups when another lane reaches the stall
-  limit. TRACK's guard test and the wrap finder no longer lose or misframe
-  a lane on an edge pulse's neighbour photon or on one background photon
-  beside a pulse (specification, sections Lane alignment and Framing at a
-  slip).
+  limit. TRACK's guard test no longer counts an edge pulse's neighbour
+  photon, and the wrap finder judges no wrap on one symbol that a
+  background photon can disturb. With random background the cycle model
+  still frames a few symbols off (specification, sections Lane alignment,
+  Framing at a slip and Bound at a turn).
 * Data delay. Every lane's symbols reach the deskew buffer one symbol
   later, 2 to 5 core cycles, the same in every lane, so the deskew range,
   the alignment and the decoder port's timing are unchanged. The last
