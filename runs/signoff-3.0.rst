@@ -312,6 +312,66 @@ Frame window against the wide gap     high byte of -1 taken without    ``missed_
 (``deskew_buffer``)                   the low byte's test              window test differs from the gap
 ====================================  ===============================  ==============================================
 
+Sign-off of run C35
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ppmrx.toml -D flow=build/flow4 --record``, with the
+views copied to ``build/flow/views``, on the tree of commit 712cf1b with
+the testbench of the mutant tests merged (47 min), ended in ``SIGNOFF
+PASS ppmrx: 30 passed``, with frozen, levels, faults and record not
+applicable::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=104.54 period_ns=12 setup_slack_ns=0.041885
+   hold_slack_ns=0.046364 ...
+
+=========================  ==============  ==============
+Figure                     C32             C35
+=========================  ==============  ==============
+Setup slack, worst         +0.709 ns       +0.042 ns
+Hold slack, worst          +0.046 ns       +0.046 ns
+Power at tt                102.85 mW       104.54 mW
+Synthesized cells          31,159          33,168
+Cells placed               36,863          39,148
+Std-cell area, spares      478,802 um2     504,711 um2
+aside
+Lines, branches covered    98.6%, 97.8%    98.6%, 97.8%
+Mutants all, control       93.3%, 95.0%    90.0%, 100%
+Bench runs' time           47 s            70 s
+=========================  ==============  ==============
+
+The mutant survivors are 14 (the register port's capture, as since release
+1.2), 31 (lanes 3 and 2 never of equal distance in the vote, which ``make
+vote-proof`` proves equivalent) and 26 (a sign in the finder's retard
+arming that no open wrap reads), which was argued equivalent from the code
+and not proved. The record renewed ``runs/signoff.csv``.
+
+``make checks FLOW_DIR=build/flow4`` ran beside it. It failed three
+checks:
+
+* check-layout stopped at the synchronizer list's elaboration, whose reader
+  refuses an implication to the next cycle in a deskew buffer assertion.
+  The list now leaves the assertions out, and ``make check-layout
+  check-layout-cases FLOW_DIR=build/flow4`` then passed 12 and 7.
+* outline: the starting utilization is 46.1% against the window of 44% to
+  46% (``tb/pending``)::
+
+     outline: FAIL starting_utilization: 46.1% at the floorplan, window 44% to 46%
+
+* spare-reach: 21 passed, 3 failed. The change tier now reaches its
+  targets in every lane, but one register (of the register FIFO) has no
+  spare flop of its clock within reach, six free cells lack a spare buffer
+  or inverter, and the placed cells exceed the budget of 37,000.
+
+Every other check passed: clock-targets (33 and 99), gray-report, xreset,
+scan-shift (13 chains), loop-latency (14 runs, 12 cycles at most),
+engine-gate, acquisition-unit (4,000), random-acquisition (20),
+view-check, lef-compare (pins and obstructions equal to release 2.0's),
+the three proofs and port-reference.
+
 Run C35's cell area by reason (``14_eco_cell_area.txt``):
 
 =================  ======  =========
