@@ -370,7 +370,9 @@ Every other check passed: clock-targets (33 and 99), gray-report, xreset,
 scan-shift (13 chains), loop-latency (14 runs, 12 cycles at most),
 engine-gate, acquisition-unit (4,000), random-acquisition (20),
 view-check, lef-compare (pins and obstructions equal to release 2.0's),
-the three proofs and port-reference.
+the three proofs and port-reference. ``make loop-trace`` on commit 5305112,
+whose ``slot_sync``, model and transmitter are C35's, held the model to the
+RTL in 14 runs with 0 lines different.
 
 Run C35's cell area by reason (``14_eco_cell_area.txt``):
 
