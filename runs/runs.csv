@@ -59,4 +59,4 @@ L2,1c41bdc,split verify tests and frame gap,stopped after detailed route,-0.898,
 L3,6e55afb,verify multicycle and place steps side by side,make gds handoff; group read paths missed,-4.370,-290.391,0.327,0,0,39819,,524212,signoff-3.0.rst
 C33,3e59d6c,read and leave taken off the place a cycle late,make gds handoff,-0.091,-0.174,0.319,0,0,39148,,518809,signoff-3.0.rst
 C34,5305112,place steps formed from the place alone,global route overflowed (5065 gcell edges),not reached,not reached,not reached,5065,not run,,,,signoff-3.0.rst
-C35,712cf1b,read and leave taken off the place a cycle late (C33's sources),make gds handoff with the ECO stage's setup round and three more slew rounds,0.042,0.000,0.319,0,0,39148,,518823,signoff-3.0.rst
+C35,712cf1b,read and leave taken off the place a cycle late (C33's sources),make gds handoff with the ECO stage's setup round and three more slew rounds; signoff run --record (PASS 30); make checks 14 passed 3 failed (check-layout outline spare-reach),0.042,0.000,0.046,0,0,39148,,518823,signoff-3.0.rst
