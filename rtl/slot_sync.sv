@@ -804,6 +804,8 @@ module slot_sync
   logic [1:0]       tentative_next;
   logic             tentative_sign;
   logic             tentative_sign_next;
+  logic             sign_once;
+  logic             sign_once_next;
   logic [1:0]       arm_count;
   logic [1:0]       arm_count_next;
   logic             arm_negative;
@@ -904,9 +906,10 @@ module slot_sync
   // either sign, or a pulse beside the data slots on the side that the wrap
   // moves the last pulse to, confirms it. A wrap seen by the sign of m alone
   // is tentative too, since a background photon beside a pulse of the dead
-  // zone gives it a sign. The next symbol of that sign, or a pulse beside,
-  // confirms it, an edge pulse in the slot that the wrap leaves the pulses
-  // in keeps it open, and any other symbol judged takes it back. No edge
+  // zone gives it a sign. The second judged symbol of that sign after it, or
+  // a pulse beside, confirms it, since a background photon can give the first
+  // one its sign too. An edge pulse in the slot that the wrap leaves the
+  // pulses in keeps it open, and any other symbol judged takes it back. No edge
   // pulse wraps against the sign of the host's rate at the loop, and after a
   // wrap an edge pulse that the rate's sign agrees with is a tentative wrap
   // back.
@@ -920,12 +923,14 @@ module slot_sync
     logic              own_edge;
     logic              side_confirm;
     logic              sign_before;
+    logic              sign_same;
     logic              sign_confirm;
 
     base = 3'($signed(shift)) + (stage1_advanced ? 3'sd1 : 3'sd0) - (stage1_retarded ? 3'sd1 : 3'sd0);
     zone_next = zone;
     tentative_next = tentative;
     tentative_sign_next = tentative_sign;
+    sign_once_next = sign_once;
     arm_count_next = arm_count;
     wrap_taken_back = 1'b0;
 
@@ -940,18 +945,29 @@ module slot_sync
     // A symbol of the sign before a wrap seen by the sign would be a turn at
     // once, so it takes the wrap back like a pulse of m = 0 does
     sign_before = edge_valid && !offset_zero && (offset_positive == (tentative == 2'd1));
-    sign_confirm = (edge_valid && !offset_zero && !sign_before) || side_confirm;
+    sign_same = edge_valid && !offset_zero && !sign_before;
+    sign_confirm = sign_same || side_confirm;
     if (tentative != 2'd0) begin
       if (tentative_sign ? !sign_confirm && edge_valid && !(offset_zero && own_edge)
                          : edge_valid && offset_zero && !own_edge) begin
         base = base + 3'($signed(tentative));
         wrap_taken_back = 1'b1;
-        zone_next = ZONE_NONE;
+        // A symbol of the sign before a wrap by the sign shows the pulses
+        // still on that side, so the finder stays armed for the same wrap
+        if (tentative_sign && sign_before) begin
+          zone_next = tentative == 2'd1 ? ZONE_ARM_ADVANCE : ZONE_ARM_RETARD;
+        end else begin
+          zone_next = ZONE_NONE;
+        end
         tentative_next = 2'd0;
         tentative_sign_next = 1'b0;
+        sign_once_next = 1'b0;
+      end else if (tentative_sign && sign_same && !side_confirm && !sign_once) begin
+        sign_once_next = 1'b1;
       end else if (tentative_sign ? sign_confirm : (edge_valid && !offset_zero) || side_confirm) begin
         tentative_next = 2'd0;
         tentative_sign_next = 1'b0;
+        sign_once_next = 1'b0;
       end
     end
 
@@ -1015,11 +1031,13 @@ module slot_sync
       zone_next = ZONE_POST_ADVANCE;
       tentative_next = edge_pulse || sign_wrap ? 2'd1 : 2'd0;
       tentative_sign_next = sign_wrap;
+      sign_once_next = 1'b0;
     end else if (wrap_retard) begin
       moved = base + 3'sd1;
       zone_next = ZONE_POST_RETARD;
       tentative_next = edge_pulse || sign_wrap ? 2'b11 : 2'd0;
       tentative_sign_next = sign_wrap;
+      sign_once_next = 1'b0;
     end else if (edge_valid) begin
       if ((offset_positive || offset_negative) && zone_next == ZONE_NONE) begin
         if (arm_count != 2'd0 && arm_negative != offset_negative) begin
@@ -1054,6 +1072,7 @@ module slot_sync
       shift <= '0;
       tentative <= '0;
       tentative_sign <= 1'b0;
+      sign_once <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (!stay_track) begin
@@ -1061,6 +1080,7 @@ module slot_sync
       shift <= '0;
       tentative <= '0;
       tentative_sign <= 1'b0;
+      sign_once <= 1'b0;
       arm_count <= '0;
       arm_negative <= 1'b0;
     end else if (stage1_extract) begin
@@ -1068,6 +1088,7 @@ module slot_sync
       shift <= shift_next;
       tentative <= tentative_next;
       tentative_sign <= tentative_sign_next;
+      sign_once <= sign_once_next;
       arm_count <= arm_count_next;
       if (edge_valid && (offset_positive || offset_negative)) begin
         arm_negative <= offset_negative;

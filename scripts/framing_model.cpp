@@ -124,11 +124,14 @@ struct Options {
   int background = 0;            // one background photon in this many slots, 0 for none
   bool edge_guard = false;       // the guard test leaves out the guard slot beside a decided edge pulse
   bool two_symbols = false;      // a wrap seen by the sign alone is tentative, and ties and two-sided pulses are not judged
+  bool sign_twice = false;       // a wrap seen by the sign alone needs two more symbols of its sign to be confirmed
+  bool sign_rearm = false;       // a wrap by sign taken back by a symbol of the sign before it leaves the finder armed
+  bool background_before = false; // background drawn twice in the slot before data slot 0 (the models up to FM27)
 };
 
 // Forms of a background photon beside a pulse, each on one lane
-enum Form { NO_FORM, TIE_FORM, FALSE_WRAP_FORM, MISSED_WRAP_FORM, FORMS };
-const char *FORM_NAMES[FORMS] = {"none", "tie", "false wrap", "missed wrap"};
+enum Form { NO_FORM, TIE_FORM, FALSE_WRAP_FORM, MISSED_WRAP_FORM, FALSE_WRAP2_FORM, FORMS };
+const char *FORM_NAMES[FORMS] = {"none", "tie", "false wrap", "missed wrap", "false wrap 2"};
 
 struct Phase {
   uint32_t value = 0;
@@ -353,6 +356,7 @@ struct Lane {
   std::deque<Extracted> kept;    // symbols framed and not yet delivered
   bool fresh = true;             // back in TRACK and no dead-zone pulse seen since
   bool tentative_sign = false;   // the tentative wrap was seen by the sign of m, not on an edge pulse
+  bool sign_once = false;        // one symbol of its sign has followed the tentative wrap by sign
 
   // form of a background photon sent on this lane
   int form = NO_FORM;
@@ -648,7 +652,7 @@ class Model {
     set_offsets(offsets);
     set_rate(0.0);
     Lane &lane = lanes_[index];
-    lane.tx_phase = form == TIE_FORM ? -0.35 : form == FALSE_WRAP_FORM ? 0.45 : -0.3;
+    lane.tx_phase = form == TIE_FORM ? -0.35 : form == FALSE_WRAP_FORM || form == FALSE_WRAP2_FORM ? 0.45 : -0.3;
     lane.form = form;
     for (auto &each : lanes_) start_period(each, KEEP_KIND, &step);
     run_symbols(form == TIE_FORM ? 600 : 250, &step);
@@ -891,11 +895,15 @@ class Model {
       if (trace_) lane.all_wraps.push_back(start);
     }
     // Add background photons to every slot, guard slots included
+    // The slot before data slot 0 is the last slot of the symbol before, which
+    // had its draw there, so the draw for it here is made and dropped unless
+    // --background-before asks for the models up to run FM27, which put
+    // background in that slot twice.
     if (options_.background > 0) {
       std::uniform_int_distribution<int> odds(0, options_.background - 1);
       for (int k = 0; k < length; k++)
         if (odds(lane.random) == 0) counts[k] = std::min(3, counts[k] + 1);
-      if (odds(lane.random) == 0) before++;
+      if (odds(lane.random) == 0 && options_.background_before) before++;
     }
     for (int k = 0; k < length; k++) lane.slots[(start + k) & (RING - 1)] = counts[k];
     if (before > 0) {
@@ -910,7 +918,9 @@ class Model {
   // 150 symbols, three times. The false wrap puts the first pulse within a
   // quarter slot of the centre in data slot 0, with a photon before it. The
   // missed wrap puts a pulse of 2 photons in data slot 8, two symbols before
-  // a retard wrap, with one photon each side.
+  // a retard wrap, with one photon each side. The second false wrap puts a
+  // photon before the pulse of each of the first two symbols within a
+  // quarter slot of the centre, their pulses in random data slots.
   void send_form(Lane &lane, int &slot, int *counts, int &before) {
     double step = 20.0 * lane.drift();
     if (lane.form == TIE_FORM && lane.form_sent < 3 && lane.form_symbols % 150 == 149) {
@@ -924,6 +934,12 @@ class Model {
       slot = 0;
       counts[0] = PULSE;
       before = 1;
+      lane.form_sent++;
+    } else if (lane.form == FALSE_WRAP2_FORM && lane.form_sent < 2 && std::fabs(lane.tx_phase) < 0.25) {
+      for (int k = 0; k < 17; k++) counts[k] = 0;
+      counts[slot] = PULSE;
+      if (slot > 0) counts[slot - 1] = 1;
+      else before = 1;
       lane.form_sent++;
     } else if (lane.form == MISSED_WRAP_FORM && lane.form_sent == 0 && lane.tx_phase + 3.0 * step < -0.5 &&
                lane.tx_phase + 2.0 * step >= -0.5) {
@@ -996,13 +1012,22 @@ class Model {
     // back, since after a true wrap it would be a turn at once, and so does
     // a pulse of m = 0 other than an edge pulse in the slot that the wrap
     // leaves the pulses in, whose neighbour photon may be lost.
-    bool sign_confirm = false, sign_back = false;
+    // With --sign-twice the first symbol of the same sign only counts, and
+    // a second one confirms, so that two background photons in the first
+    // two symbols of the dead zone do not confirm a false wrap.
+    // With --sign-rearm a symbol of the sign before the wrap leaves the
+    // finder armed for the same wrap, since it shows the pulses still on that
+    // side, and only a symbol of m = 0 ends the arming.
+    bool sign_confirm = false, sign_back = false, sign_first = false, before_sign = false;
     if (lane.tentative_sign) {
       int edge_slot = lane.tentative > 0 ? -base : 15 - base;
       bool own_edge = valid && m == 0 && k == edge_slot;
-      bool before_sign = valid && m != 0 && (m > 0) == (lane.tentative > 0);
-      sign_confirm = (valid && m != 0 && !before_sign) || (lane.tentative > 0 ? after > peak : before > peak);
+      before_sign = valid && m != 0 && (m > 0) == (lane.tentative > 0);
+      bool side = lane.tentative > 0 ? after > peak : before > peak;
+      bool same_sign = valid && m != 0 && !before_sign;
+      sign_confirm = same_sign || side;
       sign_back = !sign_confirm && valid && !own_edge;
+      sign_first = options_.sign_twice && same_sign && !side && !lane.sign_once;
     }
 
     // Take back a wrap found on an edge pulse when the dead zone follows
@@ -1012,18 +1037,23 @@ class Model {
         lane.took_back_episode = lane.episode;
         lane.shift += lane.tentative;
         base = lane.shift;
-        lane.zone = NEUTRAL;
+        lane.zone = options_.sign_rearm && lane.tentative_sign && before_sign ? (lane.tentative > 0 ? ARM_ADVANCE : ARM_RETARD)
+                                                                            : NEUTRAL;
         if (options_.slip_source == FINDER && !options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count - lane.tentative));
         lane.tentative = 0;
         lane.tentative_sign = false;
+        lane.sign_once = false;
         lane.rate_changed = false;
+      } else if (sign_first) {
+        lane.sign_once = true;
       } else if (lane.tentative_sign ? sign_confirm : (valid && (!options_.hold_tentative || m != 0)) || side_confirm) {
         if (options_.slip_source == FINDER && options_.confirm_slips)
           lane.own_count = std::max(-1, std::min(1, lane.own_count + lane.tentative));
         if (learn && rate_sign == 0 && !options_.memory_by_sign) remember(lane, lane.tentative);
         lane.tentative = 0;
         lane.tentative_sign = false;
+        lane.sign_once = false;
         lane.rate_changed = false;
       }
     }
@@ -1129,11 +1159,13 @@ class Model {
       lane.zone = POST_ADVANCE;
       lane.tentative = edge || sign ? 1 : 0;
       lane.tentative_sign = sign;
+      lane.sign_once = false;
     } else if (wrap < 0) {
       lane.shift++;
       lane.zone = POST_RETARD;
       lane.tentative = edge || sign ? -1 : 0;
       lane.tentative_sign = sign;
+      lane.sign_once = false;
     } else if (valid) {
       if (m != 0 && lane.zone == NEUTRAL) {
         if (lane.arm_count != 0 && lane.arm_negative != (m < 0)) {
@@ -1198,6 +1230,7 @@ class Model {
     lane.zone = NEUTRAL;
     lane.tentative = 0;
     lane.tentative_sign = false;
+    lane.sign_once = false;
     lane.arm_count = 0;
     lane.arm_negative = false;
     lane.own_count = 0;
@@ -2024,9 +2057,12 @@ std::string describe(const Options &options) {
   if (options.keep_back) text += ", kept edge pulses before a wrap framed with it";
   if (options.confirm_sign) text += ", tentative wraps taken back by a pulse on the near side";
   if (options.two_symbols) text += ", wraps by sign tentative and ties and two-sided pulses not judged";
+  if (options.sign_twice) text += ", wraps by sign confirmed by two symbols of their sign";
+  if (options.sign_rearm) text += ", finder armed again after a wrap by sign taken back by the sign before it";
   if (options.edge_guard) text += ", guard slot beside a decided edge pulse left out of the guard test";
   text += options.data_light ? ", edge neighbour photons dropped" : ", edge neighbour photons in the guard slots";
   if (options.background > 0) text += ", background 1 in " + std::to_string(options.background) + " slots";
+  if (options.background > 0 && options.background_before) text += ", twice in the slot before data slot 0";
   text += options.lock ? ", lock states" : ", no lock states";
   text += options.timing == FM1_TIMING ? ", FM1 step timing" : options.timing == BENCH_TIMING ? ", testbench step timing" : ", step timing spread";
   return text;
@@ -2280,6 +2316,9 @@ int main(int argc, char **argv) {
     else if (starts("--background=")) options.background = std::stoi(value("--background="));
     else if (arg == "--edge-guard") options.edge_guard = true;
     else if (arg == "--two-symbols") options.two_symbols = true;
+    else if (arg == "--sign-twice") options.sign_twice = true;
+    else if (arg == "--sign-rearm") options.sign_rearm = true;
+    else if (arg == "--background-before") options.background_before = true;
     else if (starts("--forms=")) forms = std::stoi(value("--forms="));
     else if (starts("--reacquire=")) reacquire = value("--reacquire=");
     else if (starts("--outages=")) outages = std::stoi(value("--outages="));

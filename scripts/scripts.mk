@@ -835,14 +835,25 @@ MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 # with MODEL_TURN_VARIANTS='$(MODEL_LIGHT_VARIANTS)'. --edge-guard leaves the
 # guard slot beside a decided edge pulse out of the guard test, and
 # --two-symbols makes a wrap seen by the sign alone tentative and leaves
-# ties and pulses with a photon on both sides unjudged.
+# ties and pulses with a photon on both sides unjudged. --sign-twice
+# confirms such a wrap on the second symbol of its sign, not the first, and
+# --sign-rearm leaves the finder armed when a symbol of the sign before
+# such a wrap takes it back. Up to run FM27 the model drew background twice
+# in the slot before data slot 0; --background-before gives those runs'
+# figures again.
 MODEL_KEEP = $(MODEL_RSP)+--keep=1+--keep-back
-MODEL_MENDED = $(MODEL_KEEP)+--edge-guard+--two-symbols
+MODEL_TWO_SYMBOLS = $(MODEL_KEEP)+--edge-guard+--two-symbols
+MODEL_SIGN_TWICE = $(MODEL_TWO_SYMBOLS)+--sign-twice
+MODEL_MENDED = $(MODEL_SIGN_TWICE)+--sign-rearm
 MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
 	rsp-keep1-back-bg=$(MODEL_KEEP)+--background=1024 \
 	edge-guard=$(MODEL_KEEP)+--edge-guard \
-	two-symbols=$(MODEL_MENDED) \
-	two-symbols-bg=$(MODEL_MENDED)+--background=1024 \
+	two-symbols=$(MODEL_TWO_SYMBOLS) \
+	two-symbols-bg=$(MODEL_TWO_SYMBOLS)+--background=1024 \
+	sign-twice=$(MODEL_SIGN_TWICE) \
+	sign-twice-bg=$(MODEL_SIGN_TWICE)+--background=1024 \
+	rearm=$(MODEL_MENDED) \
+	rearm-bg=$(MODEL_MENDED)+--background=1024 \
 	data-light=$(MODEL_KEEP)+--data-light
 
 .PHONY: framing-model-turn
