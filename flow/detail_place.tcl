@@ -125,7 +125,8 @@ foreach net $control_nets {
 # corner. A larger cell of the same family mends a net without a new cell,
 # so each driver over the target takes the smallest size that brings its
 # net under it, before any buffer is planned. A larger cell loads the net
-# before it, so the pass runs again until no driver changes.
+# before it, so the pass runs again until no driver changes. Cells under
+# dont_touch, such as the spare stage's change targets, keep their size.
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -141,7 +142,7 @@ set target [expr {$max_slew * (1.0 - $sizing_margin / 100.0)}]
 set families [dict create]
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock] && [regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]
+  if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]
       && ![regexp {__(buf|clkbuf|clkinv|conb|dlygate|sdlclkp|tap|fill|decap|diode)} $family]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
