@@ -103,7 +103,7 @@
       "+test=removed_symbol +then=deskew_range+rate_reversals",
       "+test=lane_loss +then=stopped_clock+loss_drift_ahead+loss_drift_back+far_loss_200",
       "+test=resets +then=lane_step+silent_lane",
-      "+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap+background_open_wrap",
+      "+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap+background_open_wrap+background_false_wrap_twice+background_rearm",
       "+test=doppler +then=full_pair+far_reset_0+gain_realign_3+late_lag_3+late_join_1",
       "+test=missed_marker +then=early_return+align_frame+shift_realign+gain_realign+late_lag",
       "+test=reg_reset +then=lane_reset+rate_steps",
