@@ -44,7 +44,8 @@ chip:
   take the lane out of the groups when another lane reaches the stall
   limit. TRACK's guard test no longer counts an edge pulse's neighbour
   photon, and the wrap finder judges no wrap on one symbol that a
-  background photon can disturb. With random background the cycle model
+  background photon can disturb and confirms a wrap seen by the sign only
+  on the second symbol of its sign. With random background the cycle model
   still frames a few symbols off (specification, sections Lane alignment,
   Framing at a slip and Bound at a turn).
 * Data delay. Every lane's symbols reach the deskew buffer one symbol

@@ -690,14 +690,18 @@ in 2 to 13) is a wrap, once three symbols of the first sign in a row have
 armed the finder. After a wrap, a symbol of the other sign is a wrap back.
 
 A wrap seen by the sign alone is tentative, because a background photon
-beside a pulse of the dead zone gives that pulse a sign. The next judged
-symbol of the same sign confirms it, and so does a pulse beside the data
-slots on the side to which the wrap moved the pulses (guard slot 16 after an
+beside a pulse of the dead zone gives that pulse a sign. The second judged
+symbol of the same sign after it confirms it, since a background photon can
+give the first one its sign too, and so does a pulse beside the data slots
+on the side to which the wrap moved the pulses (guard slot 16 after an
 advance wrap, the slot before data slot 0 after a retard wrap). A symbol of
 m = 0 takes it back, since the pulses after a true wrap lie more than a
 quarter slot off centre and show their neighbour photon, and so does a
-symbol of the first sign, which would be a wrap back at once. An edge pulse
-in the slot that the wrap leaves the pulses in (below) keeps it open.
+symbol of the first sign, which would be a wrap back at once. A symbol of
+the first sign shows the pulses still on that side, so after it the finder
+stays armed for the same wrap, while a take-back by a symbol of m = 0 ends
+the arming. An edge pulse in the slot that the wrap leaves the pulses in
+(below) keeps it open.
 
 An edge pulse, in slot 0 or 15 of the live framing with no neighbour photon,
 shows m = 0, and its position tells on which side of the wrap it lies. A
@@ -740,14 +744,15 @@ statistics`_ without background photons.
 A background photon can still frame a symbol a slot off, and the bounds below
 do not cover it. The first symbol after a wrap with a background photon
 opposite its neighbour photon is not judged, so it leaves at the shift from
-before the wrap. Two background photons beside the pulses of the two
-symbols that enter the dead zone confirm a false wrap, and the lane then
-stays a slot off until its next wrap or its loss. In the cycle model with
-one background photon in 1,024 slots (run FM21 of
-``runs/framing-background.rst``), the slow steps, grids and walks framed
-4,951 symbols off at steps that keep the direction over 8,531,357 wraps of
-all steps, at most 343 in a lane from one step to the next, and lost 12
-lanes in all.
+before the wrap: its photons lie alike on either side of the wrap, so no
+receiver can tell from them. Two background photons beside the pulses of the
+two symbols that enter the dead zone leave the first of them a slot off,
+and three confirm a false wrap, after which the lane stays a slot off until
+its next wrap or its loss. In the cycle model with one background photon in
+1,024 slots (run FM33 of ``runs/framing-background.rst``), the slow steps,
+grids and walks framed 4,098 symbols off at steps that keep the direction
+over 8,531,357 wraps of all steps, at most 4 in a lane from one step to the
+next, and lost one lane, at a turn.
 
 A step turns a lane's pulses back when the lane's next wrap goes the other
 way from its last one: a reversal of the rate, or a rate of the other sign
@@ -789,21 +794,21 @@ The kept slots and the delivered word are written on the lane's symbol
 strobe only, through a clock gate that the scan enable opens in shift. The
 loop takes its error from the live symbol, ahead of the keep, so the loop
 latency (`Loop latency`_) is unchanged. The keep delays every lane's data by
-one symbol, 2 to 5 core cycles (mean 3.33, run FM22 of
+one symbol, 2 to 5 core cycles (mean 3.33, run FM31 of
 ``runs/framing-background.rst``), the same in every lane, so the deskew
 buffer's range and alignment are unchanged. A lane that leaves TRACK drops its kept
 symbol, so every track delivers one symbol fewer than it frames.
 
 A tentative wrap can stay open for more than one symbol (up to 3 symbols
-before it is taken back in run FM22), and a keep of one symbol mends only
+before it is taken back in run FM31), and a keep of one symbol mends only
 the last of them. The symbols framed before that still leave at the
 tentative offset, and they make up the bounds below.
 
 Bound at a turn
 ---------------
 
-The cycle model of the loop (``make framing-model-turn``, run FM22 of
-``runs/framing-background.rst``, variant ``two-symbols``, held to the RTL by
+The cycle model of the loop (``make framing-model-turn``, run FM31 of
+``runs/framing-background.rst``, variant ``rearm``, held to the RTL by
 ``make loop-trace``) ran every step between two of 0, +-1/3200, +-1/1600
 and +-1/800 slot per slot after holds of 300 to 5,000 symbols, over
 1,030,396 wraps with the lane clocks within 200 ppm and 580,977 with every
@@ -817,21 +822,21 @@ background.
    :widths: 40 60
 
    * - Steps
-     - Model (run FM22)
+     - Model (run FM31)
    * - Keeping the direction of every lane's wraps
      - 0 symbols off or erased, no lane lost, in every class
    * - Lone lane at rate 0, up to 200 ppm
      - 0 symbols off, a slip at every wrap
    * - Turning back, slow steps from 0
-     - 1 symbol off, at most 1 in a lane from one step to the next
+     - 2 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, grid at 200 ppm
-     - 90 symbols off, at most 1 in a lane from one step to the next
+     - 158 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 200 ppm
-     - 453 symbols off, at most 2 in a lane from one step to the next
+     - 691 symbols off, at most 2 in a lane from one step to the next
    * - Turning back, grid at 0 ppm
-     - 70 symbols off, at most 1 in a lane from one step to the next
+     - 126 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 0 ppm
-     - 497 symbols off, at most 2 in a lane from one step to the next
+     - 738 symbols off, at most 2 in a lane from one step to the next
    * - Every turning class
      - No symbol erased, no lane lost, no slip against the drift
 
@@ -842,9 +847,11 @@ back as it takes back a false wrap. The bench runs ``rate_reversals`` and
 ``rate_steps`` hold every step that keeps a lane's direction to 0 symbols
 off and 0 erased, and every turning step to ``TURN_FRAMING_BOUND`` off and
 ``TURN_ERASE_BOUND`` erased, which are the testbench's defaults. With
-background photons the turning classes of run FM21 framed up to 3 symbols
-off in a lane from one step to the next in the grids, besides the cases of
-`Framing at a slip`_.
+background photons the turning classes of run FM33 framed up to 3 symbols
+off in a lane from one step to the next in the grids and walks, and one lane
+46 and then lost it in the walks at 0 ppm, where a background photon gave
+the symbol after a turn's edge pulse the sign before it, besides the cases
+of `Framing at a slip`_.
 
 Reacquisition
 -------------
@@ -865,7 +872,7 @@ drift is up to 200 ppm, none while its drift is 0, and none erased.
    :widths: 40 60
 
    * - Drift of the lane's clock
-     - Model (run FM22)
+     - Model (run FM31)
    * - 50, 100 and 200 ppm either way (200 ppm is 1/5000 slot per slot)
      - 2 symbols off in 3,360 reacquisitions, at most 1 in a lane after one,
        none erased
@@ -878,7 +885,7 @@ symbol with its pulses near the slot centre, and a lane brought back on or
 just before a wrap starts a slot off and is lost again, with every finder
 alike (``runs/framing-3.0.rst``, section Reacquisition in steady drift). A
 reacquisition with no symbol off is the aim, and it is not reached at
-200 ppm. With one background photon in 1,024 slots (run FM21) the same
+200 ppm. With one background photon in 1,024 slots (run FM33) the same
 reacquisitions framed 145 symbols off at 50 to 200 ppm, at most 2 in a lane
 after one, and 18 at 0 ppm, which the bound above does not cover.
 

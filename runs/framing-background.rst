@@ -302,3 +302,163 @@ Not run or open
   an edge pulse (``runs/tests-3.0.rst``), and the bench's ``guard_light``
   run holds the guard credit's main case; the loop trace and the bench were
   run again on the joined sources (``runs/signoff-3.0.rst``, run C35).
+
+Background after the mends
+--------------------------
+
+Run FM21 left two causes of long runs off with background, and a trace of
+the one lane lost at 0 ppm in run FM30 showed a third:
+
+* Two background photons beside the pulses of the two symbols that enter
+  the dead zone: the first gives a wrap by the sign, the second confirms
+  it by its sign, and the lane stays a slot off until its next wrap (up to
+  343 symbols in a lane).
+* A wrap by the sign taken back by a symbol of the sign before it left the
+  finder unarmed. The lane that was lost at 0 ppm in FM30 had such a
+  take-back three symbols before its true wrap at 1/800 slot per slot,
+  could not arm again before the wrap, missed it and framed 72 symbols off
+  before it was lost (pair 0 and +1/800 of the grid at 0 ppm, traced
+  alone).
+* The model drew background twice for the slot before data slot 0 (once
+  as the last slot of the symbol before, once for the symbol itself), so
+  that slot saw two photons at about twice the odds of the specification's
+  background. The take-back above came from two photons there.
+
+Two rules mend the first two in ``slot_sync`` and in the model:
+
+* A wrap by the sign is confirmed by the second judged symbol of its sign
+  after it, not the first (or by a pulse beside the data slots, as
+  before). Two photons then leave only the first symbol a slot off, which
+  leaves before the third symbol takes the wrap back; three photons are
+  needed to confirm a false wrap. Model option ``--sign-twice``; one
+  register a lane.
+* A take-back by a symbol of the sign before the wrap leaves the finder
+  armed for the same wrap (``--sign-rearm``). A take-back by a symbol of
+  m = 0 still ends the arming.
+
+The model now draws the slot before data slot 0 once;
+``--background-before`` gives the old draw, and the figures of FM21 and
+FM23 need it. Runs FM28 to FM34 are ``make framing-model-turn`` with the
+variant named, 2 to 6 threads, two or three runs side by side. FM28, FM29,
+FM30 and FM32 first ran on the working model before the draw was mended;
+FM29, FM30 and FM32 were run again on the model of commit db6764c with
+``--background-before`` added (``build/model-frame/check``) and gave the
+same figures in every line. FM31, FM33 and FM34 ran on that model. The
+forms run now has a fourth form, ``false wrap 2``, with a photon before the
+pulse of each of the first two symbols within a quarter slot of the
+centre.
+
+=====  ====================  ================================================  ==============
+Run    Variant               Rules and background                              Background draw
+=====  ====================  ================================================  ==============
+FM28   ``sign-twice``        FM22's and ``--sign-twice``, no background        none
+FM29   ``sign-twice-bg``     FM22's and ``--sign-twice``                       twice before 0
+FM30   ``two-symbols-bg``    FM21's, with the new form                         twice before 0
+FM31   ``rearm``             ``MODEL_MENDED``: both rules, no background       none
+FM32   ``rearm-bg``          both rules                                        twice before 0
+FM33   ``rearm-bg``          both rules                                        once
+FM34   ``two-symbols-bg``    FM21's (the sources of commit e561eb7)            once
+=====  ====================  ================================================  ==============
+
+*Twice before 0* is the old draw, ``--background-before``.
+
+FM30 gives FM21's figures again in every run but the forms, so the new
+form and the model's new options leave the old rules unchanged. FM31
+equals FM28 in every figure: without background no take-back by the sign
+before a wrap comes early enough for the arming to matter. Symbols off at
+steps that keep the direction in the slow steps, grids and walks (8,531,357
+wraps), with the most in one lane from one step to the next, and lanes
+lost in all runs but the forms:
+
+=========================  ===================  ==================  ===================  ==================
+Figure                     FM30 (as FM21)       FM32                FM34                 FM33
+=========================  ===================  ==================  ===================  ==================
+Rules                      before               both                before               both
+Background draw            twice before 0       twice before 0      once                 once
+Off at keep steps          4,951 (343)          4,131 (4)           4,846 (343)          4,098 (4)
+Off at turns, most         3 grids, 208 walks   3 grids, 46 walks0  3 grids, 208 walks   3 grids, 46 walks0
+Lanes lost                 13                   1                   11                   1
+After reacquisitions       663 and 87           586 and 87          661 and 87           584 and 87
+Slips against the drift    49                   34                  38                   25
+=========================  ===================  ==================  ===================  ==================
+
+The reacquisition figures are the symbols off over every period of those
+runs at 50 to 200 ppm and at 0 ppm. Of FM33's 584 at 50 to 200 ppm, 145
+come in the reacquisitions themselves (at most 2 in a lane) and 18 of the
+87 at 0 ppm (at most 1). The forms, 100 runs each:
+
+=============  ===================  ================  ================
+Form           FM30 (as FM21)       FM31 (no bg)      FM33
+=============  ===================  ================  ================
+Tie            0                    0                 0
+False wrap     8 off                12 off            8 off
+Missed wrap    0                    0                 0
+False wrap 2   9,045 off, 95 lost   106 off           102 off
+=============  ===================  ================  ================
+
+The second false wrap leaves its first symbol off in every run (100), and
+the rest come from the edge-pulse exception of the first form.
+
+Without background (FM31) the keep steps stay at 0 symbols off, no lane is
+lost or slips against its drift, and the reacquisitions frame 2 symbols
+off at 200 ppm (at most 1 in a lane) and none at 0 ppm, as in FM22. The
+turning classes frame more: 2, 158, 691, 126 and 738 symbols off in the
+slow steps, grids and walks at 200 ppm and 0 ppm (FM22: 1, 90, 453, 70 and
+497), at most 1 in a lane from one step to the next in the grids and 2 in
+the walks, as before, so ``TURN_FRAMING_BOUND`` = 2 and
+``TURN_ERASE_BOUND`` = 0 hold. The added symbols are those framed while a
+sign wrap waits for its second symbol at a turn, when the turn then takes
+it back. A wrap by the sign stays open up to 3 symbols before a take-back
+(walks), and the keep's delay is unchanged (2 to 5 core cycles, mean 3.33).
+
+What remains with background is mostly the first symbol after a wrap whose
+background photon stands opposite its neighbour photon. Its photons lie
+alike before and after the wrap (one on each side of a pulse of two), so
+no rule on the photons can place it, and it leaves at the shift from before
+the wrap. The one lane lost in FM32 and FM33 came at a turn from +1/800 to
+-1/1600 slot per slot in walk 5 at 0 ppm, traced alone with a scratch copy
+of the model of commit db6764c that prints each background photon and runs
+one walk: the pulses turned back at about a
+quarter slot, the finder, still armed, took an edge pulse in data slot 0
+as a wrap, a background photon after the next pulse gave it the sign
+before the wrap (which confirms an edge wrap and opens a wrap back), and a
+symbol of m = 0 then took the wrap back away, so the advance wrap stood.
+The lane framed 46 symbols off and was lost. It is left open.
+
+Loop trace and bench
+--------------------
+
+``make loop-trace`` on the RTL of commit db6764c with ``MODEL_MENDED``
+(``build/loop-trace-rearm``, 3 jobs) gave 14 passed, every bench run
+``BENCH PASS`` and 0 lines different in each. Replayed with FM22's options
+(no ``--sign-twice``) the traces differ in all 14 runs (for example 2,778
+of 3,111 slip lines and 186,108 of 208,461 symbol lines in
+``rate_steps``, and 8 of 8 slip lines in ``lane_step``), since a sign
+wrap's slip now comes a symbol later.
+Replayed without ``--sign-rearm`` they differ in no line: the bench has no
+background, and the rearm rule acts only after a take-back by the sign
+before a wrap. The bench test ``background_rearm`` holds it.
+
+Two tests join the bench's registers run, written from the rules above,
+and each failed on the sources of commit e561eb7 and passed on db6764c
+(``build/fw2``, one simulator run each):
+
+* ``background_false_wrap_twice``: lane 1's pulses 0.45 slot late and
+  drifting early, and the first two symbols within a quarter slot each
+  with a background photon before the pulse. Only the first may leave a
+  slot off, and the lane may not slip. Before: the wrap was confirmed, the
+  lane slipped and framed every word a slot off (41 errors, ``BENCH
+  FAIL``). After: 1 word off, no slip, ``BENCH PASS``.
+* ``background_rearm``: lane 2's pulses 0.3 slot early and drifting to a
+  retard wrap; two symbols before the wrap, two background photons after
+  the pulse give a wrap by the sign, which the next symbol takes back. No
+  word may be off, and the lane must slip back once. Before: the wrap was
+  missed and every word after it was a slot off (``BENCH FAIL``). After: 0
+  off, one slip back, ``BENCH PASS``.
+
+The open wrap test's slip check read the read-clear slip counters after
+``finish_framing`` had read and cleared them, so it compared two zeros and
+could not fail. ``finish_framing`` now keeps the slips it reads since
+``start_framing``, and the three tests judge those; the first run of
+``background_rearm`` with the old reading failed on the counters alone
+(``slipped 0 ahead and 0 back``) while its note showed the one slip.

@@ -455,3 +455,38 @@ faults were first found over 1 ms and 300 us, to keep the bench short. A
 period of 256 with a lane 1,750 symbols late was not tested, because
 ``align_frame`` makes the period read back and only 512 and above remain
 once the minimum is raised.
+
+Tests of the sign rules
+-----------------------
+
+Two tests join the registers run after ``background_open_wrap``, for the
+rules of commit db6764c (``runs/framing-background.rst``, section
+Background after the mends). Each was run in the simulator (seed 1) on the
+RTL of commit e561eb7 and on db6764c, in ``build/fw2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Test
+     - What it checks
+     - Commit e561eb7, then db6764c
+   * - ``background_false_wrap_twice``
+     - Lane 1's pulses 0.45 slot late drift early; the first two symbols
+       within a quarter slot each hold a background photon before the
+       pulse. Only the first leaves a slot off, and the lane does not slip.
+     - fails, the wrap is confirmed and every word after it is a slot off
+       (``slot 13 vs 14``, stopped after 41 errors); then passes, 1 word
+       off, no slip
+   * - ``background_rearm``
+     - Lane 2's pulses 0.3 slot early drift to a retard wrap; two
+       background photons after the pulse two symbols before the wrap give
+       a wrap by the sign, which the next symbol takes back. No word is
+       off, and the lane slips back once.
+     - fails, the wrap is missed and every word after it is a slot off
+       (``slot 6 vs 7``); then passes, 0 off, one slip back
+
+The chain ``registers`` to ``background_rearm`` passed in one run on
+db6764c. ``background_open_wrap``'s slip check read the read-clear slip
+counters after ``finish_framing`` had cleared them, so it could not fail;
+the three tests now judge the slips that ``finish_framing`` reads.
