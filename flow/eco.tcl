@@ -24,11 +24,18 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# Find pins over the slew target
-# The extraction is sign-off's, so the target keeps the same 10% of the
-# 0.5 ns limit of the constraints in hand as repair does, for the nets that
-# the edits route again. Clock nets are left to the tree.
+# Find pins over the slew trigger
+# The extraction is sign-off's, so a net is edited only where a pin comes
+# within 10 ps of the 0.5 ns limit of the constraints (the flow's routed
+# timing agrees with sign-off's within a few ps). An edit aims for the
+# target, which keeps the same 10% of the limit in hand as repair does,
+# since the edited nets are routed again. Run C36 edited every net over the
+# target and put three buffers on a net at 0.472 ns, and chains of them on
+# the worst path, which cost it about 1.2 ns. Clock nets are left to the
+# tree.
+set slew_trigger 0.49
 set slew_target 0.45
+set split_reach 200.0
 
 proc pin_slew {iterm} {
   return [get_property [get_pins [$iterm getName]] slew_max]
@@ -63,6 +70,23 @@ proc slew_list {target} {
   return [lsort -real -decreasing -index 2 $over]
 }
 
+proc load_reach {net} {
+  global diode_cell
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] - driver_x driver_y
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      lassign [$iterm getAvgXY] - x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  return [um $reach]
+}
+
 proc write_slew_list {file over} {
   set out [open $file w]
   puts $out [format "%-64s %-24s %8s" pin net slew_ns]
@@ -72,9 +96,9 @@ proc write_slew_list {file over} {
   close $out
 }
 
-set before [slew_list $slew_target]
-write_slew_list $report_dir/14_eco_before_slews.txt $before
-progress "[llength $before] pins over $slew_target ns"
+set before [slew_list $slew_trigger]
+write_slew_list $report_dir/14_eco_before_slews.txt [slew_list $slew_target]
+progress "[llength $before] pins over $slew_trigger ns"
 
 # Size a driver up
 # The driver takes the smallest stronger cell of its family that brings its
@@ -152,10 +176,14 @@ proc half_way {x0 y0 x1 y1} {
 }
 
 # Buffer the far loads
-# The buffer drives the loads beyond half of the longest reach. Antenna
-# diodes are no loads here, since the net's diodes are taken off, and
-# neither are the pins of cells under dont_touch, such as the memories'
-# clock gates, since no buffer may be put ahead of them.
+# The buffer drives the farthest load and the loads within half of the
+# longest reach of it, so that loads on opposite sides of the driver are
+# split one side at a time (in run C36 a driver between two loads 400 um to
+# each side took a buffer at its own place in every round, since the mean
+# of the far loads fell on the driver). Antenna diodes are no loads here,
+# since the net's diodes are taken off, and neither are the pins of cells
+# under dont_touch, such as the memories' clock gates, since no buffer may
+# be put ahead of them.
 proc split_net {net} {
   global buffer_cell diode_cell
   set driver {}
@@ -169,17 +197,21 @@ proc split_net {net} {
     }
   }
   lassign [$driver getAvgXY] - driver_x driver_y
-  set reach 0
+  set reach -1
   foreach load $loads {
     lassign [$load getAvgXY] - x y
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set far_x $x
+      set far_y $y
+    }
   }
   set far {}
   set sum_x 0
   set sum_y 0
   foreach load $loads {
     lassign [$load getAvgXY] - x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) >= $reach / 2} {
+    if {abs($x - $far_x) + abs($y - $far_y) <= $reach / 2} {
       lappend far [$load getName]
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -336,7 +368,7 @@ set isolation_cell sky130_fd_sc_hd__buf_4
 set edits [open $report_dir/14_eco_edits.txt w]
 remove_fillers
 proc repair_slews {over first last} {
-  global edits slew_target diode_cell
+  global edits slew_target slew_trigger split_reach diode_cell
   for {set round $first} {$round <= $last && [llength $over] > 0} {incr round} {
     global_route -start_incremental
     set edited {}
@@ -364,9 +396,15 @@ proc repair_slews {over first last} {
       }
 
       # Split long wires
-      # Where the far pins stay over the target though the driver is sized, the
-      # wire itself is too slow.
-      if {$best_slew <= $slew_target} {
+      # Where the far pins stay over the trigger though the driver is sized,
+      # the wire itself is too slow. A sized driver that brings its net under
+      # the trigger ends the net's repair: in run C36 each round sized the
+      # last round's buffer to 0.465 ns and, being over the target, put
+      # another beside it, without end. A net whose loads reach farther than
+      # split_reach is split toward its farthest load, since a buffer beside
+      # its driver, or among loads on both sides of it, leaves the long wire
+      # as it was.
+      if {$best_slew <= $slew_trigger} {
         continue
       }
       set load_count 0
@@ -380,7 +418,11 @@ proc repair_slews {over first last} {
         lappend left $name
         continue
       }
-      if {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
+      if {[load_reach $net] > $split_reach} {
+        lassign [split_net $net] buffer location count
+        dict set edited $buffer 1
+        puts $edits [format "%d %-24s split %-23s at (%.1f, %.1f), %d far pins" $round $name $buffer {*}$location $count]
+      } elseif {$best_slew - [pin_slew $driver] <= 0.05 && $load_count <= 2} {
         lassign [isolate_loads $net] buffer location count
         dict set edited $buffer 1
         puts $edits [format "%d %-24s isolate %-21s at (%.1f, %.1f), %d pins" $round $name $buffer {*}$location $count]
@@ -409,8 +451,8 @@ proc repair_slews {over first last} {
     global_route -end_incremental
     route_edits
     read_extraction
-    set over [slew_list $slew_target]
-    progress "round $round: [llength $over] pins over $slew_target ns"
+    set over [slew_list $slew_trigger]
+    progress "round $round: [llength $over] pins over $slew_trigger ns"
   }
   return $over
 }
@@ -474,8 +516,8 @@ set_mode func
 # Its sizing is timed on the old routes, so a cell made smaller can drive its
 # new route over the slew target (run C35's first pass left 5 pins at up to
 # 0.67 ns). The slew rounds run again on the pins then over the target.
-set over [repair_slews [slew_list $slew_target] 6 8]
-progress "[llength $over] pins over $slew_target ns after the setup round"
+set over [repair_slews [slew_list $slew_trigger] 6 8]
+progress "[llength $over] pins over $slew_trigger ns after the setup round"
 close $edits
 
 # Fill the rows
