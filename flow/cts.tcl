@@ -265,7 +265,9 @@ foreach item $held_gates {
 # moves up its tree, through the tree builder's buffers only, to the net
 # whose arrival best matches that leaf's less the delay behind the gate.
 # A gate without one stays on its leaf, since a long stub on a lane root
-# moved the whole lane tree by 0.2 ns.
+# moved the whole lane tree by 0.2 ns. No gate goes onto a net that a tap
+# or the trunk drives: in run C36 two gates' stubs on the east tap's net
+# took its slew to 0.539 ns at ss, over the 0.5 ns limit.
 proc pin_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   with_output_to_variable report [list report_arrival -scene ss -digits 4 $pin]
@@ -310,6 +312,10 @@ foreach inst $spare_clock_gates {
     }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
+    set above [output_of_net $net]
+    if {$above ne "NULL" && [string match clk_* [[$above getInst] getName]]} {
+      break
+    }
     set arrival [pin_arrival $input]
     if {abs($arrival - $needed) < abs($best_arrival - $needed)} {
       set best $net
