@@ -265,13 +265,9 @@ foreach item $held_gates {
 # moves up its tree, through the tree builder's buffers only, to the net
 # whose arrival best matches that leaf's less the delay behind the gate.
 # A gate without one stays on its leaf, since a long stub on a lane root
-# moved the whole lane tree by 0.2 ns. A gate that goes onto a net that a
-# tap or the trunk drives takes a copy of that driver of its own, beside it
-# and fed from its input once the taps are balanced (below), so that it
-# arrives as it would on the driver's net without loading it: in run C36 two gates' stubs on the east tap's net
-# took its slew to 0.539 ns at ss, over the 0.5 ns limit; in run C37, kept
-# one level lower, and in run C38, behind a buffer on that net, their flops
-# came late, past the insertion and skew targets of the core clock.
+# moved the whole lane tree by 0.2 ns. No gate goes onto a net that a tap
+# or the trunk drives: in run C36 two gates' stubs on the east tap's net
+# took its slew to 0.539 ns at ss, over the 0.5 ns limit.
 proc pin_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   with_output_to_variable report [list report_arrival -scene ss -digits 4 $pin]
@@ -298,7 +294,6 @@ proc latest_sink {net} {
 }
 
 estimate_parasitics -placement
-set tap_gates {}
 foreach inst $spare_clock_gates {
   if {[lsearch -exact $tree_nets [[[$inst findITerm GCLK] getNet] getName]] < 0} {
     continue
@@ -317,6 +312,10 @@ foreach inst $spare_clock_gates {
     }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
+    set above [output_of_net $net]
+    if {$above ne "NULL" && [string match clk_* [[$above getInst] getName]]} {
+      break
+    }
     set arrival [pin_arrival $input]
     if {abs($arrival - $needed) < abs($best_arrival - $needed)} {
       set best $net
@@ -326,10 +325,6 @@ foreach inst $spare_clock_gates {
   if {$best ne [$clock_pin getNet]} {
     $clock_pin disconnect
     $clock_pin connect $best
-    set driver [output_of_net $best]
-    if {$driver ne "NULL" && [string match clk_* [[$driver getInst] getName]]} {
-      lappend tap_gates $inst
-    }
   }
   progress [format "spare gate %s on %s, %.3f ns against %.3f ns at its leaf" [$inst getName] [$best getName] \
     $best_arrival $leaf]
@@ -448,21 +443,6 @@ for {set round 0} {$round < $max_tap_pads} {incr round} {
 dict for {group arrival} $arrivals {
   progress [format "tap %s mean arrival %.3f ns before legalizing" $group $arrival]
 }
-
-# Give each spare gate on a tap's net a copy of the tap
-# The copy stands beside the tap and is fed from the tap's input as the
-# taps are balanced, so the gate arrives as on the tap's net without
-# loading it.
-foreach inst $tap_gates {
-  set clock_pin [$inst findITerm CLK]
-  set tap [[output_of_net [$clock_pin getNet]] getInst]
-  lassign [$tap getLocation] x y
-  $clock_pin disconnect
-  $clock_pin connect [[$tap findITerm A] getNet]
-  add_buffer clk_spare_[$inst getName] [[$tap getMaster] getName] [um $x] [um $y] [list $clock_pin]
-  progress [format "spare gate %s through a copy of %s" [$inst getName] [$tap getName]]
-}
-global_connect
 
 # Keep the cells placed here as built
 foreach inst [[block] getInsts] {
