@@ -60,3 +60,7 @@ L3,6e55afb,verify multicycle and place steps side by side,make gds handoff; grou
 C33,3e59d6c,read and leave taken off the place a cycle late,make gds handoff,-0.091,-0.174,0.319,0,0,39148,,518809,signoff-3.0.rst
 C34,5305112,place steps formed from the place alone,global route overflowed (5065 gcell edges),not reached,not reached,not reached,5065,not run,,,,signoff-3.0.rst
 C35,712cf1b,read and leave taken off the place a cycle late (C33's sources),make gds handoff with the ECO stage's setup round and three more slew rounds; signoff run --record (PASS 30); make checks 14 passed 3 failed (check-layout outline spare-reach),0.042,0.000,0.046,0,0,39148,,518823,signoff-3.0.rst
+C36,31e34c8,sign rules (db6764c),make gds handoff with the ECO stage run three times; signoff run --record FAIL (28 passed; electrical: 7 clock pins at 0.539 ns; rebuilt); make checks 15 passed 2 failed (outline spare-reach),0.452,0.000,0.049,0,0,39734,,521226,signoff-3.0.rst
+C37,c3ce32d,sign rules (db6764c),make gds handoff from the tree step; signoff run --only lock rebuilt parasitics electrical slack clocks passed; make signoff mixed with a rebuild (not counted); clock-targets failed (insertion 4.165 skew 0.857),0.586,0.000,0.048,0,0,39655,,519871,signoff-3.0.rst
+C38,f04a51e,sign rules (db6764c),make FLOW_DIR=build/C38 gds handoff with the spare gates' tap copies; clock-targets mean insertion +64.6 ps; make signoff stopped on electrical FAIL (7 clock pins at 0.683 ns),0.436,0.000,0.067,0,0,39720,,520637,signoff-3.0.rst
+C37,f3f8519,sign rules (db6764c),C37 made again from the tree step; signoff run --record (PASS 30); make checks not run again (clock-targets and outline failed before the rebuild),0.587,0.000,0.047,0,0,39655,,519871,signoff-3.0.rst

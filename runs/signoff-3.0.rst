@@ -387,6 +387,121 @@ Spares              1,244   14,112
 Total              39,148  518,823
 =================  ======  =========
 
+Layouts of the sign rules
+-------------------------
+
+The finder's two sign rules (commit db6764c, ``runs/framing-background.rst``,
+section Background after the mends) were laid out again on C35's outline,
+pins, macro places and flow. Every run is ``make gds handoff`` on 8
+threads; the figures are the flow's routed reports, which extract the
+layout as sign-off does.
+
+======  ========  ==========================================  ============  ==========
+Run     Commit    Stage reached                               Setup, ss     Hold, ss/ff
+======  ========  ==========================================  ============  ==========
+C36     31e34c8   ``make gds handoff``, ECO stage run three   +0.452 (0)    0.131/0.049
+                  times (below); signed off: FAIL on 7 clock
+                  pins' slew and the views not yet copied
+C37     c3ce32d   ``make gds handoff`` from the tree step;    +0.586 (0)    0.131/0.048
+                  clock-targets failed; its sign-off mixed
+                  with a rebuild (below)
+C38     f04a51e   ``make FLOW_DIR=build/C38 gds handoff``,    +0.436 (0)    0.130/0.067
+                  four runs of the tree step; sign-off
+                  stopped on its electrical FAIL (below)
+C37     f3f8519   C37 made again from the tree step in its    +0.587 (0)    0.131/0.047
+                  own folder; ``signoff run --record``
+======  ========  ==========================================  ============  ==========
+
+* C36 first stopped in detailed placement: the spare stage sets the change
+  tier's logic targets dont_touch, and the driver sizing tried to size one
+  of them (a nor3_2 over the slew target). Such cells now keep their size
+  (commit c87e9f2).
+* C36 met setup at detailed route (+0.516 ns). Its ECO stage then ended at
+  -0.568 ns with 32 failing ends and 9 pins at up to 1.2 ns. The worst
+  path, lane 3's ``write_valid`` to its marker place, crosses to the
+  centre and back (about 600 um each way); the slew rounds, which edited
+  every net over the 0.45 ns target, had put three buffers in series on a
+  net at 0.472 ns and chains on two more nets of it. Three nets never
+  converged: a driver between two loads 400 um to either side took a
+  buffer at its own place in every round, since the mean of its far loads
+  fell on it, and a buffer sized to 0.465 ns got another beside it in
+  each round, being over the target.
+* The stage was run again with the edits triggered only above 0.49 ns
+  (+0.448 ns, the three nets still open) and then with long nets split
+  toward their farthest load and a sized driver under 0.49 ns taken as
+  done (commit 31e34c8): 213, 64, 32, 23, 25, 4 and 0 pins over 0.49 ns in
+  the rounds, +0.452 ns, worst slew 0.490 ns. It was run a fourth time
+  under ``build/flow``, whose stamps name other paths, with the same
+  result to the byte in its parasitics.
+* Sign-off of C36 (``make signoff SIGNOFF_FLAGS=--record``) ended in
+  ``SIGNOFF FAIL``, 28 passed: the committed views were still C35's
+  (rebuilt), and 7 clock pins on the east tap's net were at up to
+  0.539 ns, since the tree step had hung two spare clock gates on that
+  net::
+
+     fail slew/func/ss_100C_1v60: 7 pins over; worst spare_base_gate5/CLK
+     0.5387 ns (at most 0.5), clkbuf_1_0__f_clknet_tap_east/A 0.5387 ns
+
+  Its record row was taken back. The project's checks passed 15 of 17:
+  outline (46.2% at the floorplan) and spare-reach (the cell budget only).
+* C37 keeps the spare gates below the taps (commit c3ce32d) and was laid
+  out again from the tree step: 160, 55, 17, 2 and 0 pins over 0.49 ns in
+  the slew rounds, no setup round needed (+0.586 ns before it).
+  ``signoff run --only lock,rebuilt,parasitics,electrical,slack,clocks``
+  with the views copied passed all six. The whole ``make signoff
+  SIGNOFF_FLAGS=--record`` then ended in ``SIGNOFF PASS`` (30 passed), but
+  the tree step was edited while it ran, and the project's checks, which
+  the same command runs beside sign-off, made the stages from the tree
+  step on again in the same folder (from 21:48 on). The later sign-off
+  steps and the checks read a mix of the two layouts, so neither that
+  verdict nor those checks are taken as C37's, and the record row was
+  taken back. The clock-targets check had run first, on C37's own files,
+  and failed: the two spare gates kept one level lower brought their
+  flops to 4.165 ns against the 4.0 ns limit, with a skew of 0.857 ns
+  against 0.7.
+* C38 rebuilt the layout in its own folder with the gates on the tap's
+  net through a buffer beside the tap: with a clkbuf_8 the flops came at
+  4.398 ns (skew 1.063 ns, setup +0.112 ns), with a clkbuf_16 at 4.164 ns
+  (0.829 ns, +0.702 ns), since the buffer's delay comes on top of the
+  tap's. A copy of the tap fed from the tap's input, made before the taps
+  were balanced, skipped the balancing buffers ahead of the taps and
+  brought five gates' flops to 2.320 ns (skew 1.517 ns).
+* C38's fourth run (commit f04a51e) makes the copies after the balancing,
+  from the tap's input as balanced: five gates (two at the east tap, one
+  each at west0, west3 and centre_north). Detailed route +0.472 ns; the
+  slew rounds went 249, 51, 29, 13, 19, 6, 2 and 0 pins over 0.49 ns, with
+  +0.064 ns before the setup round (none needed); the stage ended at
+  +0.436 ns. ``make clock-targets``: insertion 3.946 ns and skew 0.626 ns
+  meet 4.0 and 0.7, and the mean insertion is 64.6 ps over release 1.0's,
+  against 50 ps (open). ``make antenna-compare`` against release 2.0's
+  abstract: 54 pins with worse antenna figures (C32: 41). ``make signoff
+  SIGNOFF_FLAGS=--record`` then found 7 clock pins over the slew limit,
+  at the last balancing buffer ahead of the centre-north tap, a clkbuf_2
+  that now drove the tap and its copy::
+
+     fail slew/func/ss_100C_1v60: 7 pins over; worst clk_tap_centre_north/A
+     0.6826 ns (at most 0.5), clk_pad_centre_north_5/X 0.6824 ns
+
+  The run was stopped there, with lvs passed and drc, the bench and the
+  checks still running, and its record row taken back. No rule tried on
+  the spare gates met both the slew limit and the clock targets: on the
+  tap's net (C36) the tap's slew fails, below it (C37) the insertion and
+  skew targets fail, and a copy of the tap (C38) loads the balancing
+  buffer ahead of it. The tree step returns to C37's rule (commit
+  f3f8519), whose slew passes, and the clock targets stay open.
+* C37 was then made again from the tree step of commit f3f8519 in its
+  folder (setup +0.586 ns in the flow's report, the views equal to the
+  committed ones byte for byte) and signed off alone, ``signoff run
+  signoff/ppmrx.toml --record`` (about 35 min): ``SIGNOFF PASS``, 30 passed, with
+  frozen, levels, faults and record not applicable (setup +0.587 ns,
+  hold +0.047 ns, 104.39 mW at tt, mutants 96.7% and
+  100%, lines 98.6%, branches 97.9%). The
+  record renewed ``runs/signoff.csv``. ``make checks`` was not run on it
+  again; the checks that ran on C37's own files before the rebuild above
+  stand (clock-targets and outline failed, check-layout, gray-report,
+  xreset, scan-shift and loop-latency passed). ``make antenna-compare``:
+  55 pins with antenna figures worse than release 2.0's.
+
 Open before a release run
 -------------------------
 
