@@ -107,6 +107,28 @@ set channel_y [expr {0.5 * ($band_bottom + $band_top)}]
 # too, so that the gate and the tree behind it start as early as the lane's
 # own tree. The read registers beside the deskew memories join the centre
 # taps, since taps of their own hung long stubs on the trunk.
+# The spare clock gates with a tree below get a tap for each side of the
+# trunk, for the same reason. Hung on a tap's first buffers, a gate and its
+# tree took a level more than the registers beside it and clocked its flops
+# at up to 4.165 ns at ss (run C37), and long stubs to such gates on a tap's
+# own net took its slew over the limit (C36).
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc treed_spare_gate {inst} {
+  expr {[string match spare_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL" &&
+    [sink_span [[$inst findITerm GCLK] getNet]] > $::spare_gate_tree_span}
+}
+
 set band [expr {($band_top - $band_bottom) / 4.0}]
 set groups [dict create]
 foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
@@ -117,6 +139,8 @@ foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
   set half [expr {$y >= $channel_y ? "north" : "south"}]
   if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
     dict lappend groups gates$lane $iterm
+  } elseif {[treed_spare_gate [$iterm getInst]]} {
+    dict lappend groups spare_[expr {$x >= $east_left_x ? "east" : $x >= $clock_west_x ? "centre" : "west"}] $iterm
   } elseif {$x >= $east_left_x} {
     dict lappend groups east $iterm
   } elseif {$x >= $centre_left_x} {
@@ -130,7 +154,10 @@ foreach iterm [[[[block] findBTerm core_clk] getNet] getITerms] {
 
 # Put a tap at the middle of each group
 # The centre and column taps hang after an odd number of trunk inverters, so
-# they are inverters too.
+# they are inverters too. So is the west spare tap, which hangs from the
+# deskew inverter, one ahead of the west taps, since hung with them its
+# flops came 0.1 ns after the latest register in a placement estimate
+# (run CT5).
 set taps [dict create]
 dict for {group sinks} $groups {
   lassign [centroid $sinks] x y
@@ -138,7 +165,7 @@ dict for {group sinks} $groups {
   switch -glob $group {
     east { set x $tap_east_x }
     west* { set x $tap_west_x }
-    centre* { set master $inverting_tap_cell }
+    centre* - spare_centre - spare_west { set master $inverting_tap_cell }
   }
   dict set taps $group [add_buffer clk_tap_$group $master $x $y $sinks]
   progress [format "tap %s at %.0f %.0f drives %d sinks" $group $x $y [llength $sinks]]
@@ -148,14 +175,15 @@ dict for {group sinks} $groups {
 # It climbs from the pin up the east channel of the south row to the middle
 # of the logic band and runs west along it, so that no branch doubles back.
 # Its cells are inverters, which are faster than buffers at the slow corner.
-proc tap_inputs {pattern} {
-  lmap group [lsort [dict keys $::taps $pattern]] {[dict get $::taps $group] findITerm A}
+proc tap_inputs {args} {
+  set groups [lsort [concat {*}[lmap pattern $args {dict keys $::taps $pattern}]]]
+  lmap group $groups {[dict get $::taps $group] findITerm A}
 }
 set west [add_buffer clk_trunk_west $trunk_cell $trunk_west_x $channel_y [tap_inputs {[wg]*}]]
 set deskew [add_buffer clk_trunk_deskew $trunk_cell $trunk_deskew_x $channel_y \
-  [list [$west findITerm A] {*}[tap_inputs centre*]]]
+  [list [$west findITerm A] {*}[tap_inputs centre* spare_centre spare_west]]]
 set rise [add_buffer clk_trunk_rise $trunk_cell $trunk_rise_x $channel_y \
-  [list [$deskew findITerm A] {*}[tap_inputs east]]]
+  [list [$deskew findITerm A] {*}[tap_inputs east spare_east]]]
 set pin_box [[[block] findBTerm core_clk] getBBox]
 set core [[block] getCoreArea]
 set root [add_buffer clk_trunk_root $trunk_root_cell [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] \
@@ -191,22 +219,24 @@ dict for {group tap} $taps {
     lappend tree_nets [[[output_of $tap] getNet] getName]
   }
 }
+# Collect the registers behind each gate of a gate or spare tap
+proc measure_behind {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  foreach group [concat [dict keys $::groups gates*] [dict keys $::groups spare_*]] {
+    if {[lsearch -exact [dict get $::groups $group] [$inst findITerm CLK]] >= 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend ::gated $group $iterm
+        }
+      }
+    }
+  }
+}
+
 # A spare clock gate whose flops stand close to it drives them directly at
 # its own size, since a tree would only make them later. One with a tree
 # below takes the size of the other clock gates, which drive the roots of
 # their trees. They are kept from later repairs once the trees stand.
-proc sink_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs [um $x]
-    lappend ys [um $y]
-  }
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]}
-}
-
 # A lane or register clock gate without a tree leaves its clock for the
 # tree builder's run and joins the root net after it. One more sink gave a
 # lane tree a second level, 0.17 ns later at ss.
@@ -218,9 +248,10 @@ foreach inst [[block] getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
     lappend spare_clock_gates $inst
     set net [[$inst findITerm GCLK] getNet]
-    if {[sink_span $net] > $spare_gate_tree_span} {
+    if {[treed_spare_gate $inst]} {
       $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
       lappend tree_nets [$net getName]
+      measure_behind $inst
     } else {
       $inst swapMaster [[ord::get_db] findMaster $spare_clock_gate_cell]
       incr untreed
@@ -236,15 +267,7 @@ foreach inst [[block] getInsts] {
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     set net [[$inst findITerm GCLK] getNet]
     lappend tree_nets [$net getName]
-    foreach group [dict keys $groups gates*] {
-      if {[lsearch -exact [dict get $groups $group] [$inst findITerm CLK]] >= 0} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            dict lappend gated $group $iterm
-          }
-        }
-      }
-    }
+    measure_behind $inst
   }
 }
 lappend tree_nets {*}$roots
@@ -259,80 +282,10 @@ foreach item $held_gates {
   $clock_pin connect $clock_net
 }
 
-# Hang the spare clock gates higher on their trees
-# A gate and the tree below it delay its flops past the other registers of
-# the leaf that feeds it, by up to 1.7 ns at ss. Each gate with a tree
-# moves up its tree, through the tree builder's buffers only, to the net
-# whose arrival best matches that leaf's less the delay behind the gate.
-# A gate without one stays on its leaf, since a long stub on a lane root
-# moved the whole lane tree by 0.2 ns. No gate goes onto a net that a tap
-# or the trunk drives: in run C36 two gates' stubs on the east tap's net
-# took its slew to 0.539 ns at ss, over the 0.5 ns limit.
-proc pin_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  with_output_to_variable report [list report_arrival -scene ss -digits 4 $pin]
-  if {![regexp {r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    error "no arrival at [$iterm getName]"
-  }
-  return $late
-}
-
-proc latest_sink {net} {
-  set latest 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-      set latest [expr {max($latest, [pin_arrival $iterm])}]
-    } else {
-      set latest [expr {max($latest, [latest_sink [[output_of $inst] getNet]])}]
-    }
-  }
-  return $latest
-}
-
-estimate_parasitics -placement
-foreach inst $spare_clock_gates {
-  if {[lsearch -exact $tree_nets [[[$inst findITerm GCLK] getNet] getName]] < 0} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [pin_arrival $clock_pin]
-  set needed [expr {$leaf - ([latest_sink [[$inst findITerm GCLK] getNet]] - $leaf)}]
-  set net [$clock_pin getNet]
-  set best $net
-  set best_arrival $leaf
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [output_of_net $net]
-    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]] ||
-        [string match clk_* [[$driver getInst] getName]]} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    set above [output_of_net $net]
-    if {$above ne "NULL" && [string match clk_* [[$above getInst] getName]]} {
-      break
-    }
-    set arrival [pin_arrival $input]
-    if {abs($arrival - $needed) < abs($best_arrival - $needed)} {
-      set best $net
-      set best_arrival $arrival
-    }
-  }
-  if {$best ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-  }
-  progress [format "spare gate %s on %s, %.3f ns against %.3f ns at its leaf" [$inst getName] [$best getName] \
-    $best_arrival $leaf]
-}
 estimate_parasitics -placement
 progress "[llength $spare_clock_gates] spare clock gates, $untreed of them with no tree below and left on their leaves"
 
-# Measure each gate tap by the registers behind its gates
+# Measure each gate and spare tap by the registers behind its gates
 set measured [dict merge $groups $gated]
 
 # Hang the memories on the register tree
@@ -341,7 +294,7 @@ set measured [dict merge $groups $gated]
 # takes the place of that buffer beside the pin.
 set leaves {}
 foreach net [[block] getNets] {
-  if {![string match clknet_leaf_*_clknet_tap_* [$net getName]]} {
+  if {![string match clknet_leaf_*_clknet_tap_* [$net getName]] || [string match *_clknet_tap_spare_* [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
