@@ -64,3 +64,9 @@ C36,31e34c8,sign rules (db6764c),make gds handoff with the ECO stage run three t
 C37,c3ce32d,sign rules (db6764c),make gds handoff from the tree step; signoff run --only lock rebuilt parasitics electrical slack clocks passed; make signoff mixed with a rebuild (not counted); clock-targets failed (insertion 4.165 skew 0.857),0.586,0.000,0.048,0,0,39655,,519871,signoff-3.0.rst
 C38,f04a51e,sign rules (db6764c),make FLOW_DIR=build/C38 gds handoff with the spare gates' tap copies; clock-targets mean insertion +64.6 ps; make signoff stopped on electrical FAIL (7 clock pins at 0.683 ns),0.436,0.000,0.067,0,0,39720,,520637,signoff-3.0.rst
 C37,f3f8519,sign rules (db6764c),C37 made again from the tree step; signoff run --record (PASS 30); make checks not run again (clock-targets and outline failed before the rebuild),0.587,0.000,0.047,0,0,39655,,519871,signoff-3.0.rst
+CT1,f3f8519,sign rules (db6764c),tree step on C37's placed database (C37's 9_cts.def again); clock estimate 3.556-4.452 ns skew 0.896,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
+CT2,uncommitted,sign rules (db6764c),tree step on C37's placed database with each spare gate beside its tap; clock estimate 3.377-4.261 ns skew 0.884,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
+CT3,uncommitted,sign rules (db6764c),tree step on C37's placed database with the spare gate trees built first; clock estimate 3.358-4.174 ns skew 0.816,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
+CT4,uncommitted,sign rules (db6764c),tree step on C37's placed database with the spare gate trees built last; clock estimate 3.295-4.302 ns skew 1.007,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
+CT5,uncommitted,sign rules (db6764c),tree step on C37's placed database with a spare tap for each side; clock estimate 3.447-4.163 ns skew 0.716,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
+CT6,08c1d08,sign rules (db6764c),make route from C37's placed database with the spare taps; clock-targets 99 passed (ss 3.333-3.781 ns skew 0.448); not signed off,0.510,0.000,0.049,0,0,39725,,520961,clock-targets-3.0.rst

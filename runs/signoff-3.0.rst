@@ -501,6 +501,8 @@ C37     f3f8519   C37 made again from the tree step in its    +0.587 (0)    0.13
   stand (clock-targets and outline failed, check-layout, gray-report,
   xreset, scan-shift and loop-latency passed). ``make antenna-compare``:
   55 pins with antenna figures worse than release 2.0's.
+* The clock targets are taken up in ``runs/clock-targets-3.0.rst`` (runs
+  CT1 to CT6): spare clock gates with a tree now get taps of their own.
 
 Open before a release run
 -------------------------

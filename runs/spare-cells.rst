@@ -228,9 +228,9 @@ net to the cluster tie's high net in metal.
 
 The tree stage builds a tree below a gate whose flops span more than
 ``spare_gate_tree_span`` (100 um, x plus y), at the size of the other clock
-gates (``sdlclkp_4``), and hangs the gate higher on its tree, through the
-tree builder's buffers, to the net whose arrival best matches the leaf it
-stood on less the delay behind it. A gate without a tree stays
+gates (``sdlclkp_4``), and hangs the gate on a spare tap for its side of
+the trunk, which is balanced against the other taps by the flops behind
+its gates (``runs/clock-targets-3.0.rst``). A gate without a tree stays
 ``sdlclkp_1`` and drives its flops directly. A lane or register clock gate
 of this kind is held off its root net while the tree builder runs and
 joins it afterwards, because one more sink gave a lane tree a second level

@@ -1,0 +1,159 @@
+Release 3.0: core clock targets and the spare clock gates
+=========================================================
+
+The tree step (``flow/cts.tcl``) builds the core clock from a trunk of
+inverters, a tap for each group of sinks, a tree below each tap from the
+tree builder, and balancing buffers ahead of the earliest taps until the
+registers' mean arrival reaches its aim. ``make clock-targets`` holds
+``core_clk`` to 4.0 ns of insertion and 0.7 ns of skew over every register,
+spare flops included, at ss, tt and ff, and its mean insertion to within
+50 ps of release 1.0's. Run C37 (commit f3f8519) missed both targets at ss::
+
+   clock_targets: core_clk: 6665 registers, latency 3.308 to 4.165 ns, mean 3.575 ns, skew 0.857 ns (late arrivals)
+   clock_targets: FAIL core_clk insertion: 4.165 ns, limit 4.0 ns
+   clock_targets: FAIL core_clk skew: 0.857 ns, limit 0.7 ns
+
+Cause
+-----
+
+A spare clock gate whose flops span more than 100 um gets a tree of its own
+at ``sdlclkp_4``. Such gates were sinks of their region's tap, and the tree
+step then moved each one up its tap's tree, to the tap's first buffers at
+most, since stubs on the tap's own net had broken its slew limit in C36.
+Below those buffers the registers have one leaf buffer (about 0.45 ns at
+ss), where a spare flop has the gate (0.44 to 0.54 ns) and the one or two
+buffers of the gate's tree (about 0.3 ns each). The latest path of C37,
+routed, at ss::
+
+   2.648 ^ clk_tap_west3/X (sky130_fd_sc_hd__clkbuf_16)
+   3.115 ^ clkbuf_1_1__f_clknet_tap_west3/X (sky130_fd_sc_hd__clkbuf_16)
+   3.555 ^ spare_base_gate16/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   3.870 ^ clkbuf_0_spare_base_gclk16/X (sky130_fd_sc_hd__clkbuf_16)
+   4.163 ^ clkbuf_leaf_2_spare_base_gclk16/X (sky130_fd_sc_hd__clkbuf_16)
+   4.165 ^ spare_base_39/CLK (sky130_fd_sc_hd__sdfxtp_1)
+
+Four gates put their flops over 4.0 ns: ``spare_base_gate16`` (4.144 to
+4.165 ns) and ``spare_base_gate8`` (4.111 to 4.128 ns) below the west taps,
+``spare_base_gate6`` (4.152 ns) and ``spare_base_gate5`` (4.041 ns) below
+the east tap. The latest other register came at 3.732 ns.
+
+Fix
+---
+
+The spare clock gates with a tree now get taps of their own, one for each
+side of the trunk (``clk_tap_spare_west``, ``_centre`` and ``_east``), as
+each lane's clock gates do. A spare tap stands at the middle of its gates,
+the tree builder builds a tree below it and below each gate, and the
+balancing loop measures the tap by the flops behind its gates and pads it
+like the others. The east and centre spare taps hang from the trunk
+inverters of the east and centre taps. The west one hangs from the deskew
+inverter, one ahead of the west taps, and is an inverter like the centre
+taps. The step that moved spare gates up the tap trees is gone, and the
+gates stay at the sites that the spare stage planned. The gates' function
+is unchanged: each still gates its own flops, with its enable flop on
+GATE and ``scan_en`` on SCE.
+
+The rule reads only the cells that the flow makes (``spare_*``) and where
+they stand, so it serves a new netlist as it is. Run CT6 is C37's placed
+database laid out again with ``make route`` on this rule. ``make
+clock-targets`` on its routed DEF passes all 99 items (33 at each corner)::
+
+   clock_targets: core_clk: 6665 registers, latency 3.333 to 3.781 ns, mean 3.584 ns, skew 0.448 ns (late arrivals)
+   clock_targets:   earliest spare_base_42/CLK
+   clock_targets:   latest   lane[3].u_sync.g_engine[3].u_engine.word_guard[1]$_DFF_PN0_/CLK
+   clock_targets: pass core_clk mean insertion from release 1.0: 3.5840 ns on core_clk, release 1.0 3.5637 ns, difference +20.3 ps (at most 50 ps)
+
+The flops behind the spare taps come at 3.333 to 3.725 ns, against 3.495
+to 4.165 ns behind the same gates in C37: ``spare_base_gate16``'s at 3.651
+to 3.667 ns, ``spare_base_gate8``'s at 3.609 to 3.631 ns,
+``spare_base_gate6``'s at 3.677 ns and ``spare_base_gate5``'s at 3.529 ns
+(same extraction as the check, in an own timing session).
+
+=======================================  ========================  ==========================
+Figure                                   C37                       CT6
+=======================================  ========================  ==========================
+``core_clk`` insertion at ss (ns)        3.308 to 4.165            3.333 to 3.781
+``core_clk`` skew at ss, tt, ff (ns)     0.857, not run            0.448, 0.271, 0.190
+Mean insertion over release 1.0 (ps)     +11.0                     +20.3
+``make clock-targets``                   31 of 33 at ss            99 of 99
+Worst clock net slew at ss (ns)          0.471, ``clk_tap_east``   0.419, ``clk_trunk_rise``
+Setup at ss (ns)                         +0.587                    +0.510
+Hold at ss, ff (ns)                      0.131, 0.047              0.131, 0.049
+Clock tree cells after the tree step     762, 16,652 um2           815, 17,524 um2
+Cells after the ECO stage                39,655, 519,871 um2       39,725, 520,961 um2
+=======================================  ========================  ==========================
+
+C37's clock figures come from ``make clock-targets`` on its routed DEF at
+ss, run again here, and its setup and hold from ``runs/signoff-3.0.rst``.
+The slews are the worst slew at any pin of a clock net, timed at ss on the
+flow's own extraction of the routed DEF (``ppmrx_ss.spef``). In CT6 the spare taps'
+nets reach 0.248 ns, their pads' nets 0.350 ns and the gates' own nets
+0.282 ns. The trunk's rise inverter now also drives the east spare tap
+(0.386 ns in C37), and the deskew inverter the other two (0.378 ns, 0.338
+in C37). The flow's routed limits report (``14_eco_limits.txt``) lists no
+slew, capacitance or fanout fault. ``make clock-slew`` on the tree step's
+placement at tt: worst register clock pin 103.0 ps against the 139 ps bound.
+
+The fix costs three taps, nine balancing buffers ahead of them (seven at
+the east one) and the tree builder's buffers below them: 53 clock cells and
+872 um2 after the tree step.
+
+Trials
+------
+
+Each trial ran the tree step on C37's placed database
+(``8_detail_place.odb`` of C37's run folder, copied), whose tree step CT1
+repeats byte for byte. Trials CT1 to CT5 were judged on the tree step's
+DEF, in an own timing session that estimates wires from placement with the
+platform's values as the clock check does on an unrouted layout. That
+estimate reads about 0.25 to 0.29 ns above C37's routed extraction (CT1:
+3.556 to 4.452 ns, against 3.308 to 4.165 ns routed) and the skew about
+0.04 ns above it. Only CT6 was routed.
+
+====  ===========================================  ================  =====  =====================================
+Run   Rule                                         Latency (ns)      Skew   Outcome
+====  ===========================================  ================  =====  =====================================
+CT1   C37's: gates moved up below the taps         3.556 to 4.452    0.896  as C37
+CT2   Each gate beside its tap, on the tap's net   3.377 to 4.261    0.884  east flops earliest, west latest
+CT3   Gate trees built first, then the tap trees   3.358 to 4.174    0.816  centre north tree a level deeper
+CT4   Tap trees built first, then the gate trees   3.295 to 4.302    1.007  register trees rebuilt later
+CT5   A spare tap for each side, on the side's     3.447 to 4.163    0.716  west spare flops latest
+      trunk inverter
+CT6   CT5, the west spare tap from the deskew      3.476 to 4.059    0.583  routed: 3.333 to 3.781, 0.448
+      inverter
+====  ===========================================  ================  =====  =====================================
+
+* CT2 left the gates off the tap trees, stood each beside its tap and
+  joined it to the tap's net once the trees stood, so that its stub is
+  short. The tree builder, which balances the branches behind gates
+  against the rest of the tree, gave each gate's tree up to three levels
+  of buffers, one for each flop at the lowest, from the tap to flops up to
+  540 um away: the east
+  gates' flops came first (3.377 ns) and the west ones last (4.261 ns).
+* CT3 built the gates' trees in a run of the tree builder of their own,
+  ahead of the tap trees. The gates' trees came out smaller, and the tap
+  trees then allowed for the time behind the gates: the builder hung four
+  west gates on the tap's net itself and put a level more into the centre
+  north tree, where the timing loop's registers came at 4.174 ns.
+* CT4 built the tap trees first and the gates' trees after them. The
+  gates' trees came out small again, but the tap trees differed from
+  CT1's, presumably because the builder allowed for the slow unbuffered
+  nets behind the gates that had no tree yet: the registers of ``u_csr``
+  came at 4.302 ns.
+* CT5 is the fix with the west spare tap on the west trunk inverter beside
+  the west taps. It was never padded, and its flops came at up to
+  4.163 ns, after the latest register (4.058 ns).
+
+Not checked
+-----------
+
+CT6 was not signed off, and its views, GDS and the project's other checks
+(spare reach among them) were not made. The rules of CT2 to CT5 were not
+committed. The clock net slews above come from the flow's extraction,
+not from sign-off's electrical item. Power was not run: the 53 clock cells
+and the spare taps' clock pins add to the area and power items that stay
+open for the release (row G-10). The mean insertion now lies 20.3 ps over
+release 1.0's at ss (limit 50 ps), against 11.0 ps in C37. The latest
+register is now behind lane 3's clock gates, whose tap took a balancing
+buffer in the last rounds and ended at 3.190 ns against the aim of 3.14 ns
+in the tree step's own estimate.
