@@ -86,13 +86,23 @@ Cells after the ECO stage                39,655, 519,871 um2       39,725, 520,9
 C37's clock figures come from ``make clock-targets`` on its routed DEF at
 ss, run again here, and its setup and hold from ``runs/signoff-3.0.rst``.
 The slews are the worst slew at any pin of a clock net, timed at ss on the
-flow's own extraction of the routed DEF (``ppmrx_ss.spef``). In CT6 the spare taps'
-nets reach 0.248 ns, their pads' nets 0.350 ns and the gates' own nets
-0.282 ns. The trunk's rise inverter now also drives the east spare tap
+flow's own extraction of the routed DEF (``ppmrx_ss.spef``). In CT6 the
+spare taps' nets reach 0.248 ns, their pads' nets 0.350 ns and the gates'
+own nets 0.282 ns. The trunk's rise inverter now also drives the east spare tap
 (0.386 ns in C37), and the deskew inverter the other two (0.378 ns, 0.338
 in C37). The flow's routed limits report (``14_eco_limits.txt``) lists no
 slew, capacitance or fanout fault. ``make clock-slew`` on the tree step's
 placement at tt: worst register clock pin 103.0 ps against the 139 ps bound.
+
+Sign-off's electrical and clocks checks alone (``signoff run
+signoff/ppmrx.toml -D flow=build/flow-clock --only electrical,clocks``,
+SIGNOFF PARTIAL) pass on CT6, 19 of 19 and 40 of 40 items. Their worst
+slew at ss, 0.440 ns, is at an SRAM address pin, so every clock net lies
+below it, and the worst register clock pin at tt is at 100.7 ps against
+150 ps::
+
+   PASS  electrical   19 of 19 items passed, 307 s
+   PASS  clocks       40 of 40 items passed, 481 s
 
 The fix costs three taps, nine balancing buffers ahead of them (seven at
 the east one) and the tree builder's buffers below them: 53 clock cells and
@@ -128,8 +138,8 @@ CT6   CT5, the west spare tap from the deskew      3.476 to 4.059    0.583  rout
   short. The tree builder, which balances the branches behind gates
   against the rest of the tree, gave each gate's tree up to three levels
   of buffers, one for each flop at the lowest, from the tap to flops up to
-  540 um away: the east
-  gates' flops came first (3.377 ns) and the west ones last (4.261 ns).
+  540 um away: the east gates' flops came first (3.377 ns) and the west
+  ones last (4.261 ns).
 * CT3 built the gates' trees in a run of the tree builder of their own,
   ahead of the tap trees. The gates' trees came out smaller, and the tap
   trees then allowed for the time behind the gates: the builder hung four
@@ -147,10 +157,9 @@ CT6   CT5, the west spare tap from the deskew      3.476 to 4.059    0.583  rout
 Not checked
 -----------
 
-CT6 was not signed off, and its views, GDS and the project's other checks
-(spare reach among them) were not made. The rules of CT2 to CT5 were not
-committed. The clock net slews above come from the flow's extraction,
-not from sign-off's electrical item. Power was not run: the 53 clock cells
+No whole sign-off ran on CT6, and its views, GDS and the project's other
+checks (spare reach among them) were not made. The rules of CT2 to CT5
+were not committed. Power was not run: the 53 clock cells
 and the spare taps' clock pins add to the area and power items that stay
 open for the release (row G-10). The mean insertion now lies 20.3 ps over
 release 1.0's at ss (limit 50 ps), against 11.0 ps in C37. The latest

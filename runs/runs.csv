@@ -69,4 +69,4 @@ CT2,uncommitted,sign rules (db6764c),tree step on C37's placed database with eac
 CT3,uncommitted,sign rules (db6764c),tree step on C37's placed database with the spare gate trees built first; clock estimate 3.358-4.174 ns skew 0.816,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
 CT4,uncommitted,sign rules (db6764c),tree step on C37's placed database with the spare gate trees built last; clock estimate 3.295-4.302 ns skew 1.007,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
 CT5,uncommitted,sign rules (db6764c),tree step on C37's placed database with a spare tap for each side; clock estimate 3.447-4.163 ns skew 0.716,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
-CT6,08c1d08,sign rules (db6764c),make route from C37's placed database with the spare taps; clock-targets 99 passed (ss 3.333-3.781 ns skew 0.448); not signed off,0.510,0.000,0.049,0,0,39725,,520961,clock-targets-3.0.rst
+CT6,08c1d08,sign rules (db6764c),make route from C37's placed database with the spare taps; clock-targets 99 passed (ss 3.333-3.781 ns skew 0.448); signoff --only electrical clocks passed (not a sign-off),0.510,0.000,0.049,0,0,39725,,520961,clock-targets-3.0.rst
