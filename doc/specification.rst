@@ -1065,6 +1065,16 @@ lets both be measured. The hold ends as a Late return hold does, when a
 marker is ``RANGE_LIMIT - MARKER_LENGTH`` symbols old or a lane reaches
 ``STALL_LIMIT``.
 
+A hold can end before each aligned lane has a marker. If the lanes whose
+markers are due are more than the lanes without one, the others have missed
+their markers and the read goes ahead as below. Otherwise the lanes whose
+markers are due are taken to have lost more symbols than the hold can take
+back. The others' markers can then no longer be measured within the range,
+so these lanes leave the groups with a range error before the group is read,
+and they join again at their next marker if their delay is in range (see
+`Rejoin`_). With as many lanes missing their markers as bringing them, the
+lanes that brought theirs therefore leave.
+
 The aligned lanes with a pending marker then form the set S, and each lane of
 S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``. One of two cases
 applies:
@@ -1080,7 +1090,10 @@ applies:
   ``EVENTS``.
 
 Symbols removed from or added to one lane therefore give exactly one
-realignment at the next marker, and one marker group. A missed marker costs
+realignment at the next marker, and one marker group, as long as a hold can
+take them back. Beyond that reach the lane leaves the groups with a range
+error instead, at its early marker if it lost them, or at its late marker,
+which then comes due alone, if it gained them. A missed marker costs
 a hold of up to about ``RANGE_LIMIT - MARKER_LENGTH`` symbol times less the
 occupancy of the earliest aligned lane, after which the held groups follow
 at up to one per cycle.
@@ -1129,6 +1142,12 @@ cycle. A cycle with ``laneN_valid`` low carries no slots and counts no time,
 so a front end that withholds words moves the lane's place back by the
 symbols withheld.
 
+A front end may also withhold its words through a lane reset, whose words
+are neither taken nor seen (interface, Lane words). The symbol times
+counted for lane resets since the leave are therefore kept apart as the
+place's doubt. The lane may be that much further back than its place, and
+the test of a late return allows for it (see `Late return`_).
+
 The place is a signed 16-bit count. It is unknown until the lane first
 leaves the groups, once no lane is aligned, and once the count leaves its
 range, which takes about 1.3 ms of withheld words. Around a change in or out
@@ -1146,11 +1165,14 @@ lane waits for its marker. A lane waits when all of these hold:
 * It tracks, is not aligned and has no pending marker.
 * It has been out of TRACK or out of the groups since its mark was last
   cleared. The mark is cleared when an alignment is applied to the lane,
-  whether it joins or its marker is discarded, or when a marker group is
-  read while the lane's place is behind. A returning lane therefore holds one
-  marker group at most.
-* Its place is behind: at most ``PLACE_MARGIN`` and above
-  -(``RANGE_LIMIT - MARKER_LENGTH``), or unknown. A lane with a larger place
+  whether it joins or its marker is discarded, or when a marker group that
+  waited for the lane is read. A returning lane therefore holds one marker
+  group at most. A group that cannot wait leaves the mark, such as the first
+  group after an alignment by the age rule, whose markers are old already.
+* Its place is behind: at most ``PLACE_MARGIN`` plus its doubt and above
+  -(``RANGE_LIMIT - MARKER_LENGTH``), or unknown. A lane that kept time
+  through a long lane reset can therefore hold a group that it does not
+  need, once. A lane with a larger place
   has written its symbol of the held group already, so its marker is
   pending or passed before the lane entered TRACK, and it joins at its next
   marker instead, without a hold. A lane further behind cannot arrive within
@@ -1179,7 +1201,8 @@ Leaving the groups
 ------------------
 
 An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
-its range error is flagged in ``EVENTS``. A lane that leaves TRACK, or gets a
+its range error is flagged in ``EVENTS``. So does a lane whose marker came
+early beyond a hold's reach (see `Realignment`_). A lane that leaves TRACK, or gets a
 restart, leaves the groups, and drops its pending marker, within three core
 cycles. The groups read meanwhile carry symbols framed in TRACK. When no lane
 is aligned, nothing is read and the next alignment is an initial one.

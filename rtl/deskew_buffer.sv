@@ -16,6 +16,7 @@ module deskew_buffer
   // Words taken from the front end
   input  logic        word_taken,
   input  logic        restart,
+  input  logic        stopped,
 
   // Commands from the skew estimator
   input  logic        read,
@@ -63,6 +64,7 @@ module deskew_buffer
   localparam logic signed [15:0] BEHIND_HIGH = 16'(PLACE_MARGIN);
   localparam logic signed [15:0] BEHIND_LOW = 16'(-AGE_LIMIT);
   localparam int QUIET_WIDTH = $clog2(SILENT_LIMIT + 1);
+  localparam logic [9:0] DOUBT_FULL = '1;
 
   logic        write_valid;
   logic [31:0] write_data;
@@ -76,6 +78,9 @@ module deskew_buffer
   logic [4:0]  slot_add;
   logic [5:0]  slot_sum;
   logic        symbol_time;
+  logic [4:0]  doubt_slots;
+  logic [5:0]  doubt_sum;
+  logic [9:0]  doubt;
   logic [15:0] place;
   logic        place_step;
   logic [15:0] place_up;
@@ -224,6 +229,30 @@ module deskew_buffer
     end
   end
 
+  // Count the symbol times of lane resets since the leave
+  // A lane reset's words are neither taken nor seen, and the front end may withhold them, so the
+  // place counts the reset as time kept and this count is how far back the lane may really be.
+  assign doubt_sum = {1'b0, doubt_slots} + 6'(CORE_CYCLE_SLOTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doubt_slots <= '0;
+      doubt <= '0;
+    end else if (aligned) begin
+      doubt_slots <= '0;
+      doubt <= '0;
+    end else if (stopped) begin
+      if (doubt_sum >= 6'(SLOTS_PER_SYMBOL)) begin
+        doubt_slots <= 5'(doubt_sum - 6'(SLOTS_PER_SYMBOL));
+        if (doubt != DOUBT_FULL) begin
+          doubt <= doubt + 10'd1;
+        end
+      end else begin
+        doubt_slots <= doubt_sum[4:0];
+      end
+    end
+  end
+
   // Keep the place of a lane out of the groups
   // The place is the occupancy that the lane would have had in the groups. It starts from the
   // occupancy at the leave and follows the lane's symbols less the groups read. It is unknown
@@ -314,7 +343,7 @@ module deskew_buffer
       place_behind <= 1'b0;
     end else begin
       frame_match <= place_known && marker_valid && !record && !aligned && gap_in_window;
-      place_behind <= !place_known || (($signed(place) <= BEHIND_HIGH) && ($signed(place) > BEHIND_LOW));
+      place_behind <= !place_known || (($signed(place) <= $signed(BEHIND_HIGH + {6'd0, doubt})) && ($signed(place) > BEHIND_LOW));
     end
   end
 

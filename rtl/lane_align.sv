@@ -16,6 +16,7 @@ module lane_align
   // Lane words
   input  logic [LANES-1:0]       word_valid,
   input  logic [LANES-1:0]       restart,
+  input  logic [LANES-1:0]       stopped,
 
   // Decoder
   output logic                   dec_valid,
@@ -82,6 +83,7 @@ module lane_align
       .tracking        (tracking[lane]),
       .word_taken      (word_valid[lane]),
       .restart         (restart[lane]),
+      .stopped         (stopped[lane]),
       .read            (read),
       .align           (align[lane]),
       .align_initial   (align_initial),

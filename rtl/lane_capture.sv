@@ -12,6 +12,7 @@ module lane_capture (
   output logic        word_valid,
   output logic [15:0] word,
   output logic        restart,
+  output logic        stopped,
   output logic [7:0]  drop_count,
   output logic        drop_event
 );
@@ -152,10 +153,12 @@ module lane_capture (
       drop_count <= '0;
       running_delayed <= 1'b0;
       restart <= 1'b1;
+      stopped <= 1'b1;
       drop_event <= 1'b0;
     end else begin
       running_delayed <= running;
       restart <= !running || drop_changed;
+      stopped <= !running;
       drop_event <= running && running_delayed && drop_changed;
       if (running) begin
         drop_count <= drop_count_synced;

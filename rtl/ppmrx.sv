@@ -60,6 +60,7 @@ module ppmrx
   logic [LANES-1:0]       word_valid;
   logic [LANES-1:0][15:0] word;
   logic [LANES-1:0]       restart;
+  logic [LANES-1:0]       stopped;
   logic [LANES-1:0][7:0]  word_drops;
   logic [LANES-1:0]       word_drop_event;
 
@@ -162,6 +163,7 @@ module ppmrx
       .word_valid      (word_valid[i]),
       .word            (word[i]),
       .restart         (restart[i]),
+      .stopped         (stopped[i]),
       .drop_count      (word_drops[i]),
       .drop_event      (word_drop_event[i])
     );
@@ -239,6 +241,7 @@ module ppmrx
     .tracking         (sym_tracking),
     .word_valid       (word_valid),
     .restart          (restart),
+    .stopped          (stopped),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_data         (dec_data),

@@ -76,6 +76,13 @@ module skew_estimator
   logic                  drop;
   logic                  rebase_due;
   logic [LANES-1:0]      returning;
+  logic [LANES-1:0]      held;
+  logic [LANES-1:0]      missing;
+  logic [2:0]            member_count;
+  logic [2:0]            missing_count;
+  logic                  early;
+  logic                  read_ready;
+  logic                  early_leave;
   logic [LANES-1:0]      waiting;
   logic                  wait_in_range;
   logic                  marker_wait;
@@ -102,6 +109,7 @@ module skew_estimator
   // A lane with a kept place joins only the aligned lanes' marker of its own frame.
   assign any_aligned = |aligned;
   assign member = aligned & marker_valid;
+  assign missing = aligned & ~marker_valid;
   assign due = aligned & marker_due;
   assign candidate = lane_tracking & marker_valid & ~aligned & (~place_known | frame_match);
   assign waiting = returning & lane_tracking & ~aligned & ~marker_valid & place_behind;
@@ -127,10 +135,28 @@ module skew_estimator
   // reaches the stall limit.
   assign marker_wait = (|due) && ((|waiting) || !complete) && wait_in_range;
 
-  // Evict a silent lane at a stall
+  // Judge the markers of a hold that ran out
+  // The lanes whose markers are due are early unless they outnumber the lanes without one.
+  // An early lane has lost more symbols than the hold can take back, and its new occupancy
+  // can no longer be measured within the range, so it leaves instead of the read. Otherwise the
+  // lanes without a marker have missed it. Every pending marker is due when a group is read, so
+  // the count takes the pending ones and stays off the read path.
+  always_comb begin
+    member_count = '0;
+    missing_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      member_count = member_count + 3'(member[i]);
+      missing_count = missing_count + 3'(missing[i]);
+    end
+  end
+
+  assign early = member_count <= missing_count;
+  assign early_leave = read_ready && (|due) && !complete && !wait_in_range && early;
+
+  // Evict a silent lane at a stall, or early lanes
   // A lane whose front end withholds its words paces the reads, so the other lanes fill up.
   // Once one of them reaches the stall limit the silent lane leaves instead of them.
-  assign evict = aligned & silent & {LANES{|stall_full}};
+  assign evict = (aligned & silent & {LANES{|stall_full}}) | (due & {LANES{early_leave}});
 
   // Hold reads while a new marker's frame is predicted
   // A lane out of the groups with a kept place learns whether its new marker matches two cycles
@@ -141,7 +167,8 @@ module skew_estimator
   // Read a group in lockstep
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
   assign group_ready = any_aligned && ((aligned & ~ready) == '0);
-  assign read = (state == IDLE) && !request && !rebase && !marker_wait && !(|settling) && group_ready && (!bank_full || (|stall_full));
+  assign read_ready = (state == IDLE) && !request && !rebase && !(|settling) && group_ready && (!bank_full || (|stall_full));
+  assign read = read_ready && !marker_wait && !early_leave;
   assign drop = read && bank_full;
   assign group_issue = read && !bank_full;
   assign group_marker = read && (|due);
@@ -183,10 +210,21 @@ module skew_estimator
     end
   end
 
+  // Note the lanes that a marker group waits for
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (read) begin
+      held <= '0;
+    end else if (read_ready && marker_wait) begin
+      held <= held | waiting;
+    end
+  end
+
   // Mark lanes out of TRACK or out of the groups
-  // The mark is cleared by a join attempt, or by a marker group read while the lane's place is
-  // behind the reads, so a returning lane holds one marker group at most. A lane whose place is
-  // ahead keeps the mark.
+  // The mark is cleared by a join attempt, or by the read of a marker group that waited for
+  // the lane, so a returning lane holds one marker group at most. A group that could not wait,
+  // such as the first one after an alignment by the age rule, leaves the mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returning <= '0;
@@ -194,7 +232,7 @@ module skew_estimator
       for (int i = 0; i < LANES; i++) begin
         if (!lane_tracking[i] || aligned[i]) begin
           returning[i] <= 1'b1;
-        end else if (align[i] || (group_marker && place_behind[i])) begin
+        end else if (align[i] || (group_marker && held[i])) begin
           returning[i] <= 1'b0;
         end
       end
@@ -417,7 +455,7 @@ module skew_estimator
     else $error("group read during an alignment change");
   assert property (@(posedge clk) disable iff (!rst_n) !rebase || ((state != CLAMP) && (align == '0) && (realign == '0)))
     else $error("floor rebase during an alignment change");
-  assert property (@(posedge clk) disable iff (!rst_n) !read || !(|due) || complete || !wait_in_range)
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !(|due) || complete || (!wait_in_range && !early))
     else $error("marker group read before every aligned lane's marker arrived");
   assert property (@(posedge clk) disable iff (!rst_n) !(apply && initial_request) || age_order)
     else $error("initial floors taken from a marker that is not the youngest");
