@@ -832,8 +832,6 @@ module slot_sync
   logic             edge_advance;
   logic             edge_retard;
   logic             wrap_taken_back;
-  logic             found_advance;
-  logic             found_retard;
 
   // Carry the slip of the previous symbol beside the symbol slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -900,19 +898,19 @@ module slot_sync
   // The shift is +1 when the lane frames a slot later than the transmitter
   // and -1 when a slot earlier. A zone counts only after three symbols of
   // one sign, so that a background photon beside a pulse does not arm it. A
-  // wrap found on an edge pulse (m = 0 in the first or last slot) stays
-  // tentative while further edge pulses fall in the slot that the wrap
-  // leaves them in. Any other symbol of m = 0 takes it back. A symbol of
-  // either sign, or a pulse beside the data slots on the side that the wrap
-  // moves the last pulse to, confirms it. A wrap seen by the sign of m alone
-  // is tentative too, since a background photon beside a pulse of the dead
-  // zone gives it a sign. The second judged symbol of that sign after it, or
-  // a pulse beside, confirms it, since a background photon can give the first
-  // one its sign too. An edge pulse in the slot that the wrap leaves the
-  // pulses in keeps it open, and any other symbol judged takes it back. No edge
-  // pulse wraps against the sign of the host's rate at the loop, and after a
-  // wrap an edge pulse that the rate's sign agrees with is a tentative wrap
-  // back.
+  // wrap found on an edge pulse (m = 0 in the first or last slot) is
+  // tentative. A symbol of either sign, or a pulse beside the data slots on
+  // the side that the wrap moves the last pulse to, confirms it, and any
+  // symbol of m = 0 takes it back. A wrap seen by the sign of m alone is
+  // tentative too, since a background photon beside a pulse of the dead zone
+  // gives it a sign. The second judged symbol of that sign after it, or a
+  // pulse beside, confirms it, since a background photon can give the first
+  // one its sign too, and any other symbol judged takes it back. An edge
+  // pulse in the slot that a wrap leaves the pulses in takes it back as well:
+  // a pulse more than a quarter slot off centre shows its neighbour photon,
+  // so one of m = 0 has not wrapped. No edge pulse wraps against the sign of
+  // the host's rate at the loop, and after a wrap an edge pulse that the
+  // rate's sign agrees with is a tentative wrap back.
   always_comb begin
     logic signed [2:0] base;
     logic signed [2:0] moved;
@@ -920,7 +918,6 @@ module slot_sync
     logic              wrap_retard;
     logic              edge_pulse;
     logic              sign_wrap;
-    logic              own_edge;
     logic              side_confirm;
     logic              sign_before;
     logic              sign_same;
@@ -935,21 +932,14 @@ module slot_sync
     wrap_taken_back = 1'b0;
 
     // Settle a tentative wrap
-    if (tentative == 2'd1) begin
-      own_edge = base == 3'sd0 ? first_peak[0] : base == -3'sd1 && first_peak[1];
-      side_confirm = pulse_after;
-    end else begin
-      own_edge = base == 3'sd0 ? first_peak[15] : base == 3'sd1 && first_peak[14];
-      side_confirm = pulse_before;
-    end
+    side_confirm = tentative == 2'd1 ? pulse_after : pulse_before;
     // A symbol of the sign before a wrap seen by the sign would be a turn at
     // once, so it takes the wrap back like a pulse of m = 0 does
     sign_before = edge_valid && !offset_zero && (offset_positive == (tentative == 2'd1));
     sign_same = edge_valid && !offset_zero && !sign_before;
     sign_confirm = sign_same || side_confirm;
     if (tentative != 2'd0) begin
-      if (tentative_sign ? !sign_confirm && edge_valid && !(offset_zero && own_edge)
-                         : edge_valid && offset_zero && !own_edge) begin
+      if (tentative_sign ? !sign_confirm && edge_valid : edge_valid && offset_zero) begin
         base = base + 3'($signed(tentative));
         wrap_taken_back = 1'b1;
         // A symbol of the sign before a wrap by the sign shows the pulses
@@ -1022,8 +1012,6 @@ module slot_sync
       default: begin
       end
     endcase
-    found_advance = wrap_advance && !edge_pulse;
-    found_retard = wrap_retard && !edge_pulse;
 
     moved = base;
     if (wrap_advance) begin
@@ -1117,15 +1105,12 @@ module slot_sync
 
   // Keep one symbol until the next one has been judged
   // The next symbol can take back the wrap that was tentative when the kept
-  // symbol was framed, or find a wrap from the photons' side just after a
-  // kept edge pulse, and either moves the kept symbol by a slot. The loop
-  // takes its error from the live symbol, ahead of the keep.
+  // symbol was framed, which moves the kept symbol by a slot. The loop takes
+  // its error from the live symbol, ahead of the keep.
   logic              symbol_strobe;
   logic              keep_clock;
   logic [35:0]       keep_symbol;
   logic [1:0]        keep_shift;
-  logic              keep_edge_advance;
-  logic              keep_edge_retard;
   logic              keep_valid;
   logic signed [2:0] keep_moved;
   logic [1:0]        keep_settled;
@@ -1163,12 +1148,8 @@ module slot_sync
   always_ff @(posedge keep_clock or negedge rst_n) begin
     if (!rst_n) begin
       keep_shift <= '0;
-      keep_edge_advance <= 1'b0;
-      keep_edge_retard <= 1'b0;
     end else begin
       keep_shift <= shift_next;
-      keep_edge_advance <= edge_advance;
-      keep_edge_retard <= edge_retard;
     end
   end
 
@@ -1190,10 +1171,6 @@ module slot_sync
     keep_moved = 3'($signed(keep_shift));
     if (wrap_taken_back) begin
       keep_moved = keep_moved + 3'($signed(tentative));
-    end else if (found_advance && keep_edge_advance) begin
-      keep_moved = keep_moved - 3'sd1;
-    end else if (found_retard && keep_edge_retard) begin
-      keep_moved = keep_moved + 3'sd1;
     end
     if (keep_moved > 3'sd1) begin
       keep_settled = 2'b01;

@@ -127,6 +127,7 @@ struct Options {
   bool sign_twice = false;       // a wrap seen by the sign alone needs two more symbols of its sign to be confirmed
   bool sign_rearm = false;       // a wrap by sign taken back by a symbol of the sign before it leaves the finder armed
   bool background_before = false; // background drawn twice in the slot before data slot 0 (the models up to FM27)
+  bool edge_back = false;        // an edge pulse of m = 0 in a tentative wrap's own edge slot takes it back
 };
 
 // Forms of a background photon beside a pulse, each on one lane
@@ -994,11 +995,13 @@ class Model {
 
     // A true edge wrap puts its later edge pulses in one slot and the pulse
     // of its last data slot beside the symbol; any other edge pulse is the
-    // dead zone
+    // dead zone. With --edge-back an edge pulse in that slot takes the wrap
+    // back too, since a pulse past a quarter slot shows its neighbour photon
+    // and one of m = 0 lies within a quarter slot of its centre.
     bool side_back = false, side_confirm = false;
     if (options_.turn_sides && lane.tentative != 0) {
       int edge_slot = lane.tentative > 0 ? -base : 15 - base;
-      side_back = valid && m == 0 && k != edge_slot;
+      side_back = valid && m == 0 && (options_.edge_back || k != edge_slot);
       side_confirm = lane.tentative > 0 ? after > peak : before > peak;
     }
     bool signal_back = options_.turn_take_back && expect != 0 && lane.tentative != 0 && lane.tentative != expect;
@@ -1011,7 +1014,8 @@ class Model {
     // sign, or beside the data slots. A pulse of the sign before it takes it
     // back, since after a true wrap it would be a turn at once, and so does
     // a pulse of m = 0 other than an edge pulse in the slot that the wrap
-    // leaves the pulses in, whose neighbour photon may be lost.
+    // leaves the pulses in, whose neighbour photon may be lost. With
+    // --edge-back that edge pulse takes it back as well.
     // With --sign-twice the first symbol of the same sign only counts, and
     // a second one confirms, so that two background photons in the first
     // two symbols of the dead zone do not confirm a false wrap.
@@ -1021,7 +1025,7 @@ class Model {
     bool sign_confirm = false, sign_back = false, sign_first = false, before_sign = false;
     if (lane.tentative_sign) {
       int edge_slot = lane.tentative > 0 ? -base : 15 - base;
-      bool own_edge = valid && m == 0 && k == edge_slot;
+      bool own_edge = !options_.edge_back && valid && m == 0 && k == edge_slot;
       before_sign = valid && m != 0 && (m > 0) == (lane.tentative > 0);
       bool side = lane.tentative > 0 ? after > peak : before > peak;
       bool same_sign = valid && m != 0 && !before_sign;
@@ -2059,6 +2063,7 @@ std::string describe(const Options &options) {
   if (options.two_symbols) text += ", wraps by sign tentative and ties and two-sided pulses not judged";
   if (options.sign_twice) text += ", wraps by sign confirmed by two symbols of their sign";
   if (options.sign_rearm) text += ", finder armed again after a wrap by sign taken back by the sign before it";
+  if (options.edge_back) text += ", tentative wraps taken back by an edge pulse in their own slot";
   if (options.edge_guard) text += ", guard slot beside a decided edge pulse left out of the guard test";
   text += options.data_light ? ", edge neighbour photons dropped" : ", edge neighbour photons in the guard slots";
   if (options.background > 0) text += ", background 1 in " + std::to_string(options.background) + " slots";
@@ -2319,6 +2324,7 @@ int main(int argc, char **argv) {
     else if (arg == "--sign-twice") options.sign_twice = true;
     else if (arg == "--sign-rearm") options.sign_rearm = true;
     else if (arg == "--background-before") options.background_before = true;
+    else if (arg == "--edge-back") options.edge_back = true;
     else if (starts("--forms=")) forms = std::stoi(value("--forms="));
     else if (starts("--reacquire=")) reacquire = value("--reacquire=");
     else if (starts("--outages=")) outages = std::stoi(value("--outages="));

@@ -840,11 +840,15 @@ MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 # --sign-rearm leaves the finder armed when a symbol of the sign before
 # such a wrap takes it back. Up to run FM27 the model drew background twice
 # in the slot before data slot 0; --background-before gives those runs'
-# figures again.
+# figures again. --edge-back takes a tentative wrap back on an edge pulse
+# of m = 0 in the slot that the wrap leaves the pulses in, and the mended
+# rules drop --keep-back, since a pulse more than a quarter slot off centre
+# shows its neighbour photon and an edge pulse of m = 0 has not wrapped.
 MODEL_KEEP = $(MODEL_RSP)+--keep=1+--keep-back
 MODEL_TWO_SYMBOLS = $(MODEL_KEEP)+--edge-guard+--two-symbols
 MODEL_SIGN_TWICE = $(MODEL_TWO_SYMBOLS)+--sign-twice
-MODEL_MENDED = $(MODEL_SIGN_TWICE)+--sign-rearm
+MODEL_REARM = $(MODEL_SIGN_TWICE)+--sign-rearm
+MODEL_MENDED = $(subst +--keep-back,,$(MODEL_REARM))+--edge-back
 MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
 	rsp-keep1-back-bg=$(MODEL_KEEP)+--background=1024 \
 	edge-guard=$(MODEL_KEEP)+--edge-guard \
@@ -852,8 +856,11 @@ MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
 	two-symbols-bg=$(MODEL_TWO_SYMBOLS)+--background=1024 \
 	sign-twice=$(MODEL_SIGN_TWICE) \
 	sign-twice-bg=$(MODEL_SIGN_TWICE)+--background=1024 \
-	rearm=$(MODEL_MENDED) \
-	rearm-bg=$(MODEL_MENDED)+--background=1024 \
+	rearm=$(MODEL_REARM) \
+	rearm-bg=$(MODEL_REARM)+--background=1024 \
+	edge-back-kept-bg=$(MODEL_REARM)+--edge-back+--background=1024 \
+	edge-back=$(MODEL_MENDED) \
+	edge-back-bg=$(MODEL_MENDED)+--background=1024 \
 	data-light=$(MODEL_KEEP)+--data-light
 
 .PHONY: framing-model-turn
