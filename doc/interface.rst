@@ -189,12 +189,11 @@ lowest index on a tie. An all-zero word is an erasure.
 Near a slip of the lane the word is framed from the transmitter's wrap, one
 slot away from the lane's live framing where the two differ, as
 *Crinoid-PPMRX specification*, section Framing at a slip describes. After a
-step of the rate that turns a lane's pulses back, the lane can deliver up to
-2 words framed a slot off (``TURN_FRAMING_BOUND``), and after the lane is
-reset or lost and acquired again, up to 1 while its clock drifts and none
-while it does not (``REACQUIRE_FRAMING_BOUND``, section Reacquisition of the
-specification). Such a word holds the slots from one slot early or late.
-The lane replaces none of these words by zeros (``TURN_ERASE_BOUND`` = 0).
+step of the rate that turns a lane's pulses back, the lane can deliver 1
+word framed a slot off (``TURN_FRAMING_BOUND``), and after the lane is reset
+or lost and acquired again, none (``REACQUIRE_FRAMING_BOUND``, section
+Reacquisition of the specification). Such a word holds the slots from one
+slot early or late. The lane replaces none of these words by zeros (``TURN_ERASE_BOUND`` = 0).
 
 Each lane keeps one symbol until its next symbol has settled the kept
 symbol's framing (specification, section Keep of one symbol). A symbol

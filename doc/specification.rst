@@ -455,10 +455,10 @@ with one background photon in 1,024 slots in every slot, guard slots
 included, and with ``MIN_PHOTONS`` at most half of ``DWELL`` (the reset
 values). A dwell of D symbols then holds at least D - 1 photons, so T always
 reaches ``MIN_PHOTONS``. A pulse that lies more than a quarter slot from its
-slot centre puts one of its photons in the neighbouring slot, which is a
-guard slot for a pulse in data slot 15 or 0. The table below and the time
-bound above are for pulses within a quarter slot of their centres that keep
-their place in the lane's slots.
+slot centre keeps at least two photons in its own slot and puts one more in
+the neighbouring slot, which is a guard slot for a pulse in data slot 15 or
+0. The table below and the time bound above are for pulses within a quarter
+slot of their centres that keep their place in the lane's slots.
 
 A lane clock offset of up to 200 ppm that drifts no pulse only lengthens the
 dwells, as given above. Where a lane's own offset drifts its pulses against
@@ -695,22 +695,18 @@ symbol of the same sign after it confirms it, since a background photon can
 give the first one its sign too, and so does a pulse beside the data slots
 on the side to which the wrap moved the pulses (guard slot 16 after an
 advance wrap, the slot before data slot 0 after a retard wrap). A symbol of
-m = 0 takes it back, since the pulses after a true wrap lie more than a
-quarter slot off centre and show their neighbour photon, and so does a
-symbol of the first sign, which would be a wrap back at once. A symbol of
-the first sign shows the pulses still on that side, so after it the finder
-stays armed for the same wrap, while a take-back by a symbol of m = 0 ends
-the arming. An edge pulse in the slot that the wrap leaves the pulses in
-(below) keeps it open.
+m = 0 takes it back, an edge pulse included, since the pulses after a true
+wrap lie more than a quarter slot off centre and show their neighbour
+photon, and so does a symbol of the first sign, which would be a wrap back
+at once. A symbol of the first sign shows the pulses still on that side, so
+after it the finder stays armed for the same wrap, while a take-back by a
+symbol of m = 0 ends the arming.
 
 An edge pulse, in slot 0 or 15 of the live framing with no neighbour photon,
-shows m = 0, and its position tells on which side of the wrap it lies. A
-wrap found on an edge pulse is tentative. It stays tentative while further
-edge pulses fall in the edge slot that the wrap leaves the pulses in (data
-slot 0 after an advance wrap, data slot 15 after a retard wrap, counted in
-the framing of the delivered word), and any other symbol of m = 0 takes it
-back. A symbol of either sign confirms it, and so does a pulse beside the
-data slots on the side to which the wrap moved the pulses. No slip is
+shows m = 0. A wrap found on an edge pulse is tentative, and the next
+judged symbol settles it: a symbol of m = 0 takes it back, an edge pulse
+included, and a symbol of either sign confirms it, as does a pulse beside
+the data slots on the side to which the wrap moved the pulses. No slip is
 requested while a wrap is tentative.
 
 The finder also reads the sign of the host's rate. ``timing_loop`` forms it
@@ -739,28 +735,28 @@ the first rate, no lane slips against its drift or leaves the groups, and no
 symbol is framed a slot off or erased, unless the step turns the lane's
 pulses back. A lone lane whose pulses wrap at rate 0 slips at its own wraps
 with no symbol off. These statements hold for the pulses of `Photon
-statistics`_ without background photons.
+statistics`_ without background photons, and not for a pulse beyond a
+quarter slot that keeps fewer than two photons in its own slot.
 
 A background photon can still frame a symbol a slot off, and the bounds below
-do not cover it. The first symbol after a wrap with a background photon
-opposite its neighbour photon is not judged, so it leaves at the shift from
-before the wrap: its photons lie alike on either side of the wrap, so no
-receiver can tell from them. Two background photons beside the pulses of the
-two symbols that enter the dead zone leave the first of them a slot off,
-and three confirm a false wrap, after which the lane stays a slot off until
-its next wrap or its loss. In the cycle model with one background photon in
-1,024 slots (run FM33 of ``runs/framing-background.rst``), the slow steps,
-grids and walks framed 4,098 symbols off at steps that keep the direction
-over 8,531,357 wraps of all steps, at most 4 in a lane from one step to the
+do not cover it. At steps that keep the direction, one photon does so only
+to the first symbol after a wrap with the photon opposite its neighbour
+photon. That symbol is not judged, so it leaves at the shift from before
+the wrap: its photons lie alike on either side of the wrap, so no receiver
+can tell from them. Two background photons beside the pulses of the two
+symbols that enter the dead zone leave the first of them a slot off, and
+three confirm a false wrap, after which the lane stays a slot off until its
+next wrap or its loss. In the cycle model with one background photon in
+1,024 slots (run FM36 of ``runs/framing-background.rst``), the slow steps,
+grids and walks framed 3,453 symbols off at steps that keep the direction
+over 8,531,357 wraps of all steps, at most 3 in a lane from one step to the
 next, and lost one lane, at a turn.
 
 A step turns a lane's pulses back when the lane's next wrap goes the other
 way from its last one: a reversal of the rate, or a rate of the other sign
 after a hold at 0, or a lane whose own offset drifts it against a slow rate.
-Where the pulses turn back inside a zone, the first symbol of the dead zone
-can be an edge pulse, and one symbol cannot tell it from a wrap. From such a
-step to the next step of the rate, a lane delivers at most
-``TURN_FRAMING_BOUND`` = 2 symbols framed a slot off (decoded one slot early
+From such a step to the next step of the rate, a lane delivers at most
+``TURN_FRAMING_BOUND`` = 1 symbol framed a slot off (decoded one slot early
 or late) and at most ``TURN_ERASE_BOUND`` = 0 erased, and no lane slips
 against its drift or leaves the groups. The bounds are taken from the cycle
 model (`Bound at a turn`_), not proven. A turn with no symbol off is the aim,
@@ -771,44 +767,35 @@ Keep of one symbol
 
 Each lane keeps its last framed symbol (36 bits, the slot before data slot
 0, the 16 data slots and guard slot 16) until the finder has judged its next
-symbol, and only then delivers it. The next symbol can change the kept
-symbol's shift in two ways:
-
-* If it takes back a tentative wrap, found on an edge pulse or by the sign
-  alone, the kept symbol was framed while that wrap was open, and it leaves
-  at the shift from before the wrap.
-* If it shows a wrap that is not found on an edge pulse (a change of the
-  neighbour photon's side, tentative or not, or a pulse beside the data
-  slots), and the kept symbol is an edge pulse of a wrap the same way, the
-  kept symbol leaves with the new shift too. An edge pulse of an advance wrap shows m = 0 with
-  its pulse in data slot 1 of its delivered framing, and one of a retard
-  wrap in data slot 14.
-
-The second rule rests on the drift. A pulse cannot cross the dead zone,
-half a slot, within one symbol at any rate of this specification (at most
-0.029 slot a symbol at 1/800 slot per slot and 200 ppm), so an edge pulse
-just before such a wrap already lies after it. The shift of the kept symbol
-stays within one slot each way.
+symbol, and only then delivers it. If the next symbol takes back a
+tentative wrap, found on an edge pulse or by the sign alone, the kept
+symbol was framed while that wrap was open, and it leaves at the shift from
+before the wrap. A wrap found on the next symbol does not move the kept
+symbol. A kept pulse of m = 0 lies within a quarter slot of its centre, and
+no pulse moves a quarter slot within one symbol at any rate of this
+specification (at most 0.029 slot a symbol at 1/800 slot per slot and
+200 ppm), so it has not wrapped. The shift of the kept symbol stays within
+one slot each way.
 
 The kept slots and the delivered word are written on the lane's symbol
 strobe only, through a clock gate that the scan enable opens in shift. The
 loop takes its error from the live symbol, ahead of the keep, so the loop
 latency (`Loop latency`_) is unchanged. The keep delays every lane's data by
-one symbol, 2 to 5 core cycles (mean 3.33, run FM31 of
+one symbol, 2 to 5 core cycles (mean 3.33, run FM35 of
 ``runs/framing-background.rst``), the same in every lane, so the deskew
 buffer's range and alignment are unchanged. A lane that leaves TRACK drops its kept
 symbol, so every track delivers one symbol fewer than it frames.
 
-A tentative wrap can stay open for more than one symbol (up to 3 symbols
-before it is taken back in run FM31), and a keep of one symbol mends only
+A tentative wrap can stay open for more than one symbol (up to 2 symbols
+before it is taken back in run FM35), and a keep of one symbol mends only
 the last of them. The symbols framed before that still leave at the
 tentative offset, and they make up the bounds below.
 
 Bound at a turn
 ---------------
 
-The cycle model of the loop (``make framing-model-turn``, run FM31 of
-``runs/framing-background.rst``, variant ``rearm``, held to the RTL by
+The cycle model of the loop (``make framing-model-turn``, run FM35 of
+``runs/framing-background.rst``, variant ``edge-back``, held to the RTL by
 ``make loop-trace``) ran every step between two of 0, +-1/3200, +-1/1600
 and +-1/800 slot per slot after holds of 300 to 5,000 symbols, over
 1,030,396 wraps with the lane clocks within 200 ppm and 580,977 with every
@@ -822,7 +809,7 @@ background.
    :widths: 40 60
 
    * - Steps
-     - Model (run FM31)
+     - Model (run FM35)
    * - Keeping the direction of every lane's wraps
      - 0 symbols off or erased, no lane lost, in every class
    * - Lone lane at rate 0, up to 200 ppm
@@ -830,28 +817,27 @@ background.
    * - Turning back, slow steps from 0
      - 2 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, grid at 200 ppm
-     - 158 symbols off, at most 1 in a lane from one step to the next
+     - 156 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 200 ppm
-     - 691 symbols off, at most 2 in a lane from one step to the next
+     - 662 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, grid at 0 ppm
-     - 126 symbols off, at most 1 in a lane from one step to the next
+     - 121 symbols off, at most 1 in a lane from one step to the next
    * - Turning back, walks at 0 ppm
-     - 738 symbols off, at most 2 in a lane from one step to the next
+     - 730 symbols off, at most 1 in a lane from one step to the next
    * - Every turning class
      - No symbol erased, no lane lost, no slip against the drift
 
 These are measured figures of the model. ``TURN_FRAMING_BOUND`` is the
-largest of them, 1 in the grid and 2 in the walks. The symbols off include
-the symbol between a wrap and a wrap back at once, which the finder takes
-back as it takes back a false wrap. The bench runs ``rate_reversals`` and
-``rate_steps`` hold every step that keeps a lane's direction to 0 symbols
-off and 0 erased, and every turning step to ``TURN_FRAMING_BOUND`` off and
-``TURN_ERASE_BOUND`` erased, which are the testbench's defaults. With
-background photons the turning classes of run FM33 framed up to 3 symbols
-off in a lane from one step to the next in the grids and walks, and one lane
-46 and then lost it in the walks at 0 ppm, where a background photon gave
-the symbol after a turn's edge pulse the sign before it, besides the cases
-of `Framing at a slip`_.
+largest of them, 1. The symbols off include the symbol between a wrap and a
+wrap back at once, which the finder takes back as it takes back a false
+wrap. The bench runs ``rate_reversals`` and ``rate_steps`` hold every step
+that keeps a lane's direction to 0 symbols off and 0 erased, and every
+turning step to the bounds that ``+turn_framing_bound`` and
+``+turn_erase_bound`` give. With background photons the turning classes of
+run FM36 framed up to 3 symbols off in a lane from one step to the next in
+the grids and walks, and one lane 46 and then lost it in the walks at
+0 ppm, where a background photon gave the symbol after a turn's edge pulse
+the sign before it, besides the cases of `Framing at a slip`_.
 
 Reacquisition
 -------------
@@ -860,22 +846,20 @@ A lane that is reset, or whose pulses are lost and come back, acquires
 again through SEARCH and VERIFY while its own clock offset keeps drifting
 its pulses, and its finder starts again from a cleared state when it enters
 TRACK. Early in the new track the finder can arm the wrong way and take the
-first edge pulse of the dead zone as a wrap, so a few symbols can leave a
-slot off before the wrap is taken back. The keep mends the last of them,
-the symbol kept when the wrap is taken back. From the lane's entry into
-TRACK to the next step of the rate, or to its next loss, a lane delivers at
-most ``REACQUIRE_FRAMING_BOUND`` = 1 symbol framed a slot off while its
-drift is up to 200 ppm, none while its drift is 0, and none erased.
+first edge pulse of the dead zone as a wrap. The next judged symbol of the
+dead zone takes it back, and the keep mends the symbol kept while it was
+open. From the lane's entry into TRACK to the next step of the rate, or to
+its next loss, a lane whose drift is up to 200 ppm delivers at most
+``REACQUIRE_FRAMING_BOUND`` = 0 symbols framed a slot off and none erased.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Drift of the lane's clock
-     - Model (run FM31)
+     - Model (run FM35)
    * - 50, 100 and 200 ppm either way (200 ppm is 1/5000 slot per slot)
-     - 2 symbols off in 3,360 reacquisitions, at most 1 in a lane after one,
-       none erased
+     - 0 symbols off in 3,360 reacquisitions, none erased
    * - 0 ppm
      - 0 symbols off in 560 reacquisitions, none erased
 
@@ -883,11 +867,10 @@ In the model a lane is reset, or its pulses are blanked for 150 symbols, at
 rate 0 and at the grid's rates. The model brings a lane back only on a whole
 symbol with its pulses near the slot centre, and a lane brought back on or
 just before a wrap starts a slot off and is lost again, with every finder
-alike (``runs/framing-3.0.rst``, section Reacquisition in steady drift). A
-reacquisition with no symbol off is the aim, and it is not reached at
-200 ppm. With one background photon in 1,024 slots (run FM33) the same
-reacquisitions framed 145 symbols off at 50 to 200 ppm, at most 2 in a lane
-after one, and 18 at 0 ppm, which the bound above does not cover.
+alike (``runs/framing-3.0.rst``, section Reacquisition in steady drift).
+With one background photon in 1,024 slots (run FM36) the same
+reacquisitions framed 109 symbols off at 50 to 200 ppm, at most 2 in a lane
+after one, and 17 at 0 ppm, which the bound above does not cover.
 
 Loop latency
 ------------

@@ -462,3 +462,191 @@ could not fail. ``finish_framing`` now keeps the slips it reads since
 ``start_framing``, and the three tests judge those; the first run of
 ``background_rearm`` with the old reading failed on the counters alone
 (``slipped 0 ahead and 0 back``) while its note showed the one slip.
+
+A pulse of the dead zone in a wrap's edge slot
+----------------------------------------------
+
+A lane whose pulses lay 0.45 slot late and drifted early at ``DOPPLER`` 0
+framed one word a slot off when the first symbol within a quarter slot of
+the centre had a background photon before its pulse and the next pulse fell
+in data slot 1. The first symbol gave a wrap by the sign. The next pulse,
+of m = 0, lay in data slot 0 of the wrap's framing, and the take-back test
+counted it as the wrap's own edge pulse and kept the wrap open, so the kept
+symbol left at the tentative shift. The symbol after it took the wrap back,
+a symbol too late.
+
+The exception dates from a transmitter that dropped the neighbour photon of
+an edge pulse. A pulse more than a quarter slot off centre keeps at least
+two photons in its slot and puts one beside it, so after a true wrap every
+pulse shows its neighbour photon, and a judged pulse of m = 0 lies within a
+quarter slot of its centre and has not wrapped. The same exception acted in
+three rules, each counting such a pulse as a wrap's own:
+
+* the take-back of a wrap by the sign, advance (data slot 0 of the wrap's
+  framing) and retard (data slot 15);
+* the take-back of a wrap found on an edge pulse, both ways, which left an
+  edge wrap open over a second pulse of the dead zone in the same slot;
+* the keep, which moved a kept edge pulse (m = 0 in data slot 1 or 14) with
+  a wrap found on the next symbol, though under the pulses above that wrap
+  can only be false.
+
+The fix takes a tentative wrap back on every judged symbol of m = 0, and the
+keep moves a symbol only when its wrap is taken back. The RTL loses the
+own-edge select and the two registers a lane of the kept edge pulse. The
+model's option ``--edge-back`` gives the new take-back, and ``MODEL_MENDED``
+adds it and drops ``--keep-back``. ``MODEL_REARM`` keeps the rules of runs
+FM31 to FM33.
+
+Runs
+~~~~
+
+Runs FM35 to FM38 are ``make framing-model-turn`` with the variant named, on
+the model of commit c5c4e10 (sha256 d2a90776...), 2 threads, two runs side
+by side:
+
+=====  =======================  ======================================================  ===========
+Run    Variant                  Rules and background                                    Wall time
+=====  =======================  ======================================================  ===========
+FM35   ``edge-back``            ``MODEL_MENDED``, no background                         5 min 47 s
+FM36   ``edge-back-bg``         ``MODEL_MENDED``, 1 in 1,024 slots                      7 min 24 s
+FM37   ``edge-back-kept-bg``    FM33's and ``--edge-back``, 1 in 1,024 slots            7 min 15 s
+FM38   ``rearm-bg``             FM33's rules, 1 in 1,024 slots                          7 min 15 s
+=====  =======================  ======================================================  ===========
+
+FM38 gives FM33's figures again in every run, so the new option leaves the
+old rules unchanged. Without background (FM35 against FM31):
+
+==================================  ====================  ====================
+Class                               FM31                  FM35
+==================================  ====================  ====================
+Keep steps, every run               0                     0
+Lone lane                           0                     0
+Turning, slow steps                 2 (1)                 2 (1)
+Turning, grid at 200 ppm            158 (1)               156 (1)
+Turning, walks at 200 ppm           691 (2)               662 (1)
+Turning, grid at 0 ppm              126 (1)               121 (1)
+Turning, walks at 0 ppm             738 (2)               730 (1)
+Reacquired, 50 to 200 ppm           2 (1)                 0
+Reacquired, 0 ppm                   0                     0
+False wrap form                     12                    0
+False wrap 2 form                   106                   100
+==================================  ====================  ====================
+
+The most in a lane from one step to the next is in parentheses. No run
+erased a symbol, lost a lane or slipped one against its drift. A tentative
+wrap stayed open over at most 2 symbols before its take-back (3 in FM31),
+and the keep's delay is unchanged (2 to 5 core cycles, mean 3.33). The
+largest turning figure is now 1 in a lane in every class, and the
+reacquisitions frame none off at any drift. Dropping ``--keep-back``
+changed nothing here: the same rules with it, run on the working model
+before commit c5c4e10 (``build/model-frame/x-eb``), gave the same figures
+in all nine runs. With background:
+
+=========================  =================  =================  =================
+Figure                     FM38 (as FM33)     FM37               FM36
+=========================  =================  =================  =================
+Rules                      before             take-back mended   both mended
+Off at keep steps          4,098 (4)          3,745 (3)          3,453 (3)
+Off at turns, most         3 grids, 46 w0     3 grids, 46 w0     3 grids, 46 w0
+Lanes lost                 1                  1                  1
+After reacquisitions       584 and 87         527 and 78         471 and 73
+In the reacquisitions      145 (2), 18 (1)    126 (2), 18 (1)    109 (2), 17 (1)
+Slips against the drift    25                 25                 25
+Forms                      110                100                100
+=========================  =================  =================  =================
+
+*46 w0* is the lane lost at a turn in the walks at 0 ppm, which FM32 traced
+and which is left open. The keep steps are the slow steps, grids and walks,
+over 8,531,357 wraps. At steps of one sign FM36 framed 230 symbols off in
+225,034 wraps in the grid at 200 ppm and 1,030 in 1,125,526 in the walks,
+about one in 1,024 wraps: the odds of a background photon in the one slot
+opposite the neighbour photon of the first symbol after a wrap. The forms
+leave only the first symbol of ``false wrap 2``, once in each of its 100
+runs.
+
+One pair of the grid was traced alone (``--only=3,5 --wraps=20000
+--trace``, steps between +1/1600 and +1/800 at 200 ppm, both keep steps),
+with a scratch copy of the model of commit c5c4e10 that also prints each
+background photon (``build/model-frame/trace``). It framed 78 symbols off
+in 62,823 wraps. Every one of them had a background photon opposite the
+neighbour photon of a pulse beside a wrap, in 70 cases of a pulse within
+0.04 slot of the half slot. In 65 it was the only background photon of
+the lane in the 20 cycles before the symbol left, and 3 had a second one
+beside a pulse. The other steps were not traced.
+
+RTL, loop trace and bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make loop-trace`` on commit c5c4e10 with ``MODEL_MENDED``
+(``build/loop-trace-edge``, 4 jobs) gave 14 passed, every bench run ``BENCH
+PASS`` and 0 lines different. Replayed with ``MODEL_REARM`` the same traces
+differ in no line either: the bench's runs hold no pulse of m = 0 in a
+wrap's edge slot while a wrap is open. The trace compares the live shift,
+not the shift at which the kept symbol leaves.
+
+Five inputs were run on the bench, from a scratch copy of it with one test
+added (``build/scratch-case3``, not committed), on the RTL of commit
+6b266e7 and of c5c4e10, through the loop trace. Every input has lane 1
+held to no word off or erased, at ``DWELL`` 512, ``DOPPLER`` 0 and drift
+of 1/5000 slot per slot toward the centre; symbol k is the first within a
+quarter slot of it:
+
+=======  ===================================================  ====================  =========
+Input    Symbols k and k + 1 (k + 2)                          6b266e7               c5c4e10
+=======  ===================================================  ====================  =========
+1        0.45 late; k: 3 in data slot 0, 1 before it;         k erased (0x0)        pass
+         k + 1: 3 in data slot 1
+2        0.45 late; k and k + 1: 3 in data slot 1             k in slot 0, not 1    pass
+3        0.45 early; k: 3 in data slot 15, 1 in guard 16;     k erased (0x0)        pass
+         k + 1: 3 in data slot 14
+4        0.45 early; k and k + 1: 3 in data slot 14           k in slot 15, not 14  pass
+5        after a retard wrap, 0.46 late; k: 3 in data         k in slot 0, not 1    pass
+         slot 1; k + 1: 3 in slot 5, 1 in slot 4; k + 2: 3
+         in slot 8
+=======  ===================================================  ====================  =========
+
+Inputs 1 to 4 each differ in one ``sym`` line between the two RTLs' traces
+and replay at 0 lines different with their own rules. Input 5 shows the
+keep alone, which the trace does not see. The bench's own test
+``background_open_wrap`` expects the old rule: it sends an edge pulse in
+data slot 1 after a wrap by the sign and holds symbol A to exactly one word
+off. It passes on 6b266e7 and fails on c5c4e10 (``lane 2: 0 words a slot
+off and 0 erased after the open wrap, only symbol 37961 a slot off
+expected``), and it fails the bench's registers run until it is changed.
+
+The sign-off bench (``signoff run signoff/ppmrx.toml --only
+lock,design,bench``, ``build/bench-frame``, on 4 cores) on commit c5c4e10
+passed 19 of its 20 items and failed the registers run on
+``background_open_wrap`` alone; the tests after it in that run passed::
+
+   FAIL  bench        19 of 20 items passed, 1236 s
+           fail run/test=registers,then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap: BENCH FAIL, after: 1172903700 ERROR: lane 2: 0 words a slot off and 0 erased after the open wrap, only symbol 37960 a slot off expected
+
+The bench's runs that hold ``rate_steps``, ``rate_reversals``,
+``reset_drift_ahead`` to ``far_reset_200``, ``loss_drift_ahead`` to
+``far_loss_200`` and ``far_reset_0`` were repeated from the built bench
+with ``+turn_framing_bound=1 +reacquire_framing_bound=0``
+(``build/bench-bounds``), and all five gave ``BENCH PASS`` with no error.
+The same runs through the loop trace passed on c5c4e10
+(``build/bounds-new``) and on 6b266e7 as well (``build/bounds-old``): the
+far reacquisitions send the first pulse of the dead zone in the edge slot,
+but the next pulse is random, so they cannot tell the two finders apart.
+Input 4 holds that case.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+* Synthesis, layout, coverage and mutants were not run on the mended RTL.
+  It drops two registers a lane (``keep_edge_advance`` and
+  ``keep_edge_retard``), which the committed scan chain list of run C37's
+  layout still names.
+* The loop trace does not compare the shift at which a kept symbol leaves,
+  so only input 5 above, on a scratch bench, holds the change in the keep.
+* A wrap found on an edge pulse is never a true wrap for the pulses of the
+  specification, whose pulses beyond a quarter slot all show their
+  neighbour photon, and it stays as it was: one symbol of either sign
+  confirms it. The lane lost at a turn in the walks at 0 ppm (FM32 to
+  FM36) is such a wrap, kept by a background photon.
+* The scratch bench and the scratch model that prints background photons
+  are not committed. The bench's own case for this fault is left to its
+  owner, with inputs 1 to 5 above.

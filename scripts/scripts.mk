@@ -913,8 +913,10 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 # folders of the RTL and the testbench, for example an older release. The
 # lanes slip from their own wrap finders, keep one symbol, credit the light
 # of edge pulses in the guard test and judge no wrap on one disturbed
-# symbol, so the model runs with MODEL_MENDED by default; release 3.0's RTL
-# needs '$(subst +, ,$(MODEL_KEEP))', and an RTL that still slips from the
+# symbol, so the model runs with MODEL_MENDED by default; the RTL that kept
+# a wrap open over an edge pulse in its own slot (commit 6b266e7) needs
+# '$(subst +, ,$(MODEL_REARM))', release 3.0's RTL
+# '$(subst +, ,$(MODEL_KEEP))', and an RTL that still slips from the
 # loop's crossings needs +define+LOOP_TRACE_LOOP_SLIPS and the model without
 # options. The bench's own verdict is shown and not judged.
 LOOP_TRACE_DIR ?= build/loop-trace
