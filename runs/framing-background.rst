@@ -622,6 +622,10 @@ passed 19 of its 20 items and failed the registers run on
    FAIL  bench        19 of 20 items passed, 1236 s
            fail run/test=registers,then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap: BENCH FAIL, after: 1172903700 ERROR: lane 2: 0 words a slot off and 0 erased after the open wrap, only symbol 37960 a slot off expected
 
+The failing run is listed in ``tb/pending`` (``ppmrx:bench:run/test=registers*``),
+and the same command run again on commit 8474502 (``build/bench-frame2``)
+read ``OPEN  bench  19 of 20 items passed`` with the same failure.
+
 The bench's runs that hold ``rate_steps``, ``rate_reversals``,
 ``reset_drift_ahead`` to ``far_reset_200``, ``loss_drift_ahead`` to
 ``far_loss_200`` and ``far_reset_0`` were repeated from the built bench
