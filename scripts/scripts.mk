@@ -840,11 +840,15 @@ MODEL_KEEP_VARIANTS = release-2.0=$(MODEL_RELEASE) \
 # --sign-rearm leaves the finder armed when a symbol of the sign before
 # such a wrap takes it back. Up to run FM27 the model drew background twice
 # in the slot before data slot 0; --background-before gives those runs'
-# figures again.
+# figures again. --edge-back takes a tentative wrap back on an edge pulse
+# of m = 0 in the slot that the wrap leaves the pulses in, and the mended
+# rules drop --keep-back, since a pulse more than a quarter slot off centre
+# shows its neighbour photon and an edge pulse of m = 0 has not wrapped.
 MODEL_KEEP = $(MODEL_RSP)+--keep=1+--keep-back
 MODEL_TWO_SYMBOLS = $(MODEL_KEEP)+--edge-guard+--two-symbols
 MODEL_SIGN_TWICE = $(MODEL_TWO_SYMBOLS)+--sign-twice
-MODEL_MENDED = $(MODEL_SIGN_TWICE)+--sign-rearm
+MODEL_REARM = $(MODEL_SIGN_TWICE)+--sign-rearm
+MODEL_MENDED = $(subst +--keep-back,,$(MODEL_REARM))+--edge-back
 MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
 	rsp-keep1-back-bg=$(MODEL_KEEP)+--background=1024 \
 	edge-guard=$(MODEL_KEEP)+--edge-guard \
@@ -852,8 +856,11 @@ MODEL_LIGHT_VARIANTS = rsp-keep1-back=$(MODEL_KEEP) \
 	two-symbols-bg=$(MODEL_TWO_SYMBOLS)+--background=1024 \
 	sign-twice=$(MODEL_SIGN_TWICE) \
 	sign-twice-bg=$(MODEL_SIGN_TWICE)+--background=1024 \
-	rearm=$(MODEL_MENDED) \
-	rearm-bg=$(MODEL_MENDED)+--background=1024 \
+	rearm=$(MODEL_REARM) \
+	rearm-bg=$(MODEL_REARM)+--background=1024 \
+	edge-back-kept-bg=$(MODEL_REARM)+--edge-back+--background=1024 \
+	edge-back=$(MODEL_MENDED) \
+	edge-back-bg=$(MODEL_MENDED)+--background=1024 \
 	data-light=$(MODEL_KEEP)+--data-light
 
 .PHONY: framing-model-turn
@@ -906,8 +913,10 @@ framing-model-turn: $(MODEL_TURN_DIR)/framing_model
 # folders of the RTL and the testbench, for example an older release. The
 # lanes slip from their own wrap finders, keep one symbol, credit the light
 # of edge pulses in the guard test and judge no wrap on one disturbed
-# symbol, so the model runs with MODEL_MENDED by default; release 3.0's RTL
-# needs '$(subst +, ,$(MODEL_KEEP))', and an RTL that still slips from the
+# symbol, so the model runs with MODEL_MENDED by default; the RTL that kept
+# a wrap open over an edge pulse in its own slot (commit 6b266e7) needs
+# '$(subst +, ,$(MODEL_REARM))', release 3.0's RTL
+# '$(subst +, ,$(MODEL_KEEP))', and an RTL that still slips from the
 # loop's crossings needs +define+LOOP_TRACE_LOOP_SLIPS and the model without
 # options. The bench's own verdict is shown and not judged.
 LOOP_TRACE_DIR ?= build/loop-trace
