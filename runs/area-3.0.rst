@@ -137,3 +137,106 @@ against a limit of 0.50 ns. These were not traced.
 
 The netlist of R30-7 was not proved equal to the RTL again, although its
 cells changed size only or are buffers.
+
+Starting utilization
+--------------------
+
+The outline check (``make outline``) failed on run C37. Its floorplan DEF
+holds 368,916 um2 of cells and 1,901,004 um2 of memories over a core of
+2,623.84 x 1,874.08 um (the rows), 46.16% against the window of 44% to 46%
+in ``flow/settings.tcl``. The window needs at most 360,948 um2 of cells in
+this core, so 7,969 um2 (2.2%) must go. The die is 5,013,549 um2 against
+the specification's limit of 5,020,000 um2, so the core can grow by little.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Run OU1 is ``make synth THREADS=4`` on the working tree. Its netlist is the
+one that C37's floorplan was made from, byte for byte. Registers and clock
+gates take 190,102 um2 (51.5%) in 7,544 cells, 5,866 of them dfrtp_1 at
+146,791 um2. Full adders, XOR gates and majority cells take 39,500 um2 and
+the rest of the logic 139,314 um2. By module (``make synth-modules``) the
+loop is the largest block at 63,626 um2 of cells, 26,669 um2 of them
+registers. The register policy keeps every register of the RTL, so only the
+logic between them can shrink.
+
+Synthesis already trades spare time for area. It estimates the core clock
+met with 0.001 ns to spare, so no slack is left to give. Run OU6 measures
+how much area the clock costs at all: with every clock at 40 ns the cells
+come to 365,566 um2, only 3,350 um2 (0.9%) below OU1. That netlist misses
+the real clock by 20 ns and serves as a bound only.
+
+Attempts
+~~~~~~~~
+
+Each synthesis trial ran ``make synth THREADS=4 SYN_DIR=build/trial/NAME``
+with a changed copy of the synthesis script, which was not committed.
+
+1. Area recovery in synthesis. The highest effort (OU2) searches the sized
+   cells longer and gave 366,635 um2, 2,281 um2 less, with 0.05 ns of
+   estimated slack, in three times the time (2m45s against 55s). Area as
+   the goal on top of it (OU3) gave 366,705 um2, no further gain.
+
+2. a222oi_1 allowed again (OU4). Synthesis chose no a222oi_1 at all, with
+   or without its surcharge for cells whose pins crowd one track (OU5, the
+   same netlist). The 1,774 um2 that OU4 saves come from another draw of
+   the same logic, not from the cell, so the bar in the synthesis script
+   neither pays nor costs today, and it stays.
+
+3. A larger core within the die limit (OU7). Of the outlines with whole
+   rows and sites, the 10.12 x 10.88 um ring and the 1.3 to 1.5 aspect
+   window, the largest core under 5,020,000 um2 of die is 4,924,843 um2
+   (711 rows, aspect 1.31), which would move every memory column. One row
+   more and a core width of exactly 5,704 sites, with the 0.40 um beyond
+   the last site taken off, gives 4,924,423 um2 (690 rows of 2,623.84 um,
+   die 2,644.08 x 1,898.56 um, 5,019,945 um2, aspect 1.393). OU7 ran the
+   floorplan stage with these settings as ``FLOW_OVERRIDES`` on OU2's
+   netlist, then ``make outline`` with that floorplan as both DEFs:
+
+   ::
+
+      outline: starting: die 2644.08 x 1898.56 um, core 2623.84 x 1876.80 um, 33336 cells and macros, 2267639 um2, utilization 46.0%
+      outline: pass aspect: die 2644.08 x 1898.56 um, aspect 1.393, window 1.3 to 1.5
+      outline: FAIL starting_utilization: 46.0% at the floorplan, window 44% to 46%
+
+   The printed 46.0% is 46.049% rounded. This core allows 364,231 um2 of
+   cells, and the largest one 364,424 um2.
+
+Runs
+~~~~
+
+Utilization is cells and memories over the rows, as ``scripts/outline.tcl``
+counts them, over C37's core and over OU7's. Estimated slack is
+synthesis's estimate of the layout for core_clk, and ideal slack is the
+worst path of ``build/syn/paths.txt`` (ideal clocks, wires by fan-out,
+before repair).
+
+=====  ==================================  ======  ===========  =========  =========  =======  =======  =====
+Run    Change over OU1                     Cells   Cells, um2   Estimated  Ideal      C37      OU7      Wall
+                                                                slack, ns  slack, ns  core     core
+=====  ==================================  ======  ===========  =========  =========  =======  =======  =====
+OU1    none                                33,716  368,916      +0.001     -2.491     46.162%  46.095%  55s
+OU2    highest effort                      33,336  366,635      +0.05      -2.898     46.116%  46.049%  2m45s
+OU3    OU2 with area as the goal           33,196  366,705      +0.02      -2.511     46.117%  46.050%  2m46s
+OU4    a222oi_1 allowed                    33,300  367,142      +0.000     -2.610     46.126%  46.059%  55s
+OU5    OU4 without the crowded-pin charge  33,300  367,142      +0.000     -2.610     46.126%  46.059%  52s
+OU6    every clock at 40 ns (bound)        32,604  365,566      n/a        -20.353    46.094%  46.027%  40s
+=====  ==================================  ======  ===========  =========  =========  =======  =======  =====
+
+Cell counts include the eight memories. OU7 is OU2's netlist in OU7's core.
+
+Result
+~~~~~~
+
+No attempt brings the starting utilization into the window, so the flow is
+unchanged. The best that the clock allows, OU2 in OU7's core, stands at
+46.05%, 2,404 um2 of cells over the window, and even OU6's bound misses it
+by 1,142 um2 in the largest legal core. The window can be met only with
+fewer cells from the RTL, a thinner ring than the 10 um of the
+specification's die derivation, or a larger die, which the specification's
+limit does not allow.
+
+Not done here: no attempt went past the floorplan stage, so placement,
+timing after layout and the equivalence of the trial netlists were not
+checked. Other draws of the same logic move the area by about 0.5%
+either way (OU4), which is noise next to the gap and was not searched.
