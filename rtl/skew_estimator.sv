@@ -82,7 +82,8 @@ module skew_estimator
   logic [2:0]            missing_count;
   logic                  early;
   logic                  read_ready;
-  logic                  early_leave;
+  logic                  early_hold;
+  logic [LANES-1:0]      early_evict;
   logic [LANES-1:0]      waiting;
   logic                  wait_in_range;
   logic                  marker_wait;
@@ -151,12 +152,23 @@ module skew_estimator
   end
 
   assign early = member_count <= missing_count;
-  assign early_leave = read_ready && (|due) && !complete && !wait_in_range && early;
+  assign early_hold = (|due) && !complete && !wait_in_range && early;
+
+  // Take early lanes out a cycle later
+  // The eviction is registered to keep the read decision off the lanes' leave logic. The hold
+  // stands until the lanes have left, since their markers stay due meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_evict <= '0;
+    end else begin
+      early_evict <= due & {LANES{read_ready && early_hold}};
+    end
+  end
 
   // Evict a silent lane at a stall, or early lanes
   // A lane whose front end withholds its words paces the reads, so the other lanes fill up.
   // Once one of them reaches the stall limit the silent lane leaves instead of them.
-  assign evict = (aligned & silent & {LANES{|stall_full}}) | (due & {LANES{early_leave}});
+  assign evict = (aligned & silent & {LANES{|stall_full}}) | (aligned & early_evict);
 
   // Hold reads while a new marker's frame is predicted
   // A lane out of the groups with a kept place learns whether its new marker matches two cycles
@@ -168,7 +180,7 @@ module skew_estimator
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
   assign group_ready = any_aligned && ((aligned & ~ready) == '0);
   assign read_ready = (state == IDLE) && !request && !rebase && !(|settling) && group_ready && (!bank_full || (|stall_full));
-  assign read = read_ready && !marker_wait && !early_leave;
+  assign read = read_ready && !marker_wait && !early_hold;
   assign drop = read && bank_full;
   assign group_issue = read && !bank_full;
   assign group_marker = read && (|due);
