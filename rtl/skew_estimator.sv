@@ -141,7 +141,8 @@ module skew_estimator
   // An early lane has lost more symbols than the hold can take back, and its new occupancy
   // can no longer be measured within the range, so it leaves instead of the read. Otherwise the
   // lanes without a marker have missed it. Every pending marker is due when a group is read, so
-  // the count takes the pending ones and stays off the read path.
+  // the count takes the pending ones. It is registered, like the range test that ends the hold,
+  // to keep it off the read path.
   always_comb begin
     member_count = '0;
     missing_count = '0;
@@ -151,7 +152,14 @@ module skew_estimator
     end
   end
 
-  assign early = member_count <= missing_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early <= 1'b0;
+    end else begin
+      early <= member_count <= missing_count;
+    end
+  end
+
   assign early_hold = (|due) && !complete && !wait_in_range && early;
 
   // Take early lanes out a cycle later
