@@ -78,6 +78,7 @@ module deskew_buffer
   logic [4:0]  slot_add;
   logic [5:0]  slot_sum;
   logic        symbol_time;
+  logic        symbol_counted;
   logic [4:0]  doubt_slots;
   logic [5:0]  doubt_sum;
   logic [9:0]  doubt;
@@ -229,6 +230,17 @@ module deskew_buffer
     end
   end
 
+  // Take a counted symbol time into the place a cycle later
+  // The slot adder and the place's own adder in one cycle missed the core clock in layout, and
+  // a cycle's delay is far inside the place's margin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_counted <= 1'b0;
+    end else begin
+      symbol_counted <= symbol_time;
+    end
+  end
+
   // Count the symbol times of lane resets since the leave
   // A lane reset's words are neither taken nor seen, and the front end may withhold them, so the
   // place counts the reset as time kept and this count is how far back the lane may really be.
@@ -272,7 +284,7 @@ module deskew_buffer
     end
   end
 
-  assign place_step = lane_tracking ? write_valid : symbol_time;
+  assign place_step = lane_tracking ? write_valid : symbol_counted;
   assign place_up = place + {15'd0, place_step};
   assign place_down = place_step ? place : place - 16'd1;
   assign place_next = read_previous ? place_down : place_up;
