@@ -68,7 +68,6 @@ module deskew_buffer
 
   logic        write_valid;
   logic [31:0] write_data;
-  logic        write_marker;
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
   logic [7:0]  marker_address;
@@ -154,22 +153,23 @@ module deskew_buffer
   endfunction
 
   // Register lane input
+  // A marker's record has a flop of its own, because the estimator's read and change decisions
+  // wait on it from across the die and the write strobe's load is large.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_data <= '0;
-      write_marker <= 1'b0;
+      record <= 1'b0;
       lane_tracking <= 1'b0;
     end else begin
       write_valid <= sym_valid;
       write_data <= sym_data;
-      write_marker <= sym_marker;
+      record <= sym_valid && sym_marker && tracking;
       lane_tracking <= tracking;
     end
   end
 
   // Decode lane events
-  assign record = write_valid && write_marker && lane_tracking;
   assign lane_read = read && aligned;
   assign marker_due = marker_valid && (read_pointer == marker_address);
   assign ready = !surplus[8] && (surplus != 9'd0);
@@ -290,22 +290,32 @@ module deskew_buffer
   assign place_next = read_previous ? place_down : place_up;
   assign place_overflow = read_previous ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
 
+  // A leaving lane is still aligned, so its leave needs no term in the count itself, and the
+  // estimator's commands behind it stay off the count's path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       place <= '0;
+    end else if (left) begin
+      place <= {8'd0, occupancy_count};
+    end else if (!aligned) begin
+      place <= place_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       place_known <= 1'b0;
     end else if (leave) begin
       place_known <= 1'b0;
     end else if (left) begin
-      place <= {8'd0, occupancy_count};
       place_known <= 1'b1;
-    end else if (!aligned) begin
-      place <= place_next;
-      if (!any_aligned || place_overflow) begin
-        place_known <= 1'b0;
-      end
+    end else if (!aligned && (!any_aligned || place_overflow)) begin
+      place_known <= 1'b0;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !leave || (aligned && !left))
+    else $error("deskew leave outside the groups");
 
   // Keep the place of the pending marker
   // The marker lies place - marker_age symbols past the groups' read point. Writes move both
