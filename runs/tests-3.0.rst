@@ -490,3 +490,168 @@ The chain ``registers`` to ``background_rearm`` passed in one run on
 db6764c. ``background_open_wrap``'s slip check read the read-clear slip
 counters after ``finish_framing`` had cleared them, so it could not fail;
 the three tests now judge the slips that ``finish_framing`` reads.
+
+Tests of lanes shut out, shifted lanes and an edge pulse after a sign wrap
+-------------------------------------------------------------------------
+
+Eight tests cover three faults of commit 6b266e7's sources: a lane behind the
+reads that misses its one marker hold stays out of the groups, a lane
+shifted by more symbols than a marker hold can wait for stays shifted, and
+one background photon before a pulse frames a word a slot late. They were
+written from the specification (sections Photon statistics, Framing at a
+slip, Initial alignment, Realignment, Rejoin, Kept place, Late return and
+Leaving the groups) and the interface (Lane words, Decoder port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 30 16
+
+   * - Test
+     - What it drives
+     - What it checks
+     - Commit 6b266e7
+   * - ``broken_first_marker``
+     - ``MARKER_PERIOD`` 512 after a core reset, 0 ppm, skews 40, 100, 60
+       and 20 symbols, so that lane 1 is the latest, lane 2 is 40 symbols
+       ahead of it and lanes 0 and 3 a further 20 and 40. Every lane tracks
+       before the first marker, and lane 1's first marker has one symbol in
+       a wrong slot.
+     - Lanes 0, 2 and 3 align without lane 1. Lane 1 is in the groups from
+       its next marker on, with every word at its own index, after exactly
+       one held group (a pause of the port over 10 symbol times). Then
+       ``LOCK_STATUS`` 0x0FAA, the occupancies follow the skews, ``EVENTS``
+       0x4000 (the missed marker alone) and ``REALIGN_COUNT`` 0.
+     - FAIL, lane 1 never joins, ``EVENTS`` 0x4020
+   * - ``withheld_reset``
+     - Four lanes aligned at ``MARKER_PERIOD`` 512, 0 ppm, skews 0, 75, 30
+       and 50. Lane 1's front end holds ``lane1_valid`` low from 100 ns
+       before a 600 ns lane reset to the fifth ``lane1_clk`` rising edge after
+       it, with its transmitter waiting, so that its stream resumes about 19
+       symbols later. Three trials, each just after a marker, the reset
+       moved by 4.7 ns against the lane clock from one to the next.
+     - In each trial lane 1 tracks before its next marker, is back in the
+       groups from that marker with one held group, and the occupancies
+       follow the skews with lane 1's lag added. At the end only lane 1's
+       loss is in ``EVENTS``, ``REALIGN_COUNT`` 0, no word dropped.
+     - FAIL in the first trial, lane 1 never rejoins, ``EVENTS`` 0x0220
+   * - ``far_loss``
+     - ``MARKER_PERIOD`` 512, 0 ppm, lane 2 150 symbols ahead of the other
+       three (occupancy 153). Lane 2's transmitter leaves out 96 symbols,
+       ending 40 before its marker.
+     - One realignment: ``REALIGN_COUNT`` 1, ``EVENTS`` 0x2000,
+       ``LOCK_STATUS`` 0x0FAA and lane 2's occupancy 96 symbols higher. The
+       model checks each group, with one marker flag a frame. Lane 2 may run
+       ahead until its marker, and in the n groups before the other lanes'
+       marker it may also be erased, run on shifted with its own marker
+       unflagged, or read its older words again at the realignment's
+       distance. From the marker group on its words are at their own index.
+     - FAIL, lane 2's marker flagged 96 groups early, and lane 2 stays
+       shifted
+   * - ``far_loss_range``
+     - As ``far_loss``, with 110 symbols lost, so that the new occupancy
+       would be 263.
+     - Lane 2 leaves the groups with its range bit in ``EVENTS`` (and
+       perhaps the realignment bit, nothing else) and stays out through the
+       next frame. The other lanes stay aligned at their skews, with one
+       marker flag a frame.
+     - FAIL, as ``far_loss``
+   * - ``far_loss_239``
+     - As ``far_loss``, with lane 2 236 symbols ahead (occupancy 239) and
+       13 symbols lost, so that the new occupancy would reach
+       ``RANGE_LIMIT``.
+     - As ``far_loss_range``.
+     - FAIL, lane 2's marker flagged 13 groups early, lane 2 stays shifted
+   * - ``far_gain``
+     - ``MARKER_PERIOD`` 512, 0 ppm, lane 0 150 symbols ahead of lanes 1 to
+       3. Lane 1's transmitter sends its 96 symbols before the one 40
+       symbols ahead of its marker again.
+     - As ``far_loss``, with lane 1 96 symbols further behind. In the 96
+       groups from the marker group, lane 1 may be erased or still run
+       behind, and from then on its words are at their own index.
+     - FAIL, lane 1's marker flagged 96 groups late, and lane 1 stays
+       behind
+   * - ``edge_after_sign``
+     - Four lanes aligned at ``DWELL`` 512, ``DOPPLER`` 0. Lane 1's pulses
+       lie 0.45 slot late and drift by -1/5000 slot per slot. Symbol k, the
+       first within a quarter slot of its centre, has 3 photons in data
+       slot 0 and one in the slot before it (guard slot 19 of symbol
+       k - 1), and symbol k + 1 has 3 photons in data slot 1 and nothing
+       beside them.
+     - No word off and none erased in any lane up to k + 200 (symbol k's
+       word 0x00000003), no slip, no loss, ``LOCK_STATUS`` 0x0FAA.
+     - FAIL, symbol k's word 0x00000000, a slot late
+   * - ``edge_after_sign_retard``
+     - The mirror: pulses 0.45 slot early drifting by +1/5000 slot per
+       slot, symbol k with 3 photons in data slot 15 and one in guard slot
+       16, symbol k + 1 with 3 photons in data slot 14.
+     - As ``edge_after_sign`` (symbol k's word 0xC0000000).
+     - FAIL, symbol k's word 0x00000000, a slot early
+
+The checker model takes the new windows from two calls: ``note_settling``
+names the groups in which a realigned lane may be erased, run on shifted
+or read its older words again, and a marker found at another index there
+sets no expected marker flag. Outside the windows every word must be the
+lane's symbol of the group's index, as before.
+
+Each test was run alone in the simulator with seed 1, from the sign-off
+bench's build of commit 6b266e7's sources with these tests. Lines printed:
+
+``broken_first_marker``::
+
+   74383700 ERROR: lane 1 not in the groups 41.4 us after the alignment (EVENTS 4020)
+
+``withheld_reset``, at its first trial::
+
+   68182631 withheld_reset: trial 0: lane 1 reset with 48 words withheld, its stream 19 symbols later, next marker at 12295
+   118263700 ERROR: trial 0: lane 1 not back in the groups 41.4 us after it tracked (EVENTS 0220)
+
+``far_loss``, where lane 2's marker is flagged 96 groups early and lane 2
+still runs 96 symbols ahead at the other lanes' marker::
+
+   50583700 far_loss: lane 2 at occupancy 153 loses symbols 11647 to 11742 before its marker 11783, a realignment expected
+   66810000 ERROR: decoder port: group 11687: dec_marker 1, expected 0
+   70806000 ERROR: decoder port: lane 2: group 11783 word 00000003, sent 00000c00 (slot 0 vs 5)
+
+``far_loss_range`` and ``far_loss_239`` fail alike (``group 11673:
+dec_marker 1`` and ``group 11770: dec_marker 1``, lane 2 at occupancy 239
+in the second). ``far_gain``, where lane 1's marker comes 96 groups late::
+
+   74658000 ERROR: decoder port: lane 1: group 11879 word 00000c00, sent 00c00000 (slot 5 vs 11)
+   74658000 ERROR: decoder port: group 11879: dec_marker 1, expected 0
+
+``edge_after_sign`` (the retard form prints the same with ``c0000000``)::
+
+   85302000 ERROR: decoder port: lane 1: erasure in group 38000, sent 00000003
+   98583700 edge_after_sign: lane 1 symbol 38000 delivered as 00000000, sent as 00000003
+
+The sign-off bench on these sources (``signoff run signoff/ppmrx.toml -j 2
+--only lock,design,bench``) gave OPEN, 16 of 20 bench items passed, with
+the four runs below failing at the first new test and listed in
+``tb/pending``. The runs took 55 s in all.
+
+The tests join four runs of the bench, so that the bench keeps twelve runs
+and no run grows past the longest ones (``reg_reset`` and ``removed_symbol``
+at about 2.3 and 1.9 ms simulated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Run
+     - Added
+     - Simulated before
+   * - ``+test=acceptance +then=...+far_reset_200``
+     - ``far_loss``, ``far_loss_range``
+     - 671 us
+   * - ``+test=lane_loss +then=...+far_loss_200``
+     - ``broken_first_marker``, ``withheld_reset``
+     - 642 us
+   * - ``+test=registers +then=...+background_rearm``
+     - ``edge_after_sign``, ``edge_after_sign_retard``
+     - 1,367 us
+   * - ``+test=missed_marker +then=...+late_lag``
+     - ``far_loss_239``, ``far_gain``
+     - 772 us
+
+Each new test simulates about 0.1 ms. The four runs fail on commit
+6b266e7's sources and stand in ``tb/pending``.
