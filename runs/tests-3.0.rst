@@ -653,5 +653,49 @@ at about 2.3 and 1.9 ms simulated):
      - ``far_loss_239``, ``far_gain``
      - 772 us
 
-Each new test simulates about 0.1 ms. The four runs fail on commit
-6b266e7's sources and stand in ``tb/pending``.
+Each new test simulates about 0.1 ms, and ``withheld_reset`` with its
+three trials 0.24 ms. The four runs fail on commit 6b266e7's sources and
+stand in ``tb/pending``.
+
+Against the mends
+~~~~~~~~~~~~~~~~~
+
+The tests were also run alone (seed 1) on the RTL of the framing mend
+(commit c5c4e10) and of the alignment mend (commit 53e3e07), each built with
+these tests and the worktree's ``rtl/`` left as it was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - Result
+   * - ``edge_after_sign``, ``edge_after_sign_retard``
+     - Pass on c5c4e10, symbol k delivered as 00000003 and c0000000, no
+       slip. On the same RTL ``background_open_wrap`` fails (``only symbol
+       37961 a slot off expected``, 0 off), since its symbol A is now right.
+   * - ``broken_first_marker``
+     - On 53e3e07 lane 1 joins at its next marker after one held group,
+       ``EVENTS`` 0x4000. The test failed there only on lane 1's occupancy
+       of 0 (``latest lane 1 occupancy 0``). A lane taken back by a hold
+       rejoins at a distance of 0 (specification, section Late return), so
+       the bound of 1 to 8 for the latest lane, which is an initial
+       alignment's, was dropped from the check after the join.
+   * - ``withheld_reset``
+     - On 53e3e07 lane 1 rejoins at its next marker in all three trials, one
+       held group each, ``EVENTS`` 0x0200. As above, it failed only on
+       lane 1's occupancy of 0 after the first trial, and the same check
+       was changed.
+   * - ``far_loss_range``, ``far_loss_239``
+     - Pass on 53e3e07, ``EVENTS`` 0x0040.
+   * - ``far_loss``, ``far_gain``
+     - Fail on 53e3e07. The shifted lane leaves the groups with a range
+       error (erasures from group 11783, and from 11879 in ``far_gain``),
+       where the tests expect one realignment with the new occupancy of
+       about 249 in range. The mend's specification now takes a lane out
+       whenever a hold runs out before the other markers come, and lets it
+       join at its next marker.
+
+The change of the two occupancy checks was not built or run again, for
+lack of time. ``shift_realign`` and ``gain_realign`` pass on 53e3e07. The
+later alignment commits (4aff6c0 and 8e405d5) were not run.
