@@ -281,6 +281,32 @@ proc isolate_loads {net} {
   return [list [get_name $buffer] $location [llength $loads]]
 }
 
+# Move a driver toward loads that must stay as they are
+# A kept cell, such as an SRAM wrapper's clock gate, takes no buffer ahead of
+# its pin, so a long wire to it can only be shortened by moving its driver.
+# Run C40 left a repair buffer 700 um of wire from the write gate of lane 3's
+# deskew memory (0.519 ns at its GATE pin with the buffer at its largest
+# size). The driver goes halfway to the loads' centre, and its input net is
+# repaired in the next round if the move takes that over the target.
+proc move_driver {inst net} {
+  global diode_cell
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lassign [$inst getLocation] x0 y0
+  set x [expr {round(($x0 + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+  set y [expr {round(($y0 + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list [um $x] [um $y]]
+}
+
 # Legalize the edited cells alone
 # Every other cell is locked for the run and set back to placed after it.
 # The tie cells' padding holds only for this run, since diodes of the
@@ -415,7 +441,13 @@ proc repair_slews {over first last} {
         }
       }
       if {$load_count == 0} {
-        lappend left $name
+        if {[$inst isDoNotTouch]} {
+          lappend left $name
+        } else {
+          set location [move_driver $inst $net]
+          dict set edited [$inst getName] 1
+          puts $edits [format "%d %-24s move %-25s to (%.1f, %.1f)" $round $name [$inst getName] {*}$location]
+        }
         continue
       }
       if {[load_reach $net] > $split_reach} {
@@ -466,58 +498,84 @@ set over [repair_slews $before 1 5]
 # are sized and the edited nets are routed again as in the slew rounds. The
 # scan controls are held as in the modes while the repair times the paths.
 set eco_setup_margin 0.05
-dict for {mode values} $held {
-  set_mode $mode
-  dict for {port value} $values {
-    set_case_analysis $value [get_ports $port]
-  }
-}
-set_mode func
-set worst_setup [worst_slack -max]
-progress [format "worst setup slack %.3f ns before the setup round" $worst_setup]
-if {$worst_setup < $eco_setup_margin} {
-  set masters [dict create]
-  foreach inst [[block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence size
-  set edited {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-      dict set edited $name 1
-      puts $edits [format "setup %-24s added as %s" $name $master]
-    } elseif {[dict get $masters $name] ne $master} {
-      dict set edited $name 1
-      puts $edits [format "setup %-24s size %s to %s" $name [dict get $masters $name] $master]
+proc worst_setup_held {} {
+  global held
+  dict for {mode values} $held {
+    set_mode $mode
+    dict for {port value} $values {
+      set_case_analysis $value [get_ports $port]
     }
   }
-  flush $edits
-  if {[dict size $edited] > 0} {
-    legalize $edited
-    clear_wires $edited
-  }
-  global_route -end_incremental
-  if {[dict size $edited] > 0} {
-    route_edits
-    read_extraction
-  }
-  progress [format "setup round: %d cells edited, worst setup slack %.3f ns" [dict size $edited] [worst_slack -max]]
+  set_mode func
+  return [worst_slack -max]
 }
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis $scan_controls
+
+proc release_controls {} {
+  global scan_controls
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $scan_controls
+  }
+  set_mode func
 }
-set_mode func
+
+proc repair_setup {} {
+  global eco_setup_margin edits
+  set worst_setup [worst_setup_held]
+  progress [format "worst setup slack %.3f ns before the setup round" $worst_setup]
+  if {$worst_setup < $eco_setup_margin} {
+    set masters [dict create]
+    foreach inst [[block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size
+    set edited {}
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $masters $name]} {
+        dict set edited $name 1
+        puts $edits [format "setup %-24s added as %s" $name $master]
+      } elseif {[dict get $masters $name] ne $master} {
+        dict set edited $name 1
+        puts $edits [format "setup %-24s size %s to %s" $name [dict get $masters $name] $master]
+      }
+    }
+    flush $edits
+    if {[dict size $edited] > 0} {
+      legalize $edited
+      clear_wires $edited
+    }
+    global_route -end_incremental
+    if {[dict size $edited] > 0} {
+      route_edits
+      read_extraction
+    }
+    progress [format "setup round: %d cells edited, worst setup slack %.3f ns" [dict size $edited] [worst_slack -max]]
+  }
+  release_controls
+}
 
 # Repair the slews that the setup round left
 # Its sizing is timed on the old routes, so a cell made smaller can drive its
 # new route over the slew target (run C35's first pass left 5 pins at up to
-# 0.67 ns). The slew rounds run again on the pins then over the target.
-set over [repair_slews [slew_list $slew_trigger] 6 8]
-progress "[llength $over] pins over $slew_trigger ns after the setup round"
+# 0.67 ns). The slew rounds run again on the pins then over the target, and
+# their buffers can cost the setup round's gain again (run C40's first ECO
+# ended 0.163 ns short on lane 3's kept place after three such rounds), so
+# setup and slew rounds alternate until both are met, three times at most.
+for {set pass 0} {$pass < 3} {incr pass} {
+  repair_setup
+  set first [expr {6 + 3 * $pass}]
+  set over [repair_slews [slew_list $slew_trigger] $first [expr {$first + 2}]]
+  set worst_setup [worst_setup_held]
+  release_controls
+  progress [format "pass %d: %d pins over %.2f ns, worst setup slack %.3f ns" $pass [llength $over] $slew_trigger $worst_setup]
+  if {[llength $over] == 0 && $worst_setup >= 0.0} {
+    break
+  }
+}
+progress "[llength $over] pins over $slew_trigger ns after the setup rounds"
 close $edits
 
 # Fill the rows
