@@ -85,6 +85,8 @@ module deskew_buffer
   logic        place_step;
   logic [15:0] place_up;
   logic [15:0] place_down;
+  logic [15:0] place_increment;
+  logic [15:0] place_decrement;
   logic [15:0] place_next;
   logic        place_overflow;
   logic [15:0] marker_place;
@@ -285,8 +287,13 @@ module deskew_buffer
   end
 
   assign place_step = lane_tracking ? write_valid : symbol_counted;
-  assign place_up = place + {15'd0, place_step};
-  assign place_down = place_step ? place : place - 16'd1;
+  // Form both steps from the place alone
+  // With the step folded into the sum, synthesis built one chain of full adders behind the read
+  // and write flags, which missed the core clock in layout. The flags now only select.
+  assign place_increment = place + 16'd1;
+  assign place_decrement = place - 16'd1;
+  assign place_up = place_step ? place_increment : place;
+  assign place_down = place_step ? place : place_decrement;
   assign place_next = read_previous ? place_down : place_up;
   assign place_overflow = read_previous ? (!place_step && (place == 16'h8000)) : (place_step && (place == 16'h7fff));
 
@@ -329,7 +336,7 @@ module deskew_buffer
     end else if (left) begin
       marker_place <= {{7{leave_gap[8]}}, leave_gap};
     end else if (record) begin
-      marker_place <= read_previous ? place - 16'd1 : place;
+      marker_place <= read_previous ? place_decrement : place;
     end else if (read_previous) begin
       marker_place <= marker_place - 16'd1;
     end
