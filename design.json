@@ -99,7 +99,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=acceptance +then=reset_drift_ahead+reset_drift_back+far_reset_200+far_loss+far_loss_range",
+      "+test=acceptance +then=reset_drift_ahead+reset_drift_back+far_reset_200+far_loss+far_loss_range+far_loss_94",
       "+test=removed_symbol +then=deskew_range+rate_reversals",
       "+test=lane_loss +then=stopped_clock+loss_drift_ahead+loss_drift_back+far_loss_200+broken_first_marker+withheld_reset",
       "+test=resets +then=lane_step+silent_lane",
