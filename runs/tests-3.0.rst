@@ -699,3 +699,118 @@ these tests and the worktree's ``rtl/`` left as it was:
 The change of the two occupancy checks was not built or run again, for
 lack of time. ``shift_realign`` and ``gain_realign`` pass on 53e3e07. The
 later alignment commits (4aff6c0 and 8e405d5) were not run.
+
+Tests against the mended sources
+--------------------------------
+
+The mends changed rules that some tests still held in their old form. These
+tests now follow the specification as it stands, and every run of the bench
+passes on the mended RTL (``rtl/`` of commit ``25a80d0``, the same tree as
+main's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - Change and reason
+   * - ``far_loss``, ``far_loss_range``, ``far_loss_239``, ``far_gain``
+     - The expected outcome is derived from the hold's reach,
+       ``RANGE_LIMIT - MARKER_LENGTH`` less the earliest lane's occupancy
+       (91 symbols with a lane at 153, 5 at 239). Beyond it the shifted lane
+       must leave with its range error at its early marker, or at its late
+       marker when it gained symbols, with no realignment and no marker flag
+       off the other lanes' frame. It must then rejoin at its next marker
+       with its new delay, or stay out with a range error in each of the
+       next two frames (specification, sections Realignment, Rejoin, Late
+       return and Leaving the groups). The old tests expected one
+       realignment.
+   * - ``far_loss_94`` (new, acceptance run)
+     - Lane 2 at 153 loses 94, beyond the hold's reach and in range, and
+       must rejoin. It does, at group 12292 before its marker at 12295, with
+       an occupancy of 247.
+   * - ``early_return``
+     - A lane that kept time through a lane reset longer than its place
+       counts as behind once (specification, sections Kept place and Late
+       return). The test expects exactly the held groups that this rule
+       gives (one here, with a reset of about 334 symbols and a place of
+       153), a pause within the hold's reach, and still the rejoin at the
+       next marker with the other lanes' delays kept.
+   * - ``background_open_wrap``
+     - The finder takes a tentative wrap back on an edge pulse in the
+       wrap's own slot (specification, section Framing at a slip), so
+       symbol A is no longer allowed a slot off and no word may be off.
+   * - ``rate_steps``, ``rate_reversals``, reacquisition tests
+     - The bench's ``TURN_FRAMING_BOUND`` is now 1 and
+       ``REACQUIRE_FRAMING_BOUND`` 0, the specification's figures (sections
+       Bound at a turn and Reacquisition). No run of ``design.json`` sets
+       them by plusarg.
+
+``far_loss`` leaves lane 2 at a delay of 249, within three symbols of
+``RANGE_LIMIT``. A rejoin's new occupancy also counts the symbols written
+while the reads wait for the change, so the lane stays out with seed 1 and
+rejoins at 249 with seed 3. The test accepts either there and holds the lane
+to the outcome it took, and ``tb/pending`` lists the band. ``far_loss_239``
+had failed on these sources in its run of the bench, where the lane stood at
+238 and the old test expected a realignment.
+
+Every changed check was seen to fail on the RTL of commit ``6b266e7``
+(before the mends), built with these tests:
+
+::
+
+   ERROR: decoder port: lane 2: group 37961 word 0000d000, sent 00034000 (slot 7 vs 8)
+   ERROR: 0 held groups while lane 0 returned, 1 expected
+   ERROR: lane 1 left the groups at group -1, not at its shifted marker's group 11879
+   ERROR: group 11879 flagged as a marker group, lane 0's marker ends at 12295
+   ERROR: EVENTS 0000 after the shift, lane 2's range error alone expected
+   ERROR: group 11687 flagged as a marker group, lane 0's marker ends at 11783
+
+The lines are from ``background_open_wrap``, ``early_return``, ``far_gain``
+and ``far_loss``, the last four with the bench's error limit lifted in a
+copy built for that check, so that the run reaches the test's own checks. On the mended RTL::
+
+   far_loss: lane 2 left the groups at group 11687, its early marker at group 11687
+   far_gain: lane 1 left the groups at group 11879, its late marker at group 11879
+   far_gain: EVENTS 0020, LOCK_STATUS 0daa up to group 13408
+   far_loss_94: occupancy 3 3 247 3 (after the rejoin)
+   early_return: 1 held groups, longest pause of the decoder port 5232 ns, ending at 300726 ns
+
+Each run of ``design.json`` was run in the simulator with seed 1 (the runs
+that set their own seed kept it), on commit ``5ceb8bc``. The changed tests
+were also run alone with seeds 2 and 3, where they pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Run
+     - Result
+   * - ``+test=workload``
+     - PASS
+   * - ``+test=acceptance +then=...+far_loss+far_loss_range+far_loss_94``
+     - PASS
+   * - ``+test=removed_symbol +then=deskew_range+rate_reversals``
+     - PASS
+   * - ``+test=lane_loss +then=...+broken_first_marker+withheld_reset``
+     - PASS
+   * - ``+test=resets +then=lane_step+silent_lane``
+     - PASS
+   * - ``+test=registers +then=...+edge_after_sign+edge_after_sign_retard``
+     - PASS
+   * - ``+test=doppler +then=full_pair+far_reset_0+...+late_join_1``
+     - PASS
+   * - ``+test=missed_marker +then=early_return+...+far_loss_239+far_gain``
+     - PASS
+   * - ``+test=reg_reset +then=lane_reset+rate_steps``
+     - PASS
+   * - ``+test=acceptance +seed=2 +then=random_acquisition``
+     - PASS
+   * - ``+test=random_traffic +seed=3 +then=marker_counts+align_age+idle_cycles``
+     - PASS
+   * - ``+test=fade +then=guard_light``
+     - PASS
+
+The sign-off bench (``signoff run signoff/ppmrx.toml --only
+lock,design,bench``) was started on the same commit; its result is below
+if it finished.
