@@ -811,6 +811,7 @@ were also run alone with seeds 2 and 3, where they pass.
    * - ``+test=fade +then=guard_light``
      - PASS
 
-The sign-off bench (``signoff run signoff/ppmrx.toml --only
-lock,design,bench``) was started on the same commit; its result is below
-if it finished.
+The sign-off bench on the same commit (``signoff run signoff/ppmrx.toml
+--only lock,design,bench``) gave PARTIAL with bench PASS, 20 of 20 items.
+Its runs took 83 s in all, over the 40 s that keeps gate simulation and
+mutants short (55 s before these tests were added), which is left open.
