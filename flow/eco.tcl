@@ -557,6 +557,59 @@ proc repair_setup {} {
   release_controls
 }
 
+# Repair hold on the routed layout
+# The spare flops join the scan chains after the repair stage, so a chain's
+# step from a spare flop on an early tap to a register on a late one is
+# timed for hold only here (run C41: 0.163 ns short at ff into a scan input
+# of the assembly's group register). Delay cells go on the failing paths
+# and their nets are routed as in the slew rounds.
+set eco_hold_margin 0.05
+proc repair_hold {} {
+  global eco_hold_margin edits held
+  dict for {mode values} $held {
+    set_mode $mode
+    dict for {port value} $values {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode func
+  set worst_hold [worst_slack -min]
+  progress [format "worst hold slack %.3f ns before the hold round" $worst_hold]
+  if {$worst_hold < $eco_hold_margin} {
+    set masters [dict create]
+    foreach inst [[block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set edited {}
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $masters $name]} {
+        dict set edited $name 1
+        puts $edits [format "hold %-24s added as %s" $name $master]
+      } elseif {[dict get $masters $name] ne $master} {
+        dict set edited $name 1
+        puts $edits [format "hold %-24s size %s to %s" $name [dict get $masters $name] $master]
+      }
+    }
+    flush $edits
+    if {[dict size $edited] > 0} {
+      legalize $edited
+      clear_wires $edited
+    }
+    global_route -end_incremental
+    if {[dict size $edited] > 0} {
+      route_edits
+      read_extraction
+    }
+    progress [format "hold round: %d cells edited, worst hold slack %.3f ns" [dict size $edited] [worst_slack -min]]
+  }
+  release_controls
+}
+repair_hold
+
 # Repair the slews that the setup round left
 # Its sizing is timed on the old routes, so a cell made smaller can drive its
 # new route over the slew target (run C35's first pass left 5 pins at up to
