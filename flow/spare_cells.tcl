@@ -108,9 +108,12 @@ progress [format "sized %d of %d change targets up to drive %d, %.1f um2 more" $
 # Write the placed logic for the site planner
 # A fenced cell counts in its fence's region when it lies inside the fence,
 # and in the free region otherwise, since the read registers of a fence
-# stand at their memory pins outside it. Only a cell inside its own fence,
-# or a free cell outside every fence, can host a cluster, because a cluster
-# joins the fence of the cell that it stands beside.
+# stand at their memory pins outside it. A cell inside its own fence, or any
+# cell outside every fence, can host a cluster. A cluster joins the fence of
+# a host inside it and stays free beside one outside, since a fenced cell
+# outside its fence took none in run C41, whose read registers at lane 3's
+# memory pins were pulled into the centre fence and left 21 bins of core
+# clock flops with no site in reach.
 set region_of_fence [dict create]
 foreach {region fences} $spare_regions {
   foreach fence $fences {
@@ -137,11 +140,9 @@ foreach inst [[block] getInsts] {
   set group [$inst getGroup]
   set region free
   set host 0
-  if {$group ne "NULL"} {
-    if {[inside $inst [[$group getRegion] getBoundaries]]} {
-      set region [dict get $region_of_fence [$group getName]]
-      set host 1
-    }
+  if {$group ne "NULL" && [inside $inst [[$group getRegion] getBoundaries]]} {
+    set region [dict get $region_of_fence [$group getName]]
+    set host 1
   } elseif {![inside $inst $fence_boxes]} {
     set host 1
   }
@@ -326,7 +327,11 @@ foreach site $sites {
   if {[string match fence:* $neighbour]} {
     set group_db [[block] findGroup [string range $neighbour 6 end]]
   } elseif {$neighbour ne "-"} {
-    set group_db [[dict get $hosts $neighbour] getGroup]
+    set host_inst [dict get $hosts $neighbour]
+    set host_group [$host_inst getGroup]
+    if {$host_group ne "NULL" && [inside $host_inst [[$host_group getRegion] getBoundaries]]} {
+      set group_db $host_group
+    }
   }
 
   # Make the gates
