@@ -148,3 +148,82 @@ Not checked
 * No layout or timing run was made. The place count and the new holds add
   logic beside the deskew occupancy counters, the paths that limited
   release 3.0's setup.
+
+Lanes shut out and lanes left shifted
+=====================================
+
+Three faults of the alignment above kept a lane out of the groups, or
+shifted, for good. Each came from a rule that acted once and was then spent
+or misled.
+
+#. The returning mark, which lets a lane behind the reads make one marker
+   group wait, was cleared by any marker group read while the lane's place
+   was behind. After an alignment by the age rule the first group's markers
+   are old already, so it cannot wait, yet it took the mark of a lane whose
+   first marker was broken. That lane's later markers came after their
+   groups and expired with a range error at every frame.
+#. A lane reset was counted at 6 slots a core cycle, as if the front end
+   kept presenting words through it. A front end that withheld them brought
+   the lane back about 20 symbols behind a place of +8 or +9, which is not
+   behind, so no group waited for it.
+#. A hold ends when a marker is ``RANGE_LIMIT - MARKER_LENGTH`` symbols old
+   or a lane reaches ``STALL_LIMIT``. A lane that lost more symbols than
+   that brought its marker alone; with no mismatch in S the read went ahead
+   with the marker flag, and when the other lanes' markers came the shifted
+   lane had none and kept its alignment.
+
+The mends, stated in the specification (sections Realignment, Kept place,
+Late return and Leaving the groups):
+
+* The mark is cleared only by a marker group that waited for the lane,
+  counted from the cycles in which the hold alone stopped a read.
+* The symbol times counted for lane resets since the leave are kept as the
+  place's doubt, and a lane counts as behind while its place less the doubt
+  is at most ``PLACE_MARGIN``. A front end that keeps time through a long
+  lane reset can therefore make one group wait that it did not need.
+* When a hold runs out with no more due lanes than lanes without a marker,
+  the due lanes leave the groups with a range error before the group is
+  read, and join again at their next marker when their delay is in range.
+  Otherwise the lanes without a marker have missed it, as before.
+
+A first form kept the early lane's marker pending past the read, as
+overdue, to be measured when the others came due. It failed on the bench's
+case of 96 symbols lost at an occupancy of 153: the hold had raised every
+lane's occupancy by its 92 symbols, the other markers came due only after
+that drained, and by then the early marker was past ``RANGE_LIMIT``. A lane
+can only be realigned by what the buffer still holds, so beyond a hold's
+reach it now leaves, and its next marker places it.
+
+Layout trials
+-------------
+
+The mends first met layout in run C39 (three trials, in a scratch copy of
+the tree) and C40. Each trial's detailed route missed the core clock on a
+path that a mend had lengthened or that the new netlist's placement
+stretched, and each fix kept the behaviour:
+
+=========  ==========================================  ========  ============================================
+Trial      Worst path at detailed route                Slack     Fix
+=========  ==========================================  ========  ============================================
+C39a       lane 3 write strobe, eviction at a hold's   -0.35 ns  eviction of early lanes from a register
+           end, lane 1's place
+C39b       lane 0 aligned flag, early-lane count in    -3.12 ns  the count registered, like the range test
+           the read decision, lane 2's surplus                   that ends a hold
+C39c       lane 3 restart, slot adder and the place's  -0.115 ns counted symbol time through a register
+           increment
+C40a       lane 1 write strobe, change decision,       -1.04 ns  place count without the leave in its enable;
+           lane 2's leave into its place; the read               marker record on a flop of its own
+           into lane 0's occupancy (-0.76 ns)
+C40        lane 3's read flag through sixteen full     -0.163 ns the place's increment and decrement formed
+           adders into its place (after the ECO                  from the place alone, the flags only select
+           stage)
+=========  ==========================================  ========  ============================================
+
+The figures are the flow's own timing at ss, after detailed routing but
+for C40's, which is after its ECO stage. Run C41, with all of these, met
+setup with 0.561 ns to spare after detailed routing and 0.712 ns after its
+ECO stage (``runs/signoff-3.0.rst``, section Layouts of the alignment
+mends). Trial
+C39b's ECO stage was still running when C39c started in the same folder, so
+neither trial's ECO stage counts; their detailed-route reports were written
+by their own stages.

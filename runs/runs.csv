@@ -70,3 +70,11 @@ CT3,uncommitted,sign rules (db6764c),tree step on C37's placed database with the
 CT4,uncommitted,sign rules (db6764c),tree step on C37's placed database with the spare gate trees built last; clock estimate 3.295-4.302 ns skew 1.007,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
 CT5,uncommitted,sign rules (db6764c),tree step on C37's placed database with a spare tap for each side; clock estimate 3.447-4.163 ns skew 0.716,not reached,not reached,not reached,not run,not run,,,,clock-targets-3.0.rst
 CT6,08c1d08,sign rules (db6764c),make route from C37's placed database with the spare taps; clock-targets 99 passed (ss 3.333-3.781 ns skew 0.448); signoff --only electrical clocks passed (not a sign-off),0.510,0.000,0.049,0,0,39725,,520961,clock-targets-3.0.rst
+C39a,uncommitted,alignment mends (d887ed7),make route in a scratch copy; stopped after the ECO stage's start (lane 3 write strobe through the early-lane eviction to lane 1's place),-0.350,-2.672,0.445,0,not run,,,,alignment-3.0.rst
+C39b,uncommitted,alignment mends (53e3e07),make route in a scratch copy; detailed route only (the early-lane count on the read path),-3.120,,0.430,0,not run,,,,alignment-3.0.rst
+C39c,uncommitted,alignment mends (4aff6c0),make route in a scratch copy beside C39b's ECO stage; detailed route only (lane 3 restart through the slot adder into its place),-0.115,-0.162,0.299,0,not run,,,,alignment-3.0.rst
+C40a,fabad8a,alignment mends,make route; stopped after detailed routing (lane 1 write strobe through the change decision into lane 2's place),-1.042,-29.908,0.172,0,not run,,,,alignment-3.0.rst
+C40,25a80d0,alignment mends,make route; ECO with one setup round: 2 pins over 0.5 ns (0.612 on a scan enable net; 0.519 at lane 3's write gate),-0.163,-0.707,0.060,0,not run,39500,,,signoff-3.0.rst
+C40e,b6892ff,alignment mends (25a80d0),C40's routed layout in a scratch copy with alternating ECO rounds,-0.190,-0.802,0.060,0,not run,,,,signoff-3.0.rst
+C41b,uncommitted,alignment mends (12dafd6),make route with unnamed registers kept out of the fences; stopped in the ECO stage (711 pins over the slew trigger; hold -0.163 ns at ff after detailed routing),0.075,0.000,-0.163,0,not run,,,,signoff-3.0.rst
+C41,6e2e5ce,alignment mends (12dafd6),make route; ECO: 5 slew rounds, hold round (212 paths), 4 slew rounds; signoff run --record PASS (30); make checks 14 passed 3 failed (clock-targets lane 2 mean, outline, spare-reach),0.712,0.000,0.080,0,0,39725,,527886,signoff-3.0.rst

@@ -514,3 +514,79 @@ Open before a release run
   checkout with an empty build folder, ``SIGNOFF_FLAGS=--release``).
 * 41 pins have antenna figures worse than release 2.0's, so the chip's
   antenna check must run again with the new abstract.
+
+Layouts of the alignment mends
+------------------------------
+
+The sources of the returning mark, the place's doubt and the early lane at
+a hold's end (``runs/alignment-3.0.rst``, section Lanes shut out and lanes
+left shifted), of the finder's take-back on every pulse of m = 0
+(``runs/framing-background.rst``) and of the spare taps
+(``runs/clock-targets-3.0.rst``) were laid out from an empty folder with
+``make route THREADS=8``. The RTL's own timing fixes are in the alignment
+record. The flow needed three more:
+
+* ECO setup and slew rounds alternate (commit b6892ff). In C40 the slew
+  rounds after the single setup round took back its gain: -0.053 ns after
+  the setup round, -0.163 ns at the end, on lane 3's place. A repair buffer
+  700 um of wire from the write gate of lane 3's deskew memory, a kept cell
+  that takes no buffer ahead of it, stayed at 0.519 ns at the gate's pin;
+  the driver of such a net now moves halfway toward its loads. Tried on
+  C40's routed layout in a scratch copy (C40e), the alternation ended at
+  -0.190 ns, as the place's adder, not the ECO, set the path.
+* The spare stage of C41's first try stopped with 21 bins of core clock
+  flops out of every spare site's reach. Lane 3's memory read registers,
+  which stand at the memory's pins on the south edge, had been pulled into
+  the centre fence through the gates behind them, and a fenced cell outside
+  its fence hosted no cluster. Such a cell now hosts a free cluster
+  (commit 6e2e5ce). Keeping unnamed registers out of the fences instead
+  (C41b) spread the logic so that the ECO stage started with 711 pins over
+  the slew trigger, against 308, and the try was stopped.
+* Hold is repaired in the ECO stage (commit c23f9bb). The spare flops
+  join the scan chains after the repair stage, and C41b's detailed route
+  missed hold by 0.163 ns at ff from a spare flop on an early spare tap to
+  a scan input of the assembly's group register. In C41 the hold round put
+  delay cells on 212 paths under its 0.05 ns margin (0.039 ns before, 0.080
+  ns after).
+
+======  ========  ==========================================  ============  ==========
+Run     Commit    Run                                         Setup ss      Hold ss/ff
+======  ========  ==========================================  ============  ==========
+C40     25a80d0   ``make route``; ECO: 5 slew rounds, one     -0.163 (8)    0.331/0.060
+                  setup round, 3 slew rounds
+C40e    b6892ff   C40's routed layout, ECO with alternating   -0.190 (7)    0.327/0.060
+                  rounds (scratch copy)
+C41b    57cf012   unnamed registers kept out of the fences,   +0.075 at DR  0.354/-0.163
+                  uncommitted (stopped in the ECO stage)
+C41     6e2e5ce   ``make route``; ECO: 5 slew rounds, hold    +0.712 (0)    0.496/0.080
+                  round, 4 slew rounds
+======  ========  ==========================================  ============  ==========
+
+Setup is the flow's own timing after the ECO stage in ns (failing
+endpoints), but C41b's, which is after detailed routing.
+
+C41 was then handed off (``make gds handoff``; the views committed at
+043cc35) and judged by ``signoff run signoff/ppmrx.toml --record`` alone and
+``make checks`` beside it. A first ``make signoff`` stopped at once: the
+command refused two lists of open items, ``tb/pending`` and the new
+``signoff/pending``, and its next try failed ``rebuilt`` on the views of
+C37, so the lists were merged and the views committed first.
+
+* Sign-off: ``SIGNOFF PASS``, 30 passed, with frozen, levels, faults and
+  record not applicable (setup +0.712 ns, hold +0.080 ns, 106.07 mW at tt,
+  mutants 93.3% and 90.0%, lines 98.8%, branches 97.8%). Setup, hold, electrical, clocks, DRC, LVS, the bench
+  (20 of 20, 84 s of runs against the 40 s of ``design.json``), gatesim and
+  mutants passed. Mutant survivors 23, 98 and 101 lie in the kept place and
+  its doubt and stand in ``signoff/pending``; 14 is release 1.2's.
+* ``make checks``: 14 passed, 3 failed. ``clock-targets`` passes the core
+  clock (insertion 3.749 ns, skew 0.500 ns, mean +28.8 ps from release
+  1.0 at ss) and every other clock but lane 2's mean insertion at ss, +55.5
+  ps against 50 ps. ``outline`` fails on the starting utilization, 46.15%.
+  ``spare-reach`` passes 22 items and fails two: an antenna buffer of the
+  free region (antload45) has no spare buffer in reach, and 39,725 cells
+  are placed against 37,000. ``check-layout``, ``gray-report``, ``xreset``,
+  ``scan-shift``, ``loop-latency``, ``engine-gate``, the acquisition
+  checks, ``view-check``, ``lef-compare``, ``port-reference`` and the three
+  proofs passed.
+* ``make antenna-compare`` against release 2.0's abstract: 53 pins with
+  worse antenna figures (C37: 55).

@@ -750,7 +750,7 @@ main's).
 ``RANGE_LIMIT``. A rejoin's new occupancy also counts the symbols written
 while the reads wait for the change, so the lane stays out with seed 1 and
 rejoins at 249 with seed 3. The test accepts either there and holds the lane
-to the outcome it took, and ``tb/pending`` lists the band. ``far_loss_239``
+to the outcome it took, and ``signoff/pending`` lists the band. ``far_loss_239``
 had failed on these sources in its run of the bench, where the lane stood at
 238 and the old test expected a realignment.
 
