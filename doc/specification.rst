@@ -1048,15 +1048,17 @@ lets both be measured. The hold ends as a Late return hold does, when a
 marker is ``RANGE_LIMIT - MARKER_LENGTH`` symbols old or a lane reaches
 ``STALL_LIMIT``.
 
-A hold can end before each aligned lane has a marker. If the lanes whose
-markers are due are more than the lanes without one, the others have missed
-their markers and the read goes ahead as below. Otherwise the lanes whose
-markers are due are taken to have lost more symbols than the hold can take
-back. The others' markers can then no longer be measured within the range,
-so these lanes leave the groups with a range error before the group is read,
-and they join again at their next marker if their delay is in range (see
-`Rejoin`_). With as many lanes missing their markers as bringing them, the
-lanes that brought theirs therefore leave.
+A hold can end before each aligned lane has a marker. The groups are counted
+from the last marker group, and the aligned lanes' next markers are due at
+the ``MARKER_PERIOD``-th group after it. A frame in which every aligned lane
+missed its marker starts the count again at that group. If the markers that
+are due came due at that group, the lanes without one have missed their
+markers, and the read goes ahead as below. Markers due at any other group are
+off the frame. Their lanes have lost or gained more symbols than the hold can
+take back, and the other lanes' markers can no longer be measured within the
+range, so these lanes leave the groups with a range error before the group is
+read. They join again at their next marker if their delay is in range (see
+`Rejoin`_).
 
 The aligned lanes with a pending marker then form the set S, and each lane of
 S has the distance ``d_i = (mk_addr_i - rd_ptr_i) mod 256``. One of two cases
@@ -1185,7 +1187,7 @@ Leaving the groups
 
 An aligned lane whose occupancy reaches ``RANGE_LIMIT`` leaves the groups, and
 its range error is flagged in ``EVENTS``. So does a lane whose marker came
-early beyond a hold's reach (see `Realignment`_). A lane that leaves TRACK, or gets a
+due off the frame beyond a hold's reach (see `Realignment`_). A lane that leaves TRACK, or gets a
 restart, leaves the groups, and drops its pending marker, within three core
 cycles. The groups read meanwhile carry symbols framed in TRACK. When no lane
 is aligned, nothing is read and the next alignment is an initial one.

@@ -18,6 +18,9 @@ module lane_align
   input  logic [LANES-1:0]       restart,
   input  logic [LANES-1:0]       stopped,
 
+  // Frame length
+  input  logic [15:0]            marker_period,
+
   // Decoder
   output logic                   dec_valid,
   input  logic                   dec_ready,
@@ -138,6 +141,7 @@ module lane_align
     .marker_distance  (marker_distance),
     .surplus          (surplus),
     .write_age        (write_age),
+    .marker_period    (marker_period),
     .bank_full        (bank_full),
     .read             (read),
     .align            (align),

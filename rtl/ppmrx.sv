@@ -242,6 +242,7 @@ module ppmrx
     .word_valid       (word_valid),
     .restart          (restart),
     .stopped          (stopped),
+    .marker_period    (marker_period),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_data         (dec_data),

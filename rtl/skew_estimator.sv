@@ -24,6 +24,7 @@ module skew_estimator
   input  logic [LANES-1:0][7:0] marker_distance,
   input  logic [LANES-1:0][8:0] surplus,
   input  logic [LANES-1:0][1:0] write_age,
+  input  logic [15:0]           marker_period,
 
   // Bank state
   input  logic                  bank_full,
@@ -77,13 +78,12 @@ module skew_estimator
   logic                  rebase_due;
   logic [LANES-1:0]      returning;
   logic [LANES-1:0]      held;
-  logic [LANES-1:0]      missing;
-  logic [2:0]            member_count;
-  logic [2:0]            missing_count;
-  logic                  early;
+  logic [15:0]           frame_left;
+  logic                  frame_last;
+  logic                  frame_due;
   logic                  read_ready;
-  logic                  early_hold;
-  logic [LANES-1:0]      early_evict;
+  logic                  stray_hold;
+  logic [LANES-1:0]      stray_evict;
   logic [LANES-1:0]      waiting;
   logic                  wait_in_range;
   logic                  marker_wait;
@@ -110,7 +110,6 @@ module skew_estimator
   // A lane with a kept place joins only the aligned lanes' marker of its own frame.
   assign any_aligned = |aligned;
   assign member = aligned & marker_valid;
-  assign missing = aligned & ~marker_valid;
   assign due = aligned & marker_due;
   assign candidate = lane_tracking & marker_valid & ~aligned & (~place_known | frame_match);
   assign waiting = returning & lane_tracking & ~aligned & ~marker_valid & place_behind;
@@ -136,47 +135,51 @@ module skew_estimator
   // reaches the stall limit.
   assign marker_wait = (|due) && ((|waiting) || !complete) && wait_in_range;
 
-  // Judge the markers of a hold that ran out
-  // The lanes whose markers are due are early unless they outnumber the lanes without one.
-  // An early lane has lost more symbols than the hold can take back, and its new occupancy
-  // can no longer be measured within the range, so it leaves instead of the read. Otherwise the
-  // lanes without a marker have missed it. Every pending marker is due when a group is read, so
-  // the count takes the pending ones. It is registered, like the range test that ends the hold,
-  // to keep it off the read path.
-  always_comb begin
-    member_count = '0;
-    missing_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      member_count = member_count + 3'(member[i]);
-      missing_count = missing_count + 3'(missing[i]);
-    end
-  end
-
+  // Count the groups of the aligned lanes' frame
+  // The count restarts at each marker group, so the next markers come due at the
+  // MARKER_PERIOD-th group after it. A frame whose markers every aligned lane missed
+  // restarts it too. The flags for 1 and 0 groups left are kept in step to leave no
+  // compare on the read path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early <= 1'b0;
-    end else begin
-      early <= member_count <= missing_count;
+      frame_left <= '0;
+      frame_last <= 1'b0;
+      frame_due <= 1'b0;
+    end else if (read) begin
+      if (group_marker || frame_due) begin
+        frame_left <= marker_period - 16'd1;
+        frame_last <= 1'b0;
+        frame_due <= 1'b0;
+      end else begin
+        frame_left <= frame_left - 16'd1;
+        frame_last <= frame_left == 16'd2;
+        frame_due <= frame_last;
+      end
     end
   end
 
-  assign early_hold = (|due) && !complete && !wait_in_range && early;
+  // Judge the markers of a hold that ran out
+  // Markers that came due at the frame's group are on time, and the lanes without one have
+  // missed theirs. Markers due at any other group are off their frame: their lanes lost or
+  // gained more symbols than the hold can take back, and the other lanes' markers can no
+  // longer be measured within the range, so these lanes leave instead of the read.
+  assign stray_hold = (|due) && !complete && !wait_in_range && !frame_due;
 
-  // Take early lanes out a cycle later
+  // Take stray lanes out a cycle later
   // The eviction is registered to keep the read decision off the lanes' leave logic. The hold
   // stands until the lanes have left, since their markers stay due meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_evict <= '0;
+      stray_evict <= '0;
     end else begin
-      early_evict <= due & {LANES{read_ready && early_hold}};
+      stray_evict <= due & {LANES{read_ready && stray_hold}};
     end
   end
 
-  // Evict a silent lane at a stall, or early lanes
+  // Evict a silent lane at a stall, or stray lanes
   // A lane whose front end withholds its words paces the reads, so the other lanes fill up.
   // Once one of them reaches the stall limit the silent lane leaves instead of them.
-  assign evict = (aligned & silent & {LANES{|stall_full}}) | (aligned & early_evict);
+  assign evict = (aligned & silent & {LANES{|stall_full}}) | (aligned & stray_evict);
 
   // Hold reads while a new marker's frame is predicted
   // A lane out of the groups with a kept place learns whether its new marker matches two cycles
@@ -188,7 +191,7 @@ module skew_estimator
   // While the banks are full a read is a drop, taken only when a lane reaches the stall limit.
   assign group_ready = any_aligned && ((aligned & ~ready) == '0);
   assign read_ready = (state == IDLE) && !request && !rebase && !(|settling) && group_ready && (!bank_full || (|stall_full));
-  assign read = read_ready && !marker_wait && !early_hold;
+  assign read = read_ready && !marker_wait && !stray_hold;
   assign drop = read && bank_full;
   assign group_issue = read && !bank_full;
   assign group_marker = read && (|due);
@@ -475,7 +478,7 @@ module skew_estimator
     else $error("group read during an alignment change");
   assert property (@(posedge clk) disable iff (!rst_n) !rebase || ((state != CLAMP) && (align == '0) && (realign == '0)))
     else $error("floor rebase during an alignment change");
-  assert property (@(posedge clk) disable iff (!rst_n) !read || !(|due) || complete || (!wait_in_range && !early))
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !(|due) || complete || (!wait_in_range && frame_due))
     else $error("marker group read before every aligned lane's marker arrived");
   assert property (@(posedge clk) disable iff (!rst_n) !(apply && initial_request) || age_order)
     else $error("initial floors taken from a marker that is not the youngest");
