@@ -27,13 +27,14 @@ chip:
 
 * Function. Each lane's wrap finder reads the sign of the host's rate and
   the slots beside the data slots, and each lane keeps its last framed
-  symbol until the next one is judged, so a wrap taken back, or found off
-  an edge pulse, reframes the kept symbol before it leaves. At a turn of
-  the rate a lane delivers at most 2 symbols framed a slot off from one
-  step to the next, and none erased (release 2.0: 6). After a reset or a
-  loss in steady drift it delivers at most 1 symbol off with a clock
-  offset and none at 0 ppm. Both bounds are the cycle model's
-  (``runs/framing-3.0.rst``, run FM10), held by the bench. A symbol that is
+  symbol until the next one is judged, so a tentative wrap that the next
+  symbol takes back reframes the kept symbol before it leaves, and a wrap
+  found on the next symbol leaves it as it is. At a turn of the rate a
+  lane delivers at most 1 symbol framed a slot off from one step to the
+  next, and none erased (release 2.0: 6). After a reset or a loss with
+  drift up to 200 ppm it delivers none off. Both bounds are the cycle
+  model's (specification, Bound at a turn and Reacquisition, run FM35),
+  held by the bench. A symbol that is
   erased still reaches you as a word of zeros with ``dec_keep`` clear, and
   release 3.0 erases none.
 * Alignment. Lanes are aligned by frame. ``MARKER_PERIOD``'s minimum is

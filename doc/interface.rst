@@ -468,8 +468,9 @@ EVENTS
    * - [4 + N]
      - Lane N is out of range: its occupancy reached ``RANGE_LIMIT``, its
        rejoin or realignment would have been out of range, its pending
-       marker expired unpaired while it tracked, or it left the groups
-       silent while another lane reached ``STALL_LIMIT``
+       marker expired unpaired while it tracked, its marker came due off
+       the frame beyond a marker hold's reach, or it left the groups silent
+       while another lane reached ``STALL_LIMIT``
    * - [8 + N]
      - Lane N lost lock
    * - [12]
