@@ -289,10 +289,11 @@ set max_clock_skew 0.3
 # Sign-off read 0.32 to 0.40 ns (0.36 on average) above the flow's own
 # estimate after the tree, weighted by registers, on runs REL1-R, C3, C5,
 # C6, I1 and I2, and the last pad overshoots by up to 0.02 ns, so the tree
-# aimed at 3.19 ns in the flow's estimate. Release 3.0's first layout
-# (run REC30) read 0.447 ns above the estimate and landed 81 ps over
-# release 1.0's mean, so the tree aims at 3.14 ns.
-set clock_mean_arrival 3.14
+# aimed at 3.19 ns in the flow's estimate. Release 3.0's layouts read 0.447
+# (REC30, C41) to 0.535 ns (C42) above the estimate, the trunk's routed
+# delay varying most, so the tree aims at 3.05 ns, which landed 3 ps under
+# release 1.0's mean after detailed routing in trial C42a.
+set clock_mean_arrival 3.05
 set max_tap_pads 60
 
 # Root inverter
