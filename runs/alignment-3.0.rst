@@ -227,3 +227,35 @@ mends). Trial
 C39b's ECO stage was still running when C39c started in the same folder, so
 neither trial's ECO stage counts; their detailed-route reports were written
 by their own stages.
+
+Markers missed in half the lanes
+--------------------------------
+
+The rule above judged a hold that ran out by a count: the due lanes were
+early unless they outnumbered the aligned lanes without a marker. A
+background photon in a lower data slot than a marker's pulse breaks that
+marker, about 2% of each lane's markers, so two broken markers in one frame
+of four lanes (or one of two) came out as a tie, and the lanes whose
+markers had come on time left the groups with a range error for a frame
+(``EVENTS`` 0x40a0, ``LOCK_STATUS`` 0x05aa for lanes 0 and 2 broken at
+occupancies 20, 3, 3 and 16). A count cannot tell lanes that lost symbols
+from lanes whose markers came on time while others missed theirs.
+
+The skew estimator now counts the groups read since the last marker group
+against ``MARKER_PERIOD`` (commit 5a928e4). Markers that come due at the
+frame's group are on time, the lanes without one have missed theirs, and the
+read goes ahead with their alignment kept. Markers due at any other group
+are off the frame, and their lanes leave with a range error as before: a
+lane shifted beyond a hold's reach by lost symbols at its early marker, and
+one shifted by gained symbols at its late marker, which comes due alone.
+The count restarts at each marker group and at a frame whose markers every
+aligned lane missed. It is a 16-bit down count with registered flags for one
+and no group left, so the read path sees one flop in place of the old
+registered count.
+
+The twelve bench runs of ``design.json`` pass on the mended sources with
+seed 1. With seeds 2 and 3 they also pass, but for ``far_reset_200`` in its
+chain (seeds 2 and 3) and ``far_reset_0`` (seed 3), which fail alike on
+commit 9559bae: lane 2's reacquisition falls back from VERIFY to SEARCH once
+and tracks after the marker at which the bench's plan expects it to join.
+That was not followed further, and it stands in ``signoff/pending``.
