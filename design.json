@@ -105,7 +105,7 @@
       "+test=resets +then=lane_step+silent_lane",
       "+test=registers +then=phase_step+lone_lane+background_tie+background_false_wrap+background_missed_wrap+background_open_wrap+background_false_wrap_twice+background_rearm+edge_after_sign+edge_after_sign_retard",
       "+test=doppler +then=full_pair+far_reset_0+gain_realign_3+late_lag_3+late_join_1",
-      "+test=missed_marker +then=early_return+align_frame+shift_realign+gain_realign+late_lag+far_loss_239+far_gain",
+      "+test=missed_marker +then=early_return+align_frame+shift_realign+gain_realign+late_lag+far_loss_239+far_gain+half_missed+half_missed_pair",
       "+test=reg_reset +then=lane_reset+rate_steps",
       "+test=acceptance +seed=2 +then=random_acquisition",
       "+test=random_traffic +seed=3 +then=marker_counts+align_age+idle_cycles",
