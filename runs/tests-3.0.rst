@@ -815,3 +815,116 @@ The sign-off bench on the same commit (``signoff run signoff/ppmrx.toml
 --only lock,design,bench``) gave PARTIAL with bench PASS, 20 of 20 items.
 Its runs took 83 s in all, over the 40 s that keeps gate simulation and
 mutants short (55 s before these tests were added), which is left open.
+
+Tests of a marker hold that runs out
+------------------------------------
+
+A lane whose marker is broken by a background photon has missed it, and a
+missed marker does not change the alignment (specification, sections Sync
+marker, Photon statistics and Realignment). Two tests hold the receiver to
+this when as many aligned lanes miss a marker as bring it, so that the hold
+runs out with no count of lanes to decide it. They run after ``far_gain`` in
+the missed-marker run, so the bench keeps its twelve runs.
+
+In each broken marker the second symbol carries a pulse of one photon in its
+marker slot (12) and one background photon in data slot 4. The tie decides
+the lower slot, so the lane sees a data symbol there and finds no marker.
+Every other marker is whole, and no lane gains or loses a symbol. The
+testbench's transmitter now judges a marker by the decided slot of such a
+symbol, so the checker expects no marker from the lanes that miss it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Test
+     - What it drives
+     - What it checks
+   * - ``half_missed``
+     - ``MARKER_PERIOD`` 512, four lanes at 0 ppm aligned at occupancies
+       20, 3, 3 and 16. Lanes 0 and 2 miss the marker ending at symbol
+       11783, the second after the alignment, and lanes 1 and 3 bring it.
+     - Every word of every lane at its own index with no erasure, checked
+       by the model through the next marker. ``LOCK_STATUS`` 0x0FAA at each
+       of 52 polls about 0.76 us apart, no lane leaving the groups, ``EVENTS``
+       0x4000, ``REALIGN_COUNT`` 0, ``LANE_MISSED_MARKERS`` 1 for lanes 0 and
+       2 and 0 for the others, the occupancies within 2 of those before, and
+       the broken symbols delivered as sent.
+   * - ``half_missed_pair``
+     - As above with lanes 0 and 2 dark, so that lanes 1 and 3 align alone
+       at occupancies 27 and 2. Lane 3 misses the marker ending at 11783.
+     - As ``half_missed``, with ``LOCK_STATUS`` 0x0A88 and lane 3's missed
+       marker alone.
+
+Both tests were run alone in the simulator with seeds 1, 2 and 3, on the RTL
+of commit ``9559bae`` and on the mended RTL of commit ``5a928e4`` (the tree
+of ``0e8c2dd``, which merges it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Test
+     - ``9559bae``, seeds 1 to 3
+     - ``5a928e4``, seeds 1 to 3
+   * - ``half_missed``
+     - FAIL, lanes 1 and 3 erased from group 11783, ``LOCK_STATUS`` 0x05AA
+     - PASS, one held group of 9.11 to 9.12 us
+   * - ``half_missed_pair``
+     - FAIL, lane 1 erased from group 11783
+     - PASS, one held group of 8.68 to 8.69 us
+
+On ``9559bae`` the run stops at the bench's limit of 40 errors, a few groups
+after the hold ends::
+
+   76158000 ERROR: decoder port: lane 1: erasure in group 11783, sent 00000c00
+   76158000 ERROR: decoder port: lane 3: erasure in group 11783, sent 00000c00
+   76423700 ERROR: LOCK_STATUS 05aa at group 11798, 0faa expected
+
+With the error limit lifted in a copy of the testbench (seed 1), the tests
+reach their own checks. Lanes 1 and 3 (lane 1 in ``half_missed_pair``) stay
+out until their next marker and rejoin there, with 1,010 and 514 errors in
+all::
+
+   89743700 ERROR: lane 1 left the groups at group 11783
+   89743700 ERROR: lane 3 left the groups at group 11783
+   93303700 ERROR: EVENTS 40a0 after the missed markers, expected 4000 under mask ffff
+   76423700 ERROR: LOCK_STATUS 0888 at group 11828, 0a88 expected
+   93303700 ERROR: EVENTS 4020 after the missed markers, expected 4000 under mask ffff
+
+``REALIGN_COUNT``, the missed-marker counts and the occupancies were right
+on ``9559bae`` as well. With the transmitter of ``9559bae``, which takes the
+broken marker as whole, ``half_missed`` fails its plan check on the mended
+RTL (``testbench plan: lane 0's marker at symbol 11783 still whole``).
+
+On ``5a928e4`` the held group lasts as long as the oldest pending marker
+needs to reach ``RANGE_LIMIT - MARKER_LENGTH``, which is 228 symbol times in
+``half_missed`` (lane 3 at 16) and 217 in ``half_missed_pair`` (lane 1 at
+27)::
+
+   89743700 half_missed: 1 held groups, longest pause of the decoder port 9120 ns, ending at 76134 ns, 52 polls
+   93303700 half_missed: EVENTS 4000 after the missed markers
+
+The existing tests of a shift beyond a hold's reach and of held groups were
+run alone on ``5a928e4`` as well, with seeds 1, 2 and 3. All pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Result on ``5a928e4``
+   * - ``far_loss``
+     - PASS, lane 2 leaves at its early marker (group 11687), stays out with
+       seeds 1 and 2 and rejoins with seed 3
+   * - ``far_loss_94``, ``far_loss_range``, ``far_loss_239``
+     - PASS, lane 2 leaves at groups 11689, 11673 and 11770
+   * - ``far_gain``
+     - PASS, lane 1 leaves at its late marker (group 11879)
+   * - ``early_return``, ``broken_first_marker``, ``withheld_reset``
+     - PASS, one held group each
+
+The twelve runs of ``design.json`` were run in the simulator with seed 1 (the
+runs that set their own seed kept it) on the tree of ``0e8c2dd``, and all
+pass. The missed-marker run now simulates 1,214 us, below ``reg_reset``
+at 2,304 us.
