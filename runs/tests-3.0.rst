@@ -928,3 +928,9 @@ The twelve runs of ``design.json`` were run in the simulator with seed 1 (the
 runs that set their own seed kept it) on the tree of ``0e8c2dd``, and all
 pass. The missed-marker run now simulates 1,214 us, below ``reg_reset``
 at 2,304 us.
+
+The sign-off bench on commit ``0e8c2dd`` (``signoff run signoff/ppmrx.toml
+-j 2 --only lock,design,bench``) gave PARTIAL with bench PASS, 20 of 20
+items, and both new tests passed in its simulator with one held group each
+(9,156 and 8,688 ns). Its runs took 51 s in all, still over the 40 s of
+``design.json``. Coverage and mutants were not run.
