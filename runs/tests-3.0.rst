@@ -926,8 +926,8 @@ run alone on ``5a928e4`` as well, with seeds 1, 2 and 3. All pass.
 
 The twelve runs of ``design.json`` were run in the simulator with seed 1 (the
 runs that set their own seed kept it) on the tree of ``0e8c2dd``, and all
-pass. The missed-marker run now simulates 1,214 us, below ``reg_reset``
-at 2,304 us.
+pass. The missed-marker run, which also passes with seeds 2 and 3, now
+simulates 1,214 us, below ``reg_reset`` at 2,304 us.
 
 The sign-off bench on commit ``0e8c2dd`` (``signoff run signoff/ppmrx.toml
 -j 2 --only lock,design,bench``) gave PARTIAL with bench PASS, 20 of 20
