@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 # The cell takes the loads' net as its input and drives them on a new net.
 # The net's name differs from the cell's, since a parasitics file that maps
 # both to one name loses the net's wires in other readers.
-proc add_buffer {name master x y loads} {
+proc add_buffer {name master x y loads {net_name ""}} {
   set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
   set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
   set core [[block] getCoreArea]
@@ -22,7 +22,10 @@ proc add_buffer {name master x y loads} {
   set bottom [expr {[$core yMin] + $row_height * round(([micron $y] - [$core yMin]) / double($row_height))}]
   $inst setLocation $left $bottom
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create [block] [regsub {^clk_} $name clknet_]]
+  if {$net_name eq ""} {
+    set net_name [regsub {^clk_} $name clknet_]
+  }
+  set output [odb::dbNet_create [block] $net_name]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -211,7 +214,7 @@ foreach port {lane0_clk lane1_clk lane2_clk lane3_clk reg_clk} {
   lappend roots [[[output_of $root] getNet] getName]
 }
 
-# Build the trees below the taps, the gates and on the other clocks
+# Build the trees below the taps and the gates
 # The clock gates are sized up, since each drives the root of its own tree.
 set tree_nets {}
 dict for {group tap} $taps {
@@ -270,7 +273,49 @@ foreach inst [[block] getInsts] {
     measure_behind $inst
   }
 }
-lappend tree_nets {*}$roots
+
+# Give each port clock its leaves
+# The root at the pin drives every leaf of its clock over the wire between
+# them, so each leaf adds its pin and branch to the load of all, about
+# 20 ps at ss. The tree builder chose 9 to 11 leaves for the same 189 lane
+# registers from one placement to the next, and lane 2 came 55 ps over
+# release 1.0's mean insertion with 11 (run C41). The leaves are placed
+# here instead, port_leaf_sinks registers to each: the registers are cut
+# across the longer side of their spread, in proportion to the leaves that
+# each side gets, and a leaf stands at the middle of each group.
+proc split_sinks {iterms count} {
+  if {$count <= 1} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm [um $x] [um $y]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -real -index [expr {$wide ? 1 : 2}] $points] {lindex $point 0}]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $first / double($count))}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+foreach root_net $roots {
+  set sinks [lsearch -all -inline -not -exact [[[block] findNet $root_net] getITerms] \
+    [output_of_net [[block] findNet $root_net]]]
+  set count [expr {int(ceil([llength $sinks] / double($port_leaf_sinks)))}]
+  set index 0
+  foreach group [split_sinks $sinks $count] {
+    lassign [centroid $group] x y
+    add_buffer clkbuf_leaf_${index}_$root_net $port_leaf_cell $x $y $group clknet_leaf_${index}_$root_net
+    incr index
+  }
+  progress "[llength $sinks] sinks of $root_net on $count leaves"
+}
+
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew $max_clock_skew -max_sink_slew $max_clock_sink_slew {*}$clock_cluster_options

@@ -309,6 +309,13 @@ set trunk_root_cell sky130_fd_sc_hd__clkinv_8
 set max_clock_sink_slew 0.19
 set clock_cluster_options {}
 
+# Leaves of the port clocks
+# Fewer leaves load the root less. At 24 registers a leaf (eight for a
+# lane) the worst register clock slew at tt stayed at 117 ps in the tree
+# step's estimate, against the 139 ps bound of make clock-slew.
+set port_leaf_sinks 24
+set port_leaf_cell sky130_fd_sc_hd__clkbuf_16
+
 # Timing repair
 # The slew limit is the constraints'. With wire values fitted to sign-off's
 # extraction, extracted over estimated slew has a median of 0.99 and a 95th
