@@ -629,6 +629,103 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 progress "[llength $over] pins over $slew_trigger ns after the setup rounds"
+
+# Cover the late cells with spares
+# The antenna repairs of routing and the rounds above add buffers where
+# their routes need them, after the spare stage planned its sites. In run
+# C41 detailed routing put antload45 on a net that ran round a memory,
+# 110 um from the nearest spare buffer. Each logic cell still short of a
+# kind gets a lone spare of that kind at its place, on the low net of the
+# nearest base tie, and the new spares are routed as the edits are.
+set kind_of_master [dict create]
+dict for {kind master} $spare_gates {
+  dict set kind_of_master $master $kind
+}
+set cells_file $report_dir/14_eco_spare_logic.tsv
+set spares_file $report_dir/14_eco_spares.tsv
+set cells [open $cells_file w]
+set spares [open $spares_file w]
+puts $cells "name\tx_um\ty_um\tregion\tregister\tclock\tgroup\thost\ttarget\treach_um"
+puts $spares "name\tkind\tcluster\tx_um\ty_um\tlate\tlone"
+set base_ties {}
+set number -1
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[regexp {^spare_base_tie[0-9]+$} $name]} {
+    lappend base_ties [list $inst $x $y]
+  }
+  if {[regexp {^spare_base_([0-9]+)$} $name -> index]} {
+    set number [expr {max($number, $index)}]
+  }
+  if {[string match spare_* $name]} {
+    if {[dict exists $kind_of_master [$master getName]]} {
+      puts $spares [format "%s\t%s\t-\t%.3f\t%.3f\t0\t0" $name [dict get $kind_of_master [$master getName]] $x $y]
+    }
+    continue
+  }
+  if {[$master isBlock] || [regexp {__(tapvpwrvgnd|fill_|decap|diode|conb)} [$master getName]]} {
+    continue
+  }
+  puts $cells [format "%s\t%.3f\t%.3f\tfree\t%d\t-\t-\t1\t-\t0.0" $name $x $y [$master isSequential]]
+}
+close $cells
+close $spares
+set additions_file $report_dir/14_eco_spares_added.tsv
+set planner [list python3 [file join [file dirname [info script]] spare_sites.py] --tier prune --cells $cells_file \
+  --blocks $report_dir/spare_gates_blocks.tsv --spares $spares_file --out $report_dir/14_eco_spares_dropped.tsv \
+  --kinds [join [dict keys $spare_gates] ,] --reach $spare_reach --buffer-reach $spare_buffer_reach \
+  --flop-reach $spare_flop_reach --margin 0.0 --grid $spare_grid --additions $additions_file \
+  --plan-margin $spare_plan_margin]
+progress "covering the late cells: [join $planner]"
+puts [exec {*}$planner 2>@1]
+
+set input [open $additions_file]
+gets $input
+set additions {}
+while {[gets $input line] >= 0} {
+  lappend additions [split $line \t]
+}
+close $input
+if {[llength $additions]} {
+  global_route -start_incremental
+  set added [dict create]
+  foreach addition $additions {
+    lassign $addition kind x y
+    set nearest {}
+    set distance 1e18
+    foreach item $base_ties {
+      lassign $item tie tie_x tie_y
+      if {hypot($tie_x - $x, $tie_y - $y) < $distance} {
+        set distance [expr {hypot($tie_x - $x, $tie_y - $y)}]
+        set nearest $tie
+      }
+    }
+    set name spare_base_[incr number]
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster [dict get $spare_gates $kind]] $name]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK}} {
+        $iterm connect [[$nearest findITerm LO] getNet]
+      }
+    }
+    $inst setDoNotTouch 1
+    $inst setLocation [micron $x] [micron $y]
+    $inst setPlacementStatus PLACED
+    dict set added $name 1
+    puts $edits [format "spare %-24s added as %s at (%.1f, %.1f) on %s" $name [dict get $spare_gates $kind] $x $y \
+      [$nearest getName]]
+  }
+  global_connect
+  legalize $added
+  clear_wires $added
+  global_route -end_incremental
+  route_edits
+}
+progress "added [llength $additions] lone spares beside the late cells"
 close $edits
 
 # Fill the rows

@@ -139,11 +139,12 @@ set core_chains 8
 # later would be off the tree and out of the chains. The late spare stage,
 # after the last repair that adds logic cells, covers the repaired cells
 # with the base tier's gates: plain clusters with one gate of each kind
-# within the reach, and lone buffers within the buffer reach. The change
-# tier puts what release 2.1's mappings needed, one more of each kind,
-# beside each lane's wrap finder and beside the loop's rate and phase
-# registers, so that every one of them lies within the net rule's reach of
-# the targets.
+# within the reach, and lone buffers within the buffer reach. The ECO stage
+# puts a lone spare beside each cell that routing or its own rounds added
+# out of reach. The change tier puts what release 2.1's mappings needed,
+# one more of each kind, beside each lane's wrap finder and beside the
+# loop's rate and phase registers, so that every one of them lies within
+# the net rule's reach of the targets.
 # Reach is planned short by the margin, since a cluster's own size and
 # legalization move its cells from its site.
 set spare_tie_cell sky130_fd_sc_hd__conb_1
