@@ -413,6 +413,60 @@ fill (routed)     +0.448    4.980     +0.014    +0.014
 ECO               +0.286    4.980     +0.013    +0.013
 ================  ========  ========  ========  ========
 
+Late cells after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-reach`` on run C41's routed DEF failed the base tier on one
+cell::
+
+   spare_reach: FAIL base free: 1 cells short (1 without a buf), for example antload45 at 1159.890 123.760
+
+``antload45`` is a ``buf_1`` with an open output that the antenna repair of
+detailed routing (``12_detail_route``) put on ``net67966``, the net from
+the repair buffer ``load_slew67966`` at (897.0, 495.0) to ``addr0[7]`` of
+lane 3's deskew memory at (650.5, 264.6). The router took that net round
+the memory's south edge, 1,565 um of wire, and the load gate went where
+the wire needed it, in the channel east of the memory, 510 um from the
+pin and 110.5 um from the nearest spare buffer. The late spare stage runs
+before global routing, so it sees neither the routes nor the cells that
+their antenna repairs add: the global route's repair added 115 antenna
+buffers in C41, detailed routing 28 more, and the ECO stage 3. Its cover
+of the memories' signal pins serves only the cells that stand beside the
+pins.
+
+The ECO stage (``flow/eco.tcl``) is the last stage that adds logic cells,
+so it now covers the late cells too. After its last round it lists every
+logic cell and every placed spare of a plain kind, and the site planner
+(``spare_sites.py --tier prune``, which drops nothing here, since no spare
+is marked late) names a lone spare of each kind that a cell lacks, at that
+cell's place. Each such spare takes the low net of the nearest base tie, is
+legalized with every other cell held, and is routed with the antenna
+passes of the slew rounds. The planner counts the reach as the check does,
+less 1 um.
+
+Run E41 is C41's ``13_fill`` with this ECO stage (``laypnr flow/eco.tcl``
+with ``FLOW_DIR`` on a copy). The stage added ``spare_base_904``, a
+``buf_4`` on ``spare_base_tie7``'s low net, 3.7 um from ``antload45``, and
+took one diode off that net for its new route. ``make spare-reach`` on its
+routed DEF:
+
+================================  ==================  ==================
+Figure                            C41                 E41
+================================  ==================  ==================
+Base free: cells short            1 (no buf)          0
+Base tier spares; buf             901; 184            902; 185
+Placed cells                      39,725              39,725
+Spare share of the cells          3.17%               3.18%
+Items passed                      22 of 24            23 of 24
+================================  ==================  ==================
+
+The one item left is the cap on placed cells (``runs/area-3.0.rst``,
+section Placed cells). Runs LC3 and LC4 (``runs/clock-targets-3.0.rst``)
+are full ``make route`` runs with this stage, on the same placement with
+new port clock trees. Their routes left no late cell out of reach, the
+stage added none, and ``make spare-reach`` passed 23 of 24 on each, the cap
+failing at 39,699 and 39,627 cells.
+
 Open in release 3.0
 ~~~~~~~~~~~~~~~~~~~
 
@@ -422,9 +476,6 @@ Open in release 3.0
 * Repair sized three enable flops to ``sdfxtp_4`` and one to ``sdfxtp_2``
   to drive their long enable nets, where a buffer tree would draw less
   clock power. Power was not run.
-* The slew repair after routing and the antenna repair of detailed routing
-  add cells after the late stage. S31 covers them, with no margin measured
-  for a later layout.
 * A spare flop that a change takes must have its gate's enable moved to
   the tie's high net. A planner that counts a flop as free while its data
   input is on a tie also counts the enable flops as free spares.
