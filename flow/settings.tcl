@@ -292,8 +292,11 @@ set max_clock_skew 0.3
 # C6, I1 and I2, and the last pad overshoots by up to 0.02 ns, so the tree
 # aimed at 3.19 ns in the flow's estimate. Release 3.0's first layout
 # (run REC30) read 0.447 ns above the estimate and landed 81 ps over
-# release 1.0's mean, so the tree aims at 3.14 ns.
-set clock_mean_arrival 3.14
+# release 1.0's mean. Runs C41 and LC3 share one tree and read 0.448 and
+# 0.469 ns above it, after routes that differed by the lane trees alone, so
+# the tree aims at 3.564 less 0.455 ns, the mean of the three, and less
+# half of the last pad's overshoot: 3.10 ns.
+set clock_mean_arrival 3.10
 set max_tap_pads 60
 
 # Root inverter
