@@ -166,3 +166,155 @@ release 1.0's at ss (limit 50 ps), against 11.0 ps in C37. The latest
 register is now behind lane 3's clock gates, whose tap took a balancing
 buffer in the last rounds and ended at 3.190 ns against the aim of 3.14 ns
 in the tree step's own estimate.
+
+Lane 2's mean insertion
+-----------------------
+
+``make clock-targets`` on run C41's routed DEF failed three items at ss,
+all on lane 2's clock::
+
+   clock_targets: lane2_clk: 191 registers, latency 0.833 to 0.872 ns, mean 0.861 ns, skew 0.039 ns (late arrivals)
+   clock_targets: FAIL lane2_clk mean insertion from release 1.0: 0.8608 ns on lane2_clk, release 1.0 0.8053 ns, difference +55.5 ps (at most 50 ps)
+   clock_targets: FAIL lane2 inputs mean arrival from release 1.0: 0.8198 ns on lane2_clk, release 1.0 0.7670 ns, difference +52.8 ps (at most 50 ps)
+
+Scan chain 10, which counts from the same clock, failed by the same
+52.8 ps. Lanes 0, 1 and 3 passed at +32.2, -12.5 and -35.0 ps, and every
+clock passed at tt and ff.
+
+Cause
+~~~~~
+
+Each port clock (the four lane clocks and ``reg_clk``) has a ``clkbuf_16``
+root at its pin, and the tree builder hung one level of leaf buffers
+below it. The root drives every leaf over the wire that spans the lane's
+registers, some 300 um of the capture region, and at ss its delay grows by
+about 1.1 ps for each femtofarad on that net. For the same 189 registers
+the builder chose 11 leaves on lanes 0 and 2 and 9 on lanes 1 and 3 in
+C41, where C38 had 10 on every lane and C40 11, 10, 10 and 9. Lanes 0 and 2
+also carry two spare clock gates on the root net and lanes 1 and 3 one;
+those gates join the root after the tree is built. The levels and the
+cells are the same on every lane, so the lanes differ in the load on the
+root alone. C41's tree step, timed as the clock check times an unrouted
+layout:
+
+=========  ======  =====  ========  ==========  ===========  ==============
+Clock      Leaves  Spare  Root net  Root net    Root output  Mean insertion
+                   gates  wire, pF  total, pF   (ns)         (ns)
+=========  ======  =====  ========  ==========  ===========  ==============
+lane0_clk  11      2      0.126     0.221       0.509        0.927
+lane1_clk  9       1      0.093     0.167       0.452        0.854
+lane2_clk  11      2      0.123     0.217       0.503        0.918
+lane3_clk  9       1      0.093     0.168       0.454        0.858
+reg_clk    9       1      0.069     0.143       0.430        0.789
+=========  ======  =====  ========  ==========  ===========  ==============
+
+With the spare gates taken off the root nets, in a session of the check
+with an own case file that was not committed, lane 2's mean fell by 25 ps
+and lane 1's by 13 ps. The rest of lane 2's lead over
+lanes 1 and 3, about 45 ps, comes from the two extra leaves and their
+branches. Release 1.0 and release 2.0 built the port trees with the same
+code (unchanged since commit bbb5425) and had no spare clock gates.
+Release 1.0's lanes lie within 29 ps of each other at ss
+(``scripts/clock_reference.csv``).
+
+Fix
+~~~
+
+The tree step (``flow/cts.tcl``) now places the port clocks' leaves
+itself, and the tree builder builds the core clock's trees alone. Each
+port clock gets one ``clkbuf_16`` leaf for every ``port_leaf_sinks`` (24)
+registers, rounded up: its registers are cut in turn across the longer
+side of their spread, in proportion to the leaves that each side gets, and
+a leaf stands at the middle of each group. Every lane now has eight leaves
+and ``reg_clk`` six, whatever the placement, and the rule holds for the new
+netlist as it is. Fewer leaves also load the root less. The worst register
+clock slew at tt in the tree step's estimate (``make clock-slew``) rose
+from 111.5 to 117.4 ps against the 139 ps bound.
+
+The routed run of this rule (LC3) left ``core_clk`` 0.7 ps over the limit,
+see below, so the core clock's aim (``clock_mean_arrival``) moved from
+3.14 to 3.10 ns in a change of its own.
+
+Trials
+~~~~~~
+
+Each trial ran ``make cts`` on a copy of C41's run folder (its stages 1 to
+8 are rebuilt byte for byte), and was judged by ``make clock-targets`` on
+the tree step's DEF at ss. That estimate reads 48 to 74 ps above C41's
+routed figures on the lanes, so it is compared with C41's own tree step.
+Differences from release 1.0's mean insertion, in ps:
+
+=====  ====================================  ============  ======  ======  ======  ======  =======
+Run    Rule                                  Leaves        lane0   lane1   lane2   lane3   reg_clk
+=====  ====================================  ============  ======  ======  ======  ======  =======
+C41    tree builder                          11/9/11/9/9   +105.8  +35.2   +112.8  +24.0   +61.7
+LC1    tree builder, clusters of 19 at most  16 each, 13   +117.3  +63.9   +108.4  +84.4   +93.9
+LC2    own leaves, 19 registers a leaf       10 each, 7    +103.8  +54.9   +97.2   +50.2   +49.5
+LC3    own leaves, 24 registers a leaf       8 each, 6     +68.8   +25.9   +74.2   +25.8   +46.6
+=====  ====================================  ============  ======  ======  ======  ======  =======
+
+* LC1 built the port trees in a run of the tree builder of their own with
+  ``-sink_clustering_size 19``, for ten leaves. The builder made 16 leaves
+  of 10 to 16 registers each, most of them ``clkbuf_8``, and every lane
+  came later. The core trees were the same as C41's.
+* LC2 gave each lane ten leaves of its own. Lanes 0 and 2 stayed about
+  40 ps behind lanes 1 and 3, from their wider spread and second spare
+  gate.
+* LC3 is the fix. All five port clocks came earlier, lane 2 by 38.6 ps.
+
+Routed result
+~~~~~~~~~~~~~
+
+LC3 was routed with ``make route`` (4 threads, 20 minutes from the
+floorplan, since the new settings renew every stamp). Run LC4 is the
+committed flow, LC3 with the core clock's new aim (below), routed the same
+way on 8 threads in 12 minutes, synthesis included. ``make clock-targets`` on their routed
+DEFs, at ss (differences from release 1.0 in ps; skew in ns):
+
+=======================  ============  ============  ============
+Item                     C41           LC3           LC4
+=======================  ============  ============  ============
+lane0_clk mean           +32.2         +9.3          +9.4
+lane1_clk mean           -12.5         -23.3         -23.8
+lane2_clk mean           +55.5 (FAIL)  +16.5         +17.0
+lane3_clk mean           -35.0         -28.1         -28.3
+reg_clk mean             +32.6         +13.7         +9.7
+lane2 inputs, chain 10   +52.8 (FAIL)  +15.7         +16.1
+lane2_clk skew           0.039         0.060         0.060
+core_clk mean            +28.8         +50.7 (FAIL)  +13.6
+decoder ports            +27.4         +48.3         +13.0
+Items passed at ss       30 of 33      32 of 33      33 of 33
+=======================  ============  ============  ============
+
+LC3 passed 33 of 33 at tt and at ff, and so did LC4. LC3's lane skews
+are 0.060 to 0.071 ns at ss against the 0.5 ns limit. The spare flops,
+behind their gates on the root, now stand apart from the registers behind
+the leaves: they are the earliest sinks of lanes 0 to 2 and the latest of
+lane 3.
+
+LC3's core tree is C41's, cell for cell, and its tree step read the same
+3.8074 ns, yet routed it read 21.9 ps later. The trunk's routed lengths
+stayed within 10 um, and the delay grew along it from 2 ps at the root
+inverter to 24 ps at the west one. Sign-off's reading of the core clock
+thus varies by some 20 ps with routes that differ only elsewhere, and the
+aim of 3.14 ns had put its mean 30 ps over release 1.0's. Over REC30, C41
+and LC3 the routed mean read 0.447, 0.448 and 0.469 ns above the tree
+step's estimate, 0.455 ns on average, so the aim is now 3.564 less 0.455
+ns, less half of the 0.02 ns by which the last pad may overshoot: 3.10 ns.
+LC4's tree stopped at 3.112 ns after 14 pads, two fewer than LC3's, and
+its routed mean read 3.577 ns, 13.6 ps over release 1.0's, with an
+insertion of 3.278 to 3.779 ns and a skew of 0.501 ns.
+
+LC4's ECO stage ended with no pin over the slew trigger, +0.606 ns of setup
+at func ss and +0.058 ns of hold, all in the flow's own routed reports.
+
+Not checked
+~~~~~~~~~~~
+
+No sign-off ran on LC3 or LC4, and their views and the project's other
+checks were not made, except ``make spare-reach`` (23 of 24 on both, the
+cap on placed cells failing). The power of the port clocks' new leaves was
+not measured. LC3's ECO stage ended with three pins over the slew trigger,
+the worst at 2.083 ns on ``eco_slew70609``, where its last round's split
+was routed round a detour. LC4 did not meet it, and the ECO rounds were
+not changed for it.
