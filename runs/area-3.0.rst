@@ -240,3 +240,124 @@ Not done here: no attempt went past the floorplan stage, so placement,
 timing after layout and the equivalence of the trial netlists were not
 checked. Other draws of the same logic move the area by about 0.5%
 either way (OU4), which is noise next to the gap and was not searched.
+
+Placed cells
+------------
+
+``make spare-reach`` holds the placed cells, spares and ties included, to
+37,000, and run C41 placed 39,725 (release 2.0 placed 35,799)::
+
+   spare_reach: FAIL budget 39725 placed cells against 37000
+
+The flow's cell area reports (``reports/*_cell_area.txt``) give the cells
+by the stage that added them. Runs LC3 and LC4 are C41's placement with the
+port clock trees of ``runs/clock-targets-3.0.rst``, LC4 with the core
+clock's new aim too:
+
+==================================  ==========  ==========  ==========  ==========
+Cells                               Added by    C41         LC3         LC4
+==================================  ==========  ==========  ==========  ==========
+Synthesized, ties included          synth., 8   33,250      33,250      33,250
+Spares, ties, gates and enables     6, 10       1,261       1,261       1,261
+Clock tree                          9           827         816         814
+Control trees (scan, reset)         8           639         639         639
+Port buffers                        10          270         270         270
+Slew repair                         8, 10, 14   2,812       2,783       2,771
+Load and wire length repair         8, 10       170         170         170
+Hold                                10, 14      232         238         178
+Antenna diodes and buffers          11, 12, 14  264         272         274
+Total                                           39,725      39,699      39,627
+==================================  ==========  ==========  ==========  ==========
+
+The first five rows alone come to 36,236 cells in LC3, so the cap leaves
+764 cells for the repairs, which added 3,463.
+
+Why so many slew buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed placement (``8_detail_place``) adds 2,506 of C41's 2,812, on
+1,593 nets, after its first sizing pass has sized 8,104 drivers up toward
+the sizing target. Repair then finds 1,375 slew and 261 load violations
+that sizing left, and buffers them, mostly with ``buf_6`` (1,646) and
+``clkbuf_8`` (527). The nets are long, counted over the driver and every
+load:
+
+===============  =======  ========
+Net span (um)    Nets     Buffers
+===============  =======  ========
+under 300        419      492
+300 to 600       456      568
+600 to 1,200     512      809
+1,200 and more   206      637
+===============  =======  ========
+
+By driver, 940 buffers stand behind ``sdfrtp_4`` registers, already at
+their largest size (662 nets, median span 669 um and three loads), 365
+behind ``inv_1`` on select nets across the die (144 nets, median 1,048 um,
+24 loads), and 253 behind ``and2_1`` on 138 nets, 107 of them into memory
+pins. Repair also sized some buffered drivers down (``_27706_`` from
+``and2_4`` to ``and2_1``). 985 of the 1,593 nets have one buffer, the
+least that a net over the 0.45 ns repair target takes once sizing is
+spent, so stronger buffers can save at most the 913 buffers beyond the
+first of each net.
+
+Attempts
+~~~~~~~~
+
+PC1 and PC2 ran LC3's flow on copies of C41's folder, with the change as
+``FLOW_OVERRIDES``, up to the repair stage. PC3 ran a changed copy of the
+ECO script on LC3's ``13_fill``. Each was judged at the first stage that
+shows its cells. Setup is the flow's worst slack at
+func ss, hold its worst over both modes.
+
+=====  ==================================  =========  ======  =======  =====  =====  ===========
+Run    Change over LC3                     Stage      Cells   Change   Setup  Hold   Cell area
+                                                                       (ns)   (ns)   (um2)
+=====  ==================================  =========  ======  =======  =====  =====  ===========
+LC3    none                                repair     38,202           0.746  0.070  512,398
+PC1    slew repair with buf_12, buf_16     repair     37,810  -392     0.759  0.070  524,552
+       and clkbuf_16 only
+PC2    control trees of 80 loads a buffer  repair     38,397  +195     0.747  0.070  510,168
+       in place of 40
+LC3    none                                ECO        39,699           0.603  0.060  526,930
+PC3    ECO hold margin 0.01 ns in place    ECO        39,489  -210     0.603  0.038  525,969
+       of 0.05
+=====  ==================================  =========  ======  =======  =====  =====  ===========
+
+1. Fewer, stronger buffers (PC1). With ``buf_6``, ``buf_8`` and
+   ``clkbuf_8`` barred from the slew and load repair as the small buffers
+   are, detailed placement added 2,253 buffers on 1,717 nets and the
+   repair stage 205, 403 slew buffers fewer in all. Their area rose from
+   32,096 to 42,777 um2, 12,154 um2 of cell area more, and the pins over
+   the limit at the repair stage fell from 21 to 8.
+
+2. Fuller control trees (PC2). The scan enable and reset trees took 441
+   buffers in place of 639, but at 80 loads a ``buf_16`` their own nets
+   broke the slew target: the slew buffers behind the trees' buffers rose
+   from 100 to 468, and the slew buffers in all by 395.
+
+3. A smaller hold margin after routing (PC3). LC3's hold round found the
+   worst hold at +0.037 ns and added 210 delay cells only to reach the
+   0.05 ns margin. The flow's routed timing meets sign-off's within
+   0.003 ns in hold (``runs/correlation-3.0.rst``, run COR30-F), so a
+   margin of 0.01 ns covers it, and the round then added nothing.
+   Sign-off was not run on PC3.
+
+Synthesis gives little to take: at the highest effort (OU2, above) it
+built 380 cells fewer than the committed script, and even with every
+clock at 40 ns (OU6) only 1,112 fewer.
+
+Result
+~~~~~~
+
+No attempt reaches 37,000, and the flow is unchanged. PC1 and PC3
+together would leave about 39,100 cells on LC3. The synthesized netlist,
+the spare plan, the trees and the port buffers take 36,236 cells before
+any repair, and the wires between the lanes in the west, the centre, the
+decoder in the east and the memories need one buffer or more on some
+1,600 nets at the slew target. The cap can be met only with some 2,100
+fewer cells from the RTL or a cap that allows for release 3.0's logic.
+
+Not done here: PC1's 12,154 um2 and its effect on routing and power, PC2's
+trees after routing, and PC3 beyond the flow's own timing were not
+checked, and the attempts were not combined in one run.
