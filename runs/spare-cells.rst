@@ -447,8 +447,8 @@ less 1 um.
 Run E41 is C41's ``13_fill`` with this ECO stage (``laypnr flow/eco.tcl``
 with ``FLOW_DIR`` on a copy). The stage added ``spare_base_904``, a
 ``buf_4`` on ``spare_base_tie7``'s low net, 3.7 um from ``antload45``, and
-took one diode off that net for its new route. ``make spare-reach`` on its
-routed DEF:
+took one diode off that net for its new route. The committed stage, run
+again the same way, wrote the same DEF. ``make spare-reach`` on it:
 
 ================================  ==================  ==================
 Figure                            C41                 E41
