@@ -139,11 +139,12 @@ set core_chains 8
 # later would be off the tree and out of the chains. The late spare stage,
 # after the last repair that adds logic cells, covers the repaired cells
 # with the base tier's gates: plain clusters with one gate of each kind
-# within the reach, and lone buffers within the buffer reach. The change
-# tier puts what release 2.1's mappings needed, one more of each kind,
-# beside each lane's wrap finder and beside the loop's rate and phase
-# registers, so that every one of them lies within the net rule's reach of
-# the targets.
+# within the reach, and lone buffers within the buffer reach. The ECO stage
+# puts a lone spare beside each cell that routing or its own rounds added
+# out of reach. The change tier puts what release 2.1's mappings needed,
+# one more of each kind, beside each lane's wrap finder and beside the
+# loop's rate and phase registers, so that every one of them lies within
+# the net rule's reach of the targets.
 # Reach is planned short by the margin, since a cluster's own size and
 # legalization move its cells from its site.
 set spare_tie_cell sky130_fd_sc_hd__conb_1
@@ -290,9 +291,10 @@ set max_clock_skew 0.3
 # estimate after the tree, weighted by registers, on runs REL1-R, C3, C5,
 # C6, I1 and I2, and the last pad overshoots by up to 0.02 ns, so the tree
 # aimed at 3.19 ns in the flow's estimate. Release 3.0's layouts read 0.447
-# (REC30, C41) to 0.535 ns (C42) above the estimate, the trunk's routed
-# delay varying most, so the tree aims at 3.05 ns, which landed 3 ps under
-# release 1.0's mean after detailed routing in trial C42a.
+# to 0.469 ns above the estimate on C41's netlist (REC30, C41, LC3) and
+# 0.502 to 0.535 ns on the netlist that counts the frame (C42, C42a), the
+# trunk's routed delay varying most. Aimed at 3.05 ns, trial C42a landed
+# 3 ps under release 1.0's mean after detailed routing.
 set clock_mean_arrival 3.05
 set max_tap_pads 60
 
@@ -309,6 +311,13 @@ set trunk_root_cell sky130_fd_sc_hd__clkinv_8
 # at 150 / 0.709 / 1.014 = 209 ps less 5% for another tree, 0.19 ns.
 set max_clock_sink_slew 0.19
 set clock_cluster_options {}
+
+# Leaves of the port clocks
+# Fewer leaves load the root less. At 24 registers a leaf (eight for a
+# lane) the worst register clock slew at tt stayed at 117 ps in the tree
+# step's estimate, against the 139 ps bound of make clock-slew.
+set port_leaf_sinks 24
+set port_leaf_cell sky130_fd_sc_hd__clkbuf_16
 
 # Timing repair
 # The slew limit is the constraints'. With wire values fitted to sign-off's
