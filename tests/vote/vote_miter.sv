@@ -22,6 +22,7 @@ module vote_miter
   input  logic [LANES-1:0][7:0] marker_distance,
   input  logic [LANES-1:0][8:0] surplus,
   input  logic [LANES-1:0][1:0] write_age,
+  input  logic [15:0]           marker_period,
   input  logic                  bank_full
 );
 
@@ -35,7 +36,7 @@ module vote_miter
     .clk, .rst_n, .lane_tracking, .aligned, .marker_valid, .marker_due, .marker_old,
     .marker_age, .place_known, .place_behind, .frame_match, .marker_settling, .silent,
     .ready, .stall_full, .changing, .marker_distance, .surplus, .write_age,
-    .bank_full,
+    .marker_period, .bank_full,
     .read (reference[0]), .align (reference[4:1]), .align_initial (reference[5]),
     .realign (reference[9:6]), .align_distance (reference[17:10]), .rebase (reference[18]),
     .base_surplus (reference[27:19]), .base_age (reference[29:28]), .group_issue (reference[30]),
@@ -47,7 +48,7 @@ module vote_miter
     .clk, .rst_n, .lane_tracking, .aligned, .marker_valid, .marker_due, .marker_old,
     .marker_age, .place_known, .place_behind, .frame_match, .marker_settling, .silent,
     .ready, .stall_full, .changing, .marker_distance, .surplus, .write_age,
-    .bank_full,
+    .marker_period, .bank_full,
     .read (candidate[0]), .align (candidate[4:1]), .align_initial (candidate[5]),
     .realign (candidate[9:6]), .align_distance (candidate[17:10]), .rebase (candidate[18]),
     .base_surplus (candidate[27:19]), .base_age (candidate[29:28]), .group_issue (candidate[30]),
