@@ -728,6 +728,97 @@ if {[llength $additions]} {
 progress "added [llength $additions] lone spares beside the late cells"
 close $edits
 
+# Keep listed nets off met4 away from the memories
+# The memories' views carry no antenna data of their own. Sign-off judged
+# run C43's net into lane 0's din0[1], which rose to met4 26 um west of the
+# memory, as charging the memory's gate alone (ratio 733 against 400),
+# where the flow's check credits the driver's diffusion. Each net listed in
+# top_layer_nets.txt gets its met4 outside the memories blocked and is
+# routed again, up to four times while the router finds another met4
+# run, and the blockages go once it is routed.
+proc read_net_list {file} {
+  set names {}
+  set input [open $file]
+  foreach line [split [read $input] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend names $line
+    }
+  }
+  close $input
+  return $names
+}
+
+proc top_layer_runs {net} {
+  global flow_dir
+  set def_name [$net getName]
+  if {[string first "\\" $def_name] < 0} {
+    set def_name [string map {[ \\[ ] \\]} $def_name]
+  }
+  set input [open $flow_dir/14_eco.def]
+  set text [read $input]
+  close $input
+  set start [string first "\n    - $def_name (" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set routes [string range $text $start [string first ";" $text $start]]
+  set runs {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {met4 \( (\d+) (\d+) \) \( (\S+) (\S+) \)} $routes] {
+    set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
+    set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
+    if {![on_macro $x0 $y0] && ![on_macro $x1 $y1]} {
+      lappend runs [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    }
+  }
+  return $runs
+}
+
+set top_layer_file [file join [file dirname [info script]] top_layer_nets.txt]
+write_def $flow_dir/14_eco.def
+set met4 [[ord::get_db_tech] findLayer met4]
+set half_width [expr {[$met4 getWidth] / 2}]
+set listed {}
+foreach name [read_net_list $top_layer_file] {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    progress "no net $name to keep off met4"
+    continue
+  }
+  set runs [top_layer_runs $net]
+  progress "[llength $runs] met4 runs of $name outside the memories"
+  if {[llength $runs] > 0} {
+    dict set listed $name $runs
+  }
+}
+set blockages {}
+for {set pass 1} {$pass <= 4 && [dict size $listed] > 0} {incr pass} {
+  global_route -start_incremental
+  dict for {name runs} $listed {
+    foreach run $runs {
+      lassign $run x0 y0 x1 y1
+      lappend blockages [odb::dbObstruction_create [block] $met4 [expr {$x0 - $half_width}] \
+        [expr {$y0 - $half_width}] [expr {$x1 + $half_width}] [expr {$y1 + $half_width}]]
+    }
+    odb::dbWire_destroy [[[block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  route_edits
+  write_def $flow_dir/14_eco.def
+  set left {}
+  dict for {name runs} $listed {
+    set runs [top_layer_runs [[block] findNet $name]]
+    progress "pass $pass: [llength $runs] met4 runs of $name outside the memories after routing"
+    if {[llength $runs] > 0} {
+      dict set left $name $runs
+    }
+  }
+  set listed $left
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
 # Fill the rows
 filler_placement $fill_cells
 global_connect

@@ -57,7 +57,7 @@ $(eval $(call stage,10_spare_gates,spare_gates,$(FLOW_DIR)/10_repair.odb flow/sp
 $(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_spare_gates.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 $(eval $(call stage,13_fill,fill,$(FLOW_DIR)/12_detail_route.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
-$(eval $(call stage,14_eco,eco,$(FLOW_DIR)/13_fill.odb $(FLOW_SDC_FILES) $(SHIFT_SDC)))
+$(eval $(call stage,14_eco,eco,$(FLOW_DIR)/13_fill.odb flow/top_layer_nets.txt $(FLOW_SDC_FILES) $(SHIFT_SDC)))
 
 # Stream the routed layout
 # The LEF files are the ones that the layout was made with, and the cell and
