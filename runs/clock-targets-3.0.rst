@@ -318,3 +318,25 @@ not measured. LC3's ECO stage ended with three pins over the slew trigger,
 the worst at 2.083 ns on ``eco_slew70609``, where its last round's split
 was routed round a detour. LC4 did not meet it, and the ECO rounds were
 not changed for it.
+
+Aim on the frame-count netlist
+------------------------------
+
+The netlist of the frame-count mend (``runs/alignment-3.0.rst``, section
+Markers missed in half the lanes) reads further above the tree step's
+estimate than C41's. Run C42, laid out from an empty folder with the old
+port trees and the aim of 3.14 ns, put 24 pads ahead of the taps and its
+core clock 117.0 ps over release 1.0's mean at ss, 0.535 ns above its
+estimate. Its tap arrivals, timed on the tree step's placement and on the
+routed layout in an own session, show the trunk's routed delay as the part
+that differs most from C41's: the west trunk inverter's output came 0.183
+ns before its estimate in C41 and 0.097 ns before it in C42. Trial C42a,
+C42 with the aim at 3.05 ns (15 pads), read 3.561 ns after detailed
+routing, 3 ps under release 1.0's, and passed every item at ss, so the
+aim is 3.05 ns, and the offsets of both netlists stand beside it in
+``flow/settings.tcl``.
+
+Run C43, with the port clocks' own leaves and this aim, passed ``make
+clock-targets`` with all 99 items at ss, tt and ff on its routed layout
+(core clock +0.4 ps after detailed routing; figures of the signed-off
+layout in ``runs/signoff-3.0.rst``, section Layout of the frame count).

@@ -78,3 +78,12 @@ C40,25a80d0,alignment mends,make route; ECO with one setup round: 2 pins over 0.
 C40e,b6892ff,alignment mends (25a80d0),C40's routed layout in a scratch copy with alternating ECO rounds,-0.190,-0.802,0.060,0,not run,,,,signoff-3.0.rst
 C41b,uncommitted,alignment mends (12dafd6),make route with unnamed registers kept out of the fences; stopped in the ECO stage (711 pins over the slew trigger; hold -0.163 ns at ff after detailed routing),0.075,0.000,-0.163,0,not run,,,,signoff-3.0.rst
 C41,6e2e5ce,alignment mends (12dafd6),make route; ECO: 5 slew rounds, hold round (212 paths), 4 slew rounds; signoff run --record PASS (30); make checks 14 passed 3 failed (clock-targets lane 2 mean, outline, spare-reach),0.712,0.000,0.080,0,0,39725,,527886,signoff-3.0.rst
+LC3,uncommitted,alignment mends (12dafd6),make route on C41's netlist with the port clocks' own leaves (24 registers a leaf); clock-targets 32 of 33 at ss (core_clk mean +50.7 ps),0.603,0.000,0.060,0,not run,39699,,526930,clock-targets-3.0.rst
+LC4,28f9e0b,alignment mends (12dafd6),LC3 with the core clock aimed at 3.10 ns; clock-targets 99 of 99,0.606,0.000,0.058,0,not run,39627,,,clock-targets-3.0.rst
+PC1,uncommitted,alignment mends (12dafd6),LC3 to the repair stage with slew repair by buf_12/buf_16/clkbuf_16 only,0.759,0.000,0.070,not run,not run,37810,,524552,area-3.0.rst
+PC2,uncommitted,alignment mends (12dafd6),LC3 to the repair stage with control trees of 80 loads a buffer,0.747,0.000,0.070,not run,not run,38397,,510168,area-3.0.rst
+PC3,uncommitted,alignment mends (12dafd6),LC3's ECO stage with a hold margin of 0.01 ns,0.603,0.000,0.038,0,not run,39489,,525969,area-3.0.rst
+C42,5ad54af,frame count (5a928e4),make route from an empty folder; clock-targets core_clk mean +117.0 ps at ss (fail),0.154,0.000,0.084,0,not run,40418,,529492,signoff-3.0.rst
+C42a,uncommitted,frame count (5a928e4),C42 to 13_fill with the core clock aimed at 3.05 ns; clock-targets 33 of 33 at ss (core_clk mean -3.1 ps),0.385,0.000,0.049,0,not run,40153,,526967,clock-targets-3.0.rst
+C43,22e80d7,frame count (5a928e4),make route from an empty folder with the port leaves and the aim of 3.05 ns; signoff antenna failed on lane 0's din0[1] net (733 against 400); run stopped in the mutants,0.184,0.000,0.076,0,0,40369,,529315,signoff-3.0.rst
+C44,60778ea,frame count (5a928e4),C43 with the ECO stage routing the listed memory net again off met4 (two passes); signoff run --record PASS (30); make checks 15 passed 2 failed (outline; spare-reach cell cap),0.184,0.000,0.076,0,0,40369,,529315,signoff-3.0.rst

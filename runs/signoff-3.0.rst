@@ -590,3 +590,71 @@ C37, so the lists were merged and the views committed first.
   proofs passed.
 * ``make antenna-compare`` against release 2.0's abstract: 53 pins with
   worse antenna figures (C37: 55).
+
+Layout of the frame count
+-------------------------
+
+The frame-count mend of a marker hold (``runs/alignment-3.0.rst``, section
+Markers missed in half the lanes) adds a 16-bit group count to the skew
+estimator. Its layouts were made with ``make route`` (8 threads) from an
+empty folder:
+
+=====  ========  ===============================================  ============  ==========
+Run    Commit    Run                                              Setup ss      Hold ss/ff
+=====  ========  ===============================================  ============  ==========
+C42    5ad54af   the new netlist on C41's flow; core clock mean   +0.154 (0)    0.352/0.084
+                 117.0 ps over release 1.0's at ss
+C43    22e80d7   port clocks' own leaves, core aim 3.05 ns, ECO   +0.184 (0)    0.358/0.076
+                 stage's spare cover; sign-off's antenna item
+                 failed
+C44    60778ea   C43's folder, ECO stage again with the listed    +0.184 (0)    0.358/0.076
+                 memory net routed off met4
+=====  ========  ===============================================  ============  ==========
+
+Setup and hold are the flow's own timing after the ECO stage in ns
+(failing endpoints). C42 was judged by ``make clock-targets`` alone, and
+the fixes of its core clock and of lane 2's clock are recorded in
+``runs/clock-targets-3.0.rst``. C43's synthesis gave 33,729 cells
+(371,177 um2), 564 more than C41's for the same logic besides the count.
+
+C43 was judged by ``make signoff SIGNOFF_FLAGS=--record``. Its antenna item
+failed on one net, lane 0's write data bit 1 into ``din0[1]`` of its deskew
+memory, whose route rose to met4 26 um west of the memory::
+
+   FAIL  antenna      0 of 1 items passed, 176 s
+        fail nets: 1 nets break an antenna rule: u_lane_align.deskew[0].u_deskew_buffer.write_data[1] on met4 at u_lane_align.deskew[0].u_deskew_buffer.u_sram.u_macro/din0[1] (ratio 733.47, at most 400.00)
+
+The flow's own check had read the same wire against the net's two gates
+with the driver's diffusion (211 against 2,956) and repaired nothing. The
+ECO stage now routes each net of ``flow/top_layer_nets.txt`` again with
+its met4 runs outside the memories blocked (commit 17a1a54). The router
+found a second run at 16.6 um and none on the next pass. The run was
+stopped in its mutant step, and the vote proof of ``make checks``, which
+came out undecided on the estimator's new port, was mended in the miter
+(commit 737a288; ``make vote-proof`` then 2 passed).
+
+C44 is C43's folder with only the ECO stage run again on that flow, which
+wrote the same DEF as the trial of the fix in a scratch copy. It was
+handed off (views committed at 200137a) and judged by ``make signoff
+SIGNOFF_FLAGS=--record`` on commit 200137a:
+
+* Sign-off: ``SIGNOFF PASS``, 30 passed, with frozen, levels, faults and
+  record not applicable (setup +0.185 ns, hold +0.034 ns, 105.89 mW at
+  tt, mutants 93.3% and 90.0%, lines 98.77%, branches 97.86%). The bench
+  passed 20 of 20 with ``half_missed`` and ``half_missed_pair``, its runs
+  taking 60 s against the 40 s of ``design.json``. Mutant survivors 14,
+  23, 98 and 101 are the same as C41's and stand in ``signoff/pending``.
+* ``make checks``: 15 passed, 2 failed. ``clock-targets`` passes all 99
+  items, ``outline`` fails on the starting utilization (46.21%), and
+  ``spare-reach`` passes 23 items and fails the cell cap (40,369 placed
+  against 37,000). The other checks passed, the vote proof among them.
+* ``make antenna-compare`` against release 2.0's abstract: 222 pins with
+  worse antenna figures (C41: 53), most of them output ports with more
+  met3 at the pin (``dec_data[0]``: 0.0561 um2 against 0.0099).
+* CI (``.ci/run``) on a clean clone of commit 200137a with an empty HOME:
+  12 passed, 0 failed.
+
+The clock check on C44 at ss::
+
+   clock_targets: pass core_clk mean insertion from release 1.0: 3.5664 ns on core_clk, release 1.0 3.5637 ns, difference +2.7 ps (at most 50 ps)
+   clock_targets: pass lane2_clk mean insertion from release 1.0: 0.8027 ns on lane2_clk, release 1.0 0.8053 ns, difference -2.6 ps (at most 50 ps)
