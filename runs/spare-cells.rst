@@ -444,8 +444,8 @@ legalized with every other cell held, and is routed with the antenna
 passes of the slew rounds. The planner counts the reach as the check does,
 less 1 um.
 
-Run E41 is C41's ``13_fill`` with this ECO stage (``laypnr flow/eco.tcl``
-with ``FLOW_DIR`` on a copy). The stage added ``spare_base_904``, a
+Run E41 is C41's ``13_fill`` with this ECO stage, run by the router on a
+copy of the folder. The stage added ``spare_base_904``, a
 ``buf_4`` on ``spare_base_tie7``'s low net, 3.7 um from ``antload45``, and
 took one diode off that net for its new route. The committed stage, run
 again the same way, wrote the same DEF. ``make spare-reach`` on it:
