@@ -634,7 +634,9 @@ came out undecided on the estimator's new port, was mended in the miter
 (commit 737a288; ``make vote-proof`` then 2 passed).
 
 C44 is C43's folder with only the ECO stage run again on that flow, which
-wrote the same DEF as the trial of the fix in a scratch copy. It was
+wrote the same DEF as the trial of the fix in a scratch copy. ``make
+route`` from an empty folder on commit 1f25206 wrote a DEF and netlist
+equal to C44's byte for byte. It was
 handed off (views committed at 200137a) and judged by ``make signoff
 SIGNOFF_FLAGS=--record`` on commit 200137a:
 
